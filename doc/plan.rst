@@ -1,0 +1,307 @@
+Design plan
+===========
+
+``cirebon_ibuf`` is the ingress buffer of one port group of the switch. It takes 32-byte cells from the MAC group at
+937.5 MHz, decides each packet by per-queue active queue management at its first cell, stores admitted cells as linked
+lists in a 1,024-cell buffer, and sends whole packets to the packet pipeline at 1.0 GHz under credit flow control. It
+is one flat block in ASAP7, signed off at the SS corner (0.63 V, 100 C), with 12 SRAM macros and about 50,000 placed
+cells. What is seen at the ports and registers is in the interface document. This plan gives the structure behind it.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 14 64
+
+   * - Unit
+     - Clock, gate
+     - Function
+   * - ``ibuf_ingress_fifo``
+     - mac, core (``u_cg_qm``)
+     - rx input register, mac-side packet filter, 32-entry two-clock FIFO on six ``fakeregfile_32x46``, Gray pointers
+   * - ``ibuf_enqueue``
+     - core, ``u_cg_qm``
+     - framing and per-port state, queue number, admission, cell and link writes, truncation, mac-reset close walk
+   * - ``ibuf_aqm``
+     - core, ``u_cg_qm``
+     - average update, LFSR, drop and mark decision
+   * - ``ibuf_queue_state``
+     - core, ``u_cg_qm``
+     - per queue: head, tail, length, complete packets, average, pending tail entry, drained flag
+   * - ``ibuf_free_map`` (4)
+     - core, ``u_cg_bank0..3``
+     - 256-bit free bitmap, prefetched free index, free count
+   * - ``ibuf_bank_ctrl``
+     - core, ``u_cg_bank0..3``
+     - write steering away from the read bank, macro addresses and enables
+   * - ``ibuf_dequeue``
+     - core, ``u_cg_deq``
+     - scheduler, pointer chase, issue queue, credit counter (ungated), discard walk
+   * - ``ibuf_read_mux``
+     - core, ``u_cg_deq``
+     - 4:1 bank read mux and egress registers
+   * - ``ibuf_pause``
+     - core (``u_cg_qm``), mac
+     - xoff and xon hysteresis per queue, synchronised to mac_clk
+   * - ``ibuf_counters``
+     - core, ``u_cg_cnt``
+     - 32-bit drop and mark counters per queue, global counters, clear on read
+   * - ``ibuf_regs`` (2)
+     - core, ``u_cg_qm`` and ``u_cg_deq``
+     - configuration registers, placed beside their consumers
+   * - ``ibuf_ahb_slave``, ``ibuf_reg_bridge``
+     - hclk, core (``u_cg_cnt``)
+     - AHB-Lite decode and wait states, toggle request and acknowledge
+   * - ``ibuf_gate_ctrl``
+     - core, ungated
+     - regional gate enables, a cycle ahead
+   * - wrappers
+     -
+     - ``ibuf_clock_gate``, ``ibuf_clock_mux``, ``ibuf_sync``, ``ibuf_reset_sync``, ``ibuf_fifo_ram``,
+       ``ibuf_bank_ram``, ``ibuf_link_ram``
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 22 8 52
+
+   * - Use
+     - Macro
+     - Count
+     - Organisation
+   * - ingress FIFO
+     - ``fakeregfile_32x46``
+     - 6
+     - 276 bits a word: 256 data bits, bytes, SOP, EOP, port, priority, ECT and spare bits; write on mac_clk, read on
+       core_clk
+   * - cell buffer
+     - ``fakeram7_256x256``
+     - 4
+     - bank = cell address bits 9:8, row = bits 7:0; one read or one write a cycle
+   * - link memory
+     - ``fakeregfile_128x64``
+     - 2
+     - macro = address bit 9, word = bits 8:2, 16-bit lane = bits 1:0, written under a bit mask
+
+A link entry holds the next cell (bits 9:0), EOP (bit 10) and a 5-bit field (bits 15:11). On a packet's last cell
+that is not its first, the field is the byte count minus one. On a first cell, field bit 0 is ``discard`` and bit 1
+is ``mark``. A first cell that is also the last cell of a stored packet occurs only in a truncated packet, whose byte
+count is never used. The macros have typical timing views only, so they carry a 10% derate and every result that rests
+on them is an estimate. The project writes the simulation models of all three macros.
+
+Ingress and enqueue pipeline
+----------------------------
+
+The mac side registers every rx cell and writes it into the FIFO in the next mac_clk cycle, unless the mac-side filter
+drops it. The filter keeps an accepting bit for each port. A first cell is written if the core domain is out of reset
+as seen at mac_clk, and its port's bit then follows it until the EOP. The FIFO cannot overflow while the core domain is
+active, because the core side reads one word in every core_clk cycle that one is present and core_clk is the faster
+clock.
+
+The core side runs these stages, one cell each cycle:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 92
+
+   * - Stage
+     - Work
+   * - F
+     - FIFO read: Gray write pointer through a two-stage synchroniser, not-empty compare, read address to the macros.
+   * - E0
+     - FIFO word registered. Framing against the per-port open bit and cell count, queue number.
+   * - E1
+     - Queue-state read of the average and length. Difference ``len * 2^15 - avg``.
+   * - E2
+     - Shift by the weight, add, write the new average back.
+   * - E3
+     - Threshold compares, ``(a - MIN_TH) * SLOPE``, limit and reserve compares.
+   * - E4
+     - Clamp to ``MAX_P``, LFSR compare, decision into the per-port state. Later cells of the packet take it from
+       there.
+   * - E5
+     - Allocation, bank write, link write of the previous tail entry, queue-state update, counter events.
+
+The average update is the two-cycle recurrence E1 to E2. Accepted SOPs of one queue are at least two cycles apart,
+because every packet has two cells or more, and a SOP on a port with an open packet is dropped before E1 (interface,
+Ingress cells). The average written at the end of E2 is therefore read by the next SOP of that queue at E1 without a
+bypass.
+
+Each stored cell causes exactly one link write, of its queue's pending tail entry, when the next cell of that queue
+arrives. Until then the entry is held in the queue state. A truncation writes the ``discard`` flag of the packet's
+first cell by a masked write, or sets it in the pending entry if the first cell is still the tail, and sets EOP in
+the pending entry. It always happens on a cycle whose cell is dropped, so the link write port is free. A mac-side reset
+closes the open packets one a cycle, in a walk of the eight ports, while the FIFO is held empty.
+
+Dequeue pipeline
+----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 92
+
+   * - Stage
+     - Work
+   * - D0
+     - Scheduler: round robin over ports, deficit-weighted round robin within a port, on registered eligibility. The
+       grant goes into a one-entry next-packet slot and lowers the queue's complete-packet count.
+   * - D1
+     - Pointer chase: the current cell is the granted queue's head, or the next pointer of the previous cell. Its link
+       entry is read from the link macro, from the pending tail entry when the cell is the tail, or from the link write
+       of this cycle when that write is to the same address.
+   * - D2
+     - Entry resolved: next pointer, EOP, flags or byte count. The cell goes into a four-entry issue queue. An EOP
+       read from a pending entry marks the queue drained, and the next arrival sets its head.
+   * - D3
+     - Issue: a bank read if a credit is held, and the cell is freed. Cells of a discarded packet are freed without a
+       read or a credit. The length and the deficit fall here.
+   * - D4
+     - Macro access, read mux, egress register.
+
+Grant to the first data beat takes five cycles without contention. The chase loop runs from the link macro's output
+through the entry select to its read address in one cycle, so one cell a cycle is walked, and the next packet's head is
+ready when the current packet's EOP resolves. The scheduler refills the slot within two cycles, so back-to-back
+two-cell packets leave at one cell a cycle.
+
+The bank write at E5 is steered to the writable bank with the most free cells among those with a valid prefetched index,
+other than the bank read at D3 in that cycle. When only the read bank has a free cell, the write wins and the read waits
+one cycle, so the ingress never stalls.
+
+Free maps
+---------
+
+Each bank's free bitmap has 256 bits. A find-first over the bitmap loads the prefetch register, which clears the bit.
+A freed index loads an empty prefetch register directly, or sets its bit. Steering reads the prefetch-valid bit, not
+the count, so an allocation and a free in one bank in one cycle both take effect and no cell is handed out twice. The
+free count covers the bitmap and the prefetch register.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 72
+
+   * - Clock
+     - Period
+     - Contents
+   * - core_clk
+     - 1,000 ps
+     - all units not listed below
+   * - mac_clk
+     - 1,066.667 ps
+     - rx input register, FIFO write side and filter, pause synchronisers and outputs
+   * - hclk
+     - 2,500 ps
+     - AHB-Lite slave and the hclk half of the bridge
+   * - scan_clk
+     - 10,000 ps
+     - every register, in scan shift only
+
+Crossings are two-stage synchronisers (single bits and Gray pointers), the Gray-coded FIFO whose words are read only
+behind the synchronised pointer, and the toggle request and acknowledge bridge whose address, data and read-data
+registers are held stable while their toggle is in flight. Each crossing is bounded by ``set_max_delay
+-ignore_clock_latency`` with ``set_false_path -hold``.
+
+``core_rst_n`` and ``mac_rst_n`` are asserted asynchronously and released through a two-stage synchroniser in their
+own domain. These four flops are the only ones with an asynchronous reset and the only ones outside the scan chains.
+Two registered stages then distribute a synchronous reset to every control register of the domain. Wide data registers
+have no reset and are qualified by valid bits. ``hrst_n`` is used directly as a synchronous reset in the hclk domain.
+
+Coupled logic follows each reset through an active flag. The core domain's active flag, synchronised to mac_clk, resets
+the FIFO write side and closes the mac filter, and synchronised to hclk it makes the slave answer with ERROR. The mac
+domain's active flag, synchronised to core_clk, holds the FIFO read side empty and starts the close walk. ``hrst_n``,
+synchronised to core_clk, resets the core half of the bridge. While any reset that reaches a gated region is active,
+that region's enable is forced on so that the synchronous resets reach every flop.
+
+The minimum reset lengths of the interface cover these paths. A core reset must reach the hclk side (two hclk stages
+and one response cycle, 7.5 ns) and the mac side (three mac_clk cycles, 3.2 ns) while it is still low, and its own
+tree needs four core_clk cycles. A mac reset must be seen by the core side (three core_clk cycles) before it ends.
+32 ns covers both with margin. hrst_n needs two hclk cycles to reach the core half through its synchroniser, and four
+are required.
+
+Clock trunk and gating
+----------------------
+
+core_clk enters on the south edge at the middle. A root buffer drives the scan clock mux and then a trunk on M6 and M7
+with double width and spacing. The trunk feeds seven regional gates, each an ICG cell whose test enable is ``scan_en``,
+placed at the centroid of its region, and one ungated branch. Each region has its own tree below its gate.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 30 54
+
+   * - Gate
+     - Region
+     - Enable for the next edge
+   * - ``u_cg_bank0..3``
+     - free map and bank control of one bank
+     - a cell at E4 (its bank is chosen at E5), a free to this bank leaving D3, an empty prefetch register with free
+       bits
+   * - ``u_cg_qm``
+     - FIFO read side, enqueue, AQM, queue state, pause (core side), AQM registers
+     - FIFO not empty, a cell in E0 to E5, a grant, chase or issue that changes queue state, the close walk, a
+       register write
+   * - ``u_cg_deq``
+     - dequeue, read mux, egress registers, quantum registers
+     - an eligible queue, a grant in the slot, the chase or issue queue busy, a valid egress beat, a register write
+   * - ``u_cg_cnt``
+     - counters, core half of the bridge
+     - a counter event at E4 or D3, a bridge request or answer in progress
+
+Every enable is also forced on by an active reset of the region and by ``CONTROL.clock_gate_off``. The ungated branch
+carries the synchronisers, the reset trees, the ``tx_credit`` register, the credit counter, the seven enable flops and
+the macros' clock pins. The enable logic runs one cycle ahead and ends at the enable flop, which is an ordinary
+full-latency leaf placed beside its gate. Its output reaches the gate, which is clocked about 200 ps earlier, with about
+550 ps of setup slack at SS. The later launch also covers hold at FF.
+
+The latest core_clk pin is budgeted at 300 ps at SS before the 5% derate (315 ps after it, under the 350 ps cap):
+about 100 ps from the port to the gates and 200 ps below them. Clock buffers and gates are SLVT and clock wires use M5
+to M7. Skew within each domain is held under 80 ps by balancing the gated branches and the ungated branch to one
+latency with the project's own trunk script. mac_clk has a plain tree under the same caps.
+
+Floorplan
+---------
+
+The block is a rectangle 1.4 times wider than tall, sized at 54% utilisation (standard cells and macros over the core)
+from the first scan netlist. Data flows west to east.
+
+- The four banks stand in a row flush with the north edge as two mirrored pairs (B0 MY, B1 R0, B2 MY, B3 R0), their pin
+  edges facing a 20 um channel in each pair. The free maps and bank control sit in those channels.
+- The six FIFO macros stand in a column flush with the west edge, pins east, beside the rx pins. The pause pins are on
+  the west edge above them.
+- The enqueue, AQM and queue state fill the south-west and middle. The two link macros stand flush with the south edge
+  in the middle. The dequeue, read mux and egress registers fill the south-east below banks B2 and B3.
+- The counters, registers and AHB slave take the north-west corner under the AHB pins.
+- tx pins are on the east edge. Clocks, resets and scan ports are on the south edge.
+
+Channels between macros get soft placement blockages at their mouths, and macro edges get halos for taps. Signals route
+on M1 to M7. M8 and M9 carry power.
+
+Power grid
+----------
+
+Rails are on M1 and M2, straps on M5 and M6 (over the macros too, tied to their M4 pins), and the top grid on M8 and
+M9 over the whole block. M7 holds only the vias between them. The grid is fed at points on the M9 straps under a bump
+array of the chip, listed with the sign-off configuration and in the integration notes. Static drop is at most 2% per
+rail at the workload's power, with 6 mW per 256x256, 1.5 mW per 128x64 and 1 mW per 32x46 macro.
+
+Scan
+----
+
+Flops are swapped for SDFH cells after the floorplan and stitched by location after global placement into 16 chains.
+Chains stay inside one clock domain, so no lockup latches are needed. Synchroniser stages follow one another in a chain
+and no chain ends on a first synchroniser stage. ``scan_en`` gets a buffer tree.
+
+Verification
+------------
+
+The reference model and the self-checking testbench are written from the interface document, by an author other than
+the RTL's. A workload run offers more than 625 million cells a second (96-byte packets on eight ports at line rate),
+has the pipeline take five cells in eight cycles, and prints ``FIGURE egress_gbps`` as cells sent times 256 bits over a
+steady window in ns. A minimum-packet run at line rate forwards every packet. Each reset is tested alone and together,
+in mid-traffic, at its minimum length, from a random start state, and with an access in the first cycle after it ends.
+The queue manager pipeline and the register bridge are model-checked before their RTL.
