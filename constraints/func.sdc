@@ -1,0 +1,91 @@
+# CORE_CLK
+create_clock -name core_clk -period 1000 [get_ports core_clk]
+set_clock_uncertainty -setup 30 [get_clocks core_clk]
+set_clock_uncertainty -hold 8 [get_clocks core_clk]
+
+# MAC_CLK
+create_clock -name mac_clk -period 1066.667 [get_ports mac_clk]
+set_clock_uncertainty -setup 32 [get_clocks mac_clk]
+set_clock_uncertainty -hold 8 [get_clocks mac_clk]
+
+# HCLK
+create_clock -name hclk -period 2500 [get_ports hclk]
+set_clock_uncertainty -setup 75 [get_clocks hclk]
+set_clock_uncertainty -hold 8 [get_clocks hclk]
+
+# MODE
+# Functional mode holds the clock muxes on the functional clocks and the scan flops on their data pins.
+set_case_analysis 0 [get_ports scan_mode]
+set_case_analysis 0 [get_ports scan_en]
+
+# DERATES
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# The SRAM macros have a typical view only, so they take twice the cell derate.
+foreach macro {fakeram7_256x256 fakeregfile_32x46 fakeregfile_128x64} {
+    set_timing_derate -early 0.90 -cell_delay [get_lib_cells */$macro]
+    set_timing_derate -late 1.10 -cell_delay [get_lib_cells */$macro]
+}
+
+# PORT ELECTRICALS
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 5 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+
+# WEST INTERFACE
+set mac_reference [at_mean_arrival mac_clk]
+set rx_inputs [get_ports {rx_valid rx_sop rx_eop rx_ect rx_data* rx_bytes* rx_port* rx_prio*}]
+set_input_delay {*}$mac_reference -max 580 $rx_inputs
+set_input_delay {*}$mac_reference -min 0 $rx_inputs
+set_output_delay {*}$mac_reference -max 510 [get_ports pause_req*]
+set_output_delay {*}$mac_reference -min 0 [get_ports pause_req*]
+
+# EAST INTERFACE
+set core_reference [at_mean_arrival core_clk]
+set tx_outputs [get_ports {tx_valid tx_sop tx_eop tx_ce tx_data* tx_bytes* tx_port* tx_prio*}]
+set_output_delay {*}$core_reference -max 500 $tx_outputs
+set_output_delay {*}$core_reference -min 0 $tx_outputs
+set_input_delay {*}$core_reference -max 500 [get_ports tx_credit]
+set_input_delay {*}$core_reference -min 0 [get_ports tx_credit]
+
+# NORTH INTERFACE
+# hrst_n is released synchronously to hclk, so it takes the AHB budget.
+set ahb_reference [at_mean_arrival hclk]
+set ahb_inputs [get_ports {ahb_hsel ahb_hwrite ahb_hready ahb_haddr* ahb_htrans* ahb_hsize* ahb_hburst* ahb_hprot* ahb_hwdata* hrst_n}]
+set ahb_outputs [get_ports {ahb_hreadyout ahb_hresp ahb_hrdata*}]
+set_input_delay {*}$ahb_reference -max 1375 $ahb_inputs
+set_input_delay {*}$ahb_reference -min 0 $ahb_inputs
+set_output_delay {*}$ahb_reference -max 1375 $ahb_outputs
+set_output_delay {*}$ahb_reference -min 0 $ahb_outputs
+
+# SCAN PORTS
+# The chains do not shift in functional mode, but scan_in and scan_out keep a core_clk budget so that every port
+# is timed. Chains in the other domains reach them through the crossing bounds below.
+set scan_inputs [get_ports scan_in*]
+set_input_delay {*}$core_reference -max 500 $scan_inputs
+set_input_delay {*}$core_reference -min 0 $scan_inputs
+set_output_delay {*}$core_reference -max 500 [get_ports scan_out*]
+set_output_delay {*}$core_reference -min 0 [get_ports scan_out*]
+
+# ASYNCHRONOUS RESETS
+# core_rst_n and mac_rst_n reach only the clear pins of their reset synchronisers, which take the release into the
+# clock domain. The assertion is bounded to one core period instead of a clocked budget, and has no hold check.
+set_max_delay 1000 -ignore_clock_latency -from [get_ports {core_rst_n mac_rst_n}]
+set_false_path -hold -from [get_ports {core_rst_n mac_rst_n}]
+
+# CROSSINGS
+# Every path between core_clk, mac_clk and hclk ends in a two-stage synchroniser, the Gray-coded FIFO pointers or
+# the toggle bridge's held data. Each is bounded to the shorter period of the pair, independent of the clock trees,
+# and the hold check between asynchronous clocks is meaningless.
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks mac_clk]
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks mac_clk] -to [get_clocks core_clk]
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks hclk]
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks core_clk]
+set_false_path -hold -from [get_clocks core_clk] -to [get_clocks mac_clk]
+set_false_path -hold -from [get_clocks mac_clk] -to [get_clocks core_clk]
+set_false_path -hold -from [get_clocks core_clk] -to [get_clocks hclk]
+set_false_path -hold -from [get_clocks hclk] -to [get_clocks core_clk]
