@@ -1,0 +1,25 @@
+// Simulation model of the 256x256 single-port SRAM macro.
+module fakeram7_256x256 (
+  input              clk,
+  input              ce_in,
+  input              we_in,
+  input      [7:0]   addr_in,
+  input      [255:0] wd_in,
+  output reg [255:0] rd_out
+);
+
+  reg [255:0] memory [0:255];
+
+  always @(posedge clk) begin
+    if (ce_in && we_in) begin
+      memory[addr_in] <= wd_in;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (ce_in && !we_in) begin
+      rd_out <= memory[addr_in];
+    end
+  end
+
+endmodule
