@@ -1,0 +1,11 @@
+# SYNTHESIS
+# gatesyn tools/synth.tcl OUT TOP SDC FILE..
+SYNTHESIZE = SYNTH_THREADS=$(THREADS) gatesyn tools/synth.tcl
+
+# LAYOUT
+# laypnr runs each flow/ stage as a script and leaves its log beside the database.
+LAYOUT = laypnr -exit -no_splash -threads $(THREADS) -log
+
+# EQUIVALENCE
+# tools/equivalence.sh OUT NETLIST STAGES TOP FILE..
+EQUIVALENCE = bash tools/equivalence.sh
