@@ -1,0 +1,92 @@
+THREADS ?= 6
+DESIGN ?= design.json
+BUILD ?= build/flow
+SIGNOFF_OUT ?= $(BUILD)/signoff
+
+include tools/tools.mk
+
+TOP := $(shell python3 -c 'import json; print(json.load(open("$(DESIGN)"))["top"])')
+RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN)"))["files"]))')
+SYNTH_OUT := $(BUILD)/synth
+STAMPS := $(BUILD)/stamps
+FLOW_ENV = FLOW_OUT=$(BUILD) FLOW_THREADS=$(THREADS) FLOW_SDC=constraints/func.sdc
+
+.PHONY: synth floorplan global_place place ci-flow audit eqcheck early check picture clean FORCE
+FORCE:
+
+# STAMPS
+# A stage runs again only when the content of its inputs changes: each stamp holds a hash of them and is rewritten
+# only when that hash differs.
+define stamp
+	@mkdir -p $(@D)
+	@sha256sum $(1) | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+SYNTH_INPUTS = $(DESIGN) $(RTL) constraints/func.sdc tools/synth.tcl
+FLOORPLAN_INPUTS = $(SYNTH_OUT)/synth.v constraints/func.sdc flow/floorplan.tcl flow/kit.tcl flow/settings/floorplan.tcl \
+	flow/macros.tcl flow/pins.tcl flow/pdn.tcl flow/scan_swap.tcl
+GLOBAL_PLACE_INPUTS = $(BUILD)/2_floorplan.odb constraints/func.sdc flow/global_place.tcl flow/kit.tcl \
+	flow/settings/place.tcl flow/scan_stitch.tcl
+PLACE_INPUTS = $(BUILD)/3_1_global_place.odb constraints/func.sdc flow/place.tcl flow/kit.tcl flow/settings/place.tcl
+
+$(STAMPS)/synth: $(SYNTH_INPUTS) FORCE
+	$(call stamp,$(SYNTH_INPUTS))
+$(STAMPS)/floorplan: $(FLOORPLAN_INPUTS) FORCE
+	$(call stamp,$(FLOORPLAN_INPUTS))
+$(STAMPS)/global_place: $(GLOBAL_PLACE_INPUTS) FORCE
+	$(call stamp,$(GLOBAL_PLACE_INPUTS))
+$(STAMPS)/place: $(PLACE_INPUTS) FORCE
+	$(call stamp,$(PLACE_INPUTS))
+
+# SYNTHESIS
+synth: $(SYNTH_OUT)/synth.v
+$(SYNTH_OUT)/synth.v: $(STAMPS)/synth
+	@mkdir -p $(SYNTH_OUT)
+	$(SYNTHESIZE) $(SYNTH_OUT) $(TOP) constraints/func.sdc $(RTL) > $(SYNTH_OUT)/synth.log 2>&1 \
+		|| (tail -20 $(SYNTH_OUT)/synth.log; exit 1)
+	@grep -h "FLOW-040" $(SYNTH_OUT)/synth.log
+
+# LAYOUT
+floorplan: $(BUILD)/2_floorplan.odb
+$(BUILD)/2_floorplan.odb: $(STAMPS)/floorplan
+	$(FLOW_ENV) FLOW_NETLIST=$(SYNTH_OUT)/synth.v $(LAYOUT) $(BUILD)/2_floorplan.log flow/floorplan.tcl > /dev/null
+
+global_place: $(BUILD)/3_1_global_place.odb
+$(BUILD)/3_1_global_place.odb: $(STAMPS)/global_place
+	$(FLOW_ENV) $(LAYOUT) $(BUILD)/3_1_global_place.log flow/global_place.tcl > /dev/null
+
+place: $(BUILD)/3_place.odb
+$(BUILD)/3_place.odb: $(STAMPS)/place
+	$(FLOW_ENV) $(LAYOUT) $(BUILD)/3_place.log flow/place.tcl > /dev/null
+	@grep -E "^(worst slack|tns|Design area)" $(BUILD)/3_place.log
+
+# CONTINUOUS INTEGRATION
+# Synthesis through global placement, held to clean constraints, fixed macros and connected supplies.
+ci-flow: audit
+audit: $(BUILD)/3_1_global_place.odb
+	$(FLOW_ENV) AUDIT_DB=$(BUILD)/3_1_global_place.odb AUDIT_SDC=constraints/func.sdc \
+		$(LAYOUT) $(BUILD)/audit.log flow/audit.tcl > /dev/null || (cat $(BUILD)/audit.txt; exit 1)
+	@cat $(BUILD)/audit.txt
+
+eqcheck: $(BUILD)/3_1_global_place.odb
+	$(EQUIVALENCE) $(BUILD)/equivalence $(BUILD)/3_1_global_place.v $(SYNTH_OUT)/stages $(TOP) $(RTL) \
+		> $(BUILD)/equivalence.log 2>&1 || (tail -5 $(BUILD)/equivalence.log; exit 1)
+	@tail -1 $(BUILD)/equivalence.log
+
+EARLY_DEF ?= $(BUILD)/3_1_global_place.def
+early: $(BUILD)/3_1_global_place.odb
+	signoff run signoff/cirebon_ibuf.toml --early $(EARLY_DEF) --out $(SIGNOFF_OUT)/early
+
+# FLOORPLAN CHECK
+CHECK_DEF ?= $(BUILD)/3_place.def
+check: $(BUILD)/3_place.odb
+	CHECK_DEF=$(CHECK_DEF) openroad -exit -no_init -no_splash checks/floorplan_check.tcl
+
+# PICTURE
+picture: $(BUILD)/3_place.odb
+	PICTURE_DEF=$(BUILD)/3_place.def PICTURE_PNG=doc/layout.png QT_QPA_PLATFORM=offscreen \
+		openroad -exit -no_init -no_splash flow/picture.tcl > $(BUILD)/picture.log 2>&1
+
+clean:
+	rm -rf $(BUILD)

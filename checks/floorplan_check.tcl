@@ -1,0 +1,181 @@
+source flow/settings/floorplan.tcl
+source flow/settings/place.tcl
+set platform $::env(FLOW_HOME)/platforms/asap7
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach vt {R L SL} {
+    read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+foreach macro {fakeram7_256x256 fakeregfile_32x46 fakeregfile_128x64} {
+    read_lef $platform/lef/$macro.lef
+}
+read_def $::env(CHECK_DEF)
+
+set block [ord::get_db_block]
+set micron [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set die [$block getDieArea]
+set faults {}
+proc um {dbu} { expr {$dbu / double($::micron)} }
+proc fault {text} { lappend ::faults $text }
+
+# OUTLINE AND UTILISATION
+# Cells, taps and macros over the core; placement and its repairs may add up to 12 points to the 54% start.
+set width [um [$die dx]]
+set height [um [$die dy]]
+if {abs($width / $height - $aspect_ratio) > 0.02} { fault "outline $width x $height is not $aspect_ratio:1" }
+if {$utilisation != 0.54} { fault "the floorplan starts at $utilisation, not 0.54" }
+set used 0.0
+foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    set used [expr {$used + double([$box getDX]) * [$box getDY]}]
+}
+set placed [expr {$used / ([$core dx] * double([$core dy]))}]
+if {$placed < 0.54 || $placed > 0.66} { fault [format "placed utilisation %.1f%% lies outside 54%% to 66%%" [expr {100 * $placed}]] }
+
+# MACROS
+# Banks flush north in mirrored pairs, FIFO macros flush west with pins east, link macros flush south.
+proc macros_of {master} {
+    set found {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getName] eq $master} { lappend found [list [$inst getName] $inst] }
+    }
+    lmap pair [lsort -dictionary -index 0 $found] { lindex $pair 1 }
+}
+set expected [list fakeram7_256x256 {MY R0 MY R0} yMax fakeregfile_32x46 {MY MY MY MY MY MY} xMin \
+    fakeregfile_128x64 {R0 MY} yMin]
+foreach {master orients edge} $expected {
+    set insts [macros_of $master]
+    if {[llength $insts] != [llength $orients]} { fault "[llength $insts] $master, not [llength $orients]" }
+    foreach inst $insts orient $orients {
+        if {$inst eq ""} continue
+        if {[$inst getOrient] ne $orient} { fault "[$inst getName] is [$inst getOrient], not $orient" }
+        if {abs([[$inst getBBox] $edge] - [$core $edge]) > 0.06 * $micron} { fault "[$inst getName] is not flush with the core's $edge" }
+    }
+}
+
+# KEEP-OUTS
+# No cell stands within a macro's halo.
+set macros [lmap inst [$block getInsts] { expr {[[$inst getMaster] isBlock] ? $inst : [continue]} }]
+set halo [expr {round($macro_halo * $micron) - 1}]
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    foreach macro $macros {
+        set keep [$macro getBBox]
+        if {[$box xMax] > [$keep xMin] - $halo && [$box xMin] < [$keep xMax] + $halo &&
+            [$box yMax] > [$keep yMin] - $halo && [$box yMin] < [$keep yMax] + $halo} {
+            fault "[$inst getName] stands in the halo of [$macro getName]"
+        }
+    }
+}
+
+# PIN SIDES
+set sides {rx_* left pause_req* left tx_* right ahb_* top *clk bottom *rst_n bottom scan_* bottom}
+foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    set box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
+    set side [expr {[$box xMin] <= [$die xMin] ? "left" : [$box xMax] >= [$die xMax] ? "right" :
+        [$box yMax] >= [$die yMax] ? "top" : "bottom"}]
+    foreach {pattern wanted} $sides {
+        if {[string match $pattern $name]} {
+            if {$side ne $wanted} { fault "$name is on the $side edge, not $wanted" }
+            break
+        }
+    }
+}
+set clock_pin [lindex [[lindex [[$block findBTerm core_clk] getBPins] 0] getBoxes] 0]
+if {abs(([$clock_pin xMin] + [$clock_pin xMax]) / 2 - ([$die xMin] + [$die xMax]) / 2) > 2 * $micron} { fault "core_clk does not enter at the south middle" }
+
+# CHAINS
+# Each chain runs from scan_in to scan_out through SI pins and stays in one clock domain.
+proc clock_ports {net} {
+    set found {}
+    set seen {}
+    set nets [list $net]
+    while {[llength $nets]} {
+        set nets [lassign $nets net]
+        if {$net eq "NULL" || [dict exists $seen [$net getName]]} continue
+        dict set seen [$net getName] 1
+        foreach bterm [$net getBTerms] { lappend found [$bterm getName] }
+        foreach iterm [$net getITerms] {
+            if {![$iterm isOutputSignal]} continue
+            set driver [$iterm getInst]
+            foreach input [$driver getITerms] {
+                if {[$input isInputSignal] && [[$input getMTerm] getName] ni {ENA SE}} { lappend nets [$input getNet] }
+            }
+        }
+    }
+    lsearch -all -inline -not -regexp $found {^scan_}
+}
+# Loads of a net through buffers and inverters, which repair and the port buffers put into the chains.
+proc loads_of {net} {
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        if {[regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]]} {
+            lappend loads {*}[loads_of [[$inst findITerm Y] getNet]]
+        } else {
+            lappend loads [list pin $iterm]
+        }
+    }
+    foreach bterm [$net getBTerms] { lappend loads [list port $bterm] }
+    return $loads
+}
+proc next_flop {net} {
+    foreach load [loads_of $net] {
+        lassign $load kind object
+        if {$kind eq "pin" && [[$object getMTerm] getName] eq "SI"} { return [$object getInst] }
+    }
+    return NULL
+}
+set chained 0
+set chains 0
+foreach bterm [$block getBTerms] {
+    if {![string match scan_in* [$bterm getName]]} continue
+    incr chains
+    set flop [next_flop [$bterm getNet]]
+    set domains {}
+    set last NULL
+    while {$flop ne "NULL"} {
+        incr chained
+        dict set domains [clock_ports [[$flop findITerm CLK] getNet]] 1
+        set last $flop
+        set flop [next_flop [[$flop findITerm QN] getNet]]
+    }
+    if {$last eq "NULL"} { fault "[$bterm getName] starts no chain"; continue }
+    set ends [lmap load [loads_of [[$last findITerm QN] getNet]] {
+        lassign $load kind object
+        expr {$kind eq "port" && [string match scan_out* [$object getName]] ? $object : [continue]}
+    }]
+    if {![llength $ends]} { fault "the chain of [$bterm getName] ends at no scan_out" }
+    if {[dict size $domains] != 1} { fault "the chain of [$bterm getName] spans [dict keys $domains]" }
+}
+set flops [llength [lmap inst [$block getInsts] { expr {[string match SDFH* [[$inst getMaster] getName]] ? 1 : [continue]} }]]
+if {$chains != $scan_chains} { fault "$chains chains, not $scan_chains" }
+if {$chained != $flops} { fault "$chained of $flops scan flops are in chains" }
+
+# ROUTING LAYERS
+# Signals end at M7, under the supply grid on M8 and M9.
+if {[lindex [split $signal_layers -] end] ne "M7" || [lindex [split $clock_layers -] end] ne "M7"} {
+    fault "signals or clocks may route above M7"
+}
+foreach layer {M8 M9} {
+    set straps 0
+    foreach net {VDD VSS} {
+        foreach wire [[$block findNet $net] getSWires] {
+            foreach box [$wire getWires] {
+                if {![$box isVia] && [[$box getTechLayer] getName] eq $layer} { incr straps }
+            }
+        }
+    }
+    if {!$straps} { fault "no supply straps on $layer" }
+}
+
+# VERDICT
+if {[llength $faults]} {
+    puts "floorplan check: [llength $faults] faults"
+    puts [join [lrange $faults 0 40] \n]
+    exit 1
+}
+puts [format "floorplan check: clean, %.1f%% placed, %d flops in %d chains" [expr {100 * $placed}] $flops $chains]

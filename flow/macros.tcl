@@ -1,0 +1,79 @@
+set core [$block getCoreArea]
+set core_x0 [expr {[$core xMin] / double($micron)}]
+set core_y0 [expr {[$core yMin] / double($micron)}]
+set core_x1 [expr {[$core xMax] / double($micron)}]
+set core_y1 [expr {[$core yMax] / double($micron)}]
+
+proc macros_of {block master} {
+    set found {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] eq $master} {
+            lappend found [list [$inst getName] $inst]
+        }
+    }
+    lmap pair [lsort -dictionary -index 0 $found] { lindex $pair 1 }
+}
+
+proc size_of {inst} {
+    set master [$inst getMaster]
+    set micron [[$inst getBlock] getDbUnitsPerMicron]
+    list [expr {[$master getWidth] / double($micron)}] [expr {[$master getHeight] / double($micron)}]
+}
+
+proc snap {value step} {
+    expr {$step * floor($value / $step + 1e-6)}
+}
+
+# CELL BUFFER BANKS
+# B0 and B1 face each other across a channel, and so do B2 and B3; the pairs abut, and B3 is flush with the east edge.
+# The pins are on the macro's west edge in R0, so MY turns them east.
+set banks [macros_of $block fakeram7_256x256]
+lassign [size_of [lindex $banks 0]] bank_width bank_height
+set bank_y [expr {$core_y1 - $bank_height}]
+set x [snap [expr {$core_x1 - $bank_width}] 0.054]
+set bank_places {}
+foreach orient {R0 MY R0 MY} {
+    set bank_places [linsert $bank_places 0 [list $x $orient]]
+    if {$orient eq "R0"} {
+        set x [snap [expr {$x - $bank_channel - $bank_width}] 0.054]
+    } else {
+        set x [snap [expr {$x - $bank_width}] 0.054]
+    }
+}
+foreach inst $banks place $bank_places {
+    lassign $place x orient
+    place_macro -macro_name [$inst getName] -location [list $x $bank_y] -orientation $orient
+}
+
+# INGRESS FIFO
+# One column flush with the west edge, pins east, stacked without gaps.
+set fifos [macros_of $block fakeregfile_32x46]
+lassign [size_of [lindex $fifos 0]] fifo_width fifo_height
+set y [snap [expr {$core_y0 + $fifo_column_base * ($core_y1 - $core_y0)}] 0.048]
+foreach inst $fifos {
+    place_macro -macro_name [$inst getName] -location [list $core_x0 $y] -orientation MY
+    set y [expr {$y + $fifo_height}]
+}
+set fifo_top $y
+
+# LINK MEMORY
+# Flush with the south edge either side of the middle, pins west towards the enqueue and east towards the dequeue.
+# The gap between them is where core_clk enters and its root buffer and clock mux stand.
+set links [macros_of $block fakeregfile_128x64]
+lassign [size_of [lindex $links 0]] link_width link_height
+set middle_x [expr {($core_x0 + $core_x1) / 2}]
+set x [snap [expr {$middle_x - $link_gap / 2 - $link_width}] 0.054]
+place_macro -macro_name [[lindex $links 0] getName] -location [list $x $core_y0] -orientation R0
+set x [snap [expr {$middle_x + $link_gap / 2}] 0.054]
+place_macro -macro_name [[lindex $links 1] getName] -location [list $x $core_y0] -orientation MY
+
+# CHANNEL MOUTHS
+# A soft blockage over the south end of each bank channel keeps the placer from packing the opening, which the
+# router needs for the 1,044 bank pins of the pair.
+foreach pair {{0 1} {2 3}} {
+    set west [[lindex $banks [lindex $pair 0]] getBBox]
+    set east [[lindex $banks [lindex $pair 1]] getBBox]
+    set mouth [odb::dbBlockage_create $block [$west xMax] [$west yMin] [$east xMin] \
+        [expr {[$west yMin] + round($mouth_depth * $micron)}]]
+    $mouth setSoft
+}

@@ -1,0 +1,41 @@
+source flow/kit.tcl
+source flow/settings/place.tcl
+set out $::env(FLOW_OUT)
+set_thread_count $::env(FLOW_THREADS)
+
+read_db $out/3_1_global_place.odb
+read_sdc $::env(FLOW_SDC)
+source $platform/setRC.tcl
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_dont_use {*DFFHQx4* *DFFLQx4* *ICG* *x1p*_ASAP7* *xp*_ASAP7*}
+set block [ord::get_db_block]
+
+# PORT BUFFERS
+# The mode pins are constant under case analysis, which the port buffering passes over, so they get theirs by hand.
+buffer_ports -inputs -outputs -buffer_cell $port_buffer
+foreach port {scan_en scan_mode} {
+    insert_buffer -net $port -buffer_cell $port_buffer -buffer_name ${port}_port -net_name ${port}_buffered
+}
+
+# ELECTRICAL REPAIR
+estimate_parasitics -placement
+repair_design -max_wire_length $max_wire_length
+detailed_placement
+
+# SETUP REPAIR
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $setup_margin
+detailed_placement
+optimize_mirroring
+check_placement
+
+# REPORTS
+estimate_parasitics -placement
+report_worst_slack -max
+report_tns
+report_checks -path_delay max -group_path_count 10 -format end > $out/3_place_ends.rpt
+report_checks -path_delay max -group_path_count 3 -fields {slew cap fanout} > $out/3_place_paths.rpt
+report_design_area
+
+write_db $out/3_place.odb
+write_def $out/3_place.def

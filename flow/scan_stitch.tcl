@@ -1,0 +1,161 @@
+# DOMAINS
+# Chains stay inside one clock domain, so no lockup latches are needed. The domain of each flop is read from the
+# timer with the functional clocks.
+set block [ord::get_db_block]
+set domain_of {}
+foreach clock $scan_domains {
+    foreach cell [all_registers -clock $clock -cells] {
+        dict set domain_of [[sta::sta_to_db_inst $cell] getName] $clock
+    }
+}
+
+proc is_scan_flop {inst} {
+    string match SDFH* [[$inst getMaster] getName]
+}
+
+# Driver of a net through buffers and inverters, or NULL.
+proc source_register {net} {
+    while {$net ne "NULL"} {
+        set driver NULL
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+        }
+        if {$driver eq "NULL"} { return NULL }
+        set master [$driver getMaster]
+        if {[$master isSequential]} { return $driver }
+        if {![regexp {^(BUF|INV|HB)} [$master getName]]} { return NULL }
+        set net [[$driver findITerm A] getNet]
+    }
+    return NULL
+}
+
+# SYNCHRONISERS
+# A first stage takes its D from a register of another domain through nothing but buffers and inverters. It is
+# stitched straight into its second stage, so the shift path adds no load between them and no chain ends on it.
+set flops {}
+foreach inst [$block getInsts] {
+    if {[is_scan_flop $inst]} { lappend flops $inst }
+}
+set second_of {}
+set readers_of {}
+foreach inst $flops {
+    set source [source_register [[$inst findITerm D] getNet]]
+    if {$source ne "NULL"} { dict lappend readers_of [$source getName] $inst }
+}
+set first_stages {}
+foreach inst $flops {
+    set name [$inst getName]
+    set source [source_register [[$inst findITerm D] getNet]]
+    if {$source eq "NULL" || ![dict exists $domain_of [$source getName]]} continue
+    if {[dict get $domain_of [$source getName]] eq [dict get $domain_of $name]} continue
+    lappend first_stages $name
+    if {[dict exists $readers_of $name]} {
+        set seconds [lmap reader [dict get $readers_of $name] {
+            expr {[dict get $domain_of [$reader getName]] eq [dict get $domain_of $name] ? $reader : [continue]}
+        }]
+        if {[llength $seconds] == 1} { dict set second_of $name [lindex $seconds 0] }
+    }
+}
+
+# UNITS
+# A unit is one flop, or a first stage with its second stage; pairs are taken first.
+set ordered [concat [lmap inst $flops { expr {[dict exists $second_of [$inst getName]] ? $inst : [continue]} }] $flops]
+set taken {}
+set units {}
+foreach inst $ordered {
+    set name [$inst getName]
+    if {[dict exists $taken $name]} continue
+    if {![dict exists $domain_of $name]} {
+        error "scan: $name is clocked by none of $scan_domains"
+    }
+    set members [list $inst]
+    if {[dict exists $second_of $name] && ![dict exists $taken [[dict get $second_of $name] getName]]} {
+        lappend members [dict get $second_of $name]
+    }
+    foreach member $members { dict set taken [$member getName] 1 }
+    lassign [$inst getLocation] x y
+    dict lappend units [dict get $domain_of $name] [list $x $y $members]
+}
+
+# CHAIN COUNT
+# Each domain gets chains in proportion to its flops, at least one.
+set total [llength $flops]
+set chain_counts {}
+dict for {domain list} $units {
+    set count 0
+    foreach unit $list { incr count [llength [lindex $unit 2]] }
+    dict set chain_counts $domain [expr {max(1, round(double($scan_chains) * $count / $total))}]
+}
+while {[tcl::mathop::+ {*}[dict values $chain_counts]] != $scan_chains} {
+    set largest [lindex [lsort -stride 2 -index 1 -integer -decreasing $chain_counts] 0]
+    set step [expr {[tcl::mathop::+ {*}[dict values $chain_counts]] > $scan_chains ? -1 : 1}]
+    dict incr chain_counts $largest $step
+}
+
+# ORDER BY LOCATION
+# Each domain is cut into vertical stripes of equal flop count, one a chain. A chain runs up the west half of its
+# stripe and back down the east half, so it starts and ends near the south edge with the scan ports.
+set chains {}
+dict for {domain list} $units {
+    set count [dict get $chain_counts $domain]
+    set list [lsort -integer -index 0 $list]
+    set size [expr {int(ceil(double([llength $list]) / $count))}]
+    for {set i 0} {$i < $count} {incr i} {
+        set stripe [lrange $list [expr {$i * $size}] [expr {($i + 1) * $size - 1}]]
+        set half [expr {[llength $stripe] / 2}]
+        set up [lsort -integer -index 1 [lrange $stripe 0 [expr {$half - 1}]]]
+        set down [lsort -integer -decreasing -index 1 [lrange $stripe $half end]]
+        set order {}
+        foreach unit [concat $up $down] { lappend order {*}[lindex $unit 2] }
+        # The last flop must not be a lone first stage.
+        if {[[lindex $order end] getName] in $first_stages && [llength $order] > 1} {
+            set order [linsert [lrange $order 0 end-1] end-1 [lindex $order end]]
+        }
+        lappend chains [list $domain [lindex [lindex $stripe 0] 0] $order]
+    }
+}
+set chains [lsort -integer -index 1 $chains]
+
+# STITCH
+# scan_in feeds the first SI, each QN the next SI, and the last QN drives scan_out in place of the RTL's constant.
+proc port_net {block name} {
+    set bterm [$block findBTerm $name]
+    set net [$bterm getNet]
+    if {$net eq "NULL"} {
+        set net [odb::dbNet_create $block $name]
+        $bterm connect $net
+    }
+    return $net
+}
+set index 0
+foreach chain $chains {
+    lassign $chain domain x order
+    set previous [port_net $block "scan_in\[$index\]"]
+    foreach inst $order {
+        [$inst findITerm SI] connect $previous
+        set previous [[$inst findITerm QN] getNet]
+    }
+    set bterm [$block findBTerm "scan_out\[$index\]"]
+    set old [$bterm getNet]
+    $bterm disconnect
+    $bterm connect $previous
+    # Drop the constant's driver, and its tie cell, once they feed nothing.
+    foreach net [list $old] {
+        while {$net ne "NULL" && [llength [$net getBTerms]] == 0} {
+            set loads [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
+            if {[llength $loads]} break
+            set next NULL
+            foreach iterm [$net getITerms] {
+                set driver [$iterm getInst]
+                foreach input [$driver getITerms] {
+                    if {[$input isInputSignal] && [$input getNet] ne "NULL"} { set next [$input getNet] }
+                }
+                odb::dbInst_destroy $driver
+            }
+            odb::dbNet_destroy $net
+            set net $next
+        }
+    }
+    puts [format "scan: chain %2d on %-8s %5d flops" $index $domain [llength $order]]
+    incr index
+}

@@ -1,0 +1,33 @@
+# OUTLINE
+# Utilisation counts standard cells, the scan flops that replace them and the macros over the core.
+set utilisation 0.54
+set aspect_ratio 1.4
+set core_margin 2.16
+set site asap7sc7p5t
+
+# MACROS
+set bank_channel 20.0
+set macro_halo 2.0
+set mouth_depth 6.0
+set link_gap 16.0
+set fifo_column_base 0.15
+
+# TAPS
+set tap_cell TAPCELL_ASAP7_75t_R
+set tap_distance 25
+
+# PINS
+set pin_layer_horizontal M4
+set pin_layer_vertical M5
+set pin_corner_keepout 4.0
+
+# POWER GRID
+set rail_width 0.018
+set strap_width_m5 0.12
+set strap_width_m6 0.288
+set strap_pitch 10.8
+set strap_offset 1.08
+set top_width 1.6
+
+# SCAN
+set scan_flop_masters {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}

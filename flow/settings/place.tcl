@@ -1,0 +1,20 @@
+# GLOBAL PLACEMENT
+set place_density 0.62
+set place_pad 1
+
+# SCAN
+set scan_chains 16
+set scan_domains {core_clk mac_clk hclk}
+
+# REPAIR
+set setup_margin 0.0
+set hold_margin 0.0
+set max_wire_length 200
+
+# ROUTING LAYERS
+# Signals and clocks stay on M2 to M7, under the M8 and M9 supply grid.
+set signal_layers M2-M7
+set clock_layers M4-M7
+
+# PORTS
+set port_buffer BUFx4_ASAP7_75t_R
