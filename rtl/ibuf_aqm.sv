@@ -35,4 +35,136 @@ module ibuf_aqm
   output logic                                   decision_mark
 );
 
+  localparam int DIFFERENCE_W = AVERAGE_W + 1;
+  localparam int PRODUCT_W = THRESHOLD_W + PROBABILITY_W;
+
+  // E2
+  logic                            e2_valid;
+  logic [QUEUE_W-1:0]              e2_queue;
+  logic                            e2_ect;
+  logic [AVERAGE_W-1:0]            e2_average;
+  logic signed [DIFFERENCE_W-1:0]  e2_difference;
+  logic [WEIGHT_W-1:0]             e2_weight;
+  logic [LENGTH_W-1:0]             e2_length;
+  logic [FREE_W-1:0]               e2_free;
+
+  // E3
+  logic                            e3_valid;
+  logic [QUEUE_W-1:0]              e3_queue;
+  logic                            e3_ect;
+  logic [THRESHOLD_W-1:0]          e3_level;
+  logic [LENGTH_W-1:0]             e3_length;
+  logic [FREE_W-1:0]               e3_free;
+
+  // E4
+  logic                            e4_valid;
+  logic                            e4_ect;
+  logic                            e4_refuse;         // limit, reserve or maximum threshold
+  logic                            e4_in_band;
+  logic [THRESHOLD_W-1:0]          e4_excess;
+  logic [PROBABILITY_W-1:0]        e4_slope;
+  logic [PROBABILITY_W-1:0]        e4_max_p;
+
+  logic signed [DIFFERENCE_W-1:0]  difference;
+  logic signed [DIFFERENCE_W-1:0]  step;
+  logic [AVERAGE_W-1:0]            next_average;
+  logic [QUEUE_W-1:0]              e1_index;
+  logic [QUEUE_W-1:0]              e3_index;
+  logic [THRESHOLD_W-1:0]          e3_min_th;
+  logic                            refuse;
+  logic [PRODUCT_W-1:0]            product;
+  logic                            hit;
+  logic [15:0]                     lfsr;
+
+  // E1 DIFFERENCE
+  assign e1_index = (sop_queue < QUEUE_W'(QUEUES)) ? sop_queue : '0;
+  assign difference = $signed({1'b0, length, {AVERAGE_FRACTION{1'b0}}}) - $signed({1'b0, average});
+
+  always_ff @(posedge clk_qm) begin
+    if (rst) begin
+      e2_valid <= 1'b0;
+    end else begin
+      e2_valid <= sop_valid;
+    end
+  end
+
+  always_ff @(posedge clk_qm) begin
+    e2_queue <= sop_queue;
+    e2_ect <= sop_ect;
+    e2_average <= average;
+    e2_difference <= difference;
+    e2_weight <= weight[e1_index];
+    e2_length <= length;
+    e2_free <= free_cells;
+  end
+
+  // E2 AVERAGE
+  // The arithmetic shift rounds towards minus infinity, and the sum stays within 0 to len * 2^15.
+  assign step = e2_difference >>> e2_weight;
+  assign next_average = e2_average + AVERAGE_W'(step);
+  assign average_write_valid = e2_valid;
+  assign average_write_queue = e2_queue;
+  assign average_write_value = next_average;
+
+  always_ff @(posedge clk_qm) begin
+    if (rst) begin
+      e3_valid <= 1'b0;
+    end else begin
+      e3_valid <= e2_valid;
+    end
+  end
+
+  always_ff @(posedge clk_qm) begin
+    e3_queue <= e2_queue;
+    e3_ect <= e2_ect;
+    e3_level <= next_average[AVERAGE_W-1 -: THRESHOLD_W];
+    e3_length <= e2_length;
+    e3_free <= e2_free;
+  end
+
+  // E3 THRESHOLDS
+  assign e3_index = (e3_queue < QUEUE_W'(QUEUES)) ? e3_queue : '0;
+  assign e3_min_th = min_th[e3_index];
+  assign refuse = (e3_length >= limit[e3_index]) || (e3_free < reserve) || (e3_level >= max_th[e3_index]);
+
+  always_ff @(posedge clk_qm) begin
+    if (rst) begin
+      e4_valid <= 1'b0;
+    end else begin
+      e4_valid <= e3_valid;
+    end
+  end
+
+  always_ff @(posedge clk_qm) begin
+    e4_ect <= e3_ect;
+    e4_refuse <= refuse;
+    e4_in_band <= e3_level >= e3_min_th;
+    e4_excess <= e3_level - e3_min_th;
+    e4_slope <= slope[e3_index];
+    e4_max_p <= max_p[e3_index];
+  end
+
+  // E4 DECISION
+  // r < min(MAX_P, excess * SLOPE) is split into two compares, so the product needs no clamp.
+  assign product = PRODUCT_W'(e4_excess) * PRODUCT_W'(e4_slope);
+  assign hit = e4_in_band && (lfsr < e4_max_p) && (product > PRODUCT_W'(lfsr));
+
+  always_ff @(posedge clk_qm) begin
+    if (rst) begin
+      lfsr <= LFSR_SEED;
+    end else if (e4_valid) begin
+      lfsr <= {lfsr[14:0], lfsr[15] ^ lfsr[13] ^ lfsr[12] ^ lfsr[10]};
+    end
+  end
+
+  always_ff @(posedge clk_qm) begin
+    if (rst) begin
+      decision_drop <= 1'b0;
+      decision_mark <= 1'b0;
+    end else begin
+      decision_drop <= e4_refuse || (hit && !e4_ect);
+      decision_mark <= !e4_refuse && hit && e4_ect;
+    end
+  end
+
 endmodule

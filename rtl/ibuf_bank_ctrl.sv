@@ -32,4 +32,75 @@ module ibuf_bank_ctrl
   output logic [BANKS-1:0]                  bank_wake
 );
 
+  logic [BANKS-1:0]            read_bank;
+  logic [BANKS-1:0]            writable;
+  logic [BANKS-1:0][BANKS-1:0] fuller;
+  logic [BANKS-1:0]            best;
+  logic [BANKS-1:0]            target;
+  logic [BANK_W-1:0]           target_bank;
+  logic [ROW_W-1:0]            target_row;
+
+  // FREE CELLS
+  assign free_cells = FREE_W'(free_count[0]) + FREE_W'(free_count[1]) + FREE_W'(free_count[2]) + FREE_W'(free_count[3]);
+  assign any_free = |prefetch_valid;
+  assign write_ok = any_free;
+
+  // STEERING
+  assign read_bank = read_request ? (BANKS'(1) << read_cell[CELL_W-1 -: BANK_W]) : '0;
+  assign writable = prefetch_valid & ~read_bank;
+
+  // Ties go to the lower bank, so exactly one writable bank is best.
+  always_comb begin
+    for (int b = 0; b < BANKS; b++) begin
+      for (int j = 0; j < BANKS; j++) begin
+        if (b < j) begin
+          fuller[b][j] = free_count[b] >= free_count[j];
+        end else begin
+          fuller[b][j] = free_count[b] > free_count[j];
+        end
+      end
+    end
+  end
+
+  always_comb begin
+    for (int b = 0; b < BANKS; b++) begin
+      best[b] = writable[b];
+      for (int j = 0; j < BANKS; j++) begin
+        if (j != b && writable[j] && !fuller[b][j]) begin
+          best[b] = 1'b0;
+        end
+      end
+    end
+  end
+
+  // When only the read bank has a free cell, the write takes it and the read waits a cycle.
+  assign target = (|writable) ? best : (prefetch_valid & read_bank);
+  assign allocate = write_request ? target : '0;
+  assign read_grant = !(|(allocate & read_bank));
+
+  always_comb begin
+    target_bank = '0;
+    target_row = '0;
+    for (int b = 0; b < BANKS; b++) begin
+      if (target[b]) begin
+        target_bank = BANK_W'(b);
+        target_row = prefetch_row[b];
+      end
+    end
+  end
+
+  assign write_cell = {target_bank, target_row};
+
+  // BANK MACROS
+  always_comb begin
+    for (int b = 0; b < BANKS; b++) begin
+      bank_write_enable[b] = allocate[b];
+      bank_enable[b] = allocate[b] || read_bank[b];
+      bank_address[b] = allocate[b] ? prefetch_row[b] : read_cell[ROW_W-1:0];
+    end
+  end
+
+  // WAKE-UP
+  assign bank_wake = {BANKS{allocate_wake}} | release_wake | refill_wake;
+
 endmodule

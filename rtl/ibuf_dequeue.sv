@@ -67,4 +67,410 @@ module ibuf_dequeue
   output logic [BANKS-1:0]                  release_wake
 );
 
+  localparam int ISSUE_DEPTH = 4;
+  localparam int ISSUE_W = 2;
+
+  typedef struct packed {
+    logic               sop;
+    logic               eop;
+    logic               discard;
+    logic               mark;
+    logic [BYTES_W-1:0] bytes;
+    logic [CELL_W-1:0]  location;
+    logic [QUEUE_W-1:0] queue;
+    logic [PORT_W-1:0]  port;
+    logic [PRIO_W-1:0]  prio;
+  } issue_t;
+
+  // CREDITS
+  logic                                     credit_return;
+
+  // SCHEDULER
+  logic [PORTS-1:0][PRIO_W-1:0]             current;
+  logic [PORTS-1:0]                         refill;
+  logic signed [QUEUES-1:0][DEFICIT_W-1:0]  deficit;
+  logic [PORT_W-1:0]                        turn;
+  logic                                     slot_valid;
+  logic                                     slot_new;
+  logic [QUEUE_W-1:0]                       slot_queue;
+  logic [PORT_W-1:0]                        slot_port;
+  logic [PRIO_W-1:0]                        slot_prio;
+  logic                                     charge_valid;
+  logic [QUEUE_W-1:0]                       charge_queue;
+
+  logic [PORTS-1:0][QUEUE_W-1:0]            current_queue;
+  logic [PORTS-1:0]                         current_eligible;
+  logic signed [PORTS-1:0][DEFICIT_W-1:0]   current_deficit;
+  logic [PORTS-1:0]                         ready;
+  logic [PORTS-1:0]                         port_eligible;
+  logic [PORTS-1:0]                         move;
+  logic [PORTS-1:0][PRIO_W-1:0]             next_prio;
+  logic signed [PORTS-1:0][DEFICIT_W-1:0]   refill_sum;
+  logic [PORTS-1:0]                         ahead;
+  logic                                     grant;
+  logic [PORT_W-1:0]                        grant_port;
+
+  // CHASE
+  logic                                     d2_valid;
+  logic [CELL_W-1:0]                        d2_cell;
+  logic                                     d2_sop;
+  logic                                     d2_bypass;
+  link_entry_t                              d2_bypass_entry;
+  logic                                     resume_valid;
+  logic [CELL_W-1:0]                        resume_cell;
+  logic [QUEUE_W-1:0]                       packet_queue;
+  logic [PORT_W-1:0]                        packet_port;
+  logic [PRIO_W-1:0]                        packet_prio;
+  logic                                     packet_discard;
+  logic                                     packet_mark;
+
+  logic [LINK_WORD_W-1:0]                   link_word;
+  link_entry_t                              stored_entry;
+  link_entry_t                              entry;
+  logic                                     at_tail;
+  logic                                     has_next;
+  logic                                     entry_discard;
+  logic                                     entry_mark;
+  logic                                     room;
+  logic                                     continue_packet;
+  logic                                     start_packet;
+  logic                                     launch;
+  logic [CELL_W-1:0]                        launch_cell;
+
+  // ISSUE QUEUE
+  issue_t [ISSUE_DEPTH-1:0]                 issue_entries;
+  logic [ISSUE_W-1:0]                       issue_write;
+  logic [ISSUE_W-1:0]                       issue_read;
+  logic [ISSUE_W:0]                         issue_count;
+  issue_t                                   pushed;
+  issue_t                                   oldest;
+  logic                                     oldest_valid;
+  logic                                     retire;
+
+  // CREDIT COUNTER
+  // The credit input and counter run on the ungated clock, since a credit can arrive while the region sleeps.
+  always_ff @(posedge clk_core) begin
+    if (rst) begin
+      credit_return <= 1'b0;
+    end else begin
+      credit_return <= tx_credit;
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (rst) begin
+      credits <= '0;
+    end else if (credit_return && !issue_valid) begin
+      credits <= credits + 1'b1;
+    end else if (issue_valid && !credit_return) begin
+      credits <= credits - 1'b1;
+    end
+  end
+
+  // D0 PORT STATE
+  always_comb begin
+    for (int p = 0; p < PORTS; p++) begin
+      current_queue[p] = QUEUE_W'(p * PRIOS) + QUEUE_W'(current[p]);
+      current_eligible[p] = 1'b0;
+      current_deficit[p] = '0;
+      port_eligible[p] = 1'b0;
+      for (int k = 0; k < PRIOS; k++) begin
+        if (current[p] == PRIO_W'(k)) begin
+          current_eligible[p] = eligible[p * PRIOS + k];
+          current_deficit[p] = deficit[p * PRIOS + k];
+        end
+        port_eligible[p] = port_eligible[p] || eligible[p * PRIOS + k];
+      end
+      ready[p] = !refill[p] && current_eligible[p] && (current_deficit[p] > 0);
+    end
+  end
+
+  // The port just granted waits one cycle, until its queue's packet count has fallen.
+  always_comb begin
+    for (int p = 0; p < PORTS; p++) begin
+      move[p] = !refill[p] && !ready[p] && port_eligible[p] && !(slot_new && (slot_port == PORT_W'(p)));
+      next_prio[p] = current[p];
+      for (int i = PRIOS; i >= 1; i--) begin
+        if (eligible[p * PRIOS + (int'(current[p]) + i) % PRIOS]) begin
+          next_prio[p] = PRIO_W'((int'(current[p]) + i) % PRIOS);
+        end
+      end
+    end
+  end
+
+  // D0 GRANT
+  // Round robin over ready ports, starting at the port after the last grant.
+  always_comb begin
+    for (int p = 0; p < PORTS; p++) begin
+      ahead[p] = ready[p] && (PORT_W'(p) >= turn);
+    end
+    grant = !slot_valid && (|ready);
+    grant_port = '0;
+    for (int p = PORTS - 1; p >= 0; p--) begin
+      if (ready[p]) begin
+        grant_port = PORT_W'(p);
+      end
+    end
+    for (int p = PORTS - 1; p >= 0; p--) begin
+      if (ahead[p]) begin
+        grant_port = PORT_W'(p);
+      end
+    end
+  end
+
+  always_ff @(posedge clk_deq) begin
+    if (rst) begin
+      turn <= '0;
+    end else if (grant) begin
+      turn <= grant_port + 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk_deq) begin
+    if (rst) begin
+      slot_valid <= 1'b0;
+      slot_new <= 1'b0;
+      slot_queue <= '0;
+      slot_port <= '0;
+      slot_prio <= '0;
+    end else begin
+      slot_new <= grant;
+      if (grant) begin
+        slot_valid <= 1'b1;
+        slot_queue <= current_queue[grant_port];
+        slot_port <= grant_port;
+        slot_prio <= current[grant_port];
+      end else if (start_packet) begin
+        slot_valid <= 1'b0;
+      end
+    end
+  end
+
+  assign grant_valid = slot_new;
+  assign grant_queue = slot_queue;
+
+  // DEFICITS
+  // A move picks the next eligible priority, and the following cycle adds its quantum.
+  always_ff @(posedge clk_deq) begin
+    if (rst) begin
+      current <= '0;
+      refill <= '0;
+    end else begin
+      for (int p = 0; p < PORTS; p++) begin
+        if (refill[p]) begin
+          refill[p] <= 1'b0;
+        end else if (move[p]) begin
+          current[p] <= next_prio[p];
+          refill[p] <= 1'b1;
+        end
+      end
+    end
+  end
+
+  always_comb begin
+    for (int p = 0; p < PORTS; p++) begin
+      refill_sum[p] = current_deficit[p];
+      for (int k = 0; k < PRIOS; k++) begin
+        if (current[p] == PRIO_W'(k)) begin
+          refill_sum[p] = current_deficit[p] + $signed({2'b00, quantum[p * PRIOS + k]});
+        end
+      end
+      if (charge_valid && (charge_queue == current_queue[p])) begin
+        refill_sum[p] = refill_sum[p] - 1'sd1;
+      end
+    end
+  end
+
+  // A queue left without a complete packet restarts from zero.
+  always_ff @(posedge clk_deq) begin
+    for (int p = 0; p < PORTS; p++) begin
+      for (int k = 0; k < PRIOS; k++) begin
+        if (rst) begin
+          deficit[p * PRIOS + k] <= '0;
+        end else if (move[p] && (current[p] == PRIO_W'(k)) && !eligible[p * PRIOS + k]) begin
+          deficit[p * PRIOS + k] <= '0;
+        end else if (refill[p] && (current[p] == PRIO_W'(k))) begin
+          deficit[p * PRIOS + k] <= refill_sum[p];
+        end else if (charge_valid && (charge_queue == QUEUE_W'(p * PRIOS + k))) begin
+          deficit[p * PRIOS + k] <= deficit[p * PRIOS + k] - 1'sd1;
+        end
+      end
+    end
+  end
+
+  // D2 ENTRY
+  // The entry comes from this cycle's link write when it hit the address at D1, from the pending entry when the
+  // cell is its queue's tail, and from the link macro otherwise.
+  assign chase_queue = packet_queue;
+  assign link_word = link_read_data[d2_cell[CELL_W-1]];
+  assign stored_entry = link_entry_t'(link_word[d2_cell[1:0]*LINK_W +: LINK_W]);
+  assign at_tail = (d2_cell == chase_tail);
+
+  always_comb begin
+    if (d2_bypass) begin
+      entry = d2_bypass_entry;
+    end else if (at_tail) begin
+      entry = {chase_pending.field, chase_pending.eop, CELL_W'(0)};
+    end else begin
+      entry = stored_entry;
+    end
+  end
+
+  assign has_next = d2_bypass || !at_tail;
+  assign entry_discard = d2_sop ? entry.field[FLAG_DISCARD] : packet_discard;
+  assign entry_mark = d2_sop ? entry.field[FLAG_MARK] : packet_mark;
+
+  assign head_write_valid = d2_valid && entry.eop && has_next;
+  assign head_write_queue = packet_queue;
+  assign head_write_cell = entry.next;
+  assign drain_valid = d2_valid && entry.eop && !has_next;
+  assign drain_queue = packet_queue;
+
+  always_ff @(posedge clk_deq) begin
+    if (rst) begin
+      packet_discard <= 1'b0;
+      packet_mark <= 1'b0;
+    end else if (d2_valid && d2_sop) begin
+      packet_discard <= entry.field[FLAG_DISCARD];
+      packet_mark <= entry.field[FLAG_MARK];
+    end
+  end
+
+  // D1 LAUNCH
+  // One cell a cycle: the next pointer leaving the link macro is the next read address. The next packet of the same
+  // queue starts at the EOP's next pointer, because its head is written only at the end of this cycle.
+  assign room = (issue_count + ISSUE_W'(d2_valid)) < (ISSUE_W + 1)'(ISSUE_DEPTH);
+  assign continue_packet = d2_valid && !entry.eop;
+  assign start_packet = room && !continue_packet && !resume_valid && slot_valid;
+  assign launch = room && (continue_packet || resume_valid || slot_valid);
+
+  always_comb begin
+    if (continue_packet) begin
+      launch_cell = entry.next;
+    end else if (resume_valid) begin
+      launch_cell = resume_cell;
+    end else if (d2_valid && has_next && (slot_queue == packet_queue)) begin
+      launch_cell = entry.next;
+    end else begin
+      launch_cell = head;
+    end
+  end
+
+  assign head_queue = slot_queue;
+  assign link_read_enable = room && (d2_valid || resume_valid || slot_valid);
+  assign link_read_address = launch_cell[CELL_W-2 -: LINK_ADDRESS_W];
+
+  always_ff @(posedge clk_deq) begin
+    if (rst) begin
+      d2_valid <= 1'b0;
+      resume_valid <= 1'b0;
+      packet_queue <= '0;
+      packet_port <= '0;
+      packet_prio <= '0;
+    end else begin
+      d2_valid <= launch;
+      resume_valid <= !room && (continue_packet || resume_valid);
+      if (start_packet) begin
+        packet_queue <= slot_queue;
+        packet_port <= slot_port;
+        packet_prio <= slot_prio;
+      end
+    end
+  end
+
+  always_ff @(posedge clk_deq) begin
+    d2_cell <= launch_cell;
+    d2_sop <= start_packet;
+    d2_bypass <= tail_write_valid && (tail_write_cell == launch_cell);
+    d2_bypass_entry <= tail_write_entry;
+    if (continue_packet) begin
+      resume_cell <= entry.next;
+    end
+  end
+
+  // ISSUE QUEUE
+  always_comb begin
+    pushed.sop = d2_sop;
+    pushed.eop = entry.eop;
+    pushed.discard = entry_discard;
+    pushed.mark = entry_mark;
+    pushed.bytes = (entry.eop && !d2_sop) ? entry.field : '1;
+    pushed.location = d2_cell;
+    pushed.queue = packet_queue;
+    pushed.port = packet_port;
+    pushed.prio = packet_prio;
+  end
+
+  always_ff @(posedge clk_deq) begin
+    if (d2_valid) begin
+      issue_entries[issue_write] <= pushed;
+    end
+  end
+
+  always_ff @(posedge clk_deq) begin
+    if (rst) begin
+      issue_write <= '0;
+      issue_read <= '0;
+      issue_count <= '0;
+    end else begin
+      if (d2_valid) begin
+        issue_write <= issue_write + 1'b1;
+      end
+      if (retire) begin
+        issue_read <= issue_read + 1'b1;
+      end
+      if (d2_valid && !retire) begin
+        issue_count <= issue_count + 1'b1;
+      end else if (retire && !d2_valid) begin
+        issue_count <= issue_count - 1'b1;
+      end
+    end
+  end
+
+  // D3 ISSUE
+  // Cells of a discarded packet are freed without a read or a credit.
+  assign oldest = issue_entries[issue_read];
+  assign oldest_valid = issue_count != '0;
+  assign read_request = oldest_valid && !oldest.discard && (credits != '0);
+  assign read_cell = oldest.location;
+  assign issue_valid = read_request && read_grant;
+  assign retire = oldest_valid && (oldest.discard || issue_valid);
+
+  assign issue_bank = oldest.location[CELL_W-1 -: BANK_W];
+  assign issue_sop = oldest.sop;
+  assign issue_eop = oldest.eop;
+  assign issue_bytes = oldest.bytes;
+  assign issue_port = oldest.port;
+  assign issue_prio = PW'(oldest.prio);
+  assign issue_mark = oldest.mark;
+
+  // RELEASE
+  // The freed cell is registered, so the free map, the length and the deficit take it one cycle after D3.
+  always_ff @(posedge clk_deq) begin
+    if (rst) begin
+      release_valid <= 1'b0;
+      release_bank <= '0;
+      charge_valid <= 1'b0;
+    end else begin
+      release_valid <= retire;
+      release_bank <= retire ? (BANKS'(1) << issue_bank) : '0;
+      charge_valid <= issue_valid;
+    end
+  end
+
+  always_ff @(posedge clk_deq) begin
+    release_queue <= oldest.queue;
+    release_row <= oldest.location[ROW_W-1:0];
+    charge_queue <= oldest.queue;
+  end
+
+  // WAKE-UP
+  always_comb begin
+    queue_wake = (|eligible) || slot_valid || slot_new || d2_valid || resume_valid || oldest_valid;
+    deq_wake = queue_wake || arrival_wake || egress_busy;
+    for (int b = 0; b < BANKS; b++) begin
+      release_wake[b] = oldest_valid && (issue_bank == BANK_W'(b));
+    end
+  end
+
 endmodule

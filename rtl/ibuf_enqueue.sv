@@ -5,6 +5,7 @@ module ibuf_enqueue
   parameter int PRIOS = 4
 ) (
   input  logic                      clk_qm,
+  input  logic                      clk_core,               // mac_active sample
   input  logic                      rst,
   input  logic                      mac_active,             // mac domain out of reset, at core_clk
 
@@ -68,5 +69,276 @@ module ibuf_enqueue
   output logic                      allocate_wake,
   output logic                      arrival_wake
 );
+
+  localparam int COUNT_W = 7;
+  localparam int STAGES = 5;
+  localparam logic [COUNT_W-1:0] COUNT_OVER = COUNT_W'(PACKET_CELLS + 1);
+  localparam logic [3:0] WALK_DONE = 4'(PORTS);
+
+  typedef struct packed {
+    logic               valid;
+    logic               sop;          // first cell on a closed port, decided by the AQM
+    logic               body;         // later cell on an open port
+    logic               eop;
+    logic               over;         // 65th cell of a packet
+    logic               single;       // first and last cell together
+    logic               reopen;       // first cell on a port with an open packet
+    logic               orphan;       // later cell on a closed port
+    logic               walk;         // close of an open port during a mac reset
+    logic [PORT_W-1:0]  port;
+    logic [QUEUE_W-1:0] queue;
+    logic               ect;
+    logic [BYTES_W-1:0] bytes;
+  } cell_t;
+
+  // E0 PORT STATE
+  logic [PORTS-1:0]                open;
+  logic [PORTS-1:0][COUNT_W-1:0]   count;
+  logic [PORTS-1:0][QUEUE_W-1:0]   open_queue;
+
+  // E5 PORT STATE
+  logic [PORTS-1:0]                live;         // packet not yet closed by EOP or truncation
+  logic [PORTS-1:0]                keep;         // packet admitted
+  logic [PORTS-1:0]                single;       // only its first cell stored so far
+  logic [PORTS-1:0][CELL_W-1:0]    first_cell;
+  logic [PORTS-1:0][QUEUE_W-1:0]   live_queue;
+
+  // PIPELINE
+  cell_t [STAGES:1]                stage;
+  logic [STAGES:1][DATA_W-1:0]     data;
+
+  logic                            mac_seen;
+  logic [3:0]                      walk_index;
+  logic                            walk_step;
+  logic [PORT_W-1:0]               walk_port;
+  logic [QUEUE_W-1:0]              cell_queue;
+  logic                            port_open;
+  logic [COUNT_W-1:0]              port_count;
+  cell_t                           framed;
+
+  cell_t                           e5;
+  logic                            e5_live;
+  logic                            e5_keep;
+  logic                            e5_single;
+  logic [CELL_W-1:0]               e5_first_cell;
+  logic                            sop_admit;
+  logic                            body_store;
+  logic                            starved;
+  logic                            close_live;
+  logic                            truncate;
+  logic                            discard_write;
+  logic                            tail_write;
+  link_entry_t                     discard_entry;
+  link_entry_t                     link_entry;
+  logic [CELL_W-1:0]               link_cell;
+  logic                            drop_next;
+  logic                            mark_next;
+  logic                            orphan_next;
+
+  // MAC RESET WALK
+  // mac_active is sampled on the ungated clock, so the walk starts on the same edge whether or not the gate was open.
+  always_ff @(posedge clk_core) begin
+    if (rst) begin
+      mac_seen <= 1'b1;
+    end else begin
+      mac_seen <= mac_active;
+    end
+  end
+
+  assign walk_step = !mac_seen && !cell_valid && (walk_index != WALK_DONE);
+  assign walk_port = walk_index[PORT_W-1:0];
+
+  always_ff @(posedge clk_qm) begin
+    if (rst || mac_seen || cell_valid) begin
+      walk_index <= '0;
+    end else if (walk_step) begin
+      walk_index <= walk_index + 1'b1;
+    end
+  end
+
+  // E0 FRAMING
+  assign cell_queue = QUEUE_W'(cell_port) * QUEUE_W'(PRIOS) + QUEUE_W'(cell_prio);
+  assign port_open = open[cell_port];
+  assign port_count = count[cell_port];
+
+  always_comb begin
+    framed = '0;
+    if (cell_valid) begin
+      framed.valid = 1'b1;
+      framed.single = cell_sop && cell_eop;
+      framed.sop = cell_sop && !cell_eop && !port_open;
+      framed.reopen = cell_sop && !cell_eop && port_open;
+      framed.orphan = !cell_sop && !port_open;
+      framed.body = !cell_sop && port_open;
+      framed.over = !cell_sop && port_open && (port_count == COUNT_W'(PACKET_CELLS));
+      framed.eop = cell_eop;
+      framed.port = cell_port;
+      framed.queue = cell_sop ? cell_queue : open_queue[cell_port];
+      framed.ect = cell_ect;
+      framed.bytes = cell_bytes;
+    end else if (walk_step && open[walk_port]) begin
+      framed.valid = 1'b1;
+      framed.walk = 1'b1;
+      framed.port = walk_port;
+      framed.queue = open_queue[walk_port];
+    end
+  end
+
+  always_ff @(posedge clk_qm) begin
+    if (rst) begin
+      open <= '0;
+    end else if (cell_valid && cell_sop && !cell_eop) begin
+      open[cell_port] <= 1'b1;
+    end else if (cell_valid && !cell_sop && cell_eop) begin
+      open[cell_port] <= 1'b0;
+    end else if (walk_step) begin
+      open[walk_port] <= 1'b0;
+    end
+  end
+
+  // A first and last cell together leaves the port as it was.
+  always_ff @(posedge clk_qm) begin
+    if (cell_valid && cell_sop && !cell_eop) begin
+      count[cell_port] <= COUNT_W'(1);
+      open_queue[cell_port] <= cell_queue;
+    end else if (cell_valid && !cell_sop && port_open && (port_count != COUNT_OVER)) begin
+      count[cell_port] <= port_count + 1'b1;
+    end
+  end
+
+  // E1 TO E5
+  always_ff @(posedge clk_qm) begin
+    if (rst) begin
+      stage <= '0;
+    end else begin
+      stage[1] <= framed;
+      for (int s = 2; s <= STAGES; s++) begin
+        stage[s] <= stage[s-1];
+      end
+    end
+  end
+
+  always_ff @(posedge clk_qm) begin
+    data[1] <= cell_data;
+    for (int s = 2; s <= STAGES; s++) begin
+      data[s] <= data[s-1];
+    end
+  end
+
+  assign sop_valid = stage[1].valid && stage[1].sop;
+  assign sop_queue = stage[1].queue;
+  assign sop_ect = stage[1].ect;
+
+  // E5 OUTCOME
+  assign e5 = stage[STAGES];
+  assign e5_live = live[e5.port];
+  assign e5_keep = keep[e5.port];
+  assign e5_single = single[e5.port];
+  assign e5_first_cell = first_cell[e5.port];
+
+  assign sop_admit = e5.valid && e5.sop && !decision_drop;
+  assign body_store = e5.valid && e5.body && !e5.over && e5_live && e5_keep;
+  assign write_request = sop_admit || body_store;
+  assign store_valid = write_request && write_ok;
+  assign starved = write_request && !write_ok;
+  assign close_live = e5.valid && (e5.reopen || e5.walk || e5.over) && e5_live;
+  assign truncate = close_live || starved;
+  assign write_data = data[STAGES];
+
+  always_ff @(posedge clk_qm) begin
+    if (rst) begin
+      live <= '0;
+      keep <= '0;
+    end else if (e5.valid && e5.sop) begin
+      live[e5.port] <= !starved;
+      keep[e5.port] <= !decision_drop;
+    end else if (e5.valid && e5.reopen) begin
+      live[e5.port] <= 1'b1;
+      keep[e5.port] <= 1'b0;
+    end else if (e5.valid && (e5.walk || e5.over || (e5.body && e5.eop) || starved)) begin
+      live[e5.port] <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk_qm) begin
+    if (e5.valid && (e5.sop || e5.reopen)) begin
+      single[e5.port] <= 1'b1;
+      first_cell[e5.port] <= write_cell;
+      live_queue[e5.port] <= e5.queue;
+    end else if (store_valid) begin
+      single[e5.port] <= 1'b0;
+    end
+  end
+
+  // QUEUE STATE UPDATE
+  assign arrival_queue = e5.queue;
+  assign store_cell = write_cell;
+  assign store_entry.eop = e5.eop;
+  assign store_entry.field = e5.sop ? (FIELD_W'(decision_mark) << FLAG_MARK) : e5.bytes;
+
+  // A starved first cell has nothing stored, so only an admitted packet with stored cells is closed in its queue.
+  assign truncate_valid = (close_live && e5_keep) || (starved && body_store);
+  assign truncate_queue = live_queue[e5.port];
+  assign truncate_single = e5_single;
+
+  // LINK WRITE
+  // The tail entry of a drained queue belongs to a freed cell and is not written.
+  assign tail_write = store_valid && !arrival_drained;
+  assign discard_write = truncate_valid && !e5_single;
+  assign tail_write_valid = tail_write;
+  assign tail_write_cell = arrival_tail;
+  assign tail_write_entry = {arrival_pending.field, arrival_pending.eop, write_cell};
+  assign discard_entry = link_entry_t'(LINK_W'(1) << (CELL_W + 1 + FLAG_DISCARD));
+
+  assign link_cell = tail_write ? arrival_tail : e5_first_cell;
+  assign link_entry = tail_write ? tail_write_entry : discard_entry;
+  assign link_write_address = link_cell[CELL_W-2 -: LINK_ADDRESS_W];
+  assign link_write_data = {LINK_LANES{link_entry}};
+
+  always_comb begin
+    link_write_enable = '0;
+    link_write_mask = '0;
+    if (tail_write || discard_write) begin
+      link_write_enable[link_cell[CELL_W-1]] = 1'b1;
+      link_write_mask[link_cell[1:0]*LINK_W +: LINK_W] = tail_write ? '1 : discard_entry;
+    end
+  end
+
+  // COUNTER EVENTS
+  assign drop_next = e5.valid && (e5.single || e5.reopen || (e5.sop && decision_drop));
+  assign mark_next = e5.valid && e5.sop && decision_mark;
+  assign orphan_next = e5.valid && e5.orphan;
+
+  always_ff @(posedge clk_qm) begin
+    if (rst) begin
+      drop_valid <= 1'b0;
+      mark_valid <= 1'b0;
+      orphan_event <= 1'b0;
+      truncate_event <= 1'b0;
+    end else begin
+      drop_valid <= drop_next;
+      mark_valid <= mark_next;
+      orphan_event <= orphan_next;
+      truncate_event <= truncate;
+    end
+  end
+
+  always_ff @(posedge clk_qm) begin
+    drop_queue <= e5.queue;
+    mark_queue <= e5.queue;
+  end
+
+  // WAKE-UP
+  assign allocate_wake = stage[4].valid && (stage[4].sop || stage[4].body);
+  assign arrival_wake = e5.valid;
+  assign cnt_wake = drop_next || mark_next || orphan_next || (e5.valid && (e5.reopen || e5.walk || e5.over)) || (write_request && !any_free);
+
+  always_comb begin
+    qm_wake = cell_valid || queue_wake || (mac_seen != mac_active);
+    qm_wake = qm_wake || (!mac_seen && (walk_index != WALK_DONE)) || (mac_seen && (walk_index != '0));
+    for (int s = 1; s <= STAGES; s++) begin
+      qm_wake = qm_wake || stage[s].valid;
+    end
+  end
 
 endmodule

@@ -49,4 +49,132 @@ module ibuf_queue_state
   output logic [QUEUES-1:0][LENGTH_W-1:0]     queue_length
 );
 
+  logic [QUEUES-1:0][CELL_W-1:0]    heads;
+  logic [QUEUES-1:0][CELL_W-1:0]    tails;
+  pending_entry_t [QUEUES-1:0]      pendings;
+  logic [QUEUES-1:0]                drained;
+  logic [QUEUES-1:0][LENGTH_W-1:0]  lengths;
+  logic [QUEUES-1:0][PACKETS_W-1:0] packets;
+  logic [QUEUES-1:0]                several;     // more than one complete packet
+  logic [QUEUES-1:0][AVERAGE_W-1:0] averages;
+
+  logic [QUEUES-1:0] store_here;
+  logic [QUEUES-1:0] truncate_here;
+  logic [QUEUES-1:0] grant_here;
+  logic [QUEUES-1:0] head_write_here;
+  logic [QUEUES-1:0] drain_here;
+  logic [QUEUES-1:0] release_here;
+  logic [QUEUES-1:0] average_here;
+  logic [QUEUES-1:0] packet_closed;
+
+  // READ PORTS
+  // Queue numbers at or above QUEUES read zero, so an idle index never carries an unknown value.
+  assign average = (average_queue < QUEUE_W'(QUEUES)) ? averages[average_queue] : '0;
+  assign length = (average_queue < QUEUE_W'(QUEUES)) ? lengths[average_queue] : '0;
+  assign arrival_tail = (arrival_queue < QUEUE_W'(QUEUES)) ? tails[arrival_queue] : '0;
+  assign arrival_pending = (arrival_queue < QUEUE_W'(QUEUES)) ? pendings[arrival_queue] : '0;
+  assign arrival_drained = (arrival_queue < QUEUE_W'(QUEUES)) ? drained[arrival_queue] : 1'b1;
+  assign head = (head_queue < QUEUE_W'(QUEUES)) ? heads[head_queue] : '0;
+  assign chase_tail = (chase_queue < QUEUE_W'(QUEUES)) ? tails[chase_queue] : '0;
+  assign chase_pending = (chase_queue < QUEUE_W'(QUEUES)) ? pendings[chase_queue] : '0;
+  assign queue_length = lengths;
+
+  // WRITE DECODE
+  always_comb begin
+    for (int q = 0; q < QUEUES; q++) begin
+      store_here[q] = store_valid && (arrival_queue == QUEUE_W'(q));
+      truncate_here[q] = truncate_valid && (truncate_queue == QUEUE_W'(q));
+      grant_here[q] = grant_valid && (grant_queue == QUEUE_W'(q));
+      head_write_here[q] = head_write_valid && (head_write_queue == QUEUE_W'(q));
+      drain_here[q] = drain_valid && (drain_queue == QUEUE_W'(q));
+      release_here[q] = release_valid && (release_queue == QUEUE_W'(q));
+      average_here[q] = average_write_valid && (average_write_queue == QUEUE_W'(q));
+      packet_closed[q] = (store_here[q] && store_entry.eop) || truncate_here[q];
+    end
+  end
+
+  // TAIL AND PENDING ENTRY
+  // A truncation sets EOP on the pending entry, and the discard flag too when the first cell is still the tail.
+  always_ff @(posedge clk_qm) begin
+    for (int q = 0; q < QUEUES; q++) begin
+      if (store_here[q]) begin
+        tails[q] <= store_cell;
+        pendings[q] <= store_entry;
+      end else if (truncate_here[q]) begin
+        pendings[q].eop <= 1'b1;
+        if (truncate_single) begin
+          pendings[q].field[FLAG_DISCARD] <= 1'b1;
+        end
+      end
+    end
+  end
+
+  // HEAD AND DRAINED FLAG
+  // An arrival in the cycle that the chase drains the queue becomes the new head.
+  always_ff @(posedge clk_qm) begin
+    for (int q = 0; q < QUEUES; q++) begin
+      if (store_here[q] && (drained[q] || drain_here[q])) begin
+        heads[q] <= store_cell;
+      end else if (head_write_here[q]) begin
+        heads[q] <= head_write_cell;
+      end
+    end
+  end
+
+  always_ff @(posedge clk_qm) begin
+    for (int q = 0; q < QUEUES; q++) begin
+      if (rst) begin
+        drained[q] <= 1'b1;
+      end else if (store_here[q]) begin
+        drained[q] <= 1'b0;
+      end else if (drain_here[q]) begin
+        drained[q] <= 1'b1;
+      end
+    end
+  end
+
+  // LENGTH
+  always_ff @(posedge clk_qm) begin
+    for (int q = 0; q < QUEUES; q++) begin
+      if (rst) begin
+        lengths[q] <= '0;
+      end else if (store_here[q] && !release_here[q]) begin
+        lengths[q] <= lengths[q] + 1'b1;
+      end else if (release_here[q] && !store_here[q]) begin
+        lengths[q] <= lengths[q] - 1'b1;
+      end
+    end
+  end
+
+  // COMPLETE PACKETS
+  // The eligible and several flags are kept beside the count so that the scheduler reads flops only.
+  always_ff @(posedge clk_qm) begin
+    for (int q = 0; q < QUEUES; q++) begin
+      if (rst) begin
+        packets[q] <= '0;
+        eligible[q] <= 1'b0;
+        several[q] <= 1'b0;
+      end else if (packet_closed[q] && !grant_here[q]) begin
+        packets[q] <= packets[q] + 1'b1;
+        eligible[q] <= 1'b1;
+        several[q] <= eligible[q];
+      end else if (grant_here[q] && !packet_closed[q]) begin
+        packets[q] <= packets[q] - 1'b1;
+        eligible[q] <= several[q];
+        several[q] <= (packets[q] > PACKETS_W'(2));
+      end
+    end
+  end
+
+  // AVERAGE
+  always_ff @(posedge clk_qm) begin
+    for (int q = 0; q < QUEUES; q++) begin
+      if (rst) begin
+        averages[q] <= '0;
+      end else if (average_here[q]) begin
+        averages[q] <= average_write_value;
+      end
+    end
+  end
+
 endmodule

@@ -1,0 +1,154 @@
+// Toggle request and acknowledge bridge between the AHB slave and the core-side registers.
+module ibuf_reg_bridge
+  import ibuf_pkg::*;
+(
+  // HCLK SIDE
+  input  logic                clk_h,
+  input  logic                hrst_n,
+  input  logic                core_active_hclk,     // core_rst_n high, at hclk
+  input  logic                request,
+  input  logic                request_write,
+  input  logic [11:2]         request_address,
+  input  logic [31:0]         request_data,
+  output logic                answer,
+  output logic [31:0]         answer_data,
+
+  // CORE SIDE
+  input  logic                clk_core,
+  input  logic                clk_cnt,
+  input  logic                rst,
+  input  logic                hrst_n_core,          // hrst_n high, at core_clk
+  output logic                access_valid,
+  output logic                access_write,
+  output logic [11:2]         access_address,
+  output logic [31:0]         access_data,
+  input  logic [31:0]         qm_read_data,
+  input  logic [31:0]         deq_read_data,
+  input  logic [31:0]         counter_read_data,
+  input  logic [FREE_W-1:0]   free_cells,
+  input  logic [CREDIT_W-1:0] credits,
+  output logic                access_wake,
+  output logic                bridge_wake
+);
+
+  // HELD REQUEST
+  // Address and data stay in these registers until the answer toggle returns, so the core side reads them stable.
+  logic        request_toggle_q;
+  logic        in_flight_q;
+  logic        held_write_q;
+  logic [11:2] held_address_q;
+  logic [31:0] held_data_q;
+  logic        answer_toggle_hclk;
+  logic        answer_toggle_q;
+  logic [31:0] answer_data_q;
+
+  always_ff @(posedge clk_h) begin
+    if (!hrst_n || !core_active_hclk) begin
+      request_toggle_q <= 1'b0;
+      in_flight_q <= 1'b0;
+    end else if (request) begin
+      request_toggle_q <= !request_toggle_q;
+      in_flight_q <= 1'b1;
+    end else if (answer) begin
+      in_flight_q <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk_h) begin
+    if (request) begin
+      held_write_q <= request_write;
+      held_address_q <= request_address;
+      held_data_q <= request_data;
+    end
+  end
+
+  ibuf_sync u_answer_sync (
+    .clk (clk_h),
+    .d   (answer_toggle_q),
+    .q   (answer_toggle_hclk)
+  );
+
+  assign answer = in_flight_q && answer_toggle_hclk == request_toggle_q;
+  assign answer_data = answer_data_q;
+
+  // CORE SIDE
+  logic request_toggle_core;
+  logic bridge_rst;
+  logic seen_q;
+  logic request_new;
+  logic access_q;
+  logic collect_q;
+
+  ibuf_sync u_request_sync (
+    .clk (clk_core),
+    .d   (request_toggle_q),
+    .q   (request_toggle_core)
+  );
+
+  assign bridge_rst = rst || !hrst_n_core;
+  assign request_new = request_toggle_core != seen_q;
+
+  always_ff @(posedge clk_cnt) begin
+    if (bridge_rst) begin
+      seen_q <= 1'b0;
+      access_q <= 1'b0;
+      collect_q <= 1'b0;
+      answer_toggle_q <= 1'b0;
+    end else begin
+      seen_q <= request_toggle_core;
+      access_q <= request_new;
+      collect_q <= access_q;
+      if (collect_q) begin
+        answer_toggle_q <= seen_q;
+      end
+    end
+  end
+
+  // ACCESS
+  logic        access_write_q;
+  logic [11:2] access_address_q;
+  logic [31:0] access_data_q;
+
+  always_ff @(posedge clk_cnt) begin
+    if (request_new) begin
+      access_write_q <= held_write_q;
+      access_address_q <= held_address_q;
+      access_data_q <= held_data_q;
+    end
+  end
+
+  assign access_valid = access_q;
+  assign access_write = access_write_q;
+  assign access_address = access_address_q;
+  assign access_data = access_data_q;
+
+  // STATUS AND ANSWER
+  logic [31:0] status_q;
+
+  always_ff @(posedge clk_cnt) begin
+    if (bridge_rst) begin
+      status_q <= '0;
+    end else if (access_q) begin
+      if (!access_write_q && access_address_q == 10'h002) begin
+        status_q <= 32'(free_cells);
+      end else if (!access_write_q && access_address_q == 10'h003) begin
+        status_q <= 32'(credits);
+      end else begin
+        status_q <= '0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk_cnt) begin
+    if (collect_q) begin
+      answer_data_q <= status_q | qm_read_data | deq_read_data | counter_read_data;
+    end
+  end
+
+  // WAKE-UP
+  // A request wakes every register region one edge before its access lands. The bridge keeps its own region awake
+  // until the answer toggle has been set.
+  assign access_wake = request_new;
+  assign bridge_wake = request_new || access_q || collect_q;
+
+endmodule

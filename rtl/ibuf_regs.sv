@@ -1,0 +1,202 @@
+// Configuration registers beside their consumer, either the queue manager's set or the quanta.
+module ibuf_regs
+  import ibuf_pkg::*;
+#(
+  parameter int PRIOS = 4,
+  parameter bit QUANTUM_SET = 1'b0,
+  localparam int QUEUES = 8 * PRIOS
+) (
+  input  logic                                 clk,
+  input  logic                                 rst,
+
+  // REGISTER ACCESS
+  input  logic                                 access_valid,
+  input  logic                                 access_write,
+  input  logic [11:2]                          access_address,
+  input  logic [31:0]                          access_data,
+  output logic [31:0]                          read_data,
+
+  // GLOBAL
+  output logic                                 clock_gate_off,
+  output logic [FREE_W-1:0]                    reserve,
+
+  // PER QUEUE
+  output logic [QUEUES-1:0][THRESHOLD_W-1:0]   min_th,
+  output logic [QUEUES-1:0][THRESHOLD_W-1:0]   max_th,
+  output logic [QUEUES-1:0][PROBABILITY_W-1:0] max_p,
+  output logic [QUEUES-1:0][PROBABILITY_W-1:0] slope,
+  output logic [QUEUES-1:0][WEIGHT_W-1:0]      weight,
+  output logic [QUEUES-1:0][LENGTH_W-1:0]      limit,
+  output logic [QUEUES-1:0][THRESHOLD_W-1:0]   xoff,
+  output logic [QUEUES-1:0][THRESHOLD_W-1:0]   xon,
+  output logic [QUEUES-1:0][QUANTUM_W-1:0]     quantum
+);
+
+  // SLOTS
+  localparam logic [2:0] SLOT_MIN_TH = 3'd0;
+  localparam logic [2:0] SLOT_MAX_TH = 3'd1;
+  localparam logic [2:0] SLOT_PROB = 3'd2;
+  localparam logic [2:0] SLOT_WEIGHT = 3'd3;
+  localparam logic [2:0] SLOT_LIMIT = 3'd4;
+  localparam logic [2:0] SLOT_PAUSE = 3'd5;
+  localparam logic [2:0] SLOT_QUANTUM = 3'd6;
+
+  // ADDRESS DECODE
+  logic [5:0]  queue;
+  logic [2:0]  slot;
+  logic        queue_block;
+  logic        global_block;
+  logic        write;
+  logic [31:0] read_word;
+
+  assign queue = access_address[10:5];
+  assign slot = access_address[4:2];
+  assign queue_block = access_address[11] && queue < 6'(QUEUES);
+  assign global_block = access_address[11:5] == '0;
+  assign write = access_valid && access_write;
+
+  if (QUANTUM_SET) begin : g_quantum
+
+    // QUANTA
+    for (genvar q = 0; q < QUEUES; q++) begin : g_queue
+      always_ff @(posedge clk) begin
+        if (rst) begin
+          quantum[q] <= QUANTUM_W'(16);
+        end else if (write && queue_block && queue == 6'(q) && slot == SLOT_QUANTUM) begin
+          quantum[q] <= access_data[QUANTUM_W-1:0];
+        end
+      end
+    end
+
+    always_comb begin
+      read_word = '0;
+      if (queue_block && slot == SLOT_QUANTUM) begin
+        read_word = 32'(quantum[queue]);
+      end
+    end
+
+    assign clock_gate_off = 1'b0;
+    assign reserve = '0;
+    assign min_th = '0;
+    assign max_th = '0;
+    assign max_p = '0;
+    assign slope = '0;
+    assign weight = '0;
+    assign limit = '0;
+    assign xoff = '0;
+    assign xon = '0;
+
+  end else begin : g_queue_manager
+
+    // GLOBAL
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        clock_gate_off <= 1'b0;
+        reserve <= FREE_W'(512);
+      end else if (write && global_block) begin
+        if (slot == 3'd0) begin
+          clock_gate_off <= access_data[0];
+        end
+        if (slot == 3'd1) begin
+          reserve <= access_data[FREE_W-1:0];
+        end
+      end
+    end
+
+    // PER QUEUE
+    for (genvar q = 0; q < QUEUES; q++) begin : g_queue
+      logic queue_write;
+
+      assign queue_write = write && queue_block && queue == 6'(q);
+
+      always_ff @(posedge clk) begin
+        if (rst) begin
+          min_th[q] <= THRESHOLD_W'(1024);
+          max_th[q] <= THRESHOLD_W'(1024);
+          max_p[q] <= '0;
+          slope[q] <= '0;
+          weight[q] <= WEIGHT_W'(9);
+          limit[q] <= LENGTH_W'(1024);
+          xoff[q] <= THRESHOLD_W'(11'h7FF);
+          xon[q] <= '0;
+        end else if (queue_write) begin
+          case (slot)
+            SLOT_MIN_TH: begin
+              min_th[q] <= access_data[THRESHOLD_W-1:0];
+            end
+            SLOT_MAX_TH: begin
+              max_th[q] <= access_data[THRESHOLD_W-1:0];
+            end
+            SLOT_PROB: begin
+              max_p[q] <= access_data[15:0];
+              slope[q] <= access_data[31:16];
+            end
+            SLOT_WEIGHT: begin
+              weight[q] <= access_data[WEIGHT_W-1:0];
+            end
+            SLOT_LIMIT: begin
+              limit[q] <= access_data[LENGTH_W-1:0];
+            end
+            SLOT_PAUSE: begin
+              xoff[q] <= access_data[THRESHOLD_W-1:0];
+              xon[q] <= access_data[16 +: THRESHOLD_W];
+            end
+            default: begin
+            end
+          endcase
+        end
+      end
+    end
+
+    always_comb begin
+      read_word = '0;
+      if (global_block && slot == 3'd0) begin
+        read_word = 32'(clock_gate_off);
+      end
+      if (global_block && slot == 3'd1) begin
+        read_word = 32'(reserve);
+      end
+      if (queue_block) begin
+        case (slot)
+          SLOT_MIN_TH: begin
+            read_word = 32'(min_th[queue]);
+          end
+          SLOT_MAX_TH: begin
+            read_word = 32'(max_th[queue]);
+          end
+          SLOT_PROB: begin
+            read_word = {slope[queue], max_p[queue]};
+          end
+          SLOT_WEIGHT: begin
+            read_word = 32'(weight[queue]);
+          end
+          SLOT_LIMIT: begin
+            read_word = 32'(limit[queue]);
+          end
+          SLOT_PAUSE: begin
+            read_word = {5'd0, xon[queue], 5'd0, xoff[queue]};
+          end
+          default: begin
+          end
+        endcase
+      end
+    end
+
+    assign quantum = '0;
+
+  end
+
+  // READ DATA
+  logic [31:0] read_data_q;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      read_data_q <= '0;
+    end else if (access_valid) begin
+      read_data_q <= access_write ? 32'd0 : read_word;
+    end
+  end
+
+  assign read_data = read_data_q;
+
+endmodule
