@@ -89,3 +89,7 @@ set_false_path -hold -from [get_clocks core_clk] -to [get_clocks mac_clk]
 set_false_path -hold -from [get_clocks mac_clk] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks hclk]
 set_false_path -hold -from [get_clocks hclk] -to [get_clocks core_clk]
+
+# hrst_n also enters a core_clk synchroniser. It leaves the fabric on hclk with the AHB budget, so its bound counts
+# one hclk period from that edge in place of the core period above.
+set_max_delay 2500 -ignore_clock_latency -from [get_ports hrst_n] -to [get_clocks core_clk]
