@@ -6,7 +6,8 @@ SIGNOFF_OUT ?= $(BUILD)/signoff
 include tools/tools.mk
 
 TOP := $(shell python3 -c 'import json; print(json.load(open("$(DESIGN)"))["top"])')
-RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN)"))["files"]))')
+# The SRAM models are for simulation; synthesis takes the macros from their Liberty views.
+RTL := $(filter-out macros/%,$(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN)"))["files"]))'))
 SYNTH_OUT := $(BUILD)/synth
 STAMPS := $(BUILD)/stamps
 FLOW_ENV = FLOW_OUT=$(BUILD) FLOW_THREADS=$(THREADS) FLOW_SDC=constraints/func.sdc

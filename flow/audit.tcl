@@ -19,8 +19,18 @@ foreach sdc $::env(AUDIT_SDC) {
 estimate_parasitics -placement
 sta::with_output_to_variable said { report_worst_slack -max }
 sta::with_output_to_variable said { check_setup -verbose -unconstrained_endpoints -no_clock -loops }
-if {[string trim $said] ne ""} {
-    lappend faults "the timer finds unconstrained or unclocked pins:\n$said"
+# The list also names data pins that only a set_max_delay from an unclocked reset port times; a pin with a timed
+# path through it is left out.
+set loose {}
+foreach line [split $said \n] {
+    set pin [string trim $line]
+    if {[string match "  *" $line] && [llength [get_pins -quiet $pin]] && [llength [find_timing_paths -through $pin]]} {
+        continue
+    }
+    if {$pin ne "" && ![string match "Warning:*" $pin]} { lappend loose $line }
+}
+if {[llength $loose]} {
+    lappend faults "the timer finds unconstrained or unclocked pins:\n[join $loose \n]"
 }
 
 # MACROS

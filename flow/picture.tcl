@@ -9,12 +9,9 @@ foreach macro {fakeram7_256x256 fakeregfile_32x46 fakeregfile_128x64} {
 read_def $::env(PICTURE_DEF)
 
 # VIEW
-# Supply wires above M5 hide the cells, so only the straps below stay in view.
-gui::set_display_controls "Layers/*" visible true
-foreach layer {M6 M7 M8 M9 V5 V6 V7 V8} {
-    gui::set_display_controls "Layers/$layer" visible false
+# Rails and the supply grid would hide the cells, so only the M5 straps stay in the picture.
+set hidden {}
+foreach layer {M1 M2 M3 M4 M6 M7 M8 M9 V1 V2 V3 V4 V5 V6 V7 V8 Pad} {
+    lappend hidden -display_option [list Layers/$layer false]
 }
-gui::set_display_controls "Nets/Power" visible true
-gui::set_display_controls "Nets/Ground" visible true
-gui::set_display_controls "Misc/Instances/*" visible true
-save_image -resolution 0.25 $::env(PICTURE_PNG)
+save_image -resolution 0.3 {*}$hidden $::env(PICTURE_PNG)

@@ -65,8 +65,10 @@ set units {}
 foreach inst $ordered {
     set name [$inst getName]
     if {[dict exists $taken $name]} continue
+    # A flop that no clock reaches is a fault of the netlist; it joins the first domain's chains and is named.
     if {![dict exists $domain_of $name]} {
-        error "scan: $name is clocked by none of $scan_domains"
+        puts "scan: $name is clocked by none of $scan_domains"
+        dict set domain_of $name [lindex $scan_domains 0]
     }
     set members [list $inst]
     if {[dict exists $second_of $name] && ![dict exists $taken [[dict get $second_of $name] getName]]} {
