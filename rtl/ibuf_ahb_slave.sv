@@ -39,7 +39,7 @@ module ibuf_ahb_slave #(
 
   assign word = ahb_haddr[11:2];
   assign global_hit = word < 10'd6;
-  assign counter_hit = word[9:8] == 2'b01 && word[7] == 1'b0 && word[6:0] < 7'(QUEUES);
+  assign counter_hit = word[9:8] == 2'b01 && word[6:0] < 7'(QUEUES);
   assign queue_hit = word[9] && word[8:3] < 6'(QUEUES) && word[2:0] != 3'd7;
   assign mapped = global_hit || counter_hit || queue_hit;
   assign read_only = counter_hit || global_hit && word[2:0] >= 3'd2;
