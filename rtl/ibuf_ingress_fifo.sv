@@ -49,6 +49,7 @@ module ibuf_ingress_fifo
   logic               rx_sop_q;
   logic               rx_eop_q;
   logic [PORT_W-1:0]  rx_port_q;
+  logic [PORTS-1:0]   rx_port_select_q;
   logic [PW-1:0]      rx_prio_q;
   logic               rx_ect_q;
 
@@ -60,12 +61,14 @@ module ibuf_ingress_fifo
     end
   end
 
+  // The port is also kept one-hot, which keeps the filter lookup off the FIFO write path.
   always_ff @(posedge clk_mac) begin
     rx_data_q <= rx_data;
     rx_bytes_q <= rx_bytes;
     rx_sop_q <= rx_sop;
     rx_eop_q <= rx_eop;
     rx_port_q <= rx_port;
+    rx_port_select_q <= PORTS'(1) << rx_port;
     rx_prio_q <= rx_prio;
     rx_ect_q <= rx_ect;
   end
@@ -99,13 +102,13 @@ module ibuf_ingress_fifo
   logic [PORTS-1:0] drop_q;
   logic             write;
 
-  assign write = rx_valid_q && window_open && (rx_sop_q || !drop_q[rx_port_q]);
+  assign write = rx_valid_q && window_open && (rx_sop_q || !(|(drop_q & rx_port_select_q)));
 
   for (genvar p = 0; p < PORTS; p++) begin : g_port
     logic cell_here;
     logic open_next;
 
-    assign cell_here = rx_valid_q && rx_port_q == PORT_W'(p);
+    assign cell_here = rx_valid_q && rx_port_select_q[p];
     assign open_next = cell_here ? (rx_sop_q || open_q[p]) && !rx_eop_q : open_q[p];
 
     always_ff @(posedge clk_mac) begin

@@ -70,8 +70,10 @@ module ibuf_regs
 
     always_comb begin
       read_word = '0;
-      if (queue_block && slot == SLOT_QUANTUM) begin
-        read_word = 32'(quantum[queue]);
+      for (int q = 0; q < QUEUES; q++) begin
+        if (queue_block && queue == 6'(q) && slot == SLOT_QUANTUM) begin
+          read_word = 32'(quantum[q]);
+        end
       end
     end
 
@@ -156,29 +158,31 @@ module ibuf_regs
       if (global_block && slot == 3'd1) begin
         read_word = 32'(reserve);
       end
-      if (queue_block) begin
-        case (slot)
-          SLOT_MIN_TH: begin
-            read_word = 32'(min_th[queue]);
-          end
-          SLOT_MAX_TH: begin
-            read_word = 32'(max_th[queue]);
-          end
-          SLOT_PROB: begin
-            read_word = {slope[queue], max_p[queue]};
-          end
-          SLOT_WEIGHT: begin
-            read_word = 32'(weight[queue]);
-          end
-          SLOT_LIMIT: begin
-            read_word = 32'(limit[queue]);
-          end
-          SLOT_PAUSE: begin
-            read_word = {5'd0, xon[queue], 5'd0, xoff[queue]};
-          end
-          default: begin
-          end
-        endcase
+      for (int q = 0; q < QUEUES; q++) begin
+        if (queue_block && queue == 6'(q)) begin
+          case (slot)
+            SLOT_MIN_TH: begin
+              read_word = 32'(min_th[q]);
+            end
+            SLOT_MAX_TH: begin
+              read_word = 32'(max_th[q]);
+            end
+            SLOT_PROB: begin
+              read_word = {slope[q], max_p[q]};
+            end
+            SLOT_WEIGHT: begin
+              read_word = 32'(weight[q]);
+            end
+            SLOT_LIMIT: begin
+              read_word = 32'(limit[q]);
+            end
+            SLOT_PAUSE: begin
+              read_word = {5'd0, xon[q], 5'd0, xoff[q]};
+            end
+            default: begin
+            end
+          endcase
+        end
       end
     end
 
