@@ -23,7 +23,7 @@ declare -A files=(
   [periph_registers_tb]="$periphery $kit"
   [periph_top_smoke_tb]="$top $kit"
 )
-benches=${BENCHES:-"periph_reset_tb periph_clock_tb periph_fifo_tb periph_pause_tb periph_registers_tb"}
+benches=${BENCHES:-"periph_reset_tb periph_clock_tb periph_fifo_tb periph_pause_tb periph_registers_tb periph_top_smoke_tb"}
 
 # RUNS
 # Every bench runs in the two-state simulator and in the four-state one, and passes only on its own PASS line.
