@@ -2,6 +2,9 @@
 module ibuf_bank_ctrl
   import ibuf_pkg::*;
 (
+  input  logic                              clk_qm,
+  input  logic                              rst,
+
   // E5 WRITE
   input  logic                              write_request,
   output logic                              write_ok,
@@ -49,14 +52,17 @@ module ibuf_bank_ctrl
   assign read_bank = read_request ? (BANKS'(1) << read_cell[CELL_W-1 -: BANK_W]) : '0;
   assign writable = prefetch_valid & ~read_bank;
 
-  // Ties go to the lower bank, so exactly one writable bank is best.
-  always_comb begin
+  // The ranking of the free counts is a cycle old, which keeps the compares off the path to the macros. Ties go
+  // to the lower bank, so exactly one writable bank is best.
+  always_ff @(posedge clk_qm) begin
     for (int b = 0; b < BANKS; b++) begin
       for (int j = 0; j < BANKS; j++) begin
-        if (b < j) begin
-          fuller[b][j] = free_count[b] >= free_count[j];
+        if (rst) begin
+          fuller[b][j] <= b < j;
+        end else if (b < j) begin
+          fuller[b][j] <= free_count[b] >= free_count[j];
         end else begin
-          fuller[b][j] = free_count[b] > free_count[j];
+          fuller[b][j] <= free_count[b] > free_count[j];
         end
       end
     end

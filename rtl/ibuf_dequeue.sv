@@ -23,6 +23,7 @@ module ibuf_dequeue
   output logic [QUEUE_W-1:0]                grant_queue,
   output logic [QUEUE_W-1:0]                head_queue,
   input  logic [CELL_W-1:0]                 head,
+  input  logic [CELL_W-1:0]                 head_tail,
   output logic [QUEUE_W-1:0]                chase_queue,
   input  logic [CELL_W-1:0]                 chase_tail,
   input  pending_entry_t                    chase_pending,
@@ -88,7 +89,7 @@ module ibuf_dequeue
   // SCHEDULER
   logic [PORTS-1:0][PRIO_W-1:0]             current;
   logic [PORTS-1:0]                         refill;
-  logic signed [QUEUES-1:0][DEFICIT_W-1:0]  deficit;
+  logic [QUEUES-1:0][DEFICIT_W-1:0]         deficit;              // two's complement
   logic [PORT_W-1:0]                        turn;
   logic                                     slot_valid;
   logic                                     slot_new;
@@ -100,12 +101,12 @@ module ibuf_dequeue
 
   logic [PORTS-1:0][QUEUE_W-1:0]            current_queue;
   logic [PORTS-1:0]                         current_eligible;
-  logic signed [PORTS-1:0][DEFICIT_W-1:0]   current_deficit;
+  logic [PORTS-1:0][DEFICIT_W-1:0]          current_deficit;
   logic [PORTS-1:0]                         ready;
   logic [PORTS-1:0]                         port_eligible;
   logic [PORTS-1:0]                         move;
   logic [PORTS-1:0][PRIO_W-1:0]             next_prio;
-  logic signed [PORTS-1:0][DEFICIT_W-1:0]   refill_sum;
+  logic [PORTS-1:0][DEFICIT_W-1:0]          refill_sum;
   logic [PORTS-1:0]                         ahead;
   logic                                     grant;
   logic [PORT_W-1:0]                        grant_port;
@@ -115,6 +116,7 @@ module ibuf_dequeue
   logic [CELL_W-1:0]                        d2_cell;
   logic                                     d2_sop;
   logic                                     d2_bypass;
+  logic                                     d2_tail;
   link_entry_t                              d2_bypass_entry;
   logic                                     resume_valid;
   logic [CELL_W-1:0]                        resume_cell;
@@ -181,7 +183,7 @@ module ibuf_dequeue
         end
         port_eligible[p] = port_eligible[p] || eligible[p * PRIOS + k];
       end
-      ready[p] = !refill[p] && current_eligible[p] && (current_deficit[p] > 0);
+      ready[p] = !refill[p] && current_eligible[p] && ($signed(current_deficit[p]) > 0);
     end
   end
 
@@ -272,11 +274,11 @@ module ibuf_dequeue
       refill_sum[p] = current_deficit[p];
       for (int k = 0; k < PRIOS; k++) begin
         if (current[p] == PRIO_W'(k)) begin
-          refill_sum[p] = current_deficit[p] + $signed({2'b00, quantum[p * PRIOS + k]});
+          refill_sum[p] = current_deficit[p] + DEFICIT_W'(quantum[p * PRIOS + k]);
         end
       end
       if (charge_valid && (charge_queue == current_queue[p])) begin
-        refill_sum[p] = refill_sum[p] - 1'sd1;
+        refill_sum[p] = refill_sum[p] - 1'b1;
       end
     end
   end
@@ -292,31 +294,31 @@ module ibuf_dequeue
         end else if (refill[p] && (current[p] == PRIO_W'(k))) begin
           deficit[p * PRIOS + k] <= refill_sum[p];
         end else if (charge_valid && (charge_queue == QUEUE_W'(p * PRIOS + k))) begin
-          deficit[p * PRIOS + k] <= deficit[p * PRIOS + k] - 1'sd1;
+          deficit[p * PRIOS + k] <= deficit[p * PRIOS + k] - 1'b1;
         end
       end
     end
   end
 
   // D2 ENTRY
-  // The entry comes from this cycle's link write when it hit the address at D1, from the pending entry when the
-  // cell is its queue's tail, and from the link macro otherwise.
+  // The entry comes from the link write that hit the address at D1, from the pending entry when the cell was its
+  // queue's tail at D1, and from the link macro otherwise. A tail at D1 that gets no link write then is still the
+  // tail at D2.
   assign chase_queue = packet_queue;
   assign link_word = link_read_data[d2_cell[CELL_W-1]];
   assign stored_entry = link_entry_t'(link_word[d2_cell[1:0]*LINK_W +: LINK_W]);
-  assign at_tail = (d2_cell == chase_tail);
 
   always_comb begin
     if (d2_bypass) begin
       entry = d2_bypass_entry;
-    end else if (at_tail) begin
+    end else if (d2_tail) begin
       entry = {chase_pending.field, chase_pending.eop, CELL_W'(0)};
     end else begin
       entry = stored_entry;
     end
   end
 
-  assign has_next = d2_bypass || !at_tail;
+  assign has_next = d2_bypass || !d2_tail;
   assign entry_discard = d2_sop ? entry.field[FLAG_DISCARD] : packet_discard;
   assign entry_mark = d2_sop ? entry.field[FLAG_MARK] : packet_mark;
 
@@ -357,6 +359,7 @@ module ibuf_dequeue
   end
 
   assign head_queue = slot_queue;
+  assign at_tail = launch_cell == (start_packet ? head_tail : chase_tail);
   assign link_read_enable = room && (d2_valid || resume_valid || slot_valid);
   assign link_read_address = launch_cell[CELL_W-2 -: LINK_ADDRESS_W];
 
@@ -382,6 +385,7 @@ module ibuf_dequeue
     d2_cell <= launch_cell;
     d2_sop <= start_packet;
     d2_bypass <= tail_write_valid && (tail_write_cell == launch_cell);
+    d2_tail <= at_tail;
     d2_bypass_entry <= tail_write_entry;
     if (continue_packet) begin
       resume_cell <= entry.next;

@@ -33,7 +33,8 @@ module ibuf_queue_state
   input  logic [QUEUE_W-1:0]                  grant_queue,
   input  logic [QUEUE_W-1:0]                  head_queue,
   output logic [CELL_W-1:0]                   head,
-  input  logic [QUEUE_W-1:0]                  chase_queue,          // D2
+  output logic [CELL_W-1:0]                   head_tail,
+  input  logic [QUEUE_W-1:0]                  chase_queue,
   output logic [CELL_W-1:0]                   chase_tail,
   output pending_entry_t                      chase_pending,
   input  logic                                head_write_valid,
@@ -75,6 +76,7 @@ module ibuf_queue_state
   assign arrival_pending = (arrival_queue < QUEUE_W'(QUEUES)) ? pendings[arrival_queue] : '0;
   assign arrival_drained = (arrival_queue < QUEUE_W'(QUEUES)) ? drained[arrival_queue] : 1'b1;
   assign head = (head_queue < QUEUE_W'(QUEUES)) ? heads[head_queue] : '0;
+  assign head_tail = (head_queue < QUEUE_W'(QUEUES)) ? tails[head_queue] : '0;
   assign chase_tail = (chase_queue < QUEUE_W'(QUEUES)) ? tails[chase_queue] : '0;
   assign chase_pending = (chase_queue < QUEUE_W'(QUEUES)) ? pendings[chase_queue] : '0;
   assign queue_length = lengths;

@@ -108,6 +108,7 @@ module qm_cluster
   logic [QUEUE_W-1:0] grant_queue;
   logic [QUEUE_W-1:0] head_queue;
   logic [CELL_W-1:0] head;
+  logic [CELL_W-1:0] head_tail;
   logic [QUEUE_W-1:0] chase_queue;
   logic [CELL_W-1:0] chase_tail;
   pending_entry_t chase_pending;

@@ -1,7 +1,7 @@
 // Random traffic through the queue manager, checked against a framing model and an always-open twin.
-`timescale 1ps / 1ps
-
 module qm_cluster_tb;
+  timeunit 1ps;
+  timeprecision 1ps;
   import ibuf_pkg::*;
 
   localparam int PRIOS = 4;
@@ -38,6 +38,11 @@ module qm_cluster_tb;
   bit          core_resets;
   bit          starve;
   bit          aqm_active;
+  int          active_ports;         // traffic on ports below this
+  bit          spread_quanta;        // quantum 8 << priority
+  bit          fairness;             // per-queue limits keep every queue backlogged
+  bit          short_packets;        // two to four cells
+  int          queue_limit;
 
   // CLOCK AND RESET
   logic clk = 1'b0;
@@ -151,6 +156,9 @@ module qm_cluster_tb;
   bit          open_ect[PORTS];
   int          open_bytes[PORTS];
   int unsigned packet_number = 0;
+  logic        traffic_on = 1'b0;
+  logic        finishing = 1'b0;
+  bit          open_port[PORTS];     // as the framing model sees the port
 
   function automatic logic [DATA_W-1:0] cell_pattern(int unsigned packet, int index);
     logic [DATA_W-1:0] pattern;
@@ -162,7 +170,7 @@ module qm_cluster_tb;
 
   function automatic int packet_length();
     int pick = $urandom_range(99);
-    if (pick < 50) begin
+    if (pick < 50 || short_packets) begin
       return $urandom_range(4, 2);
     end else if (pick < 80) begin
       return $urandom_range(20, 5);
@@ -175,6 +183,11 @@ module qm_cluster_tb;
     int fault = (errors > 0 && !finishing) ? $urandom_range(999) : 1000;
     word = '0;
     word.port = PORT_W'(port);
+    if (open_packet[port] < 0 && finishing) begin
+      word.eop = 1'b1;
+      word.data = cell_pattern(32'hFFFF_FFFE, port);
+      return word;
+    end
     if (open_packet[port] < 0 && fault < errors / 2) begin
       word.sop = 1'b0;
       word.eop = $urandom_range(1);
@@ -207,24 +220,39 @@ module qm_cluster_tb;
     return word;
   endfunction
 
-  logic traffic_on = 1'b0;
-  logic finishing = 1'b0;
 
-  // While finishing, only open packets get cells, until every port is closed.
+  // While finishing, only open packets get cells. A port that the framing still holds open after its source has
+  // closed, as after a first and last cell inside a packet, then gets a last cell of its own.
   function automatic int pick_port();
     int candidates[$];
     if (!finishing) begin
-      return $urandom_range(PORTS - 1);
+      return $urandom_range(active_ports - 1);
     end
     for (int p = 0; p < PORTS; p++) begin
       if (open_packet[p] >= 0) begin
         candidates.push_back(p);
       end
     end
+    if (candidates.size() == 0 && fifo[0].size() == 0 && !arrival_valid && !cell_valid[0]) begin
+      for (int p = 0; p < PORTS; p++) begin
+        if (open_port[p]) begin
+          candidates.push_back(p);
+        end
+      end
+    end
     if (candidates.size() == 0) begin
       return -1;
     end
     return candidates[$urandom_range(candidates.size() - 1)];
+  endfunction
+
+  function automatic bit anything_open();
+    for (int p = 0; p < PORTS; p++) begin
+      if (open_packet[p] >= 0 || open_port[p]) begin
+        return 1'b1;
+      end
+    end
+    return fifo[0].size() != 0 || arrival_valid || cell_valid[0];
   endfunction
 
   always @(posedge clk) begin
@@ -246,7 +274,7 @@ module qm_cluster_tb;
     end
     arrival_valid <= 1'b0;
     if (traffic_on && mac_active && !rst && $urandom_range(99) < load) begin
-      int port = pick_port();
+      automatic int port = pick_port();
       if (port >= 0) begin
         arrival <= next_cell(port);
         arrival_valid <= 1'b1;
@@ -309,7 +337,6 @@ module qm_cluster_tb;
   } framed_t;
 
   framed_t   framed[$];
-  bit        open_port[PORTS];
   int        open_count[PORTS];
   int        open_queue[PORTS];
   bit        live[PORTS];
@@ -543,6 +570,52 @@ module qm_cluster_tb;
     end
   end
 
+  // SHARES
+  // Cells per queue and packets per port, counted over the second half of the traffic.
+  bit window = 1'b0;
+  int window_cells[QUEUES];
+  int window_packets[PORTS];
+
+  always @(posedge clk) begin
+    if (window && tx_valid[0]) begin
+      window_cells[int'(tx_port[0]) * PRIOS + int'(tx_prio[0])]++;
+      if (tx_eop[0]) begin
+        window_packets[tx_port[0]]++;
+      end
+    end
+  end
+
+  task automatic check_shares();
+    for (int p = 0; p < active_ports; p++) begin
+      int port_cells = 0;
+      int quanta = 0;
+      for (int k = 0; k < PRIOS; k++) begin
+        port_cells += window_cells[p * PRIOS + k];
+        quanta += quantum[p * PRIOS + k];
+      end
+      for (int k = 0; k < PRIOS; k++) begin
+        real share = real'(window_cells[p * PRIOS + k]) / real'(port_cells);
+        real target = real'(quantum[p * PRIOS + k]) / real'(quanta);
+        $display("port %0d priority %0d: %0d cells, share %0.3f, quantum share %0.3f", p, k, window_cells[p * PRIOS + k], share, target);
+        if (share < 0.9 * target || share > 1.1 * target) begin
+          fail($sformatf("port %0d priority %0d share %0.3f against %0.3f", p, k, share, target));
+        end
+      end
+    end
+    if (active_ports > 1) begin
+      int total = 0;
+      for (int p = 0; p < active_ports; p++) begin
+        total += window_packets[p];
+      end
+      for (int p = 0; p < active_ports; p++) begin
+        $display("port %0d: %0d packets of %0d", p, window_packets[p], total);
+        if (window_packets[p] * active_ports < total - PRIOS * active_ports || window_packets[p] * active_ports > total + PRIOS * active_ports) begin
+          fail($sformatf("port %0d sent %0d packets of %0d", p, window_packets[p], total));
+        end
+      end
+    end
+  endtask
+
   // TWIN COMPARISON
   always @(negedge clk) begin
     if (!rst) begin
@@ -599,11 +672,43 @@ module qm_cluster_tb;
     end
   end
 
+  // CORNER CASES SEEN
+  int seen_bypass = 0;
+  int seen_pending = 0;
+  int seen_drain_arrival = 0;
+  int seen_next_packet = 0;
+  int seen_resume = 0;
+  int seen_read_wait = 0;
+  int seen_starved = 0;
+  int seen_discard_write = 0;
+  int seen_single_truncate = 0;
+  int seen_alloc_release = 0;
+  int seen_direct_refill = 0;
+
+  always @(posedge clk) begin
+    if (!rst) begin
+      if (g_cluster[0].u_cluster.u_dequeue.d2_valid && g_cluster[0].u_cluster.u_dequeue.d2_bypass) seen_bypass++;
+      if (g_cluster[0].u_cluster.u_dequeue.d2_valid && !g_cluster[0].u_cluster.u_dequeue.d2_bypass && g_cluster[0].u_cluster.u_dequeue.at_tail) seen_pending++;
+      if (g_cluster[0].u_cluster.drain_valid && g_cluster[0].u_cluster.store_valid && g_cluster[0].u_cluster.drain_queue == g_cluster[0].u_cluster.arrival_queue) seen_drain_arrival++;
+      if (g_cluster[0].u_cluster.u_dequeue.start_packet && g_cluster[0].u_cluster.u_dequeue.d2_valid && g_cluster[0].u_cluster.u_dequeue.has_next &&
+          g_cluster[0].u_cluster.u_dequeue.slot_queue == g_cluster[0].u_cluster.u_dequeue.packet_queue) seen_next_packet++;
+      if (g_cluster[0].u_cluster.u_dequeue.launch && g_cluster[0].u_cluster.u_dequeue.resume_valid) seen_resume++;
+      if (g_cluster[0].u_cluster.read_request && !g_cluster[0].u_cluster.read_grant) seen_read_wait++;
+      if (g_cluster[0].u_cluster.u_enqueue.starved) seen_starved++;
+      if (g_cluster[0].u_cluster.u_enqueue.discard_write) seen_discard_write++;
+      if (g_cluster[0].u_cluster.truncate_valid && g_cluster[0].u_cluster.truncate_single) seen_single_truncate++;
+      if (|(g_cluster[0].u_cluster.allocate & g_cluster[0].u_cluster.release_bank)) seen_alloc_release++;
+      for (int b = 0; b < BANKS; b++) begin
+        if (g_cluster[0].u_cluster.release_bank[b] && (g_cluster[0].u_cluster.allocate[b] || !g_cluster[0].u_cluster.prefetch_valid[b])) seen_direct_refill++;
+      end
+    end
+  end
+
   // SETUP
   task automatic configure();
     for (int q = 0; q < QUEUES; q++) begin
-      quantum[q] = QUANTUM_W'($urandom_range(64, 4));
-      limit[q] = LENGTH_W'(1024);
+      quantum[q] = spread_quanta ? QUANTUM_W'(8 << (q % PRIOS)) : QUANTUM_W'($urandom_range(64, 4));
+      limit[q] = LENGTH_W'(queue_limit);
       min_th[q] = THRESHOLD_W'(1024);
       max_th[q] = THRESHOLD_W'(1024);
       max_p[q] = '0;
@@ -633,7 +738,7 @@ module qm_cluster_tb;
   task automatic drain();
     int quiet = 0;
     finishing = 1'b1;
-    while (pick_port() >= 0) begin
+    while (anything_open()) begin
       @(posedge clk);
     end
     traffic_on = 1'b0;
@@ -684,6 +789,11 @@ module qm_cluster_tb;
     core_resets = $test$plusargs("core_resets");
     starve = $test$plusargs("starve");
     aqm_active = $test$plusargs("aqm");
+    spread_quanta = $test$plusargs("spread_quanta");
+    fairness = $test$plusargs("fairness");
+    short_packets = $test$plusargs("short");
+    if (!$value$plusargs("limit=%d", queue_limit)) queue_limit = 1024;
+    if (!$value$plusargs("ports=%d", active_ports)) active_ports = PORTS;
     void'($urandom(seed));
     cell_valid = '0;
     arrival_valid = 1'b0;
@@ -696,6 +806,7 @@ module qm_cluster_tb;
     traffic_on = 1'b1;
     for (int t = 0; t < cycles; t++) begin
       @(posedge clk);
+      window = t >= cycles / 2;
       if (mac_resets && $urandom_range(2999) == 0) begin
         #1;
         mac_active = 1'b0;
@@ -712,12 +823,22 @@ module qm_cluster_tb;
         traffic_on = 1'b1;
       end
     end
+    window = 1'b0;
+    if (fairness) begin
+      check_shares();
+    end
     drain();
     check_idle();
     $display("qm_cluster_tb seed %0d: %0d packets stored, %0d sent, %0d drops, %0d truncations, %0d failures",
              seed, stored_packets, sent_packets, sum(expected_drops), expected_truncations, failures);
+    $display("corner cases: bypass %0d, pending %0d, drain with arrival %0d, next packet from EOP %0d, resume %0d, read wait %0d",
+             seen_bypass, seen_pending, seen_drain_arrival, seen_next_packet, seen_resume, seen_read_wait);
+    $display("corner cases: starved %0d, discard write %0d, single truncate %0d, allocate and release %0d, direct refill %0d",
+             seen_starved, seen_discard_write, seen_single_truncate, seen_alloc_release, seen_direct_refill);
     if (failures != 0) begin
-      $error("qm_cluster_tb failed");
+      $error("FAIL qm_cluster_tb");
+    end else begin
+      $display("PASS qm_cluster_tb");
     end
     $finish;
   end

@@ -1,0 +1,80 @@
+#!/bin/bash
+set -uo pipefail
+
+root=$(cd "$(dirname "$0")/../.." && pwd)
+out=${1:-$root/build/rtl_qm/unit}
+seed=${SEED:-1}
+cd "$root"
+mkdir -p "$out"
+
+# FILE LISTS
+memories="macros/fakeram7_256x256.v macros/fakeregfile_128x64.v"
+cluster="rtl/ibuf_pkg.sv rtl/ibuf_enqueue.sv rtl/ibuf_aqm.sv rtl/ibuf_queue_state.sv rtl/ibuf_dequeue.sv
+  rtl/ibuf_read_mux.sv rtl/ibuf_free_map.sv rtl/ibuf_bank_ctrl.sv rtl/ibuf_bank_ram.sv rtl/ibuf_link_ram.sv $memories
+  tests/unit/test_clock_gate.sv tests/unit/qm_cluster.sv"
+
+declare -A files=(
+  [qm_free_map_tb]="rtl/ibuf_pkg.sv rtl/ibuf_free_map.sv"
+  [qm_aqm_tb]="rtl/ibuf_pkg.sv rtl/ibuf_aqm.sv"
+  [qm_cluster_tb]="$cluster"
+)
+
+# CASES
+# A case is a bench and its settings. The cluster cases cover plain traffic, framing faults, active AQM, mac and
+# core resets, a buffer run dry, line rate, and the scheduler's shares over long windows.
+cases=(
+  "free_map qm_free_map_tb"
+  "aqm qm_aqm_tb"
+  "traffic qm_cluster_tb +cycles=30000"
+  "faults qm_cluster_tb +cycles=30000 +errors=30"
+  "admission qm_cluster_tb +cycles=30000 +aqm +errors=10"
+  "mac_reset qm_cluster_tb +cycles=60000 +mac_resets +errors=20"
+  "core_reset qm_cluster_tb +cycles=60000 +core_resets +errors=20"
+  "starved qm_cluster_tb +cycles=30000 +starve +credit_rate=2 +errors=20"
+  "line_rate qm_cluster_tb +cycles=30000 +load=100 +credit_rate=8"
+  "priority_shares qm_cluster_tb +cycles=200000 +fairness +ports=1 +spread_quanta +load=100 +credit_rate=2 +limit=100"
+  "port_shares qm_cluster_tb +cycles=400000 +fairness +load=100 +credit_rate=1 +short +limit=12"
+)
+selected=${CASES:-}
+
+# RUNS
+# Every case runs in the two-state simulator and in the four-state one, and passes only on its own PASS line.
+passed=0
+failed=0
+for entry in "${cases[@]}"; do
+  read -r name bench settings <<< "$entry"
+  if [ -n "$selected" ] && [[ " $selected " != *" $name "* ]]; then
+    continue
+  fi
+  log=$out/$name
+  mkdir -p "$log"
+  build=$out/build/$bench
+
+  if [ ! -x "$build/V$bench" ]; then
+    mkdir -p "$build"
+    timeout 900 verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --top-module "$bench" -Mdir "$build" \
+      ${files[$bench]} "tests/unit/$bench.sv" > "$build/verilator_build.log" 2>&1
+  fi
+  if [ -x "$build/V$bench" ] \
+     && timeout 900 "$build/V$bench" +seed=$seed $settings > "$log/verilator.log" 2>&1 \
+     && grep -q "^PASS $bench" "$log/verilator.log"; then
+    echo "pass  $name two-state"
+    passed=$((passed + 1))
+  else
+    echo "FAIL  $name two-state ($log)"
+    failed=$((failed + 1))
+  fi
+
+  if timeout 1800 bash tools/simulate_four_state.sh "$bench" "$seed" ${files[$bench]} "tests/unit/$bench.sv" \
+       +seed=$seed $settings > "$log/four_state.log" 2>&1 \
+     && grep -q "^PASS $bench" "$log/four_state.log"; then
+    echo "pass  $name four-state"
+    passed=$((passed + 1))
+  else
+    echo "FAIL  $name four-state ($log)"
+    failed=$((failed + 1))
+  fi
+done
+
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
