@@ -86,6 +86,9 @@ Memories
      - 2
      - macro = address bit 9, word = bits 8:2, 16-bit lane = bits 1:0, written under a bit mask
 
+The FIFO word holds the data in bits 255:0, the byte count in 260:256, SOP in 261, EOP in 262, the port in 265:263,
+the priority in 268:266 and ECT in 269. Bits 275:270 are written as zero.
+
 A link entry holds the next cell (bits 9:0), EOP (bit 10) and a 5-bit field (bits 15:11). On a packet's last cell
 that is not its first, the field is the byte count minus one. On a first cell, field bit 0 is ``discard`` and bit 1
 is ``mark``. A first cell that is also the last cell of a stored packet occurs only in a truncated packet, whose byte
@@ -95,11 +98,18 @@ on them is an estimate. The project writes the simulation models of all three ma
 Ingress and enqueue pipeline
 ----------------------------
 
-The mac side registers every rx cell and writes it into the FIFO in the next mac_clk cycle, unless the mac-side filter
-drops it. The filter keeps an accepting bit for each port. A first cell is written if the core domain is out of reset
-as seen at mac_clk, and its port's bit then follows it until the EOP. The FIFO cannot overflow while the core domain is
-active, because the core side reads one word in every core_clk cycle that one is present and core_clk is the faster
-clock.
+The mac side registers every rx cell, with its port also decoded one-hot, and writes it into the FIFO in the next
+mac_clk cycle unless the mac-side filter drops it. A 4-bit counter opens an accept window a fixed number of mac_clk
+edges after each reset: cells sampled from the 16th edge after ``mac_rst_n`` rises and from the 12th after
+``core_rst_n`` rises are taken. The filter keeps an open bit and a drop bit for each port. A packet with any cell
+sampled while the window is shut is dropped up to its EOP, so a packet that was open when the window shut never
+reaches the core. A mac reset sets both bits of every port, because framing is not followed during the reset, and each
+port then passes cells again from its next SOP or after its next EOP. Body cells on a port with no open packet pass to
+the core, which counts them as orphans. The FIFO cannot overflow while the core domain is active, because the core
+side reads one word in every core_clk cycle that one is present and core_clk is the faster clock.
+
+Only a core reset clears the write pointer. Through a reset of either domain the read pointer follows the synchronised
+write pointer, which empties the FIFO, so the pointer seen by the core never jumps while the core side reads.
 
 The core side runs these stages, one cell each cycle:
 
@@ -110,9 +120,11 @@ The core side runs these stages, one cell each cycle:
    * - Stage
      - Work
    * - F
-     - FIFO read: Gray write pointer through a two-stage synchroniser, not-empty compare, read address to the macros.
+     - FIFO read: Gray write pointer through a two-stage synchroniser, not-empty compare, read address and enable to
+       the macros.
    * - E0
-     - FIFO word registered. Framing against the per-port open bit and cell count, queue number.
+     - FIFO word in the macros' output register, priority clamped below ``PRIOS``. Framing against the per-port open
+       bit and cell count, queue number.
    * - E1
      - Queue-state read of the average and length. Difference ``len * 2^15 - avg``.
    * - E2
@@ -178,6 +190,31 @@ A freed index loads an empty prefetch register directly, or sets its bit. Steeri
 the count, so an allocation and a free in one bank in one cycle both take effect and no cell is handed out twice. The
 free count covers the bitmap and the prefetch register.
 
+Register access and pause
+-------------------------
+
+The AHB-Lite slave decodes the register map in hclk. Size, alignment, unmapped and read-only errors, and every access
+while the core is in reset as seen at hclk, get the two-cycle ERROR response without a request to the core. A mapped
+access toggles the bridge's request at the end of its first data-phase cycle, when the write data is loaded into the
+bridge's held registers with the address. Once the request leaves its synchroniser, the core half takes it at the next
+edge that the cnt gate passes, performs the access in the following cycle, gathers the read data one cycle later and
+toggles the answer. ``u_regs_qm``, ``u_regs_deq`` and ``u_counters`` each register their own read word, zero where they
+are not addressed, and the bridge ORs them with its status word for ``FREE_CELLS`` and ``CREDITS``. The slave registers
+the answer at the edge after its synchroniser shows it, so a mapped access waits 5 or 6 hclk cycles, and 7 after a late
+synchroniser capture.
+
+The slave sees ``core_rst_n`` through a two-stage synchroniser. A waiting access whose answer arrives within the two
+hclk edges after the fall therefore still ends with OKAY, and every later one ends with ERROR. A write in flight when
+``hrst_n`` falls may land, since the core half is reset only through its own synchroniser.
+
+Each counter has its own saturating incrementer. A read loads the count into the read word and leaves the counter at
+the event of that cycle, 0 or 1.
+
+The pause flops sit in the qm region. Because a length can change at the last edge before the gate closes, they ask
+for the next edge themselves whenever their next value differs. At mac_clk each request is its synchronised pause bit
+ANDed with a flop that is set while both domains are out of reset as seen at mac_clk, so ``pause_req`` falls at the
+3rd mac_clk edge after either reset is asserted.
+
 Clocks and resets
 -----------------
 
@@ -208,14 +245,25 @@ registers are held stable while their toggle is in flight. Each crossing is boun
 
 ``core_rst_n`` and ``mac_rst_n`` are asserted asynchronously and released through a two-stage synchroniser in their
 own domain. These four flops are the only ones with an asynchronous reset and the only ones outside the scan chains.
-Two registered stages then distribute a synchronous reset to every control register of the domain. Wide data registers
-have no reset and are qualified by valid bits. ``hrst_n`` is used directly as a synchronous reset in the hclk domain.
+Two registered stages then distribute a synchronous reset, a trunk flop and one flop for each region, which drives
+every control register of that region. Wide data registers have no reset and are qualified by valid bits. ``hrst_n``
+is used directly as a synchronous reset in the hclk domain.
 
-Coupled logic follows each reset through an active flag. The core domain's active flag, synchronised to mac_clk, resets
-the FIFO write side and closes the mac filter, and synchronised to hclk it makes the slave answer with ERROR. The mac
-domain's active flag, synchronised to core_clk, holds the FIFO read side empty and starts the close walk. ``hrst_n``,
-synchronised to core_clk, resets the core half of the bridge. While any reset that reaches a gated region is active,
-that region's enable is forced on so that the synchronous resets reach every flop.
+For a release just before edge 1 of the domain's clock, the synchroniser lets go at edge 2, the trunk at edge 3 and
+the regions at edge 4, so every control register takes its first functional value at edge 5. The ``tx_credit``
+register is one of them, so credits count from the 5th core_clk edge. At an assertion the trunk rises at the next edge
+and the regions at the one after, so ``tx_valid`` falls at the 3rd core_clk edge.
+
+Coupled logic in another domain follows a reset through its own two-stage synchroniser of the reset port, rather than
+through a flag of the domain in reset. The edges counted after a release are then exact in the receiving clock,
+whatever the phase between the clocks, and the lag at an assertion is two edges. ``core_rst_n`` at mac_clk clears the
+FIFO write pointer, shuts the rx window and holds ``pause_req`` at 0, and at hclk it makes the slave answer with ERROR
+and clears the bridge's request toggle. ``mac_rst_n`` at core_clk holds the FIFO read side empty and starts the close
+walk. ``hrst_n`` at core_clk resets the core half of the bridge. No receiving side acts before the domain in reset
+runs again: the rx window opens 12.8 ns after a core release, against 5 ns for the core tree, and the first request
+after a core release reaches the core bridge 10 ns after it. While any reset that reaches a gated region is active,
+that region's enable is forced on so that the synchronous resets reach every flop. ``mac_rst_n`` counts for the qm
+region and ``hrst_n`` for the cnt region.
 
 The minimum reset lengths of the interface cover these paths. A core reset must reach the hclk side (two hclk stages
 and one response cycle, 7.5 ns) and the mac side (three mac_clk cycles, 3.2 ns) while it is still low, and its own
@@ -228,7 +276,9 @@ Clock trunk and gating
 
 core_clk enters on the south edge at the middle. A root buffer drives the scan clock mux and then a trunk on M6 and M7
 with double width and spacing. The trunk feeds seven regional gates, each an ICG cell whose test enable is ``scan_en``,
-placed at the centroid of its region, and one ungated branch. Each region has its own tree below its gate.
+placed at the centroid of its region, and one ungated branch. Each region has its own tree below its gate. The gates
+are ``ICGx2_ASAP7_75t_SL`` cells. The kit has no mux cell, so each scan clock mux is an ``AO22x2_ASAP7_75t_SL`` with
+an inverter on its static select.
 
 .. list-table::
    :header-rows: 1
@@ -252,11 +302,13 @@ placed at the centroid of its region, and one ungated branch. Each region has it
      - counters, core half of the bridge
      - a counter event at E4 or D3, a bridge request or answer in progress
 
-Every enable is also forced on by an active reset of the region and by ``CONTROL.clock_gate_off``. The ungated branch
-carries the synchronisers, the reset trees, the ``tx_credit`` register, the credit counter, the seven enable flops and
-the macros' clock pins. The enable logic runs one cycle ahead and ends at the enable flop, which is an ordinary
-full-latency leaf placed beside its gate. Its output reaches the gate, which is clocked about 200 ps earlier, with about
-550 ps of setup slack at SS. The later launch also covers hold at FF.
+Every enable is also forced on by an active reset of the region and by ``CONTROL.clock_gate_off``. The FIFO's not-empty
+compare and the pause flops' own request add to the qm enable, and the bridge wakes the qm, deq and cnt regions from the
+cycle its request arrives until its answer is set. The ungated branch carries the synchronisers, the reset trees, the
+``tx_credit`` register, the credit counter, the seven enable flops and the macros' clock pins. The enable logic runs one
+cycle ahead and ends at the enable flop, which is an ordinary full-latency leaf placed beside its gate. Its output
+reaches the gate, which is clocked about 200 ps earlier, with about 550 ps of setup slack at SS. The later launch also
+covers hold at FF.
 
 The latest core_clk pin is budgeted at 300 ps at SS before the 5% derate (315 ps after it, under the 350 ps cap):
 about 100 ps from the port to the gates and 200 ps below them. Clock buffers and gates are SLVT and clock wires use M5
