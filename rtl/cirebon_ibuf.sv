@@ -410,6 +410,7 @@ module cirebon_ibuf
   logic [QUEUE_W-1:0]            grant_queue;
   logic [QUEUE_W-1:0]            head_queue;
   logic [CELL_W-1:0]             head;
+  logic [CELL_W-1:0]             head_tail;
   logic [QUEUE_W-1:0]            chase_queue;
   logic [CELL_W-1:0]             chase_tail;
   pending_entry_t                chase_pending;
@@ -448,6 +449,7 @@ module cirebon_ibuf
     .grant_queue         (grant_queue),
     .head_queue          (head_queue),
     .head                (head),
+    .head_tail           (head_tail),
     .chase_queue         (chase_queue),
     .chase_tail          (chase_tail),
     .chase_pending       (chase_pending),
@@ -529,6 +531,8 @@ module cirebon_ibuf
   );
 
   ibuf_bank_ctrl u_bank_ctrl (
+    .clk_qm            (clk_qm),
+    .rst               (rst_core[REGION_QM]),
     .write_request     (write_request),
     .write_ok          (write_ok),
     .write_cell        (write_cell),
@@ -641,6 +645,7 @@ module cirebon_ibuf
     .grant_queue       (grant_queue),
     .head_queue        (head_queue),
     .head              (head),
+    .head_tail         (head_tail),
     .chase_queue       (chase_queue),
     .chase_tail        (chase_tail),
     .chase_pending     (chase_pending),
