@@ -130,12 +130,13 @@ The core side runs these stages, one cell each cycle:
    * - E2
      - Shift by the weight, add, write the new average back.
    * - E3
-     - Threshold compares, ``(a - MIN_TH) * SLOPE``, limit and reserve compares.
+     - Threshold, limit and reserve compares, ``a - MIN_TH``.
    * - E4
-     - Clamp to ``MAX_P``, LFSR compare, decision into the per-port state. Later cells of the packet take it from
-       there.
+     - LFSR value against ``MAX_P`` and against ``(a - MIN_TH) * SLOPE``, so no clamp is needed. Decision
+       registered.
    * - E5
-     - Allocation, bank write, link write of the previous tail entry, queue-state update, counter events.
+     - Per-port state: a SOP writes its decision here and every later cell of its packet reads it here. Allocation,
+       bank write, link write of the previous tail entry, queue-state update, counter events registered.
 
 The average update is the two-cycle recurrence E1 to E2. Accepted SOPs of one queue are at least two cycles apart,
 because every packet has two cells or more, and a SOP on a port with an open packet is dropped before E1 (interface,
@@ -146,7 +147,14 @@ Each stored cell causes exactly one link write, of its queue's pending tail entr
 arrives. Until then the entry is held in the queue state. A truncation writes the ``discard`` flag of the packet's
 first cell by a masked write, or sets it in the pending entry if the first cell is still the tail, and sets EOP in
 the pending entry. It always happens on a cycle whose cell is dropped, so the link write port is free. A mac-side reset
-closes the open packets one a cycle, in a walk of the eight ports, while the FIFO is held empty.
+closes the open packets one a cycle, in a walk of the eight ports, while the FIFO is held empty. The walk uses the E0
+slots that the FIFO leaves empty and starts again if a cell still arrives before it ends.
+
+Framing adds these rules to the interface. A first and last cell together is dropped and counted and leaves the port's
+open packet as it was. A packet closed as truncated at its 65th cell or for lack of a free cell stays open for framing
+until its EOP, so its later cells are dropped without a count, and a SOP before that EOP is a SOP on an open port whose
+old packet is not counted in ``TRUNCATED`` again. Every open packet closed as truncated counts once, whether it was
+admitted or dropped by the AQM. A marked packet counts in ``MARK`` at its decision, even if it is truncated later.
 
 Dequeue pipeline
 ----------------
@@ -163,13 +171,16 @@ Dequeue pipeline
    * - D1
      - Pointer chase: the current cell is the granted queue's head, or the next pointer of the previous cell. Its link
        entry is read from the link macro, from the pending tail entry when the cell is the tail, or from the link write
-       of this cycle when that write is to the same address.
+       of this cycle when that write is to the same address. The tail compare and the address compare with the link
+       write are registered here.
    * - D2
      - Entry resolved: next pointer, EOP, flags or byte count. The cell goes into a four-entry issue queue. An EOP
-       read from a pending entry marks the queue drained, and the next arrival sets its head.
+       read from a pending entry marks the queue drained, and the next arrival sets its head without a link write. An
+       arrival in the same cycle as the drain writes the old tail's entry, which is still held, and becomes the head.
    * - D3
      - Issue: a bank read if a credit is held, and the cell is freed. Cells of a discarded packet are freed without a
-       read or a credit. The length and the deficit fall here.
+       read or a credit. The freed cell is registered, and the length, the deficit and the free map take it in the
+       next cycle.
    * - D4
      - Macro access, read mux, egress register.
 
@@ -178,15 +189,23 @@ through the entry select to its read address in one cycle, so one cell a cycle i
 ready when the current packet's EOP resolves. The scheduler refills the slot within two cycles, so back-to-back
 two-cell packets leave at one cell a cycle.
 
+Each port moves between priorities on its own rather than at its turn. When its current queue cannot grant, the port
+takes the next eligible priority in one cycle and adds that queue's quantum in the next, while other ports keep
+granting. A port that was just granted waits one cycle, until its queue's packet count has fallen. Deficits are 12-bit
+two's complement numbers. Cells are charged as they are sent, so a port can grant once more before the charges of the
+packets in flight arrive, and a deficit can fall further than 63 below zero. Long-run shares are not affected.
+
 The bank write at E5 is steered to the writable bank with the most free cells among those with a valid prefetched index,
 other than the bank read at D3 in that cycle. When only the read bank has a free cell, the write wins and the read waits
-one cycle, so the ingress never stalls.
+one cycle, so the ingress never stalls. The banks are ranked by their free counts of the previous cycle, which keeps the
+count compares off the path to the macros.
 
 Free maps
 ---------
 
 Each bank's free bitmap has 256 bits. A find-first over the bitmap loads the prefetch register, which clears the bit.
-A freed index loads an empty prefetch register directly, or sets its bit. Steering reads the prefetch-valid bit, not
+An allocation reloads the register in the same cycle, so one bank can take a cell in every cycle. A freed index loads
+an empty or just-taken prefetch register directly, or sets its bit. Steering reads the prefetch-valid bit, not
 the count, so an allocation and a free in one bank in one cycle both take effect and no cell is handed out twice. The
 free count covers the bitmap and the prefetch register.
 
@@ -289,23 +308,25 @@ an inverter on its static select.
      - Enable for the next edge
    * - ``u_cg_bank0..3``
      - free map and bank control of one bank
-     - a cell at E4 (its bank is chosen at E5), a free to this bank leaving D3, an empty prefetch register with free
-       bits
+     - a cell at E4 (its bank is chosen at E5), a cell of this bank at the head of the issue queue (its free is
+       applied a cycle after D3), an empty prefetch register with free bits
    * - ``u_cg_qm``
      - FIFO read side, enqueue, AQM, queue state, pause (core side), AQM registers
      - FIFO not empty, a cell in E0 to E5, a grant, chase or issue that changes queue state, the close walk, a
        register write
    * - ``u_cg_deq``
      - dequeue, read mux, egress registers, quantum registers
-     - an eligible queue, a grant in the slot, the chase or issue queue busy, a valid egress beat, a register write
+     - an eligible queue or a cell at E5 that can complete a packet, a grant in the slot, the chase or issue queue
+       busy, a valid egress beat, a register write
    * - ``u_cg_cnt``
      - counters, core half of the bridge
-     - a counter event at E4 or D3, a bridge request or answer in progress
+     - a counter event leaving E5, a bridge request or answer in progress
 
 Every enable is also forced on by an active reset of the region and by ``CONTROL.clock_gate_off``. The FIFO's not-empty
 compare and the pause flops' own request add to the qm enable, and the bridge wakes the qm, deq and cnt regions from the
 cycle its request arrives until its answer is set. The ungated branch carries the synchronisers, the reset trees, the
-``tx_credit`` register, the credit counter, the seven enable flops and the macros' clock pins. The enable logic runs one
+``tx_credit`` register, the credit counter, the enqueue's sample of the mac domain's active flag, the seven enable flops
+and the macros' clock pins. The enable logic runs one
 cycle ahead and ends at the enable flop, which is an ordinary full-latency leaf placed beside its gate. Its output
 reaches the gate, which is clocked about 200 ps earlier, with about 550 ps of setup slack at SS. The later launch also
 covers hold at FF.
