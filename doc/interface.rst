@@ -228,7 +228,8 @@ Scheduling is deficit-weighted round robin over the priorities of each port, and
   its current priority while that queue is eligible and its deficit is above zero. Each cell sent lowers the deficit
   by one. Otherwise the port moves to its next eligible priority in cyclic order and adds that queue's ``QUANTUM`` to
   its deficit. A queue that is not eligible when the port leaves it has its deficit set to 0.
-- A packet once started is finished, so a deficit can go below zero by up to 63 cells.
+- A packet once started is finished, and cells are charged as they are sent, so a deficit can go below zero by more
+  than a packet. Long-run shares are not affected.
 
 Over a window with every queue of a port backlogged, each queue's share of that port's cells is its quantum's share
 of the quanta, within 10%. With every port backlogged, each port's share of packets is one eighth, within one packet
@@ -258,9 +259,10 @@ These accesses end with the two-cycle ERROR response (``ahb_hresp`` high with ``
 
 - a size other than a word, or an address with bits 1:0 not zero,
 - an address that maps no register, or a write to a read-only register,
-- any access while the core domain is in reset, including one whose data phase is waiting when core_rst_n falls.
+- any access while the core domain is in reset, and one whose data phase is waiting when core_rst_n falls, unless
+  the core domain had answered it before the fall reached the slave (two hclk edges).
 
-A write with an ERROR response changes nothing, and a read with one clears no counter. IDLE and BUSY transfers get a
+A write with an ERROR response outside a reset changes nothing, and a read with one clears no counter. IDLE and BUSY transfers get a
 zero-wait OKAY.
 
 Registers
@@ -397,9 +399,9 @@ reset port rises, for a release that is synchronous to that clock.
        after the 16th mac_clk edge are taken.
    * - ``hrst_n``
      - 4 hclk cycles
-     - Resets the AHB slave and the bridge to the core domain. A transfer waiting in its data phase is abandoned and
-       registers keep their values. The slave takes a transfer whose address phase is in the first hclk cycle after
-       ``hrst_n`` rises.
+     - Resets the AHB slave and the bridge to the core domain. A transfer waiting in its data phase is abandoned. A
+       write abandoned so may or may not take effect, and other registers keep their values. The slave takes a
+       transfer whose address phase is in the first hclk cycle after ``hrst_n`` rises.
 
 Cells sampled on rx before the stated edge are dropped as whole packets: a packet whose first cell was dropped is
 dropped to its EOP, even where later cells fall after the edge. A packet that was open when a reset began is never sent.
