@@ -1,4 +1,4 @@
-// Smoke test of the whole top: one packet in and out, and a few register accesses.
+// Smoke test of the whole top: the first edges after reset, one packet in and out, and a few register accesses.
 module periph_top_smoke_tb;
   timeunit 1ns;
   timeprecision 1ps;
@@ -154,18 +154,51 @@ module periph_top_smoke_tb;
   initial begin
     logic [31:0] read_data;
 
+    // RELEASE
+    // All resets rise just after a core_clk edge. A credit is offered at edges 4 and 5, and only the one at edge 5
+    // counts. Of two packets, the one whose first cell is sampled at the 15th mac_clk edge is dropped whole and the
+    // one from the 16th is taken.
     #40ns;
-    @(posedge mac_clk);
+    @(posedge core_clk);
     #0.05;
     core_rst_n = 1'b1;
     mac_rst_n = 1'b1;
     hrst_n = 1'b1;
+    fork
+      begin
+        repeat (3) @(posedge core_clk);
+        #0.1;
+        tx_credit = 1'b1;
+        repeat (2) @(posedge core_clk);
+        #0.1;
+        tx_credit = 1'b0;
+      end
+      begin
+        repeat (14) @(posedge mac_clk);
+        for (int c = 0; c < 4; c++) begin
+          #0.1;
+          rx_valid = 1'b1;
+          rx_port = c[0] ? 3'd2 : 3'd5;
+          rx_sop = c < 2;
+          rx_eop = c == 2;
+          rx_prio = c[0] ? 2'd1 : 2'd3;
+          rx_bytes = 5'd31;
+          rx_data = {8{$urandom}};
+          if (c[0]) begin
+            sent_data[c / 2] = rx_data;
+          end
+          @(posedge mac_clk);
+        end
+        #0.1;
+        rx_valid = 1'b0;
+      end
+    join
     #30ns;
     settled = 1'b1;
 
     access(1'b0, 12'h008, '0, read_data);
-    if (read_data !== 32'd1024) begin
-      $error("FREE_CELLS reads %0d after reset", read_data);
+    if (read_data !== 32'd1022) begin
+      $error("FREE_CELLS reads %0d with two cells stored", read_data);
       errors++;
     end
     access(1'b1, 12'h818, 32'd40, read_data);
@@ -175,27 +208,38 @@ module periph_top_smoke_tb;
       errors++;
     end
 
-    // INGRESS
-    for (int c = 0; c < 3; c++) begin
-      @(posedge mac_clk);
-      #0.1;
-      sent_data[c] = {8{$urandom}};
-      rx_valid = 1'b1;
-      rx_data = sent_data[c];
-      rx_sop = c == 0;
-      rx_eop = c == 2;
-      rx_port = 3'd2;
-      rx_prio = 2'd1;
-      rx_bytes = c == 2 ? 5'd7 : 5'd31;
+    access(1'b0, 12'h00C, '0, read_data);
+    if (read_data !== 32'd1) begin
+      $error("CREDITS reads %0d after credits at edges 4 and 5", read_data);
+      errors++;
     end
+    access(1'b0, 12'h010, '0, read_data);
+    if (read_data !== 32'd0) begin
+      $error("ORPHANS reads %0d, the dropped packet's last cell was counted", read_data);
+      errors++;
+    end
+
+    // INGRESS
+    // The taken packet gets its last cell now.
+    @(posedge mac_clk);
+    #0.1;
+    sent_data[2] = {8{$urandom}};
+    rx_valid = 1'b1;
+    rx_data = sent_data[2];
+    rx_sop = 1'b0;
+    rx_eop = 1'b1;
+    rx_port = 3'd2;
+    rx_prio = 2'd1;
+    rx_bytes = 5'd7;
     @(posedge mac_clk);
     #0.1;
     rx_valid = 1'b0;
 
+    // The one credit held sends the first cell as soon as the packet is complete.
     #20ns;
     access(1'b0, 12'h008, '0, read_data);
-    if (read_data !== 32'd1021) begin
-      $error("FREE_CELLS reads %0d with one packet stored", read_data);
+    if (read_data !== 32'd1022 || received != 1) begin
+      $error("FREE_CELLS reads %0d with %0d cells sent", read_data, received);
       errors++;
     end
 
@@ -214,8 +258,8 @@ module periph_top_smoke_tb;
       errors++;
     end
     access(1'b0, 12'h00C, '0, read_data);
-    if (read_data !== 32'd1) begin
-      $error("CREDITS reads %0d, one left expected", read_data);
+    if (read_data !== 32'd2) begin
+      $error("CREDITS reads %0d, two left expected", read_data);
       errors++;
     end
     access(1'b0, 12'h008, '0, read_data);
