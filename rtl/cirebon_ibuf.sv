@@ -86,17 +86,28 @@ module cirebon_ibuf
   );
 
   // RESETS
-  localparam int REGION_BANK = 0;
-  localparam int REGION_QM = 4;
-  localparam int REGION_DEQ = 5;
-  localparam int REGION_CNT = 6;
+  // The core tree has one leaf flop for each unit, which keeps the fan-out of every leaf to one unit.
+  localparam int RESET_FREE_MAP = 0;
+  localparam int RESET_FIFO = 4;
+  localparam int RESET_ENQUEUE = 5;
+  localparam int RESET_AQM = 6;
+  localparam int RESET_QUEUE_STATE = 7;
+  localparam int RESET_BANK_CTRL = 8;
+  localparam int RESET_PAUSE = 9;
+  localparam int RESET_REGS_QM = 10;
+  localparam int RESET_DEQUEUE = 11;
+  localparam int RESET_READ_MUX = 12;
+  localparam int RESET_REGS_DEQ = 13;
+  localparam int RESET_COUNTERS = 14;
+  localparam int RESET_BRIDGE = 15;
+  localparam int RESET_LEAVES = 16;
 
-  logic       rst_core_trunk;
-  logic [6:0] rst_core;
-  logic       rst_mac;
+  logic                    rst_core_trunk;
+  logic [RESET_LEAVES-1:0] rst_core;
+  logic                    rst_mac;
 
   ibuf_reset_sync #(
-    .REGIONS (7)
+    .REGIONS (RESET_LEAVES)
   ) u_core_reset_sync (
     .clk        (clk_core),
     .rst_n      (core_rst_n),
@@ -240,7 +251,7 @@ module cirebon_ibuf
     .fifo_write_data    (fifo_write_data),
     .clk_core           (clk_core),
     .clk_qm             (clk_qm),
-    .rst                (rst_core[REGION_QM]),
+    .rst                (rst_core[RESET_FIFO]),
     .mac_active         (mac_active),
     .fifo_read_enable   (fifo_read_enable),
     .fifo_read_address  (fifo_read_address),
@@ -317,7 +328,7 @@ module cirebon_ibuf
   ) u_enqueue (
     .clk_qm             (clk_qm),
     .clk_core           (clk_core),
-    .rst                (rst_core[REGION_QM]),
+    .rst                (rst_core[RESET_ENQUEUE]),
     .mac_active         (mac_active),
     .cell_valid         (cell_valid),
     .cell_data          (cell_data),
@@ -384,7 +395,7 @@ module cirebon_ibuf
     .PRIOS (PRIOS)
   ) u_aqm (
     .clk_qm              (clk_qm),
-    .rst                 (rst_core[REGION_QM]),
+    .rst                 (rst_core[RESET_AQM]),
     .sop_valid           (sop_valid),
     .sop_queue           (sop_queue),
     .sop_ect             (sop_ect),
@@ -428,7 +439,7 @@ module cirebon_ibuf
     .PRIOS (PRIOS)
   ) u_queue_state (
     .clk_qm              (clk_qm),
-    .rst                 (rst_core[REGION_QM]),
+    .rst                 (rst_core[RESET_QUEUE_STATE]),
     .average_queue       (sop_queue),
     .average             (average),
     .length              (length),
@@ -484,7 +495,7 @@ module cirebon_ibuf
 
   ibuf_free_map u_free_map0 (
     .clk_bank       (clk_bank[0]),
-    .rst            (rst_core[REGION_BANK+0]),
+    .rst            (rst_core[RESET_FREE_MAP+0]),
     .allocate       (allocate[0]),
     .release_valid  (release_bank[0]),
     .release_row    (release_row),
@@ -496,7 +507,7 @@ module cirebon_ibuf
 
   ibuf_free_map u_free_map1 (
     .clk_bank       (clk_bank[1]),
-    .rst            (rst_core[REGION_BANK+1]),
+    .rst            (rst_core[RESET_FREE_MAP+1]),
     .allocate       (allocate[1]),
     .release_valid  (release_bank[1]),
     .release_row    (release_row),
@@ -508,7 +519,7 @@ module cirebon_ibuf
 
   ibuf_free_map u_free_map2 (
     .clk_bank       (clk_bank[2]),
-    .rst            (rst_core[REGION_BANK+2]),
+    .rst            (rst_core[RESET_FREE_MAP+2]),
     .allocate       (allocate[2]),
     .release_valid  (release_bank[2]),
     .release_row    (release_row),
@@ -520,7 +531,7 @@ module cirebon_ibuf
 
   ibuf_free_map u_free_map3 (
     .clk_bank       (clk_bank[3]),
-    .rst            (rst_core[REGION_BANK+3]),
+    .rst            (rst_core[RESET_FREE_MAP+3]),
     .allocate       (allocate[3]),
     .release_valid  (release_bank[3]),
     .release_row    (release_row),
@@ -532,7 +543,7 @@ module cirebon_ibuf
 
   ibuf_bank_ctrl u_bank_ctrl (
     .clk_qm            (clk_qm),
-    .rst               (rst_core[REGION_QM]),
+    .rst               (rst_core[RESET_BANK_CTRL]),
     .write_request     (write_request),
     .write_ok          (write_ok),
     .write_cell        (write_cell),
@@ -636,7 +647,7 @@ module cirebon_ibuf
   ) u_dequeue (
     .clk_deq           (clk_deq),
     .clk_core          (clk_core),
-    .rst               (rst_core[REGION_DEQ]),
+    .rst               (rst_core[RESET_DEQUEUE]),
     .tx_credit         (tx_credit),
     .credits           (credits),
     .quantum           (quantum),
@@ -686,7 +697,7 @@ module cirebon_ibuf
     .PRIOS (PRIOS)
   ) u_read_mux (
     .clk_deq        (clk_deq),
-    .rst            (rst_core[REGION_DEQ]),
+    .rst            (rst_core[RESET_READ_MUX]),
     .issue_valid    (issue_valid),
     .issue_bank     (issue_bank),
     .issue_sop      (issue_sop),
@@ -714,7 +725,7 @@ module cirebon_ibuf
     .PRIOS (PRIOS)
   ) u_pause (
     .clk_qm          (clk_qm),
-    .rst             (rst_core[REGION_QM]),
+    .rst             (rst_core[RESET_PAUSE]),
     .queue_length    (queue_length),
     .xoff            (xoff),
     .xon             (xon),
@@ -741,7 +752,7 @@ module cirebon_ibuf
     .QUANTUM_SET (1'b0)
   ) u_regs_qm (
     .clk            (clk_qm),
-    .rst            (rst_core[REGION_QM]),
+    .rst            (rst_core[RESET_REGS_QM]),
     .access_valid   (access_valid),
     .access_write   (access_write),
     .access_address (access_address),
@@ -765,7 +776,7 @@ module cirebon_ibuf
     .QUANTUM_SET (1'b1)
   ) u_regs_deq (
     .clk            (clk_deq),
-    .rst            (rst_core[REGION_DEQ]),
+    .rst            (rst_core[RESET_REGS_DEQ]),
     .access_valid   (access_valid),
     .access_write   (access_write),
     .access_address (access_address),
@@ -788,7 +799,7 @@ module cirebon_ibuf
     .PRIOS (PRIOS)
   ) u_counters (
     .clk_cnt        (clk_cnt),
-    .rst            (rst_core[REGION_CNT]),
+    .rst            (rst_core[RESET_COUNTERS]),
     .drop_valid     (drop_valid),
     .drop_queue     (drop_queue),
     .mark_valid     (mark_valid),
@@ -845,7 +856,7 @@ module cirebon_ibuf
     .answer_data       (answer_data),
     .clk_core          (clk_core),
     .clk_cnt           (clk_cnt),
-    .rst               (rst_core[REGION_CNT]),
+    .rst               (rst_core[RESET_BRIDGE]),
     .hrst_n_core       (hrst_n_core),
     .access_valid      (access_valid),
     .access_write      (access_write),
@@ -864,10 +875,10 @@ module cirebon_ibuf
   ibuf_gate_ctrl u_gate_ctrl (
     .clk_core       (clk_core),
     .rst_trunk      (rst_core_trunk),
-    .rst_bank       (rst_core[REGION_BANK +: BANKS]),
-    .rst_qm         (rst_core[REGION_QM]),
-    .rst_deq        (rst_core[REGION_DEQ]),
-    .rst_cnt        (rst_core[REGION_CNT]),
+    .rst_bank       (rst_core[RESET_FREE_MAP +: BANKS]),
+    .rst_qm         (rst_core[RESET_ENQUEUE]),
+    .rst_deq        (rst_core[RESET_DEQUEUE]),
+    .rst_cnt        (rst_core[RESET_COUNTERS]),
     .mac_active     (mac_active),
     .hrst_n_core    (hrst_n_core),
     .clock_gate_off (clock_gate_off),

@@ -54,29 +54,67 @@ module ibuf_counters
   assign count_read[TRUNCATED] = read && access_address == 10'h005;
 
   // COUNT
-  // A read returns the count before this cycle's event and leaves the event counted.
-  logic [COUNTERS-1:0][31:0] count_q;
+  // Each counter is two 16-bit halves. A flag per half, registered with it, says that the half is all ones, so the
+  // carry into the upper half and the stop at all ones need no 32-bit chain. A read returns the count before this
+  // cycle's event and leaves the event counted.
+  logic [COUNTERS-1:0][31:0] count;
 
   for (genvar c = 0; c < COUNTERS; c++) begin : g_count
+    logic [15:0] low_q;
+    logic [15:0] high_q;
+    logic        low_full_q;
+    logic        high_full_q;
+    logic        step;
+
+    assign step = count_event[c] && !(low_full_q && high_full_q);
+
     always_ff @(posedge clk_cnt) begin
       if (rst) begin
-        count_q[c] <= '0;
+        low_q <= '0;
+        high_q <= '0;
+        low_full_q <= 1'b0;
+        high_full_q <= 1'b0;
       end else if (count_read[c]) begin
-        count_q[c] <= {31'd0, count_event[c]};
-      end else if (count_event[c] && count_q[c] != '1) begin
-        count_q[c] <= count_q[c] + 32'd1;
+        low_q <= {15'd0, count_event[c]};
+        high_q <= '0;
+        low_full_q <= 1'b0;
+        high_full_q <= 1'b0;
+      end else if (step) begin
+        low_q <= low_q + 16'd1;
+        low_full_q <= low_q == 16'hFFFE;
+        if (low_full_q) begin
+          high_q <= high_q + 16'd1;
+          high_full_q <= high_q == 16'hFFFE;
+        end
       end
     end
+
+    assign count[c] = {high_q, low_q};
   end
 
   // READ DATA
-  logic [31:0] read_word;
-  logic [31:0] read_data_q;
+  // The queue counters are padded to 64 queues, so the read index never passes the end of an array.
+  logic [63:0][31:0] drop_padded;
+  logic [63:0][31:0] mark_padded;
+  logic [31:0]       read_word;
+  logic [31:0]       read_data_q;
+
+  assign drop_padded = (64 * 32)'(count[QUEUES-1:0]);
+  assign mark_padded = (64 * 32)'(count[2*QUEUES-1:QUEUES]);
 
   always_comb begin
     read_word = '0;
-    for (int c = 0; c < COUNTERS; c++) begin
-      read_word = read_word | (count_q[c] & {32{count_read[c]}});
+    if (read && drop_block && block_index < 7'(QUEUES)) begin
+      read_word = drop_padded[block_index[5:0]];
+    end
+    if (read && mark_block && block_index < 7'(QUEUES)) begin
+      read_word = mark_padded[block_index[5:0]];
+    end
+    if (count_read[ORPHANS]) begin
+      read_word = count[ORPHANS];
+    end
+    if (count_read[TRUNCATED]) begin
+      read_word = count[TRUNCATED];
     end
   end
 

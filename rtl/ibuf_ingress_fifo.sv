@@ -160,21 +160,27 @@ module ibuf_ingress_fifo
   end
 
   // FIFO READ
-  // In a reset of either domain the read pointer follows the write pointer, which empties the FIFO.
+  // In a reset of either domain the read pointer follows the write pointer, which empties the FIFO. The read pointer
+  // is also kept in Gray code, so the empty compare needs no conversion of the synchronised pointer.
   logic [5:0] read_pointer_q;
+  logic [5:0] read_gray_q;
+  logic [5:0] read_pointer_next;
   logic       follow;
   logic       not_empty;
   logic       read;
 
+  assign read_pointer_next = read_pointer_q + 6'd1;
   assign follow = rst || !mac_active;
-  assign not_empty = write_pointer_core != read_pointer_q;
+  assign not_empty = write_gray_core != read_gray_q;
   assign read = not_empty && !follow;
 
   always_ff @(posedge clk_qm) begin
     if (follow) begin
       read_pointer_q <= write_pointer_core;
+      read_gray_q <= write_gray_core;
     end else if (read) begin
-      read_pointer_q <= read_pointer_q + 6'd1;
+      read_pointer_q <= read_pointer_next;
+      read_gray_q <= read_pointer_next ^ (read_pointer_next >> 1);
     end
   end
 

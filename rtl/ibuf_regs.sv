@@ -68,12 +68,15 @@ module ibuf_regs
       end
     end
 
+    // The quanta are padded to 64 queues, so the read index never passes the end of the array.
+    logic [63:0][QUANTUM_W-1:0] quantum_padded;
+
+    assign quantum_padded = (64 * QUANTUM_W)'(quantum);
+
     always_comb begin
       read_word = '0;
-      for (int q = 0; q < QUEUES; q++) begin
-        if (queue_block && queue == 6'(q) && slot == SLOT_QUANTUM) begin
-          read_word = 32'(quantum[q]);
-        end
+      if (queue_block && slot == SLOT_QUANTUM) begin
+        read_word = 32'(quantum_padded[queue]);
       end
     end
 
@@ -150,6 +153,25 @@ module ibuf_regs
       end
     end
 
+    // The fields are padded to 64 queues, so the read index never passes the end of an array.
+    logic [63:0][THRESHOLD_W-1:0]   min_th_padded;
+    logic [63:0][THRESHOLD_W-1:0]   max_th_padded;
+    logic [63:0][PROBABILITY_W-1:0] max_p_padded;
+    logic [63:0][PROBABILITY_W-1:0] slope_padded;
+    logic [63:0][WEIGHT_W-1:0]      weight_padded;
+    logic [63:0][LENGTH_W-1:0]      limit_padded;
+    logic [63:0][THRESHOLD_W-1:0]   xoff_padded;
+    logic [63:0][THRESHOLD_W-1:0]   xon_padded;
+
+    assign min_th_padded = (64 * THRESHOLD_W)'(min_th);
+    assign max_th_padded = (64 * THRESHOLD_W)'(max_th);
+    assign max_p_padded = (64 * PROBABILITY_W)'(max_p);
+    assign slope_padded = (64 * PROBABILITY_W)'(slope);
+    assign weight_padded = (64 * WEIGHT_W)'(weight);
+    assign limit_padded = (64 * LENGTH_W)'(limit);
+    assign xoff_padded = (64 * THRESHOLD_W)'(xoff);
+    assign xon_padded = (64 * THRESHOLD_W)'(xon);
+
     always_comb begin
       read_word = '0;
       if (global_block && slot == 3'd0) begin
@@ -158,31 +180,29 @@ module ibuf_regs
       if (global_block && slot == 3'd1) begin
         read_word = 32'(reserve);
       end
-      for (int q = 0; q < QUEUES; q++) begin
-        if (queue_block && queue == 6'(q)) begin
-          case (slot)
-            SLOT_MIN_TH: begin
-              read_word = 32'(min_th[q]);
-            end
-            SLOT_MAX_TH: begin
-              read_word = 32'(max_th[q]);
-            end
-            SLOT_PROB: begin
-              read_word = {slope[q], max_p[q]};
-            end
-            SLOT_WEIGHT: begin
-              read_word = 32'(weight[q]);
-            end
-            SLOT_LIMIT: begin
-              read_word = 32'(limit[q]);
-            end
-            SLOT_PAUSE: begin
-              read_word = {5'd0, xon[q], 5'd0, xoff[q]};
-            end
-            default: begin
-            end
-          endcase
-        end
+      if (queue_block) begin
+        case (slot)
+          SLOT_MIN_TH: begin
+            read_word = 32'(min_th_padded[queue]);
+          end
+          SLOT_MAX_TH: begin
+            read_word = 32'(max_th_padded[queue]);
+          end
+          SLOT_PROB: begin
+            read_word = {slope_padded[queue], max_p_padded[queue]};
+          end
+          SLOT_WEIGHT: begin
+            read_word = 32'(weight_padded[queue]);
+          end
+          SLOT_LIMIT: begin
+            read_word = 32'(limit_padded[queue]);
+          end
+          SLOT_PAUSE: begin
+            read_word = {5'd0, xon_padded[queue], 5'd0, xoff_padded[queue]};
+          end
+          default: begin
+          end
+        endcase
       end
     end
 

@@ -254,6 +254,7 @@ module periph_registers_tb;
   logic               next_truncate = 1'b0;
   int                 event_rate = 0;
   int                 queue3_drops = 0;
+  int                 queue2_drops = 0;
   longint             events [2*QUEUES+2];
   longint             read_sum [2*QUEUES+2];
 
@@ -302,6 +303,10 @@ module periph_registers_tb;
       next_drop = 1'b1;
       next_drop_queue = QUEUE_W'(3);
       queue3_drops--;
+    end else if (queue2_drops > 0) begin
+      next_drop = 1'b1;
+      next_drop_queue = QUEUE_W'(2);
+      queue2_drops--;
     end
     next_mark = event_rate > 0 && $urandom_range(0, 99) < event_rate;
     next_mark_queue = QUEUE_W'($urandom_range(0, 3));
@@ -551,14 +556,25 @@ module periph_registers_tb;
       errors++;
     end
 
-    // SATURATION
-    // The count is deposited two below the top, since no run can reach it by events.
+    // CARRY AND SATURATION
+    // Counts are deposited just below the carry into the upper half and two below the top, since no run can reach
+    // them by events.
     @(negedge core_clk);
-    u_counters.count_q[3] = 32'hFFFF_FFFE;
+    u_counters.g_count[2].low_q = 16'hFFFF;
+    u_counters.g_count[2].high_q = 16'h0000;
+    u_counters.g_count[2].low_full_q = 1'b1;
+    u_counters.g_count[2].high_full_q = 1'b0;
+    u_counters.g_count[3].low_q = 16'hFFFE;
+    u_counters.g_count[3].high_q = 16'hFFFF;
+    u_counters.g_count[3].low_full_q = 1'b0;
+    u_counters.g_count[3].high_full_q = 1'b1;
     queue3_drops = 3;
+    queue2_drops = 2;
     #5ns;
+    read_expect(12'h408, 32'h0001_0001, 1'b0);
     read_expect(12'h40C, 32'hFFFF_FFFF, 1'b0);
     read_expect(12'h40C, 32'h0, 1'b0);
+    events[2] = 0;
     events[3] = 0;
 
     // GATING
