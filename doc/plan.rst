@@ -226,8 +226,9 @@ The slave sees ``core_rst_n`` through a two-stage synchroniser. A waiting access
 hclk edges after the fall therefore still ends with OKAY, and every later one ends with ERROR. A write in flight when
 ``hrst_n`` falls may land, since the core half is reset only through its own synchroniser.
 
-Each counter has its own saturating incrementer. A read loads the count into the read word and leaves the counter at
-the event of that cycle, 0 or 1.
+Each counter is two 16-bit halves, each with a registered flag that it is all ones, so neither the carry into the
+upper half nor the stop at all ones needs a 32-bit chain. A read loads the count into the read word and leaves the
+counter at the event of that cycle, 0 or 1.
 
 The pause flops sit in the qm region. Because a length can change at the last edge before the gate closes, they ask
 for the next edge themselves whenever their next value differs. At mac_clk each request is its synchronised pause bit
@@ -264,14 +265,14 @@ registers are held stable while their toggle is in flight. Each crossing is boun
 
 ``core_rst_n`` and ``mac_rst_n`` are asserted asynchronously and released through a two-stage synchroniser in their
 own domain. These four flops are the only ones with an asynchronous reset and the only ones outside the scan chains.
-Two registered stages then distribute a synchronous reset, a trunk flop and one flop for each region, which drives
-every control register of that region. Wide data registers have no reset and are qualified by valid bits. ``hrst_n``
+Two registered stages then distribute a synchronous reset, a trunk flop and one leaf flop for each unit, which drives
+every control register of that unit. Wide data registers have no reset and are qualified by valid bits. ``hrst_n``
 is used directly as a synchronous reset in the hclk domain.
 
 For a release just before edge 1 of the domain's clock, the synchroniser lets go at edge 2, the trunk at edge 3 and
-the regions at edge 4, so every control register takes its first functional value at edge 5. The ``tx_credit``
+the leaves at edge 4, so every control register takes its first functional value at edge 5. The ``tx_credit``
 register is one of them, so credits count from the 5th core_clk edge. At an assertion the trunk rises at the next edge
-and the regions at the one after, so ``tx_valid`` falls at the 3rd core_clk edge.
+and the leaves at the one after, so ``tx_valid`` falls at the 3rd core_clk edge.
 
 Coupled logic in another domain follows a reset through its own two-stage synchroniser of the reset port, rather than
 through a flag of the domain in reset. The edges counted after a release are then exact in the receiving clock,
