@@ -6,7 +6,8 @@ module ibuf_clock_mux (
   output logic clk_out
 );
 
-  // The kit has no two-input mux cell, so an AND-OR cell selects and an inverter makes the static functional select.
+  // The kit has no two-input mux cell, so an AND-OR cell selects and an inverter makes the functional select. The
+  // two select paths can pass a pulse while scan_mode changes, so it may change only with both clocks stopped low.
   logic func_select;
 
   INVx2_ASAP7_75t_SL u_select (
