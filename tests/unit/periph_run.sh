@@ -26,16 +26,18 @@ declare -A files=(
 benches=${BENCHES:-"periph_reset_tb periph_clock_tb periph_fifo_tb periph_pause_tb periph_registers_tb periph_top_smoke_tb"}
 
 # RUNS
-# Every bench runs in the two-state simulator and in the four-state one, and passes only on its own PASS line.
+# Every bench runs in the two-state simulator from a random start and in the four-state one from unknowns, and passes
+# only on its own PASS line.
 passed=0
 failed=0
 for bench in $benches; do
   log=$out/$bench
   mkdir -p "$log"
 
-  if timeout 900 verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --top-module "$bench" \
-       -Mdir "$log/verilator" ${files[$bench]} "tests/unit/$bench.sv" > "$log/verilator_build.log" 2>&1 \
-     && timeout 600 "$log/verilator/V$bench" +verilator+seed+$seed > "$log/verilator.log" 2>&1 \
+  if timeout 900 verilator --binary --timing --x-initial unique --x-assign unique -Wno-fatal -Wno-lint -Wno-style \
+       --top-module "$bench" -Mdir "$log/verilator" ${files[$bench]} "tests/unit/$bench.sv" \
+       > "$log/verilator_build.log" 2>&1 \
+     && timeout 600 "$log/verilator/V$bench" +verilator+rand+reset+2 +verilator+seed+$seed > "$log/verilator.log" 2>&1 \
      && grep -q "^PASS $bench" "$log/verilator.log"; then
     echo "pass  $bench two-state"
     passed=$((passed + 1))
