@@ -32,7 +32,13 @@ body = re.sub(r"\boutput\s+(\[\d+:\d+\]\s+)?scan_out\s*;", r"wire \1scan_out;", 
 open(sys.argv[2], "w").write(head + ";" + body)
 PY
 
+# An x or an undriven net that the reference reports may take any value that serves, as the manual of ref asks.
+golden_x=free
+if grep -qE '^(x|undriven|full_case|parallel_case) ' "$out/in/ref.findings"; then
+    golden_x=dont_care
+fi
 lib_list=$(printf "'%s', " "${libs[@]}")
-sed -e "s|@TOP@|$top|g" -e "s|@LIBERTY@|${lib_list%, }|" "$(dirname "$0")/equivalence.yaml" > "$out/job.yaml"
+sed -e "s|@TOP@|$top|g" -e "s|@LIBERTY@|${lib_list%, }|" -e "s|@GOLDEN_X@|$golden_x|" \
+    "$(dirname "$0")/equivalence.yaml" > "$out/job.yaml"
 cd "$out"
 eqcheck --config job.yaml
