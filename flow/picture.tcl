@@ -9,9 +9,12 @@ foreach macro {fakeram7_256x256 fakeregfile_32x46 fakeregfile_128x64} {
 read_def $::env(PICTURE_DEF)
 
 # VIEW
-# Rails and the supply grid would hide the cells, so only the M5 straps stay in the picture.
-set hidden {}
-foreach layer {M1 M2 M3 M4 M6 M7 M8 M9 V1 V2 V3 V4 V5 V6 V7 V8 Pad} {
-    lappend hidden -display_option [list Layers/$layer false]
+# The supply grid would hide the cells, so only the cells' own metal and the signal pins stay in the picture.
+set view {}
+foreach layer {M3 M5 M6 M7 M8 M9 V1 V2 V3 V4 V5 V6 V7 V8 Pad} {
+    lappend view -display_option [list Layers/$layer false]
 }
-save_image -resolution 0.3 {*}$hidden $::env(PICTURE_PNG)
+foreach net {Power Ground} {
+    lappend view -display_option [list Nets/$net false]
+}
+save_image -resolution 0.2 {*}$view $::env(PICTURE_PNG)
