@@ -268,6 +268,48 @@ module periph_top_smoke_tb;
       errors++;
     end
 
+    // CORE RESET IN MID-PACKET
+    // An eight-cell packet leaves on a credit every other cycle, and a core reset falls in the middle of it.
+    // tx_valid must be low from the 3rd core_clk edge after the assertion.
+    settled = 1'b0;
+    for (int c = 0; c < 8; c++) begin
+      @(posedge mac_clk);
+      #0.1;
+      rx_valid = 1'b1;
+      rx_sop = c == 0;
+      rx_eop = c == 7;
+      rx_port = 3'd4;
+      rx_prio = 2'd0;
+      rx_bytes = 5'd31;
+    end
+    @(posedge mac_clk);
+    #0.1;
+    rx_valid = 1'b0;
+    #20ns;
+    fork
+      begin
+        repeat (10) begin
+          @(posedge core_clk);
+          #0.1;
+          tx_credit = ~tx_credit;
+        end
+        tx_credit = 1'b0;
+      end
+      begin
+        #($urandom_range(4000, 8000) * 1ps);
+        core_rst_n = 1'b0;
+        repeat (3) @(posedge core_clk);
+        repeat (20) begin
+          #0.1;
+          if (tx_valid !== 1'b0) begin
+            $error("tx_valid is %b in core reset at %0t", tx_valid, $time);
+            errors++;
+          end
+          @(posedge core_clk);
+        end
+      end
+    join
+
     if (errors == 0) begin
       $display("PASS periph_top_smoke_tb");
     end else begin
