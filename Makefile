@@ -20,8 +20,7 @@ FORCE:
 # only when that hash differs.
 define stamp
 	@mkdir -p $(@D)
-	@sha256sum $(1) | sha256sum > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@new=$@.$$$$; sha256sum $(1) | sha256sum > $$new; if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
 endef
 
 SYNTH_INPUTS = $(DESIGN) $(RTL) constraints/func.sdc tools/synth.tcl
@@ -91,3 +90,6 @@ picture: $(BUILD)/3_place.odb
 
 clean:
 	rm -rf $(BUILD)
+
+# Clock tree, routing and the final database follow placement.
+-include flow/backend.mk

@@ -89,6 +89,8 @@ if {abs(([$clock_pin xMin] + [$clock_pin xMax]) / 2 - ([$die xMin] + [$die xMax]
 # CHAINS
 # Each chain runs from scan_in to scan_out through SI pins and stays in one clock domain.
 proc clock_ports {net} {
+    if {[dict exists $::clock_ports_of [$net getName]]} { return [dict get $::clock_ports_of [$net getName]] }
+    set start [$net getName]
     set found {}
     set seen {}
     set nets [list $net]
@@ -105,8 +107,11 @@ proc clock_ports {net} {
             }
         }
     }
-    lsearch -all -inline -not -regexp $found {^scan_}
+    set ports [lsearch -all -inline -not -regexp $found {^scan_}]
+    dict set ::clock_ports_of $start $ports
+    return $ports
 }
+set clock_ports_of {}
 # Loads of a net through buffers and inverters, which repair and the port buffers put into the chains.
 proc loads_of {net} {
     set loads {}
@@ -129,6 +134,28 @@ proc next_flop {net} {
     }
     return NULL
 }
+# Register or port behind a data pin, through buffers and inverters.
+proc source_of {net} {
+    while {$net ne "NULL"} {
+        foreach bterm [$net getBTerms] { return [list port [$bterm getName]] }
+        set driver NULL
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+        }
+        if {$driver eq "NULL"} { return {} }
+        if {[[$driver getMaster] isSequential]} { return [list register $driver] }
+        if {![regexp {^(BUF|HB|INV)} [[$driver getMaster] getName]]} { return {} }
+        set net [[$driver findITerm A] getNet]
+    }
+    return {}
+}
+# A first synchroniser stage reads a register of another clock or a reset port.
+proc first_stage {flop} {
+    lassign [source_of [[$flop findITerm D] getNet]] kind source
+    if {$kind eq "port"} { return [string match *rst_n $source] }
+    if {$kind ne "register"} { return 0 }
+    expr {[clock_ports [[$source findITerm CLK] getNet]] ne [clock_ports [[$flop findITerm CLK] getNet]]}
+}
 set chained 0
 set chains 0
 foreach bterm [$block getBTerms] {
@@ -140,8 +167,16 @@ foreach bterm [$block getBTerms] {
     while {$flop ne "NULL"} {
         incr chained
         dict set domains [clock_ports [[$flop findITerm CLK] getNet]] 1
+        set next [next_flop [[$flop findITerm QN] getNet]]
+        if {[first_stage $flop]} {
+            if {$next eq "NULL"} {
+                fault "the chain of [$bterm getName] ends on the first synchroniser stage [$flop getName]"
+            } elseif {[source_of [[$next findITerm D] getNet]] ne [list register $flop]} {
+                fault "[$flop getName] is followed in its chain by [$next getName], not its second stage"
+            }
+        }
         set last $flop
-        set flop [next_flop [[$flop findITerm QN] getNet]]
+        set flop $next
     }
     if {$last eq "NULL"} { fault "[$bterm getName] starts no chain"; continue }
     set ends [lmap load [loads_of [[$last findITerm QN] getNet]] {

@@ -13,25 +13,29 @@ proc is_scan_flop {inst} {
     string match SDFH* [[$inst getMaster] getName]
 }
 
-# Driver of a net through buffers and inverters, or NULL.
-proc source_register {net} {
+# What drives a net through buffers and inverters: {register INST}, {port NAME} or nothing.
+proc source_of {net} {
     while {$net ne "NULL"} {
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getIoType] eq "INPUT"} { return [list port [$bterm getName]] }
+        }
         set driver NULL
         foreach iterm [$net getITerms] {
             if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
         }
-        if {$driver eq "NULL"} { return NULL }
+        if {$driver eq "NULL"} { return {} }
         set master [$driver getMaster]
-        if {[$master isSequential]} { return $driver }
-        if {![regexp {^(BUF|INV|HB)} [$master getName]]} { return NULL }
+        if {[$master isSequential]} { return [list register $driver] }
+        if {![regexp {^(BUF|INV|HB)} [$master getName]]} { return {} }
         set net [[$driver findITerm A] getNet]
     }
-    return NULL
+    return {}
 }
 
 # SYNCHRONISERS
-# A first stage takes its D from a register of another domain through nothing but buffers and inverters. It is
-# stitched straight into its second stage, so the shift path adds no load between them and no chain ends on it.
+# A first stage takes its D, through nothing but buffers and inverters, from a register of another domain or from
+# an input port. It is stitched straight into its second stage, so the shift path adds no load between them and no
+# chain ends on it. Input registers of a clocked port are taken the same way, which costs nothing.
 set flops {}
 foreach inst [$block getInsts] {
     if {[is_scan_flop $inst]} { lappend flops $inst }
@@ -39,15 +43,18 @@ foreach inst [$block getInsts] {
 set second_of {}
 set readers_of {}
 foreach inst $flops {
-    set source [source_register [[$inst findITerm D] getNet]]
-    if {$source ne "NULL"} { dict lappend readers_of [$source getName] $inst }
+    lassign [source_of [[$inst findITerm D] getNet]] kind source
+    if {$kind eq "register"} { dict lappend readers_of [$source getName] $inst }
 }
 set first_stages {}
 foreach inst $flops {
     set name [$inst getName]
-    set source [source_register [[$inst findITerm D] getNet]]
-    if {$source eq "NULL" || ![dict exists $domain_of [$source getName]]} continue
-    if {[dict get $domain_of [$source getName]] eq [dict get $domain_of $name]} continue
+    lassign [source_of [[$inst findITerm D] getNet]] kind source
+    if {$kind eq ""} continue
+    if {$kind eq "register"} {
+        if {![dict exists $domain_of [$source getName]]} continue
+        if {[dict get $domain_of [$source getName]] eq [dict get $domain_of $name]} continue
+    }
     lappend first_stages $name
     if {[dict exists $readers_of $name]} {
         set seconds [lmap reader [dict get $readers_of $name] {
@@ -56,6 +63,8 @@ foreach inst $flops {
         if {[llength $seconds] == 1} { dict set second_of $name [lindex $seconds 0] }
     }
 }
+
+puts "scan: [llength $first_stages] flops read another domain or a port, [dict size $second_of] of them with one reader"
 
 # UNITS
 # A unit is one flop, or a first stage with its second stage; pairs are taken first.
@@ -107,12 +116,14 @@ dict for {domain list} $units {
         set half [expr {[llength $stripe] / 2}]
         set up [lsort -integer -index 1 [lrange $stripe 0 [expr {$half - 1}]]]
         set down [lsort -integer -decreasing -index 1 [lrange $stripe $half end]]
-        set order {}
-        foreach unit [concat $up $down] { lappend order {*}[lindex $unit 2] }
-        # The last flop must not be a lone first stage.
-        if {[[lindex $order end] getName] in $first_stages && [llength $order] > 1} {
-            set order [linsert [lrange $order 0 end-1] end-1 [lindex $order end]]
+        set path [concat $up $down]
+        # The last unit must not be a lone first stage, so it trades places with the one before.
+        set last [lindex $path end 2]
+        if {[llength $last] == 1 && [[lindex $last 0] getName] in $first_stages && [llength $path] > 1} {
+            set path [lreplace $path end-1 end [lindex $path end] [lindex $path end-1]]
         }
+        set order {}
+        foreach unit $path { lappend order {*}[lindex $unit 2] }
         lappend chains [list $domain [lindex [lindex $stripe 0] 0] $order]
     }
 }
