@@ -12,7 +12,7 @@ SYNTH_OUT := $(BUILD)/synth
 STAMPS := $(BUILD)/stamps
 FLOW_ENV = FLOW_OUT=$(BUILD) FLOW_THREADS=$(THREADS) FLOW_SDC=constraints/func.sdc
 
-.PHONY: synth floorplan global_place place ci-flow audit eqcheck early check picture clean FORCE
+.PHONY: synth floorplan global_place place ci ci-flow ci-check audit eqcheck early check picture clean FORCE
 FORCE:
 
 # STAMPS
@@ -79,9 +79,24 @@ early: $(BUILD)/3_1_global_place.odb
 	signoff run signoff/cirebon_ibuf.toml --early $(EARLY_DEF) --out $(SIGNOFF_OUT)/early
 
 # FLOORPLAN CHECK
-CHECK_DEF ?= $(BUILD)/3_place.def
+FLOORPLAN_CHECK = openroad -exit -no_init -no_splash checks/floorplan_check.tcl
 check: $(BUILD)/3_place.odb
-	CHECK_DEF=$(CHECK_DEF) openroad -exit -no_init -no_splash checks/floorplan_check.tcl
+	CHECK_DEF=$(BUILD)/3_place.def $(FLOORPLAN_CHECK) > $(BUILD)/check.log 2>&1 || (tail -40 $(BUILD)/check.log; exit 1)
+	@tail -1 $(BUILD)/check.log
+ci-check: $(BUILD)/3_1_global_place.odb
+	CHECK_DEF=$(BUILD)/3_1_global_place.def $(FLOORPLAN_CHECK) > $(BUILD)/ci_check.log 2>&1 \
+		|| (tail -40 $(BUILD)/ci_check.log; exit 1)
+	@tail -1 $(BUILD)/ci_check.log
+
+# CI
+# The flow through global placement with its audit, the floorplan check, the early sign-off run on that placement
+# and the proof of its netlist against the RTL, then the design description and the bench.
+ci:
+	$(MAKE) ci-flow
+	$(MAKE) ci-check
+	$(MAKE) early
+	$(MAKE) eqcheck
+	signoff run signoff/cirebon_ibuf.toml --only lock,design,bench --out $(SIGNOFF_OUT)/ci
 
 # PICTURE
 picture: $(BUILD)/3_place.odb
