@@ -104,6 +104,7 @@ module cirebon_ibuf
 
   logic                    rst_core_trunk;
   logic [RESET_LEAVES-1:0] rst_core;
+  logic                    rst_mac_trunk;
   logic                    rst_mac;
 
   ibuf_reset_sync #(
@@ -120,7 +121,7 @@ module cirebon_ibuf
   ) u_mac_reset_sync (
     .clk        (clk_mac),
     .rst_n      (mac_rst_n),
-    .rst_trunk  (),
+    .rst_trunk  (rst_mac_trunk),
     .rst_region (rst_mac)
   );
 
@@ -236,6 +237,7 @@ module cirebon_ibuf
     .PRIOS (PRIOS)
   ) u_ingress_fifo (
     .clk_mac            (clk_mac),
+    .rst_mac_trunk      (rst_mac_trunk),
     .rst_mac            (rst_mac),
     .core_active_mac    (core_active_mac),
     .rx_valid           (rx_valid),
@@ -250,7 +252,6 @@ module cirebon_ibuf
     .fifo_write_address (fifo_write_address),
     .fifo_write_data    (fifo_write_data),
     .clk_core           (clk_core),
-    .clk_qm             (clk_qm),
     .rst                (rst_core[RESET_FIFO]),
     .mac_active         (mac_active),
     .fifo_read_enable   (fifo_read_enable),
@@ -719,18 +720,16 @@ module cirebon_ibuf
   );
 
   // PAUSE
-  logic pause_wake;
-
   ibuf_pause #(
     .PRIOS (PRIOS)
   ) u_pause (
-    .clk_qm          (clk_qm),
+    .clk_core        (clk_core),
     .rst             (rst_core[RESET_PAUSE]),
     .queue_length    (queue_length),
     .xoff            (xoff),
     .xon             (xon),
-    .pause_wake      (pause_wake),
     .clk_mac         (clk_mac),
+    .rst_mac_trunk   (rst_mac_trunk),
     .rst_mac         (rst_mac),
     .core_active_mac (core_active_mac),
     .pause_req       (pause_req)
@@ -745,7 +744,6 @@ module cirebon_ibuf
   logic [31:0] deq_read_data;
   logic [31:0] counter_read_data;
   logic        access_wake;
-  logic        bridge_wake;
 
   ibuf_regs #(
     .PRIOS       (PRIOS),
@@ -855,7 +853,6 @@ module cirebon_ibuf
     .answer            (answer),
     .answer_data       (answer_data),
     .clk_core          (clk_core),
-    .clk_cnt           (clk_cnt),
     .rst               (rst_core[RESET_BRIDGE]),
     .hrst_n_core       (hrst_n_core),
     .access_valid      (access_valid),
@@ -867,8 +864,7 @@ module cirebon_ibuf
     .counter_read_data (counter_read_data),
     .free_cells        (free_cells),
     .credits           (credits),
-    .access_wake       (access_wake),
-    .bridge_wake       (bridge_wake)
+    .access_wake       (access_wake)
   );
 
   // GATE ENABLES
@@ -880,16 +876,13 @@ module cirebon_ibuf
     .rst_deq        (rst_core[RESET_DEQUEUE]),
     .rst_cnt        (rst_core[RESET_COUNTERS]),
     .mac_active     (mac_active),
-    .hrst_n_core    (hrst_n_core),
     .clock_gate_off (clock_gate_off),
     .bank_wake      (bank_wake),
     .qm_wake        (qm_wake),
     .fifo_wake      (fifo_wake),
-    .pause_wake     (pause_wake),
     .deq_wake       (deq_wake),
     .cnt_wake       (cnt_wake),
     .access_wake    (access_wake),
-    .bridge_wake    (bridge_wake),
     .enable_bank    (enable_bank),
     .enable_qm      (enable_qm),
     .enable_deq     (enable_deq),

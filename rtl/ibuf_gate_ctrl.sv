@@ -11,18 +11,15 @@ module ibuf_gate_ctrl
   input  logic             rst_deq,
   input  logic             rst_cnt,
   input  logic             mac_active,           // mac_rst_n high, at core_clk
-  input  logic             hrst_n_core,          // hrst_n high, at core_clk
   input  logic             clock_gate_off,
 
   // WAKE-UP
   input  logic [BANKS-1:0] bank_wake,
   input  logic             qm_wake,
   input  logic             fifo_wake,
-  input  logic             pause_wake,
   input  logic             deq_wake,
   input  logic             cnt_wake,
   input  logic             access_wake,
-  input  logic             bridge_wake,
 
   // ENABLES
   output logic [BANKS-1:0] enable_bank,
@@ -42,9 +39,9 @@ module ibuf_gate_ctrl
 
   always_ff @(posedge clk_core) begin
     enable_bank_q <= {BANKS{forced}} | rst_bank | bank_wake;
-    enable_qm_q <= forced || rst_qm || !mac_active || qm_wake || fifo_wake || pause_wake || access_wake;
+    enable_qm_q <= forced || rst_qm || !mac_active || qm_wake || fifo_wake || access_wake;
     enable_deq_q <= forced || rst_deq || deq_wake || access_wake;
-    enable_cnt_q <= forced || rst_cnt || !hrst_n_core || cnt_wake || bridge_wake;
+    enable_cnt_q <= forced || rst_cnt || cnt_wake || access_wake;
   end
 
   assign enable_bank = enable_bank_q;

@@ -7,6 +7,7 @@ module ibuf_ingress_fifo
 ) (
   // MAC SIDE
   input  logic                clk_mac,
+  input  logic                rst_mac_trunk,
   input  logic                rst_mac,
   input  logic                core_active_mac,        // core_rst_n high, at mac_clk
   input  logic                rx_valid,
@@ -23,7 +24,6 @@ module ibuf_ingress_fifo
 
   // CORE SIDE
   input  logic                clk_core,
-  input  logic                clk_qm,
   input  logic                rst,
   input  logic                mac_active,             // mac_rst_n high, at core_clk
   output logic                fifo_read_enable,
@@ -53,16 +53,10 @@ module ibuf_ingress_fifo
   logic [PW-1:0]      rx_prio_q;
   logic               rx_ect_q;
 
+  // The register samples through a mac reset as well, so that the filter sees every first cell. The port is also kept
+  // one-hot, which keeps the filter lookup off the FIFO write path.
   always_ff @(posedge clk_mac) begin
-    if (rst_mac) begin
-      rx_valid_q <= 1'b0;
-    end else begin
-      rx_valid_q <= rx_valid;
-    end
-  end
-
-  // The port is also kept one-hot, which keeps the filter lookup off the FIFO write path.
-  always_ff @(posedge clk_mac) begin
+    rx_valid_q <= rx_valid;
     rx_data_q <= rx_data;
     rx_bytes_q <= rx_bytes;
     rx_sop_q <= rx_sop;
@@ -76,7 +70,8 @@ module ibuf_ingress_fifo
   // ACCEPT WINDOW
   // Cells are taken from the 16th mac_clk edge after mac_rst_n rises and from the 12th after core_rst_n rises. The
   // count starts behind the mac reset tree at edge 5, but behind a synchroniser at edge 3 after a core reset, so a
-  // core reset loads it with two.
+  // core reset loads it with two. The window shuts for cells sampled from the first edge after a mac reset falls,
+  // through the trunk of its tree, and from the second edge after a core reset falls, through the synchroniser.
   localparam logic [3:0] WINDOW_OPEN = 4'd12;
   localparam logic [3:0] WINDOW_CORE_START = 4'd2;
 
@@ -93,32 +88,39 @@ module ibuf_ingress_fifo
     end
   end
 
-  assign window_open = window_count_q == WINDOW_OPEN;
+  assign window_open = window_count_q == WINDOW_OPEN && core_active_mac && !rst_mac_trunk;
 
   // PORT FILTER
-  // A packet with any cell sampled while the window is shut is dropped up to its EOP. Framing is not followed during
-  // a mac reset, so every port then counts as open and dropping until its next EOP or SOP.
-  logic [PORTS-1:0] open_q;
+  // A packet whose first cell is sampled while the window is shut is dropped up to its EOP. Other cells pass, and the
+  // core counts a body cell on a closed port as an orphan. A core reset shuts the window one edge late, so a packet
+  // that started in the last cycle before the core reset was seen is dropped from then on too. The drop bits are kept
+  // through a reset of either domain alone and cleared while both are in reset, which is the only state known at
+  // power-up.
   logic [PORTS-1:0] drop_q;
+  logic [PORTS-1:0] started_q;
   logic             write;
 
   assign write = rx_valid_q && window_open && (rx_sop_q || !(|(drop_q & rx_port_select_q)));
 
   for (genvar p = 0; p < PORTS; p++) begin : g_port
     logic cell_here;
-    logic open_next;
 
     assign cell_here = rx_valid_q && rx_port_select_q[p];
-    assign open_next = cell_here ? (rx_sop_q || open_q[p]) && !rx_eop_q : open_q[p];
 
     always_ff @(posedge clk_mac) begin
-      if (rst_mac) begin
-        open_q[p] <= 1'b1;
+      if (rst_mac && !core_active_mac) begin
+        drop_q[p] <= 1'b0;
+      end else if (cell_here && rx_sop_q) begin
+        drop_q[p] <= !window_open && !rx_eop_q;
+      end else if (cell_here && rx_eop_q) begin
+        drop_q[p] <= 1'b0;
+      end else if (!core_active_mac && started_q[p]) begin
         drop_q[p] <= 1'b1;
-      end else begin
-        open_q[p] <= open_next;
-        drop_q[p] <= open_next && (!window_open || drop_q[p] && !(cell_here && rx_sop_q));
       end
+    end
+
+    always_ff @(posedge clk_mac) begin
+      started_q[p] <= cell_here && rx_sop_q && !rx_eop_q && window_open;
     end
   end
 
@@ -161,7 +163,9 @@ module ibuf_ingress_fifo
 
   // FIFO READ
   // In a reset of either domain the read pointer follows the write pointer, which empties the FIFO. The read pointer
-  // is also kept in Gray code, so the empty compare needs no conversion of the synchronised pointer.
+  // is also kept in Gray code, so the empty compare needs no conversion of the synchronised pointer. The read side
+  // runs on the ungated clock, so a word is read at the same edge whether or not the qm gate is open. The not-empty
+  // compare opens the gate for the next edge, at which the enqueue takes the word.
   logic [5:0] read_pointer_q;
   logic [5:0] read_gray_q;
   logic [5:0] read_pointer_next;
@@ -174,7 +178,7 @@ module ibuf_ingress_fifo
   assign not_empty = write_gray_core != read_gray_q;
   assign read = not_empty && !follow;
 
-  always_ff @(posedge clk_qm) begin
+  always_ff @(posedge clk_core) begin
     if (follow) begin
       read_pointer_q <= write_pointer_core;
       read_gray_q <= write_gray_core;
@@ -192,7 +196,7 @@ module ibuf_ingress_fifo
   logic                cell_valid_q;
   logic [PRIO_W-1:0]   stored_prio;
 
-  always_ff @(posedge clk_qm) begin
+  always_ff @(posedge clk_core) begin
     if (rst) begin
       cell_valid_q <= 1'b0;
     end else begin

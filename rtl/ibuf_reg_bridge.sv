@@ -15,7 +15,6 @@ module ibuf_reg_bridge
 
   // CORE SIDE
   input  logic                clk_core,
-  input  logic                clk_cnt,
   input  logic                rst,
   input  logic                hrst_n_core,          // hrst_n high, at core_clk
   output logic                access_valid,
@@ -27,8 +26,7 @@ module ibuf_reg_bridge
   input  logic [31:0]         counter_read_data,
   input  logic [FREE_W-1:0]   free_cells,
   input  logic [CREDIT_W-1:0] credits,
-  output logic                access_wake,
-  output logic                bridge_wake
+  output logic                access_wake
 );
 
   // HELD REQUEST
@@ -72,6 +70,8 @@ module ibuf_reg_bridge
   assign answer_data = answer_data_q;
 
   // CORE SIDE
+  // The core half runs on the ungated clock, so an access takes the same number of cycles whether or not the
+  // register regions are awake.
   logic request_toggle_core;
   logic bridge_rst;
   logic seen_q;
@@ -88,7 +88,7 @@ module ibuf_reg_bridge
   assign bridge_rst = rst || !hrst_n_core;
   assign request_new = request_toggle_core != seen_q;
 
-  always_ff @(posedge clk_cnt) begin
+  always_ff @(posedge clk_core) begin
     if (bridge_rst) begin
       seen_q <= 1'b0;
       access_q <= 1'b0;
@@ -109,7 +109,7 @@ module ibuf_reg_bridge
   logic [11:2] access_address_q;
   logic [31:0] access_data_q;
 
-  always_ff @(posedge clk_cnt) begin
+  always_ff @(posedge clk_core) begin
     if (request_new) begin
       access_write_q <= held_write_q;
       access_address_q <= held_address_q;
@@ -125,7 +125,7 @@ module ibuf_reg_bridge
   // STATUS AND ANSWER
   logic [31:0] status_q;
 
-  always_ff @(posedge clk_cnt) begin
+  always_ff @(posedge clk_core) begin
     if (bridge_rst) begin
       status_q <= '0;
     end else if (access_q) begin
@@ -139,16 +139,14 @@ module ibuf_reg_bridge
     end
   end
 
-  always_ff @(posedge clk_cnt) begin
+  always_ff @(posedge clk_core) begin
     if (collect_q) begin
       answer_data_q <= status_q | qm_read_data | deq_read_data | counter_read_data;
     end
   end
 
   // WAKE-UP
-  // A request wakes every register region one edge before its access lands. The bridge keeps its own region awake
-  // until the answer toggle has been set.
+  // A request wakes every register region one edge before its access lands.
   assign access_wake = request_new;
-  assign bridge_wake = request_new || access_q || collect_q;
 
 endmodule

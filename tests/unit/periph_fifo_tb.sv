@@ -18,11 +18,10 @@ module periph_fifo_tb;
 
   logic core_trunk;
   logic rst_qm;
+  logic rst_mac_trunk;
   logic rst_mac;
   logic core_active_mac;
   logic mac_active;
-  logic enable_q;
-  logic clk_qm;
   logic fifo_wake;
 
   ibuf_reset_sync #(
@@ -39,7 +38,7 @@ module periph_fifo_tb;
   ) u_mac_reset_sync (
     .clk        (mac_clk),
     .rst_n      (mac_rst_n),
-    .rst_trunk  (),
+    .rst_trunk  (rst_mac_trunk),
     .rst_region (rst_mac)
   );
 
@@ -53,17 +52,6 @@ module periph_fifo_tb;
     .clk (core_clk),
     .d   (mac_rst_n),
     .q   (mac_active)
-  );
-
-  always_ff @(posedge core_clk) begin
-    enable_q <= core_trunk || rst_qm || !mac_active || fifo_wake;
-  end
-
-  ibuf_clock_gate u_cg_qm (
-    .clk         (core_clk),
-    .enable      (enable_q),
-    .test_enable (1'b0),
-    .clk_gated   (clk_qm)
   );
 
   // DESIGN
@@ -94,6 +82,7 @@ module periph_fifo_tb;
     .PRIOS (PRIOS)
   ) dut (
     .clk_mac            (mac_clk),
+    .rst_mac_trunk      (rst_mac_trunk),
     .rst_mac            (rst_mac),
     .core_active_mac    (core_active_mac),
     .rx_valid           (rx_valid),
@@ -108,7 +97,6 @@ module periph_fifo_tb;
     .fifo_write_address (fifo_write_address),
     .fifo_write_data    (fifo_write_data),
     .clk_core           (core_clk),
-    .clk_qm             (clk_qm),
     .rst                (rst_qm),
     .mac_active         (mac_active),
     .fifo_read_enable   (fifo_read_enable),
@@ -139,6 +127,7 @@ module periph_fifo_tb;
   // TRAFFIC
   // Packets of one to six cells on random ports, with orphans and interrupting first cells now and then.
   logic     traffic_on = 1'b1;
+  int       forced_port = -1;
   logic [7:0] busy = '0;
   int       cells_left [8];
 
@@ -150,7 +139,14 @@ module periph_fifo_tb;
     rx_bytes = BYTES_W'($urandom);
     rx_prio = PW'($urandom_range(0, 3));
     rx_ect = 1'($urandom);
-    if (!busy[rx_port] && $urandom_range(0, 19) == 0 || busy[rx_port] && $urandom_range(0, 29) == 0) begin
+    if (forced_port >= 0) begin
+      rx_valid = 1'b1;
+      rx_port = PORT_W'(forced_port);
+      rx_sop = 1'b1;
+      rx_eop = 1'b0;
+      cells_left[rx_port] = 40;
+      forced_port = -1;
+    end else if (!busy[rx_port] && $urandom_range(0, 19) == 0 || busy[rx_port] && $urandom_range(0, 29) == 0) begin
       rx_sop = busy[rx_port] ? 1'b1 : 1'b0;
       rx_eop = 1'($urandom);
     end else if (!busy[rx_port]) begin
@@ -175,8 +171,9 @@ module periph_fifo_tb;
   end
 
   // MODEL
-  // The window opens at the 16th mac_clk edge after mac_rst_n rises and at the 12th after core_rst_n rises. The
-  // filter state is unknown during a mac reset and until its tree lets go at edge 4, and counts as open and dropping.
+  // The window opens at the 16th mac_clk edge after mac_rst_n rises and at the 12th after core_rst_n rises. A packet
+  // whose first cell is sampled while it is shut is dropped to its EOP. The drop bits clear while both domains are in
+  // reset as the mac side sees them, so the model takes that state from the bench's own synchronisers.
   typedef struct packed {
     logic [DATA_W-1:0]  data;
     logic [BYTES_W-1:0] bytes;
@@ -187,35 +184,38 @@ module periph_fifo_tb;
     logic               ect;
   } cell_t;
 
-  cell_t expected [$];
-  int    mac_count = 0;
-  int    core_count = 0;
-  logic [7:0] open_model = '1;
-  logic [7:0] drop_model = '1;
-  int    accepted = 0;
+  cell_t      expected [$];
+  int         mac_count = 0;
+  int         core_count = 0;
+  logic [7:0] drop_model = '0;
+  int         accepted = 0;
+  cell_t      sampled;
+  logic       sampled_valid = 1'b0;
+  logic       sampled_window = 1'b0;
+  realtime    sampled_at = 0;
+  realtime    asserted_at = 0;
 
   always @(posedge mac_clk) begin
-    logic window;
-    logic open_next;
     mac_count = mac_rst_n ? mac_count + 1 : 0;
     core_count = core_rst_n ? core_count + 1 : 0;
-    window = mac_count >= 16 && core_count >= 12;
-    if (!mac_rst_n || mac_count <= 4) begin
-      open_model = '1;
-      drop_model = '1;
-    end else begin
-      for (int p = 0; p < 8; p++) begin
-        logic here;
-        here = rx_valid && rx_port == p;
-        open_next = here ? (rx_sop || open_model[p]) && !rx_eop : open_model[p];
-        if (here && window && (rx_sop || !drop_model[p])) begin
-          expected.push_back({rx_data, rx_bytes, rx_sop, rx_eop, rx_port,
-                              PRIO_W'(rx_prio >= PRIOS ? PRIOS - 1 : rx_prio), rx_ect});
-          accepted++;
-        end
-        drop_model[p] = open_next && (!window || drop_model[p] && !(here && rx_sop));
-        open_model[p] = open_next;
-      end
+    sampled_window = mac_count >= 16 && core_count >= 12;
+    sampled_valid = rx_valid;
+    sampled_at = $realtime;
+    sampled = {rx_data, rx_bytes, rx_sop, rx_eop, rx_port, PRIO_W'(rx_prio >= PRIOS ? PRIOS - 1 : rx_prio), rx_ect};
+  end
+
+  always @(negedge mac_clk) begin
+    // A cell sampled before the latest assertion went with the expected list cleared there.
+    if (sampled_valid && sampled_window && (sampled.sop || !drop_model[sampled.port]) && sampled_at > asserted_at) begin
+      expected.push_back(sampled);
+      accepted++;
+    end
+    if (rst_mac && !core_active_mac) begin
+      drop_model = '0;
+    end else if (sampled_valid && sampled.sop) begin
+      drop_model[sampled.port] = !sampled_window && !sampled.eop;
+    end else if (sampled_valid && sampled.eop) begin
+      drop_model[sampled.port] = 1'b0;
     end
   end
 
@@ -264,8 +264,17 @@ module periph_fifo_tb;
     end
   endtask
 
-  task automatic reset_pulse(bit core, bit mac);
-    #($urandom_range(0, 999) * 1ps);
+  // A directed pulse puts a long packet's first cell at the first mac_clk edge after the assertion, which the mac
+  // side sees only one edge later.
+  task automatic reset_pulse(bit core, bit mac, bit directed = 1'b0);
+    if (directed) begin
+      @(posedge mac_clk);
+      #0.05;
+      forced_port = 7;
+      #0.2;
+    end else begin
+      #($urandom_range(0, 999) * 1ps);
+    end
     if (core) begin
       core_rst_n = 1'b0;
     end
@@ -273,6 +282,7 @@ module periph_fifo_tb;
       mac_rst_n = 1'b0;
     end
     expected.delete();
+    asserted_at = $realtime;
     ignore_until = $time + 8ns;
     #32ns;
     #($urandom_range(0, 4000) * 1ps);
@@ -285,7 +295,7 @@ module periph_fifo_tb;
     #400ns;
     for (int i = 0; i < 12; i++) begin
       case (i % 3)
-        0: reset_pulse(1'b1, 1'b0);
+        0: reset_pulse(1'b1, 1'b0, i % 2 == 1);
         1: reset_pulse(1'b0, 1'b1);
         default: reset_pulse(1'b1, 1'b1);
       endcase

@@ -1,4 +1,4 @@
-// Unit test of the pause requests: hysteresis, latency to mac_clk, gating by its own wake-up, and resets.
+// Unit test of the pause requests: hysteresis, latency to mac_clk, and resets.
 module periph_pause_tb;
   timeunit 1ns;
   timeprecision 1ps;
@@ -18,11 +18,9 @@ module periph_pause_tb;
 
   logic core_trunk;
   logic rst_qm;
+  logic rst_mac_trunk;
   logic rst_mac;
   logic core_active_mac;
-  logic enable_q;
-  logic clk_qm;
-  logic pause_wake;
 
   ibuf_reset_sync #(
     .REGIONS (1)
@@ -38,7 +36,7 @@ module periph_pause_tb;
   ) u_mac_reset_sync (
     .clk        (mac_clk),
     .rst_n      (mac_rst_n),
-    .rst_trunk  (),
+    .rst_trunk  (rst_mac_trunk),
     .rst_region (rst_mac)
   );
 
@@ -46,26 +44,6 @@ module periph_pause_tb;
     .clk (mac_clk),
     .d   (core_rst_n),
     .q   (core_active_mac)
-  );
-
-  // Besides resets, the gate opens for random queue activity and for the unit's own wake-up, so a missed update
-  // shows as a stale request. Lengths and thresholds change only at edges that pass, as in the queue state.
-  logic activity_wake = 1'b0;
-
-  always_ff @(posedge core_clk) begin
-    enable_q <= core_trunk || rst_qm || pause_wake || activity_wake;
-  end
-
-  always @(posedge core_clk) begin
-    #0.1;
-    activity_wake = $urandom_range(0, 3) == 0;
-  end
-
-  ibuf_clock_gate u_cg_qm (
-    .clk         (core_clk),
-    .enable      (enable_q),
-    .test_enable (1'b0),
-    .clk_gated   (clk_qm)
   );
 
   // DESIGN
@@ -77,13 +55,13 @@ module periph_pause_tb;
   ibuf_pause #(
     .PRIOS (PRIOS)
   ) dut (
-    .clk_qm          (clk_qm),
+    .clk_core        (core_clk),
     .rst             (rst_qm),
     .queue_length    (queue_length),
     .xoff            (xoff),
     .xon             (xon),
-    .pause_wake      (pause_wake),
     .clk_mac         (mac_clk),
+    .rst_mac_trunk   (rst_mac_trunk),
     .rst_mac         (rst_mac),
     .core_active_mac (core_active_mac),
     .pause_req       (pause_req)
@@ -91,7 +69,7 @@ module periph_pause_tb;
 
   // MODEL
   // The request follows the length within 6 core_clk cycles plus 3 mac_clk cycles, and is 0 from 3 mac_clk cycles
-  // after either reset is asserted until both domains are out of reset.
+  // after a core reset is asserted, or 2 after a mac reset, until both domains are out of reset.
   localparam realtime LATENCY = 6 * 1.0ns + 3 * 1.066ns;
 
   logic [QUEUES-1:0] expected = '0;
@@ -114,7 +92,7 @@ module periph_pause_tb;
     end
   endtask
 
-  always @(posedge clk_qm) begin
+  always @(posedge core_clk) begin
     #0.1;
     if (traffic_on) begin
       if ($urandom_range(0, 2) == 0) begin
@@ -161,7 +139,7 @@ module periph_pause_tb;
       mac_rst_n = 1'b0;
     end
     skip_until = 1s;
-    #(3 * 1.066ns + 0.1ns);
+    #((core ? 3 : 2) * 1.066ns + 0.1ns);
     hold_zero = 1'b1;
     if (core) begin
       traffic_on = 1'b0;

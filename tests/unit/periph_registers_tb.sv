@@ -52,7 +52,6 @@ module periph_registers_tb;
   logic             clk_cnt;
   logic             clock_gate_off;
   logic             access_wake;
-  logic             bridge_wake;
   logic             cnt_wake;
 
   ibuf_gate_ctrl u_gate_ctrl (
@@ -63,16 +62,13 @@ module periph_registers_tb;
     .rst_deq        (rst_core[1]),
     .rst_cnt        (rst_core[2]),
     .mac_active     (1'b1),
-    .hrst_n_core    (hrst_n_core),
     .clock_gate_off (clock_gate_off),
     .bank_wake      ('0),
     .qm_wake        (1'b0),
     .fifo_wake      (1'b0),
-    .pause_wake     (1'b0),
     .deq_wake       (1'b0),
     .cnt_wake       (cnt_wake),
     .access_wake    (access_wake),
-    .bridge_wake    (bridge_wake),
     .enable_bank    (enable_bank),
     .enable_qm      (enable_qm),
     .enable_deq     (enable_deq),
@@ -163,7 +159,6 @@ module periph_registers_tb;
     .answer            (answer),
     .answer_data       (answer_data),
     .clk_core          (core_clk),
-    .clk_cnt           (clk_cnt),
     .rst               (rst_core[2]),
     .hrst_n_core       (hrst_n_core),
     .access_valid      (access_valid),
@@ -175,8 +170,7 @@ module periph_registers_tb;
     .counter_read_data (counter_read_data),
     .free_cells        (free_cells),
     .credits           (credits),
-    .access_wake       (access_wake),
-    .bridge_wake       (bridge_wake)
+    .access_wake       (access_wake)
   );
 
   logic [QUEUES-1:0][THRESHOLD_W-1:0]   min_th;
