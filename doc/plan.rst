@@ -98,18 +98,25 @@ on them is an estimate. The project writes the simulation models of all three ma
 Ingress and enqueue pipeline
 ----------------------------
 
-The mac side registers every rx cell, with its port also decoded one-hot, and writes it into the FIFO in the next
-mac_clk cycle unless the mac-side filter drops it. A 4-bit counter opens an accept window a fixed number of mac_clk
-edges after each reset: cells sampled from the 16th edge after ``mac_rst_n`` rises and from the 12th after
-``core_rst_n`` rises are taken. The filter keeps an open bit and a drop bit for each port. A packet with any cell
-sampled while the window is shut is dropped up to its EOP, so a packet that was open when the window shut never
-reaches the core. A mac reset sets both bits of every port, because framing is not followed during the reset, and each
-port then passes cells again from its next SOP or after its next EOP. Body cells on a port with no open packet pass to
-the core, which counts them as orphans. The FIFO cannot overflow while the core domain is active, because the core
-side reads one word in every core_clk cycle that one is present and core_clk is the faster clock.
+The mac side registers every rx cell, also during a mac reset, with its port decoded one-hot as well, and writes it into
+the FIFO in the next mac_clk cycle unless the mac-side filter drops it. A 4-bit counter opens an accept window a fixed
+number of mac_clk edges after each reset: cells sampled from the 16th edge after ``mac_rst_n`` rises and from the 12th
+after ``core_rst_n`` rises are taken. The window shuts for cells sampled from the first edge after ``mac_rst_n`` falls,
+through the trunk of the mac reset tree, and from the second edge after ``core_rst_n`` falls, through its synchroniser.
+
+The filter keeps a drop bit for each port. A packet whose first cell is sampled while the window is shut is dropped up
+to its EOP. Every other cell passes, so the later cells of a packet cut by a reset reach the core, which counts them as
+orphans because its own reset or close walk has closed the port. Because the core reset reaches the mac side one edge
+late, a packet whose first cell passed in the cycle before the reset was seen is dropped from then on as well. The drop
+bits are kept through a reset of either domain alone and cleared while both are in reset, which is the only state known
+at power-up. A packet whose first cell is sampled while both domains are in reset is therefore not followed, and its
+later cells after the window count as orphans. The FIFO cannot overflow while the core domain is active, because the
+core side reads one word in every core_clk cycle that one is present and core_clk is the faster clock.
 
 Only a core reset clears the write pointer. Through a reset of either domain the read pointer follows the synchronised
-write pointer, which empties the FIFO, so the pointer seen by the core never jumps while the core side reads.
+write pointer, which empties the FIFO, so the pointer seen by the core never jumps while the core side reads. The read
+pointer and the E0 valid flop run on the ungated clock, so a word is read at the same edge whether or not the qm gate is
+open, and the not-empty compare opens the gate for the edge at which the enqueue takes the word.
 
 The core side runs these stages, one cell each cycle:
 
@@ -215,12 +222,12 @@ Register access and pause
 The AHB-Lite slave decodes the register map in hclk. Size, alignment, unmapped and read-only errors, and every access
 while the core is in reset as seen at hclk, get the two-cycle ERROR response without a request to the core. A mapped
 access toggles the bridge's request at the end of its first data-phase cycle, when the write data is loaded into the
-bridge's held registers with the address. Once the request leaves its synchroniser, the core half takes it at the next
-edge that the cnt gate passes, performs the access in the following cycle, gathers the read data one cycle later and
-toggles the answer. ``u_regs_qm``, ``u_regs_deq`` and ``u_counters`` each register their own read word, zero where they
-are not addressed, and the bridge ORs them with its status word for ``FREE_CELLS`` and ``CREDITS``. The slave registers
-the answer at the edge after its synchroniser shows it, so a mapped access waits 5 or 6 hclk cycles, and 7 after a late
-synchroniser capture.
+bridge's held registers with the address. The core half runs on the ungated clock. It takes the request at the edge
+after its synchroniser, performs the access in the following cycle, gathers the read data one cycle later and toggles
+the answer. ``u_regs_qm``, ``u_regs_deq`` and ``u_counters`` each register their own read word, zero where they are not
+addressed, and the bridge ORs them with its status word for ``FREE_CELLS`` and ``CREDITS``. The slave registers the
+answer at the edge after its synchroniser shows it, so a mapped access waits 5 or 6 hclk cycles, and 7 after a late
+synchroniser capture, whether or not the gates are open.
 
 The slave sees ``core_rst_n`` through a two-stage synchroniser. A waiting access whose answer arrives within the two
 hclk edges after the fall therefore still ends with OKAY, and every later one ends with ERROR. A write in flight when
@@ -230,10 +237,10 @@ Each counter is two 16-bit halves, each with a registered flag that it is all on
 upper half nor the stop at all ones needs a 32-bit chain. A read loads the count into the read word and leaves the
 counter at the event of that cycle, 0 or 1.
 
-The pause flops sit in the qm region. Because a length can change at the last edge before the gate closes, they ask
-for the next edge themselves whenever their next value differs. At mac_clk each request is its synchronised pause bit
-ANDed with a flop that is set while both domains are out of reset as seen at mac_clk, so ``pause_req`` falls at the
-3rd mac_clk edge after either reset is asserted.
+The pause flops run on the ungated clock, so each follows the length of the cycle before whether or not the qm gate is
+open. At mac_clk each request is its synchronised pause bit ANDed with a flop that is set while both domains are out of
+reset as seen at mac_clk. That flop is cleared by the trunk of the mac reset tree and by the synchronised core reset, so
+``pause_req`` falls at the 2nd mac_clk edge after ``mac_rst_n`` falls and at the 3rd after ``core_rst_n`` falls.
 
 Clocks and resets
 -----------------
@@ -275,15 +282,15 @@ register is one of them, so credits count from the 5th core_clk edge. At an asse
 and the leaves at the one after, so ``tx_valid`` falls at the 3rd core_clk edge.
 
 Coupled logic in another domain follows a reset through its own two-stage synchroniser of the reset port, rather than
-through a flag of the domain in reset. The edges counted after a release are then exact in the receiving clock,
-whatever the phase between the clocks, and the lag at an assertion is two edges. ``core_rst_n`` at mac_clk clears the
-FIFO write pointer, shuts the rx window and holds ``pause_req`` at 0, and at hclk it makes the slave answer with ERROR
-and clears the bridge's request toggle. ``mac_rst_n`` at core_clk holds the FIFO read side empty and starts the close
-walk. ``hrst_n`` at core_clk resets the core half of the bridge. No receiving side acts before the domain in reset
-runs again: the rx window opens 12.8 ns after a core release, against 5 ns for the core tree, and the first request
-after a core release reaches the core bridge 10 ns after it. While any reset that reaches a gated region is active,
-that region's enable is forced on so that the synchronous resets reach every flop. ``mac_rst_n`` counts for the qm
-region and ``hrst_n`` for the cnt region.
+through a flag of the domain in reset. The edges counted after a release are then exact in the receiving clock, whatever
+the phase between the clocks, and the lag at an assertion is two edges. ``core_rst_n`` at mac_clk clears the FIFO write
+pointer, shuts the rx window, clears the rx drop bits together with a mac reset and holds ``pause_req`` at 0, and at
+hclk it makes the slave answer with ERROR and clears the bridge's request toggle. ``mac_rst_n`` at core_clk holds the
+FIFO read side empty and starts the close walk. ``hrst_n`` at core_clk resets the core half of the bridge. No receiving
+side acts before the domain in reset runs again: the rx window opens 12.8 ns after a core release, against 5 ns for the
+core tree, and the first request after a core release reaches the core bridge 10 ns after it. While any reset that
+reaches a gated region is active, that region's enable is forced on so that the synchronous resets reach every flop.
+``mac_rst_n`` counts for the qm region.
 
 The minimum reset lengths of the interface cover these paths. A core reset must reach the hclk side (two hclk stages
 and one response cycle, 7.5 ns) and the mac side (three mac_clk cycles, 3.2 ns) while it is still low, and its own
@@ -324,13 +331,13 @@ an inverter on its static select.
      - a counter event leaving E5, a bridge request or answer in progress
 
 Every enable is also forced on by an active reset of the region and by ``CONTROL.clock_gate_off``. The FIFO's not-empty
-compare and the pause flops' own request add to the qm enable, and the bridge wakes the qm, deq and cnt regions from the
-cycle its request arrives until its answer is set. The ungated branch carries the synchronisers, the reset trees, the
+compare adds to the qm enable, and the bridge wakes the qm, deq and cnt regions in the cycle before its access lands.
+The FIFO read side, the pause flops and the core half of the bridge sit on the ungated branch, so no output of the block
+moves by a cycle when a gate is held open. The ungated branch carries the synchronisers, the reset trees, the
 ``tx_credit`` register, the credit counter, the enqueue's sample of the mac domain's active flag, the seven enable flops
-and the macros' clock pins. The enable logic runs one
-cycle ahead and ends at the enable flop, which is an ordinary full-latency leaf placed beside its gate. Its output
-reaches the gate, which is clocked about 200 ps earlier, with about 550 ps of setup slack at SS. The later launch also
-covers hold at FF.
+and the macros' clock pins. The enable logic runs one cycle ahead and ends at the enable flop, which is an ordinary
+full-latency leaf placed beside its gate. Its output reaches the gate, which is clocked about 200 ps earlier, with about
+550 ps of setup slack at SS. The later launch also covers hold at FF.
 
 The latest core_clk pin is budgeted at 300 ps at SS before the 5% derate (315 ps after it, under the 350 ps cap):
 about 100 ps from the port to the gates and 200 ps below them. Clock buffers and gates are SLVT and clock wires use M5
