@@ -18,7 +18,7 @@ Units
      - Clock, gate
      - Function
    * - ``ibuf_ingress_fifo``
-     - mac, core (``u_cg_qm``)
+     - mac, core (ungated)
      - rx input register, mac-side packet filter, 32-entry two-clock FIFO on six ``fakeregfile_32x46``, Gray pointers
    * - ``ibuf_enqueue``
      - core, ``u_cg_qm``
@@ -42,7 +42,7 @@ Units
      - core, ``u_cg_deq``
      - 4:1 bank read mux and egress registers
    * - ``ibuf_pause``
-     - core (``u_cg_qm``), mac
+     - core (ungated), mac
      - xoff and xon hysteresis per queue, synchronised to mac_clk
    * - ``ibuf_counters``
      - core, ``u_cg_cnt``
@@ -51,7 +51,7 @@ Units
      - core, ``u_cg_qm`` and ``u_cg_deq``
      - configuration registers, placed beside their consumers
    * - ``ibuf_ahb_slave``, ``ibuf_reg_bridge``
-     - hclk, core (``u_cg_cnt``)
+     - hclk, core (ungated)
      - AHB-Lite decode and wait states, toggle request and acknowledge
    * - ``ibuf_gate_ctrl``
      - core, ungated
@@ -319,7 +319,7 @@ an inverter on its static select.
      - a cell at E4 (its bank is chosen at E5), a cell of this bank at the head of the issue queue (its free is
        applied a cycle after D3), an empty prefetch register with free bits
    * - ``u_cg_qm``
-     - FIFO read side, enqueue, AQM, queue state, pause (core side), AQM registers
+     - enqueue, AQM, queue state, AQM registers
      - FIFO not empty, a cell in E0 to E5, a grant, chase or issue that changes queue state, the close walk, a
        register write
    * - ``u_cg_deq``
@@ -327,8 +327,8 @@ an inverter on its static select.
      - an eligible queue or a cell at E5 that can complete a packet, a grant in the slot, the chase or issue queue
        busy, a valid egress beat, a register write
    * - ``u_cg_cnt``
-     - counters, core half of the bridge
-     - a counter event leaving E5, a bridge request or answer in progress
+     - counters
+     - a counter event leaving E5, a register access about to land
 
 Every enable is also forced on by an active reset of the region and by ``CONTROL.clock_gate_off``. The FIFO's not-empty
 compare adds to the qm enable, and the bridge wakes the qm, deq and cnt regions in the cycle before its access lands.
