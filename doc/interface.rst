@@ -7,7 +7,8 @@ side at core_clk under credit flow control. Configuration and statistics are rea
 at hclk. This document states what is seen at the ports and in the registers. It is the reference for the testbench and
 for the reference model.
 
-The size parameter ``PRIOS`` (priorities per port) is 4. It may take values 2 to 6. ``QUEUES = 8 * PRIOS`` and the
+The size parameter ``PRIOS`` (priorities per port) is 3, so there are 24 queues. The RTL takes values 2 to 6.
+``QUEUES = 8 * PRIOS`` and the
 queue number of port ``p`` and priority ``k`` is ``q = p * PRIOS + k``. ``PW`` is the width of a priority number: 1 for
 ``PRIOS = 2``, 2 for 3 and 4, 3 for 5 and 6.
 
@@ -244,8 +245,8 @@ Pause
 -----
 
 ``pause_req[q]`` rises when queue ``q``'s length reaches ``XOFF[q]`` and falls when it is below ``XON[q]``. Between
-the two it keeps its value. The output follows the length within 6 core_clk cycles plus 3 mac_clk cycles. It is 0
-while either core_rst_n or mac_rst_n is active, and until both domains are out of reset.
+the two it keeps its value. The output follows the length within 6 core_clk cycles plus 3 mac_clk cycles. It falls by
+the 3rd mac_clk edge after either core_rst_n or mac_rst_n falls, and stays 0 until both domains are out of reset.
 
 AHB-Lite slave
 --------------
@@ -405,6 +406,8 @@ reset port rises, for a release that is synchronous to that clock.
 
 Cells sampled on rx before the stated edge are dropped as whole packets: a packet whose first cell was dropped is
 dropped to its EOP, even where later cells fall after the edge. A packet that was open when a reset began is never sent.
+Its cells that arrive after the edge reach the core as body cells on a closed port and count in ``ORPHANS``. When both
+domains are in reset together, this also holds for a packet whose first cell arrived during the reset.
 
 Requests that meet
 ------------------

@@ -61,6 +61,52 @@ Units
      - ``ibuf_clock_gate``, ``ibuf_clock_mux``, ``ibuf_sync``, ``ibuf_reset_sync``, ``ibuf_fifo_ram``,
        ``ibuf_bank_ram``, ``ibuf_link_ram``
 
+Size
+----
+
+The number of priorities per port drives the size, since every queue carries its own state, average, thresholds and
+counters. Synthesis at SS of the complete RTL (before placement, scan swap and the tree) gave these counts:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 12 14 18 44
+
+   * - PRIOS
+     - Queues
+     - Cells
+     - Registers
+     - Cell area (um2)
+   * - 2
+     - 16
+     - 36,245
+     - 8,443
+     - 17,173
+   * - 3
+     - 24
+     - 46,342
+     - 10,532
+     - 18,602
+   * - 4
+     - 32
+     - 54,471
+     - 12,457
+     - 19,797
+   * - 5
+     - 40
+     - 68,061
+     - 14,701
+     - 21,517
+   * - 6
+     - 48
+     - 79,301
+     - 16,781
+     - 23,006
+
+Placement added about 100 cells at PRIOS 4 (54,556 placed), and the clock tree and hold repair add several thousand
+more. ``PRIOS = 3`` comes nearest to the 50,000 placed cells that the block is planned at, so the design is built
+with 3 priorities per port and 24 queues. The cell areas include the four SRAM banks' neighbours only as logic: the
+12 macros add 12,347 um2.
+
 Memories
 --------
 

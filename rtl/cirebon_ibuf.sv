@@ -2,7 +2,7 @@
 module cirebon_ibuf
   import ibuf_pkg::*;
 #(
-  parameter int PRIOS = 4,
+  parameter int PRIOS = 3,
   localparam int QUEUES = 8 * PRIOS,
   localparam int PW = (PRIOS <= 2) ? 1 : (PRIOS <= 4) ? 2 : 3
 ) (
