@@ -104,8 +104,8 @@ counters. Synthesis at SS of the complete RTL (before placement, scan swap and t
 
 Placement added about 100 cells at PRIOS 4 (54,556 placed), and the clock tree and hold repair add several thousand
 more. ``PRIOS = 3`` comes nearest to the 50,000 placed cells that the block is planned at, so the design is built
-with 3 priorities per port and 24 queues. The cell areas include the four SRAM banks' neighbours only as logic: the
-12 macros add 12,347 um2.
+with 3 priorities per port and 24 queues. The cell areas are of standard cells alone, and the 12 macros add
+12,347 um2.
 
 Memories
 --------
