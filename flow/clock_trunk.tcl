@@ -1,0 +1,209 @@
+set block [ord::get_db_block]
+set micron [$block getDbUnitsPerMicron]
+set row_height 0.27
+set regions {bank0 bank1 bank2 bank3 qm deq cnt}
+
+proc centre_of {inst} {
+    set box [$inst getBBox]
+    set micron [[$inst getBlock] getDbUnitsPerMicron]
+    list [expr {([$box xMin] + [$box xMax]) / 2.0 / $micron}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $micron}]
+}
+
+proc move_to {inst x y} {
+    set micron [[$inst getBlock] getDbUnitsPerMicron]
+    $inst setLocation [expr {round($x * $micron)}] [expr {round($y * $micron)}]
+    $inst setPlacementStatus PLACED
+}
+
+proc loads_of {net} {
+    lmap iterm [$net getITerms] { expr {[$iterm getIoType] eq "INPUT" ? $iterm : [continue]} }
+}
+
+proc driver_of {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm getIoType] eq "OUTPUT"} {
+            return $iterm
+        }
+    }
+    return NULL
+}
+
+proc mean_point {points} {
+    set x 0.0
+    set y 0.0
+    foreach point $points {
+        set x [expr {$x + [lindex $point 0]}]
+        set y [expr {$y + [lindex $point 1]}]
+    }
+    list [expr {$x / [llength $points]}] [expr {$y / [llength $points]}]
+}
+
+# A new buffer takes the given loads off their net and drives them from its own net, which gets the given name; the
+# buffer gets it with _buf appended, since a SPEF reader cannot tell an instance from a net of the same name. The
+# loads' net keeps its name and driver, so names already handed to the timer stay valid.
+proc buffer_loads {loads master name location} {
+    set block [ord::get_db_block]
+    set source [[lindex $loads 0] getNet]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] ${name}_buf]
+    set net [odb::dbNet_create $block $name]
+    $net setSigType CLOCK
+    foreach iterm $loads {
+        $iterm disconnect
+        $iterm connect $net
+    }
+    [$buffer findITerm A] connect $source
+    [$buffer findITerm Y] connect $net
+    move_to $buffer {*}$location
+    return $buffer
+}
+
+# ROOT
+# The root buffer stands at the core_clk pin in the gap between the link macros, with the scan clock mux beside it.
+set pin_box [[lindex [[$block findBTerm core_clk] getBPins] 0] getBBox]
+set root_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $micron}]
+set root_y [expr {[[$block getCoreArea] yMin] / double($micron)}]
+set core_mux [$block findInst u_core_clock_mux.u_mux]
+buffer_loads [loads_of [$block findNet core_clk]] $root_buffer clock_root [list $root_x $root_y]
+move_to $core_mux $root_x [expr {$root_y + $row_height}]
+set core_clock_net [[$core_mux findITerm Y] getNet]
+
+# REGIONAL GATES
+# Each gate goes to the centroid of the registers it clocks, and its enable flop, with the inverter that drives the
+# gate from the flop's QN, goes beside it.
+foreach region $regions {
+    set gate [$block findInst u_cg_$region.u_icg]
+    set sinks [lmap iterm [loads_of [[$gate findITerm GCLK] getNet]] { centre_of [$iterm getInst] }]
+    lassign [mean_point $sinks] x y
+    move_to $gate $x $y
+
+    set enable [driver_of [[$gate findITerm ENA] getNet]]
+    set step 1.0
+    while {$enable ne "NULL"} {
+        set cell [$enable getInst]
+        move_to $cell [expr {$x + $step}] $y
+        set step [expr {$step + 1.5}]
+        if {![string match {INV*} [[$cell getMaster] getName]] && ![string match {BUF*} [[$cell getMaster] getName]]} {
+            break
+        }
+        set enable [driver_of [[$cell findITerm A] getNet]]
+    }
+}
+
+# UNGATED BRANCH
+# Synchronisers, reset trees, the credit counter, the enable flops and the SRAM clock pins share one tap at their
+# centroid. The tree builder balances the SRAMs with the registers of this branch, so they stay on it as sinks.
+set ungated [lmap iterm [loads_of $core_clock_net] {
+    expr {[string match {u_cg_*} [[$iterm getInst] getName]] ? [continue] : $iterm}
+}]
+set ungated_tap [buffer_loads $ungated $tap_buffer clock_tap_ungated \
+    [mean_point [lmap iterm $ungated { centre_of [$iterm getInst] }]]]
+
+# TRUNK
+# A driver beside the mux sends the clock up the trunk to a buffer at the centroid of the gates and the ungated tap,
+# which feeds them all.
+set trunk_points [lmap iterm [loads_of $core_clock_net] { centre_of [$iterm getInst] }]
+buffer_loads [loads_of $core_clock_net] $trunk_buffer clock_trunk [mean_point $trunk_points]
+buffer_loads [loads_of $core_clock_net] $trunk_driver clock_trunk_driver [list [expr {$root_x + 3.0}] [expr {$root_y + $row_height}]]
+
+create_ndr -name $trunk_rule -width [list $clock_layers $trunk_width] -spacing [list $clock_layers $trunk_spacing]
+foreach net [list clock_root [$core_clock_net getName] clock_trunk_driver clock_trunk] {
+    assign_ndr -ndr $trunk_rule -net $net
+}
+
+# TREES
+# Each gated region, the ungated branch, mac_clk and hclk get a tree of their own under their tap. The tap nets are
+# named to the tree builder, which would otherwise buffer the trunk again and give the gated branches no tree.
+set mac_clock_net [[[$block findInst u_mac_clock_mux.u_mux] findITerm Y] getNet]
+set hclk_net [[[$block findInst u_hclk_clock_mux.u_mux] findITerm Y] getNet]
+set tap_nets {}
+foreach region $regions {
+    lappend tap_nets [[[$block findInst u_cg_$region.u_icg] findITerm GCLK] getNet]
+}
+lappend tap_nets [[$ungated_tap findITerm Y] getNet] $mac_clock_net $hclk_net
+estimate_parasitics -placement
+clock_tree_synthesis -clk_nets [lmap net $tap_nets { $net getName }] -buf_list $clock_buffers \
+    -sink_clustering_size $sink_cluster_size -sink_clustering_max_diameter $sink_cluster_diameter
+
+# BRANCH BALANCE
+# The tree builder balances each branch on its own, so the branches are brought to one latency here. The target is
+# the latest branch's middle arrival, and an earlier branch gets delay buffers in front of its gate or of the ungated
+# tap, one a round, until it is within the tolerance of the target.
+proc branch_nets {net} {
+    set found {}
+    set nets [list $net]
+    while {[llength $nets]} {
+        set next {}
+        foreach net $nets {
+            lappend found [$net getName]
+            foreach iterm [loads_of $net] {
+                set cell [$iterm getInst]
+                set master [[$cell getMaster] getName]
+                if {[string match {BUF*} $master]} {
+                    lappend next [[$cell findITerm Y] getNet]
+                } elseif {[string match {ICG*} $master]} {
+                    lappend next [[$cell findITerm GCLK] getNet]
+                }
+            }
+        }
+        set nets $next
+    }
+    return $found
+}
+
+proc branch_window {nets} {
+    set late -1e9
+    set early 1e9
+    foreach name $nets {
+        foreach pin [get_pins -of_objects [get_nets $name]] {
+            if {[get_property $pin direction] ne "input"} {
+                continue
+            }
+            set master [get_property [get_cells -of_objects $pin] ref_name]
+            if {[string match {BUF*} $master] || [string match {ICG*} $master]} {
+                continue
+            }
+            set arrival [get_property $pin arrival_max_rise]
+            set late [expr {max($late, $arrival)}]
+            set early [expr {min($early, $arrival)}]
+        }
+    }
+    list $early $late
+}
+
+estimate_parasitics -placement
+set branch_roots [dict create ungated [[$ungated_tap findITerm Y] getNet]]
+foreach region $regions {
+    dict set branch_roots $region [[[$block findInst u_cg_$region.u_icg] findITerm GCLK] getNet]
+}
+set target ""
+for {set round 0} {$round < $balance_limit} {incr round} {
+    set middles {}
+    dict for {region root} $branch_roots {
+        lassign [branch_window [branch_nets $root]] early late
+        dict set middles $region [expr {($early + $late) / 2}]
+        puts [format "clock balance round %d: %-8s early %6.1f late %6.1f" $round $region $early $late]
+    }
+    if {$target eq ""} {
+        set target [tcl::mathfunc::max {*}[dict values $middles]]
+    }
+    set moved 0
+    dict for {region middle} $middles {
+        if {$target - $middle <= $balance_tolerance} {
+            continue
+        }
+        if {$region eq "ungated"} {
+            set loads [list [$ungated_tap findITerm A]]
+            set place [centre_of $ungated_tap]
+        } else {
+            set gate [$block findInst u_cg_$region.u_icg]
+            set loads [list [$gate findITerm CLK]]
+            set place [centre_of $gate]
+        }
+        buffer_loads $loads $delay_buffer clock_delay_${region}_$round $place
+        set moved 1
+    }
+    if {!$moved} {
+        break
+    }
+    estimate_parasitics -placement
+}

@@ -1,0 +1,42 @@
+source flow/kit.tcl
+source flow/settings/cts.tcl
+set out $::env(FLOW_OUT)
+set_thread_count $::env(FLOW_THREADS)
+
+read_db $out/3_place.odb
+read_sdc $::env(FLOW_SDC)
+source $platform/setRC.tcl
+set_wire_rc -clock -layer $clock_wire_layer
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_dont_use {*DFFHQx4* *DFFLQx4* *ICG* *x1p*_ASAP7* *xp*_ASAP7*}
+
+# CLOCK TRUNK AND TREES
+source flow/clock_trunk.tcl
+detailed_placement
+check_placement
+
+# CONSTRAINTS AFTER THE TREE
+# Port budgets now count from the mean arrival at the registers, which the constraints read once the tree is built.
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# SETUP AND HOLD REPAIR
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement
+
+# REPORTS
+estimate_parasitics -placement
+report_clock_latency
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_checks -path_delay max -group_path_count 10 -format end > $out/4_cts_ends.rpt
+report_checks -path_delay min -group_path_count 10 -format end > $out/4_cts_hold_ends.rpt
+report_design_area
+
+write_db $out/4_cts.odb
+write_def $out/4_cts.def

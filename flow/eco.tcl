@@ -1,0 +1,49 @@
+source flow/kit.tcl
+source flow/settings/cts.tcl
+source flow/settings/route.tcl
+set out $::env(FLOW_OUT)
+set_thread_count $::env(FLOW_THREADS)
+
+read_db $out/5_2_route.odb
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+source $platform/setRC.tcl
+set_propagated_clock [all_clocks]
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_dont_use {*DFFHQx4* *DFFLQx4* *ICG* *x1p*_ASAP7* *xp*_ASAP7*}
+
+# TIMING ON THE ROUTED WIRES
+# The kit has one set of extraction rules, which both corners read.
+proc extract_for_timing {spef} {
+    extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
+    write_spef $spef
+    foreach corner {slow fast} {
+        read_spef -corner $corner $spef
+    }
+    report_worst_slack -max
+    report_worst_slack -min
+    report_tns
+}
+extract_for_timing $out/5_3_eco_before.spef
+
+# REPAIR
+# Repairs run inside an incremental routing session, so only the nets they touch are routed again. Setup repair
+# runs only where setup fails, since on a layout that meets it the step also resizes and swaps thresholds on paths
+# that meet.
+global_route -start_incremental
+repair_design
+if {[sta::worst_slack -max] < $eco_setup_margin} {
+    repair_timing -setup -setup_margin $eco_setup_margin
+}
+if {[sta::worst_slack -min] < $eco_hold_margin} {
+    repair_timing -hold -hold_margin $eco_hold_margin
+}
+detailed_placement
+check_placement
+global_route -end_incremental
+detailed_route -output_drc $out/5_3_eco_drc.rpt -droute_end_iter $route_iterations -verbose 1
+
+extract_for_timing $out/5_3_eco.spef
+
+write_db $out/5_3_eco.odb
+write_def $out/5_3_eco.def

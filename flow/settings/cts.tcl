@@ -1,0 +1,37 @@
+# CLOCK CELLS
+# Every cell of the clock network is SLVT, which keeps the latest core_clk pin inside its 300 ps budget.
+set clock_buffers {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
+set root_buffer BUFx16f_ASAP7_75t_SL
+set trunk_driver BUFx16f_ASAP7_75t_SL
+set trunk_buffer BUFx24_ASAP7_75t_SL
+set tap_buffer BUFx12f_ASAP7_75t_SL
+set delay_buffer BUFx2_ASAP7_75t_SL
+
+# ROUTING LAYERS
+# Signals stay under the M8 and M9 supply grid, and M1 is left to the cells' pins. Clock nets above the leaves, the
+# trunk among them, run on M6 and M7.
+set signal_layers M2-M7
+set clock_layers M6-M7
+
+# TRUNK RULE
+# The kit's width table on M6 and M7 allows 0.032, 0.160 and wider, so the trunk takes 0.160 um where twice the
+# minimum width is not legal. Spacing is twice the minimum.
+set trunk_rule clock_trunk
+set trunk_width 0.160
+set trunk_spacing *2
+
+# CLOCK WIRE ESTIMATES
+# The platform's clock wire average of 51 ohm/um fits the lower layers; the trees' wires are nearer M5's 19.
+set clock_wire_layer M5
+
+# TREES
+set sink_cluster_size 24
+set sink_cluster_diameter 40
+
+# BRANCH BALANCE
+set balance_tolerance 9
+set balance_limit 16
+
+# REPAIR
+set setup_margin 0
+set hold_margin 10

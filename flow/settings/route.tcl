@@ -1,0 +1,23 @@
+# GLOBAL ROUTING
+# A quarter of every layer's capacity is held back for the detailed router's pin access and the NDR trunk.
+set layer_adjustment 0.25
+
+# REPAIR ON GLOBAL ROUTES
+set route_setup_margin 0
+set route_hold_margin 10
+
+# DETAILED ROUTING
+set route_iterations 64
+
+# FILL
+# Rows hold all three threshold flavours, and each gap takes a filler of its neighbours' implant.
+set filler_cells {}
+foreach vt {R L SL} {
+    foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+        lappend filler_cells ${cell}_ASAP7_75t_$vt
+    }
+}
+
+# ECO ON THE ROUTED DATABASE
+set eco_setup_margin 0
+set eco_hold_margin 5
