@@ -7,7 +7,7 @@ read_db $out/2_floorplan.odb
 read_sdc $::env(FLOW_SDC)
 source $platform/setRC.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
-set_dont_use {*DFFHQx4* *DFFLQx4* *ICG* *x1p*_ASAP7* *xp*_ASAP7*}
+set_dont_use $dont_use_cells
 
 # FIRST PLACEMENT
 # Timing driven, with the flops still unstitched: only their places are wanted for the chains.

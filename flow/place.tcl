@@ -7,8 +7,7 @@ read_db $out/3_1_global_place.odb
 read_sdc $::env(FLOW_SDC)
 source $platform/setRC.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
-set_dont_use {*DFFHQx4* *DFFLQx4* *ICG* *x1p*_ASAP7* *xp*_ASAP7*}
-set block [ord::get_db_block]
+set_dont_use $dont_use_cells
 
 # PORT BUFFERS
 # The mode pins are constant under case analysis, which the port buffering passes over, so they get theirs by hand.
@@ -36,6 +35,15 @@ report_tns
 report_checks -path_delay max -group_path_count 10 -format end > $out/3_place_ends.rpt
 report_checks -path_delay max -group_path_count 3 -fields {slew cap fanout} > $out/3_place_paths.rpt
 report_design_area
+set cells 0
+set slvt 0
+foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master getType] eq "CORE_WELLTAP"} continue
+    incr cells
+    if {[string match *_ASAP7_75t_SL [$master getName]]} { incr slvt }
+}
+puts [format "cells %d, SLVT %d (%.1f%%)" $cells $slvt [expr {100.0 * $slvt / $cells}]]
 
 write_db $out/3_place.odb
 write_def $out/3_place.def

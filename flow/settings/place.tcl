@@ -7,8 +7,10 @@ set scan_chains 16
 set scan_domains {core_clk mac_clk hclk}
 
 # REPAIR
+# DFFHQx4 and DFFLQx4 have no scan twin, and only the instantiated clock gates are wanted. The thin xp cells crowd
+# the pins. SLVT stays free for repair, whose share is reported after placement.
+set dont_use_cells {*DFFHQx4* *DFFLQx4* *ICG* *x1p*_ASAP7* *xp*_ASAP7*}
 set setup_margin 0.0
-set hold_margin 0.0
 set max_wire_length 200
 
 # ROUTING LAYERS
