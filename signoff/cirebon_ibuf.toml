@@ -51,6 +51,54 @@ name = "fakeregfile_32x46"
 [[macro]]
 name = "fakeregfile_128x64"
 
+# POWER
+# Bumps stand 43.2 um apart on each supply, VDD and VSS in alternate rows, each over one M9 strap of its net, and
+# feed it at three points along the 16 um under the bump.
+[power]
+sources.VDD = [
+    ["M9", 16.084, 15.6], ["M9", 16.084, 21.6], ["M9", 16.084, 27.6],
+    ["M9", 59.284, 15.6], ["M9", 59.284, 21.6], ["M9", 59.284, 27.6],
+    ["M9", 102.484, 15.6], ["M9", 102.484, 21.6], ["M9", 102.484, 27.6],
+    ["M9", 145.684, 15.6], ["M9", 145.684, 21.6], ["M9", 145.684, 27.6],
+    ["M9", 188.884, 15.6], ["M9", 188.884, 21.6], ["M9", 188.884, 27.6],
+    ["M9", 232.084, 15.6], ["M9", 232.084, 21.6], ["M9", 232.084, 27.6],
+    ["M9", 16.084, 58.8], ["M9", 16.084, 64.8], ["M9", 16.084, 70.8],
+    ["M9", 59.284, 58.8], ["M9", 59.284, 64.8], ["M9", 59.284, 70.8],
+    ["M9", 102.484, 58.8], ["M9", 102.484, 64.8], ["M9", 102.484, 70.8],
+    ["M9", 145.684, 58.8], ["M9", 145.684, 64.8], ["M9", 145.684, 70.8],
+    ["M9", 188.884, 58.8], ["M9", 188.884, 64.8], ["M9", 188.884, 70.8],
+    ["M9", 232.084, 58.8], ["M9", 232.084, 64.8], ["M9", 232.084, 70.8],
+    ["M9", 16.084, 102.0], ["M9", 16.084, 108.0], ["M9", 16.084, 114.0],
+    ["M9", 59.284, 102.0], ["M9", 59.284, 108.0], ["M9", 59.284, 114.0],
+    ["M9", 102.484, 102.0], ["M9", 102.484, 108.0], ["M9", 102.484, 114.0],
+    ["M9", 145.684, 102.0], ["M9", 145.684, 108.0], ["M9", 145.684, 114.0],
+    ["M9", 188.884, 102.0], ["M9", 188.884, 108.0], ["M9", 188.884, 114.0],
+    ["M9", 232.084, 102.0], ["M9", 232.084, 108.0], ["M9", 232.084, 114.0],
+    ["M9", 16.084, 145.2], ["M9", 16.084, 151.2], ["M9", 16.084, 157.2],
+    ["M9", 59.284, 145.2], ["M9", 59.284, 151.2], ["M9", 59.284, 157.2],
+    ["M9", 102.484, 145.2], ["M9", 102.484, 151.2], ["M9", 102.484, 157.2],
+    ["M9", 145.684, 145.2], ["M9", 145.684, 151.2], ["M9", 145.684, 157.2],
+    ["M9", 188.884, 145.2], ["M9", 188.884, 151.2], ["M9", 188.884, 157.2],
+    ["M9", 232.084, 145.2], ["M9", 232.084, 151.2], ["M9", 232.084, 157.2],
+]
+sources.VSS = [
+    ["M9", 26.884, 37.2], ["M9", 26.884, 43.2], ["M9", 26.884, 49.2],
+    ["M9", 70.084, 37.2], ["M9", 70.084, 43.2], ["M9", 70.084, 49.2],
+    ["M9", 113.284, 37.2], ["M9", 113.284, 43.2], ["M9", 113.284, 49.2],
+    ["M9", 156.484, 37.2], ["M9", 156.484, 43.2], ["M9", 156.484, 49.2],
+    ["M9", 199.684, 37.2], ["M9", 199.684, 43.2], ["M9", 199.684, 49.2],
+    ["M9", 26.884, 80.4], ["M9", 26.884, 86.4], ["M9", 26.884, 92.4],
+    ["M9", 70.084, 80.4], ["M9", 70.084, 86.4], ["M9", 70.084, 92.4],
+    ["M9", 113.284, 80.4], ["M9", 113.284, 86.4], ["M9", 113.284, 92.4],
+    ["M9", 156.484, 80.4], ["M9", 156.484, 86.4], ["M9", 156.484, 92.4],
+    ["M9", 199.684, 80.4], ["M9", 199.684, 86.4], ["M9", 199.684, 92.4],
+    ["M9", 26.884, 123.6], ["M9", 26.884, 129.6], ["M9", 26.884, 135.6],
+    ["M9", 70.084, 123.6], ["M9", 70.084, 129.6], ["M9", 70.084, 135.6],
+    ["M9", 113.284, 123.6], ["M9", 113.284, 129.6], ["M9", 113.284, 135.6],
+    ["M9", 156.484, 123.6], ["M9", 156.484, 129.6], ["M9", 156.484, 135.6],
+    ["M9", 199.684, 123.6], ["M9", 199.684, 129.6], ["M9", 199.684, 135.6],
+]
+
 # SCAN
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }
