@@ -704,6 +704,19 @@ module qm_cluster_tb;
     end
   end
 
+  // TIME-OUT
+  // A design that stops passing cells would hold the drain loops forever, so the run ends as a failure instead.
+  int elapsed = 0;
+
+  always @(posedge clk) begin
+    elapsed++;
+    if (cycles > 0 && elapsed > cycles + 200000) begin
+      fail("time-out while draining");
+      $error("FAIL qm_cluster_tb");
+      $finish;
+    end
+  end
+
   // SETUP
   task automatic configure();
     for (int q = 0; q < QUEUES; q++) begin
