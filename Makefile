@@ -10,7 +10,7 @@ TOP := $(shell python3 -c 'import json; print(json.load(open("$(DESIGN)"))["top"
 RTL := $(filter-out macros/%,$(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN)"))["files"]))'))
 SYNTH_OUT := $(BUILD)/synth
 STAMPS := $(BUILD)/stamps
-FLOW_ENV = FLOW_OUT=$(BUILD) FLOW_THREADS=$(THREADS) FLOW_SDC=constraints/func.sdc
+FLOW_ENV = FLOW_OUT=$(BUILD) FLOW_THREADS=$(THREADS) FLOW_SDC=constraints/flow.sdc
 
 .PHONY: synth floorplan global_place place ci ci-flow ci-check audit eqcheck early check picture clean FORCE
 FORCE:
@@ -23,12 +23,14 @@ define stamp
 	@new=$@.$$$$; sha256sum $(1) | sha256sum > $$new; if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
 endef
 
+# Layout times both modes in one session with constraints/flow.sdc, which reads the functional file.
+FLOW_SDCS = constraints/flow.sdc constraints/func.sdc
 SYNTH_INPUTS = $(DESIGN) $(RTL) constraints/func.sdc tools/synth.tcl
-FLOORPLAN_INPUTS = $(SYNTH_OUT)/synth.v constraints/func.sdc flow/floorplan.tcl flow/kit.tcl flow/settings/floorplan.tcl \
+FLOORPLAN_INPUTS = $(SYNTH_OUT)/synth.v $(FLOW_SDCS) flow/floorplan.tcl flow/kit.tcl flow/settings/floorplan.tcl \
 	flow/macros.tcl flow/pins.tcl flow/pdn.tcl flow/scan_swap.tcl
-GLOBAL_PLACE_INPUTS = $(BUILD)/2_floorplan.odb constraints/func.sdc flow/global_place.tcl flow/kit.tcl \
+GLOBAL_PLACE_INPUTS = $(BUILD)/2_floorplan.odb $(FLOW_SDCS) flow/global_place.tcl flow/kit.tcl \
 	flow/settings/place.tcl flow/scan_stitch.tcl
-PLACE_INPUTS = $(BUILD)/3_1_global_place.odb constraints/func.sdc flow/place.tcl flow/kit.tcl flow/settings/place.tcl
+PLACE_INPUTS = $(BUILD)/3_1_global_place.odb $(FLOW_SDCS) flow/place.tcl flow/kit.tcl flow/settings/place.tcl
 
 $(STAMPS)/synth: $(SYNTH_INPUTS) FORCE
 	$(call stamp,$(SYNTH_INPUTS))
@@ -65,7 +67,7 @@ $(BUILD)/3_place.odb: $(STAMPS)/place
 # Synthesis through global placement, held to clean constraints, fixed macros and connected supplies.
 ci-flow: audit
 audit: $(BUILD)/3_1_global_place.odb
-	$(FLOW_ENV) AUDIT_DB=$(BUILD)/3_1_global_place.odb AUDIT_SDC=constraints/func.sdc \
+	$(FLOW_ENV) AUDIT_DB=$(BUILD)/3_1_global_place.odb AUDIT_SDC=constraints/flow.sdc \
 		$(LAYOUT) $(BUILD)/audit.log flow/audit.tcl > /dev/null || (cat $(BUILD)/audit.txt; exit 1)
 	@cat $(BUILD)/audit.txt
 

@@ -10,11 +10,7 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 set_dont_use $dont_use_cells
 
 # PORT BUFFERS
-# The mode pins are constant under case analysis, which the port buffering passes over, so they get theirs by hand.
 buffer_ports -inputs -outputs -buffer_cell $port_buffer
-foreach port {scan_en scan_mode} {
-    insert_buffer -net $port -buffer_cell $port_buffer -buffer_name ${port}_port -net_name ${port}_buffered
-}
 
 # ELECTRICAL REPAIR
 estimate_parasitics -placement
