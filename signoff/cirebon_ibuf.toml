@@ -53,7 +53,8 @@ name = "fakeregfile_128x64"
 
 # POWER
 # Bumps stand 43.2 um apart on each supply, VDD and VSS in alternate rows, each over one M9 strap of its net, and
-# feed it at three points along the 16 um under the bump.
+# feed it at three points along the 16 um under the bump. The array ends at x = 200 um and y = 158 um, inside every
+# outline that the RTL's area has given so far (at least 231 x 166 um).
 [power]
 sources.VDD = [
     ["M9", 16.084, 15.6], ["M9", 16.084, 21.6], ["M9", 16.084, 27.6],
@@ -61,25 +62,21 @@ sources.VDD = [
     ["M9", 102.484, 15.6], ["M9", 102.484, 21.6], ["M9", 102.484, 27.6],
     ["M9", 145.684, 15.6], ["M9", 145.684, 21.6], ["M9", 145.684, 27.6],
     ["M9", 188.884, 15.6], ["M9", 188.884, 21.6], ["M9", 188.884, 27.6],
-    ["M9", 232.084, 15.6], ["M9", 232.084, 21.6], ["M9", 232.084, 27.6],
     ["M9", 16.084, 58.8], ["M9", 16.084, 64.8], ["M9", 16.084, 70.8],
     ["M9", 59.284, 58.8], ["M9", 59.284, 64.8], ["M9", 59.284, 70.8],
     ["M9", 102.484, 58.8], ["M9", 102.484, 64.8], ["M9", 102.484, 70.8],
     ["M9", 145.684, 58.8], ["M9", 145.684, 64.8], ["M9", 145.684, 70.8],
     ["M9", 188.884, 58.8], ["M9", 188.884, 64.8], ["M9", 188.884, 70.8],
-    ["M9", 232.084, 58.8], ["M9", 232.084, 64.8], ["M9", 232.084, 70.8],
     ["M9", 16.084, 102.0], ["M9", 16.084, 108.0], ["M9", 16.084, 114.0],
     ["M9", 59.284, 102.0], ["M9", 59.284, 108.0], ["M9", 59.284, 114.0],
     ["M9", 102.484, 102.0], ["M9", 102.484, 108.0], ["M9", 102.484, 114.0],
     ["M9", 145.684, 102.0], ["M9", 145.684, 108.0], ["M9", 145.684, 114.0],
     ["M9", 188.884, 102.0], ["M9", 188.884, 108.0], ["M9", 188.884, 114.0],
-    ["M9", 232.084, 102.0], ["M9", 232.084, 108.0], ["M9", 232.084, 114.0],
     ["M9", 16.084, 145.2], ["M9", 16.084, 151.2], ["M9", 16.084, 157.2],
     ["M9", 59.284, 145.2], ["M9", 59.284, 151.2], ["M9", 59.284, 157.2],
     ["M9", 102.484, 145.2], ["M9", 102.484, 151.2], ["M9", 102.484, 157.2],
     ["M9", 145.684, 145.2], ["M9", 145.684, 151.2], ["M9", 145.684, 157.2],
     ["M9", 188.884, 145.2], ["M9", 188.884, 151.2], ["M9", 188.884, 157.2],
-    ["M9", 232.084, 145.2], ["M9", 232.084, 151.2], ["M9", 232.084, 157.2],
 ]
 sources.VSS = [
     ["M9", 26.884, 37.2], ["M9", 26.884, 43.2], ["M9", 26.884, 49.2],
