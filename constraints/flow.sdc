@@ -1,5 +1,6 @@
-# Layout runs one session for both modes, so repair sees the shift paths as well. The functional constraints are
-# read whole, the mode pins are then let free, and scan_clk joins on top with the shift budgets.
+# FUNCTIONAL CONSTRAINTS
+# Layout times both modes in one session, so that repair sees the shift paths too. The functional file is read
+# whole, and the mode pins are let free below.
 source [file join [file dirname [info script]] func.sdc]
 
 # MODE
