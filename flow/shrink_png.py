@@ -1,4 +1,3 @@
-"""Reduce an 8-bit RGBA PNG by a whole factor, averaging each block, into an RGB PNG."""
 import struct
 import sys
 import zlib
