@@ -45,7 +45,7 @@
   "model": null,
   "macros": ["fakeregfile_32x46", "fakeram7_256x256", "fakeregfile_128x64"],
   "platform": "asap7",
-  "flow": {"config": null, "sdc": ["constraints/func.sdc", "constraints/shift.sdc"]},
+  "flow": {"config": null, "sdc": ["constraints/func.sdc"]},
   "goal": {"figure": "bench_egress_gbps", "claimed": null},
   "lineage": {"kind": "own", "documents": []}
 }

@@ -42,14 +42,19 @@ driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5
 
 # MACROS
+# The kit ships no usable model of the register files and an OR-writing one of the RAM, so all three use the
+# project's own.
 [[macro]]
 name = "fakeram7_256x256"
+model = ["macros/fakeram7_256x256.v"]
 
 [[macro]]
 name = "fakeregfile_32x46"
+model = ["macros/fakeregfile_32x46.v"]
 
 [[macro]]
 name = "fakeregfile_128x64"
+model = ["macros/fakeregfile_128x64.v"]
 
 # POWER
 # Bumps stand 43.2 um apart on each supply, VDD and VSS in alternate rows, each over one M9 strap of its net, and
@@ -102,3 +107,9 @@ hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops replace the plain ones after the floorplan and are stitched after global placement"
+
+# STRUCTURE
+[[allow]]
+what = "unread_input"
+names = ["ahb_hburst", "ahb_hprot", "ahb_htrans[0]"]
+reason = "the slave treats every beat of a burst as a single access and ignores protection, and tells SEQ from NONSEQ by nothing but bit 1"
