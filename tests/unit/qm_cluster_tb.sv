@@ -4,7 +4,7 @@ module qm_cluster_tb;
   timeprecision 1ps;
   import ibuf_pkg::*;
 
-  localparam int PRIOS = 4;
+  parameter int PRIOS = 4;
   localparam int QUEUES = 8 * PRIOS;
   localparam int PW = (PRIOS <= 2) ? 1 : (PRIOS <= 4) ? 2 : 3;
   localparam int PIPELINE_SLOTS = 24;
@@ -342,7 +342,7 @@ module qm_cluster_tb;
   bit        live[PORTS];
   bit        keep[PORTS];
   packet_t   building[PORTS];
-  packet_t   expected[QUEUES][$];
+  packet_t   expected[64][$];         // a power of two, as the two-state simulator lost entries of 24 queues
   int        expected_drops[QUEUES];
   int        expected_marks[QUEUES];
   int        expected_orphans;

@@ -21,7 +21,7 @@ declare -A files=(
 
 # CASES
 # A case is a bench and its settings. The cluster cases cover plain traffic, framing faults, active AQM, mac and
-# core resets, a buffer run dry, line rate, and the scheduler's shares over long windows.
+# core resets, a buffer run dry, line rate, the scheduler's shares over long windows, and three and six priorities.
 cases=(
   "free_map qm_free_map_tb"
   "aqm qm_aqm_tb"
@@ -34,6 +34,8 @@ cases=(
   "line_rate qm_cluster_tb +cycles=30000 +load=100 +credit_rate=8"
   "priority_shares qm_cluster_tb +cycles=200000 +fairness +ports=1 +spread_quanta +load=100 +credit_rate=2 +limit=100"
   "port_shares qm_cluster_tb +cycles=400000 +fairness +load=100 +credit_rate=1 +short +limit=12"
+  "three_priorities qm_cluster_tb -GPRIOS=3 +cycles=30000 +errors=30 +aqm +mac_resets"
+  "six_priorities qm_cluster_tb -GPRIOS=6 +cycles=30000 +errors=30 +aqm +mac_resets"
 )
 selected=${CASES:-}
 
@@ -48,15 +50,25 @@ for entry in "${cases[@]}"; do
   fi
   log=$out/$name
   mkdir -p "$log"
-  build=$out/build/$bench
+
+  # Parameters (-G) go to the build, plusargs to the run.
+  parameters=""
+  plusargs=""
+  for word in $settings; do
+    case $word in
+      -G*) parameters="$parameters $word" ;;
+      *) plusargs="$plusargs $word" ;;
+    esac
+  done
+  build=$out/build/$bench$(echo $parameters | tr -d ' =-')
 
   if [ ! -x "$build/V$bench" ]; then
     mkdir -p "$build"
-    timeout 900 verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --top-module "$bench" -Mdir "$build" \
-      ${files[$bench]} "tests/unit/$bench.sv" > "$build/verilator_build.log" 2>&1
+    timeout 900 verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style $parameters --top-module "$bench" \
+      -Mdir "$build" ${files[$bench]} "tests/unit/$bench.sv" > "$build/verilator_build.log" 2>&1
   fi
   if [ -x "$build/V$bench" ] \
-     && timeout 900 "$build/V$bench" +seed=$seed $settings > "$log/verilator.log" 2>&1 \
+     && timeout 900 "$build/V$bench" +seed=$seed $plusargs > "$log/verilator.log" 2>&1 \
      && grep -q "^PASS $bench" "$log/verilator.log"; then
     echo "pass  $name two-state"
     passed=$((passed + 1))
@@ -66,7 +78,7 @@ for entry in "${cases[@]}"; do
   fi
 
   if timeout 1800 bash tools/simulate_four_state.sh "$bench" "$seed" ${files[$bench]} "tests/unit/$bench.sv" \
-       +seed=$seed $settings > "$log/four_state.log" 2>&1 \
+       $parameters +seed=$seed $plusargs > "$log/four_state.log" 2>&1 \
      && grep -q "^PASS $bench" "$log/four_state.log"; then
     echo "pass  $name four-state"
     passed=$((passed + 1))
