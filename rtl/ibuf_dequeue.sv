@@ -465,8 +465,9 @@ module ibuf_dequeue
   always_ff @(posedge clk_deq) begin
     release_queue <= oldest.queue;
     release_row <= oldest.location[ROW_W-1:0];
-    charge_queue <= oldest.queue;
   end
+
+  assign charge_queue = release_queue;
 
   // WAKE-UP
   always_comb begin

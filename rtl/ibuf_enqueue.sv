@@ -323,10 +323,12 @@ module ibuf_enqueue
     end
   end
 
+  // Drops and marks of one cell name the same queue, so one register serves both.
   always_ff @(posedge clk_qm) begin
     drop_queue <= e5.queue;
-    mark_queue <= e5.queue;
   end
+
+  assign mark_queue = drop_queue;
 
   // WAKE-UP
   assign allocate_wake = stage[4].valid && (stage[4].sop || stage[4].body);
