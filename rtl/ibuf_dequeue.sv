@@ -106,6 +106,7 @@ module ibuf_dequeue
   logic [PORTS-1:0]                         port_eligible;
   logic [PORTS-1:0]                         move;
   logic [PORTS-1:0][PRIO_W-1:0]             next_prio;
+  logic [PORTS-1:0]                         next_found;
   logic [PORTS-1:0][DEFICIT_W-1:0]          refill_sum;
   logic [PORTS-1:0]                         ahead;
   logic                                     grant;
@@ -191,10 +192,18 @@ module ibuf_dequeue
   always_comb begin
     for (int p = 0; p < PORTS; p++) begin
       move[p] = !refill[p] && !ready[p] && port_eligible[p] && !(slot_new && (slot_port == PORT_W'(p)));
+      next_found[p] = 1'b0;
       next_prio[p] = current[p];
-      for (int i = PRIOS; i >= 1; i--) begin
-        if (eligible[p * PRIOS + (int'(current[p]) + i) % PRIOS]) begin
-          next_prio[p] = PRIO_W'((int'(current[p]) + i) % PRIOS);
+      for (int k = 0; k < PRIOS; k++) begin
+        if (!next_found[p] && (PRIO_W'(k) > current[p]) && eligible[p * PRIOS + k]) begin
+          next_found[p] = 1'b1;
+          next_prio[p] = PRIO_W'(k);
+        end
+      end
+      for (int k = 0; k < PRIOS; k++) begin
+        if (!next_found[p] && (PRIO_W'(k) <= current[p]) && eligible[p * PRIOS + k]) begin
+          next_found[p] = 1'b1;
+          next_prio[p] = PRIO_W'(k);
         end
       end
     end
