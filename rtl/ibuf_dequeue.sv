@@ -210,7 +210,6 @@ module ibuf_dequeue
   end
 
   // D0 GRANT
-  // Round robin over ready ports, starting at the port after the last grant.
   always_comb begin
     for (int p = 0; p < PORTS; p++) begin
       ahead[p] = ready[p] && (PORT_W'(p) >= turn);
@@ -441,7 +440,6 @@ module ibuf_dequeue
   end
 
   // D3 ISSUE
-  // Cells of a discarded packet are freed without a read or a credit.
   assign oldest = issue_entries[issue_read];
   assign oldest_valid = issue_count != '0;
   assign read_request = oldest_valid && !oldest.discard && (credits != '0);

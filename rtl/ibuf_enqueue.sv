@@ -323,7 +323,6 @@ module ibuf_enqueue
     end
   end
 
-  // Drops and marks of one cell name the same queue, so one register serves both.
   always_ff @(posedge clk_qm) begin
     drop_queue <= e5.queue;
   end

@@ -23,7 +23,6 @@ module ibuf_free_map
   logic [ROWS-1:0]             clear_mask;
 
   // FIND FIRST
-  // A balanced tree of pairwise picks keeps the search to eight mux levels.
   always_comb begin
     node_found = '0;
     node_row = '0;
