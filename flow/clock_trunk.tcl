@@ -170,6 +170,8 @@ proc branch_window {nets} {
     list $early $late
 }
 
+# The layout's constraints leave the scan clock mux free, so core_clk is selected for the measurement alone.
+set_case_analysis 0 [get_ports scan_mode]
 estimate_parasitics -placement
 set branch_roots [dict create ungated [[$ungated_tap findITerm Y] getNet]]
 foreach region $regions {
@@ -207,3 +209,4 @@ for {set round 0} {$round < $balance_limit} {incr round} {
     }
     estimate_parasitics -placement
 }
+unset_case_analysis [get_ports scan_mode]

@@ -1,4 +1,5 @@
 source flow/kit.tcl
+source flow/settings/place.tcl
 source flow/settings/cts.tcl
 set out $::env(FLOW_OUT)
 set_thread_count $::env(FLOW_THREADS)
@@ -8,7 +9,7 @@ read_sdc $::env(FLOW_SDC)
 source $platform/setRC.tcl
 set_wire_rc -clock -layer $clock_wire_layer
 set_routing_layers -signal $signal_layers -clock $clock_layers
-set_dont_use {*DFFHQx4* *DFFLQx4* *ICG* *x1p*_ASAP7* *xp*_ASAP7*}
+set_dont_use $dont_use_cells
 
 # CLOCK TRUNK AND TREES
 source flow/clock_trunk.tcl

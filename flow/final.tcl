@@ -1,4 +1,5 @@
 source flow/kit.tcl
+source flow/settings/place.tcl
 source flow/settings/cts.tcl
 source flow/settings/route.tcl
 set out $::env(FLOW_OUT)

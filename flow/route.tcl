@@ -1,4 +1,5 @@
 source flow/kit.tcl
+source flow/settings/place.tcl
 source flow/settings/cts.tcl
 source flow/settings/route.tcl
 set out $::env(FLOW_OUT)
@@ -10,7 +11,7 @@ read_sdc $::env(FLOW_SDC)
 source $platform/setRC.tcl
 set_propagated_clock [all_clocks]
 set_routing_layers -signal $signal_layers -clock $clock_layers
-set_dont_use {*DFFHQx4* *DFFLQx4* *ICG* *x1p*_ASAP7* *xp*_ASAP7*}
+set_dont_use $dont_use_cells
 
 # GLOBAL ROUTE
 # Overflow stops the stage here, before the detailed router spends its time on a layout that cannot close.

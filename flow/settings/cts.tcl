@@ -8,9 +8,8 @@ set tap_buffer BUFx12f_ASAP7_75t_SL
 set delay_buffer BUFx2_ASAP7_75t_SL
 
 # ROUTING LAYERS
-# Signals stay under the M8 and M9 supply grid, and M1 is left to the cells' pins. Clock nets above the leaves, the
-# trunk among them, run on M6 and M7.
-set signal_layers M2-M7
+# From the tree on, clock nets above the leaves, the trunk among them, run on M6 and M7. Signals keep the
+# placement's layers.
 set clock_layers M6-M7
 
 # TRUNK RULE
