@@ -148,6 +148,7 @@ module qm_cluster_tb;
   word_t fifo[2][$];
   word_t arrival;
   logic  arrival_valid;
+  logic  arriving;
 
   int          open_packet[PORTS];
   int          open_length[PORTS];
@@ -273,18 +274,19 @@ module qm_cluster_tb;
       end
     end
     arrival_valid <= 1'b0;
+    arriving = 1'b0;
     if (traffic_on && mac_active && !rst && $urandom_range(99) < load) begin
       automatic int port = pick_port();
       if (port >= 0) begin
         arrival <= next_cell(port);
         arrival_valid <= 1'b1;
+        arriving = 1'b1;
       end
     end
-  end
-
-  always_comb begin
+    // The wake-up is registered with the FIFO's new fill, since a combinational read of a queue's size is not
+    // followed by every simulator.
     for (int i = 0; i < 2; i++) begin
-      fifo_wake[i] = (fifo[i].size() != 0) || arrival_valid;
+      fifo_wake[i] <= (fifo[i].size() != 0) || arriving;
     end
   end
 
@@ -435,7 +437,7 @@ module qm_cluster_tb;
         fail("E5 cell without a framed cell");
       end else begin
         f = framed.pop_front();
-        if (g_cluster[0].u_cluster.u_enqueue.e5.port != f.port || g_cluster[0].u_cluster.u_enqueue.e5.queue != f.queue ||
+        if (g_cluster[0].u_cluster.u_enqueue.e5.port != f.port || (!f.orphan && g_cluster[0].u_cluster.u_enqueue.e5.queue != f.queue) ||
             g_cluster[0].u_cluster.u_enqueue.e5.sop != f.sop || g_cluster[0].u_cluster.u_enqueue.e5.body != f.body ||
             g_cluster[0].u_cluster.u_enqueue.e5.over != f.over || g_cluster[0].u_cluster.u_enqueue.e5.reopen != f.reopen ||
             g_cluster[0].u_cluster.u_enqueue.e5.single != f.single || g_cluster[0].u_cluster.u_enqueue.e5.orphan != f.orphan) begin

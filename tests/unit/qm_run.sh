@@ -21,7 +21,8 @@ declare -A files=(
 
 # CASES
 # A case is a bench and its settings. The cluster cases cover plain traffic, framing faults, active AQM, mac and
-# core resets, a buffer run dry, line rate, the scheduler's shares over long windows, and three and six priorities.
+# core resets, a buffer run dry, line rate, the scheduler's shares over long windows, three and six priorities, and a
+# start from random flop values.
 cases=(
   "free_map qm_free_map_tb"
   "aqm qm_aqm_tb"
@@ -36,6 +37,7 @@ cases=(
   "port_shares qm_cluster_tb +cycles=400000 +fairness +load=100 +credit_rate=1 +short +limit=12"
   "three_priorities qm_cluster_tb -GPRIOS=3 +cycles=30000 +errors=30 +aqm +mac_resets"
   "six_priorities qm_cluster_tb -GPRIOS=6 +cycles=30000 +errors=30 +aqm +mac_resets"
+  "random_start qm_cluster_tb random_start +cycles=30000 +errors=20 +mac_resets +core_resets"
 )
 selected=${CASES:-}
 
@@ -51,24 +53,32 @@ for entry in "${cases[@]}"; do
   log=$out/$name
   mkdir -p "$log"
 
-  # Parameters (-G) go to the build, plusargs to the run.
+  # Parameters (-G) go to the build, plusargs to the run. A random start fills every flop of the cluster with
+  # random values before the first reset.
   parameters=""
   plusargs=""
+  two_state_build=""
+  two_state_run=""
+  four_state_start=""
   for word in $settings; do
     case $word in
       -G*) parameters="$parameters $word" ;;
+      random_start)
+        two_state_build="--x-initial unique --x-assign unique"
+        two_state_run="+verilator+rand+reset+2 +verilator+seed+$seed"
+        four_state_start="--two-state=random:$seed --two-state-module qm_cluster" ;;
       *) plusargs="$plusargs $word" ;;
     esac
   done
-  build=$out/build/$bench$(echo $parameters | tr -d ' =-')
+  build=$out/build/$bench$(echo $parameters $two_state_build | tr -d ' =-')
 
   if [ ! -x "$build/V$bench" ]; then
     mkdir -p "$build"
-    timeout 900 verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style $parameters --top-module "$bench" \
+    timeout 900 verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style $parameters $two_state_build --top-module "$bench" \
       -Mdir "$build" ${files[$bench]} "tests/unit/$bench.sv" > "$build/verilator_build.log" 2>&1
   fi
   if [ -x "$build/V$bench" ] \
-     && timeout 900 "$build/V$bench" +seed=$seed $plusargs > "$log/verilator.log" 2>&1 \
+     && timeout 900 "$build/V$bench" $two_state_run +seed=$seed $plusargs > "$log/verilator.log" 2>&1 \
      && grep -q "^PASS $bench" "$log/verilator.log"; then
     echo "pass  $name two-state"
     passed=$((passed + 1))
@@ -78,7 +88,7 @@ for entry in "${cases[@]}"; do
   fi
 
   if timeout 1800 bash tools/simulate_four_state.sh "$bench" "$seed" ${files[$bench]} "tests/unit/$bench.sv" \
-       $parameters +seed=$seed $plusargs > "$log/four_state.log" 2>&1 \
+       $parameters $four_state_start +seed=$seed $plusargs > "$log/four_state.log" 2>&1 \
      && grep -q "^PASS $bench" "$log/four_state.log"; then
     echo "pass  $name four-state"
     passed=$((passed + 1))
