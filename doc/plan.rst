@@ -432,3 +432,10 @@ has the pipeline take five cells in eight cycles, and prints ``FIGURE egress_gbp
 steady window in ns. A minimum-packet run at line rate forwards every packet. Each reset is tested alone and together,
 in mid-traffic, at its minimum length, from a random start state, and with an access in the first cycle after it ends.
 The queue manager pipeline and the register bridge are model-checked before their RTL.
+
+The queue manager's unit benches run two copies of its units with their macros, one with the regional gates driven by
+the wake-up terms and one with every gate open, on the same cells, and require equal outputs in every cycle. They check
+framing and egress against a model, assert that no cell is allocated or freed twice, and end with every cell free. The
+AQM bench compares each average and decision with an independent model of the rules and the LFSR, and a free-map bench
+drives one bank near empty and near full. All of them run in both simulators, at three, four and six priorities, and
+from random flop values.
