@@ -246,7 +246,10 @@ Each port moves between priorities on its own rather than at its turn. When its 
 takes the next eligible priority in one cycle and adds that queue's quantum in the next, while other ports keep
 granting. A port that was just granted waits one cycle, until its queue's packet count has fallen. Deficits are 12-bit
 two's complement numbers. Cells are charged as they are sent, so a port can grant once more before the charges of the
-packets in flight arrive, and a deficit can fall further than 63 below zero. Long-run shares are not affected.
+packets in flight arrive, and a deficit can fall further than 63 below zero. Long-run shares are not affected. A queue
+without a complete packet holds a deficit of zero, also against the late charges of its last packet. Its next packet
+is then granted after one move and one refill, three cycles after its last cell is stored, and its first cell leaves
+eight cycles after that store.
 
 The bank write at E5 is steered to the writable bank with the most free cells among those with a valid prefetched index,
 other than the bank read at D3 in that cycle. When only the read bank has a free cell, the write wins and the read waits

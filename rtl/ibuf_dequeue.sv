@@ -291,13 +291,12 @@ module ibuf_dequeue
     end
   end
 
-  // A queue left without a complete packet restarts from zero.
+  // A queue without a complete packet holds a deficit of zero, also against the late charges of its last packet, so
+  // an idle queue's next packet is granted after one move and one refill.
   always_ff @(posedge clk_deq) begin
     for (int p = 0; p < PORTS; p++) begin
       for (int k = 0; k < PRIOS; k++) begin
-        if (rst) begin
-          deficit[p * PRIOS + k] <= '0;
-        end else if (move[p] && (current[p] == PRIO_W'(k)) && !eligible[p * PRIOS + k]) begin
+        if (rst || !eligible[p * PRIOS + k]) begin
           deficit[p * PRIOS + k] <= '0;
         end else if (refill[p] && (current[p] == PRIO_W'(k))) begin
           deficit[p * PRIOS + k] <= refill_sum[p];

@@ -356,6 +356,36 @@ module qm_cluster_tb;
   int        stored_packets;
   int        sent_packets;
 
+  // IDLE LATENCY
+  // A packet completed while nothing else is stored or leaving, with credits held, must start on tx within eight
+  // cycles of the edge that stored its last cell.
+  int      latency_queue = -1;
+  realtime latency_start;
+  int      latency_worst = 0;
+  int      latency_count = 0;
+  int      quiet_cycles = 0;
+
+  always @(posedge clk) begin
+    quiet_cycles = tx_valid[0] ? 0 : quiet_cycles + 1;
+  end
+
+  // The buffer holds only the new packet and other ports' open packets. The new packet's last cell is counted at
+  // this edge.
+  function automatic bit block_idle();
+    int held = 0;
+    for (int q = 0; q < QUEUES; q++) begin
+      if (expected[q].size() != 0) begin
+        return 1'b0;
+      end
+    end
+    for (int p = 0; p < PORTS; p++) begin
+      if (live[p] && keep[p]) begin
+        held += building[p].cells.size();
+      end
+    end
+    return quiet_cycles > 8 && credits[0] != 0 && free_cells[0] == FREE_W'(CELLS - held + 1);
+  endfunction
+
   task automatic reset_model();
     framed.delete();
     for (int p = 0; p < PORTS; p++) begin
@@ -374,6 +404,7 @@ module qm_cluster_tb;
     end
     expected_orphans = 0;
     expected_truncations = 0;
+    latency_queue = -1;
     seen_orphans = 0;
     seen_truncations = 0;
   endtask
@@ -487,6 +518,10 @@ module qm_cluster_tb;
             end else begin
               building[f.port].cells.push_back(f.word.data);
               if (f.eop) begin
+                if (block_idle() && latency_queue < 0) begin
+                  latency_queue = building[f.port].queue;
+                  latency_start = $time;
+                end
                 building[f.port].bytes = f.word.bytes;
                 expected[building[f.port].queue].push_back(building[f.port]);
                 stored_packets++;
@@ -541,6 +576,15 @@ module qm_cluster_tb;
           sending = expected[q].pop_front();
           sending_valid = 1'b1;
           sending_index = 0;
+        end
+        if (q == latency_queue) begin
+          automatic int latency = int'(($time - latency_start) / 1000);
+          latency_count++;
+          latency_worst = (latency > latency_worst) ? latency : latency_worst;
+          if (latency > 8) begin
+            fail($sformatf("first cell of queue %0d left %0d cycles after its last cell was stored", q, latency));
+          end
+          latency_queue = -1;
         end
       end else if (!sending_valid) begin
         fail("cell sent outside a packet");
@@ -846,6 +890,7 @@ module qm_cluster_tb;
     check_idle();
     $display("qm_cluster_tb seed %0d: %0d packets stored, %0d sent, %0d drops, %0d truncations, %0d failures",
              seed, stored_packets, sent_packets, sum(expected_drops), expected_truncations, failures);
+    $display("idle latency: %0d packets, worst %0d cycles", latency_count, latency_worst);
     $display("corner cases: bypass %0d, pending %0d, drain with arrival %0d, next packet from EOP %0d, resume %0d, read wait %0d",
              seen_bypass, seen_pending, seen_drain_arrival, seen_next_packet, seen_resume, seen_read_wait);
     $display("corner cases: starved %0d, discard write %0d, single truncate %0d, allocate and release %0d, direct refill %0d",

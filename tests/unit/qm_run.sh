@@ -21,8 +21,8 @@ declare -A files=(
 
 # CASES
 # A case is a bench and its settings. The cluster cases cover plain traffic, framing faults, active AQM, mac and
-# core resets, a buffer run dry, line rate, the scheduler's shares over long windows, three and six priorities, and a
-# start from random flop values.
+# core resets, a buffer run dry, line rate, the latency from an idle block, the scheduler's shares over long windows,
+# three and six priorities, and a start from random flop values.
 cases=(
   "free_map qm_free_map_tb"
   "aqm qm_aqm_tb"
@@ -33,6 +33,7 @@ cases=(
   "core_reset qm_cluster_tb +cycles=60000 +core_resets +errors=20"
   "starved qm_cluster_tb +cycles=30000 +starve +credit_rate=2 +errors=20"
   "line_rate qm_cluster_tb +cycles=30000 +load=100 +credit_rate=8"
+  "idle_latency qm_cluster_tb +cycles=30000 +load=5 +aqm"
   "priority_shares qm_cluster_tb +cycles=200000 +fairness +ports=1 +spread_quanta +load=100 +credit_rate=2 +limit=100"
   "port_shares qm_cluster_tb +cycles=400000 +fairness +load=100 +credit_rate=1 +short +limit=12"
   "three_priorities qm_cluster_tb -GPRIOS=3 +cycles=30000 +errors=30 +aqm +mac_resets"
