@@ -662,6 +662,26 @@ module qm_cluster_tb;
     end
   endtask
 
+  // EGRESS RATE
+  // Once complete packets have been stored for ten cycles, a cell is issued in every cycle that holds a credit.
+  int backlog_age = 0;
+  int backlog_cycles = 0;
+  int backlog_sent = 0;
+  bit rate_check;
+
+  always @(posedge clk) begin
+    int stored;
+    stored = 0;
+    for (int q = 0; q < QUEUES; q++) begin
+      stored += expected[q].size();
+    end
+    backlog_age = (!rst && stored >= 4) ? backlog_age + 1 : 0;
+    if (backlog_age > 10 && credits[0] != 0) begin
+      backlog_cycles++;
+      backlog_sent += g_cluster[0].u_cluster.issue_valid;
+    end
+  end
+
   // TWIN COMPARISON
   always @(negedge clk) begin
     if (!rst) begin
@@ -850,6 +870,7 @@ module qm_cluster_tb;
     aqm_active = $test$plusargs("aqm");
     spread_quanta = $test$plusargs("spread_quanta");
     fairness = $test$plusargs("fairness");
+    rate_check = $test$plusargs("rate");
     short_packets = $test$plusargs("short");
     if (!$value$plusargs("limit=%d", queue_limit)) queue_limit = 1024;
     if (!$value$plusargs("ports=%d", active_ports)) active_ports = PORTS;
@@ -891,6 +912,10 @@ module qm_cluster_tb;
     $display("qm_cluster_tb seed %0d: %0d packets stored, %0d sent, %0d drops, %0d truncations, %0d failures",
              seed, stored_packets, sent_packets, sum(expected_drops), expected_truncations, failures);
     $display("idle latency: %0d packets, worst %0d cycles", latency_count, latency_worst);
+    $display("issue while backlogged with a credit: %0d cells in %0d cycles", backlog_sent, backlog_cycles);
+    if (rate_check && (backlog_cycles < 1000 || backlog_sent < backlog_cycles * 99 / 100)) begin
+      fail($sformatf("%0d cells sent in %0d backlogged cycles", backlog_sent, backlog_cycles));
+    end
     $display("corner cases: bypass %0d, pending %0d, drain with arrival %0d, next packet from EOP %0d, resume %0d, read wait %0d",
              seen_bypass, seen_pending, seen_drain_arrival, seen_next_packet, seen_resume, seen_read_wait);
     $display("corner cases: starved %0d, discard write %0d, single truncate %0d, allocate and release %0d, direct refill %0d",
