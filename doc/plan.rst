@@ -181,12 +181,12 @@ The core side runs these stages, one cell each cycle:
    * - E1
      - Queue-state read of the average and length. Difference ``len * 2^15 - avg``.
    * - E2
-     - Shift by the weight, add, write the new average back.
+     - Shift by the weight, add, write the new average back. The same sum less ``MIN_TH * 2^15`` gives
+       ``a - MIN_TH``. The queue's other registers are selected and registered.
    * - E3
-     - Threshold, limit and reserve compares, ``a - MIN_TH``.
+     - Threshold, limit and reserve compares, product ``(a - MIN_TH) * SLOPE``.
    * - E4
-     - LFSR value against ``MAX_P`` and against ``(a - MIN_TH) * SLOPE``, so no clamp is needed. Decision
-       registered.
+     - LFSR value against ``MAX_P`` and against the product, so no clamp is needed. Decision registered.
    * - E5
      - Per-port state: a SOP writes its decision here and every later cell of its packet reads it here. Allocation,
        bank write, link write of the previous tail entry, queue-state update, counter events registered.

@@ -37,6 +37,7 @@ module ibuf_aqm
 
   localparam int DIFFERENCE_W = AVERAGE_W + 1;
   localparam int PRODUCT_W = THRESHOLD_W + PROBABILITY_W;
+  localparam int EXCESS_W = AVERAGE_W + 2;
 
   // E2
   logic                            e2_valid;
@@ -50,29 +51,32 @@ module ibuf_aqm
 
   // E3
   logic                            e3_valid;
-  logic [QUEUE_W-1:0]              e3_queue;
   logic                            e3_ect;
   logic [THRESHOLD_W-1:0]          e3_level;
+  logic                            e3_in_band;
+  logic [THRESHOLD_W-1:0]          e3_excess;
   logic [LENGTH_W-1:0]             e3_length;
   logic [FREE_W-1:0]               e3_free;
+  logic [LENGTH_W-1:0]             e3_limit;
+  logic [THRESHOLD_W-1:0]          e3_max_th;
+  logic [PROBABILITY_W-1:0]        e3_slope;
+  logic [PROBABILITY_W-1:0]        e3_max_p;
 
   // E4
   logic                            e4_valid;
   logic                            e4_ect;
   logic                            e4_refuse;         // limit, reserve or maximum threshold
   logic                            e4_in_band;
-  logic [THRESHOLD_W-1:0]          e4_excess;
-  logic [PROBABILITY_W-1:0]        e4_slope;
+  logic [PRODUCT_W-1:0]            e4_product;
   logic [PROBABILITY_W-1:0]        e4_max_p;
 
   logic signed [DIFFERENCE_W-1:0]  difference;
   logic signed [DIFFERENCE_W-1:0]  step;
   logic [AVERAGE_W-1:0]            next_average;
+  logic signed [EXCESS_W-1:0]      excess;
   logic [QUEUE_W-1:0]              e1_index;
-  logic [QUEUE_W-1:0]              e3_index;
-  logic [THRESHOLD_W-1:0]          e3_min_th;
+  logic [QUEUE_W-1:0]              e2_index;
   logic                            refuse;
-  logic [PRODUCT_W-1:0]            product;
   logic                            hit;
   logic [15:0]                     lfsr;
 
@@ -99,9 +103,12 @@ module ibuf_aqm
   end
 
   // E2 AVERAGE
-  // The arithmetic shift rounds towards minus infinity, and the sum stays within 0 to len * 2^15.
+  // The arithmetic shift rounds towards minus infinity, and the sum stays within 0 to len * 2^15. The same sum less
+  // MIN_TH * 2^15 gives a - MIN_TH directly, so E3 is left for the product.
+  assign e2_index = (e2_queue < QUEUE_W'(QUEUES)) ? e2_queue : '0;
   assign step = e2_difference >>> e2_weight;
   assign next_average = e2_average + AVERAGE_W'(step);
+  assign excess = $signed({2'b00, e2_average}) + EXCESS_W'(step) - $signed({2'b00, min_th[e2_index], {AVERAGE_FRACTION{1'b0}}});
   assign average_write_valid = e2_valid;
   assign average_write_queue = e2_queue;
   assign average_write_value = next_average;
@@ -115,17 +122,20 @@ module ibuf_aqm
   end
 
   always_ff @(posedge clk_qm) begin
-    e3_queue <= e2_queue;
     e3_ect <= e2_ect;
     e3_level <= next_average[AVERAGE_W-1 -: THRESHOLD_W];
+    e3_in_band <= !excess[EXCESS_W-1];
+    e3_excess <= excess[AVERAGE_W-1 -: THRESHOLD_W];
     e3_length <= e2_length;
     e3_free <= e2_free;
+    e3_limit <= limit[e2_index];
+    e3_max_th <= max_th[e2_index];
+    e3_slope <= slope[e2_index];
+    e3_max_p <= max_p[e2_index];
   end
 
-  // E3 THRESHOLDS
-  assign e3_index = (e3_queue < QUEUE_W'(QUEUES)) ? e3_queue : '0;
-  assign e3_min_th = min_th[e3_index];
-  assign refuse = (e3_length >= limit[e3_index]) || (e3_free < reserve) || (e3_level >= max_th[e3_index]);
+  // E3 THRESHOLDS AND PRODUCT
+  assign refuse = (e3_length >= e3_limit) || (e3_free < reserve) || (e3_level >= e3_max_th);
 
   always_ff @(posedge clk_qm) begin
     if (rst) begin
@@ -138,16 +148,14 @@ module ibuf_aqm
   always_ff @(posedge clk_qm) begin
     e4_ect <= e3_ect;
     e4_refuse <= refuse;
-    e4_in_band <= e3_level >= e3_min_th;
-    e4_excess <= e3_level - e3_min_th;
-    e4_slope <= slope[e3_index];
-    e4_max_p <= max_p[e3_index];
+    e4_in_band <= e3_in_band;
+    e4_product <= PRODUCT_W'(e3_excess) * PRODUCT_W'(e3_slope);
+    e4_max_p <= e3_max_p;
   end
 
   // E4 DECISION
   // r < min(MAX_P, excess * SLOPE) is split into two compares, so the product needs no clamp.
-  assign product = PRODUCT_W'(e4_excess) * PRODUCT_W'(e4_slope);
-  assign hit = e4_in_band && (lfsr < e4_max_p) && (product > PRODUCT_W'(lfsr));
+  assign hit = e4_in_band && (lfsr < e4_max_p) && (e4_product > PRODUCT_W'(lfsr));
 
   always_ff @(posedge clk_qm) begin
     if (rst) begin

@@ -138,6 +138,8 @@ module ibuf_dequeue
   logic                                     continue_packet;
   logic                                     start_packet;
   logic                                     launch;
+  logic                                     follow_next;
+  logic                                     write_hit;
   logic [CELL_W-1:0]                        launch_cell;
 
   // ISSUE QUEUE
@@ -353,20 +355,34 @@ module ibuf_dequeue
   assign start_packet = room && !continue_packet && !resume_valid && slot_valid;
   assign launch = room && (continue_packet || resume_valid || slot_valid);
 
+  assign follow_next = continue_packet || (!resume_valid && d2_valid && has_next && (slot_queue == packet_queue));
+
   always_comb begin
-    if (continue_packet) begin
+    if (follow_next) begin
       launch_cell = entry.next;
     end else if (resume_valid) begin
       launch_cell = resume_cell;
-    end else if (d2_valid && has_next && (slot_queue == packet_queue)) begin
-      launch_cell = entry.next;
     end else begin
       launch_cell = head;
     end
   end
 
   assign head_queue = slot_queue;
-  assign at_tail = launch_cell == (start_packet ? head_tail : chase_tail);
+
+  // The compares run on each candidate address and are then selected, so the macro's output meets only one of
+  // them. A next pointer taken at an EOP belongs to the slot's queue, which is then the chased queue.
+  always_comb begin
+    if (follow_next) begin
+      at_tail = entry.next == chase_tail;
+      write_hit = entry.next == tail_write_cell;
+    end else if (resume_valid) begin
+      at_tail = resume_cell == chase_tail;
+      write_hit = resume_cell == tail_write_cell;
+    end else begin
+      at_tail = head == head_tail;
+      write_hit = head == tail_write_cell;
+    end
+  end
   assign link_read_enable = room && (d2_valid || resume_valid || slot_valid);
   assign link_read_address = launch_cell[CELL_W-2 -: LINK_ADDRESS_W];
 
@@ -391,7 +407,7 @@ module ibuf_dequeue
   always_ff @(posedge clk_deq) begin
     d2_cell <= launch_cell;
     d2_sop <= start_packet;
-    d2_bypass <= tail_write_valid && (tail_write_cell == launch_cell);
+    d2_bypass <= tail_write_valid && write_hit;
     d2_tail <= at_tail;
     d2_bypass_entry <= tail_write_entry;
     if (continue_packet) begin
