@@ -57,15 +57,20 @@ proc buffer_loads {loads master name location} {
     return $buffer
 }
 
-# ROOT
+# ROOTS
 # The root buffer stands at the core_clk pin in the gap between the link macros, with the scan clock mux beside it.
-set pin_box [[lindex [[$block findBTerm core_clk] getBPins] 0] getBBox]
-set root_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $micron}]
+# scan_clk gets a root buffer at its own pin, which drives the three muxes.
+proc pin_centre {block port} {
+    set box [[lindex [[$block findBTerm $port] getBPins] 0] getBBox]
+    expr {([$box xMin] + [$box xMax]) / 2.0 / [$block getDbUnitsPerMicron]}
+}
+set root_x [pin_centre $block core_clk]
 set root_y [expr {[[$block getCoreArea] yMin] / double($micron)}]
 set core_mux [$block findInst u_core_clock_mux.u_mux]
 buffer_loads [loads_of [$block findNet core_clk]] $root_buffer clock_root [list $root_x $root_y]
 move_to $core_mux $root_x [expr {$root_y + $row_height}]
 set core_clock_net [[$core_mux findITerm Y] getNet]
+buffer_loads [loads_of [$block findNet scan_clk]] $root_buffer clock_scan_root [list [pin_centre $block scan_clk] $root_y]
 
 # REGIONAL GATES
 # Each gate goes to the centroid of the registers it clocks, and its enable flop, with the inverter that drives the
