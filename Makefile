@@ -112,3 +112,4 @@ clean:
 
 # Clock tree, routing and the final database follow placement.
 -include flow/backend.mk
+-include checks/checks.mk
