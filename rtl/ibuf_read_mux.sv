@@ -79,9 +79,9 @@ module ibuf_read_mux
       tx_valid <= d4_valid;
       tx_sop <= d4_valid && d4_sop;
       tx_eop <= d4_valid && d4_eop;
-      tx_bytes <= d4_bytes;
-      tx_port <= d4_port;
-      tx_prio <= d4_prio;
+      tx_bytes <= d4_valid ? d4_bytes : '0;
+      tx_port <= d4_valid ? d4_port : '0;
+      tx_prio <= d4_valid ? d4_prio : '0;
       tx_ce <= d4_valid && d4_mark;
     end
   end
