@@ -12,7 +12,7 @@ SYNTH_OUT := $(BUILD)/synth
 STAMPS := $(BUILD)/stamps
 FLOW_ENV = FLOW_OUT=$(BUILD) FLOW_THREADS=$(THREADS) FLOW_SDC=constraints/flow.sdc
 
-.PHONY: synth floorplan global_place place ci ci-flow ci-check audit eqcheck early check picture clean FORCE
+.PHONY: synth floorplan global_place place ci ci-flow ci-check audit eqcheck early check picture model clean FORCE
 FORCE:
 
 # STAMPS
@@ -106,6 +106,11 @@ picture: $(BUILD)/3_place.odb
 	PICTURE_DEF=$(BUILD)/3_place.def PICTURE_PNG=$(BUILD)/layout.png QT_QPA_PLATFORM=offscreen \
 		openroad -exit -no_init -no_splash flow/picture.tcl > $(BUILD)/picture.log 2>&1
 	python3 flow/shrink_png.py $(BUILD)/layout.png doc/layout.png 2
+
+# MODEL CHECKS
+# The Murphi models run outside CI, about five minutes each.
+model:
+	$(MAKE) -C model
 
 clean:
 	rm -rf $(BUILD)

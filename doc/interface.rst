@@ -209,7 +209,8 @@ follows the same rule. A test that predicts decisions exactly keeps these distan
 Storage and truncation
 ----------------------
 
-An admitted cell is stored if a buffer cell is free. If none is, the cell and the rest of its packet are dropped and
+An admitted cell is stored if a buffer cell is free. A cell freed by the dequeue counts as free from the next cycle.
+If none is, the cell and the rest of its packet are dropped and
 the packet is closed as truncated (counted in ``TRUNCATED``). A truncated packet is never sent, and its stored cells
 are freed. With ``RESERVE`` at least 8 x 64 = 512, no packet that passes rule 2 is truncated for lack of space,
 because the free cells at each admission cover the largest remaining need of every port's open packet. The default

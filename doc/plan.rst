@@ -222,14 +222,16 @@ Dequeue pipeline
      - Scheduler: round robin over ports, deficit-weighted round robin within a port, on registered eligibility. The
        grant goes into a one-entry next-packet slot and lowers the queue's complete-packet count.
    * - D1
-     - Pointer chase: the current cell is the granted queue's head, or the next pointer of the previous cell. Its link
+     - Pointer chase: the current cell is the granted queue's head, or the next pointer of the previous cell. A cell
+       is launched only while the issue queue's count plus the cell at D2 is below its depth. Its link
        entry is read from the link macro, from the pending tail entry when the cell is the tail, or from the link write
        of this cycle when that write is to the same address. The tail compare and the address compare with the link
        write are registered here.
    * - D2
-     - Entry resolved: next pointer, EOP, flags or byte count. The cell goes into a four-entry issue queue. An EOP
-       read from a pending entry marks the queue drained, and the next arrival sets its head without a link write. An
-       arrival in the same cycle as the drain writes the old tail's entry, which is still held, and becomes the head.
+     - Entry resolved: next pointer, EOP, flags or byte count. The link write of the D1 cycle wins over the pending
+       entry, and the pending entry over the link macro. The cell goes into a four-entry issue queue. An EOP read from
+       a pending entry marks the queue drained, and the next arrival sets its head without a link write. An arrival in
+       the same cycle as the drain writes the old tail's entry, which is still held, and becomes the head.
    * - D3
      - Issue: a bank read if a credit is held, and the cell is freed. Cells of a discarded packet are freed without a
        read or a credit. The freed cell is registered, and the length, the deficit and the free map take it in the
@@ -278,8 +280,11 @@ addressed, and the bridge ORs them with its status word for ``FREE_CELLS`` and `
 answer at the edge after its synchroniser shows it, so a mapped access waits 5 or 6 hclk cycles, and 7 after a late
 synchroniser capture, whether or not the gates are open.
 
-The slave sees ``core_rst_n`` through a two-stage synchroniser. A waiting access whose answer arrives within the two
-hclk edges after the fall therefore still ends with OKAY, and every later one ends with ERROR. A write in flight when
+The slave sees ``core_rst_n`` through a two-stage synchroniser. While it sees the core in reset it holds its request
+toggle and in-flight flag at 0, and a waiting access checks that flag before the answer toggle, which the core reset
+clears. A waiting access whose answer arrives within the two hclk edges after the fall therefore still ends with OKAY,
+and every later one ends with ERROR. The model check shows that a core reset must last four hclk edges for the slave
+to act on it when its synchroniser captures late, about 10 ns, inside the 32 ns minimum. A write in flight when
 ``hrst_n`` falls may land, since the core half is reset only through its own synchroniser.
 
 Each counter is two 16-bit halves, each with a registered flag that it is all ones, so neither the carry into the
@@ -341,9 +346,9 @@ core tree, and the first request after a core release reaches the core bridge 10
 reaches a gated region is active, that region's enable is forced on so that the synchronous resets reach every flop.
 ``mac_rst_n`` counts for the qm region.
 
-The minimum reset lengths of the interface cover these paths. A core reset must reach the hclk side (two hclk stages
-and one response cycle, 7.5 ns) and the mac side (three mac_clk cycles, 3.2 ns) while it is still low, and its own
-tree needs four core_clk cycles. A mac reset must be seen by the core side (three core_clk cycles) before it ends.
+The minimum reset lengths of the interface cover these paths. A core reset must reach the hclk side (four hclk
+edges with a late synchroniser capture, 10 ns) and the mac side (three mac_clk cycles, 3.2 ns) while it is still low,
+and its own tree needs four core_clk cycles. A mac reset must be seen by the core side (three core_clk cycles) before it ends.
 32 ns covers both with margin. hrst_n needs two hclk cycles to reach the core half through its synchroniser, and four
 are required.
 
