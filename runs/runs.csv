@@ -1,3 +1,11 @@
 run,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,record
 place-21c5f28,21c5f28,placement,0.059,0.000,-0.007,0.0999,,21694,placement_first.rst
 place-6eb57e1,6eb57e1,placement,0.051,0.000,-0.006,0.0984,,20138,placement_two_modes.rst
+cts-r1,fa59d13,cts,0.016,0.000,0.010,,,21861,clock_trunk_first.rst
+cts-r2,fa59d13,cts,0.048,0.000,0.010,,,21840,clock_trunk_first.rst
+cts-r3,fa59d13,cts,0.026,0.000,0.010,,,21789,clock_trunk_first.rst
+backend-r6,fa59d13,final,0.094,0.000,-0.069,0,4,21799,backend_first.rst
+backend-r7,fa59d13,route,0.060,0.000,0.010,0,337,22023,backend_first.rst
+backend-r7c,fa59d13,final,0.058,0.000,0.008,0,4,22138,backend_first.rst
+backend-r8,2448528,final,0.070,0.000,0.006,0,4,20463,backend_first.rst
+backend-r9,ece9e7c,final,0.047,0.000,0.009,0,4,20482,backend_first.rst
