@@ -67,7 +67,7 @@ The DRC deck failed ``backend-r7c`` and ``backend-r8`` on one rule::
 
 The markers sit where the M8 supply straps cross the M5 straps. The grid joins them with a stack of 20 cuts a layer,
 whose M6 landing pad is 1.574 um tall (``VIA56_20_1_80_80``). With ``-max_rows 6`` on that connection, a floorplan
-run wrote a 0.454 um pad (``VIA56_6_1_80_80``); the deck was not run on it, and the grid's IR drop with fewer cuts
+run wrote a 0.454 um pad (``VIA56_6_1_80_80``). The deck was not run on it, and the grid's IR drop with fewer cuts
 was not checked. The power grid belongs to the floorplan script.
 
 Checks on bad layouts

@@ -20,7 +20,8 @@ set trunk_width 0.160
 set trunk_spacing *2
 
 # CLOCK WIRE ESTIMATES
-# The platform's clock wire average of 51 ohm/um fits the lower layers; the trees' wires are nearer M5's 19.
+# Estimates take M5's 19 ohm/um for clock wires, since the platform's average of 51 ohm/um fits only the lower
+# layers.
 set clock_wire_layer M5
 
 # TREES
@@ -31,6 +32,6 @@ set sink_cluster_diameter 40
 set balance_tolerance 9
 set balance_limit 16
 
-# REPAIR
-set setup_margin 0
-set hold_margin 10
+# REPAIR AFTER THE TREE
+set cts_setup_margin 0
+set cts_hold_margin 10
