@@ -44,5 +44,5 @@ foreach macro {fakeram7_256x256 fakeregfile_32x46 fakeregfile_128x64} {
     lappend lefs $platform/lef/$macro.lef
 }
 set cells [lmap vt {R L SL} { file join $platform gds asap7sc7p5t_28_${vt}_220121a.gds }]
-exec python3 flow/gds_merge.py $platform/KLayout/asap7.lyt $out/6_final.def [join $lefs ,] [join $cells ,] {fake.*} \
-    $out/6_final.gds >@ stdout 2>@ stderr
+puts [exec python3 flow/gds_merge.py $platform/KLayout/asap7.lyt $out/6_final.def [join $lefs ,] [join $cells ,] \
+    {fake.*} $out/6_final.gds 2>@1]
