@@ -25,7 +25,8 @@ proc snap {value step} {
 }
 
 # CELL BUFFER BANKS
-# B0 and B1 face each other across a channel, and so do B2 and B3; the pairs abut, and B3 is flush with the east edge.
+# B0 and B1 face each other across a channel, and so do B2 and B3; B3 is flush with the east edge. The pairs stand a
+# tenth of a micron apart or more, since their obstructions closer than that break the router's spacing rule.
 # The pins are on the macro's west edge in R0, so MY turns them east.
 set banks [macros_of $block fakeram7_256x256]
 lassign [size_of [lindex $banks 0]] bank_width bank_height
@@ -37,7 +38,7 @@ foreach orient {R0 MY R0 MY} {
     if {$orient eq "R0"} {
         set x [snap [expr {$x - $bank_channel - $bank_width}] 0.054]
     } else {
-        set x [snap [expr {$x - $bank_width}] 0.054]
+        set x [snap [expr {$x - $bank_width - $bank_gap}] 0.054]
     }
 }
 foreach inst $banks place $bank_places {
@@ -62,9 +63,16 @@ set fifo_top $y
 set links [macros_of $block fakeregfile_128x64]
 lassign [size_of [lindex $links 0]] link_width link_height
 set middle_x [expr {($core_x0 + $core_x1) / 2}]
-set x [snap [expr {$middle_x - $link_gap / 2 - $link_width}] 0.054]
+# Their pins are 24 nm squares on the pin edge. An M5 track across them leaves the router no legal via, so each pin
+# edge is set clear of the tracks, at 30 nm past a multiple of the 48 nm pitch.
+proc clear_of_tracks {edge} {
+    expr {0.030 + 0.048 * round(($edge - 0.030) / 0.048)}
+}
+set pin_depth 0.024
+set x [clear_of_tracks [expr {$middle_x - $link_gap / 2 - $link_width}]]
 place_macro -macro_name [[lindex $links 0] getName] -location [list $x $core_y0] -orientation R0
-set x [snap [expr {$middle_x + $link_gap / 2}] 0.054]
+set pin_edge [clear_of_tracks [expr {$middle_x + $link_gap / 2 + $link_width - $pin_depth}]]
+set x [expr {$pin_edge + $pin_depth - $link_width}]
 place_macro -macro_name [[lindex $links 1] getName] -location [list $x $core_y0] -orientation MY
 
 # CHANNEL MOUTHS

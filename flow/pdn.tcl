@@ -25,7 +25,8 @@ add_pdn_stripe -grid core -layer M9 -width $top_width -spacing $top_spacing -pit
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.08
+# Six rows of cuts at most, so that the M6 and M7 pads of the stack stay within their maximum width.
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.08 -max_rows 6
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # MACRO GRID

@@ -7,6 +7,7 @@ set site asap7sc7p5t
 
 # MACROS
 set bank_channel 20.0
+set bank_gap 0.1
 set macro_halo 2.0
 set mouth_depth 6.0
 set link_gap 16.0
