@@ -40,7 +40,28 @@
     {"port": "mac_rst_n", "active": "low", "sync": false},
     {"port": "hrst_n", "active": "low", "sync": true}
   ],
-  "bench": null,
+  "bench": {
+    "top": "cirebon_ibuf_tb",
+    "files": ["tb/ibuf_model_pkg.sv", "tb/cirebon_ibuf_tb.sv"],
+    "inc": [],
+    "data": [],
+    "seconds": 10,
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+test=workload",
+      "+test=minpkt",
+      "+test=backlog",
+      "+test=aqm",
+      "+test=dwrr",
+      "+test=credits",
+      "+test=ahb",
+      "+test=pause",
+      "+test=gating",
+      "+test=framing",
+      "+test=jumbo",
+      "+test=resets +verilator+rand+reset+2 +verilator+seed+7"
+    ]
+  },
   "spec": "doc/plan.rst",
   "model": null,
   "macros": ["fakeregfile_32x46", "fakeram7_256x256", "fakeregfile_128x64"],

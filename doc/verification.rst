@@ -1,0 +1,157 @@
+Verification
+============
+
+The block is verified at its ports by the self-checking testbench ``cirebon_ibuf_tb`` and its reference model
+``ibuf_model_pkg``. Both were written from the interface document, without reference to the RTL. Every cell that leaves
+on tx, every counter and register read, and the pause and AHB outputs are compared with what the interface document
+allows. The bench runs under Verilator in twelve runs, selected by ``+test=NAME``, and each run ends with
+``BENCH PASS`` or with ``BENCH FAIL`` and the time and cause of each mismatch. The queue manager's unit benches and its
+Murphi model are described in the design plan (Verification).
+
+Testbench
+---------
+
+The three clocks run at their nominal periods, on one grid that repeats every 80 core_clk cycles, with a seeded offset
+of mac_clk and hclk that keeps their edges apart from core_clk's. The bench samples the block's outputs at the rising
+edge and drives its inputs at the falling edge. Resets are asserted asynchronously at any phase and released between
+two edges of their own clock, so the edge counts of the interface document (Resets) are exact.
+
+- The rx side offers traffic in two ways. Each of the eight ports can run at 25 Gb/s with 20 bytes of preamble and gap
+  per packet, its cells ready as the MAC completes them, and the bus takes the oldest ready cell in each mac_clk cycle.
+  A test can also script the bus cycle by cycle, including a cell at a given mac_clk edge.
+- A packet pipeline model takes the tx cells into a receive buffer of 32 cells and returns one credit for each cell it
+  drains. It drains five cells in eight cycles, or one a cycle, and returns its whole buffer in credits from the 5th
+  core_clk edge after a core reset, which it shares. A cell that arrives without room fails the run.
+- An AHB-Lite master runs single transfers and pipelined INCR bursts with SEQ and BUSY beats, and can hold the bus in
+  another slave's wait state over an address phase.
+- Cell data carry the packet number and the cell index in their low five bytes, so every tx cell names its packet.
+
+The bench is compiled for the block's ``PRIOS`` through the ``IBUF_PRIOS`` macro, because it cannot read the block's
+parameter. Each run that starts from the common start-up checks that the last queue's registers answer and the next
+queue's do not.
+
+Reference model
+---------------
+
+The model keeps a record of each packet from its first rx cell. A delayed pass processes the rx cells and resets in
+sampling order, 40 core_clk cycles behind the bus, by the framing rules, the admission rules and the storage rule of
+the interface document. Each packet ends that pass with a set of possible outcomes, a decision (admitted, marked,
+dropped or lost to a reset) paired with whether it was truncated.
+
+Queue lengths and free cells are bounds, not values. A SOP surely counts the cells sampled 16 mac_clk cycles or more
+before it and not yet sent, and it may count the rest of the cells sampled before it, and the cells sent fewer than 16
+core_clk cycles before it or since. The moving average is carried as a range through the same update, the LFSR is
+exact while every SOP's validity is known, and a register write counts as either value from 40 cycles before its
+address phase to 5 cycles after its response. A decision is exact when both ends of every range give the same outcome.
+The ``aqm`` run places its SOPs so that every decision is exact, and fails if one is not.
+
+The egress side narrows the sets. A packet sent whole with ``tx_ce`` low must allow admission, and one sent with it
+high must allow marking. A packet passed over by a later packet of its queue must allow not being sent. Counter reads
+of each kind are summed from the last core reset and compared at the end of a run with the range that the remaining
+outcome sets give. After the drain that ends each run, ``FREE_CELLS`` must read 1,024 and ``CREDITS`` the credits that
+the pipeline model has left with the block.
+
+Each tx cell is checked for data (only the valid bytes of a last cell), order within its packet, SOP, EOP, byte count,
+port, priority and a ``tx_ce`` equal on every cell of the packet. A packet must be complete on rx before it starts on
+tx, and no cell of another packet may come between its cells. ``pause_req`` must stay low while no queue can reach its
+xoff level, and low while either domain is in reset.
+
+Test plan
+---------
+
+Rows R1 to R12 and S1 to S4 are those of the design review.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 11 69 20
+
+   * - Run
+     - What it covers
+     - Review rows
+   * - ``workload``
+     - Eight ports at 25 Gb/s with 96-byte packets, 646 million cells a second, and a pipeline taking five cells in
+       eight cycles. Prints ``FIGURE egress_gbps`` over a window of about 3 us that starts and ends at the same credit
+       phase and pipeline occupancy. Drops at the reserve. The run whose activity gives power.
+     - R4, S2
+   * - ``minpkt``
+     - 64-byte packets at line rate on eight ports, 595 million cells a second. Every packet must be forwarded.
+     - R4
+   * - ``backlog``
+     - 480 two-cell packets stored without credits, then a credit every cycle. 512 cells must leave in 512 cycles.
+     - S3
+   * - ``aqm``
+     - More than 700 exact admissions under withheld credits and the 16-cycle distances: below, between and above
+       the thresholds with ECT and non-ECT packets, the queue limit and the buffer reserve. The band decisions check
+       the LFSR sequence. Single-cell packets and a SOP on an open port must step neither the LFSR nor the average. A
+       queue held at 300 cells at weight 9 for 3,000 SOPs and one at 100 cells at weight 4, then probed with
+       thresholds around the predicted average. The first queue then emptied, so that its average falls through the
+       band at weight 2. ``DROP`` and ``MARK`` totals.
+     - R2, S4
+   * - ``dwrr``
+     - Every queue filled in proportion to its quantum, then drained. With every queue backlogged, ports take turns
+       packet by packet, each priority's share of its port's cells is within 0.10 of its quantum's share, and each
+       port's packets are within one per queue of an eighth. Order within each queue.
+     - --
+   * - ``credits``
+     - Packets with idle gaps of 12 to 60 cycles while credits return one in seven cycles. Exactly as many cells as
+       credits, then one cell for each single credit. A credit and a send in every cycle. 1,023 credits held.
+       ``CREDITS`` read back after each part.
+     - R11
+   * - ``ahb``
+     - Defaults of every register, all ones and random values written and read back, INCR bursts with BUSY, the ERROR
+       cases (size, alignment, unmapped address, read-only register), zero-wait IDLE and BUSY, another slave's wait
+       states, and the wait states of every access. ``DROP`` and ``ORPHANS`` polled under steady events, with the
+       summed reads equal to the events.
+     - R6, R9
+   * - ``pause``
+     - Six queues with different xoff and xon levels, filled one packet at a time and drained one credit at a time.
+       Each request must equal the hysteresis of its queue's length, settling within 6 core_clk plus 4 mac_clk cycles
+       of each departure.
+     - --
+   * - ``gating``
+     - The same traffic after a reset of all three domains on the same clock phase, with ``clock_gate_off`` at 0 and
+       then at 1. The tx and pause outputs must be equal cycle by cycle. Idle gaps while credits return.
+     - R11
+   * - ``framing``
+     - Single-cell packets, orphan body and EOP cells, a SOP interrupting an admitted packet, back-to-back SOPs on one
+       port, packets of 64, 65 and 70 cells, every last-cell byte count and priority numbers at and above ``PRIOS``.
+       The buffer overfilled with ``RESERVE`` at 0, so a packet is cut for lack of space. A near-full buffer drained
+       while it is written, for allocations and frees in one bank in one cycle.
+     - R3, R5, S1, S2, S4
+   * - ``jumbo``
+     - 1,500-byte packets at line rate on every queue with ``LIMIT`` at 32, 128 and 256. Each limit must give
+       160 Gb/s, and ``TRUNCATED`` must read 0.
+     - R1
+   * - ``resets``
+     - From Verilator's random start state: all three resets together. A core reset alone in mid-traffic, with an
+       access waiting at the fall, an access at the 6th hclk edge after release, credits from the 5th core_clk edge and
+       the pipeline model reset with it. A mac reset alone and all three together in mid-traffic. ``hrst_n`` alone
+       during accesses, with a transfer in the first cycle after release. A mac reset at each of 26 cycles of an
+       eight-port train, with a SOP at the 15th or 16th edge after release, then a drain to 1,024 free cells and
+       every queue empty (every pause request low at an xoff of one cell). A core reset at each of 26 cycles of a
+       train, with a SOP at the 11th or 12th mac_clk edge. A core reset at each of 8 cycles of an access.
+     - R5, R6, R7, R8, S1
+
+Running
+-------
+
+Sign-off builds the bench from design.json and runs the twelve runs with ``+period_ns`` of core_clk appended. The
+reset run adds ``+verilator+rand+reset+2`` for a random start state. Together the runs take about 3 s of Verilator
+time on the RTL. A run can be repeated by hand after a Verilator build of the RTL, the kit cells that it instantiates
+and the bench, with ``+test=NAME`` and an optional ``+seed=N`` that moves the clock phases and the random traffic.
+
+Not covered
+-----------
+
+- Counter saturation at all ones, which needs 2^32 events.
+- A register write that meets a SOP decision of the same queue. The model accepts either value there, but no run aims
+  at it.
+- Scan shift. The scan ports are held at 0, so the clock muxes and the gates' test enables stay in functional
+  position.
+- Other values of ``PRIOS``. The bench is compiled for one.
+- The exact grant order within a port. Cells are charged to the deficit as they are sent, which the interface leaves
+  open in time, so only the shares and the port order are checked.
+- The exact latency of ``pause_req`` after an arrival. The check allows 40 core_clk cycles after each rx cell.
+- Bytes of a last cell beyond its byte count.
+- Four-state behaviour. The bench runs in two states. The X checks are the power-up simulation and sign-off's runs on
+  the netlists from random and all-ones starts.

@@ -1,0 +1,2218 @@
+// Self-checking testbench of the ingress buffer against its reference model.
+module cirebon_ibuf_tb;
+
+  import ibuf_model_pkg::*;
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  localparam int SCAN_CHAINS = 16;
+  localparam real LINE_GBPS = 25.0;
+  localparam int WIRE_OVERHEAD = 20;       // preamble and gap, bytes
+
+  // CLOCKS AND RESETS
+  logic core_clk = 0;
+  logic mac_clk = 0;
+  logic hclk = 0;
+  logic scan_clk = 0;
+  logic core_rst_n = 0;
+  logic mac_rst_n = 0;
+  logic hrst_n = 0;
+  logic scan_mode = 0;
+  logic scan_en = 0;
+  logic [SCAN_CHAINS-1:0] scan_in = '0;
+  wire [SCAN_CHAINS-1:0] scan_out;
+
+  // WEST
+  logic rx_valid = 0;
+  logic rx_sop = 0;
+  logic rx_eop = 0;
+  logic rx_ect = 0;
+  logic [255:0] rx_data = '0;
+  logic [4:0] rx_bytes = '0;
+  logic [2:0] rx_port = '0;
+  logic [PW-1:0] rx_prio = '0;
+  wire [QUEUES-1:0] pause_req;
+
+  // EAST
+  wire tx_valid;
+  wire tx_sop;
+  wire tx_eop;
+  wire tx_ce;
+  wire [255:0] tx_data;
+  wire [4:0] tx_bytes;
+  wire [2:0] tx_port;
+  wire [PW-1:0] tx_prio;
+  logic tx_credit = 0;
+
+  // NORTH
+  logic ahb_hsel = 0;
+  logic ahb_hwrite = 0;
+  logic [11:0] ahb_haddr = '0;
+  logic [1:0] ahb_htrans = '0;
+  logic [2:0] ahb_hsize = '0;
+  logic [2:0] ahb_hburst = '0;
+  logic [3:0] ahb_hprot = '0;
+  logic [31:0] ahb_hwdata = '0;
+  wire ahb_hready;
+  wire ahb_hreadyout;
+  wire ahb_hresp;
+  wire [31:0] ahb_hrdata;
+  logic bus_stall = 0;                     // another slave holds the bus in a wait state
+
+  assign ahb_hready = ahb_hreadyout & !bus_stall;
+
+  cirebon_ibuf dut (
+    .core_clk(core_clk),
+    .mac_clk(mac_clk),
+    .hclk(hclk),
+    .scan_clk(scan_clk),
+    .core_rst_n(core_rst_n),
+    .mac_rst_n(mac_rst_n),
+    .hrst_n(hrst_n),
+    .scan_mode(scan_mode),
+    .scan_en(scan_en),
+    .scan_in(scan_in),
+    .scan_out(scan_out),
+    .rx_valid(rx_valid),
+    .rx_sop(rx_sop),
+    .rx_eop(rx_eop),
+    .rx_ect(rx_ect),
+    .rx_data(rx_data),
+    .rx_bytes(rx_bytes),
+    .rx_port(rx_port),
+    .rx_prio(rx_prio),
+    .pause_req(pause_req),
+    .tx_valid(tx_valid),
+    .tx_sop(tx_sop),
+    .tx_eop(tx_eop),
+    .tx_ce(tx_ce),
+    .tx_data(tx_data),
+    .tx_bytes(tx_bytes),
+    .tx_port(tx_port),
+    .tx_prio(tx_prio),
+    .tx_credit(tx_credit),
+    .ahb_hsel(ahb_hsel),
+    .ahb_hwrite(ahb_hwrite),
+    .ahb_hready(ahb_hready),
+    .ahb_haddr(ahb_haddr),
+    .ahb_htrans(ahb_htrans),
+    .ahb_hsize(ahb_hsize),
+    .ahb_hburst(ahb_hburst),
+    .ahb_hprot(ahb_hprot),
+    .ahb_hwdata(ahb_hwdata),
+    .ahb_hreadyout(ahb_hreadyout),
+    .ahb_hresp(ahb_hresp),
+    .ahb_hrdata(ahb_hrdata)
+  );
+
+  // RUN SETTINGS
+  string test_name = "workload";
+  int seed = 1;
+  real period_ns = 1.0;
+  realtime core_period = 1.0;
+  realtime mac_period = 16.0 / 15.0;
+  realtime hclk_period = 2.5;
+  realtime mac_offset = 0.0;
+  realtime hclk_offset = 0.0;
+  realtime watchdog_ns = 60000.0;
+
+  ibuf_model model;
+  ibuf_random random;
+
+  // EDGE COUNTS
+  longint core_edge = 0;
+  int mac_edge = 0;
+  longint hclk_edge = 0;
+
+  initial begin
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("period_ns=%f", period_ns));
+    core_period = period_ns;
+    mac_period = period_ns * 16.0 / 15.0;
+    hclk_period = period_ns * 2.5;
+    random = new(seed);
+    // Offsets keep the edges of different clocks at least 12 ps apart.
+    mac_offset = (16 + 67 * random.range(0, 14)) * 0.001 * period_ns;
+    hclk_offset = (125 + 250 * random.range(0, 7) + 20 * random.range(0, 4)) * 0.001 * period_ns;
+    model = new(core_period, mac_period);
+  end
+
+  // CLOCK GENERATORS
+  // Edges are placed on an absolute grid, so the three clocks repeat their phases every 80 core cycles.
+  initial begin
+    #0;
+    forever begin
+      #(core_period / 2.0);
+      core_edge++;
+      core_clk = 1;
+      #(core_period / 2.0);
+      core_clk = 0;
+    end
+  end
+
+  initial begin
+    longint half;
+    realtime next;
+    half = 0;
+    #0;
+    forever begin
+      half++;
+      next = mac_offset + half * mac_period / 2.0;
+      #(next - $realtime);
+      if (half % 2 == 1) begin
+        mac_edge++;
+        mac_clk = 1;
+      end else begin
+        mac_clk = 0;
+      end
+    end
+  end
+
+  initial begin
+    #0;
+    #(hclk_offset);
+    forever begin
+      hclk_edge++;
+      hclk = 1;
+      #(hclk_period / 2.0);
+      hclk = 0;
+      #(hclk_period / 2.0);
+    end
+  end
+
+  // FAILURE REPORTING
+  function automatic void fail(string text);
+    model.fail(text);
+  endfunction
+
+  // WATCHDOG
+  initial begin
+    #1;
+    #(watchdog_ns);
+    fail($sformatf("watchdog: test %s still running after %0.0f ns", test_name, watchdog_ns));
+    $finish;
+  end
+
+  // ---------------------------------------------------------------------------------------------------------------
+  // RX DRIVER
+  // ---------------------------------------------------------------------------------------------------------------
+
+  typedef struct {
+    bit valid;
+    bit sop;
+    bit eop;
+    bit ect;
+    bit [4:0] bytes;
+    int port;
+    int prio;
+    bit [255:0] data;
+    int at_edge;                           // sampled no earlier than this mac edge, 0 for any
+    realtime ready;                        // line-rate release time
+  } rx_cell_t;
+
+  rx_cell_t rx_script[$];
+  rx_cell_t port_cells[PORTS][$];
+  int rx_sampled = 0;
+  realtime last_cell_time[QUEUES];
+  realtime last_any_cell_time = -1000.0;
+  int sampled_length[QUEUES];             // cells of admitted packets by the bench's own count, for pause
+  bit traffic_on = 0;
+  realtime port_next_start[PORTS];
+  int port_packets[PORTS];
+  int traffic_cells_min = 3;
+  int traffic_cells_max = 3;
+  int traffic_prio_mode = 0;              // 0 rotate, 1 random, 2 port modulo PRIOS
+  int traffic_ect_percent = 50;
+  int traffic_bytes_fixed = 31;           // -1 for random last-cell bytes
+
+  function automatic rx_cell_t idle_cell();
+    rx_cell_t word;
+    word.valid = 0;
+    word.sop = 0;
+    word.eop = 0;
+    word.ect = 0;
+    word.bytes = 0;
+    word.port = 0;
+    word.prio = 0;
+    word.data = '0;
+    word.at_edge = 0;
+    word.ready = 0;
+    return word;
+  endfunction
+
+  function automatic int new_id();
+    int id;
+    id = model.next_id;
+    model.next_id++;
+    return id;
+  endfunction
+
+  // Cells of one packet; fields that the block must ignore carry random values.
+  rx_cell_t packet_cells[$];
+
+  function automatic void build_packet(int id, int port, int prio, int count, bit ect, int last_bytes);
+    packet_cells = {};
+    for (int i = 0; i < count; i++) begin
+      rx_cell_t word;
+      word = idle_cell();
+      word.valid = 1;
+      word.sop = (i == 0);
+      word.eop = (i == count - 1);
+      word.ect = (i == 0) ? ect : random.chance(50);
+      word.bytes = (i == count - 1) ? last_bytes[4:0] : random.next();
+      word.port = port;
+      word.prio = prio;
+      word.data = cell_data(id, i);
+      packet_cells.push_back(word);
+    end
+  endfunction
+
+  function automatic int script_packet(int port, int prio, int count, bit ect, int last_bytes);
+    rx_cell_t cells[$];
+    int id;
+    id = new_id();
+    build_packet(id, port, prio, count, ect, last_bytes);
+    cells = packet_cells;
+    foreach (cells[i])
+      rx_script.push_back(cells[i]);
+    return id;
+  endfunction
+
+  function automatic void script_idle(int cycles);
+    for (int i = 0; i < cycles; i++)
+      rx_script.push_back(idle_cell());
+  endfunction
+
+  function automatic void script_body(int port, int prio, bit eop);
+    rx_cell_t word;
+    word = idle_cell();
+    word.valid = 1;
+    word.eop = eop;
+    word.port = port;
+    word.prio = prio;
+    word.bytes = random.next();
+    word.data = cell_data(0, 0) ^ {224'h0, random.next()};
+    rx_script.push_back(word);
+  endfunction
+
+  task automatic script_wait();
+    while (rx_script.size() > 0)
+      @(posedge mac_clk);
+    @(posedge mac_clk);
+  endtask
+
+  // Line-rate schedule of one port: cells become ready as the MAC completes them.
+  function automatic void traffic_extend(int port, realtime horizon);
+    while (port_next_start[port] < horizon) begin
+      rx_cell_t cells[$];
+      int count;
+      int prio;
+      int last_bytes;
+      int bytes;
+      realtime start;
+      count = random.range(traffic_cells_min, traffic_cells_max);
+      case (traffic_prio_mode)
+        0: prio = port_packets[port] % PRIOS;
+        1: prio = random.range(0, PRIOS - 1);
+        default: prio = port % PRIOS;
+      endcase
+      last_bytes = (traffic_bytes_fixed >= 0) ? traffic_bytes_fixed : random.range(0, 31);
+      build_packet(new_id(), port, prio, count, random.chance(traffic_ect_percent), last_bytes);
+      cells = packet_cells;
+      bytes = 32 * (count - 1) + last_bytes + 1;
+      start = port_next_start[port];
+      foreach (cells[i]) begin
+        cells[i].ready = start + 8.0 * ((i == count - 1) ? bytes : 32 * (i + 1)) / LINE_GBPS;
+        port_cells[port].push_back(cells[i]);
+      end
+      port_next_start[port] = start + 8.0 * (bytes + WIRE_OVERHEAD) / LINE_GBPS;
+      port_packets[port]++;
+    end
+  endfunction
+
+  task automatic traffic_start();
+    for (int p = 0; p < PORTS; p++) begin
+      port_next_start[p] = $realtime + random.range(0, 1000) * 0.001 * 8.0 *
+                           (32 * traffic_cells_max + WIRE_OVERHEAD) / LINE_GBPS;
+      port_cells[p] = {};
+    end
+    traffic_on = 1;
+  endtask
+
+  // Stops new packets; the ones already begun are finished.
+  task automatic traffic_stop();
+    traffic_on = 0;
+    for (int p = 0; p < PORTS; p++)
+      while (port_cells[p].size() > 0)
+        @(posedge mac_clk);
+    @(posedge mac_clk);
+  endtask
+
+  function automatic rx_cell_t next_rx_cell();
+    rx_cell_t word;
+    int best;
+    if (rx_script.size() > 0) begin
+      if (rx_script[0].at_edge == 0 || rx_script[0].at_edge <= mac_edge + 1)
+        return rx_script.pop_front();
+      return idle_cell();
+    end
+    if (traffic_on)
+      for (int p = 0; p < PORTS; p++)
+        traffic_extend(p, $realtime + 40.0);
+    best = -1;
+    for (int p = 0; p < PORTS; p++)
+      if (port_cells[p].size() > 0 && port_cells[p][0].ready <= $realtime)
+        if (best < 0 || port_cells[p][0].ready < port_cells[best][0].ready)
+          best = p;
+    if (best < 0)
+      return idle_cell();
+    return port_cells[best].pop_front();
+  endfunction
+
+  // Samples what the block samples at this edge, then drives the next cell at the falling edge.
+  initial begin
+    for (int q = 0; q < QUEUES; q++) begin
+      last_cell_time[q] = -1000.0;
+      sampled_length[q] = 0;
+    end
+    for (int p = 0; p < PORTS; p++) begin
+      port_next_start[p] = 0;
+      port_packets[p] = 0;
+    end
+    forever begin
+      rx_cell_t word;
+      @(posedge mac_clk);
+      if (rx_valid === 1'b1) begin
+        int q;
+        q = rx_port * PRIOS + ((rx_prio >= PRIOS) ? PRIOS - 1 : rx_prio);
+        model.rx_sample(mac_edge, rx_sop, rx_eop, rx_port, rx_prio, rx_ect, rx_bytes, rx_data);
+        rx_sampled++;
+        last_cell_time[q] = $realtime;
+        last_any_cell_time = $realtime;
+        sampled_length[q]++;
+        pause_event(q, 40.0 * core_period);
+      end
+      word = next_rx_cell();
+      @(negedge mac_clk);
+      rx_valid = word.valid;
+      rx_sop = word.sop;
+      rx_eop = word.eop;
+      rx_ect = word.ect;
+      rx_bytes = word.bytes;
+      rx_port = word.port[2:0];
+      rx_prio = word.prio[PW-1:0];
+      rx_data = word.data;
+    end
+  end
+
+  // ---------------------------------------------------------------------------------------------------------------
+  // PACKET PIPELINE MODEL AND TX MONITOR
+  // ---------------------------------------------------------------------------------------------------------------
+
+  int pipe_size = 32;                     // receive buffer of the pipeline, in cells
+  int pipe_occupancy = 0;
+  int pipe_pending = 0;                   // credits owed to the block
+  int pipe_drain_num = 5;
+  int pipe_drain_den = 8;
+  int pipe_drain_acc = 0;
+  bit pipe_hold = 0;                      // withhold every credit
+  bit pipe_drain_off = 0;                 // the pipeline stops taking cells out
+  longint pipe_start_edge = -1;           // first edge that may drive a credit after a core reset
+  longint credits_returned = 0;
+  longint cells_sent = 0;
+  longint drained = 0;
+  bit core_down = 1;                      // core_rst_n low, as driven
+  longint core_down_edge = 0;
+  bit started = 0;                        // the first release has happened
+
+  // egress packet in progress
+  ibuf_packet tx_packet = null;
+  int tx_index = 0;
+  bit tx_ce_first = 0;
+  longint last_send_edge = 0;
+  realtime send_times[$];
+
+  // trace of outputs for the gating comparison
+  bit trace_on = 0;
+  int trace_id_base = 0;
+  int trace_id = 0;
+  int trace_index = 0;
+  longint trace_tx[$];
+  longint trace_pause[$];
+
+  // scheduler observation
+  bit dwrr_on = 0;
+
+  // Packet numbers differ between the two passes, so cells are named by their order in the pattern.
+  function automatic longint tx_signature();
+    bit [63:0] sum;
+    if (tx_valid !== 1'b1)
+      return 0;
+    if (tx_sop === 1'b1) begin
+      trace_id = tx_data[31:0];
+      trace_index = 0;
+    end
+    sum = mix64({32'h0, 7'h0, tx_sop, tx_eop, tx_ce, tx_bytes, tx_port, 6'(tx_prio), 8'h1});
+    sum = mix64(sum ^ {32'(trace_id - trace_id_base), 32'(trace_index)});
+    trace_index++;
+    return sum;
+  endfunction
+
+  function automatic void check_tx_cell();
+    bit [255:0] expected;
+    bit [255:0] mask;
+    int last;
+    if (tx_sop === 1'b1) begin
+      if (tx_packet != null)
+        fail($sformatf("tx SOP of packet %0d inside packet %0d after %0d of its %0d cells", tx_data[31:0],
+                       tx_packet.id, tx_index, tx_packet.cells()));
+      tx_packet = model.egress_start(tx_data, tx_port, tx_prio, tx_ce);
+      tx_index = 0;
+      tx_ce_first = tx_ce;
+      if (tx_packet == null)
+        return;
+      if (dwrr_on)
+        dwrr_observe(tx_packet);
+    end else if (tx_packet == null) begin
+      fail($sformatf("tx cell without SOP outside a packet (data 0x%08h)", tx_data[31:0]));
+      return;
+    end
+    last = tx_packet.cells() - 1;
+    if (tx_index > last) begin
+      fail($sformatf("packet %0d sends cell %0d, it has %0d cells", tx_packet.id, tx_index, tx_packet.cells()));
+      tx_packet = null;
+      return;
+    end
+    expected = cell_data(tx_packet.id, tx_index);
+    mask = (tx_index == last) ? byte_mask(tx_packet.last_bytes) : '1;
+    if (((tx_data ^ expected) & mask) != 0)
+      fail($sformatf("packet %0d cell %0d data differs: got %064h, expected %064h", tx_packet.id, tx_index,
+                     tx_data & mask, expected & mask));
+    if (tx_eop !== (tx_index == last))
+      fail($sformatf("packet %0d cell %0d of %0d has tx_eop %b", tx_packet.id, tx_index, last + 1, tx_eop));
+    if (tx_bytes !== ((tx_index == last) ? tx_packet.last_bytes : 5'd31))
+      fail($sformatf("packet %0d cell %0d has tx_bytes %0d, expected %0d", tx_packet.id, tx_index, tx_bytes,
+                     (tx_index == last) ? tx_packet.last_bytes : 31));
+    if (tx_port !== tx_packet.port[2:0] || tx_prio !== tx_packet.prio[PW-1:0])
+      fail($sformatf("packet %0d cell %0d has port %0d prio %0d, expected %0d and %0d", tx_packet.id, tx_index,
+                     tx_port, tx_prio, tx_packet.port, tx_packet.prio));
+    if (tx_ce !== tx_ce_first)
+      fail($sformatf("packet %0d changes tx_ce at cell %0d", tx_packet.id, tx_index));
+    model.egress_cell(tx_packet, tx_index);
+    sampled_length[tx_packet.queue]--;
+    pause_departure(tx_packet.queue);
+    tx_index++;
+    if (tx_index > last)
+      tx_packet = null;
+  endfunction
+
+  initial begin
+    forever begin
+      bit drain;
+      bit credit;
+      @(posedge core_clk);
+      model.advance($realtime);
+      if (core_edge % 64 == 0)
+        model.prune($realtime);
+
+      if (trace_on) begin
+        trace_tx.push_back(tx_signature());
+      end
+
+      // tx_valid falls within 3 cycles of a core reset and stays low until credits return
+      if (core_down) begin
+        if (started && core_edge > core_down_edge + 3 && tx_valid !== 1'b0)
+          fail($sformatf("tx_valid is %b %0d cycles into a core reset", tx_valid, core_edge - core_down_edge));
+        tx_packet = null;
+      end else if (tx_valid === 1'b1) begin
+        cells_sent++;
+        pipe_occupancy++;
+        if (pipe_occupancy > pipe_size)
+          fail($sformatf("cell sent without a credit: pipeline holds %0d cells of %0d", pipe_occupancy, pipe_size));
+        send_times.push_back($realtime);
+        last_send_edge = core_edge;
+        check_tx_cell();
+      end else if (tx_valid !== 1'b0) begin
+        fail($sformatf("tx_valid is %b", tx_valid));
+      end
+
+      // pipeline drain and credit return
+      drain = 0;
+      if (!core_down && !pipe_drain_off) begin
+        pipe_drain_acc += pipe_drain_num;
+        if (pipe_drain_acc >= pipe_drain_den) begin
+          pipe_drain_acc -= pipe_drain_den;
+          drain = 1;
+        end
+      end
+      if (drain && pipe_occupancy > 0) begin
+        pipe_occupancy--;
+        pipe_pending++;
+        drained++;
+      end
+      credit = 0;
+      if (!core_down && !pipe_hold && pipe_pending > 0 && core_edge >= pipe_start_edge) begin
+        credit = 1;
+        pipe_pending--;
+        credits_returned++;
+        pause_credit();
+      end
+      @(negedge core_clk);
+      tx_credit = credit && !core_down;
+    end
+  end
+
+  // Credits the block holds by the pipeline's account.
+  function automatic int block_credits();
+    return pipe_size - pipe_occupancy - pipe_pending;
+  endfunction
+
+  // ---------------------------------------------------------------------------------------------------------------
+  // PAUSE CHECK
+  // ---------------------------------------------------------------------------------------------------------------
+
+  int pause_mode = 0;                     // 0 must stay low, 1 follows the bench's lengths, 2 unchecked
+  bit pause_state[QUEUES];
+  realtime pause_settle[QUEUES];
+  realtime pause_quiet_until = 0;         // after a release, until both domains are up
+  realtime pause_grace_until = 0;         // after an assertion, while it reaches the outputs
+  bit mac_down = 1;
+
+  function automatic void pause_event(int q, realtime window);
+    if (pause_settle[q] < $realtime + window)
+      pause_settle[q] = $realtime + window;
+  endfunction
+
+  function automatic void pause_credit();
+    for (int q = 0; q < QUEUES; q++)
+      pause_event(q, 2.0 * core_period);
+  endfunction
+
+  // The length falls before the cell shows on tx; the output follows within 6 core plus 3 mac cycles.
+  function automatic void pause_departure(int q);
+    pause_event(q, 6.0 * core_period + 4.0 * mac_period);
+  endfunction
+
+  function automatic bit pause_expected(int q);
+    int xoff;
+    int xon;
+    xoff = model.shadow_queue[q][REG_PAUSE][10:0];
+    xon = model.shadow_queue[q][REG_PAUSE][26:16];
+    if (sampled_length[q] >= xoff)
+      pause_state[q] = 1;
+    else if (sampled_length[q] < xon)
+      pause_state[q] = 0;
+    return pause_state[q];
+  endfunction
+
+  initial begin
+    for (int q = 0; q < QUEUES; q++) begin
+      pause_state[q] = 0;
+      pause_settle[q] = 0;
+    end
+    forever begin
+      @(posedge mac_clk);
+      if (trace_on)
+        trace_pause.push_back(longint'(pause_req));
+      if (!started)
+        continue;
+      if (core_down || mac_down || $realtime < pause_quiet_until) begin
+        if ((core_down || mac_down) && $realtime > pause_grace_until && pause_req !== '0)
+          fail($sformatf("pause_req is %h while a reset is active", pause_req));
+        for (int q = 0; q < QUEUES; q++)
+          pause_state[q] = 0;
+        continue;
+      end
+      if (pause_mode == 0 && pause_req !== '0)
+        fail($sformatf("pause_req is %h with no queue at its xoff level", pause_req));
+      if (pause_mode == 1)
+        for (int q = 0; q < QUEUES; q++) begin
+          bit expected;
+          expected = pause_expected(q);
+          if ($realtime > pause_settle[q] && pause_req[q] !== expected)
+            fail($sformatf("pause_req[%0d] is %b, queue length %0d with xoff %0d and xon %0d", q, pause_req[q],
+                           sampled_length[q], model.shadow_queue[q][REG_PAUSE][10:0],
+                           model.shadow_queue[q][REG_PAUSE][26:16]));
+        end
+    end
+  end
+
+  // ---------------------------------------------------------------------------------------------------------------
+  // RESETS
+  // ---------------------------------------------------------------------------------------------------------------
+
+  realtime core_assert_times[$];
+  realtime core_release_times[$];
+  longint core_release_hclk[$];           // hclk edge count at each core release
+  bit hclk_down = 1;
+
+  task automatic core_reset_assert();
+    core_rst_n = 0;
+    core_down = 1;
+    core_down_edge = core_edge;
+    core_assert_times.push_back($realtime);
+    pause_grace_until = $realtime + 4.0 * mac_period + 2.0 * core_period;
+    model.core_reset_assert();
+    pipe_occupancy = 0;
+    pipe_pending = 0;
+    pipe_drain_acc = 0;
+    tx_credit = 0;
+    tx_packet = null;
+  endtask
+
+  // Releases between two core_clk edges. Credits run from the 5th edge, rx from the 12th mac edge.
+  task automatic core_reset_release();
+    @(posedge core_clk);
+    @(negedge core_clk);
+    core_rst_n = 1;
+    core_down = 0;
+    started = 1;
+    core_release_times.push_back($realtime);
+    core_release_hclk.push_back(hclk_edge);
+    pipe_start_edge = core_edge + 4;
+    pipe_pending = pipe_size;
+    model.core_reset_release(mac_edge + 12);
+    pause_quiet_until = $realtime + 4.0 * core_period + 6.0 * mac_period;
+  endtask
+
+  task automatic mac_reset_assert();
+    mac_rst_n = 0;
+    mac_down = 1;
+    pause_grace_until = $realtime + 2.0 * mac_period;
+    model.mac_reset_assert();
+  endtask
+
+  task automatic mac_reset_release();
+    @(posedge mac_clk);
+    @(negedge mac_clk);
+    mac_rst_n = 1;
+    mac_down = 0;
+    model.mac_reset_release(mac_edge + 16);
+    pause_quiet_until = $realtime + 4.0 * core_period + 6.0 * mac_period;
+  endtask
+
+  task automatic hrst_assert();
+    @(negedge hclk);
+    hrst_n = 0;
+    hclk_down = 1;
+  endtask
+
+  task automatic hrst_release();
+    @(negedge hclk);
+    hrst_n = 1;
+    hclk_down = 0;
+  endtask
+
+  task automatic reset_all(realtime length);
+    fork
+      core_reset_assert();
+      mac_reset_assert();
+    join
+    hrst_n = 0;
+    hclk_down = 1;
+    #(length);
+    fork
+      core_reset_release();
+      mac_reset_release();
+      hrst_release();
+    join
+  endtask
+
+  // ---------------------------------------------------------------------------------------------------------------
+  // AHB-LITE MASTER
+  // ---------------------------------------------------------------------------------------------------------------
+
+  localparam bit [1:0] IDLE = 2'b00;
+  localparam bit [1:0] BUSY = 2'b01;
+  localparam bit [1:0] NONSEQ = 2'b10;
+  localparam bit [1:0] SEQ = 2'b11;
+
+  typedef struct {
+    bit write;
+    bit [11:0] address;
+    bit [31:0] wdata;
+    bit [2:0] size;
+    bit [1:0] trans;
+    bit [2:0] burst;
+    int stall;                             // cycles of another slave's wait state over the address phase
+    bit [31:0] rdata;
+    bit error;
+    bit abandoned;
+    int waits;
+    realtime address_time;                 // edge that took the address phase
+    longint address_edge;
+    realtime end_time;
+  } ahb_transfer_t;
+
+  ahb_transfer_t ahb_list[$];
+  ahb_transfer_t ahb_done[$];
+  int ahb_wait_min = 1000;
+  int ahb_wait_max = 0;
+
+  function automatic ahb_transfer_t ahb_new(bit write, int address, bit [31:0] wdata);
+    ahb_transfer_t t;
+    t.write = write;
+    t.address = address[11:0];
+    t.wdata = wdata;
+    t.size = 3'd2;
+    t.trans = NONSEQ;
+    t.burst = 3'd0;
+    t.stall = 0;
+    t.rdata = 0;
+    t.error = 0;
+    t.abandoned = 0;
+    t.waits = 0;
+    t.address_time = 0;
+    t.address_edge = 0;
+    t.end_time = 0;
+    return t;
+  endfunction
+
+  task automatic ahb_drive_address(ahb_transfer_t t);
+    ahb_hsel = 1;
+    ahb_haddr = t.address;
+    ahb_htrans = t.trans;
+    ahb_hwrite = t.write;
+    ahb_hsize = t.size;
+    ahb_hburst = t.burst;
+    ahb_hprot = random.next();
+  endtask
+
+  task automatic ahb_drive_idle();
+    ahb_hsel = 0;
+    ahb_htrans = IDLE;
+    ahb_hwrite = 0;
+    ahb_haddr = random.next();
+    ahb_hsize = random.next();
+    ahb_hburst = random.next();
+  endtask
+
+  // Runs the transfers of ahb_list as a pipelined master; results go to ahb_done. Outputs change at the falling
+  // edge of hclk. With ahb_start_now the first address is driven at once, for a transfer just after hrst_n rises.
+  bit ahb_start_now = 0;
+
+  task automatic ahb_execute();
+    int next;
+    int active;
+    int stall_left;
+    bit error_first;
+    ahb_transfer_t current;
+    ahb_done = {};
+    next = 0;
+    active = -1;
+    error_first = 0;
+    if (ahb_list.size() == 0)
+      return;
+    if (!ahb_start_now)
+      @(negedge hclk);
+    ahb_start_now = 0;
+    ahb_drive_address(ahb_list[0]);
+    stall_left = ahb_list[0].stall;
+    bus_stall = (stall_left > 0);
+    forever begin
+      bit ready;
+      bit accepted;
+      bit finished;
+      @(posedge hclk);
+      if (hclk_down) begin
+        if (active >= 0) begin
+          current.abandoned = 1;
+          ahb_done.push_back(current);
+        end
+        for (int i = next; i < ahb_list.size(); i++) begin
+          ahb_transfer_t t;
+          t = ahb_list[i];
+          t.abandoned = 1;
+          ahb_done.push_back(t);
+        end
+        @(negedge hclk);
+        ahb_drive_idle();
+        bus_stall = 0;
+        ahb_list = {};
+        return;
+      end
+      ready = (ahb_hready === 1'b1);
+      accepted = 0;
+
+      // data phase of the active transfer
+      if (active >= 0) begin
+        if (ahb_hresp === 1'b1) begin
+          if (ahb_hreadyout === 1'b0) begin
+            if (error_first)
+              fail($sformatf("AHB 0x%03h: ERROR response holds hreadyout low for more than one cycle",
+                             current.address));
+            error_first = 1;
+          end else begin
+            if (!error_first)
+              fail($sformatf("AHB 0x%03h: ERROR response without its first cycle", current.address));
+            current.error = 1;
+          end
+        end else if (ahb_hreadyout === 1'b1) begin
+          if (error_first)
+            fail($sformatf("AHB 0x%03h: ERROR response ends with hresp low", current.address));
+          current.rdata = ahb_hrdata;
+          if (!current.write && ^ahb_hrdata === 1'bx)
+            fail($sformatf("AHB 0x%03h: read data has unknown bits", current.address));
+        end else if (ahb_hreadyout === 1'b0) begin
+          current.waits++;
+          if (current.waits > 64) begin
+            fail($sformatf("AHB 0x%03h: no response after 64 hclk cycles", current.address));
+            @(negedge hclk);
+            ahb_drive_idle();
+            bus_stall = 0;
+            ahb_list = {};
+            return;
+          end
+        end else begin
+          fail($sformatf("AHB 0x%03h: hreadyout is %b", current.address, ahb_hreadyout));
+        end
+        if (ahb_hreadyout === 1'b1) begin
+          current.end_time = $realtime;
+          ahb_done.push_back(current);
+          active = -1;
+          error_first = 0;
+        end
+      end else if (ahb_hreadyout !== 1'b1) begin
+        fail($sformatf("AHB hreadyout is %b with no transfer in its data phase", ahb_hreadyout));
+      end
+
+      // address phase
+      if (ready && next < ahb_list.size()) begin
+        current = ahb_list[next];
+        current.address_time = $realtime;
+        current.address_edge = hclk_edge;
+        active = next;
+        next++;
+        accepted = 1;
+      end
+      finished = (next >= ahb_list.size() && active < 0);
+      if (!ready && stall_left > 0)
+        stall_left--;
+
+      @(negedge hclk);
+      if (accepted) begin
+        ahb_hwdata = current.write ? current.wdata : random.next();
+        if (next < ahb_list.size()) begin
+          ahb_drive_address(ahb_list[next]);
+          stall_left = ahb_list[next].stall;
+        end else begin
+          ahb_drive_idle();
+          stall_left = 0;
+        end
+      end
+      bus_stall = (stall_left > 0);
+      if (finished) begin
+        ahb_list = {};
+        return;
+      end
+    end
+  endtask
+
+  // REGISTER MAP CHECKS
+  typedef enum int {MAP_NONE, MAP_RW_GLOBAL, MAP_RO, MAP_COUNTER, MAP_RW_QUEUE} map_kind_t;
+
+  function automatic map_kind_t map_kind(int address, output int counter, output int queue, output int index);
+    counter = -1;
+    queue = -1;
+    index = -1;
+    if (address == ADDR_CONTROL || address == ADDR_RESERVE)
+      return MAP_RW_GLOBAL;
+    if (address == ADDR_FREE_CELLS || address == ADDR_CREDITS)
+      return MAP_RO;
+    if (address == ADDR_ORPHANS) begin
+      counter = COUNT_ORPHANS;
+      return MAP_COUNTER;
+    end
+    if (address == ADDR_TRUNCATED) begin
+      counter = COUNT_TRUNCATED;
+      return MAP_COUNTER;
+    end
+    if (address >= ADDR_DROP && address < ADDR_DROP + 4 * QUEUES) begin
+      counter = (address - ADDR_DROP) / 4;
+      return MAP_COUNTER;
+    end
+    if (address >= ADDR_MARK && address < ADDR_MARK + 4 * QUEUES) begin
+      counter = QUEUES + (address - ADDR_MARK) / 4;
+      return MAP_COUNTER;
+    end
+    if (address >= ADDR_QUEUE && address < ADDR_QUEUE + 32 * QUEUES && (address % 32) < 28) begin
+      queue = (address - ADDR_QUEUE) / 32;
+      index = (address % 32) / 4;
+      return MAP_RW_QUEUE;
+    end
+    return MAP_NONE;
+  endfunction
+
+  // 0 must complete, 1 must end with ERROR, 2 either, by the state of the core domain.
+  function automatic int core_answer(ahb_transfer_t t);
+    int last;
+    realtime assert_time;
+    last = -1;
+    foreach (core_assert_times[i])
+      if (core_assert_times[i] <= t.end_time)
+        last = i;
+    if (last < 0)
+      return 0;
+    assert_time = core_assert_times[last];
+    // an answer that reached the slave before the fall did (two hclk edges) completes
+    if (assert_time >= t.end_time - 3.0 * hclk_period)
+      return 2;
+    if (assert_time >= t.address_time - hclk_period)
+      return 1;
+    if (last >= core_release_times.size() || core_release_times[last] >= t.address_time)
+      return 1;
+    if (t.address_edge < core_release_hclk[last] + 6)
+      return 2;
+    return 0;
+  endfunction
+
+  // Checks one finished transfer against the register model and applies its effects.
+  function automatic void ahb_check(ahb_transfer_t t);
+    map_kind_t kind;
+    int counter;
+    int queue;
+    int index;
+    int answer;
+    bit expect_error;
+    bit [31:0] expected;
+    if (t.abandoned)
+      return;
+    if (t.trans == IDLE || t.trans == BUSY) begin
+      if (t.error || t.waits != 0)
+        fail($sformatf("AHB %s transfer got %0d waits and error %b, expected a zero-wait OKAY",
+                       (t.trans == IDLE) ? "IDLE" : "BUSY", t.waits, t.error));
+      return;
+    end
+    kind = map_kind(t.address, counter, queue, index);
+    answer = core_answer(t);
+    expect_error = (t.size != 3'd2) || (t.address[1:0] != 0) || (kind == MAP_NONE) ||
+                   (t.write && (kind == MAP_RO || kind == MAP_COUNTER));
+    if (answer == 1)
+      expect_error = 1;
+    if (answer != 2 && t.error != expect_error) begin
+      fail($sformatf("AHB %s 0x%03h size %0d: got %s, expected %s", t.write ? "write" : "read", t.address, t.size,
+                     t.error ? "ERROR" : "OKAY", expect_error ? "ERROR" : "OKAY"));
+      return;
+    end
+    if (t.error)
+      return;
+    if (t.waits < ahb_wait_min)
+      ahb_wait_min = t.waits;
+    if (t.waits > ahb_wait_max)
+      ahb_wait_max = t.waits;
+    if (t.waits < 3 || t.waits > 12)
+      fail($sformatf("AHB %s 0x%03h took %0d wait cycles, the answer takes 4 to 12 hclk cycles",
+                     t.write ? "write" : "read", t.address, t.waits));
+    if (t.write) begin
+      if (kind == MAP_RW_GLOBAL)
+        model.global_write(t.address, t.wdata, t.address_time, t.end_time);
+      else if (kind == MAP_RW_QUEUE)
+        model.queue_write(queue, index, t.wdata, t.address_time, t.end_time);
+      return;
+    end
+    case (kind)
+      MAP_RW_GLOBAL: begin
+        expected = model.shadow_global[t.address / 4];
+        if (t.rdata !== expected)
+          fail($sformatf("AHB read 0x%03h returned 0x%08h, expected 0x%08h", t.address, t.rdata, expected));
+      end
+      MAP_RW_QUEUE: begin
+        expected = model.shadow_queue[queue][index];
+        if (t.rdata !== expected) begin
+          if (model.shadow_unsure_queue[queue][index] && t.rdata === model.shadow_old_queue[queue][index])
+            model.queue_write(queue, index, t.rdata, t.address_time, t.end_time);
+          else
+            fail($sformatf("AHB read 0x%03h (queue %0d register %0d) returned 0x%08h, expected 0x%08h", t.address,
+                           queue, index, t.rdata, expected));
+        end
+        model.shadow_unsure_queue[queue][index] = 0;
+      end
+      MAP_COUNTER: model.read_sum[counter] += t.rdata;
+      default: ;
+    endcase
+  endfunction
+
+  task automatic ahb_run();
+    ahb_execute();
+    foreach (ahb_done[i])
+      ahb_check(ahb_done[i]);
+  endtask
+
+  task automatic reg_write(int address, bit [31:0] value);
+    ahb_list = {ahb_new(1, address, value)};
+    ahb_run();
+  endtask
+
+  task automatic reg_read(int address, output bit [31:0] value);
+    ahb_list = {ahb_new(0, address, 0)};
+    ahb_run();
+    value = (ahb_done.size() > 0) ? ahb_done[0].rdata : 32'hDEAD_BEEF;
+  endtask
+
+  task automatic queue_write(int q, int index, bit [31:0] value);
+    reg_write(ADDR_QUEUE + 32 * q + 4 * index, value);
+  endtask
+
+  task automatic expect_register(int address, bit [31:0] expected, string name);
+    bit [31:0] value;
+    reg_read(address, value);
+    if (ahb_done.size() > 0 && !ahb_done[0].error && value !== expected)
+      fail($sformatf("%s reads %0d, expected %0d", name, value, expected));
+  endtask
+
+  // ---------------------------------------------------------------------------------------------------------------
+  // COMMON STEPS
+  // ---------------------------------------------------------------------------------------------------------------
+
+  task automatic core_cycles(int count);
+    repeat (count) @(posedge core_clk);
+  endtask
+
+  task automatic wait_ns(realtime length);
+    #(length);
+  endtask
+
+  // Lets the pipeline take every cell and waits until each admitted packet has left.
+  task automatic drain(realtime limit);
+    realtime start;
+    start = $realtime;
+    pipe_hold = 0;
+    pipe_drain_off = 0;
+    pipe_drain_num = 1;
+    pipe_drain_den = 1;
+    wait_ns(model.delay_ns + 20.0);
+    forever begin
+      core_cycles(16);
+      model.advance($realtime);
+      if (model.owed() == 0 && tx_packet == null && core_edge > last_send_edge + 40 && model.pending.size() == 0)
+        break;
+      if ($realtime - start > limit) begin
+        fail($sformatf("egress still owes %0d packets %0.0f ns after traffic stopped", model.owed(), limit));
+        model.report_owed();
+        break;
+      end
+    end
+  endtask
+
+  // Reads every counter, compares the totals with the model, and checks the buffer is free again.
+  task automatic final_checks();
+    bit [31:0] value;
+    model.settle();
+    for (int c = 0; c < COUNTERS; c++) begin
+      reg_read(model.counter_address(c), value);
+      model.check_counter(c);
+    end
+    expect_register(ADDR_FREE_CELLS, CELLS, "FREE_CELLS after the drain");
+    expect_register(ADDR_CREDITS, block_credits(), "CREDITS after the drain");
+  endtask
+
+  task automatic finish_test();
+    traffic_stop();
+    script_wait();
+    drain(20000.0);
+    final_checks();
+    $display("test %s: %0d cells sampled, %0d packets sent, %0d cells sent, %0d credits returned", test_name,
+             rx_sampled, model.sent_count(), cells_sent, credits_returned);
+    $display("packets: %s", model.outcome_summary());
+    if (model.failures == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL: %0d errors in test %s", model.failures, test_name);
+    end
+    $finish;
+  endtask
+
+  // Waits until no cell of queue q (or of any queue) was sampled in the last 17 mac cycles.
+  task automatic space_for(int q, bit any);
+    forever begin
+      realtime last;
+      last = any ? last_any_cell_time : last_cell_time[q];
+      if (rx_script.size() == 0 && $realtime - last >= 17.0 * mac_period)
+        break;
+      @(posedge mac_clk);
+    end
+  endtask
+
+  // Free-cell bounds now, counting every cell the model has not yet processed as stored.
+  function automatic bit near_reserve(int margin);
+    int free_low;
+    int free_high;
+    int reserve;
+    int unprocessed;
+    model.buffer_bounds($realtime, free_low, free_high);
+    unprocessed = 0;
+    foreach (model.pending[i])
+      if (model.pending[i].kind == EVENT_CELL)
+        unprocessed++;
+    reserve = model.shadow_global[1];
+    return (free_low - unprocessed - margin < reserve) && (free_high + margin >= reserve);
+  endfunction
+
+  // The pipeline stops taking cells and the block spends the credits it holds on packets of one queue.
+  task automatic use_up_credits(int port, int prio);
+    int credits;
+    int start_count;
+    pipe_drain_off = 1;
+    pipe_hold = 0;
+    while (pipe_pending > 0)
+      core_cycles(1);
+    core_cycles(8);
+    credits = block_credits();
+    start_count = cells_sent;
+    while (credits >= 2) begin
+      int count;
+      count = (credits == 3) ? 3 : 2;
+      void'(script_packet(port, prio, count, 0, 31));
+      credits -= count;
+    end
+    script_wait();
+    wait_ns(model.delay_ns + 30.0);
+    if (block_credits() != 0)
+      fail($sformatf("block still holds %0d credits after %0d cells", block_credits(), cells_sent - start_count));
+  endtask
+
+  task automatic give_credits(int count);
+    pipe_size += count;
+    pipe_pending += count;
+  endtask
+
+  // The last queue's registers answer and the next queue's do not, if the block has the bench's PRIOS.
+  task automatic check_queue_count();
+    ahb_list = {ahb_new(0, ADDR_QUEUE + 32 * (QUEUES - 1), 0), ahb_new(0, ADDR_QUEUE + 32 * QUEUES, 0)};
+    ahb_execute();
+    if (ahb_done.size() != 2 || ahb_done[0].error || !ahb_done[1].error) begin
+      fail($sformatf("the block does not map exactly %0d queues; build the bench with IBUF_PRIOS equal to PRIOS",
+                     QUEUES));
+      $finish;
+    end
+  endtask
+
+  task automatic start_up();
+    pipe_hold = 0;
+    reset_all(40.0);
+    wait_ns(20.0 * core_period);
+    check_queue_count();
+  endtask
+
+  // ---------------------------------------------------------------------------------------------------------------
+  // SCHEDULER MODEL
+  // ---------------------------------------------------------------------------------------------------------------
+
+  bit dwrr_window = 0;
+  int dwrr_last_port = -1;
+  int dwrr_left[QUEUES];                  // packets of each queue not yet started on tx
+  int dwrr_margin = 5;
+  int dwrr_skip = PORTS;
+  int dwrr_checked = 0;
+  int dwrr_cells[QUEUES];
+  int dwrr_packets[PORTS];
+
+  // Every queue counts as backlogged while it has more packets left than the block can have granted ahead.
+  function automatic void dwrr_observe(ibuf_packet packet);
+    bit all_backlogged;
+    int q;
+    q = packet.queue;
+    all_backlogged = 1;
+    for (int i = 0; i < QUEUES; i++)
+      if (dwrr_left[i] - ((i == q) ? 1 : 0) < dwrr_margin)
+        all_backlogged = 0;
+    dwrr_left[q]--;
+    if (!dwrr_window)
+      return;
+    if (!all_backlogged) begin
+      dwrr_window = 0;
+      return;
+    end
+    // The block may grant a few packets ahead of its credits while the queues fill, with some ports not yet
+    // eligible, so the first round is left out.
+    if (dwrr_skip > 0) begin
+      dwrr_skip--;
+      dwrr_last_port = packet.port;
+      return;
+    end
+    if (dwrr_last_port >= 0 && packet.port != (dwrr_last_port + 1) % PORTS)
+      fail($sformatf("scheduler granted port %0d after port %0d with every port backlogged", packet.port,
+                     dwrr_last_port));
+    dwrr_last_port = packet.port;
+    dwrr_cells[q] += packet.cells();
+    dwrr_packets[packet.port]++;
+    dwrr_checked++;
+  endfunction
+
+  // ---------------------------------------------------------------------------------------------------------------
+  // TESTS
+  // ---------------------------------------------------------------------------------------------------------------
+
+  // Egress rate between two instants with equal pipeline occupancy at the same credit phase.
+  realtime figure_start;
+  longint figure_sent;
+  int figure_occupancy;
+
+  task automatic measure_begin();
+    @(posedge core_clk);
+    while (pipe_drain_acc != 0)
+      @(posedge core_clk);
+    figure_start = $realtime;
+    figure_sent = cells_sent;
+    figure_occupancy = pipe_occupancy;
+  endtask
+
+  task automatic measure_end(realtime length, string name, real minimum);
+    real gbps;
+    wait_ns(length);
+    for (int i = 0; i < 400; i++) begin
+      @(posedge core_clk);
+      if (pipe_drain_acc == 0 && pipe_occupancy == figure_occupancy)
+        break;
+    end
+    gbps = real'(cells_sent - figure_sent) * 256.0 / ($realtime - figure_start);
+    $display("FIGURE %s %0.1f", name, gbps);
+    $display("%s: %0d cells over %0.1f ns", name, cells_sent - figure_sent, $realtime - figure_start);
+    if (gbps < minimum - 0.05)
+      fail($sformatf("%s is %0.2f Gb/s, below %0.1f", name, gbps, minimum));
+  endtask
+
+  task automatic test_workload();
+    watchdog_ns = 30000.0;
+    start_up();
+    // Credits start a microsecond late, so the queues hold a backlog when the window opens.
+    pipe_hold = 1;
+    traffic_cells_min = 3;
+    traffic_cells_max = 3;
+    traffic_bytes_fixed = 31;
+    traffic_prio_mode = 0;
+    traffic_start();
+    wait_ns(1000.0);
+    pipe_hold = 0;
+    wait_ns(1000.0);
+    measure_begin();
+    measure_end(3000.0, "egress_gbps", 160.0);
+    finish_test();
+  endtask
+
+  task automatic test_minpkt();
+    watchdog_ns = 30000.0;
+    start_up();
+    traffic_cells_min = 2;
+    traffic_cells_max = 2;
+    traffic_bytes_fixed = 31;
+    traffic_prio_mode = 1;
+    traffic_start();
+    wait_ns(4000.0);
+    traffic_stop();
+    drain(5000.0);
+    model.settle();
+    foreach (model.packets[id])
+      if (!model.packets[id].sent)
+        fail($sformatf("minimum packet %0d of queue %0d was not forwarded", id, model.packets[id].queue));
+    finish_test();
+  endtask
+
+  task automatic test_backlog();
+    int sent_before;
+    realtime first;
+    watchdog_ns = 30000.0;
+    start_up();
+    reg_write(ADDR_RESERVE, 0);
+    pipe_hold = 1;
+    pipe_drain_num = 1;
+    pipe_drain_den = 1;
+    for (int round = 0; round < 15; round++)
+      for (int q = 0; q < QUEUES; q++)
+        void'(script_packet(q / PRIOS, q % PRIOS, 2, random.chance(50), random.range(0, 31)));
+    script_wait();
+    wait_ns(200.0);
+    sent_before = cells_sent;
+    pipe_hold = 0;
+    wait (cells_sent >= sent_before + 32 + 512);
+    first = send_times[sent_before + 32];
+    begin
+      realtime span;
+      span = send_times[sent_before + 32 + 511] - first + core_period;
+      $display("FIGURE backlog_cycles_per_512_cells %0.0f", span / core_period);
+      if (span > 512.5 * core_period)
+        fail($sformatf("backlog drain sent 512 cells in %0.0f cycles with credits and packets always present",
+                       span / core_period));
+    end
+    finish_test();
+  endtask
+
+  // Sends one packet whose admission the model must predict exactly.
+  task automatic exact_packet(int port, int prio, int count, bit ect);
+    int q;
+    q = port * PRIOS + prio;
+    space_for(q, 0);
+    if (near_reserve(8))
+      space_for(q, 1);
+    void'(script_packet(port, prio, count, ect, random.range(0, 31)));
+  endtask
+
+  task automatic test_aqm();
+    int order[$];
+    int probe_queue[2];
+    int probe_length[2];
+    int probe_weight[2];
+    watchdog_ns = 40000.0;
+    pipe_size = 0;
+    start_up();
+    model.strict = 1;
+
+    // PHASE 1: THRESHOLDS, PROBABILITY BAND, LIMIT AND RESERVE
+    // four settings in turn over the priorities; the last priority of ports 4 to 7 keeps the defaults
+    for (int q = 0; q < QUEUES; q++) begin
+      if (q / PRIOS >= 4 && q % PRIOS == PRIOS - 1)
+        continue;
+      case ((q % PRIOS + q / PRIOS) % 4)
+        0: begin
+          queue_write(q, REG_WEIGHT, 0);
+          queue_write(q, REG_MIN_TH, 4);
+          queue_write(q, REG_MAX_TH, 14);
+          queue_write(q, REG_PROB, {16'd9000, 16'd45000});
+        end
+        1: begin
+          queue_write(q, REG_WEIGHT, 1);
+          queue_write(q, REG_MIN_TH, 2);
+          queue_write(q, REG_MAX_TH, 40);
+          queue_write(q, REG_PROB, {16'd2500, 16'd65535});
+        end
+        2: queue_write(q, REG_LIMIT, 10 + q % 8);
+        default: begin
+          queue_write(q, REG_WEIGHT, 2);
+          queue_write(q, REG_MIN_TH, 6);
+          queue_write(q, REG_MAX_TH, 9);
+          queue_write(q, REG_PROB, {16'd60000, 16'd20000});
+        end
+      endcase
+    end
+    wait_ns(50.0);
+    for (int n = 0; n < 480; n++) begin
+      int port;
+      int prio;
+      port = n % PORTS;
+      prio = (n / PORTS) % PRIOS;
+      exact_packet(port, prio, random.range(2, 4), random.chance(50));
+      // single-cell packets neither step the LFSR nor move the average
+      if (n % 37 == 5) begin
+        space_for(port * PRIOS + prio, 0);
+        void'(script_packet(port, prio, 1, 1, 7));
+      end
+      // a SOP on a port whose packet is still open neither; the open packet is one the limit dropped
+      if (n == 300)
+        for (int p = 0; p < 4; p++)
+          for (int k = 0; k < PRIOS; k++)
+            if ((k + p) % 4 == 2) begin
+              space_for(p * PRIOS + k, 0);
+              void'(script_packet(p, k, 2, 0, 31));
+              rx_script.delete(rx_script.size() - 1);
+              void'(script_packet(p, k, 3, 1, 31));
+            end
+    end
+    // queues without thresholds fill the buffer up to the reserve
+    for (int n = 0; n < 200; n++)
+      exact_packet(4 + n % 4, PRIOS - 1, 4, random.chance(50));
+    script_wait();
+    wait_ns(100.0);
+    give_credits(32);
+    drain(10000.0);
+    model.flush();
+
+    // PHASE 2: AVERAGE WITH FRACTION BITS
+    // Queue 1 holds 300 cells at weight 9 and the last queue of port 1 holds 100 cells at weight 4. Every later SOP
+    // is dropped by the limit, so the lengths stay exact while the averages converge.
+    use_up_credits(7, PRIOS - 1);
+    probe_queue = '{1, 2 * PRIOS - 1};
+    probe_length = '{300, 100};
+    probe_weight = '{9, 4};
+    for (int i = 0; i < 2; i++) begin
+      int q;
+      q = probe_queue[i];
+      queue_write(q, REG_WEIGHT, probe_weight[i]);
+      queue_write(q, REG_LIMIT, probe_length[i]);
+      queue_write(q, REG_MIN_TH, 1024);
+      queue_write(q, REG_MAX_TH, 1024);
+      queue_write(q, REG_PROB, 0);
+    end
+    wait_ns(50.0);
+    for (int i = 0; i < 2; i++)
+      for (int k = 0; k < probe_length[i] / 50; k++)
+        exact_packet(probe_queue[i] / PRIOS, probe_queue[i] % PRIOS, 50, 0);
+    script_wait();
+    wait_ns(100.0);
+    for (int n = 0; n < 3000; n++) begin
+      void'(script_packet(0, 1, 2, 1, 31));
+      if (n < 200)
+        void'(script_packet(1, PRIOS - 1, 2, 1, 31));
+      if (rx_script.size() > 64)
+        @(posedge mac_clk);
+    end
+    script_wait();
+    wait_ns(model.delay_ns + 20.0);
+    model.advance($realtime);
+    // probe: thresholds straddle the average the model predicts after one more update
+    for (int i = 0; i < 2; i++) begin
+      int q;
+      longint next_average;
+      int a;
+      q = probe_queue[i];
+      if (model.average_low[q] != model.average_high[q])
+        fail($sformatf("model lost the exact average of queue %0d", q));
+      next_average = average_step(model.average_low[q], probe_length[i], probe_weight[i]);
+      a = int'(next_average >>> 15);
+      $display("average of queue %0d at length %0d, weight %0d: %0.3f cells", q, probe_length[i], probe_weight[i],
+               real'(next_average) / 32768.0);
+      if (probe_length[i] - real'(next_average) / 32768.0 > 1.0 && probe_weight[i] == 9)
+        fail($sformatf("model average of queue %0d is not within one cell of %0d", q, probe_length[i]));
+      queue_write(q, REG_LIMIT, 1024);
+      queue_write(q, REG_MIN_TH, a - 1);
+      queue_write(q, REG_MAX_TH, a + 1);
+      queue_write(q, REG_PROB, 32'hFFFF_FFFF);
+    end
+    wait_ns(50.0);
+    for (int i = 0; i < 2; i++)
+      exact_packet(probe_queue[i] / PRIOS, probe_queue[i] % PRIOS, 2, 1);
+    script_wait();
+
+    // PHASE 3: FALLING AVERAGE
+    // Queue 1 is emptied with its average near 300, so later SOPs see negative differences, rounded down.
+    drain(10000.0);
+    model.flush();
+    use_up_credits(7, PRIOS - 1);
+    queue_write(1, REG_WEIGHT, 2);
+    queue_write(1, REG_MIN_TH, 5);
+    queue_write(1, REG_MAX_TH, 40);
+    queue_write(1, REG_PROB, 32'hFFFF_FFFF);
+    wait_ns(50.0);
+    for (int n = 0; n < 32; n++)
+      exact_packet(0, 1, 2, n % 2);
+    script_wait();
+    finish_test();
+  endtask
+
+  task automatic test_dwrr();
+    int budget[PRIOS];
+    int quanta[PRIOS];
+    int choices[6];
+    int quantum_sum;
+    int rounds;
+    watchdog_ns = 30000.0;
+    pipe_size = 0;
+    start_up();
+    reg_write(ADDR_RESERVE, 0);
+    // about 120 cells a port: ten in reserve for each queue and the rest in proportion to its quantum
+    choices = '{2, 3, 5, 6, 4, 7};
+    quantum_sum = 0;
+    for (int k = 0; k < PRIOS; k++) begin
+      quanta[k] = choices[k];
+      quantum_sum += quanta[k];
+    end
+    rounds = (120 - 10 * PRIOS) / quantum_sum;
+    for (int k = 0; k < PRIOS; k++)
+      budget[k] = 10 + rounds * quanta[k];
+    for (int q = 0; q < QUEUES; q++)
+      queue_write(q, REG_QUANTUM, quanta[q % PRIOS]);
+    pipe_drain_num = 1;
+    pipe_drain_den = 1;
+    for (int q = 0; q < QUEUES; q++) begin
+      dwrr_left[q] = 0;
+      dwrr_cells[q] = 0;
+    end
+    // every queue filled with packets of 2 and 3 cells, in proportion to its quantum
+    for (int round = 0; round < 64; round++)
+      for (int q = 0; q < QUEUES; q++) begin
+        int count;
+        count = random.chance(75) ? 2 : 3;
+        if (dwrr_cells[q] + count <= budget[q % PRIOS]) begin
+          void'(script_packet(q / PRIOS, q % PRIOS, count, 0, random.range(0, 31)));
+          dwrr_cells[q] += count;
+          dwrr_left[q]++;
+        end
+      end
+    script_wait();
+    wait_ns(200.0);
+    for (int q = 0; q < QUEUES; q++)
+      dwrr_cells[q] = 0;
+    for (int p = 0; p < PORTS; p++)
+      dwrr_packets[p] = 0;
+    dwrr_on = 1;
+    dwrr_window = 1;
+    give_credits(32);
+    wait (!dwrr_window);
+    $display("scheduler: %0d packets granted with every queue backlogged", dwrr_checked);
+    if (dwrr_checked < 120)
+      fail($sformatf("scheduler window held only %0d packets", dwrr_checked));
+    for (int p = 0; p < PORTS; p++) begin
+      int total;
+      int quantum_total;
+      string line;
+      real share[PRIOS];
+      real expected[PRIOS];
+      total = 0;
+      quantum_total = 0;
+      for (int k = 0; k < PRIOS; k++) begin
+        total += dwrr_cells[p * PRIOS + k];
+        quantum_total += model.shadow_queue[p * PRIOS + k][REG_QUANTUM];
+      end
+      line = $sformatf("port %0d: %0d packets, cell shares against quantum shares", p, dwrr_packets[p]);
+      for (int k = 0; k < PRIOS; k++) begin
+        share[k] = real'(dwrr_cells[p * PRIOS + k]) / real'((total > 0) ? total : 1);
+        expected[k] = real'(model.shadow_queue[p * PRIOS + k][REG_QUANTUM]) / real'(quantum_total);
+        line = {line, $sformatf(" %0.3f/%0.3f", share[k], expected[k])};
+      end
+      $display("%s", line);
+      for (int k = 0; k < PRIOS; k++)
+        if (share[k] - expected[k] > 0.10 || expected[k] - share[k] > 0.10)
+          fail($sformatf("port %0d prio %0d took %0.3f of the port's cells, its quantum share is %0.3f", p, k,
+                         share[k], expected[k]));
+      if (dwrr_packets[p] * PORTS - dwrr_checked > PRIOS * PORTS ||
+          dwrr_checked - dwrr_packets[p] * PORTS > PRIOS * PORTS)
+        fail($sformatf("port %0d took %0d of %0d packets with every port backlogged", p, dwrr_packets[p],
+                       dwrr_checked));
+    end
+    finish_test();
+  endtask
+
+  task automatic test_credits();
+    int start_count;
+    bit [31:0] value;
+    watchdog_ns = 30000.0;
+    start_up();
+
+    // idle gaps of ten cycles and more while credits come back
+    pipe_drain_num = 1;
+    pipe_drain_den = 7;
+    for (int n = 0; n < 60; n++) begin
+      void'(script_packet(random.range(0, 7), random.range(0, 3), random.range(2, 3), 0, random.range(0, 31)));
+      script_idle(random.range(12, 60));
+    end
+    script_wait();
+    drain(5000.0);
+    expect_register(ADDR_CREDITS, block_credits(), "CREDITS after idle gaps");
+
+    // exact credit use: the block sends as many cells as it holds credits, then stops
+    pipe_drain_off = 1;
+    wait_ns(50.0);
+    start_count = cells_sent;
+    for (int n = 0; n < 30; n++)
+      void'(script_packet(n % PORTS, 0, 2, 0, 31));
+    script_wait();
+    wait_ns(200.0);
+    if (cells_sent - start_count != pipe_size)
+      fail($sformatf("block sent %0d cells holding %0d credits with 60 cells stored", cells_sent - start_count,
+                     pipe_size));
+    expect_register(ADDR_CREDITS, 0, "CREDITS with every credit used");
+    for (int n = 0; n < 5; n++) begin
+      start_count = cells_sent;
+      pipe_occupancy--;
+      pipe_pending++;
+      wait_ns(30.0);
+      if (cells_sent - start_count != 1)
+        fail($sformatf("one returned credit released %0d cells", cells_sent - start_count));
+    end
+
+    // a credit in the same cycle as a send keeps the count
+    pipe_drain_off = 0;
+    pipe_drain_num = 1;
+    pipe_drain_den = 1;
+    for (int n = 0; n < 40; n++)
+      void'(script_packet(n % PORTS, 1, 3, 0, 31));
+    script_wait();
+    drain(5000.0);
+    expect_register(ADDR_CREDITS, block_credits(), "CREDITS after sends and returns in the same cycles");
+
+    // the largest credit count
+    pipe_hold = 1;
+    pipe_size = 1023;
+    pipe_pending += 1023 - 32;
+    pipe_hold = 0;
+    wait_ns(1100.0);
+    expect_register(ADDR_CREDITS, 1023, "CREDITS with 1023 returned");
+    pipe_drain_off = 1;
+    for (int n = 0; n < 40; n++)
+      void'(script_packet(n % PORTS, 2, 2, 0, 31));
+    script_wait();
+    wait_ns(200.0);
+    expect_register(ADDR_CREDITS, block_credits(), "CREDITS after 80 cells on 1023 credits");
+    pipe_drain_off = 0;
+    finish_test();
+  endtask
+
+  task automatic test_ahb();
+    bit [31:0] value;
+    bit [31:0] pattern;
+    int q;
+    watchdog_ns = 40000.0;
+    pipe_size = 0;
+    start_up();
+
+    // defaults
+    expect_register(ADDR_CONTROL, 0, "CONTROL default");
+    expect_register(ADDR_RESERVE, 512, "RESERVE default");
+    expect_register(ADDR_FREE_CELLS, CELLS, "FREE_CELLS default");
+    expect_register(ADDR_CREDITS, 0, "CREDITS default");
+    for (int c = 0; c < COUNTERS; c++)
+      expect_register(model.counter_address(c), 0, model.counter_name(c));
+    for (int q = 0; q < QUEUES; q++)
+      for (int i = 0; i < 7; i++)
+        expect_register(ADDR_QUEUE + 32 * q + 4 * i, queue_reg_default(i), $sformatf("queue %0d register %0d", q, i));
+
+    // every read-write register with all ones, then a random value
+    reg_write(ADDR_CONTROL, 32'hFFFF_FFFF);
+    expect_register(ADDR_CONTROL, 1, "CONTROL after all ones");
+    reg_write(ADDR_CONTROL, 0);
+    reg_write(ADDR_RESERVE, 32'hFFFF_FFFF);
+    expect_register(ADDR_RESERVE, 32'h7FF, "RESERVE after all ones");
+    reg_write(ADDR_RESERVE, 512);
+    for (int q = 0; q < QUEUES; q++)
+      for (int i = 0; i < 7; i++) begin
+        pattern = (q % 2 == 0) ? 32'hFFFF_FFFF : random.next();
+        queue_write(q, i, pattern);
+      end
+    for (int q = 0; q < QUEUES; q++) begin
+      ahb_list = {};
+      for (int i = 0; i < 7; i++)
+        ahb_list.push_back(ahb_new(0, ADDR_QUEUE + 32 * q + 4 * i, 0));
+      ahb_list[0].burst = 3'd1;
+      for (int i = 1; i < 7; i++) begin
+        ahb_list[i].trans = SEQ;
+        ahb_list[i].burst = 3'd1;
+      end
+      if (q % 4 == 1) begin
+        ahb_transfer_t pause;
+        pause = ahb_new(0, ADDR_QUEUE + 32 * q + 12, 0);
+        pause.trans = BUSY;
+        ahb_list.insert(3, pause);
+      end
+      ahb_run();
+    end
+    for (int q = 0; q < QUEUES; q++)
+      for (int i = 0; i < 7; i++)
+        queue_write(q, i, queue_reg_default(i));
+
+    // errors: size, alignment, unmapped, read-only
+    begin
+      int unmapped[$];
+      unmapped = '{'h018, 'h01C, 'h100, 'h3FC, ADDR_DROP + 4 * QUEUES, 'h5FC, ADDR_MARK + 4 * QUEUES, 'h7FC, 'h81C,
+                   'h83C, ADDR_QUEUE + 32 * QUEUES, ADDR_QUEUE + 32 * QUEUES + 4, 'hFFC};
+      foreach (unmapped[i]) begin
+        ahb_list = {ahb_new(0, unmapped[i], 0), ahb_new(1, unmapped[i], 32'h5A5A_5A5A)};
+        ahb_run();
+      end
+      for (int size = 0; size < 4; size++) begin
+        if (size == 2)
+          continue;
+        ahb_list = {ahb_new(1, ADDR_RESERVE, 32'h11), ahb_new(0, ADDR_RESERVE, 0)};
+        ahb_list[0].size = size;
+        ahb_list[1].size = size;
+        ahb_run();
+      end
+      for (int offset = 1; offset < 4; offset++) begin
+        ahb_list = {ahb_new(1, ADDR_RESERVE + offset, 32'h22), ahb_new(0, ADDR_QUEUE + offset, 0)};
+        ahb_run();
+      end
+      ahb_list = {ahb_new(1, ADDR_FREE_CELLS, 1), ahb_new(1, ADDR_CREDITS, 1), ahb_new(1, ADDR_ORPHANS, 1),
+                  ahb_new(1, ADDR_TRUNCATED, 1), ahb_new(1, ADDR_DROP + 4 * 7, 1), ahb_new(1, ADDR_MARK + 4 * 31, 1)};
+      ahb_run();
+      expect_register(ADDR_RESERVE, 512, "RESERVE after refused writes");
+      expect_register(ADDR_FREE_CELLS, CELLS, "FREE_CELLS after refused writes");
+    end
+
+    // idle and busy transfers
+    begin
+      ahb_transfer_t t;
+      t = ahb_new(0, ADDR_RESERVE, 0);
+      t.trans = IDLE;
+      ahb_list = {t};
+      t.trans = BUSY;
+      ahb_list.push_back(t);
+      ahb_run();
+    end
+
+    // polling under steady drops: every read clears, the reads add up to the drops
+    queue_write(3 * PRIOS + 1, REG_LIMIT, 0);
+    pipe_size = 32;
+    pipe_pending = 32;
+    fork
+      begin
+        for (int n = 0; n < 300; n++) begin
+          void'(script_packet(3, 1, 2, 0, 31));
+          if (n % 3 == 0)
+            script_body(5, 0, n % 2);
+          if (rx_script.size() > 32)
+            @(posedge mac_clk);
+        end
+        script_wait();
+      end
+      begin
+        for (int n = 0; n < 40; n++) begin
+          reg_read(ADDR_DROP + 4 * (3 * PRIOS + 1), value);
+          reg_read(ADDR_ORPHANS, value);
+        end
+      end
+    join
+    wait_ns(100.0);
+
+    // another slave's wait state over the address phase: the read is taken once
+    for (int n = 0; n < 5; n++)
+      script_body(6, 0, 1);
+    script_wait();
+    wait_ns(100.0);
+    begin
+      ahb_transfer_t t;
+      t = ahb_new(0, ADDR_ORPHANS, 0);
+      t.stall = 3;
+      ahb_list = {t};
+      ahb_run();
+      t = ahb_new(0, ADDR_CONTROL, 0);
+      t.stall = 2;
+      ahb_list = {t, ahb_new(0, ADDR_RESERVE, 0)};
+      ahb_run();
+    end
+    $display("AHB wait states of completed accesses: %0d to %0d", ahb_wait_min, ahb_wait_max);
+    finish_test();
+  endtask
+
+  task automatic test_pause();
+    int queues[$];
+    watchdog_ns = 30000.0;
+    pipe_size = 0;
+    start_up();
+    queues = '{0, 5, 9, 14, QUEUES - 4, QUEUES - 1};
+    queue_write(0, REG_PAUSE, {16'd3, 16'd6});
+    queue_write(5, REG_PAUSE, {16'd10, 16'd10});
+    queue_write(9, REG_PAUSE, {16'd1, 16'd1});
+    queue_write(14, REG_PAUSE, {16'd0, 16'd4});
+    queue_write(QUEUES - 4, REG_PAUSE, {16'd2, 16'd12});
+    queue_write(QUEUES - 1, REG_PAUSE, {16'd5, 16'd9});
+    wait_ns(50.0);
+    pause_mode = 1;
+    pipe_hold = 1;
+    for (int n = 0; n < 48; n++) begin
+      int q;
+      q = queues[n % queues.size()];
+      void'(script_packet(q / PRIOS, q % PRIOS, 2, 0, 31));
+      script_wait();
+      wait_ns(60.0);
+    end
+    // one credit at a time, so each departure is seen alone
+    pipe_hold = 0;
+    pipe_drain_off = 1;
+    for (int n = 0; n < 96; n++) begin
+      pipe_size++;
+      pipe_pending++;
+      wait_ns(40.0);
+    end
+    pipe_drain_off = 0;
+    drain(3000.0);
+    pause_mode = 2;
+    // xon of one cell lowers every request before the defaults return
+    foreach (queues[i])
+      queue_write(queues[i], REG_PAUSE, {16'd1, 16'h7FF});
+    foreach (queues[i])
+      queue_write(queues[i], REG_PAUSE, 32'h7FF);
+    wait_ns(50.0);
+    pause_mode = 0;
+    finish_test();
+  endtask
+
+  task automatic test_gating();
+    longint first_tx[$];
+    longint first_pause[$];
+    realtime base;
+    int mismatches;
+    watchdog_ns = 30000.0;
+    for (int pass = 0; pass < 2; pass++) begin
+      // both passes start on the same phase of the three clocks
+      base = 400.0 + pass * 8000.0;
+      wait_ns(base - $realtime);
+      pause_mode = 2;
+      pipe_hold = 0;
+      pipe_drain_off = 0;
+      pipe_drain_num = 5;
+      pipe_drain_den = 8;
+      reset_all(40.0);
+      wait_ns(base + 100.0 - $realtime);
+      reg_write(ADDR_CONTROL, pass);
+      for (int q = 0; q < QUEUES; q += 3)
+        queue_write(q, REG_PAUSE, {16'd4, 16'd6});
+      random = new(seed + 17);
+      wait_ns(base + 600.0 - $realtime);
+      trace_id_base = model.next_id;
+      trace_tx = {};
+      trace_pause = {};
+      trace_on = 1;
+      for (int n = 0; n < 240; n++) begin
+        void'(script_packet(random.range(0, 7), random.range(0, 3), random.range(2, 6), random.chance(50),
+                            random.range(0, 31)));
+        if (n % 40 == 39)
+          script_idle(random.range(30, 200));
+      end
+      while (rx_script.size() > 0)
+        @(posedge mac_clk);
+      // idle gaps while credits come back
+      pipe_drain_num = 1;
+      pipe_drain_den = 11;
+      wait_ns(1500.0);
+      trace_on = 0;
+      if (pass == 0) begin
+        first_tx = trace_tx;
+        first_pause = trace_pause;
+      end
+      drain(3000.0);
+    end
+    mismatches = 0;
+    if (first_tx.size() != trace_tx.size() || first_pause.size() != trace_pause.size())
+      fail($sformatf("gating traces differ in length: %0d and %0d tx cycles", first_tx.size(), trace_tx.size()));
+    for (int i = 0; i < first_tx.size() && i < trace_tx.size(); i++)
+      if (first_tx[i] != trace_tx[i]) begin
+        if (mismatches < 4)
+          fail($sformatf("tx outputs differ with the clock gates held open, cycle %0d of the pattern", i));
+        mismatches++;
+      end
+    for (int i = 0; i < first_pause.size() && i < trace_pause.size(); i++)
+      if (first_pause[i] != trace_pause[i]) begin
+        if (mismatches < 4)
+          fail($sformatf("pause_req differs with the clock gates held open, mac cycle %0d of the pattern", i));
+        mismatches++;
+      end
+    $display("gating: %0d core cycles and %0d mac cycles compared, %0d differences", first_tx.size(),
+             first_pause.size(), mismatches);
+    reg_write(ADDR_CONTROL, 0);
+    for (int q = 0; q < QUEUES; q += 3)
+      queue_write(q, REG_PAUSE, 32'h7FF);
+    pause_mode = 0;
+    finish_test();
+  endtask
+
+  task automatic test_framing();
+    int id;
+    watchdog_ns = 40000.0;
+    start_up();
+
+    // single-cell packets, orphan cells, interrupted packets
+    for (int n = 0; n < 8; n++) begin
+      void'(script_packet(n, n % PRIOS, 1, n % 2, random.range(0, 31)));
+      script_body(n, 0, n % 2);
+      void'(script_packet(n, (n + 1) % PRIOS, random.range(2, 5), 0, random.range(0, 31)));
+    end
+    script_idle(20);
+    for (int n = 0; n < 8; n++) begin
+      // an admitted packet cut by a SOP, then back-to-back SOPs
+      rx_cell_t cells[$];
+      int first;
+      first = new_id();
+      build_packet(first, n, 2, 6, 0, 31);
+      cells = packet_cells;
+      for (int i = 0; i < 3; i++)
+        rx_script.push_back(cells[i]);
+      void'(script_packet(n, 3, 2, 1, 31));
+      build_packet(new_id(), n, 1, 4, 0, 31);
+      cells = packet_cells;
+      rx_script.push_back(cells[0]);
+      void'(script_packet(n, 1, 3, 0, random.range(0, 31)));
+      script_idle(3);
+    end
+    // packets of the largest size, one cell over it, and one far over it
+    void'(script_packet(2, 0, 64, 1, 5));
+    void'(script_packet(3, 1, 65, 0, 5));
+    void'(script_packet(4, 2, 70, 0, 9));
+    void'(script_packet(5, 3, 64, 0, 0));
+    script_idle(30);
+    void'(script_packet(4, 2, 3, 0, 17));
+    // every last-cell byte count, and priority numbers at and above PRIOS
+    for (int b = 0; b < 32; b++)
+      void'(script_packet(b % PORTS, b % (1 << PW), 2 + b % 3, 0, b));
+    script_wait();
+    drain(5000.0);
+
+    // BUFFER FULL: a packet runs out of cells and is truncated
+    reg_write(ADDR_RESERVE, 0);
+    wait_ns(50.0);
+    pipe_hold = 1;
+    for (int n = 0; n < 21; n++)
+      void'(script_packet(n % PORTS, 0, 51, 0, 31));
+    script_idle(40);
+    void'(script_packet(6, 3, 10, 0, 31));
+    void'(script_packet(7, 3, 5, 0, 31));
+    script_wait();
+    wait_ns(300.0);
+    pipe_hold = 0;
+    drain(10000.0);
+    expect_register(ADDR_FREE_CELLS, CELLS, "FREE_CELLS after the truncated fill");
+
+    // NEAR FULL: allocations and frees in the same cycles while the buffer is almost full
+    pipe_hold = 1;
+    for (int n = 0; n < 30; n++)
+      void'(script_packet(n % PORTS, 1, 33, 0, 31));
+    script_wait();
+    pipe_drain_num = 5;
+    pipe_drain_den = 8;
+    pipe_hold = 0;
+    traffic_cells_min = 2;
+    traffic_cells_max = 8;
+    traffic_bytes_fixed = -1;
+    traffic_prio_mode = 1;
+    traffic_start();
+    wait_ns(2000.0);
+    finish_test();
+  endtask
+
+  task automatic jumbo_phase(int limit, string name);
+    for (int q = 0; q < QUEUES; q++)
+      queue_write(q, REG_LIMIT, limit);
+    wait_ns(1500.0);
+    measure_begin();
+    measure_end(1500.0, name, 160.0);
+  endtask
+
+  task automatic test_jumbo();
+    bit [31:0] value;
+    watchdog_ns = 40000.0;
+    start_up();
+    pipe_hold = 1;
+    traffic_cells_min = 47;
+    traffic_cells_max = 47;
+    traffic_bytes_fixed = 27;
+    traffic_prio_mode = 0;
+    traffic_start();
+    wait_ns(800.0);
+    pipe_hold = 0;
+    jumbo_phase(32, "jumbo_gbps_limit_32");
+    jumbo_phase(128, "jumbo_gbps_limit_128");
+    jumbo_phase(256, "jumbo_gbps_limit_256");
+    traffic_stop();
+    drain(10000.0);
+    model.settle();
+    foreach (model.packets[id])
+      if ((model.packets[id].outcome & TRUNCATED) != 0)
+        fail($sformatf("packet %0d may have been truncated under a queue limit", id));
+    expect_register(ADDR_TRUNCATED, 0, "TRUNCATED with 1500-byte packets under queue limits");
+    finish_test();
+  endtask
+
+  // ---------------------------------------------------------------------------------------------------------------
+  // RESET TESTS
+  // ---------------------------------------------------------------------------------------------------------------
+
+  // A train of one 3-cell packet per port, interleaved cell by cell.
+  function automatic void script_train(int prio_offset);
+    rx_cell_t cells[PORTS][$];
+    for (int p = 0; p < PORTS; p++) begin
+      build_packet(new_id(), p, (p + prio_offset) % PRIOS, 3, 0, 31);
+      cells[p] = packet_cells;
+    end
+    for (int i = 0; i < 3; i++)
+      for (int p = 0; p < PORTS; p++)
+        rx_script.push_back(cells[p][i]);
+  endfunction
+
+  // Queues are empty when every pause request, set at one cell, is low.
+  task automatic expect_empty(string when);
+    wait_ns(20.0);
+    if (pause_req !== '0)
+      fail($sformatf("queues %h still hold cells %s", pause_req, when));
+    expect_register(ADDR_FREE_CELLS, CELLS, $sformatf("FREE_CELLS %s", when));
+  endtask
+
+  task automatic test_resets();
+    bit [31:0] value;
+    watchdog_ns = 60000.0;
+    // all three together from the random start state
+    pause_mode = 2;
+    wait_ns(3.0);
+    reset_all(40.0);
+    wait_ns(30.0);
+    expect_register(ADDR_FREE_CELLS, CELLS, "FREE_CELLS after the first reset");
+    expect_register(ADDR_TRUNCATED, 0, "TRUNCATED after the first reset");
+    expect_register(ADDR_DROP, 0, "DROP[0] after the first reset");
+    expect_register(ADDR_RESERVE, 512, "RESERVE after the first reset");
+
+    // CORE RESET ALONE, MID-TRAFFIC
+    traffic_cells_min = 2;
+    traffic_cells_max = 5;
+    traffic_prio_mode = 1;
+    traffic_bytes_fixed = -1;
+    reg_write(ADDR_RESERVE, 300);
+    traffic_start();
+    wait_ns(600.0);
+    fork
+      begin
+        core_reset_assert();
+        wait_ns(32.0);
+        core_reset_release();
+      end
+      begin
+        // an access waiting when the core reset falls ends with ERROR
+        wait_ns(0.5);
+        ahb_list = {ahb_new(0, ADDR_RESERVE, 0)};
+        ahb_run();
+      end
+    join
+    // an access in the first cycle at the 6th hclk edge after release
+    while (hclk_edge < core_release_hclk[$] + 5)
+      @(posedge hclk);
+    ahb_list = {ahb_new(0, ADDR_RESERVE, 0), ahb_new(1, ADDR_RESERVE, 500)};
+    ahb_execute();
+    if (ahb_done.size() != 2 || ahb_done[0].address_edge != core_release_hclk[$] + 6)
+      fail("access at the 6th hclk edge after a core reset was not placed there");
+    foreach (ahb_done[i])
+      ahb_check(ahb_done[i]);
+    wait_ns(600.0);
+    traffic_stop();
+    drain(5000.0);
+    expect_register(ADDR_RESERVE, 500, "RESERVE written just after the core reset");
+
+    // MAC RESET ALONE, MID-TRAFFIC
+    traffic_start();
+    wait_ns(500.0);
+    mac_reset_assert();
+    wait_ns(32.0);
+    mac_reset_release();
+    wait_ns(500.0);
+    traffic_stop();
+    drain(5000.0);
+    expect_register(ADDR_RESERVE, 500, "RESERVE after a mac reset");
+
+    // HRESETN ALONE DURING ACCESSES
+    for (int k = 0; k < 6; k++) begin
+      fork
+        begin
+          ahb_list = {ahb_new(1, ADDR_QUEUE + 32 * k + 4 * REG_LIMIT, 100 + k), ahb_new(0, ADDR_RESERVE, 0)};
+          ahb_execute();
+        end
+        begin
+          repeat (1 + k) @(posedge hclk);
+          hrst_assert();
+          repeat (3) @(posedge hclk);
+          hrst_release();
+          // the transfer in the first cycle after the release is taken
+          ahb_list = {ahb_new(0, ADDR_RESERVE, 0)};
+          ahb_start_now = 1;
+          ahb_run();
+        end
+      join
+      model.shadow_old_queue[k][REG_LIMIT] = model.shadow_queue[k][REG_LIMIT];
+      model.shadow_queue[k][REG_LIMIT] = 100 + k;
+      model.shadow_unsure_queue[k][REG_LIMIT] = 1;
+      ahb_list = {ahb_new(0, ADDR_QUEUE + 32 * k + 4 * REG_LIMIT, 0)};
+      ahb_run();
+      queue_write(k, REG_LIMIT, 1024);
+    end
+
+    // ALL TOGETHER, MID-TRAFFIC
+    traffic_start();
+    wait_ns(400.0);
+    reset_all(32.0);
+    wait_ns(400.0);
+    traffic_stop();
+    drain(5000.0);
+    expect_register(ADDR_RESERVE, 512, "RESERVE after all resets");
+
+    // MAC RESET SWEEP OVER AN EIGHT-PORT TRAIN
+    for (int q = 0; q < QUEUES; q++)
+      queue_write(q, REG_PAUSE, {16'd1, 16'd1});
+    for (int i = 0; i < 26; i++) begin
+      int start;
+      script_train(i);
+      script_train(i + 1);
+      start = mac_edge;
+      while (mac_edge < start + i)
+        @(posedge mac_clk);
+      #(random.range(0, 900) * 0.001 * mac_period);
+      mac_reset_assert();
+      wait_ns(32.0);
+      mac_reset_release();
+      rx_script = {};
+      // the first SOP at the 16th edge is taken, one at the 15th is not
+      begin
+        rx_cell_t cells[$];
+        build_packet(new_id(), i % PORTS, 0, 2, 0, 31);
+        cells = packet_cells;
+        cells[0].at_edge = mac_edge + 16 - (i % 2);
+        foreach (cells[j])
+          rx_script.push_back(cells[j]);
+      end
+      script_train(i + 2);
+      script_wait();
+      drain(3000.0);
+      expect_empty($sformatf("after the mac reset at train cycle %0d", i));
+    end
+
+    // CORE RESET SWEEP OVER AN EIGHT-PORT TRAIN
+    for (int i = 0; i < 26; i++) begin
+      longint start;
+      script_train(i);
+      script_train(i + 1);
+      start = core_edge;
+      while (core_edge < start + 4 + i)
+        @(posedge core_clk);
+      #(random.range(0, 900) * 0.001 * core_period);
+      core_reset_assert();
+      wait_ns(32.0);
+      core_reset_release();
+      rx_script = {};
+      begin
+        rx_cell_t cells[$];
+        build_packet(new_id(), i % PORTS, 1, 2, 0, 31);
+        cells = packet_cells;
+        cells[0].at_edge = mac_edge + 12 - (i % 2);
+        foreach (cells[j])
+          rx_script.push_back(cells[j]);
+      end
+      script_train(i + 2);
+      script_wait();
+      drain(3000.0);
+      expect_register(ADDR_FREE_CELLS, CELLS, $sformatf("FREE_CELLS after the core reset at train cycle %0d", i));
+    end
+
+    // CORE RESET SWEEP OVER AN AHB ACCESS
+    for (int i = 0; i < 8; i++) begin
+      fork
+        begin
+          ahb_list = {ahb_new(0, ADDR_DROP, 0)};
+          ahb_run();
+        end
+        begin
+          @(posedge hclk);
+          repeat (i) @(posedge hclk);
+          #(random.range(0, 900) * 0.001 * hclk_period);
+          core_reset_assert();
+          wait_ns(32.0);
+          core_reset_release();
+        end
+      join
+      wait_ns(20.0);
+    end
+    finish_test();
+  endtask
+
+  // ---------------------------------------------------------------------------------------------------------------
+  // MAIN
+  // ---------------------------------------------------------------------------------------------------------------
+
+  initial begin
+    #0.001;
+    $display("test %s, seed %0d, core %0.3f ns, mac %0.4f ns, hclk %0.3f ns", test_name, seed, core_period,
+             mac_period, hclk_period);
+    case (test_name)
+      "workload": test_workload();
+      "minpkt": test_minpkt();
+      "backlog": test_backlog();
+      "aqm": test_aqm();
+      "dwrr": test_dwrr();
+      "credits": test_credits();
+      "ahb": test_ahb();
+      "pause": test_pause();
+      "gating": test_gating();
+      "framing": test_framing();
+      "jumbo": test_jumbo();
+      "resets": test_resets();
+      default: begin
+        fail($sformatf("unknown test %s", test_name));
+        $finish;
+      end
+    endcase
+  end
+
+endmodule
