@@ -12,7 +12,7 @@ SYNTH_OUT := $(BUILD)/synth
 STAMPS := $(BUILD)/stamps
 FLOW_ENV = FLOW_OUT=$(BUILD) FLOW_THREADS=$(THREADS) FLOW_SDC=constraints/flow.sdc
 
-.PHONY: synth floorplan global_place place ci ci-flow ci-check audit eqcheck early check picture model clean FORCE
+.PHONY: synth floorplan global_place place ci ci-flow ci-check audit eqcheck early check picture model signoff clean FORCE
 FORCE:
 
 # STAMPS
@@ -106,6 +106,21 @@ picture: $(BUILD)/3_place.odb
 	PICTURE_DEF=$(BUILD)/3_place.def PICTURE_PNG=$(BUILD)/layout.png QT_QPA_PLATFORM=offscreen \
 		openroad -exit -no_init -no_splash flow/picture.tcl > $(BUILD)/picture.log 2>&1
 	python3 flow/shrink_png.py $(BUILD)/layout.png doc/layout.png 2
+
+# SIGN-OFF
+# The whole build to GDS, the sign-off command on it, the hand-off views and the project's own checks. Every step
+# after the build runs even when an earlier one fails, and the target fails if any did.
+SIGNOFF_REPORT ?= build/signoff/cirebon_ibuf
+signoff:
+	$(MAKE) final
+	@status=0; \
+	signoff run signoff/cirebon_ibuf.toml --out $(SIGNOFF_REPORT) || status=1; \
+	$(MAKE) handoff || status=1; \
+	$(MAKE) backend_checks || status=1; \
+	$(MAKE) scan-check SCAN_NETLIST=$(BUILD)/6_final.v || status=1; \
+	$(MAKE) power-up-check POWER_UP_NETLIST=$(BUILD)/6_final.v || status=1; \
+	$(MAKE) check || status=1; \
+	exit $$status
 
 # MODEL CHECKS
 # The Murphi models run outside CI, about five minutes each.

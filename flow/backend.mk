@@ -57,3 +57,13 @@ slvt_check: $(BUILD)/6_final.gds
 	@cat $(BUILD)/slvt_share.txt
 
 backend_checks: clock_check slvt_check
+
+# HAND-OFF VIEWS
+# GDS, LEF abstract, netlist, SPEF, both modes' constraints, and a Liberty view for each corner.
+.PHONY: handoff
+handoff: $(BUILD)/6_final.gds
+	@for corner in SS TT FF; do \
+		$(FLOW_ENV) HANDOFF_CORNER=$$corner $(LAYOUT) $(BUILD)/handoff_$$corner.log flow/handoff.tcl > /dev/null \
+			|| { tail -5 $(BUILD)/handoff_$$corner.log; exit 1; }; \
+	done
+	@ls $(BUILD)/handoff
