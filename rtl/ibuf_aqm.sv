@@ -38,6 +38,7 @@ module ibuf_aqm
   localparam int DIFFERENCE_W = AVERAGE_W + 1;
   localparam int PRODUCT_W = THRESHOLD_W + PROBABILITY_W;
   localparam int EXCESS_W = AVERAGE_W + 2;
+  localparam int HALF_W = THRESHOLD_W + PROBABILITY_W / 2;
 
   // E2
   logic                            e2_valid;
@@ -67,7 +68,8 @@ module ibuf_aqm
   logic                            e4_ect;
   logic                            e4_refuse;         // limit, reserve or maximum threshold
   logic                            e4_in_band;
-  logic [PRODUCT_W-1:0]            e4_product;
+  logic [HALF_W-1:0]               e4_product_high;   // excess times SLOPE bits 15:8
+  logic [HALF_W-1:0]               e4_product_low;    // excess times SLOPE bits 7:0
   logic [PROBABILITY_W-1:0]        e4_max_p;
 
   logic signed [DIFFERENCE_W-1:0]  difference;
@@ -77,6 +79,7 @@ module ibuf_aqm
   logic [QUEUE_W-1:0]              e1_index;
   logic [QUEUE_W-1:0]              e2_index;
   logic                            refuse;
+  logic [PRODUCT_W-1:0]            product;
   logic                            hit;
   logic [15:0]                     lfsr;
 
@@ -135,6 +138,7 @@ module ibuf_aqm
   end
 
   // E3 THRESHOLDS AND PRODUCT
+  // The product is formed in two halves of SLOPE, and E4 adds them, which keeps both stages short.
   assign refuse = (e3_length >= e3_limit) || (e3_free < reserve) || (e3_level >= e3_max_th);
 
   always_ff @(posedge clk_qm) begin
@@ -149,13 +153,15 @@ module ibuf_aqm
     e4_ect <= e3_ect;
     e4_refuse <= refuse;
     e4_in_band <= e3_in_band;
-    e4_product <= PRODUCT_W'(e3_excess) * PRODUCT_W'(e3_slope);
+    e4_product_high <= HALF_W'(e3_excess) * HALF_W'(e3_slope[PROBABILITY_W-1 -: PROBABILITY_W/2]);
+    e4_product_low <= HALF_W'(e3_excess) * HALF_W'(e3_slope[PROBABILITY_W/2-1:0]);
     e4_max_p <= e3_max_p;
   end
 
   // E4 DECISION
   // r < min(MAX_P, excess * SLOPE) is split into two compares, so the product needs no clamp.
-  assign hit = e4_in_band && (lfsr < e4_max_p) && (e4_product > PRODUCT_W'(lfsr));
+  assign product = {e4_product_high, {(PROBABILITY_W / 2){1'b0}}} + PRODUCT_W'(e4_product_low);
+  assign hit = e4_in_band && (lfsr < e4_max_p) && (product > PRODUCT_W'(lfsr));
 
   always_ff @(posedge clk_qm) begin
     if (rst) begin

@@ -117,8 +117,12 @@ module ibuf_enqueue
   cell_t                           framed;
 
   cell_t                           e5;
-  logic                            e5_live;
+  logic                            e5_live;          // of the E5 cell's port, registered at E4
   logic                            e5_keep;
+  logic [QUEUE_W-1:0]              e5_live_queue;
+  logic [PORTS-1:0]                live_next;
+  logic [PORTS-1:0]                keep_next;
+  cell_t                           e4;
   logic                            e5_single;
   logic [CELL_W-1:0]               e5_first_cell;
   logic                            sop_admit;
@@ -230,9 +234,8 @@ module ibuf_enqueue
   assign sop_ect = stage[1].ect;
 
   // E5 OUTCOME
+  assign e4 = stage[STAGES-1];
   assign e5 = stage[STAGES];
-  assign e5_live = live[e5.port];
-  assign e5_keep = keep[e5.port];
   assign e5_single = single[e5.port];
   assign e5_first_cell = first_cell[e5.port];
 
@@ -245,18 +248,37 @@ module ibuf_enqueue
   assign truncate = close_live || starved;
   assign write_data = data[STAGES];
 
-  always_ff @(posedge clk_qm) begin
+  always_comb begin
+    live_next = live;
+    keep_next = keep;
     if (rst) begin
-      live <= '0;
-      keep <= '0;
+      live_next = '0;
+      keep_next = '0;
     end else if (e5.valid && e5.sop) begin
-      live[e5.port] <= !starved;
-      keep[e5.port] <= !decision_drop;
+      live_next[e5.port] = !starved;
+      keep_next[e5.port] = !decision_drop;
     end else if (e5.valid && e5.reopen) begin
-      live[e5.port] <= 1'b1;
-      keep[e5.port] <= 1'b0;
+      live_next[e5.port] = 1'b1;
+      keep_next[e5.port] = 1'b0;
     end else if (e5.valid && (e5.walk || e5.over || (e5.body && e5.eop) || starved)) begin
-      live[e5.port] <= 1'b0;
+      live_next[e5.port] = 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk_qm) begin
+    live <= live_next;
+    keep <= keep_next;
+  end
+
+  // The next cell's port state is picked at E4 from the state E5 is writing, which takes the port select off the
+  // path from the store decision to the queue state.
+  always_ff @(posedge clk_qm) begin
+    e5_live <= live_next[e4.port];
+    e5_keep <= keep_next[e4.port];
+    if (e5.valid && (e5.sop || e5.reopen) && (e5.port == e4.port)) begin
+      e5_live_queue <= e5.queue;
+    end else begin
+      e5_live_queue <= live_queue[e4.port];
     end
   end
 
@@ -278,7 +300,7 @@ module ibuf_enqueue
 
   // A starved first cell has nothing stored, so only an admitted packet with stored cells is closed in its queue.
   assign truncate_valid = (close_live && e5_keep) || (starved && body_store);
-  assign truncate_queue = live_queue[e5.port];
+  assign truncate_queue = e5_live_queue;
   assign truncate_single = e5_single;
 
   // LINK WRITE

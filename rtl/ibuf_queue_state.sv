@@ -67,6 +67,13 @@ module ibuf_queue_state
   logic [QUEUES-1:0] release_here;
   logic [QUEUES-1:0] average_here;
   logic [QUEUES-1:0] packet_closed;
+  logic              counted_valid;
+  logic [QUEUE_W-1:0] counted_queue;
+  logic [QUEUES-1:0] counted_here;
+  logic [QUEUES-1:0][LENGTH_W-1:0]  lengths_up;
+  logic [QUEUES-1:0][LENGTH_W-1:0]  lengths_down;
+  logic [QUEUES-1:0][PACKETS_W-1:0] packets_up;
+  logic [QUEUES-1:0][PACKETS_W-1:0] packets_down;
 
   // READ PORTS
   // Queue numbers at or above QUEUES read zero, so an idle index never carries an unknown value.
@@ -91,6 +98,7 @@ module ibuf_queue_state
       drain_here[q] = drain_valid && (drain_queue == QUEUE_W'(q));
       release_here[q] = release_valid && (release_queue == QUEUE_W'(q));
       average_here[q] = average_write_valid && (average_write_queue == QUEUE_W'(q));
+      counted_here[q] = counted_valid && (counted_queue == QUEUE_W'(q));
       packet_closed[q] = (store_here[q] && store_entry.eop) || truncate_here[q];
     end
   end
@@ -135,15 +143,40 @@ module ibuf_queue_state
     end
   end
 
+  // STEPPED COUNTS
+  // The counts one up and one down are formed from the flops, so the late store decision only selects between them.
+  always_comb begin
+    for (int q = 0; q < QUEUES; q++) begin
+      lengths_up[q] = lengths[q] + 1'b1;
+      lengths_down[q] = lengths[q] - 1'b1;
+      packets_up[q] = packets[q] + 1'b1;
+      packets_down[q] = packets[q] - 1'b1;
+    end
+  end
+
   // LENGTH
+  // A stored cell is counted a cycle after its store, as a freed one is, which keeps the length off the path of the
+  // store decision.
+  always_ff @(posedge clk_qm) begin
+    if (rst) begin
+      counted_valid <= 1'b0;
+    end else begin
+      counted_valid <= store_valid;
+    end
+  end
+
+  always_ff @(posedge clk_qm) begin
+    counted_queue <= arrival_queue;
+  end
+
   always_ff @(posedge clk_qm) begin
     for (int q = 0; q < QUEUES; q++) begin
       if (rst) begin
         lengths[q] <= '0;
-      end else if (store_here[q] && !release_here[q]) begin
-        lengths[q] <= lengths[q] + 1'b1;
-      end else if (release_here[q] && !store_here[q]) begin
-        lengths[q] <= lengths[q] - 1'b1;
+      end else if (counted_here[q] && !release_here[q]) begin
+        lengths[q] <= lengths_up[q];
+      end else if (release_here[q] && !counted_here[q]) begin
+        lengths[q] <= lengths_down[q];
       end
     end
   end
@@ -157,11 +190,11 @@ module ibuf_queue_state
         eligible[q] <= 1'b0;
         several[q] <= 1'b0;
       end else if (packet_closed[q] && !grant_here[q]) begin
-        packets[q] <= packets[q] + 1'b1;
+        packets[q] <= packets_up[q];
         eligible[q] <= 1'b1;
         several[q] <= eligible[q];
       end else if (grant_here[q] && !packet_closed[q]) begin
-        packets[q] <= packets[q] - 1'b1;
+        packets[q] <= packets_down[q];
         eligible[q] <= several[q];
         several[q] <= (packets[q] > PACKETS_W'(2));
       end
