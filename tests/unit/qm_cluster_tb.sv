@@ -701,6 +701,18 @@ module qm_cluster_tb;
     end
   end
 
+  // GRANTS
+  // A grant lowers a packet count that must be above zero, and a count never wraps.
+  for (genvar i = 0; i < 2; i++) begin : g_grants
+    always @(posedge clk) begin
+      if (!rst && g_cluster[i].u_cluster.grant_valid) begin
+        if (g_cluster[i].u_cluster.u_queue_state.packets[g_cluster[i].u_cluster.grant_queue] == '0) begin
+          fail($sformatf("grant to queue %0d without a complete packet", g_cluster[i].u_cluster.grant_queue));
+        end
+      end
+    end
+  end
+
   // CELL OWNERSHIP
   // Every allocated cell must be free before, and every released cell held before, in both clusters.
   bit owned[2][CELLS];
