@@ -11,8 +11,9 @@ Murphi model are described in the design plan (Verification).
 Testbench
 ---------
 
-The three clocks run at their nominal periods, on one grid that repeats every 80 core_clk cycles, with a seeded offset
-of mac_clk and hclk that keeps their edges apart from core_clk's. The bench samples the block's outputs at the rising
+The three functional clocks run at their nominal periods, on one grid that repeats every 80 core_clk cycles, with a
+seeded offset of mac_clk and hclk that keeps their edges apart from core_clk's. scan_clk runs at 100 MHz with
+``scan_mode`` and ``scan_en`` low, so the clock muxes must ignore it. The bench samples the block's outputs at the rising
 edge and drives its inputs at the falling edge. Resets are asserted asynchronously at any phase and released between
 two edges of their own clock, so the edge counts of the interface document (Resets) are exact.
 
@@ -146,8 +147,8 @@ Not covered
 - Counter saturation at all ones, which needs 2^32 events.
 - A register write that meets a SOP decision of the same queue. The model accepts either value there, but no run aims
   at it.
-- Scan shift. The scan ports are held at 0, so the clock muxes and the gates' test enables stay in functional
-  position.
+- Scan shift. ``scan_mode``, ``scan_en`` and ``scan_in`` stay low, so the clock muxes and the gates' test enables
+  stay in functional position.
 - Other values of ``PRIOS``. The bench is compiled for one.
 - The exact grant order within a port. Cells are charged to the deficit as they are sent, which the interface leaves
   open in time, so only the shares and the port order are checked.

@@ -170,6 +170,15 @@ module cirebon_ibuf_tb;
     end
   end
 
+  // scan_clk runs as on a tester; with scan_mode low the clock muxes must ignore it.
+  initial begin
+    #0;
+    forever begin
+      #(5.0 * period_ns);
+      scan_clk = ~scan_clk;
+    end
+  end
+
   initial begin
     #0;
     #(hclk_offset);
@@ -513,6 +522,7 @@ module cirebon_ibuf_tb;
       bit drain;
       bit credit;
       @(posedge core_clk);
+      model.cycle = core_edge;
       model.advance($realtime);
       if (core_edge % 64 == 0)
         model.prune($realtime);
@@ -1002,8 +1012,9 @@ module cirebon_ibuf_tb;
       ahb_wait_min = t.waits;
     if (t.waits > ahb_wait_max)
       ahb_wait_max = t.waits;
-    if (t.waits < 3 || t.waits > 12)
-      fail($sformatf("AHB %s 0x%03h took %0d wait cycles, the answer takes 4 to 12 hclk cycles",
+    // at least 4 cycles low and at most 12 in the data phase, whichever the answer's 4 to 12 cycles count
+    if (t.waits < 4 || t.waits > 11)
+      fail($sformatf("AHB %s 0x%03h held hreadyout low for %0d cycles, the answer takes 4 to 12 hclk cycles",
                      t.write ? "write" : "read", t.address, t.waits));
     if (t.write) begin
       if (kind == MAP_RW_GLOBAL)
@@ -1249,6 +1260,7 @@ module cirebon_ibuf_tb;
   realtime figure_start;
   longint figure_sent;
   int figure_occupancy;
+  string figure_name = "window";
 
   task automatic measure_begin();
     @(posedge core_clk);
@@ -1257,6 +1269,7 @@ module cirebon_ibuf_tb;
     figure_start = $realtime;
     figure_sent = cells_sent;
     figure_occupancy = pipe_occupancy;
+    $display("FIGURE %s_from_ns %0.0f", figure_name, $realtime);
   endtask
 
   task automatic measure_end(realtime length, string name, real minimum);
@@ -1268,6 +1281,7 @@ module cirebon_ibuf_tb;
         break;
     end
     gbps = real'(cells_sent - figure_sent) * 256.0 / ($realtime - figure_start);
+    $display("FIGURE %s_to_ns %0.0f", figure_name, $realtime);
     $display("FIGURE %s %0.1f", name, gbps);
     $display("%s: %0d cells over %0.1f ns", name, cells_sent - figure_sent, $realtime - figure_start);
     if (gbps < minimum - 0.05)
@@ -1287,6 +1301,7 @@ module cirebon_ibuf_tb;
     wait_ns(1000.0);
     pipe_hold = 0;
     wait_ns(1000.0);
+    figure_name = "steady";
     measure_begin();
     measure_end(3000.0, "egress_gbps", 160.0);
     finish_test();
@@ -1664,6 +1679,8 @@ module cirebon_ibuf_tb;
     reg_write(ADDR_RESERVE, 32'hFFFF_FFFF);
     expect_register(ADDR_RESERVE, 32'h7FF, "RESERVE after all ones");
     reg_write(ADDR_RESERVE, 512);
+    // random xoff levels may raise pause requests at an empty queue
+    pause_mode = 2;
     for (int q = 0; q < QUEUES; q++)
       for (int i = 0; i < 7; i++) begin
         pattern = (q % 2 == 0) ? 32'hFFFF_FFFF : random.next();
@@ -1687,8 +1704,12 @@ module cirebon_ibuf_tb;
       ahb_run();
     end
     for (int q = 0; q < QUEUES; q++)
+      queue_write(q, REG_PAUSE, {16'd1, 16'h7FF});
+    for (int q = 0; q < QUEUES; q++)
       for (int i = 0; i < 7; i++)
         queue_write(q, i, queue_reg_default(i));
+    wait_ns(50.0);
+    pause_mode = 0;
 
     // errors: size, alignment, unmapped, read-only
     begin
@@ -1962,6 +1983,7 @@ module cirebon_ibuf_tb;
     for (int q = 0; q < QUEUES; q++)
       queue_write(q, REG_LIMIT, limit);
     wait_ns(1500.0);
+    figure_name = $sformatf("limit_%0d", limit);
     measure_begin();
     measure_end(1500.0, name, 160.0);
   endtask
@@ -2075,7 +2097,7 @@ module cirebon_ibuf_tb;
     expect_register(ADDR_RESERVE, 500, "RESERVE after a mac reset");
 
     // HRESETN ALONE DURING ACCESSES
-    for (int k = 0; k < 6; k++) begin
+    for (int k = 0; k < 10; k++) begin
       fork
         begin
           ahb_list = {ahb_new(1, ADDR_QUEUE + 32 * k + 4 * REG_LIMIT, 100 + k), ahb_new(0, ADDR_RESERVE, 0)};
@@ -2084,7 +2106,7 @@ module cirebon_ibuf_tb;
         begin
           repeat (1 + k) @(posedge hclk);
           hrst_assert();
-          repeat (3) @(posedge hclk);
+          repeat (4) @(posedge hclk);
           hrst_release();
           // the transfer in the first cycle after the release is taken
           ahb_list = {ahb_new(0, ADDR_RESERVE, 0)};

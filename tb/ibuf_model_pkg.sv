@@ -278,6 +278,7 @@ package ibuf_model_pkg;
     realtime epsilon;
 
     int failures;
+    longint cycle;             // core_clk edges so far, for the failure messages
     int fail_limit;
     bit strict;                // every decision must be exact
     string decision_inputs;
@@ -330,6 +331,7 @@ package ibuf_model_pkg;
       delay_ns = 40 * core_period;
       epsilon = 0.001;
       failures = 0;
+      cycle = 0;
       fail_limit = 12;
       strict = 0;
       epoch = 0;
@@ -350,7 +352,7 @@ package ibuf_model_pkg;
 
     function void fail(string text);
       failures++;
-      $display("BENCH FAIL at %0.3f ns: %s", $realtime, text);
+      $display("BENCH FAIL at %0.3f ns, core cycle %0d: %s", $realtime, cycle, text);
       if (failures >= fail_limit) begin
         $display("BENCH FAIL: stopping after %0d errors", failures);
         $finish;
