@@ -113,3 +113,43 @@ reason = "scan flops replace the plain ones after the floorplan and are stitched
 what = "unread_input"
 names = ["ahb_hburst", "ahb_hprot", "ahb_htrans[0]"]
 reason = "the slave treats every beat of a burst as a single access and ignores protection, and tells SEQ from NONSEQ by nothing but bit 1"
+
+# CROSSINGS
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ingress_fifo.write_gray_q", "u_pause.pause_q", "u_reg_bridge.answer_toggle_q", "u_reg_bridge.request_toggle_q"]
+reason = "the FIFO's Gray write pointer, the level pause bits and the bridge's request and answer toggles each change one bit at a time and enter two-stage synchronisers"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["u_core_reset_sync.meta_q", "u_core_reset_sync.sync_q", "u_core_active_hclk_sync.meta_q", "u_core_active_mac_sync.meta_q"]
+reason = "core_rst_n clears its own synchroniser asynchronously and is sampled by the mac and hclk domains through synchronisers of their own"
+
+[[crossing]]
+scheme = "reset"
+from = ["mac_rst_n"]
+to = ["u_mac_reset_sync.meta_q", "u_mac_reset_sync.sync_q", "u_mac_active_sync.meta_q"]
+reason = "mac_rst_n clears its own synchroniser asynchronously and is sampled by the core domain through a synchroniser"
+
+[[crossing]]
+scheme = "reset"
+from = ["hrst_n"]
+to = ["u_hrst_sync.meta_q"]
+reason = "hrst_n, synchronous to hclk, reaches the core half of the bridge through a synchroniser"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_bridge.held_write_q", "u_reg_bridge.held_data_q", "u_reg_bridge.held_address_q"]
+reason = "the access is held in hclk from before the request toggles until its answer returns, and the core half loads it only after the synchronised toggle"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_bridge.answer_data_q"]
+reason = "the read word is held in core_clk from before the answer toggles until the next request, and the slave loads it only after the synchronised toggle"
+
+[[crossing]]
+scheme = "other"
+from = ["u_core_active_hclk_sync.sync_q", "u_ingress_fifo.rx_data_q"]
+to = ["scan_out"]
+reason = "the last flops of the hclk and mac_clk chains drive scan_out, which carries data only in shift mode, where every register runs on scan_clk"
