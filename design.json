@@ -59,7 +59,7 @@
       "+test=gating",
       "+test=framing",
       "+test=jumbo",
-      "+test=resets +verilator+rand+reset+2 +verilator+seed+7"
+      "+test=resets +verilator+rand+reset+2"
     ]
   },
   "spec": "doc/plan.rst",
