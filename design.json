@@ -33,7 +33,7 @@
     {"port": "core_clk", "period_ns": 1.0, "target_ns": 1.0},
     {"port": "mac_clk", "period_ns": 1.0667, "target_ns": 1.0667},
     {"port": "hclk", "period_ns": 2.5, "target_ns": 2.5},
-    {"port": "scan_clk", "period_ns": null, "target_ns": 10.0}
+    {"port": "scan_clk", "period_ns": 10.0, "target_ns": 10.0}
   ],
   "reset": {"port": "core_rst_n", "active": "low", "sync": false},
   "more_resets": [
