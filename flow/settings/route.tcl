@@ -20,4 +20,5 @@ foreach vt {R L SL} {
 
 # ECO ON THE ROUTED DATABASE
 set eco_setup_margin 0
-set eco_hold_margin 5
+# Sign-off's own extraction read a scan_in path 2 ps short in shift mode at FF where the flow read 5 ps to spare.
+set eco_hold_margin 15
