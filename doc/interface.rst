@@ -156,7 +156,8 @@ The block keeps an open bit for each port. The first cell decides the fate of th
    * - Cell
      - Outcome
    * - SOP and EOP together
-     - The single-cell packet is dropped and counted in ``DROP[q]``. It does not update the average or step the LFSR.
+     - The single-cell packet is dropped and counted in ``DROP[q]``. It does not update the average or step the LFSR,
+       and it leaves an open packet of its port as it was.
    * - SOP on a port with an open packet
      - The open packet is closed as truncated (counted in ``TRUNCATED``, never sent). The new packet is dropped whole
        and counted in ``DROP[q]`` of its queue, without an average update or LFSR step.
@@ -168,6 +169,8 @@ The block keeps an open bit for each port. The first cell decides the fate of th
      - Stored if the packet was admitted, dropped silently if it was not. The EOP closes the port.
    * - 65th cell of a packet
      - The packet is closed as truncated and counted in ``TRUNCATED``. The rest of it, up to its EOP, is dropped.
+       The port stays open until that EOP, so a SOP before it is a SOP on an open port, and the truncated packet is
+       not counted again. The same holds for a packet truncated for lack of a free cell.
 
 The header fields (port, priority, ECT) of a packet are taken from its first cell. ``rx_bytes`` is read only on the
 EOP cell.
