@@ -24,7 +24,7 @@ First review
      - high
      - The whole packet is decided at its SOP (limit, reserve, average). An admitted packet finishes above its limit.
        Truncation happens only when no cell is free, which a reserve of 512 excludes.
-     - ``framing`` (1,500-byte packets at limits 32, 128 and 256: 160 Gb/s, ``TRUNCATED`` = 0)
+     - ``jumbo`` (1,500-byte packets at limits 32, 128 and 256: 160 Gb/s, ``TRUNCATED`` = 0)
    * - R2
      - ``avg += (len - avg) >> 9`` in whole cells adds nothing for a queue steady at 300 cells, so the AQM never acts.
      - medium
@@ -123,7 +123,7 @@ Second review
      - high
      - Packets are at most 64 cells, which the MAC guarantees. A 65th cell truncates the packet. With ``RESERVE`` at
        least 512 no admitted packet is cut for lack of space.
-     - ``framing`` (65-cell packet), ``workload``
+     - ``framing`` (65-cell packet), ``jumbo``, ``workload``
    * - S3
      - A scheduler that grants every three cycles meets 5 in 8 but sends 64 cells from a backlog in 96 cycles, where
        one cell a cycle is required.
