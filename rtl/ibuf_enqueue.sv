@@ -322,7 +322,9 @@ module ibuf_enqueue
     link_write_mask = '0;
     if (tail_write || discard_write) begin
       link_write_enable[link_cell[CELL_W-1]] = 1'b1;
-      link_write_mask[link_cell[1:0]*LINK_W +: LINK_W] = tail_write ? '1 : discard_entry;
+      // A shift, not an indexed part-select: Yosys rewrites the part-select into a slice with a negative start,
+      // which Verilator then reads as lane 0 for every lane.
+      link_write_mask = LINK_WORD_W'(tail_write ? {LINK_W{1'b1}} : discard_entry) << (link_cell[1:0] * LINK_W);
     end
   end
 
