@@ -59,12 +59,20 @@ block assumes a ``BUFx4_ASAP7_75t_R`` drive on its inputs and 5 fF on its output
 Power
 -----
 
-The block's grid has rails on M1 and M2, straps on M5 and M6, and a top grid of 1.6 um straps on M8 and M9 at a
-21.6 um pitch for each net. The chip feeds it from a bump array at a 43.2 um pitch, with VDD and VSS bumps in
-alternate rows, each over an M9 strap of its own net. The feed points that sign-off uses for static drop are listed
-in the sign-off configuration. The block's own static drop is held to 2% of the supply at the workload's power, so the
-chip's share of its IR budget comes on top of that. The SRAM powers assumed are 6 mW per 256x256, 1.5 mW per 128x64
-and 1 mW per 32x46 macro, which are estimates.
+The block's grid has rails on M1 and M2, straps on M5 and M6, and a top grid on M8 and M9 for each net:
+
+- M5 straps of 0.12 um at a 5.4 um pitch, and M6 straps of 0.288 um at 10.8 um.
+- M8 straps of 1.6 um at a 5.4 um pitch, two in every gap between the M6 straps, each dropping to M5 through a stack
+  of six rows of cuts.
+- M9 straps of 2.0 um at a 6.0 um pitch, 1.0 um apart between the nets.
+- Over each FIFO and link macro, 0.408 um M5 straps at a 1.728 um pitch, tied to its M4 pins and up to M8.
+
+The chip feeds the block from a checkerboard of 16 um microbumps at a 27 um pitch, eight columns by six rows, with
+24 bumps on each supply. The first column stands over the FIFO macros at the west edge, which draw the densest
+current. Each bump lands on the two M9 straps of its net that lie under it. The feed points that sign-off uses for
+static drop are listed in the sign-off configuration. The block's own static drop is held to 2% of the supply at the
+workload's power, so the chip's share of its IR budget comes on top of that. The SRAM powers assumed are 6 mW per
+256x256, 1.5 mW per 128x64 and 1 mW per 32x46 macro, which are estimates.
 
 Scan
 ----

@@ -420,9 +420,21 @@ Power grid
 ----------
 
 Rails are on M1 and M2, straps on M5 and M6 (over the macros too, tied to their M4 pins), and the top grid on M8 and
-M9 over the whole block. M7 holds only the vias between them. The grid is fed at points on the M9 straps under a bump
-array of the chip, listed with the sign-off configuration and in the integration notes. Static drop is at most 2% per
-rail at the workload's power, with 6 mW per 256x256, 1.5 mW per 128x64 and 1 mW per 32x46 macro.
+M9 over the whole block. M7 holds only the vias between them. The grid is fed at points on the M9 straps under a
+microbump array of the chip, listed with the sign-off configuration and in the integration notes. Static drop is at
+most 2% per rail at the workload's power, with 6 mW per 256x256, 1.5 mW per 128x64 and 1 mW per 32x46 macro.
+
+The grid is sized for about 3 W/mm2 in the logic and for the six FIFO macros, which draw about 6.4 mW each (their
+Liberty power plus the specification's figure) in a column 6 um wide at the west edge:
+
+- Both nets' M8 straps run in every gap between the M6 straps, so each M5 strap is fed from M8 every 5.4 um, and
+  M5 straps at a 5.4 um pitch halve the current that each one and its vias to the rails carry.
+- The M8 and M9 straps are close to the widest that the rules allow at their pitch (2 um at most, and 1 um apart
+  where wider than 1 um), which gives the spreading from a bump about a quarter of the first grid's resistance.
+- Each FIFO and link macro gets its own M5 straps at a 1.728 um pitch, so its current leaves its M4 stripes in many
+  places.
+- The bumps are 16 um wide at a 27 um pitch, a little under twice their width as is usual for microbumps, in a
+  checkerboard that balances the two nets. The array starts over the FIFO column.
 
 Scan
 ----

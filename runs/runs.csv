@@ -10,3 +10,4 @@ backend-r7c,fa59d13,final,0.058,0.000,0.008,0,4,22138,backend_first.rst
 backend-r8,2448528,final,0.070,0.000,0.006,0,4,20463,backend_first.rst
 backend-r9,ece9e7c,final,0.047,0.000,0.009,0,4,20482,backend_first.rst
 signoff-e6cdae6,e6cdae6,signoff,0.109,0.000,-0.002,0,0,20480,signoff_first.rst
+ir-grid-e6cdae6,e6cdae6,ir estimate,,,,,,,ir_grid.rst

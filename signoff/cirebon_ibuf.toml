@@ -57,48 +57,109 @@ name = "fakeregfile_128x64"
 model = ["macros/fakeregfile_128x64.v"]
 
 # POWER
-# Bumps stand 43.2 um apart on each supply, VDD and VSS in alternate rows, each over one M9 strap of its net, and
-# feed it at three points along the 16 um under the bump. The array ends at x = 200 um and y = 158 um, inside every
-# outline that the RTL's area has given so far (at least 231 x 166 um).
+# A checkerboard of 16 um microbumps at a 27 um pitch, 24 on each supply, starts over the FIFO column at (10.8, 13.5)
+# um. Each bump feeds every M9 strap of its net that lies under it, at its middle and both ends. The points below are
+# written by flow/bump_sources.tcl from the floorplan database.
 [power]
 sources.VDD = [
-    ["M9", 16.084, 15.6], ["M9", 16.084, 21.6], ["M9", 16.084, 27.6],
-    ["M9", 59.284, 15.6], ["M9", 59.284, 21.6], ["M9", 59.284, 27.6],
-    ["M9", 102.484, 15.6], ["M9", 102.484, 21.6], ["M9", 102.484, 27.6],
-    ["M9", 145.684, 15.6], ["M9", 145.684, 21.6], ["M9", 145.684, 27.6],
-    ["M9", 188.884, 15.6], ["M9", 188.884, 21.6], ["M9", 188.884, 27.6],
-    ["M9", 16.084, 58.8], ["M9", 16.084, 64.8], ["M9", 16.084, 70.8],
-    ["M9", 59.284, 58.8], ["M9", 59.284, 64.8], ["M9", 59.284, 70.8],
-    ["M9", 102.484, 58.8], ["M9", 102.484, 64.8], ["M9", 102.484, 70.8],
-    ["M9", 145.684, 58.8], ["M9", 145.684, 64.8], ["M9", 145.684, 70.8],
-    ["M9", 188.884, 58.8], ["M9", 188.884, 64.8], ["M9", 188.884, 70.8],
-    ["M9", 16.084, 102.0], ["M9", 16.084, 108.0], ["M9", 16.084, 114.0],
-    ["M9", 59.284, 102.0], ["M9", 59.284, 108.0], ["M9", 59.284, 114.0],
-    ["M9", 102.484, 102.0], ["M9", 102.484, 108.0], ["M9", 102.484, 114.0],
-    ["M9", 145.684, 102.0], ["M9", 145.684, 108.0], ["M9", 145.684, 114.0],
-    ["M9", 188.884, 102.0], ["M9", 188.884, 108.0], ["M9", 188.884, 114.0],
-    ["M9", 16.084, 145.2], ["M9", 16.084, 151.2], ["M9", 16.084, 157.2],
-    ["M9", 59.284, 145.2], ["M9", 59.284, 151.2], ["M9", 59.284, 157.2],
-    ["M9", 102.484, 145.2], ["M9", 102.484, 151.2], ["M9", 102.484, 157.2],
-    ["M9", 145.684, 145.2], ["M9", 145.684, 151.2], ["M9", 145.684, 157.2],
-    ["M9", 188.884, 145.2], ["M9", 188.884, 151.2], ["M9", 188.884, 157.2],
+    ["M9", 6.240, 6.500], ["M9", 6.240, 13.500], ["M9", 6.240, 20.500],
+    ["M9", 12.240, 6.500], ["M9", 12.240, 13.500], ["M9", 12.240, 20.500],
+    ["M9", 60.240, 6.500], ["M9", 60.240, 13.500], ["M9", 60.240, 20.500],
+    ["M9", 66.240, 6.500], ["M9", 66.240, 13.500], ["M9", 66.240, 20.500],
+    ["M9", 114.240, 6.500], ["M9", 114.240, 13.500], ["M9", 114.240, 20.500],
+    ["M9", 120.240, 6.500], ["M9", 120.240, 13.500], ["M9", 120.240, 20.500],
+    ["M9", 168.240, 6.500], ["M9", 168.240, 13.500], ["M9", 168.240, 20.500],
+    ["M9", 174.240, 6.500], ["M9", 174.240, 13.500], ["M9", 174.240, 20.500],
+    ["M9", 36.240, 33.500], ["M9", 36.240, 40.500], ["M9", 36.240, 47.500],
+    ["M9", 42.240, 33.500], ["M9", 42.240, 40.500], ["M9", 42.240, 47.500],
+    ["M9", 90.240, 33.500], ["M9", 90.240, 40.500], ["M9", 90.240, 47.500],
+    ["M9", 96.240, 33.500], ["M9", 96.240, 40.500], ["M9", 96.240, 47.500],
+    ["M9", 144.240, 33.500], ["M9", 144.240, 40.500], ["M9", 144.240, 47.500],
+    ["M9", 150.240, 33.500], ["M9", 150.240, 40.500], ["M9", 150.240, 47.500],
+    ["M9", 198.240, 33.500], ["M9", 198.240, 40.500], ["M9", 198.240, 47.500],
+    ["M9", 204.240, 33.500], ["M9", 204.240, 40.500], ["M9", 204.240, 47.500],
+    ["M9", 6.240, 60.500], ["M9", 6.240, 67.500], ["M9", 6.240, 74.500],
+    ["M9", 12.240, 60.500], ["M9", 12.240, 67.500], ["M9", 12.240, 74.500],
+    ["M9", 60.240, 60.500], ["M9", 60.240, 67.500], ["M9", 60.240, 74.500],
+    ["M9", 66.240, 60.500], ["M9", 66.240, 67.500], ["M9", 66.240, 74.500],
+    ["M9", 114.240, 60.500], ["M9", 114.240, 67.500], ["M9", 114.240, 74.500],
+    ["M9", 120.240, 60.500], ["M9", 120.240, 67.500], ["M9", 120.240, 74.500],
+    ["M9", 168.240, 60.500], ["M9", 168.240, 67.500], ["M9", 168.240, 74.500],
+    ["M9", 174.240, 60.500], ["M9", 174.240, 67.500], ["M9", 174.240, 74.500],
+    ["M9", 36.240, 87.500], ["M9", 36.240, 94.500], ["M9", 36.240, 101.500],
+    ["M9", 42.240, 87.500], ["M9", 42.240, 94.500], ["M9", 42.240, 101.500],
+    ["M9", 90.240, 87.500], ["M9", 90.240, 94.500], ["M9", 90.240, 101.500],
+    ["M9", 96.240, 87.500], ["M9", 96.240, 94.500], ["M9", 96.240, 101.500],
+    ["M9", 144.240, 87.500], ["M9", 144.240, 94.500], ["M9", 144.240, 101.500],
+    ["M9", 150.240, 87.500], ["M9", 150.240, 94.500], ["M9", 150.240, 101.500],
+    ["M9", 198.240, 87.500], ["M9", 198.240, 94.500], ["M9", 198.240, 101.500],
+    ["M9", 204.240, 87.500], ["M9", 204.240, 94.500], ["M9", 204.240, 101.500],
+    ["M9", 6.240, 114.500], ["M9", 6.240, 121.500], ["M9", 6.240, 128.500],
+    ["M9", 12.240, 114.500], ["M9", 12.240, 121.500], ["M9", 12.240, 128.500],
+    ["M9", 60.240, 114.500], ["M9", 60.240, 121.500], ["M9", 60.240, 128.500],
+    ["M9", 66.240, 114.500], ["M9", 66.240, 121.500], ["M9", 66.240, 128.500],
+    ["M9", 114.240, 114.500], ["M9", 114.240, 121.500], ["M9", 114.240, 128.500],
+    ["M9", 120.240, 114.500], ["M9", 120.240, 121.500], ["M9", 120.240, 128.500],
+    ["M9", 168.240, 114.500], ["M9", 168.240, 121.500], ["M9", 168.240, 128.500],
+    ["M9", 174.240, 114.500], ["M9", 174.240, 121.500], ["M9", 174.240, 128.500],
+    ["M9", 36.240, 141.500], ["M9", 36.240, 148.500], ["M9", 36.240, 155.500],
+    ["M9", 42.240, 141.500], ["M9", 42.240, 148.500], ["M9", 42.240, 155.500],
+    ["M9", 90.240, 141.500], ["M9", 90.240, 148.500], ["M9", 90.240, 155.500],
+    ["M9", 96.240, 141.500], ["M9", 96.240, 148.500], ["M9", 96.240, 155.500],
+    ["M9", 144.240, 141.500], ["M9", 144.240, 148.500], ["M9", 144.240, 155.500],
+    ["M9", 150.240, 141.500], ["M9", 150.240, 148.500], ["M9", 150.240, 155.500],
+    ["M9", 198.240, 141.500], ["M9", 198.240, 148.500], ["M9", 198.240, 155.500],
+    ["M9", 204.240, 141.500], ["M9", 204.240, 148.500], ["M9", 204.240, 155.500],
 ]
 sources.VSS = [
-    ["M9", 26.884, 37.2], ["M9", 26.884, 43.2], ["M9", 26.884, 49.2],
-    ["M9", 70.084, 37.2], ["M9", 70.084, 43.2], ["M9", 70.084, 49.2],
-    ["M9", 113.284, 37.2], ["M9", 113.284, 43.2], ["M9", 113.284, 49.2],
-    ["M9", 156.484, 37.2], ["M9", 156.484, 43.2], ["M9", 156.484, 49.2],
-    ["M9", 199.684, 37.2], ["M9", 199.684, 43.2], ["M9", 199.684, 49.2],
-    ["M9", 26.884, 80.4], ["M9", 26.884, 86.4], ["M9", 26.884, 92.4],
-    ["M9", 70.084, 80.4], ["M9", 70.084, 86.4], ["M9", 70.084, 92.4],
-    ["M9", 113.284, 80.4], ["M9", 113.284, 86.4], ["M9", 113.284, 92.4],
-    ["M9", 156.484, 80.4], ["M9", 156.484, 86.4], ["M9", 156.484, 92.4],
-    ["M9", 199.684, 80.4], ["M9", 199.684, 86.4], ["M9", 199.684, 92.4],
-    ["M9", 26.884, 123.6], ["M9", 26.884, 129.6], ["M9", 26.884, 135.6],
-    ["M9", 70.084, 123.6], ["M9", 70.084, 129.6], ["M9", 70.084, 135.6],
-    ["M9", 113.284, 123.6], ["M9", 113.284, 129.6], ["M9", 113.284, 135.6],
-    ["M9", 156.484, 123.6], ["M9", 156.484, 129.6], ["M9", 156.484, 135.6],
-    ["M9", 199.684, 123.6], ["M9", 199.684, 129.6], ["M9", 199.684, 135.6],
+    ["M9", 33.240, 6.500], ["M9", 33.240, 13.500], ["M9", 33.240, 20.500],
+    ["M9", 39.240, 6.500], ["M9", 39.240, 13.500], ["M9", 39.240, 20.500],
+    ["M9", 87.240, 6.500], ["M9", 87.240, 13.500], ["M9", 87.240, 20.500],
+    ["M9", 93.240, 6.500], ["M9", 93.240, 13.500], ["M9", 93.240, 20.500],
+    ["M9", 141.240, 6.500], ["M9", 141.240, 13.500], ["M9", 141.240, 20.500],
+    ["M9", 147.240, 6.500], ["M9", 147.240, 13.500], ["M9", 147.240, 20.500],
+    ["M9", 195.240, 6.500], ["M9", 195.240, 13.500], ["M9", 195.240, 20.500],
+    ["M9", 201.240, 6.500], ["M9", 201.240, 13.500], ["M9", 201.240, 20.500],
+    ["M9", 9.240, 33.500], ["M9", 9.240, 40.500], ["M9", 9.240, 47.500],
+    ["M9", 15.240, 33.500], ["M9", 15.240, 40.500], ["M9", 15.240, 47.500],
+    ["M9", 63.240, 33.500], ["M9", 63.240, 40.500], ["M9", 63.240, 47.500],
+    ["M9", 69.240, 33.500], ["M9", 69.240, 40.500], ["M9", 69.240, 47.500],
+    ["M9", 117.240, 33.500], ["M9", 117.240, 40.500], ["M9", 117.240, 47.500],
+    ["M9", 123.240, 33.500], ["M9", 123.240, 40.500], ["M9", 123.240, 47.500],
+    ["M9", 171.240, 33.500], ["M9", 171.240, 40.500], ["M9", 171.240, 47.500],
+    ["M9", 177.240, 33.500], ["M9", 177.240, 40.500], ["M9", 177.240, 47.500],
+    ["M9", 33.240, 60.500], ["M9", 33.240, 67.500], ["M9", 33.240, 74.500],
+    ["M9", 39.240, 60.500], ["M9", 39.240, 67.500], ["M9", 39.240, 74.500],
+    ["M9", 87.240, 60.500], ["M9", 87.240, 67.500], ["M9", 87.240, 74.500],
+    ["M9", 93.240, 60.500], ["M9", 93.240, 67.500], ["M9", 93.240, 74.500],
+    ["M9", 141.240, 60.500], ["M9", 141.240, 67.500], ["M9", 141.240, 74.500],
+    ["M9", 147.240, 60.500], ["M9", 147.240, 67.500], ["M9", 147.240, 74.500],
+    ["M9", 195.240, 60.500], ["M9", 195.240, 67.500], ["M9", 195.240, 74.500],
+    ["M9", 201.240, 60.500], ["M9", 201.240, 67.500], ["M9", 201.240, 74.500],
+    ["M9", 9.240, 87.500], ["M9", 9.240, 94.500], ["M9", 9.240, 101.500],
+    ["M9", 15.240, 87.500], ["M9", 15.240, 94.500], ["M9", 15.240, 101.500],
+    ["M9", 63.240, 87.500], ["M9", 63.240, 94.500], ["M9", 63.240, 101.500],
+    ["M9", 69.240, 87.500], ["M9", 69.240, 94.500], ["M9", 69.240, 101.500],
+    ["M9", 117.240, 87.500], ["M9", 117.240, 94.500], ["M9", 117.240, 101.500],
+    ["M9", 123.240, 87.500], ["M9", 123.240, 94.500], ["M9", 123.240, 101.500],
+    ["M9", 171.240, 87.500], ["M9", 171.240, 94.500], ["M9", 171.240, 101.500],
+    ["M9", 177.240, 87.500], ["M9", 177.240, 94.500], ["M9", 177.240, 101.500],
+    ["M9", 33.240, 114.500], ["M9", 33.240, 121.500], ["M9", 33.240, 128.500],
+    ["M9", 39.240, 114.500], ["M9", 39.240, 121.500], ["M9", 39.240, 128.500],
+    ["M9", 87.240, 114.500], ["M9", 87.240, 121.500], ["M9", 87.240, 128.500],
+    ["M9", 93.240, 114.500], ["M9", 93.240, 121.500], ["M9", 93.240, 128.500],
+    ["M9", 141.240, 114.500], ["M9", 141.240, 121.500], ["M9", 141.240, 128.500],
+    ["M9", 147.240, 114.500], ["M9", 147.240, 121.500], ["M9", 147.240, 128.500],
+    ["M9", 195.240, 114.500], ["M9", 195.240, 121.500], ["M9", 195.240, 128.500],
+    ["M9", 201.240, 114.500], ["M9", 201.240, 121.500], ["M9", 201.240, 128.500],
+    ["M9", 9.240, 141.500], ["M9", 9.240, 148.500], ["M9", 9.240, 155.500],
+    ["M9", 15.240, 141.500], ["M9", 15.240, 148.500], ["M9", 15.240, 155.500],
+    ["M9", 63.240, 141.500], ["M9", 63.240, 148.500], ["M9", 63.240, 155.500],
+    ["M9", 69.240, 141.500], ["M9", 69.240, 148.500], ["M9", 69.240, 155.500],
+    ["M9", 117.240, 141.500], ["M9", 117.240, 148.500], ["M9", 117.240, 155.500],
+    ["M9", 123.240, 141.500], ["M9", 123.240, 148.500], ["M9", 123.240, 155.500],
+    ["M9", 171.240, 141.500], ["M9", 171.240, 148.500], ["M9", 171.240, 155.500],
+    ["M9", 177.240, 141.500], ["M9", 177.240, 148.500], ["M9", 177.240, 155.500],
 ]
 
 # SCAN

@@ -25,10 +25,28 @@ set pin_corner_keepout 4.0
 # POWER GRID
 set rail_width 0.018
 set strap_width_m5 0.12
+set strap_pitch_m5 5.4
 set strap_width_m6 0.288
 set strap_pitch 10.8
 set strap_offset 1.08
-set top_width 1.6
+set top_width_m8 1.6
+set top_spacing_m8 1.1
+set top_clearance_m8 0.4
+set top_width_m9 2.0
+set top_pitch_m9 6.0
+set top_offset_m9 1.08
+set macro_strap_width 0.408
+set macro_strap_spacing 0.456
+set macro_strap_pitch 1.728
+set macro_strap_offset 0.3
+set link_strap_offset 0.6
+
+# BUMPS
+set bump_size 16.0
+set bump_pitch 27.0
+set bump_origin {10.8 13.5}
+set bump_columns 8
+set bump_rows 6
 
 # SCAN
 set scan_flop_masters {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
