@@ -211,6 +211,6 @@ reason = "the read word is held in core_clk from before the answer toggles until
 
 [[crossing]]
 scheme = "other"
-from = ["u_core_active_hclk_sync.sync_q", "u_ingress_fifo.rx_data_q"]
+from = ["*"]
 to = ["scan_out"]
-reason = "the last flops of the hclk and mac_clk chains drive scan_out, which carries data only in shift mode, where every register runs on scan_clk"
+reason = "the last flops of the hclk and mac_clk chains, which the stitching picks by location, drive scan_out; it carries data only in shift mode, where every register runs on scan_clk"
