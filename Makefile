@@ -102,8 +102,8 @@ ci:
 
 # PICTURE
 # doc/layout.png is generated here and committed.
-picture: $(BUILD)/3_place.odb
-	PICTURE_DEF=$(BUILD)/3_place.def PICTURE_PNG=$(BUILD)/layout.png QT_QPA_PLATFORM=offscreen \
+picture: $(BUILD)/6_final.gds
+	PICTURE_DEF=$(BUILD)/6_final.def PICTURE_PNG=$(BUILD)/layout.png QT_QPA_PLATFORM=offscreen \
 		openroad -exit -no_init -no_splash flow/picture.tcl > $(BUILD)/picture.log 2>&1
 	python3 flow/shrink_png.py $(BUILD)/layout.png doc/layout.png 2
 
