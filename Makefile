@@ -92,13 +92,14 @@ ci-check: $(BUILD)/3_1_global_place.odb
 
 # CI
 # The flow through global placement with its audit, the floorplan check, the early sign-off run on that placement
-# and the proof of its netlist against the RTL, then the design description and the bench.
+# and the proof of its netlist against the RTL, then the design description, the bench, its coverage and the
+# mutants.
 ci:
 	$(MAKE) ci-flow
 	$(MAKE) ci-check
 	$(MAKE) early
 	$(MAKE) eqcheck
-	signoff run signoff/cirebon_ibuf.toml --only lock,design,bench --out $(SIGNOFF_OUT)/ci
+	signoff run signoff/cirebon_ibuf.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/ci
 
 # PICTURE
 # doc/layout.png is generated here and committed.
