@@ -1351,6 +1351,17 @@ module cirebon_ibuf_tb;
         fail($sformatf("backlog drain sent 512 cells in %0.0f cycles with credits and packets always present",
                        span / core_period));
     end
+
+    // DEEP QUEUES: 140 complete packets in the first and in the last queue, then drained in order
+    drain(10000.0);
+    use_up_credits(3, 1);
+    for (int n = 0; n < 140; n++) begin
+      void'(script_packet(0, 0, 2, random.chance(50), random.range(0, 31)));
+      void'(script_packet(PORTS - 1, PRIOS - 1, 2, random.chance(50), random.range(0, 31)));
+    end
+    script_wait();
+    wait_ns(model.delay_ns + 50.0);
+    expect_register(ADDR_FREE_CELLS, CELLS - 560, "FREE_CELLS with two queues of 140 packets");
     finish_test();
   endtask
 
@@ -1653,11 +1664,57 @@ module cirebon_ibuf_tb;
     finish_test();
   endtask
 
+  // Marks, drops, orphans and a truncation on every counter with credits withheld, then two reads of each.
+  task automatic count_every_counter();
+    bit [31:0] value;
+    rx_cell_t cells[$];
+
+    // weight 0 makes the average the length, so a queue holding a cell marks every ECT packet
+    for (int q = 0; q < QUEUES; q++) begin
+      queue_write(q, REG_WEIGHT, 0);
+      queue_write(q, REG_MIN_TH, 0);
+      queue_write(q, REG_PROB, 32'hFFFF_FFFF);
+    end
+    wait_ns(50.0);
+    for (int q = 0; q < QUEUES; q++)
+      void'(script_packet(q / PRIOS, q % PRIOS, 2, 0, 31));
+    for (int q = 0; q < QUEUES; q++)
+      exact_packet(q / PRIOS, q % PRIOS, 2, 1);
+    script_wait();
+    for (int q = 0; q < QUEUES; q++) begin
+      queue_write(q, REG_WEIGHT, queue_reg_default(REG_WEIGHT));
+      queue_write(q, REG_MIN_TH, queue_reg_default(REG_MIN_TH));
+      queue_write(q, REG_PROB, queue_reg_default(REG_PROB));
+    end
+    wait_ns(50.0);
+
+    // single-cell drops, orphans, and an admitted packet cut by a SOP
+    for (int q = QUEUES - 1; q >= 0; q--)
+      void'(script_packet(q / PRIOS, q % PRIOS, 1, 0, 31));
+    for (int p = 0; p < 3; p++)
+      script_body(p + 4, 0, p % 2);
+    build_packet(new_id(), 2, 0, 5, 0, 31);
+    cells = packet_cells;
+    rx_script.push_back(cells[0]);
+    rx_script.push_back(cells[1]);
+    void'(script_packet(2, 1, 2, 0, 31));
+    script_wait();
+    wait_ns(model.delay_ns + 50.0);
+
+    for (int c = 0; c < COUNTERS; c++) begin
+      reg_read(model.counter_address(c), value);
+      if (value == 0)
+        fail($sformatf("%s reads 0 after its events", model.counter_name(c)));
+      expect_register(model.counter_address(c), 0, $sformatf("%s read again", model.counter_name(c)));
+    end
+  endtask
+
   task automatic test_ahb();
     bit [31:0] value;
     bit [31:0] pattern;
+    bit [31:0] complement_patterns[2] = '{32'h5555_5555, 32'hAAAA_AAAA};
     int q;
-    watchdog_ns = 40000.0;
+    watchdog_ns = 80000.0;
     pipe_size = 0;
     start_up();
 
@@ -1703,13 +1760,36 @@ module cirebon_ibuf_tb;
       end
       ahb_run();
     end
+
+    // two complementary patterns in every read-write register, then the defaults, each read back
+    foreach (complement_patterns[k]) begin
+      reg_write(ADDR_CONTROL, complement_patterns[k]);
+      expect_register(ADDR_CONTROL, complement_patterns[k] & 32'h1, "CONTROL after a pattern");
+      reg_write(ADDR_RESERVE, complement_patterns[k]);
+      expect_register(ADDR_RESERVE, complement_patterns[k] & 32'h7FF, "RESERVE after a pattern");
+      for (int q = 0; q < QUEUES; q++)
+        for (int i = 0; i < 7; i++)
+          queue_write(q, i, complement_patterns[k]);
+      for (int q = 0; q < QUEUES; q++)
+        for (int i = 0; i < 7; i++)
+          expect_register(ADDR_QUEUE + 32 * q + 4 * i, complement_patterns[k] & queue_reg_mask(i),
+                          $sformatf("queue %0d register %0d after 0x%08h", q, i, complement_patterns[k]));
+    end
+    reg_write(ADDR_CONTROL, 0);
+    reg_write(ADDR_RESERVE, 512);
     for (int q = 0; q < QUEUES; q++)
       queue_write(q, REG_PAUSE, {16'd1, 16'h7FF});
     for (int q = 0; q < QUEUES; q++)
       for (int i = 0; i < 7; i++)
         queue_write(q, i, queue_reg_default(i));
+    for (int q = 0; q < QUEUES; q++)
+      for (int i = 0; i < 7; i++)
+        expect_register(ADDR_QUEUE + 32 * q + 4 * i, queue_reg_default(i),
+                        $sformatf("queue %0d register %0d back at its default", q, i));
+    expect_register(ADDR_RESERVE, 512, "RESERVE back at its default");
     wait_ns(50.0);
     pause_mode = 0;
+
 
     // errors: size, alignment, unmapped, read-only
     begin
@@ -1749,6 +1829,9 @@ module cirebon_ibuf_tb;
       ahb_list.push_back(t);
       ahb_run();
     end
+
+    // EVERY COUNTER: events on each, a read for the count and a second read that must find it cleared
+    count_every_counter();
 
     // polling under steady drops: every read clears, the reads add up to the drops
     queue_write(3 * PRIOS + 1, REG_LIMIT, 0);
@@ -1906,6 +1989,39 @@ module cirebon_ibuf_tb;
     finish_test();
   endtask
 
+  // Fills the buffer to its last cell with credits withheld, in an order that differs per round, then drains it.
+  task automatic exact_fill(int round);
+    bit [31:0] value;
+    int left;
+    int n;
+    use_up_credits(round % PORTS, 0);
+    expect_register(ADDR_FREE_CELLS, CELLS, "FREE_CELLS before the exact fill");
+    reg_read(ADDR_TRUNCATED, value);
+    left = CELLS;
+    n = 0;
+    while (left > 0) begin
+      int count;
+      int q;
+      count = (round == 0) ? 64 : (round == 1) ? 2 + n % 7 : random.range(2, 64);
+      if (left - count < 2)
+        count = (left <= MAX_CELLS) ? left : left - 2;
+      q = (round == 1) ? QUEUES - 1 - n % QUEUES : random.range(0, QUEUES - 1);
+      void'(script_packet(q / PRIOS, q % PRIOS, count, 0, random.range(0, 31)));
+      left -= count;
+      n++;
+    end
+    script_wait();
+    wait_ns(model.delay_ns + 50.0);
+    expect_register(ADDR_FREE_CELLS, 0, $sformatf("FREE_CELLS with %0d cells stored", CELLS));
+    expect_register(ADDR_TRUNCATED, 0, $sformatf("TRUNCATED with %0d cells stored", CELLS));
+    void'(script_packet(round % PORTS, 1, 2, 0, 31));
+    script_wait();
+    wait_ns(model.delay_ns + 50.0);
+    expect_register(ADDR_TRUNCATED, 1, "TRUNCATED after a packet on a full buffer");
+    drain(10000.0);
+    expect_register(ADDR_FREE_CELLS, CELLS, "FREE_CELLS after the exact fill");
+  endtask
+
   task automatic test_framing();
     int id;
     watchdog_ns = 40000.0;
@@ -1961,6 +2077,10 @@ module cirebon_ibuf_tb;
     pipe_hold = 0;
     drain(10000.0);
     expect_register(ADDR_FREE_CELLS, CELLS, "FREE_CELLS after the truncated fill");
+
+    // EXACT FILL: every one of the 1,024 cells holds a packet, and the next packet is cut
+    for (int round = 0; round < 3; round++)
+      exact_fill(round);
 
     // NEAR FULL: allocations and frees in the same cycles while the buffer is almost full
     pipe_hold = 1;
