@@ -416,6 +416,14 @@ from the first scan netlist. Data flows west to east.
 Channels between macros get soft placement blockages at their mouths, and macro edges get halos for taps. Signals route
 on M1 to M7. M8 and M9 carry power.
 
+RTL freeze
+----------
+
+The RTL is frozen at commit d09a43b. The outline that 54% utilisation of its first scan netlist gave is fixed with
+it: a die of 231.12 x 166.32 um (38,440 um2) and a core of 226.8 x 162.0 um (36,742 um2), 2.16 um inside the die on
+every side. From here on an RTL change needs a reason from a report, a review row or a failing test, named in its
+commit.
+
 Power grid
 ----------
 
