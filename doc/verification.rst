@@ -79,6 +79,7 @@ Rows R1 to R12 and S1 to S4 are those of the design review.
      - R4
    * - ``backlog``
      - 480 two-cell packets stored without credits, then a credit every cycle. 512 cells must leave in 512 cycles.
+       Then 140 complete packets held in the first and in the last queue without credits, and drained in order.
      - S3
    * - ``aqm``
      - More than 700 exact admissions under withheld credits and the 16-cycle distances: below, between and above
@@ -99,9 +100,11 @@ Rows R1 to R12 and S1 to S4 are those of the design review.
        ``CREDITS`` read back after each part.
      - R11
    * - ``ahb``
-     - Defaults of every register, all ones and random values written and read back, INCR bursts with BUSY, the ERROR
+     - Defaults of every register, all ones and random values written and read back, then 0x5555_5555 and
+       0xAAAA_AAAA in every read-write register of every queue, each read back. INCR bursts with BUSY, the ERROR
        cases (size, alignment, unmapped address, read-only register), zero-wait IDLE and BUSY, another slave's wait
-       states, and the wait states of every access. ``DROP`` and ``ORPHANS`` polled under steady events, with the
+       states, and the wait states of every access. Drops, marks, orphans and a truncation on every counter, each
+       read once for a non-zero count and again for 0. ``DROP`` and ``ORPHANS`` polled under steady events, with the
        summed reads equal to the events.
      - R6, R9
    * - ``pause``
@@ -116,8 +119,10 @@ Rows R1 to R12 and S1 to S4 are those of the design review.
    * - ``framing``
      - Single-cell packets, orphan body and EOP cells, a SOP interrupting an admitted packet, back-to-back SOPs on one
        port, packets of 64, 65 and 70 cells, every last-cell byte count and priority numbers at and above ``PRIOS``.
-       The buffer overfilled with ``RESERVE`` at 0, so a packet is cut for lack of space. A near-full buffer drained
-       while it is written, for allocations and frees in one bank in one cycle.
+       The buffer overfilled with ``RESERVE`` at 0, so a packet is cut for lack of space. The buffer filled to exactly
+       1,024 cells in three orders without credits: ``FREE_CELLS`` 0 and ``TRUNCATED`` 0, then one more packet cut,
+       then every packet sent and ``FREE_CELLS`` back at 1,024. A near-full buffer drained while it is written, for
+       allocations and frees in one bank in one cycle.
      - R3, R5, S1, S2, S4
    * - ``jumbo``
      - 1,500-byte packets at line rate on every queue with ``LIMIT`` at 32, 128 and 256. Each limit must give
@@ -132,6 +137,47 @@ Rows R1 to R12 and S1 to S4 are those of the design review.
        every queue empty (every pause request low at an xoff of one cell). A core reset at each of 26 cycles of a
        train, with a SOP at the 11th or 12th mac_clk edge. A core reset at each of 8 cycles of an access.
      - R5, R6, R7, R8, S1
+
+Mutation results
+----------------
+
+Sign-off's mutation check draws 30 mutants over all modules and 20 more in control logic, and requires 26 and 14 of
+them caught. Before the tests below, the benches caught 25 and 14. With them, the run of the bench at commit 49f548f
+(``--only bench,mutants``) caught 26 of 30 and 18 of 20. Its twelve runs took 2.6 s of Verilator time together.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 44 48
+
+   * - Mutant
+     - Change
+     - Now caught by
+   * - all 0
+     - Bit 8 of a written ``MIN_TH`` stuck at 1
+     - ``ahb``: 0xAAAA_AAAA written to every register of every queue and read back
+   * - control 96
+     - A node of the free-row search of bank 1 inverted
+     - ``framing``: the buffer filled to exactly 1,024 cells, then one more packet cut
+   * - control 97
+     - ``MARK[12]`` left with its lower half marked full after a read
+     - ``ahb``: a mark on every queue after the default reads, each counter read for its count
+   * - control 102
+     - A ``DROP`` counter not cleared by its read
+     - ``ahb``: every counter read a second time, which must return 0
+   * - control 108
+     - Bit 7 of the complete-packet count of queue 0 stuck at 0 on an arrival
+     - ``backlog``: 140 complete packets held in the first and in the last queue, then drained
+
+Six mutants survive:
+
+- all 21, all 23 and control 99 act only near 2^30 or 2^32 - 1 events on one counter, which no run within the time
+  limit reaches.
+- all 1 needs 65,535 events on one counter. About 70 us of single-cell packets would reach it, and no run does so
+  yet.
+- all 24 holds a node of the free-row search of bank 3 at 0. The exact fill of the ``framing`` run does not catch
+  it: that run passes with the mutant on, and why is still open.
+- control 100 sets the bridge's collect step during a reset. The ``resets`` run's ``hrst_n`` and core-reset sweeps
+  over accesses pass with it on.
 
 Running
 -------
