@@ -64,3 +64,13 @@ Before and after
 The setup margin fell with the denser M5 straps, which take about 4% of the M5 tracks, and with the queue manager's
 later timing changes. Nothing in the run reads a negative slack, but 15 ps at SS is thin for an estimate that rests on
 typical-only SRAM views.
+
+Recording run
+-------------
+
+The same layout was then signed off again with the completed crossing list and ``--record``, which wrote
+``runs/signoff.csv``. That run passed 26 checks, crossings among them, and failed only the mutation bar, on the bench
+from before the new tests. With the new ``ahb``, ``framing`` and ``backlog`` phases (commit 49f548f), a run of
+``--only bench,mutants`` caught 26 of 30 mutants over all modules and 18 of 20 in control logic, both bars met, the
+first with no margin. No single run has yet given SIGNOFF PASS, and none has compared the lock, since the release
+folders had no lock beside them.
