@@ -9,3 +9,7 @@ LAYOUT = laypnr -exit -no_splash -threads $(THREADS) -log
 # EQUIVALENCE
 # tools/equivalence.sh OUT NETLIST STAGES TOP FILE..
 EQUIVALENCE = bash tools/equivalence.sh
+
+# SYNTHESIS SUMMARY
+# The line of the synthesis log that gives cells, registers, area and the estimated slack.
+SYNTH_SUMMARY = grep -h "FLOW-040"
