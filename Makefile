@@ -12,7 +12,7 @@ SYNTH_OUT := $(BUILD)/synth
 STAMPS := $(BUILD)/stamps
 FLOW_ENV = FLOW_OUT=$(BUILD) FLOW_THREADS=$(THREADS) FLOW_SDC=constraints/flow.sdc
 
-.PHONY: synth floorplan global_place place ci ci-flow ci-check audit eqcheck early check picture model signoff clean FORCE
+.PHONY: synth floorplan global_place place ci ci-flow ci-check audit equivalence early check picture model signoff clean FORCE
 FORCE:
 
 # STAMPS
@@ -47,7 +47,7 @@ $(SYNTH_OUT)/synth.v: $(STAMPS)/synth
 	@mkdir -p $(SYNTH_OUT)
 	$(SYNTHESIZE) $(SYNTH_OUT) $(TOP) constraints/func.sdc $(RTL) > $(SYNTH_OUT)/synth.log 2>&1 \
 		|| (tail -20 $(SYNTH_OUT)/synth.log; exit 1)
-	@grep -h "FLOW-040" $(SYNTH_OUT)/synth.log
+	@$(SYNTH_SUMMARY) $(SYNTH_OUT)/synth.log
 
 # LAYOUT
 floorplan: $(BUILD)/2_floorplan.odb
@@ -71,7 +71,7 @@ audit: $(BUILD)/3_1_global_place.odb
 		$(LAYOUT) $(BUILD)/audit.log flow/audit.tcl > /dev/null || (cat $(BUILD)/audit.txt; exit 1)
 	@cat $(BUILD)/audit.txt
 
-eqcheck: $(BUILD)/3_1_global_place.odb
+equivalence: $(BUILD)/3_1_global_place.odb
 	$(EQUIVALENCE) $(BUILD)/equivalence $(BUILD)/3_1_global_place.v $(SYNTH_OUT)/stages $(TOP) $(RTL) \
 		> $(BUILD)/equivalence.log 2>&1 || (tail -5 $(BUILD)/equivalence.log; exit 1)
 	@tail -1 $(BUILD)/equivalence.log
@@ -98,7 +98,7 @@ ci:
 	$(MAKE) ci-flow
 	$(MAKE) ci-check
 	$(MAKE) early
-	$(MAKE) eqcheck
+	$(MAKE) equivalence
 	signoff run signoff/cirebon_ibuf.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/ci
 
 # PICTURE

@@ -2,7 +2,7 @@ First placement of the RTL
 ==========================
 
 Run ``place-21c5f28`` took the RTL of commit 21c5f28 through synthesis, the floorplan, scan, global placement and
-placement with repair (``make ci-flow place check early eqcheck`` in a clean export of that commit). Timing is at
+placement with repair (``make ci-flow place check early equivalence`` in a clean export of that commit). Timing is at
 the slow corner with ideal clocks and wires estimated from the placement, so every figure here is an estimate
 before the clock tree. The SRAMs have typical views only.
 
