@@ -12,3 +12,4 @@ backend-r9,ece9e7c,final,0.047,0.000,0.009,0,4,20482,backend_first.rst
 signoff-e6cdae6,e6cdae6,signoff,0.109,0.000,-0.002,0,0,20480,signoff_first.rst
 ir-grid-e6cdae6,e6cdae6,ir estimate,,,,,,,ir_grid.rst
 signoff-6d776e6,6d776e6,signoff,0.015,0.000,0.016,0,0,20640,signoff_second.rst
+signoff-3ec6774,3ec6774,signoff,0.015,0.000,0.016,0,0,20640,signoff_third.rst
