@@ -72,3 +72,9 @@ output_ns = [0.0, 1.375]
 [[goal]]
 figure = "bench_egress_gbps"
 min = 160.0
+
+# OUTLINE
+# fixed at RTL freeze: die 231.12 x 166.32 um from 54% starting utilization at 1.4:1
+[[goal]]
+figure = "die_area_um2"
+max = 38440.0
