@@ -1,4 +1,7 @@
-THREADS ?= 6
+# THREADS
+# The layout stages repeat exactly only at one thread count, and the layout of record was built with eight. The
+# count is fixed here, so that every build of one commit gives the same layout.
+override THREADS := 8
 DESIGN ?= design.json
 BUILD ?= build/flow
 SIGNOFF_OUT ?= $(BUILD)/signoff
