@@ -54,6 +54,29 @@ foreach {master orients edge} $expected {
     }
 }
 
+# FREE MAPS
+# Each free map's cells centre south of the bank row and east of the link macros, beside the bank control and the
+# queue state that read its prefetch bits.
+set bank_south [tcl::mathfunc::min {*}[lmap bank [macros_of fakeram7_256x256] { [$bank getBBox] yMin }]]
+set link_east [tcl::mathfunc::max {*}[lmap link [macros_of fakeregfile_128x64] { [$link getBBox] xMax }]]
+set map_sums {}
+foreach inst [$block getInsts] {
+    if {![regexp {^u_free_map(\d)\.} [$inst getName] -> map]} continue
+    lassign [$inst getLocation] x y
+    dict set map_sums $map [lmap total [expr {[dict exists $map_sums $map] ? [dict get $map_sums $map] : {0 0 0}}] \
+        step [list $x $y 1] { expr {$total + $step} }]
+}
+if {[dict size $map_sums] != 4} { fault "[dict size $map_sums] free maps, not 4" }
+dict for {map sums} $map_sums {
+    lassign $sums x y count
+    set x [expr {$x / $count}]
+    set y [expr {$y / $count}]
+    if {$y >= $bank_south || $x <= $link_east} {
+        fault [format "u_free_map%s centres at (%.1f, %.1f) um, not south of the banks and east of the link macros" \
+            $map [um $x] [um $y]]
+    }
+}
+
 # KEEP-OUTS
 # No row reaches into a macro's halo, and once cells are legal on their rows, no cell stands there either.
 set macros [lmap inst [$block getInsts] { expr {[[$inst getMaster] isBlock] ? $inst : [continue]} }]
@@ -134,7 +157,7 @@ proc loads_of {net} {
     foreach iterm [$net getITerms] {
         if {![$iterm isInputSignal]} continue
         set inst [$iterm getInst]
-        if {[regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]]} {
+        if {[regexp {^(BUF|HB|INV|CKINV)} [[$inst getMaster] getName]]} {
             lappend loads {*}[loads_of [[$inst findITerm Y] getNet]]
         } else {
             lappend loads [list pin $iterm]
@@ -160,7 +183,7 @@ proc source_of {net} {
         }
         if {$driver eq "NULL"} { return {} }
         if {[[$driver getMaster] isSequential]} { return [list register $driver] }
-        if {![regexp {^(BUF|HB|INV)} [[$driver getMaster] getName]]} { return {} }
+        if {![regexp {^(BUF|HB|INV|CKINV)} [[$driver getMaster] getName]]} { return {} }
         set net [[$driver findITerm A] getNet]
     }
     return {}
@@ -201,9 +224,13 @@ foreach bterm [$block getBTerms] {
     }]
     if {![llength $ends]} { fault "the chain of [$bterm getName] ends at no scan_out" }
     if {[dict size $domains] != 1} { fault "the chain of [$bterm getName] spans [dict keys $domains]" }
+    regexp {\[(\d+)\]} [$bterm getName] -> index
+    if {[dict keys $domains] ne [lindex $scan_chain_domains $index]} {
+        fault "the chain of [$bterm getName] runs on [dict keys $domains], not [lindex $scan_chain_domains $index]"
+    }
 }
 set flops [llength [lmap inst [$block getInsts] { expr {[string match SDFH* [[$inst getMaster] getName]] ? 1 : [continue]} }]]
-if {$chains != $scan_chains} { fault "$chains chains, not $scan_chains" }
+if {$chains != [llength $scan_chain_domains]} { fault "$chains chains, not [llength $scan_chain_domains]" }
 if {$chained != $flops} { fault "$chained of $flops scan flops are in chains" }
 
 # ROUTING LAYERS

@@ -75,7 +75,7 @@ proc targets_of {net} {
                 lappend found [list flop $inst $inversions]
             } elseif {$pin eq "A" && [regexp {^(BUF|HB)} $master]} {
                 lappend queue [list [dict get $::pins_of $inst Y] $inversions]
-            } elseif {$pin eq "A" && [regexp {^INV} $master]} {
+            } elseif {$pin eq "A" && [regexp {^(INV|CKINV)} $master]} {
                 lappend queue [list [dict get $::pins_of $inst Y] [expr {$inversions + 1}]]
             }
         }

@@ -63,13 +63,27 @@ set_output_delay {*}$ahb_reference -max 1375 $ahb_outputs
 set_output_delay {*}$ahb_reference -min 0 $ahb_outputs
 
 # SCAN PORTS
-# The chains do not shift in functional mode, but scan_in and scan_out keep a core_clk budget so that every port
-# is timed. Chains in the other domains reach them through the crossing bounds below.
-set scan_inputs [get_ports scan_in*]
-set_input_delay {*}$core_reference -max 500 $scan_inputs
-set_input_delay {*}$core_reference -min 0 $scan_inputs
-set_output_delay {*}$core_reference -max 500 [get_ports scan_out*]
-set_output_delay {*}$core_reference -min 0 [get_ports scan_out*]
+# The chains do not shift in functional mode, but the last flop of each chain drives its scan_out, so every scan
+# port is timed on the clock of its own chain. Chains 0 to 13 run on core_clk, chain 14 on mac_clk and chain 15 on
+# hclk, as the layout stitches them.
+set core_scan_inputs {}
+set core_scan_outputs {}
+for {set chain 0} {$chain < 14} {incr chain} {
+    lappend core_scan_inputs "scan_in\[$chain\]"
+    lappend core_scan_outputs "scan_out\[$chain\]"
+}
+set_input_delay {*}$core_reference -max 500 [get_ports $core_scan_inputs]
+set_input_delay {*}$core_reference -min 0 [get_ports $core_scan_inputs]
+set_output_delay {*}$core_reference -max 500 [get_ports $core_scan_outputs]
+set_output_delay {*}$core_reference -min 0 [get_ports $core_scan_outputs]
+set_input_delay {*}$mac_reference -max 500 [get_ports {scan_in[14]}]
+set_input_delay {*}$mac_reference -min 0 [get_ports {scan_in[14]}]
+set_output_delay {*}$mac_reference -max 500 [get_ports {scan_out[14]}]
+set_output_delay {*}$mac_reference -min 0 [get_ports {scan_out[14]}]
+set_input_delay {*}$ahb_reference -max 500 [get_ports {scan_in[15]}]
+set_input_delay {*}$ahb_reference -min 0 [get_ports {scan_in[15]}]
+set_output_delay {*}$ahb_reference -max 500 [get_ports {scan_out[15]}]
+set_output_delay {*}$ahb_reference -min 0 [get_ports {scan_out[15]}]
 
 # ASYNCHRONOUS RESETS
 # core_rst_n and mac_rst_n reach only the clear pins of their reset synchronisers, which take the release into the

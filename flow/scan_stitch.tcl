@@ -26,7 +26,7 @@ proc source_of {net} {
         if {$driver eq "NULL"} { return {} }
         set master [$driver getMaster]
         if {[$master isSequential]} { return [list register $driver] }
-        if {![regexp {^(BUF|INV|HB)} [$master getName]]} { return {} }
+        if {![regexp {^(BUF|INV|HB|CKINV)} [$master getName]]} { return {} }
         set net [[$driver findITerm A] getNet]
     }
     return {}
@@ -89,24 +89,15 @@ foreach inst $ordered {
 }
 
 # CHAIN COUNT
-# Each domain gets chains in proportion to its flops, at least one.
-set total [llength $flops]
 set chain_counts {}
-dict for {domain list} $units {
-    set count 0
-    foreach unit $list { incr count [llength [lindex $unit 2]] }
-    dict set chain_counts $domain [expr {max(1, round(double($scan_chains) * $count / $total))}]
-}
-while {[tcl::mathop::+ {*}[dict values $chain_counts]] != $scan_chains} {
-    set largest [lindex [lsort -stride 2 -index 1 -integer -decreasing $chain_counts] 0]
-    set step [expr {[tcl::mathop::+ {*}[dict values $chain_counts]] > $scan_chains ? -1 : 1}]
-    dict incr chain_counts $largest $step
+foreach domain $scan_chain_domains {
+    dict incr chain_counts $domain
 }
 
 # ORDER BY LOCATION
 # Each domain is cut into vertical stripes of equal flop count, one a chain. A chain runs up the west half of its
 # stripe and back down the east half, so it starts and ends near the south edge with the scan ports.
-set chains {}
+set chains_of {}
 dict for {domain list} $units {
     set count [dict get $chain_counts $domain]
     set list [lsort -integer -index 0 $list]
@@ -124,10 +115,17 @@ dict for {domain list} $units {
         }
         set order {}
         foreach unit $path { lappend order {*}[lindex $unit 2] }
-        lappend chains [list $domain [lindex [lindex $stripe 0] 0] $order]
+        dict lappend chains_of $domain $order
     }
 }
-set chains [lsort -integer -index 1 $chains]
+
+# CHAIN INDEX
+# A domain's chains take its indices from west to east.
+set chains {}
+foreach domain $scan_chain_domains {
+    lappend chains [list $domain [lindex [dict get $chains_of $domain] 0]]
+    dict set chains_of $domain [lrange [dict get $chains_of $domain] 1 end]
+}
 
 # STITCH
 # scan_in feeds the first SI, each QN the next SI, and the last QN drives scan_out in place of the RTL's constant.
@@ -142,7 +140,7 @@ proc port_net {block name} {
 }
 set index 0
 foreach chain $chains {
-    lassign $chain domain x order
+    lassign $chain domain order
     set previous [port_net $block "scan_in\[$index\]"]
     foreach inst $order {
         [$inst findITerm SI] connect $previous

@@ -1,10 +1,14 @@
 include = "signoff/cirebon_ibuf.limits.toml"
 design = "design.json"
 
+# The build folder of make's BUILD, which a trial layout can change with -D build=FOLDER.
+[vars]
+build = "build/flow"
+
 [files]
-synth = "build/flow/synth/synth.v"
-def = "build/flow/6_final.def"
-gds = "build/flow/6_final.gds"
+synth = "$build/synth/synth.v"
+def = "$build/6_final.def"
+gds = "$build/6_final.gds"
 
 # MODES
 [[mode]]
@@ -208,9 +212,3 @@ reason = "the access is held in hclk from before the request toggles until its a
 scheme = "qualified"
 from = ["u_reg_bridge.answer_data_q"]
 reason = "the read word is held in core_clk from before the answer toggles until the next request, and the slave loads it only after the synchronised toggle"
-
-[[crossing]]
-scheme = "other"
-from = ["*"]
-to = ["scan_out"]
-reason = "the last flops of the hclk and mac_clk chains, which the stitching picks by location, drive scan_out; it carries data only in shift mode, where every register runs on scan_clk"

@@ -3,8 +3,10 @@ set place_density 0.62
 set place_pad 1
 
 # SCAN
-set scan_chains 16
 set scan_domains {core_clk mac_clk hclk}
+# Each chain's clock domain by index. The functional constraints give scan_out[14] to mac_clk, scan_out[15] to hclk
+# and the rest to core_clk, and the counts follow the domains' flop counts.
+set scan_chain_domains [concat [lrepeat 14 core_clk] mac_clk hclk]
 
 # REPAIR
 # DFFHQx4 and DFFLQx4 have no scan twin, and only the instantiated clock gates are wanted. The thin xp cells crowd
