@@ -214,4 +214,46 @@ for {set round 0} {$round < $balance_limit} {incr round} {
     }
     estimate_parasitics -placement
 }
+
+# SCAN CLOCK BALANCE
+# In shift mode scan_clk reaches the mac_clk and hclk registers through their own short trees, about 100 ps ahead of
+# the core registers, which set the mean arrival that the tester's port budgets count from. The hold repair would
+# then pad the functional port paths of those domains. Delay buffers on each mux's scan_clk input bring both trees
+# to the middle arrival of the core registers instead.
+set_case_analysis 1 [get_ports scan_mode]
+estimate_parasitics -placement
+set core_nets {}
+dict for {region root} $branch_roots {
+    lappend core_nets {*}[branch_nets $root]
+}
+lassign [branch_window $core_nets] early late
+set scan_target [expr {($early + $late) / 2}]
+puts [format "scan clock balance: core registers early %6.1f late %6.1f" $early $late]
+set scan_inputs {}
+foreach domain {mac hclk} {
+    set mux [$block findInst u_${domain}_clock_mux.u_mux]
+    foreach iterm [loads_of [$block findNet clock_scan_root]] {
+        if {[$iterm getInst] eq $mux} {
+            dict set scan_inputs $domain $iterm
+        }
+    }
+}
+for {set round 0} {$round < $scan_balance_limit} {incr round} {
+    set moved 0
+    dict for {domain scan_input} $scan_inputs {
+        set mux [$scan_input getInst]
+        lassign [branch_window [branch_nets [[$mux findITerm Y] getNet]]] early late
+        set middle [expr {($early + $late) / 2}]
+        puts [format "scan clock balance round %d: %-8s early %6.1f late %6.1f" $round $domain $early $late]
+        if {$scan_target - $middle <= $balance_tolerance} {
+            continue
+        }
+        buffer_loads [list $scan_input] $delay_buffer clock_scan_delay_${domain}_$round [centre_of $mux]
+        set moved 1
+    }
+    if {!$moved} {
+        break
+    }
+    estimate_parasitics -placement
+}
 unset_case_analysis [get_ports scan_mode]

@@ -31,7 +31,8 @@ set sink_cluster_diameter 40
 # BRANCH BALANCE
 set balance_tolerance 9
 set balance_limit 16
+set scan_balance_limit 16
 
 # REPAIR AFTER THE TREE
-set cts_setup_margin 0
+set cts_setup_margin 30
 set cts_hold_margin 10

@@ -12,7 +12,9 @@ set scan_chain_domains [concat [lrepeat 14 core_clk] mac_clk hclk]
 # DFFHQx4 and DFFLQx4 have no scan twin, and only the instantiated clock gates are wanted. The thin xp cells crowd
 # the pins. SLVT stays free for repair, whose share is reported after placement.
 set dont_use_cells {*DFFHQx4* *DFFLQx4* *ICG* *x1p*_ASAP7* *xp*_ASAP7*}
-set setup_margin 0.0
+# Setup repair aims 40 ps past zero here, 30 after the tree and the global routes and 25 in the ECO, so that the
+# later estimates and sign-off's own extraction do not take the margin.
+set setup_margin 40
 set max_wire_length 200
 
 # ROUTING LAYERS

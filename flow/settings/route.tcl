@@ -3,7 +3,7 @@
 set layer_adjustment 0.25
 
 # REPAIR ON GLOBAL ROUTES
-set route_setup_margin 0
+set route_setup_margin 30
 set route_hold_margin 10
 
 # DETAILED ROUTING
@@ -19,6 +19,6 @@ foreach vt {R L SL} {
 }
 
 # ECO ON THE ROUTED DATABASE
-set eco_setup_margin 0
+set eco_setup_margin 25
 # Sign-off's own extraction read a scan_in path 2 ps short in shift mode at FF where the flow read 5 ps to spare.
 set eco_hold_margin 15
