@@ -35,8 +35,10 @@ set top_clearance_m8 0.4
 set top_width_m9 2.0
 set top_pitch_m9 6.0
 set top_offset_m9 1.08
-set macro_strap_width 0.408
-set macro_strap_spacing 0.456
+# The worst drop sits at the FIFO macros' pins, where each M5 strap reaches the thin M4 pin stripes through one row
+# of cuts. Wider straps at the same pitch give each crossing more cuts.
+set macro_strap_width 0.6
+set macro_strap_spacing 0.264
 set macro_strap_pitch 1.728
 set macro_strap_offset 0.3
 set link_strap_offset 0.6
