@@ -112,19 +112,27 @@ picture: $(BUILD)/6_final.gds
 	python3 flow/shrink_png.py $(BUILD)/layout.png doc/layout.png 2
 
 # SIGN-OFF
-# The whole build to GDS, the sign-off command on it, the hand-off views and the project's own checks. Every step
-# after the build runs even when an earlier one fails, and the target fails if any did.
+# The whole build to GDS, the hand-off views and reports, which the sign-off command compares with the committed
+# views, the sign-off command itself, the worst-path report and the project's own checks. Every step after the build
+# runs even when an earlier one fails, and the target fails if any did. The release runs the same steps with the
+# sign-off command's release bars, under which nothing may be pending.
 SIGNOFF_REPORT ?= build/signoff/cirebon_ibuf
+SIGNOFF_FLAGS ?=
 signoff:
 	$(MAKE) final
 	@status=0; \
-	signoff run signoff/cirebon_ibuf.toml --out $(SIGNOFF_REPORT) || status=1; \
 	$(MAKE) handoff || status=1; \
+	signoff run signoff/cirebon_ibuf.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_REPORT) || status=1; \
+	$(MAKE) paths || status=1; \
 	$(MAKE) backend_checks || status=1; \
 	$(MAKE) scan-check SCAN_NETLIST=$(BUILD)/6_final.v || status=1; \
 	$(MAKE) power-up-check POWER_UP_NETLIST=$(BUILD)/6_final.v || status=1; \
 	$(MAKE) check || status=1; \
 	exit $$status
+
+.PHONY: release
+release:
+	$(MAKE) signoff SIGNOFF_FLAGS=--release SIGNOFF_REPORT=build/signoff/release
 
 # MODEL CHECKS
 # The Murphi models run outside CI, about five minutes each.

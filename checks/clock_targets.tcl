@@ -5,8 +5,7 @@ set skew_limit 80.0
 set gated_share_limit 0.90
 set insertion_clocks {core_clk mac_clk}
 set skew_clocks {core_clk mac_clk hclk}
-set gates {u_cg_bank0 u_cg_bank1 u_cg_bank2 u_cg_bank3 u_cg_qm u_cg_deq u_cg_cnt}
-set macros {fakeram7_256x256 fakeregfile_32x46 fakeregfile_128x64}
+source flow/handoff_clock_tree.tcl
 
 # LIBRARIES
 # One corner a session, as sign-off times it. The cells' Liberty comes first, since the first file read sets the
@@ -16,7 +15,7 @@ read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach vt {R L SL} {
     read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
 }
-foreach macro $macros {
+foreach macro $sram_macros {
     read_lef $platform/lef/$macro.lef
 }
 foreach vt {RVT LVT SLVT} {
@@ -25,7 +24,7 @@ foreach vt {RVT LVT SLVT} {
         read_liberty $platform/lib/NLDM/asap7sc7p5t_$group
     }
 }
-foreach macro $macros {
+foreach macro $sram_macros {
     read_liberty $platform/lib/NLDM/$macro.lib
 }
 
@@ -46,30 +45,18 @@ proc verdict {pass line} {
     puts $report "[expr {$pass ? "PASS" : "FAIL"}] $line"
 }
 
-# SINKS BY CLOCK
-# A sink is the clock pin of an edge-triggered register or of an SRAM macro. Clock gates are part of the tree.
-proc sinks_of {clock} {
-    set sinks {}
-    foreach pin [all_registers -edge_triggered -clock_pins -clock $clock] {
-        if {![string match {ICG*} [get_property [get_cells -of_objects $pin] ref_name]]} {
-            lappend sinks $pin
-        }
-    }
-    return $sinks
-}
-
 # INSERTION AND SKEW
 # Late arrivals at this corner, derates included. Skew is the spread of those arrivals over every sink of a clock.
 foreach clock $skew_clocks {
-    set sinks [sinks_of $clock]
+    set sinks [clock_sinks $clock]
     set macro_pins 0
     set latest -1e9
     set earliest 1e9
     foreach pin $sinks {
-        if {[get_property [get_cells -of_objects $pin] ref_name] in $macros} {
+        if {[is_macro_pin $pin]} {
             incr macro_pins
         }
-        set arrival [get_property $pin arrival_max_rise]
+        set arrival [sink_arrival $pin]
         if {$arrival eq ""} {
             verdict 0 "$clock: no arrival at [get_full_name $pin]"
             continue
@@ -96,36 +83,21 @@ foreach clock $skew_clocks {
 }
 
 # GATED SHARE
-# The tree below each gate's output is walked through buffers and inverters; every register clock pin reached is
-# behind that gate.
 set behind {}
-foreach gate $gates {
-    set outputs [get_pins -quiet $gate.u_icg/GCLK]
+foreach gate $regional_gates {
+    set outputs [gate_output $gate]
     if {[llength $outputs] != 1} {
         verdict 0 "$gate: no gate output found"
         continue
     }
-    set nets [get_nets -of_objects $outputs]
-    while {[llength $nets]} {
-        set next {}
-        foreach net $nets {
-            foreach pin [get_pins -of_objects $net -filter "direction == input"] {
-                set cell [get_cells -of_objects $pin]
-                set library_cell [get_lib_cells -of_objects $cell]
-                if {[get_property $library_cell is_buffer] || [get_property $library_cell is_inverter]} {
-                    lappend next {*}[get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]]
-                } else {
-                    dict set behind [get_full_name $pin] $gate
-                }
-            }
-        }
-        set nets $next
+    foreach pin [sinks_behind $outputs] {
+        dict set behind $pin $gate
     }
 }
 set flops 0
 set gated 0
-foreach pin [sinks_of core_clk] {
-    if {[get_property [get_cells -of_objects $pin] ref_name] in $macros} {
+foreach pin [clock_sinks core_clk] {
+    if {[is_macro_pin $pin]} {
         continue
     }
     incr flops
@@ -139,14 +111,13 @@ verdict [expr {$share >= $gated_share_limit}] [format "core_clk gated_share %.3f
 
 # GATE ENABLES
 # Each enable is timed against its gate's clock pin, setup and hold, with the derates of the constraints.
-foreach gate $gates {
+foreach gate $regional_gates {
     foreach delay {max min} {
-        set paths [find_timing_paths -to [get_pins -quiet $gate.u_icg/ENA] -path_delay $delay]
-        if {[llength $paths] == 0} {
+        set path [enable_path $gate $delay]
+        if {$path eq ""} {
             verdict 0 "$gate enable: no $delay path"
             continue
         }
-        set path [lindex $paths 0]
         set slack [get_property $path slack]
         set start [get_full_name [get_property $path startpoint]]
         verdict [expr {$slack >= 0}] [format "%s enable %s slack_ps %.1f from %s" $gate \

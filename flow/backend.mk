@@ -58,12 +58,75 @@ slvt_check: $(BUILD)/6_final.gds
 
 backend_checks: clock_check slvt_check
 
-# HAND-OFF VIEWS
-# GDS, LEF abstract, netlist, SPEF, both modes' constraints, and a Liberty view for each corner.
-.PHONY: handoff
-handoff: $(BUILD)/6_final.gds
-	@for corner in SS TT FF; do \
-		$(FLOW_ENV) HANDOFF_CORNER=$$corner $(LAYOUT) $(BUILD)/handoff_$$corner.log flow/handoff.tcl > /dev/null \
-			|| { tail -5 $(BUILD)/handoff_$$corner.log; exit 1; }; \
+# WORST PATHS
+# The 20 worst functional endpoints of each path group: setup at SS and hold at FF.
+.PHONY: paths
+paths: $(BUILD)/6_final.gds
+	@for corner in slow fast; do \
+		PATHS_CORNER=$$corner PATHS_DEF=$(BUILD)/6_final.def PATHS_SPEF=$(BUILD)/6_final.spef PATHS_SDC=constraints/func.sdc \
+			PATHS_OUT=$(BUILD)/paths_$$corner.json openroad -exit -no_init -no_splash flow/worst_paths.tcl \
+			> $(BUILD)/paths_$$corner.log 2>&1 || { tail -3 $(BUILD)/paths_$$corner.log; exit 1; }; \
+		python3 flow/worst_paths.py $(BUILD)/paths_$$corner.json > $(BUILD)/paths_$$corner.txt || exit 1; \
 	done
-	@ls $(BUILD)/handoff
+	@head -3 $(BUILD)/paths_slow.txt $(BUILD)/paths_fast.txt
+
+# HAND-OFF VIEWS
+# GDS, LEF abstract, netlist, SPEF, standalone constraints of both modes, a Liberty view for each corner, and
+# timing and clock-tree reports at SS and FF. Each session loads one corner with four threads.
+HANDOFF = $(BUILD)/handoff
+HANDOFF_WORK = $(BUILD)/handoff_work
+HANDOFF_ENV = $(FLOW_ENV) HANDOFF_THREADS=4 HANDOFF_DIR=$(HANDOFF) HANDOFF_WORK=$(HANDOFF_WORK) HANDOFF_TOP=$(TOP)
+HANDOFF_VIEWS = cirebon_ibuf.lef cirebon_ibuf_SS.lib cirebon_ibuf_TT.lib cirebon_ibuf_FF.lib \
+	cirebon_ibuf_func.sdc cirebon_ibuf_shift.sdc
+
+.PHONY: handoff handoff_constraints handoff_reports handoff_views
+handoff: $(BUILD)/6_final.gds
+	@$(MAKE) --no-print-directory handoff_constraints
+	@$(MAKE) --no-print-directory handoff_reports
+	@$(MAKE) --no-print-directory handoff_views
+	@ls $(HANDOFF)
+
+# Each mode's constraints with the arrival helper resolved at SS. The FF session only reports its reference
+# registers, for comparison.
+handoff_constraints:
+	@rm -rf $(HANDOFF) $(HANDOFF_WORK)
+	@mkdir -p $(HANDOFF) $(HANDOFF_WORK)
+	@for mode in func shift; do \
+		for corner in SS FF; do \
+			log=$(HANDOFF_WORK)/sdc_$${mode}_$$corner.log; \
+			$(HANDOFF_ENV) HANDOFF_MODE=$$mode HANDOFF_CORNER=$$corner $(LAYOUT) $$log flow/handoff_sdc.tcl > /dev/null \
+				|| { tail -5 $$log; exit 1; }; \
+		done; \
+		cp $(HANDOFF_WORK)/$${mode}_SS.sdc $(HANDOFF)/cirebon_ibuf_$$mode.sdc; \
+	done
+	@cat $(HANDOFF_WORK)/references_*.txt
+
+# Each standalone file is read back on the final netlist and parasitics, one corner a session. An error, a
+# warning after the file is read or an unconstrained endpoint fails it, and the reports are written after.
+handoff_reports:
+	@for mode in func shift; do \
+		for corner in SS FF; do \
+			log=$(HANDOFF_WORK)/timing_$${mode}_$$corner.log; \
+			$(HANDOFF_ENV) HANDOFF_MODE=$$mode HANDOFF_CORNER=$$corner $(LAYOUT) $$log flow/handoff_timing.tcl > /dev/null \
+				|| { tail -5 $$log; echo "FAIL read-back of cirebon_ibuf_$$mode.sdc at $$corner"; exit 1; }; \
+			awk '/^HANDOFF READ-BACK BEGIN/ { inside = 1 } /^HANDOFF READ-BACK END/ { ended = 1 } \
+				inside && tolower($$0) ~ /warning|error/ { print; failed = 1 } END { exit failed || !ended }' $$log \
+				|| { echo "FAIL read-back of cirebon_ibuf_$$mode.sdc at $$corner"; exit 1; }; \
+			echo "PASS read-back of cirebon_ibuf_$$mode.sdc at $$corner"; \
+		done; \
+	done
+
+handoff_views:
+	@for corner in SS TT FF; do \
+		log=$(HANDOFF_WORK)/views_$$corner.log; \
+		$(HANDOFF_ENV) HANDOFF_CORNER=$$corner $(LAYOUT) $$log flow/handoff.tcl > /dev/null || { tail -5 $$log; exit 1; }; \
+	done
+
+# COMMITTED VIEWS
+# views/ is refreshed from the hand-off folder only by this target, so that the sign-off run compares the committed
+# files with the ones that the build has just written.
+.PHONY: views
+views: handoff
+	@mkdir -p views
+	@rm -f views/*
+	@cd $(HANDOFF) && cp $(HANDOFF_VIEWS) $(CURDIR)/views/

@@ -1,0 +1,85 @@
+set tree [open $views/clock_tree_$corner.rpt w]
+puts $tree "Clock tree of the final layout at $corner, functional mode, from late arrivals with derates. Times in ps."
+
+proc spread {pins} {
+    set arrivals {}
+    foreach pin $pins {
+        set arrival [sink_arrival $pin]
+        if {$arrival eq ""} {
+            error "no arrival at [get_full_name $pin]"
+        }
+        lappend arrivals [list $arrival [get_full_name $pin]]
+    }
+    set arrivals [lsort -real -index 0 [lsort -index 1 $arrivals]]
+    set total 0.0
+    foreach entry $arrivals {
+        set total [expr {$total + [lindex $entry 0]}]
+    }
+    list [lindex $arrivals 0] [expr {$total / [llength $arrivals]}] [lindex $arrivals end]
+}
+
+# INSERTION AND SKEW
+puts $tree "\nINSERTION AND SKEW\n"
+puts $tree [format "%-10s %6s %6s %8s %8s %8s %8s" clock sinks macros min mean max skew]
+set ends {}
+foreach clock [lmap clock [all_clocks] { get_name $clock }] {
+    set sinks [clock_sinks $clock]
+    if {![llength $sinks]} {
+        error "$clock: no sinks found"
+    }
+    set macros [llength [lmap pin $sinks { if {[is_macro_pin $pin]} { set pin } else continue }]]
+    lassign [spread $sinks] earliest mean latest
+    puts $tree [format "%-10s %6d %6d %8.1f %8.1f %8.1f %8.1f" $clock [llength $sinks] $macros [lindex $earliest 0] \
+        $mean [lindex $latest 0] [expr {[lindex $latest 0] - [lindex $earliest 0]}]]
+    lappend ends [format "%-10s earliest %8.1f %s" $clock {*}$earliest] [format "%-10s latest   %8.1f %s" $clock {*}$latest]
+}
+puts $tree ""
+puts $tree [join $ends \n]
+
+# REGIONAL GATES
+# Flops and macro pins are counted among the core_clk sinks that the walk from each gate output reaches.
+set behind {}
+foreach gate $regional_gates {
+    set output [gate_output $gate]
+    if {[llength $output] != 1} {
+        error "$gate: no gate output found"
+    }
+    foreach name [sinks_behind $output] {
+        dict set behind $name $gate
+    }
+}
+set branches [dict create {*}[concat {*}[lmap gate [concat $regional_gates ungated] { list $gate {} }]]]
+set flops 0
+set gated 0
+foreach pin [clock_sinks core_clk] {
+    set name [get_full_name $pin]
+    set branch [expr {[dict exists $behind $name] ? [dict get $behind $name] : "ungated"}]
+    dict lappend branches $branch $pin
+    if {![is_macro_pin $pin]} {
+        incr flops
+        if {$branch ne "ungated"} {
+            incr gated
+        }
+    }
+}
+puts $tree "\nREGIONAL GATES\n"
+puts $tree [format "%-11s %8s %6s %6s %8s %8s %8s %9s %9s" branch output flops macros min mean max setup_ps hold_ps]
+dict for {branch pins} $branches {
+    set macros [llength [lmap pin $pins { if {[is_macro_pin $pin]} { set pin } else continue }]]
+    if {![llength $pins]} {
+        error "$branch: no core_clk sinks"
+    }
+    lassign [spread $pins] earliest mean latest
+    if {$branch eq "ungated"} {
+        set output -
+        set slacks {- -}
+    } else {
+        set output [format %.1f [sink_arrival [gate_output $branch]]]
+        set slacks [lmap delay {max min} { format %.1f [get_property [enable_path $branch $delay] slack] }]
+    }
+    puts $tree [format "%-11s %8s %6d %6d %8.1f %8.1f %8.1f %9s %9s" $branch $output [expr {[llength $pins] - $macros}] \
+        $macros [lindex $earliest 0] $mean [lindex $latest 0] {*}$slacks]
+}
+puts $tree [format "\ncore_clk flops behind a regional gate: %d of %d (%.3f)" $gated $flops \
+    [expr {$flops ? double($gated) / $flops : 0.0}]]
+close $tree

@@ -1,0 +1,57 @@
+set regional_gates {u_cg_bank0 u_cg_bank1 u_cg_bank2 u_cg_bank3 u_cg_qm u_cg_deq u_cg_cnt}
+set sram_macros {fakeram7_256x256 fakeregfile_32x46 fakeregfile_128x64}
+
+# SINKS BY CLOCK
+# A sink is the clock pin of an edge-triggered register or of an SRAM macro. Clock gates are part of the tree.
+proc clock_sinks {clock} {
+    set sinks {}
+    foreach pin [all_registers -edge_triggered -clock_pins -clock $clock] {
+        if {![string match {ICG*} [get_property [get_cells -of_objects $pin] ref_name]]} {
+            lappend sinks $pin
+        }
+    }
+    return $sinks
+}
+
+proc is_macro_pin {pin} {
+    global sram_macros
+    expr {[get_property [get_cells -of_objects $pin] ref_name] in $sram_macros}
+}
+
+# Late arrival at this corner, derates included; empty where the timer has none.
+proc sink_arrival {pin} {
+    get_property $pin arrival_max_rise
+}
+
+# GATED BRANCHES
+proc gate_output {gate} {
+    get_pins -quiet $gate.u_icg/GCLK
+}
+
+# The tree below a gate's output is walked through buffers and inverters, and every other input reached is behind
+# that gate.
+proc sinks_behind {output} {
+    set reached {}
+    set nets [get_nets -of_objects $output]
+    while {[llength $nets]} {
+        set next {}
+        foreach net $nets {
+            foreach pin [get_pins -of_objects $net -filter "direction == input"] {
+                set cell [get_cells -of_objects $pin]
+                set library_cell [get_lib_cells -of_objects $cell]
+                if {[get_property $library_cell is_buffer] || [get_property $library_cell is_inverter]} {
+                    lappend next {*}[get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]]
+                } else {
+                    lappend reached [get_full_name $pin]
+                }
+            }
+        }
+        set nets $next
+    }
+    return $reached
+}
+
+# The worst enable path of a gate, timed against its clock pin; empty where there is none.
+proc enable_path {gate delay} {
+    lindex [find_timing_paths -to [get_pins -quiet $gate.u_icg/ENA] -path_delay $delay] 0
+}
