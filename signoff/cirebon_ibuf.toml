@@ -166,6 +166,20 @@ sources.VSS = [
     ["M9", 177.240, 141.500], ["M9", 177.240, 148.500], ["M9", 177.240, 155.500],
 ]
 
+# COMMITTED VIEWS
+# make views copies these from the hand-off folder, which make handoff writes before each sign-off run.
+[[rebuilt]]
+committed = "views/*.lef"
+built = "$build/handoff/*.lef"
+
+[[rebuilt]]
+committed = "views/*.lib"
+built = "$build/handoff/*.lib"
+
+[[rebuilt]]
+committed = "views/*.sdc"
+built = "$build/handoff/*.sdc"
+
 # SCAN
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }
