@@ -398,6 +398,11 @@ about 100 ps from the port to the gates and 200 ps below them. Clock buffers and
 to M7. Skew within each domain is held under 80 ps by balancing the gated branches and the ungated branch to one
 latency with the project's own trunk script. mac_clk has a plain tree under the same caps.
 
+In shift mode scan_clk reaches every register through the clock mux of its domain. The mac_clk and hclk trees are
+much shorter than the core trunk, so delay buffers on those two muxes' scan_clk inputs bring their registers to the
+middle arrival of the core registers. The tester's port budgets then count from one reference for every domain, and
+the shift-mode hold repair adds no buffers to the functional port paths.
+
 Floorplan
 ---------
 
@@ -405,7 +410,12 @@ The block is a rectangle 1.4 times wider than tall, sized at 54% utilisation (st
 from the first scan netlist. Data flows west to east.
 
 - The four banks stand in a row flush with the north edge as two mirrored pairs (B0 MY, B1 R0, B2 MY, B3 R0), their pin
-  edges facing a 20 um channel in each pair. The free maps and bank control sit in those channels.
+  edges facing a 20 um channel in each pair. The bank address and data cross those channels.
+- The four free maps and the bank control stand south of banks B2 and B3, east of the link macros. Each find-first
+  is one of the deepest cones of the block, and its prefetch bits and free counts are read in the same cycle by the
+  steering, the AQM and the queue state in the middle of the die. The bank address, the only path from a free map to
+  its macro, had about 500 ps to spare at SS in run trial-a, so the channels would lengthen the critical paths for no
+  gain.
 - The six FIFO macros stand in a column flush with the west edge, pins east, beside the rx pins. The pause pins are on
   the west edge above them.
 - The enqueue, AQM and queue state fill the south-west and middle. The two link macros stand flush with the south edge
