@@ -105,7 +105,9 @@ Rows R1 to R12 and S1 to S4 are those of the design review.
        cases (size, alignment, unmapped address, read-only register), zero-wait IDLE and BUSY, another slave's wait
        states, and the wait states of every access. Drops, marks, orphans and a truncation on every counter, each
        read once for a non-zero count and again for 0. ``DROP`` and ``ORPHANS`` polled under steady events, with the
-       summed reads equal to the events.
+       summed reads equal to the events. Then 65,544 single-cell packets of port 5, priority 0, one in every mac_clk
+       cycle, and a single read of its ``DROP`` counter, which must return exactly 65,544 after the carry into the
+       upper half.
      - R6, R9
    * - ``pause``
      - Six queues with different xoff and xon levels, filled one packet at a time and drained one credit at a time.
@@ -121,8 +123,10 @@ Rows R1 to R12 and S1 to S4 are those of the design review.
        port, packets of 64, 65 and 70 cells, every last-cell byte count and priority numbers at and above ``PRIOS``.
        The buffer overfilled with ``RESERVE`` at 0, so a packet is cut for lack of space. The buffer filled to exactly
        1,024 cells in three orders without credits: ``FREE_CELLS`` 0 and ``TRUNCATED`` 0, then one more packet cut,
-       then every packet sent and ``FREE_CELLS`` back at 1,024. A near-full buffer drained while it is written, for
-       allocations and frees in one bank in one cycle.
+       then every packet sent and ``FREE_CELLS`` back at 1,024. A step fill: one queue holds all 1,024 cells, its
+       oldest 400 cells are sent and replaced, then 8 at a time for 24 steps, with ``FREE_CELLS`` 0 after every step
+       and ``TRUNCATED`` 0 at the end. A near-full buffer drained while it is written, for allocations and frees in
+       one bank in one cycle.
      - R3, R5, S1, S2, S4
    * - ``jumbo``
      - 1,500-byte packets at line rate on every queue with ``LIMIT`` at 32, 128 and 256. Each limit must give
@@ -135,15 +139,22 @@ Rows R1 to R12 and S1 to S4 are those of the design review.
        during accesses, with a transfer in the first cycle after release. A mac reset at each of 26 cycles of an
        eight-port train, with a SOP at the 15th or 16th edge after release, then a drain to 1,024 free cells and
        every queue empty (every pause request low at an xoff of one cell). A core reset at each of 26 cycles of a
-       train, with a SOP at the 11th or 12th mac_clk edge. A core reset at each of 8 cycles of an access.
+       train, with a SOP at the 11th or 12th mac_clk edge. A core reset at each of 8 cycles of an access. A core
+       reset at 80 points, 0.3 ns apart, across a read of ``RESERVE``, as the second and as the third access since
+       the last reset: a read that ends with OKAY must return the value written before the reset, and the read at the
+       6th hclk edge after release must return 512. ``hrst_n`` at each of 12 hclk cycles of such a read, with the
+       same two placements: the read is abandoned or returns the written value, and the two reads from the first
+       cycle after release return it.
      - R5, R6, R7, R8, S1
 
 Mutation results
 ----------------
 
 Sign-off's mutation check draws 30 mutants over all modules and 20 more in control logic, and requires 26 and 14 of
-them caught. Before the tests below, the benches caught 25 and 14. With them, the run of the bench at commit 49f548f
-(``--only bench,mutants``) caught 26 of 30 and 18 of 20. Its twelve runs took 2.6 s of Verilator time together.
+them caught. Before the tests below, the benches caught 25 and 14, and the bench of commit 49f548f, with the first
+five of them, caught 26 and 18. With all eight, run ``mutation-second`` (``--only bench,coverage,mutants``) caught
+28 of 30 and 19 of 20. Its twelve runs took 4.2 s of Verilator time together, against 2.1 s for the bench of commit
+49f548f. Coverage rose from 830 to all 833 lines and from 339 to 340 of 345 branches, against run signoff-3ec6774.
 
 .. list-table::
    :header-rows: 1
@@ -167,30 +178,50 @@ them caught. Before the tests below, the benches caught 25 and 14. With them, th
    * - control 108
      - Bit 7 of the complete-packet count of queue 0 stuck at 0 on an arrival
      - ``backlog``: 140 complete packets held in the first and in the last queue, then drained
+   * - all 1
+     - ``DROP[15]`` never carries into its upper half
+     - ``ahb``: 65,544 drops on queue 15, read once
+   * - all 24
+     - A node of the free-row search of bank 3 (rows 116 and 117) held at 0
+     - ``framing``: the step fill, where ``FREE_CELLS`` reads 1 after every step from 472 replaced cells on
+   * - control 100
+     - The bridge's collect step set during a reset
+     - ``resets``: the core reset sweep across a read, where reads with the reset 9.0 to 9.6 ns after the address
+       end with OKAY and return 0
 
-Six mutants survive:
+The mutant and bench failure lines above are from run ``mutation-second``. Three of these mutants needed a
+state that no earlier run reached:
 
-- all 21, all 23 and control 99 act only near 2^30 or 2^32 - 1 events on one counter, which no run within the time
-  limit reaches.
-- all 1 needs 65,535 events on one counter. About 70 us of single-cell packets would reach it, and no run does so
-  yet.
-- all 24 holds a node of the free-row search of bank 3 at 0. The exact fill of the ``framing`` run does not catch
-  it: that run passes with the mutant on, and why is still open.
-- control 100 sets the bridge's collect step during a reset. The ``resets`` run's ``hrst_n`` and core-reset sweeps
-  over accesses pass with it on.
+- all 24 holds the found bit of rows 116 and 117 at 0 only where it enters the next level of the search. The row
+  choice at that level still sees the true bit, so the two rows are hidden only while rows 118 and 119 are in use
+  and no lower row of the bank is free. A fill from an empty buffer takes each bank's rows lowest first, so rows
+  116 and 117 are always taken before 118 and 119, and the three exact fills pass with the mutant on. The step fill
+  frees a few rows of each bank at a time in the middle of its bitmap, and bank 3 is then left with a free cell
+  that it cannot allocate, so the last packet of the step is cut.
+- control 100 reloads the answer register from the cleared read data while the bridge is in reset. This shows only
+  where core_rst_n falls just after the core domain has answered a read, and the slave takes that answer after the
+  read data are cleared but before it sees the reset. The earlier sweep read a counter that held 0, so the read
+  data could not differ.
+- all 1 needs 65,536 events on one counter, about 70 us of single-cell packets.
+
+Three mutants survive. All 21, all 23 and control 99 act only near 2^30 or 2^32 - 1 events on one counter, which
+would take about 1.1 s and 4.6 s of simulated traffic.
 
 Running
 -------
 
 Sign-off builds the bench from design.json and runs the twelve runs with ``+period_ns`` of core_clk appended. The
-reset run adds ``+verilator+rand+reset+2`` for a random start state. Together the runs take about 3 s of Verilator
-time on the RTL. A run can be repeated by hand after a Verilator build of the RTL, the kit cells that it instantiates
-and the bench, with ``+test=NAME`` and an optional ``+seed=N`` that moves the clock phases and the random traffic.
+reset run adds ``+verilator+rand+reset+2`` for a random start state. Together the runs take about 4 s of Verilator
+time on the RTL, of which the long count of the ``ahb`` run takes about 1.3 s. A run can be repeated by hand after a
+Verilator build of the RTL, the kit cells that it instantiates and the bench, with ``+test=NAME`` and an optional
+``+seed=N`` that moves the clock phases and the random traffic.
 
 Not covered
 -----------
 
-- Counter saturation at all ones, which needs 2^32 events.
+- Counter saturation at all ones, which needs 2^32 events, and every counter's upper half but that of ``DROP[15]``.
+  The bench does not preset a counter through the hierarchy, because it reaches the block only at its ports, and
+  the mutation and gate-level runs use flattened netlists in which the counter registers have no name.
 - A register write that meets a SOP decision of the same queue. The model accepts either value there, but no run aims
   at it.
 - Scan shift. ``scan_mode``, ``scan_en`` and ``scan_in`` stay low, so the clock muxes and the gates' test enables

@@ -1111,10 +1111,9 @@ module cirebon_ibuf_tb;
   task automatic final_checks();
     bit [31:0] value;
     model.settle();
-    for (int c = 0; c < COUNTERS; c++) begin
+    for (int c = 0; c < COUNTERS; c++)
       reg_read(model.counter_address(c), value);
-      model.check_counter(c);
-    end
+    model.check_counters();
     expect_register(ADDR_FREE_CELLS, CELLS, "FREE_CELLS after the drain");
     expect_register(ADDR_CREDITS, block_credits(), "CREDITS after the drain");
   endtask
@@ -1709,12 +1708,28 @@ module cirebon_ibuf_tb;
     end
   endtask
 
+  // Single-cell packets of one queue, one in every mac_clk cycle, and a single read of its DROP counter at the end.
+  // A counter takes about 70 us to pass 2^16 this way, so one counter is carried and none is taken to all ones.
+  task automatic long_count(int port, int prio, int events);
+    int q;
+    q = port * PRIOS + prio;
+    expect_register(ADDR_DROP + 4 * q, 0, $sformatf("DROP[%0d] before %0d events", q, events));
+    for (int n = 0; n < events; n++) begin
+      void'(script_packet(port, prio, 1, 0, 31));
+      if (rx_script.size() > 16)
+        @(posedge mac_clk);
+    end
+    script_wait();
+    wait_ns(model.delay_ns + 50.0);
+    expect_register(ADDR_DROP + 4 * q, events, $sformatf("DROP[%0d] after %0d events", q, events));
+  endtask
+
   task automatic test_ahb();
     bit [31:0] value;
     bit [31:0] pattern;
     bit [31:0] complement_patterns[2] = '{32'h5555_5555, 32'hAAAA_AAAA};
     int q;
-    watchdog_ns = 80000.0;
+    watchdog_ns = 160000.0;
     pipe_size = 0;
     start_up();
 
@@ -1874,6 +1889,9 @@ module cirebon_ibuf_tb;
       ahb_run();
     end
     $display("AHB wait states of completed accesses: %0d to %0d", ahb_wait_min, ahb_wait_max);
+
+    // CARRY INTO THE UPPER HALF: one DROP counter taken past 65,535 events
+    long_count(5, 0, 65544);
     finish_test();
   endtask
 
@@ -2022,6 +2040,52 @@ module cirebon_ibuf_tb;
     expect_register(ADDR_FREE_CELLS, CELLS, "FREE_CELLS after the exact fill");
   endtask
 
+  // Credits for exactly count cells, in steps that the pipeline model can hold.
+  task automatic release_cells(int count);
+    longint target;
+    target = cells_sent + count;
+    while (count > 0) begin
+      int step;
+      step = (count > pipe_occupancy) ? pipe_occupancy : count;
+      pipe_occupancy -= step;
+      pipe_pending += step;
+      count -= step;
+      while (cells_sent < target - count)
+        core_cycles(1);
+    end
+    core_cycles(20);
+    if (cells_sent != target)
+      fail($sformatf("block sent %0d cells past its credits", cells_sent - target));
+  endtask
+
+  task automatic refill_cells(int port, int prio, int count, string when);
+    for (int n = 0; n < count / 2; n++)
+      void'(script_packet(port, prio, 2, 0, random.range(0, 31)));
+    script_wait();
+    wait_ns(model.delay_ns + 50.0);
+    expect_register(ADDR_FREE_CELLS, 0, $sformatf("FREE_CELLS %s", when));
+  endtask
+
+  // One queue holds all 1,024 cells, so cells leave in the order in which they were stored and each bank frees its
+  // rows from the lowest up. Refilling after every few freed cells leaves each bank a short run of free rows in the
+  // middle of its bitmap, with used rows on both sides, which a fill from an empty buffer never gives.
+  task automatic step_fill(int port, int prio);
+    bit [31:0] value;
+    use_up_credits(port, prio);
+    expect_register(ADDR_FREE_CELLS, CELLS, "FREE_CELLS before the step fill");
+    reg_read(ADDR_TRUNCATED, value);
+    refill_cells(port, prio, CELLS, "with one queue holding every cell");
+    release_cells(400);
+    refill_cells(port, prio, 400, "after the first 400 cells are replaced");
+    for (int n = 0; n < 24; n++) begin
+      release_cells(8);
+      refill_cells(port, prio, 8, $sformatf("after %0d cells are replaced", 408 + 8 * n));
+    end
+    expect_register(ADDR_TRUNCATED, 0, "TRUNCATED after the step fill");
+    drain(10000.0);
+    expect_register(ADDR_FREE_CELLS, CELLS, "FREE_CELLS after the step fill");
+  endtask
+
   task automatic test_framing();
     int id;
     watchdog_ns = 40000.0;
@@ -2081,6 +2145,9 @@ module cirebon_ibuf_tb;
     // EXACT FILL: every one of the 1,024 cells holds a packet, and the next packet is cut
     for (int round = 0; round < 3; round++)
       exact_fill(round);
+
+    // STEP FILL: a full buffer whose oldest cells are freed and replaced a few at a time
+    step_fill(6, 2);
 
     // NEAR FULL: allocations and frees in the same cycles while the buffer is almost full
     pipe_hold = 1;
@@ -2325,6 +2392,82 @@ module cirebon_ibuf_tb;
         end
       join
       wait_ns(20.0);
+    end
+
+    // CORE RESET SWEEP OVER THE ANSWER OF A READ
+    // A read that completes across the reset returns the value written before it, and the access at the 6th hclk
+    // edge after the release finds the default. Every other swept read has an extra read before it, so the swept
+    // reads take both an odd and an even place in the count of accesses since the last reset.
+    for (int i = 0; i < 160; i++) begin
+      bit [31:0] written;
+      ahb_transfer_t swept;
+      written = 32'h100 + i;
+      reg_write(ADDR_RESERVE, written);
+      if (i % 2 == 1)
+        expect_register(ADDR_RESERVE, written, "RESERVE before a core reset");
+      fork
+        begin
+          ahb_list = {ahb_new(0, ADDR_RESERVE, 0)};
+          ahb_execute();
+          swept = ahb_done[0];
+        end
+        begin
+          @(negedge hclk);
+          #((i / 2) * 0.3 * core_period);
+          core_reset_assert();
+          wait_ns(32.0);
+          core_reset_release();
+        end
+      join
+      if (!swept.error && (swept.rdata !== written || swept.waits < 4 || swept.waits > 11))
+        fail($sformatf("read of RESERVE with a core reset %0.1f ns in returned 0x%08h after %0d waits, expected 0x%08h",
+                       (i / 2) * 0.3 * core_period, swept.rdata, swept.waits, written));
+      while (hclk_edge < core_release_hclk[$] + 5)
+        @(posedge hclk);
+      reg_read(ADDR_RESERVE, value);
+      if (ahb_done.size() != 1 || ahb_done[0].address_edge != core_release_hclk[$] + 6)
+        fail("read at the 6th hclk edge after a core reset was not placed there");
+      else if (ahb_done[0].error || value !== 512)
+        fail($sformatf("read at the 6th hclk edge after a core reset returned 0x%08h with error %b, expected 512",
+                       value, ahb_done[0].error));
+    end
+
+    // HRESETN SWEEP OVER THE ANSWER OF A READ
+    // The read is abandoned or completes with the written value. The two reads from the first cycle after the
+    // release return it as well.
+    for (int i = 0; i < 24; i++) begin
+      bit [31:0] written;
+      ahb_transfer_t swept;
+      ahb_transfer_t after[$];
+      written = 32'h180 + i;
+      reg_write(ADDR_RESERVE, written);
+      if (i % 2 == 1)
+        expect_register(ADDR_RESERVE, written, "RESERVE before hrst_n");
+      fork
+        begin
+          ahb_list = {ahb_new(0, ADDR_RESERVE, 0)};
+          ahb_execute();
+          swept = ahb_done[0];
+        end
+        begin
+          @(negedge hclk);
+          repeat (i / 2) @(posedge hclk);
+          hrst_assert();
+          repeat (4) @(posedge hclk);
+          hrst_release();
+          ahb_list = {ahb_new(0, ADDR_RESERVE, 0), ahb_new(0, ADDR_RESERVE, 0)};
+          ahb_start_now = 1;
+          ahb_execute();
+          after = ahb_done;
+        end
+      join
+      if (!swept.abandoned && (swept.error || swept.rdata !== written))
+        fail($sformatf("read of RESERVE before hrst_n at hclk cycle %0d returned 0x%08h with error %b, expected 0x%08h",
+                       i / 2, swept.rdata, swept.error, written));
+      foreach (after[k])
+        if (after[k].abandoned || after[k].error || after[k].rdata !== written)
+          fail($sformatf("read %0d after hrst_n at hclk cycle %0d returned 0x%08h with error %b, expected 0x%08h", k,
+                         i / 2, after[k].rdata, after[k].error, written));
     end
     finish_test();
   endtask

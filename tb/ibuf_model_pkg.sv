@@ -1083,34 +1083,29 @@ package ibuf_model_pkg;
         end
     endfunction
 
-    function void counter_bounds(int counter, output longint low, output longint high);
-      low = event_low[counter];
-      high = event_high[counter];
+    // One pass over the packets gives the bounds of every counter, since a long run holds many thousand packets.
+    function void counter_bounds(output longint low[COUNTERS], output longint high[COUNTERS]);
+      for (int c = 0; c < COUNTERS; c++) begin
+        low[c] = event_low[c];
+        high[c] = event_high[c];
+      end
       foreach (packets[id]) begin
         ibuf_packet packet;
-        byte bits;
+        int counter[3];
+        byte bits[3];
         byte outcome;
         packet = packets[id];
         if (packet.epoch != epoch || !packet.decided)
           continue;
         outcome = packet.outcome;
-        if (counter < QUEUES) begin
-          if (packet.queue != counter)
-            continue;
-          bits = (8'h1 << DROP) | (8'h1 << DROP_TRUNCATED);
-        end else if (counter < 2 * QUEUES) begin
-          if (packet.queue != counter - QUEUES)
-            continue;
-          bits = (8'h1 << MARK) | (8'h1 << MARK_TRUNCATED);
-        end else if (counter == COUNT_TRUNCATED) begin
-          bits = TRUNCATED;
-        end else begin
-          continue;
+        counter = '{packet.queue, QUEUES + packet.queue, COUNT_TRUNCATED};
+        bits = '{(8'h1 << DROP) | (8'h1 << DROP_TRUNCATED), (8'h1 << MARK) | (8'h1 << MARK_TRUNCATED), TRUNCATED};
+        for (int k = 0; k < 3; k++) begin
+          if ((outcome & bits[k]) != 0)
+            high[counter[k]]++;
+          if ((outcome & ~bits[k]) == 0)
+            low[counter[k]]++;
         end
-        if ((outcome & bits) != 0)
-          high++;
-        if ((outcome & ~bits) == 0)
-          low++;
       end
     endfunction
 
@@ -1124,13 +1119,14 @@ package ibuf_model_pkg;
       return "TRUNCATED";
     endfunction
 
-    function void check_counter(int counter);
-      longint low;
-      longint high;
-      counter_bounds(counter, low, high);
-      if (read_sum[counter] < low || read_sum[counter] > high)
-        fail($sformatf("%s read %0d in total since the last core reset, model expects %0d to %0d",
-                       counter_name(counter), read_sum[counter], low, high));
+    function void check_counters();
+      longint low[COUNTERS];
+      longint high[COUNTERS];
+      counter_bounds(low, high);
+      for (int c = 0; c < COUNTERS; c++)
+        if (read_sum[c] < low[c] || read_sum[c] > high[c])
+          fail($sformatf("%s read %0d in total since the last core reset, model expects %0d to %0d",
+                         counter_name(c), read_sum[c], low[c], high[c]));
     endfunction
 
     function int counter_address(int counter);
