@@ -138,3 +138,111 @@ Second review
      - A SOP on a port with an open packet is dropped before the AQM without an average update, so accepted SOPs of
        one queue are at least two cycles apart.
      - ``framing`` (back-to-back SOPs on one port), ``aqm``
+
+Closure and hand-off review
+---------------------------
+
+A reading of the first signed-off state (run ``signoff-3ec6774``) against what a chip team accepts at hand-off gave
+the rows below. Each was worked from the landed reports, scripts and layout, and each fix names the run or check
+that shows it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 8 30 20
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - The outline fixed at RTL freeze (231.12 x 166.32 um) was in the plan but not among the limits.
+     - low
+     - The limits hold it as a goal, ``die_area_um2`` at most 38,440.
+     - sign-off ``goals`` (38,439.9 um2) and ``lock``
+   * - C2
+     - ``make signoff`` ran the layout at six threads, every recorded layout at eight. The layout repeats exactly only
+       at one count, so a plain ``make signoff`` built a layout other than the one signed off, and the record check
+       allows 20 ps of setup difference against a 15 ps margin.
+     - high
+     - The Makefile fixes the count at eight for every step.
+     - two builds of one commit gave the same DEF hash (closure and release runs)
+   * - C3
+     - Setup at func SS was 15.5 ps, with no worst path on record. The 20 worst mac_clk endpoints were ``pause_req``
+       outputs carrying 160 ps of hold buffers, added for shift-mode output hold because scan_clk reached the mac_clk
+       registers about 100 ps before the core registers that set the tester's reference.
+     - high
+     - Delay buffers on the scan_clk inputs of the mac_clk and hclk muxes balance those trees to the core registers
+       in shift mode. Setup repair aims 40, 30 and 25 ps past zero at placement, after the tree and global routes,
+       and in the ECO.
+     - runs trial-a (+72.2 ps) and trial-b (+119.1 ps), ``make paths``
+   * - C4
+     - The plan put the free maps in the bank channels, the layout south-east of the banks.
+     - low
+     - The plan follows the layout: the free maps feed the steering, AQM and queue state in the same cycle, and the
+       bank address had about 500 ps to spare at SS.
+     - the floorplan check (each free map south of the banks and east of the link macros), run trial-a
+   * - C5
+     - A crossing entry accepted any register at ``scan_out``, while each chain's last flop was timed on core_clk.
+     - medium
+     - Each chain's domain is fixed by index (0 to 13 core_clk, 14 mac_clk, 15 hclk), the functional constraints
+       time each scan port on its chain's clock, and the entry is gone.
+     - sign-off ``crossings``, the floorplan check (each chain on its listed domain)
+   * - C6
+     - Six mutants survived, and the bar over all modules was met with none to spare.
+     - medium
+     - A step fill of one queue that frees and refills rows in the middle of each bitmap (all 24), a core reset
+       swept across a read's answer (control 100) and 65,544 drops on one counter (all 1). All 21, all 23 and
+       control 99 need 2^30 or more events on one counter and still survive. A preset of the counter through the
+       hierarchy was not added, because the mutation and gate-level runs use flattened netlists without register
+       names.
+     - sign-off ``mutants`` (28 of 30 and 19 of 20 in run ``mutation-second``)
+   * - C7
+     - The static drop was 1.72% of a 2% limit, at the FIFO macros' pins, about half of it between the M5 straps and
+       the thin M4 pin stripes.
+     - medium
+     - 0.6 um M5 straps over the FIFO and link macros, from 0.408 um, at the same pitch. The bump array stays the
+       chip's assumption.
+     - sign-off ``ir`` (1.55% in run trial-b)
+   * - C8
+     - The run records named no worst path per mode and corner and had no before-and-after table.
+     - low
+     - The closure records carry sign-off's worst lines per mode and corner, the worst-path report and a table of
+       figures, and every run has a row in the run table.
+     - the closure trials, closure and release records
+   * - H1
+     - The hand-off constraints sourced a file of the sign-off command's installation and called its port-budget
+       helper, which an integrator's timer has neither of.
+     - high
+     - ``make handoff`` writes each mode's constraints with the reference register resolved at SS and every
+       exception kept, and reads each back on the final netlist and parasitics at SS and FF.
+     - the read-back (fails on an error, an unmatched object or an unconstrained endpoint; seen to fail on a missing
+       port and on removed output delays)
+   * - H2
+     - No timing or clock-tree reports were handed off.
+     - high
+     - Timing reports for each mode at SS and FF and clock-tree reports at SS and FF are written by ``make handoff``.
+     - the release run
+   * - H3
+     - The Liberty views counted the input driving cell and the 5% and 10% derates into every arc.
+     - medium
+     - The views are written from constraints without the driving cell and without derates, one corner a session.
+     - sign-off ``rebuilt``
+   * - H4
+     - The LEF, Liberty and constraints views were not committed, so no run showed that they match the layout.
+     - medium
+     - ``make views`` commits them to ``views/``, and the sign-off run compares them with the rebuilt ones.
+     - sign-off ``rebuilt``
+   * - H5
+     - The integration notes gave no hand-off list, no reference registers, no pin map and no chain table.
+     - medium
+     - The notes list every hand-off file and its target, the reference register of each budget at SS and FF, the
+       pin side map, the sixteen chains and the tester's use of ``scan_mode`` and ``scan_en``, and what rests on
+       estimates.
+     - the integration notes, figures of run trial-b
+   * - H6
+     - No release target and no release run.
+     - medium
+     - ``make release`` runs the whole build, the hand-off and the sign-off command with its release bars, then the
+       project's checks.
+     - the release record
