@@ -12,16 +12,16 @@ cirebon_ibuf,bench_limit_32_from_ns,2866
 cirebon_ibuf,bench_limit_32_to_ns,4370
 cirebon_ibuf,bench_steady_from_ns,2090
 cirebon_ibuf,bench_steady_to_ns,5098
-cirebon_ibuf,cell_area_um2,8123.36
+cirebon_ibuf,cell_area_um2,8109.19
 cirebon_ibuf,core_area_um2,36741.6
 cirebon_ibuf,die_area_um2,38439.9
-cirebon_ibuf,excepted_endpoints,253
+cirebon_ibuf,excepted_endpoints,245
 cirebon_ibuf,exceptions,17
-cirebon_ibuf,hold_slack_ns,0.016178
+cirebon_ibuf,hold_slack_ns,0.013994
 cirebon_ibuf,max_delays_ns,3.5
 cirebon_ibuf,period_ns,1
-cirebon_ibuf,power_mw,105.335
-cirebon_ibuf,setup_slack_ns,0.015494
+cirebon_ibuf,power_mw,105.384
+cirebon_ibuf,setup_slack_ns,0.119137
 cirebon_ibuf,synth_cells,46116
 cirebon_ibuf,timed_endpoints,46508
-cirebon_ibuf,wire_length_um,456696
+cirebon_ibuf,wire_length_um,458241
