@@ -15,3 +15,5 @@ signoff-6d776e6,6d776e6,signoff,0.015,0.000,0.016,0,0,20640,signoff_second.rst
 signoff-3ec6774,3ec6774,signoff,0.015,0.000,0.016,0,0,20640,signoff_third.rst
 trial-a,f5875db,signoff --only timing,0.072,0.000,0.014,0,,,closure_trials.rst
 trial-b,7df483f,signoff,0.119,0.000,0.014,0,0,20579,closure_trials.rst
+mutation-second,2b2d58e,signoff --only bench coverage mutants,,,,,,,verification plan (Mutation results)
+signoff-2b2d58e,2b2d58e,signoff,0.119,0.000,0.014,0,0,20579,signoff_closure.rst
