@@ -17,3 +17,4 @@ trial-a,f5875db,signoff --only timing,0.072,0.000,0.014,0,,,closure_trials.rst
 trial-b,7df483f,signoff,0.119,0.000,0.014,0,0,20579,closure_trials.rst
 mutation-second,2b2d58e,signoff --only bench coverage mutants,,,,,,,verification plan (Mutation results)
 signoff-2b2d58e,2b2d58e,signoff,0.119,0.000,0.014,0,0,20579,signoff_closure.rst
+release-046449a,046449a,release,0.119,0.000,0.014,0,0,20579,release_1_0.rst
