@@ -166,7 +166,8 @@ that shows it.
        allows 20 ps of setup difference against a 15 ps margin.
      - high
      - The Makefile fixes the count at eight for every step.
-     - two builds of one commit gave the same DEF hash (closure and release runs)
+     - the closure and release runs, clean exports of two commits with the same layout inputs, gave the same DEF
+       hash
    * - C3
      - Setup at func SS was 15.5 ps, with no worst path on record. The 20 worst mac_clk endpoints were ``pause_req``
        outputs carrying 160 ps of hold buffers, added for shift-mode output hold because scan_clk reached the mac_clk

@@ -59,7 +59,7 @@ block assumes a ``BUFx4_ASAP7_75t_R`` drive on its inputs and 5 fF on its output
 The standalone constraint files of the hand-off cannot measure that mean, so each counts its budgets from the clock
 pin of one reference register instead, the register nearest the mean at SS. ``make handoff`` picks these registers on
 the final layout and writes them into the files, so they change with every layout. The table gives them for run
-trial-b. Each figure lies midway between the early and the late arrival, with the derates of the constraints and
+trial-b, whose layout is that of release 1.0 (the same final DEF). Each figure lies midway between the early and the late arrival, with the derates of the constraints and
 the extracted parasitics.
 
 .. list-table::
