@@ -1,12 +1,13 @@
 .PHONY: scan-check power-up-check
 
 # PROJECT CHECKS
-# SCAN_NETLIST can name any stitched netlist, the final one included. The power-up run takes the RTL and
-# POWER_UP_NETLIST.
+# SCAN_NETLIST can name any stitched netlist, the final one included. The power-up run takes the RTL of
+# POWER_UP_DESIGN and POWER_UP_NETLIST.
 CHECKS_OUT ?= build/checks
 CHECK_THREADS ?= 3
 SCAN_NETLIST ?= $(BUILD)/3_1_global_place.v
 POWER_UP_NETLIST ?= $(SYNTH_OUT)/synth.v
+POWER_UP_DESIGN ?= $(DESIGN)
 
 $(BUILD)/3_1_global_place.v: $(BUILD)/3_1_global_place.odb ;
 
@@ -14,4 +15,4 @@ scan-check: $(SCAN_NETLIST)
 	CHECK_THREADS=$(CHECK_THREADS) bash checks/scan_shift.sh $(SCAN_NETLIST) $(CHECKS_OUT)/scan
 
 power-up-check: $(POWER_UP_NETLIST)
-	CHECK_THREADS=$(CHECK_THREADS) bash checks/power_up.sh $(CHECKS_OUT)/power_up $(POWER_UP_NETLIST)
+	CHECK_THREADS=$(CHECK_THREADS) POWER_UP_DESIGN=$(POWER_UP_DESIGN) bash checks/power_up.sh $(CHECKS_OUT)/power_up $(POWER_UP_NETLIST)

@@ -13,8 +13,9 @@ fail() {
 }
 
 checks/kit_models.sh "$out/kit" || { echo "FAIL power_up: no cell models"; exit 1; }
-rtl=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))') \
-    || { echo "FAIL power_up: no file list in design.json"; exit 1; }
+design=${POWER_UP_DESIGN:-design.json}
+rtl=$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' "$design") \
+    || { echo "FAIL power_up: no file list in $design"; exit 1; }
 
 # RTL
 bench="checks/power_up_gate_check.sv checks/power_up_tb.sv"
