@@ -247,3 +247,81 @@ that shows it.
      - ``make release`` runs the whole build, the hand-off and the sign-off command with its release bars, then the
        project's checks.
      - the release record
+
+Release 1.1 review
+------------------
+
+Before release 1.1 (the refusal of user writes, made as an ECO on the routed 1.0 layout), the change was reviewed by
+working cases through the requirements, the specification, the RTL patch and the planned netlist patch. The review
+found no fault in either patch: every error cause together with a user write, reads by both kinds of master, bursts
+with a user beat between privileged ones, ``ahb_hready`` held low over the address phase, and resets around a user
+write gave the outcome that the interface document now states. It also proved the netlist patch (the size bit kept
+only for privileged accesses or reads) equal to the patched RTL at four queue counts. The faults were in what
+surrounds the patches.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 8 30 20
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - The interface document still said that ``ahb_hprot`` is ignored, so a model written from it would predict
+       OKAY for a user write.
+     - high
+     - The slave section and its list of ERROR causes state the rule, the address-phase sampling, the bits that
+       stay unread and the release that has it.
+     - the bench's directed user-write sequence, written from that text
+   * - E2
+     - The integration notes said nothing of 1.1. A fabric that ties ``ahb_hprot`` low, legal under 1.0, can write
+       no register under 1.1, and a fabric that posts writes hides the refusal from software.
+     - high
+     - A section on release 1.1 tells the fabric and its software what changes, including the HPROT default for
+       masters without it, posted writes, clear-on-read by user reads and the new arcs.
+     - the 1.1 hand-off read-back, which lists seven unread AHB inputs
+   * - E3
+     - The plan's list of error causes read as closed and lacked the user write.
+     - low
+     - The plan names the user write as a cause of the legal term from release 1.1 on.
+     - the plan
+   * - E4
+     - There were no 1.1 views, although ``ahb_hprot[1]`` gains setup and hold arcs, and ``views/`` is compared with
+       the 1.0 build.
+     - high
+     - ``make eco1-views`` writes the 1.1 hand-off into ``views/release_1_1/``, which the ECO configuration's
+       ``rebuilt`` entries compare.
+     - ECO sign-off ``rebuilt``
+   * - E5
+     - The 1.0 bench draws ``ahb_hprot`` at random and expects OKAY for every legal write, so 7 of 12 runs failed on
+       the patched copy, and nothing tested the new rule.
+     - high
+     - The bench patch makes the model predict ERROR for a user write and adds a directed user-write sequence to the
+       ``ahb`` run. Two planted faults damage the new term.
+     - ECO sign-off ``bench``, ``gatesim``, ``coverage``, ``mutants`` and ``faults``
+   * - E6
+     - Nothing synthesised the patched copy or ran the ECO stage, its hand-off or its sign-off, and ``make signoff``
+       judged release 1.0 alone.
+     - medium
+     - Make targets synthesise the copy, run the ECO stage on the routed 1.0 database, write the 1.1 hand-off and
+       sign it off with its own configuration and the project's checks, after the 1.0 steps of ``make signoff``
+       and ``make release``.
+     - the 1.1 release run
+   * - E7
+     - The frozen table alone does not bound added or resized cells.
+     - low
+     - The ECO configuration holds goals of its own: cells moved, removed and resized 0, cells added at most 6 and
+       nets rerouted at most 12, twice the estimate of 3 and 6.
+     - ECO sign-off ``goals``
+   * - E8
+     - The part of the configuration that both releases read can change the 1.0 sign-off from an ECO's edit.
+     - low
+     - The shared file says so at its top, and every ``make signoff`` signs off release 1.0 as well as the ECO.
+     - the 1.1 release run
+   * - E9
+     - Neither this review nor the README named release 1.1.
+     - low
+     - This section, and the README's table of releases.
+     - the README

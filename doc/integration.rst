@@ -383,6 +383,27 @@ or leaves an endpoint unconstrained. In run trial-b all four read-backs passed. 
 eight unread AHB inputs (``ahb_hburst``, ``ahb_hprot`` and ``ahb_htrans[0]``) and three synchroniser inputs that are
 bounded by a ``set_max_delay`` from ``core_rst_n`` or ``mac_rst_n``.
 
+Release 1.1
+-----------
+
+Release 1.1 is release 1.0 with one change, made as an ECO on the routed 1.0 layout: the slave refuses a write with
+``ahb_hprot[1]`` low (a user write) with the two-cycle ERROR response, and the write changes nothing. Reads are
+unchanged for both values, and ``ahb_hprot[0]``, ``ahb_hprot[2]`` and ``ahb_hprot[3]`` stay unread. The interface
+document gives the rule. For the fabric and its software this means:
+
+- The fabric must carry the master's HPROT to the block. A fabric that ties ``ahb_hprot`` low, which release 1.0
+  allowed, can write no register of the port group under 1.1. A master without HPROT must drive 4'b0011, the usual
+  AHB-Lite default, if it is to write the registers.
+- Register writes must come from privileged software. A user write ends with a bus error, which software sees as
+  such only if the fabric does not post the write: a bridge that answers a bufferable write with OKAY before the
+  slave does hides the refusal.
+- User reads still clear the clear-on-read counters (``DROP``, ``MARK``, ``ORPHANS``, ``TRUNCATED``), as in 1.0.
+- ``ahb_hprot[1]`` now has the AHB input budget and setup and hold arcs to hclk in the Liberty views, and a larger
+  pin capacitance (its port buffer). The hand-off of 1.1 lists seven unread AHB inputs (``ahb_hburst``,
+  ``ahb_hprot[0]``, ``ahb_hprot[2]``, ``ahb_hprot[3]`` and ``ahb_htrans[0]``).
+- Pins, outline, clock tree and every 1.0 cell are unchanged, so the LEF abstract and the chip's floorplan stay as
+  they are. The 1.1 views are committed in ``views/release_1_1/`` and come from ``make eco1-views``.
+
 Signed off and estimated
 ------------------------
 

@@ -256,14 +256,18 @@ AHB-Lite slave
 --------------
 
 The slave takes single word accesses (``ahb_hsize`` = 2) to word-aligned addresses when ``ahb_hsel``, ``ahb_hready``
-and ``ahb_htrans[1]`` are high. ``ahb_hburst`` and ``ahb_hprot`` are ignored, and every beat of a burst is a separate
-access. A mapped access holds ``ahb_hreadyout`` low in its data phase until the core domain has answered, which takes
-between 4 and 12 hclk cycles. It then ends with ``ahb_hresp`` low and, for a read, ``ahb_hrdata`` valid in that cycle.
+and ``ahb_htrans[1]`` are high. ``ahb_hburst`` is ignored, and every beat of a burst is a separate access. From
+release 1.1 on, the slave reads ``ahb_hprot[1]`` in the address phase with the other address-phase inputs: a write is
+taken only when it is high (a privileged access). Reads are taken for both values. ``ahb_hprot[0]``, ``ahb_hprot[2]``
+and ``ahb_hprot[3]`` are ignored. Release 1.0 ignores all of ``ahb_hprot``. A mapped access holds ``ahb_hreadyout``
+low in its data phase until the core domain has answered, which takes between 4 and 12 hclk cycles. It then ends with
+``ahb_hresp`` low and, for a read, ``ahb_hrdata`` valid in that cycle.
 
 These accesses end with the two-cycle ERROR response (``ahb_hresp`` high with ``ahb_hreadyout`` low, then both high):
 
 - a size other than a word, or an address with bits 1:0 not zero,
 - an address that maps no register, or a write to a read-only register,
+- from release 1.1 on, a write with ``ahb_hprot[1]`` low (a user write), to any address,
 - any access while the core domain is in reset, and one whose data phase is waiting when core_rst_n falls, unless
   the core domain had answered it before the fall reached the slave (two hclk edges).
 

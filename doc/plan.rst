@@ -271,7 +271,9 @@ Register access and pause
 -------------------------
 
 The AHB-Lite slave decodes the register map in hclk. Size, alignment, unmapped and read-only errors, and every access
-while the core is in reset as seen at hclk, get the two-cycle ERROR response without a request to the core. A mapped
+while the core is in reset as seen at hclk, get the two-cycle ERROR response without a request to the core. From
+release 1.1 on, a write with ``ahb_hprot[1]`` low (a user write) fails the same legal term and gets the same response.
+The term stays combinational ahead of the slave's state flops, so the change adds no flop, scan cell or crossing. A mapped
 access toggles the bridge's request at the end of its first data-phase cycle, when the write data is loaded into the
 bridge's held registers with the address. The core half runs on the ungated clock. It takes the request at the edge
 after its synchroniser, performs the access in the following cycle, gathers the read data one cycle later and toggles

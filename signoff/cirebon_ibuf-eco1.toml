@@ -43,6 +43,20 @@ max = 0
 figure = "cells_resized"
 max = 0
 
+# COMMITTED VIEWS OF RELEASE 1.1
+# make eco1-views copies these from the ECO's hand-off folder, which make eco1-handoff writes.
+[[rebuilt]]
+committed = "views/release_1_1/*.lef"
+built = "$build/handoff/*.lef"
+
+[[rebuilt]]
+committed = "views/release_1_1/*.lib"
+built = "$build/handoff/*.lib"
+
+[[rebuilt]]
+committed = "views/release_1_1/*.sdc"
+built = "$build/handoff/*.sdc"
+
 # STRUCTURE
 [[allow]]
 what = "unread_input"

@@ -1,3 +1,5 @@
+# Release 1.0 and its ECO configurations read this part, so a change here also changes what signs off release 1.0.
+
 # MODES
 [[mode]]
 name = "func"
