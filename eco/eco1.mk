@@ -60,6 +60,13 @@ eco1-views: eco1-handoff
 	@rm -f views/release_1_1/*
 	@cd $(ECO1)/handoff && cp $(HANDOFF_VIEWS) $(CURDIR)/views/release_1_1/
 
+# PICTURES OF THE ECO AREA
+# doc/eco1_area.png and doc/eco1_gates.png are generated here and committed.
+.PHONY: eco1-picture
+eco1-picture: eco1-layout
+	PICTURE_DEF=$(ECO1)/6_final.def PICTURE_PNG=doc/eco1_area.png PICTURE_ZOOM_PNG=doc/eco1_gates.png \
+		QT_QPA_PLATFORM=offscreen openroad -gui -no_init -no_splash flow/eco1_picture.tcl > $(ECO1)/picture.log 2>&1
+
 # PROJECT CHECKS ON THE ECO LAYOUT
 eco1-checks: eco1-layout
 	@status=0; \
