@@ -143,6 +143,7 @@ foreach corner {slow fast} {
 report_worst_slack -max
 report_worst_slack -min
 report_tns
+report_design_area
 
 # PATHS THROUGH THE NEW CELLS
 # No repair runs, since one could resize or move released cells: the stage stops if a path through the new
