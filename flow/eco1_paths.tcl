@@ -17,7 +17,7 @@ if {[llength $eco_cells] == 0} {
 }
 set eco_pins [get_pins -of_objects $eco_cells -filter "direction == output"]
 set report [open $views/timing_eco1_$corner.rpt w]
-puts $report "Paths of the final ECO layout through its new cells ([join [lsort [get_full_name $eco_cells]] {, }]) in"
+puts $report "Paths of the final ECO layout through its new cells ([join [lsort [lmap cell $eco_cells {get_full_name $cell}]] {, }]) in"
 puts $report "func mode at $corner, with cirebon_ibuf_func.sdc, extracted parasitics and propagated clocks. Times in ps."
 foreach {delay title} {max "WORST SETUP PATHS" min "WORST HOLD PATHS"} {
     puts $report "\n$title\n[string repeat = [string length $title]]\n"

@@ -19,5 +19,5 @@ mutation-second,2b2d58e,signoff --only bench coverage mutants,,,,,,,verification
 signoff-2b2d58e,2b2d58e,signoff,0.119,0.000,0.014,0,0,20579,signoff_closure.rst
 release-046449a,046449a,release,0.119,0.000,0.014,0,0,20579,release_1_0.rst
 trial-tree-skew-25,046449a,signoff --only slack clocks,0.0805,0.000,0.0145,,,,release_1_0_findings.rst
-eco1-trial,7527458,eco stage; signoff --only frozen,,,,,,,eco_1.rst
+eco1-trial,pre-7527458,eco stage; signoff --only frozen,,,,,,,eco_1.rst
 eco1-layout,7527458,eco stage; signoff --only layout and logic checks,0.119,0.000,0.014,0,0,20580,eco_1.rst
