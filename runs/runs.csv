@@ -21,3 +21,4 @@ release-046449a,046449a,release,0.119,0.000,0.014,0,0,20579,release_1_0.rst
 trial-tree-skew-25,046449a,signoff --only slack clocks,0.0805,0.000,0.0145,,,,release_1_0_findings.rst
 eco1-trial,pre-7527458,eco stage; signoff --only frozen,,,,,,,eco_1.rst
 eco1-layout,7527458,eco stage; signoff --only layout and logic checks,0.119,0.000,0.014,0,0,20580,eco_1.rst
+eco1-record,24781af,eco stage; signoff --record,0.119,0.000,0.014,0,0,20580,eco_1.rst
