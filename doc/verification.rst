@@ -207,6 +207,57 @@ state that no earlier run reached:
 Three mutants survive. All 21, all 23 and control 99 act only near 2^30 or 2^32 - 1 events on one counter, which
 would take about 1.1 s and 4.6 s of simulated traffic.
 
+Release 1.1
+-----------
+
+Release 1.1 refuses writes with ``ahb_hprot[1]`` low. Its bench is the 1.0 bench with ``eco/bench.patch``, applied
+to a copy, so the released bench stays as it is. The model predicts ERROR for every such write, also inside the
+window around a core reset where a privileged access may end either way, and the write then changes nothing. In all
+twelve runs the master still draws ``ahb_hprot`` at random once per address phase and then drives bit 1 high on
+writes, and keeps it random on reads. The random choices of the 1.0 runs are therefore unchanged, and user reads,
+counter reads included, run through all of their traffic. Keeping bit 1 random on writes was rejected, because
+about half of the configuration writes of the other runs would then be refused.
+
+The ``ahb`` run ends with a directed user-mode sequence, because the bench may have at most twelve runs and all
+twelve are 1.0 runs. Every refused write is checked for the two-cycle ERROR response and followed by a user read
+that must return the old value:
+
+- user writes to ``CONTROL`` and ``RESERVE``, and to all seven registers of queues 0, 13 and 23, each of the
+  complement of a privileged preset, one of them behind another slave's wait state
+- user writes to ``FREE_CELLS``, ``CREDITS``, ``ORPHANS``, ``TRUNCATED`` and the ``DROP`` and ``MARK`` counters, to
+  unmapped addresses, with sizes 0, 1 and 3 and with unaligned addresses
+- an exact count of 127 on every ``DROP`` counter and of 3 on ``ORPHANS``, each read by a user read and then read
+  again for 0
+- a user beat at each of the seven positions of a seven-beat INCR burst of privileged writes, whose other beats must
+  complete (the next beat's protection is on the bus in each data phase)
+- a user write in the first hclk cycle after ``hrst_n`` rises, two during a core reset, and one at the 6th hclk edge
+  after its release, where a privileged write would complete
+
+Before that core reset the run checks the counter totals of its 1.0 part, because the model sums counter reads from
+the last core reset. Without that check control mutant 97 survived.
+
+The release run ``@R11RUN@`` ran the whole sign-off on the patched copy and the ECO layout, gate-level runs included.
+The twelve runs simulate 268 us together, against 255 us for 1.0, and coverage is the same as for 1.0 (833 of 833
+lines, 340 of 345 branches). The default mutant draw caught 28 of 30 and 19 of 20, with the three survivors listed
+above. Neither the default draw nor a second one put a mutant on the new term, so two planted faults of the ECO's
+sign-off stand in: the refusal term dropped, which fails ``ahb`` alone, and the privilege taken from
+``ahb_hprot[0]``, which fails nine runs.
+
+A second draw (``--seed 2``), run as a probe on both benches (runs ``mutants-seed2-1.0`` and ``mutants-seed2-1.1``),
+catches 25 of 30 and 17 of 20 on the 1.0 bench, below the bar of 26, with the same survivors on the 1.1 bench before
+its exact ``DROP`` counts. Those counts catch control 103 (a low ``DROP`` bit stuck at 0, which no other run reads
+above 31 but on queue 15), so the 1.1 bench catches 25 and 18. The survivors that a short test can reach are open for
+the next release's bench:
+
+- the drop-to-EOP flag of even ports after a mac reset, because the ``resets`` run's mac-reset sweep places its
+  test packet on even ports only at the taken 16th edge
+- one queue's average written by another queue's update
+- a stage of the enqueue pipeline
+- the eligibility term of the port round robin
+
+The others act only on power (two clock-gate enables) or after 32,768 events on one counter. ``ahb_hprot[0]``,
+``[2]`` and ``[3]`` are only random, and no check asks a refused write to answer without wait states.
+
 Running
 -------
 

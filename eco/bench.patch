@@ -111,7 +111,7 @@ diff -ru a/tb/cirebon_ibuf_tb.sv b/tb/cirebon_ibuf_tb.sv
    // ---------------------------------------------------------------------------------------------------------------
    // COMMON STEPS
    // ---------------------------------------------------------------------------------------------------------------
-@@ -1724,6 +1767,208 @@
+@@ -1724,6 +1767,217 @@
      expect_register(ADDR_DROP + 4 * q, events, $sformatf("DROP[%0d] after %0d events", q, events));
    endtask
  
@@ -123,7 +123,6 @@ diff -ru a/tb/cirebon_ibuf_tb.sv b/tb/cirebon_ibuf_tb.sv
 +    bit [31:0] preset[7];
 +    bit [31:0] written[7];
 +    int q;
-+    int counted;
 +    longint release_edge;
 +    ahb_transfer_t during[$];
 +    queues = '{0, QUEUES / 2 + 1, QUEUES - 1};
@@ -169,28 +168,38 @@ diff -ru a/tb/cirebon_ibuf_tb.sv b/tb/cirebon_ibuf_tb.sv
 +    user_read(ADDR_CREDITS, block_credits(), "CREDITS after a refused write");
 +
 +    // COUNTERS
-+    // A queue with a limit of zero drops every packet, and a closed port counts every body cell, which gives two
-+    // exact counts. Each is read once before, so it starts from zero.
-+    counted = PRIOS + 2;
-+    queue_write(counted, REG_LIMIT, 0);
-+    ahb_list = {user_new(0, ADDR_DROP + 4 * counted, 0), user_new(0, ADDR_ORPHANS, 0)};
++    // With a limit of zero every packet is dropped, and a closed port counts every body cell, so the counts below are
++    // exact. 127 drops set the seven low bits of every DROP counter. Each counter is read once before, so that it
++    // starts from zero.
++    for (int q = 0; q < QUEUES; q++) begin
++      queue_write(q, REG_LIMIT, 0);
++      ahb_list = {user_new(0, ADDR_DROP + 4 * q, 0)};
++      ahb_run();
++    end
++    ahb_list = {user_new(0, ADDR_ORPHANS, 0)};
 +    ahb_run();
 +    wait_ns(50.0);
-+    for (int n = 0; n < 6; n++)
-+      void'(script_packet(counted / PRIOS, counted % PRIOS, 1, 0, 31));
++    for (int n = 0; n < 127; n++)
++      for (int q = 0; q < QUEUES; q++) begin
++        void'(script_packet(q / PRIOS, q % PRIOS, 1, 0, 31));
++        if (rx_script.size() > 16)
++          @(posedge mac_clk);
++      end
 +    for (int n = 0; n < 3; n++)
 +      script_body(6, 0, n == 2);
 +    script_wait();
 +    wait_ns(model.delay_ns + 50.0);
-+    user_write(ADDR_DROP + 4 * counted, 0, "DROP");
-+    user_read(ADDR_DROP + 4 * counted, 6, "DROP after a refused write");
-+    user_read(ADDR_DROP + 4 * counted, 0, "DROP read again");
++    for (int q = 0; q < QUEUES; q++) begin
++      user_write(ADDR_DROP + 4 * q, 0, $sformatf("DROP[%0d]", q));
++      user_read(ADDR_DROP + 4 * q, 127, $sformatf("DROP[%0d] after a refused write", q));
++      user_read(ADDR_DROP + 4 * q, 0, $sformatf("DROP[%0d] read again", q));
++      queue_write(q, REG_LIMIT, 1024);
++    end
 +    user_write(ADDR_ORPHANS, 32'hFFFF_FFFF, "ORPHANS");
 +    user_read(ADDR_ORPHANS, 3, "ORPHANS after a refused write");
 +    user_read(ADDR_ORPHANS, 0, "ORPHANS read again");
-+    queue_write(counted, REG_LIMIT, 1024);
-+    ahb_list = {user_new(1, ADDR_TRUNCATED, 0), user_new(0, ADDR_TRUNCATED, 0), user_new(1, ADDR_MARK + 4 * counted, 0),
-+                user_new(0, ADDR_MARK + 4 * counted, 0)};
++    ahb_list = {user_new(1, ADDR_TRUNCATED, 0), user_new(0, ADDR_TRUNCATED, 0),
++                user_new(1, ADDR_MARK + 4 * (QUEUES - 1), 0), user_new(0, ADDR_MARK + 4 * (QUEUES - 1), 0)};
 +    ahb_run();
 +    expect_refused(0, "TRUNCATED");
 +    expect_refused(2, "MARK");
@@ -320,7 +329,7 @@ diff -ru a/tb/cirebon_ibuf_tb.sv b/tb/cirebon_ibuf_tb.sv
    task automatic test_ahb();
      bit [31:0] value;
      bit [31:0] pattern;
-@@ -1892,6 +2137,8 @@
+@@ -1892,6 +2146,8 @@
  
      // CARRY INTO THE UPPER HALF: one DROP counter taken past 65,535 events
      long_count(5, 0, 65544);
