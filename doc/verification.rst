@@ -236,7 +236,7 @@ that must return the old value:
 Before that core reset the run checks the counter totals of its 1.0 part, because the model sums counter reads from
 the last core reset. Without that check control mutant 97 survived.
 
-The release run ``@R11RUN@`` ran the whole sign-off on the patched copy and the ECO layout, gate-level runs included.
+The release run ``release-1175053`` ran the whole sign-off on the patched copy and the ECO layout, gate-level runs included.
 The twelve runs simulate 268 us together, against 255 us for 1.0, and coverage is the same as for 1.0 (833 of 833
 lines, 340 of 345 branches). The default mutant draw caught 28 of 30 and 19 of 20, with the three survivors listed
 above. Neither the default draw nor a second one put a mutant on the new term, so two planted faults of the ECO's

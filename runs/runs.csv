@@ -24,3 +24,5 @@ eco1-layout,7527458,eco stage; signoff --only layout and logic checks,0.119,0.00
 eco1-record,24781af,eco stage; signoff --record,0.119,0.000,0.014,0,0,20580,eco_1.rst
 mutants-seed2-1.0,24781af,signoff --only mutants --seed 2 (release bench),,,,,,,verification plan (Release 1.1)
 mutants-seed2-1.1,1175053,signoff --only mutants --seed 2 (ECO copy),,,,,,,verification plan (Release 1.1)
+release-24781af,24781af,release (1.0 and ECO 1),0.119,0.000,0.014,0,0,20580,release_1_1.rst
+release-1175053,1175053,release (1.0 and ECO 1),0.119,0.000,0.014,0,0,20580,release_1_1.rst
