@@ -77,7 +77,9 @@ minutes) gave SIGNOFF PASS with 31 checks passed, and wrote the ECO's main figur
    SIGNOFF PASS cirebon_ibuf-eco1: 31 passed; not applicable: antenna, levels, record
    figures: cells_added=3 cells_removed=0 cells_resized=0 cells_moved=0 nets_rerouted=6
 
-The project's checks on the ECO layout (``make eco1-checks``) passed: the clock targets at SS and FF, the SLVT share
+The release run ``release-1175053`` (``runs/release_1_1.rst``) repeated this sign-off under the release bars with
+the final bench patch, which counts drops on every queue: SIGNOFF PASS with 32 checks, the record among them, and
+the same frozen figures and final DEF. The project's checks on the ECO layout (``make eco1-checks``) passed: the clock targets at SS and FF, the SLVT share
 (3,887 of 54,577 cells), the scan shift through all 16 chains of the ECO netlist (10,602 flops, 1,050 shifts), the
 four-state power-up run with the patched RTL and the ECO netlist, and the floorplan check on the ECO placement
 (clean, 56.0% placed). The hand-off of 1.1 read both standalone constraint files back at SS and FF without a fault,
