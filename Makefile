@@ -95,16 +95,14 @@ ci-check: $(BUILD)/3_1_global_place.odb
 
 # CI
 # The flow through global placement with its audit, the floorplan check, the early sign-off run on that placement
-# and the proof of its netlist against the RTL, then the design description, the bench, its coverage and the
-# mutants, and last the design description and bench of the ECO's patched copy.
+# and the proof of its netlist against the RTL, then the design description, the bench, its coverage, the mutants
+# and the planted faults.
 ci:
 	$(MAKE) ci-flow
 	$(MAKE) ci-check
 	$(MAKE) early
 	$(MAKE) equivalence
-	signoff run signoff/cirebon_ibuf.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/ci
-	$(MAKE) eco1-src
-	signoff run signoff/cirebon_ibuf-eco1.toml --only lock,design,bench --out $(SIGNOFF_OUT)/ci-eco1
+	signoff run signoff/cirebon_ibuf.toml --only lock,design,bench,coverage,mutants,faults --out $(SIGNOFF_OUT)/ci
 
 # PICTURE
 # doc/layout.png is generated here and committed.
@@ -115,9 +113,8 @@ picture: $(BUILD)/6_final.gds
 
 # SIGN-OFF
 # The whole build to GDS, the hand-off views and reports, which the sign-off command compares with the committed
-# views, the sign-off command itself, the worst-path report and the project's own checks, first for release 1.0 and
-# then for the ECO on its routed database. Every step after the build runs even when an earlier one fails, and the
-# target fails if any did. The release runs the same steps with the sign-off command's release bars, under which
+# views, the sign-off command itself, the worst-path report and the project's own checks. Every step after the build
+# runs even when an earlier one fails, and the target fails if any did. The release runs the same steps with the sign-off command's release bars, under which
 # nothing may be pending.
 SIGNOFF_REPORT ?= build/signoff/cirebon_ibuf
 SIGNOFF_FLAGS ?=
@@ -131,13 +128,11 @@ signoff:
 	$(MAKE) scan-check SCAN_NETLIST=$(BUILD)/6_final.v || status=1; \
 	$(MAKE) power-up-check POWER_UP_NETLIST=$(BUILD)/6_final.v || status=1; \
 	$(MAKE) check || status=1; \
-	$(MAKE) eco1-signoff SIGNOFF_FLAGS='$(SIGNOFF_FLAGS)' ECO1_SIGNOFF_REPORT=$(ECO1_SIGNOFF_REPORT) || status=1; \
 	exit $$status
 
 .PHONY: release
 release:
-	$(MAKE) signoff SIGNOFF_FLAGS=--release SIGNOFF_REPORT=build/signoff/release \
-		ECO1_SIGNOFF_REPORT=build/signoff/release-eco1
+	$(MAKE) signoff SIGNOFF_FLAGS=--release SIGNOFF_REPORT=build/signoff/release
 
 # MODEL CHECKS
 # The Murphi models run outside CI, about five minutes each.
@@ -150,4 +145,3 @@ clean:
 # Clock tree, routing and the final database follow placement.
 -include flow/backend.mk
 -include checks/checks.mk
--include eco/eco1.mk

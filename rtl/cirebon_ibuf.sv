@@ -831,6 +831,7 @@ module cirebon_ibuf
     .ahb_hsize        (ahb_hsize),
     .ahb_hwdata       (ahb_hwdata),
     .ahb_hready       (ahb_hready),
+    .ahb_privileged   (ahb_hprot[1]),
     .ahb_hreadyout    (ahb_hreadyout),
     .ahb_hresp        (ahb_hresp),
     .ahb_hrdata       (ahb_hrdata),

@@ -15,6 +15,7 @@ module ibuf_ahb_slave #(
   input  logic [2:0]  ahb_hsize,
   input  logic [31:0] ahb_hwdata,
   input  logic        ahb_hready,
+  input  logic        ahb_privileged,         // ahb_hprot[1]
   output logic        ahb_hreadyout,
   output logic        ahb_hresp,
   output logic [31:0] ahb_hrdata,
@@ -35,6 +36,7 @@ module ibuf_ahb_slave #(
   logic       queue_hit;
   logic       mapped;
   logic       read_only;
+  logic       refused;
   logic       legal;
 
   assign word = ahb_haddr[11:2];
@@ -43,8 +45,8 @@ module ibuf_ahb_slave #(
   assign queue_hit = word[9] && word[8:3] < 6'(QUEUES) && word[2:0] != 3'd7;
   assign mapped = global_hit || counter_hit || queue_hit;
   assign read_only = counter_hit || global_hit && word[2:0] >= 3'd2;
-  assign legal = core_active_hclk && ahb_hsize == 3'd2 && ahb_haddr[1:0] == 2'd0 && mapped
-                 && !(ahb_hwrite && read_only);
+  assign refused = ahb_hwrite && (read_only || !ahb_privileged);
+  assign legal = core_active_hclk && ahb_hsize == 3'd2 && ahb_haddr[1:0] == 2'd0 && mapped && !refused;
 
   // TRANSFER
   typedef enum logic [2:0] {

@@ -27,5 +27,17 @@ built = "$build/handoff/*.sdc"
 # STRUCTURE
 [[allow]]
 what = "unread_input"
-names = ["ahb_hburst", "ahb_hprot", "ahb_htrans[0]"]
-reason = "the slave treats every beat of a burst as a single access and ignores protection, and tells SEQ from NONSEQ by nothing but bit 1"
+names = ["ahb_hburst", "ahb_hprot[0]", "ahb_hprot[2]", "ahb_hprot[3]", "ahb_htrans[0]"]
+reason = "the slave treats every beat of a burst as a single access, reads only the privileged bit of the protection, and tells SEQ from NONSEQ by nothing but bit 1"
+
+# FAULTS
+# Each damages the sign-off's copy of the RTL in the refusal of user-mode writes, and the bench must then fail.
+[[fault]]
+name = "eco1_refusal_dropped"
+build = "bash tests/faults/eco1_refusal_dropped.sh"
+fails = "bench"
+
+[[fault]]
+name = "eco1_privilege_bit_swapped"
+build = "bash tests/faults/eco1_privilege_bit_swapped.sh"
+fails = "bench"

@@ -57,6 +57,9 @@ package ibuf_model_pkg;
   localparam int COUNT_TRUNCATED = 2 * QUEUES + 1;
   localparam int COUNTERS = 2 * QUEUES + 2;
 
+  // Bit of ahb_hprot that marks a privileged access. From release 1.1 only privileged accesses may write.
+  localparam int PROT_PRIVILEGED = 1;
+
   function automatic bit [31:0] queue_reg_mask(int index);
     case (index)
       REG_MIN_TH, REG_MAX_TH, REG_LIMIT: return 32'h0000_07FF;
@@ -77,6 +80,10 @@ package ibuf_model_pkg;
       REG_QUANTUM: return 16;
       default: return 0;
     endcase
+  endfunction
+
+  function automatic bit write_refused(bit write, bit [3:0] prot);
+    return write && !prot[PROT_PRIVILEGED];
   endfunction
 
   // CELL DATA
