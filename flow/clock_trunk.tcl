@@ -127,7 +127,8 @@ foreach region $regions {
 lappend tap_nets [[$ungated_tap findITerm Y] getNet] $mac_clock_net $hclk_net
 estimate_parasitics -placement
 clock_tree_synthesis -clk_nets [lmap net $tap_nets { $net getName }] -buf_list $clock_buffers \
-    -sink_clustering_size $sink_cluster_size -sink_clustering_max_diameter $sink_cluster_diameter
+    -sink_clustering_size $sink_cluster_size -sink_clustering_max_diameter $sink_cluster_diameter \
+    -max_skew $tree_max_skew
 
 # BRANCH BALANCE
 # The tree builder balances each branch on its own, so the branches are brought to one latency here. The target is

@@ -24,7 +24,9 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # SETUP AND HOLD REPAIR
-repair_timing -setup -setup_margin $cts_setup_margin
+if {[sta::worst_slack -max] < $cts_setup_margin} {
+    repair_timing -setup -setup_margin $cts_setup_margin
+}
 repair_timing -hold -hold_margin $cts_hold_margin
 detailed_placement
 check_placement

@@ -24,7 +24,9 @@ report_worst_slack -max
 report_worst_slack -min
 global_route -start_incremental
 repair_design
-repair_timing -setup -setup_margin $route_setup_margin
+if {[sta::worst_slack -max] < $route_setup_margin} {
+    repair_timing -setup -setup_margin $route_setup_margin
+}
 repair_timing -hold -hold_margin $route_hold_margin
 detailed_placement
 global_route -end_incremental -congestion_report_file $out/5_1_congestion_repair.rpt

@@ -27,6 +27,9 @@ set clock_wire_layer M5
 # TREES
 set sink_cluster_size 24
 set sink_cluster_diameter 40
+# Without a bound the tree builder spends skew on the data paths, and one placement gave the ungated tree leaves two
+# levels apart (54 ps). The branch balance below evens out only the middles of the branches.
+set tree_max_skew 25
 
 # BRANCH BALANCE
 set balance_tolerance 9
@@ -34,5 +37,7 @@ set balance_limit 16
 set scan_balance_limit 16
 
 # REPAIR AFTER THE TREE
+# Setup repair runs only where an endpoint is under the margin. On a tree that meets it, the step spends the slack
+# above the margin on area and leakage, and one such round took 93 ps from the AQM stage-4 compare.
 set cts_setup_margin 30
 set cts_hold_margin 10

@@ -3,6 +3,7 @@
 set layer_adjustment 0.25
 
 # REPAIR ON GLOBAL ROUTES
+# As after the tree, setup repair runs only where an endpoint is under the margin.
 set route_setup_margin 30
 set route_hold_margin 10
 
