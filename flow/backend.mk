@@ -59,16 +59,22 @@ slvt_check: $(BUILD)/6_final.gds
 backend_checks: clock_check slvt_check
 
 # WORST PATHS
-# The 20 worst functional endpoints of each path group: setup at SS and hold at FF.
+# The 20 worst functional endpoints of each path group: setup at SS and hold at FF. The core_clk endpoints with
+# less setup slack than MARGIN_PS are counted by unit: at 833.3 ps the period is 166.7 ps shorter.
+MARGIN_PS ?= 167
 .PHONY: paths
 paths: $(BUILD)/6_final.gds
 	@for corner in slow fast; do \
 		PATHS_CORNER=$$corner PATHS_DEF=$(BUILD)/6_final.def PATHS_SPEF=$(BUILD)/6_final.spef PATHS_SDC=constraints/func.sdc \
-			PATHS_OUT=$(BUILD)/paths_$$corner.json openroad -exit -no_init -no_splash flow/worst_paths.tcl \
+			PATHS_OUT=$(BUILD)/paths_$$corner.json PATHS_MARGIN_PS=$(MARGIN_PS) PATHS_MARGIN_OUT=$(BUILD)/paths_margin.rpt \
+			openroad -exit -no_init -no_splash flow/worst_paths.tcl \
 			> $(BUILD)/paths_$$corner.log 2>&1 || { tail -3 $(BUILD)/paths_$$corner.log; exit 1; }; \
 		python3 flow/worst_paths.py $(BUILD)/paths_$$corner.json > $(BUILD)/paths_$$corner.txt || exit 1; \
 	done
+	@python3 flow/margin_census.py $(BUILD)/paths_slow.json $(BUILD)/paths_margin.rpt $(MARGIN_PS) \
+		> $(BUILD)/paths_margin.txt
 	@head -3 $(BUILD)/paths_slow.txt $(BUILD)/paths_fast.txt
+	@tail -n +24 $(BUILD)/paths_margin.txt
 
 # HAND-OFF VIEWS
 # GDS, LEF abstract, netlist, SPEF, standalone constraints of both modes, a Liberty view for each corner, and

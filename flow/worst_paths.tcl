@@ -34,3 +34,10 @@ set_propagated_clock [all_clocks]
 # flow/worst_paths.py.
 set delay [expr {$corner eq "slow" ? "max" : "min"}]
 report_checks -path_delay $delay -group_path_count 20 -endpoint_path_count 1 -format json > $::env(PATHS_OUT)
+
+# ENDPOINTS UNDER A MARGIN
+# Every core_clk endpoint with less setup slack than PATHS_MARGIN_PS, one line each, for flow/margin_census.py.
+if {$corner eq "slow" && [info exists ::env(PATHS_MARGIN_PS)]} {
+    report_checks -path_delay max -path_group core_clk -group_path_count 1000000 -endpoint_path_count 1 \
+        -slack_max $::env(PATHS_MARGIN_PS) -format end -digits 1 > $::env(PATHS_MARGIN_OUT)
+}
