@@ -26,3 +26,4 @@ mutants-seed2-1.0,24781af,signoff --only mutants --seed 2 (release bench),,,,,,,
 mutants-seed2-1.1,1175053,signoff --only mutants --seed 2 (ECO copy),,,,,,,verification plan (Release 1.1)
 release-24781af,24781af,release (1.0 and ECO 1),0.119,0.000,0.014,0,0,20580,release_1_1.rst
 release-1175053,1175053,release (1.0 and ECO 1),0.119,0.000,0.014,0,0,20580,release_1_1.rst
+rebuild-1.1,a5c83d7,release 1.1 rebuilt from 1175053 (1.0 and ECO 1; lock n/a),0.119,0.000,0.014,0,0,20580,rebuild_1_1.rst

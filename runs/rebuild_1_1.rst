@@ -1,0 +1,35 @@
+Rebuild of release 1.1 from its commit
+======================================
+
+Run ``rebuild-1.1`` is ``make rebuild-1.1`` at commit a5c83d7. It exported commit 1175053 into
+``build/releases/1.1`` with ``git archive``, ran that commit's own ``make release`` there with an empty build folder,
+and then compared the export with the mainline. The export has no locked limits beside it, so the sign-off reported
+its lock check as not applicable in both halves. In place of that check, ``releases/rebuild.sh`` compared the
+export's copy of the limits with the mainline's, which every mainline sign-off compares with the lock. The make run
+took 53 minutes, with a mainline layout and its sign-off running beside it.
+
+.. code-block:: text
+
+   PASS make release of 1175053 (53 min, log build/releases/1.1/release.log)
+   SIGNOFF PASS cirebon_ibuf: 29 passed; not applicable: lock, frozen, antenna, levels, faults
+   SIGNOFF PASS cirebon_ibuf-eco1: 31 passed; not applicable: lock, antenna, levels
+   PASS limits: the export's copy equals this checkout's
+   PASS hash: build/flow/6_final.def sha256 5859b03a745c2fcb47a7549b00228007b14aa21bb57526f4f0004f0e6037aac2
+   PASS hash: build/eco1/6_final.def sha256 24d81cd910982c1d90cabd146c48d7bf6aeeac6376005ba69c3b9f226303da42
+
+Both sign-offs ran under the release bars, with nothing pending, and the record check compared 28 main figures of
+each with the commit's own ``runs/signoff.csv`` (28 of 28 within 2%). The release 1.0 DEF is the one of runs
+``release-046449a`` and ``release-1175053`` (md5 25722ca948862e96a5af67707bf2d33f), and the ECO DEF that of every
+earlier ECO build. Every project check of the commit passed on both layouts in the same run: the read-back of both
+standalone constraint files at SS and FF, the clock targets at SS and FF (core_clk 304.5 ps insertion and 55.7 ps
+skew at SS, as recorded), the gate enables, the SLVT share (3,887 of 54,574 and of 54,577 cells), the scan shift
+(16 chains, 10,602 flops), the power-up run and the floorplan check.
+
+The compare step of ``releases/rebuild.sh`` (``--compare``) was run once on hand-made folders before this run: it
+passed on a matching copy and failed on a changed limits file, on a DEF with another hash, on a missing DEF and on a
+missing export.
+
+Not run: ``make rebuild-1.0``. Commit 1175053 builds release 1.0 from the same RTL, bench, constraints and layout
+stages as 046449a (``git diff`` between them adds ECO 1's stage and a cell census script to ``flow`` and changes
+nothing in ``rtl``, ``tb``, ``constraints`` or the 1.0 stages), and this run compared that layout with the recorded hash. Commit 046449a's own make rules, configuration
+split and power-up script were not run here.
