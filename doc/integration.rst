@@ -381,7 +381,8 @@ views and compares them with the committed ones, so ``views/`` must be refreshed
 ``make handoff`` fails when a standalone file, read back on the final netlist and SPEF, gives an error or a warning
 or leaves an endpoint unconstrained. In run trial-b all four read-backs passed. The only endpoints listed are the
 eight unread AHB inputs (``ahb_hburst``, ``ahb_hprot`` and ``ahb_htrans[0]``) and three synchroniser inputs that are
-bounded by a ``set_max_delay`` from ``core_rst_n`` or ``mac_rst_n``.
+bounded by a ``set_max_delay`` from ``core_rst_n`` or ``mac_rst_n``. On the mainline layout ``ahb_hprot[1]`` is read,
+so seven unread inputs are listed.
 
 Release 1.1
 -----------
@@ -402,7 +403,18 @@ document gives the rule. For the fabric and its software this means:
   pin capacitance (its port buffer). The hand-off of 1.1 lists seven unread AHB inputs (``ahb_hburst``,
   ``ahb_hprot[0]``, ``ahb_hprot[2]``, ``ahb_hprot[3]`` and ``ahb_htrans[0]``).
 - Pins, outline, clock tree and every 1.0 cell are unchanged, so the LEF abstract and the chip's floorplan stay as
-  they are. The 1.1 views are committed in ``views/release_1_1/`` and come from ``make eco1-views``.
+  they are. The 1.1 views are committed in ``views/release_1_1/`` of commit 1175053, and ``make rebuild-1.1`` writes
+  them again under ``build/releases/1.1/build/eco1/handoff``.
+
+Mainline
+--------
+
+The mainline holds release 1.1's function in its own RTL and has a layout of its own, built afresh at 1.0 GHz with a
+skew bound on the tree builder. It is no release. Its outline, macro places and pin regions are those of both
+releases, and its views in ``views/`` have the same ports and arcs as release 1.1's, with the mainline's own
+figures. The pin placer puts each pin within its region from the placement it is given, so 424 of the 701 pins
+stand up to 49 um from their release positions, and the mainline's LEF abstract differs from the releases'. The figures of these notes that name run trial-b are those of the release 1.0 layout. The mainline's are in
+the README and in the record of its layout.
 
 Signed off and estimated
 ------------------------
