@@ -11,11 +11,10 @@ Murphi model are described in the design plan (Verification).
 Testbench
 ---------
 
-The three functional clocks run at their nominal periods, on one grid that repeats every 80 core_clk cycles, with a
-seeded offset of mac_clk and hclk that keeps their edges apart from core_clk's. scan_clk runs at 100 MHz with
-``scan_mode`` and ``scan_en`` low, so the clock muxes must ignore it. The bench samples the block's outputs at the rising
-edge and drives its inputs at the falling edge. Resets are asserted asynchronously at any phase and released between
-two edges of their own clock, so the edge counts of the interface document (Resets) are exact.
+Each clock runs at its own period, as described under Clocks below. scan_clk toggles with ``scan_mode`` and
+``scan_en`` low, so the clock muxes must ignore it. The bench samples the block's outputs at the rising edge and drives
+its inputs at the falling edge. Resets are asserted asynchronously at any phase and released between two edges of their
+own clock, so the edge counts of the interface document (Resets) are exact.
 
 - The rx side offers traffic in two ways. Each of the eight ports can run at 25 Gb/s with 20 bytes of preamble and gap
   per packet, its cells ready as the MAC completes them, and the bus takes the oldest ready cell in each mac_clk cycle.
@@ -30,6 +29,100 @@ two edges of their own clock, so the edge counts of the interface document (Rese
 The bench is compiled for the block's ``PRIOS`` through the ``IBUF_PRIOS`` macro, because it cannot read the block's
 parameter. Each run that starts from the common start-up checks that the last queue's registers answer and the next
 queue's do not.
+
+Clocks
+~~~~~~
+
+core_clk takes the sign-off's ``+period_ns``. mac_clk, hclk and scan_clk run at 1,066.7, 2,500 and 10,000 ps, which
+``+mac_ps``, ``+hclk_ps`` and ``+scan_ps`` can override. Edge n of a clock lies at its offset plus n half periods,
+rounded to the picosecond. No rounding error accumulates, so an 833.3 ps period keeps its mean exactly.
+
+Two edges of asynchronous clocks on the same picosecond would race in a zero-delay simulation. We therefore hold each
+period at an exact ratio p/q to core_clk's, with the smallest q up to 64 that comes within 0.01% of the period asked
+for, and place every clock on the common grid that the ratios give. Each half period is then a whole number of grid
+steps, and the edges of two clocks differ by multiples of their common step plus the difference of their offsets.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 21 21 21 21
+
+   * - core_clk
+     - mac_clk
+     - hclk
+     - scan_clk
+     - grid step, repeat
+   * - 1,000 ps
+     - 1,066.667 ps (16:15)
+     - 2,500 ps (5:2)
+     - 10,000 ps (10:1)
+     - 16.67 ps, 80 ns
+   * - 833.3 ps
+     - 1,066.624 ps (32:25)
+     - 2,499.9 ps (3:1)
+     - 9,999.6 ps (12:1)
+     - 16.67 ps, 400 ns
+
+Every period stays within 0.01% of its nominal value. Offsets are whole half steps. Each clock in turn takes a position
+that keeps its edges from those of the clocks already placed by half their common step, or by 100 ps where that step is
+wider. ``+seed=N`` picks among these positions as well as the random traffic, so a seed moves the phases only within
+what keeps the separations. A run prints its periods, its offsets and the least separation of each pair over one repeat
+of the grid. It fails at time 0 if a period has no such ratio (seen with ``+mac_ps=1066.0``) and if two edges fall
+on the same picosecond (seen with ``+mac_ps=1016.129 +hclk_ps=2016.949``, whose grid step is 0.14 ps).
+
+The least separations below are the smallest that any of seeds 1 to 400 gave (run ``clock-seeds``). Where the half
+periods of two clocks are coprime numbers of grid steps, their edges fall on the 16.7 ps grid itself, and about 8 ps
+is the widest separation possible. That holds for mac_clk against hclk at both clock sets (32 and 75 steps) and for
+core_clk against mac_clk at 833.3 ps (25 and 32 steps).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Pair
+     - core_clk 1,000 ps
+     - core_clk 833.3 ps
+   * - core_clk, mac_clk
+     - 17 ps
+     - 8 ps
+   * - core_clk, hclk
+     - 108 ps
+     - 116 ps
+   * - core_clk, scan_clk
+     - 117 ps
+     - 108 ps
+   * - mac_clk, hclk
+     - 8 ps
+     - 8 ps
+   * - mac_clk, scan_clk
+     - 33 ps
+     - 33 ps
+   * - hclk, scan_clk
+     - 108 ps
+     - 108 ps
+
+Workload
+~~~~~~~~
+
+The workload must offer more than the egress takes at the run's own clocks, so that its figure is a sustained rate
+with queue management acting on the excess. Eight ports at 25 Gb/s with packets of n full cells offer 752 million
+cells a second at n = 16, 766 million at 32 and 774 million at 64. The pipeline takes 625 million at 1.0 ns and 750
+million at 833.3 ps. We use 32-cell packets. Packets of 64 cells offer more, but with the default ``RESERVE`` of 512
+the eight open packets can hold nearly all of the cells above the reserve, and the egress then waits for a complete
+packet. In run ``workload-seeds``, 64-cell packets fell short of five cells in eight cycles at one of 40 seeds at each
+clock set (seed 12 at 1.0 ns, seed 28 at 833.3 ps), even with every packet ECT so that the band dropped none. The
+settings below met it at every one of seeds 1 to 100 at both clock sets.
+
+Every queue runs at weight 1 with ``MIN_TH`` 16, ``MAX_P`` 0xFFFF and ``SLOPE`` 1024. A queue whose SOPs keep finding
+a stored packet is in the band, where the probability rises by 1/64 for each cell of average above 16. The priorities
+are random and half of the packets are ECT, so the band marks as well as drops. The window of run ``bench-base`` saw 4 marks and 15 drops, that of run ``bench-probe-0833`` 4 drops. Settings
+that dropped earlier, or that put each port's traffic on one priority, left the egress short at 833.3 ps, where the
+excess is only 2%.
+
+The power check takes its window from this run. ``power.from_ns`` and ``power.to_ns`` name the run's
+``steady_from_ns`` and ``steady_to_ns`` figures, so start-up, register writes, the credit hold, the drain and the
+final reads are left out. Without them the window was the whole run. Run ``bench-power`` (the power check alone, on
+the mainline layout at 1.0 ns) counted activity from 4,529 to 8,529 ns of the run's 10,499.6 ns and gave 110.1 mW at
+TT.
 
 Reference model
 ---------------
@@ -70,9 +163,12 @@ Rows R1 to R12 and S1 to S4 are those of the design review.
      - What it covers
      - Review rows
    * - ``workload``
-     - Eight ports at 25 Gb/s with 96-byte packets, 646 million cells a second, and a pipeline taking five cells in
-       eight cycles. Prints ``FIGURE egress_gbps`` over a window of about 3 us that starts and ends at the same credit
-       phase and pipeline occupancy. Drops at the reserve. The run whose activity gives power.
+     - Eight ports at 25 Gb/s with 32-cell packets of random priority, half of them ECT, 766 million cells a second.
+       The pipeline takes five cells in eight cycles, 625 million cells a second at 1.0 ns and 750 million at 833.3
+       ps. Every queue at weight 1, ``MIN_TH`` 16 and ``SLOPE`` 1024. Prints ``FIGURE egress_gbps`` over a window of
+       4 us that starts and ends at the same credit phase and pipeline occupancy, and fails below five cells in eight
+       core cycles, with an offer in the window at or below the egress rate, or with no packet of the window dropped or
+       marked. The run whose activity gives power, over the same window.
      - R4, S2
    * - ``minpkt``
      - 64-byte packets at line rate on eight ports, 595 million cells a second. Every packet must be forwarded.
@@ -87,7 +183,9 @@ Rows R1 to R12 and S1 to S4 are those of the design review.
        the LFSR sequence. Single-cell packets and a SOP on an open port must step neither the LFSR nor the average. A
        queue held at 300 cells at weight 9 for 3,000 SOPs and one at 100 cells at weight 4, then probed with
        thresholds around the predicted average. The first queue then emptied, so that its average falls through the
-       band at weight 2. ``DROP`` and ``MARK`` totals.
+       band at weight 2. Two rounds in which every other queue holds 30 cells at an average near 27 and the others
+       hold none, with SOPs alternating between the two kinds at ``MAX_TH`` 12, so that no queue's average may follow
+       another queue's update. ``DROP`` and ``MARK`` totals.
      - R2, S4
    * - ``dwrr``
      - Every queue filled in proportion to its quantum, then drained. With every queue backlogged, ports take turns
@@ -116,7 +214,8 @@ Rows R1 to R12 and S1 to S4 are those of the design review.
      - --
    * - ``gating``
      - The same traffic after a reset of all three domains on the same clock phase, with ``clock_gate_off`` at 0 and
-       then at 1. The tx and pause outputs must be equal cycle by cycle. Idle gaps while credits return.
+       then at 1. The tx and pause outputs must be equal cycle by cycle. The traffic starts with 24 single packets into
+       an idle block, each granted from a port with no other eligible queue. Idle gaps while credits return.
      - R11
    * - ``framing``
      - Single-cell packets, orphan body and EOP cells, a SOP interrupting an admitted packet, back-to-back SOPs on one
@@ -129,22 +228,22 @@ Rows R1 to R12 and S1 to S4 are those of the design review.
        one bank in one cycle.
      - R3, R5, S1, S2, S4
    * - ``jumbo``
-     - 1,500-byte packets at line rate on every queue with ``LIMIT`` at 32, 128 and 256. Each limit must give
-       160 Gb/s, and ``TRUNCATED`` must read 0.
+     - 1,500-byte packets at line rate on every queue with ``LIMIT`` at 32, 128 and 256. Each limit must give five
+       cells in eight core cycles (160 Gb/s at 1.0 ns), and ``TRUNCATED`` must read 0.
      - R1
    * - ``resets``
      - From Verilator's random start state: all three resets together. A core reset alone in mid-traffic, with an
        access waiting at the fall, an access at the 6th hclk edge after release, credits from the 5th core_clk edge and
        the pipeline model reset with it. A mac reset alone and all three together in mid-traffic. ``hrst_n`` alone
        during accesses, with a transfer in the first cycle after release. A mac reset at each of 26 cycles of an
-       eight-port train, with a SOP at the 15th or 16th edge after release, then a drain to 1,024 free cells and
-       every queue empty (every pause request low at an xoff of one cell). A core reset at each of 26 cycles of a
-       train, with a SOP at the 11th or 12th mac_clk edge. A core reset at each of 8 cycles of an access. A core
-       reset at 80 points, 0.3 ns apart, across a read of ``RESERVE``, as the second and as the third access since
-       the last reset: a read that ends with OKAY must return the value written before the reset, and the read at the
-       6th hclk edge after release must return 512. ``hrst_n`` at each of 12 hclk cycles of such a read, with the
-       same two placements: the read is abandoned or returns the written value, and the two reads from the first
-       cycle after release return it.
+       eight-port train, with a SOP at the 15th or 16th edge after release (each port gets both), then a drain to
+       1,024 free cells, every queue empty (every pause request low at an xoff of one cell) and ``ORPHANS`` at 0. A
+       core reset at each of 26 cycles of a train, with a SOP at the 11th or 12th mac_clk edge, the same way. A core
+       reset at each of 8 cycles of an access. A core reset at 80 points, 0.3 core_clk periods apart, across a read of
+       ``RESERVE``, as the second and as the third access since the last reset: a read that ends with OKAY must return
+       the value written before the reset, and the read at the 6th hclk edge after release must return 512.
+       ``hrst_n`` at each of 12 hclk cycles of such a read, with the same two placements: the read is abandoned or
+       returns the written value, and the two reads from the first cycle after release return it.
      - R5, R6, R7, R8, S1
 
 Mutation results
@@ -258,14 +357,131 @@ the next release's bench:
 The others act only on power (two clock-gate enables) or after 32,768 events on one counter. ``ahb_hprot[0]``,
 ``[2]`` and ``[3]`` are only random, and no check asks a refused write to answer without wait states.
 
+Mutant draws on the mainline bench
+----------------------------------
+
+The mainline bench has its own clocks and workload and three new tests, one for each survivor of the second draw
+that a test can reach. We ran both draws on it:
+
+.. code-block:: text
+
+   signoff run signoff/cirebon_ibuf.toml --only mutants -j 4 --out build/h_bench/mut-default
+   signoff run signoff/cirebon_ibuf.toml --only mutants -j 4 --seed 2 --out build/h_bench/mut-seed2
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Draw
+     - all, bar 26 of 30
+     - control, bar 14 of 20
+     - all, 1.1 bench
+     - control, 1.1 bench
+   * - default (``bench-mut-default``)
+     - 28
+     - 19
+     - 28
+     - 19
+   * - ``--seed 2`` (``bench-mut-seed2``)
+     - 27
+     - 19
+     - 25
+     - 18
+
+The 1.1 figures of the second draw are those of run ``head-mut-seed2``, the same command on a copy of the mainline
+before this bench, which left the seven survivors below. Those of the default draw are from run ``release-1175053``.
+The default draw's survivors are the three of the 1.0 bench (all 21, all 23 and control 99), which act only near 2^30
+or 2^32 - 1 events on one counter. The second draw's survivors on the 1.1 bench and what became of them:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 42 48
+
+   * - Mutant
+     - Change
+     - Caught by, or why it survives
+   * - all 1
+     - ``average_here[15]`` inverted, so queue 15's average takes every other update and misses its own
+     - ``aqm``, averages kept apart. The earlier phases caught it at some clock phases only (seed 1 of this bench,
+       none of seeds 2 to 8).
+   * - all 6
+     - port 4's ``cell_here`` held at 0 in the mac-side filter, so its drop flag never rises
+     - ``resets``, the mac-reset sweep with port 4's SOP at the 15th edge: its EOP reaches the core as an orphan
+   * - control 109
+     - ``port_eligible`` stuck at 1
+     - ``gating``, the single packets into an idle block. A port without an eligible queue then moves between
+       priorities every second cycle that its clock runs, so whether the first grant of a packet comes a cycle early
+       depends on whether the deq gate was open.
+   * - all 3
+     - ``stage[23]`` stuck at 1
+     - Survives, power only. The cell record is 24 bits wide (``QUEUE_W`` is 6), so bit 23 is the valid bit of E1.
+       Held at 1 it marks every later stage valid with empty fields, which only the wake terms of the qm and deq
+       gates read. Both gates then stay open, and nothing changes at the ports.
+   * - all 16
+     - ``rst_cnt`` inverted in the counter gate's enable
+     - Survives. Outside a reset it holds the counter gate open, which costs power only, and every reset of the bench
+       still cleared the counters.
+   * - all 18
+     - bank 1's gate with its test enable at 1
+     - Survives, power only: the gate is always open.
+   * - control 95
+     - bit 15 of ``MARK[12]``'s lower half held at 0 outside a read
+     - Survives, acts only from 32,768 events on one counter.
+
+The Release 1.1 list above named a stage of the enqueue pipeline as reachable by a short test. It was mutant all 3,
+which acts on power only.
+
+Probe at the speed grade's clocks
+---------------------------------
+
+The bench must pass with core_clk at 833.3 ps and the other clocks at their own periods before it is locked. We ran
+the sign-off's own bench check on a scratch copy, ``git archive HEAD`` with the mainline bench, in which design.json
+gives core_clk 0.8333 ns (run ``bench-probe-0833``). In ``build/h_bench/probe``:
+
+.. code-block:: text
+
+   signoff run signoff/cirebon_ibuf.toml --only design,bench -j 4 --out /var/cache/cirebon-ibuf/build/h_bench/probe-run -v
+
+The committed design.json keeps core_clk at 1.0 ns. The same check on the mainline is run ``bench-base`` (with lock,
+coverage and faults).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - ``bench-base``, 1,000 ps
+     - ``bench-probe-0833``, 833.3 ps
+   * - runs passed
+     - 12 of 12
+     - 12 of 12
+   * - ``bench_egress_gbps``
+     - 160.0 (2,500 cells in 4,000 cycles)
+     - 192.0 (3,005 cells in 4,808 cycles)
+   * - offered, taken (million cells a second)
+     - 766.2, 625.0
+     - 766.3, 750.0
+   * - packets of the window admitted, marked, dropped
+     - 77, 4, 15
+     - 92, 0, 4
+   * - ``bench_jumbo_gbps_limit_*``
+     - 160.0
+     - 192.0
+   * - simulated time, Verilator time of the twelve runs
+     - 282 us, 4.6 s
+     - 279 us, 4.9 s
+
+The figure at 833.3 ps is 192.008 Gb/s, printed to one decimal. A period of 834 ps would give 191.85 Gb/s.
+
 Running
 -------
 
 Sign-off builds the bench from design.json and runs the twelve runs with ``+period_ns`` of core_clk appended. The
-reset run adds ``+verilator+rand+reset+2`` for a random start state. Together the runs take about 4 s of Verilator
-time on the RTL, of which the long count of the ``ahb`` run takes about 1.3 s. A run can be repeated by hand after a
-Verilator build of the RTL, the kit cells that it instantiates and the bench, with ``+test=NAME`` and an optional
-``+seed=N`` that moves the clock phases and the random traffic.
+reset run adds ``+verilator+rand+reset+2`` for a random start state. Together the runs simulate 282 us and take 4.6 s
+of Verilator time on the RTL (run ``bench-base``), of which the ``ahb`` run takes 1.3 s. A run can be repeated by hand
+after a Verilator build of the RTL, the kit cells that it instantiates and the bench, with ``+test=NAME``, an optional
+``+seed=N`` that moves the clock phases and the random traffic, and optional ``+mac_ps``, ``+hclk_ps`` and
+``+scan_ps``.
 
 Not covered
 -----------
@@ -284,3 +500,9 @@ Not covered
 - Bytes of a last cell beyond its byte count.
 - Four-state behaviour. The bench runs in two states. The X checks are the power-up simulation and sign-off's runs on
   the netlists from random and all-ones starts.
+- The egress rate with 64-cell packets at line rate on every port. With the default ``RESERVE`` the eight open
+  packets can hold nearly all of the buffer above the reserve, and the egress then waits for a complete packet (see
+  Workload). No run checks the rate with such packets.
+- The power check at 833.3 ps. There mac_clk and hclk run at 1,066.624 and 2,499.9 ps, 0.007% and 0.004% faster
+  than their constraints, because the bench holds them at exact ratios to core_clk. At 1.0 ns mac_clk runs 0.003%
+  faster than its 1,066.7 ps, as in release 1.1. No power check has run at 833.3 ps.

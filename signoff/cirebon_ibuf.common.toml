@@ -1,5 +1,3 @@
-# Release 1.0 and its ECO configurations read this part, so a change here also changes what signs off release 1.0.
-
 # MODES
 [[mode]]
 name = "func"
@@ -55,6 +53,9 @@ model = ["macros/fakeregfile_128x64.v"]
 # um. Each bump feeds every M9 strap of its net that lies under it, at its middle and both ends. The points below are
 # written by flow/bump_sources.tcl from the floorplan database.
 [power]
+# Power over the workload's measured window, without its start-up, credit hold, drain and final reads.
+from_ns = "steady_from_ns"
+to_ns = "steady_to_ns"
 sources.VDD = [
     ["M9", 6.240, 6.500], ["M9", 6.240, 13.500], ["M9", 6.240, 20.500],
     ["M9", 12.240, 6.500], ["M9", 12.240, 13.500], ["M9", 12.240, 20.500],

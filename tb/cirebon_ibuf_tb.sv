@@ -110,11 +110,12 @@ module cirebon_ibuf_tb;
   string test_name = "workload";
   int seed = 1;
   real period_ns = 1.0;
+  real mac_ps = 1066.7;                    // 937.5 MHz
+  real hclk_ps = 2500.0;
+  real scan_ps = 10000.0;
   realtime core_period = 1.0;
-  realtime mac_period = 16.0 / 15.0;
+  realtime mac_period = 1.0667;
   realtime hclk_period = 2.5;
-  realtime mac_offset = 0.0;
-  realtime hclk_offset = 0.0;
   realtime watchdog_ns = 60000.0;
 
   ibuf_model model;
@@ -125,43 +126,221 @@ module cirebon_ibuf_tb;
   int mac_edge = 0;
   longint hclk_edge = 0;
 
+  // CLOCK GRID
+  localparam int CORE = 0;
+  localparam int MAC = 1;
+  localparam int HCLK = 2;
+  localparam int SCAN = 3;
+  localparam int CLOCKS = 4;
+  localparam int RATIO_LIMIT = 64;         // largest denominator of a period ratio
+  localparam real RATIO_TOLERANCE = 1.0e-4;
+  localparam real SEPARATION_CAP_PS = 100.0;
+  localparam real CHECK_SPAN_PS = 200.0e6;
+
+  string clock_name[CLOCKS] = '{"core_clk", "mac_clk", "hclk", "scan_clk"};
+  real clock_ps[CLOCKS];
+  real clock_offset_ps[CLOCKS];
+  longint clock_half[CLOCKS];              // half period in grid steps
+  real grid_ps;
+  real repeat_ps;                          // every edge falls on the same picosecond again after this
+  longint least_ps[CLOCKS][CLOCKS];
+  bit clocks_set = 0;
+
+  function automatic longint gcd(longint a, longint b);
+    while (b != 0) begin
+      longint r;
+      r = a % b;
+      a = b;
+      b = r;
+    end
+    return a;
+  endfunction
+
+  function automatic longint lcm(longint a, longint b);
+    return a / gcd(a, b) * b;
+  endfunction
+
+  function automatic longint edge_ps(int clock, longint n);
+    return longint'(clock_offset_ps[clock] + n * clock_ps[clock] / 2.0);
+  endfunction
+
+  // Each period is held at an exact ratio p/q to core_clk's, found within 0.01% of the period asked for. Every half
+  // period is then a whole number of grid steps, and two clocks' edges differ by multiples of their common step plus
+  // the difference of their offsets.
+  function automatic bit clock_ratios();
+    longint numerator[CLOCKS];
+    longint denominator[CLOCKS];
+    longint steps;
+    numerator[CORE] = 1;
+    denominator[CORE] = 1;
+    for (int i = 1; i < CLOCKS; i++) begin
+      bit found;
+      found = 0;
+      for (int q = 1; q <= RATIO_LIMIT && !found; q++) begin
+        longint p;
+        real error;
+        p = longint'(clock_ps[i] / clock_ps[CORE] * q);
+        error = p * clock_ps[CORE] / q - clock_ps[i];
+        if (p > 0 && error <= RATIO_TOLERANCE * clock_ps[i] && -error <= RATIO_TOLERANCE * clock_ps[i]) begin
+          numerator[i] = p;
+          denominator[i] = q;
+          clock_ps[i] = p * clock_ps[CORE] / q;
+          found = 1;
+        end
+      end
+      if (!found) begin
+        fail($sformatf("%s at %0.3f ps has no ratio to core_clk at %0.3f ps with a denominator up to %0d",
+                       clock_name[i], clock_ps[i], clock_ps[CORE], RATIO_LIMIT));
+        return 0;
+      end
+    end
+    steps = 1;
+    for (int i = 1; i < CLOCKS; i++)
+      steps = lcm(steps, denominator[i]);
+    grid_ps = clock_ps[CORE] / (2.0 * steps);
+    for (int i = 0; i < CLOCKS; i++)
+      clock_half[i] = numerator[i] * (steps / denominator[i]);
+    return 1;
+  endfunction
+
+  // Offsets are whole half steps. Each clock in turn takes a position that keeps its edges from those of the clocks
+  // already placed by half their common step, or by 100 ps where that step is wider, and the seed picks among the
+  // positions that do so.
+  function automatic void clock_offsets(ibuf_random phase_random);
+    longint position[CLOCKS];
+    position[CORE] = 0;
+    clock_offset_ps[CORE] = 0.0;
+    for (int i = 1; i < CLOCKS; i++) begin
+      longint candidates[$];
+      real best;
+      best = -1.0;
+      for (longint c = 0; c < 4 * clock_half[i]; c++) begin
+        real score;
+        score = 1.0;
+        for (int j = 0; j < i; j++) begin
+          longint lattice;
+          longint d;
+          real separation;
+          real target;
+          lattice = 2 * gcd(clock_half[i], clock_half[j]);
+          d = (c - position[j]) % lattice;
+          if (d < 0)
+            d += lattice;
+          separation = ((d < lattice - d) ? d : lattice - d) * grid_ps / 2.0;
+          target = lattice * grid_ps / 4.0;
+          if (target > SEPARATION_CAP_PS)
+            target = SEPARATION_CAP_PS;
+          if (separation / target < score)
+            score = separation / target;
+        end
+        if (score > best + 1.0e-9) begin
+          best = score;
+          candidates = {c};
+        end else if (score > best - 1.0e-9) begin
+          candidates.push_back(c);
+        end
+      end
+      position[i] = candidates[phase_random.range(0, candidates.size() - 1)];
+      clock_offset_ps[i] = position[i] * grid_ps / 2.0;
+    end
+  endfunction
+
+  // Least distance between the rounded edges of each pair, over one repeat of the grid or 200 us.
+  function automatic void clock_separations();
+    longint span;
+    longint steps;
+    real period_steps;
+    steps = 1;
+    for (int i = 0; i < CLOCKS; i++)
+      steps = lcm(steps, 2 * clock_half[i]);
+    period_steps = steps * grid_ps;
+    repeat_ps = 0.0;
+    for (int k = 1; k <= 1000 && repeat_ps == 0.0; k++) begin
+      real total;
+      longint whole;
+      total = k * period_steps;
+      whole = longint'(total);
+      if (total - whole < 1.0e-6 && whole - total < 1.0e-6)
+        repeat_ps = whole;
+    end
+    span = longint'((repeat_ps > 0.0 && repeat_ps < CHECK_SPAN_PS) ? repeat_ps : CHECK_SPAN_PS);
+    for (int i = 0; i < CLOCKS; i++)
+      for (int j = i + 1; j < CLOCKS; j++) begin
+        longint n;
+        longint m;
+        longint least;
+        n = 1;
+        m = 1;
+        least = span;
+        while (edge_ps(i, n) <= span + longint'(clock_ps[i]) && edge_ps(j, m) <= span + longint'(clock_ps[j])) begin
+          longint a;
+          longint b;
+          a = edge_ps(i, n);
+          b = edge_ps(j, m);
+          if (a - b < least && b - a < least)
+            least = (a > b) ? a - b : b - a;
+          if (a < b)
+            n++;
+          else
+            m++;
+        end
+        least_ps[i][j] = least;
+        least_ps[j][i] = least;
+      end
+  endfunction
+
   initial begin
+    ibuf_random phase_random;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("period_ns=%f", period_ns));
-    core_period = period_ns;
-    mac_period = period_ns * 16.0 / 15.0;
-    hclk_period = period_ns * 2.5;
+    void'($value$plusargs("mac_ps=%f", mac_ps));
+    void'($value$plusargs("hclk_ps=%f", hclk_ps));
+    void'($value$plusargs("scan_ps=%f", scan_ps));
     random = new(seed);
-    // Offsets keep the edges of different clocks at least 12 ps apart.
-    mac_offset = (16 + 67 * random.range(0, 14)) * 0.001 * period_ns;
-    hclk_offset = (125 + 250 * random.range(0, 7) + 20 * random.range(0, 4)) * 0.001 * period_ns;
-    model = new(core_period, mac_period);
+    phase_random = new(seed + 7919);
+    clock_ps = '{1000.0 * period_ns, mac_ps, hclk_ps, scan_ps};
+    model = new(period_ns, mac_ps / 1000.0);
+    if (!clock_ratios())
+      $finish;
+    clock_offsets(phase_random);
+    clock_separations();
+    core_period = clock_ps[CORE] / 1000.0;
+    mac_period = clock_ps[MAC] / 1000.0;
+    hclk_period = clock_ps[HCLK] / 1000.0;
+    model.core_period = core_period;
+    model.mac_period = mac_period;
+    clocks_set = 1;
   end
 
   // CLOCK GENERATORS
-  // Edges are placed on an absolute grid, so the three clocks repeat their phases every 80 core cycles.
+  // The simulator returns 0 for $realtime times a constant, so the time is copied to a variable first.
+  task automatic wait_until_ps(longint target);
+    realtime now;
+    now = $realtime;
+    #(real'(target - longint'(now * 1000.0)) * 0.001);
+  endtask
+
+  // Edge n of each clock lies at offset + n * period / 2, rounded to the picosecond, so no rounding accumulates and
+  // each period keeps its mean.
   initial begin
-    #0;
-    forever begin
-      #(core_period / 2.0);
-      core_edge++;
-      core_clk = 1;
-      #(core_period / 2.0);
-      core_clk = 0;
+    wait (clocks_set);
+    for (longint n = 1; ; n++) begin
+      wait_until_ps(edge_ps(CORE, n));
+      if (n % 2 == 1) begin
+        core_edge++;
+        core_clk = 1;
+      end else begin
+        core_clk = 0;
+      end
     end
   end
 
   initial begin
-    longint half;
-    realtime next;
-    half = 0;
-    #0;
-    forever begin
-      half++;
-      next = mac_offset + half * mac_period / 2.0;
-      #(next - $realtime);
-      if (half % 2 == 1) begin
+    wait (clocks_set);
+    for (longint n = 1; ; n++) begin
+      wait_until_ps(edge_ps(MAC, n));
+      if (n % 2 == 1) begin
         mac_edge++;
         mac_clk = 1;
       end else begin
@@ -170,24 +349,25 @@ module cirebon_ibuf_tb;
     end
   end
 
-  // scan_clk runs as on a tester; with scan_mode low the clock muxes must ignore it.
   initial begin
-    #0;
-    forever begin
-      #(5.0 * period_ns);
-      scan_clk = ~scan_clk;
+    wait (clocks_set);
+    for (longint n = 1; ; n++) begin
+      wait_until_ps(edge_ps(HCLK, n));
+      if (n % 2 == 1) begin
+        hclk_edge++;
+        hclk = 1;
+      end else begin
+        hclk = 0;
+      end
     end
   end
 
+  // scan_clk runs as on a tester; with scan_mode low the clock muxes must ignore it.
   initial begin
-    #0;
-    #(hclk_offset);
-    forever begin
-      hclk_edge++;
-      hclk = 1;
-      #(hclk_period / 2.0);
-      hclk = 0;
-      #(hclk_period / 2.0);
+    wait (clocks_set);
+    for (longint n = 1; ; n++) begin
+      wait_until_ps(edge_ps(SCAN, n));
+      scan_clk = (n % 2 == 1);
     end
   end
 
@@ -1298,54 +1478,115 @@ module cirebon_ibuf_tb;
   // TESTS
   // ---------------------------------------------------------------------------------------------------------------
 
-  // Egress rate between two instants with equal pipeline occupancy at the same credit phase.
+  // Egress between two edges at the same credit phase and pipeline occupancy. The pipeline then drained a cell at
+  // every one of its slots in the window unless the block had left it empty.
   realtime figure_start;
+  realtime figure_end;
+  longint figure_edge;
   longint figure_sent;
+  longint figure_sampled;
   int figure_occupancy;
   string figure_name = "window";
 
+  // Both ends are taken at a falling edge, after the pipeline model has counted the rising one.
   task automatic measure_begin();
-    @(posedge core_clk);
+    @(negedge core_clk);
     while (pipe_drain_acc != 0)
-      @(posedge core_clk);
+      @(negedge core_clk);
     figure_start = $realtime;
+    figure_edge = core_edge;
     figure_sent = cells_sent;
+    figure_sampled = rx_sampled;
     figure_occupancy = pipe_occupancy;
     $display("FIGURE %s_from_ns %0.0f", figure_name, $realtime);
   endtask
 
-  task automatic measure_end(realtime length, string name, real minimum);
+  // The bar is the pipeline's own rate of five cells in eight core cycles, 160 Gb/s at 1.0 ns.
+  task automatic measure_end(realtime length, string name);
+    longint cycles;
+    longint cells;
     real gbps;
+    bit matched;
     wait_ns(length);
-    for (int i = 0; i < 400; i++) begin
-      @(posedge core_clk);
-      if (pipe_drain_acc == 0 && pipe_occupancy == figure_occupancy)
-        break;
+    matched = 0;
+    for (int i = 0; i < 400 && !matched; i++) begin
+      @(negedge core_clk);
+      matched = (pipe_drain_acc == 0 && pipe_occupancy == figure_occupancy);
     end
-    gbps = real'(cells_sent - figure_sent) * 256.0 / ($realtime - figure_start);
-    $display("FIGURE %s_to_ns %0.0f", figure_name, $realtime);
+    figure_end = $realtime;
+    cycles = core_edge - figure_edge;
+    cells = cells_sent - figure_sent;
+    gbps = real'(cells) * 256.0 / (figure_end - figure_start);
+    $display("FIGURE %s_to_ns %0.0f", figure_name, figure_end);
     $display("FIGURE %s %0.1f", name, gbps);
-    $display("%s: %0d cells over %0.1f ns", name, cells_sent - figure_sent, $realtime - figure_start);
-    if (gbps < minimum - 0.05)
-      fail($sformatf("%s is %0.2f Gb/s, below %0.1f", name, gbps, minimum));
+    $display("%s: %0d cells in %0d core cycles (%0.1f ns), bar %0d cells (%0.3f Gb/s)", name, cells, cycles,
+             figure_end - figure_start, 5 * cycles / 8, 160.0 / core_period);
+    if (!matched)
+      fail($sformatf("%s window found no end at its start's credit phase and pipeline occupancy", name));
+    else if (8 * cells < 5 * cycles)
+      fail($sformatf("%s is %0.2f Gb/s, %0d cells in %0d cycles, below five cells in eight cycles", name, gbps, cells,
+                     cycles));
   endtask
 
+  // Eight ports at 25 Gb/s with 32-cell packets offer 766 million cells a second, more than the egress takes at any
+  // core period above 816 ps. Packets of 64 cells would offer more, but eight open ones can hold most of the 512
+  // cells above the reserve, and the egress then idles for want of a complete packet. The offer and the decisions of
+  // the window are checked, so the figure cannot come from a draining backlog.
   task automatic test_workload();
-    watchdog_ns = 30000.0;
+    real offered;
+    real taken;
+    int dropped;
+    int marked;
+    int admitted;
+    watchdog_ns = 40000.0;
     start_up();
+
+    // A queue whose SOPs keep finding a stored packet is in the band. Half the packets are ECT and are marked there
+    // rather than dropped.
+    for (int q = 0; q < QUEUES; q++) begin
+      queue_write(q, REG_WEIGHT, 1);
+      queue_write(q, REG_MIN_TH, 16);
+      queue_write(q, REG_PROB, {16'd1024, 16'hFFFF});
+    end
+
     // Credits start a microsecond late, so the queues hold a backlog when the window opens.
     pipe_hold = 1;
-    traffic_cells_min = 3;
-    traffic_cells_max = 3;
+    traffic_cells_min = 32;
+    traffic_cells_max = 32;
     traffic_bytes_fixed = 31;
-    traffic_prio_mode = 0;
+    traffic_prio_mode = 1;
+    traffic_ect_percent = 50;
     traffic_start();
     wait_ns(1000.0);
     pipe_hold = 0;
-    wait_ns(1000.0);
+    wait_ns(2000.0);
     figure_name = "steady";
     measure_begin();
-    measure_end(3000.0, "egress_gbps", 160.0);
+    measure_end(4000.0, "egress_gbps");
+    offered = real'(rx_sampled - figure_sampled) / (figure_end - figure_start);
+    taken = 0.625 / core_period;
+    traffic_stop();
+    drain(20000.0);
+    model.settle();
+
+    dropped = 0;
+    marked = 0;
+    admitted = 0;
+    foreach (model.packets[id])
+      if (model.packets[id].sop_time >= figure_start && model.packets[id].sop_time < figure_end)
+        case (model.packets[id].outcome)
+          8'h1 << ADMIT: admitted++;
+          8'h1 << MARK: marked++;
+          8'h1 << DROP: dropped++;
+          default: ;
+        endcase
+    $display("workload: %0.1f million cells a second offered, %0.1f taken", 1000.0 * offered, 1000.0 * taken);
+    $display("workload: packets of the window %0d admitted, %0d marked, %0d dropped", admitted, marked, dropped);
+    if (offered <= taken)
+      fail($sformatf("workload offers %0.1f million cells a second, the egress takes %0.1f", 1000.0 * offered,
+                     1000.0 * taken));
+    if (dropped + marked == 0)
+      fail("queue management neither dropped nor marked a packet in the window");
     finish_test();
   endtask
 
@@ -1422,7 +1663,7 @@ module cirebon_ibuf_tb;
     int probe_queue[2];
     int probe_length[2];
     int probe_weight[2];
-    watchdog_ns = 40000.0;
+    watchdog_ns = 60000.0;
     pipe_size = 0;
     start_up();
     model.strict = 1;
@@ -1555,6 +1796,48 @@ module cirebon_ibuf_tb;
     for (int n = 0; n < 32; n++)
       exact_packet(0, 1, 2, n % 2);
     script_wait();
+
+    // PHASE 4: AVERAGES KEPT APART
+    // Every other queue holds 30 cells with an average near 27, and the rest hold nothing. SOPs then alternate between
+    // the two kinds at MAX_TH 12, so an update that reached another queue's average flips that queue's decision. The
+    // kinds swap in the second round, so every queue is seen both high and low. Each round starts with one SOP per
+    // queue at weight 0 and limit 0, which drops it and sets the average to the empty queue's exact 0.
+    for (int round = 0; round < 2; round++) begin
+      drain(10000.0);
+      model.settle();
+      // the queue that spends the credits must admit
+      queue_write(QUEUES - 1, REG_MIN_TH, 1024);
+      queue_write(QUEUES - 1, REG_MAX_TH, 1024);
+      use_up_credits(7, PRIOS - 1);
+      for (int q = 0; q < QUEUES; q++) begin
+        queue_write(q, REG_WEIGHT, 0);
+        queue_write(q, REG_LIMIT, 0);
+        queue_write(q, REG_MIN_TH, 12);
+        queue_write(q, REG_MAX_TH, 12);
+      end
+      wait_ns(50.0);
+      for (int q = 0; q < QUEUES; q++)
+        exact_packet(q / PRIOS, q % PRIOS, 2, 0);
+      script_wait();
+      for (int q = 0; q < QUEUES; q++) begin
+        queue_write(q, REG_WEIGHT, 2);
+        queue_write(q, REG_LIMIT, (q % 2 == round) ? 30 : 1024);
+      end
+      wait_ns(50.0);
+      for (int q = round; q < QUEUES; q += 2)
+        exact_packet(q / PRIOS, q % PRIOS, 30, 0);
+      for (int n = 0; n < 8; n++)
+        for (int q = round; q < QUEUES; q += 2)
+          exact_packet(q / PRIOS, q % PRIOS, 2, 0);
+      script_wait();
+      for (int q = round; q < QUEUES; q += 2)
+        queue_write(q, REG_LIMIT, 1024);
+      wait_ns(50.0);
+      for (int n = 0; n < 2; n++)
+        for (int q = 0; q < QUEUES; q++)
+          exact_packet(q / PRIOS, q % PRIOS, 2, 0);
+      script_wait();
+    end
     finish_test();
   endtask
 
@@ -2198,11 +2481,17 @@ module cirebon_ibuf_tb;
     longint first_tx[$];
     longint first_pause[$];
     realtime base;
+    realtime spacing;
     int mismatches;
     watchdog_ns = 30000.0;
+    // The second pass starts a whole number of grid repeats after the first, so every clock has the same phase.
+    spacing = 8000.0;
+    if (repeat_ps == 0.0 || repeat_ps > 8.0e6)
+      fail($sformatf("the clock grid does not repeat within 8 us (%0.0f ps)", repeat_ps));
+    else
+      spacing = $ceil(8.0e6 / repeat_ps) * repeat_ps / 1000.0;
     for (int pass = 0; pass < 2; pass++) begin
-      // both passes start on the same phase of the three clocks
-      base = 400.0 + pass * 8000.0;
+      base = 400.0 + pass * spacing;
       wait_ns(base - $realtime);
       pause_mode = 2;
       pipe_hold = 0;
@@ -2220,6 +2509,11 @@ module cirebon_ibuf_tb;
       trace_tx = {};
       trace_pause = {};
       trace_on = 1;
+      // single packets into an idle block, each granted from a port with no other eligible queue
+      for (int n = 0; n < 24; n++) begin
+        void'(script_packet(random.range(0, 7), random.range(0, 3), 2, 0, random.range(0, 31)));
+        script_idle(random.range(40, 90));
+      end
       for (int n = 0; n < 240; n++) begin
         void'(script_packet(random.range(0, 7), random.range(0, 3), random.range(2, 6), random.chance(50),
                             random.range(0, 31)));
@@ -2428,7 +2722,7 @@ module cirebon_ibuf_tb;
     wait_ns(1500.0);
     figure_name = $sformatf("limit_%0d", limit);
     measure_begin();
-    measure_end(1500.0, name, 160.0);
+    measure_end(1500.0, name);
   endtask
 
   task automatic test_jumbo();
@@ -2575,8 +2869,11 @@ module cirebon_ibuf_tb;
     expect_register(ADDR_RESERVE, 512, "RESERVE after all resets");
 
     // MAC RESET SWEEP OVER AN EIGHT-PORT TRAIN
+    // The script is cleared at each release, so no later cell of a cut packet arrives, and the dropped SOP's EOP must
+    // be dropped with it. Every pass must therefore leave ORPHANS at 0, which the model's bounds alone do not demand.
     for (int q = 0; q < QUEUES; q++)
       queue_write(q, REG_PAUSE, {16'd1, 16'd1});
+    reg_read(ADDR_ORPHANS, value);
     for (int i = 0; i < 26; i++) begin
       int start;
       script_train(i);
@@ -2589,12 +2886,13 @@ module cirebon_ibuf_tb;
       wait_ns(32.0);
       mac_reset_release();
       rx_script = {};
-      // the first SOP at the 16th edge is taken, one at the 15th is not
+      // The first SOP at the 16th edge is taken and one at the 15th is dropped to its EOP. The placement alternates
+      // between the two with each pass over the ports, so every port's drop flag is used.
       begin
         rx_cell_t cells[$];
         build_packet(new_id(), i % PORTS, 0, 2, 0, 31);
         cells = packet_cells;
-        cells[0].at_edge = mac_edge + 16 - (i % 2);
+        cells[0].at_edge = mac_edge + 16 - (i + i / PORTS) % 2;
         foreach (cells[j])
           rx_script.push_back(cells[j]);
       end
@@ -2602,6 +2900,7 @@ module cirebon_ibuf_tb;
       script_wait();
       drain(3000.0);
       expect_empty($sformatf("after the mac reset at train cycle %0d", i));
+      expect_register(ADDR_ORPHANS, 0, $sformatf("ORPHANS after the mac reset at train cycle %0d", i));
     end
 
     // CORE RESET SWEEP OVER AN EIGHT-PORT TRAIN
@@ -2621,7 +2920,7 @@ module cirebon_ibuf_tb;
         rx_cell_t cells[$];
         build_packet(new_id(), i % PORTS, 1, 2, 0, 31);
         cells = packet_cells;
-        cells[0].at_edge = mac_edge + 12 - (i % 2);
+        cells[0].at_edge = mac_edge + 12 - (i + i / PORTS) % 2;
         foreach (cells[j])
           rx_script.push_back(cells[j]);
       end
@@ -2629,6 +2928,7 @@ module cirebon_ibuf_tb;
       script_wait();
       drain(3000.0);
       expect_register(ADDR_FREE_CELLS, CELLS, $sformatf("FREE_CELLS after the core reset at train cycle %0d", i));
+      expect_register(ADDR_ORPHANS, 0, $sformatf("ORPHANS after the core reset at train cycle %0d", i));
     end
 
     // CORE RESET SWEEP OVER AN AHB ACCESS
@@ -2733,9 +3033,23 @@ module cirebon_ibuf_tb;
   // ---------------------------------------------------------------------------------------------------------------
 
   initial begin
+    string line;
+    wait (clocks_set);
     #0.001;
-    $display("test %s, seed %0d, core %0.3f ns, mac %0.4f ns, hclk %0.3f ns", test_name, seed, core_period,
-             mac_period, hclk_period);
+    $display("test %s, seed %0d, core_clk %0.3f ps, mac_clk %0.3f ps, hclk %0.3f ps, scan_clk %0.3f ps", test_name,
+             seed, clock_ps[CORE], clock_ps[MAC], clock_ps[HCLK], clock_ps[SCAN]);
+    line = $sformatf("clock offsets in ps on a %0.3f ps grid, repeating after %0.0f ps:", grid_ps / 2.0, repeat_ps);
+    for (int i = 1; i < CLOCKS; i++)
+      line = {line, $sformatf(" %s %0.3f", clock_name[i], clock_offset_ps[i])};
+    $display("%s", line);
+    line = "least edge separation in ps:";
+    for (int i = 0; i < CLOCKS; i++)
+      for (int j = i + 1; j < CLOCKS; j++) begin
+        line = {line, $sformatf(" %s/%s %0d", clock_name[i], clock_name[j], least_ps[i][j])};
+        if (least_ps[i][j] < 1)
+          fail($sformatf("edges of %s and %s fall on the same picosecond", clock_name[i], clock_name[j]));
+      end
+    $display("%s", line);
     case (test_name)
       "workload": test_workload();
       "minpkt": test_minpkt();
