@@ -325,3 +325,57 @@ surrounds the patches.
      - low
      - This section, and the README's table of releases.
      - the README
+
+Mainline review
+---------------
+
+The plan for the mainline after release 1.1 and for the 1.2 GHz speed grade was read against the budgets and the
+change of clock ratio, with the bench, constraints, configurations and closure records of release 1.1 for facts. Five
+faults came back, and the plan was changed for each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 36 8 30 20
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - The bench derived mac_clk, hclk and scan_clk from ``+period_ns``. At 833.3 ps every run would drive scan_clk at
+       8.33 ns, mac_clk at 1.125 GHz and hclk at 480 MHz, so no run applies their periods and the power run sees
+       clocks faster than their constraints.
+     - high
+     - Only core_clk follows ``+period_ns``. The others run at 1,066.7, 2,500 and 10,000 ps, which ``+mac_ps``,
+       ``+hclk_ps`` and ``+scan_ps`` can override.
+     - sign-off ``bench`` clock items in runs ``bench-base`` and ``bench-probe-0833``, and ``power`` in run
+       ``power-probe-0833``
+   * - G2
+     - Half periods by relative delay round 833.3 ps to 834 ps (191.85 Gb/s), and the old offsets put mac_clk and
+       core_clk edges on one picosecond at 32:25, a race in zero-delay runs.
+     - high
+     - Edges on an absolute picosecond grid, periods held at exact ratios, offsets derived for both clock sets, and a
+       run fails on a shared picosecond.
+     - runs ``bench-probe-0833`` (4,808 cycles in 4,006.5 ns) and ``clock-seeds``, the verification plan (Clocks)
+   * - G3
+     - Three-cell packets offer 0.647 cells/ns while the egress takes 0.75 at 833.3 ps, so the figure would be read
+       from a draining backlog.
+     - high
+     - 32-cell packets offer 766 million cells a second, and the workload run fails if its window's offer does not
+       exceed the egress or no packet of the window is dropped or marked.
+     - ``workload`` in runs ``bench-base`` and ``bench-probe-0833``
+   * - G4
+     - The run list and clock plusargs live in the design description, which a lock of ``tb/`` does not cover, and a
+       locked pending row ``*`` lets any item stand open.
+     - medium
+     - None in the files, by plan: the run list is fixed at the same twelve runs, a failing test stays as a listed
+       miss, and the release bars allow no open row. The bench is run at both clock sets before the lock.
+     - runs ``bench-base`` and ``bench-probe-0833``
+   * - G5
+     - An old release rebuilt beside the lock would be judged against a newer lock, and one rebuilt away from it has
+       no lock check at all.
+     - medium
+     - ``make rebuild-1.0`` and ``make rebuild-1.1`` build the release's commit away from the lock, compare the
+       export's limits with the mainline's and each final DEF with its recorded hash in full.
+     - run ``rebuild-1.1``

@@ -473,6 +473,11 @@ coverage and faults).
 
 The figure at 833.3 ps is 192.008 Gb/s, printed to one decimal. A period of 834 ps would give 191.85 Gb/s.
 
+The power check accepts the bench's clocks at 833.3 ps as well. It lets a clock other than core_clk run slower than
+its constraint but never faster, and mac_clk runs at 1,066.624 ps there, against 1,066.667 ps in the constraints. Run
+``power-probe-0833`` (the power check alone, on the mainline layout, in a scratch copy with core_clk at 833.3 ps in
+design.json and in the functional constraints) passed and counted activity from 4,521 to 8,527 ns.
+
 Running
 -------
 

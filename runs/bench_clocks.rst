@@ -144,5 +144,18 @@ their recorded values, so the record must be renewed with it.
 The bench then had one comment reworded and one line wrapped. Run ``bench-final`` repeated the design and bench
 checks on the final files at 1.0 ns, and both passed.
 
-Not run: the power check at 833.3 ps, which needs a layout at that period, and the gate-level runs of the new bench
-(the sign-off's gatesim check).
+``power-probe-0833`` is the power check alone at 833.3 ps on the mainline layout, in a scratch copy whose design.json
+gives core_clk 0.8333 ns and whose functional constraints give it 833.3 ps, with ``-D build`` naming the mainline's
+build folder. The sign-off lets other clocks run slower than their constraints but never faster. At 833.3 ps the bench
+holds mac_clk at 1,066.624 ps (32:25) against the constraints' 1,066.667 ps, and the check accepted it:
+
+.. code-block:: text
+
+   PASS  power        6 of 6 items passed, 434 s
+         note: activity is counted from 4521 to 8527 ns of the run's 10247.8
+   figures: power_mw=120.95
+
+The layout was closed at 1.0 ns, so this is a check of the bench and of the window, not a power figure of the grade.
+
+Not run: the gate-level runs of the new bench (the sign-off's gatesim check), until the sign-off of the mainline
+layout.
