@@ -59,6 +59,37 @@ the one on the global routes were both skipped, hold repair ran as before, and t
 the tree to the routed layout. The sign-off's setup margin is 2.5 ps under the release's, with the skew bound in
 place. The placement's own repair, which sets the slack in the first place, is unchanged.
 
+Sign-off
+--------
+
+Run ``signoff-fa95be2`` is ``make signoff`` in a clean export of commit fa95be2 beside the locked limits, with an
+empty build folder. It rebuilt the layout to the same final DEF and gave:
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed
+   PASS  rebuilt      6 of 6 items passed
+   PASS  slack        42 of 42 items passed
+   PASS  clocks       16 of 16 items passed
+   PASS  ir           2 of 2 items passed
+   PASS  record       28 of 28 items passed
+   SIGNOFF PASS cirebon_ibuf: 31 passed; not applicable: frozen, antenna, levels
+
+   PASS core_clk insertion_ps 287.3 limit 350 at u_free_map2.bitmap[150]$_SDFF_PP1_/CLK
+   PASS core_clk skew_ps 18.2 limit 80 from u_ingress_fifo.cell_valid_q$_SDFF_PP0_/CLK (269.1) to ...
+   PASS core_clk skew_ps 19.9 limit 80 (FF)
+   PASS slvt_share 0.044 limit 0.28 (2406 of 54653 cells)
+   PASS scan_shift 16 chains, 10602 flops, 1050 shifts
+   netlist: PASS power_up: outputs known from core_clk edge 3, mac_clk edge 3 and hclk edge 1, 7 gates open
+   floorplan check: clean, 54.8% placed, 10602 flops in 16 chains
+
+The record check compared 28 figures with those that run ``signoff-record-1df5566`` (``make signoff --record`` in the
+working tree, the same layout and bench) wrote to ``runs/signoff.csv``. The record changed from release 1.0's in the
+figures that the new layout and the new workload move: setup 0.119 to 0.117 ns, hold 0.014 to 0.011 ns, power 105.4
+to 110.1 mW (now over the workload's steady window), 46,116 to 46,023 synthesised cells and the workload's window
+times. The read-back of both standalone constraint files at SS and FF, the clock targets at both corners and the gate
+enables (606 ps setup and 90 ps hold at worst) passed as well, and ``make`` exited 0.
+
 Figures
 -------
 
