@@ -38,3 +38,4 @@ bench-power,1df5566,signoff --only power (mainline layout),,,,,,,bench_clocks.rs
 power-probe-0833,1df5566,signoff --only power with core_clk 833.3 ps (scratch copy),,,,,,,bench_clocks.rst
 signoff-record-1df5566,1df5566,make signoff --record,0.117,0.000,0.011,0,0,20587,mainline_layout.rst
 signoff-fa95be2,fa95be2,make signoff from a clean export beside the lock,0.117,0.000,0.011,0,0,20587,mainline_layout.rst
+ci-d5afb79,d5afb79,.ci/run from a clean clone (empty HOME); passed in 12.5 min,,,,,,,README
