@@ -467,9 +467,10 @@ Verification
 ------------
 
 The reference model and the self-checking testbench are written from the interface document, by an author other than
-the RTL's. A workload run offers more than 625 million cells a second (96-byte packets on eight ports at line rate),
-has the pipeline take five cells in eight cycles, and prints ``FIGURE egress_gbps`` as cells sent times 256 bits over a
-steady window in ns. A minimum-packet run at line rate forwards every packet. Each reset is tested alone and together,
+the RTL's. A workload run offers more than the egress takes at the run's own core period (32-cell packets on eight
+ports at line rate, 766 million cells a second, against 625 million at 1.0 ns), has the pipeline take five cells in
+eight cycles, and prints ``FIGURE egress_gbps`` as cells sent times 256 bits over a steady window in ns. Its bar is
+five cells in eight core cycles, and queue management must drop or mark some of the excess inside the window. A minimum-packet run at line rate forwards every packet. Each reset is tested alone and together,
 in mid-traffic, at its minimum length, from a random start state, and with an access in the first cycle after it ends.
 The queue manager pipeline and the register bridge are model-checked before their RTL.
 
