@@ -52,7 +52,7 @@ the slack back, and in the trial it spent more:
      - 80.5
      - 116.6
 
-The release 1.0 column is from the logs of the rebuild of release 1.1 (``runs/rebuild_1_1.rst``), which gave the
+The release 1.0 column is from the logs of the rebuild of release 1.1 (``runs/rebuild_releases.rst``), which gave the
 released DEF again. The fix is the rule that the flow's ECO stage already follows: setup repair runs only where an
 endpoint is under its margin (``flow/cts.tcl`` and ``flow/route.tcl``). On the mainline the repair after the tree and
 the one on the global routes were both skipped, hold repair ran as before, and the estimate stayed within 12 ps from

@@ -26,7 +26,7 @@ mutants-seed2-1.0,24781af,signoff --only mutants --seed 2 (release bench),,,,,,,
 mutants-seed2-1.1,1175053,signoff --only mutants --seed 2 (ECO copy),,,,,,,verification plan (Release 1.1)
 release-24781af,24781af,release (1.0 and ECO 1),0.119,0.000,0.014,0,0,20580,release_1_1.rst
 release-1175053,1175053,release (1.0 and ECO 1),0.119,0.000,0.014,0,0,20580,release_1_1.rst
-rebuild-1.1,a5c83d7,release 1.1 rebuilt from 1175053 (1.0 and ECO 1; lock n/a),0.119,0.000,0.014,0,0,20580,rebuild_1_1.rst
+rebuild-1.1,a5c83d7,release 1.1 rebuilt from 1175053 (1.0 and ECO 1; lock n/a),0.119,0.000,0.014,0,0,20580,rebuild_releases.rst
 main-1,6ba53a2,final (skew bound; guarded setup repair); signoff with the bench mid-edit (layout checks pass),0.117,0.000,0.011,0,0,20587,mainline_layout.rst
 ci-2323b31,2323b31,.ci/run from a clean clone (empty HOME),,,,,,,README
 head-mut-seed2,434f721,signoff --only mutants --seed 2 (1.1 bench in the mainline),,,,,,,bench_clocks.rst
@@ -39,3 +39,4 @@ power-probe-0833,1df5566,signoff --only power with core_clk 833.3 ps (scratch co
 signoff-record-1df5566,1df5566,make signoff --record,0.117,0.000,0.011,0,0,20587,mainline_layout.rst
 signoff-fa95be2,fa95be2,make signoff from a clean export beside the lock,0.117,0.000,0.011,0,0,20587,mainline_layout.rst
 ci-d5afb79,d5afb79,.ci/run from a clean clone (empty HOME); passed in 12.5 min,,,,,,,README
+rebuild-1.0,10fa03e,release 1.0 rebuilt from 046449a (lock n/a),0.119,0.000,0.014,0,0,20580,rebuild_releases.rst

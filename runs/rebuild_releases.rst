@@ -1,5 +1,5 @@
-Rebuild of release 1.1 from its commit
-======================================
+Releases rebuilt from their commits
+==================================
 
 Run ``rebuild-1.1`` is ``make rebuild-1.1`` at commit a5c83d7. It exported commit 1175053 into
 ``build/releases/1.1`` with ``git archive``, ran that commit's own ``make release`` there with an empty build folder,
@@ -29,7 +29,16 @@ The compare step of ``releases/rebuild.sh`` (``--compare``) was run once on hand
 passed on a matching copy and failed on a changed limits file, on a DEF with another hash, on a missing DEF and on a
 missing export.
 
-Not run: ``make rebuild-1.0``. Commit 1175053 builds release 1.0 from the same RTL, bench, constraints and layout
-stages as 046449a (``git diff`` between them adds ECO 1's stage and a cell census script to ``flow`` and changes
-nothing in ``rtl``, ``tb``, ``constraints`` or the 1.0 stages), and this run compared that layout with the recorded hash. Commit 046449a's own make rules, configuration
-split and power-up script were not run here.
+Run ``rebuild-1.0`` is ``make rebuild-1.0`` at commit 10fa03e, the same steps for commit 046449a, whose own ``make
+release`` builds and signs off release 1.0 alone. It took 27 minutes:
+
+.. code-block:: text
+
+   PASS make release of 046449a (27 min, log build/releases/1.0/release.log)
+   SIGNOFF PASS cirebon_ibuf: 29 passed; not applicable: lock, frozen, antenna, levels, faults
+   PASS limits: the export's copy equals this checkout's
+   PASS hash: build/flow/6_final.def sha256 5859b03a745c2fcb47a7549b00228007b14aa21bb57526f4f0004f0e6037aac2
+
+The record check passed 28 of 28 against the commit's own record, and the commit's project checks passed (clock
+targets, SLVT share 3,887 of 54,574 cells, scan shift, the power-up run on the RTL and the final netlist, the
+floorplan check).
