@@ -29,7 +29,7 @@ The compare step of ``releases/rebuild.sh`` (``--compare``) was run once on hand
 passed on a matching copy and failed on a changed limits file, on a DEF with another hash, on a missing DEF and on a
 missing export.
 
-Run ``rebuild-1.0`` is ``make rebuild-1.0`` at commit 10fa03e, the same steps for commit 046449a, whose own ``make
+Run ``rebuild-1.0`` is ``make rebuild-1.0`` at commit f11ea92, the same steps for commit 046449a, whose own ``make
 release`` builds and signs off release 1.0 alone. It took 27 minutes:
 
 .. code-block:: text

@@ -39,4 +39,4 @@ power-probe-0833,1df5566,signoff --only power with core_clk 833.3 ps (scratch co
 signoff-record-1df5566,1df5566,make signoff --record,0.117,0.000,0.011,0,0,20587,mainline_layout.rst
 signoff-fa95be2,fa95be2,make signoff from a clean export beside the lock,0.117,0.000,0.011,0,0,20587,mainline_layout.rst
 ci-d5afb79,d5afb79,.ci/run from a clean clone (empty HOME); passed in 12.5 min,,,,,,,README
-rebuild-1.0,10fa03e,release 1.0 rebuilt from 046449a (lock n/a),0.119,0.000,0.014,0,0,20580,rebuild_releases.rst
+rebuild-1.0,f11ea92,release 1.0 rebuilt from 046449a (lock n/a),0.119,0.000,0.014,0,0,20580,rebuild_releases.rst
