@@ -30,7 +30,7 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "core_clk", "period_ns": 1.0, "target_ns": 1.0},
+    {"port": "core_clk", "period_ns": 0.8333, "target_ns": 0.8333},
     {"port": "mac_clk", "period_ns": 1.0667, "target_ns": 1.0667},
     {"port": "hclk", "period_ns": 2.5, "target_ns": 2.5},
     {"port": "scan_clk", "period_ns": 10.0, "target_ns": 10.0}

@@ -39,5 +39,5 @@ set_output_delay {*}$scan_reference -min 0 [all_outputs]
 # ASYNCHRONOUS RESETS
 # core_rst_n and mac_rst_n reach only the clear pins of the reset synchronisers, which stay out of the chains.
 # The assertion is bounded to one core period, as in functional mode, and has no hold check.
-set_max_delay 1000 -ignore_clock_latency -from [get_ports {core_rst_n mac_rst_n}]
+set_max_delay 833.3 -ignore_clock_latency -from [get_ports {core_rst_n mac_rst_n}]
 set_false_path -hold -from [get_ports {core_rst_n mac_rst_n}]

@@ -41,3 +41,14 @@ fails = "bench"
 name = "eco1_privilege_bit_swapped"
 build = "bash tests/faults/eco1_privilege_bit_swapped.sh"
 fails = "bench"
+
+# GOALS OF THE 1.2 GHZ SPEED GRADE
+# The locked limits keep 1.0 ns as the longest core period and 160 Gb/s as the floor of the workload's egress; the
+# speed grade asks for core_clk at 833.3 ps and the egress that five cells in eight of its cycles give.
+[[goal]]
+figure = "period_ns"
+max = 0.8334
+
+[[goal]]
+figure = "bench_egress_gbps"
+min = 192.0
