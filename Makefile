@@ -30,7 +30,7 @@ endef
 FLOW_SDCS = constraints/flow.sdc constraints/func.sdc
 SYNTH_INPUTS = $(DESIGN) $(RTL) constraints/func.sdc tools/synth.tcl
 FLOORPLAN_INPUTS = $(SYNTH_OUT)/synth.v $(FLOW_SDCS) flow/floorplan.tcl flow/kit.tcl flow/settings/floorplan.tcl \
-	flow/macros.tcl flow/pins.tcl flow/pdn.tcl flow/scan_swap.tcl
+	flow/macros.tcl flow/pins.tcl flow/pins_release_1_0.txt flow/pdn.tcl flow/scan_swap.tcl
 GLOBAL_PLACE_INPUTS = $(BUILD)/2_floorplan.odb $(FLOW_SDCS) flow/global_place.tcl flow/kit.tcl \
 	flow/settings/place.tcl flow/scan_stitch.tcl
 PLACE_INPUTS = $(BUILD)/3_1_global_place.odb $(FLOW_SDCS) flow/place.tcl flow/kit.tcl flow/settings/place.tcl
@@ -142,6 +142,17 @@ release:
 .PHONY: rebuild-1.0 rebuild-1.1
 rebuild-1.0 rebuild-1.1: rebuild-%:
 	bash releases/rebuild.sh $* build/releases/$*
+
+# PIN TABLE
+# flow/pins_release_1_0.txt is generated here from release 1.0's LEF abstract, read from that release's commit, and
+# committed; the floorplan places every signal pin from it.
+.PHONY: pin-table
+pin-table:
+	@mkdir -p build
+	commit=$$(awk '$$1 == "1.0" { print $$2 }' releases/releases.txt) && \
+	git show $$commit:views/cirebon_ibuf.lef > build/pins_release_1_0.lef && \
+	python3 flow/pin_table.py table build/pins_release_1_0.lef \
+		"release 1.0 (views/cirebon_ibuf.lef at commit $$commit)" > flow/pins_release_1_0.txt
 
 # MODEL CHECKS
 # The Murphi models run outside CI, about five minutes each.

@@ -56,7 +56,13 @@ slvt_check: $(BUILD)/6_final.gds
 		> $(BUILD)/slvt_share.log 2>&1 || (tail -3 $(BUILD)/slvt_share.log; exit 1)
 	@cat $(BUILD)/slvt_share.txt
 
-backend_checks: clock_check slvt_check
+# PINS
+# The hand-off abstract's pins, rectangle by rectangle, against release 1.0's in the pin table.
+.PHONY: pin_check
+pin_check: $(BUILD)/6_final.gds
+	python3 flow/pin_table.py compare $(HANDOFF)/cirebon_ibuf.lef flow/pins_release_1_0.txt
+
+backend_checks: clock_check slvt_check pin_check
 
 # WORST PATHS
 # The 20 worst functional endpoints of each path group: setup at SS and hold at FF. The core_clk endpoints with

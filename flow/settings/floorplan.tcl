@@ -18,9 +18,8 @@ set tap_cell TAPCELL_ASAP7_75t_R
 set tap_distance 25
 
 # PINS
-set pin_layer_horizontal M4
-set pin_layer_vertical M5
-set pin_corner_keepout 4.0
+# Release 1.0's pins, which the chip top is routed to.
+set pin_table flow/pins_release_1_0.txt
 
 # POWER GRID
 set rail_width 0.018
