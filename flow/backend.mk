@@ -66,8 +66,8 @@ backend_checks: clock_check slvt_check pin_check
 
 # WORST PATHS
 # The 20 worst functional endpoints of each path group: setup at SS and hold at FF. The core_clk endpoints with
-# less setup slack than MARGIN_PS are counted by unit: at 833.3 ps the period is 166.7 ps shorter.
-MARGIN_PS ?= 167
+# less setup slack than MARGIN_PS, by default the setup repair's margin after the tree, are counted by unit.
+MARGIN_PS ?= 30
 .PHONY: paths
 paths: $(BUILD)/6_final.gds
 	@for corner in slow fast; do \

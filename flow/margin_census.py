@@ -33,6 +33,10 @@ def under_margin(end_file):
             if line.startswith("-----"):
                 in_table = True
                 continue
+            if line == "No paths found.":
+                # The timer's own statement that no endpoint lies under the margin.
+                in_table = True
+                continue
             if not in_table or not line:
                 continue
             match = re.fullmatch(r"(\S+) \(\S+\)\s+-?[\d.]+\s+-?[\d.]+\s+(-?[\d.]+) \((MET|VIOLATED)\)", line)
