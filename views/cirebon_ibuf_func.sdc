@@ -1,6 +1,8 @@
 # Written by make handoff from constraints/func.sdc.
 # CORE_CLK
-create_clock -name core_clk -period 1000 [get_ports core_clk]
+# The 1.2 GHz speed grade: 833.3 ps at SS. Setup uncertainty stays at the specification's floor of 30 ps, which is
+# above 3% of this period (25 ps).
+create_clock -name core_clk -period 833.3 [get_ports core_clk]
 set_clock_uncertainty -setup 30 [get_clocks core_clk]
 set_clock_uncertainty -hold 8 [get_clocks core_clk]
 
@@ -39,7 +41,7 @@ set_load 5 [all_outputs]
 # arrival of its clock at SS on the final layout.
 
 # WEST INTERFACE
-set mac_reference [list -clock mac_clk -reference_pin [get_pins {u_ingress_fifo.rx_prio_q[1]$_DFF_P_/CLK}]]
+set mac_reference [list -clock mac_clk -reference_pin [get_pins {u_ingress_fifo.write_pointer_q[3]$_SDFFE_PP0P_/CLK}]]
 set rx_inputs [get_ports {rx_valid rx_sop rx_eop rx_ect rx_data* rx_bytes* rx_port* rx_prio*}]
 set_input_delay {*}$mac_reference -max 580 $rx_inputs
 set_input_delay {*}$mac_reference -min 0 $rx_inputs
@@ -47,7 +49,8 @@ set_output_delay {*}$mac_reference -max 510 [get_ports pause_req*]
 set_output_delay {*}$mac_reference -min 0 [get_ports pause_req*]
 
 # EAST INTERFACE
-set core_reference [list -clock core_clk -reference_pin [get_pins {u_regs_qm.read_data_q[2]$_SDFFE_PP0P_/CLK}]]
+# The chip's side keeps 500 ps of the cycle at any core period, which leaves the block 333.3 ps at 833.3 ps.
+set core_reference [list -clock core_clk -reference_pin [get_pins {u_regs_qm.max_th[245]$_SDFFE_PP0P_/CLK}]]
 set tx_outputs [get_ports {tx_valid tx_sop tx_eop tx_ce tx_data* tx_bytes* tx_port* tx_prio*}]
 set_output_delay {*}$core_reference -max 500 $tx_outputs
 set_output_delay {*}$core_reference -min 0 $tx_outputs
@@ -56,7 +59,7 @@ set_input_delay {*}$core_reference -min 0 [get_ports tx_credit]
 
 # NORTH INTERFACE
 # hrst_n is released synchronously to hclk, so it takes the AHB budget.
-set ahb_reference [list -clock hclk -reference_pin [get_pins {u_reg_bridge.held_data_q[17]$_DFFE_PP_/CLK}]]
+set ahb_reference [list -clock hclk -reference_pin [get_pins {u_ahb_slave.hrdata_q[8]$_SDFFE_PP0P_/CLK}]]
 set ahb_inputs [get_ports {ahb_hsel ahb_hwrite ahb_hready ahb_haddr* ahb_htrans* ahb_hsize* ahb_hburst* ahb_hprot* ahb_hwdata* hrst_n}]
 set ahb_outputs [get_ports {ahb_hreadyout ahb_hresp ahb_hrdata*}]
 set_input_delay {*}$ahb_reference -max 1375 $ahb_inputs
@@ -90,17 +93,19 @@ set_output_delay {*}$ahb_reference -min 0 [get_ports {scan_out[15]}]
 # ASYNCHRONOUS RESETS
 # core_rst_n and mac_rst_n reach only the clear pins of their reset synchronisers, which take the release into the
 # clock domain. The assertion is bounded to one core period instead of a clocked budget, and has no hold check.
-set_max_delay 1000 -ignore_clock_latency -from [get_ports {core_rst_n mac_rst_n}]
+# The bound follows the core period, 833.3 ps at the speed grade.
+set_max_delay 833.3 -ignore_clock_latency -from [get_ports {core_rst_n mac_rst_n}]
 set_false_path -hold -from [get_ports {core_rst_n mac_rst_n}]
 
 # CROSSINGS
 # Every path between core_clk, mac_clk and hclk ends in a two-stage synchroniser, the Gray-coded FIFO pointers or
 # the toggle bridge's held data. Each is bounded to the shorter period of the pair, independent of the clock trees,
-# and the hold check between asynchronous clocks is meaningless.
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks mac_clk]
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks mac_clk] -to [get_clocks core_clk]
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks hclk]
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks core_clk]
+# and the hold check between asynchronous clocks is meaningless. core_clk's 833.3 ps is now the shorter period of
+# both pairs (mac_clk 1066.7 ps, hclk 2500 ps), so every bound below is one core period.
+set_max_delay 833.3 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks mac_clk]
+set_max_delay 833.3 -ignore_clock_latency -from [get_clocks mac_clk] -to [get_clocks core_clk]
+set_max_delay 833.3 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks hclk]
+set_max_delay 833.3 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks mac_clk]
 set_false_path -hold -from [get_clocks mac_clk] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks hclk]

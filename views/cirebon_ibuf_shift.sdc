@@ -30,7 +30,7 @@ set_load 5 [all_outputs]
 
 # SCAN PORTS
 # The tester drives and samples every port on scan_clk, with a fifth of the period on each side.
-set scan_reference [list -clock scan_clk -reference_pin [get_pins {u_queue_state.lengths[169]$_SDFFE_PP0P_/CLK}]]
+set scan_reference [list -clock scan_clk -reference_pin [get_pins {u_reg_bridge.access_address_q[10]$_DFFE_PP_/CLK}]]
 set clocked_inputs [get_ports {scan_in* rx_* tx_credit hrst_n ahb_hsel ahb_hwrite ahb_hready ahb_haddr* ahb_htrans*
     ahb_hsize* ahb_hburst* ahb_hprot* ahb_hwdata*}]
 set_input_delay {*}$scan_reference -max 2000 $clocked_inputs
@@ -41,5 +41,5 @@ set_output_delay {*}$scan_reference -min 0 [all_outputs]
 # ASYNCHRONOUS RESETS
 # core_rst_n and mac_rst_n reach only the clear pins of the reset synchronisers, which stay out of the chains.
 # The assertion is bounded to one core period, as in functional mode, and has no hold check.
-set_max_delay 1000 -ignore_clock_latency -from [get_ports {core_rst_n mac_rst_n}]
+set_max_delay 833.3 -ignore_clock_latency -from [get_ports {core_rst_n mac_rst_n}]
 set_false_path -hold -from [get_ports {core_rst_n mac_rst_n}]
