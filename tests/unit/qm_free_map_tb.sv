@@ -1,4 +1,4 @@
-// One bank's free map under random allocation and release, near empty and near full.
+// One bank's free map drained row by row, then under random allocation and release.
 module qm_free_map_tb;
   timeunit 1ps;
   timeprecision 1ps;
@@ -22,6 +22,7 @@ module qm_free_map_tb;
   int   held_rows [$];
   int   failures = 0;
   int   both_in_one_cycle = 0;
+  bit   was_starved = 1'b0;
 
   function automatic void fail(string message);
     failures++;
@@ -72,6 +73,11 @@ module qm_free_map_tb;
       if (!prefetch_valid && free_count != '0 && !refill_wake) begin
         fail("empty prefetch register with free rows and no wake-up");
       end
+      // The bench clock never stops, so an empty prefetch register must refill on the next edge.
+      if (!prefetch_valid && free_count != '0 && was_starved) begin
+        fail($sformatf("prefetch register empty for two cycles with %0d rows free", free_count));
+      end
+      was_starved = !prefetch_valid && free_count != '0;
     end
   end
 
@@ -94,6 +100,35 @@ module qm_free_map_tb;
     release_valid = 1'b0;
   endtask
 
+  // A stuck node of the find-first tree hides its rows, so the map stops short of empty.
+  task automatic drain();
+    repeat (ROWS + 4) begin
+      @(negedge clk);
+      allocate = prefetch_valid;
+      release_valid = 1'b0;
+    end
+    @(negedge clk);
+    allocate = 1'b0;
+    if (free_count != '0 || prefetch_valid || held_rows.size() != ROWS) begin
+      fail($sformatf("drain stopped with %0d rows free and %0d handed out", free_count, held_rows.size()));
+    end
+  endtask
+
+  task automatic release_all(bit descending);
+    if (descending) begin
+      held_rows.rsort();
+    end else begin
+      held_rows.shuffle();
+    end
+    while (held_rows.size() != 0) begin
+      @(negedge clk);
+      release_valid = 1'b1;
+      release_row = ROW_W'(held_rows.pop_front());
+    end
+    @(negedge clk);
+    release_valid = 1'b0;
+  endtask
+
   int unsigned seed;
 
   initial begin
@@ -104,6 +139,10 @@ module qm_free_map_tb;
     release_row = '0;
     repeat (3) @(negedge clk);
     rst = 1'b0;
+    drain();
+    release_all(1'b0);
+    drain();
+    release_all(1'b1);
     run(2000, 90, 10);
     run(4000, 50, 50);
     run(2000, 95, 60);
