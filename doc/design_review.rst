@@ -379,3 +379,38 @@ faults came back, and the plan was changed for each.
      - ``make rebuild-1.0`` and ``make rebuild-1.1`` build the release's commit away from the lock, compare the
        export's limits with the mainline's and each final DEF with its recorded hash in full.
      - run ``rebuild-1.1``
+
+Speed grade findings
+--------------------
+
+The closure of the 1.2 GHz grade turned up three more points.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 36 8 30 20
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - H1
+     - At 833.3 ps the locked bench no longer catches mutant all 24, a stuck node of bank 3's find-first tree, which
+       the ``framing`` run caught at 1.0 ns. The default draw falls from 28 to 27 of 30.
+     - medium
+     - The free-map unit bench drains the map row by row and fails on an empty prefetch register with rows free. A
+       stuck-at-0 on each of the tree's 511 nodes now fails it. The bench itself is locked, so the survivor stays
+       listed.
+     - ``tests/unit/qm_run.sh`` case ``free_map``, run ``signoff-record-fb8261f``
+   * - H2
+     - ``make paths`` failed when no core_clk endpoint lay under the margin, because the timer then prints "No paths
+       found." in place of a table.
+     - low
+     - The census reads that line as no endpoint and still fails on any other line it cannot parse.
+     - ``make paths`` in run ``signoff-record-fb8261f``
+   * - H3
+     - Pins held at release 1.0's places could cost the port paths of a layout that no longer matches that release.
+     - low
+     - Measured: 4 ps on ``tx_credit`` and nothing on the worst path, against a build with pins placed by region.
+       ``make pin_check`` holds every pin to release 1.0's.
+     - trials ``g0`` and ``g0-fresh`` (``runs/speed_grade.rst``)

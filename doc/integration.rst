@@ -16,7 +16,7 @@ Clocks
      - Frequency
      - Requirement
    * - core_clk
-     - 1.0 GHz
+     - 1.2 GHz (833.3 ps) in release 1.2, 1.0 GHz in releases 1.0 and 1.1
      - From the chip PLL through the top spine, entering at the middle of the south edge. The block's insertion delay
        is at most 350 ps at every flop and macro clock pin, to match the neighbours built to 350 ps.
    * - mac_clk
@@ -56,11 +56,61 @@ Port budgets count from the mean clock arrival at the block's port registers: rx
 510 ps of mac_clk, tx outputs and ``tx_credit`` 500 ps of core_clk, and AHB inputs and outputs 1,375 ps of hclk. The
 block assumes a ``BUFx4_ASAP7_75t_R`` drive on its inputs and 5 fF on its outputs.
 
+Release 1.2 keeps every budget outside the block as the same delay, so at 833.3 ps the east side leaves the block
+333.3 ps. The worst setup slack of each interface at SS comes from the hand-off timing report of run
+``signoff-record-fb8261f``, whose layout is release 1.2's.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 14 16 16 28
+
+   * - Interface
+     - Clock
+     - Outside (ps)
+     - Inside (ps)
+     - Worst setup slack at SS (ps)
+   * - rx inputs
+     - mac_clk
+     - 580
+     - 486.7
+     - 220.9 (``rx_port[2]``)
+   * - ``pause_req``
+     - mac_clk
+     - 510
+     - 556.7
+     - 271.9
+   * - tx outputs
+     - core_clk
+     - 500
+     - 333.3
+     - 70.9 (``tx_data[112]``)
+   * - ``tx_credit``
+     - core_clk
+     - 500
+     - 333.3
+     - 64.0
+   * - AHB inputs
+     - hclk
+     - 1,375
+     - 1,125
+     - 557.3
+   * - AHB outputs
+     - hclk
+     - 1,375
+     - 1,125
+     - 764.8
+   * - core_clk ``scan_in`` and ``scan_out``
+     - core_clk
+     - 500
+     - 333.3
+     - 61.1 and 81.1
+
 The standalone constraint files of the hand-off cannot measure that mean, so each counts its budgets from the clock
 pin of one reference register instead, the register nearest the mean at SS. ``make handoff`` picks these registers on
-the final layout and writes them into the files, so they change with every layout. The table gives them for run
-trial-b, whose layout is that of release 1.0 (the same final DEF). Each figure lies midway between the early and the late arrival, with the derates of the constraints and
-the extracted parasitics.
+the final layout and writes them into the files, so they change with every layout. The table gives them for release
+1.2 (run ``signoff-record-fb8261f``, the same final DEF as the release). Each figure lies midway between the early and
+the late arrival, with the derates of the constraints and the extracted parasitics. The figures of releases 1.0 and
+1.1 are in these notes at their commits.
 
 .. list-table::
    :header-rows: 1
@@ -74,32 +124,32 @@ the extracted parasitics.
      - Reference at FF (ps)
    * - mac_clk
      - func
-     - ``u_ingress_fifo.rx_data_q[6]$_DFF_P_/CLK``
-     - 145.7
-     - 99.0
-     - 99.0
+     - ``u_ingress_fifo.write_pointer_q[3]$_SDFFE_PP0P_/CLK``
+     - 136.7
+     - 91.3
+     - 91.3
    * - core_clk
      - func
-     - ``u_queue_state.packets[111]$_SDFFE_PP0P_/CLK``
-     - 253.6
-     - 166.1
-     - 168.6
+     - ``u_regs_qm.max_th[245]$_SDFFE_PP0P_/CLK``
+     - 256.7
+     - 168.0
+     - 168.1
    * - hclk
      - func
-     - ``u_reg_bridge.held_data_q[4]$_DFFE_PP_/CLK``
-     - 114.3
-     - 75.5
-     - 74.8
+     - ``u_ahb_slave.hrdata_q[8]$_SDFFE_PP0P_/CLK``
+     - 115.0
+     - 77.5
+     - 77.3
    * - scan_clk
      - shift
-     - ``u_counters.g_count[40].high_q[12]$_SDFFE_PP0P_/CLK``
-     - 256.5
-     - 167.7
-     - 170.9
+     - ``u_reg_bridge.access_address_q[10]$_DFFE_PP_/CLK``
+     - 258.3
+     - 168.8
+     - 170.8
 
-At SS each reference sits on the mean. At FF the same registers are on the mean for mac_clk, 2.5 ps late for
-core_clk, 0.7 ps early for hclk and 3.2 ps late for scan_clk. A budget taken from the standalone files at FF is
-therefore at most 3.2 ps away from one counted from the FF mean.
+At SS each reference sits on the mean. At FF the same registers are on the mean for mac_clk, 0.1 ps late for
+core_clk, 0.2 ps early for hclk and 2.0 ps late for scan_clk. A budget taken from the standalone files at FF is
+therefore at most 2.0 ps away from one counted from the FF mean.
 
 The Liberty views are written through ``constraints/views.sdc``, which reads the functional constraints without
 their driving cell and removes every timing derate. The views carry neither, so the chip applies its own input drive
@@ -109,9 +159,12 @@ its own, with that corner's cell libraries alone.
 Pins
 ----
 
-Pins are placed by ``flow/pins.tcl`` from the macro positions, on M4 along the east and west edges and on M5 along
-the north and south edges. The 4 um at each end of an edge stay free. The die is 231.12 x 166.32 um, and the LEF
-abstract gives the position of every pin.
+Every pin stands where release 1.0 put it, on M4 along the east and west edges and on M5 along the north and south
+edges, because the chip top is routed to those pins. The pin table ``flow/pins_release_1_0.txt``, which ``make
+pin-table`` derives from release 1.0's LEF abstract, gives each pin's layer and rectangle, and the floorplan places
+every signal pin from it. ``make pin_check``, part of every sign-off run, compares the hand-off abstract with the
+table and fails on any difference. The die is 231.12 x 166.32 um. Release 1.0's pin placer put the pins within the
+regions below, keeping 4 um free at each end of an edge.
 
 .. list-table::
    :header-rows: 1
@@ -174,9 +227,12 @@ static drop are listed in the sign-off configuration. The block's own static dro
 workload's power, so the chip's share of its IR budget comes on top of that. The SRAM powers assumed are 6 mW per
 256x256, 1.5 mW per 128x64 and 1 mW per 32x46 macro, which are estimates.
 
-In the sign-off run of trial-b the static drop was 1.55% (10.9 mV) on VDD and 1.43% (10.0 mV) on VSS. Both are
-worst over the FIFO column, at ``u_fifo_ram.g_macro[4].u_ram`` for VDD and ``u_fifo_ram.g_macro[2].u_ram`` for VSS.
-The analysis holds each net ideal at its 144 feed points. The same run gives the block 105.4 mW at TT.
+At 833.3 ps (run ``signoff-record-fb8261f``, release 1.2's layout) the static drop is 1.70% (11.9 mV) on VDD and
+1.56% (10.9 mV) on VSS. Both are worst over the FIFO column, at ``u_fifo_ram.g_macro[4].u_ram`` for VDD and
+``u_fifo_ram.g_macro[2].u_ram`` for VSS. The analysis holds each net ideal at its 144 feed points. The same run gives
+the block 121.2 mW at TT over the steady window of the workload run (4,521 to 8,527 ns), of which 95.3 mW is the
+SRAMs' and 1.6 mW leakage. Release 1.0 (run trial-b) dropped 1.55% and 1.43% at 105.4 mW over its whole, lighter
+workload run. The grid is the same in all three releases.
 
 Scan
 ----
@@ -406,15 +462,21 @@ document gives the rule. For the fabric and its software this means:
   they are. The 1.1 views are committed in ``views/release_1_1/`` of commit 1175053, and ``make rebuild-1.1`` writes
   them again under ``build/releases/1.1/build/eco1/handoff``.
 
-Mainline
---------
+Release 1.2
+-----------
 
-The mainline holds release 1.1's function in its own RTL and has a layout of its own, built afresh at 1.0 GHz with a
-skew bound on the tree builder. It is no release. Its outline, macro places and pin regions are those of both
-releases, and its views in ``views/`` have the same ports and arcs as release 1.1's, with the mainline's own
-figures. The pin placer puts each pin within its region from the placement it is given, so 424 of the 701 pins
-stand up to 49 um from their release positions, and the mainline's LEF abstract differs from the releases'. The figures of these notes that name run trial-b are those of the release 1.0 layout. The mainline's are in
-the README and in the record of its layout.
+Release 1.2 is the 1.2 GHz speed grade: release 1.1's function, with core_clk at 833.3 ps at SS and every other
+target of release 1.0 held. It has a layout of its own, built afresh from the mainline RTL. For the chip this means:
+
+- core_clk may run at up to 1.2 GHz. mac_clk, hclk and scan_clk, the resets and the traffic rules are unchanged, and
+  the egress can take five cells in eight core_clk cycles (192 Gb/s).
+- Every pin, the outline and the macro places are those of releases 1.0 and 1.1, so the chip's floorplan and its
+  routes to the block stay as they are. The blockages of the abstract follow the new layout.
+- The Liberty views carry the new layout's arcs, and the standalone constraints count the east budgets against
+  833.3 ps, with the reference registers given above. The AHB pins keep release 1.1's arcs and budgets.
+- core_clk insertion is 291.8 ps at SS at its latest pin (287 to 305 ps in the earlier layouts), within the 350 ps
+  that the chip's neighbours are built to.
+- Power rises to 121.2 mW at TT over the workload's steady window, and the drop to 1.70%.
 
 Signed off and estimated
 ------------------------

@@ -116,8 +116,8 @@ Ports
      - in
      - 1
      -
-     - Clocks. core_clk is 1.0 GHz, mac_clk 937.5 MHz, hclk 400 MHz, all asynchronous to each other. scan_clk
-       (100 MHz) is used only in scan shift.
+     - Clocks. core_clk is 1.2 GHz (1.0 GHz in releases 1.0 and 1.1), mac_clk 937.5 MHz, hclk 400 MHz, all
+       asynchronous to each other. scan_clk (100 MHz) is used only in scan shift.
    * - south
      - ``core_rst_n``, ``mac_rst_n``
      - in
@@ -450,4 +450,5 @@ Throughput
 
 The block takes one rx cell in every mac_clk cycle and sends one cell in every core_clk cycle while it holds credits
 and complete packets. With eight ports at line rate and a pipeline that returns five credits in eight cycles, it sends
-160 Gb/s (0.625 cells a cycle times 256 bits at 1 GHz) and drops or marks the excess by the rules above.
+0.625 cells a cycle times 256 bits at its core clock, 192 Gb/s at 1.2 GHz (160 Gb/s at 1.0 GHz), and drops or marks
+the excess by the rules above.

@@ -3,9 +3,9 @@ Design plan
 
 ``cirebon_ibuf`` is the ingress buffer of one port group of the switch. It takes 32-byte cells from the MAC group at
 937.5 MHz, decides each packet by per-queue active queue management at its first cell, stores admitted cells as linked
-lists in a 1,024-cell buffer, and sends whole packets to the packet pipeline at 1.0 GHz under credit flow control. It
-is one flat block in ASAP7, signed off at the SS corner (0.63 V, 100 C), with 12 SRAM macros and about 50,000 placed
-cells. What is seen at the ports and registers is in the interface document. This plan gives the structure behind it.
+lists in a 1,024-cell buffer, and sends whole packets to the packet pipeline at 1.2 GHz (833.3 ps) under credit flow
+control. Releases 1.0 and 1.1 run the pipeline side at 1.0 GHz. It is one flat block in ASAP7, signed off at the SS
+corner (0.63 V, 100 C), with 12 SRAM macros and about 50,000 placed cells. What is seen at the ports and registers is in the interface document. This plan gives the structure behind it.
 
 Units
 -----
@@ -309,7 +309,7 @@ Clocks and resets
      - Period
      - Contents
    * - core_clk
-     - 1,000 ps
+     - 833.3 ps (1,000 ps in releases 1.0 and 1.1)
      - all units not listed below
    * - mac_clk
      - 1,066.667 ps
@@ -324,7 +324,8 @@ Clocks and resets
 Crossings are two-stage synchronisers (single bits and Gray pointers), the Gray-coded FIFO whose words are read only
 behind the synchronised pointer, and the toggle request and acknowledge bridge whose address, data and read-data
 registers are held stable while their toggle is in flight. Each crossing is bounded by ``set_max_delay
--ignore_clock_latency`` with ``set_false_path -hold``.
+-ignore_clock_latency`` with ``set_false_path -hold``, to the shorter period of the pair, and the assertion of
+``core_rst_n`` and ``mac_rst_n`` to one core period.
 
 ``core_rst_n`` and ``mac_rst_n`` are asserted asynchronously and released through a two-stage synchroniser in their
 own domain. These four flops are the only ones with an asynchronous reset and the only ones outside the scan chains.

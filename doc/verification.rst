@@ -478,6 +478,23 @@ its constraint but never faster, and mac_clk runs at 1,066.624 ps there, against
 ``power-probe-0833`` (the power check alone, on the mainline layout, in a scratch copy with core_clk at 833.3 ps in
 design.json and in the functional constraints) passed and counted activity from 4,521 to 8,527 ns.
 
+Mutant draw at the speed grade
+------------------------------
+
+Since design.json gives core_clk 0.8333 ns, every sign-off run simulates the locked bench at 833.3 ps. In run
+``signoff-record-fb8261f`` the default draw caught 27 of 30 and 19 of 20, one fewer than at 1.0 ns. The new survivor
+is all 24, a stuck-at-0 on ``node_found[314]`` of bank 3's free map, which is level 1, node 58 of the find-first tree
+(the OR of rows 116 and 117). With it those two rows are never prefetched once every other row of the bank is handed
+out. At 1.0 ns the ``framing`` run reaches that state and fails (``FREE_CELLS after 472 cells are replaced reads 1,
+expected 0``). At 833.3 ps the same run passes, because it never hands out every other row of that bank.
+
+The bench is locked for the grade, so the test went into the free-map unit bench (``tests/unit/qm_free_map_tb.sv``,
+case ``free_map`` of ``tests/unit/qm_run.sh``). It now drains the map row by row twice, releasing the rows in
+shuffled and then descending order, and fails on a prefetch register that stays empty for two cycles while rows are
+free. Planted in scratch copies of the RTL, a stuck-at-0 on each of the tree's 511 nodes fails it, where the old bench
+caught only the root. It passes on the RTL with seeds 1 to 3 in both simulators, in about 15 s with the build.
+Survivor all 24 stays listed for the top-level bench.
+
 Running
 -------
 
@@ -508,6 +525,8 @@ Not covered
 - The egress rate with 64-cell packets at line rate on every port. With the default ``RESERVE`` the eight open
   packets can hold nearly all of the buffer above the reserve, and the egress then waits for a complete packet (see
   Workload). No run checks the rate with such packets.
-- The power check at 833.3 ps. There mac_clk and hclk run at 1,066.624 and 2,499.9 ps, 0.007% and 0.004% faster
-  than their constraints, because the bench holds them at exact ratios to core_clk. At 1.0 ns mac_clk runs 0.003%
-  faster than its 1,066.7 ps, as in release 1.1. No power check has run at 833.3 ps.
+- Clocks exactly at their constraints at 833.3 ps. There mac_clk and hclk run at 1,066.624 and 2,499.9 ps, 0.007%
+  and 0.004% faster than their constraints, because the bench holds them at exact ratios to core_clk. The power
+  check accepted them in runs ``power-probe-0833`` and ``signoff-record-fb8261f``.
+- Mutant all 24 of the default draw at 833.3 ps in the top-level bench (see Mutant draw at the speed grade). The
+  free-map unit bench catches it.

@@ -40,3 +40,9 @@ signoff-record-1df5566,1df5566,make signoff --record,0.117,0.000,0.011,0,0,20587
 signoff-fa95be2,fa95be2,make signoff from a clean export beside the lock,0.117,0.000,0.011,0,0,20587,mainline_layout.rst
 ci-d5afb79,d5afb79,.ci/run from a clean clone (empty HOME); passed in 12.5 min,,,,,,,README
 rebuild-1.0,f11ea92,release 1.0 rebuilt from 046449a (lock n/a),0.119,0.000,0.014,0,0,20580,rebuild_releases.rst
+g0,9f9fce3,make final with core_clk 833.3 ps and release 1.0's pins (flow estimate),0.057,0.000,0.015,0,0,20645,speed_grade.rst
+g0-timing,9f9fce3,signoff --only timing clocks on g0,0.060,0.000,0.013,,,,speed_grade.rst
+g0-power,9f9fce3,signoff --only power ir on g0 (121.2 mW; drop 1.70%),,,,,,,speed_grade.rst
+g0-fresh,9f9fce3,g0 in a scratch copy with pins placed by region (flow estimate),0.056,0.000,0.013,0,0,20634,speed_grade.rst
+mainline-0dcffcb,0dcffcb,make final and make paths MARGIN_PS=167 and 2000 in a scratch export (same DEF as signoff-fa95be2),0.109,0.000,0.015,0,0,20587,speed_grade.rst
+signoff-record-fb8261f,fb8261f,make signoff --record,0.060,0.000,0.013,0,0,20645,speed_grade.rst
