@@ -495,6 +495,10 @@ free. Planted in scratch copies of the RTL, a stuck-at-0 on each of the tree's 5
 caught only the root. It passes on the RTL with seeds 1 to 3 in both simulators, in about 15 s with the build.
 Survivor all 24 stays listed for the top-level bench.
 
+The second draw at 833.3 ps (run ``mut-seed2-0833``, ``signoff run signoff/cirebon_ibuf.toml --only mutants -j 4
+--seed 2``) caught 27 of 30 and 19 of 20, with the same four survivors as at 1.0 ns (all 3, all 16, all 18 and
+control 95).
+
 Running
 -------
 

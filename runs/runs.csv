@@ -46,3 +46,5 @@ g0-power,9f9fce3,signoff --only power ir on g0 (121.2 mW; drop 1.70%),,,,,,,spee
 g0-fresh,9f9fce3,g0 in a scratch copy with pins placed by region (flow estimate),0.056,0.000,0.013,0,0,20634,speed_grade.rst
 mainline-0dcffcb,0dcffcb,make final and make paths MARGIN_PS=167 and 2000 in a scratch export (same DEF as signoff-fa95be2),0.109,0.000,0.015,0,0,20587,speed_grade.rst
 signoff-record-fb8261f,fb8261f,make signoff --record,0.060,0.000,0.013,0,0,20645,speed_grade.rst
+mut-seed2-0833,ea22fed,signoff --only mutants --seed 2 at core_clk 833.3 ps (27/30 19/20),,,,,,,speed_grade.rst
+release-c7a279b,c7a279b,make release from a clean export beside the lock and the locked bench (SIGNOFF PASS; 31 checks),0.060,0.000,0.013,0,0,20645,speed_grade.rst

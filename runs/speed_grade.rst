@@ -218,6 +218,33 @@ Power rose by 11.1 mW. Standard cells took 25.9 mW against 22.4, and the SRAMs' 
 mW against 87.7). Leakage stayed at 1.6 mW, so the extra SLVT cost little. The drop rose in proportion to the power and
 stays under 2% on the grid of release 1.0, with no change to the grid.
 
+Release run
+-----------
+
+Run ``release-c7a279b`` is ``make release`` in a clean export of commit c7a279b (``git archive``), beside a copy of
+the locked limits and the locked bench, with an empty build folder. It took 29 minutes, rebuilt the layout to the
+same final DEF (sha256 fb2e6a9da32d11ef13ec03828aac084aa53d939854ede8d31e5f65bb933ff4db), passed every project check
+and exited 0.
+
+.. code-block:: text
+
+   PASS  lock         3 of 3 items passed, 0 s
+   PASS  rebuilt      6 of 6 items passed, 3 s
+   PASS  bench        18 of 18 items passed, 172 s
+   PASS  slack        42 of 42 items passed, 219 s
+   PASS  mutants      2 of 2 items passed, 875 s
+   PASS  ir           2 of 2 items passed, 959 s
+   PASS  clocks       16 of 16 items passed, 1147 s
+   PASS  goals        4 of 4 items passed, 0 s
+   PASS  record       28 of 28 items passed, 0 s
+   SIGNOFF PASS cirebon_ibuf: 31 passed; not applicable: frozen, antenna, levels
+   PASS pins: all 701 pins of build/flow/handoff/cirebon_ibuf.lef (775 rectangles) equal flow/pins_release_1_0.txt
+   PASS scan_shift 16 chains, 10602 flops, 1050 shifts
+
+The goals read ``period_ns`` 0.8333 (at most 0.8334), ``bench_egress_gbps`` 192 (at least 192 and at least 160) and
+``die_area_um2`` 38,440 (at most 38,440). ``releases/releases.txt`` records the commit and the hash, and ``make
+rebuild-1.2`` builds it again.
+
 Not met or not checked
 ----------------------
 
@@ -227,6 +254,8 @@ Not met or not checked
   show. The bench is locked for the grade, so the answer is the free-map unit bench, which now drains the map row by row
   and catches a stuck-at-0 on each of the tree's 511 nodes (it caught only the root before). The top-level survivor
   stays listed.
+- The second draw (``--seed 2``, run ``mut-seed2-0833``) caught 27 of 30 and 19 of 20 at 833.3 ps, with the same four
+  survivors as at 1.0 ns.
 - The flow's ``make paths`` census failed on a timer report with no endpoint under the margin ("No paths found.").
   It now reads that line as no endpoint, and still fails on any other line it cannot parse.
 - The scan capture mode is still not signed off, as on the releases.
