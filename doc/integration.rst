@@ -57,53 +57,62 @@ Port budgets count from the mean clock arrival at the block's port registers: rx
 block assumes a ``BUFx4_ASAP7_75t_R`` drive on its inputs and 5 fF on its outputs.
 
 Release 1.2 keeps every budget outside the block as the same delay, so at 833.3 ps the east side leaves the block
-333.3 ps. The worst setup slack of each interface at SS comes from the hand-off timing report of run
-``signoff-record-fb8261f``, whose layout is release 1.2's.
+333.3 ps. The worst slack of each interface comes from the hand-off timing reports of run
+``signoff-record-fb8261f``, whose layout is release 1.2's: setup at SS and hold at FF, each counted from the
+standalone files' reference registers.
 
 .. list-table::
    :header-rows: 1
-   :widths: 26 14 16 16 28
+   :widths: 24 12 12 12 22 18
 
    * - Interface
      - Clock
      - Outside (ps)
      - Inside (ps)
      - Worst setup slack at SS (ps)
+     - Worst hold slack at FF (ps)
    * - rx inputs
      - mac_clk
      - 580
      - 486.7
      - 220.9 (``rx_port[2]``)
+     - 21.2
    * - ``pause_req``
      - mac_clk
      - 510
      - 556.7
      - 271.9
+     - 47.1
    * - tx outputs
      - core_clk
      - 500
      - 333.3
      - 70.9 (``tx_data[112]``)
+     - 33.3
    * - ``tx_credit``
      - core_clk
      - 500
      - 333.3
      - 64.0
+     - 33.3
    * - AHB inputs
      - hclk
      - 1,375
      - 1,125
      - 557.3
+     - 27.7
    * - AHB outputs
      - hclk
      - 1,375
      - 1,125
      - 764.8
+     - 61.5
    * - core_clk ``scan_in`` and ``scan_out``
      - core_clk
      - 500
      - 333.3
      - 61.1 and 81.1
+     - 24.2 and 43.2
 
 The standalone constraint files of the hand-off cannot measure that mean, so each counts its budgets from the clock
 pin of one reference register instead, the register nearest the mean at SS. ``make handoff`` picks these registers on
