@@ -110,7 +110,21 @@ set trunk_points [lmap iterm [loads_of $core_clock_net] { centre_of [$iterm getI
 buffer_loads [loads_of $core_clock_net] $trunk_buffer clock_trunk [mean_point $trunk_points]
 buffer_loads [loads_of $core_clock_net] $trunk_driver clock_trunk_driver [list [expr {$root_x + 3.0}] [expr {$root_y + $row_height}]]
 
-create_ndr -name $trunk_rule -width [list $clock_layers $trunk_width] -spacing [list $clock_layers $trunk_spacing]
+# create_ndr takes a layer range as FIRST:LAST. Given the routing commands' FIRST-LAST, it warns and makes a rule with
+# no layers, which routes the trunk at minimum width and spacing.
+set trunk_layers [string map {- :} $clock_layers]
+create_ndr -name $trunk_rule -width [list $trunk_layers $trunk_width] -spacing [list $trunk_layers $trunk_spacing]
+set widened 0
+foreach layer_rule [[$block findNonDefaultRule $trunk_rule] getLayerRules] {
+    if {[$layer_rule getWidth] == round($trunk_width * $micron)} {
+        puts [format "trunk rule on %s: width %.3f um, spacing %.3f um" [[$layer_rule getLayer] getName] \
+            [expr {[$layer_rule getWidth] / double($micron)}] [expr {[$layer_rule getSpacing] / double($micron)}]]
+        incr widened
+    }
+}
+if {!$widened} {
+    error "trunk rule $trunk_rule widens no layer of $clock_layers"
+}
 foreach net [list clock_root [$core_clock_net getName] clock_trunk_driver clock_trunk] {
     assign_ndr -ndr $trunk_rule -net $net
 }
