@@ -414,3 +414,11 @@ The closure of the 1.2 GHz grade turned up three more points.
      - Measured: 4 ps on ``tx_credit`` and nothing on the worst path, against a build with pins placed by region.
        ``make pin_check`` holds every pin to release 1.0's.
      - trials ``g0`` and ``g0-fresh`` (``runs/speed_grade.rst``)
+   * - H4
+     - The flow gave ``create_ndr`` the trunk's layers as ``M6-M7``, which it does not read, so the trunk rule had no
+       layers and the trunk of releases 1.0, 1.1 and 1.2 is routed at minimum width and spacing, not the double
+       width and spacing of the plan. The tool only warned.
+     - medium
+     - The range is given as ``M6:M7``, and the tree stage fails if the rule widens no layer. The mainline's trunk is
+       0.160 um wide at 0.064 um spacing. The releases keep theirs.
+     - trial ``g1`` and run ``g1-signoff`` (``runs/trunk_rule.rst``), the mainline's sign-off run

@@ -486,6 +486,9 @@ target of release 1.0 held. It has a layout of its own, built afresh from the ma
 - core_clk insertion is 291.8 ps at SS at its latest pin (287 to 305 ps in the earlier layouts), within the 350 ps
   that the chip's neighbours are built to.
 - Power rises to 121.2 mW at TT over the workload's steady window, and the drop to 1.70%.
+- Release 1.2's views are those in ``views/`` at commit c7a279b, and ``make rebuild-1.2`` writes them again. The
+  mainline's ``views/`` hold a later layout whose trunk has its planned width (the README says what changed), with the
+  same pins and abstract.
 
 Signed off and estimated
 ------------------------

@@ -42,3 +42,22 @@ release`` builds and signs off release 1.0 alone. It took 27 minutes:
 The record check passed 28 of 28 against the commit's own record, and the commit's project checks passed (clock
 targets, SLVT share 3,887 of 54,574 cells, scan shift, the power-up run on the RTL and the final netlist, the
 floorplan check).
+
+After release 1.2
+-----------------
+
+Run ``rebuild-1.1-302fbf7`` is ``make rebuild-1.1`` at commit 302fbf7, the commit that records release 1.2. It builds
+and signs off releases 1.0 and 1.1 from commit 1175053, as above, and took 49 minutes beside other work:
+
+.. code-block:: text
+
+   PASS make release of 1175053 (49 min, log build/releases/1.1/release.log)
+   SIGNOFF PASS cirebon_ibuf: 29 passed; not applicable: lock, frozen, antenna, levels, faults
+   SIGNOFF PASS cirebon_ibuf-eco1: 31 passed; not applicable: lock, antenna, levels
+   PASS limits: the export's copy equals this checkout's
+   PASS hash: build/flow/6_final.def sha256 5859b03a745c2fcb47a7549b00228007b14aa21bb57526f4f0004f0e6037aac2
+   PASS hash: build/eco1/6_final.def sha256 24d81cd910982c1d90cabd146c48d7bf6aeeac6376005ba69c3b9f226303da42
+
+The record check passed 28 of 28 on both layouts, and every project check of the commit passed (the four read-backs
+on each layout, clock targets, SLVT share 3,887 of 54,574 and of 54,577 cells, scan shift, power-up, floorplan check).
+The locked bench and limits of the grade do not reach this export, which has no lock beside it.

@@ -48,3 +48,8 @@ mainline-0dcffcb,0dcffcb,make final and make paths MARGIN_PS=167 and 2000 in a s
 signoff-record-fb8261f,fb8261f,make signoff --record,0.060,0.000,0.013,0,0,20645,speed_grade.rst
 mut-seed2-0833,ea22fed,signoff --only mutants --seed 2 at core_clk 833.3 ps (27/30 19/20),,,,,,,speed_grade.rst
 release-c7a279b,c7a279b,make release from a clean export beside the lock and the locked bench (SIGNOFF PASS; 31 checks),0.060,0.000,0.013,0,0,20645,speed_grade.rst
+ci-51f4cb5,51f4cb5,.ci/run from a clean clone beside a copy of the lock (empty HOME); passed in 12.7 min,,,,,,,README
+g1,7a8ca31,make final with the trunk rule on M6:M7 (flow estimate),0.050,0.000,0.015,0,0,20712,trunk_rule.rst
+g1-signoff,7a8ca31,signoff --only routing drc lvs slack clocks electrical parasitics corners on g1,0.047,0.000,0.014,,0,,trunk_rule.rst
+rebuild-1.1-302fbf7,302fbf7,make rebuild-1.1 after the release 1.2 commit (releases 1.0 and 1.1; both hashes equal),0.119,0.000,0.014,0,0,20580,rebuild_releases.rst
+signoff-543dae4,543dae4,make signoff from a clean export beside the lock (mainline with the trunk rule; SIGNOFF PASS; 31 checks),0.047,0.000,0.014,0,0,20712,trunk_rule.rst
