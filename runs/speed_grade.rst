@@ -259,3 +259,5 @@ Not met or not checked
 - The flow's ``make paths`` census failed on a timer report with no endpoint under the margin ("No paths found.").
   It now reads that line as no endpoint, and still fails on any other line it cannot parse.
 - The scan capture mode is still not signed off, as on the releases.
+- The trunk of this layout, as of releases 1.0 and 1.1, is routed at minimum width because the trunk rule had no
+  layers. It was found after the release and is fixed on the mainline (``runs/trunk_rule.rst``).
