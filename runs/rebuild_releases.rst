@@ -61,3 +61,15 @@ and signs off releases 1.0 and 1.1 from commit 1175053, as above, and took 49 mi
 The record check passed 28 of 28 on both layouts, and every project check of the commit passed (the four read-backs
 on each layout, clock targets, SLVT share 3,887 of 54,574 and of 54,577 cells, scan shift, power-up, floorplan check).
 The locked bench and limits of the grade do not reach this export, which has no lock beside it.
+
+Run ``rebuild-1.2`` is ``make rebuild-1.2`` at commit 0556b3c. It exported commit c7a279b and ran its own ``make
+release`` away from the lock, in 30 minutes:
+
+.. code-block:: text
+
+   PASS make release of c7a279b (30 min, log build/releases/1.2/release.log)
+   SIGNOFF PASS cirebon_ibuf: 30 passed; not applicable: lock, frozen, antenna, levels
+   PASS limits: the export's copy equals this checkout's
+   PASS hash: build/flow/6_final.def sha256 fb2e6a9da32d11ef13ec03828aac084aa53d939854ede8d31e5f65bb933ff4db
+
+The goals, the record (28 of 28) and every project check of the commit passed, the pin check among them.

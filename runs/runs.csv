@@ -53,3 +53,4 @@ g1,7a8ca31,make final with the trunk rule on M6:M7 (flow estimate),0.050,0.000,0
 g1-signoff,7a8ca31,signoff --only routing drc lvs slack clocks electrical parasitics corners on g1,0.047,0.000,0.014,,0,,trunk_rule.rst
 rebuild-1.1-302fbf7,302fbf7,make rebuild-1.1 after the release 1.2 commit (releases 1.0 and 1.1; both hashes equal),0.119,0.000,0.014,0,0,20580,rebuild_releases.rst
 signoff-543dae4,543dae4,make signoff from a clean export beside the lock (mainline with the trunk rule; SIGNOFF PASS; 31 checks),0.047,0.000,0.014,0,0,20712,trunk_rule.rst
+rebuild-1.2,0556b3c,make rebuild-1.2 (release 1.2 from c7a279b; lock n/a; hash equal),0.060,0.000,0.013,0,0,20645,rebuild_releases.rst
