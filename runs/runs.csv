@@ -54,3 +54,4 @@ g1-signoff,7a8ca31,signoff --only routing drc lvs slack clocks electrical parasi
 rebuild-1.1-302fbf7,302fbf7,make rebuild-1.1 after the release 1.2 commit (releases 1.0 and 1.1; both hashes equal),0.119,0.000,0.014,0,0,20580,rebuild_releases.rst
 signoff-543dae4,543dae4,make signoff from a clean export beside the lock (mainline with the trunk rule; SIGNOFF PASS; 31 checks),0.047,0.000,0.014,0,0,20712,trunk_rule.rst
 rebuild-1.2,0556b3c,make rebuild-1.2 (release 1.2 from c7a279b; lock n/a; hash equal),0.060,0.000,0.013,0,0,20645,rebuild_releases.rst
+ci-2f97f80,2f97f80,.ci/run from a clean clone beside a copy of the lock (empty HOME); passed in 7.8 min,,,,,,,README
