@@ -32,7 +32,7 @@ SYNTH_INPUTS = $(DESIGN) $(RTL) constraints/func.sdc tools/synth.tcl
 FLOORPLAN_INPUTS = $(SYNTH_OUT)/synth.v $(FLOW_SDCS) flow/floorplan.tcl flow/kit.tcl flow/settings/floorplan.tcl \
 	flow/macros.tcl flow/pins.tcl flow/pins_release_1_0.txt flow/pdn.tcl flow/scan_swap.tcl
 GLOBAL_PLACE_INPUTS = $(BUILD)/2_floorplan.odb $(FLOW_SDCS) flow/global_place.tcl flow/kit.tcl \
-	flow/settings/place.tcl flow/scan_stitch.tcl
+	flow/settings/place.tcl flow/spares.tcl flow/scan_stitch.tcl
 PLACE_INPUTS = $(BUILD)/3_1_global_place.odb $(FLOW_SDCS) flow/place.tcl flow/kit.tcl flow/settings/place.tcl
 
 $(STAMPS)/synth: $(SYNTH_INPUTS) FORCE

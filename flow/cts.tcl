@@ -12,7 +12,17 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 set_dont_use $dont_use_cells
 
 # CLOCK TRUNK AND TREES
+# The tree builder stops on a dont_touch flop, so the spare flops are free while it runs.
+set spare_flops [lmap inst [[ord::get_db_block] getInsts] {
+    expr {[string match spare_*_flop_* [$inst getName]] ? $inst : [continue]}
+}]
+foreach inst $spare_flops {
+    $inst setDoNotTouch 0
+}
 source flow/clock_trunk.tcl
+foreach inst $spare_flops {
+    $inst setDoNotTouch 1
+}
 detailed_placement
 check_placement
 

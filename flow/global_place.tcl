@@ -13,12 +13,20 @@ set_dont_use $dont_use_cells
 # Timing driven, with the flops still unstitched: only their places are wanted for the chains.
 global_placement -timing_driven -density $place_density -pad_left $place_pad -pad_right $place_pad
 
+# SPARE CELLS
+source flow/spares.tcl
+
 # SCAN CHAINS
 source flow/scan_stitch.tcl
 
 # SECOND PLACEMENT
 # The stitched chains pull flops a little; the incremental run keeps the rest where it was.
 global_placement -incremental -timing_driven -density $place_density -pad_left $place_pad -pad_right $place_pad
+# Repair must not resize the spare flops either, so they are dont_touch from here on, except while the tree is built.
+foreach inst $spare_insts {
+    $inst setPlacementStatus PLACED
+    $inst setDoNotTouch 1
+}
 
 write_db $out/3_1_global_place.odb
 write_def $out/3_1_global_place.def

@@ -8,6 +8,30 @@ set scan_domains {core_clk mac_clk hclk}
 # and the rest to core_clk, and the counts follow the domains' flop counts.
 set scan_chain_domains [concat [lrepeat 14 core_clk] mac_clk hclk]
 
+# SPARE CELLS
+# Clusters on a grid over the standard-cell area, placed after the first global placement. A 17 um pitch keeps every
+# point of the rows within 18 um of Manhattan route of a cluster's centre, with room for the clusters that move off
+# the FIFO halos and for legalisation.
+set spare_pitch 17.0
+set spare_reach 18.0
+set spare_cluster {
+    nand2 NAND2x2_ASAP7_75t_R 2
+    nor2 NOR2x2_ASAP7_75t_R 2
+    inv INVx2_ASAP7_75t_R 3
+    and2 AND2x2_ASAP7_75t_R 1
+    or2 OR2x2_ASAP7_75t_R 1
+    xor2 XOR2x2_ASAP7_75t_R 1
+    aoi22 AOI22x1_ASAP7_75t_R 1
+    oai22 OAI22x1_ASAP7_75t_R 1
+    ao22 AO22x2_ASAP7_75t_R 1
+    buf BUFx2_ASAP7_75t_R 1
+    flop SDFHx2_ASAP7_75t_R 2
+    tiehi TIEHIx1_ASAP7_75t_R 1
+    tielo TIELOx1_ASAP7_75t_R 1
+}
+# Inputs that take the cluster's TIEHI; every other input, and each flop's D, takes its TIELO.
+set spare_tied_high {nand2 and2 ao22}
+
 # REPAIR
 # DFFHQx4 and DFFLQx4 have no scan twin, and only the instantiated clock gates are wanted. The thin xp cells crowd
 # the pins. SLVT stays free for repair, whose share is reported after placement.
