@@ -197,14 +197,17 @@ proc first_stage {flop} {
 }
 set chained 0
 set chains 0
+set chain_of {}
 foreach bterm [$block getBTerms] {
     if {![string match scan_in* [$bterm getName]]} continue
     incr chains
+    regexp {\[(\d+)\]} [$bterm getName] -> index
     set flop [next_flop [$bterm getNet]]
     set domains {}
     set last NULL
     while {$flop ne "NULL"} {
         incr chained
+        dict set chain_of [$flop getName] $index
         dict set domains [clock_ports [[$flop findITerm CLK] getNet]] 1
         set next [next_flop [[$flop findITerm QN] getNet]]
         if {[first_stage $flop]} {
@@ -224,7 +227,6 @@ foreach bterm [$block getBTerms] {
     }]
     if {![llength $ends]} { fault "the chain of [$bterm getName] ends at no scan_out" }
     if {[dict size $domains] != 1} { fault "the chain of [$bterm getName] spans [dict keys $domains]" }
-    regexp {\[(\d+)\]} [$bterm getName] -> index
     if {[dict keys $domains] ne [lindex $scan_chain_domains $index]} {
         fault "the chain of [$bterm getName] runs on [dict keys $domains], not [lindex $scan_chain_domains $index]"
     }
@@ -232,6 +234,157 @@ foreach bterm [$block getBTerms] {
 set flops [llength [lmap inst [$block getInsts] { expr {[string match SDFH* [[$inst getMaster] getName]] ? 1 : [continue]} }]]
 if {$chains != [llength $scan_chain_domains]} { fault "$chains chains, not [llength $scan_chain_domains]" }
 if {$chained != $flops} { fault "$chained of $flops scan flops are in chains" }
+
+# SPARE CELLS
+# Clusters by the grid row and column in their names, each holding spare_cluster's cells.
+set contents {}
+foreach {kind master count} $spare_cluster { dict set contents $kind [list $master $count] }
+set clusters {}
+set spares 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![string match spare_* $name]} continue
+    incr spares
+    if {![regexp {^(spare_r\d\d_c\d\d)_([a-z0-9]+)_(0|[1-9]\d*)$} $name -> cluster kind k] || ![dict exists $contents $kind] ||
+        $k >= [lindex [dict get $contents $kind] 1]} {
+        fault "$name is no cell of a spare cluster"
+        continue
+    }
+    set master [lindex [dict get $contents $kind] 0]
+    if {[[$inst getMaster] getName] ne $master} { fault "$name is [[$inst getMaster] getName], not $master" }
+    dict set clusters $cluster ${kind}_$k $inst
+}
+if {![dict size $clusters]} { fault "no spare clusters" }
+dict for {cluster cells} $clusters {
+    dict for {kind wanted} $contents {
+        for {set k 0} {$k < [lindex $wanted 1]} {incr k} {
+            if {![dict exists $cells ${kind}_$k]} { fault "${cluster}_${kind}_$k is missing" }
+        }
+    }
+}
+
+# SPARE INPUTS
+# Logic inputs and each flop's D sit on the cluster's own tie nets. A flop shifts on scan_en like every other scan
+# flop, and its chain runs on the flop's own functional clock.
+dict for {cluster cells} $clusters {
+    foreach {level kind pin} {hi tiehi_0 H lo tielo_0 L} {
+        set net [$block findNet ${cluster}_$level]
+        if {$net eq "NULL"} {
+            fault "no net ${cluster}_$level"
+            continue
+        }
+        set drivers [lmap iterm [$net getITerms] {
+            expr {[$iterm isOutputSignal] ? "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" : [continue]}
+        }]
+        if {$drivers ne [list ${cluster}_$kind/$pin]} {
+            fault "${cluster}_$level is driven by {$drivers}, not ${cluster}_$kind/$pin"
+        }
+    }
+    dict for {cell inst} $cells {
+        set kind [regsub {_\d+$} $cell {}]
+        set tie ${cluster}_[expr {$kind in $spare_tied_high ? "hi" : "lo"}]
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set pin [[$iterm getMTerm] getName]
+            set net [$iterm getNet]
+            if {$net eq "NULL"} {
+                fault "[$inst getName]/$pin is on no net"
+            } elseif {$kind ne "flop" || $pin eq "D"} {
+                if {[$net getName] ne $tie} { fault "[$inst getName]/$pin is on [$net getName], not $tie" }
+            } elseif {$pin eq "SE"} {
+                if {[source_of $net] ne {port scan_en}} { fault "[$inst getName]/SE is not on scan_en" }
+            } elseif {$pin eq "CLK"} {
+                set domain [clock_ports $net]
+                if {$domain ni $scan_domains} {
+                    fault "[$inst getName]/CLK is on [$net getName], which no functional clock drives"
+                } elseif {![dict exists $chain_of [$inst getName]]} {
+                    fault "[$inst getName] is in no chain"
+                } else {
+                    set index [dict get $chain_of [$inst getName]]
+                    if {[lindex $scan_chain_domains $index] ne $domain} {
+                        fault "[$inst getName] on $domain is in chain $index of [lindex $scan_chain_domains $index]"
+                    }
+                }
+            }
+        }
+    }
+}
+
+# SPARE REACH
+# Along a horizontal line the Manhattan distance to the nearest cluster centre is the lower envelope of V shapes of
+# slope one, so its peak between two neighbouring centres is found exactly. Each row is taken on its two edges and
+# its middle, which leaves at most 0.07 um unseen.
+set centres {}
+dict for {cluster cells} $clusters {
+    set x 0.0
+    set y 0.0
+    dict for {cell inst} $cells {
+        set box [$inst getBBox]
+        set x [expr {$x + ([$box xMin] + [$box xMax]) / 2.0}]
+        set y [expr {$y + ([$box yMin] + [$box yMax]) / 2.0}]
+    }
+    lappend centres [list [expr {$x / [dict size $cells]}] [expr {$y / [dict size $cells]}]]
+}
+set centres [lsort -real -index 0 $centres]
+set lines {}
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    foreach y [list [$box yMin] [expr {([$box yMin] + [$box yMax]) / 2.0}] [$box yMax]] {
+        dict set lines [expr {double($y)}] "[$box xMin] [$box xMax]" 1
+    }
+}
+proc farthest_on {y segments} {
+    set xs {}
+    set left {}
+    set best inf
+    foreach centre $::centres {
+        lassign $centre cx cy
+        lappend xs $cx
+        set best [expr {min($best, abs($y - $cy) - $cx)}]
+        lappend left $best
+    }
+    set right {}
+    set best inf
+    foreach centre [lreverse $::centres] {
+        lassign $centre cx cy
+        set best [expr {min($best, abs($y - $cy) + $cx)}]
+        lappend right $best
+    }
+    set right [lreverse $right]
+    set bounds [concat -inf $xs inf]
+    set rises [concat inf $left]
+    set falls [concat $right inf]
+    set worst {-1 0}
+    foreach segment $segments {
+        lassign $segment x0 x1
+        set first [expr {[lsearch -sorted -real -bisect $xs $x0] + 1}]
+        set last [expr {[lsearch -sorted -real -bisect $xs $x1] + 1}]
+        for {set i $first} {$i <= $last} {incr i} {
+            set from [expr {max([lindex $bounds $i], $x0)}]
+            set to [expr {min([lindex $bounds $i+1], $x1)}]
+            set rise [lindex $rises $i]
+            set fall [lindex $falls $i]
+            set x [expr {$rise == inf ? $from : $fall == inf ? $to : min(max(($fall - $rise) / 2.0, $from), $to)}]
+            set distance [expr {min($x + $rise, $fall - $x)}]
+            if {$distance > [lindex $worst 0]} { set worst [list $distance $x] }
+        }
+    }
+    return $worst
+}
+set reach -1
+if {[llength $centres]} {
+    dict for {y segments} $lines {
+        lassign [farthest_on $y [dict keys $segments]] distance x
+        if {$distance > $reach} { lassign [list $distance $x $y] reach reach_x reach_y }
+    }
+    set reach [um $reach]
+    if {$reach > $spare_reach} {
+        fault [format "the row point (%.1f, %.1f) um is %.1f um from the nearest spare cluster, over %.1f" \
+            [um $reach_x] [um $reach_y] $reach $spare_reach]
+    }
+}
+set spare_figures [format "%d spare clusters of %d cells, reach %s" [dict size $clusters] $spares \
+    [expr {$reach < 0 ? "unmeasured" : [format "%.1f um" $reach]}]]
 
 # ROUTING LAYERS
 # Signals end at M7, under the supply grid on M8 and M9.
@@ -252,8 +405,9 @@ foreach layer {M8 M9} {
 
 # VERDICT
 if {[llength $faults]} {
-    puts "floorplan check: [llength $faults] faults"
+    puts "floorplan check: [llength $faults] faults, $spare_figures"
     puts [join [lrange $faults 0 40] \n]
     exit 1
 }
-puts [format "floorplan check: clean, %.1f%% placed, %d flops in %d chains" [expr {100 * $placed}] $flops $chains]
+puts [format "floorplan check: clean, %.1f%% placed, %d flops in %d chains, %s" [expr {100 * $placed}] $flops $chains \
+    $spare_figures]

@@ -40,6 +40,8 @@ def def_instances(path):
 def kind(name, master):
     if master.startswith(("fakeram", "fakeregfile")):
         return "macro"
+    if name.startswith("spare_"):
+        return "spare"
     if master.startswith("TAPCELL"):
         return "tap"
     if master.startswith("FILLER"):
@@ -96,8 +98,8 @@ final = layouts["6_final"]
 print("\nfinal by kind:", dict(collections.Counter(kind(n, m) for n, m in final.items())))
 
 # FINAL CELLS BY ORIGIN
-# Each placed cell of the final layout, fill, decap, taps and macros aside, by the stage that first holds its name
-# and by the name the step gave it.
+# Each placed cell of the final layout, spares, fill, decap, taps and macros aside, by the stage that first holds its
+# name and by the name the step gave it.
 origin = {}
 for name in final:
     if name in synth:
@@ -133,6 +135,9 @@ for key in sorted(table, key=lambda k: (k.split(":")[0] != "synthesis", stages.i
     print(f"  {table[key]:6d}  {key}")
     total += table[key]
 print(f"  {total:6d}  total")
+spares = [name for name, master in final.items() if kind(name, master) == "spare"]
+clusters = {re.sub(r"_[a-z0-9]+_\d+$", "", name) for name in spares}
+print(f"  {len(spares):6d}  spare cells in {len(clusters)} clusters, not in the total")
 synth_cells = {n for n, m in synth.items() if kind(n, m) == "cell"}
 print(f"synthesis cells {len(synth_cells)}, of which kept to the end {sum(1 for n in synth_cells if n in final)}, "
       f"removed {sum(1 for n in synth_cells if n not in final)}")
