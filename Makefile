@@ -165,3 +165,4 @@ clean:
 # Clock tree, routing and the final database follow placement.
 -include flow/backend.mk
 -include checks/checks.mk
+-include flow/hold_census.mk

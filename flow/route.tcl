@@ -19,6 +19,8 @@ set_global_routing_layer_adjustment $signal_layers $layer_adjustment
 global_route -congestion_report_file $out/5_1_congestion.rpt
 
 # REPAIR ON GLOBAL ROUTES
+# Hold is left to the routed ECO's extracted wires. The global-route estimate puts the far branches of the wide trunk
+# (cnt, ungated, qm) 15 to 30 ps later than they route, and hold repair here padded the paths into them.
 estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
@@ -27,7 +29,6 @@ repair_design
 if {[sta::worst_slack -max] < $route_setup_margin} {
     repair_timing -setup -setup_margin $route_setup_margin
 }
-repair_timing -hold -hold_margin $route_hold_margin
 detailed_placement
 global_route -end_incremental -congestion_report_file $out/5_1_congestion_repair.rpt
 check_placement

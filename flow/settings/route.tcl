@@ -3,9 +3,8 @@
 set layer_adjustment 0.25
 
 # REPAIR ON GLOBAL ROUTES
-# As after the tree, setup repair runs only where an endpoint is under the margin.
+# As after the tree, setup repair runs only where an endpoint is under the margin. Hold waits for the routed ECO.
 set route_setup_margin 30
-set route_hold_margin 10
 
 # DETAILED ROUTING
 set route_iterations 64
