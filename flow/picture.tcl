@@ -9,13 +9,17 @@ foreach macro {fakeram7_256x256 fakeregfile_32x46 fakeregfile_128x64} {
 read_def $::env(PICTURE_DEF)
 
 # VIEW
-# Cells are drawn only from about 1.3 pixels a row, so the picture is taken at 0.2 um a pixel and reduced after.
-# The supply grid and the cells' own metal would cover the placement, so only M4 stays, for the macros and pins.
+# Cells are drawn only from about 1.3 pixels a row, so the picture is taken at 0.2 um a pixel and reduced after. Only
+# the clock nets on M6 and M7 are drawn, the levels of the tree above its leaves, so the placement stays readable.
+# The picture covers the die exactly, so that the spare clusters and the trunk can be marked on it from the DEF.
 set view {}
-foreach layer {M1 M2 M3 M5 M6 M7 M8 M9 V1 V2 V3 V4 V5 V6 V7 V8 Pad} {
+foreach layer {M1 M2 M3 M4 M5 M8 M9 V1 V2 V3 V4 V5 V6 V7 V8 Pad} {
     lappend view -display_option [list Layers/$layer false]
 }
-foreach net {Power Ground} {
+foreach net {Signal Power Ground Reset} {
     lappend view -display_option [list Nets/$net false]
 }
-save_image -resolution 0.2 {*}$view $::env(PICTURE_PNG)
+set die [[ord::get_db_block] getDieArea]
+set micron [[ord::get_db_block] getDbUnitsPerMicron]
+set area [lmap value [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] { expr {$value / double($micron)} }]
+save_image -resolution 0.2 -area $area {*}$view $::env(PICTURE_PNG)

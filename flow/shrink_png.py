@@ -1,3 +1,4 @@
+import re
 import struct
 import sys
 import zlib
@@ -49,9 +50,57 @@ def write_png(path, width, height, rows):
         out.write(chunk(b"IEND", b""))
 
 
-# The low three bits of each colour are dropped, which halves the file at no visible cost.
+def read_marks(path):
+    """Spare clusters' boxes and the trunk's M6 and M7 segments of a DEF, in microns, with its die area."""
+    text = open(path).read()
+    units = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    die = [int(value) / units for value in re.search(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text).groups()]
+    components = text[text.index("\nCOMPONENTS"):text.index("\nEND COMPONENTS")]
+    clusters = {}
+    for match in re.finditer(r"- (spare_r\d+_c\d+)_\S+ \S+ \+ \w+ \( (-?\d+) (-?\d+) \)", components):
+        x, y = int(match.group(2)) / units, int(match.group(3)) / units
+        box = clusters.setdefault(match.group(1), [x, y, x, y])
+        clusters[match.group(1)] = [min(box[0], x), min(box[1], y), max(box[2], x), max(box[3], y)]
+    nets = text[text.index("\nNETS"):text.index("\nEND NETS")]
+    segments = []
+    for net in re.finditer(r"\n    - \S+ [^;]*?NONDEFAULTRULE clock_trunk[^;]*;", nets):
+        for layer, x0, y0, x1, y1 in re.findall(r"(M6|M7) \( (\d+) (\d+) \) \( (\*|\d+) (\*|\d+) \)", net.group(0)):
+            x1 = x0 if x1 == "*" else x1
+            y1 = y0 if y1 == "*" else y1
+            segments.append([int(value) / units for value in (x0, y0, x1, y1)])
+    if not clusters or not segments:
+        sys.exit(f"{path}: {len(clusters)} spare clusters and {len(segments)} trunk segments found")
+    return die, list(clusters.values()), segments
+
+
+def paint(rows, width, height, box, colour):
+    x0, y0, x1, y1 = (max(0, int(value)) for value in box)
+    for y in range(y0, min(y1 + 1, height)):
+        for x in range(x0, min(x1 + 1, width)):
+            rows[y][x * 4:x * 4 + 3] = bytes(colour)
+
+
+# MARKS
+# Spare clusters get a magenta frame and the trunk is drawn in white over the picture, which covers the die exactly.
 source, target, factor = sys.argv[1], sys.argv[2], int(sys.argv[3])
 width, height, rows = read_png(source)
+if len(sys.argv) > 4:
+    die, clusters, segments = read_marks(sys.argv[4])
+    scale = width / (die[2] - die[0])
+
+    def pixels(x0, y0, x1, y1):
+        return [(x0 - die[0]) * scale, (die[3] - y1) * scale, (x1 - die[0]) * scale, (die[3] - y0) * scale]
+
+    for x0, y0, x1, y1 in clusters:
+        left, top, right, bottom = pixels(x0 - 1.5, y0 - 1.5, x1 + 2.5, y1 + 1.8)
+        for edge in ([left, top, right, top + 2], [left, bottom - 2, right, bottom],
+                     [left, top, left + 2, bottom], [right - 2, top, right, bottom]):
+            paint(rows, width, height, edge, (255, 0, 255))
+    for x0, y0, x1, y1 in segments:
+        left, top, right, bottom = pixels(min(x0, x1), min(y0, y1), max(x0, x1), max(y0, y1))
+        paint(rows, width, height, [left - 2, top - 2, right + 2, bottom + 2], (255, 255, 255))
+
+# The low three bits of each colour are dropped, which halves the file at no visible cost.
 reduced = []
 for y in range(0, height - factor + 1, factor):
     line = bytearray()
