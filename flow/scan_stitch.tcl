@@ -108,11 +108,14 @@ dict for {domain list} $units {
         set up [lsort -integer -index 1 [lrange $stripe 0 [expr {$half - 1}]]]
         set down [lsort -integer -decreasing -index 1 [lrange $stripe $half end]]
         set path [concat $up $down]
-        # The last unit must not be a lone first stage, so it trades places with the one before.
-        set last [lindex $path end 2]
-        if {[llength $last] == 1 && [[lindex $last 0] getName] in $first_stages && [llength $path] > 1} {
-            set path [lreplace $path end-1 end [lindex $path end] [lindex $path end-1]]
+        # The last unit must be neither a lone first stage nor a spare flop, so the nearest unit that may end the
+        # chain moves to the end. The port buffer cannot go after a spare, which is dont_touch.
+        for {set last [expr {[llength $path] - 1}]} {$last > 0} {incr last -1} {
+            set members [lindex $path $last 2]
+            set name [[lindex $members end] getName]
+            if {!([llength $members] == 1 && $name in $first_stages) && ![string match spare_* $name]} break
         }
+        set path [concat [lreplace $path $last $last] [list [lindex $path $last]]]
         set order {}
         foreach unit $path { lappend order {*}[lindex $unit 2] }
         dict lappend chains_of $domain $order
