@@ -104,12 +104,18 @@ ci:
 	$(MAKE) equivalence
 	signoff run signoff/cirebon_ibuf.toml --only lock,design,bench,coverage,mutants,faults --out $(SIGNOFF_OUT)/ci
 
+# SPARE REACH
+# doc/spare_reach.txt is generated here from the kit's Liberty and the placed grid, and committed.
+.PHONY: spare-reach
+spare-reach: $(BUILD)/3_1_global_place.odb
+	python3 flow/spare_reach.py --def $(BUILD)/3_1_global_place.def > doc/spare_reach.txt
+
 # PICTURE
-# doc/layout.png is generated here and committed.
+# doc/layout.png is generated here and committed, with the spare clusters framed in magenta and the trunk in white.
 picture: $(BUILD)/6_final.gds
 	PICTURE_DEF=$(BUILD)/6_final.def PICTURE_PNG=$(BUILD)/layout.png QT_QPA_PLATFORM=offscreen \
 		openroad -exit -no_init -no_splash flow/picture.tcl > $(BUILD)/picture.log 2>&1
-	python3 flow/shrink_png.py $(BUILD)/layout.png doc/layout.png 2
+	python3 flow/shrink_png.py $(BUILD)/layout.png doc/layout.png 1 $(BUILD)/6_final.def
 
 # SIGN-OFF
 # The whole build to GDS, the hand-off views and reports, which the sign-off command compares with the committed

@@ -422,3 +422,63 @@ The closure of the 1.2 GHz grade turned up three more points.
      - The range is given as ``M6:M7``, and the tree stage fails if the rule widens no layer. The mainline's trunk is
        0.160 um wide at 0.064 um spacing. The releases keep theirs.
      - trial ``g1`` and run ``g1-signoff`` (``runs/trunk_rule.rst``), the mainline's sign-off run
+
+Spare cell findings
+-------------------
+
+The plan for spare cells in release 1.3 was read against the kit's cells and Liberty, the flow, the project's checks
+and the sign-off's frozen table. Five faults came back before the layout, and the layout added two.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 36 8 30 20
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - A spare cut into a path pays its routes out and back. An x1 driver pays about 1.1 ps per micron at SS, so on a
+       25 um grid one cut costs more than the 20 worst endpoints have, and a metal-only change can neither resize nor
+       buffer.
+     - high
+     - x2 spares on a grid of 17 um, whose farthest point is within 18 um of a cluster, and an ECO touches only cones
+       whose endpoints have at least 100 ps of setup at SS. ``make spare-reach`` derives the costs from the Liberty
+       (64 to 87 ps a cut at 18 um, the XOR2 101 ps).
+     - the floorplan check's reach in run ``signoff-record-03ccfe1`` (17.7 um), ``doc/spare_reach.txt``
+   * - S2
+     - CI's floorplan check and audit read the global placement, which clusters added in a later stage would miss,
+       and a spare flop with its clock tied low is an unclocked register for the audit.
+     - medium
+     - The clusters are made in the global placement stage, with ``global_connect``, and every spare flop is clocked.
+     - ``make ci-flow`` and ``make ci-check`` on the spare layout (audit clean, 90 clusters)
+   * - S3
+     - The kit has no MUX2 cell, so a cluster built with one would stop the insertion.
+     - medium
+     - A mux is the AO22 with an inverter on its select, and each cluster has a third inverter.
+     - the floorplan check's count of every cluster's cells by kind and master
+   * - S4
+     - The frozen table's ``layers`` key names the layers that must stay. Listing the layers that a metal-only ECO may
+       change would fail its first new wire.
+     - medium
+     - ECO 2's configuration lists M8, M9 and their vias under ``layers``. Not yet written.
+     - ECO 2's sign-off run (not run)
+   * - S5
+     - A plain spare flop has no scan pins, so a flop that an ECO uses would be outside every chain.
+     - medium
+     - Spare flops are SDFH with D tied low, clocked like the flops around them and stitched into a chain of their own
+       domain. ECO 2 rewires only D and QN.
+     - scan shift through all 16 chains on the final netlist (10,782 flops with the 180 spares), run
+       ``signoff-record-03ccfe1``
+   * - S6
+     - Left free, the spare flops were resized by repair: four that ended chains became SDFHx4 in LVT or SLVT.
+     - low
+     - Every spare is dont_touch from the stitching on, the flops except while the tree is built.
+     - the floorplan check's masters, run ``signoff-record-03ccfe1``
+   * - S7
+     - A chain that ended on a dont_touch spare flop got no port buffer before ``scan_out``, and the sign-off's
+       ``port_buffers`` item failed on three ports.
+     - low
+     - The chain stitch never ends a chain on a spare flop.
+     - run ``signoff-record-03ccfe1``

@@ -399,6 +399,136 @@ walking one, a walking zero and a random stream through every chain, comparing e
 chain's inversion. It holds the functional clocks low and the three resets high. On the final netlist of trial-b
 it passed, with 320 bits compared on each of the 16 chains and no mismatch.
 
+Spare cells
+-----------
+
+From release 1.3 the block carries clusters of spare cells, so that a later functional change can be made in metal
+alone on the routed database, with the same cells in the same places. Each cluster holds 18 RVT cells:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 26 8 56
+
+   * - Kind
+     - Master
+     - Count
+     - Inputs as placed
+   * - nand2
+     - ``NAND2x2_ASAP7_75t_R``
+     - 2
+     - high net
+   * - nor2
+     - ``NOR2x2_ASAP7_75t_R``
+     - 2
+     - low net
+   * - inv
+     - ``INVx2_ASAP7_75t_R``
+     - 3
+     - low net
+   * - and2, or2, xor2
+     - ``AND2x2``, ``OR2x2``, ``XOR2x2``
+     - 1 each
+     - high net for and2, low net for or2 and xor2
+   * - aoi22, oai22
+     - ``AOI22x1``, ``OAI22x1``
+     - 1 each
+     - low net
+   * - ao22
+     - ``AO22x2_ASAP7_75t_R``
+     - 1
+     - high net
+   * - buf
+     - ``BUFx2_ASAP7_75t_R``
+     - 1
+     - low net
+   * - flop
+     - ``SDFHx2_ASAP7_75t_R``
+     - 2
+     - D on the low net, SE on ``scan_en``, CLK on its region's clock, SI and QN in a chain
+   * - tiehi, tielo
+     - ``TIEHIx1``, ``TIELOx1``
+     - 1 each
+     - drive the cluster's high and low nets
+
+The kit has no MUX2, so a mux is the AO22 with one of the inverters on its select. Instances are named
+``spare_r<RR>_c<CC>_<kind>_<k>``, with the grid row RR counted from the south, the column CC from the west and k from
+0 (for example ``spare_r03_c07_flop_1``). The tie nets are ``spare_r<RR>_c<CC>_hi`` and ``spare_r<RR>_c<CC>_lo``.
+
+The clusters stand on a grid of 13 columns of 17.45 um and 10 rows of 16.20 um over the core (``spare_pitch`` 17 um).
+Grid points on a macro, its halo or a bank channel mouth move to the nearest pair of rows that holds the cluster, or
+are dropped when there is none within half a step. On this floorplan that leaves 90 clusters, 1,620 cells and 220 um2.
+No point of the standard-cell rows is more than 18 um of Manhattan route from a cluster's centre (``spare_reach``).
+The floorplan check of each layout reports its cluster count, its spare cells and its largest distance, and fails
+above 18 um.
+
+Each spare flop takes the clock of the flops around it, which is one of these:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 44 42
+
+   * - Domain
+     - Clock
+     - Where
+   * - core_clk
+     - the branch of a regional gate, ``u_cg_<region>.u_icg`` (bank0 to bank3, qm, deq, cnt)
+     - everywhere except the two places below
+   * - mac_clk
+     - the output of ``u_mac_clock_mux.u_mux``
+     - beside the FIFO column
+   * - hclk
+     - the output of ``u_hclk_clock_mux.u_mux``
+     - where an hclk flop is the nearest flop to the cluster, and at least the cluster nearest the hclk flops'
+       centroid
+
+A spare flop is a sink of its branch of the tree, with the same insertion delay and skew targets as every other flop.
+A flop behind a regional gate takes an edge only while that gate is open, so the change that uses it must lie inside
+that region's enable. The flops sit in the scan chains of their own clock domain, so the chains of release 1.3 are
+longer than those listed under Scan by their spare flops. Release 1.3 has 170 spare flops on core_clk, 8 on mac_clk
+and 2 on hclk. The hclk pair is in cluster ``spare_r06_c02``, beside bank 0, because the AHB slave's flops lie among
+the queue manager's and no cluster has an hclk flop as its nearest. A change in the hclk domain that needs more than
+two flops needs new base layers.
+
+Timing of a change
+------------------
+
+A spare cut into a path adds the existing driver's route out to the spare, the spare's own delay and the spare's route
+back. At 18 um from a cluster one cut-in spare costs 64 to 87 ps at SS, and the XOR2 101 ps (design plan, Spare
+cell reach). A metal-only change can neither resize nor buffer, so the rule is:
+
+- A change may touch only cones whose endpoints have at least 100 ps of setup slack at SS on the release 1.3 layout.
+- Two spares in series on one path, as on a mux select, need the sum of their costs. The change's own sign-off timing
+  decides.
+
+To use a spare, the change moves its inputs from the tie net to the new nets and connects its output. An input left
+on its tie net does not decide the output of a nand2, and2, nor2, or2 or xor2, so one input of these can be used
+alone. On aoi22 and ao22 the pair that is not used must hold a 0 (one of its inputs on the low net), and on oai22 a 1
+(one of its inputs on the high net). A spare flop keeps SI, SE and CLK: the change moves D from the low net and adds
+loads to QN, which still drives the next SI of its chain. QN is the inverse of the stored bit, and an inverter of the
+same cluster restores it. A constant is taken from the cluster's high or low net.
+
+``flow/spare_find.tcl`` lists the nearest spares of one kind that are still unused, in a DEF that it reads with the
+kit's LEF files. It takes the DEF, a point in um, a kind of the cluster and, for flops, a clock domain:
+
+.. code-block:: sh
+
+   SPARE_DEF=build/flow/6_final.def SPARE_X=120 SPARE_Y=40 SPARE_KIND=flop SPARE_CLOCK=core_clk SPARE_COUNT=3 \
+       openroad -exit -no_init -no_splash flow/spare_find.tcl
+
+On the final layout of release 1.3 (run ``signoff-record-03ccfe1``) this gives::
+
+   170 unused flop spares on core_clk; nearest to (120.00, 40.00) um:
+   instance                     master                        x        y  distance  clock
+   spare_r02_c06_flop_0         SDFHx2_ASAP7_75t_R       113.24    42.52      9.29  core_clk u_cg_deq
+   spare_r02_c06_flop_1         SDFHx2_ASAP7_75t_R       113.18    42.80      9.61  core_clk u_cg_deq
+   spare_r02_c07_flop_0         SDFHx2_ASAP7_75t_R       130.68    42.52     13.21  core_clk u_cg_qm
+
+Distances are Manhattan, from the point to the centre of each spare. A logic spare counts as used once any of its
+outputs drives a net. A flop counts as used once its D has left the low net or its QN reaches anything but the next
+SI or a ``scan_out`` port. Tie cells are always listed, with their net and its loads. The script fails when the DEF
+holds no spare cells, when the kind is not one of the cluster's, and when no unused spare of that kind and domain is
+left.
+
 Hand-off files
 --------------
 

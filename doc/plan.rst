@@ -464,6 +464,262 @@ Flops are swapped for SDFH cells after the floorplan and stitched by location af
 Chains stay inside one clock domain, so no lockup latches are needed. Synchroniser stages follow one another in a chain
 and no chain ends on a first synchroniser stage. ``scan_en`` gets a buffer tree.
 
+Spare cells
+-----------
+
+From release 1.3 the block carries spare cells, so that a later functional change (ECO 2) can be made in metal alone
+on the routed database. A metal-only change can neither resize nor buffer, so each spare must drive its new routes by
+itself. The spares stand in clusters of 18 RVT cells, at the x2 drive wherever the kit has one:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 26 8 56
+
+   * - Kind
+     - Master
+     - Count
+     - Inputs and use
+   * - nand2
+     - ``NAND2x2_ASAP7_75t_R``
+     - 2
+     - tied high
+   * - nor2
+     - ``NOR2x2_ASAP7_75t_R``
+     - 2
+     - tied low
+   * - inv
+     - ``INVx2_ASAP7_75t_R``
+     - 3
+     - tied low. The third one inverts the select of a mux.
+   * - and2
+     - ``AND2x2_ASAP7_75t_R``
+     - 1
+     - tied high. The kit has no smaller AND2.
+   * - or2
+     - ``OR2x2_ASAP7_75t_R``
+     - 1
+     - tied low. The kit has no smaller OR2.
+   * - xor2
+     - ``XOR2x2_ASAP7_75t_R``
+     - 1
+     - tied low
+   * - aoi22
+     - ``AOI22x1_ASAP7_75t_R``
+     - 1
+     - tied low. The kit has no x2.
+   * - oai22
+     - ``OAI22x1_ASAP7_75t_R``
+     - 1
+     - tied low. The kit has no x2.
+   * - ao22
+     - ``AO22x2_ASAP7_75t_R``
+     - 1
+     - tied high. With an inverter on the select it is a 2:1 mux.
+   * - buf
+     - ``BUFx2_ASAP7_75t_R``
+     - 1
+     - tied low
+   * - flop
+     - ``SDFHx2_ASAP7_75t_R``
+     - 2
+     - D tied low, SE on ``scan_en``, the clock of its region
+   * - tiehi
+     - ``TIEHIx1_ASAP7_75t_R``
+     - 1
+     - drives the cluster's high net, which ties inputs and gives the change a constant 1
+   * - tielo
+     - ``TIELOx1_ASAP7_75t_R``
+     - 1
+     - drives the cluster's low net, which ties inputs and gives the change a constant 0
+
+The kit has no MUX2 cell, so a mux is the AO22 with an inverter on its select, as the scan clock muxes are built.
+That inverter is the reason for the third inverter. The flops are scan flops like every other register, so a flop that
+the change uses stays on a chain and is tested by scan. Every input is tied, so no spare input floats, and the two tie
+nets are also where the change takes its constants.
+
+A cluster's cells are named ``spare_r<RR>_c<CC>_<kind>_<k>``, where RR is the grid row counted from the south, CC the
+column counted from the west, both with two digits, and k counts from 0 (for example ``spare_r03_c07_inv_2``). The
+tie nets are ``spare_r<RR>_c<CC>_hi`` and ``spare_r<RR>_c<CC>_lo``.
+
+Spare cell reach
+----------------
+
+A spare cut into a path adds three delays: the existing driver's route out to the spare, the spare's own delay, and
+the spare's route back to the old load. ``make spare-reach`` derives them from the kit's SS Liberty (0.63 V, 100 C,
+in ps, fF and kohm) and the platform's signal wire, 32.3 ohm/um and 0.173 fF/um. Each slope is read on the worst arc
+at 40 ps of input slew, the middle of the tables, between the two table loads around the 4 fF that 18 um of route and
+one input put on a pin. The route cost is the slope times the wire's capacitance.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 18 18 18
+
+   * - Drive
+     - Slope (ps/fF)
+     - Route (ps/um)
+     - Input (fF)
+   * - x1: NAND2x1, NOR2x1, INVx1, XOR2x1, AO22x1, AOI22x1, OAI22x1
+     - 6.4 to 6.6
+     - 1.11 to 1.14
+     - 0.40 to 1.42
+   * - x2: NAND2x2, NOR2x2, INVx2, AND2x2, OR2x2, XOR2x2, AO22x2, BUFx2
+     - 3.4 to 3.6
+     - 0.58 to 0.62
+     - 0.49 to 1.93
+   * - SDFHx2, CLK to QN
+     - 5.1
+     - 0.88
+     - 0.48 (D)
+
+The wire's own RC adds 0.9 ps over 18 um, which is small beside the drive.
+
+For one cut-in spare we take the worst place on the grid. A square grid of pitch P has its farthest point at the corner
+of a grid cell, P um of Manhattan route from the cluster's centre, and the existing driver and its old load both stand
+there. The driver is an x1 cell (NAND2x1), the weakest drive that the dont_use list leaves, and its old load is one x1
+input (0.92 fF). It now drives the route out and the spare's input instead. The spare sees the driver's slew at that
+load, 65 to 84 ps rather than 40 ps, and drives the route back and the old load.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 20 22 22 20
+
+   * - Spare
+     - Input (fF)
+     - Cut at 18 um (ps)
+     - x1 twin at 18 um (ps)
+     - Reach within 100 ps (um)
+   * - NAND2x2
+     - 1.91
+     - 80.2
+     - 84.5
+     - 25.2
+   * - NOR2x2
+     - 1.93
+     - 74.4
+     - 77.3
+     - 27.6
+   * - INVx2
+     - 1.11
+     - 63.8
+     - 74.7
+     - 31.0
+   * - AND2x2
+     - 0.49
+     - 78.8
+     -
+     - 26.3
+   * - OR2x2
+     - 0.49
+     - 80.8
+     -
+     - 25.7
+   * - XOR2x2
+     - 0.90
+     - 101.2
+     - 93.5
+     - 17.5
+   * - AOI22x1
+     - 1.12
+     - 84.9
+     -
+     - 22.6
+   * - OAI22x1
+     - 1.12
+     - 85.2
+     -
+     - 22.6
+   * - AO22x2
+     - 0.54
+     - 87.2
+     - 94.0
+     - 23.0
+   * - BUFx2
+     - 0.51
+     - 75.9
+     -
+     - 27.7
+
+- One cut at 18 um costs 64 to 87 ps for every kind but the XOR2, which costs 101 ps.
+- The x2 drive saves 3 to 11 ps a cut at 18 um, well short of half the routes, because its input loads the x1 driver
+  about twice as much. XOR2x2 is slower than XOR2x1 (101 against 94 ps) because of its own delay.
+- The select of a spare mux passes the inverter and the AO22, 104 ps at 18 um. Its data inputs cost 87 ps, as the
+  AO22 alone.
+- A spare flop's route to D adds 19 ps ahead of its setup check, and the route from QN adds 20 ps to its 116 ps of
+  clock to output.
+
+ECO 2 may therefore change only cones whose endpoints have at least 100 ps of setup at SS on the 1.3 layout, as
+``make paths`` reads them. The 100 ps covers one cut-in spare of any kind within 17.5 um of reach, and every kind but
+the XOR2 within 22.6 um, with at least 12.8 ps left at 18 um. A change that puts two spares in series on one path (a
+mux select, or a gate behind a gate) needs the sum, and the ECO's own sign-off timing decides it. These figures carry
+neither the 5% derate of sign-off, about 4 ps on an 87 ps cut, nor the detours of real routes.
+
+The pitch is the largest whose grid keeps its farthest point within the 17.5 um of the XOR2. The insertion divides
+the core (226.8 x 162.0 um) into the whole numbers of steps nearest ``spare_pitch``, so 17 um gives 13 columns of
+17.45 um and 10 rows of 16.20 um. The farthest point of that grid is 16.8 um from a centre, where the XOR2 costs 98 ps.
+A cluster moved off a macro leaves some rows farther away, and the floorplan check allows up to 18 um
+(``spare_reach``).
+
+Grid points that fall on a macro, its halo or a bank channel mouth move to the nearest pair of rows that holds the
+whole cluster, by at most half a step in each direction. A point with no such rows near it is dropped. The standard-cell
+rows cover 22,662 um2, which at one cluster per 17 x 17 um would give 78 clusters. The grid keeps more, because clusters
+beside the macros serve rows on one side only.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Figure
+     - Value
+   * - Grid points
+     - 130: 81 on rows, 9 moved to rows, 40 dropped
+   * - Clusters
+     - 90
+   * - Cluster
+     - 18 cells, 2.45 um2
+   * - Spare cells
+     - 1,620 cells, 220 um2 (0.6% of the core)
+   * - Share of placed cells
+     - 3.0% of the 54,439 placed logic cells of release 1.3 (fill, decap, taps and spares aside)
+
+Release 1.3's placed layout holds the same 90 clusters, and the floorplan check measured 17.7 um there as the largest
+distance from a row to a cluster's centre (run ``signoff-record-03ccfe1``). At that distance the XOR2 costs about
+100.4 ps and every other kind at most 86 ps, so a change that uses the XOR2 at the farthest rows needs a little more
+than 100 ps. The floorplan check reports the cluster count, the cells and the reach of every layout.
+
+Spare cell insertion
+--------------------
+
+The global placement stage creates the clusters right after the first global placement, before the chains are
+stitched. The global placement database, which CI's floorplan check and audit read, therefore holds them, and so does
+every later stage. A cluster fills two adjacent rows. ``global_connect`` ties its supplies. Every input is tied and
+every output is left open. The combinational spares, the ties and the two tie nets are dont_touch. The flops are left
+free until the chains are stitched, and are dont_touch from then on except while the tree is built, because the tree
+builder stops at a dont_touch flop. Without that hold, setup repair upsized the spare flops that end a chain and drive
+a ``scan_out`` port (four of 180 became SDFHx4 in LVT or SLVT). The clusters are held in place through the incremental
+global placement that follows the stitching, and detailed placement legalises them with the other cells.
+
+Each spare flop takes the clock net of the nearest flop that is clocked by a regional gate, by mac_clk or by hclk:
+
+- core_clk through the gate of the region that it stands in (the GCLK net of ``u_cg_<region>.u_icg``). The ungated
+  branch is left to the registers that need it.
+- mac_clk beside the FIFO column (the output of ``u_mac_clock_mux.u_mux``).
+- hclk under the AHB slave (the output of ``u_hclk_clock_mux.u_mux``), where an hclk flop is the nearest one.
+
+A domain that is the nearest to no cluster gives its clock to the cluster nearest the centroid of its flops, so that
+every domain has spare flops. The AHB slave's 99 hclk flops lie among the queue manager's, and without this rule no
+cluster took hclk.
+
+The tree then treats the flop as an ordinary sink, and after the tree it hangs on a leaf net of that branch. A spare
+flop behind a regional gate takes an edge only while that gate is open, so its region's enable must cover the change
+that uses it. The chains are stitched by location after the clusters are placed, so each spare flop joins a chain of
+its own clock domain and the scan shift simulation passes through it. ECO 2 rewires only D and QN.
+
+In release 1.3, 170 spare flops take core_clk (86 behind ``u_cg_qm``, 36 behind ``u_cg_deq``, 26 behind ``u_cg_cnt``
+and 22 behind the four bank gates), 8 take mac_clk and 2 take hclk (cluster ``spare_r06_c02``, beside bank 0).
+
+Spare cells are counted apart from the logic, as fill, decap and taps are, by their ``spare_`` prefix. The count of
+placed logic cells therefore stays comparable with the synthesised count and with release 1.2.
+
 Verification
 ------------
 

@@ -12,16 +12,16 @@ cirebon_ibuf,bench_limit_32_from_ns,2861
 cirebon_ibuf,bench_limit_32_to_ns,4367
 cirebon_ibuf,bench_steady_from_ns,4521
 cirebon_ibuf,bench_steady_to_ns,8527
-cirebon_ibuf,cell_area_um2,8174.82
+cirebon_ibuf,cell_area_um2,8301.18
 cirebon_ibuf,core_area_um2,36741.6
 cirebon_ibuf,die_area_um2,38439.9
 cirebon_ibuf,excepted_endpoints,245
 cirebon_ibuf,exceptions,17
-cirebon_ibuf,hold_slack_ns,0.01349
+cirebon_ibuf,hold_slack_ns,0.01163
 cirebon_ibuf,max_delays_ns,3.3333
 cirebon_ibuf,period_ns,0.8333
-cirebon_ibuf,power_mw,121.182
-cirebon_ibuf,setup_slack_ns,0.060215
+cirebon_ibuf,power_mw,121.548
+cirebon_ibuf,setup_slack_ns,0.048983
 cirebon_ibuf,synth_cells,46390
-cirebon_ibuf,timed_endpoints,46508
-cirebon_ibuf,wire_length_um,471640
+cirebon_ibuf,timed_endpoints,46868
+cirebon_ibuf,wire_length_um,468935
