@@ -264,103 +264,103 @@ that is delivered.
      - Inverted at scan_out
    * - 0
      - core_clk
-     - 730
+     - 742
      - ``scan_in[0]``
      - ``scan_out[0]``
      - no
    * - 1
      - core_clk
-     - 724
+     - 736
      - ``scan_in[1]``
      - ``scan_out[1]``
      - no
    * - 2
      - core_clk
-     - 724
+     - 736
      - ``scan_in[2]``
      - ``scan_out[2]``
      - no
    * - 3
      - core_clk
-     - 724
+     - 736
      - ``scan_in[3]``
      - ``scan_out[3]``
      - no
    * - 4
      - core_clk
-     - 724
+     - 736
      - ``scan_in[4]``
      - ``scan_out[4]``
      - no
    * - 5
      - core_clk
-     - 726
+     - 737
      - ``scan_in[5]``
      - ``scan_out[5]``
-     - no
+     - yes
    * - 6
      - core_clk
-     - 724
+     - 737
      - ``scan_in[6]``
      - ``scan_out[6]``
-     - no
+     - yes
    * - 7
      - core_clk
-     - 724
+     - 737
      - ``scan_in[7]``
      - ``scan_out[7]``
-     - no
+     - yes
    * - 8
      - core_clk
-     - 725
+     - 736
      - ``scan_in[8]``
      - ``scan_out[8]``
-     - yes
+     - no
    * - 9
      - core_clk
-     - 724
+     - 736
      - ``scan_in[9]``
      - ``scan_out[9]``
      - no
    * - 10
      - core_clk
-     - 724
+     - 736
      - ``scan_in[10]``
      - ``scan_out[10]``
      - no
    * - 11
      - core_clk
-     - 724
+     - 736
      - ``scan_in[11]``
      - ``scan_out[11]``
      - no
    * - 12
      - core_clk
-     - 724
+     - 736
      - ``scan_in[12]``
      - ``scan_out[12]``
      - no
    * - 13
      - core_clk
-     - 721
+     - 735
      - ``scan_in[13]``
      - ``scan_out[13]``
      - yes
    * - 14
      - mac_clk
-     - 363
+     - 371
      - ``scan_in[14]``
      - ``scan_out[14]``
      - yes
    * - 15
      - hclk
-     - 97
+     - 99
      - ``scan_in[15]``
      - ``scan_out[15]``
      - yes
 
-The counts are from the stitching log of run trial-b, and a trace of its final netlist gives the same lengths,
-10,602 flops in all. The four reset synchroniser flops (two in ``u_core_reset_sync`` and two in
+The counts are release 1.3's, from the chain trace of its final netlist in run ``signoff-record-03ccfe1``, 10,782
+flops in all with the 180 spare flops (10,602 in releases 1.0 to 1.2). The four reset synchroniser flops (two in ``u_core_reset_sync`` and two in
 ``u_mac_reset_sync``) have asynchronous clears and are outside the chains.
 
 ASAP7's scan flop (SDFH) has only a QN output, and each QN drives the next SI, so the stored value changes polarity

@@ -683,7 +683,7 @@ beside the macros serve rows on one side only.
 
 Release 1.3's placed layout holds the same 90 clusters, and the floorplan check measured 17.7 um there as the largest
 distance from a row to a cluster's centre (run ``signoff-record-03ccfe1``). At that distance the XOR2 costs about
-100.4 ps and every other kind at most 86 ps, so a change that uses the XOR2 at the farthest rows needs a little more
+100.5 ps and every other kind at most 86 ps, so a change that uses the XOR2 at the farthest rows needs a little more
 than 100 ps. The floorplan check reports the cluster count, the cells and the reach of every layout.
 
 Spare cell insertion

@@ -55,3 +55,11 @@ rebuild-1.1-302fbf7,302fbf7,make rebuild-1.1 after the release 1.2 commit (relea
 signoff-543dae4,543dae4,make signoff from a clean export beside the lock (mainline with the trunk rule; SIGNOFF PASS; 31 checks),0.047,0.000,0.014,0,0,20712,trunk_rule.rst
 rebuild-1.2,0556b3c,make rebuild-1.2 (release 1.2 from c7a279b; lock n/a; hash equal),0.060,0.000,0.013,0,0,20645,rebuild_releases.rst
 ci-2f97f80,2f97f80,.ci/run from a clean clone beside a copy of the lock (empty HOME); passed in 7.8 min,,,,,,,README
+sp-pitch18,69f4470,global placement with spares at an 18 um pitch (85 clusters; floorplan check failed: reach 19.2 um),,,,,,,spare_cells.rst
+sp-pitch16.5,69f4470,global placement with spares at a 16.5 um pitch (110 clusters; reach 17.3 um),,,,,,,spare_cells.rst
+t13a,69f4470,make final with spares at 17 um and hold repair on global routes (flow estimate; 5933 hold buffers),0.027,0.000,0.015,0,0,,spare_cells.rst
+t13b,12c386b,make final with hold repair in the routed ECO only (flow estimate; 4413 hold buffers),0.052,0.000,0.015,0,0,,spare_cells.rst
+signoff-record-12c386b,12c386b,make signoff --record (SIGNOFF FAIL: port_buffers on three scan_out ports ending on spare flops),0.057,0.000,0.012,0,0,20711,spare_cells.rst
+signoff-record-03ccfe1,03ccfe1,make signoff --record on the release 1.3 layout (SIGNOFF PASS; 30 checks; every project check passing),0.049,0.000,0.012,0,0,20648,spare_cells.rst
+hold-census-13,03ccfe1,make hold-census on release 1.2 / mainline / release 1.3 builds (4834 / 5558 / 4045 hold buffers),,,,,,,spare_cells.rst
+release-fa1d0f8,fa1d0f8,make release from a clean export beside the lock (release 1.3; SIGNOFF PASS; 31 checks; record 28 of 28; hash recorded),0.049,0.000,0.012,0,0,20648,spare_cells.rst
