@@ -73,3 +73,20 @@ release`` away from the lock, in 30 minutes:
    PASS hash: build/flow/6_final.def sha256 fb2e6a9da32d11ef13ec03828aac084aa53d939854ede8d31e5f65bb933ff4db
 
 The goals, the record (28 of 28) and every project check of the commit passed, the pin check among them.
+
+After release 1.3
+-----------------
+
+Run ``rebuild-1.2-fa1d0f8`` is ``make rebuild-1.2`` after the release 1.3 commit, beside the release run of 1.3. It
+exported commit c7a279b again and ran its own ``make release`` away from the lock, in 34 minutes:
+
+.. code-block:: text
+
+   PASS make release of c7a279b (34 min, log build/releases/1.2/release.log)
+   SIGNOFF PASS cirebon_ibuf: 30 passed; not applicable: lock, frozen, antenna, levels
+   PASS limits: the export's copy equals this checkout's
+   PASS hash: build/flow/6_final.def sha256 fb2e6a9da32d11ef13ec03828aac084aa53d939854ede8d31e5f65bb933ff4db
+
+The goals, the record (28 of 28) and every project check of the commit passed, among them the pin check, the scan
+shift through 10,602 flops and the floorplan check of release 1.2, which has no spare section. Release 1.3 is rebuilt
+by ``make rebuild-1.3``, which has not been run yet; its release run gave the recorded hash.

@@ -7,6 +7,16 @@ The design plan (Spare cells, Spare cell reach, Spare cell insertion) derives th
 (Spare cells, Timing of a change) say how a change uses them. This record covers the insertion, the trials that set it,
 the hold repair that the trunk rule had inflated, and the sign-off.
 
+Derivation
+----------
+
+At SS an x1 driver slows by about 6.5 ps per fF of load and an x2 by about 3.5, and the signal wire carries 0.173 fF
+per um, so a route costs 1.1 ps/um behind an x1 and 0.6 ps/um behind an x2 (``make spare-reach`` from the RVT
+Liberty and the platform's wire). A spare cut into a path adds the old driver's route out, the spare's delay and the
+spare's route back. At 18 um from a cluster that is 64 to 87 ps for every kind but the XOR2 (101 ps), so a metal-only
+change needs 100 ps of setup at its endpoints, and the grid's farthest point must stay near 17.5 um. A 17 um pitch
+gives 16.8 um on the grid and leaves about a micron for clusters that move off halos and for legalisation.
+
 Insertion
 ---------
 
@@ -56,7 +66,8 @@ estimates before a sign-off run.
 Hold repair
 -----------
 
-The mainline had 724 more hold buffers than release 1.2 (5,558 against 4,834). ``make hold-census`` counts the
+The mainline had 724 more hold buffers than release 1.2 (5,558 against 4,834). The 721 quoted for the trunk rule
+before was the change in placed cells (56,105 against 55,384), in which other repairs took three cells back. ``make hold-census`` counts the
 ``hold`` cells of a build by the stage that first holds them, by mode (the padded path ends on an SI pin in shift, on
 a data pin in the functional mode) and by the class of path, tracing each buffer to its endpoints and back to its
 start. Release 1.2 and the mainline were counted from their kept builds, release 1.3 from run
