@@ -452,7 +452,7 @@ and the sign-off's frozen table. Five faults came back before the layout, and th
        and a spare flop with its clock tied low is an unclocked register for the audit.
      - medium
      - The clusters are made in the global placement stage, with ``global_connect``, and every spare flop is clocked.
-     - ``make ci-flow`` and ``make ci-check`` on the spare layout (audit clean, 90 clusters)
+     - CI run ``ci-5f46649`` (audit clean, floorplan check with 90 clusters at global placement)
    * - S3
      - The kit has no MUX2 cell, so a cluster built with one would stop the insertion.
      - medium

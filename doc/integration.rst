@@ -500,12 +500,17 @@ cell reach). A metal-only change can neither resize nor buffer, so the rule is:
 - Two spares in series on one path, as on a mux select, need the sum of their costs. The change's own sign-off timing
   decides.
 
+On the release 1.3 layout 180 core_clk endpoints have less than 100 ps of setup at SS (``make paths MARGIN_PS=100``):
+36 in ``u_dequeue``, 36 in ``u_queue_state``, 32 in ``u_aqm``, 54 in the free maps, 10 in ``u_regs_qm`` and 12
+elsewhere. Every other core_clk endpoint, and every mac_clk and hclk endpoint, has the margin.
+
 To use a spare, the change moves its inputs from the tie net to the new nets and connects its output. An input left
 on its tie net does not decide the output of a nand2, and2, nor2, or2 or xor2, so one input of these can be used
 alone. On aoi22 and ao22 the pair that is not used must hold a 0 (one of its inputs on the low net), and on oai22 a 1
 (one of its inputs on the high net). A spare flop keeps SI, SE and CLK: the change moves D from the low net and adds
 loads to QN, which still drives the next SI of its chain. QN is the inverse of the stored bit, and an inverter of the
-same cluster restores it. A constant is taken from the cluster's high or low net.
+same cluster restores it. A constant is taken from the cluster's high or low net. The spares and their tie nets are
+dont_touch in the database, so a change script clears that flag on what it rewires.
 
 ``flow/spare_find.tcl`` lists the nearest spares of one kind that are still unused, in a DEF that it reads with the
 kit's LEF files. It takes the DEF, a point in um, a kind of the cluster and, for flops, a clock domain:

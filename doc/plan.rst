@@ -706,13 +706,14 @@ Each spare flop takes the clock net of the nearest flop that is clocked by a reg
 - hclk under the AHB slave (the output of ``u_hclk_clock_mux.u_mux``), where an hclk flop is the nearest one.
 
 A domain that is the nearest to no cluster gives its clock to the cluster nearest the centroid of its flops, so that
-every domain has spare flops. The AHB slave's 99 hclk flops lie among the queue manager's, and without this rule no
+every domain has spare flops. The AHB slave's 97 hclk flops lie among the queue manager's, and without this rule no
 cluster took hclk.
 
 The tree then treats the flop as an ordinary sink, and after the tree it hangs on a leaf net of that branch. A spare
 flop behind a regional gate takes an edge only while that gate is open, so its region's enable must cover the change
 that uses it. The chains are stitched by location after the clusters are placed, so each spare flop joins a chain of
-its own clock domain and the scan shift simulation passes through it. ECO 2 rewires only D and QN.
+its own clock domain and the scan shift simulation passes through it. No chain ends on a spare flop, because a
+dont_touch spare takes no port buffer before ``scan_out``. ECO 2 rewires only D and QN.
 
 In release 1.3, 170 spare flops take core_clk (86 behind ``u_cg_qm``, 36 behind ``u_cg_deq``, 26 behind ``u_cg_cnt``
 and 22 behind the four bank gates), 8 take mac_clk and 2 take hclk (cluster ``spare_r06_c02``, beside bank 0).
