@@ -1,5 +1,5 @@
 Releases rebuilt from their commits
-==================================
+===================================
 
 Run ``rebuild-1.1`` is ``make rebuild-1.1`` at commit a5c83d7. It exported commit 1175053 into
 ``build/releases/1.1`` with ``git archive``, ran that commit's own ``make release`` there with an empty build folder,
@@ -88,5 +88,18 @@ exported commit c7a279b again and ran its own ``make release`` away from the loc
    PASS hash: build/flow/6_final.def sha256 fb2e6a9da32d11ef13ec03828aac084aa53d939854ede8d31e5f65bb933ff4db
 
 The goals, the record (28 of 28) and every project check of the commit passed, among them the pin check, the scan
-shift through 10,602 flops and the floorplan check of release 1.2, which has no spare section. Release 1.3 is rebuilt
-by ``make rebuild-1.3``, which has not been run yet; its release run gave the recorded hash.
+shift through 10,602 flops and the floorplan check of release 1.2, which has no spare section.
+
+Run ``rebuild-1.3`` is ``make rebuild-1.3`` at commit 8a5f1f6. It exported commit fa1d0f8 and ran its own ``make
+release`` away from the lock, in 27 minutes:
+
+.. code-block:: text
+
+   PASS make release of fa1d0f8 (27 min, log build/releases/1.3/release.log)
+   SIGNOFF PASS cirebon_ibuf: 30 passed; not applicable: lock, frozen, antenna, levels
+   PASS limits: the export's copy equals this checkout's
+   PASS hash: build/flow/6_final.def sha256 7a0ee5c59bbf11d34680fb16ffe63e329a407c3360f94c1b27dee9f778842f66
+
+The goals, the record (28 of 28) and every project check passed, among them the pin check, the scan shift through
+10,782 flops and the floorplan check with 90 clusters and a reach of 17.7 um. Release 1.3's layout has now come out
+the same in three builds.
