@@ -66,3 +66,4 @@ release-fa1d0f8,fa1d0f8,make release from a clean export beside the lock (releas
 rebuild-1.2-fa1d0f8,fa1d0f8,make rebuild-1.2 after the release 1.3 commit (release 1.2 from c7a279b; lock n/a; hash equal),0.060,0.000,0.013,0,0,20645,rebuild_releases.rst
 ci-5f46649,5f46649,.ci/run from a clean clone beside a copy of the lock (empty HOME); passed in 8.3 min,,,,,,,README
 rebuild-1.3,8a5f1f6,make rebuild-1.3 (release 1.3 from fa1d0f8; lock n/a; hash equal),0.049,0.000,0.012,0,0,20648,rebuild_releases.rst
+ci-106f038,106f038,.ci/run from a clean clone beside a copy of the lock (empty HOME); passed in 8.1 min,,,,,,,README
