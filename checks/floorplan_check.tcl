@@ -1,5 +1,6 @@
 source flow/settings/floorplan.tcl
 source flow/settings/place.tcl
+source flow/spare_rules.tcl
 set platform $::env(FLOW_HOME)/platforms/asap7
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach vt {R L SL} {
@@ -19,18 +20,19 @@ proc um {dbu} { expr {$dbu / double($::micron)} }
 proc fault {text} { lappend ::faults $text }
 
 # OUTLINE AND UTILISATION
-# Cells, taps and macros over the core. The outline's rounding to whole 2.16 um steps may take two points off the
-# 54% start, and placement and its repairs may add up to 12.
+# Cells, taps and macros over the core, without the fill and decap of a routed layout. The outline's rounding to
+# whole 2.16 um steps may take two points off the 54% start, and placement and its repairs may add up to 12.
 set width [um [$die dx]]
 set height [um [$die dy]]
 if {abs($width / $height - $aspect_ratio) > 0.02} { fault "outline $width x $height is not $aspect_ratio:1" }
 if {$utilisation != 0.54} { fault "the floorplan starts at $utilisation, not 0.54" }
-set used 0.0
+set area 0.0
 foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] eq "CORE_SPACER"} continue
     set box [$inst getBBox]
-    set used [expr {$used + double([$box getDX]) * [$box getDY]}]
+    set area [expr {$area + double([$box getDX]) * [$box getDY]}]
 }
-set placed [expr {$used / ([$core dx] * double([$core dy]))}]
+set placed [expr {$area / ([$core dx] * double([$core dy]))}]
 if {$placed < 0.52 || $placed > 0.66} { fault [format "placed utilisation %.1f%% lies outside 52%% to 66%%" [expr {100 * $placed}]] }
 
 # MACROS
@@ -151,21 +153,6 @@ proc clock_ports {net} {
     return $ports
 }
 set clock_ports_of {}
-# Loads of a net through buffers and inverters, which repair and the port buffers put into the chains.
-proc loads_of {net} {
-    set loads {}
-    foreach iterm [$net getITerms] {
-        if {![$iterm isInputSignal]} continue
-        set inst [$iterm getInst]
-        if {[regexp {^(BUF|HB|INV|CKINV)} [[$inst getMaster] getName]]} {
-            lappend loads {*}[loads_of [[$inst findITerm Y] getNet]]
-        } else {
-            lappend loads [list pin $iterm]
-        }
-    }
-    foreach bterm [$net getBTerms] { lappend loads [list port $bterm] }
-    return $loads
-}
 proc next_flop {net} {
     foreach load [loads_of $net] {
         lassign $load kind object
@@ -264,8 +251,25 @@ dict for {cluster cells} $clusters {
 }
 
 # SPARE INPUTS
-# Logic inputs and each flop's D sit on the cluster's own tie nets. A flop shifts on scan_en like every other scan
-# flop, and its chain runs on the flop's own functional clock.
+# An unused spare keeps its logic inputs, and a flop its D, on the cluster's own tie nets. A spare that a metal-only
+# change has taken into use may leave its ties, but every input must then be on a driven net and its output must
+# reach a load. A flop in either state shifts on scan_en like every other scan flop, and its chain runs on the flop's
+# own functional clock.
+proc driven {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { return 1 }
+    }
+    foreach bterm [$net getBTerms] {
+        if {[$bterm getIoType] in {INPUT INOUT}} { return 1 }
+    }
+    return 0
+}
+set usage {}
+foreach {kind master count} $spare_cluster {
+    if {$kind ni {tiehi tielo}} { dict set usage $kind {used 0 unused 0} }
+}
+foreach domain $scan_domains { dict set usage "flop on $domain" {used 0 unused 0} }
+set in_use {}
 dict for {cluster cells} $clusters {
     foreach {level kind pin} {hi tiehi_0 H lo tielo_0 L} {
         set net [$block findNet ${cluster}_$level]
@@ -282,15 +286,32 @@ dict for {cluster cells} $clusters {
     }
     dict for {cell inst} $cells {
         set kind [regsub {_\d+$} $cell {}]
+        if {$kind in {tiehi tielo}} continue
+        set state [expr {[used $inst $cluster] ? "used" : "unused"}]
+        if {$state eq "used"} { lappend in_use [$inst getName] }
         set tie ${cluster}_[expr {$kind in $spare_tied_high ? "hi" : "lo"}]
+        set domain "no clock"
         foreach iterm [$inst getITerms] {
-            if {![$iterm isInputSignal]} continue
             set pin [[$iterm getMTerm] getName]
             set net [$iterm getNet]
+            if {[$iterm isOutputSignal]} {
+                if {$state eq "unused"} continue
+                if {$net eq "NULL"} {
+                    fault "[$inst getName]/$pin is on no net in a used spare"
+                } elseif {![llength [loads_of $net]]} {
+                    fault "[$inst getName]/$pin drives [$net getName], which reaches no load"
+                }
+                continue
+            }
+            if {![$iterm isInputSignal]} continue
             if {$net eq "NULL"} {
-                fault "[$inst getName]/$pin is on no net"
+                fault "[$inst getName]/$pin is on no net[expr {$state eq "used" ? " in a used spare" : ""}]"
+            } elseif {$state eq "used" && ![driven $net]} {
+                fault "[$inst getName]/$pin is on [$net getName], which nothing drives"
             } elseif {$kind ne "flop" || $pin eq "D"} {
-                if {[$net getName] ne $tie} { fault "[$inst getName]/$pin is on [$net getName], not $tie" }
+                if {$state eq "unused" && [$net getName] ne $tie} {
+                    fault "[$inst getName]/$pin is on [$net getName], not $tie"
+                }
             } elseif {$pin eq "SE"} {
                 if {[source_of $net] ne {port scan_en}} { fault "[$inst getName]/SE is not on scan_en" }
             } elseif {$pin eq "CLK"} {
@@ -307,8 +328,18 @@ dict for {cluster cells} $clusters {
                 }
             }
         }
+        dict update usage $kind counts { dict incr counts $state }
+        if {$kind eq "flop"} {
+            if {![dict exists $usage "flop on $domain"]} { dict set usage "flop on $domain" {used 0 unused 0} }
+            dict update usage "flop on $domain" counts { dict incr counts $state }
+        }
     }
 }
+puts [format "%-18s %6s %6s" spares used unused]
+dict for {group counts} $usage {
+    puts [format "%-18s %6d %6d" $group [dict get $counts used] [dict get $counts unused]]
+}
+puts "spares in use: [expr {[llength $in_use] ? [join $in_use {, }] : {none}}]"
 
 # SPARE REACH
 # Along a horizontal line the Manhattan distance to the nearest cluster centre is the lower envelope of V shapes of
@@ -383,8 +414,8 @@ if {[llength $centres]} {
             [um $reach_x] [um $reach_y] $reach $spare_reach]
     }
 }
-set spare_figures [format "%d spare clusters of %d cells, reach %s" [dict size $clusters] $spares \
-    [expr {$reach < 0 ? "unmeasured" : [format "%.1f um" $reach]}]]
+set spare_figures [format "%d spare clusters of %d cells, %d used, reach %s" [dict size $clusters] $spares \
+    [llength $in_use] [expr {$reach < 0 ? "unmeasured" : [format "%.1f um" $reach]}]]
 
 # ROUTING LAYERS
 # Signals end at M7, under the supply grid on M8 and M9.

@@ -1,4 +1,5 @@
 source flow/settings/place.tcl
+source flow/spare_rules.tcl
 foreach name {SPARE_DEF SPARE_X SPARE_Y SPARE_KIND} {
     if {![info exists ::env($name)]} {
         puts "spare find: $name is not set"
@@ -55,40 +56,6 @@ proc clock_of {net} {
         }
     }
     list [lsort -unique $ports] [lsort -unique $gates]
-}
-
-# Pins and ports that a net reaches through buffers and inverters.
-proc loads_of {net} {
-    set loads {}
-    if {$net eq "NULL"} { return $loads }
-    foreach iterm [$net getITerms] {
-        if {![$iterm isInputSignal]} continue
-        set inst [$iterm getInst]
-        if {[regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]]} {
-            lappend loads {*}[loads_of [[$inst findITerm Y] getNet]]
-        } else {
-            lappend loads [[$iterm getMTerm] getName]
-        }
-    }
-    foreach bterm [$net getBTerms] { lappend loads [$bterm getName] }
-    return $loads
-}
-
-# A logic spare is in use once an output drives a net. A flop is in use once its D leaves the cluster's low net or
-# its QN reaches more than the next SI or a scan_out port of its chain.
-proc used {inst prefix} {
-    if {[[$inst getMaster] isSequential]} {
-        set data [[$inst findITerm D] getNet]
-        if {$data eq "NULL" || [$data getName] ne "${prefix}_lo"} { return 1 }
-        foreach load [loads_of [[$inst findITerm QN] getNet]] {
-            if {$load ne "SI" && ![string match scan_out* $load]} { return 1 }
-        }
-        return 0
-    }
-    foreach iterm [$inst getITerms] {
-        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} { return 1 }
-    }
-    return 0
 }
 
 # SPARES OF THE KIND
