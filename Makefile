@@ -119,8 +119,9 @@ picture: $(BUILD)/6_final.gds
 
 # SIGN-OFF
 # The whole build to GDS, the hand-off views and reports, which the sign-off command compares with the committed
-# views, the sign-off command itself, the worst-path report and the project's own checks. Every step after the build
-# runs even when an earlier one fails, and the target fails if any did. The release runs the same steps with the sign-off command's release bars, under which
+# views, the sign-off command itself, the worst-path report and the project's own checks, first for release 1.3's
+# layout and then for ECO 2 on its routed database. Every step after the build runs even when an earlier one fails,
+# and the target fails if any did. The release runs the same steps with the sign-off command's release bars, under which
 # nothing may be pending.
 SIGNOFF_REPORT ?= build/signoff/cirebon_ibuf
 SIGNOFF_FLAGS ?=
@@ -134,19 +135,21 @@ signoff:
 	$(MAKE) scan-check SCAN_NETLIST=$(BUILD)/6_final.v || status=1; \
 	$(MAKE) power-up-check POWER_UP_NETLIST=$(BUILD)/6_final.v || status=1; \
 	$(MAKE) check || status=1; \
+	$(MAKE) eco2-signoff SIGNOFF_FLAGS='$(SIGNOFF_FLAGS)' ECO2_SIGNOFF_REPORT=$(ECO2_SIGNOFF_REPORT) || status=1; \
 	exit $$status
 
 .PHONY: release
 release:
-	$(MAKE) signoff SIGNOFF_FLAGS=--release SIGNOFF_REPORT=build/signoff/release
+	$(MAKE) signoff SIGNOFF_FLAGS=--release SIGNOFF_REPORT=build/signoff/release \
+		ECO2_SIGNOFF_REPORT=build/signoff/release-eco2
 
 # RELEASES REBUILT FROM THEIR COMMITS
-# make rebuild-1.0, rebuild-1.1, rebuild-1.2 or rebuild-1.3 exports that release's commit (releases/releases.txt) into
+# make rebuild-1.0 to rebuild-1.4 exports that release's commit (releases/releases.txt) into
 # build/releases and runs the commit's own `make release` there, away from the locked limits, so that its lock check
 # is not applicable. releases/rebuild.sh then compares the export's copy of the limits with this checkout's, which
 # every sign-off here compares with the lock, and each final DEF with its recorded hash in full.
-.PHONY: rebuild-1.0 rebuild-1.1 rebuild-1.2 rebuild-1.3
-rebuild-1.0 rebuild-1.1 rebuild-1.2 rebuild-1.3: rebuild-%:
+.PHONY: rebuild-1.0 rebuild-1.1 rebuild-1.2 rebuild-1.3 rebuild-1.4
+rebuild-1.0 rebuild-1.1 rebuild-1.2 rebuild-1.3 rebuild-1.4: rebuild-%:
 	bash releases/rebuild.sh $* build/releases/$*
 
 # PIN TABLE
@@ -172,3 +175,4 @@ clean:
 -include flow/backend.mk
 -include checks/checks.mk
 -include flow/hold_census.mk
+-include eco/eco2.mk
