@@ -96,13 +96,15 @@ ci-check: $(BUILD)/3_1_global_place.odb
 # CI
 # The flow through global placement with its audit, the floorplan check, the early sign-off run on that placement
 # and the proof of its netlist against the RTL, then the design description, the bench, its coverage, the mutants
-# and the planted faults.
+# and the planted faults, and last the design description, bench and planted faults of ECO 2's patched copy.
 ci:
 	$(MAKE) ci-flow
 	$(MAKE) ci-check
 	$(MAKE) early
 	$(MAKE) equivalence
 	signoff run signoff/cirebon_ibuf.toml --only lock,design,bench,coverage,mutants,faults --out $(SIGNOFF_OUT)/ci
+	$(MAKE) eco2-src
+	signoff run signoff/cirebon_ibuf-eco2.toml --only lock,design,bench,faults --out $(SIGNOFF_OUT)/ci-eco2
 
 # SPARE REACH
 # doc/spare_reach.txt is generated here from the kit's Liberty and the placed grid, and committed.

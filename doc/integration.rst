@@ -459,7 +459,9 @@ Grid points on a macro, its halo or a bank channel mouth move to the nearest pai
 are dropped when there is none within half a step. On this floorplan that leaves 90 clusters, 1,620 cells and 220 um2.
 No point of the standard-cell rows is more than 18 um of Manhattan route from a cluster's centre (``spare_reach``).
 The floorplan check of each layout reports its cluster count, its spare cells and its largest distance, and fails
-above 18 um.
+above 18 um. It also counts the used and unused spares by kind and, for flops, by clock domain, with the used rule
+of ``flow/spare_find.tcl``. An unused spare must keep every input on its cluster's tie net. A used spare must have
+every input on a driven net and its output on a net that reaches a load, and a used flop keeps SI, SE and CLK.
 
 Each spare flop takes the clock of the flops around it, which is one of these:
 
@@ -624,6 +626,31 @@ target of release 1.0 held. It has a layout of its own, built afresh from the ma
 - Release 1.2's views are those in ``views/`` at commit c7a279b, and ``make rebuild-1.2`` writes them again. The
   mainline's ``views/`` hold a later layout whose trunk has its planned width (the README says what changed), with the
   same pins and abstract.
+
+Release 1.4
+-----------
+
+Release 1.4 is release 1.3 with ECO 2, made in metal alone on the routed 1.3 database: ``CONTROL`` bit 1 becomes
+``ecn_off`` (interface document, Registers). The change rewires eleven spares (design plan, ECO 2), and every cell,
+fill included, stays in its place. For the chip this means:
+
+- Software that sets ``ecn_off`` turns marking into dropping on every queue at once, from the register window on.
+  Packets already stored keep their mark. Software that wrote ones to the unused bits of ``CONTROL`` under 1.3 now
+  turns ECN off, and must write 0 to bit 1. Releases 1.0 to 1.3 read bit 1 as 0 and ignore it.
+- Pins, outline, macro places and the clock tree are those of release 1.3, and the LEF abstract is equal to 1.3's.
+  ``make pin_check`` holds its 701 pins to release 1.0's.
+- The Liberty views differ from 1.3's by 0.27 ps at most at SS (0.17 at TT, 0.12 at FF), in the last digits of the
+  port arcs, because the extraction around the change moved. The standalone constraints are 1.3's, except that the
+  core_clk reference register of the func file is ``u_enqueue.live_queue[18]`` in place of
+  ``u_regs_deq.quantum[188]``, the register nearest the mean insertion on the new extraction.
+- The spare flop that holds ``ecn_off`` stays in its scan chain, so the chains and their lengths are those of 1.3,
+  but a stored pattern that covers the ECO's nets must be generated again.
+- Spares left after ECO 2: 178 NAND2, 176 NOR2, 270 inverters, 89 AND2, 89 OR2, 90 XOR2, 90 AOI22, 90 OAI22, 88 AO22,
+  90 buffers and 179 flops (169 on core_clk, 8 on mac_clk, 2 on hclk), from the floorplan check of the ECO layout.
+  Clusters ``spare_r03_c03``, ``spare_r04_c03``, ``spare_r04_c04`` and ``spare_r03_c06`` have given cells to ECO 2.
+- A respin of release 1.4 from its own masks cuts V1 to M5 (with M1's via pads), eight or nine masks. V5 and above
+  and the supply grid are 1.3's.
+- Release 1.4's views are committed in ``views/release_1_4/``, and ``make eco2-views`` writes them again.
 
 Signed off and estimated
 ------------------------

@@ -721,6 +721,216 @@ and 22 behind the four bank gates), 8 take mac_clk and 2 take hclk (cluster ``sp
 Spare cells are counted apart from the logic, as fill, decap and taps are, by their ``spare_`` prefix. The count of
 placed logic cells therefore stays comparable with the synthesised count and with release 1.2.
 
+ECO 2
+-----
+
+Release 1.4 is release 1.3 with one change made in metal alone: ``CONTROL`` bit 1 becomes ``ecn_off`` (interface
+document, Registers). While it is set, every packet is decided as if it were not ECN-capable, so a packet that the
+LFSR compare would mark is dropped and counted in ``DROP[q]``. The change uses eleven spares of release 1.3 and keeps
+every cell in its place. ``flow/eco2.tcl`` makes it on the routed 1.3 database as a scripted stage, and the patched
+RTL (``eco/eco2_rtl.patch``) is its reference for equivalence.
+
+The RTL change is a register beside ``clock_gate_off`` in ``u_regs_qm``, its read on bit 1 of ``CONTROL``, and an
+AND on ECT at the E4 register of ``u_aqm``::
+
+    ecn_off <= rst ? 0 : (write && global_block && slot == 0) ? access_data[1] : ecn_off
+    read_word[1] |= global_block && slot == 0 && ecn_off
+    e4_ect <= e3_ect && !ecn_off
+
+Cone in the 1.3 netlist
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The stage finds every net that it reads from the registers that the RTL names, and the nets below are release 1.3's.
+Repair left most signals on several nets (a copy behind a buffer or two inverters, a complement behind one), and a
+tap takes the copy whose wire stays lowest, so that its branch changes few masks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 18 48
+
+   * - Signal
+     - Net
+     - Found from
+   * - write of the global block, complement
+     - ``_022973_``
+     - the AO332 that writes ``clock_gate_off``, term B, through its inverter
+   * - slot 0, complement
+     - ``_023021_``
+     - the AO33 that reads ``clock_gate_off``, pin A2, through an inverter
+   * - slot 0 (copy)
+     - ``net5468``
+     - the same, behind two inverters
+   * - global block
+     - ``_019735_``
+     - the AO33 that reads ``clock_gate_off``, pin A1
+   * - ``access_data[1]``, complement
+     - ``_005665_``
+     - QN of ``u_reg_bridge.access_data_q[1]``
+   * - access valid
+     - ``_013073_``
+     - an inverter on QN of ``u_reg_bridge.access_q``
+   * - access write, complement
+     - ``_010368_``
+     - QN of ``u_reg_bridge.access_write_q``
+   * - reset of the registers
+     - ``net2569``
+     - the inverter on QN of ``u_core_reset_sync.region_q[10]``
+   * - read data bit 1, term B of its OR4
+     - ``_020149_``
+     - the D pin of ``u_regs_qm.read_data_q[1]``
+   * - ``e3_ect``
+     - ``_047853_``
+     - the inverter between ``u_aqm.e3_ect`` and ``u_aqm.e4_ect``
+
+The spare flop holds ``ecn_off``, and its QN is the complement. The gates are:
+
+- Register: ``write_enable`` = NOR2(write complement, slot 0 complement), ``write_enable_n`` = OR2 of the same,
+  ``next_n`` = AO22(``write_enable``, ``access_data[1]`` complement, ``write_enable_n``, QN), and D = NOR2(reset,
+  ``next_n``).
+- Read-back: ``read_valid`` = NOR2(NAND2(valid, write complement), reset), ``control_ecn_off`` = NOR2(NAND2(global
+  block, slot 0), QN), and the new term B = AO22(``read_valid``, ``control_ecn_off``, old term B, high tie). Term B is
+  the OR4's input with the most setup to spare among those that keep 100 ps and whose wire stays on M2 to M4 (A has
+  113.1 ps on M2, B 149.4 ps up to M3, C 178.6 ps up to M5, D 124.1 ps up to M6).
+- Decision: the D of ``e4_ect`` = AND2(``e3_ect``, QN).
+
+Spares
+~~~~~~
+
+Each group takes its cells from the nearest cluster that still has all of them. The register's group sits among the
+register bridge's flops, whose nets it reads, and its flop must be on ``u_cg_qm``'s branch, since a register write
+wakes that gate a cycle ahead. The distance is from the cluster's centre to the group's point, the centroid of the
+drivers that the group reads.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 26 18 26
+
+   * - Spares
+     - Cluster (centre)
+     - Distance
+     - Group
+   * - ``flop_0``, ``nor2_0``, ``or2_0``, ``ao22_0``, ``nor2_1``
+     - ``spare_r04_c03`` (61, 75 um)
+     - 8.3 um
+     - register
+   * - ``nand2_0``, ``nand2_1``, ``nor2_0``, ``nor2_1``
+     - ``spare_r03_c03`` (62, 59 um)
+     - 14.9 um
+     - read decode
+   * - ``ao22_0``
+     - ``spare_r04_c04`` (80, 75 um)
+     - 7.2 um from the OR4
+     - read-back term
+   * - ``and2_0``
+     - ``spare_r03_c06`` (115, 59 um)
+     - 13.6 um
+     - decision
+
+The flop, ``spare_r04_c03_flop_0``, is an SDFHx2 on a leaf of ``u_cg_qm`` and keeps SI, SE and CLK, so it stays in
+its chain. Eleven spares are used: four NOR2, two NAND2, two AO22, an OR2, an AND2 and the flop (the log of the
+stage lists them).
+
+Nets
+~~~~
+
+The change moves the pins of 27 nets: ten new ones (``eco2_*``), eleven nets of release 1.3 (the ten above and the
+spare flop's QN net), and the six tie nets that the spares leave (``spare_r03_c03_hi`` and ``_lo``,
+``spare_r03_c06_hi``, ``spare_r04_c03_hi`` and ``_lo``, ``spare_r04_c04_hi``). The sign-off's bound on rerouted nets
+is twice that, 54. A net that lost a pin (the two cut nets and the ties) loses its wire and is routed again. A net
+that only gained pins keeps its wire, and the router adds the branch. Every net of the change keeps to M2 up to M4,
+or up to the top of the wire that it keeps, since a lower bound below that wire made the router move its upper part.
+
+Timing of the changed paths
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The integration notes allow a metal-only change only where the endpoints have 100 ps of setup at SS on the released
+layout. The stage reads release 1.3's extraction first and stops if a tapped or cut net is under that. The worst
+path through each net, from ``make eco2-paths`` (functional mode, one corner a session):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 14 14 14
+
+   * - Net
+     - Setup SS, 1.3
+     - ECO
+     - Hold FF, 1.3
+     - ECO
+   * - ``_022973_`` (write complement)
+     - 220.5
+     - 115.2
+     - 95.8
+     - 121.2
+   * - ``_023021_`` (slot 0 complement)
+     - 342.0
+     - 229.4
+     - 86.4
+     - 94.8
+   * - ``net5468`` (slot 0)
+     - 396.0
+     - 229.4
+     - 90.2
+     - 130.6
+   * - ``_019735_`` (global block)
+     - 133.2
+     - 112.0
+     - 64.5
+     - 75.2
+   * - ``_005665_`` (``access_data[1]``)
+     - 262.4
+     - 240.4
+     - 25.9
+     - 34.1
+   * - ``_013073_`` (valid)
+     - 168.3
+     - 145.7
+     - 69.5
+     - 70.0
+   * - ``_010368_`` (write complement)
+     - 100.6
+     - 92.9
+     - 31.0
+     - 34.0
+   * - ``net2569`` (reset)
+     - 134.4
+     - 104.4
+     - 89.7
+     - 60.5
+   * - ``_020149_`` (read term B)
+     - 149.1
+     - 87.9
+     - 87.0
+     - 106.8
+   * - ``_047853_`` (``e3_ect``)
+     - 571.6
+     - 546.1
+     - 53.6
+     - 67.7
+   * - spare flop QN
+     - 685.6
+     - 433.9
+     - 23.4
+     - 51.4
+   * - ``eco2_ecn_off_next`` (flop D)
+     - new
+     - 159.8
+     - new
+     - 48.8
+
+Times are in ps. The worst endpoint of the write complement is ``reserve[9]``, of the access write complement
+``read_data_q[8]``, and of the new read term ``read_data_q[1]``. Every changed path keeps positive slack at both
+corners, and the block's worst setup (+44.2 ps at the layout tool's timer) and hold (+15.4 ps) are not on them. Hold
+can only gain on a cut path, since a spare adds delay.
+
+Masks
+~~~~~
+
+``make eco2-masks`` compares the ECO's DEF with release 1.3's. Shapes change on V1, M2, V2, M3, V3, M4, V4 and M5,
+and M1 only in the landing pads of new V1 vias. V5 to M9 and the supply grid are unchanged, so a respin of release
+1.4 cuts eight masks (nine with M1's pads). M5 and V4 change because the cut net ``_047853_`` had a piece of M5 and
+the reset and global-block taps branch from their M5 wires. Keeping every net of the change to M4 or lower moved
+their upper wires and changed V5 to M7 as well (trial ``eco2-layers-all``).
+
 Verification
 ------------
 

@@ -25,3 +25,16 @@ cirebon_ibuf,setup_slack_ns,0.048983
 cirebon_ibuf,synth_cells,46390
 cirebon_ibuf,timed_endpoints,46868
 cirebon_ibuf,wire_length_um,468935
+cirebon_ibuf-eco2,cell_area_um2,8301.18
+cirebon_ibuf-eco2,core_area_um2,36741.6
+cirebon_ibuf-eco2,die_area_um2,38439.9
+cirebon_ibuf-eco2,excepted_endpoints,245
+cirebon_ibuf-eco2,exceptions,17
+cirebon_ibuf-eco2,hold_slack_ns,0.011631
+cirebon_ibuf-eco2,max_delays_ns,3.3333
+cirebon_ibuf-eco2,period_ns,0.8333
+cirebon_ibuf-eco2,power_mw,121.549
+cirebon_ibuf-eco2,setup_slack_ns,0.048931
+cirebon_ibuf-eco2,synth_cells,47700
+cirebon_ibuf-eco2,timed_endpoints,46870
+cirebon_ibuf-eco2,wire_length_um,469287

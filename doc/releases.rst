@@ -1,0 +1,172 @@
+Releases
+========
+
+Each release is a commit whose own ``make release``, in a clean export beside the locked limits and the locked bench,
+gave SIGNOFF PASS under the release bars with every project check passing in the same run. ``releases/releases.txt``
+holds each release's commit and the sha256 of each final DEF that its build writes, and ``make rebuild-1.0`` to
+``make rebuild-1.4`` export a release's commit into ``build/releases`` and run that commit's own ``make release``
+there. The export has no locked limits beside it, so its lock check is reported as not applicable. The target then
+compares the export's copy of the limits with the mainline's, which every mainline sign-off compares with the lock,
+and each final DEF with its recorded hash, in full.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 10 32 50
+
+   * - Release
+     - Commit
+     - Runs
+     - What it is
+   * - 1.0
+     - 046449a
+     - ``release-046449a`` (``runs/release_1_0.rst``), ``rebuild-1.0``, ``rebuild-1.1``
+     - the block as specified, core_clk at 1.0 GHz
+   * - 1.1
+     - 1175053
+     - ``release-1175053`` (``runs/release_1_1.rst``), ``rebuild-1.1``, ``rebuild-1.1-302fbf7``
+     - release 1.0 with ECO 1 (``runs/eco_1.rst``), which refuses user-mode AHB writes: three cells added, six nets
+       routed, nothing else changed
+   * - 1.2
+     - c7a279b
+     - ``release-c7a279b``, ``signoff-record-fb8261f`` (``runs/speed_grade.rst``), ``rebuild-1.2``,
+       ``rebuild-1.2-fa1d0f8``
+     - the 1.2 GHz speed grade: release 1.1's function, core_clk at 833.3 ps, release 1.0's pins
+   * - 1.3
+     - fa1d0f8
+     - ``release-fa1d0f8``, ``signoff-record-03ccfe1`` (``runs/spare_cells.rst``), ``rebuild-1.3``
+     - release 1.2 with 90 clusters of spare cells and the trunk rule, laid out afresh
+
+Final DEFs
+----------
+
+================ ==================================================================== =================================
+Release          sha256                                                               md5
+================ ==================================================================== =================================
+1.0              5859b03a745c2fcb47a7549b00228007b14aa21bb57526f4f0004f0e6037aac2     25722ca948862e96a5af67707bf2d33f
+1.1 (ECO 1)      24d81cd910982c1d90cabd146c48d7bf6aeeac6376005ba69c3b9f226303da42
+1.2              fb2e6a9da32d11ef13ec03828aac084aa53d939854ede8d31e5f65bb933ff4db     f7ce87a3fbb37efe685ce8ca6234996b
+1.3              7a0ee5c59bbf11d34680fb16ffe63e329a407c3360f94c1b27dee9f778842f66     6746101b743a4e75240719bfd0a68fb7
+================ ==================================================================== =================================
+
+Release 1.1's build writes release 1.0's final DEF too, with 1.0's hash.
+
+Rebuilds
+--------
+
+- Run ``rebuild-1.1`` at commit a5c83d7 gave SIGNOFF PASS under the release bars for release 1.0 and for ECO 1, with
+  both hashes equal to the recorded ones, and run ``rebuild-1.0`` at commit f11ea92 did the same for commit 046449a.
+- After the release 1.2 commit, run ``rebuild-1.1-302fbf7`` gave SIGNOFF PASS under the release bars for releases 1.0
+  and 1.1 again, with both hashes equal, and run ``rebuild-1.2`` did the same for commit c7a279b.
+- After the release 1.3 commit, run ``rebuild-1.2-fa1d0f8`` gave SIGNOFF PASS under the release bars for release 1.2
+  again, with its hash equal, and run ``rebuild-1.3`` did the same for commit fa1d0f8.
+
+``runs/rebuild_releases.rst`` has the details of each rebuild. Four builds of release 1.2's layout (two trials, the
+release run and ``rebuild-1.2``) gave the same final DEF, and three builds of release 1.3's gave theirs. Every build
+step runs at eight threads, fixed in the Makefile, because the layout repeats exactly only at one thread count.
+
+Release 1.1 against 1.0
+-----------------------
+
+- A write with ``ahb_hprot[1]`` low (a user-mode access) ends with the ERROR response and changes nothing. Reads are
+  unchanged.
+- The same pins, outline and macro places, and the same cells and wires apart from the three cells and six nets of
+  ECO 1.
+
+Release 1.2 against 1.1
+-----------------------
+
+- core_clk up to 1.2 GHz, and an egress of five cells in eight core cycles, 192 Gb/s (160 in 1.1). mac_clk, hclk,
+  scan_clk, resets, registers and traffic rules are those of 1.1.
+- The same pins, outline and macro places as 1.0 and 1.1, so the chip's routes to the block stay. ``make pin_check``
+  holds the abstract's 701 pins to release 1.0's in every sign-off run.
+- New timing views: Liberty at SS, TT and FF and standalone constraints of both modes at 833.3 ps, with the east side
+  keeping its 500 ps outside the block (333.3 ps inside). The integration notes give the budgets, the reference
+  registers at SS and FF, and the slack of each interface.
+- 121.2 mW at TT over the workload's steady window, against 110.1 mW for the same window at 1.0 GHz on the mainline
+  layout (1.1's recorded 105.4 mW is over a lighter workload's whole run). Static drop 1.70%, against 1.55%.
+
+Release 1.3 against 1.2
+-----------------------
+
+- The same function, constraints, pins, outline and macro places. The LEF abstract is unchanged and ``make pin_check``
+  holds its 701 pins to release 1.0's. The Liberty and constraint views are new, from the new layout.
+- 90 clusters of spare cells (1,620 cells, 220 um2), each with two NAND2, two NOR2, three inverters, an AND2, OR2,
+  XOR2, AOI22, OAI22, AO22 and buffer, two scan flops, a TIEHI and a TIELO. No point of the rows is more than 17.7 um
+  of route from a cluster. A later change can be made in metal alone where its cone's endpoints have 100 ps of setup
+  at SS (integration notes, Spare cells and Timing of a change).
+- 180 more scan flops. The 180 spare flops sit in the chains of their own clock domains (170 core_clk, 8 mac_clk, 2
+  hclk), so the 16 chains hold 10,782 flops against 10,602 and the tester's patterns must be generated again.
+- The core_clk trunk at the plan's width and spacing on M6 and M7. Releases 1.0 to 1.2 route the trunk at minimum
+  width, because the trunk rule had no layers until after release 1.2 (``runs/trunk_rule.rst``).
+- 11.2 ps less setup slack (+49.0 ps), 1.9 ps less hold slack (+11.6 ps), 0.3 mW more power, the same drop, and 789
+  fewer hold buffers (4,045), because hold is now repaired on extracted wires only (``runs/spare_cells.rst``).
+
+Figures by release
+------------------
+
+From the release runs and the record runs named above.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Target
+     - Release 1.3
+     - Release 1.2
+     - Release 1.1
+   * - core_clk period
+     - 0.8333 ns
+     - 0.8333 ns
+     - 1.0 ns
+   * - setup slack at SS
+     - +49.0 ps (func)
+     - +60.2 ps (func)
+     - +119.1 ps (func)
+   * - hold slack at FF
+     - +11.6 ps (func and shift)
+     - +13.5 ps (shift)
+     - +14.0 ps (func)
+   * - core_clk insertion at SS
+     - 293.1 ps
+     - 291.8 ps
+     - 304.5 ps
+   * - mac_clk insertion at SS
+     - 147.9 ps
+     - 152.4 ps
+     - 159.3 ps
+   * - core_clk skew at SS
+     - 23.7 ps
+     - 20.9 ps
+     - 55.7 ps
+   * - core_clk flops behind a regional gate
+     - 98.0%
+     - 98.0%
+     - 98.0%
+   * - regional gate enables, worst
+     - 448 ps setup, 102.8 ps hold
+     - 436 ps setup, 99.5 ps hold
+     - 570 ps setup, 102 ps hold
+   * - SLVT share of cells
+     - 5.9%
+     - 7.1%
+     - 7.1% (release 1.0's layout)
+   * - static IR drop (VDD, VSS)
+     - 1.70%, 1.56%
+     - 1.70%, 1.56%
+     - 1.55%, 1.43%
+   * - egress rate in the workload run
+     - 192.0 Gb/s
+     - 192.0 Gb/s
+     - 160.0 Gb/s
+   * - synthesised logic cells
+     - 46,331
+     - 46,331
+     - 45,966
+   * - placed cells, fill, decap and taps aside
+     - 54,439, and 1,620 spare cells
+     - 55,384
+     - 54,577
+   * - mutants caught, default draw
+     - 27 of 30, 19 of 20
+     - 27 of 30, 19 of 20
+     - 28 of 30, 19 of 20
