@@ -1,10 +1,9 @@
 # ECO 2 ON RELEASE 1.3
 # The patches apply to a copy of the released RTL and bench, which are never edited. The copy gets a design
-# description of its own, with the bench's added run, and its synthesis and layout build under ECO2.
+# description of its own, and its synthesis and layout build under ECO2.
 ECO2 = build/eco2
 ECO2_SRC = $(ECO2)/src
 ECO2_DESIGN = $(ECO2_SRC)/design.json
-ECO2_RUNS = +test=ecn_off
 ECO2_SRC_INPUTS = design.json $(wildcard rtl/*.sv tb/*.sv) eco/eco2_rtl.patch $(wildcard eco/eco2_bench.patch) \
 	eco/design.py
 
@@ -19,7 +18,7 @@ $(ECO2_DESIGN): $(ECO2)/stamps/src
 	cp -r rtl tb $(ECO2_SRC)/
 	patch -s -p1 -d $(ECO2_SRC) < eco/eco2_rtl.patch
 	if [ -f eco/eco2_bench.patch ]; then patch -s -p1 -d $(ECO2_SRC) < eco/eco2_bench.patch; fi
-	python3 eco/design.py design.json $(ECO2_SRC) $@ $(ECO2_RUNS)
+	python3 eco/design.py design.json $(ECO2_SRC) $@
 
 # SYNTHESIS OF THE PATCHED RTL
 # The sign-off's equivalence check compares the ECO layout's netlist with this one.

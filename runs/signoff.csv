@@ -25,6 +25,19 @@ cirebon_ibuf,setup_slack_ns,0.048983
 cirebon_ibuf,synth_cells,46390
 cirebon_ibuf,timed_endpoints,46868
 cirebon_ibuf,wire_length_um,468935
+cirebon_ibuf-eco2,bench_backlog_cycles_per_512_cells,512
+cirebon_ibuf-eco2,bench_egress_gbps,192
+cirebon_ibuf-eco2,bench_jumbo_gbps_limit_128,192
+cirebon_ibuf-eco2,bench_jumbo_gbps_limit_256,192
+cirebon_ibuf-eco2,bench_jumbo_gbps_limit_32,192
+cirebon_ibuf-eco2,bench_limit_128_from_ns,6347
+cirebon_ibuf-eco2,bench_limit_128_to_ns,7854
+cirebon_ibuf-eco2,bench_limit_256_from_ns,9834
+cirebon_ibuf-eco2,bench_limit_256_to_ns,11340
+cirebon_ibuf-eco2,bench_limit_32_from_ns,2861
+cirebon_ibuf-eco2,bench_limit_32_to_ns,4367
+cirebon_ibuf-eco2,bench_steady_from_ns,4521
+cirebon_ibuf-eco2,bench_steady_to_ns,8527
 cirebon_ibuf-eco2,cell_area_um2,8301.18
 cirebon_ibuf-eco2,core_area_um2,36741.6
 cirebon_ibuf-eco2,die_area_um2,38439.9

@@ -77,15 +77,15 @@ reason = "the slave treats every beat of a burst as a single access, reads only 
 # Each damages the ECO's built copy of the RTL, and the bench must then fail.
 [[fault]]
 name = "eco2_ect_kept"
-build = "bash tests/faults/eco2_ect_kept.sh"
+build = "ECO2=$build bash tests/faults/eco2_ect_kept.sh"
 fails = "bench"
 
 [[fault]]
 name = "eco2_bit_stuck"
-build = "bash tests/faults/eco2_bit_stuck.sh"
+build = "ECO2=$build bash tests/faults/eco2_bit_stuck.sh"
 fails = "bench"
 
 [[fault]]
 name = "eco2_read_back_moved"
-build = "bash tests/faults/eco2_read_back_moved.sh"
+build = "ECO2=$build bash tests/faults/eco2_read_back_moved.sh"
 fails = "bench"
