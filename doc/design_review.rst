@@ -462,8 +462,9 @@ and the sign-off's frozen table. Five faults came back before the layout, and th
      - The frozen table's ``layers`` key names the layers that must stay. Listing the layers that a metal-only ECO may
        change would fail its first new wire.
      - medium
-     - ECO 2's configuration lists M8, M9 and their vias under ``layers``. Not yet written.
-     - ECO 2's sign-off run (not run)
+     - ECO 2's configuration lists M8, V7, V8 and M9 under ``layers``, keeps ``base_layers``, and holds cells added,
+       removed, moved and resized at 0 with a bound on nets rerouted.
+     - ECO 2's sign-off runs ``eco2_try2`` and ``eco2_rec1`` (frozen 10 of 10, nets rerouted 27 and 28)
    * - S5
      - A plain spare flop has no scan pins, so a flop that an ECO uses would be outside every chain.
      - medium
@@ -482,3 +483,63 @@ and the sign-off's frozen table. Five faults came back before the layout, and th
      - low
      - The chain stitch never ends a chain on a spare flop.
      - run ``signoff-record-03ccfe1``
+
+ECO 2 findings
+--------------
+
+The plan for ECO 2 was read against the RTL, the locked bench, the project's checks, the spare-cell records and the
+sign-off's frozen table, and three faults came back (M1 to M3). Building the stage added three more.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 36 8 30 20
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - M1
+     - The locked bench holds ``CONTROL`` to bit 0: the all-ones write expects 1, the patterns are masked with 1 and
+       the model stores ``value & 1``. A correct ECO netlist reads 3, so the bench and the gate-level runs fail.
+     - high
+     - The ECO's bench patch widens the mask to bits 1:0 and makes the model apply ``ecn_off`` at the decision. It
+       goes to the ECO's copy, so ``tb/`` still equals the lock.
+     - the ECO's bench and gate-level runs in run ``eco2_rec2`` (bench 18 of 18, gate-level 24 of 24), and the
+       planted fault ``eco2_read_back_moved``
+   * - M2
+     - The floorplan check holds every spare input to its cluster's tie, and the release runs it on the ECO layout,
+       where eleven spares leave their ties.
+     - medium
+     - The check takes the spare finder's used rule: unused spares keep their ties, used ones need every input on a
+       driven net and an output that reaches a load, and it counts used and unused spares by kind and domain.
+     - the floorplan check on the ECO layout (11 used), and the same check failing on a used NAND2 with an open
+       input and on five other planted faults (``build/eco2_checks``)
+   * - M3
+     - The mark is stored with the first cell and sent as ``tx_ce`` much later, so a packet marked just before the
+       write still leaves marked, and a model that expects no mark after the write fails.
+     - medium
+     - The rule is stated at the decision: no packet decided after the register window is marked, and stored
+       packets keep their mark. The model and the added sequence check exactly that.
+     - the ECN-off sequence of the ECO bench's AQM run: a packet marked before the write leaves with ``tx_ce`` after
+       the window, and no ECT packet decided after it is marked
+   * - M4
+     - The locked limits allow at most 12 bench runs, so the added sequence cannot be a run of its own (the design
+       check failed in run ``eco2_try2`` with 13).
+     - medium
+     - The AQM run of the ECO's bench runs the sequence ahead of its own test, so the ECO's bench keeps the
+       locked twelve runs.
+     - the design check in run ``eco2_rec2`` (14 of 14, 12 runs)
+   * - M5
+     - With the read-back AO22 after the OR4 of read data bit 1, in a cluster 26 um away, the whole bit 1 read path
+       ran out and back and kept 15.4 ps (trial ``eco2-first``).
+     - medium
+     - The read of ``ecn_off`` joins the OR4 input with the most slack among those with 100 ps and a wire on M2 to
+       M4, through an AO22 from the cluster beside the OR4.
+     - the stage's slack through the spares (+88.1 ps), ``make eco2-paths``
+   * - M6
+     - Routed freely, the change's branches climbed to M7 and changed twelve masks (V1 to M7).
+     - medium
+     - New and cut nets keep to M2 to M4, tapped nets keep their wires and stay within their own top layer, and
+       each tap takes the lowest copy of its signal. Eight masks change (V1 to M5).
+     - ``make eco2-masks`` in the sign-off runs

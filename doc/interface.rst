@@ -6,7 +6,7 @@ mac_clk, are judged by active queue management (AQM) per queue, stored in a 1,02
 side at core_clk under credit flow control. Configuration and statistics are reached over AHB-Lite on the north side
 at hclk. This document states what is seen at the ports and in the registers. It is the reference for the testbench and
 for the reference model. It describes the mainline, whose function is that of release 1.1. Where release 1.0
-differs, the text says so.
+differs, or release 1.4 adds to it, the text says so.
 
 The size parameter ``PRIOS`` (priorities per port) is 3, so there are 24 queues. The RTL takes values 2 to 6.
 ``QUEUES = 8 * PRIOS`` and the
@@ -199,7 +199,8 @@ then decided by the first rule that applies:
 #. Otherwise: admitted.
 
 A marked packet is admitted and sent with ``tx_ce`` high. Every dropped packet counts once in ``DROP[q]`` and every
-marked packet once in ``MARK[q]``. An admitted packet is finished even if its queue passes its limit meanwhile.
+marked packet once in ``MARK[q]``. An admitted packet is finished even if its queue passes its limit meanwhile. From
+release 1.4, rule 4 takes ``rx_ect`` as clear while ``CONTROL`` bit 1 (``ecn_off``) is set (see Registers).
 
 The LFSR is 16 bits wide and 16'hACE1 after core reset. The value ``r`` used by a SOP is the LFSR's state before that
 SOP's step. A step is ``r = {r[14:0], r[15] ^ r[13] ^ r[12] ^ r[10]}``. It steps once for every valid SOP, whatever
@@ -296,6 +297,7 @@ A SOP decided within that window uses either the old or the new value, and which
      - RW
      - 0
      - Bit 0 ``clock_gate_off``: every regional clock gate is held open. Behaviour at the ports does not change.
+       Bit 1 ``ecn_off``, from release 1.4: every packet is decided as if it were not ECN-capable.
    * - 0x004
      - ``RESERVE``
      - RW
@@ -321,6 +323,14 @@ A SOP decided within that window uses either the old or the new value, and which
      - RC
      - 0
      - Packets closed as truncated.
+
+While ``ecn_off`` is set, a packet that rule 4 would mark is dropped instead and counted in ``DROP[q]``, and
+``MARK[q]`` does not count it. Thresholds, limits and the average are unchanged. The bit follows the register window
+above, so it applies to every SOP decided more than 4 core_clk cycles after the write's answer, and an ECT packet that
+rule 4 hits within the window is either marked or dropped. The bit acts only at the decision. A packet marked before
+the bit was set keeps its mark and still leaves with ``tx_ce`` high, however long its queue takes to send it, and
+clearing the bit changes no stored packet either. Software that writes ones to the unused bits of ``CONTROL``
+therefore turns ECN off from release 1.4 on. Releases 1.0 to 1.3 read bit 1 as 0 and ignore it.
 
 .. list-table:: Per-queue registers, queue q
    :header-rows: 1
