@@ -357,6 +357,38 @@ the next release's bench:
 The others act only on power (two clock-gate enables) or after 32,768 events on one counter. ``ahb_hprot[0]``,
 ``[2]`` and ``[3]`` are only random, and no check asks a refused write to answer without wait states.
 
+Release 1.4
+-----------
+
+Release 1.4 adds ``CONTROL`` bit 1, ``ecn_off``. Its bench is the 1.3 bench with ``eco/eco2_bench.patch``, applied to
+a copy, so ``tb/`` stays equal to the locked bench. The patch changes the locked runs in two places only: the
+register tests write all ones and the two complementary patterns to ``CONTROL`` and now expect bits 1:0 back (3 after
+all ones, the patterns masked with 3), and the model keeps ``ecn_off`` as a register field with the register window
+and applies it at the decision. An ECT packet that the LFSR compare hits is then predicted dropped while the bit is
+set, marked while it is clear, and either inside the window.
+
+The bench may have at most twelve runs, and all twelve are 1.3 runs, so the ``aqm`` run starts with ECO 2's sequence
+and then runs its own test from a fresh reset:
+
+- the reset default, and the read-back of 2, 3, 1, 32'hFFFF_FFFE and 0
+- ``ecn_off`` set with a marked packet already stored and its credits withheld, which must leave with ``tx_ce`` after
+  the window
+- ECT packets on seven ports around the write: the SOP sampled just before the window must keep the old value, the
+  SOP in the first mac_clk cycle after the window and the two after it must take the new one, and the three inside
+  may take either
+- the same around the clear
+- mixed traffic with three ECT packets in four inside the AQM band, with the bit set and cleared in mid-traffic;
+  every ``MARK`` counter must read 0 while the bit is set, each phase must show marks or drops of ECT packets, and
+  every counter is compared with the model
+- a core reset with the bit set, after which ``CONTROL`` reads 0 and an ECT packet is marked again
+
+In run ``eco2_rec2`` the sequence counted 18 ECT packets surely marked before the set, 91 surely dropped and none
+marked while it was set, and 75 marked and 45 dropped after the clear. Coverage of the patched RTL is 835 of 835 lines
+and 340 of 345 branches. The default mutant draw catches 27 of 30 and 19 of 20, with the four survivors of the
+mainline, and puts no mutant on the ECO's lines, so three planted faults of the ECO's configuration stand in. Each
+fails the ``aqm`` run: ``e4_ect`` taking ``e3_ect`` alone (a packet sent with ce=1 whose outcome is drop), the write
+leaving ``ecn_off`` at its default, and the read-back on bit 2 (``CONTROL`` reads 0 and 4 where 2 is expected).
+
 Mutant draws on the mainline bench
 ----------------------------------
 

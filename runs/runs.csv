@@ -67,3 +67,12 @@ rebuild-1.2-fa1d0f8,fa1d0f8,make rebuild-1.2 after the release 1.3 commit (relea
 ci-5f46649,5f46649,.ci/run from a clean clone beside a copy of the lock (empty HOME); passed in 8.3 min,,,,,,,README
 rebuild-1.3,8a5f1f6,make rebuild-1.3 (release 1.3 from fa1d0f8; lock n/a; hash equal),0.049,0.000,0.012,0,0,20648,rebuild_releases.rst
 ci-106f038,106f038,.ci/run from a clean clone beside a copy of the lock (empty HOME); passed in 8.1 min,,,,,,,README
+eco2-first,pre-3e8c81c,ECO 2 stage with the read-back AO22 after the read data OR4 from a cluster 26 um away (+15.4 ps through the spares at SS),,,,,,,eco_2.rst
+eco2-term,pre-3e8c81c,ECO 2 stage with the read-back on OR4 term C and every changed net routed afresh (+120.4 ps through the spares; 27 nets rerouted; V1 to M7 changed),0.044,0.000,0.015,,0,,eco_2.rst
+eco2_try2,pre-3e8c81c,signoff of the eco2-term layout with the unpatched bench (frozen equiv timing clocks routing drc lvs ir power passed; design failed on a 13th bench run; bench failed as planned),0.049,0.000,0.012,,0,,eco_2.rst
+eco2-keep-tapped,pre-3e8c81c,ECO 2 stage with tapped nets keeping their wires and new and cut nets on M2 to M4 (tapped branches climbed to M7; 12 masks),,,,,,,eco_2.rst
+eco2-layers-all,pre-3e8c81c,ECO 2 stage with every changed net held to M2 to M4 (upper wires of tapped nets moved; 30 nets rerouted; +88.0 ps; 12 masks),,,,,,,eco_2.rst
+eco2-final,3e8c81c,ECO 2 stage as committed (+88.1 ps setup and +48.6 ps hold through the spares; 28 nets rerouted; V1 to M5 changed) and make eco2-checks,0.044,0.000,0.015,,0,,eco_2.rst
+eco2_rec1,3e8c81c,signoff --record of the ECO configuration without the function checks (frozen 0 cells changed and 28 nets rerouted; 24 checks passed; goals short of the bench figure),0.049,0.000,0.012,0,0,20648,eco_2.rst
+eco2_rec2,970efd6,signoff --record of the ECO configuration's design bench coverage gatesim mutants and faults with the bench patch (all passed; 12 runs),,,,,,,eco_2.rst
+ci-970efd6,970efd6,.ci/run from a clean clone beside a copy of the lock (empty HOME) with the ECO copy's design bench and faults; passed in 18.5 min beside a release run,,,,,,,README
