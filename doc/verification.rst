@@ -389,6 +389,25 @@ mainline, and puts no mutant on the ECO's lines, so three planted faults of the 
 fails the ``aqm`` run: ``e4_ect`` taking ``e3_ect`` alone (a packet sent with ce=1 whose outcome is drop), the write
 leaving ``ecn_off`` at its default, and the read-back on bit 2 (``CONTROL`` reads 0 and 4 where 2 is expected).
 
+In run ``eco2_bench_final2`` the SOPs inside the windows were sampled 13.0 and 10.9 ns before the answer and 3.0 ns
+after it at the set, and 13.5 and 11.3 ns before and 2.5 ns after it at the clear. Every one already took the new
+value, because the write reaches the queue manager before its answer reaches the slave. Four more changes of the
+new logic also failed the sequence. Each was run on a copy in the simulator, with the sequence alone as it stood
+before it moved into the ``aqm`` run:
+
+- the reset of ``ecn_off`` dropped (``CONTROL after a core reset reads 2, expected 0``)
+- ``e3_ect && ecn_off`` (the three packets after the set's window leave marked)
+- bits 1 and 0 of the read-back swapped (``CONTROL after 0x00000002 reads 1, expected 2``)
+- ``ecn_off`` written from bit 0 (``CONTROL after 0x00000002 reads 0, expected 2``)
+
+The fault scripts edit the copy under the folder that the configuration's ``build`` names, which the configuration
+hands to them, so a run with another build folder damages the copy that it simulates. The ECT fault first checks
+for the ECO's line, because release 1.3 already has the damaged one.
+
+The bench sees when a SOP is sampled, not when it is decided, so it checks the window in sampling time. A block that
+applied the bit a few cycles late would still pass. ``ecn_off`` and ``clock_gate_off`` are set together only by the
+read-back writes, with no traffic.
+
 Mutant draws on the mainline bench
 ----------------------------------
 
