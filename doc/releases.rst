@@ -35,6 +35,10 @@ and each final DEF with its recorded hash, in full.
      - fa1d0f8
      - ``release-fa1d0f8``, ``signoff-record-03ccfe1`` (``runs/spare_cells.rst``), ``rebuild-1.3``
      - release 1.2 with 90 clusters of spare cells and the trunk rule, laid out afresh
+   * - 1.4
+     - 970efd6
+     - ``release-970efd6``, ``eco2_rec1``, ``eco2_rec2`` (``runs/eco_2.rst``)
+     - release 1.3 with ECO 2 (``CONTROL`` bit 1 ``ecn_off``), made in metal alone by rewiring eleven spares
 
 Final DEFs
 ----------
@@ -46,9 +50,11 @@ Release          sha256                                                         
 1.1 (ECO 1)      24d81cd910982c1d90cabd146c48d7bf6aeeac6376005ba69c3b9f226303da42
 1.2              fb2e6a9da32d11ef13ec03828aac084aa53d939854ede8d31e5f65bb933ff4db     f7ce87a3fbb37efe685ce8ca6234996b
 1.3              7a0ee5c59bbf11d34680fb16ffe63e329a407c3360f94c1b27dee9f778842f66     6746101b743a4e75240719bfd0a68fb7
+1.4 (ECO 2)      28ca0a908fc2b4b6a42d87ca7deb142d90ed4b5914ca8f4ecbbdd2e0f1b7821d     82111bb1cc3805e4071393b1b1dfcb7e
 ================ ==================================================================== =================================
 
-Release 1.1's build writes release 1.0's final DEF too, with 1.0's hash.
+Release 1.1's build writes release 1.0's final DEF too, with 1.0's hash, and release 1.4's build writes release 1.3's
+with 1.3's hash. The README and the integration notes (Release 1.4) say what release 1.4 gives against 1.3.
 
 Rebuilds
 --------
