@@ -78,3 +78,4 @@ eco2_rec2,970efd6,signoff --record of the ECO configuration's design bench cover
 ci-970efd6,970efd6,.ci/run from a clean clone beside a copy of the lock (empty HOME) with the ECO copy's design bench and faults; passed in 18.5 min beside a release run,,,,,,,README
 eco2_bench_final2,970efd6,signoff --only design bench coverage mutants faults of the ECO configuration on the integrated bench (all passed; faults caught in the aqm run),,,,,,,eco_2.rst
 release-970efd6,970efd6,make release from a clean export beside the lock (release 1.4: SIGNOFF PASS for release 1.3's layout with its hash equal and for ECO 2; 32 checks; record 28 of 28; hash recorded),0.049,0.000,0.012,0,0,20648,eco_2.rst
+ci-0618943,0618943,.ci/run from a clean clone beside a copy of the lock (empty HOME) after the release 1.4 commit; passed in 17.3 min beside a rebuild run,,,,,,,README
