@@ -65,6 +65,8 @@ Rebuilds
   and 1.1 again, with both hashes equal, and run ``rebuild-1.2`` did the same for commit c7a279b.
 - After the release 1.3 commit, run ``rebuild-1.2-fa1d0f8`` gave SIGNOFF PASS under the release bars for release 1.2
   again, with its hash equal, and run ``rebuild-1.3`` did the same for commit fa1d0f8.
+- After the release 1.4 commit, run ``rebuild-1.3-0618943`` gave SIGNOFF PASS under the release bars for release 1.3
+  again (30 checks, lock not applicable), with the limits and its hash equal.
 
 ``runs/rebuild_releases.rst`` has the details of each rebuild. Four builds of release 1.2's layout (two trials, the
 release run and ``rebuild-1.2``) gave the same final DEF, and three builds of release 1.3's gave theirs. Every build

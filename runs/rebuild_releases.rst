@@ -103,3 +103,12 @@ release`` away from the lock, in 27 minutes:
 The goals, the record (28 of 28) and every project check passed, among them the pin check, the scan shift through
 10,782 flops and the floorplan check with 90 clusters and a reach of 17.7 um. Release 1.3's layout has now come out
 the same in three builds.
+
+After release 1.4
+-----------------
+
+After the release 1.4 commit, ``make rebuild-1.3`` (run ``rebuild-1.3-0618943``, beside a CI run) exported commit
+fa1d0f8 and ran its own ``make release``: SIGNOFF PASS under the release bars (30 checks passed; lock not applicable
+away from the locked limits), every project check passing, the limits equal to this checkout's, and the final DEF's
+sha256 7a0ee5c59bbf11d34680fb16ffe63e329a407c3360f94c1b27dee9f778842f66 equal to the recorded one. Release 1.4's own
+``make release`` rebuilt the same layout with the same hash (run ``release-970efd6``).

@@ -79,3 +79,4 @@ ci-970efd6,970efd6,.ci/run from a clean clone beside a copy of the lock (empty H
 eco2_bench_final2,970efd6,signoff --only design bench coverage mutants faults of the ECO configuration on the integrated bench (all passed; faults caught in the aqm run),,,,,,,eco_2.rst
 release-970efd6,970efd6,make release from a clean export beside the lock (release 1.4: SIGNOFF PASS for release 1.3's layout with its hash equal and for ECO 2; 32 checks; record 28 of 28; hash recorded),0.049,0.000,0.012,0,0,20648,eco_2.rst
 ci-0618943,0618943,.ci/run from a clean clone beside a copy of the lock (empty HOME) after the release 1.4 commit; passed in 17.3 min beside a rebuild run,,,,,,,README
+rebuild-1.3-0618943,0618943,make rebuild-1.3 after the release 1.4 commit (release 1.3 from fa1d0f8; SIGNOFF PASS under the release bars; lock n/a; limits and hash equal),0.049,0.000,0.012,0,0,20648,rebuild_releases.rst
