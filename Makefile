@@ -96,15 +96,13 @@ ci-check: $(BUILD)/3_1_global_place.odb
 # CI
 # The flow through global placement with its audit, the floorplan check, the early sign-off run on that placement
 # and the proof of its netlist against the RTL, then the design description, the bench, its coverage, the mutants
-# and the planted faults, and last the design description, bench and planted faults of ECO 2's patched copy.
+# and the planted faults.
 ci:
 	$(MAKE) ci-flow
 	$(MAKE) ci-check
 	$(MAKE) early
 	$(MAKE) equivalence
 	signoff run signoff/cirebon_ibuf.toml --only lock,design,bench,coverage,mutants,faults --out $(SIGNOFF_OUT)/ci
-	$(MAKE) eco2-src
-	signoff run signoff/cirebon_ibuf-eco2.toml --only lock,design,bench,faults --out $(SIGNOFF_OUT)/ci-eco2
 
 # SPARE REACH
 # doc/spare_reach.txt is generated here from the kit's Liberty and the placed grid, and committed.
@@ -121,9 +119,8 @@ picture: $(BUILD)/6_final.gds
 
 # SIGN-OFF
 # The whole build to GDS, the hand-off views and reports, which the sign-off command compares with the committed
-# views, the sign-off command itself, the worst-path report and the project's own checks, first for release 1.3's
-# layout and then for ECO 2 on its routed database. Every step after the build runs even when an earlier one fails,
-# and the target fails if any did. The release runs the same steps with the sign-off command's release bars, under which
+# views, the sign-off command itself, the worst-path report and the project's own checks. Every step after the build
+# runs even when an earlier one fails, and the target fails if any did. The release runs the same steps with the sign-off command's release bars, under which
 # nothing may be pending.
 SIGNOFF_REPORT ?= build/signoff/cirebon_ibuf
 SIGNOFF_FLAGS ?=
@@ -137,13 +134,11 @@ signoff:
 	$(MAKE) scan-check SCAN_NETLIST=$(BUILD)/6_final.v || status=1; \
 	$(MAKE) power-up-check POWER_UP_NETLIST=$(BUILD)/6_final.v || status=1; \
 	$(MAKE) check || status=1; \
-	$(MAKE) eco2-signoff SIGNOFF_FLAGS='$(SIGNOFF_FLAGS)' ECO2_SIGNOFF_REPORT=$(ECO2_SIGNOFF_REPORT) || status=1; \
 	exit $$status
 
 .PHONY: release
 release:
-	$(MAKE) signoff SIGNOFF_FLAGS=--release SIGNOFF_REPORT=build/signoff/release \
-		ECO2_SIGNOFF_REPORT=build/signoff/release-eco2
+	$(MAKE) signoff SIGNOFF_FLAGS=--release SIGNOFF_REPORT=build/signoff/release
 
 # RELEASES REBUILT FROM THEIR COMMITS
 # make rebuild-1.0 to rebuild-1.4 exports that release's commit (releases/releases.txt) into
@@ -177,4 +172,3 @@ clean:
 -include flow/backend.mk
 -include checks/checks.mk
 -include flow/hold_census.mk
--include eco/eco2.mk

@@ -389,6 +389,7 @@ module cirebon_ibuf
   logic [QUEUES-1:0][THRESHOLD_W-1:0]   xon;
   logic [QUEUES-1:0][QUANTUM_W-1:0]     quantum;
   logic                                 clock_gate_off;
+  logic                                 ecn_off;
   logic [FREE_W-1:0]                    reserve;
   logic [FREE_W-1:0]                    free_cells;
 
@@ -413,6 +414,7 @@ module cirebon_ibuf
     .limit               (limit),
     .reserve             (reserve),
     .free_cells          (free_cells),
+    .ecn_off             (ecn_off),
     .decision_drop       (decision_drop),
     .decision_mark       (decision_mark)
   );
@@ -757,6 +759,7 @@ module cirebon_ibuf
     .access_data    (access_data),
     .read_data      (qm_read_data),
     .clock_gate_off (clock_gate_off),
+    .ecn_off        (ecn_off),
     .reserve        (reserve),
     .min_th         (min_th),
     .max_th         (max_th),
@@ -781,6 +784,7 @@ module cirebon_ibuf
     .access_data    (access_data),
     .read_data      (deq_read_data),
     .clock_gate_off (),
+    .ecn_off        (),
     .reserve        (),
     .min_th         (),
     .max_th         (),

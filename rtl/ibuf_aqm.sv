@@ -29,6 +29,7 @@ module ibuf_aqm
   input  logic [QUEUES-1:0][LENGTH_W-1:0]        limit,
   input  logic [FREE_W-1:0]                      reserve,
   input  logic [FREE_W-1:0]                      free_cells,
+  input  logic                                   ecn_off,            // CONTROL bit 1
 
   // E5 DECISION
   output logic                                   decision_drop,
@@ -149,8 +150,9 @@ module ibuf_aqm
     end
   end
 
+  // With ECN off, a packet is decided as if it were not ECN-capable.
   always_ff @(posedge clk_qm) begin
-    e4_ect <= e3_ect;
+    e4_ect <= e3_ect && !ecn_off;
     e4_refuse <= refuse;
     e4_in_band <= e3_in_band;
     e4_product_high <= HALF_W'(e3_excess) * HALF_W'(e3_slope[PROBABILITY_W-1 -: PROBABILITY_W/2]);

@@ -18,6 +18,7 @@ module ibuf_regs
 
   // GLOBAL
   output logic                                 clock_gate_off,
+  output logic                                 ecn_off,
   output logic [FREE_W-1:0]                    reserve,
 
   // PER QUEUE
@@ -81,6 +82,7 @@ module ibuf_regs
     end
 
     assign clock_gate_off = 1'b0;
+    assign ecn_off = 1'b0;
     assign reserve = '0;
     assign min_th = '0;
     assign max_th = '0;
@@ -97,10 +99,12 @@ module ibuf_regs
     always_ff @(posedge clk) begin
       if (rst) begin
         clock_gate_off <= 1'b0;
+        ecn_off <= 1'b0;
         reserve <= FREE_W'(512);
       end else if (write && global_block) begin
         if (slot == 3'd0) begin
           clock_gate_off <= access_data[0];
+          ecn_off <= access_data[1];
         end
         if (slot == 3'd1) begin
           reserve <= access_data[FREE_W-1:0];
@@ -175,7 +179,7 @@ module ibuf_regs
     always_comb begin
       read_word = '0;
       if (global_block && slot == 3'd0) begin
-        read_word = 32'(clock_gate_off);
+        read_word = 32'({ecn_off, clock_gate_off});
       end
       if (global_block && slot == 3'd1) begin
         read_word = 32'(reserve);

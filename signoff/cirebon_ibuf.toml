@@ -31,7 +31,8 @@ names = ["ahb_hburst", "ahb_hprot[0]", "ahb_hprot[2]", "ahb_hprot[3]", "ahb_htra
 reason = "the slave treats every beat of a burst as a single access, reads only the privileged bit of the protection, and tells SEQ from NONSEQ by nothing but bit 1"
 
 # FAULTS
-# Each damages the sign-off's copy of the RTL in the refusal of user-mode writes, and the bench must then fail.
+# Each damages the sign-off's copy of the RTL, and the bench must then fail: the first two in the refusal of
+# user-mode writes, the other three in CONTROL's ecn_off bit.
 [[fault]]
 name = "eco1_refusal_dropped"
 build = "bash tests/faults/eco1_refusal_dropped.sh"
@@ -40,6 +41,21 @@ fails = "bench"
 [[fault]]
 name = "eco1_privilege_bit_swapped"
 build = "bash tests/faults/eco1_privilege_bit_swapped.sh"
+fails = "bench"
+
+[[fault]]
+name = "ecn_off_ect_kept"
+build = "bash tests/faults/ecn_off_ect_kept.sh"
+fails = "bench"
+
+[[fault]]
+name = "ecn_off_bit_stuck"
+build = "bash tests/faults/ecn_off_bit_stuck.sh"
+fails = "bench"
+
+[[fault]]
+name = "ecn_off_read_back_moved"
+build = "bash tests/faults/ecn_off_read_back_moved.sh"
 fails = "bench"
 
 # GOALS OF THE 1.2 GHZ SPEED GRADE

@@ -325,6 +325,7 @@ package ibuf_model_pkg;
 
     // configuration
     ibuf_field reserve;
+    ibuf_field ecn_off;        // CONTROL bit 1, from release 1.4
     ibuf_field queue_field[QUEUES][FIELDS];
     bit [31:0] control;
     bit [31:0] shadow_global[6];
@@ -346,6 +347,7 @@ package ibuf_model_pkg;
       pending = {};
       unsure_window = 20 * core_period;
       reserve = new(512);
+      ecn_off = new(0);
       for (int q = 0; q < QUEUES; q++)
         for (int i = 0; i < FIELDS; i++)
           queue_field[q][i] = new(queue_reg_default(i));
@@ -394,6 +396,7 @@ package ibuf_model_pkg;
       control = 0;
       shadow_global = '{0, 512, 0, 0, 0, 0};
       reserve.reset(512, $realtime);
+      ecn_off.reset(0, $realtime);
       for (int q = 0; q < QUEUES; q++) begin
         for (int i = 0; i < FIELDS; i++)
           queue_field[q][i].reset((i == FIELD_SLOPE) ? 0 : queue_reg_default(i), $realtime);
@@ -510,8 +513,9 @@ package ibuf_model_pkg;
     function void global_write(int address, bit [31:0] value, realtime start_ns, realtime end_ns);
       case (address)
         ADDR_CONTROL: begin
-          control = value & 32'h1;
+          control = value & 32'h3;
           shadow_global[0] = control;
+          ecn_off.write(control[1], start_ns - delay_ns, end_ns + 5 * core_period);
         end
         ADDR_RESERVE: begin
           shadow_global[1] = value & 32'h7FF;
@@ -720,8 +724,12 @@ package ibuf_model_pkg;
           p_high = span * queue_field[q][FIELD_SLOPE].high(t);
           if (p_high > queue_field[q][REG_PROB].high(t))
             p_high = queue_field[q][REG_PROB].high(t);
-          if (!r_known || longint'(r) < p_high)
-            result[packet.ect ? MARK : DROP] = 1;
+          if (!r_known || longint'(r) < p_high) begin
+            if (packet.ect && ecn_off.low(t) == 0)
+              result[MARK] = 1;
+            if (!packet.ect || ecn_off.high(t) != 0)
+              result[DROP] = 1;
+          end
           if (!r_known || longint'(r) >= p_low)
             result[ADMIT] = 1;
         end
