@@ -524,11 +524,11 @@ sign-off's frozen table, and three faults came back (M1 to M3). Building the sta
      - the ECN-off sequence of the ECO bench's AQM run: a packet marked before the write leaves with ``tx_ce`` after
        the window, and no ECT packet decided after it is marked
    * - M4
-     - The locked limits allow at most 12 bench runs, so the added sequence cannot be a run of its own (the design
-       check failed in run ``eco2_try2`` with 13).
+     - The sign-off command's rule for a bench allows at most 12 runs, so the added sequence cannot be a run of its
+       own (the design check failed in run ``eco2_try2`` with 13). The bound is the command's, not a locked limit.
      - medium
-     - The AQM run of the ECO's bench runs the sequence ahead of its own test, so the ECO's bench keeps the
-       locked twelve runs.
+     - The AQM run of the ECO's bench runs the sequence ahead of its own test, so the ECO's bench keeps twelve
+       runs.
      - the design check in run ``eco2_rec2`` (14 of 14, 12 runs)
    * - M5
      - With the read-back AO22 after the OR4 of read data bit 1, in a cluster 26 um away, the whole bit 1 read path

@@ -650,7 +650,8 @@ fill included, stays in its place. For the chip this means:
   Clusters ``spare_r03_c03``, ``spare_r04_c03``, ``spare_r04_c04`` and ``spare_r03_c06`` have given cells to ECO 2.
 - A respin of release 1.4 from its own masks cuts V1 to M5 (with M1's via pads), eight or nine masks. V5 and above
   and the supply grid are 1.3's.
-- Release 1.4's views are committed in ``views/release_1_4/``, and ``make eco2-views`` writes them again.
+- Release 1.4's views are those in ``views/release_1_4/`` at commit 970efd6, and ``make rebuild-1.4`` writes them
+  again. After release 1.4 the mainline holds ``ecn_off`` in its RTL and will get a layout of its own.
 
 Signed off and estimated
 ------------------------

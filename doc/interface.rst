@@ -5,8 +5,8 @@ Interface
 mac_clk, are judged by active queue management (AQM) per queue, stored in a 1,024-cell buffer, and leave on the east
 side at core_clk under credit flow control. Configuration and statistics are reached over AHB-Lite on the north side
 at hclk. This document states what is seen at the ports and in the registers. It is the reference for the testbench and
-for the reference model. It describes the mainline, whose function is that of release 1.1. Where release 1.0
-differs, or release 1.4 adds to it, the text says so.
+for the reference model. It describes the mainline, whose function is that of release 1.4 (``CONTROL`` bit 1,
+``ecn_off``, is ordinary RTL there). Where releases 1.0 to 1.3 differ, the text says so.
 
 The size parameter ``PRIOS`` (priorities per port) is 3, so there are 24 queues. The RTL takes values 2 to 6.
 ``QUEUES = 8 * PRIOS`` and the

@@ -360,15 +360,17 @@ The others act only on power (two clock-gate enables) or after 32,768 events on 
 Release 1.4
 -----------
 
-Release 1.4 adds ``CONTROL`` bit 1, ``ecn_off``. Its bench is the 1.3 bench with ``eco/eco2_bench.patch``, applied to
-a copy, so ``tb/`` stays equal to the locked bench. The patch changes the locked runs in two places only: the
+Release 1.4 adds ``CONTROL`` bit 1, ``ecn_off``. Its bench was the 1.3 bench with ``eco/eco2_bench.patch``, applied
+to a copy. After release 1.4 the mainline's ``tb/`` is that patched bench, which is now the locked bench, and ``rtl/``
+holds the change as ordinary RTL, so every run below runs on the mainline too. The planted faults ``ecn_off_ect_kept``,
+``ecn_off_bit_stuck`` and ``ecn_off_read_back_moved`` now damage the sign-off's copy of ``rtl/``. The patch changes the locked runs in two places only: the
 register tests write all ones and the two complementary patterns to ``CONTROL`` and now expect bits 1:0 back (3 after
 all ones, the patterns masked with 3), and the model keeps ``ecn_off`` as a register field with the register window
 and applies it at the decision. An ECT packet that the LFSR compare hits is then predicted dropped while the bit is
 set, marked while it is clear, and either inside the window.
 
-The bench may have at most twelve runs, and all twelve are 1.3 runs, so the ``aqm`` run starts with ECO 2's sequence
-and then runs its own test from a fresh reset:
+The sign-off command accepts at most twelve runs in a bench (its rule for a bench, not a locked limit), and all twelve
+are 1.3 runs, so the ``aqm`` run starts with ECO 2's sequence and then runs its own test from a fresh reset:
 
 - the reset default, and the read-back of 2, 3, 1, 32'hFFFF_FFFE and 0
 - ``ecn_off`` set with a marked packet already stored and its credits withheld, which must leave with ``tx_ce`` after

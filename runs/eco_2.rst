@@ -100,8 +100,9 @@ worst slack through the spares, the nets rerouted and the layers changed (``flow
 
 The sign-off run ``eco2_try2`` read the ``eco2-term`` layout with the unpatched bench and no fault scripts: frozen (27
 nets rerouted, no cell added, removed, moved or resized, M8, M9, V7 and V8 unchanged), equivalence with the patched
-RTL, timing, clocks, routing, DRC, LVS, drop and power passed. The design check failed on a 13th bench run, above the
-locked limit of 12, so the ECO's sequence runs inside an existing run.
+RTL, timing, clocks, routing, DRC, LVS, drop and power passed. The design check failed on a 13th bench run, because
+the sign-off command accepts at most twelve runs in a bench (its rule for a bench, not a locked limit), so the ECO's
+sequence runs inside an existing run.
 
 Masks
 -----
@@ -221,8 +222,8 @@ Bench
 The locked bench and model hold ``CONTROL`` to bit 0, so ``eco/eco2_bench.patch`` widens that to bits 1:0 in the
 register tests (the all-ones write reads 3, the complementary patterns are masked with 3) and in the model, and makes
 the model apply ``ecn_off`` at the decision, with the register window: a SOP decided inside the window may take
-either value. Nothing else of the locked runs changes. The locked limits allow twelve runs and a thirteenth failed
-the design check (run ``eco2_try2``), so the AQM run carries ECO 2's sequence ahead of its own test. The sequence
+either value. Nothing else of the locked runs changes. The sign-off command's rule for a bench allows twelve runs
+and a thirteenth failed the design check (run ``eco2_try2``), so the AQM run carries ECO 2's sequence ahead of its own test. The sequence
 checks the read-back of five patterns and the reset default, sets the bit with a marked packet stored and its
 credits withheld until after the window, writes ``CONTROL`` between ECT packets on seven ports (the SOP sampled just
 before the window must keep the old value, the one in the first mac_clk cycle after it and the two after that the
