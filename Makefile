@@ -149,6 +149,19 @@ release:
 rebuild-1.0 rebuild-1.1 rebuild-1.2 rebuild-1.3 rebuild-1.4: rebuild-%:
 	bash releases/rebuild.sh $* build/releases/$*
 
+# POWER SPLIT
+# The sign-off's per-instance power table of a layout, split by class, unit and clock, with each instance's clock
+# traced on the final DEF. POWER_RUN names the sign-off run of that layout, whose power and activity it reads.
+POWER_RUN ?= $(SIGNOFF_REPORT)
+.PHONY: power-split
+power-split:
+	SPLIT_DEF=$(BUILD)/6_final.def SPLIT_OUT=$(BUILD)/power_clocks.tsv \
+		openroad -exit -no_init -no_splash flow/power_split.tcl > $(BUILD)/power_split.log 2>&1 \
+		|| { tail -5 $(BUILD)/power_split.log; exit 1; }
+	python3 flow/power_split.py $(POWER_RUN) $(BUILD)/power_clocks.tsv signoff/cirebon_ibuf.limits.toml \
+		> $(BUILD)/power_split.txt
+	@cat $(BUILD)/power_split.txt
+
 # PIN TABLE
 # flow/pins_release_1_0.txt is generated here from release 1.0's LEF abstract, read from that release's commit, and
 # committed; the floorplan places every signal pin from it.
