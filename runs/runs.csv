@@ -80,3 +80,6 @@ eco2_bench_final2,970efd6,signoff --only design bench coverage mutants faults of
 release-970efd6,970efd6,make release from a clean export beside the lock (release 1.4: SIGNOFF PASS for release 1.3's layout with its hash equal and for ECO 2; 32 checks; record 28 of 28; hash recorded),0.049,0.000,0.012,0,0,20648,eco_2.rst
 ci-0618943,0618943,.ci/run from a clean clone beside a copy of the lock (empty HOME) after the release 1.4 commit; passed in 17.3 min beside a rebuild run,,,,,,,README
 rebuild-1.3-0618943,0618943,make rebuild-1.3 after the release 1.4 commit (release 1.3 from fa1d0f8; SIGNOFF PASS under the release bars; lock n/a; limits and hash equal),0.049,0.000,0.012,0,0,20648,rebuild_releases.rst
+l1,d25c164,signoff --only lock design bench coverage mutants faults on the mainline with release 1.4's function and the locked 1.4 bench (all passed; 4 survivors as before),,,,,,,power_recovery.rst
+ci-10968c9,10968c9,.ci/run from a clean clone beside a copy of the lock (empty HOME) after ECO 2 joined the mainline; passed in 12.2 min,,,,,,,README
+p14,970efd6,signoff --only power on release 1.4's final layout (ECO 2 build; 121.55 mW) split by make power-split,,,,,,,power_recovery.rst
