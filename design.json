@@ -5,6 +5,7 @@
     "rtl/ibuf_sync.sv",
     "rtl/ibuf_reset_sync.sv",
     "rtl/ibuf_clock_gate.sv",
+    "rtl/ibuf_macro_clock_gate.sv",
     "rtl/ibuf_clock_mux.sv",
     "rtl/ibuf_fifo_ram.sv",
     "rtl/ibuf_bank_ram.sv",

@@ -232,6 +232,8 @@ module cirebon_ibuf
   logic [PORT_W-1:0]   cell_port;
   logic [PRIO_W-1:0]   cell_prio;
   logic                cell_ect;
+  logic                clk_fifo_write;
+  logic                clk_fifo_read;
 
   ibuf_ingress_fifo #(
     .PRIOS (PRIOS)
@@ -269,11 +271,11 @@ module cirebon_ibuf
   );
 
   ibuf_fifo_ram u_fifo_ram (
-    .write_clk     (clk_mac),
+    .write_clk     (clk_fifo_write),
     .write_enable  (fifo_write_enable),
     .write_address (fifo_write_address),
     .write_data    (fifo_write_data),
-    .read_clk      (clk_core),
+    .read_clk      (clk_fifo_read),
     .read_enable   (fifo_read_enable),
     .read_address  (fifo_read_address),
     .read_data     (fifo_read_data)
@@ -495,6 +497,7 @@ module cirebon_ibuf
   logic [BANKS-1:0][ROW_W-1:0]       bank_address;
   logic [BANKS-1:0][DATA_W-1:0]      bank_read_data;
   logic [BANKS-1:0]                  bank_wake;
+  logic [BANKS-1:0]                  clk_bank_macro;
 
   ibuf_free_map u_free_map0 (
     .clk_bank       (clk_bank[0]),
@@ -570,7 +573,7 @@ module cirebon_ibuf
 
   // CELL BUFFER
   ibuf_bank_ram u_bank_ram0 (
-    .clk          (clk_core),
+    .clk          (clk_bank_macro[0]),
     .enable       (bank_enable[0]),
     .write_enable (bank_write_enable[0]),
     .address      (bank_address[0]),
@@ -579,7 +582,7 @@ module cirebon_ibuf
   );
 
   ibuf_bank_ram u_bank_ram1 (
-    .clk          (clk_core),
+    .clk          (clk_bank_macro[1]),
     .enable       (bank_enable[1]),
     .write_enable (bank_write_enable[1]),
     .address      (bank_address[1]),
@@ -588,7 +591,7 @@ module cirebon_ibuf
   );
 
   ibuf_bank_ram u_bank_ram2 (
-    .clk          (clk_core),
+    .clk          (clk_bank_macro[2]),
     .enable       (bank_enable[2]),
     .write_enable (bank_write_enable[2]),
     .address      (bank_address[2]),
@@ -597,7 +600,7 @@ module cirebon_ibuf
   );
 
   ibuf_bank_ram u_bank_ram3 (
-    .clk          (clk_core),
+    .clk          (clk_bank_macro[3]),
     .enable       (bank_enable[3]),
     .write_enable (bank_write_enable[3]),
     .address      (bank_address[3]),
@@ -609,24 +612,28 @@ module cirebon_ibuf
   logic                           link_read_enable;
   logic [LINK_ADDRESS_W-1:0]      link_read_address;
   logic [1:0][LINK_WORD_W-1:0]    link_read_data;
+  logic [1:0]                     clk_link_write;
+  logic                           clk_link_read;
 
   ibuf_link_ram u_link_ram0 (
-    .clk           (clk_core),
+    .write_clk     (clk_link_write[0]),
     .write_enable  (link_write_enable[0]),
     .write_address (link_write_address),
     .write_data    (link_write_data),
     .write_mask    (link_write_mask),
+    .read_clk      (clk_link_read),
     .read_enable   (link_read_enable),
     .read_address  (link_read_address),
     .read_data     (link_read_data[0])
   );
 
   ibuf_link_ram u_link_ram1 (
-    .clk           (clk_core),
+    .write_clk     (clk_link_write[1]),
     .write_enable  (link_write_enable[1]),
     .write_address (link_write_address),
     .write_data    (link_write_data),
     .write_mask    (link_write_mask),
+    .read_clk      (clk_link_read),
     .read_enable   (link_read_enable),
     .read_address  (link_read_address),
     .read_data     (link_read_data[1])
@@ -738,6 +745,8 @@ module cirebon_ibuf
   );
 
   // REGISTERS AND COUNTERS
+  // Both register blocks run on the counters' region, whose gate opens only for a register access, a counter event
+  // or a reset. On the queue manager's and dequeue's regions they took an edge in every busy cycle.
   logic        access_valid;
   logic        access_write;
   logic [11:2] access_address;
@@ -751,7 +760,7 @@ module cirebon_ibuf
     .PRIOS       (PRIOS),
     .QUANTUM_SET (1'b0)
   ) u_regs_qm (
-    .clk            (clk_qm),
+    .clk            (clk_cnt),
     .rst            (rst_core[RESET_REGS_QM]),
     .access_valid   (access_valid),
     .access_write   (access_write),
@@ -776,7 +785,7 @@ module cirebon_ibuf
     .PRIOS       (PRIOS),
     .QUANTUM_SET (1'b1)
   ) u_regs_deq (
-    .clk            (clk_deq),
+    .clk            (clk_cnt),
     .rst            (rst_core[RESET_REGS_DEQ]),
     .access_valid   (access_valid),
     .access_write   (access_write),
@@ -870,6 +879,89 @@ module cirebon_ibuf
     .free_cells        (free_cells),
     .credits           (credits),
     .access_wake       (access_wake)
+  );
+
+  // MACRO CLOCK GATES
+  // Each macro port's clock is gated by its own access, and CONTROL.clock_gate_off holds every gate open. The FIFO's
+  // write side runs on mac_clk, so it takes that bit through a synchroniser.
+  logic clock_gate_off_mac;
+
+  ibuf_sync u_clock_gate_off_mac_sync (
+    .clk (clk_mac),
+    .d   (clock_gate_off),
+    .q   (clock_gate_off_mac)
+  );
+
+  ibuf_macro_clock_gate u_macro_gate_fifo_write (
+    .clk         (clk_mac),
+    .enable      (fifo_write_enable || clock_gate_off_mac),
+    .test_enable (scan_en),
+    .access      (fifo_write_enable),
+    .clk_gated   (clk_fifo_write)
+  );
+
+  ibuf_macro_clock_gate u_macro_gate_fifo_read (
+    .clk         (clk_core),
+    .enable      (fifo_read_enable || clock_gate_off),
+    .test_enable (scan_en),
+    .access      (fifo_read_enable),
+    .clk_gated   (clk_fifo_read)
+  );
+
+  ibuf_macro_clock_gate u_macro_gate_link_read (
+    .clk         (clk_core),
+    .enable      (link_read_enable || clock_gate_off),
+    .test_enable (scan_en),
+    .access      (link_read_enable),
+    .clk_gated   (clk_link_read)
+  );
+
+  ibuf_macro_clock_gate u_macro_gate_link_write0 (
+    .clk         (clk_core),
+    .enable      (link_write_enable[0] || clock_gate_off),
+    .test_enable (scan_en),
+    .access      (link_write_enable[0]),
+    .clk_gated   (clk_link_write[0])
+  );
+
+  ibuf_macro_clock_gate u_macro_gate_link_write1 (
+    .clk         (clk_core),
+    .enable      (link_write_enable[1] || clock_gate_off),
+    .test_enable (scan_en),
+    .access      (link_write_enable[1]),
+    .clk_gated   (clk_link_write[1])
+  );
+
+  ibuf_macro_clock_gate u_macro_gate_bank0 (
+    .clk         (clk_core),
+    .enable      (bank_enable[0] || clock_gate_off),
+    .test_enable (scan_en),
+    .access      (bank_enable[0]),
+    .clk_gated   (clk_bank_macro[0])
+  );
+
+  ibuf_macro_clock_gate u_macro_gate_bank1 (
+    .clk         (clk_core),
+    .enable      (bank_enable[1] || clock_gate_off),
+    .test_enable (scan_en),
+    .access      (bank_enable[1]),
+    .clk_gated   (clk_bank_macro[1])
+  );
+
+  ibuf_macro_clock_gate u_macro_gate_bank2 (
+    .clk         (clk_core),
+    .enable      (bank_enable[2] || clock_gate_off),
+    .test_enable (scan_en),
+    .access      (bank_enable[2]),
+    .clk_gated   (clk_bank_macro[2])
+  );
+
+  ibuf_macro_clock_gate u_macro_gate_bank3 (
+    .clk         (clk_core),
+    .enable      (bank_enable[3] || clock_gate_off),
+    .test_enable (scan_en),
+    .access      (bank_enable[3]),
+    .clk_gated   (clk_bank_macro[3])
   );
 
   // GATE ENABLES

@@ -171,6 +171,11 @@ from = ["u_ingress_fifo.write_gray_q", "u_pause.pause_q", "u_reg_bridge.answer_t
 reason = "the FIFO's Gray write pointer, the level pause bits and the bridge's request and answer toggles each change one bit at a time and enter two-stage synchronisers"
 
 [[crossing]]
+scheme = "synchroniser"
+from = ["u_regs_qm.clock_gate_off"]
+reason = "CONTROL.clock_gate_off, a configuration bit written by software, reaches the FIFO's mac_clk write gate through a two-stage synchroniser"
+
+[[crossing]]
 scheme = "reset"
 from = ["core_rst_n"]
 to = ["u_core_reset_sync.meta_q", "u_core_reset_sync.sync_q", "u_core_active_hclk_sync.meta_q", "u_core_active_mac_sync.meta_q"]

@@ -32,7 +32,7 @@ reason = "the slave treats every beat of a burst as a single access, reads only 
 
 # FAULTS
 # Each damages the sign-off's copy of the RTL, and the bench must then fail: the first two in the refusal of
-# user-mode writes, the other three in CONTROL's ecn_off bit.
+# user-mode writes, the next three in CONTROL's ecn_off bit, and the last in a macro clock gate's enable.
 [[fault]]
 name = "eco1_refusal_dropped"
 build = "bash tests/faults/eco1_refusal_dropped.sh"
@@ -58,6 +58,11 @@ name = "ecn_off_read_back_moved"
 build = "bash tests/faults/ecn_off_read_back_moved.sh"
 fails = "bench"
 
+[[fault]]
+name = "macro_gate_misses_write"
+build = "bash tests/faults/macro_gate_misses_write.sh"
+fails = "bench"
+
 # GOALS OF THE 1.2 GHZ SPEED GRADE
 # The locked limits keep 1.0 ns as the longest core period and 160 Gb/s as the floor of the workload's egress; the
 # speed grade asks for core_clk at 833.3 ps and the egress that five cells in eight of its cycles give.
@@ -68,3 +73,13 @@ max = 0.8334
 [[goal]]
 figure = "bench_egress_gbps"
 min = 192.0
+
+# GOALS OF RELEASE 1.5
+# Power over the same workload at least 13.5% below release 1.4's 121.5 mW, in no more cell area than release 1.3's.
+[[goal]]
+figure = "power_mw"
+max = 105.0
+
+[[goal]]
+figure = "cell_area_um2"
+max = 8301.0
