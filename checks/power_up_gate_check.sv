@@ -1,4 +1,4 @@
-// Count of the clean edges that one regional clock gate passes while core_rst_n is asserted.
+// Count of the clean edges that one clock gate passes while core_rst_n is asserted.
 module power_up_gate_check (
   input logic gclk
 );
@@ -15,12 +15,38 @@ module power_up_gate_check (
     previous = gclk;
   end
 
+  // A macro gate has nothing to reset behind it, so it need pass no edge in reset, but its output must be known from
+  // the release on.
+  function automatic bit contains(string text, string part);
+    for (int i = 0; i + part.len() <= text.len(); i++) begin
+      if (text.substr(i, i + part.len() - 1) == part) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  bit macro_gate;
+
   initial begin
-    power_up_tb.gates++;
-    @(posedge power_up_tb.core_rst_n);
-    if (clean_edges < power_up_tb.RESET_EDGES) begin
-      power_up_tb.miss($sformatf("%m passed %0d clean edges in reset, fewer than %0d", clean_edges,
-                                 power_up_tb.RESET_EDGES));
+    macro_gate = contains($sformatf("%m"), "u_macro_gate_");
+    if (macro_gate) begin
+      power_up_tb.macro_gates++;
+      @(posedge power_up_tb.core_rst_n);
+      forever begin
+        @(gclk);
+        if (gclk !== 1'b0 && gclk !== 1'b1) begin
+          power_up_tb.miss($sformatf("%m output unknown after the reset"));
+          break;
+        end
+      end
+    end else begin
+      power_up_tb.gates++;
+      @(posedge power_up_tb.core_rst_n);
+      if (clean_edges < power_up_tb.RESET_EDGES) begin
+        power_up_tb.miss($sformatf("%m passed %0d clean edges in reset, fewer than %0d", clean_edges,
+                                   power_up_tb.RESET_EDGES));
+      end
     end
   end
 

@@ -28,6 +28,7 @@ module power_up_tb;
   // tree's two stages and the region's own registers.
   localparam int GATES = 7;
   localparam int RESET_EDGES = 4;
+  localparam int MACRO_GATES = 9;
 
   // CLOCKS
   // The three clocks start at unrelated phases, as they would from their own sources.
@@ -125,6 +126,7 @@ module power_up_tb;
   bit stitched = $test$plusargs("stitched");
   int errors = 0;
   int gates = 0;
+  int macro_gates = 0;
   int core_edges = 0;
   int mac_edges = 0;
   int hclk_edges = 0;
@@ -315,9 +317,12 @@ module power_up_tb;
     if (gates != GATES) begin
       miss($sformatf("%0d regional clock gates found, expected %0d", gates, GATES));
     end
+    if (macro_gates != MACRO_GATES) begin
+      miss($sformatf("%0d macro clock gates found, expected %0d", macro_gates, MACRO_GATES));
+    end
     if (errors == 0) begin
-      $display("PASS power_up: outputs known from core_clk edge %0d, mac_clk edge %0d and hclk edge %0d, %0d gates open",
-               CORE_KNOWN_EDGE, MAC_KNOWN_EDGE, HCLK_KNOWN_EDGE, gates);
+      $display("PASS power_up: outputs known from core_clk edge %0d, mac_clk edge %0d and hclk edge %0d, %0d gates open, %0d macro gates known",
+               CORE_KNOWN_EDGE, MAC_KNOWN_EDGE, HCLK_KNOWN_EDGE, gates, macro_gates);
     end else begin
       $display("FAIL power_up: misses %0d", errors);
       $error("power-up check failed");
