@@ -109,9 +109,45 @@ set share [expr {$flops ? double($gated) / $flops : 0.0}]
 verdict [expr {$share >= $gated_share_limit}] [format "core_clk gated_share %.3f limit %.2f (%d of %d flops)" $share \
     $gated_share_limit $gated $flops]
 
+# MACRO GATES
+# Every SRAM clock pin sits behind one macro gate, and the pins behind each gate are listed with their arrivals.
+set macro_gate_of {}
+foreach gate $macro_gates {
+    set outputs [gate_output $gate]
+    if {[llength $outputs] != 1} {
+        verdict 0 "$gate: no gate output found"
+        continue
+    }
+    foreach name [sinks_behind $outputs] {
+        set pin [get_pins $name]
+        if {![is_macro_pin $pin]} {
+            verdict 0 "$gate drives $name, which is no macro clock pin"
+            continue
+        }
+        dict set macro_gate_of $name $gate
+        puts $report [format "INFO %s behind %s at %.1f ps" $name $gate [sink_arrival $pin]]
+    }
+}
+set macro_pins 0
+set behind_gate 0
+foreach clock $insertion_clocks {
+    foreach pin [clock_sinks $clock] {
+        if {[is_macro_pin $pin]} {
+            incr macro_pins
+            if {[dict exists $macro_gate_of [get_full_name $pin]]} {
+                incr behind_gate
+            } else {
+                verdict 0 "[get_full_name $pin] is behind no macro gate"
+            }
+        }
+    }
+}
+verdict [expr {$macro_pins > 0 && $behind_gate == $macro_pins}] \
+    "macro clock pins behind a macro gate: $behind_gate of $macro_pins"
+
 # GATE ENABLES
 # Each enable is timed against its gate's clock pin, setup and hold, with the derates of the constraints.
-foreach gate $regional_gates {
+foreach gate [concat $regional_gates $macro_gates] {
     foreach delay {max min} {
         set path [enable_path $gate $delay]
         if {$path eq ""} {

@@ -94,19 +94,32 @@ foreach region $regions {
     }
 }
 
+# MACRO GATES
+# Each macro port's gate goes to the centroid of the clock pins behind it. Its enable is the port's own access,
+# which stays where placement put it.
+set macro_gates [lmap inst [$block getInsts] {
+    expr {[string match {u_macro_gate_*.u_icg} [$inst getName]] ? $inst : [continue]}
+}]
+foreach gate $macro_gates {
+    set pins [lmap iterm [loads_of [[$gate findITerm GCLK] getNet]] { centre_of [$iterm getInst] }]
+    move_to $gate {*}[mean_point $pins]
+}
+set macro_gate_names [lmap gate $macro_gates { $gate getName }]
+
 # UNGATED BRANCH
-# Synchronisers, reset trees, the credit counter, the enable flops and the SRAM clock pins share one tap at their
-# centroid. The tree builder balances the SRAMs with the registers of this branch, so they stay on it as sinks.
+# Synchronisers, reset trees, the credit counter and the enable flops share one tap at their centroid.
 set ungated [lmap iterm [loads_of $core_clock_net] {
-    expr {[string match {u_cg_*} [[$iterm getInst] getName]] ? [continue] : $iterm}
+    expr {[[$iterm getInst] getName] in $macro_gate_names || [string match {u_cg_*} [[$iterm getInst] getName]] ? [continue] : $iterm}
 }]
 set ungated_tap [buffer_loads $ungated $tap_buffer clock_tap_ungated \
     [mean_point [lmap iterm $ungated { centre_of [$iterm getInst] }]]]
 
 # TRUNK
-# A driver beside the mux sends the clock up the trunk to a buffer at the centroid of the gates and the ungated tap,
-# which feeds them all.
-set trunk_points [lmap iterm [loads_of $core_clock_net] { centre_of [$iterm getInst] }]
+# A driver beside the mux sends the clock up the trunk to a buffer at the centroid of the regional gates and the
+# ungated tap, which feeds them and the core_clk macro gates.
+set trunk_points [lmap iterm [loads_of $core_clock_net] {
+    expr {[[$iterm getInst] getName] in $macro_gate_names ? [continue] : [centre_of [$iterm getInst]]}
+}]
 buffer_loads [loads_of $core_clock_net] $trunk_buffer clock_trunk [mean_point $trunk_points]
 buffer_loads [loads_of $core_clock_net] $trunk_driver clock_trunk_driver [list [expr {$root_x + 3.0}] [expr {$root_y + $row_height}]]
 
@@ -129,25 +142,39 @@ foreach net [list clock_root [$core_clock_net getName] clock_trunk_driver clock_
     assign_ndr -ndr $trunk_rule -net $net
 }
 
-# TREES
-# Each gated region, the ungated branch, mac_clk and hclk get a tree of their own under their tap. The tap nets are
-# named to the tree builder, which would otherwise buffer the trunk again and give the gated branches no tree.
+# MAC_CLK TAP
+# The FIFO's write gate stays on the mux output, and the mac_clk registers move to a tap at their centroid, so that
+# the two branches can be balanced like the core_clk ones.
 set mac_clock_net [[[$block findInst u_mac_clock_mux.u_mux] findITerm Y] getNet]
+set mac_registers [lmap iterm [loads_of $mac_clock_net] {
+    expr {[[$iterm getInst] getName] in $macro_gate_names ? [continue] : $iterm}
+}]
+set mac_tap [buffer_loads $mac_registers $tap_buffer clock_tap_mac \
+    [mean_point [lmap iterm $mac_registers { centre_of [$iterm getInst] }]]]
+
+# TREES
+# Each gated region, each macro gate, the ungated branch, mac_clk and hclk get a tree of their own under their tap.
+# The tap nets are named to the tree builder, which would otherwise buffer the trunk again and give the gated branches
+# no tree.
 set hclk_net [[[$block findInst u_hclk_clock_mux.u_mux] findITerm Y] getNet]
 set tap_nets {}
 foreach region $regions {
     lappend tap_nets [[[$block findInst u_cg_$region.u_icg] findITerm GCLK] getNet]
 }
-lappend tap_nets [[$ungated_tap findITerm Y] getNet] $mac_clock_net $hclk_net
+foreach gate $macro_gates {
+    lappend tap_nets [[$gate findITerm GCLK] getNet]
+}
+lappend tap_nets [[$ungated_tap findITerm Y] getNet] [[$mac_tap findITerm Y] getNet] $hclk_net
 estimate_parasitics -placement
 clock_tree_synthesis -clk_nets [lmap net $tap_nets { $net getName }] -buf_list $clock_buffers \
     -sink_clustering_size $sink_cluster_size -sink_clustering_max_diameter $sink_cluster_diameter \
     -max_skew $tree_max_skew
 
 # BRANCH BALANCE
-# The tree builder balances each branch on its own, so the branches are brought to one latency here. The target is
-# the latest branch's middle arrival, and an earlier branch gets delay buffers in front of its gate or of the ungated
-# tap, one a round, until it is within the tolerance of the target.
+# The tree builder balances each branch on its own, so the branches of a domain are brought to one latency here. The
+# target is the latest branch's middle arrival, and an earlier branch gets delay buffers in front of its gate or tap,
+# one a round, until it is within the tolerance of the target. A macro gate's branch starts at the trunk, so its
+# delay buffers put the gate where its pins land at the registers' latency.
 proc branch_nets {net} {
     set found {}
     set nets [list $net]
@@ -190,45 +217,65 @@ proc branch_window {nets} {
     list $early $late
 }
 
+proc balance {label roots inputs {leads {}}} {
+    global balance_limit balance_tolerance delay_buffer
+    set target ""
+    for {set round 0} {$round < $balance_limit} {incr round} {
+        set middles {}
+        dict for {branch root} $roots {
+            lassign [branch_window [branch_nets $root]] early late
+            dict set middles $branch [expr {($early + $late) / 2}]
+            puts [format "clock balance round %d: %-8s %-24s early %6.1f late %6.1f" $round $label $branch $early $late]
+        }
+        if {$target eq ""} {
+            set target [tcl::mathfunc::max {*}[lmap {branch middle} $middles {
+                expr {$middle + ([dict exists $leads $branch] ? [dict get $leads $branch] : 0)}
+            }]]
+        }
+        set moved 0
+        dict for {branch middle} $middles {
+            set lead [expr {[dict exists $leads $branch] ? [dict get $leads $branch] : 0}]
+            if {$target - $lead - $middle <= $balance_tolerance} {
+                continue
+            }
+            set input [dict get $inputs $branch]
+            buffer_loads [list $input] $delay_buffer clock_delay_${branch}_$round [centre_of [$input getInst]]
+            set moved 1
+        }
+        if {!$moved} {
+            break
+        }
+        estimate_parasitics -placement
+    }
+}
+
 # The layout's constraints leave the scan clock mux free, so core_clk is selected for the measurement alone.
 set_case_analysis 0 [get_ports scan_mode]
 estimate_parasitics -placement
 set branch_roots [dict create ungated [[$ungated_tap findITerm Y] getNet]]
+set branch_inputs [dict create ungated [$ungated_tap findITerm A]]
 foreach region $regions {
-    dict set branch_roots $region [[[$block findInst u_cg_$region.u_icg] findITerm GCLK] getNet]
+    set gate [$block findInst u_cg_$region.u_icg]
+    dict set branch_roots $region [[$gate findITerm GCLK] getNet]
+    dict set branch_inputs $region [$gate findITerm CLK]
 }
-set target ""
-for {set round 0} {$round < $balance_limit} {incr round} {
-    set middles {}
-    dict for {region root} $branch_roots {
-        lassign [branch_window [branch_nets $root]] early late
-        dict set middles $region [expr {($early + $late) / 2}]
-        puts [format "clock balance round %d: %-8s early %6.1f late %6.1f" $round $region $early $late]
+set mac_roots [dict create mac [[$mac_tap findITerm Y] getNet]]
+set mac_inputs [dict create mac [$mac_tap findITerm A]]
+set macro_leads {}
+foreach gate $macro_gates {
+    regexp {^u_macro_gate_([a-z0-9_]+)\.} [$gate getName] -> port
+    set branch macro_$port
+    dict set macro_leads $branch $macro_lead
+    if {[$gate findITerm CLK] in [loads_of $mac_clock_net]} {
+        dict set mac_roots $branch [[$gate findITerm GCLK] getNet]
+        dict set mac_inputs $branch [$gate findITerm CLK]
+    } else {
+        dict set branch_roots $branch [[$gate findITerm GCLK] getNet]
+        dict set branch_inputs $branch [$gate findITerm CLK]
     }
-    if {$target eq ""} {
-        set target [tcl::mathfunc::max {*}[dict values $middles]]
-    }
-    set moved 0
-    dict for {region middle} $middles {
-        if {$target - $middle <= $balance_tolerance} {
-            continue
-        }
-        if {$region eq "ungated"} {
-            set loads [list [$ungated_tap findITerm A]]
-            set place [centre_of $ungated_tap]
-        } else {
-            set gate [$block findInst u_cg_$region.u_icg]
-            set loads [list [$gate findITerm CLK]]
-            set place [centre_of $gate]
-        }
-        buffer_loads $loads $delay_buffer clock_delay_${region}_$round $place
-        set moved 1
-    }
-    if {!$moved} {
-        break
-    }
-    estimate_parasitics -placement
 }
+balance core_clk $branch_roots $branch_inputs $macro_leads
+balance mac_clk $mac_roots $mac_inputs $macro_leads
 
 # SCAN CLOCK BALANCE
 # In shift mode scan_clk reaches the mac_clk and hclk registers through their own short trees, about 100 ps ahead of

@@ -37,7 +37,8 @@ puts $tree ""
 puts $tree [join $ends \n]
 
 # REGIONAL GATES
-# Flops and macro pins are counted among the core_clk sinks that the walk from each gate output reaches.
+# Flops are counted among the core_clk sinks that the walk from each gate output reaches. The macro clock pins sit
+# behind macro gates, listed below.
 set behind {}
 foreach gate $regional_gates {
     set output [gate_output $gate]
@@ -52,6 +53,9 @@ set branches [dict create {*}[concat {*}[lmap gate [concat $regional_gates ungat
 set flops 0
 set gated 0
 foreach pin [clock_sinks core_clk] {
+    if {[is_macro_pin $pin]} {
+        continue
+    }
     set name [get_full_name $pin]
     set branch [expr {[dict exists $behind $name] ? [dict get $behind $name] : "ungated"}]
     dict lappend branches $branch $pin
@@ -82,4 +86,26 @@ dict for {branch pins} $branches {
 }
 puts $tree [format "\ncore_clk flops behind a regional gate: %d of %d (%.3f)" $gated $flops \
     [expr {$flops ? double($gated) / $flops : 0.0}]]
+
+# MACRO GATES
+# Each gate's output arrival, the enable's setup and hold slack at its clock pin, and every macro clock pin behind it.
+puts $tree "\nMACRO GATES\n"
+puts $tree [format "%-29s %8s %9s %9s  %s" gate output setup_ps hold_ps "macro clock pins (arrival)"]
+foreach gate $macro_gates {
+    set output [gate_output $gate]
+    if {[llength $output] != 1} {
+        error "$gate: no gate output found"
+    }
+    set pins [lmap name [sinks_behind $output] {
+        if {![is_macro_pin [get_pins $name]]} {
+            error "$gate drives $name, which is no macro clock pin"
+        }
+        format "%s (%.1f)" $name [sink_arrival [get_pins $name]]
+    }]
+    if {![llength $pins]} {
+        error "$gate: no macro clock pin behind it"
+    }
+    set slacks [lmap delay {max min} { format %.1f [get_property [enable_path $gate $delay] slack] }]
+    puts $tree [format "%-29s %8.1f %9s %9s  %s" $gate [sink_arrival $output] {*}$slacks [join $pins ", "]]
+}
 close $tree

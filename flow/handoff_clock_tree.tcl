@@ -1,4 +1,7 @@
 set regional_gates {u_cg_bank0 u_cg_bank1 u_cg_bank2 u_cg_bank3 u_cg_qm u_cg_deq u_cg_cnt}
+set macro_gates [lmap port {fifo_write fifo_read link_read link_write0 link_write1 bank0 bank1 bank2 bank3} {
+    string cat u_macro_gate_ $port .u_gate
+}]
 set sram_macros {fakeram7_256x256 fakeregfile_32x46 fakeregfile_128x64}
 
 # SINKS BY CLOCK

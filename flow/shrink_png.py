@@ -51,7 +51,8 @@ def write_png(path, width, height, rows):
 
 
 def read_marks(path):
-    """Spare clusters' boxes and the trunk's M6 and M7 segments of a DEF, in microns, with its die area."""
+    """Spare clusters' boxes, macro gates and the trunk's M6 and M7 segments of a DEF, in microns, with its die
+    area."""
     text = open(path).read()
     units = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
     die = [int(value) / units for value in re.search(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text).groups()]
@@ -61,6 +62,8 @@ def read_marks(path):
         x, y = int(match.group(2)) / units, int(match.group(3)) / units
         box = clusters.setdefault(match.group(1), [x, y, x, y])
         clusters[match.group(1)] = [min(box[0], x), min(box[1], y), max(box[2], x), max(box[3], y)]
+    gates = [(int(x) / units, int(y) / units) for x, y in
+             re.findall(r"- u_macro_gate_\w+\.u_gate\.u_icg \S+ \+ \w+ \( (-?\d+) (-?\d+) \)", components)]
     nets = text[text.index("\nNETS"):text.index("\nEND NETS")]
     segments = []
     for net in re.finditer(r"\n    - \S+ [^;]*?NONDEFAULTRULE clock_trunk[^;]*;", nets):
@@ -70,7 +73,7 @@ def read_marks(path):
             segments.append([int(value) / units for value in (x0, y0, x1, y1)])
     if not clusters or not segments:
         sys.exit(f"{path}: {len(clusters)} spare clusters and {len(segments)} trunk segments found")
-    return die, list(clusters.values()), segments
+    return die, list(clusters.values()), gates, segments
 
 
 def paint(rows, width, height, box, colour):
@@ -81,11 +84,12 @@ def paint(rows, width, height, box, colour):
 
 
 # MARKS
-# Spare clusters get a magenta frame and the trunk is drawn in white over the picture, which covers the die exactly.
+# Spare clusters get a magenta frame, macro clock gates an orange square, and the trunk is drawn in white over the
+# picture, which covers the die exactly.
 source, target, factor = sys.argv[1], sys.argv[2], int(sys.argv[3])
 width, height, rows = read_png(source)
 if len(sys.argv) > 4:
-    die, clusters, segments = read_marks(sys.argv[4])
+    die, clusters, gates, segments = read_marks(sys.argv[4])
     scale = width / (die[2] - die[0])
 
     def pixels(x0, y0, x1, y1):
@@ -96,6 +100,9 @@ if len(sys.argv) > 4:
         for edge in ([left, top, right, top + 2], [left, bottom - 2, right, bottom],
                      [left, top, left + 2, bottom], [right - 2, top, right, bottom]):
             paint(rows, width, height, edge, (255, 0, 255))
+    for x, y in gates:
+        paint(rows, width, height, pixels(x - 3.0, y - 3.0, x + 3.0, y + 3.0), (0, 0, 0))
+        paint(rows, width, height, pixels(x - 2.4, y - 2.4, x + 2.4, y + 2.4), (255, 150, 0))
     for x0, y0, x1, y1 in segments:
         left, top, right, bottom = pixels(min(x0, x1), min(y0, y1), max(x0, x1), max(y0, y1))
         paint(rows, width, height, [left - 2, top - 2, right + 2, bottom + 2], (255, 255, 255))

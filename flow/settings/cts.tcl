@@ -35,6 +35,9 @@ set tree_max_skew 25
 set balance_tolerance 9
 set balance_limit 16
 set scan_balance_limit 16
+# Macro clock pins are balanced to land this far ahead of the registers' middle, where the shared ungated tree put
+# them before they had gates. Later pins cost hold buffers at the macros' inputs, which need 50 ps of hold.
+set macro_lead 20
 
 # REPAIR AFTER THE TREE
 # Setup repair runs only where an endpoint is under the margin. On a tree that meets it, the step spends the slack
