@@ -119,8 +119,9 @@ picture: $(BUILD)/6_final.gds
 
 # SIGN-OFF
 # The whole build to GDS, the hand-off views and reports, which the sign-off command compares with the committed
-# views, the sign-off command itself, the worst-path report and the project's own checks. Every step after the build
-# runs even when an earlier one fails, and the target fails if any did. The release runs the same steps with the sign-off command's release bars, under which
+# views, the sign-off command itself, the worst-path report, the project's own checks with the hold-buffer census and
+# its bound on scan paths, and the power split. Every step after the build runs even when an earlier one fails, and
+# the target fails if any did. The release runs the same steps with the sign-off command's release bars, under which
 # nothing may be pending.
 SIGNOFF_REPORT ?= build/signoff/cirebon_ibuf
 SIGNOFF_FLAGS ?=
@@ -134,6 +135,8 @@ signoff:
 	$(MAKE) scan-check SCAN_NETLIST=$(BUILD)/6_final.v || status=1; \
 	$(MAKE) power-up-check POWER_UP_NETLIST=$(BUILD)/6_final.v || status=1; \
 	$(MAKE) check || status=1; \
+	$(MAKE) hold-census || status=1; \
+	$(MAKE) power-split POWER_RUN=$(SIGNOFF_REPORT) || status=1; \
 	exit $$status
 
 .PHONY: release

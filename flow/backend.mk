@@ -2,7 +2,8 @@
 
 # STAMPS
 BACKEND_SETTINGS = flow/kit.tcl flow/settings/place.tcl flow/settings/cts.tcl flow/settings/route.tcl
-CTS_INPUTS = $(BUILD)/3_place.odb $(FLOW_SDCS) flow/cts.tcl flow/clock_trunk.tcl $(BACKEND_SETTINGS)
+CTS_INPUTS = $(BUILD)/3_place.odb $(FLOW_SDCS) flow/cts.tcl flow/clock_trunk.tcl flow/scan_restitch.tcl \
+	$(BACKEND_SETTINGS)
 ROUTE_INPUTS = $(BUILD)/4_cts.odb $(FLOW_SDCS) flow/route.tcl $(BACKEND_SETTINGS)
 ECO_INPUTS = $(BUILD)/5_2_route.odb $(FLOW_SDCS) flow/eco.tcl $(BACKEND_SETTINGS)
 FINAL_INPUTS = $(BUILD)/5_3_eco.odb $(FLOW_SDCS) flow/final.tcl flow/gds_merge.py $(BACKEND_SETTINGS)

@@ -26,6 +26,17 @@ foreach inst $spare_flops {
 detailed_placement
 check_placement
 
+# SCAN CHAINS IN LEAF ORDER
+# A shift path between two leaves needs hold buffers for their skew, so the chains are stitched again leaf by leaf.
+# The spare flops are free while their SI pins move.
+foreach inst $spare_flops {
+    $inst setDoNotTouch 0
+}
+source flow/scan_restitch.tcl
+foreach inst $spare_flops {
+    $inst setDoNotTouch 1
+}
+
 # CONSTRAINTS AFTER THE TREE
 # Port budgets now count from the mean arrival at the registers, which the constraints read once the tree is built.
 set ::clock_tree_built 1

@@ -5,6 +5,8 @@
 HOLD_BUILD ?= $(BUILD)
 HOLD_OUT ?= $(HOLD_BUILD)/hold_census
 HOLD_STAGES = 3_place 4_cts 5_2_route 5_3_eco 6_final
+# The census fails where more hold buffers pad only SI pins than this, half of release 1.3's 1,974.
+HOLD_SCAN_LIMIT ?= 987
 
 .PHONY: hold-census
 hold-census:
@@ -19,3 +21,4 @@ hold-census:
 	done
 	python3 flow/hold_census.py $(HOLD_OUT) > $(HOLD_OUT)/census.txt
 	@head -12 $(HOLD_OUT)/census.txt
+	@python3 flow/hold_census.py --scan-limit $(HOLD_SCAN_LIMIT) $(HOLD_OUT)

@@ -1,4 +1,5 @@
-"""usage: hold_census.py FOLDER [FOLDER]"""
+"""usage: hold_census.py FOLDER [FOLDER]
+       hold_census.py --scan-limit COUNT FOLDER"""
 
 import collections
 import pathlib
@@ -120,7 +121,19 @@ def table(title, key, builds, labels, limit=None):
     print()
 
 
+# The goal on the hold buffers that pad only SI pins, counted in the last database as the tables are.
+def scan_goal(folder, limit):
+    count = sum(row["mode"] == "shift" for row in classify(read_census(folder)))
+    verdict = "PASS" if count <= limit else "FAIL"
+    print(f"{verdict} scan_hold {count} limit {limit} (hold buffers on shift paths in {folder})")
+    return count <= limit
+
+
 def main():
+    if sys.argv[1:2] == ["--scan-limit"]:
+        if len(sys.argv) != 4 or not sys.argv[2].isdigit():
+            sys.exit(__doc__)
+        sys.exit(0 if scan_goal(sys.argv[3], int(sys.argv[2])) else 1)
     if len(sys.argv) not in (2, 3):
         sys.exit(__doc__)
     folders = sys.argv[1:]
