@@ -148,6 +148,10 @@ verdict [expr {$macro_pins > 0 && $behind_gate == $macro_pins}] \
 # GATE ENABLES
 # Each enable is timed against its gate's clock pin, setup and hold, with the derates of the constraints.
 foreach gate [concat $regional_gates $macro_gates] {
+    if {![llength [get_pins -quiet $gate.u_icg/ENA]]} {
+        verdict 0 "$gate: no gate found"
+        continue
+    }
     foreach delay {max min} {
         set path [enable_path $gate $delay]
         if {$path eq ""} {

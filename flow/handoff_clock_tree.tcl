@@ -6,11 +6,22 @@ set sram_macros {fakeram7_256x256 fakeregfile_32x46 fakeregfile_128x64}
 
 # SINKS BY CLOCK
 # A sink is the clock pin of an edge-triggered register or of an SRAM macro. Clock gates are part of the tree.
+# all_registers gives a register file only one of its two clock pins, so every SRAM clock pin is taken by the clocks
+# that reach it.
 proc clock_sinks {clock} {
+    global sram_macros
     set sinks {}
     foreach pin [all_registers -edge_triggered -clock_pins -clock $clock] {
-        if {![string match {ICG*} [get_property [get_cells -of_objects $pin] ref_name]]} {
+        set master [get_property [get_cells -of_objects $pin] ref_name]
+        if {![string match {ICG*} $master] && $master ni $sram_macros} {
             lappend sinks $pin
+        }
+    }
+    foreach macro $sram_macros {
+        foreach pin [get_pins -quiet -of_objects [get_cells -quiet -filter "ref_name == $macro" *] -filter "name =~ *clk"] {
+            if {$clock in [lmap found [get_property $pin clocks] { get_name $found }]} {
+                lappend sinks $pin
+            }
         }
     }
     return $sinks
