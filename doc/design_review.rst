@@ -543,3 +543,81 @@ sign-off's frozen table, and three faults came back (M1 to M3). Building the sta
      - New and cut nets keep to M2 to M4, tapped nets keep their wires and stay within their own top layer, and
        each tap takes the lowest copy of its signal. Eight masks change (V1 to M5).
      - ``make eco2-masks`` in the sign-off runs
+
+Release 1.5 findings
+--------------------
+
+The plan for release 1.5 (ECO 2 in the mainline, macro clock gates, still macro inputs and scan order by leaf) was
+read against the requirements, the earlier plan and the SRAM views' Liberty and models, and three faults came back
+(P1 to P3). The measured power split and the trial layouts added the rest.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 30 19
+
+   * - Row
+     - Finding
+     - Severity
+     - Resolution
+     - Covered by
+   * - P1
+     - A gate placed beside its macro at leaf latency adds 40 to 80 ps to the macro's clock pin, past the 350 ps cap
+       and the 80 ps skew, and adds that much to the hold of about 1,700 macro input pins.
+     - high
+     - Each macro gate hangs on the trunk beside the regional gates (the FIFO's write gate on the mac_clk mux output),
+       with a small tree of its own, and the trunk script balances its branch with delay buffers in front of the gate
+       to 20 ps ahead of the registers' middle arrival (row P5). The clock-tree report lists the macro pins behind
+       each gate.
+     - the project's clock target check at SS and FF (every SRAM clock pin behind a macro gate, insertion and skew),
+       the sign-off's clocks check, and the MACRO GATES table of ``clock_tree_{SS,FF}.rpt``
+   * - P2
+     - A bank gate's exact enable ends the write steering, one of the deepest cones, and the gate needs it earlier
+       than the macro's ``ce_in`` does.
+     - medium
+     - Measured first: the macros' enable pins had 190 to 260 ps of setup slack at SS in release 1.3, and the gate
+       enables kept about 95 ps at the tree stage of the first trial, so every gate takes its port's exact access and
+       the wider bank enable is not used. ``ce_in`` is unchanged. An assertion in the gate wrapper checks at each edge
+       that an access finds its gate open.
+     - the sign-off's gating checks at SS and FF, the clock target check's enable slacks, the assertion in every bench
+       run, and the planted fault ``macro_gate_misses_write`` (fails the ``credits`` run on the assertion)
+   * - P3
+     - The plan counted 18 macro clock pins for its 60 mW and took each link write port as active in 62% of cycles.
+     - low
+     - Measured on release 1.4 before any change: 20 pins draw 60.33 mW (14 at 3.23 mW on core_clk, 6 at 2.52 mW on
+       mac_clk), standard cells 26.3 mW, fixed estimates 33.0 mW.
+     - run ``p14`` and ``make power-split`` (``runs/power_recovery.rst``)
+   * - P4
+     - The split shows the qm and deq regions open in nearly every cycle of the workload, and the 2,500 flops of the
+       two register blocks in them taking an edge each cycle (3.6 mW, about 4.2 mW with their share of the tree),
+       though they change only on a register write. The regions' enables are wider than these flops' work.
+     - medium
+     - Both register blocks move to the counters' region, whose gate opens only for a register access (a cycle
+       ahead, as for the counters' reads), a counter event or a reset. The seven regional gates and the share of
+       core_clk flops behind them stay.
+     - the locked bench's register, ECN-off and clock-gate runs, and the power split of the 1.5 layout
+   * - P5
+     - Balanced to the registers' middle arrival, the macro clock pins landed about 25 ps later than the shared
+       ungated tree had put them, and the hold repair padded the macros' inputs: five hold buffers on one link write
+       data bit, which then had 12.5 ps of setup slack at the tree stage (first trial).
+     - medium
+     - Macro branches are balanced to 20 ps ahead of the middle (``macro_lead`` in the tree settings).
+     - the tree stage's slack of the next trial, the hold census by class
+   * - P6
+     - In the first trial the macro branches took the names of the ports (``bank0`` to ``bank3``), which the regional
+       bank branches also use, so the bank regions were never balanced. Their flops came 60 to 80 ps early, three
+       chain-end registers failed the sign-off's port skew, and hold at the bank address pins kept 2 ps.
+     - high
+     - Macro branches are named ``macro_PORT`` in the balance. The restitched chains also keep the units at their
+       two ends, the port registers that the first stitch chose near the scan ports.
+     - the sign-off's clocks check (port skew) on the 1.5 layout
+   * - P7
+     - Addresses and write data of the macro ports were to be held still in cycles without an access.
+     - low
+     - Not done. The views charge the data and address pins almost nothing (the banks' internal power is 0.01 mW
+       above their clock pins' at 0.28 toggles a cycle on 1,024 data pins), the bank write data already moves only
+       with a new cell, since the enqueue pipeline repeats its last cell in empty cycles, and the FIFO's write data
+       toggles at the rate of its writes. Holding each bank's copy of the shared write data still would take an AND
+       gate per pin (1,024 cells, about 90 um2, past the 8,301 um2 goal of cell area) and save only the wire from
+       those gates to the pins. Holding a bank's address would need a register per bank clocked every cycle, which
+       costs more than the address switching it saves.
+     - the activity table of ``runs/power_recovery.rst`` (run ``p14``)

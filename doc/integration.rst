@@ -574,7 +574,8 @@ views and compares them with the committed ones, so ``views/`` must be refreshed
        violations
      - handoff
    * - ``clock_tree_{SS,FF}.rpt``
-     - insertion delay and skew of each clock and each regional gate branch in functional mode
+     - insertion delay and skew of each clock and each regional gate branch in functional mode, and from release 1.5
+       each macro clock gate with the SRAM clock pins behind it
      - handoff
    * - ``readback_{func,shift}_{SS,FF}.rpt``
      - endpoints without a check when the standalone file is read on the final netlist

@@ -376,23 +376,23 @@ an inverter on its static select.
      - a cell at E4 (its bank is chosen at E5), a cell of this bank at the head of the issue queue (its free is
        applied a cycle after D3), an empty prefetch register with free bits
    * - ``u_cg_qm``
-     - enqueue, AQM, queue state, AQM registers
+     - enqueue, AQM, queue state
      - FIFO not empty, a cell in E0 to E5, a grant, chase or issue that changes queue state, the close walk, a
        register write
    * - ``u_cg_deq``
-     - dequeue, read mux, egress registers, quantum registers
+     - dequeue, read mux, egress registers
      - an eligible queue or a cell at E5 that can complete a packet, a grant in the slot, the chase or issue queue
        busy, a valid egress beat, a register write
    * - ``u_cg_cnt``
-     - counters
+     - counters, both register blocks (from release 1.5)
      - a counter event leaving E5, a register access about to land
 
 Every enable is also forced on by an active reset of the region and by ``CONTROL.clock_gate_off``. The FIFO's not-empty
 compare adds to the qm enable, and the bridge wakes the qm, deq and cnt regions in the cycle before its access lands.
 The FIFO read side, the pause flops and the core half of the bridge sit on the ungated branch, so no output of the block
 moves by a cycle when a gate is held open. The ungated branch carries the synchronisers, the reset trees, the
-``tx_credit`` register, the credit counter, the enqueue's sample of the mac domain's active flag, the seven enable flops
-and the macros' clock pins. The enable logic runs one cycle ahead and ends at the enable flop, which is an ordinary
+``tx_credit`` register, the credit counter, the enqueue's sample of the mac domain's active flag and the seven enable
+flops. Up to release 1.4 it also carried the macros' clock pins. The enable logic runs one cycle ahead and ends at the enable flop, which is an ordinary
 full-latency leaf placed beside its gate. Its output reaches the gate, which is clocked about 200 ps earlier, with about
 550 ps of setup slack at SS. The later launch also covers hold at FF.
 
@@ -400,6 +400,64 @@ The latest core_clk pin is budgeted at 300 ps at SS before the 5% derate (315 ps
 about 100 ps from the port to the gates and 200 ps below them. Clock buffers and gates are SLVT and clock wires use M5
 to M7. Skew within each domain is held under 80 ps by balancing the gated branches and the ungated branch to one
 latency with the project's own trunk script. mac_clk has a plain tree under the same caps.
+
+From release 1.5 the register blocks (``u_regs_qm`` and ``u_regs_deq``, 2,500 flops of configuration) sit in the
+counters' region. Their flops change only on a register write or a reset, and in the qm and deq regions they took an
+edge in every busy cycle (4.2 mW of release 1.4's power with their share of the tree). The counters' gate opens for
+exactly those events, a cycle ahead, as it does for the counters' own reads.
+
+Macro clock gates
+~~~~~~~~~~~~~~~~~
+
+From release 1.5 each SRAM port's clock passes a gate of its own, an ``ICGx2_ASAP7_75t_SL`` in the clock-gate wrapper
+(``ibuf_macro_clock_gate`` around ``ibuf_clock_gate``), with ``scan_en`` as test enable. The enable is the port's own
+access, the same signal as the macro's enable pin, ORed with ``CONTROL.clock_gate_off``. The SRAM views charge
+1.345 pJ for each clock edge whatever the enables do, so in release 1.4 the 20 clock pins drew 60.3 mW.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 12 30 28
+
+   * - Gate
+     - Clock
+     - Clock pins
+     - Enable
+   * - ``u_macro_gate_fifo_write``
+     - mac_clk
+     - ``wclk`` of the six FIFO macros
+     - FIFO write
+   * - ``u_macro_gate_fifo_read``
+     - core_clk
+     - ``rclk`` of the six FIFO macros
+     - FIFO read
+   * - ``u_macro_gate_link_read``
+     - core_clk
+     - ``rclk`` of both link macros
+     - link read (both read together)
+   * - ``u_macro_gate_link_write0..1``
+     - core_clk
+     - ``wclk`` of one link macro
+     - link write of that macro
+   * - ``u_macro_gate_bank0..3``
+     - core_clk
+     - ``clk`` of one bank macro
+     - bank enable (read or write)
+
+The mac_clk gate takes ``clock_gate_off`` through a two-flop synchroniser. Every enable comes straight from the
+macro's own enable, so it covers every access by construction. An assertion in the wrapper checks at each edge that
+an access finds its gate open, in every bench run, and a planted fault (bank 2's gate open for reads alone) shows that
+it fails. The exact bank enable ends the write steering, one of the deepest cones, but the macros' enable pins had
+190 to 260 ps of setup slack at SS in release 1.3 and a gate needs about 100 ps of it, so the wider bank enable that
+the review allowed (finding P2) is not needed.
+
+A gate is not a regional gate. It hangs on the trunk beside the regional gates (the FIFO's write gate on the mac_clk
+mux output, beside a tap for the mac_clk registers), at the centroid of its pins, with a small tree of its own below
+it. The trunk script balances each gate's branch like a region's, with delay buffers in front of the gate, but to a
+point 20 ps ahead of the registers' middle arrival, where the shared ungated tree had put the macro pins. Balanced to
+the middle itself, the pins were 25 ps later than in release 1.4, and the hold repair padded the macros' input paths
+(five hold buffers on one link write data bit, which then had 12.5 ps of setup slack at the tree stage). The clock-tree
+report lists the pins behind each gate with their arrivals and the enable's slack, and the project's clock target
+check requires every SRAM clock pin to be behind a macro gate.
 
 In shift mode scan_clk reaches every register through the clock mux of its domain. The mac_clk and hclk trees are
 much shorter than the core trunk, so delay buffers on those two muxes' scan_clk inputs bring their registers to the
@@ -463,6 +521,12 @@ Scan
 Flops are swapped for SDFH cells after the floorplan and stitched by location after global placement into 16 chains.
 Chains stay inside one clock domain, so no lockup latches are needed. Synchroniser stages follow one another in a chain
 and no chain ends on a first synchroniser stage. ``scan_en`` gets a buffer tree.
+
+Once the clock tree is built, each domain's chains are stitched again leaf by leaf, with the same ports and lengths. A
+shift path between two clock leaves fails hold at FF by their skew and takes hold buffers, while one inside a leaf
+seldom does. The leaves are taken in vertical stripes, one a chain, up the west half of each stripe and back down the
+east half, so the chains still start and end near the scan ports. Buffers and inverters that fed only SI pins are
+removed.
 
 Spare cells
 -----------
@@ -694,7 +758,8 @@ stitched. The global placement database, which CI's floorplan check and audit re
 every later stage. A cluster fills two adjacent rows. ``global_connect`` ties its supplies. Every input is tied and
 every output is left open. The combinational spares, the ties and the two tie nets are dont_touch. The flops are left
 free until the chains are stitched, and are dont_touch from then on except while the tree is built, because the tree
-builder stops at a dont_touch flop. Without that hold, setup repair upsized the spare flops that end a chain and drive
+builder stops at a dont_touch flop, and while the chains are stitched again after it. Without that hold, setup repair
+upsized the spare flops that end a chain and drive
 a ``scan_out`` port (four of 180 became SDFHx4 in LVT or SLVT). The clusters are held in place through the incremental
 global placement that follows the stitching, and detailed placement legalises them with the other cells.
 

@@ -410,6 +410,32 @@ The bench sees when a SOP is sampled, not when it is decided, so it checks the w
 applied the bit a few cycles late would still pass. ``ecn_off`` and ``clock_gate_off`` are set together only by the
 read-back writes, with no traffic.
 
+Release 1.5
+-----------
+
+Release 1.5 keeps release 1.4's function and bench, and the locked bench runs unchanged on it. The RTL change is
+power alone: a clock gate in front of each SRAM port and the two register blocks moved to the counters' region
+(design plan, Clock trunk and gating).
+
+- Each macro clock gate sits in ``ibuf_macro_clock_gate``, whose assertion checks at every edge of the ungated clock
+  that an access of the port (its enable as the macro samples it) finds the gate open (enable or ``scan_en``). It
+  runs in all twelve runs, on RTL. The planted fault ``macro_gate_misses_write`` opens bank 2's gate for reads alone,
+  and the ``credits`` run fails on the assertion (``u_macro_gate_bank2: access while the gate is closed``) before any
+  data mismatch (run ``c1``).
+- The SRAM models update their read data only on an edge with the read enable high, so a closed read gate changes no
+  output. The gate-level runs on the synthesised and final netlists, from three random starts and from all ones,
+  pass with the gates in (sign-off check ``gatesim``).
+- ``CONTROL.clock_gate_off`` holds every macro gate open, the mac_clk one through a synchroniser, and the register
+  runs write it. ``scan_en`` opens them in shift mode, which the scan shift simulation through all 16 chains on the
+  final netlist exercises.
+- The register blocks take their writes and resets through the counters' gate. The register tests, the ECN-off
+  sequence and the reset tests of the locked bench cover both blocks there.
+
+The default mutant draw on this RTL catches 27 of 30 and 19 of 20, with the four survivors of the mainline
+(renumbered 22, 24, 25 and control 99), and two of its mutants land on the new gates (a gate's enable stuck at 0,
+and a clock pin of bank 2's gate stuck at 0), both caught by the ``credits`` run (run ``c1``). Coverage is 835 of 835 lines and 340 of 345
+branches, as for release 1.4.
+
 Mutant draws on the mainline bench
 ----------------------------------
 
