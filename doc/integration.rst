@@ -654,8 +654,28 @@ fill included, stays in its place. For the chip this means:
 - Release 1.4's views are those in ``views/release_1_4/`` at commit 970efd6, and ``make rebuild-1.4`` writes them
   again. After release 1.4 the mainline holds ``ecn_off`` in its RTL and will get a layout of its own.
 
-Signed off and estimated
-------------------------
+Release 1.5
+-----------
+
+Release 1.5 is a fresh layout of the mainline with release 1.4's function, release 1.0's pins and outline, and every
+target of release 1.3, built to recover power. For the chip this means:
+
+- The function, the registers and the pins are those of release 1.4, and the LEF abstract is equal to 1.4's. The
+  software sees no change: ``CONTROL.clock_gate_off`` now also holds the macro clock gates open.
+- Power falls from 121.5 mW to 90.3 mW at TT over the workload's steady window. Most of the saving (25.6 mW) is the
+  SRAMs' clock edges, priced from the SRAM views, which charge every edge whatever the enables do, so it is an
+  estimate. The rest comes from the register blocks, which now take an edge only on a register access (5.4 mW with
+  their regions' trees), and from fewer hold buffers. Standard cells draw 20.4 mW. With the same macro powers the
+  static drop falls from 1.70% to 1.30% on VDD and from 1.56% to 1.19% on VSS.
+- The Liberty views and the standalone constraints are new. core_clk insertion is 322.3 ps at SS at its latest pin
+  (293.1 ps in 1.3 and 1.4), within the 350 ps that the chip's neighbours are built to, and the reference registers
+  are named in the constraint files.
+- ``clock_tree_{SS,FF}.rpt`` has a MACRO GATES table: each of the nine gates, its output arrival, its enable's slack
+  and the SRAM clock pins behind it with their arrivals.
+- The scan chains keep their 16 ports and lengths, but the flops between each chain's two end flops are in a new
+  order, so stored patterns must be generated again.
+- Spares: the 90 clusters keep their cells, all unused.
+
 
 The sign-off command checks the final layout of one full build. It times functional and shift mode at SS and FF
 with extracted parasitics and 5% OCV, including the port budgets, slew, capacitance and fanout. It also checks DRC,

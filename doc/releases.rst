@@ -4,7 +4,7 @@ Releases
 Each release is a commit whose own ``make release``, in a clean export beside the locked limits and the locked bench,
 gave SIGNOFF PASS under the release bars with every project check passing in the same run. ``releases/releases.txt``
 holds each release's commit and the sha256 of each final DEF that its build writes, and ``make rebuild-1.0`` to
-``make rebuild-1.4`` export a release's commit into ``build/releases`` and run that commit's own ``make release``
+``make rebuild-1.5`` export a release's commit into ``build/releases`` and run that commit's own ``make release``
 there. The export has no locked limits beside it, so its lock check is reported as not applicable. The target then
 compares the export's copy of the limits with the mainline's, which every mainline sign-off compares with the lock,
 and each final DEF with its recorded hash, in full.
@@ -39,6 +39,11 @@ and each final DEF with its recorded hash, in full.
      - 970efd6
      - ``release-970efd6``, ``eco2_rec1``, ``eco2_rec2`` (``runs/eco_2.rst``)
      - release 1.3 with ECO 2 (``CONTROL`` bit 1 ``ecn_off``), made in metal alone by rewiring eleven spares
+   * - 1.5
+     - 59ce470
+     - ``release-59ce470``, ``record-t1`` (``runs/power_recovery.rst``)
+     - release 1.4's function in a fresh layout with macro clock gates, the register blocks in the counters'
+       region and the scan chains in leaf order: 90.3 mW against 121.5
 
 Final DEFs
 ----------
@@ -51,10 +56,12 @@ Release          sha256                                                         
 1.2              fb2e6a9da32d11ef13ec03828aac084aa53d939854ede8d31e5f65bb933ff4db     f7ce87a3fbb37efe685ce8ca6234996b
 1.3              7a0ee5c59bbf11d34680fb16ffe63e329a407c3360f94c1b27dee9f778842f66     6746101b743a4e75240719bfd0a68fb7
 1.4 (ECO 2)      28ca0a908fc2b4b6a42d87ca7deb142d90ed4b5914ca8f4ecbbdd2e0f1b7821d     82111bb1cc3805e4071393b1b1dfcb7e
+1.5              d0042fd8f5412184dff747dac5c2cd9d574588fca6bce9cd0e732c00496b5125     d63374d2b24693aa55727bf5c881e85e
 ================ ==================================================================== =================================
 
 Release 1.1's build writes release 1.0's final DEF too, with 1.0's hash, and release 1.4's build writes release 1.3's
-with 1.3's hash. The README and the integration notes (Release 1.4) say what release 1.4 gives against 1.3.
+with 1.3's hash. The README and the integration notes (Release 1.5) say what release 1.5 gives against 1.4, and the
+integration notes (Release 1.4) what release 1.4 gives against 1.3.
 
 Rebuilds
 --------
@@ -109,10 +116,52 @@ Release 1.3 against 1.2
 - 11.2 ps less setup slack (+49.0 ps), 1.9 ps less hold slack (+11.6 ps), 0.3 mW more power, the same drop, and 789
   fewer hold buffers (4,045), because hold is now repaired on extracted wires only (``runs/spare_cells.rst``).
 
+Release 1.4 against 1.3
+-----------------------
+
+- ``CONTROL`` bit 1, ``ecn_off``, turns ECN marking into dropping on every queue, from the register window on.
+- Every cell, fill included, stays in its place. Eleven spares are rewired and shapes change on V1 to M5 only.
+
+.. list-table:: Rows of the ECO alone (runs ``eco2_rec1``, ``eco2_rec2``)
+   :header-rows: 1
+   :widths: 44 28 28
+
+   * - Target
+     - Limit
+     - Release 1.4 (ECO 2)
+   * - cells added, removed, moved, resized by the ECO
+     - 0 each
+     - 0, 0, 0, 0
+   * - nets rerouted by the ECO
+     - 54 or fewer (twice the plan's 27)
+     - 28
+   * - frozen ports, pins, pin order, outline, clock tree, base layers, M8, V7, V8, M9
+     - unchanged
+     - unchanged
+   * - setup slack at SS, hold slack at FF
+     - 0 ps or more
+     - +48.9 ps, +11.6 ps
+   * - spare cells used
+     - no bound
+     - 11 of 1,620
+
+Release 1.5 against 1.4
+-----------------------
+
+- The same function, registers, pins, outline, macro places and LEF abstract. New Liberty and constraint views from
+  a fresh layout.
+- A clock gate in front of each SRAM port and the register blocks in the counters' region: 90.3 mW at TT over the
+  workload's steady window against 121.5 mW, most of it priced from the SRAM views' clock-edge energy
+  (``runs/power_recovery.rst``). Static drop 1.30% against 1.70%.
+- Scan chains in clock-leaf order with the same ports and lengths: 572 hold buffers on shift paths against 1,974,
+  3,134 in all against 4,045. The tester's patterns must be generated again.
+- core_clk insertion 322.3 ps at SS (293.1), hold slack +6.8 ps (+11.6), setup +48.8 ps (+48.9), cell area
+  8,228.6 um2 (8,301.2).
+
 Figures by release
 ------------------
 
-From the release runs and the record runs named above.
+From the release runs and the record runs named above. The README gives release 1.5 beside release 1.4.
 
 .. list-table::
    :header-rows: 1

@@ -415,7 +415,10 @@ Release 1.5
 
 Release 1.5 keeps release 1.4's function and bench, and the locked bench runs unchanged on it. The RTL change is
 power alone: a clock gate in front of each SRAM port and the two register blocks moved to the counters' region
-(design plan, Clock trunk and gating).
+(design plan, Clock trunk and gating). A user of 1.5 therefore gets 1.4's behaviour at the ports and registers, the
+same pins and abstract, new Liberty and constraint views, 90.3 mW in place of 121.5 mW over the workload (most of it
+from the SRAM clock edges, priced from the views), and the macro gates in the clock-tree report (integration notes,
+Release 1.5).
 
 - Each macro clock gate sits in ``ibuf_macro_clock_gate``, whose assertion checks at every edge of the ungated clock
   that an access of the port (its enable as the macro samples it) finds the gate open (enable or ``scan_en``). It

@@ -83,3 +83,11 @@ rebuild-1.3-0618943,0618943,make rebuild-1.3 after the release 1.4 commit (relea
 l1,d25c164,signoff --only lock design bench coverage mutants faults on the mainline with release 1.4's function and the locked 1.4 bench (all passed; 4 survivors as before),,,,,,,power_recovery.rst
 ci-10968c9,10968c9,.ci/run from a clean clone beside a copy of the lock (empty HOME) after ECO 2 joined the mainline; passed in 12.2 min,,,,,,,README
 p14,970efd6,signoff --only power on release 1.4's final layout (ECO 2 build; 121.55 mW) split by make power-split,,,,,,,power_recovery.rst
+b1,d25c164,signoff --only design bench with the macro clock gates (18 of 18),,,,,,,power_recovery.rst
+b2,d25c164,signoff --only design bench with the macro clock gates and the register blocks in the counters' region (18 of 18),,,,,,,power_recovery.rst
+tree-1,d25c164,make cts with macro branches balanced to the registers' middle (flow estimate; link write data padded by hold buffers),0.0125,0.000,0.010,,,,power_recovery.rst
+c1,d25c164,signoff --only lock design bench coverage mutants faults on the 1.5 RTL (all passed; 27 of 30 and 19 of 20; faults 6 of 6),,,,,,,power_recovery.rst
+t1-first,d25c164,make final and signoff (SIGNOFF FAIL: port skew on three chain-end registers and the unlisted crossing; 90.29 mW),0.0519,0.000,0.0020,0,0,20699,power_recovery.rst
+record-t1,2a982c9,signoff --record on the second t1 layout (SIGNOFF PASS; 30 checks; 90.25 mW; cell area 8228.6 um2),0.0488,0.000,0.0068,0,0,20699,power_recovery.rst
+ci-59ce470,59ce470,.ci/run from a clean clone beside a copy of the lock (empty HOME) on the release 1.5 commit; passed in 14.1 min beside the release run,,,,,,,README
+release-59ce470,59ce470,make release from a clean export beside the lock (release 1.5: SIGNOFF PASS under the release bars; 31 checks; record 28 of 28; every project check passed; final DEF equal to record-t1's),0.0488,0.000,0.0068,0,0,20699,power_recovery.rst
