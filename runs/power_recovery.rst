@@ -85,8 +85,9 @@ The sign-off's own figures, in mW (the fixed estimates are in the macro share bu
      - 5.24
      - 10.28
      - 4.91
-     - 69.81 The SRAM clock pins
-split into 45.19 mW on core_clk (14 pins at 3.23 mW) and 15.13 mW on mac_clk (6 pins at 2.52 mW).
+     - 69.81
+
+In release 1.4 the SRAM clock pins split into 45.19 mW on core_clk (14 pins at 3.23 mW) and 15.13 mW on mac_clk (6 pins at 2.52 mW).
 
 By clock and branch, the flops and clock cells of the queue manager's region (``u_cg_qm``) draw 14.05 mW, the
 dequeue region 2.86 mW, the four bank regions 1.87 mW, the ungated core branch 1.11 mW, mac_clk 0.97 mW and the
