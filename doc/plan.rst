@@ -522,7 +522,8 @@ Flops are swapped for SDFH cells after the floorplan and stitched by location af
 Chains stay inside one clock domain, so no lockup latches are needed. Synchroniser stages follow one another in a chain
 and no chain ends on a first synchroniser stage. ``scan_en`` gets a buffer tree.
 
-Once the clock tree is built, each domain's chains are stitched again leaf by leaf, with the same ports and lengths. A
+Once the clock tree is built, each domain's chains are stitched again leaf by leaf, with the same ports and lengths,
+and with the units at each chain's two ends kept, since they are the port registers of ``scan_in`` and ``scan_out``. A
 shift path between two clock leaves fails hold at FF by their skew and takes hold buffers, while one inside a leaf
 seldom does. The leaves are taken in vertical stripes, one a chain, up the west half of each stripe and back down the
 east half, so the chains still start and end near the scan ports. Buffers and inverters that fed only SI pins are

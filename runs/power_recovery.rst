@@ -323,6 +323,20 @@ Not checked
 - Power is measured on the locked workload only. A load with more register traffic opens the counters' region more
   often, and one with fewer bank reads keeps more gates closed.
 
+Checks seen to fail
+-------------------
+
+Each check that this work added or changed was run once on a bad input:
+
+- ``make hold-census`` on release 1.3's build: ``FAIL scan_hold 1974 limit 987``, and on the 1.5 build with the bound
+  lowered to 400. It also fails on a census line it cannot parse and on a build without a routed database.
+- The clock target check on release 1.3's final layout: every macro gate missing and ``macro clock pins behind a
+  macro gate: 0 of 20``.
+- The four-state power-up check on a copy of the 1.5 netlist whose bank 0 gate has an undriven enable:
+  ``u_macro_gate_bank0.u_gate.u_icg.gate_check output unknown after the reset``.
+- ``make power-split`` on a truncated instance table: ``the table adds to 0.07 mW, the sign-off reported 121.55 mW``.
+- The planted fault ``macro_gate_misses_write`` fails the bench on the wrapper's assertion.
+
 Release run
 -----------
 
