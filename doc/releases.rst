@@ -74,6 +74,8 @@ Rebuilds
   again, with its hash equal, and run ``rebuild-1.3`` did the same for commit fa1d0f8.
 - After the release 1.4 commit, run ``rebuild-1.3-0618943`` gave SIGNOFF PASS under the release bars for release 1.3
   again (30 checks, lock not applicable), with the limits and its hash equal.
+- After the release 1.5 commit, run ``rebuild-1.4-27b9acf`` gave SIGNOFF PASS under the release bars for release 1.3's
+  layout and for ECO 2 on it (30 and 31 checks, lock not applicable), with the limits and both hashes equal.
 
 ``runs/rebuild_releases.rst`` has the details of each rebuild. Four builds of release 1.2's layout (two trials, the
 release run and ``rebuild-1.2``) gave the same final DEF, and three builds of release 1.3's gave theirs. Every build

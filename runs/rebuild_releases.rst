@@ -112,3 +112,22 @@ fa1d0f8 and ran its own ``make release``: SIGNOFF PASS under the release bars (3
 away from the locked limits), every project check passing, the limits equal to this checkout's, and the final DEF's
 sha256 7a0ee5c59bbf11d34680fb16ffe63e329a407c3360f94c1b27dee9f778842f66 equal to the recorded one. Release 1.4's own
 ``make release`` rebuilt the same layout with the same hash (run ``release-970efd6``).
+
+After release 1.5
+-----------------
+
+After the release 1.5 commit (27b9acf), ``make rebuild-1.4`` (run ``rebuild-1.4-27b9acf``, beside a CI run) exported
+commit 970efd6 and ran its own ``make release`` in 60 minutes. It rebuilt release 1.3's layout and ECO 2 on it, and
+ended:
+
+.. code-block:: text
+
+   PASS make release of 970efd6 (60 min, log build/releases/1.4/release.log)
+   SIGNOFF PASS cirebon_ibuf: 30 passed; not applicable: lock, frozen, antenna, levels
+   SIGNOFF PASS cirebon_ibuf-eco2: 31 passed; not applicable: lock, antenna, levels
+   PASS limits: the export's copy equals this checkout's
+   PASS hash: build/flow/6_final.def sha256 7a0ee5c59bbf11d34680fb16ffe63e329a407c3360f94c1b27dee9f778842f66
+   PASS hash: build/eco2/6_final.def sha256 28ca0a908fc2b4b6a42d87ca7deb142d90ed4b5914ca8f4ecbbdd2e0f1b7821d
+
+Every project check passed on both layouts (the floorplan check with 11 spares used on the ECO layout), and both
+hashes equal the recorded ones, so release 1.4 is rebuilt from its commit after the mainline moved on.
