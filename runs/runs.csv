@@ -93,3 +93,4 @@ ci-59ce470,59ce470,.ci/run from a clean clone beside a copy of the lock (empty H
 release-59ce470,59ce470,make release from a clean export beside the lock (release 1.5: SIGNOFF PASS under the release bars; 31 checks; record 28 of 28; every project check passed; final DEF equal to record-t1's),0.0488,0.000,0.0068,0,0,20699,power_recovery.rst
 ci-27b9acf,27b9acf,.ci/run from a clean clone beside a copy of the lock (empty HOME) after the release 1.5 commit; passed in 13.1 min beside a rebuild run,,,,,,,README
 rebuild-1.4-27b9acf,27b9acf,make rebuild-1.4 after the release 1.5 commit (release 1.4 from 970efd6; SIGNOFF PASS under the release bars for 1.3's layout and ECO 2; lock n/a; limits and both hashes equal; 60 min),0.049,0.000,0.012,0,0,20648,rebuild_releases.rst
+ci-abcabd1,abcabd1,.ci/run from a clean clone beside a copy of the lock (empty HOME) after the release 1.4 rebuild; passed in 9.4 min,,,,,,,README
