@@ -3,7 +3,18 @@
 # count is fixed here, so that every build of one commit gives the same layout.
 override THREADS := 8
 DESIGN ?= design.json
+
+# OUTLINES
+# The wide outline is the block of record; the tall outline is its derivative for north-edge slots. Each builds in a
+# folder of its own.
+OUTLINE ?= wide
+ifeq ($(OUTLINE),wide)
 BUILD ?= build/flow
+else ifeq ($(OUTLINE),tall)
+BUILD ?= build/flow_tall
+else
+$(error OUTLINE is $(OUTLINE), neither wide nor tall)
+endif
 SIGNOFF_OUT ?= $(BUILD)/signoff
 
 include tools/tools.mk
@@ -13,7 +24,9 @@ TOP := $(shell python3 -c 'import json; print(json.load(open("$(DESIGN)"))["top"
 RTL := $(filter-out macros/%,$(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN)"))["files"]))'))
 SYNTH_OUT := $(BUILD)/synth
 STAMPS := $(BUILD)/stamps
-FLOW_ENV = FLOW_OUT=$(BUILD) FLOW_THREADS=$(THREADS) FLOW_SDC=constraints/flow.sdc
+# The wide outline's pins are release 1.0's; the tall outline's are frozen from its first signed-off abstract.
+PIN_TABLE = $(if $(filter tall,$(OUTLINE)),flow/pins_tall.txt,flow/pins_release_1_0.txt)
+FLOW_ENV = FLOW_OUTLINE=$(OUTLINE) FLOW_OUT=$(BUILD) FLOW_THREADS=$(THREADS) FLOW_SDC=constraints/flow.sdc
 
 .PHONY: synth floorplan global_place place ci ci-flow ci-check audit equivalence early check picture model signoff clean FORCE
 FORCE:
@@ -30,7 +43,7 @@ endef
 FLOW_SDCS = constraints/flow.sdc constraints/func.sdc
 SYNTH_INPUTS = $(DESIGN) $(RTL) constraints/func.sdc tools/synth.tcl
 FLOORPLAN_INPUTS = $(SYNTH_OUT)/synth.v $(FLOW_SDCS) flow/floorplan.tcl flow/kit.tcl flow/settings/floorplan.tcl \
-	flow/macros.tcl flow/pins.tcl flow/pins_release_1_0.txt flow/pdn.tcl flow/scan_swap.tcl
+	flow/macros.tcl flow/pins.tcl $(wildcard $(PIN_TABLE)) flow/pdn.tcl flow/scan_swap.tcl
 GLOBAL_PLACE_INPUTS = $(BUILD)/2_floorplan.odb $(FLOW_SDCS) flow/global_place.tcl flow/kit.tcl \
 	flow/settings/place.tcl flow/spares.tcl flow/scan_stitch.tcl
 PLACE_INPUTS = $(BUILD)/3_1_global_place.odb $(FLOW_SDCS) flow/place.tcl flow/kit.tcl flow/settings/place.tcl
@@ -66,6 +79,15 @@ $(BUILD)/3_place.odb: $(STAMPS)/place
 	$(FLOW_ENV) $(LAYOUT) $(BUILD)/3_place.log flow/place.tcl > /dev/null
 	@grep -E "^(worst slack|tns|Design area)" $(BUILD)/3_place.log
 
+# PLACEMENT REPORT
+# Worst setup slack by clock, the worst core_clk endpoints by unit and the global route's congestion after placement,
+# for judging a floorplan before the tree.
+.PHONY: placement-report
+placement-report: $(BUILD)/3_place.odb
+	$(FLOW_ENV) $(LAYOUT) $(BUILD)/placement_report.log flow/placement_report.tcl > /dev/null
+	@cat $(BUILD)/placement_report.txt
+	@grep -E "GRT-9010|GRT-0116|GRT-0118" $(BUILD)/placement_report.log || echo "global route: no gcell edge over its adjusted capacity"
+
 # CONTINUOUS INTEGRATION
 # Synthesis through global placement, held to clean constraints, fixed macros and connected supplies.
 ci-flow: audit
@@ -81,10 +103,10 @@ equivalence: $(BUILD)/3_1_global_place.odb
 
 EARLY_DEF ?= $(BUILD)/3_1_global_place.def
 early: $(BUILD)/3_1_global_place.odb
-	signoff run signoff/cirebon_ibuf.toml --early $(EARLY_DEF) --out $(SIGNOFF_OUT)/early
+	signoff run $(CONFIG) --early $(EARLY_DEF) --out $(SIGNOFF_OUT)/early
 
 # FLOORPLAN CHECK
-FLOORPLAN_CHECK = openroad -exit -no_init -no_splash checks/floorplan_check.tcl
+FLOORPLAN_CHECK = CHECK_OUTLINE=$(OUTLINE) FLOW_OUTLINE=$(OUTLINE) openroad -exit -no_init -no_splash checks/floorplan_check.tcl
 check: $(BUILD)/3_place.odb
 	CHECK_DEF=$(BUILD)/3_place.def $(FLOORPLAN_CHECK) > $(BUILD)/check.log 2>&1 || (tail -40 $(BUILD)/check.log; exit 1)
 	@tail -1 $(BUILD)/check.log
@@ -94,14 +116,17 @@ ci-check: $(BUILD)/3_1_global_place.odb
 	@tail -1 $(BUILD)/ci_check.log
 
 # CI
-# The flow through global placement with its audit, the floorplan check, the early sign-off run on that placement
-# and the proof of its netlist against the RTL, then the design description, the bench, its coverage, the mutants
-# and the planted faults.
+# For each outline, the flow through global placement with its audit, the floorplan check and the early sign-off run
+# on that placement; the proof of the wide placement's netlist against the RTL; then the design description, the
+# bench, its coverage, the mutants and the planted faults.
 ci:
 	$(MAKE) ci-flow
 	$(MAKE) ci-check
 	$(MAKE) early
 	$(MAKE) equivalence
+	$(MAKE) ci-flow OUTLINE=tall
+	$(MAKE) ci-check OUTLINE=tall
+	$(MAKE) early OUTLINE=tall
 	signoff run signoff/cirebon_ibuf.toml --only lock,design,bench,coverage,mutants,faults --out $(SIGNOFF_OUT)/ci
 
 # SPARE REACH
@@ -109,6 +134,14 @@ ci:
 .PHONY: spare-reach
 spare-reach: $(BUILD)/3_1_global_place.odb
 	python3 flow/spare_reach.py --def $(BUILD)/3_1_global_place.def > doc/spare_reach.txt
+
+# BUMP ARRAY
+# The sign-off's supply points for each outline, generated here from its floorplan database and committed.
+BUMPS = $(if $(filter tall,$(OUTLINE)),signoff/cirebon_ibuf_tall.bumps.toml,signoff/cirebon_ibuf.bumps.toml)
+.PHONY: bump-sources
+bump-sources: $(BUILD)/2_floorplan.odb
+	$(FLOW_ENV) BUMPS_OUT=$(BUMPS) $(LAYOUT) $(BUILD)/bump_sources.log flow/bump_sources.tcl > /dev/null
+	@grep "^bumps:" $(BUILD)/bump_sources.log
 
 # PICTURE
 # doc/layout.png is generated here and committed, with the spare clusters framed in magenta and the trunk in white.
@@ -121,15 +154,24 @@ picture: $(BUILD)/6_final.gds
 # The whole build to GDS, the hand-off views and reports, which the sign-off command compares with the committed
 # views, the sign-off command itself, the worst-path report, the project's own checks with the hold-buffer census and
 # its bound on scan paths, and the power split. Every step after the build runs even when an earlier one fails, and
-# the target fails if any did. The release runs the same steps with the sign-off command's release bars, under which
-# nothing may be pending.
-SIGNOFF_REPORT ?= build/signoff/cirebon_ibuf
+# the target fails if any did. make signoff takes both outlines, one after the other, and signoff-outline the one that
+# OUTLINE names. The release runs the same steps with the sign-off command's release bars, under which nothing may be
+# pending.
+CONFIG = $(if $(filter tall,$(OUTLINE)),signoff/cirebon_ibuf_tall.toml,signoff/cirebon_ibuf.toml)
+REPORT_NAME = $(if $(filter tall,$(OUTLINE)),cirebon_ibuf_tall,cirebon_ibuf)
+SIGNOFF_REPORT ?= build/signoff/$(REPORT_NAME)
 SIGNOFF_FLAGS ?=
+.PHONY: signoff-outline
 signoff:
+	@status=0; for outline in wide tall; do \
+		$(MAKE) signoff-outline OUTLINE=$$outline || status=1; \
+	done; exit $$status
+
+signoff-outline:
 	$(MAKE) final
 	@status=0; \
 	$(MAKE) handoff || status=1; \
-	signoff run signoff/cirebon_ibuf.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_REPORT) || status=1; \
+	signoff run $(CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_REPORT) || status=1; \
 	$(MAKE) paths || status=1; \
 	$(MAKE) backend_checks || status=1; \
 	$(MAKE) scan-check SCAN_NETLIST=$(BUILD)/6_final.v || status=1; \
@@ -139,9 +181,13 @@ signoff:
 	$(MAKE) power-split POWER_RUN=$(SIGNOFF_REPORT) || status=1; \
 	exit $$status
 
+# The wide outline's release report stays in build/signoff/release, and the tall one's goes beside it.
 .PHONY: release
 release:
-	$(MAKE) signoff SIGNOFF_FLAGS=--release SIGNOFF_REPORT=build/signoff/release
+	@status=0; \
+	$(MAKE) signoff-outline OUTLINE=wide SIGNOFF_FLAGS=--release SIGNOFF_REPORT=build/signoff/release || status=1; \
+	$(MAKE) signoff-outline OUTLINE=tall SIGNOFF_FLAGS=--release SIGNOFF_REPORT=build/signoff/release_tall || status=1; \
+	exit $$status
 
 # RELEASES REBUILT FROM THEIR COMMITS
 # make rebuild-1.0 to rebuild-1.5 exports that release's commit (releases/releases.txt) into
@@ -165,16 +211,20 @@ power-split:
 		> $(BUILD)/power_split.txt
 	@cat $(BUILD)/power_split.txt
 
-# PIN TABLE
+# PIN TABLES
 # flow/pins_release_1_0.txt is generated here from release 1.0's LEF abstract, read from that release's commit, and
-# committed; the floorplan places every signal pin from it.
-.PHONY: pin-table
+# committed; the wide floorplan places every signal pin from it. flow/pins_tall.txt is generated the same way from
+# the tall outline's committed abstract, once its first layout has signed off.
+.PHONY: pin-table pin-table-tall
 pin-table:
 	@mkdir -p build
 	commit=$$(awk '$$1 == "1.0" { print $$2 }' releases/releases.txt) && \
 	git show $$commit:views/cirebon_ibuf.lef > build/pins_release_1_0.lef && \
 	python3 flow/pin_table.py table build/pins_release_1_0.lef \
 		"release 1.0 (views/cirebon_ibuf.lef at commit $$commit)" > flow/pins_release_1_0.txt
+pin-table-tall:
+	python3 flow/pin_table.py table views/tall/cirebon_ibuf_tall.lef \
+		"the tall outline's first signed-off layout (views/tall/cirebon_ibuf_tall.lef)" > flow/pins_tall.txt
 
 # MODEL CHECKS
 # The Murphi models run outside CI, about five minutes each.

@@ -58,10 +58,10 @@ slvt_check: $(BUILD)/6_final.gds
 	@cat $(BUILD)/slvt_share.txt
 
 # PINS
-# The hand-off abstract's pins, rectangle by rectangle, against release 1.0's in the pin table.
+# The hand-off abstract's pins, rectangle by rectangle, against the outline's pin table.
 .PHONY: pin_check
 pin_check: $(BUILD)/6_final.gds
-	python3 flow/pin_table.py compare $(HANDOFF)/cirebon_ibuf.lef flow/pins_release_1_0.txt
+	python3 flow/pin_table.py compare $(HANDOFF)/cirebon_ibuf.lef $(PIN_TABLE)
 
 backend_checks: clock_check slvt_check pin_check
 

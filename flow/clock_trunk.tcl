@@ -58,19 +58,33 @@ proc buffer_loads {loads master name location} {
 }
 
 # ROOTS
-# The root buffer stands at the core_clk pin in the gap between the link macros, with the scan clock mux beside it.
-# scan_clk gets a root buffer at its own pin, which drives the three muxes.
+# The root buffer stands where the core_clk pin meets the core, with the scan clock mux a row inward and the trunk
+# driver 3 um along the edge. scan_clk gets a root buffer where its own pin meets the core, which drives the three
+# muxes. The legaliser takes each off any macro in the way.
 proc pin_centre {block port} {
     set box [[lindex [[$block findBTerm $port] getBPins] 0] getBBox]
-    expr {([$box xMin] + [$box xMax]) / 2.0 / [$block getDbUnitsPerMicron]}
+    set micron [$block getDbUnitsPerMicron]
+    list [expr {([$box xMin] + [$box xMax]) / 2.0 / $micron}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $micron}]
 }
-set root_x [pin_centre $block core_clk]
-set root_y [expr {[[$block getCoreArea] yMin] / double($micron)}]
+proc edge_point {block port} {
+    set core [$block getCoreArea]
+    set die [$block getDieArea]
+    set micron [$block getDbUnitsPerMicron]
+    lassign [pin_centre $block $port] x y
+    set box [[lindex [[$block findBTerm $port] getBPins] 0] getBBox]
+    if {[$box yMin] == [$die yMin]} {
+        return [list $x [expr {[$core yMin] / double($micron)}] {1 0} {0 1}]
+    } elseif {[$box xMax] == [$die xMax]} {
+        return [list [expr {[$core xMax] / double($micron) - $::root_inset}] $y {0 1} {-1 0}]
+    }
+    error "clock trunk: $port enters neither on the south nor on the east edge"
+}
+lassign [edge_point $block core_clk] root_x root_y along inward
 set core_mux [$block findInst u_core_clock_mux.u_mux]
 buffer_loads [loads_of [$block findNet core_clk]] $root_buffer clock_root [list $root_x $root_y]
-move_to $core_mux $root_x [expr {$root_y + $row_height}]
+move_to $core_mux [expr {$root_x + [lindex $inward 0] * $row_height}] [expr {$root_y + [lindex $inward 1] * $row_height}]
 set core_clock_net [[$core_mux findITerm Y] getNet]
-buffer_loads [loads_of [$block findNet scan_clk]] $root_buffer clock_scan_root [list [pin_centre $block scan_clk] $root_y]
+buffer_loads [loads_of [$block findNet scan_clk]] $root_buffer clock_scan_root [lrange [edge_point $block scan_clk] 0 1]
 
 # REGIONAL GATES
 # Each gate goes to the centroid of the registers it clocks, and its enable flop, with the inverter that drives the
@@ -121,7 +135,9 @@ set trunk_points [lmap iterm [loads_of $core_clock_net] {
     expr {[[$iterm getInst] getName] in $macro_gate_names ? [continue] : [centre_of [$iterm getInst]]}
 }]
 buffer_loads [loads_of $core_clock_net] $trunk_buffer clock_trunk [mean_point $trunk_points]
-buffer_loads [loads_of $core_clock_net] $trunk_driver clock_trunk_driver [list [expr {$root_x + 3.0}] [expr {$root_y + $row_height}]]
+buffer_loads [loads_of $core_clock_net] $trunk_driver clock_trunk_driver \
+    [list [expr {$root_x + [lindex $along 0] * 3.0 + [lindex $inward 0] * $row_height}] \
+        [expr {$root_y + [lindex $along 1] * 3.0 + [lindex $inward 1] * $row_height}]]
 
 # create_ndr takes a layer range as FIRST:LAST. Given the routing commands' FIRST-LAST, it warns and makes a rule with
 # no layers, which routes the trunk at minimum width and spacing.

@@ -156,12 +156,12 @@ foreach name $references {
         [get_property $pin arrival_max_rise]]
 }
 set interfaces {
-    west_in   {from {rx_*}}
-    west_out  {to {pause_req*}}
-    east_in   {from {tx_credit}}
-    east_out  {to {tx_*}}
-    north_in  {from {ahb_* hrst_n}}
-    north_out {to {ahb_*}}
+    rx_in     {from {rx_*}}
+    pause_out {to {pause_req*}}
+    tx_in     {from {tx_credit}}
+    tx_out    {to {tx_*}}
+    ahb_in    {from {ahb_* hrst_n}}
+    ahb_out   {to {ahb_*}}
     scan_in   {from {scan_in*}}
     scan_out  {to {scan_out*}}
 }

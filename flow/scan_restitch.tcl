@@ -211,11 +211,20 @@ proc leaf_order {units x y} {
 }
 
 # ORDER BY LEAF
-# A domain's leaves are cut into vertical stripes of about equal flop count, one a chain, and its chains take them
-# from west to east. Each stripe runs up over the centroids of its west half's leaves and back down over its east
-# half's, so a chain starts and ends near the south edge with the scan ports, and it leaves a leaf only once all of
-# the leaf's flops are on it.
-set south [[$block getCoreArea] yMin]
+# A domain's leaves are cut into stripes of about equal flop count across the scan ports' edge, one a chain, and its
+# chains take them in order along that edge (west to east on the south edge, south to north on the east edge). Each
+# stripe runs away from the edge over the centroids of its first half's leaves and back over its second half's, so a
+# chain starts and ends near the scan ports, and it leaves a leaf only once all of the leaf's flops are on it.
+set scan_box [[lindex [[$block findBTerm "scan_in\[0\]"] getBPins] 0] getBBox]
+if {[$scan_box yMin] == [[$block getDieArea] yMin]} {
+    lassign {0 1 -increasing -decreasing} across depth away toward
+    set edge [[$block getCoreArea] yMin]
+} elseif {[$scan_box xMax] == [[$block getDieArea] xMax]} {
+    lassign {1 0 -decreasing -increasing} across depth away toward
+    set edge [[$block getCoreArea] xMax]
+} else {
+    error "scan: the scan ports stand neither on the south nor on the east edge"
+}
 set indices_of {}
 for {set index 0} {$index < [llength $chains]} {incr index} {
     dict lappend indices_of [lindex $chains $index 0] $index
@@ -238,7 +247,7 @@ dict for {domain indices} $indices_of {
         lappend places [list [expr {$sum_x / $unit_count}] [expr {$sum_y / $unit_count}] $size $leaf]
         incr total $size
     }
-    set places [lsort -real -index 0 $places]
+    set places [lsort -real -index $across $places]
     set stripes [lrepeat $count {}]
     set done 0
     foreach place $places {
@@ -247,12 +256,17 @@ dict for {domain indices} $indices_of {
         incr done [lindex $place 2]
     }
     set sequence {}
-    set x [lindex $places 0 0]
-    set y $south
+    if {$across == 0} {
+        set x [lindex $places 0 0]
+        set y $edge
+    } else {
+        set x $edge
+        set y [lindex $places 0 1]
+    }
     foreach stripe $stripes {
         set half [expr {[llength $stripe] / 2}]
-        set up [lsort -real -index 1 [lrange $stripe 0 [expr {$half - 1}]]]
-        set down [lsort -real -decreasing -index 1 [lrange $stripe $half end]]
+        set up [lsort -real $away -index $depth [lrange $stripe 0 [expr {$half - 1}]]]
+        set down [lsort -real $toward -index $depth [lrange $stripe $half end]]
         foreach place [concat $up $down] {
             set units [leaf_order [dict get $units_of [lindex $place 3]] $x $y]
             lappend sequence {*}$units

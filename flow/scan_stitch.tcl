@@ -95,18 +95,28 @@ foreach domain $scan_chain_domains {
 }
 
 # ORDER BY LOCATION
-# Each domain is cut into vertical stripes of equal flop count, one a chain. A chain runs up the west half of its
-# stripe and back down the east half, so it starts and ends near the south edge with the scan ports.
+# Each domain is cut into stripes of equal flop count across the scan ports' edge, one a chain. A chain runs away
+# from that edge along the first half of its stripe and back along the second, so it starts and ends near the ports.
+# On the south edge the stripes are vertical and taken from west to east, on the east edge horizontal and taken from
+# south to north.
+set scan_box [[lindex [[$block findBTerm "scan_in\[0\]"] getBPins] 0] getBBox]
+if {[$scan_box yMin] == [[$block getDieArea] yMin]} {
+    lassign {0 1 -increasing -decreasing} across depth away toward
+} elseif {[$scan_box xMax] == [[$block getDieArea] xMax]} {
+    lassign {1 0 -decreasing -increasing} across depth away toward
+} else {
+    error "scan: the scan ports stand neither on the south nor on the east edge"
+}
 set chains_of {}
 dict for {domain list} $units {
     set count [dict get $chain_counts $domain]
-    set list [lsort -integer -index 0 $list]
+    set list [lsort -integer -index $across $list]
     set size [expr {int(ceil(double([llength $list]) / $count))}]
     for {set i 0} {$i < $count} {incr i} {
         set stripe [lrange $list [expr {$i * $size}] [expr {($i + 1) * $size - 1}]]
         set half [expr {[llength $stripe] / 2}]
-        set up [lsort -integer -index 1 [lrange $stripe 0 [expr {$half - 1}]]]
-        set down [lsort -integer -decreasing -index 1 [lrange $stripe $half end]]
+        set up [lsort -integer $away -index $depth [lrange $stripe 0 [expr {$half - 1}]]]
+        set down [lsort -integer $toward -index $depth [lrange $stripe $half end]]
         set path [concat $up $down]
         # The last unit must be neither a lone first stage nor a spare flop, so the nearest unit that may end the
         # chain moves to the end. The port buffer cannot go after a spare, which is dont_touch.
@@ -123,7 +133,7 @@ dict for {domain list} $units {
 }
 
 # CHAIN INDEX
-# A domain's chains take its indices from west to east.
+# A domain's chains take its indices in stripe order.
 set chains {}
 foreach domain $scan_chain_domains {
     lappend chains [list $domain [lindex [dict get $chains_of $domain] 0]]

@@ -49,113 +49,11 @@ name = "fakeregfile_128x64"
 model = ["macros/fakeregfile_128x64.v"]
 
 # POWER
-# A checkerboard of 16 um microbumps at a 27 um pitch, 24 on each supply, starts over the FIFO column at (10.8, 13.5)
-# um. Each bump feeds every M9 strap of its net that lies under it, at its middle and both ends. The points below are
-# written by flow/bump_sources.tcl from the floorplan database.
+# Each outline's bump array is in a file of its own, which its configuration includes.
 [power]
 # Power over the workload's measured window, without its start-up, credit hold, drain and final reads.
 from_ns = "steady_from_ns"
 to_ns = "steady_to_ns"
-sources.VDD = [
-    ["M9", 6.240, 6.500], ["M9", 6.240, 13.500], ["M9", 6.240, 20.500],
-    ["M9", 12.240, 6.500], ["M9", 12.240, 13.500], ["M9", 12.240, 20.500],
-    ["M9", 60.240, 6.500], ["M9", 60.240, 13.500], ["M9", 60.240, 20.500],
-    ["M9", 66.240, 6.500], ["M9", 66.240, 13.500], ["M9", 66.240, 20.500],
-    ["M9", 114.240, 6.500], ["M9", 114.240, 13.500], ["M9", 114.240, 20.500],
-    ["M9", 120.240, 6.500], ["M9", 120.240, 13.500], ["M9", 120.240, 20.500],
-    ["M9", 168.240, 6.500], ["M9", 168.240, 13.500], ["M9", 168.240, 20.500],
-    ["M9", 174.240, 6.500], ["M9", 174.240, 13.500], ["M9", 174.240, 20.500],
-    ["M9", 36.240, 33.500], ["M9", 36.240, 40.500], ["M9", 36.240, 47.500],
-    ["M9", 42.240, 33.500], ["M9", 42.240, 40.500], ["M9", 42.240, 47.500],
-    ["M9", 90.240, 33.500], ["M9", 90.240, 40.500], ["M9", 90.240, 47.500],
-    ["M9", 96.240, 33.500], ["M9", 96.240, 40.500], ["M9", 96.240, 47.500],
-    ["M9", 144.240, 33.500], ["M9", 144.240, 40.500], ["M9", 144.240, 47.500],
-    ["M9", 150.240, 33.500], ["M9", 150.240, 40.500], ["M9", 150.240, 47.500],
-    ["M9", 198.240, 33.500], ["M9", 198.240, 40.500], ["M9", 198.240, 47.500],
-    ["M9", 204.240, 33.500], ["M9", 204.240, 40.500], ["M9", 204.240, 47.500],
-    ["M9", 6.240, 60.500], ["M9", 6.240, 67.500], ["M9", 6.240, 74.500],
-    ["M9", 12.240, 60.500], ["M9", 12.240, 67.500], ["M9", 12.240, 74.500],
-    ["M9", 60.240, 60.500], ["M9", 60.240, 67.500], ["M9", 60.240, 74.500],
-    ["M9", 66.240, 60.500], ["M9", 66.240, 67.500], ["M9", 66.240, 74.500],
-    ["M9", 114.240, 60.500], ["M9", 114.240, 67.500], ["M9", 114.240, 74.500],
-    ["M9", 120.240, 60.500], ["M9", 120.240, 67.500], ["M9", 120.240, 74.500],
-    ["M9", 168.240, 60.500], ["M9", 168.240, 67.500], ["M9", 168.240, 74.500],
-    ["M9", 174.240, 60.500], ["M9", 174.240, 67.500], ["M9", 174.240, 74.500],
-    ["M9", 36.240, 87.500], ["M9", 36.240, 94.500], ["M9", 36.240, 101.500],
-    ["M9", 42.240, 87.500], ["M9", 42.240, 94.500], ["M9", 42.240, 101.500],
-    ["M9", 90.240, 87.500], ["M9", 90.240, 94.500], ["M9", 90.240, 101.500],
-    ["M9", 96.240, 87.500], ["M9", 96.240, 94.500], ["M9", 96.240, 101.500],
-    ["M9", 144.240, 87.500], ["M9", 144.240, 94.500], ["M9", 144.240, 101.500],
-    ["M9", 150.240, 87.500], ["M9", 150.240, 94.500], ["M9", 150.240, 101.500],
-    ["M9", 198.240, 87.500], ["M9", 198.240, 94.500], ["M9", 198.240, 101.500],
-    ["M9", 204.240, 87.500], ["M9", 204.240, 94.500], ["M9", 204.240, 101.500],
-    ["M9", 6.240, 114.500], ["M9", 6.240, 121.500], ["M9", 6.240, 128.500],
-    ["M9", 12.240, 114.500], ["M9", 12.240, 121.500], ["M9", 12.240, 128.500],
-    ["M9", 60.240, 114.500], ["M9", 60.240, 121.500], ["M9", 60.240, 128.500],
-    ["M9", 66.240, 114.500], ["M9", 66.240, 121.500], ["M9", 66.240, 128.500],
-    ["M9", 114.240, 114.500], ["M9", 114.240, 121.500], ["M9", 114.240, 128.500],
-    ["M9", 120.240, 114.500], ["M9", 120.240, 121.500], ["M9", 120.240, 128.500],
-    ["M9", 168.240, 114.500], ["M9", 168.240, 121.500], ["M9", 168.240, 128.500],
-    ["M9", 174.240, 114.500], ["M9", 174.240, 121.500], ["M9", 174.240, 128.500],
-    ["M9", 36.240, 141.500], ["M9", 36.240, 148.500], ["M9", 36.240, 155.500],
-    ["M9", 42.240, 141.500], ["M9", 42.240, 148.500], ["M9", 42.240, 155.500],
-    ["M9", 90.240, 141.500], ["M9", 90.240, 148.500], ["M9", 90.240, 155.500],
-    ["M9", 96.240, 141.500], ["M9", 96.240, 148.500], ["M9", 96.240, 155.500],
-    ["M9", 144.240, 141.500], ["M9", 144.240, 148.500], ["M9", 144.240, 155.500],
-    ["M9", 150.240, 141.500], ["M9", 150.240, 148.500], ["M9", 150.240, 155.500],
-    ["M9", 198.240, 141.500], ["M9", 198.240, 148.500], ["M9", 198.240, 155.500],
-    ["M9", 204.240, 141.500], ["M9", 204.240, 148.500], ["M9", 204.240, 155.500],
-]
-sources.VSS = [
-    ["M9", 33.240, 6.500], ["M9", 33.240, 13.500], ["M9", 33.240, 20.500],
-    ["M9", 39.240, 6.500], ["M9", 39.240, 13.500], ["M9", 39.240, 20.500],
-    ["M9", 87.240, 6.500], ["M9", 87.240, 13.500], ["M9", 87.240, 20.500],
-    ["M9", 93.240, 6.500], ["M9", 93.240, 13.500], ["M9", 93.240, 20.500],
-    ["M9", 141.240, 6.500], ["M9", 141.240, 13.500], ["M9", 141.240, 20.500],
-    ["M9", 147.240, 6.500], ["M9", 147.240, 13.500], ["M9", 147.240, 20.500],
-    ["M9", 195.240, 6.500], ["M9", 195.240, 13.500], ["M9", 195.240, 20.500],
-    ["M9", 201.240, 6.500], ["M9", 201.240, 13.500], ["M9", 201.240, 20.500],
-    ["M9", 9.240, 33.500], ["M9", 9.240, 40.500], ["M9", 9.240, 47.500],
-    ["M9", 15.240, 33.500], ["M9", 15.240, 40.500], ["M9", 15.240, 47.500],
-    ["M9", 63.240, 33.500], ["M9", 63.240, 40.500], ["M9", 63.240, 47.500],
-    ["M9", 69.240, 33.500], ["M9", 69.240, 40.500], ["M9", 69.240, 47.500],
-    ["M9", 117.240, 33.500], ["M9", 117.240, 40.500], ["M9", 117.240, 47.500],
-    ["M9", 123.240, 33.500], ["M9", 123.240, 40.500], ["M9", 123.240, 47.500],
-    ["M9", 171.240, 33.500], ["M9", 171.240, 40.500], ["M9", 171.240, 47.500],
-    ["M9", 177.240, 33.500], ["M9", 177.240, 40.500], ["M9", 177.240, 47.500],
-    ["M9", 33.240, 60.500], ["M9", 33.240, 67.500], ["M9", 33.240, 74.500],
-    ["M9", 39.240, 60.500], ["M9", 39.240, 67.500], ["M9", 39.240, 74.500],
-    ["M9", 87.240, 60.500], ["M9", 87.240, 67.500], ["M9", 87.240, 74.500],
-    ["M9", 93.240, 60.500], ["M9", 93.240, 67.500], ["M9", 93.240, 74.500],
-    ["M9", 141.240, 60.500], ["M9", 141.240, 67.500], ["M9", 141.240, 74.500],
-    ["M9", 147.240, 60.500], ["M9", 147.240, 67.500], ["M9", 147.240, 74.500],
-    ["M9", 195.240, 60.500], ["M9", 195.240, 67.500], ["M9", 195.240, 74.500],
-    ["M9", 201.240, 60.500], ["M9", 201.240, 67.500], ["M9", 201.240, 74.500],
-    ["M9", 9.240, 87.500], ["M9", 9.240, 94.500], ["M9", 9.240, 101.500],
-    ["M9", 15.240, 87.500], ["M9", 15.240, 94.500], ["M9", 15.240, 101.500],
-    ["M9", 63.240, 87.500], ["M9", 63.240, 94.500], ["M9", 63.240, 101.500],
-    ["M9", 69.240, 87.500], ["M9", 69.240, 94.500], ["M9", 69.240, 101.500],
-    ["M9", 117.240, 87.500], ["M9", 117.240, 94.500], ["M9", 117.240, 101.500],
-    ["M9", 123.240, 87.500], ["M9", 123.240, 94.500], ["M9", 123.240, 101.500],
-    ["M9", 171.240, 87.500], ["M9", 171.240, 94.500], ["M9", 171.240, 101.500],
-    ["M9", 177.240, 87.500], ["M9", 177.240, 94.500], ["M9", 177.240, 101.500],
-    ["M9", 33.240, 114.500], ["M9", 33.240, 121.500], ["M9", 33.240, 128.500],
-    ["M9", 39.240, 114.500], ["M9", 39.240, 121.500], ["M9", 39.240, 128.500],
-    ["M9", 87.240, 114.500], ["M9", 87.240, 121.500], ["M9", 87.240, 128.500],
-    ["M9", 93.240, 114.500], ["M9", 93.240, 121.500], ["M9", 93.240, 128.500],
-    ["M9", 141.240, 114.500], ["M9", 141.240, 121.500], ["M9", 141.240, 128.500],
-    ["M9", 147.240, 114.500], ["M9", 147.240, 121.500], ["M9", 147.240, 128.500],
-    ["M9", 195.240, 114.500], ["M9", 195.240, 121.500], ["M9", 195.240, 128.500],
-    ["M9", 201.240, 114.500], ["M9", 201.240, 121.500], ["M9", 201.240, 128.500],
-    ["M9", 9.240, 141.500], ["M9", 9.240, 148.500], ["M9", 9.240, 155.500],
-    ["M9", 15.240, 141.500], ["M9", 15.240, 148.500], ["M9", 15.240, 155.500],
-    ["M9", 63.240, 141.500], ["M9", 63.240, 148.500], ["M9", 63.240, 155.500],
-    ["M9", 69.240, 141.500], ["M9", 69.240, 148.500], ["M9", 69.240, 155.500],
-    ["M9", 117.240, 141.500], ["M9", 117.240, 148.500], ["M9", 117.240, 155.500],
-    ["M9", 123.240, 141.500], ["M9", 123.240, 148.500], ["M9", 123.240, 155.500],
-    ["M9", 171.240, 141.500], ["M9", 171.240, 148.500], ["M9", 171.240, 155.500],
-    ["M9", 177.240, 141.500], ["M9", 177.240, 148.500], ["M9", 177.240, 155.500],
-]
 
 # SCAN
 [[inserted]]
@@ -202,3 +100,63 @@ reason = "the access is held in hclk from before the request toggles until its a
 scheme = "qualified"
 from = ["u_reg_bridge.answer_data_q"]
 reason = "the read word is held in core_clk from before the answer toggles until the next request, and the slave loads it only after the synchronised toggle"
+
+# STRUCTURE
+[[allow]]
+what = "unread_input"
+names = ["ahb_hburst", "ahb_hprot[0]", "ahb_hprot[2]", "ahb_hprot[3]", "ahb_htrans[0]"]
+reason = "the slave treats every beat of a burst as a single access, reads only the privileged bit of the protection, and tells SEQ from NONSEQ by nothing but bit 1"
+
+# FAULTS
+# Each damages the sign-off's copy of the RTL, and the bench must then fail: the first two in the refusal of
+# user-mode writes, the next three in CONTROL's ecn_off bit, and the last in a macro clock gate's enable.
+[[fault]]
+name = "eco1_refusal_dropped"
+build = "bash tests/faults/eco1_refusal_dropped.sh"
+fails = "bench"
+
+[[fault]]
+name = "eco1_privilege_bit_swapped"
+build = "bash tests/faults/eco1_privilege_bit_swapped.sh"
+fails = "bench"
+
+[[fault]]
+name = "ecn_off_ect_kept"
+build = "bash tests/faults/ecn_off_ect_kept.sh"
+fails = "bench"
+
+[[fault]]
+name = "ecn_off_bit_stuck"
+build = "bash tests/faults/ecn_off_bit_stuck.sh"
+fails = "bench"
+
+[[fault]]
+name = "ecn_off_read_back_moved"
+build = "bash tests/faults/ecn_off_read_back_moved.sh"
+fails = "bench"
+
+[[fault]]
+name = "macro_gate_misses_write"
+build = "bash tests/faults/macro_gate_misses_write.sh"
+fails = "bench"
+
+# GOALS OF THE 1.2 GHZ SPEED GRADE
+# The locked limits keep 1.0 ns as the longest core period and 160 Gb/s as the floor of the workload's egress; the
+# speed grade asks for core_clk at 833.3 ps and the egress that five cells in eight of its cycles give.
+[[goal]]
+figure = "period_ns"
+max = 0.8334
+
+[[goal]]
+figure = "bench_egress_gbps"
+min = 192.0
+
+# GOALS OF RELEASE 1.5
+# Power over the same workload at least 13.5% below release 1.4's 121.5 mW, in no more cell area than release 1.3's.
+[[goal]]
+figure = "power_mw"
+max = 105.0
+
+[[goal]]
+figure = "cell_area_um2"
+max = 8301.0

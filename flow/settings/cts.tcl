@@ -2,6 +2,8 @@
 # Every cell of the clock network is SLVT, which keeps the latest core_clk pin inside its 300 ps budget.
 set clock_buffers {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
 set root_buffer BUFx16f_ASAP7_75t_SL
+# A root on the east edge stands this far inside the core, clear of the edge.
+set root_inset 3.0
 set trunk_driver BUFx16f_ASAP7_75t_SL
 set trunk_buffer BUFx24_ASAP7_75t_SL
 set tap_buffer BUFx12f_ASAP7_75t_SL

@@ -1,9 +1,22 @@
 # OUTLINE
+# The wide outline is the block of record, 1.4 times wider than tall. The tall outline is the same core turned, for
+# slots on the chip's north edge: each routing layer keeps its direction, so it is a layout of its own.
 # Utilisation counts standard cells, the scan flops that replace them and the macros over the core.
+set outline $::env(FLOW_OUTLINE)
+if {$outline ni {wide tall}} {
+    error "outline '$outline' is neither wide nor tall"
+}
 set utilisation 0.54
 set aspect_ratio 1.4
 set core_margin 2.16
 set site asap7sc7p5t
+
+# PIN SIDES
+# Interfaces by edge. North and south pins are on a vertical layer, west and east pins on a horizontal one.
+set pin_sides [dict get {
+    wide {rx west pause west tx east ahb north clock south}
+    tall {rx north pause north tx south ahb west clock east}
+} $outline]
 
 # MACROS
 set bank_channel 20.0
@@ -12,14 +25,21 @@ set macro_halo 2.0
 set mouth_depth 6.0
 set link_gap 16.0
 set fifo_column_base 0.15
+# The tall outline's bank columns hold their banks at the corners or stacked from the south edge.
+set bank_stack corners
 
 # TAPS
 set tap_cell TAPCELL_ASAP7_75t_R
 set tap_distance 25
 
 # PINS
-# Release 1.0's pins, which the chip top is routed to.
-set pin_table flow/pins_release_1_0.txt
+# The wide outline keeps release 1.0's pins, which the chip top is routed to. The tall outline's pins are placed by
+# the pin rule until its first signed-off abstract freezes them in a table of their own.
+set pin_table [dict get {wide flow/pins_release_1_0.txt tall {}} $outline]
+# The tall outline's west and east edges face macros along most of their length, which block M4, so its pins there
+# take M6.
+set pin_layers [dict get {wide {horizontal M4 vertical M5} tall {horizontal M6 vertical M5}} $outline]
+set max_pin_pitch 2.0
 
 # POWER GRID
 set rail_width 0.018
@@ -43,11 +63,10 @@ set macro_strap_offset 0.3
 set link_strap_offset 0.6
 
 # BUMPS
+# A checkerboard from a fixed origin at the die's south-west corner, with every bump whose pad lies on the die.
 set bump_size 16.0
 set bump_pitch 27.0
 set bump_origin {10.8 13.5}
-set bump_columns 8
-set bump_rows 6
 
 # SCAN
 set scan_flop_masters {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
