@@ -1,3 +1,42 @@
+# OUTLINES
+# Each outline's die, pin sides, clock entry, macro places and free-map region. Macros are taken in name or x order,
+# each with its orientation (* for any) and the core edge that it stands flush with (- for none).
+set outline [expr {[info exists ::env(CHECK_OUTLINE)] ? $::env(CHECK_OUTLINE) : ""}]
+switch -- $outline {
+    wide {
+        set die_size {231.12 166.32}
+        set aspect 1.4
+        set sides {rx_* left pause_req* left tx_* right ahb_* top *clk bottom *rst_n bottom scan_* bottom}
+        set clock_entry {bottom 2.0 core_clk}
+        set flush 0.06
+        set macro_rules [list fakeram7_256x256 name {MY yMax R0 yMax MY yMax R0 yMax} \
+            fakeregfile_32x46 name [lrepeat 6 MY xMin] fakeregfile_128x64 name {R0 yMin MY yMin}]
+        set link_orients {}
+        set fifo_top {}
+        set free_map_rule {$y < $bank_south && $x > $link_east}
+        set free_map_place "south of the banks and east of the link macros"
+    }
+    tall {
+        set die_size {166.32 231.12}
+        set aspect [expr {1 / 1.4}]
+        set sides {rx_* top pause_req* top tx_* bottom ahb_* left *clk right *rst_n right scan_* right}
+        set clock_entry {right 10.0 core_clk mac_clk hclk scan_clk}
+        set flush 0.048
+        set macro_rules [list fakeram7_256x256 x {MY xMin MY xMin R0 xMax R0 xMax} \
+            fakeregfile_32x46 x {R0 - R0 - R0 - MY - MY - MY -} fakeregfile_128x64 x {MY xMin R0 xMax}]
+        set fifo_top yMax
+        set link_orients {MY R0}
+        set free_map_rule {$x > $west_column && $x < $east_column}
+        set free_map_place "between the bank columns"
+    }
+    default {
+        puts "floorplan check: CHECK_OUTLINE is '$outline', not wide or tall"
+        exit 1
+    }
+}
+
+# The flow's settings take their outline from FLOW_OUTLINE, so they are read for the outline under check.
+set ::env(FLOW_OUTLINE) $outline
 source flow/settings/floorplan.tcl
 source flow/settings/place.tcl
 source flow/spare_rules.tcl
@@ -24,7 +63,18 @@ proc fault {text} { lappend ::faults $text }
 # whole 2.16 um steps may take two points off the 54% start, and placement and its repairs may add up to 12.
 set width [um [$die dx]]
 set height [um [$die dy]]
-if {abs($width / $height - $aspect_ratio) > 0.02} { fault "outline $width x $height is not $aspect_ratio:1" }
+if {abs($width - [lindex $die_size 0]) > 0.001 || abs($height - [lindex $die_size 1]) > 0.001} {
+    fault "die is $width x $height um, not [join $die_size { x }]"
+}
+if {abs($width / $height - $aspect) > 0.02} { fault [format "outline %s x %s is not %.3g:1" $width $height $aspect] }
+if {$width * $height > 38440.0} { fault [format "die area %.1f um2 is over 38440" [expr {$width * $height}]] }
+set margin [expr {round($core_margin * $micron)}]
+foreach {inner outer} {xMin xMin yMin yMin} {
+    if {[$core $inner] - [$die $outer] != $margin} { fault "the core's $inner is not $core_margin um inside the die" }
+}
+foreach {inner outer} {xMax xMax yMax yMax} {
+    if {[$die $outer] - [$core $inner] != $margin} { fault "the core's $inner is not $core_margin um inside the die" }
+}
 if {$utilisation != 0.54} { fault "the floorplan starts at $utilisation, not 0.54" }
 set area 0.0
 foreach inst [$block getInsts] {
@@ -36,7 +86,6 @@ set placed [expr {$area / ([$core dx] * double([$core dy]))}]
 if {$placed < 0.52 || $placed > 0.66} { fault [format "placed utilisation %.1f%% lies outside 52%% to 66%%" [expr {100 * $placed}]] }
 
 # MACROS
-# Banks flush north in mirrored pairs, FIFO macros flush west with pins east, link macros flush south.
 proc macros_of {master} {
     set found {}
     foreach inst [[ord::get_db_block] getInsts] {
@@ -44,23 +93,72 @@ proc macros_of {master} {
     }
     lmap pair [lsort -dictionary -index 0 $found] { lindex $pair 1 }
 }
-set expected [list fakeram7_256x256 {MY R0 MY R0} yMax fakeregfile_32x46 {MY MY MY MY MY MY} xMin \
-    fakeregfile_128x64 {R0 MY} yMin]
-foreach {master orients edge} $expected {
+foreach {master order places} $macro_rules {
     set insts [macros_of $master]
-    if {[llength $insts] != [llength $orients]} { fault "[llength $insts] $master, not [llength $orients]" }
-    foreach inst $insts orient $orients {
+    if {$order eq "x"} {
+        set keyed [lmap inst $insts { list [[$inst getBBox] xMin] $inst }]
+        set insts [lmap pair [lsort -integer -index 0 $keyed] { lindex $pair 1 }]
+    }
+    set count [expr {[llength $places] / 2}]
+    if {[llength $insts] != $count} { fault "[llength $insts] $master, not $count" }
+    foreach inst $insts {orient edge} $places {
         if {$inst eq ""} continue
-        if {[$inst getOrient] ne $orient} { fault "[$inst getName] is [$inst getOrient], not $orient" }
-        if {abs([[$inst getBBox] $edge] - [$core $edge]) > 0.06 * $micron} { fault "[$inst getName] is not flush with the core's $edge" }
+        if {![string match $orient [$inst getOrient]]} { fault "[$inst getName] is [$inst getOrient], not $orient" }
+        if {$edge eq "-"} continue
+        if {abs([[$inst getBBox] $edge] - [$core $edge]) > $flush * $micron} {
+            fault "[$inst getName] is not flush with the core's $edge"
+        }
+    }
+}
+
+# FIFO STACKS
+# In the tall outline the FIFO macros stand in two stacks of three under the north edge, each stack's top macro flush
+# with it and the three abutting.
+if {$fifo_top ne ""} {
+    set stacks {}
+    foreach fifo [macros_of fakeregfile_32x46] {
+        dict lappend stacks [[$fifo getBBox] xMin] $fifo
+    }
+    if {[dict size $stacks] != 2} { fault "the FIFO macros stand in [dict size $stacks] columns, not 2" }
+    dict for {x stack} $stacks {
+        set boxes [lsort -integer -decreasing -index 1 [lmap fifo $stack { list [[$fifo getBBox] yMin] [[$fifo getBBox] yMax] }]]
+        if {abs([lindex $boxes 0 1] - [$core $fifo_top]) > $flush * $micron} {
+            fault [format "the FIFO stack at x %.2f um is not flush with the core's %s" [um $x] $fifo_top]
+        }
+        foreach upper [lrange $boxes 0 end-1] lower [lrange $boxes 1 end] {
+            if {[lindex $upper 0] != [lindex $lower 1]} {
+                fault [format "the FIFO stack at x %.2f um has a gap at y %.2f um" [um $x] [um [lindex $lower 1]]]
+            }
+        }
+    }
+}
+
+# LINK MACROS
+# Each link macro's pin edge faces the core's vertical centre line. R0 keeps the pins on the west edge, so a macro in
+# the west half stands in MY and one in the east half in R0.
+foreach link [expr {[llength $link_orients] ? [macros_of fakeregfile_128x64] : {}}] {
+    set box [$link getBBox]
+    set half [expr {[$box xMin] + [$box xMax] < [$core xMin] + [$core xMax] ? 0 : 1}]
+    set wanted [lindex $link_orients $half]
+    if {[$link getOrient] ne $wanted} {
+        fault "[$link getName] in the [lindex {west east} $half] half is [$link getOrient], not $wanted"
     }
 }
 
 # FREE MAPS
-# Each free map's cells centre south of the bank row and east of the link macros, beside the bank control and the
-# queue state that read its prefetch bits.
+# Each free map's cells centre beside the bank control and the queue state that read its prefetch bits.
 set bank_south [tcl::mathfunc::min {*}[lmap bank [macros_of fakeram7_256x256] { [$bank getBBox] yMin }]]
 set link_east [tcl::mathfunc::max {*}[lmap link [macros_of fakeregfile_128x64] { [$link getBBox] xMax }]]
+set west_column [$core xMin]
+set east_column [$core xMax]
+foreach bank [macros_of fakeram7_256x256] {
+    set box [$bank getBBox]
+    if {[$box xMin] + [$box xMax] < [$core xMin] + [$core xMax]} {
+        set west_column [expr {max($west_column, [$box xMax])}]
+    } else {
+        set east_column [expr {min($east_column, [$box xMin])}]
+    }
+}
 set map_sums {}
 foreach inst [$block getInsts] {
     if {![regexp {^u_free_map(\d)\.} [$inst getName] -> map]} continue
@@ -73,9 +171,8 @@ dict for {map sums} $map_sums {
     lassign $sums x y count
     set x [expr {$x / $count}]
     set y [expr {$y / $count}]
-    if {$y >= $bank_south || $x <= $link_east} {
-        fault [format "u_free_map%s centres at (%.1f, %.1f) um, not south of the banks and east of the link macros" \
-            $map [um $x] [um $y]]
+    if {![expr $free_map_rule]} {
+        fault [format "u_free_map%s centres at (%.1f, %.1f) um, not %s" $map [um $x] [um $y] $free_map_place]
     }
 }
 
@@ -111,21 +208,37 @@ foreach inst [expr {$legal ? [$block getInsts] : {}}] {
 }
 
 # PIN SIDES
-set sides {rx_* left pause_req* left tx_* right ahb_* top *clk bottom *rst_n bottom scan_* bottom}
+# North and south pins stand on vertical layers, west and east pins on horizontal ones.
+set edge_layers {left {M4 M6} right {M4 M6} top {M3 M5 M7} bottom {M3 M5 M7}}
 foreach bterm [$block getBTerms] {
     set name [$bterm getName]
     set box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
     set side [expr {[$box xMin] <= [$die xMin] ? "left" : [$box xMax] >= [$die xMax] ? "right" :
         [$box yMax] >= [$die yMax] ? "top" : "bottom"}]
+    set layer [[$box getTechLayer] getName]
     foreach {pattern wanted} $sides {
         if {[string match $pattern $name]} {
-            if {$side ne $wanted} { fault "$name is on the $side edge, not $wanted" }
+            if {$side ne $wanted} {
+                fault "$name is on the $side edge, not $wanted"
+            } elseif {$layer ni [dict get $edge_layers $side]} {
+                fault "$name is on $layer, not [join [dict get $edge_layers $side] { or }]"
+            }
             break
         }
     }
 }
-set clock_pin [lindex [[lindex [[$block findBTerm core_clk] getBPins] 0] getBoxes] 0]
-if {abs(([$clock_pin xMin] + [$clock_pin xMax]) / 2 - ([$die xMin] + [$die xMax]) / 2) > 2 * $micron} { fault "core_clk does not enter at the south middle" }
+set clocks [lassign $clock_entry clock_edge clock_reach]
+set axis [expr {$clock_edge in {top bottom} ? "x" : "y"}]
+foreach clock $clocks {
+    set bterm [$block findBTerm $clock]
+    if {$bterm eq "NULL"} { fault "no port $clock"; continue }
+    set box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
+    set offset [um [expr {abs([$box ${axis}Min] + [$box ${axis}Max] - [$die ${axis}Min] - [$die ${axis}Max]) / 2.0}]]
+    if {$offset > $clock_reach} {
+        fault [format "%s enters %.1f um from the middle of the %s edge, over %.1f" $clock $offset $clock_edge \
+            $clock_reach]
+    }
+}
 
 # CHAINS
 # Each chain runs from scan_in to scan_out through SI pins and stays in one clock domain.
@@ -436,9 +549,9 @@ foreach layer {M8 M9} {
 
 # VERDICT
 if {[llength $faults]} {
-    puts "floorplan check: [llength $faults] faults, $spare_figures"
+    puts "floorplan check of the $outline outline: [llength $faults] faults, $spare_figures"
     puts [join [lrange $faults 0 40] \n]
     exit 1
 }
-puts [format "floorplan check: clean, %.1f%% placed, %d flops in %d chains, %s" [expr {100 * $placed}] $flops $chains \
-    $spare_figures]
+puts [format "floorplan check of the %s outline: clean, %.1f%% placed, %d flops in %d chains, %s" $outline \
+    [expr {100 * $placed}] $flops $chains $spare_figures]
