@@ -63,7 +63,8 @@ set macro_strap_offset 0.3
 set link_strap_offset 0.6
 
 # BUMPS
-# A checkerboard from a fixed origin at the die's south-west corner, with every bump whose pad lies on the die.
+# A checkerboard whose first bump stands 10.8 um from the rx edge and 13.5 um from the clock edge, with every bump whose
+# pad lies on the die.
 set bump_size 16.0
 set bump_pitch 27.0
 set bump_origin {10.8 13.5}
