@@ -130,10 +130,12 @@ ci:
 	signoff run signoff/cirebon_ibuf.toml --only lock,design,bench,coverage,mutants,faults --out $(SIGNOFF_OUT)/ci
 
 # SPARE REACH
-# doc/spare_reach.txt is generated here from the kit's Liberty and the placed grid, and committed.
+# doc/spare_reach.txt and doc/spare_reach_tall.txt are generated here from the kit's Liberty and each outline's placed
+# grid, and committed.
 .PHONY: spare-reach
+SPARE_REACH = $(if $(filter tall,$(OUTLINE)),doc/spare_reach_tall.txt,doc/spare_reach.txt)
 spare-reach: $(BUILD)/3_1_global_place.odb
-	python3 flow/spare_reach.py --def $(BUILD)/3_1_global_place.def > doc/spare_reach.txt
+	python3 flow/spare_reach.py --def $(BUILD)/3_1_global_place.def > $(SPARE_REACH)
 
 # BUMP ARRAY
 # The sign-off's supply points for each outline, generated here from its floorplan database and committed.
@@ -144,11 +146,13 @@ bump-sources: $(BUILD)/2_floorplan.odb
 	@grep "^bumps:" $(BUILD)/bump_sources.log
 
 # PICTURE
-# doc/layout.png is generated here and committed, with the spare clusters framed in magenta and the trunk in white.
+# doc/layout.png and doc/layout_tall.png are generated here and committed, with the spare clusters framed in magenta,
+# the macro clock gates in orange and the trunk in white.
+PICTURE = $(if $(filter tall,$(OUTLINE)),doc/layout_tall.png,doc/layout.png)
 picture: $(BUILD)/6_final.gds
 	PICTURE_DEF=$(BUILD)/6_final.def PICTURE_PNG=$(BUILD)/layout.png QT_QPA_PLATFORM=offscreen \
 		openroad -exit -no_init -no_splash flow/picture.tcl > $(BUILD)/picture.log 2>&1
-	python3 flow/shrink_png.py $(BUILD)/layout.png doc/layout.png 1 $(BUILD)/6_final.def
+	python3 flow/shrink_png.py $(BUILD)/layout.png $(PICTURE) 1 $(BUILD)/6_final.def
 
 # SIGN-OFF
 # The whole build to GDS, the hand-off views and reports, which the sign-off command compares with the committed
@@ -165,12 +169,17 @@ SIGNOFF_FLAGS ?=
 signoff:
 	@status=0; for outline in wide tall; do \
 		$(MAKE) signoff-outline OUTLINE=$$outline || status=1; \
-	done; exit $$status
+	done; \
+	$(MAKE) gds-library-check OUTLINE=tall OTHER_GDS=build/flow/handoff/cirebon_ibuf.gds || status=1; \
+	exit $$status
 
+# The tall outline's hand-off also writes its views under its own cell name and compares them with the signed-off
+# ones.
 signoff-outline:
 	$(MAKE) final
 	@status=0; \
 	$(MAKE) handoff || status=1; \
+	$(if $(filter tall,$(OUTLINE)),$(MAKE) handoff_name || status=1;) \
 	signoff run $(CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_REPORT) || status=1; \
 	$(MAKE) paths || status=1; \
 	$(MAKE) backend_checks || status=1; \
@@ -187,6 +196,7 @@ release:
 	@status=0; \
 	$(MAKE) signoff-outline OUTLINE=wide SIGNOFF_FLAGS=--release SIGNOFF_REPORT=build/signoff/release || status=1; \
 	$(MAKE) signoff-outline OUTLINE=tall SIGNOFF_FLAGS=--release SIGNOFF_REPORT=build/signoff/release_tall || status=1; \
+	$(MAKE) gds-library-check OUTLINE=tall OTHER_GDS=build/flow/handoff/cirebon_ibuf.gds || status=1; \
 	exit $$status
 
 # RELEASES REBUILT FROM THEIR COMMITS
@@ -223,7 +233,7 @@ pin-table:
 	python3 flow/pin_table.py table build/pins_release_1_0.lef \
 		"release 1.0 (views/cirebon_ibuf.lef at commit $$commit)" > flow/pins_release_1_0.txt
 pin-table-tall:
-	python3 flow/pin_table.py table views/tall/cirebon_ibuf_tall.lef \
+	PIN_TABLE_TARGET="make pin-table-tall" python3 flow/pin_table.py table views/tall/cirebon_ibuf_tall.lef \
 		"the tall outline's first signed-off layout (views/tall/cirebon_ibuf_tall.lef)" > flow/pins_tall.txt
 
 # MODEL CHECKS
@@ -236,5 +246,6 @@ clean:
 
 # Clock tree, routing and the final database follow placement.
 -include flow/backend.mk
+-include flow/handoff_name.mk
 -include checks/checks.mk
 -include flow/hold_census.mk

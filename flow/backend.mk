@@ -137,9 +137,12 @@ handoff_views:
 
 # COMMITTED VIEWS
 # views/ is refreshed from the hand-off folder only by this target, so that the sign-off run compares the committed
-# files with the ones that the build has just written.
+# files with the ones that the build has just written. The tall outline's views, under its own cell name, go to
+# views/tall.
+VIEWS_DIR = $(if $(filter tall,$(OUTLINE)),views/tall,views)
+VIEW_FILES = $(if $(filter tall,$(OUTLINE)),$(subst cirebon_ibuf,$(HANDOFF_CELL),$(HANDOFF_VIEWS)),$(HANDOFF_VIEWS))
 .PHONY: views
-views: handoff
-	@mkdir -p views
-	@rm -f views/*
-	@cd $(HANDOFF) && cp $(HANDOFF_VIEWS) $(CURDIR)/views/
+views: handoff $(if $(filter tall,$(OUTLINE)),handoff_name)
+	@mkdir -p $(VIEWS_DIR)
+	@rm -f $(VIEWS_DIR)/*.*
+	@cd $(HANDOFF) && cp $(VIEW_FILES) $(CURDIR)/$(VIEWS_DIR)/
