@@ -33,9 +33,9 @@ set tap_cell TAPCELL_ASAP7_75t_R
 set tap_distance 25
 
 # PINS
-# The wide outline keeps release 1.0's pins, which the chip top is routed to. The tall outline's pins are placed by
-# the pin rule until its first signed-off abstract freezes them in a table of their own.
-set pin_table [dict get {wide flow/pins_release_1_0.txt tall {}} $outline]
+# The wide outline keeps release 1.0's pins, which the chip top is routed to. The tall outline's pins were placed by the
+# pin rule of flow/pins.tcl for its first layout and are frozen in a table from that layout's signed-off abstract.
+set pin_table [dict get {wide flow/pins_release_1_0.txt tall flow/pins_tall.txt} $outline]
 # The tall outline's west and east edges face macros along most of their length, which block M4, so its pins there
 # take M6.
 set pin_layers [dict get {wide {horizontal M4 vertical M5} tall {horizontal M6 vertical M5}} $outline]
