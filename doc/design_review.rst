@@ -621,3 +621,57 @@ read against the requirements, the earlier plan and the SRAM views' Liberty and 
        those gates to the pins. Holding a bank's address would need a register per bank clocked every cycle, which
        costs more than the address switching it saves.
      - the activity table of ``runs/power_recovery.rst`` (run ``p14``)
+
+Tall outline findings
+---------------------
+
+The plan for the tall outline of release 1.6 was read against the requirements, the plan of release 1.5 and the
+spare-cell and port budgets, and two faults came back (T1, T2). The candidate floorplans and the first sign-off run of
+the tall layout added the rest.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 30 19
+
+   * - Row
+     - Finding
+     - Severity
+     - Resolution
+     - Covered by
+   * - T1
+     - The requirements fix a rectangle 1.4:1, wider than tall, the edges (MAC west, pipeline east, AHB north, clocks
+       south) and release 1.0's pins. The tall outline breaks all three, while the plan said every target of release
+       1.5 holds for both outlines, and the floorplan check would hold the tall outline to rows that no document
+       states.
+     - medium
+     - The wide outline stays the block of record under every requirement. For the tall outline alone, the plan sets
+       its own outline (1:1.4, taller than wide), edges (rx and pause north, tx south, AHB west, clocks, resets and
+       scan east) and a pin table frozen from its first signed-off abstract. Every other target holds for both, the
+       die area included, and ``runs/tall_outline.rst`` and the README name the three rows.
+     - the floorplan check of each outline, seen to fail on the other's placement (723 and 725 faults), and the
+       pin check of each outline against its own table
+   * - T2
+     - The plan put the counters, the register blocks and the AHB slave by the AHB pins, within the 1.375 ns port
+       budget. That budget binds only the slave's hclk port registers. The register blocks and counters are core_clk
+       logic read in one cycle by the AQM and the scheduler, and on the west edge, which the bank column covers for
+       168 of 226.8 um, they would stand 40 to 100 um from their consumers.
+     - medium
+     - No placement rule pulls them: only the slave's hclk half stands by the AHB pins, and the register blocks and
+       counters stay beside their consumers (row R12).
+     - the worst setup paths at placement grouped by unit (``runs/tall_outline.rst``): from the bridge to
+       ``u_regs_qm`` 110.9 ps of slack, and no register-block path among the worst
+   * - T3
+     - With the FIFO macros in a row of facing pairs under the north edge (candidate A), the rows between the pairs
+       reach the north edge, no spare cluster fits their 4 um, and the nearest cluster stood 34.3 um away, past the
+       18 um reach.
+     - medium
+     - The FIFO macros stand in two stacks of three, back to back, with their pins facing open logic on both sides
+       (candidate C). Wider channels (A12) passed the reach but lost the timing margin after routing.
+     - the floorplan check's spare reach (16.9 um on the tall layout)
+   * - T4
+     - A bump array taken from the die's south-west corner, as for the wide outline, left the north 20 um of the tall
+       die without a bump, where the FIFO macros stand: the static drop on VSS was 2.26% (run ``tall-s1``).
+     - high
+     - The array keeps its offsets from the rx edge (10.8 um) and the clock edge (13.5 um), so that it turns with the
+       outline. The wide outline's points are unchanged.
+     - the sign-off's ir check of the tall layout (run ``tall-ir1``, then every tall sign-off run)

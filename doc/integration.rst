@@ -587,6 +587,106 @@ eight unread AHB inputs (``ahb_hburst``, ``ahb_hprot`` and ``ahb_htrans[0]``) an
 bounded by a ``set_max_delay`` from ``core_rst_n`` or ``mac_rst_n``. On the mainline layout ``ahb_hprot[1]`` is read,
 so seven unread inputs are listed.
 
+Tall outline
+------------
+
+From release 1.6 the block also comes in a tall outline, for port groups on the chip's north edge, where the MAC
+group lies to the north and the packet pipeline to the south. It is a second layout of the same RTL, signed off
+beside the wide outline, and both may stand in one chip. Its views carry the cell name ``cirebon_ibuf_tall`` in the
+LEF, GDS, Liberty (library ``cirebon_ibuf_tall_SS`` and so on), netlist and SPEF, and are committed under
+``views/tall``. In the GDS the layout's own via structures are prefixed with that name, so that a library holding
+both outlines has no structure defined twice. The kit's cells and the three SRAM macros keep their names. Some of
+the prefixed names are longer than the 32 characters of strict GDS-II readers (the wide GDS already has one of 33).
+
+The die is 166.32 x 231.12 um (38,440 um2, as the wide outline), the core 162.0 x 226.8 um, 2.16 um inside. Only the
+R0 placement was signed off. A mirrored placement would need its own timing and drop runs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 9 8 33 50
+
+   * - Edge
+     - Layer
+     - Ports
+     - Span (um from the west or the south die edge)
+   * - north
+     - M5
+     - ``rx_data``, then ``rx_bytes``, ``rx_sop``, ``rx_eop``, ``rx_port``, ``rx_prio``, ``rx_ect``, ``rx_valid``
+     - 10.2 to 144.1, bits ascending from west to east in the FIFO macros' word order
+   * - north
+     - M5
+     - ``pause_req``
+     - 144.6 to 156.1
+   * - south
+     - M5
+     - ``tx_data``, then ``tx_bytes``, ``tx_sop``, ``tx_eop``, ``tx_port``, ``tx_prio``, ``tx_valid``, ``tx_ce``,
+       ``tx_credit``
+     - 10.3 to 156.1, bits ascending from west to east
+   * - west
+     - M6
+     - ``ahb_*`` in name order
+     - 23.6 to 207.6, 2 um apart
+   * - east
+     - M6
+     - ``scan_in``, ``scan_en``, ``scan_mode``, ``core_rst_n``
+     - 75.5 to 111.6, 2 um apart
+   * - east
+     - M6
+     - ``core_clk``, ``mac_clk``, ``hclk``, ``scan_clk``
+     - 113.5, 115.5, 117.6 and 119.6, about the middle of the edge (115.56)
+   * - east
+     - M6
+     - ``mac_rst_n``, ``hrst_n``, ``scan_out``
+     - 121.5 to 155.5, 2 um apart
+
+The west and east pins are on M6, since the bank and link macros, which block M4, stand flush with those edges along
+most of their length. The pin table ``flow/pins_tall.txt`` was generated from the first signed-off abstract of the
+tall outline, the floorplan places every signal pin from it, and the pin check holds each hand-off abstract to it.
+
+The chip feeds the tall outline from its own checkerboard of 16 um microbumps at a 27 um pitch, six columns by eight
+rows with 24 on each supply. As in the wide outline, the first bump stands 10.8 um from the rx edge and 13.5 um from
+the clock edge, here at (152.82, 220.32) um, so that the array covers the FIFO macros under the north edge. The
+grid is the same as the wide outline's.
+
+Clock insertion at the pins of the tall layout, from ``clock_tree_{SS,FF}.rpt`` of its hand-off, in ps:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 14 14 14 14 14
+
+   * - Clock
+     - SS min
+     - SS mean
+     - SS max
+     - FF min
+     - FF mean
+     - FF max
+   * - core_clk
+     - 287.0
+     - 320.3
+     - 338.5
+     - 178.1
+     - 202.2
+     - 217.8
+   * - mac_clk
+     - 191.7
+     - 222.9
+     - 225.6
+     - 114.9
+     - 134.8
+     - 137.3
+   * - hclk
+     - 135.9
+     - 137.6
+     - 138.9
+     - 86.5
+     - 88.6
+     - 90.2
+
+core_clk arrives about 17 ps later than in the wide outline at SS (mean 320.3 against 303.5 ps), since the trunk
+enters at the middle of the long east edge. A chip that mixes both outlines on one spine must allow for that
+difference. The standalone constraint files name the tall layout's own reference registers.
+
 Release 1.1
 -----------
 

@@ -495,6 +495,28 @@ it: a die of 231.12 x 166.32 um (38,440 um2) and a core of 226.8 x 162.0 um (36,
 every side. From here on an RTL change needs a reason from a report, a review row or a failing test, named in its
 commit.
 
+Tall outline
+------------
+
+From release 1.6 the same design also has a tall outline, for port groups on the chip's north edge, where the MAC
+group lies north and the pipeline south. Data flows north to south. The die is 166.32 x 231.12 um and the core
+162.0 x 226.8 um, the wide ones turned. rx and pause pins stand on the north edge, tx on the south, AHB on the west,
+and clocks, resets and scan on the east, with the clock pins at the middle of that edge. Its pins are frozen in a
+table of their own. Everything else is the wide outline's.
+
+- The four banks stand at the corners, in two columns flush with the west and east edges, pins facing the central
+  column (west column MY, east column R0). A row of four would need about 173 um of the 162 um core.
+- The six FIFO macros stand in two stacks of three under the middle of the north edge, back to back, with the west
+  stack's pins facing west and the east stack's east. The west stack holds the low words of the FIFO, so rx_data
+  ascends from west to east along the edge.
+- One link macro stands in the middle gap of each bank column, at its edge, pins facing the centre. core_clk enters
+  at the middle of the east edge, and its root buffer stands beside the east link macro.
+- The enqueue, AQM and queue state take the north half of the central column, the dequeue, read mux and egress the
+  south half, with the tx registers along the south edge. No rule places the register blocks and counters, which stay
+  beside their consumers. Only the AHB slave's hclk registers follow the AHB pins.
+
+The candidates that led here are in ``runs/tall_outline.rst``.
+
 Power grid
 ----------
 

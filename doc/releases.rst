@@ -163,7 +163,8 @@ Release 1.5 against 1.4
 Figures by release
 ------------------
 
-From the release runs and the record runs named above. The README gives release 1.5 beside release 1.4.
+From the release runs and the record runs named above. The README gives both outlines of release 1.6, whose wide
+outline is release 1.5's layout.
 
 .. list-table::
    :header-rows: 1
@@ -229,3 +230,98 @@ From the release runs and the record runs named above. The README gives release 
      - 27 of 30, 19 of 20
      - 27 of 30, 19 of 20
      - 28 of 30, 19 of 20
+
+Release 1.5 beside release 1.4, from runs ``record-t1`` (1.5) and ``eco2_rec1``, ``eco2_rec2`` and ``p14`` (1.4):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 26 20 20
+
+   * - Target
+     - Limit
+     - Release 1.5
+     - Release 1.4
+   * - power at TT over the workload's steady window (``power_mw`` goal)
+     - 105.0 mW or less
+     - 90.3 mW
+     - 121.5 mW
+   * - standard-cell area (``cell_area_um2`` goal)
+     - 8,301 um2 or less (release 1.3's)
+     - 8,228.6 um2
+     - 8,301.2 um2
+   * - hold buffers on scan shift paths (project census)
+     - 987 or fewer (half of release 1.3's)
+     - 572 (3,134 in all)
+     - 1,974 (4,045 in all)
+   * - core_clk period (``period_ns`` goal of the grade)
+     - 0.8334 ns or less, locked 1.0 ns at most
+     - 0.8333 ns
+     - 0.8333 ns
+   * - setup slack at SS, func and shift, 5% OCV
+     - 0 ps or more
+     - +48.8 ps
+     - +48.9 ps
+   * - hold slack at FF, func and shift, 5% OCV
+     - 0 ps or more
+     - +6.8 ps
+     - +11.6 ps
+   * - core_clk insertion at every flop and SRAM clock pin
+     - 350 ps or less
+     - 322.3 ps at SS
+     - 293.1 ps at SS
+   * - mac_clk insertion
+     - 350 ps or less
+     - 199.4 ps at SS
+     - 147.9 ps at SS
+   * - clock skew within each domain, SRAM clock pins included
+     - 80 ps or less
+     - 53.6 ps (core_clk), 30.5 ps (mac_clk), SS
+     - 23.7 ps (core_clk, SS)
+   * - SRAM clock pins behind a macro gate
+     - all 20
+     - 20
+     - none (no gates)
+   * - core_clk flops behind a regional gate
+     - 90% or more
+     - 98.0%
+     - 98.0%
+   * - gate enables (regional and macro), setup at SS and hold at FF
+     - 0 ps or more
+     - 114.2 ps setup, 84.1 ps hold at worst
+     - 448 ps setup, 102.8 ps hold (regional only)
+   * - SLVT share of cells
+     - 28% or less
+     - 6.3%
+     - 5.9%
+   * - static IR drop per rail, same macro powers
+     - 2% or less
+     - 1.30% (VDD), 1.19% (VSS)
+     - 1.70% (VDD), 1.56% (VSS)
+   * - egress rate in the workload run
+     - 160 Gb/s or more (192 goal of the grade)
+     - 192.0 Gb/s
+     - 192.0 Gb/s
+   * - pins at release 1.0's places, outline
+     - every pin equal, 38,440 um2 or less
+     - 701 of 701, 38,439.9 um2
+     - 701 of 701, 38,439.9 um2
+   * - trunk rule, spare clusters within reach
+     - plan's width and spacing, 90 clusters
+     - met, 90 (none used, 17.7 um reach)
+     - met, 90 (11 used by ECO 2)
+   * - synthesised logic cells (sign-off size check)
+     - 150,000 or fewer
+     - 46,408
+     - 47,627
+   * - DRC, LVS and router checks
+     - clean
+     - 0, clean, 0
+     - 0, clean, 0
+   * - coverage of lines and branches
+     - 90% or more
+     - 100%, 98.6%
+     - 100%, 98.6%
+   * - mutants caught, default draw
+     - 26 of 30, 14 of 20
+     - 27 of 30, 19 of 20
+     - 27 of 30, 19 of 20

@@ -439,6 +439,18 @@ The default mutant draw on this RTL catches 27 of 30 and 19 of 20, with the four
 and a clock pin of bank 2's gate stuck at 0), both caught by the ``credits`` run (run ``c1``). Coverage is 835 of 835 lines and 340 of 345
 branches, as for release 1.4.
 
+Release 1.6
+-----------
+
+Release 1.6 adds the tall outline, a second layout of release 1.5's RTL. The RTL and the locked bench are unchanged,
+and the sign-off runs the bench, coverage, mutants, faults, gate-level runs and equivalence on each outline's own
+build, so each layout is checked against the same function. The tall layout's own checks (floorplan check with its
+rules, pin check against its table, scan shift, four-state power-up, clock targets, hold census, power split) are
+those of the wide outline. The tall views under the cell name ``cirebon_ibuf_tall`` are compared with the views of
+the layout they came from (``checks/view_names.py``), and the GDS of both outlines are merged into one library
+(``checks/gds_library.py``). CI takes both outlines through global placement, with the floorplan check and the early
+sign-off checks, and proves only the wide placement's netlist against the RTL.
+
 Mutant draws on the mainline bench
 ----------------------------------
 

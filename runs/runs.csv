@@ -94,3 +94,13 @@ release-59ce470,59ce470,make release from a clean export beside the lock (releas
 ci-27b9acf,27b9acf,.ci/run from a clean clone beside a copy of the lock (empty HOME) after the release 1.5 commit; passed in 13.1 min beside a rebuild run,,,,,,,README
 rebuild-1.4-27b9acf,27b9acf,make rebuild-1.4 after the release 1.5 commit (release 1.4 from 970efd6; SIGNOFF PASS under the release bars for 1.3's layout and ECO 2; lock n/a; limits and both hashes equal; 60 min),0.049,0.000,0.012,0,0,20648,rebuild_releases.rst
 ci-abcabd1,abcabd1,.ci/run from a clean clone beside a copy of the lock (empty HOME) after the release 1.4 rebuild; passed in 9.4 min,,,,,,,README
+wide-hash,dcea442,make final of the wide outline with the shared scripts on release 1.5's netlist (floorplan and global placement equal to 1.5's; final DEF sha256 d0042fd8... equal to release 1.5's),,,,,,,tall_outline.rst
+tall-a,dcea442 (trial copy),placement of tall candidate A (bank corners; FIFO row of facing pairs with 8 um channels; links in the column gaps; 4 threads); floorplan check failed the spare reach (34.3 um); final 0.082 setup 0.016 hold,0.084,0.000,,1 edge,,20392,tall_outline.rst
+tall-b,dcea442 (trial copy),placement of tall candidate B (banks stacked from the south; FIFO row; links in the north corners; 4 threads); final 0.035 setup 0.015 hold,0.070,0.000,,0 edges,,20400,tall_outline.rst
+tall-c,dcea442,placement of tall candidate C (bank corners; FIFO stacks under the north edge; links in the column gaps; 8 threads; chosen); floorplan check clean; final 0.056 setup 0.011 hold,0.063,0.000,,1 edge,,20400,tall_outline.rst
+tall-d,dcea442 (trial copy),placement of tall candidate D (banks stacked from the south; FIFO stacks; links in the north corners; 4 threads); routed ECO left 16 violations,0.075,0.000,,0 edges,16,20399,tall_outline.rst
+tall-a12,dcea442 (trial copy),placement of tall candidate A with 12 um FIFO channels (4 threads); floorplan check failed only the stack rule; final 0.043 setup 0.015 hold,0.065,0.000,,0 edges,,20434,tall_outline.rst
+tall-s1,8a3e708,make signoff-outline OUTLINE=tall on candidate C (SIGNOFF FAIL: ir VSS 2.26% with the first bump array; views and record not yet there; pin check without its table; every other check passed),0.0581,0.000,0.0101,0,0,20711,tall_outline.rst
+tall-ir1,e0ba1ae,sign-off drop check alone on the tall layout with the bump array turned with the outline (PASS: 1.31% VDD and 1.62% VSS),,,,,,,tall_outline.rst
+tall-chain-ends,3c0ffcd,probe of the tall final DEF: each chain's first and last flop against the east edge,,,,,,,tall_outline.rst
+ci-3c0ffcd,3c0ffcd,.ci/run from a clean clone beside a copy of the lock (empty HOME) with both outlines through global placement; passed in 20 min beside the tall record run,,,,,,,README

@@ -51,3 +51,29 @@ cirebon_ibuf-eco2,setup_slack_ns,0.048931
 cirebon_ibuf-eco2,synth_cells,47700
 cirebon_ibuf-eco2,timed_endpoints,46870
 cirebon_ibuf-eco2,wire_length_um,469287
+cirebon_ibuf_tall,bench_backlog_cycles_per_512_cells,512
+cirebon_ibuf_tall,bench_egress_gbps,192
+cirebon_ibuf_tall,bench_jumbo_gbps_limit_128,192
+cirebon_ibuf_tall,bench_jumbo_gbps_limit_256,192
+cirebon_ibuf_tall,bench_jumbo_gbps_limit_32,192
+cirebon_ibuf_tall,bench_limit_128_from_ns,6347
+cirebon_ibuf_tall,bench_limit_128_to_ns,7854
+cirebon_ibuf_tall,bench_limit_256_from_ns,9834
+cirebon_ibuf_tall,bench_limit_256_to_ns,11340
+cirebon_ibuf_tall,bench_limit_32_from_ns,2861
+cirebon_ibuf_tall,bench_limit_32_to_ns,4367
+cirebon_ibuf_tall,bench_steady_from_ns,4521
+cirebon_ibuf_tall,bench_steady_to_ns,8527
+cirebon_ibuf_tall,cell_area_um2,8263.27
+cirebon_ibuf_tall,core_area_um2,36741.6
+cirebon_ibuf_tall,die_area_um2,38439.9
+cirebon_ibuf_tall,excepted_endpoints,247
+cirebon_ibuf_tall,exceptions,17
+cirebon_ibuf_tall,hold_slack_ns,0.010123
+cirebon_ibuf_tall,max_delays_ns,3.3333
+cirebon_ibuf_tall,period_ns,0.8333
+cirebon_ibuf_tall,power_mw,90.8319
+cirebon_ibuf_tall,setup_slack_ns,0.058081
+cirebon_ibuf_tall,synth_cells,46456
+cirebon_ibuf_tall,timed_endpoints,46930
+cirebon_ibuf_tall,wire_length_um,544942
