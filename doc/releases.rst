@@ -4,7 +4,7 @@ Releases
 Each release is a commit whose own ``make release``, in a clean export beside the locked limits and the locked bench,
 gave SIGNOFF PASS under the release bars with every project check passing in the same run. ``releases/releases.txt``
 holds each release's commit and the sha256 of each final DEF that its build writes, and ``make rebuild-1.0`` to
-``make rebuild-1.5`` export a release's commit into ``build/releases`` and run that commit's own ``make release``
+``make rebuild-1.6`` export a release's commit into ``build/releases`` and run that commit's own ``make release``
 there. The export has no locked limits beside it, so its lock check is reported as not applicable. The target then
 compares the export's copy of the limits with the mainline's, which every mainline sign-off compares with the lock,
 and each final DEF with its recorded hash, in full.
@@ -44,6 +44,11 @@ and each final DEF with its recorded hash, in full.
      - ``release-59ce470``, ``record-t1`` (``runs/power_recovery.rst``)
      - release 1.4's function in a fresh layout with macro clock gates, the register blocks in the counters'
        region and the scan chains in leaf order: 90.3 mW against 121.5
+   * - 1.6
+     - 521c72f
+     - ``release-521c72f``, ``tall-record`` (``runs/tall_outline.rst``)
+     - release 1.5 in two outlines from one set of scripts: the wide outline with release 1.5's final DEF, and the
+       tall outline (cell ``cirebon_ibuf_tall``) for north-edge slots
 
 Final DEFs
 ----------
@@ -57,10 +62,12 @@ Release          sha256                                                         
 1.3              7a0ee5c59bbf11d34680fb16ffe63e329a407c3360f94c1b27dee9f778842f66     6746101b743a4e75240719bfd0a68fb7
 1.4 (ECO 2)      28ca0a908fc2b4b6a42d87ca7deb142d90ed4b5914ca8f4ecbbdd2e0f1b7821d     82111bb1cc3805e4071393b1b1dfcb7e
 1.5              d0042fd8f5412184dff747dac5c2cd9d574588fca6bce9cd0e732c00496b5125     d63374d2b24693aa55727bf5c881e85e
+1.6 (tall)       1c5a0fb4c8db19b4664255ffc684127159b4f05ae01f2667a09df2b40d08c88f     0f2c9a19f92a6aee08eb7bc212b0b6ae
 ================ ==================================================================== =================================
 
 Release 1.1's build writes release 1.0's final DEF too, with 1.0's hash, and release 1.4's build writes release 1.3's
-with 1.3's hash. The README and the integration notes (Release 1.5) say what release 1.5 gives against 1.4, and the
+with 1.3's hash. Release 1.6's build writes release 1.5's final DEF as its wide outline, with 1.5's hash, beside
+the tall outline's. The README and the integration notes (Release 1.5) say what release 1.5 gives against 1.4, and the
 integration notes (Release 1.4) what release 1.4 gives against 1.3.
 
 Rebuilds
@@ -80,6 +87,16 @@ Rebuilds
 ``runs/rebuild_releases.rst`` has the details of each rebuild. Four builds of release 1.2's layout (two trials, the
 release run and ``rebuild-1.2``) gave the same final DEF, and three builds of release 1.3's gave theirs. Every build
 step runs at eight threads, fixed in the Makefile, because the layout repeats exactly only at one thread count.
+
+Release 1.6 against 1.5
+-----------------------
+
+- The wide outline is release 1.5's layout, rebuilt by the shared scripts with the same final DEF, views and figures.
+- A tall outline of the same RTL, signed off under the same targets but its outline, edges and pin table: die
+  166.32 x 231.12 um, rx and pause north, tx south, AHB west, clocks, resets and scan east, cell name
+  ``cirebon_ibuf_tall`` in its views (integration notes, Tall outline; ``runs/tall_outline.rst``).
+- The bump points of the sign-off moved into one generated file per outline. The floorplan check holds each outline
+  to its own rules, and the release ends with a merge of both GDS into one library.
 
 Release 1.1 against 1.0
 -----------------------

@@ -271,6 +271,25 @@ Both GDS merge into one library (``make gds-library-check``): the wide release 1
 name share 218 structures, all equal. The same check failed on the tall GDS under the design's own name, whose top
 ``cirebon_ibuf`` differs from the wide one, and the view check passed 9 of 9 views.
 
+Release
+-------
+
+Run ``release-521c72f`` is ``make release`` in a clean export of commit 521c72f beside the locked limits and bench. It
+built both outlines from the RTL in 71 minutes and exited 0::
+
+    SIGNOFF PASS cirebon_ibuf: 31 passed; not applicable: frozen, antenna, levels
+    floorplan check of the wide outline: clean, 55.4% placed, 10785 flops in 16 chains, 90 spare clusters of 1620 cells, 0 used, reach 17.7 um
+    PASS scan_hold 572 limit 987 (hold buffers on shift paths in build/flow/hold_census)
+    view_names: 9 passed, 0 failed
+    SIGNOFF PASS cirebon_ibuf_tall: 31 passed; not applicable: frozen, antenna, levels
+    PASS pins: all 701 pins of build/flow_tall/handoff/cirebon_ibuf.lef (753 rectangles) equal flow/pins_tall.txt
+    floorplan check of the tall outline: clean, 55.5% placed, 10801 flops in 16 chains, 98 spare clusters of 1764 cells, 0 used, reach 16.9 um
+    PASS scan_hold 508 limit 987 (hold buffers on shift paths in build/flow_tall/hold_census)
+    PASS gds library: the 218 structures in both files are equal
+
+The wide final DEF has release 1.5's sha256 (d0042fd8...6b5125) and the tall one the hash of the runs above
+(1c5a0fb4...c88f).
+
 Not checked
 -----------
 
