@@ -83,6 +83,8 @@ Rebuilds
   again (30 checks, lock not applicable), with the limits and its hash equal.
 - After the release 1.5 commit, run ``rebuild-1.4-27b9acf`` gave SIGNOFF PASS under the release bars for release 1.3's
   layout and for ECO 2 on it (30 and 31 checks, lock not applicable), with the limits and both hashes equal.
+- After the release 1.6 commit, run ``rebuild-1.5-32913b9`` gave SIGNOFF PASS under the release bars for release 1.5
+  again (30 checks, lock not applicable, 34 minutes), with the limits and its hash equal.
 
 ``runs/rebuild_releases.rst`` has the details of each rebuild. Four builds of release 1.2's layout (two trials, the
 release run and ``rebuild-1.2``) gave the same final DEF, and three builds of release 1.3's gave theirs. Every build

@@ -131,3 +131,19 @@ ended:
 
 Every project check passed on both layouts (the floorplan check with 11 spares used on the ECO layout), and both
 hashes equal the recorded ones, so release 1.4 is rebuilt from its commit after the mainline moved on.
+
+After release 1.6
+-----------------
+
+After the release 1.6 commit (521c72f), ``make rebuild-1.5`` (run ``rebuild-1.5-32913b9``, started at commit 32913b9)
+exported commit 59ce470 and ran its own ``make release`` in 34 minutes. It ended:
+
+.. code-block:: text
+
+   PASS make release of 59ce470 (34 min, log build/releases/1.5/release.log)
+   SIGNOFF PASS cirebon_ibuf: 30 passed; not applicable: lock, frozen, antenna, levels
+   PASS limits: the export's copy equals this checkout's
+   PASS hash: build/flow/6_final.def sha256 d0042fd8f5412184dff747dac5c2cd9d574588fca6bce9cd0e732c00496b5125
+
+Every project check of release 1.5 passed in the same run, and the hash equals the recorded one, which is also the
+wide outline's of release 1.6.
