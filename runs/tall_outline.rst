@@ -50,8 +50,8 @@ by a rule:
 - the clock root where the core_clk pin meets the core, with the scan clock mux a row inward and the trunk driver
   3 um along the edge;
 - scan stripes across the scan ports' edge, taken in order along it, at the first stitch and at the restitch by leaf;
-- the bump array from a fixed origin at the die's south-west corner, with every bump whose pad lies on the die, in a
-  generated file for each outline (``make bump-sources``);
+- the bump array, whose first bump keeps its offsets from the rx edge and the clock edge (below), with every bump
+  whose pad lies on the die, in a generated file for each outline (``make bump-sources``);
 - the floorplan check, which holds each outline to its own die, edges, pin layers, clock entry, macro orientations and
   free-map region.
 
