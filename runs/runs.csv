@@ -107,3 +107,4 @@ ci-3c0ffcd,3c0ffcd,.ci/run from a clean clone beside a copy of the lock (empty H
 release-521c72f,521c72f,make release from a clean export beside the lock (release 1.6: SIGNOFF PASS under the release bars for the wide and the tall outline; 31 checks each; record 28 of 28 each; every project check passed for both; view names 9 of 9; GDS library clean; wide final DEF equal to release 1.5's; 71 min),0.0581,0.000,0.0101,0,0,20711,tall_outline.rst
 tall-record,3c0ffcd,signoff --record on the tall layout (SIGNOFF PASS; 30 checks; figures written under cirebon_ibuf_tall),0.0581,0.000,0.0101,0,0,20711,tall_outline.rst
 rebuild-1.5-32913b9,32913b9,make rebuild-1.5 after the release 1.6 commit (release 1.5 from 59ce470; SIGNOFF PASS under the release bars; 30 checks; lock n/a; limits and hash equal; 34 min),0.0488,0.000,0.0068,0,0,20699,rebuild_releases.rst
+ci-836db5c,836db5c,.ci/run from a clean clone beside a copy of the lock (empty HOME) after the release 1.6 commit and the release 1.5 rebuild; both outlines through global placement; passed in 16 min,,,,,,,README
