@@ -249,3 +249,4 @@ clean:
 -include flow/handoff_name.mk
 -include checks/checks.mk
 -include flow/hold_census.mk
+-include flow/area_census.mk
