@@ -174,12 +174,13 @@ signoff:
 	exit $$status
 
 # The tall outline's hand-off also writes its views under its own cell name and compares them with the signed-off
-# ones.
+# ones. The hand-off GDS of either outline is held to structure names of 32 characters at most.
 signoff-outline:
 	$(MAKE) final
 	@status=0; \
 	$(MAKE) handoff || status=1; \
 	$(if $(filter tall,$(OUTLINE)),$(MAKE) handoff_name || status=1;) \
+	$(MAKE) gds-name-check || status=1; \
 	signoff run $(CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_REPORT) || status=1; \
 	$(MAKE) paths || status=1; \
 	$(MAKE) backend_checks || status=1; \

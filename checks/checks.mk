@@ -1,4 +1,4 @@
-.PHONY: scan-check power-up-check
+.PHONY: scan-check power-up-check gds-name-check
 
 # PROJECT CHECKS
 # SCAN_NETLIST can name any stitched netlist, the final one included. The power-up run takes the RTL of
@@ -16,3 +16,10 @@ scan-check: $(SCAN_NETLIST)
 
 power-up-check: $(POWER_UP_NETLIST)
 	CHECK_THREADS=$(CHECK_THREADS) POWER_UP_DESIGN=$(POWER_UP_DESIGN) bash checks/power_up.sh $(CHECKS_OUT)/power_up $(POWER_UP_NETLIST)
+
+# GDS STRUCTURE NAMES
+# The outline's hand-off GDS, under the cell name that it is delivered with.
+HANDOFF_GDS = $(HANDOFF)/$(if $(filter tall,$(OUTLINE)),$(HANDOFF_CELL),$(TOP)).gds
+
+gds-name-check:
+	$(PYTHON_EXE) checks/gds_names.py $(HANDOFF_GDS)

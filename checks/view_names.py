@@ -1,4 +1,5 @@
 import argparse
+import hashlib
 import os
 import re
 import sys
@@ -105,12 +106,14 @@ def compare_gds(old_path, new_path, old, new, kept):
     if old_tops != [old] or new_tops != [new]:
         raise Failure(f"top structures {', '.join(old_tops)} and {', '.join(new_tops)}, not {old} and {new}")
 
-    # The kit's cells and the macros keep their names, and every other structure takes the new cell name as a
-    # prefix.
+    # The kit's cells and the macros keep their names, and every other structure takes the new cell name and the
+    # first eight hexadecimal digits of the SHA-256 of its own name.
     def rename(name):
         if name == old:
             return new
-        return name if name in kept else f"{new}_{name}"
+        if name in kept:
+            return name
+        return f"{new}_{hashlib.sha256(name.encode()).hexdigest()[:8]}"
 
     old_names = {cell.name for cell in old_layout.each_cell()}
     new_names = {cell.name for cell in new_layout.each_cell()}
@@ -129,9 +132,9 @@ def compare_gds(old_path, new_path, old, new, kept):
             count, examples = found
             raise Failure(f"structure {rename(name)} differs from {name} in {count} shapes or instances: "
                           + "; ".join(examples))
-    prefixed = sum(1 for name in old_names if name != old and name not in kept)
-    return (f"equals {os.path.basename(old_path)} but for the top {new} and {prefixed} structures of the layout "
-            f"prefixed, with {len(old_names) - prefixed - 1} cells of the kit and macros under their own names")
+    renamed = sum(1 for name in old_names if name != old and name not in kept)
+    return (f"equals {os.path.basename(old_path)} but for the top {new} and {renamed} structures of the layout "
+            f"renamed, with {len(old_names) - renamed - 1} cells of the kit and macros under their own names")
 
 
 def main():

@@ -1,4 +1,5 @@
 import argparse
+import hashlib
 import re
 import sys
 from pathlib import Path
@@ -6,6 +7,8 @@ from pathlib import Path
 STRNAME = b"\x06\x06"
 SNAME = b"\x12\x06"
 ENDLIB = b"\x04\x00"
+NAME_LIMIT = 32
+DIGEST_LENGTH = 8
 
 # NAME STATEMENTS
 # The lines that carry the design's name in each text view, with the count that a signed-off view has. The
@@ -86,6 +89,13 @@ def kept_names(paths):
     return names
 
 
+# The structures that the layout writer made itself (the vias of the DEF among them) take the new cell name and a
+# digest of their own name. The other outline can define the same via names with other shapes, and the cell name
+# before a whole via name would pass the 32 characters of strict GDS-II readers.
+def own_name(cell, name):
+    return f"{cell}_{hashlib.sha256(name.encode()).hexdigest()[:DIGEST_LENGTH]}"
+
+
 def rename_gds(source, target, old, new, kept):
     data = memoryview(read(source))
     defined = []
@@ -101,9 +111,7 @@ def rename_gds(source, target, old, new, kept):
                 referenced.add(name)
 
     # NEW NAMES
-    # The top takes the new cell name. The structures that the layout writer made itself (the vias of the DEF
-    # among them) take it as a prefix, because the other outline can define the same names with other shapes. The
-    # kit's cells and the macros keep their names.
+    # The top takes the new cell name, and the kit's cells and the macros keep their names.
     if old not in defined:
         fail(f"{source}: no structure {old}")
     if len(defined) != len(set(defined)):
@@ -119,7 +127,7 @@ def rename_gds(source, target, old, new, kept):
         elif name in kept:
             names[name] = name
         else:
-            names[name] = f"{new}_{name}"
+            names[name] = own_name(new, name)
     names.update((name, name) for name in referenced - set(defined))
     if len(set(names.values())) != len(names):
         fail(f"{source}: two structures would share a name")
@@ -149,6 +157,8 @@ def main():
     old, new, views = arguments.old, arguments.new, arguments.views
     if old == new or not re.fullmatch(r"[A-Za-z_][A-Za-z0-9_]*", new):
         fail(f"'{new}' can't stand for '{old}'")
+    if len(own_name(new, old)) > NAME_LIMIT:
+        fail(f"'{new}' leaves no room for the digests in the names of its own structures")
 
     # TEXT VIEWS
     for suffix in (".lef", ".v", ".spef"):
@@ -161,7 +171,7 @@ def main():
 
     # GDS
     own, cells, macros = rename_gds(views / f"{old}.gds", views / f"{new}.gds", old, new, kept_names(arguments.keep))
-    print(f"handoff_name: {new} views written in {views}, with {own} structures of the layout prefixed, and {cells} "
+    print(f"handoff_name: {new} views written in {views}, with {own} structures of the layout renamed, and {cells} "
           f"cells of the kit and {macros} macros under their own names")
 
 
