@@ -5,7 +5,7 @@
 AREA_BUILD ?= $(BUILD)
 AREA_OUT ?= $(AREA_BUILD)/area_census
 AREA_HOLD ?= $(AREA_BUILD)/hold_census
-AREA_STAGES = 2_floorplan 3_1_global_place 3_place 4_cts 5_1_global_route 5_2_route 5_3_eco
+AREA_STAGES = 2_floorplan 3_1_global_place 3_place 4_cts 5_1_global_route 5_2_route 5_3_eco 5_4_recover
 
 .PHONY: area-census
 area-census:

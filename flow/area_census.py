@@ -11,10 +11,10 @@ sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent))
 import hold_census
 
 STAGES = ["2_floorplan", "3_1_global_place", "3_place", "4_cts", "5_1_global_route", "5_2_route", "5_3_eco",
-          "6_final"]
+          "5_4_recover", "6_final"]
 STAGE_NAMES = {"2_floorplan": "synthesis", "3_1_global_place": "global placement", "3_place": "placement",
                "4_cts": "clock tree", "5_1_global_route": "global route", "5_2_route": "detailed route",
-               "5_3_eco": "routed ECO", "6_final": "final"}
+               "5_3_eco": "routed ECO", "5_4_recover": "sizing recovery", "6_final": "final"}
 CLOCK_PINS = {"CLK", "clk", "wclk", "rclk"}
 # Logic with no single unit goes to the unit with most registers in its fan-out, counted over this many nets.
 CONE_LIMIT = 400

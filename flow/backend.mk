@@ -1,12 +1,13 @@
-.PHONY: cts route eco final clock_check slvt_check backend_checks
+.PHONY: cts route eco recover final clock_check slvt_check backend_checks
 
 # STAMPS
-BACKEND_SETTINGS = flow/kit.tcl flow/settings/place.tcl flow/settings/cts.tcl flow/settings/route.tcl
+BACKEND_SETTINGS = flow/kit.tcl flow/settings/place.tcl flow/settings/cts.tcl flow/settings/route.tcl flow/hold_repair.tcl
 CTS_INPUTS = $(BUILD)/3_place.odb $(FLOW_SDCS) flow/cts.tcl flow/clock_trunk.tcl flow/scan_restitch.tcl \
 	$(BACKEND_SETTINGS)
 ROUTE_INPUTS = $(BUILD)/4_cts.odb $(FLOW_SDCS) flow/route.tcl $(BACKEND_SETTINGS)
 ECO_INPUTS = $(BUILD)/5_2_route.odb $(FLOW_SDCS) flow/eco.tcl $(BACKEND_SETTINGS)
-FINAL_INPUTS = $(BUILD)/5_3_eco.odb $(FLOW_SDCS) flow/final.tcl flow/gds_merge.py $(BACKEND_SETTINGS)
+RECOVER_INPUTS = $(BUILD)/5_3_eco.odb $(FLOW_SDCS) flow/recover.tcl $(BACKEND_SETTINGS)
+FINAL_INPUTS = $(BUILD)/5_4_recover.odb $(FLOW_SDCS) flow/final.tcl flow/gds_merge.py $(BACKEND_SETTINGS)
 
 $(STAMPS)/cts: $(CTS_INPUTS) FORCE
 	$(call stamp,$(CTS_INPUTS))
@@ -14,6 +15,8 @@ $(STAMPS)/route: $(ROUTE_INPUTS) FORCE
 	$(call stamp,$(ROUTE_INPUTS))
 $(STAMPS)/eco: $(ECO_INPUTS) FORCE
 	$(call stamp,$(ECO_INPUTS))
+$(STAMPS)/recover: $(RECOVER_INPUTS) FORCE
+	$(call stamp,$(RECOVER_INPUTS))
 $(STAMPS)/final: $(FINAL_INPUTS) FORCE
 	$(call stamp,$(FINAL_INPUTS))
 
@@ -34,6 +37,12 @@ eco: $(BUILD)/5_3_eco.odb
 $(BUILD)/5_3_eco.odb: $(STAMPS)/eco
 	$(FLOW_ENV) $(LAYOUT) $(BUILD)/5_3_eco.log flow/eco.tcl > /dev/null
 	@grep -E "^(worst slack|tns)|DRT-9910" $(BUILD)/5_3_eco.log
+
+# SIZING RECOVERY ON THE ROUTED DATABASE
+recover: $(BUILD)/5_4_recover.odb
+$(BUILD)/5_4_recover.odb: $(STAMPS)/recover
+	$(FLOW_ENV) $(LAYOUT) $(BUILD)/5_4_recover.log flow/recover.tcl > /dev/null
+	@grep -E "^recovery|DRT-9910" $(BUILD)/5_4_recover.log
 
 # FINAL DATABASE, DEF, NETLIST, PARASITICS AND GDS
 final: $(BUILD)/6_final.gds

@@ -281,7 +281,7 @@ set macro_leads {}
 foreach gate $macro_gates {
     regexp {^u_macro_gate_([a-z0-9_]+)\.} [$gate getName] -> port
     set branch macro_$port
-    dict set macro_leads $branch $macro_lead
+    dict set macro_leads $branch [expr {[dict exists $macro_port_leads $port] ? [dict get $macro_port_leads $port] : $macro_lead}]
     if {[$gate findITerm CLK] in [loads_of $mac_clock_net]} {
         dict set mac_roots $branch [[$gate findITerm GCLK] getNet]
         dict set mac_inputs $branch [$gate findITerm CLK]

@@ -1,6 +1,7 @@
 source flow/kit.tcl
 source flow/settings/place.tcl
 source flow/settings/cts.tcl
+source flow/hold_repair.tcl
 set out $::env(FLOW_OUT)
 set_thread_count $::env(FLOW_THREADS)
 
@@ -48,7 +49,7 @@ estimate_parasitics -placement
 if {[sta::worst_slack -max] < $cts_setup_margin} {
     repair_timing -setup -setup_margin $cts_setup_margin
 }
-repair_timing -hold -hold_margin $cts_hold_margin
+repair_hold $cts_hold_margin $cts_setup_margin $cts_setup_margin
 detailed_placement
 check_placement
 

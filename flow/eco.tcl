@@ -1,6 +1,7 @@
 source flow/kit.tcl
 source flow/settings/place.tcl
 source flow/settings/cts.tcl
+source flow/hold_repair.tcl
 source flow/settings/route.tcl
 set out $::env(FLOW_OUT)
 set_thread_count $::env(FLOW_THREADS)
@@ -37,7 +38,7 @@ if {[sta::worst_slack -max] < $eco_setup_margin} {
     repair_timing -setup -setup_margin $eco_setup_margin
 }
 if {[sta::worst_slack -min] < $eco_hold_margin} {
-    repair_timing -hold -hold_margin $eco_hold_margin
+    repair_hold $eco_hold_margin $eco_hold_setup_margin $eco_setup_margin
 }
 detailed_placement
 check_placement

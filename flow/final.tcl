@@ -5,7 +5,7 @@ source flow/settings/route.tcl
 set out $::env(FLOW_OUT)
 set_thread_count $::env(FLOW_THREADS)
 
-read_db $out/5_3_eco.odb
+read_db $out/5_4_recover.odb
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 source $platform/setRC.tcl

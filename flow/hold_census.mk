@@ -4,9 +4,11 @@
 # default. A stage database that is missing is left out, but the final or routed ECO database must be there.
 HOLD_BUILD ?= $(BUILD)
 HOLD_OUT ?= $(HOLD_BUILD)/hold_census
-HOLD_STAGES = 3_place 4_cts 5_2_route 5_3_eco 6_final
-# The census fails where more hold buffers pad only SI pins than this, half of release 1.3's 1,974.
+HOLD_STAGES = 3_place 4_cts 5_2_route 5_3_eco 5_4_recover 6_final
+# The census fails where more hold buffers pad only SI pins than this, half of release 1.3's 1,974, or where there
+# are more hold buffers in all than release 1.7's goal.
 HOLD_SCAN_LIMIT ?= 987
+HOLD_TOTAL_LIMIT ?= 1600
 
 .PHONY: hold-census
 hold-census:
@@ -21,4 +23,7 @@ hold-census:
 	done
 	python3 flow/hold_census.py $(HOLD_OUT) > $(HOLD_OUT)/census.txt
 	@head -12 $(HOLD_OUT)/census.txt
-	@python3 flow/hold_census.py --scan-limit $(HOLD_SCAN_LIMIT) $(HOLD_OUT)
+	@status=0; \
+	python3 flow/hold_census.py --scan-limit $(HOLD_SCAN_LIMIT) $(HOLD_OUT) || status=1; \
+	python3 flow/hold_census.py --total-limit $(HOLD_TOTAL_LIMIT) $(HOLD_OUT) || status=1; \
+	exit $$status

@@ -1,13 +1,14 @@
 """usage: hold_census.py FOLDER [FOLDER]
-       hold_census.py --scan-limit COUNT FOLDER"""
+       hold_census.py --scan-limit COUNT FOLDER
+       hold_census.py --total-limit COUNT FOLDER"""
 
 import collections
 import pathlib
 import sys
 
-STAGES = ["3_place", "4_cts", "5_2_route", "5_3_eco", "6_final"]
+STAGES = ["3_place", "4_cts", "5_2_route", "5_3_eco", "5_4_recover", "6_final"]
 STAGE_NAMES = {"3_place": "placement", "4_cts": "clock tree", "5_2_route": "global route",
-               "5_3_eco": "routed ECO", "6_final": "final"}
+               "5_3_eco": "routed ECO", "5_4_recover": "sizing recovery", "6_final": "final"}
 
 
 def read_census(folder):
@@ -129,11 +130,19 @@ def scan_goal(folder, limit):
     return count <= limit
 
 
+def total_goal(folder, limit):
+    count = len(classify(read_census(folder)))
+    verdict = "PASS" if count <= limit else "FAIL"
+    print(f"{verdict} hold_buffers {count} limit {limit} (hold buffers in all in {folder})")
+    return count <= limit
+
+
 def main():
-    if sys.argv[1:2] == ["--scan-limit"]:
+    if sys.argv[1:2] in (["--scan-limit"], ["--total-limit"]):
         if len(sys.argv) != 4 or not sys.argv[2].isdigit():
             sys.exit(__doc__)
-        sys.exit(0 if scan_goal(sys.argv[3], int(sys.argv[2])) else 1)
+        goal = scan_goal if sys.argv[1] == "--scan-limit" else total_goal
+        sys.exit(0 if goal(sys.argv[3], int(sys.argv[2])) else 1)
     if len(sys.argv) not in (2, 3):
         sys.exit(__doc__)
     folders = sys.argv[1:]
@@ -147,7 +156,7 @@ def main():
     table("cell", "cell", builds, labels)
     table("start -> endpoints", "class", builds, labels)
     table("start -> endpoints, by core region", "region", builds, labels, limit=60)
-    for stage in ("clock tree", "global route", "routed ECO"):
+    for stage in ("clock tree", "global route", "routed ECO", "sizing recovery"):
         table(f"added at {stage}: start -> endpoints", "class", [
             [row for row in rows if row["stage"] == stage] for rows in builds], labels, limit=25)
 

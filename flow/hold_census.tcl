@@ -8,7 +8,7 @@ set block [ord::get_db_block]
 set cone_limit 400
 
 proc is_buffer {inst} {
-    string match {BUF*} [[$inst getMaster] getName]
+    regexp {^(BUF|HB)} [[$inst getMaster] getName]
 }
 
 proc pin_of {iterm} {

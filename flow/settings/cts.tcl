@@ -40,9 +40,22 @@ set scan_balance_limit 16
 # Macro clock pins are balanced to land this far ahead of the registers' middle, where the shared ungated tree put
 # them before they had gates. Later pins cost hold buffers at the macros' inputs, which need 50 ps of hold.
 set macro_lead 20
+# The FIFO's write pins and the banks' inputs check 50 ps of hold against data that their own domain's registers
+# launch. Their branches land further ahead, within the skew limit that counts the SRAM pins, so that these paths need
+# no padding.
+set macro_port_leads {fifo_write 60 bank0 40 bank1 40 bank2 40 bank3 40}
 
 # REPAIR AFTER THE TREE
 # Setup repair runs only where an endpoint is under the margin. On a tree that meets it, the step spends the slack
 # above the margin on area and leakage, and one such round took 93 ps from the AQM stage-4 compare.
 set cts_setup_margin 30
-set cts_hold_margin 10
+# Hold is padded here only where it misses by more than 25 ps. The routed ECO pads the rest on extracted wires, which
+# took 75 fewer cells than padding all of it here in one trial.
+set cts_hold_margin -25
+
+# HOLD CELLS
+# Hold repair pads with the kit's largest hold buffer first, which gives the most delay per um2 (35 ps at FF in
+# 0.102 um2, against 13 ps in 0.058 for the smallest), so that one cell serves where it suffices. The ends that it
+# leaves for want of setup slack take the smaller hold buffers.
+set hold_cells {HB4xp67_ASAP7_75t_R}
+set fine_hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R}

@@ -22,3 +22,14 @@ foreach vt {R L SL} {
 set eco_setup_margin 25
 # Sign-off's own extraction read a scan_in path 2 ps short in shift mode at FF where the flow read 5 ps to spare.
 set eco_hold_margin 15
+# Hold cells go first only on paths with this much setup slack, since the largest costs 70 ps at SS.
+set eco_hold_setup_margin 40
+
+# SIZING RECOVERY
+# The recovery keeps the routed ECO's hold margin, since the layout tool reads some hold paths up to 9 ps more
+# kindly than the sign-off, and 35 ps of setup slack, 5 ps over the sign-off's goal.
+set recover_passes 4
+set recover_setup_margin 35
+set recover_hold_margin 15
+# The recovery prices power and area together, by default 0.5% of area for 1% of power. Here area decides.
+set recover_area_per_power 0.01
