@@ -152,11 +152,22 @@ figure = "bench_egress_gbps"
 min = 192.0
 
 # GOALS OF RELEASE 1.5
-# Power over the same workload at least 13.5% below release 1.4's 121.5 mW, in no more cell area than release 1.3's.
+# Power over the same workload at least 13.5% below release 1.4's 121.5 mW.
 [[goal]]
 figure = "power_mw"
 max = 105.0
 
+# GOALS OF RELEASE 1.7
+# Area recovered from release 1.6's 8,228.6 and 8,263.3 um2, which replaces release 1.5's bound of 8,301 um2, with
+# setup and hold margins kept for the SRAMs' typical-only views.
 [[goal]]
 figure = "cell_area_um2"
-max = 8301.0
+max = 7900.0
+
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.030
+
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.005
