@@ -146,13 +146,18 @@ bump-sources: $(BUILD)/2_floorplan.odb
 	@grep "^bumps:" $(BUILD)/bump_sources.log
 
 # PICTURE
-# doc/layout.png and doc/layout_tall.png are generated here and committed, with the spare clusters framed in magenta,
-# the macro clock gates in orange and the trunk in white.
-PICTURE = $(if $(filter tall,$(OUTLINE)),doc/layout_tall.png,doc/layout.png)
+# doc/layout.png is generated here and committed: both outlines side by side at one scale, the wide one left, with the
+# spare clusters framed in magenta, the macro clock gates in orange and the trunk in white. make picture draws the
+# outline that OUTLINE names, and make pictures both and the pair.
+.PHONY: pictures
 picture: $(BUILD)/6_final.gds
 	PICTURE_DEF=$(BUILD)/6_final.def PICTURE_PNG=$(BUILD)/layout.png QT_QPA_PLATFORM=offscreen \
 		openroad -exit -no_init -no_splash flow/picture.tcl > $(BUILD)/picture.log 2>&1
-	python3 flow/shrink_png.py $(BUILD)/layout.png $(PICTURE) 1 $(BUILD)/6_final.def
+	python3 flow/shrink_png.py $(BUILD)/layout.png $(BUILD)/layout_small.png 2 $(BUILD)/6_final.def
+pictures:
+	$(MAKE) picture
+	$(MAKE) picture OUTLINE=tall
+	python3 flow/pair_png.py build/flow/layout_small.png build/flow_tall/layout_small.png doc/layout.png
 
 # SIGN-OFF
 # The whole build to GDS, the hand-off views and reports, which the sign-off command compares with the committed
