@@ -149,42 +149,109 @@ routed ECO's extracted wires, took 75 cells fewer (trials 2 and 3). The tx class
 launch, so the tx launch registers keep their place on the core_clk mean. The shift class stays at about 490: most of
 it pads the step from one leaf to a later one, which the chain order by place does not avoid.
 
+Hold cells at their size, and only where they miss
+--------------------------------------------------
+
+Trial 7 left most ends far over the margin, since one HB4 pads a path that needed 5 to 10 ps on the paths read (a same-leaf shift path
+with an SLVT launch flop, whose QN comes 25 ps after its clock at FF, ended at +54 ps). The next trials ran from the
+placement on, each on top of the one before, and the last three tried single changes on top of trial 10:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 11 13 11 19
+
+   * - Trial (wide outline)
+     - area um2
+     - hold cells (shift)
+     - setup ps
+     - note
+   * - 7: as above, placement setup margin 40 ps
+     - 8,114.6
+     - 1,453 (506)
+     - +44.6
+     -
+   * - 8: placement setup margin 30 ps
+     - 8,095.7
+     - 1,429 (476)
+     - +34.6
+     - the recovery took 32.7 um2
+   * - 9: each HB4 shrunk to the smallest hold cell that meets the margin
+     - 8,080.7
+     - 1,882 (558)
+     - +40.9
+     - one end 0.02 ps short made the repair pad 452 near ones
+   * - 10: only the ends that miss the margin padded
+     - 8,001.6
+     - 600 (159)
+     - +38.6
+     - kept
+   * - 11: 10 with placement setup margin 25 ps and BUFx2 port buffers
+     - 8,019.1
+     - 543 (133)
+     - +32.1
+     - later stages repaired more
+   * - 12: 10 with BUFx2 port buffers
+     - 7,994.9
+     - 629 (206)
+     - +39.0
+     - 6.7 um2 for a weaker drive at every port
+   * - 13: 10 with the recovery down to 30 ps
+     - 7,999.2
+     - 600 (158)
+     - +32.3
+     - 2.4 um2 for 6 ps of setup
+   * - 14: 10 with placement density 0.70
+     - 8,027.0
+     - 583 (180)
+     - 
+     - 
+
+Trial 10 is the flow of release 1.7. Its hold repair pads with HB4 alone, only the ends that miss the margin, then
+shrinks every HB4 to the smallest hold cell that still meets the margin on every path through it. On the tall outline
+it gave 8,045.5 um2, 552 hold cells (138 on shift paths) and +34.4 ps. The port buffers stay BUFx4 (trial 12 gained
+6.7 um2, within the spread of the trials, for a weaker drive at every port of the views).
+
 Sizing recovery
 ---------------
 
 ``flow/recover.tcl`` runs as its own stage on the routed ECO's database. It gives spare setup slack to area in
 passes, down to 35 ps (5 ps over the sign-off's goal) and the ECO's hold margin of 15 ps, times every endpoint after
-each pass, repairs hold after, and routes the changed nets. At the default price of 0.5% of area for 1% of power it
-took nothing back, and the stage prices area alone. Its gain depends on what the earlier repairs upsized:
+each pass, repairs the hold ends that then miss, shrinks the hold cells again and routes the changed nets. At the
+default price of 0.5% of area for 1% of power it took nothing back in a trial, so the stage prices area alone. What it takes back depends on what the earlier repairs left:
 
-============================================ ============= =================
-Build                                        recovered     setup after
-============================================ ============= =================
-wide, final flow                             0.0 um2       +45.0 ps
-tall, final flow                             0.0 um2       +44.0 ps
-wide, BUFx2 port buffers, leaves of 30       21.7 um2      +44.6 ps
-tall, same, margin 30 ps                     43.3 um2      +31.2 ps
-wide, area price 0.3 in the placement repair 54.9 um2      +34.4 ps
-============================================ ============= =================
+=============================================== ============= =================
+Build                                           recovered     setup after
+=============================================== ============= =================
+trial 7, wide                                   0.0 um2       +45.0 ps
+trial 7, tall                                   0.0 um2       +44.0 ps
+trial 8, wide                                   32.7 um2      +34.6 ps
+trial 10, wide                                  33.3 um2      +38.6 ps
+trial 10, tall                                  53.5 um2      +35.2 ps
+trial 13, wide (down to 30 ps)                  35.7 um2      +32.3 ps
+=============================================== ============= =================
 
-In the final flow of both outlines it took no cell back; which cells the trials took back was not read out. With the
-margin at 30 ps the tall layout read +30.6 ps in the flow, too close to the sign-off's goal of +30 ps, so the margin is
-35 ps.
+Which cells the recovery took back was not read out cell by cell. In the census of the final layouts the synthesised
+logic of the wide outline is 31 um2 smaller than in release 1.6 and the clock tree 6 um2, while the repair cells are
+16 um2 larger.
 
 Other attempts at area
 ----------------------
 
-Each was judged at the final database of the wide outline (the same flow otherwise, total cell area by the census):
+Each was judged at the final database of the wide outline from the flow of trial 7 (the same flow otherwise):
 
 =============================================================== =========== ===========================================
 Attempt                                                         area um2    result
 =============================================================== =========== ===========================================
-hold cells and macro leads (trial 7)                            8,114.6     kept
+trial 7                                                         8,114.6     the base of these attempts
 timing-driven placement's repairs not kept                      8,124.5     the placement stage repaired as much
 slack beyond the target spent on area in placement and repair   8,199.5     the global route's slack fell to +0.9 ps
 area price of 0.3 for 1% of period, BUFx2 port buffers          8,117.4     more repair after the tree
 BUFx2 port buffers and 30 sinks a leaf                          8,124.1     no gain
 =============================================================== =========== ===========================================
+
+The repair buffers that timing-driven global placement adds (1,896 in the final layout, 148 um2) nearly all drive
+more than 16 loads: they split the nets that synthesis leaves to layout (FLOW-045 of its log names one), and
+placement rebuilt them when global placement kept none.
 
 Synthesis was tried at its highest effort (-22.0 um2 of synthesised area), with the area goal (-1.5 um2 and 3 ps
 short of the clock), with four draws (no gain), without the polarity rule (the same netlist) and without the rule
@@ -194,9 +261,11 @@ was kept.
 Goal missed
 -----------
 
-The goal of 7,900 um2 is missed in both outlines after the three attempts above: hold cells by delay per um2 with
-macro branch leads, repair and placement prices, and synthesis settings. The best layouts, which sign off every other
-target, are release 1.7's. The cause is the fixed share: flops, scan, synthesised logic and spares take 7,568 um2,
-and the clock tree, ties, port buffers, repair and at least one hold cell for each of some 280 rx bits and each leaf
-step of the chains need more than the 332 um2 left. Reaching it needs fewer cells in the function itself, such as
-clock gates in place of the enable muxes of word-wide registers, which changes the clock plan.
+The goal of 7,900 um2 is missed in both outlines after three attempts: hold cells by delay per um2 with macro branch
+leads and their sizing (trials 1 to 10, 227.0 um2 less in the wide outline), repair and placement prices with the sizing recovery
+(trials 8, 11 to 14 and the attempts above), and synthesis settings. The flow of trial 10 gives the layouts of
+release 1.7, which sign off every other target. The cause is the fixed share: flops, scan, synthesised logic and
+spares take about 7,540 um2, and the clock tree (100 um2), ties, port buffers, the buffering of high-fanout nets and
+one hold cell for each of some 280 rx bits need more than the 360 um2 left. Reaching it needs fewer cells in the
+function itself, such as clock gates in place of the enable muxes of word-wide registers, which changes the clock
+plan.

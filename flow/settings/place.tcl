@@ -36,9 +36,10 @@ set spare_tied_high {nand2 and2 ao22}
 # DFFHQx4 and DFFLQx4 have no scan twin, and only the instantiated clock gates are wanted. The thin xp cells crowd
 # the pins. SLVT stays free for repair, whose share is reported after placement.
 set dont_use_cells {*DFFHQx4* *DFFLQx4* *ICG* *x1p*_ASAP7* *xp*_ASAP7*}
-# Setup repair aims 40 ps past zero here, 30 after the tree and the global routes and 25 in the ECO, so that the
-# later estimates and sign-off's own extraction do not take the margin.
-set setup_margin 40
+# Setup repair aims 30 ps past zero here, after the tree and on the global routes, and 25 in the ECO, so that the
+# later estimates and sign-off's own extraction do not take the margin. At 40 ps here the layout ended 19 um2
+# larger for slack that the sizing recovery then gave back, and at 25 ps the later stages repaired more.
+set setup_margin 30
 set max_wire_length 200
 
 # ROUTING LAYERS
