@@ -40,7 +40,7 @@ if {[sta::worst_slack -max] < $eco_setup_margin} {
 if {[sta::worst_slack -min] < $eco_hold_margin} {
     repair_hold $eco_hold_margin $eco_hold_setup_margin $eco_setup_margin
 }
-shrink_hold_cells $eco_hold_margin
+shrink_hold_cells $hold_shrink_margin
 detailed_placement
 check_placement
 global_route -end_incremental

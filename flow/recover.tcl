@@ -61,7 +61,7 @@ if {[sta::worst_slack -max] < $recover_setup_margin} {
 if {[sta::worst_slack -min] < $recover_hold_margin} {
     repair_hold $recover_hold_margin $eco_hold_setup_margin $recover_setup_margin
 }
-shrink_hold_cells $recover_hold_margin
+shrink_hold_cells $hold_shrink_margin
 report_pass repaired
 detailed_placement
 check_placement

@@ -57,6 +57,6 @@ set cts_hold_margin -25
 # Hold repair pads with the kit's largest hold buffer first, which gives the most delay per um2 (35 ps at FF in
 # 0.102 um2, against 13 ps in 0.058 for the smallest), so that one cell serves where it suffices. The ends that it
 # leaves for want of setup slack take the smaller hold cells, and on the routed layout each HB4 then takes the
-# smallest hold cell that still meets the margin.
+# smallest hold cell that keeps the shrink margin of flow/settings/route.tcl.
 set hold_cells {HB4xp67_ASAP7_75t_R}
 set fine_hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R}

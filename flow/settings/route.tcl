@@ -22,6 +22,10 @@ foreach vt {R L SL} {
 set eco_setup_margin 25
 # Sign-off's own extraction read a scan_in path 2 ps short in shift mode at FF where the flow read 5 ps to spare.
 set eco_hold_margin 15
+# Hold cells are shrunk only as far as this slack. The sign-off read a shift path from the deq region to the cnt
+# region at -4 ps where the flow read +16.6 ps with its smallest hold cell, since it puts that far branch of the
+# trunk 19 ps later.
+set hold_shrink_margin 25
 # Hold cells go first only on paths with this much setup slack, since the largest costs 70 ps at SS.
 set eco_hold_setup_margin 40
 
