@@ -59,7 +59,7 @@ set_input_delay {*}$core_reference -min 0 [get_ports tx_credit]
 
 # NORTH INTERFACE
 # hrst_n is released synchronously to hclk, so it takes the AHB budget.
-set ahb_reference [list -clock hclk -reference_pin [get_pins {u_ahb_slave.address_q[11]$_DFFE_PP_/CLK}]]
+set ahb_reference [list -clock hclk -reference_pin [get_pins {u_reg_bridge.held_write_q$_DFFE_PP_/CLK}]]
 set ahb_inputs [get_ports {ahb_hsel ahb_hwrite ahb_hready ahb_haddr* ahb_htrans* ahb_hsize* ahb_hburst* ahb_hprot* ahb_hwdata* hrst_n}]
 set ahb_outputs [get_ports {ahb_hreadyout ahb_hresp ahb_hrdata*}]
 set_input_delay {*}$ahb_reference -max 1375 $ahb_inputs
