@@ -675,3 +675,54 @@ the tall layout added the rest.
      - The array keeps its offsets from the rx edge (10.8 um) and the clock edge (13.5 um), so that it turns with the
        outline. The wide outline's points are unchanged.
      - the sign-off's ir check of the tall layout (run ``tall-ir1``, then every tall sign-off run)
+
+Area recovery findings
+----------------------
+
+The plan to recover cell area and hold buffers in release 1.7 was read against the requirements, the locked limits,
+the constraints, the hold census and power split of release 1.5, the tall outline's record, the sign-off's rules on
+port budgets and the SRAM views' Liberty, and four faults came back.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 30 19
+
+   * - Row
+     - Finding
+     - Severity
+     - Resolution
+     - Covered by
+   * - A1
+     - The port budgets count from the mean arrival at every mac_clk register, and about three quarters of those
+       registers capture rx. Clocked apart from the rest, they move the mean with them, so their lead over it stays
+       small and the pause and chain-end registers fall behind, where the port-register bound holds them. The
+       reference register is then an rx register itself, and the rx budget gains nothing.
+     - high
+     - The rx registers stay balanced on the reference. Their hold need under the least delay of zero is served by
+       the hold cell with the most delay per um2 (HB4, one cell where it suffices), not by a clock offset.
+     - the hold census by class and the hold-cell area in the area census, before and after
+       (``runs/area_recovery.rst``)
+   * - A2
+     - The rx registers drive the FIFO write pins directly, and those pins check a fixed 50 ps of hold, which the
+       macro derate does not change. A picosecond gained at an rx register is lost at the FIFO pin of the same bit:
+       the tall outline showed rx 1,144 with FIFO 312, the wide rx 808 with FIFO 750.
+     - high
+     - rx and FIFO write are one class, counted per bit. The FIFO write branch leads the mac_clk registers by 60 ps in
+       the tree's balance (20 before), inside the 80 ps mac_clk skew with the SRAM pins counted. The same is done
+       for the banks' inputs with a 40 ps lead.
+     - the project's clock target check (skew with the SRAM pins) at SS and FF, and the hold census of the pair
+   * - A3
+     - The layout tool reads some hold paths more kindly than the sign-off (a scan_in path +5 ps against -2 ps), and
+       downsizing a driver speeds up the other sinks of its net, so a recovery that keeps +5 ps by the layout tool's
+       timing can fail the sign-off's hold.
+     - medium
+     - The sizing recovery keeps the routed ECO's hold margin of 15 ps and 35 ps of setup, times every endpoint after
+       each pass and is followed by the hold repair. The goals are read from the sign-off alone.
+     - the sign-off's setup and hold of each outline's final layout (``goals``)
+   * - A4
+     - In the tall outline the 350 ps insertion cap, not the port-register bound, limits how late the tx launch
+       registers may be clocked: the mean is 320.3 ps at SS, so the bound's 41.7 ps would put them at 362 ps.
+     - low
+     - The tx lag of each outline is the least of the bound, 350 ps less the mean, and 80 ps less the mean's lead
+       over the earliest pin. With HB4 the tx class fell to a few cells, so no lag is used.
+     - the clock target check of each outline at SS and FF

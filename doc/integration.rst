@@ -594,9 +594,10 @@ From release 1.6 the block also comes in a tall outline, for port groups on the 
 group lies to the north and the packet pipeline to the south. It is a second layout of the same RTL, signed off
 beside the wide outline, and both may stand in one chip. Its views carry the cell name ``cirebon_ibuf_tall`` in the
 LEF, GDS, Liberty (library ``cirebon_ibuf_tall_SS`` and so on), netlist and SPEF, and are committed under
-``views/tall``. In the GDS the layout's own via structures are prefixed with that name, so that a library holding
-both outlines has no structure defined twice. The kit's cells and the three SRAM macros keep their names. Some of
-the prefixed names are longer than the 32 characters of strict GDS-II readers (the wide GDS already has one of 33).
+``views/tall``. In the GDS the layout's own via structures are named ``cirebon_ibuf_tall_`` and eight hexadecimal
+digits of a digest of their own name, so that a library holding both outlines has no structure defined twice. The
+kit's cells and the three SRAM macros keep their names. From release 1.7 every structure name of either outline's
+GDS has 32 characters at most (26 in the tall GDS, 30 in the wide one), for strict GDS-II readers.
 
 The die is 166.32 x 231.12 um (38,440 um2, as the wide outline), the core 162.0 x 226.8 um, 2.16 um inside. Only the
 R0 placement was signed off. A mirrored placement would need its own timing and drop runs.
@@ -775,6 +776,31 @@ target of release 1.3, built to recover power. For the chip this means:
 - The scan chains keep their 16 ports and lengths, but the flops between each chain's two end flops are in a new
   order, so stored patterns must be generated again.
 - Spares: the 90 clusters keep their cells, all unused.
+
+Release 1.7
+-----------
+
+Release 1.7 gives both outlines new layouts with less cell area and far fewer hold cells, from release 1.6's RTL,
+bench, pins, outlines, macro plans, spare grids and clock structure. For the chip this means:
+
+- The function, the registers, the pins and both LEF abstracts are those of release 1.6, and the software sees no
+  change.
+- Cell area falls from 8,228.6 to 8,006.0 um2 (wide) and from 8,263.3 to 8,046.6 um2 (tall). The goal of 7,900 um2
+  is not met (``signoff/pending``). Hold cells fall from 3,134 to 596 and from 2,754 to 545. They are the kit's HB
+  hold buffers now, one on each padded path.
+- The FIFO's write clock pins land ahead of the mac_clk registers (171.7 ps against a latest register at 233.4 ps
+  in the wide outline at SS), and the banks' clock pins ahead of the core_clk registers, so that their inputs meet
+  the SRAMs' 50 ps hold without padding. The skew with the SRAM pins counted is 54.8 ps (core_clk) and 61.7 ps
+  (mac_clk) wide, 56.7 and 66.2 ps tall, at SS. The latest core_clk pin is at 318.6 ps (wide) and 328.9 ps (tall).
+- The Liberty views and the standalone constraints are new; the reference registers are named in the constraint
+  files as before. Hold at FF inside the wide block is +1.1 ps by the sign-off (+6.8 in release 1.6), at bank 0's
+  write data and two ungated registers, so a chip-level flow that reads the trunk as the sign-off does has little
+  hold margin inside the block there.
+- The scan chains keep their 16 ports and lengths, but the flops between each chain's two end flops are in a new
+  order, so stored patterns must be generated again.
+- In the GDS, the wide outline's vias keep their DEF names and the tall outline's own structures take a digest, so
+  that no structure name is longer than 32 characters. The GDS carries no time stamps.
+- Spares: 90 and 98 clusters with their cells, all unused, within the same reach.
 
 
 The sign-off command checks the final layout of one full build. It times functional and shift mode at SS and FF

@@ -517,6 +517,21 @@ table of their own. Everything else is the wide outline's.
 
 The candidates that led here are in ``runs/tall_outline.rst``.
 
+Hold cells and area
+-------------------
+
+From release 1.7 hold is padded with the kit's hold cells (HB1 to HB4), not buffers. The repair adds HB4, the most
+delay per um2 (35 ps at FF in 0.102 um2), only to the ends that miss the margin, and then shrinks each to the
+smallest hold cell that keeps 25 ps on every path through it, so one cell pads each path at little area. The 10 ps
+over the repair's margin cover the sign-off's later reading of the trunk's far branches. The
+tree pads only misses over 25 ps, and the routed ECO the rest to 15 ps on extracted wires. The rx registers stay
+balanced on the reference register, whose derated clock path sets their hold need. The FIFO write branch lands 60 ps
+and the bank branches 40 ps ahead of their domain's registers in the tree's balance, inside the 80 ps skew with the
+SRAM pins counted, so that the SRAMs' 50 ps hold at their inputs needs little padding. After the routed ECO a sizing
+recovery stage gives setup slack above 35 ps back to area, repairs the hold ends that then miss and routes the
+changed nets. The census of each layout by class (``make area-census``) and the trials are in
+``runs/area_recovery.rst``.
+
 Power grid
 ----------
 

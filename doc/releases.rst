@@ -2,9 +2,10 @@ Releases
 ========
 
 Each release is a commit whose own ``make release``, in a clean export beside the locked limits and the locked bench,
-gave SIGNOFF PASS under the release bars with every project check passing in the same run. ``releases/releases.txt``
+gave SIGNOFF PASS under the release bars with every project check passing in the same run, but release 1.7, whose
+goals of cell area and hold stand open in ``signoff/pending`` and fail its release bars alone. ``releases/releases.txt``
 holds each release's commit and the sha256 of each final DEF that its build writes, and ``make rebuild-1.0`` to
-``make rebuild-1.6`` export a release's commit into ``build/releases`` and run that commit's own ``make release``
+``make rebuild-1.7`` export a release's commit into ``build/releases`` and run that commit's own ``make release``
 there. The export has no locked limits beside it, so its lock check is reported as not applicable. The target then
 compares the export's copy of the limits with the mainline's, which every mainline sign-off compares with the lock,
 and each final DEF with its recorded hash, in full.
@@ -89,6 +90,18 @@ Rebuilds
 ``runs/rebuild_releases.rst`` has the details of each rebuild. Four builds of release 1.2's layout (two trials, the
 release run and ``rebuild-1.2``) gave the same final DEF, and three builds of release 1.3's gave theirs. Every build
 step runs at eight threads, fixed in the Makefile, because the layout repeats exactly only at one thread count.
+
+Release 1.7 against 1.6
+-----------------------
+
+- Both outlines have new layouts from the same RTL, bench, pins, outlines, macro plans, spare grids and clock
+  structure. Hold is padded with the kit's hold cells, one on each padded path, shrunk to the smallest that keeps
+  25 ps, and only where the routed repair reads a miss; the FIFO write and bank branches lead their registers; a
+  sizing recovery stage follows the routed ECO (``runs/area_recovery.rst``).
+- Cell area 8,006.0 um2 wide and 8,046.6 um2 tall, against 8,228.6 and 8,263.3 (goal 7,900, open). Hold cells 596
+  and 545, against 3,134 and 2,754 (goal 1,600).
+- Every GDS structure name has 32 characters at most, and the GDS has no time stamps.
+- ``make area-census`` sorts a layout's cells by class, and the hold census also bounds the hold cells in all.
 
 Release 1.6 against 1.5
 -----------------------
@@ -182,8 +195,132 @@ Release 1.5 against 1.4
 Figures by release
 ------------------
 
-From the release runs and the record runs named above. The README gives both outlines of release 1.6, whose wide
-outline is release 1.5's layout.
+From the release runs and the record runs named above. The README gives both outlines of release 1.7.
+
+Release 1.6, from run ``record-t1`` (the wide outline, release 1.5's layout) and runs ``tall-s1``, ``tall-record`` and
+``tall-ir1`` (the tall outline), with the limits and goals of release 1.6:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 22 20 20 8
+
+   * - Target
+     - Limit
+     - Wide outline
+     - Tall outline
+     - Status
+   * - power at TT over the workload's steady window (``power_mw`` goal)
+     - 105.0 mW or less
+     - 90.3 mW
+     - 90.8 mW
+     - met
+   * - standard-cell area (``cell_area_um2`` goal)
+     - 8,301 um2 or less
+     - 8,228.6 um2
+     - 8,263.3 um2
+     - met
+   * - hold buffers on scan shift paths (project census)
+     - 987 or fewer
+     - 572 (3,134 in all)
+     - 508 (2,754 in all)
+     - met
+   * - core_clk period (``period_ns`` goal of the grade)
+     - 0.8334 ns or less, locked 1.0 ns at most
+     - 0.8333 ns
+     - 0.8333 ns
+     - met
+   * - setup slack at SS, func and shift, 5% OCV
+     - 0 ps or more
+     - +48.8 ps
+     - +58.1 ps
+     - met
+   * - hold slack at FF, func and shift, 5% OCV
+     - 0 ps or more
+     - +6.8 ps
+     - +10.1 ps
+     - met
+   * - core_clk insertion at every flop and SRAM clock pin
+     - 350 ps or less
+     - 322.3 ps at SS
+     - 338.5 ps at SS
+     - met
+   * - mac_clk insertion
+     - 350 ps or less
+     - 199.4 ps at SS
+     - 225.5 ps at SS
+     - met
+   * - clock skew within each domain, SRAM clock pins included
+     - 80 ps or less
+     - 53.6 ps (core_clk), 30.5 ps (mac_clk), SS
+     - 51.4 ps (core_clk), 33.8 ps (mac_clk), SS
+     - met
+   * - SRAM clock pins behind a macro gate
+     - all 20
+     - 20
+     - 20
+     - met
+   * - core_clk flops behind a regional gate
+     - 90% or more
+     - 98.0%
+     - 98.0%
+     - met
+   * - gate enables (regional and macro), setup at SS and hold at FF
+     - 0 ps or more
+     - 114.2 ps setup, 84.1 ps hold at worst
+     - 116.3 ps setup, 103.7 ps hold at worst
+     - met
+   * - SLVT share of cells
+     - 28% or less
+     - 6.3%
+     - 7.2%
+     - met
+   * - static IR drop per rail, same macro powers
+     - 2% or less
+     - 1.30% (VDD), 1.19% (VSS)
+     - 1.31% (VDD), 1.62% (VSS)
+     - met
+   * - egress rate in the workload run
+     - 160 Gb/s or more (192 goal of the grade)
+     - 192.0 Gb/s
+     - 192.0 Gb/s
+     - met
+   * - die area
+     - 38,440 um2 or less
+     - 231.12 x 166.32 um, 38,439.9 um2
+     - 166.32 x 231.12 um, 38,439.9 um2
+     - met
+   * - pins at their table's places
+     - every pin equal
+     - 701 of 701, release 1.0's table
+     - 701 of 701, the tall outline's table
+     - met
+   * - trunk rule, spare clusters within reach
+     - plan's width and spacing, about 90 clusters, 18 um
+     - met, 90 clusters, 17.7 um
+     - met, 98 clusters, 16.9 um
+     - met
+   * - synthesised logic cells (sign-off size check)
+     - 150,000 or fewer
+     - 46,408
+     - 46,408
+     - met
+   * - DRC, LVS and router checks
+     - clean
+     - 0, clean, 0
+     - 0, clean, 0
+     - met
+   * - coverage of lines and branches
+     - 90% or more
+     - 100%, 98.6%
+     - 100%, 98.6%
+     - met
+   * - mutants caught, default draw
+     - 26 of 30, 14 of 20
+     - 27 of 30, 19 of 20
+     - 27 of 30, 19 of 20
+     - met
+
+Earlier releases:
 
 .. list-table::
    :header-rows: 1

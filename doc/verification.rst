@@ -451,6 +451,23 @@ the layout they came from (``checks/view_names.py``), and the GDS of both outlin
 (``checks/gds_library.py``). CI takes both outlines through global placement, with the floorplan check and the early
 sign-off checks, and proves only the wide placement's netlist against the RTL.
 
+Release 1.7
+-----------
+
+Release 1.7 changes only the layout flow, so the RTL, the locked bench and the function checks are those of release
+1.6, run again on each outline's new build by every sign-off. Three project checks are new or tighter:
+
+- ``make area-census`` sorts a final layout's cells by class and fails on a cell that no class takes, a master without
+  a LEF size, a missing stage database or hold census, or a total that does not add up. It was seen to fail on each
+  of these inputs.
+- The hold census also fails above 1,600 hold cells in all. It failed on a trial build with 1,882
+  (``runs/area_recovery.rst``, trial 9).
+- ``make gds-name-check`` fails on a GDS structure name over 32 characters or on a GDS that can't be read. It failed
+  on release 1.6's hand-off GDS of both outlines (3 and 29 names).
+
+The goals of release 1.7 (cell area, setup at least +30 ps and hold at least +5 ps) are read from the sign-off of each
+outline. The cell-area goal is open in ``signoff/pending``.
+
 Mutant draws on the mainline bench
 ----------------------------------
 

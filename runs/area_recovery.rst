@@ -128,20 +128,20 @@ each was judged by the hold census of every class.
 
 Blank cells were not read out. The shift column counts buffers in shift mode, the others the census's classes.
 
-The rx registers stay balanced on the reference register. An rx bit needs its register's hold time, the 8 ps
-uncertainty and the derates on about 140 ps of clock path at FF, which the reference and the capture register do not
-share, less the port buffer's delay, and the routed ECO keeps 15 ps more. That came to about 30 ps on the paths read, which one HB4
-(35 ps at FF in 0.102 um2) covers where the repair's own choice had put two or three smaller cells. The repair picks
-the hold cell that fits a path's need, so the flow frees HB4 alone first, with every buffer barred, and the smaller
-hold cells only for the ends that it left for want of setup slack.
+The rx registers stay balanced on the reference register. An rx bit needs its register's hold time, the 8 ps uncertainty
+and the derates on about 140 ps of clock path at FF, which the reference and the capture register do not share, less the
+port buffer's delay, and the routed ECO keeps 15 ps more. That came to about 30 ps on the paths read, which one HB4 (35
+ps at FF in 0.102 um2) covers where the repair's own choice had put two or three smaller cells. The repair picks the
+hold cell that fits a path's need, so the flow frees HB4 alone first, with every buffer barred, and the smaller hold
+cells only for the ends that it left for want of setup slack.
 
-The FIFO write pins check 50 ps of hold, and in release 1.6 the write branch led the mac_clk registers by 20 to
-29 ps. Led by 60 ps in the tree's estimate, the FIFO write pins landed at 176 to 179 ps at SS and the latest mac_clk register
-at 238 ps (169 to 172 and 199 ps before) in trial 2, and the FIFO write class fell from 750 to about 265. With HB4,
-rx with FIFO write as one class per bit fell from 1,558 to 533 in the wide outline (trial 5). A larger lead
-was not tried, because the mac_clk skew with the SRAM pins is already 62 to 64 ps of the 80 ps limit. The delay
-that the lead puts on the mac_clk register branch raised the rx need where the repair used small cells (trial 2), but
-not with HB4, which covers it either way.
+The FIFO write pins check 50 ps of hold, and in release 1.6 the write branch led the mac_clk registers by 20 to 29 ps.
+Led by 60 ps in the tree's estimate, the FIFO write pins landed at 176 to 179 ps at SS and the latest mac_clk register
+at 238 ps (169 to 172 and 199 ps before) in trial 2, and the FIFO write class fell from 750 to about 265. With HB4, rx
+with FIFO write as one class per bit fell from 1,558 to 533 in the wide outline (trial 5). A larger lead was not tried,
+because the mac_clk skew with the SRAM pins is already 62 to 64 ps of the 80 ps limit. The delay that the lead puts on
+the mac_clk register branch raised the rx need where the repair used small cells (trial 2), but not with HB4, which
+covers it either way.
 
 The banks' 40 ps lead took their input class from 426 to about 143 at a core_clk skew of 70.6 ps (tall) with the
 bank pins included. Padding hold at the tree only where it misses by more than 25 ps, and leaving the rest to the
@@ -152,9 +152,10 @@ it pads the step from one leaf to a later one, which the chain order by place do
 Hold cells at their size, and only where they miss
 --------------------------------------------------
 
-Trial 7 left most ends far over the margin, since one HB4 pads a path that needed 5 to 10 ps on the paths read (a same-leaf shift path
-with an SLVT launch flop, whose QN comes 25 ps after its clock at FF, ended at +54 ps). The next trials ran from the
-placement on, each on top of the one before, and the last three tried single changes on top of trial 10:
+Trial 7 left most ends far over the margin, since one HB4 pads a path that needed 5 to 10 ps on the paths read (a
+same-leaf shift path with an SLVT launch flop, whose QN comes 25 ps after its clock at FF, ended at +54 ps). The next
+trials ran from the placement on, each on top of the one before, and the last three tried single changes on top of trial
+10:
 
 .. list-table::
    :header-rows: 1
@@ -203,21 +204,60 @@ placement on, each on top of the one before, and the last three tried single cha
    * - 14: 10 with placement density 0.70
      - 8,027.0
      - 583 (180)
-     - 
-     - 
+     -
+     -
+   * - 15: 10 with hold cells shrunk only down to 25 ps
+     - 8,006.0
+     - 596 (157)
+     - +35.7
+     - kept, after the sign-off's hold below
 
-Trial 10 is the flow of release 1.7. Its hold repair pads with HB4 alone, only the ends that miss the margin, then
-shrinks every HB4 to the smallest hold cell that still meets the margin on every path through it. On the tall outline
-it gave 8,045.5 um2, 552 hold cells (138 on shift paths) and +34.4 ps. The port buffers stay BUFx4 (trial 12 gained
-6.7 um2, within the spread of the trials, for a weaker drive at every port of the views).
+The sign-off of trial 10 (run ``record-075da90``, stopped) read hold at FF at -4.3 ps on two shift paths from the
+deq region to the cnt region, which the flow read at +16.6 ps with an HB1: the sign-off puts that far branch of the
+trunk 19 ps later (the delay buffer in front of the cnt gate at 59.8 ps against 40.8). Trial 15 shrinks the hold
+cells only as far as 25 ps of slack, 10 ps over the repair's margin, and is the flow of release 1.7. On the tall
+outline it gave 8,046.6 um2, 545 hold cells (140 on shift paths) and +35.9 ps. The port buffers stay BUFx4 (trial
+12 gained 6.7 um2, within the spread of the trials, for a weaker drive at every port of the views).
+
+Hold at the sign-off
+--------------------
+
+The sign-off of trial 15 (run ``record-3b8a676``, stopped after the wide outline) read hold at FF at +1.1 ps, under the
+goal of +5 ps, on paths captured behind the delay buffers that hang off the trunk: bank 0's write data (+1.4 ps,
++15.7 ps by the layout tool), ``u_gate_ctrl.enable_bank_q[0]`` and ``u_reg_bridge.access_address_q[7]`` in the
+ungated branch (+1.3 and +1.1 ps). The two extractions of the trunk net differ:
+
+================================ =================== ===================
+Net                              layout tool         sign-off
+================================ =================== ===================
+``clock_trunk`` (resistance)     3,124 ohm           7,420 ohm
+``clock_trunk`` (capacitance)    102 fF              60 fF
+``clock_trunk_driver``           360 ohm, 16.5 fF    1,138 ohm, 9.3 fF
+================================ =================== ===================
+
+The sign-off's trunk wires have about 2.4 times the resistance, so the branches at their far ends arrive later in its
+reading: the delay buffer in front of the cnt gate took 59.8 ps against 40.8 ps, while the deq branch arrived 3.9 ps
+earlier. Three attempts at the hold goal:
+
+- The routed repair's 15 ps margin with hold cells shrunk to 25 ps (trial 15): +1.1 ps.
+- A 25 ps margin in the routed ECO and the recovery, with hold cells shrunk to 30 ps: 3,094 hold cells (2,157 on
+  shift paths) and 8,164.4 um2 in the wide outline, against the goal of 1,600 hold cells, so no sign-off was run.
+- A derate on the trunk nets in the layout tool's timing, to read the far branches as the sign-off does: a factor
+  that moves the cnt branch by the sign-off's +16.5 ps at FF moves the deq branch later too, where the sign-off reads
+  it earlier, so no single factor fits, and it was not taken into the flow.
+
+The hold goal is therefore open in ``signoff/pending`` for the wide outline, at +1.1 ps, which meets the limit of
+0 ps. Padding only the paths into the branches behind the trunk's long wires, or a trunk that the two extractions
+read alike, would close it.
 
 Sizing recovery
 ---------------
 
-``flow/recover.tcl`` runs as its own stage on the routed ECO's database. It gives spare setup slack to area in
-passes, down to 35 ps (5 ps over the sign-off's goal) and the ECO's hold margin of 15 ps, times every endpoint after
-each pass, repairs the hold ends that then miss, shrinks the hold cells again and routes the changed nets. At the
-default price of 0.5% of area for 1% of power it took nothing back in a trial, so the stage prices area alone. What it takes back depends on what the earlier repairs left:
+``flow/recover.tcl`` runs as its own stage on the routed ECO's database. It gives spare setup slack to area in passes,
+down to 35 ps (5 ps over the sign-off's goal) and the ECO's hold margin of 15 ps, times every endpoint after each pass,
+repairs the hold ends that then miss, shrinks the hold cells again and routes the changed nets. At the default price of
+0.5% of area for 1% of power it took nothing back in a trial, so the stage prices area alone. What it takes back depends
+on what the earlier repairs left:
 
 =============================================== ============= =================
 Build                                           recovered     setup after
@@ -228,11 +268,24 @@ trial 8, wide                                   32.7 um2      +34.6 ps
 trial 10, wide                                  33.3 um2      +38.6 ps
 trial 10, tall                                  53.5 um2      +35.2 ps
 trial 13, wide (down to 30 ps)                  35.7 um2      +32.3 ps
+trial 15, wide                                  34.6 um2      +36.2 ps
+trial 15, tall                                  56.6 um2      +36.4 ps
 =============================================== ============= =================
 
-Which cells the recovery took back was not read out cell by cell. In the census of the final layouts the synthesised
-logic of the wide outline is 31 um2 smaller than in release 1.6 and the clock tree 6 um2, while the repair cells are
-16 um2 larger.
+In the final layouts (trial 15) the recovery resized these cells, by the stage tables of ``make area-census`` (a
+change of size, with or without a change of threshold):
+
+=================== ============================== ==============================
+Cells               wide: resized (smaller), um2   tall: resized (smaller), um2
+=================== ============================== ==============================
+buffers, inverters  1,169 (1,066), -21.4           1,530 (1,368), -45.9
+logic gates         413 (370), -7.9                301 (264), -10.1
+flops               244 (232), -5.1                160 (116), -1.4
+hold cells          24 (23), -0.7                  10 (10), -0.3
+=================== ============================== ==============================
+
+It also swapped the threshold of 3,416 and 5,743 cells. Against release 1.6 the census of the wide outline has 32
+um2 less synthesised logic and 6 um2 less clock tree, and 17 um2 more repair cells.
 
 Other attempts at area
 ----------------------
@@ -262,10 +315,10 @@ Goal missed
 -----------
 
 The goal of 7,900 um2 is missed in both outlines after three attempts: hold cells by delay per um2 with macro branch
-leads and their sizing (trials 1 to 10, 227.0 um2 less in the wide outline), repair and placement prices with the sizing recovery
-(trials 8, 11 to 14 and the attempts above), and synthesis settings. The flow of trial 10 gives the layouts of
-release 1.7, which sign off every other target. The cause is the fixed share: flops, scan, synthesised logic and
-spares take about 7,540 um2, and the clock tree (100 um2), ties, port buffers, the buffering of high-fanout nets and
-one hold cell for each of some 280 rx bits need more than the 360 um2 left. Reaching it needs fewer cells in the
-function itself, such as clock gates in place of the enable muxes of word-wide registers, which changes the clock
-plan.
+leads and their sizing (trials 1 to 10 and 15, 222.6 um2 less in the wide outline), repair and placement prices with
+the sizing recovery (trials 8, 11 to 14 and the attempts above), and synthesis settings. The flow of trial 15 gives
+the layouts of release 1.7, 8,006.0 um2 wide and 8,046.6 um2 tall, which sign off every other target. The cause is
+the fixed share: flops, scan, synthesised logic and spares take about 7,537 um2 wide, and the clock tree (100 um2),
+ties, port buffers, the buffering of high-fanout nets and one hold cell for each of some 280 rx bits need more than
+the 363 um2 left. Reaching it needs fewer cells in the function itself, such as clock gates in place of the enable
+muxes of word-wide registers, which changes the clock plan.

@@ -108,3 +108,14 @@ release-521c72f,521c72f,make release from a clean export beside the lock (releas
 tall-record,3c0ffcd,signoff --record on the tall layout (SIGNOFF PASS; 30 checks; figures written under cirebon_ibuf_tall),0.0581,0.000,0.0101,0,0,20711,tall_outline.rst
 rebuild-1.5-32913b9,32913b9,make rebuild-1.5 after the release 1.6 commit (release 1.5 from 59ce470; SIGNOFF PASS under the release bars; 30 checks; lock n/a; limits and hash equal; 34 min),0.0488,0.000,0.0068,0,0,20699,rebuild_releases.rst
 ci-836db5c,836db5c,.ci/run from a clean clone beside a copy of the lock (empty HOME) after the release 1.6 commit and the release 1.5 rebuild; both outlines through global placement; passed in 16 min,,,,,,,README
+area-t1,2bc8647,trial on 2bc8647 with uncommitted flow changes: final of the wide outline from release 1.6's placement with HB1 to HB4 freed for hold repair (hold cells 2091),,,,,,,area_recovery.rst
+area-t2,2bc8647,trial on 2bc8647 with uncommitted flow changes: area-t1 with the FIFO write branch 60 ps and the banks 40 ps ahead (hold cells 1747),,,,,,,area_recovery.rst
+area-t5,2bc8647,trial on 2bc8647 with uncommitted flow changes: HB4 alone for hold repair with buffers barred (hold cells 1346; setup fell to +30.0 ps),0.0300,,,,,,area_recovery.rst
+area-t7,1ee956a,HB4 first and the smaller hold cells for the ends left; sizing recovery stage (wide 8114.6 um2 and 1453 hold cells; tall 8156.9 and 1056),0.0446,0.000,0.0155,,,,area_recovery.rst
+release-0e41cc7,0e41cc7,make release in a clean export (flow of area-t7); stopped after the wide outline: 30 checks passed and goals failed on cell_area_um2 alone (open); every wide project check passed,,,,,,,area_recovery.rst
+area-t10,075da90,placement setup margin 30 ps; hold cells only where they miss and then shrunk (wide 8001.6 um2 and 600 hold cells; tall 8045.5 and 552),0.0385,0.000,0.0151,,,,area_recovery.rst
+release-075da90,075da90,make release in a clean export; stopped in the wide sign-off since the record figures of release 1.6 no longer held,,,,,,,area_recovery.rst
+record-075da90,075da90,make signoff --record on area-t10; stopped after the wide sign-off read hold at FF -4.3 ps on two shift paths from the deq to the cnt region (flow +16.6 ps),,,-0.0043,,,,area_recovery.rst
+area-t15,5ebffca,hold cells shrunk only down to 25 ps (wide 8006.0 um2 and 596 hold cells; tall 8046.6 and 545),0.0357,0.000,0.0151,,,,area_recovery.rst
+record-3b8a676,3b8a676,make signoff --record on area-t15; stopped after the wide sign-off (29 checks passed; goals open on cell area and failed on hold at FF +1.1 ps against the goal of +5),0.0450,0.000,0.0011,,,,area_recovery.rst
+record-t15,3b8a676,signoff --record on area-t15 of each outline (both SIGNOFF OPEN: 29 passed; goals open on cell area and on the wide hold; figures written to runs/signoff.csv; run side by side),0.0450,0.000,0.0011,0,0,,area_recovery.rst
