@@ -791,7 +791,7 @@ bench, pins, outlines, macro plans, spare grids and clock structure. For the chi
 - The FIFO's write clock pins land ahead of the mac_clk registers (171.7 ps against a latest register at 233.4 ps
   in the wide outline at SS), and the banks' clock pins ahead of the core_clk registers, so that their inputs meet
   the SRAMs' 50 ps hold without padding. The skew with the SRAM pins counted is 54.8 ps (core_clk) and 61.7 ps
-  (mac_clk) wide, 56.7 and 66.2 ps tall, at SS. The latest core_clk pin is at 318.6 ps (wide) and 328.9 ps (tall).
+  (mac_clk) wide, 56.7 and 66.3 ps tall, at SS. The latest core_clk pin is at 318.5 ps (wide) and 328.9 ps (tall).
 - The Liberty views and the standalone constraints are new; the reference registers are named in the constraint
   files as before. Hold at FF inside the wide block is +1.1 ps by the sign-off (+6.8 in release 1.6), at bank 0's
   write data and two ungated registers, so a chip-level flow that reads the trunk as the sign-off does has little

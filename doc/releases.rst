@@ -50,6 +50,11 @@ and each final DEF with its recorded hash, in full.
      - ``release-521c72f``, ``tall-record`` (``runs/tall_outline.rst``)
      - release 1.5 in two outlines from one set of scripts: the wide outline with release 1.5's final DEF, and the
        tall outline (cell ``cirebon_ibuf_tall``) for north-edge slots
+   * - 1.7
+     - 67b0eb5
+     - ``release-67b0eb5``, ``record-t15`` (``runs/area_recovery.rst``)
+     - both outlines laid out anew for area: hold cells at their size and only where needed, macro branch leads,
+       a sizing recovery stage; goals of cell area (both) and hold (wide) open
 
 Final DEFs
 ----------
@@ -64,6 +69,8 @@ Release          sha256                                                         
 1.4 (ECO 2)      28ca0a908fc2b4b6a42d87ca7deb142d90ed4b5914ca8f4ecbbdd2e0f1b7821d     82111bb1cc3805e4071393b1b1dfcb7e
 1.5              d0042fd8f5412184dff747dac5c2cd9d574588fca6bce9cd0e732c00496b5125     d63374d2b24693aa55727bf5c881e85e
 1.6 (tall)       1c5a0fb4c8db19b4664255ffc684127159b4f05ae01f2667a09df2b40d08c88f     0f2c9a19f92a6aee08eb7bc212b0b6ae
+1.7              5045189dc1ca863c6b4398e60d0a2d81d1e592d7e30e33b055303f3c966f537a     831b6f4d983993ed4bd4144a37228f6a
+1.7 (tall)       319c8a5f657d4aac97c31c5c03f21face3c1bd7a619cb8b1bf2ec4ea9c173a8a     77c848ebef3d4c2e4ce915546d2e5b8d
 ================ ==================================================================== =================================
 
 Release 1.1's build writes release 1.0's final DEF too, with 1.0's hash, and release 1.4's build writes release 1.3's
@@ -86,6 +93,10 @@ Rebuilds
   layout and for ECO 2 on it (30 and 31 checks, lock not applicable), with the limits and both hashes equal.
 - After the release 1.6 commit, run ``rebuild-1.5-32913b9`` gave SIGNOFF PASS under the release bars for release 1.5
   again (30 checks, lock not applicable, 34 minutes), with the limits and its hash equal.
+- After the release 1.7 commit, run ``rebuild-1.6-67b0eb5`` gave SIGNOFF PASS under the release bars for both
+  outlines of release 1.6 again (30 checks each, lock not applicable, 86 minutes beside the release 1.7 run), with
+  the limits and both hashes equal. ``make rebuild-1.7`` ends with SIGNOFF FAIL on release 1.7's open goals, as its
+  release run did, and compares the limits and hashes after it.
 
 ``runs/rebuild_releases.rst`` has the details of each rebuild. Four builds of release 1.2's layout (two trials, the
 release run and ``rebuild-1.2``) gave the same final DEF, and three builds of release 1.3's gave theirs. Every build

@@ -30,8 +30,8 @@ Layout and timing
   from the deq region to the cnt region read +16.6 ps in the layout tool and -4 ps in the sign-off, whose capture
   clock came 19 ps later. Unpadded paths between those regions keep only the repair's 15 ps by the layout tool.
 - The mac_clk skew with the SRAM pins counted is closer to its 80 ps limit than in release 1.6, because the FIFO
-  write branch now leads the registers: 61.7 ps (wide) and 66.2 ps (tall) at SS, against 30.5 and 33.8.
-- The tall outline's latest core_clk pin is at 328.9 ps at SS (318.6 ps wide), under the 350 ps cap. The trunk
+  write branch now leads the registers: 61.7 ps (wide) and 66.3 ps (tall) at SS, against 30.5 and 33.8.
+- The tall outline's latest core_clk pin is at 328.9 ps at SS (318.5 ps wide), under the 350 ps cap. The trunk
   enters at the middle of the long east edge, and the counters' region reaches both ends of the die. A chip that
   mixes both outlines on one spine must allow for the difference in their core_clk arrivals.
 - The chains follow the clock leaves by place, not by arrival, and 157 (wide) and 140 (tall) hold cells pad shift

@@ -309,7 +309,8 @@ placement rebuilt them when global placement kept none.
 Synthesis was tried at its highest effort (-22.0 um2 of synthesised area), with the area goal (-1.5 um2 and 3 ps
 short of the clock), with four draws (no gain), without the polarity rule (the same netlist) and without the rule
 that keeps every register (-92.1 um2 and 100 registers fewer, which the sign-off's RTL check cannot pair). None
-was kept.
+was kept. Settings by unit were not tried: the area goal over the whole design, which leaves every unit's slack to
+area, took 1.5 um2 off its synthesised area.
 
 Goal missed
 -----------
@@ -322,3 +323,25 @@ the fixed share: flops, scan, synthesised logic and spares take about 7,537 um2 
 ties, port buffers, the buffering of high-fanout nets and one hold cell for each of some 280 rx bits need more than
 the 363 um2 left. Reaching it needs fewer cells in the function itself, such as clock gates in place of the enable
 muxes of word-wide registers, which changes the clock plan.
+
+Release
+-------
+
+Run ``release-67b0eb5`` (``make release`` in a clean export of commit 67b0eb5 beside the lock, 94 minutes beside
+``rebuild-1.6-67b0eb5`` and CI) rebuilt both outlines with the final DEFs of trial 15 and ended:
+
+.. code-block:: text
+
+   FAIL  goals        6 of 8 items passed
+           fail cell_area_um2: 8006 (at most 7900) [open: ...]
+           fail hold_slack_ns: 0.001073 (at least 0.005) [open: ...]
+   PASS  record       28 of 28 items passed
+   SIGNOFF FAIL cirebon_ibuf (not signed off): 30 passed; failed: goals; not applicable: frozen, antenna, levels
+   FAIL  goals        7 of 8 items passed
+           fail cell_area_um2: 8046.6 (at most 7900) [open: ...]
+   SIGNOFF FAIL cirebon_ibuf_tall (not signed off): 30 passed; failed: goals; not applicable: frozen, antenna, levels
+   PASS hold_buffers 596 limit 1600    PASS hold_buffers 545 limit 1600
+   PASS gds library: the 216 structures in both files are equal
+
+Every project check of both outlines passed in the same run. The goals that failed are the open rows of
+``signoff/pending``, which the release bars do not admit.

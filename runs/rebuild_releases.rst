@@ -147,3 +147,22 @@ exported commit 59ce470 and ran its own ``make release`` in 34 minutes. It ended
 
 Every project check of release 1.5 passed in the same run, and the hash equals the recorded one, which is also the
 wide outline's of release 1.6.
+
+After release 1.7
+-----------------
+
+After the release 1.7 commit (67b0eb5), ``make rebuild-1.6`` (run ``rebuild-1.6-67b0eb5``) exported commit 521c72f and
+ran its own ``make release`` in 86 minutes, beside the release 1.7 run and CI. It ended:
+
+.. code-block:: text
+
+   PASS make release of 521c72f (86 min, log build/releases/1.6/release.log)
+   SIGNOFF PASS cirebon_ibuf: 30 passed; not applicable: lock, frozen, antenna, levels
+   SIGNOFF PASS cirebon_ibuf_tall: 30 passed; not applicable: lock, frozen, antenna, levels
+   PASS limits: the export's copy equals this checkout's
+   PASS hash: build/flow/6_final.def sha256 d0042fd8f5412184dff747dac5c2cd9d574588fca6bce9cd0e732c00496b5125
+   PASS hash: build/flow_tall/6_final.def sha256 1c5a0fb4c8db19b4664255ffc684127159b4f05ae01f2667a09df2b40d08c88f
+
+No project check of either outline failed in the same run, and both hashes equal the recorded ones. ``make
+rebuild-1.7`` exports commit 67b0eb5 the same way. Its ``make release`` ends with SIGNOFF FAIL on the open goals, as
+run ``release-67b0eb5`` did, so the target reports that failure beside its own comparison of the limits and hashes.

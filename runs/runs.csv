@@ -119,3 +119,6 @@ record-075da90,075da90,make signoff --record on area-t10; stopped after the wide
 area-t15,5ebffca,hold cells shrunk only down to 25 ps (wide 8006.0 um2 and 596 hold cells; tall 8046.6 and 545),0.0357,0.000,0.0151,,,,area_recovery.rst
 record-3b8a676,3b8a676,make signoff --record on area-t15; stopped after the wide sign-off (29 checks passed; goals open on cell area and failed on hold at FF +1.1 ps against the goal of +5),0.0450,0.000,0.0011,,,,area_recovery.rst
 record-t15,3b8a676,signoff --record on area-t15 of each outline (both SIGNOFF OPEN: 29 passed; goals open on cell area and on the wide hold; figures written to runs/signoff.csv; run side by side),0.0450,0.000,0.0011,0,0,,area_recovery.rst
+release-67b0eb5,67b0eb5,make release from a clean export beside the lock (release 1.7: 30 checks passed for each outline and record 28 of 28; SIGNOFF FAIL on goals alone: cell area of both and the wide hold open in signoff/pending; every project check passed for both; GDS library clean; 94 min beside rebuild-1.6 and CI),0.0450,0.000,0.0011,0,0,,area_recovery.rst
+ci-67b0eb5,67b0eb5,.ci/run from a clean clone beside a copy of the lock (empty HOME) on the release 1.7 commit; both outlines through global placement; passed in 20 min beside the release run,,,,,,,README
+rebuild-1.6-67b0eb5,67b0eb5,make rebuild-1.6 after the release 1.7 commit (release 1.6 from 521c72f; SIGNOFF PASS under the release bars for both outlines; limits and both hashes equal; 86 min),0.0488,0.000,0.0068,0,0,,rebuild_releases.rst
