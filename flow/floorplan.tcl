@@ -9,7 +9,7 @@ read_sdc $::env(FLOW_SDC)
 source $platform/setRC.tcl
 
 # AREA
-# The core is sized from the synthesized cells with each flop already at its scan twin's size.
+# Synthesized cells, each flop already at its scan twin's size.
 set block [ord::get_db_block]
 set db [ord::get_db]
 set micron [$block getDbUnitsPerMicron]
@@ -33,25 +33,25 @@ foreach inst [$block getInsts] {
 }
 
 # OUTLINE
-# The short side is a whole number of 2.16 um steps, where rows, M4 tracks and the bank pins line up, and the long
-# side a whole number of 0.432 um tracks. The tall outline turns the same core.
-set core_area [expr {($cell_area + $macro_area) / $utilisation}]
-set core_short [expr {2.16 * round(sqrt($core_area / $aspect_ratio) / 2.16)}]
-set core_long [expr {0.432 * round($core_short * $aspect_ratio / 0.432)}]
+# The core keeps release 1.0's size, to which the chip top is built, and the tall outline turns it. The cells must
+# still fit it at the utilisation that it was sized for.
+set core_area [expr {$core_long * $core_short}]
+if {($cell_area + $macro_area) / $core_area > $utilisation} {
+    error [format "floorplan: cells and macros fill %.1f%% of the core, over %.0f%%" \
+        [expr {100 * ($cell_area + $macro_area) / $core_area}] [expr {100 * $utilisation}]]
+}
 if {$outline eq "wide"} {
     set core_width $core_long
     set core_height $core_short
 } else {
     set core_width $core_short
     set core_height $core_long
-    if {abs($core_height / 2.16 - round($core_height / 2.16)) > 1e-6} {
-        error "floorplan: the tall core's height of $core_height um is not a whole number of rows"
-    }
 }
 set die_width [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $core_margin}]
-puts [format "floorplan: %s, cells %.0f um2 with scan, macros %.0f um2, core %.2f x %.2f um, die %.2f x %.2f um" \
-    $outline $cell_area $macro_area $core_width $core_height $die_width $die_height]
+puts [format "floorplan: %s, cells %.0f um2 with scan, macros %.0f um2, core %.2f x %.2f um (%.1f%%), die %.2f x %.2f um" \
+    $outline $cell_area $macro_area $core_width $core_height [expr {100 * ($cell_area + $macro_area) / $core_area}] \
+    $die_width $die_height]
 initialize_floorplan -site $site -die_area [list 0 0 $die_width $die_height] \
     -core_area [list $core_margin $core_margin [expr {$core_margin + $core_width}] [expr {$core_margin + $core_height}]]
 source $platform/openRoad/make_tracks.tcl
