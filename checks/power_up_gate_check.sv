@@ -1,5 +1,7 @@
 // Count of the clean edges that one clock gate passes while core_rst_n is asserted.
 module power_up_gate_check (
+  input logic clk,
+  input logic enable,
   input logic gclk
 );
 
@@ -27,10 +29,24 @@ module power_up_gate_check (
   endfunction
 
   bit macro_gate;
+  bit register_gate;
 
+  // A register gate must see a known enable at every edge of its clock from the release on, since an unknown one
+  // would leave its registers unknown.
   initial begin
     macro_gate = contains($sformatf("%m"), "u_macro_gate_");
-    if (macro_gate) begin
+    register_gate = contains($sformatf("%m"), "u_reg_gate_");
+    if (register_gate) begin
+      power_up_tb.register_gates++;
+      @(posedge power_up_tb.core_rst_n);
+      forever begin
+        @(posedge clk);
+        if (enable !== 1'b0 && enable !== 1'b1) begin
+          power_up_tb.miss($sformatf("%m enable %b after the reset", enable));
+          break;
+        end
+      end
+    end else if (macro_gate) begin
       power_up_tb.macro_gates++;
       @(posedge power_up_tb.core_rst_n);
       forever begin
@@ -52,4 +68,4 @@ module power_up_gate_check (
 
 endmodule
 
-bind ICGx2_ASAP7_75t_SL power_up_gate_check gate_check (.gclk(GCLK));
+bind ICGx2_ASAP7_75t_SL power_up_gate_check gate_check (.clk(CLK), .enable(ENA), .gclk(GCLK));

@@ -30,6 +30,9 @@ module power_up_tb;
   localparam int RESET_EDGES = 4;
   localparam int MACRO_GATES = 9;
 
+  // Every register gate at three priorities must see a known enable from the release of core_rst_n on.
+  localparam int REGISTER_GATES = 477;
+
   // CLOCKS
   // The three clocks start at unrelated phases, as they would from their own sources.
   logic core_clk = 1'b0;
@@ -127,6 +130,7 @@ module power_up_tb;
   int errors = 0;
   int gates = 0;
   int macro_gates = 0;
+  int register_gates = 0;
   int core_edges = 0;
   int mac_edges = 0;
   int hclk_edges = 0;
@@ -320,9 +324,12 @@ module power_up_tb;
     if (macro_gates != MACRO_GATES) begin
       miss($sformatf("%0d macro clock gates found, expected %0d", macro_gates, MACRO_GATES));
     end
+    if (register_gates != REGISTER_GATES) begin
+      miss($sformatf("%0d register clock gates found, expected %0d", register_gates, REGISTER_GATES));
+    end
     if (errors == 0) begin
-      $display("PASS power_up: outputs known from core_clk edge %0d, mac_clk edge %0d and hclk edge %0d, %0d gates open, %0d macro gates known",
-               CORE_KNOWN_EDGE, MAC_KNOWN_EDGE, HCLK_KNOWN_EDGE, gates, macro_gates);
+      $display("PASS power_up: outputs known from core_clk edge %0d, mac_clk edge %0d and hclk edge %0d, %0d gates open, %0d macro gates and %0d register gates known",
+               CORE_KNOWN_EDGE, MAC_KNOWN_EDGE, HCLK_KNOWN_EDGE, gates, macro_gates, register_gates);
     end else begin
       $display("FAIL power_up: misses %0d", errors);
       $error("power-up check failed");

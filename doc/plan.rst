@@ -532,6 +532,195 @@ recovery stage gives setup slack above 35 ps back to area, repairs the hold ends
 changed nets. The census of each layout by class (``make area-census``) and the trials are in
 ``runs/area_recovery.rst``.
 
+Register clock gates
+--------------------
+
+Release 1.7's area census put 666 um2 of the wide outline in the enable muxes in front of D on 5,417 flops, and 158
+um2 more on 1,105 flops with both an enable and a synchronous reset, most of them in the register blocks, the
+counters, the queue state and the register bridge. From release 1.8 a group of at least 8 flops that loads on one
+condition takes its clock through its own ``ibuf_clock_gate`` (``u_reg_gate_<field>``, test enable ``scan_en``)
+and has no hold mux. The gate's clock is the unit's own clock input, so a gate in a gated region sits below its
+regional gate. A gate drives at most 24 flops, and a wider register is split into gates of equal halves.
+
+The enable of each gate is the OR of every condition under which the register changed in release 1.7, its reset
+and clear terms included, so every register loads in the same cycles with the same value. The FIFO write pointer
+is the one register cleared from another domain. Its enable takes the core reset seen at mac_clk and not the mac
+reset, through which the pointer must hold.
+
+The table gives the gated registers at three priorities (24 queues).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 26 9 11 38
+
+   * - Unit
+     - Register
+     - Flops
+     - Gates
+     - Enable
+   * - ``u_regs_qm``
+     - ``min_th``, ``max_th``, ``limit`` of each queue
+     - 11
+     - 3 x 24
+     - reset, or a write of the queue's slot
+   * - ``u_regs_qm``
+     - ``max_p``, ``slope`` of each queue
+     - 16
+     - 2 x 24
+     - reset, or a write of the queue's PROB slot
+   * - ``u_regs_qm``
+     - ``xoff`` with ``xon`` of each queue
+     - 22
+     - 24
+     - reset, or a write of the queue's PAUSE slot
+   * - ``u_regs_qm``
+     - ``reserve``
+     - 11
+     - 1
+     - reset, or a write of RESERVE
+   * - ``u_regs_qm``, ``u_regs_deq``
+     - read data
+     - 32
+     - 2 each
+     - reset, or an access
+   * - ``u_regs_deq``
+     - ``quantum`` of each queue
+     - 10
+     - 24
+     - reset, or a write of the queue's QUANTUM slot
+   * - ``u_counters``
+     - low half with its flag, for each of 50 counters
+     - 17
+     - 50
+     - reset, a read of the counter, or an event that it counts
+   * - ``u_counters``
+     - high half with its flag, for each of 50 counters
+     - 17
+     - 50
+     - reset, a read of the counter, or a counted event while the low half is all ones
+   * - ``u_counters``
+     - read data
+     - 32
+     - 2
+     - reset, or an access
+   * - ``u_reg_bridge``
+     - held write and address (hclk)
+     - 11
+     - 1
+     - a request
+   * - ``u_reg_bridge``
+     - held data (hclk)
+     - 32
+     - 2
+     - a request
+   * - ``u_reg_bridge``
+     - access write and address, access data
+     - 11, 32
+     - 1, 2
+     - a new request at core_clk
+   * - ``u_reg_bridge``
+     - status, answer data
+     - 32, 32
+     - 2, 2
+     - reset or an access, and the collect cycle
+   * - ``u_ahb_slave``
+     - write and address of the address phase (hclk)
+     - 11
+     - 1
+     - an accepted transfer
+   * - ``u_queue_state``
+     - tail with the pending entry's field bits 4 to 1
+     - 14
+     - 24
+     - a store to the queue
+   * - ``u_queue_state``
+     - head
+     - 10
+     - 24
+     - a store to a drained or draining queue, or a head write
+   * - ``u_queue_state``
+     - length
+     - 11
+     - 24
+     - reset, or a counted store or a release, not both
+   * - ``u_queue_state``
+     - packet count with the eligible and several flags
+     - 12
+     - 24
+     - reset, or a closed packet or a grant, not both
+   * - ``u_queue_state``
+     - average
+     - 26
+     - 2 x 24
+     - reset, or an average write
+   * - ``u_enqueue``
+     - first cell with the live queue, for each port
+     - 16
+     - 8
+     - a first or reopened cell of the port at E5
+   * - ``u_aqm``
+     - LFSR
+     - 16
+     - 1
+     - reset, or a valid E4
+   * - ``u_dequeue``
+     - credit counter (core_clk)
+     - 10
+     - 1
+     - reset, or a credit or an issue, not both
+   * - ``u_dequeue``
+     - slot queue, port and priority
+     - 12
+     - 1
+     - reset, or a grant
+   * - ``u_dequeue``
+     - deficit of each queue
+     - 12
+     - 24
+     - reset or no complete packet, a refill, or a charge
+   * - ``u_dequeue``
+     - packet queue, port and priority
+     - 12
+     - 1
+     - reset, or the start of a packet
+   * - ``u_dequeue``
+     - resume cell
+     - 10
+     - 1
+     - a continued packet
+   * - ``u_dequeue``
+     - issue queue entries
+     - 31
+     - 2 x 4
+     - an entry written at that index
+   * - ``u_ingress_fifo``
+     - write pointer with its Gray copy (mac_clk)
+     - 12
+     - 1
+     - the core reset at mac_clk, or a write
+   * - ``u_ingress_fifo``
+     - read pointer with its Gray copy
+     - 12
+     - 1
+     - follow, or a read
+
+This gives 477 register gates in front of 6,666 of the 10,609 flops. These registers keep their enable on D:
+
+- groups under 8 flops, such as ``weight``, the CONTROL bits, the drained flags, the pending entry's EOP and
+  discard bits (which a truncation sets alone), the enqueue's per-port count and open queue (which load under
+  different conditions), the turn and the FIFO's accept window;
+- the free maps, whose bitmaps are set and cleared bit by bit, together with their prefetch rows and free counts;
+- the datapath registers that load on every valid cycle (the enqueue and AQM pipelines, the D2 registers, the read
+  mux and the rx input register);
+- the AHB read data (32 flops). Its reset is ``hrst_n``, which arrives 1,375 ps into the hclk cycle, and with a gate
+  the estimate of the synthesis missed the clock by 64 ps on that path.
+
+A gate's clock arrives about 30 ps ahead of its flops, and the gate has its own setup, so an enable has about 60 ps
+less than the D path that it replaces. The enables start at flops or at the link macro's read data. In the
+synthesis timing the worst of them has 54.6 ps of slack (the head of a queue, through the D2 entry and the drain
+compare), and the tail's, which ends in the late store decision, has 394.8 ps. With the gates the synthesised
+standard cells fall from 6,604.9 to 5,907.1 um2 at the same 10,609 flops.
+
 Power grid
 ----------
 

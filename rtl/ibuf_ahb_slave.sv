@@ -6,6 +6,7 @@ module ibuf_ahb_slave #(
   input  logic        clk_h,
   input  logic        hrst_n,
   input  logic        core_active_hclk,       // core_rst_n high, at hclk
+  input  logic        scan_en,
 
   // AHB-LITE
   input  logic        ahb_hsel,
@@ -108,11 +109,19 @@ module ibuf_ahb_slave #(
     end
   end
 
-  always_ff @(posedge clk_h) begin
-    if (accept) begin
-      write_q <= ahb_hwrite;
-      address_q <= ahb_haddr[11:2];
-    end
+  // ADDRESS PHASE
+  logic clk_address;
+
+  ibuf_clock_gate u_reg_gate_address (
+    .clk         (clk_h),
+    .enable      (accept),
+    .test_enable (scan_en),
+    .clk_gated   (clk_address)
+  );
+
+  always_ff @(posedge clk_address) begin
+    write_q <= ahb_hwrite;
+    address_q <= ahb_haddr[11:2];
   end
 
   assign ahb_hreadyout = hreadyout_q;

@@ -7,6 +7,7 @@ module ibuf_aqm
 ) (
   input  logic                                   clk_qm,
   input  logic                                   rst,
+  input  logic                                   scan_en,
 
   // E1 FIRST CELL
   input  logic                                   sop_valid,
@@ -165,10 +166,19 @@ module ibuf_aqm
   assign product = {e4_product_high, {(PROBABILITY_W / 2){1'b0}}} + PRODUCT_W'(e4_product_low);
   assign hit = e4_in_band && (lfsr < e4_max_p) && (product > PRODUCT_W'(lfsr));
 
-  always_ff @(posedge clk_qm) begin
+  logic clk_lfsr;
+
+  ibuf_clock_gate u_reg_gate_lfsr (
+    .clk         (clk_qm),
+    .enable      (rst || e4_valid),
+    .test_enable (scan_en),
+    .clk_gated   (clk_lfsr)
+  );
+
+  always_ff @(posedge clk_lfsr) begin
     if (rst) begin
       lfsr <= LFSR_SEED;
-    end else if (e4_valid) begin
+    end else begin
       lfsr <= {lfsr[14:0], lfsr[15] ^ lfsr[13] ^ lfsr[12] ^ lfsr[10]};
     end
   end

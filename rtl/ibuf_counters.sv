@@ -7,6 +7,7 @@ module ibuf_counters
 ) (
   input  logic               clk_cnt,
   input  logic               rst,
+  input  logic               scan_en,
 
   // EVENTS
   input  logic               drop_valid,
@@ -65,27 +66,45 @@ module ibuf_counters
     logic        low_full_q;
     logic        high_full_q;
     logic        step;
+    logic        clk_low;
+    logic        clk_high;
 
     assign step = count_event[c] && !(low_full_q && high_full_q);
 
-    always_ff @(posedge clk_cnt) begin
+    ibuf_clock_gate u_reg_gate_count_low (
+      .clk         (clk_cnt),
+      .enable      (rst || count_read[c] || step),
+      .test_enable (scan_en),
+      .clk_gated   (clk_low)
+    );
+
+    ibuf_clock_gate u_reg_gate_count_high (
+      .clk         (clk_cnt),
+      .enable      (rst || count_read[c] || step && low_full_q),
+      .test_enable (scan_en),
+      .clk_gated   (clk_high)
+    );
+
+    always_ff @(posedge clk_low) begin
       if (rst) begin
         low_q <= '0;
-        high_q <= '0;
         low_full_q <= 1'b0;
-        high_full_q <= 1'b0;
       end else if (count_read[c]) begin
         low_q <= {15'd0, count_event[c]};
-        high_q <= '0;
         low_full_q <= 1'b0;
-        high_full_q <= 1'b0;
-      end else if (step) begin
+      end else begin
         low_q <= low_q + 16'd1;
         low_full_q <= low_q == 16'hFFFE;
-        if (low_full_q) begin
-          high_q <= high_q + 16'd1;
-          high_full_q <= high_q == 16'hFFFE;
-        end
+      end
+    end
+
+    always_ff @(posedge clk_high) begin
+      if (rst || count_read[c]) begin
+        high_q <= '0;
+        high_full_q <= 1'b0;
+      end else begin
+        high_q <= high_q + 16'd1;
+        high_full_q <= high_q == 16'hFFFE;
       end
     end
 
@@ -98,6 +117,8 @@ module ibuf_counters
   logic [63:0][31:0] mark_padded;
   logic [31:0]       read_word;
   logic [31:0]       read_data_q;
+  logic              clk_read_data_low;
+  logic              clk_read_data_high;
 
   assign drop_padded = (64 * 32)'(count[QUEUES-1:0]);
   assign mark_padded = (64 * 32)'(count[2*QUEUES-1:QUEUES]);
@@ -118,11 +139,33 @@ module ibuf_counters
     end
   end
 
-  always_ff @(posedge clk_cnt) begin
+  ibuf_clock_gate u_reg_gate_read_data_low (
+    .clk         (clk_cnt),
+    .enable      (rst || access_valid),
+    .test_enable (scan_en),
+    .clk_gated   (clk_read_data_low)
+  );
+
+  ibuf_clock_gate u_reg_gate_read_data_high (
+    .clk         (clk_cnt),
+    .enable      (rst || access_valid),
+    .test_enable (scan_en),
+    .clk_gated   (clk_read_data_high)
+  );
+
+  always_ff @(posedge clk_read_data_low) begin
     if (rst) begin
-      read_data_q <= '0;
-    end else if (access_valid) begin
-      read_data_q <= read_word;
+      read_data_q[15:0] <= '0;
+    end else begin
+      read_data_q[15:0] <= read_word[15:0];
+    end
+  end
+
+  always_ff @(posedge clk_read_data_high) begin
+    if (rst) begin
+      read_data_q[31:16] <= '0;
+    end else begin
+      read_data_q[31:16] <= read_word[31:16];
     end
   end
 

@@ -9,6 +9,7 @@ module ibuf_dequeue
   input  logic                              clk_deq,
   input  logic                              clk_core,             // credit counter
   input  logic                              rst,
+  input  logic                              scan_en,
 
   // EGRESS CREDIT
   input  logic                              tx_credit,
@@ -162,12 +163,21 @@ module ibuf_dequeue
     end
   end
 
-  always_ff @(posedge clk_core) begin
+  logic clk_credits;
+
+  ibuf_clock_gate u_reg_gate_credits (
+    .clk         (clk_core),
+    .enable      (rst || credit_return != issue_valid),
+    .test_enable (scan_en),
+    .clk_gated   (clk_credits)
+  );
+
+  always_ff @(posedge clk_credits) begin
     if (rst) begin
       credits <= '0;
-    end else if (credit_return && !issue_valid) begin
+    end else if (credit_return) begin
       credits <= credits + 1'b1;
-    end else if (issue_valid && !credit_return) begin
+    end else begin
       credits <= credits - 1'b1;
     end
   end
@@ -242,19 +252,34 @@ module ibuf_dequeue
     if (rst) begin
       slot_valid <= 1'b0;
       slot_new <= 1'b0;
-      slot_queue <= '0;
-      slot_port <= '0;
-      slot_prio <= '0;
     end else begin
       slot_new <= grant;
       if (grant) begin
         slot_valid <= 1'b1;
-        slot_queue <= current_queue[grant_port];
-        slot_port <= grant_port;
-        slot_prio <= current[grant_port];
       end else if (start_packet) begin
         slot_valid <= 1'b0;
       end
+    end
+  end
+
+  logic clk_slot;
+
+  ibuf_clock_gate u_reg_gate_slot (
+    .clk         (clk_deq),
+    .enable      (rst || grant),
+    .test_enable (scan_en),
+    .clk_gated   (clk_slot)
+  );
+
+  always_ff @(posedge clk_slot) begin
+    if (rst) begin
+      slot_queue <= '0;
+      slot_port <= '0;
+      slot_prio <= '0;
+    end else begin
+      slot_queue <= current_queue[grant_port];
+      slot_port <= grant_port;
+      slot_prio <= current[grant_port];
     end
   end
 
@@ -295,14 +320,30 @@ module ibuf_dequeue
 
   // A queue without a complete packet holds a deficit of zero, also against the late charges of its last packet, so
   // an idle queue's next packet is granted after one move and one refill.
-  always_ff @(posedge clk_deq) begin
-    for (int p = 0; p < PORTS; p++) begin
-      for (int k = 0; k < PRIOS; k++) begin
-        if (rst || !eligible[p * PRIOS + k]) begin
+  for (genvar p = 0; p < PORTS; p++) begin : g_port
+    for (genvar k = 0; k < PRIOS; k++) begin : g_prio
+      logic clear;
+      logic refill_here;
+      logic charge_here;
+      logic clk_deficit;
+
+      assign clear = rst || !eligible[p * PRIOS + k];
+      assign refill_here = refill[p] && (current[p] == PRIO_W'(k));
+      assign charge_here = charge_valid && (charge_queue == QUEUE_W'(p * PRIOS + k));
+
+      ibuf_clock_gate u_reg_gate_deficit (
+        .clk         (clk_deq),
+        .enable      (clear || refill_here || charge_here),
+        .test_enable (scan_en),
+        .clk_gated   (clk_deficit)
+      );
+
+      always_ff @(posedge clk_deficit) begin
+        if (clear) begin
           deficit[p * PRIOS + k] <= '0;
-        end else if (refill[p] && (current[p] == PRIO_W'(k))) begin
+        end else if (refill_here) begin
           deficit[p * PRIOS + k] <= refill_sum[p];
-        end else if (charge_valid && (charge_queue == QUEUE_W'(p * PRIOS + k))) begin
+        end else begin
           deficit[p * PRIOS + k] <= deficit[p * PRIOS + k] - 1'b1;
         end
       end
@@ -390,17 +431,30 @@ module ibuf_dequeue
     if (rst) begin
       d2_valid <= 1'b0;
       resume_valid <= 1'b0;
+    end else begin
+      d2_valid <= launch;
+      resume_valid <= !room && (continue_packet || resume_valid);
+    end
+  end
+
+  logic clk_packet;
+
+  ibuf_clock_gate u_reg_gate_packet (
+    .clk         (clk_deq),
+    .enable      (rst || start_packet),
+    .test_enable (scan_en),
+    .clk_gated   (clk_packet)
+  );
+
+  always_ff @(posedge clk_packet) begin
+    if (rst) begin
       packet_queue <= '0;
       packet_port <= '0;
       packet_prio <= '0;
     end else begin
-      d2_valid <= launch;
-      resume_valid <= !room && (continue_packet || resume_valid);
-      if (start_packet) begin
-        packet_queue <= slot_queue;
-        packet_port <= slot_port;
-        packet_prio <= slot_prio;
-      end
+      packet_queue <= slot_queue;
+      packet_port <= slot_port;
+      packet_prio <= slot_prio;
     end
   end
 
@@ -410,9 +464,19 @@ module ibuf_dequeue
     d2_bypass <= tail_write_valid && write_hit;
     d2_tail <= at_tail;
     d2_bypass_entry <= tail_write_entry;
-    if (continue_packet) begin
-      resume_cell <= entry.next;
-    end
+  end
+
+  logic clk_resume;
+
+  ibuf_clock_gate u_reg_gate_resume (
+    .clk         (clk_deq),
+    .enable      (continue_packet),
+    .test_enable (scan_en),
+    .clk_gated   (clk_resume)
+  );
+
+  always_ff @(posedge clk_resume) begin
+    resume_cell <= entry.next;
   end
 
   // ISSUE QUEUE
@@ -428,9 +492,33 @@ module ibuf_dequeue
     pushed.prio = packet_prio;
   end
 
-  always_ff @(posedge clk_deq) begin
-    if (d2_valid) begin
-      issue_entries[issue_write] <= pushed;
+  // Each entry is split in two gated halves, as it is wider than one gate may take.
+  localparam int ISSUE_LOW_W = $bits(issue_t) / 2;
+
+  for (genvar i = 0; i < ISSUE_DEPTH; i++) begin : g_issue
+    logic clk_issue_low;
+    logic clk_issue_high;
+
+    ibuf_clock_gate u_reg_gate_issue_low (
+      .clk         (clk_deq),
+      .enable      (d2_valid && issue_write == ISSUE_W'(i)),
+      .test_enable (scan_en),
+      .clk_gated   (clk_issue_low)
+    );
+
+    ibuf_clock_gate u_reg_gate_issue_high (
+      .clk         (clk_deq),
+      .enable      (d2_valid && issue_write == ISSUE_W'(i)),
+      .test_enable (scan_en),
+      .clk_gated   (clk_issue_high)
+    );
+
+    always_ff @(posedge clk_issue_low) begin
+      issue_entries[i][ISSUE_LOW_W-1:0] <= pushed[ISSUE_LOW_W-1:0];
+    end
+
+    always_ff @(posedge clk_issue_high) begin
+      issue_entries[i][$bits(issue_t)-1:ISSUE_LOW_W] <= pushed[$bits(issue_t)-1:ISSUE_LOW_W];
     end
   end
 

@@ -7,6 +7,7 @@ module ibuf_enqueue
   input  logic                      clk_qm,
   input  logic                      clk_core,               // mac_active sample
   input  logic                      rst,
+  input  logic                      scan_en,
   input  logic                      mac_active,             // mac domain out of reset, at core_clk
 
   // E0 CELL
@@ -285,10 +286,24 @@ module ibuf_enqueue
   always_ff @(posedge clk_qm) begin
     if (e5.valid && (e5.sop || e5.reopen)) begin
       single[e5.port] <= 1'b1;
-      first_cell[e5.port] <= write_cell;
-      live_queue[e5.port] <= e5.queue;
     end else if (store_valid) begin
       single[e5.port] <= 1'b0;
+    end
+  end
+
+  for (genvar p = 0; p < PORTS; p++) begin : g_port
+    logic clk_first_cell;
+
+    ibuf_clock_gate u_reg_gate_first_cell (
+      .clk         (clk_qm),
+      .enable      (e5.valid && (e5.sop || e5.reopen) && e5.port == PORT_W'(p)),
+      .test_enable (scan_en),
+      .clk_gated   (clk_first_cell)
+    );
+
+    always_ff @(posedge clk_first_cell) begin
+      first_cell[p] <= write_cell;
+      live_queue[p] <= e5.queue;
     end
   end
 

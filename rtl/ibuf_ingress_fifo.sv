@@ -10,6 +10,7 @@ module ibuf_ingress_fifo
   input  logic                rst_mac_trunk,
   input  logic                rst_mac,
   input  logic                core_active_mac,        // core_rst_n high, at mac_clk
+  input  logic                scan_en,
   input  logic                rx_valid,
   input  logic [DATA_W-1:0]   rx_data,
   input  logic [BYTES_W-1:0]  rx_bytes,
@@ -133,11 +134,21 @@ module ibuf_ingress_fifo
 
   assign write_pointer_next = write_pointer_q + 6'd1;
 
-  always_ff @(posedge clk_mac) begin
+  logic       clk_write_pointer;
+
+  // The gate opens for the core reset's clear, never for the mac reset, through which the pointer must hold.
+  ibuf_clock_gate u_reg_gate_write_pointer (
+    .clk         (clk_mac),
+    .enable      (!core_active_mac || write),
+    .test_enable (scan_en),
+    .clk_gated   (clk_write_pointer)
+  );
+
+  always_ff @(posedge clk_write_pointer) begin
     if (!core_active_mac) begin
       write_pointer_q <= '0;
       write_gray_q <= '0;
-    end else if (write) begin
+    end else begin
       write_pointer_q <= write_pointer_next;
       write_gray_q <= write_pointer_next ^ (write_pointer_next >> 1);
     end
@@ -178,11 +189,20 @@ module ibuf_ingress_fifo
   assign not_empty = write_gray_core != read_gray_q;
   assign read = not_empty && !follow;
 
-  always_ff @(posedge clk_core) begin
+  logic       clk_read_pointer;
+
+  ibuf_clock_gate u_reg_gate_read_pointer (
+    .clk         (clk_core),
+    .enable      (follow || read),
+    .test_enable (scan_en),
+    .clk_gated   (clk_read_pointer)
+  );
+
+  always_ff @(posedge clk_read_pointer) begin
     if (follow) begin
       read_pointer_q <= write_pointer_core;
       read_gray_q <= write_gray_core;
-    end else if (read) begin
+    end else begin
       read_pointer_q <= read_pointer_next;
       read_gray_q <= read_pointer_next ^ (read_pointer_next >> 1);
     end

@@ -7,6 +7,7 @@ module ibuf_queue_state
 ) (
   input  logic                                clk_qm,
   input  logic                                rst,
+  input  logic                                scan_en,
 
   // AVERAGE PORT
   input  logic [QUEUE_W-1:0]                  average_queue,        // E1
@@ -103,34 +104,7 @@ module ibuf_queue_state
     end
   end
 
-  // TAIL AND PENDING ENTRY
-  // A truncation sets EOP on the pending entry, and the discard flag too when the first cell is still the tail.
-  always_ff @(posedge clk_qm) begin
-    for (int q = 0; q < QUEUES; q++) begin
-      if (store_here[q]) begin
-        tails[q] <= store_cell;
-        pendings[q] <= store_entry;
-      end else if (truncate_here[q]) begin
-        pendings[q].eop <= 1'b1;
-        if (truncate_single) begin
-          pendings[q].field[FLAG_DISCARD] <= 1'b1;
-        end
-      end
-    end
-  end
-
-  // HEAD AND DRAINED FLAG
-  // An arrival in the cycle that the chase drains the queue becomes the new head.
-  always_ff @(posedge clk_qm) begin
-    for (int q = 0; q < QUEUES; q++) begin
-      if (store_here[q] && (drained[q] || drain_here[q])) begin
-        heads[q] <= store_cell;
-      end else if (head_write_here[q]) begin
-        heads[q] <= head_write_cell;
-      end
-    end
-  end
-
+  // DRAINED FLAG
   always_ff @(posedge clk_qm) begin
     for (int q = 0; q < QUEUES; q++) begin
       if (rst) begin
@@ -154,7 +128,7 @@ module ibuf_queue_state
     end
   end
 
-  // LENGTH
+  // COUNTED STORE
   // A stored cell is counted a cycle after its store, as a freed one is, which keeps the length off the path of the
   // store decision.
   always_ff @(posedge clk_qm) begin
@@ -169,45 +143,133 @@ module ibuf_queue_state
     counted_queue <= arrival_queue;
   end
 
-  always_ff @(posedge clk_qm) begin
-    for (int q = 0; q < QUEUES; q++) begin
+  // PER QUEUE
+  for (genvar q = 0; q < QUEUES; q++) begin : g_queue
+    logic clk_tail;
+    logic clk_head;
+    logic clk_length;
+    logic clk_packets;
+    logic clk_average_low;
+    logic clk_average_high;
+    logic head_from_store;
+
+    assign head_from_store = store_here[q] && (drained[q] || drain_here[q]);
+
+    ibuf_clock_gate u_reg_gate_tail (
+      .clk         (clk_qm),
+      .enable      (store_here[q]),
+      .test_enable (scan_en),
+      .clk_gated   (clk_tail)
+    );
+
+    ibuf_clock_gate u_reg_gate_head (
+      .clk         (clk_qm),
+      .enable      (head_from_store || head_write_here[q]),
+      .test_enable (scan_en),
+      .clk_gated   (clk_head)
+    );
+
+    ibuf_clock_gate u_reg_gate_length (
+      .clk         (clk_qm),
+      .enable      (rst || counted_here[q] != release_here[q]),
+      .test_enable (scan_en),
+      .clk_gated   (clk_length)
+    );
+
+    ibuf_clock_gate u_reg_gate_packets (
+      .clk         (clk_qm),
+      .enable      (rst || packet_closed[q] != grant_here[q]),
+      .test_enable (scan_en),
+      .clk_gated   (clk_packets)
+    );
+
+    ibuf_clock_gate u_reg_gate_average_low (
+      .clk         (clk_qm),
+      .enable      (rst || average_here[q]),
+      .test_enable (scan_en),
+      .clk_gated   (clk_average_low)
+    );
+
+    ibuf_clock_gate u_reg_gate_average_high (
+      .clk         (clk_qm),
+      .enable      (rst || average_here[q]),
+      .test_enable (scan_en),
+      .clk_gated   (clk_average_high)
+    );
+
+    // TAIL AND PENDING ENTRY
+    // A truncation sets EOP on the pending entry, and the discard flag too when the first cell is still the tail.
+    // Those two bits keep their enable on D, and the rest of the entry loads with the tail.
+    always_ff @(posedge clk_tail) begin
+      tails[q] <= store_cell;
+      pendings[q].field[FIELD_W-1:1] <= store_entry.field[FIELD_W-1:1];
+    end
+
+    always_ff @(posedge clk_qm) begin
+      if (store_here[q]) begin
+        pendings[q].eop <= store_entry.eop;
+        pendings[q].field[FLAG_DISCARD] <= store_entry.field[FLAG_DISCARD];
+      end else if (truncate_here[q]) begin
+        pendings[q].eop <= 1'b1;
+        if (truncate_single) begin
+          pendings[q].field[FLAG_DISCARD] <= 1'b1;
+        end
+      end
+    end
+
+    // HEAD
+    // An arrival in the cycle that the chase drains the queue becomes the new head.
+    always_ff @(posedge clk_head) begin
+      if (head_from_store) begin
+        heads[q] <= store_cell;
+      end else begin
+        heads[q] <= head_write_cell;
+      end
+    end
+
+    // LENGTH
+    always_ff @(posedge clk_length) begin
       if (rst) begin
         lengths[q] <= '0;
-      end else if (counted_here[q] && !release_here[q]) begin
+      end else if (counted_here[q]) begin
         lengths[q] <= lengths_up[q];
-      end else if (release_here[q] && !counted_here[q]) begin
+      end else begin
         lengths[q] <= lengths_down[q];
       end
     end
-  end
 
-  // COMPLETE PACKETS
-  // The eligible and several flags are kept beside the count so that the scheduler reads flops only.
-  always_ff @(posedge clk_qm) begin
-    for (int q = 0; q < QUEUES; q++) begin
+    // COMPLETE PACKETS
+    // The eligible and several flags are kept beside the count so that the scheduler reads flops only.
+    always_ff @(posedge clk_packets) begin
       if (rst) begin
         packets[q] <= '0;
         eligible[q] <= 1'b0;
         several[q] <= 1'b0;
-      end else if (packet_closed[q] && !grant_here[q]) begin
+      end else if (packet_closed[q]) begin
         packets[q] <= packets_up[q];
         eligible[q] <= 1'b1;
         several[q] <= eligible[q];
-      end else if (grant_here[q] && !packet_closed[q]) begin
+      end else begin
         packets[q] <= packets_down[q];
         eligible[q] <= several[q];
         several[q] <= (packets[q] > PACKETS_W'(2));
       end
     end
-  end
 
-  // AVERAGE
-  always_ff @(posedge clk_qm) begin
-    for (int q = 0; q < QUEUES; q++) begin
+    // AVERAGE
+    always_ff @(posedge clk_average_low) begin
       if (rst) begin
-        averages[q] <= '0;
-      end else if (average_here[q]) begin
-        averages[q] <= average_write_value;
+        averages[q][12:0] <= '0;
+      end else begin
+        averages[q][12:0] <= average_write_value[12:0];
+      end
+    end
+
+    always_ff @(posedge clk_average_high) begin
+      if (rst) begin
+        averages[q][AVERAGE_W-1:13] <= '0;
+      end else begin
+        averages[q][AVERAGE_W-1:13] <= average_write_value[AVERAGE_W-1:13];
       end
     end
   end

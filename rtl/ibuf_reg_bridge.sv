@@ -6,6 +6,7 @@ module ibuf_reg_bridge
   input  logic                clk_h,
   input  logic                hrst_n,
   input  logic                core_active_hclk,     // core_rst_n high, at hclk
+  input  logic                scan_en,
   input  logic                request,
   input  logic                request_write,
   input  logic [11:2]         request_address,
@@ -52,12 +53,42 @@ module ibuf_reg_bridge
     end
   end
 
-  always_ff @(posedge clk_h) begin
-    if (request) begin
-      held_write_q <= request_write;
-      held_address_q <= request_address;
-      held_data_q <= request_data;
-    end
+  logic clk_held_address;
+  logic clk_held_data_low;
+  logic clk_held_data_high;
+
+  ibuf_clock_gate u_reg_gate_held_address (
+    .clk         (clk_h),
+    .enable      (request),
+    .test_enable (scan_en),
+    .clk_gated   (clk_held_address)
+  );
+
+  ibuf_clock_gate u_reg_gate_held_data_low (
+    .clk         (clk_h),
+    .enable      (request),
+    .test_enable (scan_en),
+    .clk_gated   (clk_held_data_low)
+  );
+
+  ibuf_clock_gate u_reg_gate_held_data_high (
+    .clk         (clk_h),
+    .enable      (request),
+    .test_enable (scan_en),
+    .clk_gated   (clk_held_data_high)
+  );
+
+  always_ff @(posedge clk_held_address) begin
+    held_write_q <= request_write;
+    held_address_q <= request_address;
+  end
+
+  always_ff @(posedge clk_held_data_low) begin
+    held_data_q[15:0] <= request_data[15:0];
+  end
+
+  always_ff @(posedge clk_held_data_high) begin
+    held_data_q[31:16] <= request_data[31:16];
   end
 
   ibuf_sync u_answer_sync (
@@ -109,12 +140,42 @@ module ibuf_reg_bridge
   logic [11:2] access_address_q;
   logic [31:0] access_data_q;
 
-  always_ff @(posedge clk_core) begin
-    if (request_new) begin
-      access_write_q <= held_write_q;
-      access_address_q <= held_address_q;
-      access_data_q <= held_data_q;
-    end
+  logic        clk_access_address;
+  logic        clk_access_data_low;
+  logic        clk_access_data_high;
+
+  ibuf_clock_gate u_reg_gate_access_address (
+    .clk         (clk_core),
+    .enable      (request_new),
+    .test_enable (scan_en),
+    .clk_gated   (clk_access_address)
+  );
+
+  ibuf_clock_gate u_reg_gate_access_data_low (
+    .clk         (clk_core),
+    .enable      (request_new),
+    .test_enable (scan_en),
+    .clk_gated   (clk_access_data_low)
+  );
+
+  ibuf_clock_gate u_reg_gate_access_data_high (
+    .clk         (clk_core),
+    .enable      (request_new),
+    .test_enable (scan_en),
+    .clk_gated   (clk_access_data_high)
+  );
+
+  always_ff @(posedge clk_access_address) begin
+    access_write_q <= held_write_q;
+    access_address_q <= held_address_q;
+  end
+
+  always_ff @(posedge clk_access_data_low) begin
+    access_data_q[15:0] <= held_data_q[15:0];
+  end
+
+  always_ff @(posedge clk_access_data_high) begin
+    access_data_q[31:16] <= held_data_q[31:16];
   end
 
   assign access_valid = access_q;
@@ -124,25 +185,74 @@ module ibuf_reg_bridge
 
   // STATUS AND ANSWER
   logic [31:0] status_q;
+  logic        clk_status_low;
+  logic        clk_status_high;
+  logic [31:0] status_next;
+  logic        clk_answer_data_low;
+  logic        clk_answer_data_high;
+  logic [31:0] answer_word;
 
-  always_ff @(posedge clk_core) begin
-    if (bridge_rst) begin
-      status_q <= '0;
-    end else if (access_q) begin
-      if (!access_write_q && access_address_q == 10'h002) begin
-        status_q <= 32'(free_cells);
-      end else if (!access_write_q && access_address_q == 10'h003) begin
-        status_q <= 32'(credits);
-      end else begin
-        status_q <= '0;
-      end
+  always_comb begin
+    status_next = '0;
+    if (!access_write_q && access_address_q == 10'h002) begin
+      status_next = 32'(free_cells);
+    end else if (!access_write_q && access_address_q == 10'h003) begin
+      status_next = 32'(credits);
     end
   end
 
-  always_ff @(posedge clk_core) begin
-    if (collect_q) begin
-      answer_data_q <= status_q | qm_read_data | deq_read_data | counter_read_data;
+  ibuf_clock_gate u_reg_gate_status_low (
+    .clk         (clk_core),
+    .enable      (bridge_rst || access_q),
+    .test_enable (scan_en),
+    .clk_gated   (clk_status_low)
+  );
+
+  ibuf_clock_gate u_reg_gate_status_high (
+    .clk         (clk_core),
+    .enable      (bridge_rst || access_q),
+    .test_enable (scan_en),
+    .clk_gated   (clk_status_high)
+  );
+
+  always_ff @(posedge clk_status_low) begin
+    if (bridge_rst) begin
+      status_q[15:0] <= '0;
+    end else begin
+      status_q[15:0] <= status_next[15:0];
     end
+  end
+
+  always_ff @(posedge clk_status_high) begin
+    if (bridge_rst) begin
+      status_q[31:16] <= '0;
+    end else begin
+      status_q[31:16] <= status_next[31:16];
+    end
+  end
+
+  assign answer_word = status_q | qm_read_data | deq_read_data | counter_read_data;
+
+  ibuf_clock_gate u_reg_gate_answer_data_low (
+    .clk         (clk_core),
+    .enable      (collect_q),
+    .test_enable (scan_en),
+    .clk_gated   (clk_answer_data_low)
+  );
+
+  ibuf_clock_gate u_reg_gate_answer_data_high (
+    .clk         (clk_core),
+    .enable      (collect_q),
+    .test_enable (scan_en),
+    .clk_gated   (clk_answer_data_high)
+  );
+
+  always_ff @(posedge clk_answer_data_low) begin
+    answer_data_q[15:0] <= answer_word[15:0];
+  end
+
+  always_ff @(posedge clk_answer_data_high) begin
+    answer_data_q[31:16] <= answer_word[31:16];
   end
 
   // WAKE-UP

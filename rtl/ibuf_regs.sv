@@ -8,6 +8,7 @@ module ibuf_regs
 ) (
   input  logic                                 clk,
   input  logic                                 rst,
+  input  logic                                 scan_en,
 
   // REGISTER ACCESS
   input  logic                                 access_valid,
@@ -60,10 +61,19 @@ module ibuf_regs
 
     // QUANTA
     for (genvar q = 0; q < QUEUES; q++) begin : g_queue
-      always_ff @(posedge clk) begin
+      logic clk_quantum;
+
+      ibuf_clock_gate u_reg_gate_quantum (
+        .clk         (clk),
+        .enable      (rst || write && queue_block && queue == 6'(q) && slot == SLOT_QUANTUM),
+        .test_enable (scan_en),
+        .clk_gated   (clk_quantum)
+      );
+
+      always_ff @(posedge clk_quantum) begin
         if (rst) begin
           quantum[q] <= QUANTUM_W'(16);
-        end else if (write && queue_block && queue == 6'(q) && slot == SLOT_QUANTUM) begin
+        end else begin
           quantum[q] <= access_data[QUANTUM_W-1:0];
         end
       end
@@ -100,59 +110,145 @@ module ibuf_regs
       if (rst) begin
         clock_gate_off <= 1'b0;
         ecn_off <= 1'b0;
+      end else if (write && global_block && slot == 3'd0) begin
+        clock_gate_off <= access_data[0];
+        ecn_off <= access_data[1];
+      end
+    end
+
+    logic clk_reserve;
+
+    ibuf_clock_gate u_reg_gate_reserve (
+      .clk         (clk),
+      .enable      (rst || write && global_block && slot == 3'd1),
+      .test_enable (scan_en),
+      .clk_gated   (clk_reserve)
+    );
+
+    always_ff @(posedge clk_reserve) begin
+      if (rst) begin
         reserve <= FREE_W'(512);
-      end else if (write && global_block) begin
-        if (slot == 3'd0) begin
-          clock_gate_off <= access_data[0];
-          ecn_off <= access_data[1];
-        end
-        if (slot == 3'd1) begin
-          reserve <= access_data[FREE_W-1:0];
-        end
+      end else begin
+        reserve <= access_data[FREE_W-1:0];
       end
     end
 
     // PER QUEUE
+    // Each field that a write loads whole has a clock gate of its own. The weight is too narrow for one and keeps
+    // its enable on D.
     for (genvar q = 0; q < QUEUES; q++) begin : g_queue
       logic queue_write;
+      logic clk_min_th;
+      logic clk_max_th;
+      logic clk_max_p;
+      logic clk_slope;
+      logic clk_limit;
+      logic clk_pause;
 
       assign queue_write = write && queue_block && queue == 6'(q);
 
-      always_ff @(posedge clk) begin
+      ibuf_clock_gate u_reg_gate_min_th (
+        .clk         (clk),
+        .enable      (rst || queue_write && slot == SLOT_MIN_TH),
+        .test_enable (scan_en),
+        .clk_gated   (clk_min_th)
+      );
+
+      ibuf_clock_gate u_reg_gate_max_th (
+        .clk         (clk),
+        .enable      (rst || queue_write && slot == SLOT_MAX_TH),
+        .test_enable (scan_en),
+        .clk_gated   (clk_max_th)
+      );
+
+      ibuf_clock_gate u_reg_gate_max_p (
+        .clk         (clk),
+        .enable      (rst || queue_write && slot == SLOT_PROB),
+        .test_enable (scan_en),
+        .clk_gated   (clk_max_p)
+      );
+
+      ibuf_clock_gate u_reg_gate_slope (
+        .clk         (clk),
+        .enable      (rst || queue_write && slot == SLOT_PROB),
+        .test_enable (scan_en),
+        .clk_gated   (clk_slope)
+      );
+
+      ibuf_clock_gate u_reg_gate_limit (
+        .clk         (clk),
+        .enable      (rst || queue_write && slot == SLOT_LIMIT),
+        .test_enable (scan_en),
+        .clk_gated   (clk_limit)
+      );
+
+      ibuf_clock_gate u_reg_gate_pause (
+        .clk         (clk),
+        .enable      (rst || queue_write && slot == SLOT_PAUSE),
+        .test_enable (scan_en),
+        .clk_gated   (clk_pause)
+      );
+
+      // THRESHOLDS
+      always_ff @(posedge clk_min_th) begin
         if (rst) begin
           min_th[q] <= THRESHOLD_W'(1024);
+        end else begin
+          min_th[q] <= access_data[THRESHOLD_W-1:0];
+        end
+      end
+
+      always_ff @(posedge clk_max_th) begin
+        if (rst) begin
           max_th[q] <= THRESHOLD_W'(1024);
+        end else begin
+          max_th[q] <= access_data[THRESHOLD_W-1:0];
+        end
+      end
+
+      // PROBABILITY
+      always_ff @(posedge clk_max_p) begin
+        if (rst) begin
           max_p[q] <= '0;
+        end else begin
+          max_p[q] <= access_data[15:0];
+        end
+      end
+
+      always_ff @(posedge clk_slope) begin
+        if (rst) begin
           slope[q] <= '0;
+        end else begin
+          slope[q] <= access_data[31:16];
+        end
+      end
+
+      // WEIGHT
+      always_ff @(posedge clk) begin
+        if (rst) begin
           weight[q] <= WEIGHT_W'(9);
+        end else if (queue_write && slot == SLOT_WEIGHT) begin
+          weight[q] <= access_data[WEIGHT_W-1:0];
+        end
+      end
+
+      // LIMIT
+      always_ff @(posedge clk_limit) begin
+        if (rst) begin
           limit[q] <= LENGTH_W'(1024);
+        end else begin
+          limit[q] <= access_data[LENGTH_W-1:0];
+        end
+      end
+
+      // PAUSE THRESHOLDS
+      always_ff @(posedge clk_pause) begin
+        if (rst) begin
           xoff[q] <= THRESHOLD_W'(11'h7FF);
           xon[q] <= '0;
-        end else if (queue_write) begin
-          case (slot)
-            SLOT_MIN_TH: begin
-              min_th[q] <= access_data[THRESHOLD_W-1:0];
-            end
-            SLOT_MAX_TH: begin
-              max_th[q] <= access_data[THRESHOLD_W-1:0];
-            end
-            SLOT_PROB: begin
-              max_p[q] <= access_data[15:0];
-              slope[q] <= access_data[31:16];
-            end
-            SLOT_WEIGHT: begin
-              weight[q] <= access_data[WEIGHT_W-1:0];
-            end
-            SLOT_LIMIT: begin
-              limit[q] <= access_data[LENGTH_W-1:0];
-            end
-            SLOT_PAUSE: begin
-              xoff[q] <= access_data[THRESHOLD_W-1:0];
-              xon[q] <= access_data[16 +: THRESHOLD_W];
-            end
-            default: begin
-            end
-          endcase
+        end else begin
+          xoff[q] <= access_data[THRESHOLD_W-1:0];
+          xon[q] <= access_data[16 +: THRESHOLD_W];
         end
       end
     end
@@ -216,12 +312,36 @@ module ibuf_regs
 
   // READ DATA
   logic [31:0] read_data_q;
+  logic        clk_read_data_low;
+  logic        clk_read_data_high;
 
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      read_data_q <= '0;
-    end else if (access_valid) begin
-      read_data_q <= access_write ? 32'd0 : read_word;
+  ibuf_clock_gate u_reg_gate_read_data_low (
+    .clk         (clk),
+    .enable      (rst || access_valid),
+    .test_enable (scan_en),
+    .clk_gated   (clk_read_data_low)
+  );
+
+  ibuf_clock_gate u_reg_gate_read_data_high (
+    .clk         (clk),
+    .enable      (rst || access_valid),
+    .test_enable (scan_en),
+    .clk_gated   (clk_read_data_high)
+  );
+
+  always_ff @(posedge clk_read_data_low) begin
+    if (rst || access_write) begin
+      read_data_q[15:0] <= '0;
+    end else begin
+      read_data_q[15:0] <= read_word[15:0];
+    end
+  end
+
+  always_ff @(posedge clk_read_data_high) begin
+    if (rst || access_write) begin
+      read_data_q[31:16] <= '0;
+    end else begin
+      read_data_q[31:16] <= read_word[31:16];
     end
   end
 

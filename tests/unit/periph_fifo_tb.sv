@@ -85,6 +85,7 @@ module periph_fifo_tb;
     .rst_mac_trunk      (rst_mac_trunk),
     .rst_mac            (rst_mac),
     .core_active_mac    (core_active_mac),
+    .scan_en            (1'b0),
     .rx_valid           (rx_valid),
     .rx_data            (rx_data),
     .rx_bytes           (rx_bytes),

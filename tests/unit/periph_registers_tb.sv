@@ -119,6 +119,7 @@ module periph_registers_tb;
     .clk_h            (hclk),
     .hrst_n           (hrst_n),
     .core_active_hclk (core_active_hclk),
+    .scan_en          (1'b0),
     .ahb_hsel         (ahb_hsel),
     .ahb_haddr        (ahb_haddr),
     .ahb_htrans       (ahb_htrans),
@@ -152,6 +153,7 @@ module periph_registers_tb;
     .clk_h             (hclk),
     .hrst_n            (hrst_n),
     .core_active_hclk  (core_active_hclk),
+    .scan_en           (1'b0),
     .request           (request),
     .request_write     (request_write),
     .request_address   (request_address),
@@ -190,6 +192,7 @@ module periph_registers_tb;
   ) u_regs_qm (
     .clk            (clk_qm),
     .rst            (rst_core[0]),
+    .scan_en        (1'b0),
     .access_valid   (access_valid),
     .access_write   (access_write),
     .access_address (access_address),
@@ -214,6 +217,7 @@ module periph_registers_tb;
   ) u_regs_deq (
     .clk            (clk_deq),
     .rst            (rst_core[1]),
+    .scan_en        (1'b0),
     .access_valid   (access_valid),
     .access_write   (access_write),
     .access_address (access_address),
@@ -257,6 +261,7 @@ module periph_registers_tb;
   ) u_counters (
     .clk_cnt        (clk_cnt),
     .rst            (rst_core[2]),
+    .scan_en        (1'b0),
     .drop_valid     (drop_valid),
     .drop_queue     (drop_queue),
     .mark_valid     (mark_valid),

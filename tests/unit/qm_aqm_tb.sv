@@ -32,6 +32,11 @@ module qm_aqm_tb;
   logic                                   decision_drop;
   logic                                   decision_mark;
 
+  // SCAN OFF
+  logic scan_en;
+
+  assign scan_en = 1'b0;
+
   ibuf_aqm #(.PRIOS(PRIOS)) u_aqm (.clk_qm(clk), .*);
 
   // The averages live in the queue state, which the bench stands in for.

@@ -191,6 +191,11 @@ module qm_cluster
     );
   end
 
+  // SCAN OFF
+  logic scan_en;
+
+  assign scan_en = 1'b0;
+
   ibuf_enqueue #(.PRIOS(PRIOS)) u_enqueue (.clk_qm(clk_qm), .clk_core(clk), .*);
 
   ibuf_aqm #(.PRIOS(PRIOS)) u_aqm (.clk_qm(clk_qm), .free_cells(free_cells), .*);

@@ -9,13 +9,15 @@ mkdir -p "$out"
 
 # FILE LISTS
 memories="macros/fakeram7_256x256.v macros/fakeregfile_128x64.v"
+tests/unit/periph_kit_models.sh "$out/kit" || exit 1
+gates="rtl/ibuf_clock_gate.sv $out/kit/asap7_seq_sl.v"
 cluster="rtl/ibuf_pkg.sv rtl/ibuf_enqueue.sv rtl/ibuf_aqm.sv rtl/ibuf_queue_state.sv rtl/ibuf_dequeue.sv
   rtl/ibuf_read_mux.sv rtl/ibuf_free_map.sv rtl/ibuf_bank_ctrl.sv rtl/ibuf_bank_ram.sv rtl/ibuf_link_ram.sv $memories
-  tests/unit/test_clock_gate.sv tests/unit/qm_cluster.sv"
+  $gates tests/unit/test_clock_gate.sv tests/unit/qm_cluster.sv"
 
 declare -A files=(
   [qm_free_map_tb]="rtl/ibuf_pkg.sv rtl/ibuf_free_map.sv"
-  [qm_aqm_tb]="rtl/ibuf_pkg.sv rtl/ibuf_aqm.sv"
+  [qm_aqm_tb]="rtl/ibuf_pkg.sv rtl/ibuf_aqm.sv $gates"
   [qm_cluster_tb]="$cluster"
 )
 
