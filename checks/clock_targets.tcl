@@ -82,6 +82,12 @@ foreach clock $skew_clocks {
         $clock [expr {$latest - $earliest}] $skew_limit $earliest_pin $earliest $latest_pin [llength $sinks] $macro_pins]
 }
 
+# REGISTER GATES
+# Looked up before the gated share, since flops behind a register gate count as behind its regional gate.
+if {[catch find_register_gates message]} {
+    verdict 0 $message
+}
+
 # GATED SHARE
 set behind {}
 foreach gate $regional_gates {
@@ -163,6 +169,72 @@ foreach gate [concat $regional_gates $macro_gates] {
         verdict [expr {$slack >= 0}] [format "%s enable %s slack_ps %.1f from %s" $gate \
             [dict get {max setup min hold} $delay] $slack $start]
     }
+}
+
+# REGISTER GATE ENABLES
+# Timed as the regional and macro gate enables are. Only a failing gate gets a line of its own.
+set gate_failures 0
+set worst {max {} min {}}
+foreach gate $register_gates {
+    foreach delay {max min} {
+        set check [dict get {max setup min hold} $delay]
+        set path [enable_path $gate $delay]
+        if {$path eq ""} {
+            verdict 0 "$gate enable: no $delay path"
+            incr gate_failures
+            continue
+        }
+        set slack [get_property $path slack]
+        if {$slack < 0} {
+            verdict 0 [format "%s enable %s slack_ps %.1f from %s" $gate $check $slack \
+                [get_full_name [get_property $path startpoint]]]
+            incr gate_failures
+        }
+        if {[dict get $worst $delay] eq "" || $slack < [lindex [dict get $worst $delay] 0]} {
+            dict set worst $delay [list $slack $gate]
+        }
+    }
+}
+set summary [lmap delay {max min} {
+    set entry [dict get $worst $delay]
+    if {$entry eq ""} {
+        format "worst %s slack_ps -" [dict get {max setup min hold} $delay]
+    } else {
+        format "worst %s slack_ps %.1f at %s" [dict get {max setup min hold} $delay] {*}$entry
+    }
+}]
+verdict [expr {[llength $register_gates] > 0 && $gate_failures == 0}] \
+    "register gate enables: [llength $register_gates] gates checked, [join $summary {, }]"
+
+# FLOPS BEHIND REGISTER GATES
+set register_gate_of {}
+foreach gate $register_gates {
+    set output [gate_output $gate]
+    if {[llength $output] != 1} {
+        verdict 0 "$gate: no gate output found"
+        continue
+    }
+    foreach name [sinks_behind $output] {
+        dict set register_gate_of $name $gate
+    }
+}
+foreach clock $skew_clocks {
+    set flops 0
+    set gated 0
+    set gates {}
+    foreach pin [clock_sinks $clock] {
+        if {[is_macro_pin $pin]} {
+            continue
+        }
+        incr flops
+        set name [get_full_name $pin]
+        if {[dict exists $register_gate_of $name]} {
+            incr gated
+            dict set gates [dict get $register_gate_of $name] 1
+        }
+    }
+    puts $report [format "INFO %s flops behind register gates: %d of %d, behind %d gates" $clock $gated $flops \
+        [dict size $gates]]
 }
 
 puts $report "corner $corner failures $failures"

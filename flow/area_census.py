@@ -20,8 +20,11 @@ CLOCK_PINS = {"CLK", "clk", "wclk", "rclk"}
 CONE_LIMIT = 400
 
 CLASSES = ["flops", "scan", "synthesised logic", "repair cells", "hold buffers", "clock tree", "clock gates",
-           "spare clusters", "tie cells"]
-LOGIC_KINDS = ["plain", "enable", "reset", "enable and reset"]
+           "register gates", "spare clusters", "tie cells"]
+# A flop behind a register gate that has no enable gate at D takes one of the last two kinds.
+LOGIC_KINDS = ["plain", "enable", "reset", "enable and reset", "clock gate", "clock gate and reset"]
+LOGIC_COLUMNS = ("plain", "enable", "reset", "both", "gated", "gated, reset")
+REGISTER_GATE = re.compile(r"(^|\.)u_reg_gate_\w+\.u_icg$")
 CHANGE_KINDS = ["size", "threshold", "size and threshold"]
 
 # Cells that a layout stage adds, by the name that the step gives them, and the class that counts them.
@@ -233,6 +236,16 @@ class Layout:
                     queue.extend(self.outputs(inst))
         return found
 
+    # The flops whose clock pins each register gate's output reaches through buffers and inverters.
+    def register_gates(self):
+        found = {}
+        for name, master in self.cells.items():
+            if not (master.startswith("ICG") and REGISTER_GATE.search(name)):
+                continue
+            found[name] = sorted(inst for net in self.buffered(self.outputs(name)) for inst, pin in self.loads(net)
+                                 if self.sequential(inst) and pin in CLOCK_PINS)
+        return found
+
     # UNITS
     # Logic takes the unit of its instance name, else the one unit of the registers that it feeds, else the one
     # unit of the registers that feed it, else the unit with most registers in its fan-out.
@@ -385,6 +398,9 @@ def census(tables, hold_folder, design):
             classes[name] = "tie cells"
             origin = "synthesis" if layout.first[name] == "2_floorplan" else "copies"
             part[name] = f"{base_of(master)}, {origin}"
+        elif master.startswith("ICG") and REGISTER_GATE.search(name):
+            classes[name] = "register gates"
+            part[name] = base_of(master)
         elif master.startswith("ICG"):
             for prefix, gates in (("u_cg_", "regional gates"), ("u_macro_gate_", "macro gates")):
                 if name.startswith(prefix):
@@ -450,11 +466,14 @@ def census(tables, hold_folder, design):
                      "master that the swap placed), and the flop row the rest. Spare flops stay whole in the spare "
                      "clusters.")
 
-    flop_section(report, layout, flops, area, scan_area, design)
+    register_gates = layout.register_gates()
+    gate_of = {flop: gate for gate, members in register_gates.items() for flop in members}
+    logic_of = flop_section(report, layout, flops, area, scan_area, design, gate_of)
     logic_section(report, logic, units, area)
     stage_section(report, layout, cells, classes, area)
     hold_section(report, hold_rows, area)
     clock_section(report, classes, part, area, clock_cells)
+    register_gate_section(report, register_gates, logic_of, area)
     return report
 
 
@@ -473,8 +492,9 @@ def clock_part(name, role):
 
 # FLOPS
 # The gate that drives D, through buffers, decides: the flop's own output at one of its inputs, directly or through
-# buffers and inverters, is enable logic, and a reset net at one of its inputs is reset logic.
-def flop_section(report, layout, flops, area, scan_area, design):
+# buffers and inverters, is enable logic, and a reset net at one of its inputs is reset logic. A flop behind a
+# register gate with no enable logic at D is counted as clock gated, since the gate replaced its enable mux.
+def flop_section(report, layout, flops, area, scan_area, design, gate_of):
     reset_ports = [reset["port"] for reset in [design["reset"]] + design.get("more_resets", [])]
     reset_sources = [name for name in layout.cells
                      if re.match(r"u_\w*(reset|rst)_sync\.", name) and layout.is_register(name)]
@@ -483,14 +503,15 @@ def flop_section(report, layout, flops, area, scan_area, design):
     logic_of = {}
     gates = {}
     for name in flops:
+        gated = name in gate_of
         gate = layout.through_buffers(layout.pins[name]["D"][0]) if "D" in layout.pins[name] else None
         if gate is None or layout.is_register(gate):
-            logic_of[name] = "plain"
+            logic_of[name] = "clock gate" if gated else "plain"
             continue
         inputs = set(layout.inputs(gate))
         enable = bool(inputs & layout.buffered(layout.outputs(name)))
         reset = bool(inputs & reset_nets)
-        logic_of[name] = LOGIC_KINDS[enable + 2 * reset]
+        logic_of[name] = LOGIC_KINDS[4 + reset if gated and not enable else enable + 2 * reset]
         gates.setdefault(gate, name)
     inverters = {}
     for name in flops:
@@ -544,7 +565,7 @@ def flop_section(report, layout, flops, area, scan_area, design):
     rows = [(kind, *[cross[(kind, logic)] for logic in LOGIC_KINDS])
             for kind in LOGIC_KINDS + ["asynchronous reset", "not in the name"]
             if any(cross[(kind, logic)] for logic in LOGIC_KINDS)]
-    report.table("register type in the name", rows, None, ("plain", "enable", "reset", "both"))
+    report.table("register type in the name", rows, None, LOGIC_COLUMNS)
     report.paragraph("Rows give the register type in the synthesised name, columns what the D gate shows. A reset "
                      "counts here only where a reset net reaches the D gate through buffers and inverters. Synthesis "
                      "often folds the reset into the data or the enable one gate earlier, so many registers whose "
@@ -555,7 +576,8 @@ def flop_section(report, layout, flops, area, scan_area, design):
         by_unit[unit_of(name) or "(no unit)"][logic_of[name]] += 1
     rows = [(unit, *[by_unit[unit][logic] for logic in LOGIC_KINDS], sum(by_unit[unit].values()))
             for unit in sorted(by_unit, key=lambda unit: (-sum(by_unit[unit].values()), unit))]
-    report.table("flops by unit", rows, None, ("plain", "enable", "reset", "both", "all"))
+    report.table("flops by unit", rows, None, LOGIC_COLUMNS + ("all",))
+    return logic_of
 
 
 # SYNTHESISED LOGIC
@@ -680,6 +702,32 @@ def clock_section(report, classes, part, area, clock_cells):
     report.paragraph(f"Regional gates: {', '.join(regional)}. Macro gates: {', '.join(macro)}. Clock muxes: "
                      f"{', '.join(muxes)}. {len(clusters)} spare clusters. Tie copies are ties that a layout stage "
                      f"split off the synthesised ones.")
+
+
+# REGISTER GATES
+# Each register gate by the unit of its name, with the flops that its output clocks and what drives their D.
+def register_gate_section(report, register_gates, logic_of, area):
+    report.text("REGISTER GATES")
+    by_unit = collections.defaultdict(lambda: [0, 0.0, 0, 0, 0, 0.0])
+    for gate, members in register_gates.items():
+        entry = by_unit[unit_of(gate)]
+        entry[0] += 1
+        entry[1] += area[gate]
+        entry[2] += len(members)
+        entry[3] += sum(logic_of.get(flop, "").startswith("clock gate") for flop in members)
+        entry[4] += sum(logic_of.get(flop) in ("enable", "enable and reset") for flop in members)
+        entry[5] += sum(area[flop] for flop in members)
+    rows = [(unit, *by_unit[unit]) for unit in sorted(by_unit, key=lambda unit: (-by_unit[unit][0], unit))]
+    for unit, gates, gate_area, flops, _, _, flop_area in rows:
+        report.record("register gates by unit", unit, gates, gate_area)
+        report.record("flops behind register gates by unit", unit, flops, flop_area)
+    report.table("unit", rows, tuple(sum(row[index] for row in rows) for index in range(1, 7)),
+                 ("gates", "um2", "flops", "clock gate", "Q at D", "flop um2"))
+    flops = sum(len(members) for members in register_gates.values())
+    report.paragraph(f"{len(register_gates):,} register gates (u_reg_gate_*.u_icg) clock {flops:,} flops. The clock "
+                     f"gate column counts those with no enable logic left at D. Those under Q at D still take their "
+                     f"own output at the D gate, through an enable mux that was kept or, in a counter, through the "
+                     f"increment. The flop um2 includes scan.")
 
 
 def main():

@@ -59,6 +59,10 @@ def tie(master):
     return master.startswith("TIE")
 
 
+def register_gate(name, master):
+    return master.startswith("ICG") and re.search(r"(^|\.)u_reg_gate_\w+\.u_icg$", name) is not None
+
+
 synth = synth_instances(f"{build}/synth/synth.v")
 layouts = {stage: def_instances(f"{build}/{stage}.def") for stage in stages}
 
@@ -67,7 +71,8 @@ counter = collections.Counter(kind(n, m) for n, m in synth.items())
 print("  by kind:", dict(counter))
 print("  buffers and inverters:", sum(1 for m in synth.values() if buffer_like(m) and not m.startswith("INV")),
       "inverters:", sum(1 for m in synth.values() if m.startswith("INV")),
-      "ties:", sum(1 for m in synth.values() if tie(m)))
+      "ties:", sum(1 for m in synth.values() if tie(m)),
+      "register gates:", sum(1 for n, m in synth.items() if register_gate(n, m)))
 
 previous = synth
 for stage in stages:
@@ -112,6 +117,8 @@ for name in final:
 
 
 def group(name, master):
+    if register_gate(name, master):
+        return f"{origin[name]}: register gate"
     if origin[name] == "synthesis":
         if master.startswith("SDFH") or master.startswith("SDFL"):
             return "synthesis: scan flop (swapped)"

@@ -42,9 +42,34 @@ proc gate_output {gate} {
     get_pins -quiet $gate.u_icg/GCLK
 }
 
-# The tree below a gate's output is walked through buffers and inverters, and every other input reached is behind
-# that gate.
+# REGISTER GATES
+# Each register gate is named by its wrapper instance, as the regional and macro gates are, so that its cell is
+# <gate>.u_icg. They are found by name in the loaded design, so this runs after the layout or netlist is read.
+proc find_register_gates {} {
+    global register_gates register_gate_cells
+    set register_gates {}
+    set register_gate_cells {}
+    foreach cell [get_cells -quiet *u_reg_gate_*.u_icg] {
+        set name [get_full_name $cell]
+        if {![string match {ICG*} [get_property $cell ref_name]]} {
+            error "$name is named as a register gate but is a [get_property $cell ref_name]"
+        }
+        lappend register_gates [string range $name 0 end-6]
+        dict set register_gate_cells $name 1
+    }
+    if {![llength $register_gates]} {
+        error "no register gate (*u_reg_gate_*.u_icg) in the design"
+    }
+    return $register_gates
+}
+
+# The tree below a gate's output is walked through buffers, inverters and register gates, and every other input
+# reached is behind that gate. A register gate is entered at its clock pin and left at its output.
 proc sinks_behind {output} {
+    global register_gate_cells
+    if {![info exists register_gate_cells]} {
+        error "sinks_behind: the register gates have not been looked up"
+    }
     set reached {}
     set nets [get_nets -of_objects $output]
     while {[llength $nets]} {
@@ -53,7 +78,9 @@ proc sinks_behind {output} {
             foreach pin [get_pins -of_objects $net -filter "direction == input"] {
                 set cell [get_cells -of_objects $pin]
                 set library_cell [get_lib_cells -of_objects $cell]
-                if {[get_property $library_cell is_buffer] || [get_property $library_cell is_inverter]} {
+                if {[get_property $library_cell is_buffer] || [get_property $library_cell is_inverter]
+                    || ([dict exists $register_gate_cells [get_full_name $cell]]
+                        && [get_property $pin lib_pin_name] eq "CLK")} {
                     lappend next {*}[get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]]
                 } else {
                     lappend reached [get_full_name $pin]

@@ -38,8 +38,9 @@ proc macro_name {inst} {
 }
 
 # CLOCK DOMAIN OF A REGISTER
-# The clock pin is walked back through the tree's buffers and gates to the clock mux of its domain. A core register
-# behind a regional gate is named after the gate's region, and one without a gate is on the ungated branch.
+# The clock pin is walked back through the tree's buffers and gates to the clock mux of its domain, entering each
+# cell at A or CLK. A register gate is passed at its CLK like a buffer, so a core register behind a register gate is
+# named after the region of the regional gate above it. One without a regional gate is on the ungated branch.
 proc domain_of {inst {clock {CLK clk}}} {
     global domain_cache
     set name "[$inst getName]/$clock"
@@ -111,7 +112,8 @@ proc is_reset_sync {inst} {
 
 # ENDPOINTS
 # Each class names the pin and, for a register, its domain: si, d, se and async pins of flops, macro inputs, clock
-# gate enables, output ports. A class is marked with a trailing * when logic stands between the buffer and the pin.
+# gate enables (register gates apart from the regional and macro gates), output ports. A class is marked with a
+# trailing * when logic stands between the buffer and the pin.
 proc endpoints_of {net} {
     global cone_limit
     set found {}
@@ -143,7 +145,8 @@ proc endpoints_of {net} {
             if {[$master isBlock]} {
                 dict set found "macro:[macro_name $inst]:[macro_domain $inst $pin]$mark" 1
             } elseif {[string match {ICG*} [$master getName]]} {
-                dict set found "[expr {$pin eq "ENA" ? "gate_enable" : "gate_$pin"}]$mark" 1
+                set gate [expr {[regexp {(^|\.)u_reg_gate_\w+\.u_icg$} [$inst getName]] ? "register_gate" : "gate"}]
+                dict set found "[expr {$pin eq "ENA" ? "${gate}_enable" : "${gate}_$pin"}]$mark" 1
             } elseif {[$master isSequential]} {
                 set kind [string tolower $pin]
                 if {$kind ni {si d se}} {

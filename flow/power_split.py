@@ -33,6 +33,8 @@ def cell_class(name, cell, clock_cells):
     if name.startswith("hold"):
         return "hold buffers"
     if cell.startswith("ICG"):
+        if re.search(r"(^|\.)u_reg_gate_\w+\.u_icg$", name):
+            return "register gates"
         return "regional gates" if name.startswith("u_cg_") else "macro gates"
     if name in clock_cells or name.startswith(("clock_", "clkbuf", "clkload")):
         return "clock tree"
@@ -133,6 +135,10 @@ def main():
         elif kind in ("clock tree", "regional gates", "macro gates"):
             domain, branch = clock_cells.get(name, ("core", "trunk and roots"))
             by_clock[(domain, branch, "clock cells")] += milliwatts
+        elif kind == "register gates":
+            if name not in clock_cells:
+                sys.exit(f"{name}: register gate with no clock traced")
+            by_clock[clock_cells[name] + ("register gates",)] += milliwatts
     total += sum(fixed[cell] for name, cell, *rest in instances if cell.startswith("fake"))
     if abs(total - reported) > 0.05:
         sys.exit(f"the table adds to {total:.2f} mW, the sign-off reported {reported:.2f} mW")
@@ -146,12 +152,12 @@ def main():
     print(f"{'unit':32s} {'mW':>8s}")
     for unit, milliwatts in units.most_common():
         print(f"{unit:32s} {milliwatts:8.2f}")
-    print("\nBY CLOCK AND BRANCH (flops, clock cells, macro clock pins)\n")
-    print(f"{'clock':6s} {'branch':36s} {'part':12s} {'mW':>8s}")
+    print("\nBY CLOCK AND BRANCH (flops, clock cells, register gates, macro clock pins)\n")
+    print(f"{'clock':6s} {'branch':36s} {'part':14s} {'mW':>8s}")
     for key, milliwatts in sorted(by_clock.items(), key=lambda item: -item[1]):
         if len(key) == 2:
             key = (key[0], key[1], "")
-        print(f"{key[0]:6s} {key[1]:36s} {key[2]:12s} {milliwatts:8.2f}")
+        print(f"{key[0]:6s} {key[1]:36s} {key[2]:14s} {milliwatts:8.2f}")
 
 
 main()

@@ -13,7 +13,8 @@ set block [ord::get_db_block]
 
 # CLOCK OF EACH SINK AND CLOCK CELL
 # The walk goes up from a clock pin through buffers, inverters and gates to the clock mux of its domain. The branch
-# is the first gate met on the way, or the domain's ungated part. Clock cells above a gate are the trunk's.
+# is the first regional or macro gate met on the way, or the domain's ungated part. A register gate takes the branch
+# above it. Clock cells above a regional or macro gate are the trunk's.
 proc driver_of {net} {
     foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} {
@@ -38,7 +39,9 @@ proc trace {net} {
         }
         set master [[$inst getMaster] getName]
         if {[string match ICG* $master]} {
-            if {$branch eq ""} {
+            if {[regexp {(^|\.)u_reg_gate_\w+\.u_icg$} $name]} {
+                lappend cells [list $inst ""]
+            } elseif {$branch eq ""} {
                 regexp {^(u_cg_[a-z0-9]+|u_macro_gate_[a-z0-9_]+)\.} $name -> branch
                 lappend cells [list $inst $branch]
             } else {

@@ -32,8 +32,9 @@ set block [ord::get_db_block]
 set micron [expr {double([$block getDbUnitsPerMicron])}]
 
 # CLOCK OF A FLOP
-# Back from the clock pin through buffers, gates and muxes to the clock ports, noting the regional gate on the way.
-# The scan ports are left out, since the muxes also carry scan_clk and scan_mode.
+# Back from the clock pin through buffers, gates and muxes to the clock ports, noting the regional and register gates
+# on the way. A spare flop behind a register gate loads only while that gate's enable is asserted. The scan ports are
+# left out, since the muxes also carry scan_clk and scan_mode.
 proc clock_of {net} {
     set ports {}
     set gates {}
@@ -49,7 +50,9 @@ proc clock_of {net} {
         foreach iterm [$net getITerms] {
             if {![$iterm isOutputSignal]} continue
             set driver [$iterm getInst]
-            if {[regexp {^(u_cg_\w+)\.} [$driver getName] -> gate]} { lappend gates $gate }
+            set name [string map {\\ {}} [$driver getName]]
+            if {[regexp {^(u_cg_\w+)\.} $name -> gate]} { lappend gates $gate }
+            if {[regexp {^(.*u_reg_gate_\w+)\.u_icg$} $name -> gate]} { lappend gates $gate }
             foreach input [$driver getITerms] {
                 if {[$input isInputSignal] && [[$input getMTerm] getName] ni {ENA SE}} { lappend nets [$input getNet] }
             }
