@@ -120,6 +120,18 @@ foreach gate $macro_gates {
 }
 set macro_gate_names [lmap gate $macro_gates { $gate getName }]
 
+# REGISTER GATES
+# Each register gate drives its flops with no buffer, so it goes to their centroid. The tree builder then takes it
+# for a leaf and starts its clock early by the time behind it.
+set register_gates [lmap inst [$block getInsts] {
+    expr {[string match {*u_reg_gate_*.u_icg} [$inst getName]] ? $inst : [continue]}
+}]
+foreach gate $register_gates {
+    set flops [lmap iterm [loads_of [[$gate findITerm GCLK] getNet]] { centre_of [$iterm getInst] }]
+    move_to $gate {*}[mean_point $flops]
+}
+puts "register gates: [llength $register_gates] placed at their flops"
+
 # UNGATED BRANCH
 # Synchronisers, reset trees, the credit counter and the enable flops share one tap at their centroid.
 set ungated [lmap iterm [loads_of $core_clock_net] {
@@ -188,8 +200,10 @@ clock_tree_synthesis -clk_nets [lmap net $tap_nets { $net getName }] -buf_list $
 
 # BRANCH BALANCE
 # The tree builder balances each branch on its own, so the branches of a domain are brought to one latency here. The
-# target is the latest branch's middle arrival, and an earlier branch gets delay buffers in front of its gate or tap,
-# one a round, until it is within the tolerance of the target. A macro gate's branch starts at the trunk, so its
+# target is the latest arrival of any branch, and an earlier branch gets delay buffers in front of its gate or tap,
+# one a round, until its own latest arrival is within the tolerance of the target. Register gates spread the
+# counters' branch over about 30 ps, and aligning the branches' middles instead put its latest flops 20 ps over
+# every other branch. A macro gate's branch starts at the trunk, so its
 # delay buffers put the gate where its pins land at the registers' latency.
 proc branch_nets {net} {
     set found {}
@@ -237,21 +251,21 @@ proc balance {label roots inputs {leads {}}} {
     global balance_limit balance_tolerance delay_buffer
     set target ""
     for {set round 0} {$round < $balance_limit} {incr round} {
-        set middles {}
+        set lates {}
         dict for {branch root} $roots {
             lassign [branch_window [branch_nets $root]] early late
-            dict set middles $branch [expr {($early + $late) / 2}]
+            dict set lates $branch $late
             puts [format "clock balance round %d: %-8s %-24s early %6.1f late %6.1f" $round $label $branch $early $late]
         }
         if {$target eq ""} {
-            set target [tcl::mathfunc::max {*}[lmap {branch middle} $middles {
-                expr {$middle + ([dict exists $leads $branch] ? [dict get $leads $branch] : 0)}
+            set target [tcl::mathfunc::max {*}[lmap {branch late} $lates {
+                expr {$late + ([dict exists $leads $branch] ? [dict get $leads $branch] : 0)}
             }]]
         }
         set moved 0
-        dict for {branch middle} $middles {
+        dict for {branch late} $lates {
             set lead [expr {[dict exists $leads $branch] ? [dict get $leads $branch] : 0}]
-            if {$target - $lead - $middle <= $balance_tolerance} {
+            if {$target - $lead - $late <= $balance_tolerance} {
                 continue
             }
             set input [dict get $inputs $branch]

@@ -30,11 +30,12 @@ set clock_wire_layer M5
 set sink_cluster_size 24
 set sink_cluster_diameter 40
 # Without a bound the tree builder spends skew on the data paths, and one placement gave the ungated tree leaves two
-# levels apart (54 ps). The branch balance below evens out only the middles of the branches.
+# levels apart (54 ps). The branch balance below evens out only the latest arrivals of the branches.
 set tree_max_skew 25
 
 # BRANCH BALANCE
-set balance_tolerance 9
+# A delay buffer adds 15 to 23 ps, so a branch within 12 ps of the target takes none, which would overshoot it.
+set balance_tolerance 12
 set balance_limit 16
 set scan_balance_limit 16
 # Macro clock pins are balanced to land this far ahead of the registers' middle, where the shared ungated tree put
