@@ -256,3 +256,4 @@ clean:
 -include checks/checks.mk
 -include flow/hold_census.mk
 -include flow/area_census.mk
+-include flow/correlation.mk

@@ -5,9 +5,9 @@ BACKEND_SETTINGS = flow/kit.tcl flow/settings/place.tcl flow/settings/cts.tcl fl
 CTS_INPUTS = $(BUILD)/3_place.odb $(FLOW_SDCS) flow/cts.tcl flow/clock_trunk.tcl flow/scan_restitch.tcl \
 	$(BACKEND_SETTINGS)
 ROUTE_INPUTS = $(BUILD)/4_cts.odb $(FLOW_SDCS) flow/route.tcl $(BACKEND_SETTINGS)
-ECO_INPUTS = $(BUILD)/5_2_route.odb $(FLOW_SDCS) flow/eco.tcl $(BACKEND_SETTINGS)
-RECOVER_INPUTS = $(BUILD)/5_3_eco.odb $(FLOW_SDCS) flow/recover.tcl $(BACKEND_SETTINGS)
-FINAL_INPUTS = $(BUILD)/5_4_recover.odb $(FLOW_SDCS) flow/final.tcl flow/gds_merge.py $(BACKEND_SETTINGS)
+ECO_INPUTS = $(BUILD)/5_2_route.odb $(FLOW_SDCS) flow/eco.tcl flow/extraction.tcl flow/extract.tcl $(BACKEND_SETTINGS)
+RECOVER_INPUTS = $(BUILD)/5_3_eco.odb $(FLOW_SDCS) flow/recover.tcl flow/extraction.tcl flow/extract.tcl $(BACKEND_SETTINGS)
+FINAL_INPUTS = $(BUILD)/5_4_recover.odb $(FLOW_SDCS) flow/final.tcl flow/extraction.tcl flow/extract.tcl flow/gds_merge.py $(BACKEND_SETTINGS)
 
 $(STAMPS)/cts: $(CTS_INPUTS) FORCE
 	$(call stamp,$(CTS_INPUTS))

@@ -3,6 +3,7 @@ source flow/settings/place.tcl
 source flow/settings/cts.tcl
 source flow/hold_repair.tcl
 source flow/settings/route.tcl
+source flow/extraction.tcl
 set out $::env(FLOW_OUT)
 set_thread_count $::env(FLOW_THREADS)
 
@@ -15,13 +16,8 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 set_dont_use $dont_use_cells
 
 # TIMING ON THE ROUTED WIRES
-# The kit has one set of extraction rules, which both corners read.
 proc extract_for_timing {spef} {
-    extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
-    write_spef $spef
-    foreach corner {slow fast} {
-        read_spef -corner $corner $spef
-    }
+    extract_routed $spef
     report_worst_slack -max
     report_worst_slack -min
     report_tns

@@ -2,6 +2,7 @@ source flow/kit.tcl
 source flow/settings/place.tcl
 source flow/settings/cts.tcl
 source flow/settings/route.tcl
+source flow/extraction.tcl
 set out $::env(FLOW_OUT)
 set_thread_count $::env(FLOW_THREADS)
 
@@ -23,12 +24,7 @@ write_def $out/6_final.def
 write_verilog -remove_cells [concat $filler_cells TAPCELL_ASAP7_75t_R] $out/6_final.v
 
 # PARASITICS
-# The kit has one set of extraction rules, which both corners read.
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $out/6_final.spef
-foreach corner {slow fast} {
-    read_spef -corner $corner $out/6_final.spef
-}
+extract_routed $out/6_final.spef
 report_worst_slack -max
 report_worst_slack -min
 report_tns

@@ -3,6 +3,7 @@ source flow/settings/place.tcl
 source flow/settings/cts.tcl
 source flow/hold_repair.tcl
 source flow/settings/route.tcl
+source flow/extraction.tcl
 set out $::env(FLOW_OUT)
 set_thread_count $::env(FLOW_THREADS)
 
@@ -13,14 +14,6 @@ source $platform/setRC.tcl
 set_propagated_clock [all_clocks]
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_dont_use $dont_use_cells
-
-proc extract_for_timing {spef} {
-    extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
-    write_spef $spef
-    foreach corner {slow fast} {
-        read_spef -corner $corner $spef
-    }
-}
 
 proc cell_area {} {
     set area 0.0
@@ -37,7 +30,7 @@ proc report_pass {label} {
         [sta::worst_slack -max] [sta::worst_slack -min]]
 }
 
-extract_for_timing $out/5_4_recover_before.spef
+extract_routed $out/5_4_recover_before.spef
 report_pass routed
 
 # SIZING RECOVERY
@@ -68,7 +61,7 @@ check_placement
 global_route -end_incremental
 detailed_route -output_drc $out/5_4_recover_drc.rpt -droute_end_iter $route_iterations -verbose 1
 
-extract_for_timing $out/5_4_recover.spef
+extract_routed $out/5_4_recover.spef
 report_pass routed
 report_tns
 
