@@ -121,14 +121,15 @@ foreach gate $macro_gates {
 set macro_gate_names [lmap gate $macro_gates { $gate getName }]
 
 # REGISTER GATES
-# Each register gate drives its flops with no buffer, so it goes to their centroid. The tree builder then takes it
-# for a leaf and starts its clock early by the time behind it.
+# Each register gate drives its flops with no buffer, so it goes to their centroid, at the size of the settings. The
+# tree builder then takes it for a leaf and starts its clock early by the time behind it.
 set register_gates [lmap inst [$block getInsts] {
     expr {[string match {*u_reg_gate_*.u_icg} [$inst getName]] ? $inst : [continue]}
 }]
 foreach gate $register_gates {
     set flops [lmap iterm [loads_of [[$gate findITerm GCLK] getNet]] { centre_of [$iterm getInst] }]
     move_to $gate {*}[mean_point $flops]
+    $gate swapMaster [[ord::get_db] findMaster $register_gate_cell]
 }
 puts "register gates: [llength $register_gates] placed at their flops"
 
