@@ -27,3 +27,9 @@ built = "$build/handoff/*.lib"
 [[rebuilt]]
 committed = "views/*.sdc"
 built = "$build/handoff/*.sdc"
+
+# GOALS OF RELEASE 1.8
+# Register clock gates may not cost power: no more than release 1.7's 89.4 mW for this outline.
+[[goal]]
+figure = "power_mw"
+max = 89.4

@@ -28,3 +28,9 @@ built = "$build/handoff/cirebon_ibuf_tall_*.lib"
 [[rebuilt]]
 committed = "views/tall/*.sdc"
 built = "$build/handoff/cirebon_ibuf_tall_*.sdc"
+
+# GOALS OF RELEASE 1.8
+# Register clock gates may not cost power: no more than release 1.7's 90.1 mW for this outline.
+[[goal]]
+figure = "power_mw"
+max = 90.1
