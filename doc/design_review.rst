@@ -726,3 +726,52 @@ port budgets and the SRAM views' Liberty, and four faults came back.
      - The tx lag of each outline is the least of the bound, 350 ps less the mean, and 80 ps less the mean's lead
        over the earliest pin. With HB4 the tx class fell to a few cells, so no lag is used.
      - the clock target check of each outline at SS and FF
+
+Register clock gate findings
+----------------------------
+
+The plan to replace the enable muxes of register groups by clock gates and to read the routed timing as the sign-off
+reads it was held against the requirements, release 1.7's area census and record, the RTL of the register, counter,
+queue-state and FIFO units, the clock-tree scripts and settings, and the kit's Liberty. Three faults came back, and
+the plan changed for each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 30 19
+
+   * - Row
+     - Finding
+     - Severity
+     - Resolution
+     - Covered by
+   * - C1
+     - A register gate adds a clock stage that neither the 350 ps insertion cap nor the 80 ps skew bound can absorb.
+       The wrapper's ICGx2 takes about 38 ps at SS into 17 flops, and if the tree builder clusters the gate's clock
+       pin as an ordinary sink, its flops land a gate delay after their neighbours, which lifts every other branch
+       in the balance.
+     - high
+     - Each register gate drives at most 24 flops with nothing below it, stands at the centroid of its flops and is
+       sized to ICGx3 in the layout. The tree builder takes it for a leaf and starts its clock early by the time
+       behind it, and the branches are balanced on their latest arrival. The clock-target check walks through
+       register gates at SS and FF.
+     - the project's clock-target check of both outlines at SS and FF (insertion at every flop and SRAM pin, skew
+       with the SRAM pins, gated share, every gate enable), ``runs/release_1_8.rst``
+   * - C2
+     - An enable of "load or the domain's reset" changes a register that another domain clears. The FIFO write
+       pointer is cleared by the core reset seen at mac_clk and holds through a mac_clk reset, so with the mac_clk
+       reset in its enable it would count during that reset and the core would read words that nothing wrote.
+     - medium
+     - Every enable is the OR of every condition under which release 1.7's register changed, clear and reset terms
+       from any domain included; the write pointer's enable holds the core reset's clear and not the mac_clk reset.
+     - ``make equivalence-release`` (release 1.8's RTL against release 1.7's with clock gates as enables) and the
+       locked bench's resets of each domain alone in mid-traffic
+   * - C3
+     - A hold margin keyed on the capture branch pads paths that need nothing. The sign-off read the cnt branch about
+       16.5 ps later at FF than the flow and the deq branch 3.9 ps earlier; a path with both ends in cnt loses
+       nothing, and release 1.7's blanket 10 ps rise took the hold cells from 596 to 3,094.
+     - medium
+     - The cause was found first: the layout tool's extractor scales the trunk's widened wires by their width and
+       the sign-off's does not. The routed stages now extract as the sign-off does, so the hold repair reads each
+       branch as the sign-off reads it, with the 15 ps margin kept and no branch derate needed.
+     - ``make correlation`` of release 1.7's layouts and of release 1.8's, before and after, and the hold census
+       (``runs/correlation``, ``runs/hold_census``)

@@ -721,6 +721,20 @@ synthesis timing the worst of them has 54.6 ps of slack (the head of a queue, th
 compare), and the tail's, which ends in the late store decision, has 394.8 ps. With the gates the synthesised
 standard cells fall from 6,604.9 to 5,907.1 um2 at the same 10,609 flops.
 
+In the layout each register gate stands at the centroid of its flops and drives them with no buffer, so it takes
+the place of a leaf buffer. The tree builder takes its clock pin for a sink and starts it early by the time behind
+the gate. The wrapper's ICGx2 took 47 to 63 ps into its flops at SS, so the flow sizes every register gate to ICGx3
+(7 um2 more in all), which brought the tall outline's latest flop from 358 to 329 ps in the estimate after the tree.
+Register gates also widen a branch's spread of arrivals, the counters' to about 30 ps, so the trunk script balances
+the branches of a domain on their latest arrival rather than their middles, with a tolerance of 12 ps (a delay buffer
+adds 15 to 23 ps). Balanced on middles, the wide outline's latest flop was at 348.0 ps and its skew 81.6 ps.
+
+The routed stages extract the parasitics as the sign-off does, with OpenROAD's extractor on the layout's DEF. The
+layout tool's own extractor scales the trunk's widened wires by their width and read release 1.7's trunk at
+3,124 ohm where the sign-off read 7,420 ohm, so the branches behind it arrived up to 16.5 ps later at sign-off than
+in the hold repair. With the same extraction the 50 worst hold endpoints of each mode and corner agree within 0.2 ps
+(``runs/correlation``), and the routed repair keeps its 15 ps margin with no derate by branch.
+
 Power grid
 ----------
 

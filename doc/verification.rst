@@ -468,6 +468,31 @@ Release 1.7 changes only the layout flow, so the RTL, the locked bench and the f
 The goals of release 1.7 (cell area, setup at least +30 ps and hold at least +5 ps) are read from the sign-off of each
 outline. The cell-area goal is open in ``signoff/pending``.
 
+Release 1.8
+-----------
+
+Release 1.8 changes the RTL for the first time since release 1.4: register groups take their clock through register
+gates in place of an enable mux on each flop. The function is meant to be unchanged cycle for cycle, so the locked
+bench of release 1.4 is run unchanged, and the change is proven rather than tested:
+
+- ``make equivalence-release`` proves release 1.8's RTL equal to release 1.7's with each clock gate read as the
+  enable of its flops, in three steps through the two releases' synthesized netlists, from the resets and in
+  functional mode. A step that ends without an answer fails. It is part of ``make signoff`` and ``make release``,
+  and it failed (the two netlists not equivalent) on a patch that took the RTL back to a release 1.7 whose RESERVE
+  reset value was 513 instead of 512.
+- The four-state power-up check also requires every register gate's enable to be known at each clock edge from the
+  release of reset, and that the run found all 477 gates. It failed on a counter unit whose gate enable was left
+  unknown.
+- The clock-target check walks through register gates, so that their flops count as behind their regional gate, and
+  times every register gate's enable for setup at SS and hold at FF with the constraints' derates. It failed on a
+  constraint file with a slow enable driver, a slow gate clock and a false path to one enable.
+- The scan shift run flushes all 16 chains through the register gates, whose test enable is ``scan_en``.
+- The mutant draw of the sign-off runs on the new RTL; a mutant that survives is listed with the known weaknesses,
+  since the bench is locked.
+
+``make correlation`` times a final layout one mode and corner a session against the sign-off run of that layout. Its
+tables of release 1.7 and 1.8 are in ``runs/correlation``.
+
 Mutant draws on the mainline bench
 ----------------------------------
 
