@@ -126,12 +126,34 @@ set macro_gate_names [lmap gate $macro_gates { $gate getName }]
 set register_gates [lmap inst [$block getInsts] {
     expr {[string match {*u_reg_gate_*.u_icg} [$inst getName]] ? $inst : [continue]}
 }]
+proc median {values} {
+    set values [lsort -real $values]
+    set middle [expr {[llength $values] / 2}]
+    if {[llength $values] % 2} {
+        return [lindex $values $middle]
+    }
+    expr {([lindex $values [expr {$middle - 1}]] + [lindex $values $middle]) / 2.0}
+}
+
+# A flop farther than the reach from the median of its gate's flops joins them. Such flops hold the constant upper
+# bits of a read or status word, which the placer leaves anywhere; 100 um from their gate they broke the sign-off's
+# 60 ps clock slew at TT (91.6 ps at the wide outline's status register).
+set gathered 0
 foreach gate $register_gates {
-    set flops [lmap iterm [loads_of [[$gate findITerm GCLK] getNet]] { centre_of [$iterm getInst] }]
+    set loads [loads_of [[$gate findITerm GCLK] getNet]]
+    set points [lmap iterm $loads { centre_of [$iterm getInst] }]
+    set centre [list [median [lmap point $points { lindex $point 0 }]] [median [lmap point $points { lindex $point 1 }]]]
+    foreach iterm $loads point $points {
+        if {hypot([lindex $point 0] - [lindex $centre 0], [lindex $point 1] - [lindex $centre 1]) > $register_gate_reach} {
+            move_to [$iterm getInst] {*}$centre
+            incr gathered
+        }
+    }
+    set flops [lmap iterm $loads { centre_of [$iterm getInst] }]
     move_to $gate {*}[mean_point $flops]
     $gate swapMaster [[ord::get_db] findMaster $register_gate_cell]
 }
-puts "register gates: [llength $register_gates] placed at their flops"
+puts "register gates: [llength $register_gates] placed at their flops, $gathered far flops gathered"
 
 # UNGATED BRANCH
 # Synchronisers, reset trees, the credit counter and the enable flops share one tap at their centroid.

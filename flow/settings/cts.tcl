@@ -24,6 +24,8 @@ set trunk_spacing *2
 # A register gate drives 10 to 22 flops with no buffer. The wrapper's ICGx2 took 47 to 63 ps there at SS and put
 # the tall outline's latest flop at 358 ps in the estimate after the tree; ICGx3 gave 329 ps, ICGx4 334 ps.
 set register_gate_cell ICGx3_ASAP7_75t_SL
+# Flops of a register gate stay within this distance of their median, in um.
+set register_gate_reach 40
 
 # CLOCK WIRE ESTIMATES
 # Estimates take M5's 19 ohm/um for clock wires, since the platform's average of 51 ohm/um fits only the lower
