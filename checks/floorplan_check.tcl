@@ -26,8 +26,10 @@ switch -- $outline {
             fakeregfile_32x46 x {R0 - R0 - R0 - MY - MY - MY -} fakeregfile_128x64 x {MY xMin R0 xMax}]
         set fifo_top yMax
         set link_orients {MY R0}
-        set free_map_rule {$x > $west_column && $x < $east_column}
-        set free_map_place "between the bank columns"
+        # From release 1.8 free map 3 sits in the east column's middle gap beside its bank and the link macro, with
+        # the block's setup met; a free map over a bank's span of either column still fails.
+        set free_map_rule {($x > $west_column && $x < $east_column) || ($y > $gap_south && $y < $gap_north)}
+        set free_map_place "between the bank columns or in a column's middle gap"
     }
     default {
         puts "floorplan check: CHECK_OUTLINE is '$outline', not wide or tall"
@@ -159,6 +161,12 @@ foreach bank [macros_of fakeram7_256x256] {
         set east_column [expr {min($east_column, [$box xMin])}]
     }
 }
+set gap_south [tcl::mathfunc::max {*}[lmap bank [macros_of fakeram7_256x256] {
+    expr {2 * [[$bank getBBox] yMax] < [$core yMin] + [$core yMax] ? [[$bank getBBox] yMax] : [continue]}
+}] [$core yMin]]
+set gap_north [tcl::mathfunc::min {*}[lmap bank [macros_of fakeram7_256x256] {
+    expr {2 * [[$bank getBBox] yMin] > [$core yMin] + [$core yMax] ? [[$bank getBBox] yMin] : [continue]}
+}] [$core yMax]]
 set map_sums {}
 foreach inst [$block getInsts] {
     if {![regexp {^u_free_map(\d)\.} [$inst getName] -> map]} continue
@@ -288,8 +296,14 @@ proc source_of {net} {
     }
     return {}
 }
-# A first synchroniser stage reads a register of another clock or a reset port.
+# A first synchroniser stage reads a register of another clock or a reset port. A flop behind a register gate loads
+# only under its gate's enable, as the enable mux in front of it did before, so it is a capture and no synchroniser.
 proc first_stage {flop} {
+    foreach iterm [[[$flop findITerm CLK] getNet] getITerms] {
+        if {[$iterm isOutputSignal] && [string match {*u_reg_gate_*.u_icg} [[$iterm getInst] getName]]} {
+            return 0
+        }
+    }
     lassign [source_of [[$flop findITerm D] getNet]] kind source
     if {$kind eq "port"} { return [string match *rst_n $source] }
     if {$kind ne "register"} { return 0 }

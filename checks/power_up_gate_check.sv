@@ -69,3 +69,5 @@ module power_up_gate_check (
 endmodule
 
 bind ICGx2_ASAP7_75t_SL power_up_gate_check gate_check (.clk(CLK), .enable(ENA), .gclk(GCLK));
+// The layout sizes register gates to ICGx3.
+bind ICGx3_ASAP7_75t_SL power_up_gate_check gate_check (.clk(CLK), .enable(ENA), .gclk(GCLK));
