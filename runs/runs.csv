@@ -122,3 +122,10 @@ record-t15,3b8a676,signoff --record on area-t15 of each outline (both SIGNOFF OP
 release-67b0eb5,67b0eb5,make release from a clean export beside the lock (release 1.7: 30 checks passed for each outline and record 28 of 28; SIGNOFF FAIL on goals alone: cell area of both and the wide hold open in signoff/pending; every project check passed for both; GDS library clean; 94 min beside rebuild-1.6 and CI),0.0450,0.000,0.0011,0,0,,area_recovery.rst
 ci-67b0eb5,67b0eb5,.ci/run from a clean clone beside a copy of the lock (empty HOME) on the release 1.7 commit; both outlines through global placement; passed in 20 min beside the release run,,,,,,,README
 rebuild-1.6-67b0eb5,67b0eb5,make rebuild-1.6 after the release 1.7 commit (release 1.6 from 521c72f; SIGNOFF PASS under the release bars for both outlines; limits and both hashes equal; 86 min),0.0488,0.000,0.0068,0,0,,rebuild_releases.rst
+x4-58d60bc,58d60bc,make final of both outlines with register gates and the core kept at release 1.0's size; wide clock check at SS: insertion 348.0 ps and skew 81.6 ps (over 80) with branches balanced on their middles,0.0335,0.000,0.0151,0,0,7368.1,release_1_8.rst
+cts-c1-c7,c3c0551,tree-stage trials on the wide and tall placements: gates at their flops' centroid; gates hung in place of buffers that drove gates alone (latest flop 378.8 and 384.9 ps in the estimate); all gates ICGx5 (354.0); balance on latest arrivals with a fixed target (331.8) or a target taken each round (347.1); ICGx4 and ICGx3 on the tall (334.3 and 328.7),,,,,,,release_1_8.rst
+x5-c3c0551,c3c0551,make final of both outlines balanced on latest arrivals; clock check at SS: wide 325.1 ps and 50.2 ps; tall 349.3 ps and 48.1 ps (0.7 ps under the cap),0.0293,0.000,0.0150,0,0,7356.0,release_1_8.rst
+x6-e07bafd,e07bafd,make final of both outlines with register gates at ICGx3; clock check at SS: wide 326.8 ps and 57.0 ps; tall 322.9 ps and 37.3 ps,0.0354,0.000,0.0151,0,0,7331.1,release_1_8.rst
+record-c20016f,c20016f,make signoff-outline --record of each outline side by side (wide SIGNOFF FAIL: clock-pin slew at TT 91.6 ps on 21 pins of the status register and a goals failure for pending rows that nothing failed under; tall: 29 passed and goals failing only on the stale pending row; the tall final DEF is that of release 1.8); the project checks that ran after a flow script changed under them are not counted,0.0390,0.000,0.0129,0,0,7352.0,release_1_8.rst
+record-3f79b63,3f79b63,make signoff-outline --record of the wide outline with far flops of each register gate gathered (SIGNOFF PASS: 30 passed; figures written to runs/signoff.csv); the power-up check's netlist run found no register gate (they are ICGx3 after the tree) and the floorplan check took gated captures for synchroniser stages; both fixed in 1c1d352 and run again on both outlines (PASS),0.0521,0.000,0.0151,0,0,7391.0,release_1_8.rst
+eqrel-a9add49,a9add49,make equivalence-release: release 1.7's RTL against its synthesis; that netlist against release 1.8's with clock gates as enables; release 1.8's RTL against its synthesis; all equivalent in 3.5 min (a direct proof ended without an answer after 20 min),,,,,,,release_1_8.rst
