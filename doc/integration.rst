@@ -803,6 +803,32 @@ bench, pins, outlines, macro plans, spare grids and clock structure. For the chi
 - Spares: 90 and 98 clusters with their cells, all unused, within the same reach.
 
 
+Release 1.8
+-----------
+
+Release 1.8 gives both outlines new layouts from new RTL with the same function: register groups take their clock
+through register gates in place of an enable mux on each flop, and the routed stages read the parasitics as the
+sign-off does. The pins, outlines, dies, macro plans, spare grids, trunk, regional and macro gates and scan ports are
+those of release 1.7. For the chip this means:
+
+- The function, the registers and their reset values, the pins and both LEF abstracts are unchanged, and the
+  software sees no change. Release 1.8's RTL is proven equal to release 1.7's with the clock gates read as enables.
+- 477 register gates (``u_reg_gate_<field>``, ICGx3 in the layout) clock 6,666 of the 10,609 flops, each on its
+  unit's clock: below a regional gate for 472 of them, on the mac_clk and hclk trees for the other five. The hand-off clock-tree report lists every register gate with its branch, its flops and
+  their arrivals, and the clock-target check counts their flops as behind the regional gates (98.0%).
+- Cell area falls from 8,006.0 to 7,391.0 um2 (wide) and from 8,046.6 to 7,352.0 um2 (tall), and power over the
+  workload from 89.4 to 86.3 mW and from 90.1 to 86.8 mW.
+- The latest core_clk pin is at 322.9 ps (wide) and 322.9 ps (tall) at SS, and the skew with the SRAM pins counted
+  is 62.0 and 37.3 ps (core_clk), 67.1 and 68.6 ps (mac_clk).
+- Hold at FF inside the block is +15.1 ps (wide) and +12.9 ps (tall) by the sign-off, and setup at SS +52.1 and
+  +39.0 ps. The flow now extracts the routed block as the sign-off does, so the margins it repaired to are the
+  sign-off's. Hold cells rose to 982 and 673 (596 and 545 in release 1.7), since the repair now sees the trunk's far
+  branches as late as the sign-off does.
+- Scan: the 16 chains keep their ports and lengths, the register gates pass the clock while ``scan_en`` is high, and
+  the order of the flops inside each chain is new, so stored patterns must be generated again.
+- Spares: 90 and 98 clusters with their cells, all unused, within the same reach.
+
+
 The sign-off command checks the final layout of one full build. It times functional and shift mode at SS and FF
 with extracted parasitics and 5% OCV, including the port budgets, slew, capacitance and fanout. It also checks DRC,
 LVS, the static drop of both rails and power. The TT Liberty view is written for the chip's use, and the block is
