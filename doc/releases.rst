@@ -3,9 +3,9 @@ Releases
 
 Each release is a commit whose own ``make release``, in a clean export beside the locked limits and the locked bench,
 gave SIGNOFF PASS under the release bars with every project check passing in the same run, but release 1.7, whose
-goals of cell area and hold stand open in ``signoff/pending`` and fail its release bars alone. ``releases/releases.txt``
+goals of cell area and hold stood open in ``signoff/pending`` and fail its release bars alone. ``releases/releases.txt``
 holds each release's commit and the sha256 of each final DEF that its build writes, and ``make rebuild-1.0`` to
-``make rebuild-1.7`` export a release's commit into ``build/releases`` and run that commit's own ``make release``
+``make rebuild-1.8`` export a release's commit into ``build/releases`` and run that commit's own ``make release``
 there. The export has no locked limits beside it, so its lock check is reported as not applicable. The target then
 compares the export's copy of the limits with the mainline's, which every mainline sign-off compares with the lock,
 and each final DEF with its recorded hash, in full.
@@ -55,6 +55,11 @@ and each final DEF with its recorded hash, in full.
      - ``release-67b0eb5``, ``record-t15`` (``runs/area_recovery.rst``)
      - both outlines laid out anew for area: hold cells at their size and only where needed, macro branch leads,
        a sizing recovery stage; goals of cell area (both) and hold (wide) open
+   * - 1.8
+     - 6e8f529
+     - ``release-6e8f529``, ``record-3f79b63``, ``record-c20016f`` (``runs/release_1_8.rst``)
+     - release 1.7's function with register clock gates in place of enable muxes, and routed timing extracted as
+       the sign-off extracts; every goal of release 1.7 met in both outlines
 
 Final DEFs
 ----------
@@ -71,6 +76,8 @@ Release          sha256                                                         
 1.6 (tall)       1c5a0fb4c8db19b4664255ffc684127159b4f05ae01f2667a09df2b40d08c88f     0f2c9a19f92a6aee08eb7bc212b0b6ae
 1.7              5045189dc1ca863c6b4398e60d0a2d81d1e592d7e30e33b055303f3c966f537a     831b6f4d983993ed4bd4144a37228f6a
 1.7 (tall)       319c8a5f657d4aac97c31c5c03f21face3c1bd7a619cb8b1bf2ec4ea9c173a8a     77c848ebef3d4c2e4ce915546d2e5b8d
+1.8              e801acf62504d4f92d89a3dba6a643f33f5a77932454b014b6745da4b4fb7252     2c5d6beddee57ba3e99c884ff73c53d0
+1.8 (tall)       1dc1b9268e9bcf9dcf5d2553bbdb833a2983a89e80c03a190d7e9f5939cad324     dc4cde6dbd033daa3c6bf494e47ee667
 ================ ==================================================================== =================================
 
 Release 1.1's build writes release 1.0's final DEF too, with 1.0's hash, and release 1.4's build writes release 1.3's
@@ -97,10 +104,25 @@ Rebuilds
   outlines of release 1.6 again (30 checks each, lock not applicable, 86 minutes beside the release 1.7 run), with
   the limits and both hashes equal. ``make rebuild-1.7`` ends with SIGNOFF FAIL on release 1.7's open goals, as its
   release run did, and compares the limits and hashes after it.
+- After the release 1.8 commit, run ``rebuild-1.7-6e8f529`` rebuilt release 1.7 by its own ``make release`` (97 minutes
+  beside the release 1.8 run). It ended with SIGNOFF FAIL on release 1.7's open goals alone (29 checks passed for each
+  outline, lock not applicable), as release 1.7's own run did, with the limits and both hashes equal.
 
 ``runs/rebuild_releases.rst`` has the details of each rebuild. Four builds of release 1.2's layout (two trials, the
 release run and ``rebuild-1.2``) gave the same final DEF, and three builds of release 1.3's gave theirs. Every build
 step runs at eight threads, fixed in the Makefile, because the layout repeats exactly only at one thread count.
+
+Release 1.8 against 1.7
+-----------------------
+
+- The same function, registers, pins, outlines, macro plans, spare grids and clock structure above the leaves. 477
+  register gates clock 6,666 flops in place of their enable muxes, and release 1.8's RTL is proven equal to 1.7's with
+  the gates as enables (``make equivalence-release``).
+- The routed stages extract the layout with the sign-off's extractor, so the flow's hold agrees with the sign-off's
+  within 2 ps at the 50 worst endpoints (``runs/correlation``).
+- Cell area 7,391.0 um2 wide and 7,352.0 um2 tall, against 8,006.0 and 8,046.6; power 86.3 and 86.8 mW against 89.4
+  and 90.1; hold at FF +15.1 and +12.9 ps against +1.1 and +8.7; setup at SS +52.1 and +39.0 ps against +45.0 and
+  +44.7. Hold cells 982 and 673 against 596 and 545.
 
 Release 1.7 against 1.6
 -----------------------

@@ -1,50 +1,42 @@
 Open items and known weaknesses
 ===============================
 
-This list covers the block as released (release 1.7, both outlines). The README gives a short summary, and the
+This list covers the block as released (release 1.8, both outlines). The README gives a short summary, and the
 records under ``runs/`` give the trials behind each item.
 
 Open items
 ----------
 
-``signoff/pending`` holds these rows:
-
-- The cell area is 8,006.0 um2 in the wide outline and 8,046.6 um2 in the tall one, against the goal of 7,900 um2 of
-  release 1.7 (222.6 and 216.7 um2 under release 1.6). Three attempts missed it: hold cells by delay per um2 with
-  macro branch leads and their sizing, repair and placement prices with the sizing recovery, and synthesis settings
-  (``runs/area_recovery.rst``). Flops, scan, synthesised logic and spare clusters alone take 7,537 and 7,604 um2,
-  which leaves 363 and 296 um2 for the clock tree, ties, port buffers, the buffering of high-fanout nets and the hold
-  cells. Fewer cells in the function, such as clock gates in place of the enable muxes of word-wide registers,
-  would change the clock plan.
-- Hold at FF in the wide outline is +1.1 ps by the sign-off, under the goal of +5 ps of release 1.7, though over the
-  limit of 0 ps. The sign-off extracts the trunk net with about 2.4 times the layout tool's resistance (7,420 against
-  3,124 ohm), so it clocks the branches behind the trunk's long wires later: bank 0's write data read +1.4 ps there
-  and +15.7 ps in the layout tool. A margin that covers it everywhere padded 3,094 paths, over the goal of 1,600
-  hold cells (``runs/area_recovery.rst``, Hold at the sign-off).
+None: ``signoff/pending`` was removed in release 1.8, whose cell area (7,391.0 and 7,352.0 um2), hold at FF (+15.1 and
++12.9 ps), setup at SS (+52.1 and +39.0 ps) and power (86.3 and 86.8 mW) meet the goals (``runs/release_1_8.rst``).
 
 Layout and timing
 -----------------
 
-- Hold cells are added only where the layout tool reads a miss of its 15 ps margin and are then shrunk to the
-  smallest that keeps 25 ps. The sign-off reads the trunk's far branches later than the layout tool: a shift path
-  from the deq region to the cnt region read +16.6 ps in the layout tool and -4 ps in the sign-off, whose capture
-  clock came 19 ps later. Unpadded paths between those regions keep only the repair's 15 ps by the layout tool.
-- The mac_clk skew with the SRAM pins counted is closer to its 80 ps limit than in release 1.6, because the FIFO
-  write branch now leads the registers: 61.7 ps (wide) and 66.3 ps (tall) at SS, against 30.5 and 33.8.
-- The tall outline's latest core_clk pin is at 328.9 ps at SS (318.5 ps wide), under the 350 ps cap. The trunk
-  enters at the middle of the long east edge, and the counters' region reaches both ends of the die. A chip that
-  mixes both outlines on one spine must allow for the difference in their core_clk arrivals.
-- The chains follow the clock leaves by place, not by arrival, and 157 (wide) and 140 (tall) hold cells pad shift
-  paths.
-- The sizing recovery took 34.6 um2 (wide) and 56.6 um2 (tall) back, mostly by making buffers and inverters
-  smaller (``runs/area_recovery.rst``).
+- The flow reads setup up to 8.0 ps (wide) and 5.5 ps (tall) more pessimistically than the sign-off at SS, and up to
+  19 ps at FF, on the same parasitics (``runs/correlation``). The layout tool's timer reads port paths against a
+  reference register and some multi-input cells more slowly. Setup repair therefore does some work that the
+  sign-off does not need, and the hand-off timing reports, which the layout tool writes, carry the same pessimism.
+- Routed parasitics come from OpenROAD's extractor, run on a DEF of the layout at each routed stage, because the
+  layout tool's own extractor reads the trunk's widened wires at less than half the sign-off's resistance. A change of
+  either extractor must be checked with ``make correlation`` again.
+- Hold cells rose with the sign-off's reading of the trunk: 982 (415 on shift paths) in the wide outline and 673
+  (194) in the tall one, against 596 and 545 in release 1.7, within the bounds of 1,600 and 987.
+- The tree builder takes a register gate for a sink and starts it early by the time behind it; the flow does not
+  place the gate itself by latency. The latest core_clk pin is at 322.9 ps at SS in both outlines, and the core_clk
+  skew with the SRAM pins counted is 62.0 ps (wide) and 37.3 ps (tall).
+- The mac_clk skew with the SRAM pins counted is 67.1 ps (wide) and 68.6 ps (tall) of its 80 ps, because the FIFO
+  write branch leads the registers to spare the FIFO's inputs their hold padding.
+- Synthesis keeps every register, also the constant upper bits of the status register and of read data words (set by
+  the register policy that the equivalence proofs need). Placement left 15 of them up to 100 um from their register
+  gate in the wide outline, and the flow now pulls such flops to their group. Their area was not counted.
+- The tall outline's free map 3 sits in the east bank column's middle gap beside its bank and the east link macro,
+  outside the central column where the floorplan check first required the free maps. The check now allows a
+  column's middle gap.
+- The chains follow the clock leaves by place, not by arrival.
 - Only the R0 placement of each outline is signed off.
 - The floorplan candidates of the tall outline other than the one chosen ran at four threads, so their figures
   compare candidates but would not repeat exactly at eight (``runs/tall_outline.rst``).
-- In release 1.6 the hclk scan chain of the tall outline started and ended 129 um from the scan ports, beside the
-  AHB slave. Release 1.7's chain ends were not measured.
-- The hand-off timing reports come from the layout tool, which reads port paths against a reference register up to
-  12 ps more pessimistically than the sign-off command.
 - The core_clk trunk of releases 1.0, 1.1 and 1.2 is routed at minimum width and the LEF's spacing, not at the
   planned double width and spacing (``runs/trunk_rule.rst``).
 
@@ -63,14 +55,16 @@ Power and estimates
 Verification and test
 ---------------------
 
-- The scan chains of every release with a layout of its own, 1.7 included, are in a new order, so the tester's
+- The scan chains of every release with a layout of its own, 1.8 included, are in a new order, so the tester's
   patterns must be generated again.
 - Capture in scan mode (``scan_mode`` high, ``scan_en`` low) has no constraint file and is not signed off, and the
   path of ``scan_en`` itself is not timed by the sign-off modes (integration notes, Scan).
-- Four mutants of the default draw survive (all 22, all 24, all 25 and control 99 on the 1.5 RTL). Three act only
-  after 2^30 or more events on one counter, which no run reaches. All 25, a stuck node of bank 3's free-map tree, is
-  caught by the free-map unit bench but by no run of the locked bench at 833.3 ps (verification plan, Mutant draw at
-  the speed grade).
+- Four mutants of the default draw survive on release 1.8's RTL: all 25 (a stuck node of bank 3's free-map tree,
+  caught by the free-map unit bench but by no run of the locked bench at 833.3 ps), control 90 (a read that no longer
+  opens a counter's high-half gate, seen only once the high half has counted, after 2^16 events), control 95 (the
+  saturation stop, after 2^32 events) and control 108 (the dequeue charging the deficit of port 2, priority 1 on a
+  matching queue number without a valid charge). The bench is locked, so no test was added. By our reading of the RTL,
+  control 108 is the only one that a run of ordinary length could reach; no run was made to show it.
 - The workload's excess at 833.3 ps is 2%. With 64-cell packets and the default ``RESERVE`` of 512, eight open
   packets can hold nearly all the room above the reserve and the egress then idles: one seed in 40 fell short of
   five cells in eight cycles. No run checks the rate with such packets (verification plan, Workload).
@@ -83,6 +77,10 @@ Verification and test
 - CI proves only the wide placement's netlist against the RTL. The sign-off's equivalence checks cover the tall
   netlist in every sign-off run.
 - The locked ``cells = 100000`` is read by the sign-off as the planned size and bounds only the synthesised logic
-  cells, to 1.5 times it. No check bounds the placed cells (52,572 wide and 52,965 tall, spare cells included).
+  cells, to 1.5 times it. No check bounds the placed cells (43,830 wide and 43,840 tall, spare cells included).
+- Release 1.8's RTL is proven equal to release 1.7's through the two releases' synthesized netlists, in three proofs,
+  not in one from RTL to RTL, which ended without an answer. Each proof is from the resets in functional mode.
+- The power-up check's netlist run bound only ICGx2 and found none of the 477 register gates once the layout had
+  sized them to ICGx3, until it was fixed in release 1.8; the run also fails when it finds fewer than 477.
 - The GDS is written without time stamps, so that a build repeats byte for byte. Its date fields are zero, which no
   strict reader was tried on.

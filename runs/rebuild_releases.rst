@@ -166,3 +166,23 @@ ran its own ``make release`` in 86 minutes, beside the release 1.7 run and CI. I
 No project check of either outline failed in the same run, and both hashes equal the recorded ones. ``make
 rebuild-1.7`` exports commit 67b0eb5 the same way. Its ``make release`` ends with SIGNOFF FAIL on the open goals, as
 run ``release-67b0eb5`` did, so the target reports that failure beside its own comparison of the limits and hashes.
+
+After release 1.8
+-----------------
+
+After the release 1.8 commit (6e8f529), ``make rebuild-1.7`` (run ``rebuild-1.7-6e8f529``) exported commit 67b0eb5 and
+ran its own ``make release`` in 97 minutes, beside the release 1.8 run and CI. It ended:
+
+.. code-block:: text
+
+   FAIL make release of 67b0eb5 (log build/releases/1.7/release.log)
+   FAIL  goals        6 of 8 items passed, 0 s
+   SIGNOFF FAIL cirebon_ibuf (not signed off): 29 passed; failed: goals; not applicable: lock, frozen, antenna, levels
+   FAIL  goals        7 of 8 items passed, 0 s
+   SIGNOFF FAIL cirebon_ibuf_tall (not signed off): 29 passed; failed: goals; not applicable: lock, frozen, antenna, levels
+   PASS limits: the export's copy equals this checkout's
+   PASS hash: build/flow/6_final.def sha256 5045189dc1ca863c6b4398e60d0a2d81d1e592d7e30e33b055303f3c966f537a
+   PASS hash: build/flow_tall/6_final.def sha256 319c8a5f657d4aac97c31c5c03f21face3c1bd7a619cb8b1bf2ec4ea9c173a8a
+
+The failing goals are release 1.7's open ones (cell area of both outlines, hold of the wide one), under the release
+bars as in run ``release-67b0eb5``, so the target exits 1. Both hashes equal the recorded ones.

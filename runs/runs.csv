@@ -129,3 +129,6 @@ x6-e07bafd,e07bafd,make final of both outlines with register gates at ICGx3; clo
 record-c20016f,c20016f,make signoff-outline --record of each outline side by side (wide SIGNOFF FAIL: clock-pin slew at TT 91.6 ps on 21 pins of the status register and a goals failure for pending rows that nothing failed under; tall: 29 passed and goals failing only on the stale pending row; the tall final DEF is that of release 1.8); the project checks that ran after a flow script changed under them are not counted,0.0390,0.000,0.0129,0,0,7352.0,release_1_8.rst
 record-3f79b63,3f79b63,make signoff-outline --record of the wide outline with far flops of each register gate gathered (SIGNOFF PASS: 30 passed; figures written to runs/signoff.csv); the power-up check's netlist run found no register gate (they are ICGx3 after the tree) and the floorplan check took gated captures for synchroniser stages; both fixed in 1c1d352 and run again on both outlines (PASS),0.0521,0.000,0.0151,0,0,7391.0,release_1_8.rst
 eqrel-a9add49,a9add49,make equivalence-release: release 1.7's RTL against its synthesis; that netlist against release 1.8's with clock gates as enables; release 1.8's RTL against its synthesis; all equivalent in 3.5 min (a direct proof ended without an answer after 20 min),,,,,,,release_1_8.rst
+ci-6e8f529,6e8f529,.ci/run from a clean clone beside a copy of the lock (empty HOME) on the release 1.8 candidate; both outlines through global placement; passed in 29 min beside the release run and the rebuild of 1.7,,,,,,,README
+release-6e8f529,6e8f529,make release from a clean export beside the lock (release 1.8: SIGNOFF PASS under the release bars for both outlines with 31 checks passed each and record 28 of 28; every project check passed for both; the RTL proven equal to release 1.7's with clock gates as enables; GDS library with 224 shared structures equal; 100 min beside the rebuild of 1.7 and CI),0.0390,0.000,0.0129,0,0,7391.0,release_1_8.rst
+rebuild-1.7-6e8f529,6e8f529,make rebuild-1.7 after the release 1.8 commit (release 1.7 from 67b0eb5; SIGNOFF FAIL on its open goals alone as in its release run; limits and both hashes equal; 97 min),0.0450,0.000,0.0011,0,0,8006.0,rebuild_releases.rst
