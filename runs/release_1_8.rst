@@ -136,6 +136,17 @@ From the two record runs (``signoff run --record``, with the project's checks):
    tall: cell_area_um2=7352 power_mw=86.812 setup_slack_ns=0.039021 hold_slack_ns=0.012857
    tall: FAIL  goals  9 of 10 items passed  (only: nothing fails under the pending row cell_area_um2: remove the row)
 
+The release run of commit 6e8f529 (``make release`` in a clean export beside the lock, 100 minutes) rebuilt both
+final DEFs with the record builds' hashes and ended:
+
+.. code-block:: text
+
+   SIGNOFF PASS cirebon_ibuf: 31 passed; not applicable: frozen, antenna, levels
+   SIGNOFF PASS cirebon_ibuf_tall: 31 passed; not applicable: frozen, antenna, levels
+   PASS  record       28 of 28 items passed
+   PASS: the earlier release's RTL equals the current one with clock gates read as enables
+   PASS gds library: the 224 structures in both files are equal
+
 Worst paths of the wide layout (``make paths``): setup at SS 48.3 ps on ``tx_credit`` into the dequeue's credit return,
 hold at FF 15.1 ps on scan paths between neighbouring flops. The tall outline's: 40.4 ps on the same input and 15.1 ps
 on the tx registers' scan paths.
