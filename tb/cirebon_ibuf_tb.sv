@@ -634,6 +634,10 @@ module cirebon_ibuf_tb;
   // scheduler observation
   bit dwrr_on = 0;
 
+  // cycle of the next credit, as the block samples it
+  bit credit_watch = 0;
+  realtime credit_seen_time = 0;
+
   // Packet numbers differ between the two passes, so cells are named by their order in the pattern.
   function automatic longint tx_signature();
     bit [63:0] sum;
@@ -706,6 +710,11 @@ module cirebon_ibuf_tb;
       model.advance($realtime);
       if (core_edge % 64 == 0)
         model.prune($realtime);
+
+      if (credit_watch && tx_credit === 1'b1) begin
+        credit_seen_time = $realtime;
+        credit_watch = 0;
+      end
 
       if (trace_on) begin
         trace_tx.push_back(tx_signature());
@@ -1411,6 +1420,71 @@ module cirebon_ibuf_tb;
     pipe_pending += count;
   endtask
 
+  // The pipeline hands back count of the cells it holds, one credit a cycle.
+  task automatic return_credits(int count);
+    pipe_occupancy -= count;
+    pipe_pending += count;
+  endtask
+
+  function automatic int cycles_between(realtime from, realtime to);
+    return int'((to - from) / core_period);
+  endfunction
+
+  // The first count cells of a packet whose last cell never comes.
+  function automatic int script_open_packet(int port, int prio, int count);
+    rx_cell_t cells[$];
+    int id;
+    id = new_id();
+    build_packet(id, port, prio, count + 1, 0, 31);
+    cells = packet_cells;
+    for (int i = 0; i < count; i++)
+      rx_script.push_back(cells[i]);
+    return id;
+  endfunction
+
+  typedef enum int {CLOSED_BY_CELL, CLOSED_BY_SOP, CLOSED_BY_RESET} closure_t;
+
+  // Packets of every queue that may hold a truncated packet, so that the model takes its cells as gone once they
+  // have left.
+  function automatic void script_followers(bit every_port);
+    for (int p = 0; p < (every_port ? PORTS : 1); p++)
+      void'(script_packet(p, 0, 2, 0, 31));
+  endfunction
+
+  // mac_rst_n low for its minimum length; open_edge is the first mac edge whose SOP is taken again.
+  task automatic mac_reset_pulse(output int open_edge);
+    mac_reset_assert();
+    wait_ns(32.0);
+    mac_reset_release();
+    open_edge = mac_edge + 16;
+  endtask
+
+  // Waits until the first cell of packet id has left, for at most limit core cycles.
+  task automatic wait_sent(int id, int limit, output bit sent);
+    for (int n = 0; n < limit; n++) begin
+      if (model.packets.exists(id) && model.packets[id].depart_time.size() > 0 &&
+          model.packets[id].depart_time[0] >= 0)
+        break;
+      core_cycles(1);
+    end
+    sent = model.packets.exists(id) && model.packets[id].depart_time.size() > 0 &&
+           model.packets[id].depart_time[0] >= 0;
+  endtask
+
+  // Fails at the first mac edge in [from, to) that finds pause_req[q] high.
+  task automatic expect_pause_low(int q, realtime truncation, realtime from, realtime to, string name);
+    while ($realtime < from)
+      @(posedge mac_clk);
+    while ($realtime < to) begin
+      if (pause_req[q] !== 1'b0) begin
+        fail($sformatf("%s: pause_req[%0d] is %b %0d core cycles after the truncation", name, q, pause_req[q],
+                       cycles_between(truncation, $realtime)));
+        return;
+      end
+      @(posedge mac_clk);
+    end
+  endtask
+
   // The last queue's registers answer and the next queue's do not, if the block has the bench's PRIOS.
   task automatic check_queue_count();
     ahb_list = {ahb_new(0, ADDR_QUEUE + 32 * (QUEUES - 1), 0), ahb_new(0, ADDR_QUEUE + 32 * QUEUES, 0)};
@@ -1921,7 +1995,208 @@ module cirebon_ibuf_tb;
         fail($sformatf("port %0d took %0d of %0d packets with every port backlogged", p, dwrr_packets[p],
                        dwrr_checked));
     end
+
+    // ONE CELL A CYCLE: whatever the quanta and packet sizes, while credits and stored packets last
+    one_cell_a_cycle();
     finish_test();
+  endtask
+
+  // ONE CELL A CYCLE
+  // Gives count credits in consecutive cycles with count cells of complete packets stored, and expects them to leave
+  // in count consecutive cycles. The pipeline keeps the cells, so its size returns to what it was.
+  task automatic credit_burst(int count, string name);
+    longint start_count;
+    int span;
+    start_count = cells_sent;
+    give_credits(count);
+    for (int n = 0; n < 4 * count + 100 && cells_sent < start_count + count; n++)
+      core_cycles(1);
+    core_cycles(8);
+    if (cells_sent != start_count + count) begin
+      fail($sformatf("%s: %0d cells left on %0d credits", name, cells_sent - start_count, count));
+      return;
+    end
+    span = cycles_between(send_times[start_count], send_times[start_count + count - 1]) + 1;
+    $display("%s: %0d cells in %0d cycles", name, count, span);
+    if (span != count)
+      fail($sformatf("%s: %0d cells took %0d cycles with credits and stored packets, expected one a cycle", name, count,
+                     span));
+    pipe_size -= count;
+    pipe_occupancy -= count;
+  endtask
+
+  task automatic one_queue_burst(int quantum, int packets, int cells, string name);
+    int count;
+    queue_write(0, REG_QUANTUM, quantum);
+    wait_ns(20.0);
+    count = 0;
+    for (int n = 0; n < packets; n++) begin
+      void'(script_packet(0, 0, cells, 0, random.range(0, 31)));
+      count += cells;
+    end
+    script_wait();
+    wait_ns(model.delay_ns + 20.0);
+    credit_burst(count, name);
+  endtask
+
+  // With credits held, packets of 2 to 64 cells arrive on random priorities of busy ports taken in turn. No tx cycle
+  // may be idle while a packet is complete for longer than an idle block takes to start it.
+  task automatic busy_ports(int ports, string name);
+    int watch[$];
+    int first;
+    int idle_run;
+    int longest;
+    int waiting;
+    realtime bound;
+    first = random.range(0, PORTS - 1);
+    watch = {};
+    for (int n = 0; n < 16; n++) begin
+      watch.push_back(script_packet((first + 3 * (n % ports)) % PORTS, random.range(0, PRIOS - 1),
+                                    random.range(2, MAX_CELLS), 0, random.range(0, 31)));
+      script_idle(random.range(0, 40));
+    end
+    bound = 16.0 * mac_period + 8.0 * core_period;
+    idle_run = 0;
+    longest = 0;
+    for (int n = 0; n < 20000; n++) begin
+      @(posedge core_clk);
+      waiting = 0;
+      foreach (watch[i])
+        if (model.packets.exists(watch[i])) begin
+          ibuf_packet packet;
+          int last;
+          packet = model.packets[watch[i]];
+          last = packet.cells() - 1;
+          if (packet.closed && packet.depart_time[last] < 0 && packet.cell_time[last] <= $realtime - bound)
+            waiting++;
+        end
+      if (tx_valid !== 1'b1 && waiting > 0 && block_credits() > 0)
+        idle_run++;
+      else
+        idle_run = 0;
+      if (idle_run > longest)
+        longest = idle_run;
+      if (rx_script.size() == 0 && model.packets[watch[$]].depart_time[0] >= 0 && waiting == 0)
+        break;
+    end
+    $display("%s: longest idle run with credits and a complete packet stored, %0d cycles", name, longest);
+    if (longest > 0)
+      fail($sformatf("%s: tx idle for %0d cycles with credits held and a complete packet stored", name, longest));
+    drain(5000.0);
+  endtask
+
+  task automatic one_cell_a_cycle();
+    int count;
+    dwrr_on = 0;
+    drain(5000.0);
+    for (int q = 0; q < QUEUES; q++)
+      queue_write(q, REG_QUANTUM, queue_reg_default(REG_QUANTUM));
+    use_up_credits(7, 2);
+    one_queue_burst(16, 32, 2, "one queue, quantum 16, 2-cell packets");
+    count = 0;
+    for (int n = 0; n < 32; n++) begin
+      void'(script_packet(0, n % PRIOS, 2, 0, random.range(0, 31)));
+      count += 2;
+    end
+    script_wait();
+    wait_ns(model.delay_ns + 20.0);
+    credit_burst(count, "every priority of port 0, 2-cell packets");
+    one_queue_burst(1, 32, 2, "one queue, quantum 1, 2-cell packets");
+    one_queue_burst(2, 32, 2, "one queue, quantum 2, 2-cell packets");
+    one_queue_burst(1, 3, MAX_CELLS, "one queue, quantum 1, 64-cell packets");
+    queue_write(0, REG_QUANTUM, queue_reg_default(REG_QUANTUM));
+
+    // credits held from here on
+    give_credits(224);
+    pipe_drain_off = 0;
+    wait_ns(300.0);
+    for (int ports = 2; ports <= 4; ports++)
+      busy_ports(ports, $sformatf("%0d busy ports with credits held", ports));
+  endtask
+
+  // FREEING BEHIND A WAITING PACKET
+  // Packet B of queue 3 waits for credits with sent of its 64 cells gone, and an open packet of queue 0 is then closed
+  // as truncated. Its cells must be freed, and pause_req[0] must fall, while B still waits.
+  task automatic truncation_behind_credits(closure_t closure, int sent, string name);
+    int b;
+    int id;
+    int closing;
+    int open_cells;
+    int open_edge;
+    longint start_count;
+    realtime truncation;
+    realtime deadline;
+    realtime pause_from;
+    bit [31:0] value;
+    rx_cell_t cells[$];
+    use_up_credits(7, 2);
+    b = script_packet(1, 0, MAX_CELLS, 0, 31);
+    script_wait();
+    wait_ns(model.delay_ns);
+    start_count = cells_sent;
+    return_credits(sent);
+    wait_ns(100.0);
+    pause_mode = 2;
+    queue_write(0, REG_PAUSE, {16'd1, 16'd1});
+
+    // open packet of queue 0
+    open_cells = (closure == CLOSED_BY_CELL) ? MAX_CELLS : 40;
+    id = new_id();
+    build_packet(id, 0, 0, open_cells + 1, 0, 31);
+    cells = packet_cells;
+    for (int i = 0; i < open_cells; i++)
+      rx_script.push_back(cells[i]);
+    script_wait();
+    wait_ns(16.0 * mac_period + 10.0 * core_period);
+    if (pause_req[0] !== 1'b1)
+      fail($sformatf("%s: pause_req[0] is %b with %0d cells in queue 0 and XOFF 1", name, pause_req[0], open_cells));
+
+    // truncation
+    case (closure)
+      CLOSED_BY_CELL: begin
+        rx_script.push_back(cells[MAX_CELLS]);
+        script_idle(2);
+        script_wait();
+        truncation = model.packets[id].cell_time[MAX_CELLS];
+      end
+      CLOSED_BY_SOP: begin
+        closing = script_packet(0, 0, 2, 0, 31);
+        script_wait();
+        truncation = model.packets[closing].cell_time[0];
+      end
+      default: begin
+        truncation = $realtime;
+        mac_reset_pulse(open_edge);
+      end
+    endcase
+
+    // The spec bounds pause_req only for the mac reset. After a truncating cell it is checked during the read.
+    deadline = truncation + 400.0 * core_period;
+    pause_from = (closure == CLOSED_BY_RESET) ? truncation + 16.0 * mac_period + 20.0 * core_period
+                                              : deadline - 60.0;
+    fork
+      expect_pause_low(0, truncation, pause_from, deadline, name);
+      begin
+        if (deadline - 60.0 > $realtime)
+          wait_ns(deadline - 60.0 - $realtime);
+        reg_read(ADDR_FREE_CELLS, value);
+      end
+    join
+    if (cells_sent != start_count + sent)
+      fail($sformatf("%s: packet %0d sent %0d cells on %0d credits", name, b, cells_sent - start_count, sent));
+    if (ahb_done.size() != 1 || ahb_done[0].end_time > deadline)
+      fail($sformatf("%s: FREE_CELLS read %0d ended %0d cycles after the truncation, later than 400", name, value,
+                     cycles_between(truncation, ahb_done[0].end_time)));
+    else if (value != CELLS - MAX_CELLS + sent)
+      fail($sformatf("%s: FREE_CELLS reads %0d %0d cycles after the truncation with packet %0d waiting, expected %0d",
+                     name, value, cycles_between(truncation, ahb_done[0].end_time), b, CELLS - MAX_CELLS + sent));
+
+    script_followers(0);
+    script_wait();
+    drain(5000.0);
+    queue_write(0, REG_PAUSE, queue_reg_default(REG_PAUSE));
+    wait_ns(50.0);
+    pause_mode = 0;
   endtask
 
   task automatic test_credits();
@@ -1971,6 +2246,12 @@ module cirebon_ibuf_tb;
     script_wait();
     drain(5000.0);
     expect_register(ADDR_CREDITS, block_credits(), "CREDITS after sends and returns in the same cycles");
+
+    // TRUNCATED CELLS FREED WHILE A PACKET WAITS FOR CREDITS
+    truncation_behind_credits(CLOSED_BY_RESET, 10, "freeing after a mac reset behind a packet in mid-send");
+    truncation_behind_credits(CLOSED_BY_SOP, 10, "freeing after a SOP behind a packet in mid-send");
+    truncation_behind_credits(CLOSED_BY_CELL, 10, "freeing after a 65th cell behind a packet in mid-send");
+    truncation_behind_credits(CLOSED_BY_RESET, 0, "freeing after a mac reset behind a waiting packet");
 
     // the largest credit count
     pipe_hold = 1;
@@ -2636,6 +2917,90 @@ module cirebon_ibuf_tb;
     expect_register(ADDR_FREE_CELLS, CELLS, "FREE_CELLS after the step fill");
   endtask
 
+  // EGRESS AFTER TRUNCATED PACKETS
+  // With no credits held, packet P of port 1 is stored after truncated packets, and two credits come 30 mac cycles
+  // after its last cell. Freeing the truncated cells must not hold P up.
+  task automatic egress_after_truncation(closure_t closure, int packets, string name);
+    int id;
+    int open_edge;
+    int latency;
+    bit sent;
+    use_up_credits(7, 2);
+    open_edge = 0;
+    case (closure)
+      CLOSED_BY_CELL:
+        for (int n = 0; n < packets; n++)
+          void'(script_packet(0, 0, MAX_CELLS + 1, 0, 31));
+      CLOSED_BY_SOP: begin
+        void'(script_open_packet(0, 0, MAX_CELLS));
+        void'(script_packet(0, 0, 2, 0, 31));
+      end
+      default: begin
+        for (int p = 0; p < PORTS; p++)
+          void'(script_open_packet(p, 0, MAX_CELLS - 1));
+        script_wait();
+        wait_ns(model.unsure_window + 10.0);
+        mac_reset_pulse(open_edge);
+      end
+    endcase
+    id = script_packet_at(1, 0, 2, 0, open_edge);
+    script_idle(30);
+    script_wait();
+
+    credit_watch = 1;
+    return_credits(2);
+    wait_sent(id, 1000, sent);
+    if (!sent || credit_watch) begin
+      fail($sformatf("%s: packet %0d did not leave within 1000 cycles of two credits", name, id));
+    end else begin
+      latency = cycles_between(credit_seen_time, model.packets[id].depart_time[0]);
+      $display("%s: first cell of packet %0d left %0d cycles after the first credit", name, id, latency);
+      if (latency > 6)
+        fail($sformatf("%s: first cell of packet %0d left %0d cycles after the first credit, expected 6 at most", name,
+                       id, latency));
+    end
+    script_followers(closure == CLOSED_BY_RESET);
+    script_wait();
+    drain(5000.0);
+  endtask
+
+  // Eight credits held across the mac reset that truncates the open packets. A packet P stored after the reset then
+  // leaves as from an idle block.
+  task automatic held_credits_after_reset(int open_ports, string name);
+    int id;
+    int open_edge;
+    bit sent;
+    realtime delay;
+    realtime bound;
+    use_up_credits(7, 2);
+    for (int p = 0; p < open_ports; p++)
+      void'(script_open_packet(p, 0, MAX_CELLS - 1));
+    script_wait();
+    return_credits(8);
+    while (pipe_pending > 0)
+      core_cycles(1);
+    wait_ns(model.unsure_window + 10.0);
+    mac_reset_pulse(open_edge);
+    id = script_packet_at(1, 0, 2, 0, open_edge);
+    script_wait();
+
+    wait_sent(id, 1000, sent);
+    bound = 16.0 * mac_period + 8.0 * core_period;
+    if (!sent) begin
+      fail($sformatf("%s: packet %0d did not leave within 1000 cycles with credits held", name, id));
+    end else begin
+      delay = model.packets[id].depart_time[0] - model.packets[id].cell_time[1];
+      $display("%s: first cell of packet %0d left %0.1f core cycles after its last cell, bound %0.1f", name, id,
+               delay / core_period, bound / core_period);
+      if (delay > bound + 0.01)
+        fail($sformatf("%s: first cell of packet %0d left %0.1f core cycles after its last cell, the bound is %0.1f",
+                       name, id, delay / core_period, bound / core_period));
+    end
+    script_followers(1);
+    script_wait();
+    drain(5000.0);
+  endtask
+
   task automatic test_framing();
     int id;
     watchdog_ns = 40000.0;
@@ -2698,6 +3063,19 @@ module cirebon_ibuf_tb;
 
     // STEP FILL: a full buffer whose oldest cells are freed and replaced a few at a time
     step_fill(6, 2);
+
+    // TRUNCATED PACKETS AHEAD: their cells are freed without holding up a later packet
+    reg_write(ADDR_RESERVE, 512);
+    wait_ns(50.0);
+    egress_after_truncation(CLOSED_BY_CELL, 0, "egress with no truncation");
+    egress_after_truncation(CLOSED_BY_CELL, 1, "egress after a 65th-cell truncation");
+    egress_after_truncation(CLOSED_BY_CELL, 2, "egress after two 65th-cell truncations");
+    egress_after_truncation(CLOSED_BY_SOP, 1, "egress after a truncation by a SOP");
+    egress_after_truncation(CLOSED_BY_RESET, 1, "egress after eight truncations by a mac reset");
+    held_credits_after_reset(0, "egress with credits held across a mac reset and no open packet");
+    held_credits_after_reset(PORTS, "egress with credits held across a mac reset that truncates eight packets");
+    reg_write(ADDR_RESERVE, 0);
+    wait_ns(50.0);
 
     // NEAR FULL: allocations and frees in the same cycles while the buffer is almost full
     pipe_hold = 1;
