@@ -135,10 +135,9 @@ Memories
 The FIFO word holds the data in bits 255:0, the byte count in 260:256, SOP in 261, EOP in 262, the port in 265:263,
 the priority in 268:266 and ECT in 269. Bits 275:270 are written as zero.
 
-A link entry holds the next cell (bits 9:0), EOP (bit 10) and a 5-bit field (bits 15:11). On a packet's last cell
-that is not its first, the field is the byte count minus one. On a first cell, field bit 0 is ``discard`` and bit 1
-is ``mark``. A first cell that is also the last cell of a stored packet occurs only in a truncated packet, whose byte
-count is never used. The macros have typical timing views only, so they carry a 10% derate and every result that rests
+A link entry holds the next cell (bits 9:0), EOP (bit 10) and a 5-bit field (bits 15:11). On a packet's last cell,
+the field is the byte count minus one. On a first cell, field bit 1 is ``mark`` and the other bits are zero. The cells
+of a truncated packet keep only their next pointers, which chain them in the discard list. The macros have typical timing views only, so they carry a 10% derate and every result that rests
 on them is an estimate. The project writes the simulation models of all three macros.
 
 Ingress and enqueue pipeline
@@ -197,9 +196,14 @@ Ingress cells). The average written at the end of E2 is therefore read by the ne
 bypass.
 
 Each stored cell causes exactly one link write, of its queue's pending tail entry, when the next cell of that queue
-arrives. Until then the entry is held in the queue state. A truncation writes the ``discard`` flag of the packet's
-first cell by a masked write, or sets it in the pending entry if the first cell is still the tail, and sets EOP in
-the pending entry. It always happens on a cycle whose cell is dropped, so the link write port is free. A mac-side reset
+arrives. Until then the entry is held in the queue state. An open packet is always the last in its queue, so a
+truncation cuts it off. The enqueue keeps, for each port, the queue's tail and its pending entry from before the
+packet's first cell, and the number of cells stored. The queue state restores that tail and entry, or marks the queue
+drained when its head has already reached the packet. A chase that read the old tail's entry in the cycle of the cut
+writes the packet's first cell as the head one cycle later, and that write drains the queue as well. The packet's
+cells leave the queue's length in the next cycle. The packet is appended to the discard list (see Dequeue pipeline)
+by a link write of the list's tail entry. A truncation always happens on a cycle whose cell is dropped, so the link
+write port is free. A mac-side reset
 closes the open packets one a cycle, in a walk of the eight ports, while the FIFO is held empty. The walk uses the E0
 slots that the FIFO leaves empty and starts again if a cell still arrives before it ends.
 
@@ -219,8 +223,9 @@ Dequeue pipeline
    * - Stage
      - Work
    * - D0
-     - Scheduler: round robin over ports, deficit-weighted round robin within a port, on registered eligibility. The
-       grant goes into a one-entry next-packet slot and lowers the queue's complete-packet count.
+     - Scheduler: round robin over ports, deficit-weighted round robin within a port, on registered eligibility and
+       deficits. A port moves and refills in the cycle in which it is granted. The grant goes into a one-entry
+       next-packet slot and lowers the queue's complete-packet count.
    * - D1
      - Pointer chase: the current cell is the granted queue's head, or the next pointer of the previous cell. A cell
        is launched only while the issue queue's count plus the cell at D2 is below its depth. Its link
@@ -233,25 +238,34 @@ Dequeue pipeline
        a pending entry marks the queue drained, and the next arrival sets its head without a link write. An arrival in
        the same cycle as the drain writes the old tail's entry, which is still held, and becomes the head.
    * - D3
-     - Issue: a bank read if a credit is held, and the cell is freed. Cells of a discarded packet are freed without a
-       read or a credit. The freed cell is registered, and the length, the deficit and the free map take it in the
-       next cycle.
+     - Issue: a bank read if a credit is held, and the cell is freed. The freed cell is registered, and the length,
+       the deficit and the free map take it in the next cycle.
    * - D4
      - Macro access, read mux, egress register.
 
 Grant to the first data beat takes five cycles without contention. The chase loop runs from the link macro's output
 through the entry select to its read address in one cycle, so one cell a cycle is walked, and the next packet's head is
-ready when the current packet's EOP resolves. The scheduler refills the slot within two cycles, so back-to-back
-two-cell packets leave at one cell a cycle.
+ready when the current packet's EOP resolves. The scheduler refills the slot in the cycle after it empties, so
+back-to-back two-cell packets leave at one cell a cycle.
 
-Each port moves between priorities on its own rather than at its turn. When its current queue cannot grant, the port
-takes the next eligible priority in one cycle and adds that queue's quantum in the next, while other ports keep
-granting. A port that was just granted waits one cycle, until its queue's packet count has fallen. Deficits are 12-bit
-two's complement numbers. Cells are charged as they are sent, so a port can grant once more before the charges of the
-packets in flight arrive, and a deficit can fall further than 63 below zero. Long-run shares are not affected. A queue
-without a complete packet holds a deficit of zero, also against the late charges of its last packet. Its next packet
-is then granted after one move and one refill, three cycles after its last cell is stored, and its first cell leaves
-eight cycles after that store.
+Each port moves between priorities on its own rather than at its turn. When its current queue cannot be served, the
+port takes the next eligible priority in cyclic order and adds that queue's quantum, and it is granted from that queue
+in the same cycle if the sum is above zero, while other ports keep granting. The current queue comes last in the
+order, so a port with one eligible queue refills that queue, and when one quantum does not lift the deficit above zero
+it adds two in the cycle, as two moves would. The eligible flags of a queue just granted are a cycle late, but the
+slot is full in that cycle, so no grant rests on them. Deficits are 12-bit two's complement numbers. Cells are charged
+as they are sent, so a port can grant once more before the charges of the packets in flight arrive, and a deficit can
+fall further than 63 below zero. Long-run shares are not affected. A queue without a complete packet holds a deficit
+of zero, also against the late charges of its last packet.
+
+Truncated packets wait in the discard list, a chain of their cells through the link entries with a head and a tail
+register in the dequeue, until their cells are freed. A walk reads the head cell's entry, frees the cell in the next
+cycle through a second free port of its bank's free map, and goes on at the next pointer, so it frees one cell in two
+cycles. The last cell of the list is freed without a read. The link macros have their own read addresses. The chase
+reads the macro of its cell in every cycle it needs, and the walk reads in any cycle in which the chase does not read
+the macro that holds the walk's cell. The walk therefore never delays the egress, and no credit or queue holds it
+back. It is slowed only by chase reads of the same macro, which the ingress rate limits (see the interface, Storage
+and truncation).
 
 The bank write at E5 is steered to the writable bank with the most free cells among those with a valid prefetched index,
 other than the bank read at D3 in that cycle. When only the read bank has a free cell, the write wins and the read waits
@@ -265,7 +279,8 @@ Each bank's free bitmap has 256 bits. A find-first over the bitmap loads the pre
 An allocation reloads the register in the same cycle, so one bank can take a cell in every cycle. A freed index loads
 an empty or just-taken prefetch register directly, or sets its bit. Steering reads the prefetch-valid bit, not
 the count, so an allocation and a free in one bank in one cycle both take effect and no cell is handed out twice. The
-free count covers the bitmap and the prefetch register.
+discard walk frees through a second port that only sets the bitmap bit, so a bank can take a sent cell and a
+discarded one in the same cycle. The free count covers the bitmap and the prefetch register.
 
 Register access and pause
 -------------------------
@@ -629,10 +644,10 @@ The table gives the gated registers at three priorities (24 queues).
      - 1
      - an accepted transfer
    * - ``u_queue_state``
-     - tail with the pending entry's field bits 4 to 1
-     - 14
+     - tail with the pending entry
+     - 16
      - 24
-     - a store to the queue
+     - a store to the queue, or a truncation that restores the tail
    * - ``u_queue_state``
      - head
      - 10
@@ -653,11 +668,21 @@ The table gives the gated registers at three priorities (24 queues).
      - 26
      - 2 x 24
      - reset, or an average write
+   * - ``u_queue_state``
+     - queue and cell count of the last truncation, and its first cell
+     - 13, 10
+     - 1, 1
+     - a truncation
    * - ``u_enqueue``
      - first cell with the live queue, for each port
      - 16
      - 8
      - a first or reopened cell of the port at E5
+   * - ``u_enqueue``
+     - queue tail and pending field before the packet, for each port
+     - 15
+     - 8
+     - a first cell of the port at E5
    * - ``u_aqm``
      - LFSR
      - 16
@@ -690,9 +715,24 @@ The table gives the gated registers at three priorities (24 queues).
      - a continued packet
    * - ``u_dequeue``
      - issue queue entries
-     - 31
+     - 30
      - 2 x 4
      - an entry written at that index
+   * - ``u_dequeue``
+     - discard list head
+     - 10
+     - 1
+     - an append to an empty list, or a walk read's answer
+   * - ``u_dequeue``
+     - discard list tail
+     - 10
+     - 1
+     - a truncation
+   * - ``u_dequeue``
+     - walk cell
+     - 10
+     - 1
+     - a head waiting for its read
    * - ``u_ingress_fifo``
      - write pointer with its Gray copy (mac_clk)
      - 12
@@ -706,9 +746,9 @@ The table gives the gated registers at three priorities (24 queues).
 
 This gives 477 register gates in front of 6,666 of the 10,609 flops. These registers keep their enable on D:
 
-- groups under 8 flops, such as ``weight``, the CONTROL bits, the drained flags, the pending entry's EOP and
-  discard bits (which a truncation sets alone), the enqueue's per-port count and open queue (which load under
-  different conditions), the turn and the FIFO's accept window;
+- groups under 8 flops, such as ``weight``, the CONTROL bits, the drained flags, the enqueue's per-port count and
+  open queue (which load under different conditions), the turn and the FIFO's accept window;
+- the enqueue's per-port counts of stored cells, which load on each store of their port;
 - the free maps, whose bitmaps are set and cleared bit by bit, together with their prefetch rows and free counts;
 - the datapath registers that load on every valid cycle (the enqueue and AQM pipelines, the D2 registers, the read
   mux and the rx input register);

@@ -302,7 +302,12 @@ module cirebon_ibuf
   pending_entry_t              store_entry;
   logic                        truncate_valid;
   logic [QUEUE_W-1:0]          truncate_queue;
-  logic                        truncate_single;
+  logic [CELL_W-1:0]           truncate_first;
+  logic [CELL_W-1:0]           truncate_prev_tail;
+  logic [FIELD_W-1:0]          truncate_prev_field;
+  logic [PACKET_COUNT_W-1:0]   truncate_cells;
+  logic                        free_empty;
+  logic [CELL_W-1:0]           free_tail;
   logic                        write_request;
   logic                        write_ok;
   logic [CELL_W-1:0]           write_cell;
@@ -357,7 +362,10 @@ module cirebon_ibuf
     .store_entry        (store_entry),
     .truncate_valid     (truncate_valid),
     .truncate_queue     (truncate_queue),
-    .truncate_single    (truncate_single),
+    .truncate_first     (truncate_first),
+    .truncate_prev_tail (truncate_prev_tail),
+    .truncate_prev_field (truncate_prev_field),
+    .truncate_cells     (truncate_cells),
     .write_request      (write_request),
     .write_ok           (write_ok),
     .write_cell         (write_cell),
@@ -369,6 +377,8 @@ module cirebon_ibuf
     .tail_write_valid   (tail_write_valid),
     .tail_write_cell    (tail_write_cell),
     .tail_write_entry   (tail_write_entry),
+    .free_empty         (free_empty),
+    .free_tail          (free_tail),
     .drop_valid         (drop_valid),
     .drop_queue         (drop_queue),
     .mark_valid         (mark_valid),
@@ -464,7 +474,10 @@ module cirebon_ibuf
     .store_entry         (store_entry),
     .truncate_valid      (truncate_valid),
     .truncate_queue      (truncate_queue),
-    .truncate_single     (truncate_single),
+    .truncate_first      (truncate_first),
+    .truncate_prev_tail  (truncate_prev_tail),
+    .truncate_prev_field (truncate_prev_field),
+    .truncate_cells      (truncate_cells),
     .grant_valid         (grant_valid),
     .grant_queue         (grant_queue),
     .head_queue          (head_queue),
@@ -490,6 +503,8 @@ module cirebon_ibuf
   logic                              read_grant;
   logic [BANKS-1:0]                  release_bank;
   logic [ROW_W-1:0]                  release_row;
+  logic [BANKS-1:0]                  discard_bank;
+  logic [ROW_W-1:0]                  discard_row;
   logic [BANKS-1:0]                  release_wake;
   logic [BANKS-1:0]                  allocate;
   logic [BANKS-1:0]                  prefetch_valid;
@@ -509,6 +524,8 @@ module cirebon_ibuf
     .allocate       (allocate[0]),
     .release_valid  (release_bank[0]),
     .release_row    (release_row),
+    .discard_valid  (discard_bank[0]),
+    .discard_row    (discard_row),
     .prefetch_valid (prefetch_valid[0]),
     .prefetch_row   (prefetch_row[0]),
     .free_count     (free_count[0]),
@@ -521,6 +538,8 @@ module cirebon_ibuf
     .allocate       (allocate[1]),
     .release_valid  (release_bank[1]),
     .release_row    (release_row),
+    .discard_valid  (discard_bank[1]),
+    .discard_row    (discard_row),
     .prefetch_valid (prefetch_valid[1]),
     .prefetch_row   (prefetch_row[1]),
     .free_count     (free_count[1]),
@@ -533,6 +552,8 @@ module cirebon_ibuf
     .allocate       (allocate[2]),
     .release_valid  (release_bank[2]),
     .release_row    (release_row),
+    .discard_valid  (discard_bank[2]),
+    .discard_row    (discard_row),
     .prefetch_valid (prefetch_valid[2]),
     .prefetch_row   (prefetch_row[2]),
     .free_count     (free_count[2]),
@@ -545,6 +566,8 @@ module cirebon_ibuf
     .allocate       (allocate[3]),
     .release_valid  (release_bank[3]),
     .release_row    (release_row),
+    .discard_valid  (discard_bank[3]),
+    .discard_row    (discard_row),
     .prefetch_valid (prefetch_valid[3]),
     .prefetch_row   (prefetch_row[3]),
     .free_count     (free_count[3]),
@@ -614,7 +637,7 @@ module cirebon_ibuf
 
   // LINK MEMORY
   logic                           link_read_enable;
-  logic [LINK_ADDRESS_W-1:0]      link_read_address;
+  logic [1:0][LINK_ADDRESS_W-1:0] link_read_address;
   logic [1:0][LINK_WORD_W-1:0]    link_read_data;
   logic [1:0]                     clk_link_write;
   logic                           clk_link_read;
@@ -627,7 +650,7 @@ module cirebon_ibuf
     .write_mask    (link_write_mask),
     .read_clk      (clk_link_read),
     .read_enable   (link_read_enable),
-    .read_address  (link_read_address),
+    .read_address  (link_read_address[0]),
     .read_data     (link_read_data[0])
   );
 
@@ -639,7 +662,7 @@ module cirebon_ibuf
     .write_mask    (link_write_mask),
     .read_clk      (clk_link_read),
     .read_enable   (link_read_enable),
-    .read_address  (link_read_address),
+    .read_address  (link_read_address[1]),
     .read_data     (link_read_data[1])
   );
 
@@ -688,11 +711,18 @@ module cirebon_ibuf
     .tail_write_valid  (tail_write_valid),
     .tail_write_cell   (tail_write_cell),
     .tail_write_entry  (tail_write_entry),
+    .truncate_valid    (truncate_valid),
+    .truncate_first    (truncate_first),
+    .truncate_tail     (arrival_tail),
+    .free_empty        (free_empty),
+    .free_tail         (free_tail),
     .read_request      (read_request),
     .read_cell         (read_cell),
     .read_grant        (read_grant),
     .release_bank      (release_bank),
     .release_row       (release_row),
+    .discard_bank      (discard_bank),
+    .discard_row       (discard_row),
     .issue_valid       (issue_valid),
     .issue_bank        (issue_bank),
     .issue_sop         (issue_sop),

@@ -38,11 +38,18 @@ module ibuf_dequeue
 
   // LINK MEMORY
   output logic                              link_read_enable,
-  output logic [LINK_ADDRESS_W-1:0]         link_read_address,
+  output logic [1:0][LINK_ADDRESS_W-1:0]    link_read_address,    // per link macro
   input  logic [1:0][LINK_WORD_W-1:0]       link_read_data,
   input  logic                              tail_write_valid,
   input  logic [CELL_W-1:0]                 tail_write_cell,
   input  link_entry_t                       tail_write_entry,
+
+  // DISCARD LIST
+  input  logic                              truncate_valid,
+  input  logic [CELL_W-1:0]                 truncate_first,
+  input  logic [CELL_W-1:0]                 truncate_tail,
+  output logic                              free_empty,
+  output logic [CELL_W-1:0]                 free_tail,
 
   // BANKS
   output logic                              read_request,
@@ -50,6 +57,8 @@ module ibuf_dequeue
   input  logic                              read_grant,
   output logic [BANKS-1:0]                  release_bank,
   output logic [ROW_W-1:0]                  release_row,
+  output logic [BANKS-1:0]                  discard_bank,
+  output logic [ROW_W-1:0]                  discard_row,
 
   // D3 ISSUE
   output logic                              issue_valid,
@@ -75,7 +84,6 @@ module ibuf_dequeue
   typedef struct packed {
     logic               sop;
     logic               eop;
-    logic               discard;
     logic               mark;
     logic [BYTES_W-1:0] bytes;
     logic [CELL_W-1:0]  location;
@@ -89,7 +97,6 @@ module ibuf_dequeue
 
   // SCHEDULER
   logic [PORTS-1:0][PRIO_W-1:0]             current;
-  logic [PORTS-1:0]                         refill;
   logic [QUEUES-1:0][DEFICIT_W-1:0]         deficit;              // two's complement
   logic [PORT_W-1:0]                        turn;
   logic                                     slot_valid;
@@ -100,7 +107,6 @@ module ibuf_dequeue
   logic                                     charge_valid;
   logic [QUEUE_W-1:0]                       charge_queue;
 
-  logic [PORTS-1:0][QUEUE_W-1:0]            current_queue;
   logic [PORTS-1:0]                         current_eligible;
   logic [PORTS-1:0][DEFICIT_W-1:0]          current_deficit;
   logic [PORTS-1:0]                         ready;
@@ -108,7 +114,16 @@ module ibuf_dequeue
   logic [PORTS-1:0]                         move;
   logic [PORTS-1:0][PRIO_W-1:0]             next_prio;
   logic [PORTS-1:0]                         next_found;
+  logic [PORTS-1:0]                         several;              // more than one eligible queue
+  logic [PORTS-1:0][DEFICIT_W-1:0]          next_deficit;
+  logic [PORTS-1:0][QUANTUM_W-1:0]          next_quantum;
+  logic [PORTS-1:0]                         next_charge;
+  logic [PORTS-1:0][DEFICIT_W-1:0]          once_sum;
+  logic [PORTS-1:0][DEFICIT_W-1:0]          twice_sum;
+  logic [PORTS-1:0]                         once_positive;
   logic [PORTS-1:0][DEFICIT_W-1:0]          refill_sum;
+  logic [PORTS-1:0]                         serve;
+  logic [PORTS-1:0][PRIO_W-1:0]             serve_prio;
   logic [PORTS-1:0]                         ahead;
   logic                                     grant;
   logic [PORT_W-1:0]                        grant_port;
@@ -125,7 +140,6 @@ module ibuf_dequeue
   logic [QUEUE_W-1:0]                       packet_queue;
   logic [PORT_W-1:0]                        packet_port;
   logic [PRIO_W-1:0]                        packet_prio;
-  logic                                     packet_discard;
   logic                                     packet_mark;
 
   logic [LINK_WORD_W-1:0]                   link_word;
@@ -133,7 +147,6 @@ module ibuf_dequeue
   link_entry_t                              entry;
   logic                                     at_tail;
   logic                                     has_next;
-  logic                                     entry_discard;
   logic                                     entry_mark;
   logic                                     room;
   logic                                     continue_packet;
@@ -142,6 +155,19 @@ module ibuf_dequeue
   logic                                     follow_next;
   logic                                     write_hit;
   logic [CELL_W-1:0]                        launch_cell;
+  logic                                     chase_read;
+
+  // DISCARD LIST
+  logic [CELL_W-1:0]                        free_head;
+  logic                                     walk_busy;           // link entry of walk_cell being read
+  logic [CELL_W-1:0]                        walk_cell;
+  logic                                     walk_last;
+  logic                                     walk_want;
+  logic                                     walk_read;
+  logic [LINK_WORD_W-1:0]                   walk_word;
+  link_entry_t                              walk_entry;
+  logic                                     append_first;
+  logic [BANKS-1:0]                         walk_wake;
 
   // ISSUE QUEUE
   issue_t [ISSUE_DEPTH-1:0]                 issue_entries;
@@ -185,7 +211,6 @@ module ibuf_dequeue
   // D0 PORT STATE
   always_comb begin
     for (int p = 0; p < PORTS; p++) begin
-      current_queue[p] = QUEUE_W'(p * PRIOS) + QUEUE_W'(current[p]);
       current_eligible[p] = 1'b0;
       current_deficit[p] = '0;
       port_eligible[p] = 1'b0;
@@ -196,16 +221,21 @@ module ibuf_dequeue
         end
         port_eligible[p] = port_eligible[p] || eligible[p * PRIOS + k];
       end
-      ready[p] = !refill[p] && current_eligible[p] && ($signed(current_deficit[p]) > 0);
+      ready[p] = current_eligible[p] && ($signed(current_deficit[p]) > 0);
     end
   end
 
-  // The port just granted waits one cycle, until its queue's packet count has fallen.
+  // D0 MOVE
+  // A port whose current queue cannot be served moves to its next eligible priority in cyclic order and adds that
+  // queue's quantum, and is served from it in the same cycle if the sum is above zero. The current queue comes last in
+  // the order, so a port with one eligible queue refills that queue, and if once is not enough it refills it twice in
+  // the cycle, which keeps the port ahead of the charges of one cell a cycle whatever the quantum.
   always_comb begin
     for (int p = 0; p < PORTS; p++) begin
-      move[p] = !refill[p] && !ready[p] && port_eligible[p] && !(slot_new && (slot_port == PORT_W'(p)));
+      move[p] = !ready[p] && port_eligible[p];
       next_found[p] = 1'b0;
       next_prio[p] = current[p];
+      several[p] = 1'b0;
       for (int k = 0; k < PRIOS; k++) begin
         if (!next_found[p] && (PRIO_W'(k) > current[p]) && eligible[p * PRIOS + k]) begin
           next_found[p] = 1'b1;
@@ -218,18 +248,45 @@ module ibuf_dequeue
           next_prio[p] = PRIO_W'(k);
         end
       end
+      for (int k = 0; k < PRIOS; k++) begin
+        for (int j = k + 1; j < PRIOS; j++) begin
+          if (eligible[p * PRIOS + k] && eligible[p * PRIOS + j]) begin
+            several[p] = 1'b1;
+          end
+        end
+      end
+    end
+  end
+
+  always_comb begin
+    for (int p = 0; p < PORTS; p++) begin
+      next_deficit[p] = '0;
+      next_quantum[p] = '0;
+      for (int k = 0; k < PRIOS; k++) begin
+        if (next_prio[p] == PRIO_W'(k)) begin
+          next_deficit[p] = deficit[p * PRIOS + k];
+          next_quantum[p] = quantum[p * PRIOS + k];
+        end
+      end
+      next_charge[p] = charge_valid && (charge_queue == QUEUE_W'(p * PRIOS) + QUEUE_W'(next_prio[p]));
+      once_sum[p] = next_deficit[p] + DEFICIT_W'(next_quantum[p]) - DEFICIT_W'(next_charge[p]);
+      twice_sum[p] = next_deficit[p] + (DEFICIT_W'(next_quantum[p]) << 1) - DEFICIT_W'(next_charge[p]);
+      once_positive[p] = $signed(once_sum[p]) > 0;
+      refill_sum[p] = (once_positive[p] || several[p]) ? once_sum[p] : twice_sum[p];
+      serve[p] = ready[p] || (move[p] && (once_positive[p] || (!several[p] && ($signed(twice_sum[p]) > 0))));
+      serve_prio[p] = ready[p] ? current[p] : next_prio[p];
     end
   end
 
   // D0 GRANT
   always_comb begin
     for (int p = 0; p < PORTS; p++) begin
-      ahead[p] = ready[p] && (PORT_W'(p) >= turn);
+      ahead[p] = serve[p] && (PORT_W'(p) >= turn);
     end
-    grant = !slot_valid && (|ready);
+    grant = !slot_valid && (|serve);
     grant_port = '0;
     for (int p = PORTS - 1; p >= 0; p--) begin
-      if (ready[p]) begin
+      if (serve[p]) begin
         grant_port = PORT_W'(p);
       end
     end
@@ -277,9 +334,9 @@ module ibuf_dequeue
       slot_port <= '0;
       slot_prio <= '0;
     end else begin
-      slot_queue <= current_queue[grant_port];
+      slot_queue <= QUEUE_W'(grant_port) * QUEUE_W'(PRIOS) + QUEUE_W'(serve_prio[grant_port]);
       slot_port <= grant_port;
-      slot_prio <= current[grant_port];
+      slot_prio <= serve_prio[grant_port];
     end
   end
 
@@ -287,39 +344,19 @@ module ibuf_dequeue
   assign grant_queue = slot_queue;
 
   // DEFICITS
-  // A move picks the next eligible priority, and the following cycle adds its quantum.
   always_ff @(posedge clk_deq) begin
     if (rst) begin
       current <= '0;
-      refill <= '0;
     end else begin
       for (int p = 0; p < PORTS; p++) begin
-        if (refill[p]) begin
-          refill[p] <= 1'b0;
-        end else if (move[p]) begin
+        if (move[p]) begin
           current[p] <= next_prio[p];
-          refill[p] <= 1'b1;
         end
       end
     end
   end
 
-  always_comb begin
-    for (int p = 0; p < PORTS; p++) begin
-      refill_sum[p] = current_deficit[p];
-      for (int k = 0; k < PRIOS; k++) begin
-        if (current[p] == PRIO_W'(k)) begin
-          refill_sum[p] = current_deficit[p] + DEFICIT_W'(quantum[p * PRIOS + k]);
-        end
-      end
-      if (charge_valid && (charge_queue == current_queue[p])) begin
-        refill_sum[p] = refill_sum[p] - 1'b1;
-      end
-    end
-  end
-
-  // A queue without a complete packet holds a deficit of zero, also against the late charges of its last packet, so
-  // an idle queue's next packet is granted after one move and one refill.
+  // A queue without a complete packet holds a deficit of zero, also against the late charges of its last packet.
   for (genvar p = 0; p < PORTS; p++) begin : g_port
     for (genvar k = 0; k < PRIOS; k++) begin : g_prio
       logic clear;
@@ -328,7 +365,7 @@ module ibuf_dequeue
       logic clk_deficit;
 
       assign clear = rst || !eligible[p * PRIOS + k];
-      assign refill_here = refill[p] && (current[p] == PRIO_W'(k));
+      assign refill_here = move[p] && (next_prio[p] == PRIO_W'(k));
       assign charge_here = charge_valid && (charge_queue == QUEUE_W'(p * PRIOS + k));
 
       ibuf_clock_gate u_reg_gate_deficit (
@@ -369,7 +406,6 @@ module ibuf_dequeue
   end
 
   assign has_next = d2_bypass || !d2_tail;
-  assign entry_discard = d2_sop ? entry.field[FLAG_DISCARD] : packet_discard;
   assign entry_mark = d2_sop ? entry.field[FLAG_MARK] : packet_mark;
 
   assign head_write_valid = d2_valid && entry.eop && has_next;
@@ -380,10 +416,8 @@ module ibuf_dequeue
 
   always_ff @(posedge clk_deq) begin
     if (rst) begin
-      packet_discard <= 1'b0;
       packet_mark <= 1'b0;
     end else if (d2_valid && d2_sop) begin
-      packet_discard <= entry.field[FLAG_DISCARD];
       packet_mark <= entry.field[FLAG_MARK];
     end
   end
@@ -424,8 +458,21 @@ module ibuf_dequeue
       write_hit = head == tail_write_cell;
     end
   end
-  assign link_read_enable = room && (d2_valid || resume_valid || slot_valid);
-  assign link_read_address = launch_cell[CELL_W-2 -: LINK_ADDRESS_W];
+  // LINK READ
+  // The chase reads the macro of its cell, and the discard list's walk reads the other macro in the same cycle or
+  // either macro when the chase is idle. The chase never waits for the walk.
+  assign chase_read = room && (d2_valid || resume_valid || slot_valid);
+  assign link_read_enable = chase_read || walk_want;
+
+  always_comb begin
+    for (int m = 0; m < 2; m++) begin
+      if (chase_read && (launch_cell[CELL_W-1] == 1'(m))) begin
+        link_read_address[m] = launch_cell[CELL_W-2 -: LINK_ADDRESS_W];
+      end else begin
+        link_read_address[m] = free_head[CELL_W-2 -: LINK_ADDRESS_W];
+      end
+    end
+  end
 
   always_ff @(posedge clk_deq) begin
     if (rst) begin
@@ -483,7 +530,6 @@ module ibuf_dequeue
   always_comb begin
     pushed.sop = d2_sop;
     pushed.eop = entry.eop;
-    pushed.discard = entry_discard;
     pushed.mark = entry_mark;
     pushed.bytes = (entry.eop && !d2_sop) ? entry.field : '1;
     pushed.location = d2_cell;
@@ -545,10 +591,10 @@ module ibuf_dequeue
   // D3 ISSUE
   assign oldest = issue_entries[issue_read];
   assign oldest_valid = issue_count != '0;
-  assign read_request = oldest_valid && !oldest.discard && (credits != '0);
+  assign read_request = oldest_valid && (credits != '0);
   assign read_cell = oldest.location;
   assign issue_valid = read_request && read_grant;
-  assign retire = oldest_valid && (oldest.discard || issue_valid);
+  assign retire = issue_valid;
 
   assign issue_bank = oldest.location[CELL_W-1 -: BANK_W];
   assign issue_sop = oldest.sop;
@@ -579,12 +625,100 @@ module ibuf_dequeue
 
   assign charge_queue = release_queue;
 
+  // DISCARD LIST
+  // Truncated packets wait here, chained through their link entries, until their cells are freed. The tail's entry
+  // is written by the enqueue when the next packet is appended. A walk reads the head's entry, frees the head in the
+  // next cycle and follows the pointer, so it frees one cell in two cycles. The tail is freed without a read.
+  assign walk_last = !free_empty && !walk_busy && (free_head == free_tail);
+  assign walk_want = !free_empty && !walk_busy && (free_head != free_tail);
+  assign walk_read = walk_want && !(chase_read && (launch_cell[CELL_W-1] == free_head[CELL_W-1]));
+  assign walk_word = link_read_data[walk_cell[CELL_W-1]];
+  assign walk_entry = link_entry_t'(walk_word[walk_cell[1:0]*LINK_W +: LINK_W]);
+  assign append_first = truncate_valid && (free_empty || walk_last);
+
+  always_ff @(posedge clk_deq) begin
+    if (rst) begin
+      free_empty <= 1'b1;
+      walk_busy <= 1'b0;
+    end else begin
+      walk_busy <= walk_read;
+      if (append_first) begin
+        free_empty <= 1'b0;
+      end else if (walk_last) begin
+        free_empty <= 1'b1;
+      end
+    end
+  end
+
+  logic clk_free_head;
+  logic clk_free_tail;
+  logic clk_walk;
+
+  ibuf_clock_gate u_reg_gate_free_head (
+    .clk         (clk_deq),
+    .enable      (append_first || walk_busy),
+    .test_enable (scan_en),
+    .clk_gated   (clk_free_head)
+  );
+
+  ibuf_clock_gate u_reg_gate_free_tail (
+    .clk         (clk_deq),
+    .enable      (truncate_valid),
+    .test_enable (scan_en),
+    .clk_gated   (clk_free_tail)
+  );
+
+  ibuf_clock_gate u_reg_gate_walk (
+    .clk         (clk_deq),
+    .enable      (walk_want),
+    .test_enable (scan_en),
+    .clk_gated   (clk_walk)
+  );
+
+  always_ff @(posedge clk_free_head) begin
+    if (append_first) begin
+      free_head <= truncate_first;
+    end else begin
+      free_head <= walk_entry.next;
+    end
+  end
+
+  always_ff @(posedge clk_free_tail) begin
+    free_tail <= truncate_tail;
+  end
+
+  always_ff @(posedge clk_walk) begin
+    walk_cell <= free_head;
+  end
+
+  // DISCARD RELEASE
+  // The freed cell is registered like a sent one, and goes to its bank's bitmap.
+  always_ff @(posedge clk_deq) begin
+    if (rst) begin
+      discard_bank <= '0;
+    end else begin
+      if (walk_busy) begin
+        discard_bank <= BANKS'(1) << walk_cell[CELL_W-1 -: BANK_W];
+      end else if (walk_last) begin
+        discard_bank <= BANKS'(1) << free_head[CELL_W-1 -: BANK_W];
+      end else begin
+        discard_bank <= '0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk_deq) begin
+    discard_row <= walk_busy ? walk_cell[ROW_W-1:0] : free_head[ROW_W-1:0];
+  end
+
   // WAKE-UP
   always_comb begin
     queue_wake = (|eligible) || slot_valid || slot_new || d2_valid || resume_valid || oldest_valid;
-    deq_wake = queue_wake || arrival_wake || egress_busy;
+    deq_wake = queue_wake || arrival_wake || egress_busy || !free_empty || walk_busy || (|discard_bank);
     for (int b = 0; b < BANKS; b++) begin
-      release_wake[b] = oldest_valid && (issue_bank == BANK_W'(b));
+      walk_wake[b] = (walk_busy && (walk_cell[CELL_W-1 -: BANK_W] == BANK_W'(b))) ||
+                     (walk_last && (free_head[CELL_W-1 -: BANK_W] == BANK_W'(b)));
+      release_wake[b] = (oldest_valid && (issue_bank == BANK_W'(b))) || walk_wake[b];
     end
   end
 

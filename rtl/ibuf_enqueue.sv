@@ -2,7 +2,8 @@
 module ibuf_enqueue
   import ibuf_pkg::*;
 #(
-  parameter int PRIOS = 4
+  parameter int PRIOS = 4,
+  localparam int COUNT_W = PACKET_COUNT_W
 ) (
   input  logic                      clk_qm,
   input  logic                      clk_core,               // mac_active sample
@@ -37,7 +38,10 @@ module ibuf_enqueue
   output pending_entry_t            store_entry,
   output logic                      truncate_valid,
   output logic [QUEUE_W-1:0]        truncate_queue,
-  output logic                      truncate_single,
+  output logic [CELL_W-1:0]         truncate_first,
+  output logic [CELL_W-1:0]         truncate_prev_tail,     // queue tail before the packet
+  output logic [FIELD_W-1:0]        truncate_prev_field,
+  output logic [COUNT_W-1:0]        truncate_cells,
 
   // BANKS
   output logic                      write_request,
@@ -53,6 +57,8 @@ module ibuf_enqueue
   output logic                      tail_write_valid,       // bypass to the pointer chase
   output logic [CELL_W-1:0]         tail_write_cell,
   output link_entry_t               tail_write_entry,
+  input  logic                      free_empty,             // discard list
+  input  logic [CELL_W-1:0]         free_tail,
 
   // COUNTER EVENTS
   output logic                      drop_valid,
@@ -71,7 +77,6 @@ module ibuf_enqueue
   output logic                      arrival_wake
 );
 
-  localparam int COUNT_W = 7;
   localparam int STAGES = 5;
   localparam logic [COUNT_W-1:0] COUNT_OVER = COUNT_W'(PACKET_CELLS + 1);
   localparam logic [3:0] WALK_DONE = 4'(PORTS);
@@ -100,9 +105,11 @@ module ibuf_enqueue
   // E5 PORT STATE
   logic [PORTS-1:0]                live;         // packet not yet closed by EOP or truncation
   logic [PORTS-1:0]                keep;         // packet admitted
-  logic [PORTS-1:0]                single;       // only its first cell stored so far
   logic [PORTS-1:0][CELL_W-1:0]    first_cell;
   logic [PORTS-1:0][QUEUE_W-1:0]   live_queue;
+  logic [PORTS-1:0][CELL_W-1:0]    prev_tail;
+  logic [PORTS-1:0][FIELD_W-1:0]   prev_field;
+  logic [PORTS-1:0][COUNT_W-1:0]   stored;       // cells stored of the packet
 
   // PIPELINE
   cell_t [STAGES:1]                stage;
@@ -121,19 +128,20 @@ module ibuf_enqueue
   logic                            e5_live;          // of the E5 cell's port, registered at E4
   logic                            e5_keep;
   logic [QUEUE_W-1:0]              e5_live_queue;
+  logic [QUEUE_W-1:0]              e4_live_queue;
+  logic [QUEUE_W-1:0]              e5_arrival_queue;
   logic [PORTS-1:0]                live_next;
   logic [PORTS-1:0]                keep_next;
   cell_t                           e4;
-  logic                            e5_single;
   logic [CELL_W-1:0]               e5_first_cell;
   logic                            sop_admit;
   logic                            body_store;
   logic                            starved;
   logic                            close_live;
   logic                            truncate;
-  logic                            discard_write;
+  logic                            append_write;
   logic                            tail_write;
-  link_entry_t                     discard_entry;
+  link_entry_t                     append_entry;
   link_entry_t                     link_entry;
   logic [CELL_W-1:0]               link_cell;
   logic                            drop_next;
@@ -237,7 +245,6 @@ module ibuf_enqueue
   // E5 OUTCOME
   assign e4 = stage[STAGES-1];
   assign e5 = stage[STAGES];
-  assign e5_single = single[e5.port];
   assign e5_first_cell = first_cell[e5.port];
 
   assign sop_admit = e5.valid && e5.sop && !decision_drop;
@@ -273,22 +280,20 @@ module ibuf_enqueue
 
   // The next cell's port state is picked at E4 from the state E5 is writing, which takes the port select off the
   // path from the store decision to the queue state.
-  always_ff @(posedge clk_qm) begin
-    e5_live <= live_next[e4.port];
-    e5_keep <= keep_next[e4.port];
+  always_comb begin
     if (e5.valid && (e5.sop || e5.reopen) && (e5.port == e4.port)) begin
-      e5_live_queue <= e5.queue;
+      e4_live_queue = e5.queue;
     end else begin
-      e5_live_queue <= live_queue[e4.port];
+      e4_live_queue = live_queue[e4.port];
     end
   end
 
+  // A reopening first cell is never stored, so its queue-state port serves the cut of the packet it truncates.
   always_ff @(posedge clk_qm) begin
-    if (e5.valid && (e5.sop || e5.reopen)) begin
-      single[e5.port] <= 1'b1;
-    end else if (store_valid) begin
-      single[e5.port] <= 1'b0;
-    end
+    e5_live <= live_next[e4.port];
+    e5_keep <= keep_next[e4.port];
+    e5_live_queue <= e4_live_queue;
+    e5_arrival_queue <= e4.reopen ? e4_live_queue : e4.queue;
   end
 
   for (genvar p = 0; p < PORTS; p++) begin : g_port
@@ -305,41 +310,70 @@ module ibuf_enqueue
       first_cell[p] <= write_cell;
       live_queue[p] <= e5.queue;
     end
+
+    // The queue's tail and its entry before the first cell, restored if the packet is truncated.
+    logic clk_prev;
+
+    ibuf_clock_gate u_reg_gate_prev (
+      .clk         (clk_qm),
+      .enable      (e5.valid && e5.sop && e5.port == PORT_W'(p)),
+      .test_enable (scan_en),
+      .clk_gated   (clk_prev)
+    );
+
+    always_ff @(posedge clk_prev) begin
+      prev_tail[p] <= arrival_tail;
+      prev_field[p] <= arrival_pending.field;
+    end
+  end
+
+  // STORED CELLS
+  always_ff @(posedge clk_qm) begin
+    if (store_valid && e5.sop) begin
+      stored[e5.port] <= COUNT_W'(1);
+    end else if (store_valid) begin
+      stored[e5.port] <= stored[e5.port] + 1'b1;
+    end
   end
 
   // QUEUE STATE UPDATE
-  assign arrival_queue = e5.queue;
+  assign arrival_queue = e5_arrival_queue;
   assign store_cell = write_cell;
   assign store_entry.eop = e5.eop;
   assign store_entry.field = e5.sop ? (FIELD_W'(decision_mark) << FLAG_MARK) : e5.bytes;
 
-  // A starved first cell has nothing stored, so only an admitted packet with stored cells is closed in its queue.
+  // A starved first cell has nothing stored, so only an admitted packet with stored cells is cut from its queue.
+  // No cell is stored in the cycle of a truncation, which leaves the link write port to the discard list.
   assign truncate_valid = (close_live && e5_keep) || (starved && body_store);
   assign truncate_queue = e5_live_queue;
-  assign truncate_single = e5_single;
+  assign truncate_first = e5_first_cell;
+  assign truncate_prev_tail = prev_tail[e5.port];
+  assign truncate_prev_field = prev_field[e5.port];
+  assign truncate_cells = stored[e5.port];
 
   // LINK WRITE
-  // The tail entry of a drained queue belongs to a freed cell and is not written.
+  // The tail entry of a drained queue belongs to a freed cell and is not written. A truncated packet is appended
+  // to the discard list through the entry of the list's tail.
   assign tail_write = store_valid && !arrival_drained;
-  assign discard_write = truncate_valid && !e5_single;
+  assign append_write = truncate_valid && !free_empty;
   assign tail_write_valid = tail_write;
   assign tail_write_cell = arrival_tail;
   assign tail_write_entry = {arrival_pending.field, arrival_pending.eop, write_cell};
-  assign discard_entry = link_entry_t'(LINK_W'(1) << (CELL_W + 1 + FLAG_DISCARD));
+  assign append_entry = {FIELD_W'(0), 1'b0, e5_first_cell};
 
-  assign link_cell = tail_write ? arrival_tail : e5_first_cell;
-  assign link_entry = tail_write ? tail_write_entry : discard_entry;
+  assign link_cell = tail_write ? arrival_tail : free_tail;
+  assign link_entry = tail_write ? tail_write_entry : append_entry;
   assign link_write_address = link_cell[CELL_W-2 -: LINK_ADDRESS_W];
   assign link_write_data = {LINK_LANES{link_entry}};
 
   always_comb begin
     link_write_enable = '0;
     link_write_mask = '0;
-    if (tail_write || discard_write) begin
+    if (tail_write || append_write) begin
       link_write_enable[link_cell[CELL_W-1]] = 1'b1;
       // A shift, not an indexed part-select: Yosys rewrites the part-select into a slice with a negative start,
       // which Verilator then reads as lane 0 for every lane.
-      link_write_mask = LINK_WORD_W'(tail_write ? {LINK_W{1'b1}} : discard_entry) << (link_cell[1:0] * LINK_W);
+      link_write_mask = LINK_WORD_W'({LINK_W{1'b1}}) << (link_cell[1:0] * LINK_W);
     end
   end
 
@@ -370,7 +404,7 @@ module ibuf_enqueue
 
   // WAKE-UP
   assign allocate_wake = stage[4].valid && (stage[4].sop || stage[4].body);
-  assign arrival_wake = e5.valid;
+  assign arrival_wake = e5.valid || stage[STAGES-1].valid;
   assign cnt_wake = drop_next || mark_next || orphan_next || (e5.valid && (e5.reopen || e5.walk || e5.over)) || (write_request && !any_free);
 
   always_comb begin

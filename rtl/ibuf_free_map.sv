@@ -7,6 +7,8 @@ module ibuf_free_map
   input  logic                   allocate,
   input  logic                   release_valid,
   input  logic [ROW_W-1:0]       release_row,
+  input  logic                   discard_valid,       // cell of a truncated packet
+  input  logic [ROW_W-1:0]       discard_row,
   output logic                   prefetch_valid,
   output logic [ROW_W-1:0]       prefetch_row,
   output logic [BANK_FREE_W-1:0] free_count,
@@ -63,7 +65,9 @@ module ibuf_free_map
   end
 
   // BITMAP
-  assign set_mask = (release_valid && !take) ? (ROWS'(1) << release_row) : '0;
+  // A discarded cell goes to the bitmap only, so it can be freed in the same cycle as a sent one.
+  assign set_mask = ((release_valid && !take) ? (ROWS'(1) << release_row) : '0) |
+                    (discard_valid ? (ROWS'(1) << discard_row) : '0);
   assign clear_mask = (take && !release_valid && first_found) ? (ROWS'(1) << first_row) : '0;
 
   always_ff @(posedge clk_bank) begin
@@ -78,10 +82,8 @@ module ibuf_free_map
   always_ff @(posedge clk_bank) begin
     if (rst) begin
       free_count <= BANK_FREE_W'(ROWS);
-    end else if (release_valid && !allocate) begin
-      free_count <= free_count + 1'b1;
-    end else if (allocate && !release_valid) begin
-      free_count <= free_count - 1'b1;
+    end else begin
+      free_count <= free_count + BANK_FREE_W'(release_valid) + BANK_FREE_W'(discard_valid) - BANK_FREE_W'(allocate);
     end
   end
 

@@ -17,6 +17,7 @@ package ibuf_pkg;
   localparam int ROWS = 256;
   localparam int ROW_W = 8;
   localparam int PACKET_CELLS = 64;
+  localparam int PACKET_COUNT_W = 7;
 
   // LINK MEMORY
   localparam int LINK_W = 16;
@@ -24,7 +25,6 @@ package ibuf_pkg;
   localparam int LINK_WORD_W = 64;
   localparam int LINK_ADDRESS_W = 7;
   localparam int FIELD_W = 5;
-  localparam int FLAG_DISCARD = 0;
   localparam int FLAG_MARK = 1;
 
   typedef struct packed {

@@ -27,7 +27,10 @@ module ibuf_queue_state
   input  pending_entry_t                      store_entry,
   input  logic                                truncate_valid,
   input  logic [QUEUE_W-1:0]                  truncate_queue,
-  input  logic                                truncate_single,
+  input  logic [CELL_W-1:0]                   truncate_first,
+  input  logic [CELL_W-1:0]                   truncate_prev_tail,
+  input  logic [FIELD_W-1:0]                  truncate_prev_field,
+  input  logic [PACKET_COUNT_W-1:0]           truncate_cells,
 
   // DEQUEUE PORT
   input  logic                                grant_valid,
@@ -68,6 +71,19 @@ module ibuf_queue_state
   logic [QUEUES-1:0] release_here;
   logic [QUEUES-1:0] average_here;
   logic [QUEUES-1:0] packet_closed;
+  logic [QUEUES-1:0] restore_here;
+  logic [QUEUES-1:0] late_hit_here;
+  logic [QUEUES-1:0] late_here;
+  logic              cut_empty;
+  logic [CELL_W-1:0] truncate_head;
+  logic              late_valid;       // cut of the previous cycle
+  logic [QUEUE_W-1:0] late_queue;
+  logic [CELL_W-1:0] late_first;
+  logic [PACKET_COUNT_W-1:0] late_cells;
+  logic [LENGTH_W-1:0] late_length;
+  logic [LENGTH_W-1:0] cut_length;
+  logic [CELL_W-1:0] tail_data;
+  pending_entry_t    pending_data;
   logic              counted_valid;
   logic [QUEUE_W-1:0] counted_queue;
   logic [QUEUES-1:0] counted_here;
@@ -87,6 +103,8 @@ module ibuf_queue_state
   assign head_tail = (head_queue < QUEUE_W'(QUEUES)) ? tails[head_queue] : '0;
   assign chase_tail = (chase_queue < QUEUE_W'(QUEUES)) ? tails[chase_queue] : '0;
   assign chase_pending = (chase_queue < QUEUE_W'(QUEUES)) ? pendings[chase_queue] : '0;
+  assign truncate_head = (truncate_queue < QUEUE_W'(QUEUES)) ? heads[truncate_queue] : '0;
+  assign late_length = (late_queue < QUEUE_W'(QUEUES)) ? lengths[late_queue] : '0;
   assign queue_length = lengths;
 
   // WRITE DECODE
@@ -100,9 +118,62 @@ module ibuf_queue_state
       release_here[q] = release_valid && (release_queue == QUEUE_W'(q));
       average_here[q] = average_write_valid && (average_write_queue == QUEUE_W'(q));
       counted_here[q] = counted_valid && (counted_queue == QUEUE_W'(q));
-      packet_closed[q] = (store_here[q] && store_entry.eop) || truncate_here[q];
+      packet_closed[q] = store_here[q] && store_entry.eop;
+      restore_here[q] = truncate_here[q] && !cut_empty;
+      late_here[q] = late_valid && (late_queue == QUEUE_W'(q));
+      late_hit_here[q] = late_here[q] && head_write_here[q] && (head_write_cell == late_first);
     end
   end
+
+  // TRUNCATION
+  // A truncated packet is always the last in its queue. It is cut off by restoring the tail and its entry from
+  // before the packet, or by draining the queue when the head has reached the packet. A chase that read the old
+  // tail's link entry in the cycle of the cut moves the head onto the packet one cycle later, which drains the
+  // queue too.
+  assign cut_empty = (truncate_head == truncate_first) ||
+                     (head_write_valid && (head_write_queue == truncate_queue) && (head_write_cell == truncate_first));
+
+  always_ff @(posedge clk_qm) begin
+    if (rst) begin
+      late_valid <= 1'b0;
+    end else begin
+      late_valid <= truncate_valid;
+    end
+  end
+
+  // The queue and count go to the length, the first cell to the head compares, so each has its own gate.
+  logic clk_late;
+  logic clk_late_first;
+
+  ibuf_clock_gate u_reg_gate_late (
+    .clk         (clk_qm),
+    .enable      (truncate_valid),
+    .test_enable (scan_en),
+    .clk_gated   (clk_late)
+  );
+
+  ibuf_clock_gate u_reg_gate_late_first (
+    .clk         (clk_qm),
+    .enable      (truncate_valid),
+    .test_enable (scan_en),
+    .clk_gated   (clk_late_first)
+  );
+
+  always_ff @(posedge clk_late) begin
+    late_queue <= truncate_queue;
+    late_cells <= truncate_cells;
+  end
+
+  always_ff @(posedge clk_late_first) begin
+    late_first <= truncate_first;
+  end
+
+  // The packet's cells leave the length a cycle after the cut, a cycle in which no cell of the queue is counted in.
+  assign cut_length = late_length - LENGTH_W'(late_cells) - LENGTH_W'(release_valid && (release_queue == late_queue));
+
+  // A truncation never comes with a store, so one data bus loads the tail of either.
+  assign tail_data = truncate_valid ? truncate_prev_tail : store_cell;
+  assign pending_data = truncate_valid ? {truncate_prev_field, 1'b1} : store_entry;
 
   // DRAINED FLAG
   always_ff @(posedge clk_qm) begin
@@ -111,7 +182,7 @@ module ibuf_queue_state
         drained[q] <= 1'b1;
       end else if (store_here[q]) begin
         drained[q] <= 1'b0;
-      end else if (drain_here[q]) begin
+      end else if (drain_here[q] || (truncate_here[q] && cut_empty) || late_hit_here[q]) begin
         drained[q] <= 1'b1;
       end
     end
@@ -157,7 +228,7 @@ module ibuf_queue_state
 
     ibuf_clock_gate u_reg_gate_tail (
       .clk         (clk_qm),
-      .enable      (store_here[q]),
+      .enable      (store_here[q] || restore_here[q]),
       .test_enable (scan_en),
       .clk_gated   (clk_tail)
     );
@@ -171,7 +242,7 @@ module ibuf_queue_state
 
     ibuf_clock_gate u_reg_gate_length (
       .clk         (clk_qm),
-      .enable      (rst || counted_here[q] != release_here[q]),
+      .enable      (rst || late_here[q] || counted_here[q] != release_here[q]),
       .test_enable (scan_en),
       .clk_gated   (clk_length)
     );
@@ -198,23 +269,9 @@ module ibuf_queue_state
     );
 
     // TAIL AND PENDING ENTRY
-    // A truncation sets EOP on the pending entry, and the discard flag too when the first cell is still the tail.
-    // Those two bits keep their enable on D, and the rest of the entry loads with the tail.
     always_ff @(posedge clk_tail) begin
-      tails[q] <= store_cell;
-      pendings[q].field[FIELD_W-1:1] <= store_entry.field[FIELD_W-1:1];
-    end
-
-    always_ff @(posedge clk_qm) begin
-      if (store_here[q]) begin
-        pendings[q].eop <= store_entry.eop;
-        pendings[q].field[FLAG_DISCARD] <= store_entry.field[FLAG_DISCARD];
-      end else if (truncate_here[q]) begin
-        pendings[q].eop <= 1'b1;
-        if (truncate_single) begin
-          pendings[q].field[FLAG_DISCARD] <= 1'b1;
-        end
-      end
+      tails[q] <= tail_data;
+      pendings[q] <= pending_data;
     end
 
     // HEAD
@@ -231,6 +288,8 @@ module ibuf_queue_state
     always_ff @(posedge clk_length) begin
       if (rst) begin
         lengths[q] <= '0;
+      end else if (late_here[q]) begin
+        lengths[q] <= cut_length;
       end else if (counted_here[q]) begin
         lengths[q] <= lengths_up[q];
       end else begin
