@@ -23,7 +23,7 @@ Clocks
      - 937.5 MHz
      - From the MAC group, asynchronous to core_clk. Insertion at most 350 ps.
    * - hclk
-     - 400 MHz
+     - 400 MHz or slower
      - From the fabric, asynchronous to both.
    * - scan_clk
      - 100 MHz
@@ -35,8 +35,10 @@ clocks are stopped.
 Resets
 ------
 
-Each reset may be asserted at any time and held for at least its minimum length: 32 ns for ``core_rst_n`` and
-``mac_rst_n``, and four hclk cycles for ``hrst_n``, which must be released synchronously to hclk as AHB requires.
+``core_rst_n`` and ``mac_rst_n`` may be asserted at any time. ``hrst_n`` is sampled on hclk by the AHB slave like its
+other inputs, so it must be asserted and released synchronously to hclk. Each reset is held low for at least its
+minimum length: 32 ns and four hclk cycles for ``core_rst_n``, 32 ns for ``mac_rst_n``, and four hclk cycles for
+``hrst_n``.
 The packet pipeline must share ``core_rst_n``. After the reset it returns its receive-buffer size in credits, since
 the block's credit count starts at 0 and the block assumes no buffer size. The MAC group needs no reset ordering: a
 packet cut by a reset is never sent, and the interface document gives the edges after each release from which cells,

@@ -116,8 +116,8 @@ Ports
      - in
      - 1
      -
-     - Clocks. core_clk is 1.2 GHz (1.0 GHz in releases 1.0 and 1.1), mac_clk 937.5 MHz, hclk 400 MHz, all
-       asynchronous to each other. scan_clk (100 MHz) is used only in scan shift.
+     - Clocks. core_clk is 1.2 GHz (1.0 GHz in releases 1.0 and 1.1), mac_clk 937.5 MHz, hclk 400 MHz or
+       slower, all asynchronous to each other. scan_clk (100 MHz) is used only in scan shift.
    * - south
      - ``core_rst_n``, ``mac_rst_n``
      - in
@@ -129,7 +129,7 @@ Ports
      - in
      - 1
      - hclk
-     - AHB HRESETn, active low, released synchronously to hclk.
+     - AHB HRESETn, active low, asserted and released synchronously to hclk.
    * - south
      - ``scan_mode``, ``scan_en``, ``scan_in[15:0]``, ``scan_out[15:0]``
      -
@@ -161,7 +161,8 @@ The block keeps an open bit for each port. The first cell decides the fate of th
        and it leaves an open packet of its port as it was.
    * - SOP on a port with an open packet
      - The open packet is closed as truncated (counted in ``TRUNCATED``, never sent). The new packet is dropped whole
-       and counted in ``DROP[q]`` of its queue, without an average update or LFSR step.
+       and counted in ``DROP[q]`` of its queue, without an average update or LFSR step. The port stays open until
+       the new packet's EOP.
    * - SOP on a closed port
      - A valid SOP. It updates the average of queue ``q`` and is decided as below. The port is open until its EOP.
    * - Body or EOP cell on a closed port
@@ -209,17 +210,29 @@ the outcome, and at no other time.
 ``len`` counts the cells of queue ``q`` written to the buffer and not yet sent or discarded. A SOP always sees every
 cell of its queue that was sampled on rx at least 16 mac_clk cycles before it, and every cell that left on tx at least
 16 core_clk cycles before it. Cells closer than that may or may not be counted. The free-cell count used by rule 2
-follows the same rule. A test that predicts decisions exactly keeps these distances or withholds credits.
+follows the same rule, and it misses at most 4 of the cells stored ahead of the SOP. A test that predicts decisions
+exactly keeps these distances or withholds credits.
+
+Outside a reset, each rx cell is decided and counted within 16 mac_clk cycles plus 4 core_clk cycles of its sample.
 
 Storage and truncation
 ----------------------
 
 An admitted cell is stored if a buffer cell is free. A cell freed by the dequeue counts as free from the next cycle.
-If none is, the cell and the rest of its packet are dropped and
-the packet is closed as truncated (counted in ``TRUNCATED``). A truncated packet is never sent, and its stored cells
-are freed. With ``RESERVE`` at least 8 x 64 = 512, no packet that passes rule 2 is truncated for lack of space,
+If none is, the cell and the rest of its packet are dropped and the packet is closed as truncated (counted in
+``TRUNCATED``). With ``RESERVE`` at least 8 x 64 = 512, no packet that passes rule 2 is truncated for lack of space,
 because the free cells at each admission cover the largest remaining need of every port's open packet. The default
 ``RESERVE`` is 512.
+
+A truncated packet is never sent, and its stored cells are freed whatever the credits and the other queues do. A
+packet is closed as truncated when the cell that truncates it is decided (see Admission), or within 20 core_clk
+cycles of the fall of ``mac_rst_n`` for a packet open at a mac reset. Its cells leave ``len``, and with it the average,
+``LIMIT`` and ``pause_req``, in the next core_clk cycle. They return to ``FREE_CELLS`` and to the count of rule 2 one
+cell in every two core_clk cycles while the block holds no credit or no complete packet, so 64 cells are free within
+140 core_clk cycles of the close, and more slowly while cells are sent. Truncated packets are freed in the order in
+which they were closed. Whatever the traffic, every cell of a truncated packet is free within 9,600 core_clk cycles
+(8 us) of its close, because the block reads one link entry for each stored cell and rx stores at most one cell in
+each mac_clk cycle.
 
 Egress
 ------
@@ -234,25 +247,28 @@ Scheduling is deficit-weighted round robin over the priorities of each port, and
 - Each port has a current priority and each queue a deficit in cells, 0 after reset. A port keeps granting packets of
   its current priority while that queue is eligible and its deficit is above zero. Each cell sent lowers the deficit
   by one. Otherwise the port moves to its next eligible priority in cyclic order and adds that queue's ``QUANTUM`` to
-  its deficit. A queue that is not eligible when the port leaves it has its deficit set to 0.
+  its deficit, and moves on in the same way until it reaches a queue whose deficit is above zero. The current
+  priority comes last in that order. A queue that is not eligible when the port leaves it has its deficit set to 0.
 - A packet once started is finished, and cells are charged as they are sent, so a deficit can go below zero by more
   than a packet. Long-run shares are not affected.
 
 Over a window with every queue of a port backlogged, each queue's share of that port's cells is its quantum's share
-of the quanta, within 10%. With every port backlogged, each port's share of packets is one eighth, within one packet
-per queue.
+of the quanta, within 0.10 of the port's cells (a share of 0.20 may be 0.10 to 0.30). With every port backlogged,
+each port's share is one eighth of the packets, within one packet per backlogged queue of the port, plus one.
 
 Each cell needs one credit. The credit count is 0 after core reset, rises by one in each cycle with ``tx_credit``
 high, and falls by one for each cell sent. At most 1,023 credits may be outstanding. The block sends one cell per
-cycle while it holds credits and stored packets. From an idle block, the first cell of a packet leaves at most 8
-core_clk cycles after the packet's last cell is stored.
+cycle while it holds credits and stored packets. A cell that waits only for a credit leaves by the 6th core_clk cycle
+after the cycle in which ``tx_credit`` returns one. From an idle block, the first cell of a packet leaves at most 16
+mac_clk cycles plus 8 core_clk cycles after the packet's last cell is sampled on rx.
 
 Pause
 -----
 
 ``pause_req[q]`` rises when queue ``q``'s length reaches ``XOFF[q]`` and falls when it is below ``XON[q]``. Between
-the two it keeps its value. The output follows the length within 6 core_clk cycles plus 3 mac_clk cycles. It falls by
-the 3rd mac_clk edge after either core_rst_n or mac_rst_n falls, and stays 0 until both domains are out of reset.
+the two it keeps its value. With ``XON`` above ``XOFF``, the request is high exactly while the length is at least
+``XOFF``. The output follows the length within 6 core_clk cycles plus 3 mac_clk cycles. It falls by the 3rd mac_clk
+edge after either core_rst_n or mac_rst_n falls, and stays 0 until both domains are out of reset.
 
 AHB-Lite slave
 --------------
@@ -271,7 +287,8 @@ These accesses end with the two-cycle ERROR response (``ahb_hresp`` high with ``
 - an address that maps no register, or a write to a read-only register,
 - from release 1.1 on, a write with ``ahb_hprot[1]`` low (a user write), to any address,
 - any access while the core domain is in reset, and one whose data phase is waiting when core_rst_n falls, unless
-  the core domain had answered it before the fall reached the slave (two hclk edges).
+  the core domain had answered it before the fall reached the slave (two hclk edges). An access answered so ends
+  OKAY by the 3rd hclk edge after the fall, or the 4th when the slave's synchroniser captures late.
 
 A write with an ERROR response outside a reset changes nothing, and a read with one clears no counter. IDLE and BUSY transfers get a
 zero-wait OKAY.
@@ -385,7 +402,8 @@ therefore turns ECN off from release 1.4 on. Releases 1.0 to 1.3 read bit 1 as 0
      - ``QUANTUM[q]``
      - RW
      - 16
-     - Bits 9:0, cells added to the deficit at each turn.
+     - Bits 9:0, cells added to the deficit at each turn. A queue with ``QUANTUM`` 0 is not served once any
+       deficit left from an earlier value is spent.
 
 Only queues below ``QUEUES`` are mapped. RC registers are read-only and clear on read. Counters are 32 bits and stop at
 all ones. A read returns the count and zeroes it in one core_clk cycle. If an event falls in that cycle, the read
@@ -406,7 +424,7 @@ reset port rises, for a release that is synchronous to that clock.
      - Minimum low
      - Effect
    * - ``core_rst_n``
-     - 32 ns
+     - 32 ns and 4 hclk cycles
      - Clears all queues, the buffer, the credit count and every register and counter to its default. ``tx_valid``
        falls within 3 core_clk cycles of assertion. rx cells are dropped, as whole packets, from the assertion until
        the mac side sees the core domain out of reset. ``pause_req`` is 0. AHB accesses end with ERROR. After release,
@@ -419,14 +437,17 @@ reset port rises, for a release that is synchronous to that clock.
        after the 16th mac_clk edge are taken.
    * - ``hrst_n``
      - 4 hclk cycles
-     - Resets the AHB slave and the bridge to the core domain. A transfer waiting in its data phase is abandoned. A
-       write abandoned so may or may not take effect, and other registers keep their values. The slave takes a
+     - Asserted and released synchronously to hclk. Resets the AHB slave and the bridge to the core domain. A
+       transfer waiting in its data phase is abandoned. A write abandoned so may or may not take effect, and other
+       registers keep their values. An RC read abandoned so may or may not clear its counter. The slave takes a
        transfer whose address phase is in the first hclk cycle after ``hrst_n`` rises.
 
 Cells sampled on rx before the stated edge are dropped as whole packets: a packet whose first cell was dropped is
 dropped to its EOP, even where later cells fall after the edge. A packet that was open when a reset began is never sent.
 Its cells that arrive after the edge reach the core as body cells on a closed port and count in ``ORPHANS``. When both
-domains are in reset together, this also holds for a packet whose first cell arrived during the reset.
+domains are in reset together, this also holds for a packet whose first cell arrived during the reset. When
+``core_rst_n`` and ``mac_rst_n`` overlap, a packet whose first cell is sampled between their two edges may be taken
+or dropped, whole.
 
 Requests that meet
 ------------------
