@@ -2105,6 +2105,7 @@ module cirebon_ibuf_tb;
     one_queue_burst(2, 32, 2, "one queue, quantum 2, 2-cell packets");
     one_queue_burst(1, 3, MAX_CELLS, "one queue, quantum 1, 64-cell packets");
     queue_write(0, REG_QUANTUM, queue_reg_default(REG_QUANTUM));
+    quantum_one_every_port();
 
     // credits held from here on
     give_credits(224);
@@ -2112,6 +2113,27 @@ module cirebon_ibuf_tb;
     wait_ns(300.0);
     for (int ports = 2; ports <= 4; ports++)
       busy_ports(ports, $sformatf("%0d busy ports with credits held", ports));
+  endtask
+
+  // One queue of each port in turn holds 16 two-cell packets at QUANTUM 1 while no other queue is eligible, and the
+  // port must still send one cell a cycle. Called with no credits held.
+  task automatic quantum_one_every_port();
+    for (int p = 0; p < PORTS; p++) begin
+      int prio;
+      int count;
+      prio = p % PRIOS;
+      queue_write(p * PRIOS + prio, REG_QUANTUM, 1);
+      wait_ns(20.0);
+      count = 0;
+      for (int n = 0; n < 16; n++) begin
+        void'(script_packet(p, prio, 2, 0, random.range(0, 31)));
+        count += 2;
+      end
+      script_wait();
+      wait_ns(model.delay_ns + 20.0);
+      credit_burst(count, $sformatf("port %0d prio %0d alone, quantum 1, 2-cell packets", p, prio));
+      queue_write(p * PRIOS + prio, REG_QUANTUM, queue_reg_default(REG_QUANTUM));
+    end
   endtask
 
   // FREEING BEHIND A WAITING PACKET
@@ -2199,6 +2221,36 @@ module cirebon_ibuf_tb;
     pause_mode = 0;
   endtask
 
+  // TRUNCATION BEHIND A STORED PACKET
+  // With no credits held, packet A of queue (port, 0) is stored and the open packet T of the same queue is then cut
+  // by a SOP, whose own packet is dropped. Packet C joins the queue after that packet's EOP. A and C must leave whole
+  // and in that order, T never, and T's cells must be free again once C has left.
+  task automatic truncation_behind_stored(int port, string name);
+    int a;
+    int t;
+    int c;
+    bit sent;
+    space_for(port * PRIOS, 0);
+    a = script_packet(port, 0, 7, 0, random.range(0, 31));
+    t = script_open_packet(port, 0, 3);
+    void'(script_packet(port, 0, 2, 0, 31));
+    c = script_packet(port, 0, 2, 0, random.range(0, 31));
+    script_wait();
+    wait_ns(model.delay_ns + 20.0);
+
+    return_credits(9);
+    wait_whole(c, 200, sent);
+    if (!sent)
+      fail($sformatf("%s: packet %0d did not leave on the credits for packets %0d and %0d", name, c, a, c));
+    else if (model.packets[a].depart_time[6] < 0 ||
+             model.packets[a].depart_time[6] >= model.packets[c].depart_time[0])
+      fail($sformatf("%s: packet %0d did not leave whole ahead of packet %0d", name, a, c));
+
+    // T's three cells are free within 140 cycles of the cut
+    core_cycles(200);
+    expect_register(ADDR_FREE_CELLS, CELLS, $sformatf("FREE_CELLS after %s, packet %0d cut", name, t));
+  endtask
+
   task automatic test_credits();
     int start_count;
     bit [31:0] value;
@@ -2252,6 +2304,13 @@ module cirebon_ibuf_tb;
     truncation_behind_credits(CLOSED_BY_SOP, 10, "freeing after a SOP behind a packet in mid-send");
     truncation_behind_credits(CLOSED_BY_CELL, 10, "freeing after a 65th cell behind a packet in mid-send");
     truncation_behind_credits(CLOSED_BY_RESET, 0, "freeing after a mac reset behind a waiting packet");
+
+    // TRUNCATION BEHIND A STORED PACKET OF EVERY PORT
+    use_up_credits(7, 2);
+    for (int p = 0; p < PORTS; p++)
+      truncation_behind_stored(p, $sformatf("a SOP cut behind a stored packet of port %0d", p));
+    drain(5000.0);
+    expect_register(ADDR_FREE_CELLS, CELLS, "FREE_CELLS after the cuts behind stored packets");
 
     // the largest credit count
     pipe_hold = 1;
@@ -3001,9 +3060,105 @@ module cirebon_ibuf_tb;
     drain(5000.0);
   endtask
 
+  // TRUNCATION AT THE HEAD MOVE
+  // Packet A of queue 0 waits for credits with the open packet T of the same port and queue behind it. A cell sampled
+  // on a fixed mac_clk phase closes T as truncated, and A's three credits come offset core cycles after that sample.
+  // The cut takes at most 16 mac plus 4 core cycles and A's last cell leaves by the 6th cycle after its credit, so
+  // offsets from -14 to 28 move the cut from after the cycle in which A's last cell is read to before it. A, and a
+  // packet C sent after each cut, must leave whole, and T never.
+  function automatic int mac_repeat_edges();
+    return int'(clock_half[CORE] / gcd(clock_half[CORE], clock_half[MAC]));
+  endfunction
+
+  task automatic wait_whole(int id, int limit, output bit sent);
+    int last;
+    last = model.packets[id].cells() - 1;
+    for (int n = 0; n < limit; n++) begin
+      if (model.packets[id].depart_time[last] >= 0)
+        break;
+      core_cycles(1);
+    end
+    sent = model.packets[id].depart_time[last] >= 0;
+  endtask
+
+  task automatic truncation_at_head(closure_t closure, int first_offset, int last_offset, string name);
+    int open_cells;
+    int repeat_edges;
+    bit [31:0] value;
+    open_cells = (closure == CLOSED_BY_CELL) ? MAX_CELLS : 3;
+    repeat_edges = mac_repeat_edges();
+    use_up_credits(7, 2);
+    for (int offset = first_offset; offset <= last_offset; offset++) begin
+      int a;
+      int c;
+      int t;
+      int closing;
+      int closing_cell;
+      int sample_edge;
+      longint sample_ps;
+      longint credit_edge;
+      bit sent;
+      rx_cell_t cells[$];
+
+      // A complete, T open
+      space_for(0, 0);
+      a = script_packet(0, 0, 7, 0, 31);
+      t = new_id();
+      build_packet(t, 0, 0, open_cells + 2, 0, 31);
+      cells = packet_cells;
+      for (int i = 0; i < open_cells; i++)
+        rx_script.push_back(cells[i]);
+      script_wait();
+      wait_ns(16.0 * mac_period + 8.0 * core_period);
+
+      // closing cell on a fixed phase, credits offset from it
+      sample_edge = mac_edge + 32;
+      sample_edge += (repeat_edges - sample_edge % repeat_edges) % repeat_edges;
+      sample_ps = edge_ps(MAC, 2 * sample_edge - 1);
+      credit_edge = 1;
+      while (edge_ps(CORE, 2 * credit_edge - 1) <= sample_ps)
+        credit_edge++;
+      credit_edge += offset;
+      if (closure == CLOSED_BY_SOP) begin
+        closing = script_packet_at(0, 0, 2, 0, sample_edge);
+        closing_cell = 0;
+      end else begin
+        closing = t;
+        closing_cell = open_cells;
+        cells[open_cells].at_edge = sample_edge;
+        rx_script.push_back(cells[open_cells]);
+        rx_script.push_back(cells[open_cells + 1]);
+      end
+      while (core_edge < credit_edge)
+        core_cycles(1);
+      wait_ns(0.25 * core_period);
+      return_credits(7);
+      script_wait();
+      if (model.packets[closing].cell_time[closing_cell] * 1000.0 - real'(sample_ps) > 1.0 ||
+          real'(sample_ps) - model.packets[closing].cell_time[closing_cell] * 1000.0 > 1.0)
+        fail($sformatf("%s, offset %0d: the cell that closes packet %0d was not sampled at mac edge %0d", name, offset,
+                       t, sample_edge));
+      wait_whole(a, 200, sent);
+      if (!sent)
+        fail($sformatf("%s, offset %0d: packet %0d did not leave whole on seven credits", name, offset, a));
+
+      // C behind the cut
+      space_for(0, 0);
+      wait_ns(20.0 * core_period);
+      c = script_packet(0, 0, 2, 0, 31);
+      script_wait();
+      return_credits(2);
+      wait_whole(c, 200, sent);
+      if (!sent)
+        fail($sformatf("%s, offset %0d: packet %0d did not leave after the cut of packet %0d", name, offset, c, t));
+    end
+    drain(5000.0);
+    expect_register(ADDR_FREE_CELLS, CELLS, $sformatf("FREE_CELLS after %s", name));
+  endtask
+
   task automatic test_framing();
     int id;
-    watchdog_ns = 40000.0;
+    watchdog_ns = 80000.0;
     start_up();
 
     // single-cell packets, orphan cells, interrupted packets
@@ -3074,6 +3229,8 @@ module cirebon_ibuf_tb;
     egress_after_truncation(CLOSED_BY_RESET, 1, "egress after eight truncations by a mac reset");
     held_credits_after_reset(0, "egress with credits held across a mac reset and no open packet");
     held_credits_after_reset(PORTS, "egress with credits held across a mac reset that truncates eight packets");
+    truncation_at_head(CLOSED_BY_SOP, -14, 28, "a SOP cut at the head move");
+    truncation_at_head(CLOSED_BY_CELL, -14, 28, "a 65th-cell cut at the head move");
     reg_write(ADDR_RESERVE, 0);
     wait_ns(50.0);
 
