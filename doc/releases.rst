@@ -1,11 +1,11 @@
 Releases
 ========
 
-Each release is a commit whose own ``make release``, in a clean export beside the locked limits and the locked bench,
-gave SIGNOFF PASS under the release bars with every project check passing in the same run, but release 1.7, whose
+Each release is a commit whose own ``make release``, in a clean export beside the locked limits (and, up to release
+1.8, the locked bench), gave SIGNOFF PASS under the release bars with every project check passing in the same run, but release 1.7, whose
 goals of cell area and hold stood open in ``signoff/pending`` and fail its release bars alone. ``releases/releases.txt``
 holds each release's commit and the sha256 of each final DEF that its build writes, and ``make rebuild-1.0`` to
-``make rebuild-1.8`` export a release's commit into ``build/releases`` and run that commit's own ``make release``
+``make rebuild-1.9`` export a release's commit into ``build/releases`` and run that commit's own ``make release``
 there. The export has no locked limits beside it, so its lock check is reported as not applicable. The target then
 compares the export's copy of the limits with the mainline's, which every mainline sign-off compares with the lock,
 and each final DEF with its recorded hash, in full.
@@ -60,6 +60,11 @@ and each final DEF with its recorded hash, in full.
      - ``release-6e8f529``, ``record-3f79b63``, ``record-c20016f`` (``runs/release_1_8.rst``)
      - release 1.7's function with register clock gates in place of enable muxes, and routed timing extracted as
        the sign-off extracts; every goal of release 1.7 met in both outlines
+   * - 1.9
+     - 0902252
+     - ``release-0902252``, ``record-wide``, ``record-tall`` (``runs/release_1_9.rst``)
+     - the egress repair: truncated packets cut from their queue and freed by a walk of their own, and a port that
+       moves and refills in the cycle in which it is granted; new layouts of both outlines
 
 Final DEFs
 ----------
@@ -78,6 +83,8 @@ Release          sha256                                                         
 1.7 (tall)       319c8a5f657d4aac97c31c5c03f21face3c1bd7a619cb8b1bf2ec4ea9c173a8a     77c848ebef3d4c2e4ce915546d2e5b8d
 1.8              e801acf62504d4f92d89a3dba6a643f33f5a77932454b014b6745da4b4fb7252     2c5d6beddee57ba3e99c884ff73c53d0
 1.8 (tall)       1dc1b9268e9bcf9dcf5d2553bbdb833a2983a89e80c03a190d7e9f5939cad324     dc4cde6dbd033daa3c6bf494e47ee667
+1.9              e958738e28e6e7304c453e69c7e17596bdda2db98d9cd97c2289e83804dedbfa     8ee5195985a80705e18402695bbd7e07
+1.9 (tall)       bd11aedfdac0682435c5b783ac24fda8e0240bb61e99ade33d82436c437a0e6e     a6e0cbd136f708afba967f332d0118ee
 ================ ==================================================================== =================================
 
 Release 1.1's build writes release 1.0's final DEF too, with 1.0's hash, and release 1.4's build writes release 1.3's
@@ -111,6 +118,20 @@ Rebuilds
 ``runs/rebuild_releases.rst`` has the details of each rebuild. Four builds of release 1.2's layout (two trials, the
 release run and ``rebuild-1.2``) gave the same final DEF, and three builds of release 1.3's gave theirs. Every build
 step runs at eight threads, fixed in the Makefile, because the layout repeats exactly only at one thread count.
+
+Release 1.9 against 1.8
+-----------------------
+
+- Three egress defects repaired. A truncated packet is cut from its queue at once, leaves ``len`` in the next cycle
+  and is freed by a walk that never delays the egress or waits for credits; a port moves to its next priority and
+  refills in the cycle in which it is granted, and a port with one eligible queue refills twice when once is not
+  enough. The bench takes new checks of all three, which fail on release 1.8.
+- The same pins, outlines, macro plans, spare grids and clock structure; 223 more flops and 490 register gates.
+- Cell area 7,778.6 um2 wide and 7,874.5 um2 tall, against 7,391.0 and 7,352.0 (goal 7,900); power 86.5 and 88.1 mW
+  against 86.3 and 86.8; setup at SS +36.6 and +36.3 ps against +52.1 and +39.0; hold at FF +14.9 and +15.0 ps against
+  +15.1 and +12.9. Hold cells 816 and 1,082 against 982 and 673.
+- Open: a port whose eligible queues all have ``QUANTUM`` 1 and hold long packets does not keep one cell a cycle
+  (``doc/weaknesses.rst``).
 
 Release 1.8 against 1.7
 -----------------------
