@@ -775,3 +775,55 @@ the plan changed for each.
        branch as the sign-off reads it, with the 15 ps margin kept and no branch derate needed.
      - ``make correlation`` of release 1.7's layouts and of release 1.8's, before and after, and the hold census
        (``runs/correlation``, ``runs/hold_census``)
+
+Egress repair findings
+----------------------
+
+The repair of release 1.8's three egress defects was held against the interface's egress, storage and pause rules,
+the dequeue, enqueue, queue-state and free-map RTL, and the layout figures of release 1.8. Four hazards came out of it,
+and the design changed for each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 30 19
+
+   * - Row
+     - Finding
+     - Severity
+     - Resolution
+     - Covered by
+   * - E1
+     - Cutting a truncated packet off its queue races the chase. A chase that read the old tail's link entry before
+       the cut finds the packet's first cell as the next pointer and writes it as the queue's head, in the cycle of
+       the cut or in the next one, which would leave a freed cell at the head of a queue that holds nothing.
+     - high
+     - The cut drains the queue when the head, or a head write in the same cycle, is the packet's first cell, and a
+       head write of that cell in the cycle after the cut drains it too.
+     - the framing run's sweep of a cut across the read of the previous packet's last cell (both head-write cases
+       reached, ``doc/verification.rst``), the credits run's cut behind a stored packet on every port
+   * - E2
+     - A walk of truncated packets on the chase's link read port either takes cycles from the egress or waits for
+       them, and at one cell a cycle with credits held the chase reads in every cycle.
+     - high
+     - The link macros get their own read addresses, and the walk reads the macro that the chase does not read, with
+       the chase first. Each stored cell is read once by the chase, and rx stores at most one cell in each mac_clk
+       cycle, so the walk's wait is bounded (9,600 core_clk cycles for a full buffer, interface, Storage and
+       truncation).
+     - the credits run (cells free within 400 cycles while another packet waits for credits), the framing run
+       (egress 4 cycles after the first credit after a truncation)
+   * - E3
+     - Freeing a walked cell through the free map's release port competes with the cells that D3 frees, which can
+       fall on the same bank in every cycle.
+     - medium
+     - Each free map has a second port that only sets the bitmap bit, and its free count can rise by two in a cycle.
+     - the bench's final FREE_CELLS of every run, and the credits run's FREE_CELLS while cells are sent
+   * - E4
+     - One move a cycle adds one quantum a cycle. At quantum 1 with one eligible queue that matches the charges of one
+       cell a cycle exactly, so the deficit never rises above zero while cells are sent, and the port idles once the
+       chase runs dry.
+     - medium
+     - A port with one eligible queue adds the quantum twice in a cycle when once does not lift the deficit above
+       zero, which the interface's rule allows as two moves. A second move for every port cost 232 um2 and 8.8 ps of
+       setup in the wide layout and was dropped.
+     - the dwrr run (quantum 1 with 2-cell and 64-cell packets at one cell a cycle, and one queue of every port);
+       a port whose eligible queues all have quantum 1 is not covered and idles (known weaknesses)

@@ -58,109 +58,119 @@ Port budgets count from the mean clock arrival at the block's port registers: rx
 510 ps of mac_clk, tx outputs and ``tx_credit`` 500 ps of core_clk, and AHB inputs and outputs 1,375 ps of hclk. The
 block assumes a ``BUFx4_ASAP7_75t_R`` drive on its inputs and 5 fF on its outputs.
 
-Release 1.2 keeps every budget outside the block as the same delay, so at 833.3 ps the east side leaves the block
-333.3 ps. The worst slack of each interface comes from the hand-off timing reports of run
-``signoff-record-fb8261f``, whose layout is release 1.2's: setup at SS and hold at FF, each counted from the
-standalone files' reference registers.
+Every budget outside the block is the same delay, so at 833.3 ps the east side leaves the block 333.3 ps. The worst
+slack of each interface is timed on the final layout of release 1.9 with its parasitics and the hand-off's standalone
+functional file (``make boundary``, ``runs/boundary``): setup at SS and hold at FF, each counted from the file's
+reference registers.
 
 .. list-table::
    :header-rows: 1
-   :widths: 24 12 12 12 22 18
+   :widths: 22 10 9 9 25 25
 
    * - Interface
      - Clock
      - Outside (ps)
      - Inside (ps)
-     - Worst setup slack at SS (ps)
-     - Worst hold slack at FF (ps)
+     - Worst setup at SS, wide and tall (ps)
+     - Worst hold at FF, wide and tall (ps)
    * - rx inputs
      - mac_clk
      - 580
      - 486.7
-     - 220.9 (``rx_port[2]``)
-     - 21.2
+     - 188.8 (``rx_port[1]``), 146.7 (``rx_port[2]``)
+     - 28.6, 23.3
    * - ``pause_req``
      - mac_clk
      - 510
      - 556.7
-     - 271.9
-     - 47.1
+     - 133.8, 167.3
+     - 107.2, 64.8
    * - tx outputs
      - core_clk
      - 500
      - 333.3
-     - 70.9 (``tx_data[112]``)
-     - 33.3
+     - 127.3 (``tx_data[100]``), 92.3 (``tx_valid``)
+     - 42.3, 58.6
    * - ``tx_credit``
      - core_clk
      - 500
      - 333.3
-     - 64.0
-     - 33.3
+     - 57.0, 49.0
+     - 32.6, 38.5
    * - AHB inputs
      - hclk
      - 1,375
      - 1,125
-     - 557.3
-     - 27.7
+     - 647.4, 573.3
+     - 20.3, 18.2
    * - AHB outputs
      - hclk
      - 1,375
      - 1,125
-     - 764.8
-     - 61.5
+     - 778.1, 815.8
+     - 86.6, 59.5
    * - core_clk ``scan_in`` and ``scan_out``
      - core_clk
      - 500
      - 333.3
-     - 61.1 and 81.1
-     - 24.2 and 43.2
+     - 33.7 and 82.3, 38.9 and 105.8
+     - 27.2 and 52.8, 20.6 and 52.2
 
-The standalone constraint files of the hand-off cannot measure that mean, so each counts its budgets from the clock
-pin of one reference register instead, the register nearest the mean at SS. ``make handoff`` picks these registers on
-the final layout and writes them into the files, so they change with every layout. The table gives them for release
-1.2 (run ``signoff-record-fb8261f``, the same final DEF as the release). Each figure lies midway between the early and
-the late arrival, with the derates of the constraints and the extracted parasitics. The figures of releases 1.0 and
-1.1 are in these notes at their commits.
+The standalone constraint files of the hand-off cannot measure the mean clock arrival, so each counts its budgets
+from the clock pin of one reference register instead, the register nearest the mean at SS. ``make handoff`` picks
+these registers on the final layout and writes them into the files, so they change with every layout. The table gives
+them for release 1.9, with the means at SS and FF, from the same layouts. The FF column names the register nearest
+the FF mean, which the files do not use.
 
 .. list-table::
    :header-rows: 1
-   :widths: 11 8 45 12 12 12
+   :widths: 9 7 36 10 38
 
    * - Clock
-     - Mode
-     - Reference register (clock pin)
-     - Mean at SS (ps)
-     - Mean at FF (ps)
-     - Reference at FF (ps)
+     - Outline
+     - Reference register of the files (clock pin), at SS
+     - Mean at SS and FF (ps)
+     - Register nearest the FF mean
    * - mac_clk
-     - func
-     - ``u_ingress_fifo.write_pointer_q[3]$_SDFFE_PP0P_/CLK``
-     - 136.7
-     - 91.3
-     - 91.3
+     - wide
+     - ``u_ingress_fifo.rx_data_q[186]$_DFF_P_``
+     - 220.4, 134.3
+     - ``u_ingress_fifo.rx_data_q[36]$_DFF_P_``
    * - core_clk
-     - func
-     - ``u_regs_qm.max_th[245]$_SDFFE_PP0P_/CLK``
-     - 256.7
-     - 168.0
-     - 168.1
+     - wide
+     - ``u_queue_state.lengths[174]$_SDFF_PP0_``
+     - 293.9, 194.1
+     - ``u_enqueue.prev_tail[3]$_DFF_P_``
    * - hclk
-     - func
-     - ``u_ahb_slave.hrdata_q[8]$_SDFFE_PP0P_/CLK``
-     - 115.0
-     - 77.5
-     - 77.3
+     - wide
+     - ``u_reg_bridge.held_data_q[29]$_DFF_P_``
+     - 152.8, 98.6
+     - ``u_reg_bridge.held_data_q[20]$_DFF_P_``
    * - scan_clk
-     - shift
-     - ``u_reg_bridge.access_address_q[10]$_DFFE_PP_/CLK``
-     - 258.3
-     - 168.8
-     - 170.8
-
-At SS each reference sits on the mean. At FF the same registers are on the mean for mac_clk, 0.1 ps late for
-core_clk, 0.2 ps early for hclk and 2.0 ps late for scan_clk. A budget taken from the standalone files at FF is
-therefore at most 2.0 ps away from one counted from the FF mean.
+     - wide
+     - ``u_free_map2.bitmap[235]$_SDFF_PP1_``
+     - 292.9, 192.9
+     - ``u_enqueue.stage[49]$_SDFF_PP0_``
+   * - mac_clk
+     - tall
+     - ``u_ingress_fifo.rx_data_q[106]$_DFF_P_``
+     - 254.6, 155.5
+     - ``u_ingress_fifo.started_q[3]$_SDFF_PP0_``
+   * - core_clk
+     - tall
+     - ``u_regs_qm.max_p[124]$_SDFF_PP0_``
+     - 300.5, 196.3
+     - ``u_regs_qm.limit[201]$_SDFF_PP0_``
+   * - hclk
+     - tall
+     - ``u_ahb_slave.hrdata_q[29]$_SDFFE_PP0P_``
+     - 152.3, 99.1
+     - ``spare_r05_c00_flop_0``
+   * - scan_clk
+     - tall
+     - ``u_counters.read_data_q[22]$_SDFF_PP0_``
+     - 299.3, 194.8
+     - ``u_counters.g_count[31].low_q[11]$_SDFF_PP0_``
 
 The Liberty views are written through ``constraints/views.sdc``, which reads the functional constraints without
 their driving cell and removes every timing derate. The views carry neither, so the chip applies its own input drive
@@ -829,6 +839,37 @@ those of release 1.7. For the chip this means:
 - Scan: the 16 chains keep their ports and lengths, the register gates pass the clock while ``scan_en`` is high, and
   the order of the flops inside each chain is new, so stored patterns must be generated again.
 - Spares: 90 and 98 clusters with their cells, all unused, within the same reach.
+
+
+Release 1.9
+-----------
+
+Release 1.9 repairs three egress defects of release 1.8 and gives both outlines new layouts of the repaired RTL. The
+pins, outlines, dies, macro plans, spare grids, trunk, regional and macro gates and scan ports are those of release
+1.8. For the chip this means:
+
+- A truncated packet no longer holds up other packets. A stored packet leaves 4 cycles after its first credit after
+  any truncation (release 1.8: 37 to 418 cycles), and with credits held it leaves within 16 mac_clk plus 8 core_clk
+  cycles of its last cell.
+- A truncated packet's cells leave ``len`` (and so ``pause_req``, ``LIMIT``, ``RESERVE`` and the average) in the
+  core_clk cycle after the packet is closed, and return to ``FREE_CELLS`` whatever the credits do: one cell in two
+  cycles while nothing can be sent, and within 9,600 core_clk cycles whatever the traffic (interface, Storage and
+  truncation). A MAC that pauses on ``pause_req`` is no longer held off by cells that belong to no packet.
+- A port keeps granting at one cell a cycle from a backlog of one queue for every ``QUANTUM`` from 1 to 1,023, and
+  a port no longer waits a cycle after each grant.
+- The registers, their reset values, the scheduling rules and the shares are unchanged. A port now moves and refills
+  in the cycle in which it can be granted, so the order of packets of different priorities can differ from release
+  1.8's within the same rules. A port whose eligible queues all have ``QUANTUM`` 1 and hold long packets still idles
+  between packets (known weaknesses).
+- 223 more flops and 13 more register gates (490 in all). Cell area rises from 7,391.0 to 7,778.6 um2 (wide) and
+  from 7,352.0 to 7,874.5 um2 (tall), and power over the workload from 86.3 to 86.5 mW and from 86.8 to 88.1 mW.
+- The latest core_clk pin is at 336.5 ps (wide) and 343.7 ps (tall) at SS, and the latest mac_clk pin at 238.0 and
+  274.5 ps. The skew with the SRAM pins counted is 61.1 and 49.1 ps (core_clk), 60.5 and 68.6 ps (mac_clk).
+- Hold at FF inside the block is +14.9 ps (wide) and +15.0 ps (tall) by the sign-off, and setup at SS +36.6 and
+  +36.3 ps. The boundary slacks and the reference registers of the standalone files are new (Timing at the
+  boundary).
+- Scan: the 16 chains keep their ports and lengths, and the order of the flops inside each chain is new, so stored
+  patterns must be generated again.
 
 
 The sign-off command checks the final layout of one full build. It times functional and shift mode at SS and FF

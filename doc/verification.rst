@@ -493,6 +493,48 @@ bench of release 1.4 is run unchanged, and the change is proven rather than test
 ``make correlation`` times a final layout one mode and corner a session against the sign-off run of that layout. Its
 tables of release 1.7 and 1.8 are in ``runs/correlation``.
 
+Release 1.9
+-----------
+
+Release 1.9 changes the function of the dequeue, the enqueue, the queue state and the free maps to repair three egress
+defects, so the bench, no longer locked, takes new checks written from the interface, and no proof against release
+1.8's RTL applies. The new checks failed on release 1.8's RTL, every one but the busy-port check, and pass on release
+1.9's:
+
+- framing run: a stored packet leaves by the 6th cycle after its first credit after a truncation by a 65th cell (once
+  and twice), by a SOP on the open port and by a mac reset that closes eight packets, and with credits held across
+  such a reset within 16 mac_clk plus 8 core_clk cycles of its last cell;
+- credits run: ``pause_req`` falls and ``FREE_CELLS`` comes back while another packet waits for credits in mid-send
+  or whole, after a mac reset, a SOP and a 65th cell;
+- dwrr run: 64 cells of 2-cell packets in 64 cycles from one queue at ``QUANTUM`` 16, 1 and 2 and over the priorities
+  of port 0, 192 cells of 64-cell packets in 192 cycles at ``QUANTUM`` 1, and no idle cycle with credits and a
+  complete packet for two to four busy ports (this one passes on release 1.8 too).
+
+The twelve runs passed with seeds 2 to 21 as well (240 runs, a build of our own with the sign-off's options). The
+power-up check counts 490 register gates, and failed against its old count of 477 before it was raised. With the
+bench of the release commit the mutant draw left all 23 and 24 and control 91, 92 and 97 alive (28 of 30 and 17 of 20
+caught, runs ``record-wide`` and ``release-0902252``). All 23 (a port's one-queue refill) and control 91 (the tail kept
+before a packet of port 2) reached outputs only on ports and cases that no check used, and the checks below answer
+them.
+
+A first probe of the bench's runs (display statements in a scratch copy of the RTL) found that the cut met an empty
+queue in 175 of 177 truncations, restored the tail in 2, and never met the read of the previous packet's last cell:
+the block reads four cells ahead of its credits, so a short packet ahead of the cut had always been read. The bench
+then took three more checks, each with a 7-cell packet ahead of the cut:
+
+- framing run: the credits of that packet step one core_clk cycle at a time across the sample of the cell that
+  truncates the next packet of the queue (a SOP on the open port, and a 65th cell), from 14 cycles before to 28
+  after, and both packets around the cut must leave whole;
+- credits run: a cut behind a stored packet on every port;
+- dwrr run: one queue of every port at ``QUANTUM`` 1 keeps one cell a cycle.
+
+The second probe counted 2 cuts answered by a head write in the same cycle, 2 by the head write of the next cycle and
+61 tail restores, and every bench item passed. A scratch mutant of the one-queue refill on port 5 failed the new dwrr
+check (32 cells in 52 cycles). With this bench (commit bec708e, run ``mutants-bec708e``) the draw catches 29 of 30 and
+18 of 20: all 23 and control 91 now fail a run. All 24 sits on bit 2 of a 3-priority index, which is always 0, so by
+our reading it cannot change an output (no run or proof shows it), and control 92 and 97 are the long counters' known
+survivors.
+
 Mutant draws on the mainline bench
 ----------------------------------
 

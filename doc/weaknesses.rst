@@ -1,14 +1,25 @@
 Open items and known weaknesses
 ===============================
 
-This list covers the block as released (release 1.8, both outlines). The README gives a short summary, and the
+This list covers the block as released (release 1.9, both outlines). The README gives a short summary, and the
 records under ``runs/`` give the trials behind each item.
 
 Open items
 ----------
 
-None: ``signoff/pending`` was removed in release 1.8, whose cell area (7,391.0 and 7,352.0 um2), hold at FF (+15.1 and
-+12.9 ps), setup at SS (+52.1 and +39.0 ps) and power (86.3 and 86.8 mW) meet the goals (``runs/release_1_8.rst``).
+No sign-off item is pending. One rule of the interface is not met in every case:
+
+- A port whose eligible queues all have ``QUANTUM`` 1 and hold long packets does not send one cell a cycle. The
+  scheduler moves once a cycle, and each move adds one cell of deficit, which only matches the charges of one cell a
+  cycle, so the deficits that the packets in flight leave are never made up while the port sends. A scratch bench
+  (not in the project) measured port 0 alone with three such queues of 64-cell packets at 960 cells in 1,164 cycles,
+  with tx idle for up to 69 cycles while credits and complete packets were held, and with two such queues idle runs
+  of 3 to 5 cycles. A port with one eligible queue refills twice in a cycle and keeps one cell a cycle at every
+  quantum, and any other port with packets fills the gaps (two such ports: no idle cycle). In the same runs a port
+  that is moving is passed over, so the other port was granted four packets in a row while it refilled, against the
+  rule that the search starts at the next port. Two moves a cycle for every port closed the gap in a trial layout but
+  cost 232 um2, past the area goal, and 8.8 ps of setup (``runs/release_1_9.rst``). No run of the bench checks this
+  case.
 
 Layout and timing
 -----------------
@@ -20,12 +31,17 @@ Layout and timing
 - Routed parasitics come from OpenROAD's extractor, run on a DEF of the layout at each routed stage, because the
   layout tool's own extractor reads the trunk's widened wires at less than half the sign-off's resistance. A change of
   either extractor must be checked with ``make correlation`` again.
-- Hold cells rose with the sign-off's reading of the trunk: 982 (415 on shift paths) in the wide outline and 673
-  (194) in the tall one, against 596 and 545 in release 1.7, within the bounds of 1,600 and 987.
+- Hold cells: 816 (227 on shift paths) in the wide outline and 1,082 (561) in the tall one, within the bounds of
+  1,600 and 987 (982 and 673 in release 1.8).
+- Cell area is 7,778.6 um2 (wide) and 7,874.5 um2 (tall) against the goal of 7,900, so the tall outline has 25 um2
+  left for a later change. The tall outline's latest core_clk pin is at 343.7 ps of its 350 ps.
+- A truncated packet is freed one cell in two cycles while nothing can be sent, and more slowly while cells are sent
+  of the same link macro. The bound whatever the traffic (9,600 core_clk cycles) is derived from the rx rate and the
+  one link read of each stored cell, and no run reaches it.
 - The tree builder takes a register gate for a sink and starts it early by the time behind it; the flow does not
-  place the gate itself by latency. The latest core_clk pin is at 322.9 ps at SS in both outlines, and the core_clk
-  skew with the SRAM pins counted is 62.0 ps (wide) and 37.3 ps (tall).
-- The mac_clk skew with the SRAM pins counted is 67.1 ps (wide) and 68.6 ps (tall) of its 80 ps, because the FIFO
+  place the gate itself by latency. The latest core_clk pin is at 336.5 ps (wide) and 343.7 ps (tall) at SS, and the
+  core_clk skew with the SRAM pins counted is 61.1 ps and 49.1 ps.
+- The mac_clk skew with the SRAM pins counted is 60.5 ps (wide) and 68.6 ps (tall) of its 80 ps, because the FIFO
   write branch leads the registers to spare the FIFO's inputs their hold padding.
 - Synthesis keeps every register, also the constant upper bits of the status register and of read data words (set by
   the register policy that the equivalence proofs need). Placement left 15 of them up to 100 um from their register
@@ -55,16 +71,15 @@ Power and estimates
 Verification and test
 ---------------------
 
-- The scan chains of every release with a layout of its own, 1.8 included, are in a new order, so the tester's
+- The scan chains of every release with a layout of its own, 1.9 included, are in a new order, so the tester's
   patterns must be generated again.
 - Capture in scan mode (``scan_mode`` high, ``scan_en`` low) has no constraint file and is not signed off, and the
   path of ``scan_en`` itself is not timed by the sign-off modes (integration notes, Scan).
-- Four mutants of the default draw survive on release 1.8's RTL: all 25 (a stuck node of bank 3's free-map tree,
-  caught by the free-map unit bench but by no run of the locked bench at 833.3 ps), control 90 (a read that no longer
-  opens a counter's high-half gate, seen only once the high half has counted, after 2^16 events), control 95 (the
-  saturation stop, after 2^32 events) and control 108 (the dequeue charging the deficit of port 2, priority 1 on a
-  matching queue number without a valid charge). The bench is locked, so no test was added. By our reading of the RTL,
-  control 108 is the only one that a run of ordinary length could reach; no run was made to show it.
+- Three mutants of the default draw survive on release 1.9's RTL with the bench of commit bec708e: all 24 (bit 2 of a
+  port's next priority stuck at 0, which three priorities never set, so by our reading it changes no output), control
+  92 (a read that no longer opens a counter's high-half gate, seen only after 2^16 events) and control 97 (the
+  saturation stop, after 2^32 events). The release commit's own bench also left all 23 and control 91, which the
+  checks of commit bec708e catch.
 - The workload's excess at 833.3 ps is 2%. With 64-cell packets and the default ``RESERVE`` of 512, eight open
   packets can hold nearly all the room above the reserve and the egress then idles: one seed in 40 fell short of
   five cells in eight cycles. No run checks the rate with such packets (verification plan, Workload).
@@ -77,7 +92,7 @@ Verification and test
 - CI proves only the wide placement's netlist against the RTL. The sign-off's equivalence checks cover the tall
   netlist in every sign-off run.
 - The locked ``cells = 100000`` is read by the sign-off as the planned size and bounds only the synthesised logic
-  cells, to 1.5 times it. No check bounds the placed cells (43,830 wide and 43,840 tall, spare cells included).
+  cells, to 1.5 times it. No check bounds the placed cells (47,006 wide and 47,767 tall, spare cells included).
 - Release 1.8's RTL is proven equal to release 1.7's through the two releases' synthesized netlists, in three proofs,
   not in one from RTL to RTL, which ended without an answer. Each proof is from the resets in functional mode.
 - The power-up check's netlist run bound only ICGx2 and found none of the 477 register gates once the layout had

@@ -132,3 +132,9 @@ eqrel-a9add49,a9add49,make equivalence-release: release 1.7's RTL against its sy
 ci-6e8f529,6e8f529,.ci/run from a clean clone beside a copy of the lock (empty HOME) on the release 1.8 candidate; both outlines through global placement; passed in 29 min beside the release run and the rebuild of 1.7,,,,,,,README
 release-6e8f529,6e8f529,make release from a clean export beside the lock (release 1.8: SIGNOFF PASS under the release bars for both outlines with 31 checks passed each and record 28 of 28; every project check passed for both; the RTL proven equal to release 1.7's with clock gates as enables; GDS library with 224 shared structures equal; 100 min beside the rebuild of 1.7 and CI),0.0390,0.000,0.0129,0,0,7391.0,release_1_8.rst
 rebuild-1.7-6e8f529,6e8f529,make rebuild-1.7 after the release 1.8 commit (release 1.7 from 67b0eb5; SIGNOFF FAIL on its open goals alone as in its release run; limits and both hashes equal; 97 min),0.0450,0.000,0.0011,0,0,8006.0,rebuild_releases.rst
+bench6,692aaa8,signoff run --only design bench on the repaired RTL with the new egress checks (18 of 18; packets 4 cycles after the first credit after any truncation; 64 two-cell packets at quantum 16/1/2 and 64-cell packets at quantum 1 at one cell a cycle),,,,,,,release_1_9.rst
+record-wide,b1aa44f,make signoff-outline --record of the wide outline (SIGNOFF FAIL on the committed views alone: 29 passed; power-up check failed on its count of 477 register gates against 490 and passed once raised; figures written to runs/signoff.csv),0.0366,0.000,0.0149,0,0,7778.6,release_1_9.rst
+record-tall,b1aa44f,make signoff-outline --record of the tall outline (SIGNOFF FAIL on the committed views alone: 29 passed; the same power-up count fixed),0.0363,0.000,0.0150,0,0,7874.5,release_1_9.rst
+ci-0902252,0902252,.ci/run from a clean clone beside a copy of the lock (empty HOME) on the release 1.9 candidate; passed in 24 min beside the release run,,,,,,,README
+release-0902252,0902252,make release from a clean export beside the lock (release 1.9: SIGNOFF PASS under the release bars for both outlines with 31 checks passed each and record 28 of 28; every project check passed for both; final DEFs equal to the record runs'; GDS library with 221 shared structures equal; 101 min),0.0363,0.000,0.0149,0,0,7778.6,release_1_9.rst
+mutants-bec708e,bec708e,signoff run --only lock design bench coverage mutants with the bench checks of a cut at the previous packet's last read and quantum 1 on every port (all passed; lines 100% branches 98.6%; mutants 29 of 30 and 18 of 20),,,,,,,release_1_9.rst
