@@ -138,3 +138,4 @@ record-tall,b1aa44f,make signoff-outline --record of the tall outline (SIGNOFF F
 ci-0902252,0902252,.ci/run from a clean clone beside a copy of the lock (empty HOME) on the release 1.9 candidate; passed in 24 min beside the release run,,,,,,,README
 release-0902252,0902252,make release from a clean export beside the lock (release 1.9: SIGNOFF PASS under the release bars for both outlines with 31 checks passed each and record 28 of 28; every project check passed for both; final DEFs equal to the record runs'; GDS library with 221 shared structures equal; 101 min),0.0363,0.000,0.0149,0,0,7778.6,release_1_9.rst
 mutants-bec708e,bec708e,signoff run --only lock design bench coverage mutants with the bench checks of a cut at the previous packet's last read and quantum 1 on every port (all passed; lines 100% branches 98.6%; mutants 29 of 30 and 18 of 20),,,,,,,release_1_9.rst
+ci-32f3d5e,32f3d5e,.ci/run from a clean clone beside a copy of the lock (empty HOME) with the bench checks of bec708e; passed in 15 min,,,,,,,README
