@@ -28,7 +28,7 @@ STAMPS := $(BUILD)/stamps
 PIN_TABLE = $(if $(filter tall,$(OUTLINE)),flow/pins_tall.txt,flow/pins_release_1_0.txt)
 FLOW_ENV = FLOW_OUTLINE=$(OUTLINE) FLOW_OUT=$(BUILD) FLOW_THREADS=$(THREADS) FLOW_SDC=constraints/flow.sdc
 
-.PHONY: synth floorplan global_place place ci ci-flow ci-check audit equivalence early check picture model signoff clean FORCE
+.PHONY: quanta-rate synth floorplan global_place place ci ci-flow ci-check audit equivalence early check picture model signoff clean FORCE
 FORCE:
 
 # STAMPS
@@ -264,6 +264,12 @@ pin-table-tall:
 # The Murphi models run outside CI, about five minutes each.
 model:
 	$(MAKE) -C model
+
+# LISTED MISS
+# The bench's quanta_rate cases run outside the sign-off and CI. Ten of the fifteen fail on this RTL, as the README's
+# open items say, so the target fails until the egress keeps one cell a cycle at small quanta.
+quanta-rate:
+	bash tests/quanta_rate_run.sh build/quanta_rate
 
 clean:
 	rm -rf $(BUILD)

@@ -3817,6 +3817,217 @@ module cirebon_ibuf_tb;
   endtask
 
   // ---------------------------------------------------------------------------------------------------------------
+  // ONE CELL A CYCLE UNDER SMALL QUANTA
+  // ---------------------------------------------------------------------------------------------------------------
+
+  // Packets of one queue in a case of the quanta_rate test
+  typedef struct {
+    int port;
+    int prio;
+    int packets;
+    int cells;
+  } quanta_load_t;
+
+  string quanta_case = "";
+  int quanta_value = 16;
+  quanta_load_t quanta_loads[$];
+
+  function automatic void quanta_add(int port, int prio, int packets, int cells);
+    quanta_load_t load;
+    load.port = port;
+    load.prio = prio;
+    load.packets = packets;
+    load.cells = cells;
+    quanta_loads.push_back(load);
+  endfunction
+
+  // Every priority below prios of each port below ports holds the same packets.
+  function automatic void quanta_every(int ports, int prios, int quantum, int packets, int cells);
+    quanta_value = quantum;
+    for (int p = 0; p < ports; p++)
+      for (int k = 0; k < prios; k++)
+        quanta_add(p, k, packets, cells);
+  endfunction
+
+  function automatic bit quanta_plan(string name);
+    quanta_loads = {};
+    case (name)
+      "q1_long": quanta_every(1, 3, 1, 5, 64);
+      "q1_short": quanta_every(1, 3, 1, 32, 2);
+      "q2_two": quanta_every(1, 2, 2, 48, 2);
+      "q3_short": quanta_every(1, 3, 3, 32, 2);
+      "q4_short": quanta_every(1, 3, 4, 32, 2);
+      "q1_five": quanta_every(1, 3, 1, 16, 5);
+      "q1_mixed": begin
+        quanta_value = 1;
+        quanta_add(0, 0, 10, 64);
+        quanta_add(0, 1, 10, 5);
+        quanta_add(0, 2, 10, 2);
+      end
+      "q1_ports": quanta_every(2, 3, 1, 16, 2);
+      "q8_short": quanta_every(1, 3, 8, 32, 2);
+      "q16_short": quanta_every(1, 3, 16, 32, 2);
+      "q8_mixed": begin
+        quanta_value = 8;
+        quanta_add(0, 0, 10, 64);
+        quanta_add(0, 1, 10, 5);
+        quanta_add(0, 2, 10, 2);
+      end
+      "q16_mixed": begin
+        quanta_value = 16;
+        quanta_add(0, 0, 10, 64);
+        quanta_add(0, 1, 10, 5);
+        quanta_add(0, 2, 10, 2);
+      end
+      "q16_spread": begin
+        quanta_value = 16;
+        quanta_add(0, 0, 10, 2);
+        quanta_add(0, 1, 10, 64);
+        quanta_add(0, 2, 10, 17);
+      end
+      "q32_spread": begin
+        quanta_value = 32;
+        quanta_add(0, 0, 10, 2);
+        quanta_add(0, 1, 10, 64);
+        quanta_add(0, 2, 10, 17);
+      end
+      "q64_spread": begin
+        quanta_value = 64;
+        quanta_add(0, 0, 10, 2);
+        quanta_add(0, 1, 10, 64);
+        quanta_add(0, 2, 10, 17);
+      end
+      default: return 0;
+    endcase
+    return 1;
+  endfunction
+
+  // Several eligible queues of a port with small quanta, all stored before the first credit. From the first cell to
+  // the last, every cycle without a cell counts as idle while the block holds a credit, because a stored packet is
+  // left in that whole span. A credit or cell sampled at one edge counts from the next edge on.
+  task automatic test_quanta_rate();
+    int ids[$];
+    int total;
+    int rounds;
+    int returned;
+    int sent;
+    int held;
+    longint first_edge;
+    longint last_edge;
+    int idle;
+    int idle_inside;
+    int run;
+    int longest;
+    int runs;
+    bit in_packet;
+    int last_queue;
+    string where;
+    void'($value$plusargs("case=%s", quanta_case));
+    if (!quanta_plan(quanta_case)) begin
+      fail($sformatf("quanta_rate: unknown case '%s'", quanta_case));
+      $finish;
+    end
+    watchdog_ns = 60000.0;
+    pipe_size = 0;
+    start_up();
+
+    // STORE WITH NO CREDITS
+    // RESERVE 0 keeps the largest cases, up to 960 cells, clear of rule 2. The default LIMIT and thresholds admit.
+    reg_write(ADDR_RESERVE, 0);
+    foreach (quanta_loads[i])
+      queue_write(quanta_loads[i].port * PRIOS + quanta_loads[i].prio, REG_QUANTUM, quanta_value);
+    wait_ns(20.0);
+    expect_register(ADDR_CREDITS, 0, "CREDITS before the packets are stored");
+    total = 0;
+    rounds = 0;
+    foreach (quanta_loads[i])
+      if (quanta_loads[i].packets > rounds)
+        rounds = quanta_loads[i].packets;
+    for (int n = 0; n < rounds; n++)
+      foreach (quanta_loads[i])
+        if (n < quanta_loads[i].packets) begin
+          ids.push_back(script_packet(quanta_loads[i].port, quanta_loads[i].prio, quanta_loads[i].cells, 0,
+                                      random.range(0, 31)));
+          total += quanta_loads[i].cells;
+        end
+    script_wait();
+    wait_ns(model.delay_ns + 20.0);
+    model.advance($realtime);
+    foreach (ids[i])
+      if (!model.packets.exists(ids[i]) || !model.packets[ids[i]].decided ||
+          model.packets[ids[i]].outcome != (8'h1 << ADMIT))
+        fail($sformatf("%s: packet %0d was not surely admitted before the credits (%s)", quanta_case, ids[i],
+                       model.packets.exists(ids[i]) ? outcome_text(model.packets[ids[i]].outcome) : "never sampled"));
+    expect_register(ADDR_FREE_CELLS, CELLS - total, "FREE_CELLS with every packet stored");
+    expect_register(ADDR_CREDITS, 0, "CREDITS with every packet stored");
+
+    // RETURN A CREDIT IN EACH OF TOTAL CYCLES
+    // The pipeline keeps its cells, so no credit comes back beyond these and the block never runs short.
+    pipe_drain_off = 1;
+    give_credits(total);
+    returned = 0;
+    sent = 0;
+    held = 0;
+    first_edge = -1;
+    last_edge = -1;
+    idle = 0;
+    idle_inside = 0;
+    run = 0;
+    longest = 0;
+    runs = 0;
+    in_packet = 0;
+    last_queue = -1;
+    where = "";
+    for (int n = 0; n < 4 * total + 2000 && sent < total; n++) begin
+      bit cell_sent;
+      @(posedge core_clk);
+      cell_sent = (tx_valid === 1'b1);
+      if (cell_sent) begin
+        int queue;
+        queue = int'(tx_port) * PRIOS + int'(tx_prio);
+        if (first_edge < 0)
+          first_edge = core_edge;
+        last_edge = core_edge;
+        if (run > 0 && runs <= 8)
+          where = {where, $sformatf(" %0d@%0d(q%0d>q%0d%s)", run, sent, last_queue, queue,
+                                    in_packet ? " inside" : "")};
+        run = 0;
+        in_packet = (tx_eop !== 1'b1);
+        last_queue = queue;
+      end else if (first_edge >= 0 && held > 0) begin
+        idle++;
+        if (in_packet)
+          idle_inside++;
+        if (run == 0)
+          runs++;
+        run++;
+        if (run > longest)
+          longest = run;
+      end
+      if (tx_credit === 1'b1) begin
+        held++;
+        returned++;
+      end
+      if (cell_sent) begin
+        held--;
+        sent++;
+      end
+    end
+
+    $display("quanta_rate %s: quantum %0d, %0d cells, %0d cycles first to last, %0d idle cycles, longest idle run %0d",
+             quanta_case, quanta_value, sent, (first_edge < 0) ? 0 : last_edge - first_edge + 1, idle, longest);
+    $display("quanta_rate %s: %0d idle runs, %0d idle cycles inside a packet", quanta_case, runs, idle_inside);
+    $display("quanta_rate %s: first idle runs as length@next cell (queue before>queue after):%s", quanta_case,
+             (where == "") ? " none" : where);
+    if (sent != total)
+      fail($sformatf("%s: %0d of %0d cells left with %0d credits returned", quanta_case, sent, total, returned));
+    if (idle > 0)
+      fail($sformatf("%s: %0d idle cycles with credits held and stored packets, longest run %0d", quanta_case, idle,
+                     longest));
+    finish_test();
+  endtask
+
+  // ---------------------------------------------------------------------------------------------------------------
   // MAIN
   // ---------------------------------------------------------------------------------------------------------------
 
@@ -3856,6 +4067,7 @@ module cirebon_ibuf_tb;
       "framing": test_framing();
       "jumbo": test_jumbo();
       "resets": test_resets();
+      "quanta_rate": test_quanta_rate();
       default: begin
         fail($sformatf("unknown test %s", test_name));
         $finish;
