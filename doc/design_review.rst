@@ -826,4 +826,5 @@ and the design changed for each.
        zero, which the interface's rule allows as two moves. A second move for every port cost 232 um2 and 8.8 ps of
        setup in the wide layout and was dropped.
      - the dwrr run (quantum 1 with 2-cell and 64-cell packets at one cell a cycle, and one queue of every port);
-       a port whose eligible queues all have quantum 1 is not covered and idles (known weaknesses)
+       several eligible queues at small quanta, and at the default with mixed lengths, idle, a listed miss of the bench's quanta_rate cases outside the
+       sign-off (known weaknesses)

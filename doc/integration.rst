@@ -859,8 +859,10 @@ pins, outlines, dies, macro plans, spare grids, trunk, regional and macro gates 
   a port no longer waits a cycle after each grant.
 - The registers, their reset values, the scheduling rules and the shares are unchanged. A port now moves and refills
   in the cycle in which it can be granted, so the order of packets of different priorities can differ from release
-  1.8's within the same rules. A port whose eligible queues all have ``QUANTUM`` 1 and hold long packets still idles
-  between packets (known weaknesses).
+  1.8's within the same rules. A port whose several eligible queues have a small ``QUANTUM`` still idles between
+  packets. In the measured cases quanta of 1 to 4 lose up to 42% of the rate, quanta of 8 and 16 (the default)
+  lose a few cycles where packet lengths are mixed, and quanta of 32 or more lose none, so software that needs the
+  full rate from one port gives each of its queues a quantum of 32 or more (known weaknesses).
 - 223 more flops and 13 more register gates (490 in all). Cell area rises from 7,391.0 to 7,778.6 um2 (wide) and
   from 7,352.0 to 7,874.5 um2 (tall), and power over the workload from 86.3 to 86.5 mW and from 86.8 to 88.1 mW.
 - The latest core_clk pin is at 336.5 ps (wide) and 343.7 ps (tall) at SS, and the latest mac_clk pin at 238.0 and

@@ -4,8 +4,9 @@ Verification
 The block is verified at its ports by the self-checking testbench ``cirebon_ibuf_tb`` and its reference model
 ``ibuf_model_pkg``. Both were written from the interface document, without reference to the RTL. Every cell that leaves
 on tx, every counter and register read, and the pause and AHB outputs are compared with what the interface document
-allows. The bench runs under Verilator in twelve runs, selected by ``+test=NAME``, and each run ends with
-``BENCH PASS`` or with ``BENCH FAIL`` and the time and cause of each mismatch. The queue manager's unit benches and its
+allows. The sign-off runs the bench under Verilator in twelve runs, selected by ``+test=NAME``, and each run ends with
+``BENCH PASS`` or with ``BENCH FAIL`` and the time and cause of each mismatch. A thirteenth run, outside the sign-off,
+holds a listed miss (Small quanta, a listed miss). The queue manager's unit benches and its
 Murphi model are described in the design plan (Verification).
 
 Testbench
@@ -534,6 +535,40 @@ check (32 cells in 52 cycles). With this bench (commit bec708e, run ``mutants-be
 18 of 20: all 23 and control 91 now fail a run. All 24 sits on bit 2 of a 3-priority index, which is always 0, so by
 our reading it cannot change an output (no run or proof shows it), and control 92 and 97 are the long counters' known
 survivors.
+
+Small quanta, a listed miss
+---------------------------
+
+The interface's rule of one cell per cycle while credits and stored packets are held is not met by a port whose
+several eligible queues have a small ``QUANTUM`` (``runs/egress_small_quanta.rst``). The bench therefore has a
+thirteenth run, ``+test=quanta_rate`` with ``+case=NAME``, which is not among the sign-off's runs and is run by
+``make quanta-rate`` (``tests/quanta_rate_run.sh``, in the four-state simulator at 833.3 ps). Each case stores every
+packet with no credit held, checks that all were admitted, returns more credits than cells and counts the cycles
+without a cell from the first cell to the last. Any such cycle fails the case.
+
+.. code-block:: text
+
+   case        queues of port 0              quantum  packets        cycles / idle / longest   release 1.9
+   q1_long     3                             1        5 of 64 cells  1164 / 204 / 69           FAIL
+   q1_short    3                             1        32 of 2        317 / 125 / 8             FAIL
+   q2_two      2                             2        48 of 2        252 / 60 / 4              FAIL
+   q3_short    3                             3        32 of 2        212 / 20 / 2              FAIL
+   q4_short    3                             4        32 of 2        204 / 12 / 2              FAIL
+   q1_five     3                             1        16 of 5        363 / 123 / 10            FAIL
+   q1_mixed    3 (64-, 5- and 2-cell)        1        10 each        800 / 90 / 16             FAIL
+   q1_ports    3 on ports 0 and 1            1        16 of 2        215 / 23 / 5              FAIL
+   q8_short    3                             8        32 of 2        192 / 0 / 0               pass
+   q16_short   3                             16       32 of 2        192 / 0 / 0               pass
+   q8_mixed    3 (64-, 5- and 2-cell)        8        10 each        712 / 2 / 2               FAIL
+   q16_mixed   3 (64-, 5- and 2-cell)        16       10 each        710 / 0 / 0               pass
+   q16_spread  3 (2-, 64- and 17-cell)       16       10 each        832 / 2 / 2               FAIL
+   q32_spread  3 (2-, 64- and 17-cell)       32       10 each        830 / 0 / 0               pass
+   q64_spread  3 (2-, 64- and 17-cell)       64       10 each        830 / 0 / 0               pass
+
+The ten failures are the listed miss, and stay in; one of them (``q16_spread``) is at the default quantum. The five
+cases that pass show that the check passes a port that keeps one cell a cycle, and the trial scheduler with a full
+round a cycle and earlier charges passes 14 of the 15 cases (``runs/egress_small_quanta.rst``), so the check does
+not fail on every input.
 
 Mutant draws on the mainline bench
 ----------------------------------

@@ -9,17 +9,20 @@ Open items
 
 No sign-off item is pending. One rule of the interface is not met in every case:
 
-- A port whose eligible queues all have ``QUANTUM`` 1 and hold long packets does not send one cell a cycle. The
-  scheduler moves once a cycle, and each move adds one cell of deficit, which only matches the charges of one cell a
-  cycle, so the deficits that the packets in flight leave are never made up while the port sends. A scratch bench
-  (not in the project) measured port 0 alone with three such queues of 64-cell packets at 960 cells in 1,164 cycles,
-  with tx idle for up to 69 cycles while credits and complete packets were held, and with two such queues idle runs
-  of 3 to 5 cycles. A port with one eligible queue refills twice in a cycle and keeps one cell a cycle at every
-  quantum, and any other port with packets fills the gaps (two such ports: no idle cycle). In the same runs a port
-  that is moving is passed over, so the other port was granted four packets in a row while it refilled, against the
-  rule that the search starts at the next port. Two moves a cycle for every port closed the gap in a trial layout but
-  cost 232 um2, past the area goal, and 8.8 ps of setup (``runs/release_1_9.rst``). No run of the bench checks this
-  case.
+- A port whose several eligible queues have a small ``QUANTUM`` does not send one cell a cycle. A move adds one
+  queue's quantum and happens only while the current queue cannot be served, and the charges reach the deficit some
+  four cycles after the grant, so a queue is granted two or three packets on a small deficit and the port then moves
+  for several cycles with nothing granted. The bench's ``quanta_rate`` cases, which run outside the sign-off
+  (``make quanta-rate``), fail 10 of 15 on this RTL: three queues at quantum 1 with 64-cell packets send 960 cells in
+  1,164 cycles with idle runs of up to 69 cycles, and with 2-cell packets 192 cells in 317. Two queues at quantum 2
+  and three at quantum 3 or 4 with 2-cell packets fail too, as do two ports at quantum 1. At quanta 8 and 16, the
+  default, mixed packet lengths leave one idle run of 2 cycles in one case each, and at 32 and 64 no case idles. A
+  port with one eligible queue keeps one cell a cycle at every quantum. In a scratch run of two busy ports a port that was
+  moving was passed over by the port round robin, so the other was granted four packets in a row. Three attempts missed: two moves a cycle (8,050.5 um2 wide), a full round of
+  the port's queues a cycle (7,964.7 and 7,920.9 um2 by the sizing recovery's count, 12 of 15 cases), and the same
+  with a packet's first cell charged at its grant (7,947.6 and 7,978.0 um2, 14 of 15), each past the area goal of
+  7,900 um2 (``runs/egress_small_quanta.rst``). Under the interface's rule a change of queue takes no time however
+  many turns it needs, which no bounded number of turns a cycle follows in every case.
 
 Layout and timing
 -----------------

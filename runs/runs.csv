@@ -139,3 +139,10 @@ ci-0902252,0902252,.ci/run from a clean clone beside a copy of the lock (empty H
 release-0902252,0902252,make release from a clean export beside the lock (release 1.9: SIGNOFF PASS under the release bars for both outlines with 31 checks passed each and record 28 of 28; every project check passed for both; final DEFs equal to the record runs'; GDS library with 221 shared structures equal; 101 min),0.0363,0.000,0.0149,0,0,7778.6,release_1_9.rst
 mutants-bec708e,bec708e,signoff run --only lock design bench coverage mutants with the bench checks of a cut at the previous packet's last read and quantum 1 on every port (all passed; lines 100% branches 98.6%; mutants 29 of 30 and 18 of 20),,,,,,,release_1_9.rst
 ci-32f3d5e,32f3d5e,.ci/run from a clean clone beside a copy of the lock (empty HOME) with the bench checks of bec708e; passed in 15 min,,,,,,,README
+trial-full-round-wide,72f0a9e,make final of the wide outline with full_round.patch (a full DWRR round a cycle; area by the sizing recovery's count against 7756.2 for release 1.9),0.0452,0.000,0.0150,,0,7964.7,egress_small_quanta.rst
+trial-full-round-tall,72f0a9e,make final of the tall outline with full_round.patch (against 7851.5 for release 1.9),0.0371,0.000,0.0150,,0,7920.9,egress_small_quanta.rst
+trial-full-round-early-charge-wide,72f0a9e,make final of the wide outline with full_round_early_charge.patch (full round and a packet's first cell charged at its grant),0.0428,0.000,0.0151,,0,7947.6,egress_small_quanta.rst
+trial-full-round-early-charge-tall,72f0a9e,make final of the tall outline with full_round_early_charge.patch,0.0540,0.000,0.0151,,0,7978.0,egress_small_quanta.rst
+bench-full-round,72f0a9e,signoff run --only design bench on the tree with full_round.patch (design 14 of 14; bench 18 of 18),,,,,,,egress_small_quanta.rst
+bench-full-round-early-charge,72f0a9e,signoff run --only design bench on the tree with full_round_early_charge.patch (design 14 of 14; bench 18 of 18),,,,,,,egress_small_quanta.rst
+quanta-rate,72f0a9e,make quanta-rate on release 1.9's RTL with the 15 quanta_rate cases (5 pass and 10 fail: the listed miss; the patches pass 7 / 12 / 14),,,,,,,egress_small_quanta.rst
