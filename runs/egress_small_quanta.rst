@@ -103,10 +103,11 @@ Both trials with the full round passed the sign-off's bench check (``design`` 14
 (``make quanta-rate``), release 1.9 passes 5, attempt 3 alone 7, attempt 2 12 (``q1_short``, ``q1_mixed`` and
 ``q1_ports`` fail) and attempt 3 with 2 14 (``q1_mixed`` fails).
 
-The per-queue sums of the full round add 104 um2 (wide) and 131 um2 (tall) at placement, before any repair, which is
-four to five times the tall outline's margin of 25.5 um2 to the goal. Even the best function (attempt 3 with 2)
-leaves idle runs where the queues with short packets drain and one queue with a deep deficit is left, since a
-bounded number of turns a cycle cannot follow a rule whose turns take no time.
+Attempt 2 adds 104 um2 (wide) and 131 um2 (tall) to the design area at placement, four to five times the tall
+outline's margin of 25.5 um2 to the goal. Even the best function (attempt 3 with 2) leaves idle runs of up to 7
+cycles in ``q1_mixed``, in the stretch where the queue of 64-cell packets works off its deficit and only the queues of
+short packets can be served. A bounded number of turns a cycle cannot follow a rule whose turns take no time in
+every case.
 
 Result
 ------
