@@ -820,11 +820,13 @@ and the design changed for each.
    * - E4
      - One move a cycle adds one quantum a cycle. At quantum 1 with one eligible queue that matches the charges of one
        cell a cycle exactly, so the deficit never rises above zero while cells are sent, and the port idles once the
-       chase runs dry.
+       chase runs dry. With several eligible queues at small quanta the deficits fall far below zero, and the port
+       needs many moves between two grants.
      - medium
-     - A port with one eligible queue adds the quantum twice in a cycle when once does not lift the deficit above
-       zero, which the interface's rule allows as two moves. A second move for every port cost 232 um2 and 8.8 ps of
-       setup in the wide layout and was dropped.
-     - the dwrr run (quantum 1 with 2-cell and 64-cell packets at one cell a cycle, and one queue of every port);
-       several eligible queues at small quanta, and at the default with mixed lengths, idle, a listed miss of the bench's quanta_rate cases outside the
-       sign-off (known weaknesses)
+     - A move takes in one cycle all the turns that the interface's rule takes before a queue rises above zero. Each
+       queue holds its deficit as the turns it still needs and a rest (plan, Dequeue pipeline), the queue needing the
+       fewest turns wins, and the port is granted from it in the cycle of the move at every quantum. A second move
+       for every port, tried first, cost 232 um2 and 8.8 ps of setup in the wide layout and still idled.
+     - the dwrr run (quantum 1 with 2-cell and 64-cell packets at one cell a cycle, and one queue of every port), the
+       quanta run (three queues and two ports at quanta 1, 2 and 4 with 2-cell, 64-cell and mixed packets), and the
+       15 cases of ``make quanta-rate``

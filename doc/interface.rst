@@ -402,8 +402,9 @@ therefore turns ECN off from release 1.4 on. Releases 1.0 to 1.3 read bit 1 as 0
      - ``QUANTUM[q]``
      - RW
      - 16
-     - Bits 9:0, cells added to the deficit at each turn. A queue with ``QUANTUM`` 0 is not served once any
-       deficit left from an earlier value is spent.
+     - Bits 9:0, cells added to the deficit at each turn. A write keeps the number of turns that a queue at or
+       below zero needs to rise above zero, rather than its deficit. A queue with ``QUANTUM`` 0 is not served once
+       any deficit left from an earlier value is spent.
 
 Only queues below ``QUEUES`` are mapped. RC registers are read-only and clear on read. Counters are 32 bits and stop at
 all ones. A read returns the count and zeroes it in one core_clk cycle. If an event falls in that cycle, the read

@@ -248,15 +248,21 @@ through the entry select to its read address in one cycle, so one cell a cycle i
 ready when the current packet's EOP resolves. The scheduler refills the slot in the cycle after it empties, so
 back-to-back two-cell packets leave at one cell a cycle.
 
-Each port moves between priorities on its own rather than at its turn. When its current queue cannot be served, the
-port takes the next eligible priority in cyclic order and adds that queue's quantum, and it is granted from that queue
-in the same cycle if the sum is above zero, while other ports keep granting. The current queue comes last in the
-order, so a port with one eligible queue refills that queue, and when one quantum does not lift the deficit above zero
-it adds two in the cycle, as two moves would. The eligible flags of a queue just granted are a cycle late, but the
-slot is full in that cycle, so no grant rests on them. Deficits are 12-bit two's complement numbers. Cells are charged
-as they are sent, so a port can grant once more before the charges of the packets in flight arrive, and a deficit can
-fall further than 63 below zero. Long-run shares are not affected. A queue without a complete packet holds a deficit
-of zero, also against the late charges of its last packet.
+Each port moves between priorities on its own rather than at its turn. A queue holds its deficit as two numbers: the
+turns it still needs to rise above zero (0 while it is above zero) and the rest, the deficit plus those turns times its
+quantum, which lies between 1 and the quantum. A charge lowers the rest, and one that takes it to zero adds a turn and
+sets it back to the quantum. When its current queue cannot be served, the port takes at once all the turns that the
+interface's rule would take one by one. The queue that needs the fewest turns wins, and the earlier one in cyclic order
+on a tie, with the current queue last. The queues up to the winner in that order take the winner's count of turns and
+the later ones one fewer, so the winner rises above zero and the others stay at or below it. The port is granted from
+the winner in the same cycle while other ports keep granting, so a move never costs a cycle whatever the quanta. A queue
+at ``QUANTUM`` 0 that is not above zero never wins. The eligible flags of a queue just granted are a cycle late, but the
+slot is full in that cycle, so no grant rests on them. Cells are charged as they are sent, so a port can grant once more
+before the charges of the packets in flight arrive. At a grant at most 69 cells of the queue are still to be charged
+(one packet in the chase, the issue queue and the charge register), so a deficit stays at -132 or above. That needs 133
+turns at ``QUANTUM`` 1, well inside the 8-bit turn count. Long-run shares are not affected. A queue without a complete
+packet holds a deficit of zero, also against the late charges of its last packet. A write of ``QUANTUM`` leaves the
+turns and the rest as they are, so a queue at or below zero still needs as many turns as before (interface, Registers).
 
 Truncated packets wait in the discard list, a chain of their cells through the link entries with a head and a tail
 register in the dequeue, until their cells are freed. A walk reads the head cell's entry, frees the cell in the next
@@ -699,8 +705,8 @@ The table gives the gated registers at three priorities (24 queues).
      - 1
      - reset, or a grant
    * - ``u_dequeue``
-     - deficit of each queue
-     - 12
+     - deficit of each queue (turns and rest)
+     - 18
      - 24
      - reset or no complete packet, a refill, or a charge
    * - ``u_dequeue``

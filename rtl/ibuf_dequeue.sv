@@ -97,7 +97,8 @@ module ibuf_dequeue
 
   // SCHEDULER
   logic [PORTS-1:0][PRIO_W-1:0]             current;
-  logic [QUEUES-1:0][DEFICIT_W-1:0]         deficit;              // two's complement
+  logic [QUEUES-1:0][TURNS_W-1:0]           turns;                // turns still needed, 0 while above zero
+  logic [QUEUES-1:0][QUANTUM_W-1:0]         rest;                 // deficit plus turns times quantum
   logic [PORT_W-1:0]                        turn;
   logic                                     slot_valid;
   logic                                     slot_new;
@@ -108,20 +109,19 @@ module ibuf_dequeue
   logic [QUEUE_W-1:0]                       charge_queue;
 
   logic [PORTS-1:0]                         current_eligible;
-  logic [PORTS-1:0][DEFICIT_W-1:0]          current_deficit;
+  logic [PORTS-1:0][TURNS_W-1:0]            current_turns;
   logic [PORTS-1:0]                         ready;
   logic [PORTS-1:0]                         port_eligible;
   logic [PORTS-1:0]                         move;
+  logic [QUEUES-1:0]                        candidate;
+  logic [QUEUES-1:0]                        winner;
+  logic [QUEUES-1:0]                        charge_here;
+  logic [QUEUES-1:0]                        wrap;
+  logic [QUEUES-1:0][TURNS_W-1:0]           owed;                 // turns with this cycle's charge
+  logic [QUEUES-1:0][PRIOS-1:0][TURNS_W-1:0] after_win;           // turns left if the other queue wins
+  logic [QUEUES-1:0][TURNS_W-1:0]           left;
   logic [PORTS-1:0][PRIO_W-1:0]             next_prio;
   logic [PORTS-1:0]                         next_found;
-  logic [PORTS-1:0]                         several;              // more than one eligible queue
-  logic [PORTS-1:0][DEFICIT_W-1:0]          next_deficit;
-  logic [PORTS-1:0][QUANTUM_W-1:0]          next_quantum;
-  logic [PORTS-1:0]                         next_charge;
-  logic [PORTS-1:0][DEFICIT_W-1:0]          once_sum;
-  logic [PORTS-1:0][DEFICIT_W-1:0]          twice_sum;
-  logic [PORTS-1:0]                         once_positive;
-  logic [PORTS-1:0][DEFICIT_W-1:0]          refill_sum;
   logic [PORTS-1:0]                         serve;
   logic [PORTS-1:0][PRIO_W-1:0]             serve_prio;
   logic [PORTS-1:0]                         ahead;
@@ -208,72 +208,90 @@ module ibuf_dequeue
     end
   end
 
+  // Cyclic order of a port's turns, starting after the current priority and ending with it
+  function automatic logic visited_before(int first, int second, logic [PRIO_W-1:0] now);
+    logic first_after;
+    logic second_after;
+    first_after = first > int'(now);
+    second_after = second > int'(now);
+    return (first_after && !second_after) || (first_after == second_after && first < second);
+  endfunction
+
   // D0 PORT STATE
   always_comb begin
     for (int p = 0; p < PORTS; p++) begin
       current_eligible[p] = 1'b0;
-      current_deficit[p] = '0;
+      current_turns[p] = '0;
       port_eligible[p] = 1'b0;
       for (int k = 0; k < PRIOS; k++) begin
         if (current[p] == PRIO_W'(k)) begin
           current_eligible[p] = eligible[p * PRIOS + k];
-          current_deficit[p] = deficit[p * PRIOS + k];
+          current_turns[p] = turns[p * PRIOS + k];
         end
         port_eligible[p] = port_eligible[p] || eligible[p * PRIOS + k];
       end
-      ready[p] = current_eligible[p] && ($signed(current_deficit[p]) > 0);
+      ready[p] = current_eligible[p] && (current_turns[p] == '0);
     end
   end
 
   // D0 MOVE
-  // A port whose current queue cannot be served moves to its next eligible priority in cyclic order and adds that
-  // queue's quantum, and is served from it in the same cycle if the sum is above zero. The current queue comes last in
-  // the order, so a port with one eligible queue refills that queue, and if once is not enough it refills it twice in
-  // the cycle, which keeps the port ahead of the charges of one cell a cycle whatever the quantum.
+  // Each queue keeps its deficit as the number of turns it still needs to rise above zero and the rest, the deficit
+  // plus those turns times its quantum. A port whose current queue cannot be served takes in one cycle all the turns
+  // that the interface's rule takes before a queue rises above zero: the winner is the queue that needs the fewest
+  // turns, the earlier in cyclic order from the current priority on (the current one last) on a tie. Every queue up
+  // to the winner in that order takes the winner's count of turns, and the queues after it one turn fewer. The port
+  // is served from the winner in the same cycle, so a move never costs a grant. A queue at QUANTUM 0 below zero never
+  // wins.
+  // The turns that each queue keeps if another queue wins are formed from the registers alone, beside the compares,
+  // so that the winner only selects among them.
+  always_comb begin
+    for (int q = 0; q < QUEUES; q++) begin
+      charge_here[q] = charge_valid && (charge_queue == QUEUE_W'(q));
+      wrap[q] = charge_here[q] && (rest[q] == QUANTUM_W'(1));
+      owed[q] = turns[q] + TURNS_W'(wrap[q]);
+    end
+    for (int p = 0; p < PORTS; p++) begin
+      for (int k = 0; k < PRIOS; k++) begin
+        for (int i = 0; i < PRIOS; i++) begin
+          after_win[p * PRIOS + k][i] = owed[p * PRIOS + k] - turns[p * PRIOS + i] +
+                                        TURNS_W'(visited_before(i, k, current[p]));
+        end
+      end
+    end
+  end
+
   always_comb begin
     for (int p = 0; p < PORTS; p++) begin
       move[p] = !ready[p] && port_eligible[p];
       next_found[p] = 1'b0;
       next_prio[p] = current[p];
-      several[p] = 1'b0;
       for (int k = 0; k < PRIOS; k++) begin
-        if (!next_found[p] && (PRIO_W'(k) > current[p]) && eligible[p * PRIOS + k]) begin
+        candidate[p * PRIOS + k] = eligible[p * PRIOS + k] && (quantum[p * PRIOS + k] != '0);
+      end
+      for (int k = 0; k < PRIOS; k++) begin
+        winner[p * PRIOS + k] = candidate[p * PRIOS + k];
+        for (int i = 0; i < PRIOS; i++) begin
+          if (i != k && candidate[p * PRIOS + i]) begin
+            if (turns[p * PRIOS + i] < turns[p * PRIOS + k] ||
+                (turns[p * PRIOS + i] == turns[p * PRIOS + k] && visited_before(i, k, current[p]))) begin
+              winner[p * PRIOS + k] = 1'b0;
+            end
+          end
+        end
+        if (winner[p * PRIOS + k]) begin
           next_found[p] = 1'b1;
           next_prio[p] = PRIO_W'(k);
         end
       end
       for (int k = 0; k < PRIOS; k++) begin
-        if (!next_found[p] && (PRIO_W'(k) <= current[p]) && eligible[p * PRIOS + k]) begin
-          next_found[p] = 1'b1;
-          next_prio[p] = PRIO_W'(k);
-        end
-      end
-      for (int k = 0; k < PRIOS; k++) begin
-        for (int j = k + 1; j < PRIOS; j++) begin
-          if (eligible[p * PRIOS + k] && eligible[p * PRIOS + j]) begin
-            several[p] = 1'b1;
+        left[p * PRIOS + k] = TURNS_W'(wrap[p * PRIOS + k]);
+        for (int i = 0; i < PRIOS; i++) begin
+          if (i != k && winner[p * PRIOS + i]) begin
+            left[p * PRIOS + k] = after_win[p * PRIOS + k][i];
           end
         end
       end
-    end
-  end
-
-  always_comb begin
-    for (int p = 0; p < PORTS; p++) begin
-      next_deficit[p] = '0;
-      next_quantum[p] = '0;
-      for (int k = 0; k < PRIOS; k++) begin
-        if (next_prio[p] == PRIO_W'(k)) begin
-          next_deficit[p] = deficit[p * PRIOS + k];
-          next_quantum[p] = quantum[p * PRIOS + k];
-        end
-      end
-      next_charge[p] = charge_valid && (charge_queue == QUEUE_W'(p * PRIOS) + QUEUE_W'(next_prio[p]));
-      once_sum[p] = next_deficit[p] + DEFICIT_W'(next_quantum[p]) - DEFICIT_W'(next_charge[p]);
-      twice_sum[p] = next_deficit[p] + (DEFICIT_W'(next_quantum[p]) << 1) - DEFICIT_W'(next_charge[p]);
-      once_positive[p] = $signed(once_sum[p]) > 0;
-      refill_sum[p] = (once_positive[p] || several[p]) ? once_sum[p] : twice_sum[p];
-      serve[p] = ready[p] || (move[p] && (once_positive[p] || (!several[p] && ($signed(twice_sum[p]) > 0))));
+      serve[p] = ready[p] || (move[p] && next_found[p]);
       serve_prio[p] = ready[p] ? current[p] : next_prio[p];
     end
   end
@@ -349,39 +367,43 @@ module ibuf_dequeue
       current <= '0;
     end else begin
       for (int p = 0; p < PORTS; p++) begin
-        if (move[p]) begin
+        if (move[p] && next_found[p]) begin
           current[p] <= next_prio[p];
         end
       end
     end
   end
 
-  // A queue without a complete packet holds a deficit of zero, also against the late charges of its last packet.
+  // A queue without a complete packet holds a deficit of zero, also against the late charges of its last packet. A
+  // charge that takes the rest to zero owes one more turn. At QUANTUM 0 the rest starts again at 1, which keeps the
+  // queue below zero for good.
   for (genvar p = 0; p < PORTS; p++) begin : g_port
     for (genvar k = 0; k < PRIOS; k++) begin : g_prio
-      logic clear;
-      logic refill_here;
-      logic charge_here;
-      logic clk_deficit;
+      localparam int INDEX = p * PRIOS + k;
 
-      assign clear = rst || !eligible[p * PRIOS + k];
-      assign refill_here = move[p] && (next_prio[p] == PRIO_W'(k));
-      assign charge_here = charge_valid && (charge_queue == QUEUE_W'(p * PRIOS + k));
+      logic                 clear;
+      logic                 refill_here;
+      logic [QUANTUM_W-1:0] full_rest;
+      logic                 clk_deficit;
+
+      assign clear = rst || !eligible[INDEX];
+      assign refill_here = move[p] && next_found[p] && candidate[INDEX];
+      assign full_rest = (quantum[INDEX] == '0) ? QUANTUM_W'(1) : quantum[INDEX];
 
       ibuf_clock_gate u_reg_gate_deficit (
         .clk         (clk_deq),
-        .enable      (clear || refill_here || charge_here),
+        .enable      (clear || refill_here || charge_here[INDEX]),
         .test_enable (scan_en),
         .clk_gated   (clk_deficit)
       );
 
       always_ff @(posedge clk_deficit) begin
         if (clear) begin
-          deficit[p * PRIOS + k] <= '0;
-        end else if (refill_here) begin
-          deficit[p * PRIOS + k] <= refill_sum[p];
+          turns[INDEX] <= TURNS_W'(1);
+          rest[INDEX] <= full_rest;
         end else begin
-          deficit[p * PRIOS + k] <= deficit[p * PRIOS + k] - 1'b1;
+          turns[INDEX] <= refill_here ? left[INDEX] : owed[INDEX];
+          rest[INDEX] <= wrap[INDEX] ? full_rest : rest[INDEX] - QUANTUM_W'(charge_here[INDEX]);
         end
       end
     end

@@ -56,6 +56,6 @@ package ibuf_pkg;
 
   // SCHEDULER
   localparam int QUANTUM_W = 10;
-  localparam int DEFICIT_W = 12;
+  localparam int TURNS_W = 8;           // 133 turns at most, for a deficit of -132 at QUANTUM 1
 
 endpackage
