@@ -12,19 +12,19 @@ cirebon_ibuf,bench_limit_32_from_ns,2861
 cirebon_ibuf,bench_limit_32_to_ns,4367
 cirebon_ibuf,bench_steady_from_ns,4521
 cirebon_ibuf,bench_steady_to_ns,8527
-cirebon_ibuf,cell_area_um2,7778.55
+cirebon_ibuf,cell_area_um2,7864.16
 cirebon_ibuf,core_area_um2,36741.6
 cirebon_ibuf,die_area_um2,38439.9
 cirebon_ibuf,excepted_endpoints,247
 cirebon_ibuf,exceptions,17
-cirebon_ibuf,hold_slack_ns,0.014877
+cirebon_ibuf,hold_slack_ns,0.015003
 cirebon_ibuf,max_delays_ns,3.3333
 cirebon_ibuf,period_ns,0.8333
-cirebon_ibuf,power_mw,86.5269
-cirebon_ibuf,setup_slack_ns,0.036578
-cirebon_ibuf,synth_cells,40800
-cirebon_ibuf,timed_endpoints,48706
-cirebon_ibuf,wire_length_um,463205
+cirebon_ibuf,power_mw,87.2076
+cirebon_ibuf,setup_slack_ns,0.035964
+cirebon_ibuf,synth_cells,41219
+cirebon_ibuf,timed_endpoints,49282
+cirebon_ibuf,wire_length_um,457345
 cirebon_ibuf-eco2,bench_backlog_cycles_per_512_cells,512
 cirebon_ibuf-eco2,bench_egress_gbps,192
 cirebon_ibuf-eco2,bench_jumbo_gbps_limit_128,192
@@ -64,16 +64,16 @@ cirebon_ibuf_tall,bench_limit_32_from_ns,2861
 cirebon_ibuf_tall,bench_limit_32_to_ns,4367
 cirebon_ibuf_tall,bench_steady_from_ns,4521
 cirebon_ibuf_tall,bench_steady_to_ns,8527
-cirebon_ibuf_tall,cell_area_um2,7874.53
+cirebon_ibuf_tall,cell_area_um2,7889.4
 cirebon_ibuf_tall,core_area_um2,36741.6
 cirebon_ibuf_tall,die_area_um2,38439.9
 cirebon_ibuf_tall,excepted_endpoints,247
 cirebon_ibuf_tall,exceptions,17
-cirebon_ibuf_tall,hold_slack_ns,0.014994
+cirebon_ibuf_tall,hold_slack_ns,0.015044
 cirebon_ibuf_tall,max_delays_ns,3.3333
 cirebon_ibuf_tall,period_ns,0.8333
-cirebon_ibuf_tall,power_mw,88.1169
-cirebon_ibuf_tall,setup_slack_ns,0.036269
-cirebon_ibuf_tall,synth_cells,40800
-cirebon_ibuf_tall,timed_endpoints,48738
-cirebon_ibuf_tall,wire_length_um,554942
+cirebon_ibuf_tall,power_mw,87.641
+cirebon_ibuf_tall,setup_slack_ns,0.036756
+cirebon_ibuf_tall,synth_cells,41219
+cirebon_ibuf_tall,timed_endpoints,49314
+cirebon_ibuf_tall,wire_length_um,548650
