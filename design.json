@@ -53,7 +53,7 @@
       "+test=minpkt",
       "+test=backlog",
       "+test=aqm",
-      "+test=dwrr",
+      "+test=dwrr +quanta",
       "+test=credits",
       "+test=ahb",
       "+test=pause",

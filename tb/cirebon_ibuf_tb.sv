@@ -3831,6 +3831,7 @@ module cirebon_ibuf_tb;
   string quanta_case = "";
   int quanta_value = 16;
   quanta_load_t quanta_loads[$];
+  int quanta_lengths[$];                  // packet lengths in store order, for loads of 0 cells
 
   function automatic void quanta_add(int port, int prio, int packets, int cells);
     quanta_load_t load;
@@ -3851,7 +3852,9 @@ module cirebon_ibuf_tb;
 
   function automatic bit quanta_plan(string name);
     quanta_loads = {};
+    quanta_lengths = {};
     case (name)
+      "q1_every": quanta_every(1, PRIOS, 1, 64, 2);
       "q1_long": quanta_every(1, 3, 1, 5, 64);
       "q1_short": quanta_every(1, 3, 1, 32, 2);
       "q2_two": quanta_every(1, 2, 2, 48, 2);
@@ -3897,41 +3900,26 @@ module cirebon_ibuf_tb;
         quanta_add(0, 1, 10, 64);
         quanta_add(0, 2, 10, 17);
       end
+      "q1_lengths": begin
+        quanta_every(1, 3, 1, 12, 0);
+        quanta_lengths = '{2, 64, 5, 17, 3, 40, 2, 9, 33, 4, 64, 2, 12, 6, 25, 2, 50, 3, 7, 20};
+      end
+      "q2_lengths": begin
+        quanta_every(1, 3, 2, 12, 0);
+        quanta_lengths = '{2, 64, 5, 17, 3, 40, 2, 9, 33, 4, 64, 2, 12, 6, 25, 2, 50, 3, 7, 20};
+      end
       default: return 0;
     endcase
     return 1;
   endfunction
 
-  // Several eligible queues of a port with small quanta, all stored before the first credit. From the first cell to
-  // the last, every cycle without a cell counts as idle while the block holds a credit, because a stored packet is
-  // left in that whole span. A credit or cell sampled at one edge counts from the next edge on.
-  task automatic test_quanta_rate();
+  // Stores the packets of the case's plan with no credits held, in turns over its queues at one cell a mac_clk
+  // cycle. Called right after the start-up, with the registers at their defaults.
+  task automatic quanta_store(output int total);
     int ids[$];
-    int total;
     int rounds;
-    int returned;
-    int sent;
-    int held;
-    longint first_edge;
-    longint last_edge;
-    int idle;
-    int idle_inside;
-    int run;
-    int longest;
-    int runs;
-    bit in_packet;
-    int last_queue;
-    string where;
-    void'($value$plusargs("case=%s", quanta_case));
-    if (!quanta_plan(quanta_case)) begin
-      fail($sformatf("quanta_rate: unknown case '%s'", quanta_case));
-      $finish;
-    end
-    watchdog_ns = 60000.0;
-    pipe_size = 0;
-    start_up();
+    int stored;
 
-    // STORE WITH NO CREDITS
     // RESERVE 0 keeps the largest cases, up to 960 cells, clear of rule 2. The default LIMIT and thresholds admit.
     reg_write(ADDR_RESERVE, 0);
     foreach (quanta_loads[i])
@@ -3940,15 +3928,18 @@ module cirebon_ibuf_tb;
     expect_register(ADDR_CREDITS, 0, "CREDITS before the packets are stored");
     total = 0;
     rounds = 0;
+    stored = 0;
     foreach (quanta_loads[i])
       if (quanta_loads[i].packets > rounds)
         rounds = quanta_loads[i].packets;
     for (int n = 0; n < rounds; n++)
       foreach (quanta_loads[i])
         if (n < quanta_loads[i].packets) begin
-          ids.push_back(script_packet(quanta_loads[i].port, quanta_loads[i].prio, quanta_loads[i].cells, 0,
-                                      random.range(0, 31)));
-          total += quanta_loads[i].cells;
+          int cells;
+          cells = (quanta_loads[i].cells > 0) ? quanta_loads[i].cells : quanta_lengths[stored % quanta_lengths.size()];
+          ids.push_back(script_packet(quanta_loads[i].port, quanta_loads[i].prio, cells, 0, random.range(0, 31)));
+          total += cells;
+          stored++;
         end
     script_wait();
     wait_ns(model.delay_ns + 20.0);
@@ -3960,9 +3951,24 @@ module cirebon_ibuf_tb;
                        model.packets.exists(ids[i]) ? outcome_text(model.packets[ids[i]].outcome) : "never sampled"));
     expect_register(ADDR_FREE_CELLS, CELLS - total, "FREE_CELLS with every packet stored");
     expect_register(ADDR_CREDITS, 0, "CREDITS with every packet stored");
+  endtask
 
-    // RETURN A CREDIT IN EACH OF TOTAL CYCLES
-    // The pipeline keeps its cells, so no credit comes back beyond these and the block never runs short.
+  // Returns a credit in each of total cycles and watches the cells leave. From the first cell to the last, every
+  // cycle without a cell counts as idle while the block holds a credit, because a stored packet is left in that
+  // whole span. A credit or cell sampled at one edge counts from the next edge on. The pipeline keeps the cells, so
+  // no credit comes back beyond these and the block never runs short.
+  task automatic quanta_measure(int total, output int sent, output int span, output int idle);
+    int returned;
+    int held;
+    longint first_edge;
+    longint last_edge;
+    int idle_inside;
+    int run;
+    int longest;
+    int runs;
+    bit in_packet;
+    int last_queue;
+    string where;
     pipe_drain_off = 1;
     give_credits(total);
     returned = 0;
@@ -4013,9 +4019,10 @@ module cirebon_ibuf_tb;
         sent++;
       end
     end
+    span = (first_edge < 0) ? 0 : int'(last_edge - first_edge + 1);
 
     $display("quanta_rate %s: quantum %0d, %0d cells, %0d cycles first to last, %0d idle cycles, longest idle run %0d",
-             quanta_case, quanta_value, sent, (first_edge < 0) ? 0 : last_edge - first_edge + 1, idle, longest);
+             quanta_case, quanta_value, sent, span, idle, longest);
     $display("quanta_rate %s: %0d idle runs, %0d idle cycles inside a packet", quanta_case, runs, idle_inside);
     $display("quanta_rate %s: first idle runs as length@next cell (queue before>queue after):%s", quanta_case,
              (where == "") ? " none" : where);
@@ -4024,6 +4031,61 @@ module cirebon_ibuf_tb;
     if (idle > 0)
       fail($sformatf("%s: %0d idle cycles with credits held and stored packets, longest run %0d", quanta_case, idle,
                      longest));
+  endtask
+
+  // Several eligible queues of a port with small quanta, all stored before the first credit.
+  task automatic test_quanta_rate();
+    int total;
+    int sent;
+    int span;
+    int idle;
+    void'($value$plusargs("case=%s", quanta_case));
+    if (!quanta_plan(quanta_case)) begin
+      fail($sformatf("quanta_rate: unknown case '%s'", quanta_case));
+      $finish;
+    end
+    watchdog_ns = 60000.0;
+    pipe_size = 0;
+    start_up();
+
+    // STORE WITH NO CREDITS
+    quanta_store(total);
+
+    // RETURN A CREDIT IN EACH OF TOTAL CYCLES
+    quanta_measure(total, sent, span, idle);
+    finish_test();
+  endtask
+
+  // Six cases in turn, each from a reset with its registers at their defaults. The cells of a case must leave in as
+  // many consecutive cycles.
+  task automatic quanta_sequence();
+    string parts[$];
+    int total;
+    int sent;
+    int span;
+    int idle;
+    parts = '{"q1_every", "q1_long", "q1_lengths", "q2_lengths", "q4_short", "q1_ports"};
+    foreach (parts[i]) begin
+      quanta_case = parts[i];
+      void'(quanta_plan(quanta_case));
+      pipe_size = 0;
+      start_up();
+      quanta_store(total);
+      quanta_measure(total, sent, span, idle);
+      if (sent == total && idle == 0 && span != total)
+        fail($sformatf("%s: %0d cells took %0d cycles, expected one a cycle", quanta_case, total, span));
+
+      // DRAIN
+      // The pipeline hands back the cells it kept, and any cell still stored leaves before the next reset.
+      pipe_size -= sent;
+      pipe_occupancy -= sent;
+      drain(5000.0);
+    end
+  endtask
+
+  task automatic test_quanta();
+    watchdog_ns = 40000.0;
+    quanta_sequence();
     finish_test();
   endtask
 
@@ -4059,7 +4121,16 @@ module cirebon_ibuf_tb;
         ecn_off_sequence();
         test_aqm();
       end
-      "dwrr": test_dwrr();
+      // The sign-off takes at most twelve runs, so its dwrr run takes +quanta and carries the quanta sequence ahead
+      // of its own. The generator then restarts, so the dwrr test draws what it draws alone.
+      "dwrr": begin
+        if ($test$plusargs("quanta")) begin
+          watchdog_ns = 70000.0;
+          quanta_sequence();
+          random = new(seed);
+        end
+        test_dwrr();
+      end
       "credits": test_credits();
       "ahb": test_ahb();
       "pause": test_pause();
@@ -4068,6 +4139,7 @@ module cirebon_ibuf_tb;
       "jumbo": test_jumbo();
       "resets": test_resets();
       "quanta_rate": test_quanta_rate();
+      "quanta": test_quanta();
       default: begin
         fail($sformatf("unknown test %s", test_name));
         $finish;

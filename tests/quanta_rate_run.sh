@@ -23,21 +23,37 @@ cases="q1_long q1_short q2_two q3_short q4_short q1_five q1_mixed q1_ports q8_sh
   q16_spread q32_spread q64_spread"
 selected=${CASES:-$cases}
 
+# Cases run again with PRIOS 6, where q1_every stores 64 two-cell packets on each of the six queues of port 0.
+six_cases="q1_every"
+selected_six=${SIX_CASES-$six_cases}
+
 # RUNS
 # A case passes only on its own BENCH PASS line and a zero exit.
 passed=0
 failed=0
-for name in $selected; do
-  log=$out/$name.log
-  if timeout 900 bash tools/simulate_check.sh cirebon_ibuf_tb 1 4 "$out/timescale.sv" $kit $design $bench \
+
+run_case() {
+  local label=$1
+  local name=$2
+  local options=$3
+  local log=$out/$label.log
+  if timeout 900 bash tools/simulate_check.sh cirebon_ibuf_tb 1 4 $options "$out/timescale.sv" $kit $design $bench \
        +test=quanta_rate +case=$name +period_ns=0.8333 > "$log" 2>&1 \
      && grep -q "^BENCH PASS" "$log"; then
-    echo "pass  $name"
+    echo "pass  $label"
     passed=$((passed + 1))
   else
-    echo "FAIL  $name ($log)"
+    echo "FAIL  $label ($log)"
     failed=$((failed + 1))
   fi
+}
+
+for name in $selected; do
+  run_case "$name" "$name" ""
+done
+
+for name in $selected_six; do
+  run_case "${name}_prios_6" "$name" "--prios 6"
 done
 
 echo "$passed passed, $failed failed"
