@@ -265,9 +265,8 @@ pin-table-tall:
 model:
 	$(MAKE) -C model
 
-# LISTED MISS
-# The bench's quanta_rate cases run outside the sign-off and CI. Ten of the fifteen fail on this RTL, as the README's
-# open items say, so the target fails until the egress keeps one cell a cycle at small quanta.
+# SMALL QUANTA
+# The bench's quanta_rate cases, one simulation each and one of them at PRIOS 6, run outside the sign-off and CI.
 quanta-rate:
 	bash tests/quanta_rate_run.sh build/quanta_rate
 

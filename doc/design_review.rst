@@ -828,5 +828,5 @@ and the design changed for each.
        fewest turns wins, and the port is granted from it in the cycle of the move at every quantum. A second move
        for every port, tried first, cost 232 um2 and 8.8 ps of setup in the wide layout and still idled.
      - the dwrr run (quantum 1 with 2-cell and 64-cell packets at one cell a cycle, and one queue of every port), the
-       quanta run (three queues and two ports at quanta 1, 2 and 4 with 2-cell, 64-cell and mixed packets), and the
-       15 cases of ``make quanta-rate``
+       run's quanta cases (three queues and two ports at quanta 1, 2 and 4 with 2-cell, 64-cell and mixed packets), the
+       16 cases of ``make quanta-rate``

@@ -59,7 +59,7 @@ Port budgets count from the mean clock arrival at the block's port registers: rx
 block assumes a ``BUFx4_ASAP7_75t_R`` drive on its inputs and 5 fF on its outputs.
 
 Every budget outside the block is the same delay, so at 833.3 ps the east side leaves the block 333.3 ps. The worst
-slack of each interface is timed on the final layout of release 1.9 with its parasitics and the hand-off's standalone
+slack of each interface is timed on the final layout of release 1.10 with its parasitics and the hand-off's standalone
 functional file (``make boundary``, ``runs/boundary``): setup at SS and hold at FF, each counted from the file's
 reference registers.
 
@@ -77,49 +77,49 @@ reference registers.
      - mac_clk
      - 580
      - 486.7
-     - 188.8 (``rx_port[1]``), 146.7 (``rx_port[2]``)
-     - 28.6, 23.3
+     - 149.6 (``rx_port[1]``), 167.9 (``rx_port[1]``)
+     - 24.8, 24.0
    * - ``pause_req``
      - mac_clk
      - 510
      - 556.7
-     - 133.8, 167.3
-     - 107.2, 64.8
+     - 143.5, 217.8
+     - 106.8, 66.5
    * - tx outputs
      - core_clk
      - 500
      - 333.3
-     - 127.3 (``tx_data[100]``), 92.3 (``tx_valid``)
-     - 42.3, 58.6
+     - 131.3 (``tx_valid``), 136.3 (``tx_data[100]``)
+     - 38.3, 52.9
    * - ``tx_credit``
      - core_clk
      - 500
      - 333.3
-     - 57.0, 49.0
-     - 32.6, 38.5
+     - 52.4, 95.2
+     - 26.5, 28.5
    * - AHB inputs
      - hclk
      - 1,375
      - 1,125
-     - 647.4, 573.3
-     - 20.3, 18.2
+     - 597.7, 498.5
+     - 21.9, 17.3
    * - AHB outputs
      - hclk
      - 1,375
      - 1,125
-     - 778.1, 815.8
-     - 86.6, 59.5
+     - 773.7, 836.9
+     - 83.4, 59.3
    * - core_clk ``scan_in`` and ``scan_out``
      - core_clk
      - 500
      - 333.3
-     - 33.7 and 82.3, 38.9 and 105.8
-     - 27.2 and 52.8, 20.6 and 52.2
+     - 59.2 and 96.6, 54.6 and 102.3
+     - 18.9 and 42.0, 18.3 and 58.0
 
 The standalone constraint files of the hand-off cannot measure the mean clock arrival, so each counts its budgets
 from the clock pin of one reference register instead, the register nearest the mean at SS. ``make handoff`` picks
 these registers on the final layout and writes them into the files, so they change with every layout. The table gives
-them for release 1.9, with the means at SS and FF, from the same layouts. The FF column names the register nearest
+them for release 1.10, with the means at SS and FF, from the same layouts. The FF column names the register nearest
 the FF mean, which the files do not use.
 
 .. list-table::
@@ -133,44 +133,44 @@ the FF mean, which the files do not use.
      - Register nearest the FF mean
    * - mac_clk
      - wide
-     - ``u_ingress_fifo.rx_data_q[186]$_DFF_P_``
-     - 220.4, 134.3
-     - ``u_ingress_fifo.rx_data_q[36]$_DFF_P_``
+     - ``u_ingress_fifo.rx_data_q[109]$_DFF_P_``
+     - 223.4, 136.6
+     - ``u_ingress_fifo.rx_data_q[148]$_DFF_P_``
    * - core_clk
      - wide
-     - ``u_queue_state.lengths[174]$_SDFF_PP0_``
-     - 293.9, 194.1
-     - ``u_enqueue.prev_tail[3]$_DFF_P_``
+     - ``u_enqueue.stage[68]$_SDFF_PP0_``
+     - 299.8, 200.1
+     - ``u_enqueue.data[693]$_DFF_P_``
    * - hclk
      - wide
-     - ``u_reg_bridge.held_data_q[29]$_DFF_P_``
-     - 152.8, 98.6
-     - ``u_reg_bridge.held_data_q[20]$_DFF_P_``
+     - ``u_ahb_slave.hrdata_q[20]$_SDFFE_PP0P_``
+     - 154.2, 99.5
+     - ``u_reg_bridge.held_data_q[21]$_DFF_P_``
    * - scan_clk
      - wide
-     - ``u_free_map2.bitmap[235]$_SDFF_PP1_``
-     - 292.9, 192.9
-     - ``u_enqueue.stage[49]$_SDFF_PP0_``
+     - ``u_aqm.e4_product_high[18]$_DFF_P_``
+     - 299.3, 199.2
+     - ``u_queue_state.heads[3]$_DFF_P_``
    * - mac_clk
      - tall
-     - ``u_ingress_fifo.rx_data_q[106]$_DFF_P_``
-     - 254.6, 155.5
-     - ``u_ingress_fifo.started_q[3]$_SDFF_PP0_``
+     - ``u_ingress_fifo.rx_data_q[109]$_DFF_P_``
+     - 244.3, 147.8
+     - ``u_ingress_fifo.rx_data_q[111]$_DFF_P_``
    * - core_clk
      - tall
-     - ``u_regs_qm.max_p[124]$_SDFF_PP0_``
-     - 300.5, 196.3
-     - ``u_regs_qm.limit[201]$_SDFF_PP0_``
+     - ``u_dequeue.credits[3]$_SDFF_PP0_``
+     - 292.5, 190.9
+     - ``u_regs_qm.xoff[230]$_SDFF_PP1_``
    * - hclk
      - tall
-     - ``u_ahb_slave.hrdata_q[29]$_SDFFE_PP0P_``
-     - 152.3, 99.1
-     - ``spare_r05_c00_flop_0``
+     - ``u_ahb_slave.hrdata_q[7]$_SDFFE_PP0P_``
+     - 148.5, 96.1
+     - ``u_reg_bridge.u_answer_sync.meta_q$_DFF_P_``
    * - scan_clk
      - tall
-     - ``u_counters.read_data_q[22]$_SDFF_PP0_``
-     - 299.3, 194.8
-     - ``u_counters.g_count[31].low_q[11]$_SDFF_PP0_``
+     - ``u_queue_state.pendings[104]$_DFF_P_``
+     - 290.9, 189.2
+     - ``u_enqueue.stage[79]$_SDFF_PP0_``
 
 The Liberty views are written through ``constraints/views.sdc``, which reads the functional constraints without
 their driving cell and removes every timing derate. The views carry neither, so the chip applies its own input drive
@@ -661,7 +661,8 @@ rows with 24 on each supply. As in the wide outline, the first bump stands 10.8 
 the clock edge, here at (152.82, 220.32) um, so that the array covers the FIFO macros under the north edge. The
 grid is the same as the wide outline's.
 
-Clock insertion at the pins of the tall layout, from ``clock_tree_{SS,FF}.rpt`` of its hand-off, in ps:
+Clock insertion at the pins of the tall layout of release 1.10, from ``clock_tree_{SS,FF}.rpt`` of its hand-off, in
+ps:
 
 .. list-table::
    :header-rows: 1
@@ -675,30 +676,30 @@ Clock insertion at the pins of the tall layout, from ``clock_tree_{SS,FF}.rpt`` 
      - FF mean
      - FF max
    * - core_clk
-     - 287.0
-     - 320.3
-     - 338.5
-     - 178.1
-     - 202.2
-     - 217.8
+     - 281.3
+     - 316.0
+     - 331.3
+     - 178.7
+     - 205.1
+     - 220.7
    * - mac_clk
-     - 191.7
-     - 222.9
-     - 225.6
-     - 114.9
-     - 134.8
-     - 137.3
+     - 192.2
+     - 261.0
+     - 263.5
+     - 115.3
+     - 157.6
+     - 160.9
    * - hclk
-     - 135.9
-     - 137.6
-     - 138.9
-     - 86.5
-     - 88.6
-     - 90.2
+     - 156.1
+     - 159.3
+     - 164.5
+     - 99.1
+     - 102.7
+     - 105.6
 
-core_clk arrives about 17 ps later than in the wide outline at SS (mean 320.3 against 303.5 ps), since the trunk
-enters at the middle of the long east edge. A chip that mixes both outlines on one spine must allow for that
-difference. The standalone constraint files name the tall layout's own reference registers.
+core_clk arrives about 8 ps earlier than in the wide outline at SS (mean 316.0 against 324.2 ps). The difference changes
+with each layout, so a chip that mixes both outlines on one spine must allow for it. The standalone constraint files
+name the tall layout's own reference registers.
 
 Release 1.1
 -----------
@@ -860,9 +861,7 @@ pins, outlines, dies, macro plans, spare grids, trunk, regional and macro gates 
 - The registers, their reset values, the scheduling rules and the shares are unchanged. A port now moves and refills
   in the cycle in which it can be granted, so the order of packets of different priorities can differ from release
   1.8's within the same rules. A port whose several eligible queues have a small ``QUANTUM`` still idles between
-  packets. In the measured cases quanta of 1 to 4 lose up to 42% of the rate, quanta of 8 and 16 (the default)
-  lose a few cycles where packet lengths are mixed, and quanta of 32 or more lose none, so software that needs the
-  full rate from one port gives each of its queues a quantum of 32 or more (known weaknesses).
+  packets in release 1.9 (Release 1.10 repairs it).
 - 223 more flops and 13 more register gates (490 in all). Cell area rises from 7,391.0 to 7,778.6 um2 (wide) and
   from 7,352.0 to 7,874.5 um2 (tall), and power over the workload from 86.3 to 86.5 mW and from 86.8 to 88.1 mW.
 - The latest core_clk pin is at 336.5 ps (wide) and 343.7 ps (tall) at SS, and the latest mac_clk pin at 238.0 and
@@ -870,6 +869,29 @@ pins, outlines, dies, macro plans, spare grids, trunk, regional and macro gates 
 - Hold at FF inside the block is +14.9 ps (wide) and +15.0 ps (tall) by the sign-off, and setup at SS +36.6 and
   +36.3 ps. The boundary slacks and the reference registers of the standalone files are new (Timing at the
   boundary).
+- Scan: the 16 chains keep their ports and lengths, and the order of the flops inside each chain is new, so stored
+  patterns must be generated again.
+
+Release 1.10
+------------
+
+Release 1.10 changes the scheduler alone and gives both outlines new layouts. The pins, outlines, dies, macro plans,
+spare grids, trunk, regional and macro gates and scan ports are those of release 1.9. For the chip this means:
+
+- A port sends one cell a cycle while it holds credits and stored packets at every ``QUANTUM`` from 1 to 1,023,
+  however many of its queues and how many ports hold packets. Release 1.9 idled between packets where several
+  queues of a port had small quanta (three queues at quantum 1 sent 960 cells of 64-cell packets in 1,164 cycles).
+  Software may give any quantum that the shares call for.
+- The registers, their reset values, the scheduling rules and the shares are unchanged, but for one case: a write of
+  ``QUANTUM`` keeps the turns that a queue at or below zero still needs, not its deficit (interface, Registers).
+  Quanta written while their queues are empty, as at start-up, behave exactly as before.
+- 144 more flops (10,982) and the same 490 register gates. Cell area 7,864.2 um2 (wide) and 7,889.4 um2 (tall)
+  against 7,778.6 and 7,874.5, and power over the workload 87.2 and 87.6 mW against 86.5 and 88.1. Static drop is
+  1.29% (VDD) and 1.19% (VSS) wide, 1.30% and 1.61% tall.
+- The latest core_clk pin is at 340.6 ps (wide) and 331.6 ps (tall) at SS, and the latest mac_clk pin at 242.2 and
+  263.4 ps. The skew with the SRAM pins counted is 50.6 and 50.0 ps (core_clk), 71.0 and 70.6 ps (mac_clk).
+- Hold at FF inside the block is +15.0 ps in both outlines by the sign-off, and setup at SS +36.0 (wide) and +36.8 ps
+  (tall). The Liberty views and the reference registers of the standalone constraint files are new.
 - Scan: the 16 chains keep their ports and lengths, and the order of the flops inside each chain is new, so stored
   patterns must be generated again.
 

@@ -114,10 +114,25 @@ Rebuilds
 - After the release 1.8 commit, run ``rebuild-1.7-6e8f529`` rebuilt release 1.7 by its own ``make release`` (97 minutes
   beside the release 1.8 run). It ended with SIGNOFF FAIL on release 1.7's open goals alone (29 checks passed for each
   outline, lock not applicable), as release 1.7's own run did, with the limits and both hashes equal.
+- After the release 1.9 commit, run ``rebuild-1.8-72f0a9e`` gave SIGNOFF PASS for release 1.8 again by its own
+  ``make release`` (76 minutes, 30 checks passed for each outline, lock not applicable), with the limits and both
+  hashes equal.
 
 ``runs/rebuild_releases.rst`` has the details of each rebuild. Four builds of release 1.2's layout (two trials, the
 release run and ``rebuild-1.2``) gave the same final DEF, and three builds of release 1.3's gave theirs. Every build
 step runs at eight threads, fixed in the Makefile, because the layout repeats exactly only at one thread count.
+
+Release 1.10 against 1.9
+------------------------
+
+- The scheduler takes every turn that a move needs in one cycle, with each queue's deficit held as the turns it still
+  needs and a rest, so a port sends one cell a cycle at every ``QUANTUM`` however many of its queues hold packets.
+  A write of ``QUANTUM`` keeps the turns of a queue at or below zero rather than its deficit. The sign-off's dwrr
+  run takes six small-quanta cases, which fail on release 1.9.
+- The same pins, outlines, macro plans, spare grids and clock structure; 144 more flops (10,982), 490 register gates.
+- Cell area 7,864.2 um2 wide and 7,889.4 um2 tall, against 7,778.6 and 7,874.5 (goal 7,900); power 87.2 and 87.6 mW
+  against 86.5 and 88.1; setup at SS +36.0 and +36.8 ps against +36.6 and +36.3; hold at FF +15.0 and +15.0 ps
+  against +14.9 and +15.0. Hold cells 904 and 981 against 816 and 1,082.
 
 Release 1.9 against 1.8
 -----------------------

@@ -5,9 +5,9 @@ The block is verified at its ports by the self-checking testbench ``cirebon_ibuf
 ``ibuf_model_pkg``. Both were written from the interface document, without reference to the RTL. Every cell that leaves
 on tx, every counter and register read, and the pause and AHB outputs are compared with what the interface document
 allows. The sign-off runs the bench under Verilator in twelve runs, selected by ``+test=NAME``, and each run ends with
-``BENCH PASS`` or with ``BENCH FAIL`` and the time and cause of each mismatch. A thirteenth run, outside the sign-off,
-holds a listed miss (Small quanta, a listed miss). The queue manager's unit benches and its
-Murphi model are described in the design plan (Verification).
+``BENCH PASS`` or with ``BENCH FAIL`` and the time and cause of each mismatch. Outside the sign-off,
+``+test=quanta_rate`` with ``+case=NAME`` runs one small-quanta case (Small quanta). The queue manager's unit benches
+and its Murphi model are described in the design plan (Verification).
 
 Testbench
 ---------
@@ -189,7 +189,11 @@ Rows R1 to R12 and S1 to S4 are those of the design review.
        another queue's update. ``DROP`` and ``MARK`` totals.
      - R2, S4
    * - ``dwrr``
-     - Every queue filled in proportion to its quantum, then drained. With every queue backlogged, ports take turns
+     - With ``+quanta`` (the sign-off's run), six small-quanta cases first, each from a reset and stored with no
+       credit held: three queues of port 0 at ``QUANTUM`` 1 with 64 two-cell packets each, with 5 of 64 cells, and
+       with a listed mix of 2 to 64 cells, that mix at ``QUANTUM`` 2, ``QUANTUM`` 4 with two-cell packets, and ports 0
+       and 1 with all six queues at ``QUANTUM`` 1. Each sends its cells in as many consecutive cycles. Then every
+       queue filled in proportion to its quantum, then drained. With every queue backlogged, ports take turns
        packet by packet, each priority's share of its port's cells is within 0.10 of its quantum's share, and each
        port's packets are within one per queue of an eighth. Order within each queue.
      - --
@@ -536,39 +540,41 @@ check (32 cells in 52 cycles). With this bench (commit bec708e, run ``mutants-be
 our reading it cannot change an output (no run or proof shows it), and control 92 and 97 are the long counters' known
 survivors.
 
-Small quanta, a listed miss
----------------------------
+Small quanta
+------------
 
-The interface's rule of one cell per cycle while credits and stored packets are held is not met by a port whose
-several eligible queues have a small ``QUANTUM`` (``runs/egress_small_quanta.rst``). The bench therefore has a
-thirteenth run, ``+test=quanta_rate`` with ``+case=NAME``, which is not among the sign-off's runs and is run by
-``make quanta-rate`` (``tests/quanta_rate_run.sh``, in the four-state simulator at 833.3 ps). Each case stores every
-packet with no credit held, checks that all were admitted, returns more credits than cells and counts the cycles
-without a cell from the first cell to the last. Any such cycle fails the case.
+The interface's rule of one cell per cycle while credits and stored packets are held was not met by release 1.9 where
+several eligible queues of a port had a small ``QUANTUM`` (``runs/egress_small_quanta.rst``). Release 1.10 takes
+every turn of a move in one cycle. Two sets of checks cover it, and both fail on release 1.9's RTL:
+
+- the six small-quanta cases of the sign-off's dwrr run (above), which fail all six on release 1.9's RTL (384 cells
+  in 649 cycles, 960 in 1,164, 660 in 899 and in 709, 192 in 204 and in 215) and pass on release 1.10's;
+- ``make quanta-rate`` (``tests/quanta_rate_run.sh``), one simulation a case in the four-state simulator at 833.3 ps,
+  outside the sign-off and CI. Each case stores every packet with no credit held, checks that all were admitted,
+  returns more credits than cells and counts the cycles without a cell from the first cell to the last. Any such
+  cycle fails the case. ``q1_every`` also runs with the bench and block built for ``PRIOS`` 6.
 
 .. code-block:: text
 
-   case        queues of port 0              quantum  packets        cycles / idle / longest   release 1.9
-   q1_long     3                             1        5 of 64 cells  1164 / 204 / 69           FAIL
-   q1_short    3                             1        32 of 2        317 / 125 / 8             FAIL
-   q2_two      2                             2        48 of 2        252 / 60 / 4              FAIL
-   q3_short    3                             3        32 of 2        212 / 20 / 2              FAIL
-   q4_short    3                             4        32 of 2        204 / 12 / 2              FAIL
-   q1_five     3                             1        16 of 5        363 / 123 / 10            FAIL
-   q1_mixed    3 (64-, 5- and 2-cell)        1        10 each        800 / 90 / 16             FAIL
-   q1_ports    3 on ports 0 and 1            1        16 of 2        215 / 23 / 5              FAIL
-   q8_short    3                             8        32 of 2        192 / 0 / 0               pass
-   q16_short   3                             16       32 of 2        192 / 0 / 0               pass
-   q8_mixed    3 (64-, 5- and 2-cell)        8        10 each        712 / 2 / 2               FAIL
-   q16_mixed   3 (64-, 5- and 2-cell)        16       10 each        710 / 0 / 0               pass
-   q16_spread  3 (2-, 64- and 17-cell)       16       10 each        832 / 2 / 2               FAIL
-   q32_spread  3 (2-, 64- and 17-cell)       32       10 each        830 / 0 / 0               pass
-   q64_spread  3 (2-, 64- and 17-cell)       64       10 each        830 / 0 / 0               pass
+   case        queues of port 0              quantum  packets          release 1.9 (cycles / idle / longest)   1.10
+   q1_long     3                             1        5 of 64 cells    1164 / 204 / 69                         pass
+   q1_short    3                             1        32 of 2          317 / 125 / 8                           pass
+   q2_two      2                             2        48 of 2          252 / 60 / 4                            pass
+   q3_short    3                             3        32 of 2          212 / 20 / 2                            pass
+   q4_short    3                             4        32 of 2          204 / 12 / 2                            pass
+   q1_five     3                             1        16 of 5          363 / 123 / 10                          pass
+   q1_mixed    3 (64-, 5- and 2-cell)        1        10 each          800 / 90 / 16                           pass
+   q1_ports    3 on ports 0 and 1            1        16 of 2          215 / 23 / 5                            pass
+   q8_short    3                             8        32 of 2          192 / 0 / 0                             pass
+   q16_short   3                             16       32 of 2          192 / 0 / 0                             pass
+   q8_mixed    3 (64-, 5- and 2-cell)        8        10 each          712 / 2 / 2                             pass
+   q16_mixed   3 (64-, 5- and 2-cell)        16       10 each          710 / 0 / 0                             pass
+   q16_spread  3 (2-, 64- and 17-cell)       16       10 each          832 / 2 / 2                             pass
+   q32_spread  3 (2-, 64- and 17-cell)       32       10 each          830 / 0 / 0                             pass
+   q64_spread  3 (2-, 64- and 17-cell)       64       10 each          830 / 0 / 0                             pass
+   q1_every    6, PRIOS 6                    1        64 of 2          1347 / 579 / 17                         pass
 
-The ten failures are the listed miss, and stay in; one of them (``q16_spread``) is at the default quantum. The five
-cases that pass show that the check passes a port that keeps one cell a cycle, and the trial scheduler with a full
-round a cycle and earlier charges passes 14 of the 15 cases (``runs/egress_small_quanta.rst``), so the check does
-not fail on every input.
+Release 1.10 sends every case in as many cycles as cells. The cases that pass on release 1.9 are the controls.
 
 Mutant draws on the mainline bench
 ----------------------------------
@@ -733,6 +739,8 @@ Not covered
 - Scan shift. ``scan_mode``, ``scan_en`` and ``scan_in`` stay low, so the clock muxes and the gates' test enables
   stay in functional position.
 - Other values of ``PRIOS``. The bench is compiled for one.
+- A write of ``QUANTUM`` to a queue that holds packets at or below zero. The interface keeps that queue's turns, not
+  its deficit, and no check measures the shares that follow.
 - The exact grant order within a port. Cells are charged to the deficit as they are sent, which the interface leaves
   open in time, so only the shares and the port order are checked.
 - The exact latency of ``pause_req`` after an arrival. The check allows 40 core_clk cycles after each rx cell.

@@ -1,28 +1,18 @@
 Open items and known weaknesses
 ===============================
 
-This list covers the block as released (release 1.9, both outlines). The README gives a short summary, and the
+This list covers the block as released (release 1.10, both outlines). The README gives a short summary, and the
 records under ``runs/`` give the trials behind each item.
 
 Open items
 ----------
 
-No sign-off item is pending. One rule of the interface is not met in every case:
+No sign-off item is pending, and no rule of the interface is known to be unmet.
 
-- A port whose several eligible queues have a small ``QUANTUM`` does not send one cell a cycle. A move adds one
-  queue's quantum and happens only while the current queue cannot be served, and the charges reach the deficit some
-  four cycles after the grant, so a queue is granted two or three packets on a small deficit and the port then moves
-  for several cycles with nothing granted. The bench's ``quanta_rate`` cases, which run outside the sign-off
-  (``make quanta-rate``), fail 10 of 15 on this RTL: three queues at quantum 1 with 64-cell packets send 960 cells in
-  1,164 cycles with idle runs of up to 69 cycles, and with 2-cell packets 192 cells in 317. Two queues at quantum 2
-  and three at quantum 3 or 4 with 2-cell packets fail too, as do two ports at quantum 1. At quanta 8 and 16, the
-  default, mixed packet lengths leave one idle run of 2 cycles in one case each, and at 32 and 64 no case idles. A
-  port with one eligible queue keeps one cell a cycle at every quantum. In a scratch run of two busy ports a port that was
-  moving was passed over by the port round robin, so the other was granted four packets in a row. Three attempts missed: two moves a cycle (8,050.5 um2 wide), a full round of
-  the port's queues a cycle (7,964.7 and 7,920.9 um2 by the sizing recovery's count, 12 of 15 cases), and the same
-  with a packet's first cell charged at its grant (7,947.6 and 7,978.0 um2, 14 of 15), each past the area goal of
-  7,900 um2 (``runs/egress_small_quanta.rst``). Under the interface's rule a change of queue takes no time however
-  many turns it needs, which no bounded number of turns a cycle follows in every case.
+- A write of ``QUANTUM`` keeps the number of turns that a queue at or below zero still needs, not its deficit
+  (interface, Registers). The deficit of such a queue therefore moves at the write, by those turns times the change
+  of quantum, where the scheduling rule alone would keep it. The effect ends when the queue next rises above zero,
+  and no bench check measures it.
 
 Layout and timing
 -----------------
@@ -34,17 +24,17 @@ Layout and timing
 - Routed parasitics come from OpenROAD's extractor, run on a DEF of the layout at each routed stage, because the
   layout tool's own extractor reads the trunk's widened wires at less than half the sign-off's resistance. A change of
   either extractor must be checked with ``make correlation`` again.
-- Hold cells: 816 (227 on shift paths) in the wide outline and 1,082 (561) in the tall one, within the bounds of
-  1,600 and 987 (982 and 673 in release 1.8).
-- Cell area is 7,778.6 um2 (wide) and 7,874.5 um2 (tall) against the goal of 7,900, so the tall outline has 25 um2
-  left for a later change. The tall outline's latest core_clk pin is at 343.7 ps of its 350 ps.
+- Hold cells: 904 (340 on shift paths) in the wide outline and 981 (442) in the tall one, within the bounds of
+  1,600 and 987 (816 and 1,082 in release 1.9).
+- Cell area is 7,864.2 um2 (wide) and 7,889.4 um2 (tall) against the goal of 7,900, so the tall outline has 10.6 um2
+  left for a later change. The wide outline's latest core_clk pin is at 340.6 ps of its 350 ps.
 - A truncated packet is freed one cell in two cycles while nothing can be sent, and more slowly while cells are sent
   of the same link macro. The bound whatever the traffic (9,600 core_clk cycles) is derived from the rx rate and the
   one link read of each stored cell, and no run reaches it.
 - The tree builder takes a register gate for a sink and starts it early by the time behind it; the flow does not
-  place the gate itself by latency. The latest core_clk pin is at 336.5 ps (wide) and 343.7 ps (tall) at SS, and the
-  core_clk skew with the SRAM pins counted is 61.1 ps and 49.1 ps.
-- The mac_clk skew with the SRAM pins counted is 60.5 ps (wide) and 68.6 ps (tall) of its 80 ps, because the FIFO
+  place the gate itself by latency. The latest core_clk pin is at 340.6 ps (wide) and 331.6 ps (tall) at SS, and the
+  core_clk skew with the SRAM pins counted is 50.6 ps and 50.0 ps.
+- The mac_clk skew with the SRAM pins counted is 71.0 ps (wide) and 70.6 ps (tall) of its 80 ps, because the FIFO
   write branch leads the registers to spare the FIFO's inputs their hold padding.
 - Synthesis keeps every register, also the constant upper bits of the status register and of read data words (set by
   the register policy that the equivalence proofs need). Placement left 15 of them up to 100 um from their register
@@ -74,7 +64,7 @@ Power and estimates
 Verification and test
 ---------------------
 
-- The scan chains of every release with a layout of its own, 1.9 included, are in a new order, so the tester's
+- The scan chains of every release with a layout of its own, 1.10 included, are in a new order, so the tester's
   patterns must be generated again.
 - Capture in scan mode (``scan_mode`` high, ``scan_en`` low) has no constraint file and is not signed off, and the
   path of ``scan_en`` itself is not timed by the sign-off modes (integration notes, Scan).

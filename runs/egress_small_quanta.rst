@@ -1,10 +1,11 @@
-Egress rate at small quanta: three attempts
-===========================================
+Egress rate at small quanta: three attempts and the repair
+==========================================================
 
 The interface (Egress) says that the block sends one cell per cycle while it holds credits and stored packets. The
 RTL of release 1.9 meets this in every run of the bench, but a port whose several eligible queues have a small
-``QUANTUM`` idles between packets. This record gives the extent on release 1.9's RTL, the cause, and three attempts
-at a repair. None of them keeps the cell-area goal of 7,900 um2, so the RTL is unchanged and the item stays open.
+``QUANTUM`` idles between packets. This record gives the extent on release 1.9's RTL, the cause, three attempts at a
+repair that each took a bounded number of turns a cycle and missed the cell-area goal of 7,900 um2, and the repair of
+release 1.10, which takes every turn that a move needs in one cycle.
 
 Extent
 ------
@@ -109,15 +110,38 @@ cycles in ``q1_mixed``, in the stretch where the queue of 64-cell packets works 
 short packets can be served. A bounded number of turns a cycle cannot follow a rule whose turns take no time in
 every case.
 
-Result
+Result of the attempts
+----------------------
+
+The RTL of release 1.9 stayed after these attempts, with the item open and the ``quanta_rate`` cases failing 10 of
+15 on it as a listed miss. A bounded number of turns a cycle cannot follow a rule whose turns take no time in every
+case.
+
+Repair
 ------
 
-The RTL of release 1.9 stays. The item stays open in the README and in the known weaknesses with the figures of the
-release column, and the bench's ``quanta_rate`` cases, which run outside the sign-off, fail 10 of 15 on it as a
-listed miss.
-Meeting the rule at small quanta needs either more area than the goal leaves or a change to the interface's rule
-(for instance charging a packet at its grant by a known length, or a least quantum of a packet's length), which is
-not ours to make.
+Release 1.10 keeps each queue's deficit as the number of turns it needs to rise above zero and a rest, the deficit
+plus those turns times the quantum (plan, Dequeue pipeline). A move then needs no sums at all: the port picks the
+queue with the fewest turns, the earlier in cyclic order on a tie with the current queue last, and takes that many
+turns off the queues up to it and one fewer off the later ones. That is exactly the interface's rule with all its
+turns at once, so the port is granted in the cycle in which it moves at every quantum. A charge lowers the rest, and
+one that takes it to zero adds a turn. The cost is 6 more flops a queue (144 in all) and a compare of the turns of
+each pair of a port's queues. The price is a subtlety of register writes: a write of ``QUANTUM`` keeps the turns that
+a queue below zero still needs rather than its deficit (interface, Registers; known weaknesses).
+
+The first form subtracted the winner's turns from every queue after the compares, and the turn registers became the
+worst paths of the wide layout (7,984.7 um2 by the sizing recovery's count, setup +35.5 ps after the recovery had
+repaired 25.4). The second forms the turns each queue would keep for each possible winner from the registers alone,
+beside the compares, so that the winner only selects one; it is the one released.
+
+.. code-block:: text
+
+   check                                        release 1.9           release 1.10
+   quanta_rate cases (make quanta-rate)         5 of 15 pass          15 of 15 pass, no idle cycle in any
+   sign-off design and bench checks             14 of 14, 18 of 18    14 of 14, 18 of 18 (run bench2)
+   trial layout, recovery count, wide / tall    7,756.2 / 7,851.5     7,841.9 / 7,866.3 um2
+   setup at the final stage, wide / tall        +39.0 / +35.9 ps      +35.3 / +36.7 ps
+   hold at the final stage, wide / tall         +14.9 / +15.0 ps      +15.1 / +15.0 ps
 
 What was not run
 ----------------

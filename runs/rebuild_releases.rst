@@ -186,3 +186,20 @@ ran its own ``make release`` in 97 minutes, beside the release 1.8 run and CI. I
 
 The failing goals are release 1.7's open ones (cell area of both outlines, hold of the wide one), under the release
 bars as in run ``release-67b0eb5``, so the target exits 1. Both hashes equal the recorded ones.
+
+After release 1.9
+-----------------
+
+On commit 72f0a9e, after the release 1.9 commit, ``make rebuild-1.8`` (run ``rebuild-1.8-72f0a9e``) exported commit
+6e8f529 and ran its own ``make release`` in 76 minutes. It ended:
+
+.. code-block:: text
+
+   PASS make release of 6e8f529 (76 min, log build/releases/1.8/release.log)
+   SIGNOFF PASS cirebon_ibuf: 30 passed; not applicable: lock, frozen, antenna, levels
+   SIGNOFF PASS cirebon_ibuf_tall: 30 passed; not applicable: lock, frozen, antenna, levels
+   PASS limits: the export's copy equals this checkout's
+   PASS hash: build/flow/6_final.def sha256 e801acf62504d4f92d89a3dba6a643f33f5a77932454b014b6745da4b4fb7252
+   PASS hash: build/flow_tall/6_final.def sha256 1dc1b9268e9bcf9dcf5d2553bbdb833a2983a89e80c03a190d7e9f5939cad324
+
+Both hashes equal the recorded ones.

@@ -146,3 +146,10 @@ trial-full-round-early-charge-tall,72f0a9e,make final of the tall outline with f
 bench-full-round,72f0a9e,signoff run --only design bench on the tree with full_round.patch (design 14 of 14; bench 18 of 18),,,,,,,egress_small_quanta.rst
 bench-full-round-early-charge,72f0a9e,signoff run --only design bench on the tree with full_round_early_charge.patch (design 14 of 14; bench 18 of 18),,,,,,,egress_small_quanta.rst
 quanta-rate,72f0a9e,make quanta-rate on release 1.9's RTL with the 15 quanta_rate cases (5 pass and 10 fail: the listed miss; the patches pass 7 / 12 / 14),,,,,,,egress_small_quanta.rst
+ci-62ab1ef,62ab1ef,.ci/run from a clean clone beside a copy of the lock (empty HOME) with the quanta_rate cases; passed in 20 min (coverage lines 100% branches 98.6%; mutants 29 of 30 and 18 of 20),,,,,,,README
+rebuild-1.8-72f0a9e,72f0a9e,make rebuild-1.8 from commit 72f0a9e (release 1.8 by its own make release: SIGNOFF PASS for both outlines with 30 checks passed each; limits and both hashes equal; 76 min),,,,,,,rebuild_releases.rst
+bench2,7993a05,signoff run --only design bench on the new scheduler (design 14 of 14; bench 18 of 18); make quanta-rate 15 of 15,,,,,,,egress_small_quanta.rst
+trial-turns-first-wide,743c5ec,make final of the wide outline with the first form of the new scheduler in a working tree on 743c5ec (winner's turns subtracted after the compares; recovery count),0.0355,0.000,0.0150,,0,7984.7,egress_small_quanta.rst
+trial-turns-first-tall,743c5ec,make final of the tall outline with the first form of the new scheduler in a working tree on 743c5ec (recovery count),0.0426,0.000,0.0151,,0,7960.1,egress_small_quanta.rst
+record-wide,bcbbf3d,make signoff-outline --record of the wide outline on commit 7993a05's RTL (SIGNOFF FAIL on the committed views alone: 28 passed; every project check passed; mutants 30 of 30 and 17 of 20; figures written to runs/signoff.csv),0.0360,0.000,0.0150,0,0,7864.2,release_1_10.rst
+record-tall,bcbbf3d,make signoff-outline --record of the tall outline on commit 7993a05's RTL (SIGNOFF FAIL on the committed views alone: 28 passed; every project check passed; mutants 30 of 30 and 17 of 20),0.0368,0.000,0.0150,0,0,7889.4,release_1_10.rst
