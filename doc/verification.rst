@@ -195,7 +195,8 @@ Rows R1 to R12 and S1 to S4 are those of the design review.
        and 1 with all six queues at ``QUANTUM`` 1. Each sends its cells in as many consecutive cycles. Then every
        queue filled in proportion to its quantum, then drained. With every queue backlogged, ports take turns
        packet by packet, each priority's share of its port's cells is within 0.10 of its quantum's share, and each
-       port's packets are within one per queue of an eighth. Order within each queue.
+       port's packets are within one per queue of an eighth. Order within each queue. On each port, priority 0 with
+       ``QUANTUM`` written to 0 after its first packet still spends the deficit left (16 cells or more in all).
      - --
    * - ``credits``
      - Packets with idle gaps of 12 to 60 cycles while credits return one in seven cycles. Exactly as many cells as

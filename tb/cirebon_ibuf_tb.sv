@@ -2106,6 +2106,7 @@ module cirebon_ibuf_tb;
     one_queue_burst(1, 3, MAX_CELLS, "one queue, quantum 1, 64-cell packets");
     queue_write(0, REG_QUANTUM, queue_reg_default(REG_QUANTUM));
     quantum_one_every_port();
+    quantum_zero_every_port();
 
     // credits held from here on
     give_credits(224);
@@ -2134,6 +2135,68 @@ module cirebon_ibuf_tb;
       credit_burst(count, $sformatf("port %0d prio %0d alone, quantum 1, 2-cell packets", p, prio));
       queue_write(p * PRIOS + prio, REG_QUANTUM, queue_reg_default(REG_QUANTUM));
     end
+  endtask
+
+  // Priority 0 of each port in turn holds 16 two-cell packets and has sent one of them when its QUANTUM is written
+  // to 0. The deficit of 14 that is left must still be spent on cells, so at least 16 cells leave in all before
+  // QUANTUM 16 lets the rest go. Called with no credits held.
+  task automatic quantum_zero_every_port();
+    ibuf_random kept;
+
+    // The check draws from a generator of its own, so the busy-port cases that follow draw as they would without it.
+    kept = random;
+    random = new(seed + 101);
+    for (int p = 0; p < PORTS; p++) begin
+      longint start_count;
+      longint last_count;
+      int quiet;
+      int total;
+      total = 0;
+      for (int n = 0; n < 16; n++) begin
+        void'(script_packet(p, 0, 2, 0, random.range(0, 31)));
+        total += 2;
+      end
+      script_wait();
+      wait_ns(model.delay_ns + 20.0);
+
+      // FIRST PACKET AT QUANTUM 16
+      start_count = cells_sent;
+      give_credits(2);
+      for (int n = 0; n < 100 && cells_sent < start_count + 2; n++)
+        core_cycles(1);
+      core_cycles(8);
+      if (cells_sent != start_count + 2)
+        fail($sformatf("port %0d prio 0: %0d cells left on 2 credits", p, cells_sent - start_count));
+
+      // DEFICIT LEFT AT QUANTUM 0
+      // The credits cover every stored cell, so the count stops only where the scheduler stops.
+      queue_write(p * PRIOS, REG_QUANTUM, 0);
+      wait_ns(20.0);
+      give_credits(total - 2);
+      last_count = cells_sent;
+      quiet = 0;
+      for (int n = 0; n < 4 * total + 100 && quiet < 40 && cells_sent < start_count + total; n++) begin
+        core_cycles(1);
+        quiet = (cells_sent == last_count) ? quiet + 1 : 0;
+        last_count = cells_sent;
+      end
+      $display("port %0d prio 0: %0d of %0d cells left before QUANTUM 16 returned", p, cells_sent - start_count,
+               total);
+      if (cells_sent - start_count < 16)
+        fail($sformatf("port %0d prio 0: %0d cells left with QUANTUM 0 written at a deficit of 14, expected 16 or more",
+                       p, cells_sent - start_count));
+
+      // REST AT QUANTUM 16
+      queue_write(p * PRIOS, REG_QUANTUM, queue_reg_default(REG_QUANTUM));
+      for (int n = 0; n < 4 * total + 100 && cells_sent < start_count + total; n++)
+        core_cycles(1);
+      core_cycles(8);
+      if (cells_sent != start_count + total)
+        fail($sformatf("port %0d prio 0: %0d of %0d cells left at QUANTUM 16", p, cells_sent - start_count, total));
+      pipe_size -= total;
+      pipe_occupancy -= total;
+    end
+    random = kept;
   endtask
 
   // FREEING BEHIND A WAITING PACKET
