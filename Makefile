@@ -222,14 +222,14 @@ release:
 	exit $$status
 
 # RELEASES REBUILT FROM THEIR COMMITS
-# make rebuild-1.0 to rebuild-1.9 exports that release's commit (releases/releases.txt) into
+# make rebuild-1.0 to rebuild-1.10 exports that release's commit (releases/releases.txt) into
 # build/releases and runs the commit's own `make release` there, away from the locked limits, so that its lock check
 # is not applicable. releases/rebuild.sh then compares the export's copy of the limits with this checkout's, which
 # every sign-off here compares with the lock, and each final DEF with its recorded hash in full.
 .PHONY: rebuild-1.0 rebuild-1.1 rebuild-1.2 rebuild-1.3 rebuild-1.4 rebuild-1.5 rebuild-1.6 rebuild-1.7 rebuild-1.8 \
-	rebuild-1.9
+	rebuild-1.9 rebuild-1.10
 rebuild-1.0 rebuild-1.1 rebuild-1.2 rebuild-1.3 rebuild-1.4 rebuild-1.5 rebuild-1.6 rebuild-1.7 rebuild-1.8 \
-	rebuild-1.9: rebuild-%:
+	rebuild-1.9 rebuild-1.10: rebuild-%:
 	bash releases/rebuild.sh $* build/releases/$*
 
 # POWER SPLIT

@@ -5,7 +5,7 @@ Each release is a commit whose own ``make release``, in a clean export beside th
 1.8, the locked bench), gave SIGNOFF PASS under the release bars with every project check passing in the same run, but release 1.7, whose
 goals of cell area and hold stood open in ``signoff/pending`` and fail its release bars alone. ``releases/releases.txt``
 holds each release's commit and the sha256 of each final DEF that its build writes, and ``make rebuild-1.0`` to
-``make rebuild-1.9`` export a release's commit into ``build/releases`` and run that commit's own ``make release``
+``make rebuild-1.10`` export a release's commit into ``build/releases`` and run that commit's own ``make release``
 there. The export has no locked limits beside it, so its lock check is reported as not applicable. The target then
 compares the export's copy of the limits with the mainline's, which every mainline sign-off compares with the lock,
 and each final DEF with its recorded hash, in full.
@@ -65,6 +65,11 @@ and each final DEF with its recorded hash, in full.
      - ``release-0902252``, ``record-wide``, ``record-tall`` (``runs/release_1_9.rst``)
      - the egress repair: truncated packets cut from their queue and freed by a walk of their own, and a port that
        moves and refills in the cycle in which it is granted; new layouts of both outlines
+   * - 1.10
+     - f5f6523
+     - ``release-f5f6523``, ``record-wide``, ``record-tall`` (``runs/release_1_10.rst``)
+     - a scheduler that takes every turn of a move in one cycle, so a port keeps one cell a cycle at every quantum;
+       new layouts of both outlines
 
 Final DEFs
 ----------
@@ -85,6 +90,8 @@ Release          sha256                                                         
 1.8 (tall)       1dc1b9268e9bcf9dcf5d2553bbdb833a2983a89e80c03a190d7e9f5939cad324     dc4cde6dbd033daa3c6bf494e47ee667
 1.9              e958738e28e6e7304c453e69c7e17596bdda2db98d9cd97c2289e83804dedbfa     8ee5195985a80705e18402695bbd7e07
 1.9 (tall)       bd11aedfdac0682435c5b783ac24fda8e0240bb61e99ade33d82436c437a0e6e     a6e0cbd136f708afba967f332d0118ee
+1.10             0c1a4c5041bebbbf78eb2c989c77124f32088bddf2f190d2fb83ed68772da045     bc675edaae3f02e1d011c3a104e7e5ff
+1.10 (tall)      85f9862e647f5d9afe41740dcc862e38c42d0242b12c1a9139c10835dbbcf413     d9aa61cf5acfb648af2c30cb5d995341
 ================ ==================================================================== =================================
 
 Release 1.1's build writes release 1.0's final DEF too, with 1.0's hash, and release 1.4's build writes release 1.3's

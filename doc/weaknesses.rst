@@ -68,11 +68,10 @@ Verification and test
   patterns must be generated again.
 - Capture in scan mode (``scan_mode`` high, ``scan_en`` low) has no constraint file and is not signed off, and the
   path of ``scan_en`` itself is not timed by the sign-off modes (integration notes, Scan).
-- Three mutants of the default draw survive on release 1.9's RTL with the bench of commit bec708e: all 24 (bit 2 of a
-  port's next priority stuck at 0, which three priorities never set, so by our reading it changes no output), control
-  92 (a read that no longer opens a counter's high-half gate, seen only after 2^16 events) and control 97 (the
-  saturation stop, after 2^32 events). The release commit's own bench also left all 23 and control 91, which the
-  checks of commit bec708e catch.
+- Two mutants of the default draw survive on release 1.10's RTL with the bench of commit a8f5ac2: control 92 (a read
+  that no longer opens a counter's high-half gate, seen only after 2^16 events) and control 98 (the saturation stop,
+  after 2^32 events). The release commit's own bench also left control 107 (the current-priority compare of one
+  port's ready select inverted), which the check of commit a8f5ac2 catches.
 - The workload's excess at 833.3 ps is 2%. With 64-cell packets and the default ``RESERVE`` of 512, eight open
   packets can hold nearly all the room above the reserve and the egress then idles: one seed in 40 fell short of
   five cells in eight cycles. No run checks the rate with such packets (verification plan, Workload).

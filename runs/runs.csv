@@ -153,3 +153,6 @@ trial-turns-first-wide,743c5ec,make final of the wide outline with the first for
 trial-turns-first-tall,743c5ec,make final of the tall outline with the first form of the new scheduler in a working tree on 743c5ec (recovery count),0.0426,0.000,0.0151,,0,7960.1,egress_small_quanta.rst
 record-wide,bcbbf3d,make signoff-outline --record of the wide outline on commit 7993a05's RTL (SIGNOFF FAIL on the committed views alone: 28 passed; every project check passed; mutants 30 of 30 and 17 of 20; figures written to runs/signoff.csv),0.0360,0.000,0.0150,0,0,7864.2,release_1_10.rst
 record-tall,bcbbf3d,make signoff-outline --record of the tall outline on commit 7993a05's RTL (SIGNOFF FAIL on the committed views alone: 28 passed; every project check passed; mutants 30 of 30 and 17 of 20),0.0368,0.000,0.0150,0,0,7889.4,release_1_10.rst
+ci-f5f6523,f5f6523,.ci/run from a clean clone beside a copy of the lock (empty HOME) on the release 1.10 commit; passed in 21 min beside the release run (lines 100% branches 98.6%; mutants 30 of 30 and 17 of 20),,,,,,,README
+release-f5f6523,f5f6523,make release from a clean export beside the lock (release 1.10: SIGNOFF PASS under the release bars for both outlines with 31 checks passed each and record 28 of 28; every project check passed for both; final DEFs equal to the record runs'; GDS library with 214 shared structures equal; 73 min),0.0360,0.000,0.0150,0,0,7864.2,release_1_10.rst
+ci-a8f5ac2,a8f5ac2,.ci/run from a clean clone beside a copy of the lock (empty HOME) with the QUANTUM 0 check; passed in 16 min (lines 100% branches 98.6%; mutants 30 of 30 and 18 of 20; control 107 caught),,,,,,,release_1_10.rst
