@@ -72,6 +72,11 @@ Verification and test
   that no longer opens a counter's high-half gate, seen only after 2^16 events) and control 98 (the saturation stop,
   after 2^32 events). The release commit's own bench also left control 107 (the current-priority compare of one
   port's ready select inverted), which the check of commit a8f5ac2 catches.
+- The unit benches are not kept up with the RTL. ``tests/unit/qm_run.sh`` fails all 30 cases at build, because
+  release 1.9 changed the ports of the dequeue and the enqueue that its cluster connects, and
+  ``tests/unit/periph_run.sh`` fails 4 of 12: its register and top smoke benches stop on accesses that the slave
+  answers with ERROR, in the register bench its user-mode writes, which release 1.1 refuses. Both were run on commit
+  704dd7d. Neither runs in CI or in the sign-off, whose bench runs the whole block.
 - The workload's excess at 833.3 ps is 2%. With 64-cell packets and the default ``RESERVE`` of 512, eight open
   packets can hold nearly all the room above the reserve and the egress then idles: one seed in 40 fell short of
   five cells in eight cycles. No run checks the rate with such packets (verification plan, Workload).
