@@ -124,6 +124,9 @@ Rebuilds
 - After the release 1.9 commit, run ``rebuild-1.8-72f0a9e`` gave SIGNOFF PASS for release 1.8 again by its own
   ``make release`` (76 minutes, 30 checks passed for each outline, lock not applicable), with the limits and both
   hashes equal.
+- After the release 1.10 commit, run ``rebuild-1.9-9ec7e75`` gave SIGNOFF PASS for release 1.9 again by its own
+  ``make release`` (66 minutes, 30 checks passed for each outline, lock not applicable), with the limits and both
+  hashes equal.
 
 ``runs/rebuild_releases.rst`` has the details of each rebuild. Four builds of release 1.2's layout (two trials, the
 release run and ``rebuild-1.2``) gave the same final DEF, and three builds of release 1.3's gave theirs. Every build

@@ -203,3 +203,20 @@ On commit 72f0a9e, after the release 1.9 commit, ``make rebuild-1.8`` (run ``reb
    PASS hash: build/flow_tall/6_final.def sha256 1dc1b9268e9bcf9dcf5d2553bbdb833a2983a89e80c03a190d7e9f5939cad324
 
 Both hashes equal the recorded ones.
+
+After release 1.10
+------------------
+
+On commit 9ec7e75, after the release 1.10 commit, ``make rebuild-1.9`` (run ``rebuild-1.9-9ec7e75``) exported commit
+0902252 and ran its own ``make release`` in 66 minutes. It ended:
+
+.. code-block:: text
+
+   PASS make release of 0902252 (66 min, log build/releases/1.9/release.log)
+   SIGNOFF PASS cirebon_ibuf: 30 passed; not applicable: lock, frozen, antenna, levels
+   SIGNOFF PASS cirebon_ibuf_tall: 30 passed; not applicable: lock, frozen, antenna, levels
+   PASS limits: the export's copy equals this checkout's
+   PASS hash: build/flow/6_final.def sha256 e958738e28e6e7304c453e69c7e17596bdda2db98d9cd97c2289e83804dedbfa
+   PASS hash: build/flow_tall/6_final.def sha256 bd11aedfdac0682435c5b783ac24fda8e0240bb61e99ade33d82436c437a0e6e
+
+Both hashes equal the recorded ones.

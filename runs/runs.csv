@@ -157,3 +157,4 @@ ci-f5f6523,f5f6523,.ci/run from a clean clone beside a copy of the lock (empty H
 release-f5f6523,f5f6523,make release from a clean export beside the lock (release 1.10: SIGNOFF PASS under the release bars for both outlines with 31 checks passed each and record 28 of 28; every project check passed for both; final DEFs equal to the record runs'; GDS library with 214 shared structures equal; 73 min),0.0360,0.000,0.0150,0,0,7864.2,release_1_10.rst
 ci-a8f5ac2,a8f5ac2,.ci/run from a clean clone beside a copy of the lock (empty HOME) with the QUANTUM 0 check; passed in 16 min (lines 100% branches 98.6%; mutants 30 of 30 and 18 of 20; control 107 caught),,,,,,,release_1_10.rst
 ci-704dd7d,704dd7d,.ci/run from a clean clone beside a copy of the lock (empty HOME) after the release record; passed in 19 min (lines 100% branches 98.6%; mutants 30 of 30 and 18 of 20),,,,,,,README
+rebuild-1.9-9ec7e75,9ec7e75,make rebuild-1.9 from commit 9ec7e75 (release 1.9 by its own make release: SIGNOFF PASS for both outlines with 30 checks passed each; limits and both hashes equal; 66 min),,,,,,,rebuild_releases.rst
