@@ -402,6 +402,12 @@ module cirebon_ibuf
   logic [QUEUES-1:0][THRESHOLD_W-1:0]   xoff;
   logic [QUEUES-1:0][THRESHOLD_W-1:0]   xon;
   logic [QUEUES-1:0][QUANTUM_W-1:0]     quantum;
+  logic                                 quantum_pending;
+  logic                                 quantum_busy;
+  logic [QUEUE_W-1:0]                   quantum_queue;
+  logic [QUANTUM_W-1:0]                 quantum_old;
+  logic [QUANTUM_W-1:0]                 quantum_new;
+  logic                                 quantum_done;
   logic                                 clock_gate_off;
   logic                                 ecn_off;
   logic [FREE_W-1:0]                    reserve;
@@ -689,6 +695,11 @@ module cirebon_ibuf
     .tx_credit         (tx_credit),
     .credits           (credits),
     .quantum           (quantum),
+    .quantum_pending   (quantum_pending),
+    .quantum_queue     (quantum_queue),
+    .quantum_old       (quantum_old),
+    .quantum_new       (quantum_new),
+    .quantum_done      (quantum_done),
     .eligible          (eligible),
     .grant_valid       (grant_valid),
     .grant_queue       (grant_queue),
@@ -790,57 +801,72 @@ module cirebon_ibuf
   logic [31:0] deq_read_data;
   logic [31:0] counter_read_data;
   logic        access_wake;
+  logic        access_hold;
 
   ibuf_regs #(
     .PRIOS       (PRIOS),
     .QUANTUM_SET (1'b0)
   ) u_regs_qm (
-    .clk            (clk_cnt),
-    .rst            (rst_core[RESET_REGS_QM]),
-    .scan_en        (scan_en),
-    .access_valid   (access_valid),
-    .access_write   (access_write),
-    .access_address (access_address),
-    .access_data    (access_data),
-    .read_data      (qm_read_data),
-    .clock_gate_off (clock_gate_off),
-    .ecn_off        (ecn_off),
-    .reserve        (reserve),
-    .min_th         (min_th),
-    .max_th         (max_th),
-    .max_p          (max_p),
-    .slope          (slope),
-    .weight         (weight),
-    .limit          (limit),
-    .xoff           (xoff),
-    .xon            (xon),
-    .quantum        ()
+    .clk             (clk_cnt),
+    .rst             (rst_core[RESET_REGS_QM]),
+    .scan_en         (scan_en),
+    .access_valid    (access_valid),
+    .access_write    (access_write),
+    .access_address  (access_address),
+    .access_data     (access_data),
+    .read_data       (qm_read_data),
+    .clock_gate_off  (clock_gate_off),
+    .ecn_off         (ecn_off),
+    .reserve         (reserve),
+    .min_th          (min_th),
+    .max_th          (max_th),
+    .max_p           (max_p),
+    .slope           (slope),
+    .weight          (weight),
+    .limit           (limit),
+    .xoff            (xoff),
+    .xon             (xon),
+    .quantum         (),
+    .access_hold     (),
+    .quantum_pending (),
+    .quantum_busy    (),
+    .quantum_queue   (),
+    .quantum_old     (),
+    .quantum_new     (),
+    .quantum_done    (1'b0)
   );
 
   ibuf_regs #(
     .PRIOS       (PRIOS),
     .QUANTUM_SET (1'b1)
   ) u_regs_deq (
-    .clk            (clk_cnt),
-    .rst            (rst_core[RESET_REGS_DEQ]),
-    .scan_en        (scan_en),
-    .access_valid   (access_valid),
-    .access_write   (access_write),
-    .access_address (access_address),
-    .access_data    (access_data),
-    .read_data      (deq_read_data),
-    .clock_gate_off (),
-    .ecn_off        (),
-    .reserve        (),
-    .min_th         (),
-    .max_th         (),
-    .max_p          (),
-    .slope          (),
-    .weight         (),
-    .limit          (),
-    .xoff           (),
-    .xon            (),
-    .quantum        (quantum)
+    .clk             (clk_cnt),
+    .rst             (rst_core[RESET_REGS_DEQ]),
+    .scan_en         (scan_en),
+    .access_valid    (access_valid),
+    .access_write    (access_write),
+    .access_address  (access_address),
+    .access_data     (access_data),
+    .read_data       (deq_read_data),
+    .clock_gate_off  (),
+    .ecn_off         (),
+    .reserve         (),
+    .min_th          (),
+    .max_th          (),
+    .max_p           (),
+    .slope           (),
+    .weight          (),
+    .limit           (),
+    .xoff            (),
+    .xon             (),
+    .quantum         (quantum),
+    .access_hold     (access_hold),
+    .quantum_pending (quantum_pending),
+    .quantum_busy    (quantum_busy),
+    .quantum_queue   (quantum_queue),
+    .quantum_old     (quantum_old),
+    .quantum_new     (quantum_new),
+    .quantum_done    (quantum_done)
   );
 
   ibuf_counters #(
@@ -913,6 +939,7 @@ module cirebon_ibuf
     .access_write      (access_write),
     .access_address    (access_address),
     .access_data       (access_data),
+    .access_hold       (access_hold),
     .qm_read_data      (qm_read_data),
     .deq_read_data     (deq_read_data),
     .counter_read_data (counter_read_data),
@@ -1006,24 +1033,25 @@ module cirebon_ibuf
 
   // GATE ENABLES
   ibuf_gate_ctrl u_gate_ctrl (
-    .clk_core       (clk_core),
-    .rst_trunk      (rst_core_trunk),
-    .rst_bank       (rst_core[RESET_FREE_MAP +: BANKS]),
-    .rst_qm         (rst_core[RESET_ENQUEUE]),
-    .rst_deq        (rst_core[RESET_DEQUEUE]),
-    .rst_cnt        (rst_core[RESET_COUNTERS]),
-    .mac_active     (mac_active),
-    .clock_gate_off (clock_gate_off),
-    .bank_wake      (bank_wake),
-    .qm_wake        (qm_wake),
-    .fifo_wake      (fifo_wake),
-    .deq_wake       (deq_wake),
-    .cnt_wake       (cnt_wake),
-    .access_wake    (access_wake),
-    .enable_bank    (enable_bank),
-    .enable_qm      (enable_qm),
-    .enable_deq     (enable_deq),
-    .enable_cnt     (enable_cnt)
+    .clk_core        (clk_core),
+    .rst_trunk       (rst_core_trunk),
+    .rst_bank        (rst_core[RESET_FREE_MAP +: BANKS]),
+    .rst_qm          (rst_core[RESET_ENQUEUE]),
+    .rst_deq         (rst_core[RESET_DEQUEUE]),
+    .rst_cnt         (rst_core[RESET_COUNTERS]),
+    .mac_active      (mac_active),
+    .clock_gate_off  (clock_gate_off),
+    .bank_wake       (bank_wake),
+    .qm_wake         (qm_wake),
+    .fifo_wake       (fifo_wake),
+    .deq_wake        (deq_wake),
+    .cnt_wake        (cnt_wake),
+    .access_wake     (access_wake),
+    .quantum_busy    (quantum_busy),
+    .enable_bank     (enable_bank),
+    .enable_qm       (enable_qm),
+    .enable_deq      (enable_deq),
+    .enable_cnt      (enable_cnt)
   );
 
 endmodule

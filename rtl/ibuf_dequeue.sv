@@ -17,6 +17,11 @@ module ibuf_dequeue
 
   // REGISTERS
   input  logic [QUEUES-1:0][QUANTUM_W-1:0]  quantum,
+  input  logic                              quantum_pending,
+  input  logic [QUEUE_W-1:0]                quantum_queue,
+  input  logic [QUANTUM_W-1:0]              quantum_old,
+  input  logic [QUANTUM_W-1:0]              quantum_new,
+  output logic                              quantum_done,
 
   // QUEUE STATE
   input  logic [QUEUES-1:0]                 eligible,
@@ -116,6 +121,7 @@ module ibuf_dequeue
   logic [QUEUES-1:0]                        candidate;
   logic [QUEUES-1:0]                        winner;
   logic [QUEUES-1:0]                        charge_here;
+  logic [QUEUES-1:0]                        refill;
   logic [QUEUES-1:0]                        wrap;
   logic [QUEUES-1:0][TURNS_W-1:0]           owed;                 // turns with this cycle's charge
   logic [QUEUES-1:0][PRIOS-1:0][TURNS_W-1:0] after_win;           // turns left if the other queue wins
@@ -127,6 +133,38 @@ module ibuf_dequeue
   logic [PORTS-1:0]                         ahead;
   logic                                     grant;
   logic [PORT_W-1:0]                        grant_port;
+
+  // CARRY-OVER
+  logic                                     carry_walking;
+  logic [TURNS_W-1:0]                       carry_old_turns;
+  logic [QUANTUM_W-1:0]                     carry_old_rest;
+  logic [TURNS_W-1:0]                       carry_new_turns;
+  logic [QUANTUM_W-1:0]                     carry_new_rest;
+  logic [QUANTUM_W-1:0]                     old_full;
+  logic [QUANTUM_W-1:0]                     new_full;
+  logic [QUEUES-1:0]                        carry_here;
+  logic [TURNS_W-1:0]                       live_turns;
+  logic [QUANTUM_W-1:0]                     live_rest;
+  logic                                     live_eligible;
+  logic                                     live_refill;
+  logic [TURNS_W-1:0]                       live_left;
+  logic                                     live_charge;
+  logic                                     carry_same;
+  logic                                     carry_behind;        // the queue's own deficit is the higher
+  logic                                     carry_clear;
+  logic                                     carry_keep;
+  logic                                     carry_match;
+  logic                                     carry_active;
+  logic                                     quiet_next;
+  logic                                     above_next;
+  logic                                     one_next;
+  logic                                     carry_quiet;         // equal last cycle, and no event then
+  logic                                     carry_above;         // above zero, and no wrap last cycle
+  logic                                     carry_one;           // rest at 1
+  logic                                     carry_up;
+  logic                                     carry_down;
+  logic [TURNS_W-1:0]                       load_turns;
+  logic [QUANTUM_W-1:0]                     load_rest;
 
   // CHASE
   logic                                     d2_valid;
@@ -296,6 +334,132 @@ module ibuf_dequeue
     end
   end
 
+  // D0 CARRY-OVER
+  // A write of QUANTUM reaches the queue's register only once the queue's deficit has been carried over into turns
+  // of the new value. The carried deficit is held as turns and rest of both values. It starts at zero and steps one
+  // cell a cycle towards the queue's deficit, which keeps the old value meanwhile. When the two are equal over two
+  // cycles that neither charge nor refill the queue, the queue takes the new turns and rest and the register the new
+  // value. A queue above zero holds its deficit whole in the rest, and an ineligible queue holds zero, so either
+  // takes the new value as soon as no charge wraps its rest.
+  // The compares are registered for the next cycle, so that the load and the register's gate see only the events
+  // of their own cycle. A move that leaves the queue's turns as they are does not count as an event for the next
+  // cycle, since a port can move every other cycle.
+  always_comb begin
+    old_full = (quantum_old == '0) ? QUANTUM_W'(1) : quantum_old;
+    new_full = (quantum_new == '0) ? QUANTUM_W'(1) : quantum_new;
+    live_turns = '0;
+    live_rest = '0;
+    live_eligible = 1'b0;
+    live_refill = 1'b0;
+    live_left = '0;
+    // A candidate can take turns whenever its port moves, so the refill test needs no winner.
+    for (int q = 0; q < QUEUES; q++) begin
+      carry_here[q] = quantum_queue == QUEUE_W'(q);
+      live_turns = live_turns | ({TURNS_W{carry_here[q]}} & turns[q]);
+      live_rest = live_rest | ({QUANTUM_W{carry_here[q]}} & rest[q]);
+      live_eligible = live_eligible || (carry_here[q] && eligible[q]);
+      live_refill = live_refill || (carry_here[q] && move[q / PRIOS] && candidate[q]);
+      live_left = live_left | ({TURNS_W{carry_here[q]}} & left[q]);
+    end
+    live_charge = charge_valid && (charge_queue == quantum_queue);
+
+    carry_same = (live_turns == carry_old_turns) && (live_rest == carry_old_rest);
+    carry_behind = (live_turns < carry_old_turns) || (live_turns == carry_old_turns && live_rest > carry_old_rest);
+    quiet_next = live_eligible && (live_turns != '0) && carry_same && !live_charge &&
+                 !(live_refill && (live_left != live_turns));
+    above_next = live_eligible && (live_turns == '0) && !(live_charge && (live_rest == QUANTUM_W'(1)));
+    one_next = live_charge ? (live_rest == QUANTUM_W'(2)) : (live_rest == QUANTUM_W'(1));
+
+    carry_clear = !live_eligible;
+    carry_keep = carry_above && live_eligible && !(live_charge && carry_one);
+    carry_match = carry_quiet && live_eligible && !live_charge && !live_refill;
+    quantum_done = carry_walking && (carry_clear || carry_keep || carry_match);
+    carry_active = carry_walking && !rst;
+    carry_up = (live_turns != '0) && carry_behind;
+    carry_down = (live_turns != '0) && !carry_behind && !carry_same;
+    load_turns = carry_clear ? TURNS_W'(1) : carry_new_turns;
+    load_rest = carry_clear ? new_full : carry_new_rest;
+  end
+
+  always_ff @(posedge clk_deq) begin
+    if (rst) begin
+      carry_walking <= 1'b0;
+    end else begin
+      carry_walking <= quantum_pending && !quantum_done;
+    end
+  end
+
+  always_ff @(posedge clk_deq) begin
+    if (rst) begin
+      carry_quiet <= 1'b0;
+      carry_above <= 1'b0;
+      carry_one <= 1'b0;
+    end else begin
+      carry_quiet <= carry_walking && !quantum_done && quiet_next;
+      carry_above <= carry_walking && !quantum_done && above_next;
+      carry_one <= one_next;
+    end
+  end
+
+  logic clk_carry_old;
+  logic clk_carry_new;
+
+  ibuf_clock_gate u_reg_gate_carry_old (
+    .clk         (clk_deq),
+    .enable      (rst || quantum_pending),
+    .test_enable (scan_en),
+    .clk_gated   (clk_carry_old)
+  );
+
+  ibuf_clock_gate u_reg_gate_carry_new (
+    .clk         (clk_deq),
+    .enable      (rst || quantum_pending),
+    .test_enable (scan_en),
+    .clk_gated   (clk_carry_new)
+  );
+
+  always_ff @(posedge clk_carry_old) begin
+    if (rst || !carry_walking) begin
+      carry_old_turns <= TURNS_W'(1);
+      carry_old_rest <= old_full;
+    end else if (carry_up) begin
+      if (carry_old_rest == old_full) begin
+        carry_old_turns <= carry_old_turns - 1'b1;
+        carry_old_rest <= QUANTUM_W'(1);
+      end else begin
+        carry_old_rest <= carry_old_rest + 1'b1;
+      end
+    end else if (carry_down) begin
+      if (carry_old_rest == QUANTUM_W'(1)) begin
+        carry_old_turns <= carry_old_turns + 1'b1;
+        carry_old_rest <= old_full;
+      end else begin
+        carry_old_rest <= carry_old_rest - 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk_carry_new) begin
+    if (rst || !carry_walking) begin
+      carry_new_turns <= TURNS_W'(1);
+      carry_new_rest <= new_full;
+    end else if (carry_up) begin
+      if (carry_new_rest == new_full) begin
+        carry_new_turns <= carry_new_turns - 1'b1;
+        carry_new_rest <= QUANTUM_W'(1);
+      end else begin
+        carry_new_rest <= carry_new_rest + 1'b1;
+      end
+    end else if (carry_down) begin
+      if (carry_new_rest == QUANTUM_W'(1)) begin
+        carry_new_turns <= carry_new_turns + 1'b1;
+        carry_new_rest <= new_full;
+      end else begin
+        carry_new_rest <= carry_new_rest - 1'b1;
+      end
+    end
+  end
+
   // D0 GRANT
   always_comb begin
     for (int p = 0; p < PORTS; p++) begin
@@ -382,28 +546,31 @@ module ibuf_dequeue
       localparam int INDEX = p * PRIOS + k;
 
       logic                 clear;
-      logic                 refill_here;
+      logic                 load_here;
       logic [QUANTUM_W-1:0] full_rest;
       logic                 clk_deficit;
 
       assign clear = rst || !eligible[INDEX];
-      assign refill_here = move[p] && next_found[p] && candidate[INDEX];
+      assign refill[INDEX] = move[p] && next_found[p] && candidate[INDEX];
+      assign load_here = carry_active && carry_here[INDEX] &&
+                         (clear || carry_quiet && !charge_here[INDEX] && !(move[p] && candidate[INDEX]));
       assign full_rest = (quantum[INDEX] == '0) ? QUANTUM_W'(1) : quantum[INDEX];
 
       ibuf_clock_gate u_reg_gate_deficit (
         .clk         (clk_deq),
-        .enable      (clear || refill_here || charge_here[INDEX]),
+        .enable      (clear || refill[INDEX] || charge_here[INDEX] || carry_walking && carry_here[INDEX]),
         .test_enable (scan_en),
         .clk_gated   (clk_deficit)
       );
 
       always_ff @(posedge clk_deficit) begin
-        if (clear) begin
+        if (clear && !load_here) begin
           turns[INDEX] <= TURNS_W'(1);
           rest[INDEX] <= full_rest;
         end else begin
-          turns[INDEX] <= refill_here ? left[INDEX] : owed[INDEX];
-          rest[INDEX] <= wrap[INDEX] ? full_rest : rest[INDEX] - QUANTUM_W'(charge_here[INDEX]);
+          turns[INDEX] <= refill[INDEX] ? left[INDEX] : load_here ? load_turns : owed[INDEX];
+          rest[INDEX] <= load_here ? load_rest :
+                         wrap[INDEX] ? full_rest : rest[INDEX] - QUANTUM_W'(charge_here[INDEX]);
         end
       end
     end

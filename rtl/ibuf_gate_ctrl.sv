@@ -20,6 +20,7 @@ module ibuf_gate_ctrl
   input  logic             deq_wake,
   input  logic             cnt_wake,
   input  logic             access_wake,
+  input  logic             quantum_busy,
 
   // ENABLES
   output logic [BANKS-1:0] enable_bank,
@@ -40,8 +41,8 @@ module ibuf_gate_ctrl
   always_ff @(posedge clk_core) begin
     enable_bank_q <= {BANKS{forced}} | rst_bank | bank_wake;
     enable_qm_q <= forced || rst_qm || !mac_active || qm_wake || fifo_wake || access_wake;
-    enable_deq_q <= forced || rst_deq || deq_wake || access_wake;
-    enable_cnt_q <= forced || rst_cnt || cnt_wake || access_wake;
+    enable_deq_q <= forced || rst_deq || deq_wake || access_wake || quantum_busy;
+    enable_cnt_q <= forced || rst_cnt || cnt_wake || access_wake || quantum_busy;
   end
 
   assign enable_bank = enable_bank_q;

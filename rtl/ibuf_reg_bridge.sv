@@ -22,6 +22,7 @@ module ibuf_reg_bridge
   output logic                access_write,
   output logic [11:2]         access_address,
   output logic [31:0]         access_data,
+  input  logic                access_hold,          // access waits for the registers
   input  logic [31:0]         qm_read_data,
   input  logic [31:0]         deq_read_data,
   input  logic [31:0]         counter_read_data,
@@ -102,7 +103,7 @@ module ibuf_reg_bridge
 
   // CORE SIDE
   // The core half runs on the ungated clock, so an access takes the same number of cycles whether or not the
-  // register regions are awake.
+  // register regions are awake. An access that the registers hold stays valid until they take it.
   logic request_toggle_core;
   logic bridge_rst;
   logic seen_q;
@@ -127,8 +128,8 @@ module ibuf_reg_bridge
       answer_toggle_q <= 1'b0;
     end else begin
       seen_q <= request_toggle_core;
-      access_q <= request_new;
-      collect_q <= access_q;
+      access_q <= request_new || access_q && access_hold;
+      collect_q <= access_q && !access_hold;
       if (collect_q) begin
         answer_toggle_q <= seen_q;
       end

@@ -31,7 +31,16 @@ module ibuf_regs
   output logic [QUEUES-1:0][LENGTH_W-1:0]      limit,
   output logic [QUEUES-1:0][THRESHOLD_W-1:0]   xoff,
   output logic [QUEUES-1:0][THRESHOLD_W-1:0]   xon,
-  output logic [QUEUES-1:0][QUANTUM_W-1:0]     quantum
+  output logic [QUEUES-1:0][QUANTUM_W-1:0]     quantum,
+
+  // QUANTUM CARRY-OVER
+  output logic                                 access_hold,
+  output logic                                 quantum_pending,
+  output logic                                 quantum_busy,
+  output logic [QUEUE_W-1:0]                   quantum_queue,
+  output logic [QUANTUM_W-1:0]                 quantum_old,
+  output logic [QUANTUM_W-1:0]                 quantum_new,
+  input  logic                                 quantum_done
 );
 
   // SLOTS
@@ -59,13 +68,73 @@ module ibuf_regs
 
   if (QUANTUM_SET) begin : g_quantum
 
+    // The quanta are padded to 64 queues, so the read index never passes the end of the array.
+    logic [63:0][QUANTUM_W-1:0] quantum_padded;
+    logic [QUANTUM_W-1:0]       read_quantum;
+    logic                       quantum_write;
+    logic                       quantum_accept;
+    logic                       quantum_taken;
+    logic                       clk_pending_old;
+    logic                       clk_pending_new;
+
+    // PENDING WRITE
+    // A write of QUANTUM waits here until the scheduler has carried the queue's deficit over into turns of the new
+    // value, and reaches the queue's register in that cycle. The bridge holds the access, and so its answer, until
+    // then. The taken flag keeps the held access from being taken twice.
+    assign quantum_write = write && queue_block && slot == SLOT_QUANTUM;
+    assign quantum_accept = quantum_write && !quantum_taken;
+    assign access_hold = quantum_write && (!quantum_taken || quantum_pending);
+    assign quantum_busy = quantum_pending || quantum_taken;
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        quantum_pending <= 1'b0;
+        quantum_taken <= 1'b0;
+      end else begin
+        quantum_pending <= quantum_accept || quantum_pending && !quantum_done;
+        quantum_taken <= access_valid && (quantum_accept || quantum_taken);
+      end
+    end
+
+    ibuf_clock_gate u_reg_gate_pending_old (
+      .clk         (clk),
+      .enable      (rst || quantum_accept),
+      .test_enable (scan_en),
+      .clk_gated   (clk_pending_old)
+    );
+
+    ibuf_clock_gate u_reg_gate_pending_new (
+      .clk         (clk),
+      .enable      (rst || quantum_accept),
+      .test_enable (scan_en),
+      .clk_gated   (clk_pending_new)
+    );
+
+    always_ff @(posedge clk_pending_old) begin
+      if (rst) begin
+        quantum_queue <= '0;
+        quantum_old <= '0;
+      end else begin
+        quantum_queue <= QUEUE_W'(queue);
+        quantum_old <= read_quantum;
+      end
+    end
+
+    always_ff @(posedge clk_pending_new) begin
+      if (rst) begin
+        quantum_new <= '0;
+      end else begin
+        quantum_new <= access_data[QUANTUM_W-1:0];
+      end
+    end
+
     // QUANTA
     for (genvar q = 0; q < QUEUES; q++) begin : g_queue
       logic clk_quantum;
 
       ibuf_clock_gate u_reg_gate_quantum (
         .clk         (clk),
-        .enable      (rst || write && queue_block && queue == 6'(q) && slot == SLOT_QUANTUM),
+        .enable      (rst || quantum_done && quantum_queue == QUEUE_W'(q)),
         .test_enable (scan_en),
         .clk_gated   (clk_quantum)
       );
@@ -74,20 +143,19 @@ module ibuf_regs
         if (rst) begin
           quantum[q] <= QUANTUM_W'(16);
         end else begin
-          quantum[q] <= access_data[QUANTUM_W-1:0];
+          quantum[q] <= quantum_new;
         end
       end
     end
 
-    // The quanta are padded to 64 queues, so the read index never passes the end of the array.
-    logic [63:0][QUANTUM_W-1:0] quantum_padded;
-
+    // READ
     assign quantum_padded = (64 * QUANTUM_W)'(quantum);
+    assign read_quantum = quantum_padded[queue];
 
     always_comb begin
       read_word = '0;
       if (queue_block && slot == SLOT_QUANTUM) begin
-        read_word = 32'(quantum_padded[queue]);
+        read_word = 32'(read_quantum);
       end
     end
 
@@ -307,6 +375,12 @@ module ibuf_regs
     end
 
     assign quantum = '0;
+    assign access_hold = 1'b0;
+    assign quantum_pending = 1'b0;
+    assign quantum_busy = 1'b0;
+    assign quantum_queue = '0;
+    assign quantum_old = '0;
+    assign quantum_new = '0;
 
   end
 
