@@ -53,7 +53,7 @@
       "+test=minpkt",
       "+test=backlog",
       "+test=aqm",
-      "+test=dwrr +quanta",
+      "+test=dwrr +quanta +write",
       "+test=credits",
       "+test=ahb",
       "+test=pause",

@@ -9,6 +9,7 @@ module cirebon_ibuf_tb;
   localparam int SCAN_CHAINS = 16;
   localparam real LINE_GBPS = 25.0;
   localparam int WIRE_OVERHEAD = 20;       // preamble and gap, bytes
+  localparam int CARRY_CYCLES = 1200;      // core_clk cycles that a write of QUANTUM may wait for its carry-over
 
   // CLOCKS AND RESETS
   logic core_clk = 0;
@@ -1065,8 +1066,9 @@ module cirebon_ibuf_tb;
             fail($sformatf("AHB 0x%03h: read data has unknown bits", current.address));
         end else if (ahb_hreadyout === 1'b0) begin
           current.waits++;
-          if (current.waits > 64) begin
-            fail($sformatf("AHB 0x%03h: no response after 64 hclk cycles", current.address));
+          // A write of QUANTUM waits for its carry-over, the bench's CARRY_CYCLES core_clk cycles at most.
+          if (current.waits > 64 + int'($ceil(real'(CARRY_CYCLES) * clock_ps[CORE] / clock_ps[HCLK]))) begin
+            fail($sformatf("AHB 0x%03h: no response after %0d hclk cycles", current.address, current.waits - 1));
             @(negedge hclk);
             ahb_drive_idle();
             bus_stall = 0;
@@ -1216,9 +1218,18 @@ module cirebon_ibuf_tb;
     if (t.waits > ahb_wait_max)
       ahb_wait_max = t.waits;
     // at least 4 cycles low and at most 12 in the data phase, whichever the answer's 4 to 12 cycles count
-    if (t.waits < 4 || t.waits > 11)
+    // A write of QUANTUM is answered only once the queue's deficit has been carried over, which the bench allows
+    // CARRY_CYCLES core_clk cycles.
+    if (t.write && kind == MAP_RW_QUEUE && index == REG_QUANTUM) begin
+      int carry_waits;
+      carry_waits = 11 + int'($ceil(real'(CARRY_CYCLES) * clock_ps[CORE] / clock_ps[HCLK]));
+      if (t.waits < 4 || t.waits > carry_waits)
+        fail($sformatf("AHB write of QUANTUM 0x%03h held hreadyout low for %0d cycles, expected 4 to %0d", t.address,
+                       t.waits, carry_waits));
+    end else if (t.waits < 4 || t.waits > 11) begin
       fail($sformatf("AHB %s 0x%03h held hreadyout low for %0d cycles, the answer takes 4 to 12 hclk cycles",
                      t.write ? "write" : "read", t.address, t.waits));
+    end
     if (t.write) begin
       if (kind == MAP_RW_GLOBAL)
         model.global_write(t.address, t.wdata, t.address_time, t.end_time);
@@ -4153,6 +4164,331 @@ module cirebon_ibuf_tb;
   endtask
 
   // ---------------------------------------------------------------------------------------------------------------
+  // WRITES OF QUANTUM THAT KEEP THE DEFICIT
+  // ---------------------------------------------------------------------------------------------------------------
+
+  typedef enum int {AFTER_A_VISIT, INSIDE_A_PACKET, AFTER_B_CELLS} write_trigger_t;
+
+  // A packet of a quantum_write case as it left
+  typedef struct {
+    int queue;
+    int cells;
+    realtime first_time;
+    realtime last_time;
+  } write_packet_t;
+
+  write_packet_t write_packets[$];
+  int write_sent = 0;
+  bit write_fired = 0;
+  bit write_answered = 0;
+  bit write_watch_done = 0;
+  realtime write_address_time;
+  realtime write_end_time;
+
+  // Two-cell packets of queue B and then the packets of queue A of one port, stored at one cell a mac_clk cycle with
+  // no credits held.
+  task automatic write_store(string name, int port, int prio_a, int prio_b, int packets_a, int cells_a, int packets_b,
+                             output int total);
+    int ids[$];
+    total = 0;
+    for (int n = 0; n < packets_b; n++) begin
+      ids.push_back(script_packet(port, prio_b, 2, 0, random.range(0, 31)));
+      total += 2;
+    end
+    for (int n = 0; n < packets_a; n++) begin
+      ids.push_back(script_packet(port, prio_a, cells_a, 0, random.range(0, 31)));
+      total += cells_a;
+    end
+    script_wait();
+    wait_ns(model.delay_ns + 20.0);
+    model.advance($realtime);
+    foreach (ids[i])
+      if (!model.packets.exists(ids[i]) || !model.packets[ids[i]].decided ||
+          model.packets[ids[i]].outcome != (8'h1 << ADMIT))
+        fail($sformatf("quantum_write %s: packet %0d was not surely admitted before the credits", name, ids[i]));
+    expect_register(ADDR_FREE_CELLS, CELLS - total, $sformatf("quantum_write %s: FREE_CELLS with every packet stored",
+                                                              name));
+  endtask
+
+  // Returns a credit in every 4th cycle until the write of QUANTUM[A] has ended and in every cycle after it, so that
+  // the write falls inside a visit of B. The write is made where the trigger says. With queue_c at 0 or above, a read
+  // of QUANTUM[A] and a write of QUANTUM[C] follow it at once. The pipeline keeps the cells.
+  task automatic write_run(string name, int queue_a, int queue_b, int total, write_trigger_t trigger, int count,
+                           int value, int queue_c, int value_c);
+    write_packets = {};
+    write_sent = 0;
+    write_fired = 0;
+    write_answered = 0;
+    write_watch_done = 0;
+    write_address_time = -1.0;
+    write_end_time = -1.0;
+    pipe_drain_off = 1;
+    fork
+      // CREDITS
+      begin
+        int given;
+        given = 0;
+        for (int n = 0; given < total && !write_answered; n++) begin
+          if (n % 4 == 0) begin
+            give_credits(1);
+            given++;
+          end
+          core_cycles(1);
+        end
+        give_credits(total - given);
+      end
+
+      // TX MONITOR
+      begin
+        write_packet_t packet;
+        int a_packets;
+        int b_cells;
+        bit a_seen;
+        a_packets = 0;
+        b_cells = 0;
+        a_seen = 0;
+        packet.queue = -1;
+        packet.cells = 0;
+        for (int n = 0; n < 8 * total + 2000 && write_sent < total; n++) begin
+          @(posedge core_clk);
+          if (tx_valid === 1'b1) begin
+            int queue;
+            queue = int'(tx_port) * PRIOS + int'(tx_prio);
+            if (tx_sop === 1'b1) begin
+              packet.queue = queue;
+              packet.cells = 0;
+              packet.first_time = $realtime;
+              if (queue == queue_a)
+                a_packets++;
+            end
+            packet.cells++;
+            write_sent++;
+            if (queue == queue_b)
+              b_cells++;
+            case (trigger)
+              AFTER_A_VISIT: if (queue == queue_b && a_seen) write_fired = 1;
+              INSIDE_A_PACKET: if (queue == queue_a && a_packets == count && packet.cells == 16) write_fired = 1;
+              default: if (b_cells == count) write_fired = 1;
+            endcase
+            if (queue == queue_a)
+              a_seen = 1;
+            if (tx_eop === 1'b1) begin
+              packet.last_time = $realtime;
+              write_packets.push_back(packet);
+            end
+          end
+        end
+        write_watch_done = 1;
+      end
+
+      // WRITE
+      begin
+        wait (write_fired || write_watch_done);
+        if (write_fired) begin
+          queue_write(queue_a, REG_QUANTUM, value);
+          write_address_time = ahb_done[0].address_time;
+          write_end_time = ahb_done[0].end_time;
+          write_answered = 1;
+          $display("quantum_write %s: the write of QUANTUM[%0d] answered after %0d waits", name, queue_a,
+                   ahb_done[0].waits);
+          if (queue_c >= 0) begin
+            ahb_list = {ahb_new(0, ADDR_QUEUE + 32 * queue_a + 4 * REG_QUANTUM, 0),
+                        ahb_new(1, ADDR_QUEUE + 32 * queue_c + 4 * REG_QUANTUM, value_c)};
+            ahb_execute();
+            if (ahb_done.size() != 2 || ahb_done[0].error || ahb_done[0].abandoned)
+              fail($sformatf("quantum_write %s read-back: the read of QUANTUM[%0d] did not complete", name, queue_a));
+            else if (ahb_done[0].rdata !== 32'(value))
+              fail($sformatf("quantum_write %s read-back: QUANTUM[%0d] reads %0d right after the write of %0d", name,
+                             queue_a, ahb_done[0].rdata, value));
+            if (ahb_done.size() != 2 || ahb_done[1].error || ahb_done[1].abandoned) begin
+              fail($sformatf("quantum_write %s back to back: the write of QUANTUM[%0d] did not complete", name,
+                             queue_c));
+            end else begin
+              model.queue_write(queue_c, REG_QUANTUM, value_c, ahb_done[1].address_time, ahb_done[1].end_time);
+              $display("quantum_write %s: QUANTUM[%0d] read back as %0d after %0d waits", name, queue_a,
+                       ahb_done[0].rdata, ahb_done[0].waits);
+              $display("quantum_write %s: the write of QUANTUM[%0d] right behind it answered after %0d waits", name,
+                       queue_c, ahb_done[1].waits);
+            end
+          end
+        end
+      end
+    join
+    if (!write_fired)
+      fail($sformatf("quantum_write %s: the cells that start the write of QUANTUM[%0d] never left", name, queue_a));
+    if (write_sent != total)
+      fail($sformatf("quantum_write %s: %0d of %0d cells left", name, write_sent, total));
+  endtask
+
+  // Figures of the packets that left: the cells of B ahead of A's first packet, the packets of A's first visit, the
+  // cells of B after that visit and before A's next packet, and those after A's next packet.
+  int write_b_before;
+  int write_visit;
+  int write_b_between;
+  int write_b_after;
+  realtime write_visit_end;
+  realtime write_first_a;
+
+  function automatic void write_figures(int queue_a, int queue_b);
+    int first;
+    int next;
+    first = write_packets.size();
+    foreach (write_packets[i])
+      if (write_packets[i].queue == queue_a && first == write_packets.size())
+        first = i;
+    write_visit = 0;
+    write_b_before = 0;
+    write_b_between = 0;
+    write_b_after = 0;
+    write_visit_end = -1.0;
+    write_first_a = (first < write_packets.size()) ? write_packets[first].first_time : -1.0;
+    next = first;
+    while (next < write_packets.size() && write_packets[next].queue == queue_a) begin
+      write_visit_end = write_packets[next].last_time;
+      write_visit++;
+      next++;
+    end
+    while (next < write_packets.size() && write_packets[next].queue != queue_a)
+      next++;
+    foreach (write_packets[i])
+      if (write_packets[i].queue == queue_b) begin
+        if (i < first)
+          write_b_before += write_packets[i].cells;
+        else if (i < next)
+          write_b_between += write_packets[i].cells;
+        else
+          write_b_after += write_packets[i].cells;
+      end
+  endfunction
+
+  // The pipeline hands back the cells it kept, and the case's cells are gone before the next one.
+  task automatic write_drain();
+    pipe_size -= write_sent;
+    pipe_occupancy -= write_sent;
+    drain(5000.0);
+  endtask
+
+  // Each case runs on a port of its own, with B the only eligible queue of the port when the port first moves, so it
+  // holds whatever priority the port starts from. A and B take both orders of priority across the cases.
+  task automatic quantum_write_sequence();
+    int total;
+    int port;
+    int queue_a;
+    int queue_b;
+    int queue_c;
+    pipe_size = 0;
+    start_up();
+    reg_write(ADDR_RESERVE, 0);
+
+    // INPUT 1, A RAISED FROM 1 TO 1,023
+    // A's visit of n packets leaves its deficit at 1 - 64n, and the write leaves it there. One turn of 1,023 lifts it
+    // above zero for n up to 15, so A follows B's visit under way. That visit starts at a deficit of 64 at most and
+    // grants ahead of its charges only the few cells of the chase and the issue queue, so it holds fewer than 128
+    // cells. A read of QUANTUM[A] and a write of QUANTUM[C], A of input 2, follow the write at once.
+    port = 1;
+    queue_a = port * PRIOS + 2;
+    queue_b = port * PRIOS + 1;
+    queue_c = 3 * PRIOS + 1;
+    queue_write(queue_b, REG_QUANTUM, 64);
+    queue_write(queue_a, REG_QUANTUM, 1);
+    wait_ns(20.0);
+    write_store("input 1", port, 2, 1, 4, MAX_CELLS, 340, total);
+    write_run("input 1", queue_a, queue_b, total, AFTER_A_VISIT, 0, 1023, queue_c, 200);
+    write_figures(queue_a, queue_b);
+    $display("quantum_write input 1: A's visit %0d packets (deficit %0d), then %0d cells of B before A's next packet",
+             write_visit, 1 - 64 * write_visit, write_b_between);
+    if (write_visit < 1 || write_visit > 15)
+      fail($sformatf("quantum_write input 1: A's visit at QUANTUM 1 sent %0d packets, expected 1 to 15", write_visit));
+    else if (write_b_between >= 128)
+      fail($sformatf("quantum_write input 1: QUANTUM[A] 1,023 written at a deficit of %0d, then %0d cells of B %s",
+                     1 - 64 * write_visit, write_b_between, "before A's next packet, expected fewer than 128"));
+    write_drain();
+    expect_register(ADDR_QUEUE + 32 * queue_a + 4 * REG_QUANTUM, 1023, "quantum_write input 1: QUANTUM[A]");
+    expect_register(ADDR_QUEUE + 32 * queue_c + 4 * REG_QUANTUM, 200,
+                    "quantum_write input 1 back to back: QUANTUM[C], written right after QUANTUM[A]");
+
+    // INPUT 2, A CUT FROM 200 TO 1
+    // QUANTUM[A] is 200 from the second write of input 1, so A's visit sends n >= 4 packets, since its deficit is still
+    // 8 after three, and leaves it at 200 - 64n <= -56. At one cell a turn A then needs 64n - 199 >= 57 turns, and B
+    // takes a turn of 64 between two of them, so B would have to send some 56 x 64 cells first. It holds fewer than
+    // 600, so every cell of B leaves before A's next packet.
+    port = 3;
+    queue_a = port * PRIOS + 1;
+    queue_b = port * PRIOS + 2;
+    queue_write(queue_b, REG_QUANTUM, 64);
+    wait_ns(20.0);
+    write_store("input 2", port, 1, 2, 6, MAX_CELLS, 300, total);
+    write_run("input 2", queue_a, queue_b, total, AFTER_A_VISIT, 0, 1, -1, 0);
+    write_figures(queue_a, queue_b);
+    $display("quantum_write input 2: A's visit %0d packets (deficit %0d), then %0d cells of B before A's next packet",
+             write_visit, 200 - 64 * write_visit, write_b_between);
+    $display("quantum_write input 2: %0d cells of B after A's next packet", write_b_after);
+    if (write_visit < 4)
+      fail($sformatf("quantum_write input 2: A's visit sent %0d packets at the QUANTUM of 200 %s", write_visit,
+                     "written back to back in input 1, expected 4 or more"));
+    else if (write_b_after > 0)
+      fail($sformatf("quantum_write input 2: QUANTUM[A] 1 written at a deficit of %0d, then A's next packet %s",
+                     200 - 64 * write_visit, $sformatf("after %0d cells of B with %0d still stored", write_b_between,
+                                                       write_b_after)));
+    write_drain();
+
+    // CHARGES IN FLIGHT
+    // Input 2 with the write made when the 16th cell of A's fourth packet leaves, so that A's deficit is below zero
+    // and still falling as the write lands. The write leaves the deficit as it is and the charges still to come lower
+    // it, so A again ends its visit at 200 - 64n and every cell of B leaves first.
+    port = 5;
+    queue_a = port * PRIOS + 2;
+    queue_b = port * PRIOS + 1;
+    queue_write(queue_b, REG_QUANTUM, 64);
+    queue_write(queue_a, REG_QUANTUM, 200);
+    wait_ns(20.0);
+    write_store("charges in flight", port, 2, 1, 6, MAX_CELLS, 300, total);
+    write_run("charges in flight", queue_a, queue_b, total, INSIDE_A_PACKET, 4, 1, -1, 0);
+    write_figures(queue_a, queue_b);
+    $display("quantum_write charges in flight: A's visit %0d packets (deficit %0d), ending %0.1f ns after the write",
+             write_visit, 200 - 64 * write_visit, write_visit_end - write_end_time);
+    $display("quantum_write charges in flight: %0d cells of B before A's next packet, %0d after it", write_b_between,
+             write_b_after);
+    if (write_end_time < 0 || write_end_time >= write_visit_end)
+      fail("quantum_write charges in flight: the write did not end while A's visit was still sending");
+    else if (write_visit < 4)
+      fail($sformatf("quantum_write charges in flight: A's visit sent %0d packets, expected 4 or more at QUANTUM 200",
+                     write_visit));
+    else if (write_b_after > 0)
+      fail($sformatf("quantum_write charges in flight: QUANTUM[A] 1 written inside A's visit, ended at %0d, %s",
+                     200 - 64 * write_visit, $sformatf("then A's next packet after %0d cells of B with %0d stored",
+                                                       write_b_between, write_b_after)));
+    write_drain();
+
+    // INPUT 3, A RAISED FROM 0 TO 64
+    // At QUANTUM 0 and a deficit of 0, A is never above zero, so it sends nothing before the write. The write leaves
+    // the deficit at 0, and A's next turn lifts it to 64, which 32 two-cell packets take to zero.
+    port = 6;
+    queue_a = port * PRIOS + 1;
+    queue_b = port * PRIOS + 2;
+    queue_write(queue_b, REG_QUANTUM, 64);
+    queue_write(queue_a, REG_QUANTUM, 0);
+    wait_ns(20.0);
+    write_store("input 3", port, 1, 2, 100, 2, 300, total);
+    write_run("input 3", queue_a, queue_b, total, AFTER_B_CELLS, 80, 64, -1, 0);
+    write_figures(queue_a, queue_b);
+    $display("quantum_write input 3: %0d cells of B before A's first packet, then A's visit %0d packets",
+             write_b_before, write_visit);
+    if (write_first_a >= 0 && write_first_a <= write_address_time)
+      fail("quantum_write input 3: A sent a packet at QUANTUM 0 before the write");
+    else if (write_visit < 32)
+      fail($sformatf("quantum_write input 3: QUANTUM[A] 64 written at a deficit of 0, then A's visit of %0d %s",
+                     write_visit, "packets, expected 32 or more"));
+    write_drain();
+  endtask
+
+  task automatic test_quantum_write();
+    watchdog_ns = 30000.0;
+    quantum_write_sequence();
+    finish_test();
+  endtask
+
+  // ---------------------------------------------------------------------------------------------------------------
   // MAIN
   // ---------------------------------------------------------------------------------------------------------------
 
@@ -4184,14 +4520,20 @@ module cirebon_ibuf_tb;
         ecn_off_sequence();
         test_aqm();
       end
-      // The sign-off takes at most twelve runs, so its dwrr run takes +quanta and carries the quanta sequence ahead
-      // of its own. The generator then restarts, so the dwrr test draws what it draws alone.
+      // The sign-off takes at most twelve runs, so its dwrr run takes +quanta and +write and carries the quanta and
+      // quantum_write sequences ahead of its own. The generator then restarts, so the dwrr test draws what it draws
+      // alone.
       "dwrr": begin
-        if ($test$plusargs("quanta")) begin
+        if ($test$plusargs("quanta"))
           watchdog_ns = 70000.0;
+        if ($test$plusargs("write"))
+          watchdog_ns += 30000.0;
+        if ($test$plusargs("quanta"))
           quanta_sequence();
+        if ($test$plusargs("write"))
+          quantum_write_sequence();
+        if ($test$plusargs("quanta") || $test$plusargs("write"))
           random = new(seed);
-        end
         test_dwrr();
       end
       "credits": test_credits();
@@ -4203,6 +4545,7 @@ module cirebon_ibuf_tb;
       "resets": test_resets();
       "quanta_rate": test_quanta_rate();
       "quanta": test_quanta();
+      "quantum_write": test_quantum_write();
       default: begin
         fail($sformatf("unknown test %s", test_name));
         $finish;
