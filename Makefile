@@ -28,7 +28,7 @@ STAMPS := $(BUILD)/stamps
 PIN_TABLE = $(if $(filter tall,$(OUTLINE)),flow/pins_tall.txt,flow/pins_release_1_0.txt)
 FLOW_ENV = FLOW_OUTLINE=$(OUTLINE) FLOW_OUT=$(BUILD) FLOW_THREADS=$(THREADS) FLOW_SDC=constraints/flow.sdc
 
-.PHONY: quanta-rate quantum-write quantum-write synth floorplan global_place place ci ci-flow ci-check audit equivalence early check picture model signoff clean FORCE
+.PHONY: quanta-rate quantum-write synth floorplan global_place place ci ci-flow ci-check audit equivalence early check picture model signoff clean FORCE
 FORCE:
 
 # STAMPS
@@ -269,9 +269,6 @@ model:
 # The bench's quanta_rate cases, one simulation each and one of them at PRIOS 6, run outside the sign-off and CI.
 quanta-rate:
 	bash tests/quanta_rate_run.sh build/quanta_rate
-
-quantum-write:
-	bash tests/quantum_write_run.sh build/quantum_write
 
 # The quantum_write sequence at PRIOS 3 and 6, outside the sign-off and CI.
 quantum-write:

@@ -159,10 +159,11 @@ max = 105.0
 
 # GOALS OF RELEASE 1.7
 # Area recovered from release 1.6's 8,228.6 and 8,263.3 um2, which replaces release 1.5's bound of 8,301 um2, with
-# setup and hold margins kept for the SRAMs' typical-only views.
+# setup and hold margins kept for the SRAMs' typical-only views. Release 1.11 raises the area goal from 7,900 to
+# 8,150 um2 for the carry-over of QUANTUM writes, which takes 252 um2 (wide) and 255 um2 (tall).
 [[goal]]
 figure = "cell_area_um2"
-max = 7900.0
+max = 8150.0
 
 [[goal]]
 figure = "setup_slack_ns"
