@@ -830,3 +830,41 @@ and the design changed for each.
      - the dwrr run (quantum 1 with 2-cell and 64-cell packets at one cell a cycle, and one queue of every port), the
        run's quanta cases (three queues and two ports at quanta 1, 2 and 4 with 2-cell, 64-cell and mixed packets), the
        16 cases of ``make quanta-rate``
+
+Deficit carry-over findings
+---------------------------
+
+The carry-over of release 1.11 was held against the interface's egress and register rules, the dequeue, register and
+bridge RTL, the bench cases of the request and the layout trials (``runs/quantum_write.rst``). Three hazards came out
+of it, and the design changed for each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 30 19
+
+   * - Row
+     - Finding
+     - Severity
+     - Resolution
+     - Covered by
+   * - Q1
+     - Release 1.10 kept a queue's turns and rest on a write of ``QUANTUM``, so the deficit of a queue at or below
+       zero moved by its turns times the change of quantum. Keeping the deficit takes a division by the new value.
+     - high
+     - The dequeue carries the deficit over one cell a cycle, in turns and rest of both values, and loads the new
+       form in the cycle in which the register takes the new value (plan, Dequeue pipeline).
+     - the dwrr run's four quantum_write cases, ``make quantum-write``
+   * - Q2
+     - Answered at once, a write left the queue's turns adding the old value until the carry-over ended, up to about
+       135 cycles, and a port that then returned to the queue took the old value.
+     - high
+     - The bridge holds the write's access, and so its answer, until the carry-over has ended (interface, AHB-Lite
+       slave). Such a write can take more than 12 hclk cycles.
+     - the quantum_write cases (inputs 1 and 2 failed on the form that answered at once)
+   * - Q3
+     - A port can move every other cycle. If every move of the queue's port blocked the end of the carry-over, even
+       one that leaves the queue's turns as they are, the carry-over need never end.
+     - medium
+     - The test for a quiet cycle counts a move only where the queue's turns change, from the selected queue's turns
+       after the move.
+     - reasoning only, since no bench case moves a port every other cycle during a carry-over

@@ -278,8 +278,9 @@ and ``ahb_htrans[1]`` are high. ``ahb_hburst`` is ignored, and every beat of a b
 release 1.1 on, the slave reads ``ahb_hprot[1]`` in the address phase with the other address-phase inputs: a write is
 taken only when it is high (a privileged access). Reads are taken for both values. ``ahb_hprot[0]``, ``ahb_hprot[2]``
 and ``ahb_hprot[3]`` are ignored. Release 1.0 ignores all of ``ahb_hprot``. A mapped access holds ``ahb_hreadyout``
-low in its data phase until the core domain has answered, which takes between 4 and 12 hclk cycles. It then ends with
-``ahb_hresp`` low and, for a read, ``ahb_hrdata`` valid in that cycle.
+low in its data phase until the core domain has answered, which takes between 4 and 12 hclk cycles. From release 1.11
+a write of ``QUANTUM`` is answered only once it has taken effect, which can take longer (Registers). An access then
+ends with ``ahb_hresp`` low and, for a read, ``ahb_hrdata`` valid in that cycle.
 
 These accesses end with the two-cycle ERROR response (``ahb_hresp`` high with ``ahb_hreadyout`` low, then both high):
 
@@ -402,13 +403,22 @@ therefore turns ECN off from release 1.4 on. Releases 1.0 to 1.3 read bit 1 as 0
      - ``QUANTUM[q]``
      - RW
      - 16
-     - Bits 9:0, cells added to the deficit at each turn. A write keeps the number of turns that a queue at or
-       below zero needs to rise above zero, rather than its deficit. A queue with ``QUANTUM`` 0 is not served once
-       any deficit left from an earlier value is spent.
+     - Bits 9:0, cells added to the deficit at each turn. A write leaves the deficit as it is, and every turn
+       after its answer adds the new value. A queue with ``QUANTUM`` 0 is not served once any deficit left from an
+       earlier value is spent.
 
 Only queues below ``QUEUES`` are mapped. RC registers are read-only and clear on read. Counters are 32 bits and stop at
 all ones. A read returns the count and zeroes it in one core_clk cycle. If an event falls in that cycle, the read
 returns the count without it and the counter is left at 1, so polling loses no event.
+
+A write of ``QUANTUM[q]`` is answered once the queue's deficit has been carried over into turns of the new value.
+For a queue that holds no complete packet, or whose deficit is above zero, that takes up to three core_clk cycles,
+and a cycle more while a charge takes its deficit to zero. For a queue at or below zero the carry-over steps one cell
+a core_clk cycle from zero towards the queue's deficit and follows the deficit while charges and turns change it. It
+ends once the two have been equal for a cycle in which the queue was not charged and its turns did not change, in a
+cycle in which the queue is not charged and its port does not move. A port that moved in every cycle could delay it
+further, so no fixed bound is given, and the bench allows 1,200 core_clk cycles. Turns before the answer add the old
+value.
 
 Resets
 ------
@@ -463,6 +473,8 @@ Requests that meet
      - The read returns the count before the increment. The counter is left at 1.
    * - Register write and a SOP decision of the same queue
      - The SOP uses the old or the new value. Which one is free within the window stated above.
+   * - Write of ``QUANTUM`` and a turn of the same queue
+     - A turn before the write's answer adds the old value, a turn after it the new value. The deficit is kept.
    * - Link read and link write of one address in one cycle
      - The read returns the written entry. Not visible at the ports except as correct packets.
    * - Bank read and bank write in one cycle

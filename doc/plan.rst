@@ -261,8 +261,18 @@ slot is full in that cycle, so no grant rests on them. Cells are charged as they
 before the charges of the packets in flight arrive. At a grant at most 69 cells of the queue are still to be charged
 (one packet in the chase, the issue queue and the charge register), so a deficit stays at -132 or above. That needs 133
 turns at ``QUANTUM`` 1, well inside the 8-bit turn count. Long-run shares are not affected. A queue without a complete
-packet holds a deficit of zero, also against the late charges of its last packet. A write of ``QUANTUM`` leaves the
-turns and the rest as they are, so a queue at or below zero still needs as many turns as before (interface, Registers).
+packet holds a deficit of zero, also against the late charges of its last packet.
+
+A write of ``QUANTUM`` leaves the deficit as it is, so its turns and rest must be carried over into the new value,
+which is a division. The register block holds the write, and the bridge its answer, while the dequeue carries the
+deficit over one cell a cycle. A carried deficit, held as turns and rest of both the old and the new value, starts at
+zero and steps towards the queue's own deficit, which keeps the old value meanwhile and goes on taking charges and
+turns. Its old form is compared with the queue's registers through one select of the written queue. When the two have
+been equal over a cycle without a charge or a change of turns, and the next cycle brings no charge and no move of the
+port, the queue loads the new form in the cycle in which its register takes the new value. The compares are registered
+a cycle ahead, so that the load and the clock gates see only the events of their own cycle. A queue above zero holds
+its deficit whole in the rest, and an ineligible queue holds zero, so either takes the new value at once. A deficit of
+-132 is carried over in about 135 cycles, and the answer of such a write waits for it (interface, Registers).
 
 Truncated packets wait in the discard list, a chain of their cells through the link entries with a head and a tail
 register in the dequeue, until their cells are freed. A walk reads the head cell's entry, frees the cell in the next
@@ -608,7 +618,12 @@ The table gives the gated registers at three priorities (24 queues).
      - ``quantum`` of each queue
      - 10
      - 24
-     - reset, or a write of the queue's QUANTUM slot
+     - reset, or the end of the carry-over of a write of the queue's QUANTUM slot
+   * - ``u_regs_deq``
+     - queue and old value of a held QUANTUM write, and its new value
+     - 16, 10
+     - 1 each
+     - reset, or a write of a QUANTUM slot taken
    * - ``u_counters``
      - low half with its flag, for each of 50 counters
      - 17
@@ -708,7 +723,12 @@ The table gives the gated registers at three priorities (24 queues).
      - deficit of each queue (turns and rest)
      - 18
      - 24
-     - reset or no complete packet, a refill, or a charge
+     - reset or no complete packet, a refill, a charge, or a held QUANTUM write of the queue
+   * - ``u_dequeue``
+     - carried deficit in turns and rest of the old value, and of the new value
+     - 18, 18
+     - 1 each
+     - reset, or a held QUANTUM write
    * - ``u_dequeue``
      - packet queue, port and priority
      - 12

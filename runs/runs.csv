@@ -158,3 +158,9 @@ release-f5f6523,f5f6523,make release from a clean export beside the lock (releas
 ci-a8f5ac2,a8f5ac2,.ci/run from a clean clone beside a copy of the lock (empty HOME) with the QUANTUM 0 check; passed in 16 min (lines 100% branches 98.6%; mutants 30 of 30 and 18 of 20; control 107 caught),,,,,,,release_1_10.rst
 ci-704dd7d,704dd7d,.ci/run from a clean clone beside a copy of the lock (empty HOME) after the release record; passed in 19 min (lines 100% branches 98.6%; mutants 30 of 30 and 18 of 20),,,,,,,README
 rebuild-1.9-9ec7e75,9ec7e75,make rebuild-1.9 from commit 9ec7e75 (release 1.9 by its own make release: SIGNOFF PASS for both outlines with 30 checks passed each; limits and both hashes equal; 66 min),,,,,,,rebuild_releases.rst
+trial-carry-wide-1,911a709,final (wide; working tree over 911a709 with the write answered at once; carried deficit under one gate),0.0380,0.000,0.0143,0,,8007.2,quantum_write.rst
+trial-carry-wide-2,911a709,final (wide; working tree over 911a709 with the write answered at once; carried deficit in two gates),0.0383,0.000,0.0150,0,,8045.4,quantum_write.rst
+trial-carry-wide-3,911a709,final (wide; working tree over 911a709 with the write answered at once; refill test from the port's move),0.0426,0.000,0.0151,0,,8015.2,quantum_write.rst
+trial-carry-wide-4,911a709,final (wide; working tree over 911a709 with the write answered at once; compares registered a cycle ahead),0.0360,0.000,0.0150,0,,8048.1,quantum_write.rst
+final-wide-66a5ac9,66a5ac9,final (wide; answer held until the carry-over ends),0.0381,0.000,0.0150,0,,8115.9,quantum_write.rst
+final-tall-66a5ac9,66a5ac9,final (tall; answer held until the carry-over ends),0.0366,0.000,0.0150,0,,8144.9,quantum_write.rst

@@ -1,0 +1,58 @@
+Writes of QUANTUM that keep the deficit
+=======================================
+
+Release 1.10 holds each queue's deficit as the turns it still needs to rise above zero and a rest, and a write of
+``QUANTUM`` kept both, so the deficit of a queue at or below zero moved by its turns times the change of quantum. The
+interface's rule keeps the deficit and lets only later turns add the new value. This record gives the repair of
+release 1.11, the form that failed first and the area trials.
+
+Cause and repair
+----------------
+
+Keeping the deficit means dividing it by the new quantum, once for each write. The repair holds the write in the
+register block and carries the queue's deficit over in the dequeue: a carried deficit, in turns and rest of both the
+old and the new value, starts at zero and steps one cell a cycle towards the queue's own deficit, which goes on under
+the old value. When the two are equal, the queue loads the new turns and rest in the cycle in which its register
+takes the new value. No divider and no multiplier is needed, and charges and turns during the carry-over are followed
+rather than folded in.
+
+First form: the write answered at once
+--------------------------------------
+
+The first form answered the write at once and let the register take the new value when the carry-over ended, with a
+window in which the queue's turns added the old value. The bench cases of the request (``+test=quantum_write``,
+commit dd48da7) failed two of four on it: credits return every cycle once the write is answered, so B's visit under
+way ended about 65 cycles after the answer, while the carry-over of a deficit of -127 and -120 took about 127 and 120
+cycles, and A's turn added the old value (input 1: 128 cells of B where fewer than 128 are due; input 2: A's next
+packet after 64 of B's 530 cells). The bridge now holds the write's access, and so its answer, until the carry-over
+has ended, and all four cases pass. The answer took 49 and 46 hclk cycles in those inputs, and the AHB monitor
+allows a write of ``QUANTUM`` 1,200 core_clk cycles beyond the 12 hclk cycles of other accesses.
+
+A port can move every other cycle, and a move in which the queue takes no turn first counted as an event that
+restarts the wait for two quiet cycles. With moves every other cycle that wait need never end, so the quiet test now
+counts a move only where the queue's turns change, from the selected queue's ``left`` turns.
+
+Area and timing
+---------------
+
+Layouts of the wide outline at eight threads (``make final``, area by the recovery stage's count and by the area
+census where given):
+
+.. code-block:: text
+
+   form                                                        synthesis um2   layout um2       setup ps
+   release 1.10                                                 18,431.9        7,864.2 (census)   +36.0
+   one gate for the carried deficit                             18,561.3        8,007.2            +38.0
+   carried deficit split into two gates of 18 flops             18,615.4        8,045.4            +38.3
+   refill test from the port's move, not the winner             18,640.8        8,015.2            +42.6
+   compares registered a cycle ahead, superset gate enables     18,592.1        8,048.1 (census)   +36.0
+   answer held, move test from the turns' change (1.11)         18,648.6        8,115.9 (census)   +38.1
+
+In the fourth form the latest path of the synthesis ran from the written queue's number through the select, the
+compare and the load into a deficit gate's enable. Registering the compares a cycle ahead and opening the queue's
+gates for the whole carry-over took that path out. Two synthesis trials of the fifth form without parts of it give
+the shares: without the load into the queues' registers 18,500.1 (92 less), without the select of the written
+queue's turns and rest 18,551.1 (41 less). The dequeue's synthesised logic grew from 518.3 to 633.5 um2 by the area
+census, and the repair cells from 365.3 to 409.6 to 501.6 um2 across the trials, since the load sits in the
+scheduler's turn loop. The tall outline lays out at 8,144.9 um2. The cell-area goal of 7,900 um2 is raised to 8,150
+um2 for the repair.
