@@ -4460,6 +4460,30 @@ module cirebon_ibuf_tb;
                                                        write_b_between, write_b_after)));
     write_drain();
 
+    // TWO TURNS, A CUT FROM 48 TO 1
+    // A's visit at QUANTUM 48 sends n >= 1 packets and leaves its deficit at 48 - 64n <= -16, which needs two turns
+    // of 48 when it is -80 (n = 2). At one cell a turn A then needs 64n - 47 >= 17 turns, and B takes a turn of 64
+    // between two of them, so every cell of B leaves before A's next packet, as in input 2.
+    port = 2;
+    queue_a = port * PRIOS + 1;
+    queue_b = port * PRIOS + 2;
+    queue_write(queue_b, REG_QUANTUM, 64);
+    queue_write(queue_a, REG_QUANTUM, 48);
+    wait_ns(20.0);
+    write_store("two turns", port, 1, 2, 6, MAX_CELLS, 300, total);
+    write_run("two turns", queue_a, queue_b, total, AFTER_A_VISIT, 0, 1, -1, 0);
+    write_figures(queue_a, queue_b);
+    $display("quantum_write two turns: A's visit %0d packets (deficit %0d), then %0d cells of B before A's next packet",
+             write_visit, 48 - 64 * write_visit, write_b_between);
+    $display("quantum_write two turns: %0d cells of B after A's next packet", write_b_after);
+    if (write_visit < 1)
+      fail("quantum_write two turns: A's visit at QUANTUM 48 sent no packet");
+    else if (write_b_after > 0)
+      fail($sformatf("quantum_write two turns: QUANTUM[A] 1 written at a deficit of %0d, then A's next packet %s",
+                     48 - 64 * write_visit, $sformatf("after %0d cells of B with %0d still stored", write_b_between,
+                                                      write_b_after)));
+    write_drain();
+
     // INPUT 3, A RAISED FROM 0 TO 64
     // At QUANTUM 0 and a deficit of 0, A is never above zero, so it sends nothing before the write. The write leaves
     // the deficit at 0, and A's next turn lifts it to 64, which 32 two-cell packets take to zero.
