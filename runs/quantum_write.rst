@@ -56,3 +56,10 @@ queue's turns and rest 18,551.1 (41 less). The dequeue's synthesised logic grew 
 census, and the repair cells from 365.3 to 409.6 to 501.6 um2 across the trials, since the load sits in the
 scheduler's turn loop. The tall outline lays out at 8,144.9 um2. The cell-area goal of 7,900 um2 is raised to 8,150
 um2 for the repair.
+
+Release runs
+------------
+
+The first ``make release`` (run ``release-223a1ec``) was stopped in the wide outline's sign-off once ``rebuilt`` had
+failed 1 of 6 items: the committed Liberty and SDC views were still release 1.10's. ``make views`` of both outlines
+rewrote them from the hand-off of the same layouts, and the release was run again on the commit that holds them.

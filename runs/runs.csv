@@ -164,3 +164,4 @@ trial-carry-wide-3,911a709,final (wide; working tree over 911a709 with the write
 trial-carry-wide-4,911a709,final (wide; working tree over 911a709 with the write answered at once; compares registered a cycle ahead),0.0360,0.000,0.0150,0,,8048.1,quantum_write.rst
 final-wide-66a5ac9,66a5ac9,final (wide; answer held until the carry-over ends),0.0381,0.000,0.0150,0,,8115.9,quantum_write.rst
 final-tall-66a5ac9,66a5ac9,final (tall; answer held until the carry-over ends),0.0366,0.000,0.0150,0,,8144.9,quantum_write.rst
+release-223a1ec,223a1ec,make release from a clean export beside the lock (stopped in the wide outline's sign-off after rebuilt failed 1 of 6 items: the committed Liberty and SDC views were still release 1.10's; the other checks of the wide sign-off that had ended passed),,,,,,,quantum_write.rst
