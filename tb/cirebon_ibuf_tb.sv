@@ -4464,13 +4464,14 @@ module cirebon_ibuf_tb;
     // A's visit at QUANTUM 48 sends n >= 1 packets and leaves its deficit at 48 - 64n <= -16, which needs two turns
     // of 48 when it is -80 (n = 2). At one cell a turn A then needs 64n - 47 >= 17 turns, and B takes a turn of 64
     // between two of them, so every cell of B leaves before A's next packet, as in input 2.
-    port = 2;
-    queue_a = port * PRIOS + 1;
-    queue_b = port * PRIOS + 2;
+    // A is queue 0, the first that the select of the written queue's turns reaches.
+    port = 0;
+    queue_a = 0;
+    queue_b = 1;
     queue_write(queue_b, REG_QUANTUM, 64);
     queue_write(queue_a, REG_QUANTUM, 48);
     wait_ns(20.0);
-    write_store("two turns", port, 1, 2, 6, MAX_CELLS, 300, total);
+    write_store("two turns", port, 0, 1, 6, MAX_CELLS, 300, total);
     write_run("two turns", queue_a, queue_b, total, AFTER_A_VISIT, 0, 1, -1, 0);
     write_figures(queue_a, queue_b);
     $display("quantum_write two turns: A's visit %0d packets (deficit %0d), then %0d cells of B before A's next packet",
