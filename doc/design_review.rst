@@ -834,7 +834,7 @@ and the design changed for each.
 Deficit carry-over findings
 ---------------------------
 
-The carry-over of release 1.11 was held against the interface's egress and register rules, the dequeue, register and
+The carry-over of the mainline after release 1.10 was held against the interface's egress and register rules, the dequeue, register and
 bridge RTL, the bench cases of the request and the layout trials (``runs/quantum_write.rst``). Three hazards came out
 of it, and the design changed for each.
 

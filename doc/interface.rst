@@ -278,7 +278,7 @@ and ``ahb_htrans[1]`` are high. ``ahb_hburst`` is ignored, and every beat of a b
 release 1.1 on, the slave reads ``ahb_hprot[1]`` in the address phase with the other address-phase inputs: a write is
 taken only when it is high (a privileged access). Reads are taken for both values. ``ahb_hprot[0]``, ``ahb_hprot[2]``
 and ``ahb_hprot[3]`` are ignored. Release 1.0 ignores all of ``ahb_hprot``. A mapped access holds ``ahb_hreadyout``
-low in its data phase until the core domain has answered, which takes between 4 and 12 hclk cycles. From release 1.11
+low in its data phase until the core domain has answered, which takes between 4 and 12 hclk cycles. After release 1.10
 a write of ``QUANTUM`` is answered only once it has taken effect, which can take longer (Registers). An access then
 ends with ``ahb_hresp`` low and, for a read, ``ahb_hrdata`` valid in that cycle.
 

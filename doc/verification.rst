@@ -581,27 +581,29 @@ Release 1.10 sends every case in as many cycles as cells. The cases that pass on
 Writes of QUANTUM
 -----------------
 
-From release 1.11 a write of ``QUANTUM`` leaves the deficit as it is (interface, Registers). Release 1.10 kept the
+After release 1.10 a write of ``QUANTUM`` leaves the deficit as it is (interface, Registers). Release 1.10 kept the
 queue's turns instead, so the deficit of a queue at or below zero moved at the write. The sign-off's dwrr run takes
-``+write`` and runs four cases ahead of its own test, each on a port of its own with queue B at ``QUANTUM`` 64, B's
+``+write`` and runs five cases ahead of its own test, each on a port of its own with queue B at ``QUANTUM`` 64, B's
 two-cell packets stored before A's with no credit held, a credit every 4th cycle until the write's answer and one
 every cycle after it. ``+test=quantum_write`` runs them alone, and ``make quantum-write``
 (``tests/quantum_write_run.sh``) runs that at three and at six priorities, outside the sign-off and CI.
 
 .. code-block:: text
 
-   case               write of QUANTUM[A]           expected by the rules                     1.10        1.11
+   case               write of QUANTUM[A]           expected by the rules                     1.10        mainline
    input 1            1 to 1,023 after A's visit    A follows B's visit under way (< 128)     610         64
    input 2            200 to 1 after A's visit      every cell of B leaves first (530)        64 (466)    530 (0)
    charges in flight  200 to 1 in A's 4th packet    every cell of B leaves first (530)        64 (466)    530 (0)
+   two turns          48 to 1 after A's visit       every cell of B leaves first (530)        128 (402)   530 (0)
    input 3            0 to 64 at a deficit of 0     A's visit sends 32 packets or more        3           35
 
 The figures are cells of B between A's visit and A's next packet (and after it), or packets of A's visit, at three
 and at six priorities alike. In inputs 1 and 2 A's visit ended at -127 and -120, since a second packet was granted
-before the charges arrived. Input 1 also reads ``QUANTUM[A]`` back and writes ``QUANTUM`` of input 2's queue right
+before the charges arrived. The two-turn case writes queue 0 at a deficit of -80, two turns of 48, so that bit 1 of
+the written queue's turns counts, which no other case needs. Input 1 also reads ``QUANTUM[A]`` back and writes ``QUANTUM`` of input 2's queue right
 after the write. That second write sets the quantum of 200 that input 2 relies on. The AHB monitor allows a write
 of ``QUANTUM`` 1,200 core_clk cycles for its carry-over beyond the 12 hclk cycles of any other access. Release 1.9
-passes all four cases.
+passes the four cases of the request.
 
 Mutant draws on the mainline bench
 ----------------------------------

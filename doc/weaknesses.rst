@@ -1,13 +1,22 @@
 Open items and known weaknesses
 ===============================
 
-This list covers the block as released (release 1.11, both outlines). The README gives a short summary, and the
+This list covers the block as released (release 1.10, both outlines), and the mainline after it where stated. The README gives a short summary, and the
 records under ``runs/`` give the trials behind each item.
 
 Open items
 ----------
 
-No sign-off item is pending, and no rule of the interface is known to be unmet.
+No sign-off item is pending for release 1.10, and no rule of the interface is known to be unmet on the mainline.
+
+- The mainline's carry-over of ``QUANTUM`` writes (commit 66a5ac9 on) is not released. Its layouts miss the core_clk
+  insertion target of 350 ps, at 358.4 ps (wide) and 353.3 ps (tall) by the project's clock check in record runs on
+  commit 86798da. The flow's tree balance puts the counters' region, which holds the register blocks, at 326.0 ps
+  before balancing against 293.5 ps in release 1.10, and the other branches are delayed to meet it. The cause of that
+  branch's growth was not looked into further. The record runs ran out of memory before their planted-fault and
+  record checks, so neither ended on the mainline; their 29 other checks passed.
+- Release 1.10's write of ``QUANTUM`` keeps the turns that a queue at or below zero still needs, not its deficit, so
+  that queue's deficit moves at the write. The mainline mends it.
 
 - A write of ``QUANTUM`` to a queue at or below zero is answered only after the queue's deficit has been carried
   over, about one core_clk cycle for each cell below zero, so such a write can hold the AHB bus for more than 12
@@ -31,10 +40,11 @@ Layout and timing
 - Routed parasitics come from OpenROAD's extractor, run on a DEF of the layout at each routed stage, because the
   layout tool's own extractor reads the trunk's widened wires at less than half the sign-off's resistance. A change of
   either extractor must be checked with ``make correlation`` again.
-- Hold cells: 934 (265 on shift paths) in the wide outline and 1,030 (343) in the tall one, within the bounds of
-  1,600 and 987 (904 and 981 in release 1.10).
-- Cell area is 8,115.9 um2 (wide) and 8,144.9 um2 (tall) against the goal of 8,150, so the tall outline has 5.1 um2
-  left for a later change.
+- Hold cells: 904 (340 on shift paths) in the wide outline and 981 (442) in the tall one, within the bounds of
+  1,600 and 987, and 934 (265) and 1,030 (343) on the mainline.
+- Cell area is 7,864.2 um2 (wide) and 7,889.4 um2 (tall) in release 1.10 against its goal of 7,900. On the mainline
+  it is 8,115.9 and 8,144.9 um2 against the raised goal of 8,150, so the tall outline has 5.1 um2 left. The wide
+  outline's latest core_clk pin is at 340.6 ps of its 350 ps in release 1.10.
 - A truncated packet is freed one cell in two cycles while nothing can be sent, and more slowly while cells are sent
   of the same link macro. The bound whatever the traffic (9,600 core_clk cycles) is derived from the rx rate and the
   one link read of each stored cell, and no run reaches it.
@@ -75,10 +85,14 @@ Verification and test
   patterns must be generated again.
 - Capture in scan mode (``scan_mode`` high, ``scan_en`` low) has no constraint file and is not signed off, and the
   path of ``scan_en`` itself is not timed by the sign-off modes (integration notes, Scan).
-- Two mutants of the default draw survive on release 1.10's RTL with the bench of commit a8f5ac2: control 92 (a read
-  that no longer opens a counter's high-half gate, seen only after 2^16 events) and control 98 (the saturation stop,
-  after 2^32 events). The release commit's own bench also left control 107 (the current-priority compare of one
-  port's ready select inverted), which the check of commit a8f5ac2 catches.
+- Four mutants of the default draw survive the mainline (commit 86798da, scratch run ``mut3`` of its tree): all 5, the held-write term of the dequeue region's gate enable inverted, which keeps the region
+  clocked whenever no write of ``QUANTUM`` is held and changes nothing at the ports, since the region is awake while
+  any queue holds a packet; control 102, port 3's move dropped from the carry-over's refill test, which matters only
+  where a move of port 3 changes the written queue's turns in the cycle that would end its carry-over, and no case
+  reaches that cycle; and control 93 and 99, the long counters' known ones (a read that no longer opens a counter's
+  high-half gate, seen only after 2^16 events, and the saturation stop, after 2^32). The bench of commit 54d5bf1
+  left all 24 (bit 1 of the written queue's turns in its select) alive as well, and the two-turn case on queue 0 of
+  commit 86798da catches it. Release 1.10 with the bench of commit a8f5ac2 leaves only control 92 and 98.
 - The unit benches are not kept up with the RTL. ``tests/unit/qm_run.sh`` fails all 30 cases at build, because
   release 1.9 changed the ports of the dequeue and the enqueue that its cluster connects, and
   ``tests/unit/periph_run.sh`` fails 4 of 12: its register and top smoke benches stop on accesses that the slave

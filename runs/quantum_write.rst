@@ -4,7 +4,7 @@ Writes of QUANTUM that keep the deficit
 Release 1.10 holds each queue's deficit as the turns it still needs to rise above zero and a rest, and a write of
 ``QUANTUM`` kept both, so the deficit of a queue at or below zero moved by its turns times the change of quantum. The
 interface's rule keeps the deficit and lets only later turns add the new value. This record gives the repair of
-release 1.11, the form that failed first and the area trials.
+the mainline after release 1.10, the form that failed first, the area trials and the runs that followed.
 
 Cause and repair
 ----------------
@@ -46,7 +46,7 @@ census where given):
    carried deficit split into two gates of 18 flops             18,615.4        8,045.4            +38.3
    refill test from the port's move, not the winner             18,640.8        8,015.2            +42.6
    compares registered a cycle ahead, superset gate enables     18,592.1        8,048.1 (census)   +36.0
-   answer held, move test from the turns' change (1.11)         18,648.6        8,115.9 (census)   +38.1
+   answer held, move test from the turns' change (mainline)         18,648.6        8,115.9 (census)   +38.1
 
 In the fourth form the latest path of the synthesis ran from the written queue's number through the select, the
 compare and the load into a deficit gate's enable. Registering the compares a cycle ahead and opening the queue's
@@ -62,4 +62,24 @@ Release runs
 
 The first ``make release`` (run ``release-223a1ec``) was stopped in the wide outline's sign-off once ``rebuilt`` had
 failed 1 of 6 items: the committed Liberty and SDC views were still release 1.10's. ``make views`` of both outlines
-rewrote them from the hand-off of the same layouts, and the release was run again on the commit that holds them.
+rewrote them from the hand-off of the same layouts, and the release was run again on the commit that holds them
+(run ``release-54d5bf1``). That run and CI on the same commit (run ``ci-54d5bf1``) failed when the machine's disk
+filled with old scratch exports: the wide outline's sign-off crashed writing its mutant coverage listing, and five of
+six planted-fault runs of CI could not compile. Every check that had ended in them passed. The old exports were
+removed. A third run on commit 86798da, which also holds the two-turn case, was stopped at once, since the
+recorded figures of ``runs/signoff.csv`` were still release 1.10's and the cell area and synthesised cells lay more
+than 2% away. Record runs of both outlines followed on commit 86798da (``make signoff-outline`` with ``--record``, both at once).
+Each passed 29 checks of the sign-off, goals included, and was killed for want of memory before its planted-fault
+and record checks, so ``runs/signoff.csv`` was not renewed. The project's checks after them found:
+
+.. code-block:: text
+
+   FAIL core_clk insertion_ps 358.4 limit 350 at u_enqueue.data[748]$_DFF_P_/CLK      (wide, SS)
+   FAIL core_clk insertion_ps 353.3 limit 350 at u_dequeue.turns[63]$_SDFF_PP0_/CLK    (tall, SS)
+   miss at 739.810 ns: 494 register clock gates found, expected 490                    (power-up check)
+
+The power-up check's count of register gates was the project's own constant, and it passes with 494. The
+insertion is open: in the flow's tree balance the counters' region, which holds both register blocks, arrives at
+326.0 ps before balancing (293.5 ps in release 1.10), and the trunk delays every other branch to meet its latest
+arrival. The carry-over ties the quanta's register gates and the held write to the dequeue's logic, which may have
+drawn those flops away from the region's gate; this was not measured. No release was made.

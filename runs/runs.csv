@@ -165,3 +165,9 @@ trial-carry-wide-4,911a709,final (wide; working tree over 911a709 with the write
 final-wide-66a5ac9,66a5ac9,final (wide; answer held until the carry-over ends),0.0381,0.000,0.0150,0,,8115.9,quantum_write.rst
 final-tall-66a5ac9,66a5ac9,final (tall; answer held until the carry-over ends),0.0366,0.000,0.0150,0,,8144.9,quantum_write.rst
 release-223a1ec,223a1ec,make release from a clean export beside the lock (stopped in the wide outline's sign-off after rebuilt failed 1 of 6 items: the committed Liberty and SDC views were still release 1.10's; the other checks of the wide sign-off that had ended passed),,,,,,,quantum_write.rst
+ci-54d5bf1,54d5bf1,.ci/run from a clean clone beside a copy of the lock (empty HOME); failed in the planted-fault check because the machine's disk filled (No space left on device in 5 of 6 fault runs); design bench coverage and mutants had passed (lines 100% branches 98.6%; mutants 28 of 30 and 17 of 20),,,,,,,quantum_write.rst
+release-54d5bf1,54d5bf1,make release from a clean export beside the lock; stopped after the wide outline's sign-off crashed in its mutant coverage listing when the machine's disk filled (No space left on device); every check of the wide outline that had ended passed (bench 18 of 18),,,,,,,quantum_write.rst
+release-86798da,86798da,make release from a clean export beside the lock; stopped after two minutes because runs/signoff.csv still held release 1.10's figures (cell area and synthesised cells more than 2% away) so its record check would fail; record runs of both outlines followed,,,,,,,quantum_write.rst
+ci-86798da,86798da,.ci/run from a clean clone beside a copy of the lock (empty HOME) beside two record runs; failed in the planted-fault check because two fault runs' compiles were killed when the machine ran short of memory (cc1plus Killed); design bench coverage and mutants had passed,,,,,,,quantum_write.rst
+record-wide-86798da,86798da,make signoff-outline --record (wide) beside the tall one; killed for want of memory before faults and record after 29 checks passed (goals included); project checks: core_clk insertion 358.4 ps over 350 and the power-up check's gate count (490 expected; 494 built),0.0381,0.000,0.0150,0,0,8115.9,quantum_write.rst
+record-tall-86798da,86798da,make signoff-outline --record (tall) beside the wide one; killed for want of memory before faults and record after 29 checks passed (goals included); project checks: core_clk insertion 353.3 ps over 350 and the power-up check's gate count,0.0366,0.000,0.0150,0,0,8144.9,quantum_write.rst
