@@ -12,8 +12,9 @@ No sign-off item is pending for release 1.10, and no rule of the interface is kn
 - The mainline's carry-over of ``QUANTUM`` writes (commit 66a5ac9 on) is not released. Its layouts miss the core_clk
   insertion target of 350 ps, at 358.4 ps (wide) and 353.3 ps (tall) by the project's clock check in record runs on
   commit 86798da. The flow's tree balance puts the counters' region, which holds the register blocks, at 326.0 ps
-  before balancing against 293.5 ps in release 1.10, and the other branches are delayed to meet it. The cause of that
-  branch's growth was not looked into further. The record runs ran out of memory before their planted-fault and
+  before balancing against 293.5 ps in release 1.10, and the other branches are delayed to meet it. The final DEF shows the
+  quanta's 24 register gates pulled east towards the dequeue (x = 141 to 154 um against 98 to 126 um), which widens
+  that region; no fix was tried. The record runs ran out of memory before their planted-fault and
   record checks, so neither ended on the mainline; their 29 other checks passed.
 - Release 1.10's write of ``QUANTUM`` keeps the turns that a queue at or below zero still needs, not its deficit, so
   that queue's deficit moves at the write. The mainline mends it.

@@ -81,5 +81,9 @@ and record checks, so ``runs/signoff.csv`` was not renewed. The project's checks
 The power-up check's count of register gates was the project's own constant, and it passes with 494. The
 insertion is open: in the flow's tree balance the counters' region, which holds both register blocks, arrives at
 326.0 ps before balancing (293.5 ps in release 1.10), and the trunk delays every other branch to meet its latest
-arrival. The carry-over ties the quanta's register gates and the held write to the dequeue's logic, which may have
-drawn those flops away from the region's gate; this was not measured. No release was made.
+arrival. The carry-over ties the quanta's register gates and the held write to the dequeue's logic, and the final DEFs show
+the pull: in the wide outline the 24 register gates of the quanta stand at x = 141 to 154 um, against 98 to 126 um in
+release 1.10, towards the dequeue's regional gate at x = 195 um, while the counters' regional gate stands at x = 63
+um. The counters' region thus spans 13 to 154 um against 11 to 126 um. Clocking the quanta and the held write from
+the dequeue's region, or holding them beside the other register blocks, are the candidates; neither was tried. No
+release was made.
