@@ -1,8 +1,8 @@
 Open items and known weaknesses
 ===============================
 
-This list covers the block as released (release 1.10, both outlines), and the mainline after it where stated. The README gives a short summary, and the
-records under ``runs/`` give the trials behind each item.
+This list covers the block as released (release 1.10, both outlines), and the mainline after it where stated. The README
+gives a short summary, and the records under ``runs/`` give the trials behind each item.
 
 Open items
 ----------
@@ -11,11 +11,11 @@ No sign-off item is pending for release 1.10, and no rule of the interface is kn
 
 - The mainline's carry-over of ``QUANTUM`` writes (commit 66a5ac9 on) is not released. Its layouts miss the core_clk
   insertion target of 350 ps, at 358.4 ps (wide) and 353.3 ps (tall) by the project's clock check in record runs on
-  commit 86798da. The flow's tree balance puts the counters' region, which holds the register blocks, at 326.0 ps
-  before balancing against 293.5 ps in release 1.10, and the other branches are delayed to meet it. The final DEF shows the
-  quanta's 24 register gates pulled east towards the dequeue (x = 141 to 154 um against 98 to 126 um), which widens
-  that region; no fix was tried. The record runs ran out of memory before their planted-fault and
-  record checks, so neither ended on the mainline; their 29 other checks passed.
+  commit 86798da. The flow's tree balance puts the counters' region, which holds the register blocks, at 326.0 ps before
+  balancing against 293.5 ps in release 1.10, and the other branches are delayed to meet it. The final DEF shows the
+  quanta's 24 register gates pulled east towards the dequeue (x = 141 to 154 um against 98 to 126 um), which widens that
+  region; no fix was tried. The record runs ran out of memory before their planted-fault and record checks, so neither
+  ended on the mainline; their 29 other checks passed.
 - Release 1.10's write of ``QUANTUM`` keeps the turns that a queue at or below zero still needs, not its deficit, so
   that queue's deficit moves at the write. The mainline mends it.
 
@@ -86,14 +86,15 @@ Verification and test
   patterns must be generated again.
 - Capture in scan mode (``scan_mode`` high, ``scan_en`` low) has no constraint file and is not signed off, and the
   path of ``scan_en`` itself is not timed by the sign-off modes (integration notes, Scan).
-- Four mutants of the default draw survive the mainline (commit 86798da, scratch run ``mut3`` of its tree): all 5, the held-write term of the dequeue region's gate enable inverted, which keeps the region
-  clocked whenever no write of ``QUANTUM`` is held and changes nothing at the ports, since the region is awake while
-  any queue holds a packet; control 102, port 3's move dropped from the carry-over's refill test, which matters only
-  where a move of port 3 changes the written queue's turns in the cycle that would end its carry-over, and no case
-  reaches that cycle; and control 93 and 99, the long counters' known ones (a read that no longer opens a counter's
-  high-half gate, seen only after 2^16 events, and the saturation stop, after 2^32). The bench of commit 54d5bf1
-  left all 24 (bit 1 of the written queue's turns in its select) alive as well, and the two-turn case on queue 0 of
-  commit 86798da catches it. Release 1.10 with the bench of commit a8f5ac2 leaves only control 92 and 98.
+- Four mutants of the default draw survive the mainline (commit 86798da, scratch run ``mut3`` of its tree): all 5, the
+  held-write term of the dequeue region's gate enable inverted, which keeps the region clocked whenever no write of
+  ``QUANTUM`` is held and changes nothing at the ports, since the region is awake while any queue holds a packet;
+  control 102, port 3's move dropped from the carry-over's refill test, which matters only where a move of port 3
+  changes the written queue's turns in the cycle that would end its carry-over, and no case reaches that cycle; and
+  control 93 and 99, the long counters' known ones (a read that no longer opens a counter's high-half gate, seen only
+  after 2^16 events, and the saturation stop, after 2^32). The bench of commit 54d5bf1 left all 24 (bit 1 of the written
+  queue's turns in its select) alive as well, and the two-turn case on queue 0 of commit 86798da catches it. Release
+  1.10 with the bench of commit a8f5ac2 leaves only control 92 and 98.
 - The unit benches are not kept up with the RTL. ``tests/unit/qm_run.sh`` fails all 30 cases at build, because
   release 1.9 changed the ports of the dequeue and the enqueue that its cluster connects, and
   ``tests/unit/periph_run.sh`` fails 4 of 12: its register and top smoke benches stop on accesses that the slave

@@ -85,5 +85,18 @@ arrival. The carry-over ties the quanta's register gates and the held write to t
 the pull: in the wide outline the 24 register gates of the quanta stand at x = 141 to 154 um, against 98 to 126 um in
 release 1.10, towards the dequeue's regional gate at x = 195 um, while the counters' regional gate stands at x = 63
 um. The counters' region thus spans 13 to 154 um against 11 to 126 um. Clocking the quanta and the held write from
-the dequeue's region, or holding them beside the other register blocks, are the candidates; neither was tried. No
-release was made.
+the dequeue's region, or holding them beside the other register blocks, are the candidates.
+
+A scratch clone of commit 1484214 clocked the quanta's register block (``u_regs_deq``) from the dequeue's region
+instead of the counters' (runs ``trial-quanta-deq-wide`` and ``-tall``, not committed). The counters' branch then
+arrives at 297.0 ps before balancing and the dequeue's at 320.2 ps, and the project's clock check passes in both
+outlines:
+
+.. code-block:: text
+
+   PASS core_clk insertion_ps 346.3 limit 350 at u_queue_state.packets[100]$_SDFF_PP0_/CLK   (wide, SS)
+   PASS core_clk insertion_ps 345.7 limit 350 at u_dequeue.turns[86]$_SDFF_PP0_/CLK          (tall, SS)
+
+The sign-off's design and bench checks passed on that clone (18 of 18). Cell area by the recovery stage's count is
+8,079.1 um2 (wide) and 8,165.8 um2 (tall), so the tall outline would miss the goal of 8,150 um2 by 15.8 um2 by that
+count (the area census was not run). No release was made.

@@ -171,3 +171,6 @@ release-86798da,86798da,make release from a clean export beside the lock; stoppe
 ci-86798da,86798da,.ci/run from a clean clone beside a copy of the lock (empty HOME) beside two record runs; failed in the planted-fault check because two fault runs' compiles were killed when the machine ran short of memory (cc1plus Killed); design bench coverage and mutants had passed,,,,,,,quantum_write.rst
 record-wide-86798da,86798da,make signoff-outline --record (wide) beside the tall one; killed for want of memory before faults and record after 29 checks passed (goals included); project checks: core_clk insertion 358.4 ps over 350 and the power-up check's gate count (490 expected; 494 built),0.0381,0.000,0.0150,0,0,8115.9,quantum_write.rst
 record-tall-86798da,86798da,make signoff-outline --record (tall) beside the wide one; killed for want of memory before faults and record after 29 checks passed (goals included); project checks: core_clk insertion 353.3 ps over 350 and the power-up check's gate count,0.0366,0.000,0.0150,0,0,8144.9,quantum_write.rst
+ci-820bd51,820bd51,.ci/run from a clean clone beside a copy of the lock (empty HOME) alone on the machine; passed (mutants 29 of 30 and 17 of 20: survivors 5 and controls 93 99 102),,,,,,,README
+trial-quanta-deq-wide,1484214,final (wide; scratch clone with the quanta register block clocked from the dequeue's region; core_clk insertion 346.3 ps and skew 63.6 ps by the project's clock check; not committed),0.0352,0.000,0.0150,0,,8079.1,quantum_write.rst
+trial-quanta-deq-tall,1484214,final (tall; the same scratch change; core_clk insertion 345.7 ps and skew 67.9 ps; cell area over the 8150 goal by the recovery's count; not committed),0.0422,0.000,0.0150,0,,8165.8,quantum_write.rst
