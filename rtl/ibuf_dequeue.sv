@@ -135,34 +135,56 @@ module ibuf_dequeue
   logic [PORT_W-1:0]                        grant_port;
 
   // CARRY-OVER
+  localparam int CARRY_TURNS_W = 12;                              // signed turns of the new value
+  localparam int CARRY_CELLS_W = 13;                              // signed cells not yet carried
+  localparam int CARRY_SUM_W = 13;                                // signed rest before it is brought back
+  localparam int CARRY_OWED_W = 10;                               // signed turns of the old value not yet carried
+
   logic                                     carry_walking;
-  logic [TURNS_W-1:0]                       carry_old_turns;
-  logic [QUANTUM_W-1:0]                     carry_old_rest;
-  logic [TURNS_W-1:0]                       carry_new_turns;
-  logic [QUANTUM_W-1:0]                     carry_new_rest;
+  logic signed [CARRY_TURNS_W-1:0]          carry_turns;         // deficit carried so far, in turns of the new value
+  logic [QUANTUM_W-1:0]                     carry_rest;          // and its rest
+  logic signed [CARRY_CELLS_W-1:0]          carry_cells;         // cells still to carry
+  logic signed [CARRY_OWED_W-1:0]           carry_owed;          // turns of the old value still to carry
+  logic [2:0]                               unit_step;
+  logic [QUANTUM_W-1:0]                     unit_turns;          // one turn of the old value in the new one
+  logic [QUANTUM_W-1:0]                     unit_rest;
+  logic                                     unit_ready;
+  logic [2:0]                               unit_index;
+  logic [1:0]                               unit_bits;
+  logic [QUANTUM_W:0]                       unit_first;
+  logic [QUANTUM_W:0]                       unit_second;
+  logic [QUANTUM_W-1:0]                     unit_middle;
   logic [QUANTUM_W-1:0]                     old_full;
   logic [QUANTUM_W-1:0]                     new_full;
   logic [QUEUES-1:0]                        carry_here;
+  logic [PORTS-1:0]                         port_small;          // a candidate of the port needs one turn at most
   logic [TURNS_W-1:0]                       live_turns;
   logic [QUANTUM_W-1:0]                     live_rest;
   logic                                     live_eligible;
   logic                                     live_refill;
+  logic                                     live_small;
   logic [TURNS_W-1:0]                       live_left;
   logic                                     live_charge;
-  logic                                     carry_same;
-  logic                                     carry_behind;        // the queue's own deficit is the higher
+  logic                                     live_wrap;
+  logic [TURNS_W-1:0]                       live_taken;          // turns of the old value that a refill adds
+  logic                                     live_one;            // a refill adds one turn
+  logic                                     carry_synced;
+  logic                                     carry_direct;        // this cycle's refill is carried at once
+  logic                                     carry_zero;
   logic                                     carry_clear;
-  logic                                     carry_keep;
-  logic                                     carry_match;
+  logic                                     carry_lift;
   logic                                     carry_active;
-  logic                                     quiet_next;
-  logic                                     above_next;
-  logic                                     one_next;
-  logic                                     carry_quiet;         // equal last cycle, and no event then
-  logic                                     carry_above;         // above zero, and no wrap last cycle
-  logic                                     carry_one;           // rest at 1
-  logic                                     carry_up;
-  logic                                     carry_down;
+  logic [CARRY_OWED_W-2:0]                  owed_size;
+  logic [CARRY_OWED_W-2:0]                  owed_step;
+  logic signed [CARRY_CELLS_W-1:0]          owed_cells;
+  logic [CARRY_CELLS_W-2:0]                 cells_size;
+  logic [CARRY_CELLS_W-2:0]                 cells_fits;
+  logic [CARRY_TURNS_W-1:0]                 cells_step;
+  logic signed [CARRY_CELLS_W-1:0]          cells_fold;
+  logic                                     cells_small;
+  logic signed [CARRY_SUM_W-1:0]            rest_sum     [2];
+  logic [QUANTUM_W-1:0]                     next_rest    [2];
+  logic signed [CARRY_TURNS_W-1:0]          next_turns   [2];
   logic [TURNS_W-1:0]                       load_turns;
   logic [QUANTUM_W-1:0]                     load_rest;
 
@@ -336,50 +358,146 @@ module ibuf_dequeue
 
   // D0 CARRY-OVER
   // A write of QUANTUM reaches the queue's register only once the queue's deficit has been carried over into turns
-  // of the new value. The carried deficit is held as turns and rest of both values. It starts at zero and steps one
-  // cell a cycle towards the queue's deficit, which keeps the old value meanwhile. When the two are equal over two
-  // cycles that neither charge nor refill the queue, the queue takes the new turns and rest and the register the new
-  // value. A queue above zero holds its deficit whole in the rest, and an ineligible queue holds zero, so either
-  // takes the new value as soon as no charge wraps its rest.
-  // The compares are registered for the next cycle, so that the load and the register's gate see only the events
-  // of their own cycle. A move that leaves the queue's turns as they are does not count as an event for the next
-  // cycle, since a port can move every other cycle.
+  // of the new value, and then in the same cycle as the queue's turns and rest. The carry holds the deficit as a
+  // carried part in turns and rest of the new value, plus cells, less turns of the old value times the old value. It
+  // starts from the queue's turns and rest with nothing carried (one turn and a full rest of the new value). In each
+  // cycle the highest power of two of the old turns moves into the cells, and either the largest power of two of the
+  // new value that the cells hold moves into the carried turns, or cells under one turn of the new value move into the
+  // carried rest, so a deficit of -132 is carried in ten cycles at most. The queue meanwhile keeps the old value:
+  // a charge takes a cell from the carried rest, and the turns of a refill join the old turns still to carry. While
+  // the port has a candidate that needs one turn at most, a refill adds no turn or one, and once one turn of the old
+  // value is known in turns and rest of the new one (a division, two quotient bits a cycle), such a turn joins the
+  // carried part at once. When nothing is left to carry and this cycle's refill joins the carried part, the queue
+  // takes the carried part with this cycle's charge and refill. A queue with no complete packet holds a deficit of
+  // zero, and one above zero holds it whole in the rest, so either keeps its deficit under the new value at once.
+  // The compares run on the carry's registers, so that the end and the register's gate do not wait for the refill.
   always_comb begin
     old_full = (quantum_old == '0) ? QUANTUM_W'(1) : quantum_old;
     new_full = (quantum_new == '0) ? QUANTUM_W'(1) : quantum_new;
+    for (int p = 0; p < PORTS; p++) begin
+      port_small[p] = 1'b0;
+      for (int k = 0; k < PRIOS; k++) begin
+        port_small[p] = port_small[p] || (candidate[p * PRIOS + k] && (turns[p * PRIOS + k] <= TURNS_W'(1)));
+      end
+    end
     live_turns = '0;
     live_rest = '0;
     live_eligible = 1'b0;
     live_refill = 1'b0;
+    live_small = 1'b0;
     live_left = '0;
-    // A candidate can take turns whenever its port moves, so the refill test needs no winner.
+    // A candidate takes turns whenever its port moves, so the refill test needs no winner.
     for (int q = 0; q < QUEUES; q++) begin
       carry_here[q] = quantum_queue == QUEUE_W'(q);
       live_turns = live_turns | ({TURNS_W{carry_here[q]}} & turns[q]);
       live_rest = live_rest | ({QUANTUM_W{carry_here[q]}} & rest[q]);
       live_eligible = live_eligible || (carry_here[q] && eligible[q]);
       live_refill = live_refill || (carry_here[q] && move[q / PRIOS] && candidate[q]);
+      live_small = live_small || (carry_here[q] && port_small[q / PRIOS]);
       live_left = live_left | ({TURNS_W{carry_here[q]}} & left[q]);
     end
     live_charge = charge_valid && (charge_queue == quantum_queue);
+    live_wrap = live_charge && (live_rest == QUANTUM_W'(1));
+    live_taken = live_refill ? live_turns + TURNS_W'(live_wrap) - live_left : '0;
+    live_one = live_refill && (live_turns[0] ^ live_wrap ^ live_left[0]);
 
-    carry_same = (live_turns == carry_old_turns) && (live_rest == carry_old_rest);
-    carry_behind = (live_turns < carry_old_turns) || (live_turns == carry_old_turns && live_rest > carry_old_rest);
-    quiet_next = live_eligible && (live_turns != '0) && carry_same && !live_charge &&
-                 !(live_refill && (live_left != live_turns));
-    above_next = live_eligible && (live_turns == '0) && !(live_charge && (live_rest == QUANTUM_W'(1)));
-    one_next = live_charge ? (live_rest == QUANTUM_W'(2)) : (live_rest == QUANTUM_W'(1));
+    // Old turns into cells
+    owed_size = carry_owed[CARRY_OWED_W-1] ? (CARRY_OWED_W-1)'(-carry_owed) : carry_owed[CARRY_OWED_W-2:0];
+    owed_step = '0;
+    owed_cells = '0;
+    for (int i = 0; i < CARRY_OWED_W - 1; i++) begin
+      if (owed_size[i]) begin
+        owed_step = (CARRY_OWED_W-1)'(1) << i;
+        owed_cells = CARRY_CELLS_W'(old_full) << i;
+      end
+    end
+    if (carry_owed[CARRY_OWED_W-1]) begin
+      owed_cells = -owed_cells;
+    end
 
+    // Cells into the carried part
+    cells_size = carry_cells[CARRY_CELLS_W-1] ? (CARRY_CELLS_W-1)'(-carry_cells) : carry_cells[CARRY_CELLS_W-2:0];
+    cells_step = '0;
+    cells_fold = '0;
+    for (int i = 0; i < CARRY_CELLS_W - 1; i++) begin
+      cells_fits[i] = (CARRY_CELLS_W-1)'(new_full) <= (cells_size >> i);
+      if (cells_fits[i]) begin
+        cells_step = CARRY_TURNS_W'(1) << i;
+        cells_fold = CARRY_CELLS_W'(new_full) << i;
+      end
+    end
+    cells_small = !cells_fits[0];
+    if (cells_small) begin
+      cells_fold = carry_cells;
+    end else if (carry_cells[CARRY_CELLS_W-1]) begin
+      cells_fold = -cells_fold;
+    end
+
+    // The carried part with this cycle's charge, without and with one turn of the old value, brought back into the
+    // new value's rest. The sum lies between 1 - new_full and 3 x new_full - 2.
+    for (int v = 0; v < 2; v++) begin
+      logic signed [CARRY_TURNS_W-1:0] base_turns;
+      logic signed [CARRY_SUM_W-1:0]   one_full;
+      logic signed [CARRY_SUM_W-1:0]   two_full;
+      one_full = signed'(CARRY_SUM_W'(new_full));
+      two_full = one_full <<< 1;
+      rest_sum[v] = CARRY_SUM_W'(carry_rest) - CARRY_SUM_W'(live_charge) +
+                    (cells_small ? CARRY_SUM_W'(carry_cells) : '0) + (v == 1 ? CARRY_SUM_W'(unit_rest) : '0);
+      base_turns = carry_turns - (v == 1 ? CARRY_TURNS_W'(unit_turns) : '0);
+      if (!cells_small) begin
+        base_turns = carry_cells[CARRY_CELLS_W-1] ? base_turns + signed'(cells_step) : base_turns - signed'(cells_step);
+      end
+      if (rest_sum[v] < signed'(CARRY_SUM_W'(1))) begin
+        next_rest[v] = QUANTUM_W'(rest_sum[v] + one_full);
+        next_turns[v] = base_turns + CARRY_TURNS_W'(1);
+      end else if (rest_sum[v] > two_full) begin
+        next_rest[v] = QUANTUM_W'(rest_sum[v] - two_full);
+        next_turns[v] = base_turns - CARRY_TURNS_W'(2);
+      end else if (rest_sum[v] > one_full) begin
+        next_rest[v] = QUANTUM_W'(rest_sum[v] - one_full);
+        next_turns[v] = base_turns - CARRY_TURNS_W'(1);
+      end else begin
+        next_rest[v] = QUANTUM_W'(rest_sum[v]);
+        next_turns[v] = base_turns;
+      end
+    end
+
+    // Ends: no complete packet (a deficit of zero), above zero, or all carried
+    carry_synced = (carry_owed == '0) && (carry_cells == '0);
+    carry_direct = live_small && unit_ready;
     carry_clear = !live_eligible;
-    carry_keep = carry_above && live_eligible && !(live_charge && carry_one);
-    carry_match = carry_quiet && live_eligible && !live_charge && !live_refill;
-    quantum_done = carry_walking && (carry_clear || carry_keep || carry_match);
-    carry_active = carry_walking && !rst;
-    carry_up = (live_turns != '0) && carry_behind;
-    carry_down = (live_turns != '0) && !carry_behind && !carry_same;
-    load_turns = carry_clear ? TURNS_W'(1) : carry_new_turns;
-    load_rest = carry_clear ? new_full : carry_new_rest;
+    carry_zero = live_turns == '0;
+    carry_lift = live_one && (live_turns == TURNS_W'(1)) && !live_wrap;
+    quantum_done = quantum_pending && carry_walking &&
+                   (carry_clear || carry_zero || carry_synced && (!live_refill || carry_direct));
+    carry_active = quantum_done && !rst && (carry_clear || !carry_zero || live_wrap);
+    if (carry_clear || carry_zero) begin
+      load_turns = TURNS_W'(1);
+      load_rest = new_full;
+    end else if (carry_lift) begin
+      load_turns = '0;
+      load_rest = live_rest - QUANTUM_W'(live_charge);
+    end else if (live_one) begin
+      load_turns = TURNS_W'(next_turns[1]);
+      load_rest = next_rest[1];
+    end else begin
+      load_turns = TURNS_W'(next_turns[0]);
+      load_rest = next_rest[0];
+    end
+
+    // One turn of the old value in the new one: two quotient bits of old_full / new_full a cycle
+    unit_index = carry_walking ? unit_step : 3'd0;
+    unit_bits = 2'((old_full << (2 * unit_index)) >> (QUANTUM_W - 2));
+    unit_first = {(carry_walking ? unit_rest : QUANTUM_W'(0)), unit_bits[1]};
+    if (unit_first >= (QUANTUM_W+1)'(new_full)) begin
+      unit_middle = QUANTUM_W'(unit_first - (QUANTUM_W+1)'(new_full));
+    end else begin
+      unit_middle = QUANTUM_W'(unit_first);
+    end
+    unit_second = {unit_middle, unit_bits[0]};
   end
+
+  assign unit_ready = unit_step == 3'd5;
 
   always_ff @(posedge clk_deq) begin
     if (rst) begin
@@ -389,74 +507,66 @@ module ibuf_dequeue
     end
   end
 
-  always_ff @(posedge clk_deq) begin
-    if (rst) begin
-      carry_quiet <= 1'b0;
-      carry_above <= 1'b0;
-      carry_one <= 1'b0;
+  logic clk_carry_part;
+  logic clk_carry_left;
+  logic clk_carry_unit;
+
+  ibuf_clock_gate u_reg_gate_carry_part (
+    .clk         (clk_deq),
+    .enable      (rst || quantum_pending),
+    .test_enable (scan_en),
+    .clk_gated   (clk_carry_part)
+  );
+
+  ibuf_clock_gate u_reg_gate_carry_left (
+    .clk         (clk_deq),
+    .enable      (rst || quantum_pending),
+    .test_enable (scan_en),
+    .clk_gated   (clk_carry_left)
+  );
+
+  ibuf_clock_gate u_reg_gate_carry_unit (
+    .clk         (clk_deq),
+    .enable      (rst || quantum_pending && !(carry_walking && unit_ready)),
+    .test_enable (scan_en),
+    .clk_gated   (clk_carry_unit)
+  );
+
+  always_ff @(posedge clk_carry_part) begin
+    if (rst || !carry_walking) begin
+      carry_turns <= CARRY_TURNS_W'(1);
+      carry_rest <= new_full;
+    end else if (carry_direct && live_one) begin
+      carry_turns <= next_turns[1];
+      carry_rest <= next_rest[1];
     end else begin
-      carry_quiet <= carry_walking && !quantum_done && quiet_next;
-      carry_above <= carry_walking && !quantum_done && above_next;
-      carry_one <= one_next;
+      carry_turns <= next_turns[0];
+      carry_rest <= next_rest[0];
     end
   end
 
-  logic clk_carry_old;
-  logic clk_carry_new;
-
-  ibuf_clock_gate u_reg_gate_carry_old (
-    .clk         (clk_deq),
-    .enable      (rst || quantum_pending),
-    .test_enable (scan_en),
-    .clk_gated   (clk_carry_old)
-  );
-
-  ibuf_clock_gate u_reg_gate_carry_new (
-    .clk         (clk_deq),
-    .enable      (rst || quantum_pending),
-    .test_enable (scan_en),
-    .clk_gated   (clk_carry_new)
-  );
-
-  always_ff @(posedge clk_carry_old) begin
+  always_ff @(posedge clk_carry_left) begin
     if (rst || !carry_walking) begin
-      carry_old_turns <= TURNS_W'(1);
-      carry_old_rest <= old_full;
-    end else if (carry_up) begin
-      if (carry_old_rest == old_full) begin
-        carry_old_turns <= carry_old_turns - 1'b1;
-        carry_old_rest <= QUANTUM_W'(1);
-      end else begin
-        carry_old_rest <= carry_old_rest + 1'b1;
-      end
-    end else if (carry_down) begin
-      if (carry_old_rest == QUANTUM_W'(1)) begin
-        carry_old_turns <= carry_old_turns + 1'b1;
-        carry_old_rest <= old_full;
-      end else begin
-        carry_old_rest <= carry_old_rest - 1'b1;
-      end
+      carry_cells <= CARRY_CELLS_W'(live_rest) - CARRY_CELLS_W'(live_charge);
+      carry_owed <= CARRY_OWED_W'(live_turns) - CARRY_OWED_W'(live_taken);
+    end else begin
+      carry_cells <= carry_cells - cells_fold - owed_cells;
+      carry_owed <= carry_owed - (carry_owed[CARRY_OWED_W-1] ? -CARRY_OWED_W'(owed_step) : CARRY_OWED_W'(owed_step)) -
+                    (carry_direct ? '0 : CARRY_OWED_W'(live_taken));
     end
   end
 
-  always_ff @(posedge clk_carry_new) begin
-    if (rst || !carry_walking) begin
-      carry_new_turns <= TURNS_W'(1);
-      carry_new_rest <= new_full;
-    end else if (carry_up) begin
-      if (carry_new_rest == new_full) begin
-        carry_new_turns <= carry_new_turns - 1'b1;
-        carry_new_rest <= QUANTUM_W'(1);
-      end else begin
-        carry_new_rest <= carry_new_rest + 1'b1;
-      end
-    end else if (carry_down) begin
-      if (carry_new_rest == QUANTUM_W'(1)) begin
-        carry_new_turns <= carry_new_turns + 1'b1;
-        carry_new_rest <= new_full;
-      end else begin
-        carry_new_rest <= carry_new_rest - 1'b1;
-      end
+  always_ff @(posedge clk_carry_unit) begin
+    if (rst) begin
+      unit_step <= '0;
+      unit_turns <= '0;
+      unit_rest <= '0;
+    end else begin
+      unit_step <= unit_index + 3'd1;
+      unit_turns <= {(carry_walking ? unit_turns[QUANTUM_W-3:0] : (QUANTUM_W-2)'(0)),
+                     unit_first >= (QUANTUM_W+1)'(new_full), unit_second >= (QUANTUM_W+1)'(new_full)};
+      unit_rest <= (unit_second >= (QUANTUM_W+1)'(new_full)) ? QUANTUM_W'(unit_second - (QUANTUM_W+1)'(new_full)) :
+                                                               QUANTUM_W'(unit_second);
     end
   end
 
@@ -552,8 +662,7 @@ module ibuf_dequeue
 
       assign clear = rst || !eligible[INDEX];
       assign refill[INDEX] = move[p] && next_found[p] && candidate[INDEX];
-      assign load_here = carry_active && carry_here[INDEX] &&
-                         (clear || carry_quiet && !charge_here[INDEX] && !(move[p] && candidate[INDEX]));
+      assign load_here = carry_active && carry_here[INDEX];
       assign full_rest = (quantum[INDEX] == '0) ? QUANTUM_W'(1) : quantum[INDEX];
 
       ibuf_clock_gate u_reg_gate_deficit (
@@ -568,7 +677,7 @@ module ibuf_dequeue
           turns[INDEX] <= TURNS_W'(1);
           rest[INDEX] <= full_rest;
         end else begin
-          turns[INDEX] <= refill[INDEX] ? left[INDEX] : load_here ? load_turns : owed[INDEX];
+          turns[INDEX] <= load_here ? load_turns : refill[INDEX] ? left[INDEX] : owed[INDEX];
           rest[INDEX] <= load_here ? load_rest :
                          wrap[INDEX] ? full_rest : rest[INDEX] - QUANTUM_W'(charge_here[INDEX]);
         end

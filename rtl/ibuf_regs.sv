@@ -74,15 +74,19 @@ module ibuf_regs
     logic                       quantum_write;
     logic                       quantum_accept;
     logic                       quantum_taken;
+    logic                       quantum_abandon;
     logic                       clk_pending_old;
     logic                       clk_pending_new;
 
     // PENDING WRITE
     // A write of QUANTUM waits here until the scheduler has carried the queue's deficit over into turns of the new
     // value, and reaches the queue's register in that cycle. The bridge holds the access, and so its answer, until
-    // then. The taken flag keeps the held access from being taken twice.
+    // then. The taken flag keeps the held access from being taken twice. A held access ends early only when hrst_n
+    // abandons it, and the write then ends unmade, so the queue keeps its value and its deficit. A write is taken only
+    // once no other is pending.
     assign quantum_write = write && queue_block && slot == SLOT_QUANTUM;
-    assign quantum_accept = quantum_write && !quantum_taken;
+    assign quantum_accept = quantum_write && !quantum_taken && !quantum_pending;
+    assign quantum_abandon = quantum_taken && !access_valid;
     assign access_hold = quantum_write && (!quantum_taken || quantum_pending);
     assign quantum_busy = quantum_pending || quantum_taken;
 
@@ -91,7 +95,7 @@ module ibuf_regs
         quantum_pending <= 1'b0;
         quantum_taken <= 1'b0;
       end else begin
-        quantum_pending <= quantum_accept || quantum_pending && !quantum_done;
+        quantum_pending <= quantum_accept || quantum_pending && !quantum_done && !quantum_abandon;
         quantum_taken <= access_valid && (quantum_accept || quantum_taken);
       end
     end
