@@ -134,8 +134,9 @@ ci-check: $(BUILD)/3_1_global_place.odb
 # CI
 # For each outline, the flow through global placement with its audit, the floorplan check and the early sign-off run
 # on that placement; the proof of the wide placement's netlist against the RTL; then the design description, the
-# bench, its coverage, the mutants and the planted faults.
+# bench, its coverage, the mutants and the planted faults. The carry-over's model runs first.
 ci:
+	$(MAKE) carry-model
 	$(MAKE) ci-flow
 	$(MAKE) ci-check
 	$(MAKE) early
@@ -270,9 +271,20 @@ model:
 quanta-rate:
 	bash tests/quanta_rate_run.sh build/quanta_rate
 
-# The quantum_write sequence at PRIOS 3 and 6, outside the sign-off and CI.
+# The quantum_write sequence at PRIOS 3 and 6, each at hclk 400 and 200 MHz, with the white-box carry-over check,
+# outside the sign-off and CI.
 quantum-write:
 	bash tests/quantum_write_run.sh build/quantum_write
+
+# The exhaustive model of the carry-over's steps, with its ten-cycle bound, and its planted fault, which must fail.
+.PHONY: carry-model
+carry-model:
+	python3 tests/carry_model.py --bound 10
+	@if python3 tests/carry_model.py --fault > build/carry_model_fault.log 2>&1; then \
+		echo "the carry model passed its planted fault"; exit 1; \
+	else \
+		echo "planted fault: $$(tail -1 build/carry_model_fault.log)"; \
+	fi
 
 clean:
 	rm -rf $(BUILD)

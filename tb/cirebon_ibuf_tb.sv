@@ -9,7 +9,6 @@ module cirebon_ibuf_tb;
   localparam int SCAN_CHAINS = 16;
   localparam real LINE_GBPS = 25.0;
   localparam int WIRE_OVERHEAD = 20;       // preamble and gap, bytes
-  localparam int CARRY_CYCLES = 1200;      // core_clk cycles that a write of QUANTUM may wait for its carry-over
 
   // CLOCKS AND RESETS
   logic core_clk = 0;
@@ -1066,9 +1065,8 @@ module cirebon_ibuf_tb;
             fail($sformatf("AHB 0x%03h: read data has unknown bits", current.address));
         end else if (ahb_hreadyout === 1'b0) begin
           current.waits++;
-          // A write of QUANTUM waits for its carry-over, the bench's CARRY_CYCLES core_clk cycles at most.
-          if (current.waits > 64 + int'($ceil(real'(CARRY_CYCLES) * clock_ps[CORE] / clock_ps[HCLK]))) begin
-            fail($sformatf("AHB 0x%03h: no response after %0d hclk cycles", current.address, current.waits - 1));
+          if (current.waits > 64) begin
+            fail($sformatf("AHB 0x%03h: no response after 64 hclk cycles", current.address));
             @(negedge hclk);
             ahb_drive_idle();
             bus_stall = 0;
@@ -1218,15 +1216,7 @@ module cirebon_ibuf_tb;
     if (t.waits > ahb_wait_max)
       ahb_wait_max = t.waits;
     // at least 4 cycles low and at most 12 in the data phase, whichever the answer's 4 to 12 cycles count
-    // A write of QUANTUM is answered only once the queue's deficit has been carried over, which the bench allows
-    // CARRY_CYCLES core_clk cycles.
-    if (t.write && kind == MAP_RW_QUEUE && index == REG_QUANTUM) begin
-      int carry_waits;
-      carry_waits = 11 + int'($ceil(real'(CARRY_CYCLES) * clock_ps[CORE] / clock_ps[HCLK]));
-      if (t.waits < 4 || t.waits > carry_waits)
-        fail($sformatf("AHB write of QUANTUM 0x%03h held hreadyout low for %0d cycles, expected 4 to %0d", t.address,
-                       t.waits, carry_waits));
-    end else if (t.waits < 4 || t.waits > 11) begin
+    if (t.waits < 4 || t.waits > 11) begin
       fail($sformatf("AHB %s 0x%03h held hreadyout low for %0d cycles, the answer takes 4 to 12 hclk cycles",
                      t.write ? "write" : "read", t.address, t.waits));
     end
@@ -4210,9 +4200,73 @@ module cirebon_ibuf_tb;
                                                               name));
   endtask
 
-  // Returns a credit in every 4th cycle until the write of QUANTUM[A] has ended and in every cycle after it, so that
-  // the write falls inside a visit of B. The write is made where the trigger says. With queue_c at 0 or above, a read
-  // of QUANTUM[A] and a write of QUANTUM[C] follow it at once. The pipeline keeps the cells.
+  // Credits come in every write_gap-th cycle until the write ends. With write_abandon_cycle above 0, hrst_n falls in
+  // that hclk cycle of the write's data phase while hreadyout is still low, for 4 hclk cycles, and a write of
+  // write_second_value to QUANTUM[A] starts in the first hclk cycle after it rises.
+  int write_gap = 4;
+  int write_abandon_cycle = 0;
+  int write_second_value = 0;
+  int write_abandoned = 0;
+
+  // Every mapped access is answered within 4 to 12 hclk cycles (interface, AHB-Lite slave), writes of QUANTUM too.
+  function automatic void write_waits(string name, string what, ahb_transfer_t t);
+    if (t.waits < 4 || t.waits > 11)
+      fail($sformatf("quantum_write %s: %s held hreadyout low for %0d cycles, expected 4 to 11", name, what, t.waits));
+  endfunction
+
+  // The write of QUANTUM[A], with hrst_n in the given cycle of its data phase, and the second write after it.
+  task automatic write_abandon(string name, int queue_a, int value);
+    ahb_transfer_t first;
+    bit reset_driven;
+    reset_driven = 0;
+    fork
+      begin
+        ahb_list = {ahb_new(1, ADDR_QUEUE + 32 * queue_a + 4 * REG_QUANTUM, value)};
+        ahb_execute();
+        first = ahb_done[0];
+      end
+      begin
+        @(negedge hclk);
+        @(posedge hclk);
+        repeat (write_abandon_cycle - 1) @(posedge hclk);
+        @(negedge hclk);
+        if (ahb_hreadyout === 1'b0) begin
+          hrst_n = 0;
+          hclk_down = 1;
+          reset_driven = 1;
+          repeat (4) @(posedge hclk);
+        end
+      end
+    join
+    write_address_time = first.address_time;
+    if (reset_driven) begin
+      write_abandoned++;
+      if (!first.abandoned)
+        fail($sformatf("quantum_write %s: the write of QUANTUM[%0d] ended in spite of hrst_n", name, queue_a));
+      hrst_release();
+      ahb_list = {ahb_new(1, ADDR_QUEUE + 32 * queue_a + 4 * REG_QUANTUM, write_second_value)};
+      ahb_start_now = 1;
+      ahb_run();
+      if (ahb_done.size() != 1 || ahb_done[0].abandoned || ahb_done[0].error) begin
+        fail($sformatf("quantum_write %s: the write of QUANTUM[%0d] after hrst_n did not end OKAY", name, queue_a));
+      end else begin
+        write_waits(name, "the write after hrst_n", ahb_done[0]);
+        $display("quantum_write %s: hrst_n in cycle %0d of the data phase, the write after it answered after %0d waits",
+                 name, write_abandon_cycle, ahb_done[0].waits);
+      end
+    end else begin
+      ahb_check(first);
+      write_waits(name, "the first write", first);
+      $display("quantum_write %s: the first write answered after %0d waits, before cycle %0d", name, first.waits,
+               write_abandon_cycle);
+      queue_write(queue_a, REG_QUANTUM, write_second_value);
+    end
+    write_end_time = (ahb_done.size() > 0) ? ahb_done[0].end_time : $realtime;
+  endtask
+
+  // Returns a credit in every write_gap-th cycle until the write of QUANTUM[A] has ended and in every cycle after it,
+  // so that the write falls inside a visit of B. The write is made where the trigger says. With queue_c at 0 or
+  // above, a read of QUANTUM[A] and a write of QUANTUM[C] follow it at once. The pipeline keeps the cells.
   task automatic write_run(string name, int queue_a, int queue_b, int total, write_trigger_t trigger, int count,
                            int value, int queue_c, int value_c);
     write_packets = {};
@@ -4229,7 +4283,7 @@ module cirebon_ibuf_tb;
         int given;
         given = 0;
         for (int n = 0; given < total && !write_answered; n++) begin
-          if (n % 4 == 0) begin
+          if (n % write_gap == 0) begin
             give_credits(1);
             given++;
           end
@@ -4284,11 +4338,15 @@ module cirebon_ibuf_tb;
       // WRITE
       begin
         wait (write_fired || write_watch_done);
-        if (write_fired) begin
+        if (write_fired && write_abandon_cycle > 0) begin
+          write_abandon(name, queue_a, value);
+          write_answered = 1;
+        end else if (write_fired) begin
           queue_write(queue_a, REG_QUANTUM, value);
           write_address_time = ahb_done[0].address_time;
           write_end_time = ahb_done[0].end_time;
           write_answered = 1;
+          write_waits(name, "the write", ahb_done[0]);
           $display("quantum_write %s: the write of QUANTUM[%0d] answered after %0d waits", name, queue_a,
                    ahb_done[0].waits);
           if (queue_c >= 0) begin
@@ -4300,10 +4358,13 @@ module cirebon_ibuf_tb;
             else if (ahb_done[0].rdata !== 32'(value))
               fail($sformatf("quantum_write %s read-back: QUANTUM[%0d] reads %0d right after the write of %0d", name,
                              queue_a, ahb_done[0].rdata, value));
+            else
+              write_waits(name, "the read-back", ahb_done[0]);
             if (ahb_done.size() != 2 || ahb_done[1].error || ahb_done[1].abandoned) begin
               fail($sformatf("quantum_write %s back to back: the write of QUANTUM[%0d] did not complete", name,
                              queue_c));
             end else begin
+              write_waits(name, "the write right behind it", ahb_done[1]);
               model.queue_write(queue_c, REG_QUANTUM, value_c, ahb_done[1].address_time, ahb_done[1].end_time);
               $display("quantum_write %s: QUANTUM[%0d] read back as %0d after %0d waits", name, queue_a,
                        ahb_done[0].rdata, ahb_done[0].waits);
@@ -4505,10 +4566,160 @@ module cirebon_ibuf_tb;
       fail($sformatf("quantum_write input 3: QUANTUM[A] 64 written at a deficit of 0, then A's visit of %0d %s",
                      write_visit, "packets, expected 32 or more"));
     write_drain();
+
+    // MOVING PORT, A CUT FROM 1 TO 3 WHILE ITS PORT MOVES IN EVERY CYCLE
+    // A sends two of its three 64-cell packets at QUANTUM 1 (the second is granted before the first's charges come)
+    // and waits some 127 turns below zero. W, also at QUANTUM 1, then sends
+    // 64-cell packets with a credit in every cycle, so each of its charges wraps, the port moves in every cycle and A
+    // takes a turn in each. The write lands inside W's packet, and its answer must come within 4 to 12 hclk cycles.
+    port = 4;
+    queue_a = port * PRIOS + 1;
+    queue_b = port * PRIOS + 2;
+    queue_write(queue_a, REG_QUANTUM, 1);
+    queue_write(queue_b, REG_QUANTUM, 1);
+    wait_ns(20.0);
+    write_store_first("moving port", port, 1, 3, 64, 2, 4, 64, total);
+    write_gap = 1;
+    write_run("moving port", queue_a, queue_b, total, AFTER_B_CELLS, 8, 3, -1, 0);
+    write_gap = 4;
+    write_drain();
+
+    // ABANDONED BY HRST_N
+    // Input 1 with a write of QUANTUM[A] = 1, A's own value, when B's first cell after A's packet leaves. hrst_n falls
+    // in hclk cycle k of its data phase, for each k while hreadyout is low, for 4 hclk cycles, and a write of
+    // QUANTUM[A] = 1,023 starts in the first hclk cycle after it rises. Whether or not the first write took effect, A
+    // keeps QUANTUM 1 and its deficit until the second, and one turn of 1,023 then lifts it: at most the visit of B
+    // under way and one more (144 cells) come before A's next packet. Credits come in every cycle once the second
+    // write is answered.
+    port = 2;
+    queue_a = port * PRIOS + 2;
+    queue_b = port * PRIOS + 1;
+    for (int k = 1; k <= 13; k++) begin
+      int abandoned_start;
+      string name;
+      name = $sformatf("abandoned %0d", k);
+      queue_write(queue_b, REG_QUANTUM, 64);
+      queue_write(queue_a, REG_QUANTUM, 1);
+      wait_ns(20.0);
+      write_store(name, port, 2, 1, 4, MAX_CELLS, 340, total);
+      abandoned_start = write_abandoned;
+      write_abandon_cycle = k;
+      write_second_value = 1023;
+      write_run(name, queue_a, queue_b, total, AFTER_A_VISIT, 0, 1, -1, 0);
+      write_abandon_cycle = 0;
+      write_figures(queue_a, queue_b);
+      $display("quantum_write %s: A's visit %0d packets (deficit %0d), then %0d cells of B before A's next packet",
+               name, write_visit, 1 - 64 * write_visit, write_b_between);
+      if (write_visit < 1 || write_visit > 15)
+        fail($sformatf("quantum_write %s: A's visit at QUANTUM 1 sent %0d packets, expected 1 to 15", name,
+                       write_visit));
+      else if (write_b_between > 144)
+        fail($sformatf("quantum_write %s: %0d cells of B before A's next packet, expected 144 at most", name,
+                       write_b_between));
+      write_drain();
+      expect_register(ADDR_QUEUE + 32 * queue_a + 4 * REG_QUANTUM, 1023, $sformatf("quantum_write %s: QUANTUM[A]",
+                                                                                 name));
+      if (write_abandoned == abandoned_start)
+        break;
+    end
+    if (write_abandoned < 1)
+      fail("quantum_write abandoned: hrst_n never fell while the write was waiting");
+
+    // RANDOM WRITES
+    // Small quanta on one port, packets of 2 to 64 cells, credits in most cycles, and writes of QUANTUM to the port's
+    // queues at random values and times, each held to the 4 to 12 hclk cycle bound.
+    write_stress(7, 40);
+  endtask
+
+  // The packets of a first queue and then those of a second one of one port, stored at one cell a mac_clk cycle with
+  // no credits held.
+  task automatic write_store_first(string name, int port, int prio_a, int packets_a, int cells_a, int prio_b,
+                                   int packets_b, int cells_b, output int total);
+    int ids[$];
+    total = 0;
+    for (int n = 0; n < packets_a; n++) begin
+      ids.push_back(script_packet(port, prio_a, cells_a, 0, random.range(0, 31)));
+      total += cells_a;
+    end
+    for (int n = 0; n < packets_b; n++) begin
+      ids.push_back(script_packet(port, prio_b, cells_b, 0, random.range(0, 31)));
+      total += cells_b;
+    end
+    script_wait();
+    wait_ns(model.delay_ns + 20.0);
+    model.advance($realtime);
+    foreach (ids[i])
+      if (!model.packets.exists(ids[i]) || !model.packets[ids[i]].decided ||
+          model.packets[ids[i]].outcome != (8'h1 << ADMIT))
+        fail($sformatf("quantum_write %s: packet %0d was not surely admitted before the credits", name, ids[i]));
+  endtask
+
+  task automatic write_stress(int port, int writes);
+    int total;
+    int ids[$];
+    int made;
+    bit done;
+    total = 0;
+    made = 0;
+    done = 0;
+    for (int k = 0; k < PRIOS; k++)
+      queue_write(port * PRIOS + k, REG_QUANTUM, random.range(1, 4));
+    wait_ns(20.0);
+    while (total < 800) begin
+      int cells;
+      cells = random.chance(30) ? random.range(33, MAX_CELLS) : random.range(2, 16);
+      ids.push_back(script_packet(port, random.range(0, PRIOS - 1), cells, 0, random.range(0, 31)));
+      total += cells;
+    end
+    script_wait();
+    wait_ns(model.delay_ns + 20.0);
+    model.advance($realtime);
+    foreach (ids[i])
+      if (!model.packets.exists(ids[i]) || !model.packets[ids[i]].decided ||
+          model.packets[ids[i]].outcome != (8'h1 << ADMIT))
+        fail($sformatf("quantum_write random: packet %0d was not surely admitted before the credits", ids[i]));
+    write_sent = 0;
+    pipe_drain_off = 1;
+    fork
+      begin
+        int given;
+        given = 0;
+        while (given < total) begin
+          if (random.chance(80)) begin
+            give_credits(1);
+            given++;
+          end
+          core_cycles(1);
+        end
+      end
+      begin
+        for (int n = 0; n < 200 * total && write_sent < total; n++) begin
+          @(posedge core_clk);
+          if (tx_valid === 1'b1)
+            write_sent++;
+        end
+        done = 1;
+      end
+      begin
+        while (made < writes && !done) begin
+          int value;
+          wait_ns(real'(random.range(0, 30)));
+          value = random.chance(60) ? random.range(0, 8) : random.range(0, 1023);
+          queue_write(port * PRIOS + random.range(0, PRIOS - 1), REG_QUANTUM, value);
+          made++;
+        end
+        for (int k = 0; k < PRIOS; k++)
+          queue_write(port * PRIOS + k, REG_QUANTUM, 1);
+      end
+    join
+    $display("quantum_write random: %0d writes of QUANTUM, %0d of %0d cells left", made, write_sent, total);
+    if (write_sent != total)
+      fail($sformatf("quantum_write random: %0d of %0d cells left", write_sent, total));
+    write_drain();
   endtask
 
   task automatic test_quantum_write();
-    watchdog_ns = 30000.0;
+    watchdog_ns = 100000.0;
     quantum_write_sequence();
     finish_test();
   endtask
@@ -4552,7 +4763,7 @@ module cirebon_ibuf_tb;
         if ($test$plusargs("quanta"))
           watchdog_ns = 70000.0;
         if ($test$plusargs("write"))
-          watchdog_ns += 30000.0;
+          watchdog_ns += 100000.0;
         if ($test$plusargs("quanta"))
           quanta_sequence();
         if ($test$plusargs("write"))
