@@ -31,7 +31,7 @@ module power_up_tb;
   localparam int MACRO_GATES = 9;
 
   // Every register gate at three priorities must see a known enable from the release of core_rst_n on.
-  localparam int REGISTER_GATES = 494;
+  localparam int REGISTER_GATES = 496;
 
   // CLOCKS
   // The three clocks start at unrelated phases, as they would from their own sources.

@@ -840,7 +840,7 @@ module cirebon_ibuf
     .PRIOS       (PRIOS),
     .QUANTUM_SET (1'b1)
   ) u_regs_deq (
-    .clk             (clk_cnt),
+    .clk             (clk_deq),
     .rst             (rst_core[RESET_REGS_DEQ]),
     .scan_en         (scan_en),
     .access_valid    (access_valid),

@@ -135,9 +135,10 @@ module ibuf_dequeue
   logic [PORT_W-1:0]                        grant_port;
 
   // CARRY-OVER
-  localparam int CARRY_TURNS_W = 12;                              // signed turns of the new value
-  localparam int CARRY_CELLS_W = 13;                              // signed cells not yet carried
+  localparam int CARRY_TURNS_W = 11;                              // signed turns of the new value
+  localparam int CARRY_CELLS_W = 12;                              // signed cells not yet carried
   localparam int CARRY_SUM_W = 13;                                // signed rest before it is brought back
+  localparam int UNIT_W = 8;                                      // one turn of an old value below 256
   localparam int CARRY_OWED_W = 10;                               // signed turns of the old value not yet carried
 
   logic                                     carry_walking;
@@ -146,14 +147,18 @@ module ibuf_dequeue
   logic signed [CARRY_CELLS_W-1:0]          carry_cells;         // cells still to carry
   logic signed [CARRY_OWED_W-1:0]           carry_owed;          // turns of the old value still to carry
   logic [2:0]                               unit_step;
-  logic [QUANTUM_W-1:0]                     unit_turns;          // one turn of the old value in the new one
-  logic [QUANTUM_W-1:0]                     unit_rest;
+  logic [UNIT_W-1:0]                        unit_turns;          // one turn of the old value in the new one
+  logic [UNIT_W-1:0]                        unit_rest;
   logic                                     unit_ready;
+  logic                                     unit_fits;           // the old value is below 256
   logic [2:0]                               unit_index;
   logic [1:0]                               unit_bits;
-  logic [QUANTUM_W:0]                       unit_first;
-  logic [QUANTUM_W:0]                       unit_second;
-  logic [QUANTUM_W-1:0]                     unit_middle;
+  logic [QUANTUM_W-1:0]                     unit_first;
+  logic [QUANTUM_W-1:0]                     unit_second;
+  logic [UNIT_W-1:0]                        unit_middle;
+  logic                                     carry_late;          // last cycle's refill is still to join the old turns
+  logic [TURNS_W-1:0]                       carry_late_owed;     // and the turns that the queue owed before it
+  logic [TURNS_W-1:0]                       late_taken;
   logic [QUANTUM_W-1:0]                     old_full;
   logic [QUANTUM_W-1:0]                     new_full;
   logic [QUEUES-1:0]                        carry_here;
@@ -163,10 +168,9 @@ module ibuf_dequeue
   logic                                     live_eligible;
   logic                                     live_refill;
   logic                                     live_small;
-  logic [TURNS_W-1:0]                       live_left;
+  logic                                     live_left_odd;
   logic                                     live_charge;
   logic                                     live_wrap;
-  logic [TURNS_W-1:0]                       live_taken;          // turns of the old value that a refill adds
   logic                                     live_one;            // a refill adds one turn
   logic                                     carry_synced;
   logic                                     carry_direct;        // this cycle's refill is carried at once
@@ -187,6 +191,11 @@ module ibuf_dequeue
   logic signed [CARRY_TURNS_W-1:0]          next_turns   [2];
   logic [TURNS_W-1:0]                       load_turns;
   logic [QUANTUM_W-1:0]                     load_rest;
+  logic [TURNS_W-1:0]                       load_one_turns;     // with a refill of one turn
+  logic [QUANTUM_W-1:0]                     load_one_rest;
+  logic [TURNS_W-1:0]                       load_none_turns;
+  logic [QUANTUM_W:0]                       load_sum;
+  logic [QUANTUM_W-1:0]                     load_none_rest;
 
   // CHASE
   logic                                     d2_valid;
@@ -385,7 +394,7 @@ module ibuf_dequeue
     live_eligible = 1'b0;
     live_refill = 1'b0;
     live_small = 1'b0;
-    live_left = '0;
+    live_left_odd = 1'b0;
     // A candidate takes turns whenever its port moves, so the refill test needs no winner.
     for (int q = 0; q < QUEUES; q++) begin
       carry_here[q] = quantum_queue == QUEUE_W'(q);
@@ -394,12 +403,13 @@ module ibuf_dequeue
       live_eligible = live_eligible || (carry_here[q] && eligible[q]);
       live_refill = live_refill || (carry_here[q] && move[q / PRIOS] && candidate[q]);
       live_small = live_small || (carry_here[q] && port_small[q / PRIOS]);
-      live_left = live_left | ({TURNS_W{carry_here[q]}} & left[q]);
+      live_left_odd = live_left_odd || (carry_here[q] && left[q][0]);
     end
     live_charge = charge_valid && (charge_queue == quantum_queue);
     live_wrap = live_charge && (live_rest == QUANTUM_W'(1));
-    live_taken = live_refill ? live_turns + TURNS_W'(live_wrap) - live_left : '0;
-    live_one = live_refill && (live_turns[0] ^ live_wrap ^ live_left[0]);
+    // A refill of no turn or one, whose parity tells which, or last cycle's refill by the turns it took.
+    live_one = live_refill && (live_turns[0] ^ live_wrap ^ live_left_odd);
+    late_taken = carry_late ? carry_late_owed - live_turns : '0;
 
     // Old turns into cells
     owed_size = carry_owed[CARRY_OWED_W-1] ? (CARRY_OWED_W-1)'(-carry_owed) : carry_owed[CARRY_OWED_W-2:0];
@@ -463,41 +473,64 @@ module ibuf_dequeue
     end
 
     // Ends: no complete packet (a deficit of zero), above zero, or all carried
-    carry_synced = (carry_owed == '0) && (carry_cells == '0);
-    carry_direct = live_small && unit_ready;
+    carry_synced = (carry_owed == '0) && (carry_cells == '0) && !carry_late;
+    carry_direct = live_small && unit_ready && unit_fits;
     carry_clear = !live_eligible;
     carry_zero = live_turns == '0;
-    carry_lift = live_one && (live_turns == TURNS_W'(1)) && !live_wrap;
+    carry_lift = (live_turns == TURNS_W'(1)) && !live_wrap;
     quantum_done = quantum_pending && carry_walking &&
                    (carry_clear || carry_zero || carry_synced && (!live_refill || carry_direct));
     carry_active = quantum_done && !rst && (carry_clear || !carry_zero || live_wrap);
+    // The refill's parity comes late, so it makes the last choice.
     if (carry_clear || carry_zero) begin
-      load_turns = TURNS_W'(1);
-      load_rest = new_full;
-    end else if (carry_lift) begin
-      load_turns = '0;
-      load_rest = live_rest - QUANTUM_W'(live_charge);
-    end else if (live_one) begin
-      load_turns = TURNS_W'(next_turns[1]);
-      load_rest = next_rest[1];
+      load_one_turns = TURNS_W'(1);
+      load_one_rest = new_full;
+      load_none_turns = TURNS_W'(1);
+      load_none_rest = new_full;
     end else begin
-      load_turns = TURNS_W'(next_turns[0]);
-      load_rest = next_rest[0];
+      // All is carried (no cells), so only this cycle's charge and refill move the carried rest.
+      load_sum = {1'b0, carry_rest} + (QUANTUM_W+1)'(unit_rest) - (QUANTUM_W+1)'(live_charge);
+      if (load_sum == '0) begin
+        load_one_turns = TURNS_W'(carry_turns) - TURNS_W'(unit_turns) + TURNS_W'(1);
+        load_one_rest = new_full;
+      end else if (load_sum > (QUANTUM_W+1)'(new_full)) begin
+        load_one_turns = TURNS_W'(carry_turns) - TURNS_W'(unit_turns) - TURNS_W'(1);
+        load_one_rest = QUANTUM_W'(load_sum - (QUANTUM_W+1)'(new_full));
+      end else begin
+        load_one_turns = TURNS_W'(carry_turns) - TURNS_W'(unit_turns);
+        load_one_rest = QUANTUM_W'(load_sum);
+      end
+      if (carry_lift) begin
+        load_one_turns = '0;
+        load_one_rest = live_rest - QUANTUM_W'(live_charge);
+      end
+      if (live_charge && carry_rest == QUANTUM_W'(1)) begin
+        load_none_turns = TURNS_W'(carry_turns) + TURNS_W'(1);
+        load_none_rest = new_full;
+      end else begin
+        load_none_turns = TURNS_W'(carry_turns);
+        load_none_rest = carry_rest - QUANTUM_W'(live_charge);
+      end
     end
+    load_turns = live_one ? load_one_turns : load_none_turns;
+    load_rest = live_one ? load_one_rest : load_none_rest;
 
-    // One turn of the old value in the new one: two quotient bits of old_full / new_full a cycle
+    // One turn of the old value in the new one: two quotient bits of old_full / new_full a cycle. A refill of one
+    // turn joins the carried part only for an old value below 256, which covers every old value that can leave a
+    // queue at or below zero after a turn (a deficit of -132 at least).
+    unit_fits = old_full[QUANTUM_W-1:UNIT_W] == '0;
     unit_index = carry_walking ? unit_step : 3'd0;
-    unit_bits = 2'((old_full << (2 * unit_index)) >> (QUANTUM_W - 2));
-    unit_first = {(carry_walking ? unit_rest : QUANTUM_W'(0)), unit_bits[1]};
-    if (unit_first >= (QUANTUM_W+1)'(new_full)) begin
-      unit_middle = QUANTUM_W'(unit_first - (QUANTUM_W+1)'(new_full));
+    unit_bits = 2'((old_full[UNIT_W-1:0] << (2 * unit_index)) >> (UNIT_W - 2));
+    unit_first = QUANTUM_W'({(carry_walking ? unit_rest : UNIT_W'(0)), unit_bits[1]});
+    if (unit_first >= new_full) begin
+      unit_middle = UNIT_W'(unit_first - new_full);
     end else begin
-      unit_middle = QUANTUM_W'(unit_first);
+      unit_middle = UNIT_W'(unit_first);
     end
-    unit_second = {unit_middle, unit_bits[0]};
+    unit_second = QUANTUM_W'({unit_middle, unit_bits[0]});
   end
 
-  assign unit_ready = unit_step == 3'd5;
+  assign unit_ready = unit_step == 3'd4;
 
   always_ff @(posedge clk_deq) begin
     if (rst) begin
@@ -510,6 +543,7 @@ module ibuf_dequeue
   logic clk_carry_part;
   logic clk_carry_left;
   logic clk_carry_unit;
+  logic clk_carry_late;
 
   ibuf_clock_gate u_reg_gate_carry_part (
     .clk         (clk_deq),
@@ -523,6 +557,13 @@ module ibuf_dequeue
     .enable      (rst || quantum_pending),
     .test_enable (scan_en),
     .clk_gated   (clk_carry_left)
+  );
+
+  ibuf_clock_gate u_reg_gate_carry_late (
+    .clk         (clk_deq),
+    .enable      (rst || quantum_pending),
+    .test_enable (scan_en),
+    .clk_gated   (clk_carry_late)
   );
 
   ibuf_clock_gate u_reg_gate_carry_unit (
@@ -548,11 +589,22 @@ module ibuf_dequeue
   always_ff @(posedge clk_carry_left) begin
     if (rst || !carry_walking) begin
       carry_cells <= CARRY_CELLS_W'(live_rest) - CARRY_CELLS_W'(live_charge);
-      carry_owed <= CARRY_OWED_W'(live_turns) - CARRY_OWED_W'(live_taken);
+      carry_owed <= CARRY_OWED_W'(live_turns);
     end else begin
       carry_cells <= carry_cells - cells_fold - owed_cells;
       carry_owed <= carry_owed - (carry_owed[CARRY_OWED_W-1] ? -CARRY_OWED_W'(owed_step) : CARRY_OWED_W'(owed_step)) -
-                    (carry_direct ? '0 : CARRY_OWED_W'(live_taken));
+                    CARRY_OWED_W'(late_taken);
+    end
+  end
+
+  // A refill that does not join the carried part joins the old turns a cycle later, by the turns it took.
+  always_ff @(posedge clk_carry_late) begin
+    if (rst) begin
+      carry_late <= 1'b0;
+      carry_late_owed <= '0;
+    end else begin
+      carry_late <= live_refill && !(carry_walking && carry_direct);
+      carry_late_owed <= live_turns + TURNS_W'(live_wrap);
     end
   end
 
@@ -563,10 +615,9 @@ module ibuf_dequeue
       unit_rest <= '0;
     end else begin
       unit_step <= unit_index + 3'd1;
-      unit_turns <= {(carry_walking ? unit_turns[QUANTUM_W-3:0] : (QUANTUM_W-2)'(0)),
-                     unit_first >= (QUANTUM_W+1)'(new_full), unit_second >= (QUANTUM_W+1)'(new_full)};
-      unit_rest <= (unit_second >= (QUANTUM_W+1)'(new_full)) ? QUANTUM_W'(unit_second - (QUANTUM_W+1)'(new_full)) :
-                                                               QUANTUM_W'(unit_second);
+      unit_turns <= {(carry_walking ? unit_turns[UNIT_W-3:0] : (UNIT_W-2)'(0)), unit_first >= new_full,
+                     unit_second >= new_full};
+      unit_rest <= (unit_second >= new_full) ? UNIT_W'(unit_second - new_full) : UNIT_W'(unit_second);
     end
   end
 
@@ -677,7 +728,7 @@ module ibuf_dequeue
           turns[INDEX] <= TURNS_W'(1);
           rest[INDEX] <= full_rest;
         end else begin
-          turns[INDEX] <= load_here ? load_turns : refill[INDEX] ? left[INDEX] : owed[INDEX];
+          turns[INDEX] <= (refill[INDEX] && !load_here) ? left[INDEX] : load_here ? load_turns : owed[INDEX];
           rest[INDEX] <= load_here ? load_rest :
                          wrap[INDEX] ? full_rest : rest[INDEX] - QUANTUM_W'(charge_here[INDEX]);
         end
