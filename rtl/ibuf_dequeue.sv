@@ -373,13 +373,14 @@ module ibuf_dequeue
   // cycle the highest power of two of the old turns moves into the cells, and either the largest power of two of the
   // new value that the cells hold moves into the carried turns, or cells under one turn of the new value move into the
   // carried rest, so a deficit of -132 is carried in ten cycles at most. The queue meanwhile keeps the old value:
-  // a charge takes a cell from the carried rest, and the turns of a refill join the old turns still to carry. While
-  // the port has a candidate that needs one turn at most, a refill adds no turn or one, and once one turn of the old
-  // value is known in turns and rest of the new one (a division, two quotient bits a cycle), such a turn joins the
-  // carried part at once. When nothing is left to carry and this cycle's refill joins the carried part, the queue
-  // takes the carried part with this cycle's charge and refill. A queue with no complete packet holds a deficit of
-  // zero, and one above zero holds it whole in the rest, so either keeps its deficit under the new value at once.
-  // The compares run on the carry's registers, so that the end and the register's gate do not wait for the refill.
+  // a charge takes a cell from the carried rest, and the turns of a refill join the old turns still to carry in the
+  // next cycle, by the turns that the queue's registers lost. While the port has a candidate that needs one turn at
+  // most, a refill adds no turn or one, and its parity tells which; once one turn of the old value is known in turns
+  // and rest of the new one (a division, two quotient bits a cycle), such a turn joins the carried part at once.
+  // When nothing is left to carry and this cycle's refill joins the carried part, the queue takes the carried part
+  // with this cycle's charge and refill. A queue with no complete packet holds a deficit of zero, and one above zero
+  // holds it whole in the rest, so either keeps its deficit under the new value at once. The end and the register's
+  // gate rest on the carry's registers and on no refill's turns, so they do not wait for the refill.
   always_comb begin
     old_full = (quantum_old == '0) ? QUANTUM_W'(1) : quantum_old;
     new_full = (quantum_new == '0) ? QUANTUM_W'(1) : quantum_new;
