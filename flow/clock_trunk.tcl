@@ -223,11 +223,11 @@ clock_tree_synthesis -clk_nets [lmap net $tap_nets { $net getName }] -buf_list $
 
 # BRANCH BALANCE
 # The tree builder balances each branch on its own, so the branches of a domain are brought to one latency here. The
-# target is the latest arrival of any branch in each round, and an earlier branch gets delay buffers in front of its
-# gate or tap, one a round, until its own latest arrival is within the tolerance of the target. Register gates spread the
-# counters' branch over about 30 ps, and aligning the branches' middles instead put its latest flops 20 ps over
-# every other branch. A macro gate's branch starts at the trunk, so its
-# delay buffers put the gate where its pins land at the registers' latency.
+# target is the latest arrival of any branch without delay buffers in each round, and an earlier branch gets delay
+# buffers in front of its gate or tap, one a round, until its own latest arrival is within the tolerance of the
+# target. Register gates spread the counters' branch over about 30 ps, and aligning the branches' middles instead put
+# its latest flops 20 ps over every other branch. A macro gate's branch starts at the trunk, so its delay buffers put
+# the gate where its pins land at the registers' latency.
 proc branch_nets {net} {
     set found {}
     set nets [list $net]
@@ -272,6 +272,7 @@ proc branch_window {nets} {
 
 proc balance {label roots inputs {leads {}}} {
     global balance_limit balance_tolerance delay_buffer
+    set padded {}
     for {set round 0} {$round < $balance_limit} {incr round} {
         set lates {}
         dict for {branch root} $roots {
@@ -279,11 +280,13 @@ proc balance {label roots inputs {leads {}}} {
             dict set lates $branch $late
             puts [format "clock balance round %d: %-8s %-24s early %6.1f late %6.1f" $round $label $branch $early $late]
         }
-        # The target follows the latest branch of each round: a branch's arrival can fall once the others' delay
-        # buffers are in (the counters' fell from 330.3 to 321.8 ps after the first round in the wide outline of
-        # commit 3a1f736, which a target kept from the first round left every other branch padded up to).
+        # The target is the latest branch that has no delay buffer, in each round. Buffers in front of the other
+        # gates unload the trunk, so the latest branch arrives earlier after the first round (the counters' fell
+        # from 330.3 to 321.8 ps in the wide outline of commit 3a1f736, and a target kept from the first round left
+        # every other branch padded to 330.3). A padded branch never sets it, or the branches would chase each other.
         set target [tcl::mathfunc::max {*}[lmap {branch late} $lates {
-            expr {$late + ([dict exists $leads $branch] ? [dict get $leads $branch] : 0)}
+            expr {[dict exists $padded $branch] ? -1e9 :
+                  $late + ([dict exists $leads $branch] ? [dict get $leads $branch] : 0)}
         }]]
         set moved 0
         dict for {branch late} $lates {
@@ -293,6 +296,7 @@ proc balance {label roots inputs {leads {}}} {
             }
             set input [dict get $inputs $branch]
             buffer_loads [list $input] $delay_buffer clock_delay_${branch}_$round [centre_of [$input getInst]]
+            dict set padded $branch 1
             set moved 1
         }
         if {!$moved} {
