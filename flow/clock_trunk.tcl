@@ -291,7 +291,10 @@ proc balance {label roots inputs {leads {}}} {
         set moved 0
         dict for {branch late} $lates {
             set lead [expr {[dict exists $leads $branch] ? [dict get $leads $branch] : 0}]
-            if {$target - $lead - $late <= $balance_tolerance} {
+            # The first round's target still carries the trunk's load, so that round pads only what lies more than
+            # twice the tolerance early (the queue manager's branch, 19.4 ps early in the first round of the wide
+            # outline, was padded to 4.9 ps over the counters' later target).
+            if {$target - $lead - $late <= ($round == 0 ? 2 : 1) * $balance_tolerance} {
                 continue
             }
             set input [dict get $inputs $branch]
