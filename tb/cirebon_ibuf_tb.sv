@@ -4625,6 +4625,71 @@ module cirebon_ibuf_tb;
     if (write_abandoned < 1)
       fail("quantum_write abandoned: hrst_n never fell while the write was waiting");
 
+    // EXACT CUT, A CUT FROM 200 TO 32
+    // Input 2 on its port again, with QUANTUM[A] = 32 written when B's first cell after A's visit leaves. A's visit
+    // leaves its deficit at d = 200 - 64n, which the write keeps, so A needs t = (32 - d) / 32 turns of 32, rounded
+    // down. B, at QUANTUM 64, wins each move while A needs more turns than it, so B sends its visit under way and t - 1
+    // more, 64 cells each, before A's next packet: 64t cells, give or take the few that a visit grants ahead of its
+    // charges. A deficit that moves by 32 moves that figure by a whole visit.
+    port = 3;
+    queue_a = port * PRIOS + 1;
+    queue_b = port * PRIOS + 2;
+    queue_write(queue_a, REG_QUANTUM, 200);
+    queue_write(queue_b, REG_QUANTUM, 64);
+    wait_ns(20.0);
+    write_store("exact cut", port, 1, 2, 6, MAX_CELLS, 300, total);
+    write_run("exact cut", queue_a, queue_b, total, AFTER_A_VISIT, 0, 32, -1, 0);
+    write_figures(queue_a, queue_b);
+    begin
+      int deficit;
+      int needed;
+      deficit = 200 - 64 * write_visit;
+      needed = (32 - deficit) / 32;
+      $display("quantum_write exact cut: A's visit %0d packets (deficit %0d, %0d turns of 32), then %0d cells of B %s",
+               write_visit, deficit, needed, write_b_between, "before A's next packet");
+      if (write_visit < 4)
+        fail($sformatf("quantum_write exact cut: A's visit sent %0d packets at QUANTUM 200, expected 4 or more",
+                       write_visit));
+      else if (write_b_between < 64 * needed - 16 || write_b_between > 64 * needed + 16)
+        fail($sformatf("quantum_write exact cut: %0d cells of B before A's next packet, expected %0d to %0d",
+                       write_b_between, 64 * needed - 16, 64 * needed + 16));
+    end
+    write_drain();
+
+    // STREAMING QUEUE WRITTEN
+    // The moving port's set-up with credits in every other cycle, and QUANTUM[W] = 64 written while W streams. W then
+    // alternates between a cycle at one turn, in which it wins its port's move, and a cycle above zero in which its
+    // charge takes its deficit to zero, so the carry-over ends in such a cycle and W keeps a deficit of zero. One turn
+    // of 64 lifts it again, while A still needs some 100 turns of 1, so every cell of W leaves before A's next packet.
+    port = 4;
+    queue_a = port * PRIOS + 1;
+    queue_b = port * PRIOS + 2;
+    queue_write(queue_a, REG_QUANTUM, 1);
+    queue_write(queue_b, REG_QUANTUM, 1);
+    wait_ns(20.0);
+    write_store_first("streaming queue", port, 1, 3, 64, 2, 4, 64, total);
+    write_gap = 2;
+    write_run("streaming queue", queue_b, queue_b, total, AFTER_B_CELLS, 8, 64, -1, 0);
+    write_gap = 4;
+    begin
+      int a_packets;
+      int w_after;
+      a_packets = 0;
+      w_after = 0;
+      foreach (write_packets[i]) begin
+        if (write_packets[i].queue == queue_a)
+          a_packets++;
+        else if (a_packets >= 3)
+          w_after += write_packets[i].cells;
+      end
+      $display("quantum_write streaming queue: %0d cells of W after A's next packet", w_after);
+      if (a_packets != 3)
+        fail($sformatf("quantum_write streaming queue: %0d packets of A left, expected 3", a_packets));
+      else if (w_after > 0)
+        fail($sformatf("quantum_write streaming queue: %0d cells of W after A's next packet, expected none", w_after));
+    end
+    write_drain();
+
     // RANDOM WRITES
     // Small quanta on one port, packets of 2 to 64 cells, credits in most cycles, and writes of QUANTUM to the port's
     // queues at random values and times, each held to the 4 to 12 hclk cycle bound.
