@@ -271,7 +271,7 @@ proc branch_window {nets} {
 }
 
 proc balance {label roots inputs {leads {}}} {
-    global balance_limit balance_tolerance delay_buffer
+    global balance_limit balance_tolerance branch_tolerance branch_first_tolerance delay_buffer
     set padded {}
     for {set round 0} {$round < $balance_limit} {incr round} {
         set lates {}
@@ -291,10 +291,15 @@ proc balance {label roots inputs {leads {}}} {
         set moved 0
         dict for {branch late} $lates {
             set lead [expr {[dict exists $leads $branch] ? [dict get $leads $branch] : 0}]
-            # The first round's target still carries the trunk's load, so that round pads only what lies more than
-            # twice the tolerance early (the queue manager's branch, 19.4 ps early in the first round of the wide
-            # outline, was padded to 4.9 ps over the counters' later target).
-            if {$target - $lead - $late <= ($round == 0 ? 2 : 1) * $balance_tolerance} {
+            # A register branch may end no later than the target, and the first round's target still carries the
+            # trunk's load, so those branches take a buffer only further early (flow/settings/cts.tcl). A macro
+            # branch keeps the tolerance.
+            if {[dict exists $leads $branch]} {
+                set tolerance $balance_tolerance
+            } else {
+                set tolerance [expr {$round == 0 ? $branch_first_tolerance : $branch_tolerance}]
+            }
+            if {$target - $lead - $late < $tolerance} {
                 continue
             }
             set input [dict get $inputs $branch]

@@ -42,6 +42,11 @@ set tree_max_skew 25
 # BRANCH BALANCE
 # A delay buffer adds 15 to 23 ps, so a branch within 12 ps of the target takes none, which would overshoot it.
 set balance_tolerance 12
+# A register branch takes one only when it lies 20 ps early or more (24 ps in the first round), so that it does not
+# end over the latest branch, which sets the latest core_clk pin: 19.3 ps early, the queue manager's branch of the
+# wide outline took one and ended 4.9 ps over the counters' branch, at 350.9 ps against the target of 350 ps.
+set branch_tolerance 20
+set branch_first_tolerance 24
 set balance_limit 16
 set scan_balance_limit 16
 # Macro clock pins are balanced to land this far ahead of the registers' middle, where the shared ungated tree put
