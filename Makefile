@@ -276,10 +276,10 @@ quanta-rate:
 quantum-write:
 	bash tests/quantum_write_run.sh build/quantum_write
 
-# The exhaustive model of the carry-over's steps, with its ten-cycle bound, and its planted fault, which must fail.
+# The exhaustive model of the carry-over, with its bound of eleven cycles, and its planted fault, which must fail.
 .PHONY: carry-model
 carry-model:
-	python3 tests/carry_model.py --bound 10
+	python3 tests/carry_model.py --bound 11
 	@if python3 tests/carry_model.py --fault > build/carry_model_fault.log 2>&1; then \
 		echo "the carry model passed its planted fault"; exit 1; \
 	else \
