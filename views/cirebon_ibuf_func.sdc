@@ -41,7 +41,7 @@ set_load 5 [all_outputs]
 # arrival of its clock at SS on the final layout.
 
 # WEST INTERFACE
-set mac_reference [list -clock mac_clk -reference_pin [get_pins {u_ingress_fifo.rx_data_q[27]$_DFF_P_/CLK}]]
+set mac_reference [list -clock mac_clk -reference_pin [get_pins {u_ingress_fifo.rx_data_q[178]$_DFF_P_/CLK}]]
 set rx_inputs [get_ports {rx_valid rx_sop rx_eop rx_ect rx_data* rx_bytes* rx_port* rx_prio*}]
 set_input_delay {*}$mac_reference -max 580 $rx_inputs
 set_input_delay {*}$mac_reference -min 0 $rx_inputs
@@ -50,7 +50,7 @@ set_output_delay {*}$mac_reference -min 0 [get_ports pause_req*]
 
 # EAST INTERFACE
 # The chip's side keeps 500 ps of the cycle at any core period, which leaves the block 333.3 ps at 833.3 ps.
-set core_reference [list -clock core_clk -reference_pin [get_pins {u_free_map0.bitmap[115]$_SDFF_PP1_/CLK}]]
+set core_reference [list -clock core_clk -reference_pin [get_pins {u_free_map0.bitmap[149]$_SDFF_PP1_/CLK}]]
 set tx_outputs [get_ports {tx_valid tx_sop tx_eop tx_ce tx_data* tx_bytes* tx_port* tx_prio*}]
 set_output_delay {*}$core_reference -max 500 $tx_outputs
 set_output_delay {*}$core_reference -min 0 $tx_outputs
@@ -59,7 +59,7 @@ set_input_delay {*}$core_reference -min 0 [get_ports tx_credit]
 
 # NORTH INTERFACE
 # hrst_n is released synchronously to hclk, so it takes the AHB budget.
-set ahb_reference [list -clock hclk -reference_pin [get_pins {u_ahb_slave.hrdata_q[21]$_SDFFE_PP0P_/CLK}]]
+set ahb_reference [list -clock hclk -reference_pin [get_pins {u_reg_bridge.held_data_q[23]$_DFF_P_/CLK}]]
 set ahb_inputs [get_ports {ahb_hsel ahb_hwrite ahb_hready ahb_haddr* ahb_htrans* ahb_hsize* ahb_hburst* ahb_hprot* ahb_hwdata* hrst_n}]
 set ahb_outputs [get_ports {ahb_hreadyout ahb_hresp ahb_hrdata*}]
 set_input_delay {*}$ahb_reference -max 1375 $ahb_inputs

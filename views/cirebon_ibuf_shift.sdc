@@ -30,7 +30,7 @@ set_load 5 [all_outputs]
 
 # SCAN PORTS
 # The tester drives and samples every port on scan_clk, with a fifth of the period on each side.
-set scan_reference [list -clock scan_clk -reference_pin [get_pins {u_counters.g_count[37].high_q[2]$_SDFF_PP0_/CLK}]]
+set scan_reference [list -clock scan_clk -reference_pin [get_pins {u_queue_state.pendings[44]$_DFF_P_/CLK}]]
 set clocked_inputs [get_ports {scan_in* rx_* tx_credit hrst_n ahb_hsel ahb_hwrite ahb_hready ahb_haddr* ahb_htrans*
     ahb_hsize* ahb_hburst* ahb_hprot* ahb_hwdata*}]
 set_input_delay {*}$scan_reference -max 2000 $clocked_inputs
