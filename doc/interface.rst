@@ -278,8 +278,7 @@ and ``ahb_htrans[1]`` are high. ``ahb_hburst`` is ignored, and every beat of a b
 release 1.1 on, the slave reads ``ahb_hprot[1]`` in the address phase with the other address-phase inputs: a write is
 taken only when it is high (a privileged access). Reads are taken for both values. ``ahb_hprot[0]``, ``ahb_hprot[2]``
 and ``ahb_hprot[3]`` are ignored. Release 1.0 ignores all of ``ahb_hprot``. A mapped access holds ``ahb_hreadyout``
-low in its data phase until the core domain has answered, which takes between 4 and 12 hclk cycles. After release 1.10
-a write of ``QUANTUM`` is answered only once it has taken effect, which can take longer (Registers). An access then
+low in its data phase until the core domain has answered, which takes between 4 and 12 hclk cycles. An access then
 ends with ``ahb_hresp`` low and, for a read, ``ahb_hrdata`` valid in that cycle.
 
 These accesses end with the two-cycle ERROR response (``ahb_hresp`` high with ``ahb_hreadyout`` low, then both high):
@@ -411,14 +410,14 @@ Only queues below ``QUEUES`` are mapped. RC registers are read-only and clear on
 all ones. A read returns the count and zeroes it in one core_clk cycle. If an event falls in that cycle, the read
 returns the count without it and the counter is left at 1, so polling loses no event.
 
-A write of ``QUANTUM[q]`` is answered once the queue's deficit has been carried over into turns of the new value.
-For a queue that holds no complete packet, or whose deficit is above zero, that takes up to three core_clk cycles,
-and a cycle more while a charge takes its deficit to zero. For a queue at or below zero the carry-over steps one cell
-a core_clk cycle from zero towards the queue's deficit and follows the deficit while charges and turns change it. It
-ends once the two have been equal for a cycle in which the queue was not charged and its turns did not change, in a
-cycle in which the queue is not charged and its port does not move. A port that moved in every cycle could delay it
-further, so no fixed bound is given, and the bench allows 1,200 core_clk cycles. Turns before the answer add the old
-value.
+A write of ``QUANTUM[q]`` takes effect, and is answered, once the queue's deficit has been carried over into turns
+of the new value, so turns before it add the old value and turns after it the new one. For a queue that holds no
+complete packet, or whose deficit is above zero, that takes up to three core_clk cycles, and a cycle more while a
+charge takes its deficit to zero. For a queue at or below zero it takes at most eleven core_clk cycles from the
+register block's first cycle with the write, also while the queue's port moves in every cycle or every other cycle
+and gives it a turn each time; a refill of two turns or more in that time adds a few cycles. A write of
+``QUANTUM`` whose data phase ``hrst_n`` abandons takes effect whole or not at all, and a later write starts from the
+deficit that the queue then holds.
 
 Resets
 ------

@@ -265,14 +265,29 @@ packet holds a deficit of zero, also against the late charges of its last packet
 
 A write of ``QUANTUM`` leaves the deficit as it is, so its turns and rest must be carried over into the new value,
 which is a division. The register block holds the write, and the bridge its answer, while the dequeue carries the
-deficit over one cell a cycle. A carried deficit, held as turns and rest of both the old and the new value, starts at
-zero and steps towards the queue's own deficit, which keeps the old value meanwhile and goes on taking charges and
-turns. Its old form is compared with the queue's registers through one select of the written queue. When the two have
-been equal over a cycle without a charge or a change of turns, and the next cycle brings no charge and no move of the
-port, the queue loads the new form in the cycle in which its register takes the new value. The compares are registered
-a cycle ahead, so that the load and the clock gates see only the events of their own cycle. A queue above zero holds
-its deficit whole in the rest, and an ineligible queue holds zero, so either takes the new value at once. A deficit of
--132 is carried over in about 135 cycles, and the answer of such a write waits for it (interface, Registers).
+deficit over; the queue keeps the old value meanwhile and goes on taking charges and turns. The carry holds the
+deficit as a carried part, in turns and rest of the new value, plus cells, less turns of the old value times the old
+value. It starts from the queue's turns (as old turns) and rest (as cells) with nothing carried. In each cycle the
+highest power of two of the old turns moves into the cells, as that many times the old value (a shift), and either
+the largest power of two times the new value that the cells hold moves into the carried turns, or cells under one
+turn of the new value move into the carried rest. A charge takes a cell from the carried rest at once, and a
+refill's turns join the old turns in the next cycle, by the turns that the queue's registers lost, so that no
+queue's turns are selected after a refill. A port that moves in every cycle under a winner that needs one turn
+gives the queue a turn in every cycle, which would keep the carry from ending, so a refill of one turn joins the
+carried part at once through one turn of the old value in turns and rest of the new one. That is a division,
+old_full by new_full, which takes two quotient bits a cycle and is ready in the fifth cycle; only old values below
+256 take it, as no larger one can leave a queue at or below zero after a turn. While a candidate of the port needs
+one turn at most, a refill gives no turn or one, and its parity, the lowest bit of the written queue's turns after the move,
+tells which. Once nothing is left to carry and this cycle's refill joins the carried part, the queue loads the
+carried part with this cycle's charge and refill, in the cycle in which its register takes the new value, and the
+parity makes the last choice of the loaded value. A queue above zero holds its deficit whole in the rest, and an
+ineligible queue holds zero, so either takes the new value at once. An exhaustive model of the carry
+(``tests/carry_model.py``) ends every carry that the plan's deficits allow within eleven cycles, with no turn, a
+turn in every cycle or one in every other cycle, and holds each register inside its width.
+
+A write whose access ``hrst_n`` abandons ends unmade: the register block drops it and the queue keeps its value and
+its deficit, unless the carry ends in that cycle and the write takes effect whole. A new write is taken only when
+none is pending.
 
 Truncated packets wait in the discard list, a chain of their cells through the link entries with a head and a tail
 register in the dequeue, until their cells are freed. A walk reads the head cell's entry, frees the cell in the next
@@ -411,12 +426,12 @@ an inverter on its static select.
      - FIFO not empty, a cell in E0 to E5, a grant, chase or issue that changes queue state, the close walk, a
        register write
    * - ``u_cg_deq``
-     - dequeue, read mux, egress registers
+     - dequeue, read mux, egress registers, the quanta's register block ``u_regs_deq`` (after release 1.10)
      - an eligible queue or a cell at E5 that can complete a packet, a grant in the slot, the chase or issue queue
-       busy, a valid egress beat, a register write
+       busy, a valid egress beat, a register write, a QUANTUM write pending or held
    * - ``u_cg_cnt``
-     - counters, both register blocks (from release 1.5)
-     - a counter event leaving E5, a register access about to land
+     - counters, ``u_regs_qm`` (both register blocks from release 1.5 to 1.10)
+     - a counter event leaving E5, a register access about to land, a QUANTUM write pending or held
 
 Every enable is also forced on by an active reset of the region and by ``CONTROL.clock_gate_off``. The FIFO's not-empty
 compare adds to the qm enable, and the bridge wakes the qm, deq and cnt regions in the cycle before its access lands.
@@ -435,7 +450,9 @@ latency with the project's own trunk script. mac_clk has a plain tree under the 
 From release 1.5 the register blocks (``u_regs_qm`` and ``u_regs_deq``, 2,500 flops of configuration) sit in the
 counters' region. Their flops change only on a register write or a reset, and in the qm and deq regions they took an
 edge in every busy cycle (4.2 mW of release 1.4's power with their share of the tree). The counters' gate opens for
-exactly those events, a cycle ahead, as it does for the counters' own reads.
+exactly those events, a cycle ahead, as it does for the counters' own reads. After release 1.10 ``u_regs_deq`` takes
+the dequeue's region again: its quanta sit behind register gates of their own, and its 24 register gates, drawn
+towards the dequeue by the carry-over, had widened the counters' region until its branch set the latest core_clk pin.
 
 Macro clock gates
 ~~~~~~~~~~~~~~~~~
@@ -725,10 +742,25 @@ The table gives the gated registers at three priorities (24 queues).
      - 24
      - reset or no complete packet, a refill, a charge, or a held QUANTUM write of the queue
    * - ``u_dequeue``
-     - carried deficit in turns and rest of the old value, and of the new value
-     - 18, 18
-     - 1 each
+     - carried turns and rest of a held QUANTUM write
+     - 21
+     - 1
      - reset, or a held QUANTUM write
+   * - ``u_dequeue``
+     - cells and old turns still to carry
+     - 22
+     - 1
+     - reset, or a held QUANTUM write
+   * - ``u_dequeue``
+     - a refill still to carry, with the turns owed before it
+     - 9
+     - 1
+     - reset, or a held QUANTUM write
+   * - ``u_dequeue``
+     - one turn of the old value in the new one, with the division's step
+     - 19
+     - 1
+     - reset, or a held QUANTUM write until the division ends
    * - ``u_dequeue``
      - packet queue, port and priority
      - 12

@@ -581,12 +581,13 @@ Release 1.10 sends every case in as many cycles as cells. The cases that pass on
 Writes of QUANTUM
 -----------------
 
-After release 1.10 a write of ``QUANTUM`` leaves the deficit as it is (interface, Registers). Release 1.10 kept the
-queue's turns instead, so the deficit of a queue at or below zero moved at the write. The sign-off's dwrr run takes
-``+write`` and runs five cases ahead of its own test, each on a port of its own with queue B at ``QUANTUM`` 64, B's
-two-cell packets stored before A's with no credit held, a credit every 4th cycle until the write's answer and one
-every cycle after it. ``+test=quantum_write`` runs them alone, and ``make quantum-write``
-(``tests/quantum_write_run.sh``) runs that at three and at six priorities, outside the sign-off and CI.
+After release 1.10 a write of ``QUANTUM`` leaves the deficit as it is and is answered within the 4 to 12 hclk cycles
+of every mapped access (interface, AHB-Lite slave and Registers). Release 1.10 kept the queue's turns instead, so
+the deficit of a queue at or below zero moved at the write. The AHB monitor holds every mapped access, writes of
+``QUANTUM`` included, to 4 to 12 hclk cycles, and each case below checks its own writes' answers too. The sign-off's
+dwrr run takes ``+write`` and runs the cases ahead of its own test, most on a port of their own, with queue B at
+``QUANTUM`` 64, B's two-cell packets stored before A's with no credit held, a credit every 4th cycle until the
+write's answer and one every cycle after it. ``+test=quantum_write`` runs them alone.
 
 .. code-block:: text
 
@@ -596,14 +597,41 @@ every cycle after it. ``+test=quantum_write`` runs them alone, and ``make quantu
    charges in flight  200 to 1 in A's 4th packet    every cell of B leaves first (530)        64 (466)    530 (0)
    two turns          48 to 1 after A's visit       every cell of B leaves first (530)        128 (402)   530 (0)
    input 3            0 to 64 at a deficit of 0     A's visit sends 32 packets or more        3           35
+   moving port        1 to 3 inside W's packet      answered within 4 to 12 hclk cycles       -           6 to 8
+   abandoned k        1, hrst_n in cycle k, 1,023   at most 144 cells of B before A's next    -           64
+   exact cut          200 to 32 after A's visit     256 cells of B (four turns of 32)         -           256
+   streaming queue    W's own, 1 to 64              no cell of W after A's next packet        -           0
+   random             40 writes, small quanta       every answer within 4 to 12, every cell   -           pass
 
 The figures are cells of B between A's visit and A's next packet (and after it), or packets of A's visit, at three
-and at six priorities alike. In inputs 1 and 2 A's visit ended at -127 and -120, since a second packet was granted
-before the charges arrived. The two-turn case writes queue 0 at a deficit of -80, two turns of 48, so that bit 1 of
-the written queue's turns counts, which no other case needs. Input 1 also reads ``QUANTUM[A]`` back and writes ``QUANTUM`` of input 2's queue right
-after the write. That second write sets the quantum of 200 that input 2 relies on. The AHB monitor allows a write
-of ``QUANTUM`` 1,200 core_clk cycles for its carry-over beyond the 12 hclk cycles of any other access. Release 1.9
-passes the four cases of the request.
+and at six priorities alike, or hclk cycles of the answer. In inputs 1 and 2 A's visit ended at -127 and -120, since
+a second packet was granted before the charges arrived. The two-turn case writes queue 0 at a deficit of -80, two
+turns of 48, so that bit 1 of the written queue's turns counts, which no other case needs. Input 1 also reads
+``QUANTUM[A]`` back and writes ``QUANTUM`` of input 2's queue right after the write. That second write sets the
+quantum of 200 that input 2 relies on.
+
+- Moving port: A sends two 64-cell packets at ``QUANTUM`` 1 and waits some 127 turns below zero; W, also at 1, then
+  sends 64-cell packets with a credit in every cycle, so each of its charges takes its deficit to zero and its port
+  moves in every cycle, giving A a turn each time. A's ``QUANTUM`` is written inside W's packet.
+- Abandoned k: input 1 with a write of ``QUANTUM[A]`` = 1 when B's first cell after A's packet leaves, ``hrst_n``
+  low in hclk cycle k of its data phase for 4 hclk cycles, for each k from 1 while ``ahb_hreadyout`` is low, and a
+  write of 1,023 in the first hclk cycle after ``hrst_n`` rises. On commit bdc4f82 the abandoned write stayed
+  pending and the second one replaced its values, and 610 cells of B came first.
+- Exact cut: a deficit that moves by 32 moves the figure by a whole visit of 64.
+- Streaming queue: W's carry-over ends in a cycle in which its charge takes its deficit to zero.
+- Random: packets of 2 to 64 cells on one port at ``QUANTUM`` 1 to 4, credits in four cycles of five, writes of
+  ``QUANTUM`` to the port's queues at random values (most of them 0 to 8) and times until every cell has left.
+
+On commit bdc4f82 input 1 was answered after 49 hclk cycles, input 2 after 46, the two-turn case after 33 and the
+moving port after 42, so those fail on the bound there. ``make quantum-write`` (``tests/quantum_write_run.sh``)
+runs the test at three and six priorities, each with hclk at the bench's 400 MHz and at 200 MHz, outside the
+sign-off and CI, with ``tb/carry_check.sv`` as a second top: a check inside the design, which the sign-off's bench
+may not make, that every carry-over leaves the written queue with the deficit that the old value's own update of
+that cycle gives, in turns and rest of the new value, and the register with the new value. The run also requires a
+carry-over that ``hrst_n`` ended unmade and one that ended while its queue took turns in four cycles in a row. The
+check was seen to fail on a planted fault (the loaded rest one low: 1 of 78 carry-overs). ``make carry-model``
+(``tests/carry_model.py``, first in CI) models the carry exhaustively (interface, Registers) and fails on its own
+planted fault.
 
 Mutant draws on the mainline bench
 ----------------------------------
