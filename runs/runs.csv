@@ -174,3 +174,12 @@ record-tall-86798da,86798da,make signoff-outline --record (tall) beside the wide
 ci-820bd51,820bd51,.ci/run from a clean clone beside a copy of the lock (empty HOME) alone on the machine; passed (mutants 29 of 30 and 17 of 20: survivors 5 and controls 93 99 102),,,,,,,README
 trial-quanta-deq-wide,1484214,final (wide; scratch clone with the quanta register block clocked from the dequeue's region; core_clk insertion 346.3 ps and skew 63.6 ps by the project's clock check; not committed),0.0352,0.000,0.0150,0,,8079.1,quantum_write.rst
 trial-quanta-deq-tall,1484214,final (tall; the same scratch change; core_clk insertion 345.7 ps and skew 67.9 ps; cell area over the 8150 goal by the recovery's count; not committed),0.0422,0.000,0.0150,0,,8165.8,quantum_write.rst
+final-wide-7fcf9f3,7fcf9f3,make final (wide); core_clk insertion 351.1 ps over 350 at the ungated branch (balance kept the first round's target),0.0310,0.000,0.0117,0,,8303.0,quantum_write.rst
+final-tall-7fcf9f3,7fcf9f3,make final (tall); core_clk insertion 342.2 ps,0.0352,0.000,0.0150,0,,8269.9,quantum_write.rst
+final-wide-3af6da6,3af6da6,make final (wide); stopped at the recovery stage since the balance took each round's latest branch and every branch reached about 360 ps,,,,,,,quantum_write.rst
+final-wide-9ea2575,9ea2575,make final (wide); core_clk insertion 350.9 ps over 350 at a queue-state flop; setup 29.9 ps under the 30 ps goal,0.0299,0.000,0.0150,0,,8291.0,quantum_write.rst
+final-tall-9ea2575,9ea2575,make final (tall); core_clk insertion 342.4 ps,0.0429,0.000,0.0150,0,,8323.4,quantum_write.rst
+final-wide-1f1e83d,1f1e83d,make final (wide); core_clk insertion 348.9 ps and skew 59.3 ps; area census 8358.3; hold cells 1318 (283 shift),0.0355,0.000,0.0150,0,,8336.0,quantum_write.rst
+final-tall-1f1e83d,1f1e83d,make final (tall); core_clk insertion 327.6 ps and skew 56.4 ps; area census 8372.7; hold cells 1251 (488 shift),0.0323,0.000,0.0134,0,,8349.6,quantum_write.rst
+final-wide-ab63dc6,ab63dc6,make final (wide); the same layout figures as final-wide-9ea2575 (core_clk insertion 350.9 ps),0.0299,0.000,0.0150,0,,8291.0,quantum_write.rst
+final-tall-ab63dc6,ab63dc6,make final (tall); the same layout figures as final-tall-9ea2575,0.0429,0.000,0.0150,0,,8323.4,quantum_write.rst
