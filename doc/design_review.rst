@@ -836,7 +836,8 @@ Deficit carry-over findings
 
 The carry-over of the mainline after release 1.10 was held against the interface's egress and register rules, the dequeue, register and
 bridge RTL, the bench cases of the request and the layout trials (``runs/quantum_write.rst``). Three hazards came out
-of it, and the design changed for each.
+of it, and the design changed for each. Q2's and Q3's resolutions broke the interface's answer bound, and Q4 and Q5
+replace them.
 
 .. list-table::
    :header-rows: 1
@@ -868,3 +869,17 @@ of it, and the design changed for each.
      - The test for a quiet cycle counts a move only where the queue's turns change, from the selected queue's turns
        after the move.
      - reasoning only, since no bench case moves a port every other cycle during a carry-over
+   * - Q4
+     - The held answer of Q2 waited for a walk of one cell a cycle and then for quiet cycles: 49 hclk cycles at a
+       deficit of -127 against the 4 to 12 of every mapped access, and a port that moves often puts it off further.
+     - high
+     - The carry moves powers of two of old turns and of new turns in each cycle, takes charges and refills as they
+       come and a refill of one turn at once, and ends within eleven cycles in the model (plan, Dequeue pipeline).
+     - the AHB monitor's single bound, the moving-port case, ``make carry-model``
+   * - Q5
+     - ``hrst_n`` cleared the bridge's access but not the pending write, and the next write replaced its values
+       while the dequeue went on carrying it.
+     - high
+     - The register block drops a pending write whose access is abandoned and takes a write only when none is
+       pending.
+     - the abandoned-k cases, ``make quantum-write`` (a carry-over ended unmade by ``hrst_n`` in each run)
