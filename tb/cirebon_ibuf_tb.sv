@@ -4204,6 +4204,7 @@ module cirebon_ibuf_tb;
   // that hclk cycle of the write's data phase while hreadyout is still low, for 4 hclk cycles, and a write of
   // write_second_value to QUANTUM[A] starts in the first hclk cycle after it rises.
   int write_gap = 4;
+  int write_skip = 0;                       // the case's write is left out
   int write_abandon_cycle = 0;
   int write_second_value = 0;
   int write_abandoned = 0;
@@ -4338,7 +4339,9 @@ module cirebon_ibuf_tb;
       // WRITE
       begin
         wait (write_fired || write_watch_done);
-        if (write_fired && write_abandon_cycle > 0) begin
+        if (write_skip) begin
+          write_answered = 1;
+        end else if (write_fired && write_abandon_cycle > 0) begin
           write_abandon(name, queue_a, value);
           write_answered = 1;
         end else if (write_fired) begin
@@ -4375,7 +4378,7 @@ module cirebon_ibuf_tb;
         end
       end
     join
-    if (!write_fired)
+    if (!write_fired && !write_skip)
       fail($sformatf("quantum_write %s: the cells that start the write of QUANTUM[%0d] never left", name, queue_a));
     if (write_sent != total)
       fail($sformatf("quantum_write %s: %0d of %0d cells left", name, write_sent, total));
@@ -4689,6 +4692,38 @@ module cirebon_ibuf_tb;
         fail($sformatf("quantum_write streaming queue: %0d cells of W after A's next packet, expected none", w_after));
     end
     write_drain();
+
+    // UNCHANGED VALUE WHILE THE PORT MOVES
+    // The moving port's set-up on port 3, with W's cells in 8-cell packets, run twice: once with no write, and once
+    // with QUANTUM[A] written to its own value 1 while W streams, with a credit in every cycle, so that A takes a turn
+    // in every cycle of the carry-over. A write of the value that the queue holds leaves its deficit and its turns as
+    // they are, so W must send the same number of cells between A's visit and A's next packet in both runs; a turn
+    // lost in the carry-over would move A's next packet behind one more packet of W.
+    port = 3;
+    queue_a = port * PRIOS + 1;
+    queue_b = port * PRIOS + 2;
+    begin
+      int counts[2];
+      for (int run = 0; run < 2; run++) begin
+        queue_write(queue_a, REG_QUANTUM, 1);
+        queue_write(queue_b, REG_QUANTUM, 1);
+        wait_ns(20.0);
+        write_store_first("unchanged value", port, 1, 3, 64, 2, 40, 8, total);
+        write_gap = 1;
+        write_skip = (run == 0);
+        write_run("unchanged value", queue_a, queue_b, total, AFTER_B_CELLS, 8, 1, -1, 0);
+        write_skip = 0;
+        write_gap = 4;
+        write_figures(queue_a, queue_b);
+        counts[run] = write_b_between;
+        write_drain();
+      end
+      $display("quantum_write unchanged value: %0d cells of W before A's next packet with no write, %0d with it",
+               counts[0], counts[1]);
+      if (counts[0] != counts[1])
+        fail($sformatf("quantum_write unchanged value: %0d cells of W before A's next packet, %0d with no write",
+                       counts[1], counts[0]));
+    end
 
     // RANDOM WRITES
     // Small quanta on one port, packets of 2 to 64 cells, credits in most cycles, and writes of QUANTUM to the port's
