@@ -15,6 +15,17 @@ set_propagated_clock [all_clocks]
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_dont_use $dont_use_cells
 
+# SCAN PORTS
+# The sign-off reads hold at FF on the scan_in ports up to about 10 ps below this timer's reading against the same
+# reference registers: 4.95 ps in shift mode and 7.1 ps in functional mode in the wide outline of commit 1f1e83d,
+# where the layout held 15 ps. The recovery takes those ports' earliest arrivals 10 ps earlier, so that their hold
+# repair and the downsizing leave them that much more.
+set scan_hold_pessimism 10
+set_input_delay {*}$scan_reference -min [expr {-$scan_hold_pessimism}] -add_delay [get_ports scan_in*]
+set_input_delay {*}$core_reference -min [expr {-$scan_hold_pessimism}] -add_delay [get_ports $core_scan_inputs]
+set_input_delay {*}$mac_reference -min [expr {-$scan_hold_pessimism}] -add_delay [get_ports {scan_in[14]}]
+set_input_delay {*}$ahb_reference -min [expr {-$scan_hold_pessimism}] -add_delay [get_ports {scan_in[15]}]
+
 proc cell_area {} {
     set area 0.0
     foreach inst [[ord::get_db_block] getInsts] {
