@@ -77,7 +77,8 @@ foreach {inner outer} {xMin xMin yMin yMin} {
 foreach {inner outer} {xMax xMax yMax yMax} {
     if {[$die $outer] - [$core $inner] != $margin} { fault "the core's $inner is not $core_margin um inside the die" }
 }
-if {$utilisation != 0.54} { fault "the floorplan starts at $utilisation, not 0.54" }
+# The bar was 54% up to release 1.10 and is 55% from the carry-over of QUANTUM writes on.
+if {$utilisation != 0.55} { fault "the floorplan starts at $utilisation, not 0.55" }
 set area 0.0
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getType] eq "CORE_SPACER"} continue
