@@ -4444,6 +4444,39 @@ module cirebon_ibuf_tb;
     start_up();
     reg_write(ADDR_RESERVE, 0);
 
+    // UNCHANGED VALUE WHILE THE PORT MOVES
+    // It runs first, ahead of the longer cases, since the sign-off's mutant runs stop at 40 s of processor time. The
+    // moving port's set-up on port 3, with W's cells in 8-cell packets, run twice: once with no write, and once
+    // with QUANTUM[A] written to its own value 1 while W streams, with a credit in every cycle, so that A takes a turn
+    // in every cycle of the carry-over. A write of the value that the queue holds leaves its deficit and its turns as
+    // they are, so W must send the same number of cells between A's visit and A's next packet in both runs; a turn
+    // lost in the carry-over would move A's next packet behind one more packet of W.
+    port = 3;
+    queue_a = port * PRIOS + 1;
+    queue_b = port * PRIOS + 2;
+    begin
+      int counts[2];
+      for (int run = 0; run < 2; run++) begin
+        queue_write(queue_a, REG_QUANTUM, 1);
+        queue_write(queue_b, REG_QUANTUM, 1);
+        wait_ns(20.0);
+        write_store_first("unchanged value", port, 1, 3, 64, 2, 40, 8, total);
+        write_gap = 1;
+        write_skip = (run == 0);
+        write_run("unchanged value", queue_a, queue_b, total, AFTER_B_CELLS, 8, 1, -1, 0);
+        write_skip = 0;
+        write_gap = 4;
+        write_figures(queue_a, queue_b);
+        counts[run] = write_b_between;
+        write_drain();
+      end
+      $display("quantum_write unchanged value: %0d cells of W before A's next packet with no write, %0d with it",
+               counts[0], counts[1]);
+      if (counts[0] != counts[1])
+        fail($sformatf("quantum_write unchanged value: %0d cells of W before A's next packet, %0d with no write",
+                       counts[1], counts[0]));
+    end
+
     // INPUT 1, A RAISED FROM 1 TO 1,023
     // A's visit of n packets leaves its deficit at 1 - 64n, and the write leaves it there. One turn of 1,023 lifts it
     // above zero for n up to 15, so A follows B's visit under way. That visit starts at a deficit of 64 at most and
@@ -4692,38 +4725,6 @@ module cirebon_ibuf_tb;
         fail($sformatf("quantum_write streaming queue: %0d cells of W after A's next packet, expected none", w_after));
     end
     write_drain();
-
-    // UNCHANGED VALUE WHILE THE PORT MOVES
-    // The moving port's set-up on port 3, with W's cells in 8-cell packets, run twice: once with no write, and once
-    // with QUANTUM[A] written to its own value 1 while W streams, with a credit in every cycle, so that A takes a turn
-    // in every cycle of the carry-over. A write of the value that the queue holds leaves its deficit and its turns as
-    // they are, so W must send the same number of cells between A's visit and A's next packet in both runs; a turn
-    // lost in the carry-over would move A's next packet behind one more packet of W.
-    port = 3;
-    queue_a = port * PRIOS + 1;
-    queue_b = port * PRIOS + 2;
-    begin
-      int counts[2];
-      for (int run = 0; run < 2; run++) begin
-        queue_write(queue_a, REG_QUANTUM, 1);
-        queue_write(queue_b, REG_QUANTUM, 1);
-        wait_ns(20.0);
-        write_store_first("unchanged value", port, 1, 3, 64, 2, 40, 8, total);
-        write_gap = 1;
-        write_skip = (run == 0);
-        write_run("unchanged value", queue_a, queue_b, total, AFTER_B_CELLS, 8, 1, -1, 0);
-        write_skip = 0;
-        write_gap = 4;
-        write_figures(queue_a, queue_b);
-        counts[run] = write_b_between;
-        write_drain();
-      end
-      $display("quantum_write unchanged value: %0d cells of W before A's next packet with no write, %0d with it",
-               counts[0], counts[1]);
-      if (counts[0] != counts[1])
-        fail($sformatf("quantum_write unchanged value: %0d cells of W before A's next packet, %0d with no write",
-                       counts[1], counts[0]));
-    end
 
     // RANDOM WRITES
     // Small quanta on one port, packets of 2 to 64 cells, credits in most cycles, and writes of QUANTUM to the port's
