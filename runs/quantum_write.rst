@@ -169,3 +169,35 @@ the tall outline's 327.6 ps and 56.4 ps.
 
 By the area census the layouts of commit 1f1e83d take 8,358.3 um2 (wide) and 8,372.7 um2 (tall), with 1,318 and
 1,251 hold cells (283 and 488 on shift paths). The cell-area goal rises from 8,150 to 8,375 um2 (commit fe8a881).
+
+Sign-off runs of the mended carry-over
+--------------------------------------
+
+The record run of the wide outline on the layouts of commit 1f1e83d (run ``record-wide-1f1e83d``) passed every
+check but one goal: hold at FF +4.95 ps against +5 ps, on ``scan_in[4]`` into its chain's first flop in shift mode
+(+7.1 ps in functional mode), where the layout's timer read the routed ECO's 15 ps against the same reference
+registers. The recovery stage now takes the scan_in ports' earliest arrivals 10 ps earlier (commit 9d8591f), and a
+timing run of the sign-off read +10.6 ps (wide) and +14.1 ps (tall) on the rebuilt layouts (runs
+``slack-wide-9d8591f`` and ``slack-tall-9d8591f``). The project's floorplan check still held the old 54% bar and
+failed once on it; it holds 55% from commit 5948f0f.
+
+``make release`` with ``--record`` (run ``release-862a75c``), to record and release in one run, was refused by the
+sign-off (``SIGNOFF ERROR: CI and releases compare figures with the record; write it in a run of your own``) and
+stopped; its wide final DEF was equal to the mainline's. CI on the same commit passed in 17 minutes beside it (run
+``ci-862a75c``). The record runs of both outlines on commit 862a75c then ran side by side at seven cores each:
+
+.. code-block:: text
+
+   record-wide-862a75c   SIGNOFF PASS cirebon_ibuf: 30 passed; not applicable: frozen, antenna, levels, record
+                         cell area 8,358.6 um2, setup +36.0 ps, hold +10.6 ps, power 87.6 mW, drop 1.29% / 1.19%
+                         coverage 100% lines, 98.8% branches; mutants 30 of 30, 16 of 20
+   record-tall-862a75c   29 checks passed, goals included; killed for want of memory before faults and record
+
+The wide outline's figures are in ``runs/signoff.csv``; the tall outline's are still release 1.10's, so the record
+check of a release run would fail on them until a tall record run ends. No release run has ended.
+
+Mutants. Run ``ci-862a75c`` and both record runs left controls 95, 96, 103 and 106. Control 106 is caught by the
+unchanged-value case in a run of its own, but the sign-off's mutant runs stop at 40 s of processor time and the case
+ran late in the dwrr run; from commit 1570b72 it runs first, and the mutant then fails the dwrr run at 10.5 us of
+simulated time (a run of the bench on a copy of the RTL with that change). No mutant draw has run on commit
+1570b72.

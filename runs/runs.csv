@@ -183,3 +183,12 @@ final-wide-1f1e83d,1f1e83d,make final (wide); core_clk insertion 348.9 ps and sk
 final-tall-1f1e83d,1f1e83d,make final (tall); core_clk insertion 327.6 ps and skew 56.4 ps; area census 8372.7; hold cells 1251 (488 shift),0.0323,0.000,0.0134,0,,8349.6,quantum_write.rst
 final-wide-ab63dc6,ab63dc6,make final (wide); the same layout figures as final-wide-9ea2575 (core_clk insertion 350.9 ps),0.0299,0.000,0.0150,0,,8291.0,quantum_write.rst
 final-tall-ab63dc6,ab63dc6,make final (tall); the same layout figures as final-tall-9ea2575,0.0429,0.000,0.0150,0,,8323.4,quantum_write.rst
+record-wide-1f1e83d,fe8a881,make signoff-outline --record (wide) on the layouts of commit 1f1e83d; SIGNOFF FAIL on the hold goal alone (+4.95 ps at scan_in[4] in shift mode at FF against +5); 29 other checks passed; its project checks then ran on the layout rebuilt by commit 9d8591f's recovery; the floorplan check failed on the old 54% bar,0.0360,0.000,0.00495,0,0,8358.3,quantum_write.rst
+record-tall-1f1e83d,fe8a881,make signoff-outline --record (tall); stopped by hand after 10 minutes once the recovery stage was to change,,,,,,,quantum_write.rst
+slack-wide-9d8591f,9d8591f,signoff run --only slack corners goals (wide) on the rebuilt layout; setup +36.0 ps and hold +10.6 ps,0.0360,0.000,0.0106,,,,quantum_write.rst
+slack-tall-9d8591f,9d8591f,signoff run --only slack (tall) on the rebuilt layout; setup +42.1 ps and hold +14.1 ps,0.0421,0.000,0.0141,,,,quantum_write.rst
+release-862a75c,862a75c,make release RELEASE_FLAGS=--record in a clean export beside the lock; the sign-off refused --record under --release (SIGNOFF ERROR: CI and releases compare figures with the record) and the run was stopped in the tall outline's hand-off; final DEFs equal to the mainline's,,,,,,,quantum_write.rst
+ci-862a75c,862a75c,.ci/run from a clean clone beside a copy of the lock (empty HOME) beside the release run; passed in 17 minutes (mutants 30 of 30 and 16 of 20: survivors controls 95 96 103 106),,,,,,,README
+record-wide-862a75c,862a75c,make signoff-outline --record -j 7 (wide) beside the tall one; SIGNOFF PASS (30 checks; record not applicable as it wrote the figures); every project check passed,0.0360,0.000,0.0106,0,0,8358.6,quantum_write.rst
+record-tall-862a75c,862a75c,make signoff-outline --record -j 7 (tall) beside the wide one; 29 checks passed (goals included) and the sign-off was killed for want of memory before faults and record; figures not written,0.0421,0.000,0.0141,0,0,8372.8,quantum_write.rst
+bench-final-1570b72,1570b72,signoff run --only design bench with the unchanged-value case first; passed (18 of 18); make quantum-write passed 4 of 4; the control 106 mutant fails the dwrr run at 10.5 us,,,,,,,quantum_write.rst

@@ -12,19 +12,19 @@ cirebon_ibuf,bench_limit_32_from_ns,2861
 cirebon_ibuf,bench_limit_32_to_ns,4367
 cirebon_ibuf,bench_steady_from_ns,4521
 cirebon_ibuf,bench_steady_to_ns,8527
-cirebon_ibuf,cell_area_um2,7864.16
+cirebon_ibuf,cell_area_um2,8358.57
 cirebon_ibuf,core_area_um2,36741.6
 cirebon_ibuf,die_area_um2,38439.9
 cirebon_ibuf,excepted_endpoints,247
 cirebon_ibuf,exceptions,17
-cirebon_ibuf,hold_slack_ns,0.015003
+cirebon_ibuf,hold_slack_ns,0.010634
 cirebon_ibuf,max_delays_ns,3.3333
 cirebon_ibuf,period_ns,0.8333
-cirebon_ibuf,power_mw,87.2076
-cirebon_ibuf,setup_slack_ns,0.035964
-cirebon_ibuf,synth_cells,41219
-cirebon_ibuf,timed_endpoints,49282
-cirebon_ibuf,wire_length_um,457345
+cirebon_ibuf,power_mw,87.5604
+cirebon_ibuf,setup_slack_ns,0.035993
+cirebon_ibuf,synth_cells,44743
+cirebon_ibuf,timed_endpoints,49682
+cirebon_ibuf,wire_length_um,501252
 cirebon_ibuf-eco2,bench_backlog_cycles_per_512_cells,512
 cirebon_ibuf-eco2,bench_egress_gbps,192
 cirebon_ibuf-eco2,bench_jumbo_gbps_limit_128,192
