@@ -214,13 +214,12 @@ signoff-outline:
 	exit $$status
 
 # The wide outline's release report stays in build/signoff/release, and the tall one's goes beside it.
-# RELEASE_FLAGS adds sign-off options, such as --record to write the figures of runs/signoff.csv in the same run.
-RELEASE_FLAGS ?=
+# The record runs come first, one at a time, since the release's record check compares its figures with them.
 .PHONY: release
 release:
 	@status=0; \
-	$(MAKE) signoff-outline OUTLINE=wide SIGNOFF_FLAGS="--release $(RELEASE_FLAGS)" SIGNOFF_REPORT=build/signoff/release || status=1; \
-	$(MAKE) signoff-outline OUTLINE=tall SIGNOFF_FLAGS="--release $(RELEASE_FLAGS)" SIGNOFF_REPORT=build/signoff/release_tall || status=1; \
+	$(MAKE) signoff-outline OUTLINE=wide SIGNOFF_FLAGS=--release SIGNOFF_REPORT=build/signoff/release || status=1; \
+	$(MAKE) signoff-outline OUTLINE=tall SIGNOFF_FLAGS=--release SIGNOFF_REPORT=build/signoff/release_tall || status=1; \
 	$(MAKE) gds-library-check OUTLINE=tall OTHER_GDS=build/flow/handoff/cirebon_ibuf.gds || status=1; \
 	exit $$status
 
