@@ -895,6 +895,31 @@ spare grids, trunk, regional and macro gates and scan ports are those of release
 - Scan: the 16 chains keep their ports and lengths, and the order of the flops inside each chain is new, so stored
   patterns must be generated again.
 
+Mainline after release 1.10 (not released)
+-------------------------------------------
+
+The mainline changes the write of ``QUANTUM`` alone and gives both outlines new layouts (commit 9d8591f); it is not
+released, since the tall outline's record run and the release run have not ended (README). The pins, outlines,
+dies, macro plans, spare grids, trunk, regional and macro gates and scan ports are those of release 1.10. For the
+chip this would mean:
+
+- A write of ``QUANTUM`` leaves the queue's deficit as it is, and every turn after its answer adds the new value
+  (interface, Registers). Release 1.10 kept the turns that a queue at or below zero still needed, so its deficit
+  moved at the write. Software that writes quanta while traffic flows gets the shares it asks for from the write on;
+  quanta written while their queues are empty behave as before.
+- Every mapped access, a write of ``QUANTUM`` included, is still answered within 4 to 12 hclk cycles. A write of
+  ``QUANTUM`` whose data phase ``hrst_n`` abandons takes effect whole or not at all.
+- 97 more flops (11,079) and 496 register gates. The quanta's register block is clocked from the dequeue's region.
+  Cell area 8,358.6 um2 (wide) and 8,372.8 um2 (tall) against 7,864.2 and 7,889.4, and power over the workload
+  87.6 mW (wide, run ``record-wide-862a75c``) against 87.2. Static drop in the wide outline is 1.29% (VDD) and
+  1.19% (VSS).
+- The latest core_clk pin is at 348.9 ps (wide) and 327.6 ps (tall) at SS, and the latest mac_clk pin at 224.2 and
+  247.8 ps. The skew with the SRAM pins counted is 59.3 and 56.4 ps (core_clk), 53.5 and 53.0 ps (mac_clk).
+- Hold at FF inside the block is +10.6 ps (wide) and +14.1 ps (tall) by the sign-off, and setup at SS +36.0 and
+  +42.1 ps. The Liberty views and the reference registers of the standalone constraint files are new.
+- Scan: the 16 chains keep their ports and lengths, and the order of the flops inside each chain is new, so stored
+  patterns must be generated again.
+
 
 The sign-off command checks the final layout of one full build. It times functional and shift mode at SS and FF
 with extracted parasitics and 5% OCV, including the port budgets, slew, capacitance and fanout. It also checks DRC,

@@ -71,6 +71,10 @@ and each final DEF with its recorded hash, in full.
      - a scheduler that takes every turn of a move in one cycle, so a port keeps one cell a cycle at every quantum;
        new layouts of both outlines
 
+The mainline after release 1.10, which keeps a queue's deficit when its ``QUANTUM`` is written, has layouts of both
+outlines (commit 9d8591f) and is not released: its tall outline's record run and a release run have not ended
+(README, Mainline after release 1.10).
+
 Final DEFs
 ----------
 
