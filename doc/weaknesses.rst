@@ -104,8 +104,9 @@ Verification and test
   95 and 103 are the long counters' known ones (a read that no longer opens a counter's high-half gate, seen only
   after 2^16 events, and the saturation stop, after 2^32). Earlier draws on this carry-over left two more alive,
   which the exact-cut and streaming-queue cases now catch. Control 106 (port 3's move dropped from the carry's
-  refill test) is caught by the unchanged-value case in a run of its own, but the case ran too late in the dwrr run
-  for the mutant runs' 40 s of processor time; from commit 1570b72 it runs first, and no draw has run on that yet.
+  refill test) is caught by the unchanged-value case in a run of the bench on a copy of the RTL with that change
+  (152 cells of W against 144), but survives the sign-off's draw; moving the case first in the sequence (commit
+  1570b72) did not change that in run ``ci-f833029``, and the cause was not found.
 - The unit benches are not kept up with the RTL. ``tests/unit/qm_run.sh`` fails all 30 cases at build, because
   release 1.9 changed the ports of the dequeue and the enqueue that its cluster connects, and
   ``tests/unit/periph_run.sh`` fails 4 of 12: its register and top smoke benches stop on accesses that the slave

@@ -197,7 +197,7 @@ The wide outline's figures are in ``runs/signoff.csv``; the tall outline's are s
 check of a release run would fail on them until a tall record run ends. No release run has ended.
 
 Mutants. Run ``ci-862a75c`` and both record runs left controls 95, 96, 103 and 106. Control 106 is caught by the
-unchanged-value case in a run of its own, but the sign-off's mutant runs stop at 40 s of processor time and the case
-ran late in the dwrr run; from commit 1570b72 it runs first, and the mutant then fails the dwrr run at 10.5 us of
-simulated time (a run of the bench on a copy of the RTL with that change). No mutant draw has run on commit
-1570b72.
+unchanged-value case in a run of the bench on a copy of the RTL with that change. Since the sign-off's mutant runs
+stop at 40 s of processor time and the case ran late in the dwrr run, commit 1570b72 runs it first, and the copy
+then fails the dwrr run at 10.5 us of simulated time; but CI on commit f833029 (run ``ci-f833029``, 20 minutes,
+passed) still left control 106 alive, so the time limit was not the cause, and the cause was not found.

@@ -191,4 +191,5 @@ release-862a75c,862a75c,make release RELEASE_FLAGS=--record in a clean export be
 ci-862a75c,862a75c,.ci/run from a clean clone beside a copy of the lock (empty HOME) beside the release run; passed in 17 minutes (mutants 30 of 30 and 16 of 20: survivors controls 95 96 103 106),,,,,,,README
 record-wide-862a75c,862a75c,make signoff-outline --record -j 7 (wide) beside the tall one; SIGNOFF PASS (30 checks; record not applicable as it wrote the figures); every project check passed,0.0360,0.000,0.0106,0,0,8358.6,quantum_write.rst
 record-tall-862a75c,862a75c,make signoff-outline --record -j 7 (tall) beside the wide one; 29 checks passed (goals included) and the sign-off was killed for want of memory before faults and record; figures not written,0.0421,0.000,0.0141,0,0,8372.8,quantum_write.rst
-bench-final-1570b72,1570b72,signoff run --only design bench with the unchanged-value case first; passed (18 of 18); make quantum-write passed 4 of 4; the control 106 mutant fails the dwrr run at 10.5 us,,,,,,,quantum_write.rst
+bench-final-1570b72,1570b72,signoff run --only design bench with the unchanged-value case first; passed (18 of 18); make quantum-write passed 4 of 4; a copy of the RTL with the control 106 change fails the dwrr run at 10.5 us,,,,,,,quantum_write.rst
+ci-f833029,f833029,.ci/run from a clean clone beside a copy of the lock (empty HOME) alone on the machine; passed in 20 minutes (mutants 30 of 30 and 16 of 20: survivors controls 95 96 103 106),,,,,,,README
